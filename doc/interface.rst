@@ -1,0 +1,394 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst: ports, registers, formats and reset behaviour
+.. ---------------------------------------------------------------------------
+
+==========================
+Kasai-XENG interface
+==========================
+
+1 Overview
+==========
+
+``xeng_top`` receives digitizer packets from the PHY ``serdes_x4``, writes them
+time-major into a corner-turn memory, reads them channel-major into four
+correlation partitions ``xeng_corr`` and sends their accumulated visibilities
+back to the PHY as transmit frames. All data handling runs on the core clock
+``clk``. Control and status are on an APB port clocked by ``pclk``, which is
+asynchronous to ``clk``.
+
+This document states what is seen at the ports and in the registers. It is the
+reference for the testbench and for the reference model in ``model/``.
+
+2 Sample format
+===============
+
+A sample is one spectral value of all 32 inputs, 256 bits. Input ``i``
+occupies bits ``[8i+7:8i]``. The real part is the upper nibble and the
+imaginary part the lower nibble, both two's complement (-8 to +7).
+
+The visibility of inputs ``a`` and ``b`` is the sum over the 64 spectra of one
+block of ``x_a * conj(x_b)``:
+
+* ``re = ar*br + ai*bi``
+* ``im = ai*br - ar*bi``
+
+A real part lies within -112 to +128 and an imaginary part within -120 to
++120, so a 16-bit signed sum of 64 products (at most 8,192) never overflows. No rounding or
+saturation is applied.
+
+3 Top-level ports
+=================
+
+The top's ports are listed in the following table. Every port sits on the
+west edge of the die.
+
+========================= === ===== ========= ==========================================
+Port                      Dir Width Clock     Description
+========================= === ===== ========= ==========================================
+``clk``                   in  1               core clock, 941 ps
+``rst_n``                 in  1     async     core reset, active low
+``pclk``                  in  1               APB clock, 10 ns
+``presetn``               in  1     async     APB reset, active low
+``apb_psel``              in  1     ``pclk``  APB select
+``apb_penable``           in  1     ``pclk``  APB enable
+``apb_pwrite``            in  1     ``pclk``  APB write
+``apb_paddr``             in  12    ``pclk``  byte address
+``apb_pwdata``            in  32    ``pclk``  write data
+``apb_prdata``            out 32    ``pclk``  read data
+``apb_pready``            out 1     ``pclk``  transfer done
+``apb_pslverr``           out 1     ``pclk``  transfer error
+``tu_sync``               in  1     ``clk``   sync pulse from the timing unit
+``scan_en``               in  1     static    scan shift enable
+``scan_mode``             in  1     static    scan test mode
+``scan_in``               in  20    ``clk``   scan chain inputs
+``scan_out``              out 20    ``clk``   scan chain outputs
+========================= === ===== ========= ==========================================
+
+Scan chains 0 to 15 pass through the partitions (chains ``4p`` to ``4p+3`` of
+partition ``p``). Chains 16 to 18 hold the top's ``clk`` flops and chain 19
+its ``pclk`` flops. In functional mode ``scan_en`` and ``scan_mode`` are 0 and
+``scan_out`` carries no information.
+
+4 PHY interface
+===============
+
+4.1 Pins
+--------
+
+The PHY ``serdes_x4`` (instance ``u_phy``) is a black box inside the top. Its
+parallel side runs on ``clk``. All its signal pins are on its south edge.
+
+============== === ===== =============================================
+PHY pin        Dir Width Description
+============== === ===== =============================================
+``clk``        in  1     core clock
+``rx_data``    out 64    receive word
+``rx_valid``   out 1     receive word valid
+``rx_sop``     out 1     receive word is a packet header
+``tx_data``    in  64    transmit word
+``tx_valid``   in  1     transmit word valid
+``tx_sop``     in  1     transmit word is a frame header
+============== === ===== =============================================
+
+Receive data changes no earlier than 300 ps and is valid by 560 ps after a
+rising edge at the PHY's clock pin. Transmit data needs 200 ps of setup and
+60 ps of hold there. The PHY never stalls the transmit side, and the receive
+side has no flow control. ``rx_sop`` is only meaningful with ``rx_valid``.
+
+4.2 Receive packets
+-------------------
+
+A packet holds 64 spectra of 8 channels for one input group of 16 inputs. It
+is one header word, marked by ``rx_sop``, followed by 1,024 payload words. Only
+words with ``rx_valid`` high count. The PHY delivers at most two words in every
+five cycles. The core takes a word in every cycle, so a faster burst is written
+normally and only decides whether a set is free in time.
+
+The header word is laid out as follows.
+
+======== ========== =============================================
+Bits     Field      Description
+======== ========== =============================================
+63:56    sync       0xA7 for a valid header
+55:17    reserved   ignored
+16       group      input group: 0 (inputs 0 to 15) or 1 (16 to 31)
+15:0     seq        block sequence number
+======== ========== =============================================
+
+Payload word ``n`` (0 to 1,023) holds spectrum ``t = n / 16``, channel
+``c = (n / 2) mod 8`` and word ``w = n mod 2``. Bits ``[8k+7:8k]`` of the word
+hold input ``16g + 8w + k`` of that spectrum and channel, where ``g`` is the
+header's group. The two words ``w = 0, 1`` of one ``(t, c)`` form a row of 16
+inputs.
+
+A block is the pair of packets, group 0 then group 1, with the same sequence
+number.
+
+4.3 Packet acceptance
+---------------------
+
+A new ``rx_sop`` always ends the packet before it. A packet is judged as
+follows, and each outcome updates the counters of section 6.
+
+* Header with a sync field other than 0xA7: the packet is ignored (MALFORMED).
+* Header while ``CTRL.rx_enable`` is 0: the packet is ignored and not counted.
+* Group-0 packet: at its first row (after its second payload word) it takes a
+  set. A set that holds part of a block (section 5.2) is discarded
+  (DISCARDS) and reused. Otherwise a free set is taken, set 0 when both are
+  free. With no set free, the
+  packet is dropped whole and its group-1 partner with it (OVERRUNS). The
+  sequence number is checked against the expected one (SEQ_GAPS).
+* Group-1 packet: it is written only into the set whose group-0 packet is
+  complete, has the same sequence number and is waiting for its partner.
+  Otherwise it is dropped (ORPHANS).
+* A packet with fewer than 1,024 payload words when the next ``rx_sop`` or a
+  ``tu_sync`` arrives is short. A short packet counts as MALFORMED (not for
+  ``tu_sync``), and the set it was writing is discarded (DISCARDS), so a short
+  group-0 packet takes its partner with it.
+* Payload words after the 1,024th and before the next ``rx_sop`` are ignored,
+  and the packet counts once as MALFORMED. Its 1,024 words stand.
+* Payload words that belong to no accepted packet are ignored.
+
+The sequence check starts afresh after a core reset and after ``tu_sync``. The
+first group-0 packet that takes a set then sets the expected number to its own
+plus one. Each later group-0 packet that takes a set and carries another number
+than expected counts once in SEQ_GAPS, and the expected number becomes its own
+plus one. A dropped packet does not move the expected number.
+
+A set is full once its group-1 packet is complete (BLOCKS). The set keeps the
+header's sequence number, and both transmit frames of the block carry it
+unchanged.
+
+4.4 Transmit frames
+-------------------
+
+A transmit frame carries one round (section 5.3) of all four partitions. It is
+one header word, marked by ``tx_sop``, followed by 1,152 data words. Words are
+sent only with ``tx_valid`` high and may have idle cycles between them. A frame
+is never interleaved with another.
+
+The header word is laid out as follows.
+
+======== ========== ==============================================
+Bits     Field      Description
+======== ========== ==============================================
+63:56    sync       0xB4
+55:17    reserved   0
+16       round      0 for channels 0 to 3, 1 for channels 4 to 7
+15:0     seq        sequence number of the block
+======== ========== ==============================================
+
+The data words follow in this fixed order:
+
+* for tile position ``k`` = 0 to 35, where ``k`` counts the pairs
+  ``(i, j)``, ``0 <= i <= j <= 7``, in the order (0,0), (0,1) ... (0,7),
+  (1,1) ... (7,7),
+* for beat ``m`` = 0 to 15, with ``a = 4i + m/4`` and ``b = 4j + m mod 4``,
+* first the word ``{V1, V0}`` and then the word ``{V3, V2}``, where ``Vp`` is
+  the visibility ``V(a, b)`` of partition ``p`` as ``{im[15:0], re[15:0]}``.
+
+Partition ``p`` correlates channel ``4r + p`` in round ``r``. The diagonal
+tiles (``i = j``) carry each cross product twice, once as ``V(a, b)`` and once
+as its conjugate ``V(b, a)``, which is 48 duplicates in each partition's 576
+visibilities.
+
+A frame is sent for a round only once all 64 of its samples are accumulated. A
+core reset ends a frame in progress: ``tx_valid`` falls and the rest of the
+frame is never sent. A receiver discards a frame with fewer than 1,152 data
+words.
+
+5 Operation
+===========
+
+5.1 Slot counter
+----------------
+
+All scheduling in the core runs on a 40-cycle slot counter in the top and one
+in each partition. Each counts 0 to 39 without stopping while the core is out
+of reset, whether or not data arrives.
+
+5.2 Corner turn
+---------------
+
+The corner turn has two sets of four banks of 256 rows by 128 bits. A set holds
+one block: row ``(t, c, g)`` is written to bank ``(c + t + 2g) mod 4`` at
+address ``{g, t[5:0], c[2]}``. A set is free, filling (it holds part of a
+block), full, or being read. At most one set is filling at a time. Full sets
+are read in the order in which they filled.
+
+5.3 Reading
+-----------
+
+A full set is read in two rounds of 64 samples. In round ``r`` partition ``p``
+receives channel ``4r + p``, samples ``t`` = 0 to 63 in order. Each sample is
+sent as four 64-bit beats on the partition's sample bus, beat ``j`` carrying
+inputs ``8j`` to ``8j + 7``. Reading starts at the first slot of the top's
+counter that begins after the set is full and after the previous set's last
+read. It takes one slot per sample, and the four beats of each partition are
+read in the first four cycles of the slot, so all four partitions receive the
+same sample index in the same cycles. The set is free again in the cycle after
+its last read, at most 5,124 cycles after it became full, while the next block
+that needs it can reach its first row no sooner than about 5,130 cycles after
+that (section 4.2 rates), so no block is dropped at the full input rate.
+
+5.4 Partition sample bus
+------------------------
+
+The partition's ports are listed in the following table. Every port is
+registered next to its pin.
+
+================ === ===== ==============================================
+Port             Dir Width Description
+================ === ===== ==============================================
+``clk``          in  1     core clock
+``rst_n``        in  1     reset, active low, synchronous to ``clk``
+``smp_valid``    in  1     sample beat valid
+``smp_sof``      in  1     beat 0 of the first sample of a round
+``smp_data``     in  64    sample beat
+``dmp_valid``    out 1     dump beat valid
+``dmp_sof``      out 1     first beat of a round's dump
+``dmp_data``     out 32    dump beat ``{im[15:0], re[15:0]}``
+``scan_en``      in  1     scan shift enable
+``scan_mode``    in  1     scan test mode
+``scan_in``      in  4     scan chain inputs
+``scan_out``     out 4     scan chain outputs
+================ === ===== ==============================================
+
+A sample arrives as four beats on consecutive cycles, beat 0 first, and the
+first beats of two samples are at least 40 cycles apart. ``smp_sof`` is high
+with beat 0 of sample 0 of a round. A round is exactly 64 samples. The
+partition starts a sample at the first slot of its own counter after its four
+beats are in, so it may begin at any phase of that counter.
+
+A bank read enable raised in cycle 0 delivers its beat into the partition's
+input register at the fourth rising edge after it, for every beat of every
+sample.
+
+5.5 Accumulation and dump
+-------------------------
+
+Each partition holds two accumulator sets of 36 tile words, and a round
+accumulates into one of them while the other is dumped. The first sample of a
+round starts with sums of zero. Once a round's 64th sample is accumulated its
+set is finished, and it is dumped in slot order, one tile word per slot, as 16
+beats on consecutive cycles, ``dmp_sof`` with the first beat of word 0. The
+beats of word ``k`` are ``m`` = 0 to 15 in the order of section 4.4. A
+finished set is dumped whether or not more samples arrive, and each word is
+zeroed as it is dumped. A set that holds only the zeros of a reset or a
+previous dump is never dumped.
+
+After a reset the partition clears both sets, which takes 72 cycles. The top
+sends no sample before its first set is full, which takes far longer.
+
+5.6 Dump merge
+--------------
+
+The four partitions run in lockstep, since they share reset and sample timing,
+so their dumps start in the same cycle. The top merges the four dump streams
+into one transmit frame per round in the order of section 4.4 and sends the
+header word with the block's sequence number and the round before the first
+data word.
+
+5.7 Sync pulse
+--------------
+
+``tu_sync`` is a one-cycle pulse synchronous to ``clk``. It discards a set that
+is filling (DISCARDS), ends the packet in progress (its remaining words are
+ignored, and it is not counted as MALFORMED), and restarts the sequence check.
+Full sets, reads and frames in progress are not affected. The next packet with
+a valid header is judged normally.
+
+6 Registers
+===========
+
+6.1 Access
+----------
+
+The APB port follows the APB protocol with wait states and error response.
+Registers are 32 bits at word addresses, and ``apb_paddr[1:0]`` is ignored. The
+following table gives the map. Registers in the ``pclk`` domain answer with no
+wait state. Reads of ``clk``-domain registers take wait states while a
+snapshot crosses from the core.
+
+======= ============ ==== ========== ====== ==================================================
+Offset  Name         Type Reset      Domain Description
+======= ============ ==== ========== ====== ==================================================
+0x000   ID           RO   0x58454E47 pclk   block identifier
+0x004   CTRL         RW   0x00000001 pclk   bit 0 ``rx_enable``; other bits read 0
+0x008   STATE        RO   0x00000001 pclk   bit 0 ``core_in_reset``
+0x010   STATUS       RO   0x00000000 clk    bit 0 set 0 not free, bit 1 set 1 not free,
+                                            bit 2 transmit frame in progress
+0x020   BLOCKS       RO   0          clk    full sets
+0x024   FRAMES       RO   0          clk    transmit frame headers sent
+0x028   OVERRUNS     RO   0          clk    group-0 packets dropped with no free set
+0x02C   ORPHANS      RO   0          clk    group-1 packets dropped
+0x030   MALFORMED    RO   0          clk    bad headers, short and long packets
+0x034   DISCARDS     RO   0          clk    sets discarded while filling
+0x038   SEQ_GAPS     RO   0          clk    sequence numbers out of order
+======= ============ ==== ========== ====== ==================================================
+
+Counters are 32 bits and wrap. The following outcomes hold for every access:
+
+* a read of an unmapped address returns 0 with ``apb_pslverr``;
+* a write to any register but CTRL has no effect and ends with
+  ``apb_pslverr``;
+* while ``STATE.core_in_reset`` is 1, an access to a ``clk``-domain register
+  ends at once with ``apb_pslverr`` and read data 0;
+* ``rx_enable`` reaches the core through a two-flop synchronizer and is
+  applied at the next header.
+
+6.2 Core state in the ``pclk`` domain
+-------------------------------------
+
+``STATE.core_in_reset`` is set by ``rst_n`` falling, without waiting for a
+clock, and cleared through a synchronizer after ``rst_n`` rises. It passes
+through two more ``pclk`` flops before the APB logic uses it, so it is clean in
+the ``pclk`` domain. An access that ends within three ``pclk`` edges of
+``rst_n`` falling may still complete normally with data from before the
+reset. A read of a counter that starts after ``STATE.core_in_reset`` reads 0
+returns the counter's current value.
+
+Snapshots use a four-phase request and acknowledge between the domains, so a
+core in reset never appears to answer. When the core reset flag is seen with a
+request pending, the access ends with ``apb_pslverr``, and the request is
+withdrawn.
+
+7 Resets
+========
+
+7.1 Core reset
+--------------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. While it is low:
+
+* all core state returns to reset: both corner-turn sets are free, both
+  partitions' accumulators are cleared, the counters are 0 and the sequence
+  check restarts;
+* receive words are ignored, and a packet in progress is lost;
+* ``tx_valid`` falls within three rising edges of ``clk`` after ``rst_n``
+  falls, and a frame in progress is never resumed;
+* APB accesses to ``clk``-domain registers end with ``apb_pslverr`` (section 6.2);
+* ``pclk``-domain registers (CTRL) keep their values.
+
+Let edge 1 be the first rising edge of ``clk`` at which ``rst_n`` is high. A
+receive word that the PHY launches at edge 3 or later is received normally.
+Every earlier word is ignored.
+
+7.2 APB reset
+-------------
+
+``presetn`` is asserted asynchronously and released through a two-flop
+synchronizer on ``pclk``. While the APB logic is in reset, ``apb_pready`` is
+low, so the port takes no transfer. A transfer whose setup phase comes in the
+first cycle after ``presetn`` rises is held with wait states until the APB
+logic leaves reset and then completes normally. CTRL returns to its reset
+value, so ``rx_enable`` is 1 again. A snapshot request in flight is withdrawn.
+Traffic through the core is not affected, other than through ``rx_enable``.
+
+7.3 Scan
+--------
+
+With ``scan_mode`` high, the reset synchronizers are bypassed, so ``rst_n``
+and ``presetn`` act directly. ``scan_en`` shifts every chain by one flop per
+edge of its clock.
