@@ -60,8 +60,8 @@ Port                      Dir Width Clock     Description
 ``tu_sync``               in  1     ``clk``   sync pulse from the timing unit
 ``scan_en``               in  1     static    scan shift enable
 ``scan_mode``             in  1     static    scan test mode
-``scan_in``               in  20    ``clk``   scan chain inputs
-``scan_out``              out 20    ``clk``   scan chain outputs
+``scan_in``               in  20    see below scan chain inputs
+``scan_out``              out 20    see below scan chain outputs
 ========================= === ===== ========= ==========================================
 
 Scan chains 0 to 15 pass through the partitions (chains ``4p`` to ``4p+3`` of
@@ -137,7 +137,8 @@ follows, and each outcome updates the counters of section 6.
   (DISCARDS) and reused. Otherwise a free set is taken, set 0 when both are
   free. With no set free, the
   packet is dropped whole and its group-1 partner with it (OVERRUNS). The
-  sequence number is checked against the expected one (SEQ_GAPS).
+  sequence number is checked against the expected one (SEQ_GAPS). The
+  dropped partner of an overrun counts under ORPHANS.
 * Group-1 packet: it is written only into the set whose group-0 packet is
   complete, has the same sequence number and is waiting for its partner.
   Otherwise it is dropped (ORPHANS).
@@ -227,9 +228,10 @@ counter that begins after the set is full and after the previous set's last
 read. It takes one slot per sample, and the four beats of each partition are
 read in the first four cycles of the slot, so all four partitions receive the
 same sample index in the same cycles. The set is free again in the cycle after
-its last read, at most 5,124 cycles after it became full, while the next block
-that needs it can reach its first row no sooner than about 5,130 cycles after
-that (section 4.2 rates), so no block is dropped at the full input rate.
+its last read, at most 5,124 cycles after it became full. At the rate of
+section 4.2 the next block that needs the set reaches its first row no sooner
+than 5,131 cycles after the set became full, so no block is dropped at the full
+input rate.
 
 5.4 Partition sample bus
 ------------------------
@@ -345,7 +347,8 @@ clock, and cleared through a synchronizer after ``rst_n`` rises. It passes
 through two more ``pclk`` flops before the APB logic uses it, so it is clean in
 the ``pclk`` domain. An access that ends within three ``pclk`` edges of
 ``rst_n`` falling may still complete normally with data from before the
-reset. A read of a counter that starts after ``STATE.core_in_reset`` reads 0
+reset, since the core took its snapshot before ``rst_n`` fell. A read of a
+counter that starts after ``STATE.core_in_reset`` reads 0
 returns the counter's current value.
 
 Snapshots use a four-phase request and acknowledge between the domains, so a
@@ -362,8 +365,8 @@ withdrawn.
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. While it is low:
 
-* all core state returns to reset: both corner-turn sets are free, both
-  partitions' accumulators are cleared, the counters are 0 and the sequence
+* all core state returns to reset: both corner-turn sets are free, every
+  partition's accumulators are cleared, the counters are 0 and the sequence
   check restarts;
 * receive words are ignored, and a packet in progress is lost;
 * ``tx_valid`` falls within three rising edges of ``clk`` after ``rst_n``

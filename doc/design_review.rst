@@ -1,0 +1,201 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst: review findings, fixes and covering runs
+.. ---------------------------------------------------------------------------
+
+============================
+Kasai-XENG design review
+============================
+
+1 First review
+==============
+
+The plan was reviewed before any design work by working concrete cases through
+it, covering ordinary operation, limits and errors, and the budgets. Every
+finding is listed with its failing case, its severity, the fix or the reason
+for none, and the test or run that covers it. Tests are named by their
+testbench arguments. None of the covering runs has been run yet.
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+     - Status
+   * - DR-1
+     - Each partition's transmit frame had its own header while the four
+       partitions dump in lockstep. The merge had to hold three whole frames
+       (about 55,000 flops), or a receiver filed three words in four under
+       the wrong partition.
+     - serious
+     - One frame per round for all four partitions, with one header
+       (sequence number, round) and the beats in the fixed order of
+       *Kasai-XENG interface*, Section 4.4. Merge FIFOs sized for the 16-beat
+       burst (*Kasai-XENG specification*, Section 4.2).
+     - ``test=workload``, whose checker parses ``tx_data`` from the headers
+       alone and checks all 4 x 576 beats of every round. Top cell count of
+       the first synthesis against the plan.
+     - not yet run
+   * - DR-2
+     - With one bank read per 128-bit row sent as two beats on one bus, the
+       second beat left a cycle after the first and reached the partition's
+       input register at edge 5.
+     - serious
+     - Each beat is its own bank read, with half-select and rotation in the
+       read cycle, on the schedule of *Kasai-XENG specification*, Section 3.
+     - Testbench assertion on every beat in every run, on RTL and netlists.
+       Flat timing of the wire stage to the farthest partition at SS.
+     - not yet run
+   * - DR-3
+     - Dumps ran only in spare slots of the next round's samples. After the
+       last block or any pause the last round stayed in the accumulators, and
+       the first round after reset dumped the cleared set as a frame of zeros.
+     - moderate
+     - The 40-slot counter runs whether or not samples arrive, a flag per set
+       marks a finished round, and a cleared set is not dumped.
+     - ``test=vectors case=stream``, with a finite stream and a pause,
+       counting frames per round against the reference model, the first
+       after reset included.
+     - not yet run
+   * - DR-4
+     - With write-back ``d`` cycles after the read, at ``d = 3`` the dump read
+       and the zero write hit one address on one edge of the 1R1W macro, and
+       at ``d >= 4`` no spare write slot was free.
+     - moderate
+     - The zero write goes through the write-back path ``d`` cycles after the
+       dump read, into a free write slot.
+     - The 1R1W macro model flags a same-address read and write, or two
+       writes, in one cycle in every run. ``test=workload`` checks every
+       dumped word.
+     - not yet run
+   * - DR-5
+     - An overrun dropped the group-0 packet of block N+2, its group-1 packet
+       opened the freed set, and every later set paired group 0 of block k+1
+       with group 1 of block k until reset. A ``tu_sync`` or ``rst_n`` inside
+       a group-0 packet did the same.
+     - serious
+     - Only a group-0 packet claims a set. A group-1 packet is written only
+       into the set that its own group 0 opened, or is dropped and counted. A
+       dropped or cut group-0 packet takes its partner with it.
+     - ``test=vectors case=overrun`` (one overrun), ``test=sync``
+       (``tu_sync`` inside a group-0 packet) and ``test=core_reset``
+       (``rst_n`` inside a packet), each checking later frames and the drop
+       counters against the model.
+     - not yet run
+   * - DR-6
+     - With ``rst_n`` low for 1,000 cycles and ``presetn`` high, the snapshot
+       handshake did not complete, and the APB port stalled for the whole
+       reset or returned a stale value.
+     - serious
+     - The core reset state crosses into ``pclk``. While it is set, a
+       core-domain access ends at once with ``apb_pslverr`` and the handshake
+       is cleared.
+     - ``test=core_reset``, with a read during the reset expecting
+       ``apb_pslverr`` and a read in the first ``pclk`` cycle after the flag
+       clears expecting the counter's value.
+     - not yet run
+   * - DR-7
+     - A 240 ps PHY lead made of tree buffers shrank to about 130 ps at FF,
+       and the PHY's internal clock landed about 110 ps after the registers
+       facing it. Receive hold at SS was about 25 ps after derates.
+     - serious
+     - Lead near 300 ps at SS, inside the window of 140 to 340 ps at every
+       corner, and about 60 ps of delay cells on ``rx_data``, ``rx_valid``
+       and ``rx_sop`` (*Kasai-XENG specification*, Section 6).
+     - PHY balance script at SS, TT and FF on the flat extracted design.
+       Flat timing of receive hold at SS and FF.
+     - not yet run
+   * - DR-8
+     - Locked ceilings of 50,000 and 28,000 cells let the size check pass a
+       netlist three times the plan.
+     - moderate
+     - No change. The ceiling is twice the plan because synthesis settings
+       alone move the count by half. The plan stays at 25,000 and 14,000
+       cells, the first synthesis is compared with it, and the 54%
+       utilization catches a netlist that outgrows its outline.
+     - First synthesis cell counts against the plan. Floorplan check script
+       on utilization.
+     - not yet run
+   * - DR-9
+     - A 240 um die left 4 um of rows under the PHY keep-out, and about 420 to
+       490 east-west signals needed more than 80% of the M4 and M6 tracks
+       there, before the PHY's own nets.
+     - moderate
+     - Die about 384 x 256 um, with a crossing at least 30 um tall and at
+       least 20 um of rows under the keep-out (*Kasai-XENG specification*,
+       Section 8.1).
+     - Top global route, with its overflow and congestion at the cut under
+       the PHY. Floorplan check script on the crossing height.
+     - not yet run
+
+2 Second review
+===============
+
+The revised plan was reviewed again in the same way. The cases that it found
+are listed in the following table. None of their covering runs has been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+     - Status
+   * - SR-1
+     - A lost or short group-1 packet left its corner-turn set waiting for a
+       partner for good. Two such losses locked both sets and stopped all
+       input until reset.
+     - serious
+     - A group-0 packet that takes a set discards a partly filled set and
+       reuses it (*Kasai-XENG interface*, Section 4.3).
+     - ``test=vectors case=faults``, with two lost group-1 packets in
+       succession.
+     - not yet run
+   * - SR-2
+     - Reading waited up to 39 cycles for the next 40-cycle slot, which used
+       up the margin between a set's release and the claim of the block that
+       needs it, and blocks were dropped as overruns at the full rate.
+     - serious
+     - All four beats of a sample are read in the first four cycles of the
+       slot, and a group-0 packet claims a set at its first row. The set is
+       free at most 5,124 cycles after it is full, against at least 5,131 for
+       the claim (*Kasai-XENG specification*, Section 4.1).
+     - ``test=workload`` at the full rate ends with OVERRUNS at 0.
+     - not yet run
+   * - SR-3
+     - ``tu_sync`` was constrained from ``clk`` with no launch insertion. Hold
+       repair could add about 560 ps, which silicon, launching at 595 ps,
+       sees as a late arrival that breaks setup.
+     - serious
+     - A virtual clock with a source latency of 595 ps, the chip's balanced
+       insertion, for setup and hold (*Kasai-XENG specification*,
+       Section 7.2).
+     - The top's SDC and the sign-off sdc check.
+     - not yet run
+   * - SR-4
+     - The core reset flag was asserted asynchronously into running APB
+       logic, which could see it change in the middle of a transfer.
+     - serious
+     - Two more ``pclk`` flops after the synchronizer, and a four-phase
+       snapshot handshake (*Kasai-XENG interface*, Section 6.2).
+     - ``test=core_reset``. ``test=apb`` for snapshot reads and
+       ``test=apb_reset`` for a request withdrawn under ``presetn``.
+     - not yet run
+   * - SR-5
+     - The block sequence number had two sources, the packet headers and a
+       count restarted by ``tu_sync``, which could disagree in the frames.
+     - moderate
+     - Each set stores its header's number, and both frames of the block
+       carry it. ``tu_sync`` only drops the partial block and restarts the
+       sequence check (*Kasai-XENG interface*, Sections 4.3 and 5.7).
+     - ``test=sync`` and ``test=vectors case=faults``.
+     - not yet run

@@ -1,0 +1,118 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst: notes for chip integration
+.. ---------------------------------------------------------------------------
+
+================================
+Kasai-XENG integration notes
+================================
+
+1 Design
+========
+
+``xeng_top`` is a hard block of about 384 x 256 um. It contains four placed
+instances of the hardened partition ``xeng_corr`` (``u_corr0`` to
+``u_corr3``), eight corner-turn banks and the SerDes PHY ``serdes_x4``
+(``u_phy``) as a black box centred on its north edge. All signal ports are on
+the west edge, and their function is specified in *Kasai-XENG interface*,
+Section 3. Budgets, floorplan and power plan are in *Kasai-XENG
+specification*. No view has been built yet, and the figures below are the
+specification's targets.
+
+2 Hand-off views
+================
+
+The hand-off holds the views listed in the following table.
+
+==================== ============================================ ==============
+View                 Contents                                     Corners, modes
+==================== ============================================ ==============
+top GDS              ``xeng_top`` with the four partition
+                     instances and the banks, without the PHY
+                     layout
+partition abstract   ``xeng_corr`` LEF and Liberty, one set for   SS, TT, FF
+                     all four placements
+PHY views            ``serdes_x4`` LEF, Liberty and behavioural   SS, TT, FF
+                     model, written from the PHY's data sheet
+netlists             final netlists of ``xeng_top`` and
+                     ``xeng_corr``
+SPEF                 one per level, extracted from the final      slow, fast
+                     layout
+SDC                  one per level and mode                       ``func``,
+                                                                  ``shift``
+==================== ============================================ ==============
+
+Flat timing reads both netlists, links the top, and reads the top's SPEF and
+each partition's SPEF under its instance path. The partition Liberty models only
+the paths at its ports, and flat timing is the reference for the paths
+between the levels.
+
+3 Clock
+=======
+
+The chip balances every block to 595 ps of insertion delay at SS. Inside the
+top every register and macro clock pin is reached within 595 ps of the ``clk``
+port, counted flat through the partitions, with at most 100 ps of skew. The
+measured insertion comes with the timing views. Where it is below 595 ps, the
+chip can add the difference ahead of the ``clk`` port.
+
+The PHY's clock pin is tapped early inside the top, about 300 ps ahead of the
+registers facing it at SS, because the PHY adds a fixed 240 ps internally
+(*Kasai-XENG specification*, Section 6.2). This balance is internal to the
+top and needs nothing from the chip. ``pclk`` is a separate 100 MHz clock,
+asynchronous to ``clk``. In ``shift`` both clocks run at 10 ns.
+
+4 Supplies and bumps
+====================
+
+The supplies are listed in the following table.
+
+========= ======= ================================== =====================
+Net       Voltage Bumps                              Static drop on die
+========= ======= ================================== =====================
+VDD, VSS  0.7 V   on M9, 30 um pitch per net, VSS    2% in the top, 1% in
+                  offset by half a pitch             each partition
+VDDA      0.7 V   four of its own, over the PHY      2% at 60 mA
+========= ======= ================================== =====================
+
+``VDDA`` is the PHY's analog supply and is never joined to ``VDD``. The drop
+budgets end at the bumps, and the package and board are outside them. The
+bump pitch is derived in *Kasai-XENG specification*, Section 9.3.
+
+5 Port timing
+=============
+
+The APB ports take 4.5 ns of input and output delay against ``pclk``.
+``tu_sync`` must be launched by a ``clk`` register on the chip's balanced tree,
+which the top's constraints model as a virtual clock with a source latency of
+595 ps at SS. The pulse must reach the port between 0 and 470 ps after that
+launch edge. A launch from an unbalanced point of the
+tree breaks this budget. The reason for the virtual clock is given in
+*Kasai-XENG specification*, Section 7.2.
+
+6 Scan
+======
+
+The top has 20 scan inputs and 20 scan outputs. Chains 0 to 15 pass through
+the partitions, chains 16 to 18 hold the top's ``clk`` flops and chain 19 its
+``pclk`` flops. Each chain has one clock and at most 1,500 flops, and its
+order comes with the netlist. In the shift mode ``scan_en`` and ``scan_mode``
+are held at 1, and both clocks run at 10 ns. ``scan_mode`` bypasses the reset
+synchronizers, so ``rst_n`` and ``presetn`` act directly and must be held high
+while shifting. The hand-off holds no test patterns.
+
+7 What the chip provides
+========================
+
+The chip must provide the following:
+
+* ``clk`` through its balanced tree, with any difference to 595 ps added ahead
+  of the port, and ``pclk`` at 100 MHz.
+* ``tu_sync`` from a register on the balanced ``clk`` tree, within 470 ps.
+* An APB requester that meets the 4.5 ns budgets.
+* ``rst_n`` and ``presetn``, which may be asserted at any time and are
+  synchronized inside the top.
+* Core ``VDD`` and ``VSS`` bumps on the 30 um grid, and a separate 0.7 V
+  ``VDDA`` supply of at least 60 mA on its four bumps.
+* The PHY's layout, its serial lanes and their package connections, which are
+  not part of these views.
+* Scan access to the 20 chains at 10 ns.
