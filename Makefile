@@ -12,8 +12,8 @@ all: ci
 
 # Tool bindings and per-level flow targets
 -include tools/tools.mk
--include flow/*.mk
--include flow/*/*.mk
+-include flow/flow.mk
+-include flow/xeng_top/top.mk
 
 # Reference model
 model-test:

@@ -1,0 +1,15 @@
+# ---------------------------------------------------------------------------
+# func.sdc: xeng_top constraints in functional mode
+# ---------------------------------------------------------------------------
+
+# Clocks
+create_clock -name clk -period 941 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+# Mode
+# Functional mode holds scan shift and test mode off; with scan_mode low the
+# reset synchronizers drive the resets.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join [file dirname [file normalize [info script]]] top.sdc]

@@ -1,0 +1,421 @@
+# ---------------------------------------------------------------------------
+# clock_post.tcl: banks, partitions and PHY hung on the tree
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] plan.tcl]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Constraints with the tree built, so that port budgets follow its arrival
+set ::clock_tree_built 1
+read_sdc $::env(RESULTS_DIR)/1_2_yosys.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc timing_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc mean_arrival {pins property} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin $property]}]
+    }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+# The first query after an edit can return the arrival from before it, so
+# the timing is brought up to date with a query ahead of the one kept.
+proc slow_arrival {iterm} {
+    estimate_parasitics -placement
+    get_property [timing_pin $iterm] arrival_max_rise
+    return [get_property [timing_pin $iterm] arrival_max_rise]
+}
+
+# Feeds a held clock pin from a tap net through a buffer beside the tap's
+# driver, so that the branch's wire does not load the tap
+proc add_branch {iterm tap master name} {
+    set block  [ord::get_db_block]
+    lassign [[$tap getFirstOutput] getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $tap
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    return $buffer
+}
+
+# Inserts a buffer between a clock pin and the net that feeds it
+proc add_stage {iterm master x y name} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set source [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    return $buffer
+}
+
+proc held_pins {master_name} {
+    set block [ord::get_db_block]
+    set pins {}
+    foreach held $::clock_held {
+        lassign $held inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend pins [$inst findITerm $pin_name]
+        }
+    }
+    return $pins
+}
+
+# Returns {net distance} of the nets whose driver lies nearest a point
+proc nearest_nets {nets x y count} {
+    set ranked {}
+    foreach net $nets {
+        lassign [[$net getFirstOutput] getAvgXY] found net_x net_y
+        lappend ranked [list $net [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+    }
+    return [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]]
+}
+
+set stage_master  [$db findMaster BUFx2_ASAP7_75t_R]
+set branch_master [$db findMaster BUFx4f_ASAP7_75t_R]
+set trunk_nets {}
+foreach net [$block getNets] {
+    if {[string match clk_trunk_* [$net getName]] && [$net getName] ne "clk_trunk_0" ||
+        [$net getName] eq $::clock_trunk_net} {
+        lappend trunk_nets $net
+    }
+}
+
+# ===========================================================================
+# Register tree
+# ===========================================================================
+# The nets below the trunk reached through buffers alone, and the registers
+# that they clock without a gate between
+set tree_nets {}
+set registers {}
+set pending [list [$block findNet $::clock_trunk_net]]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && [$master getType] eq "CORE"} {
+            lappend registers [timing_pin $iterm]
+        } elseif {[string match {BUF*} [$master getName]] || [string match {CKINV*} [$master getName]]} {
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+}
+set register_arrival [mean_arrival $registers arrival_max_rise]
+
+# ===========================================================================
+# Gated branches
+# ===========================================================================
+# The builder does not balance a clock gate's own tree against the rest, so
+# its registers come late by the gate and that tree. Each gate's clock pin
+# moves up the tree to the net, driven within 80 um, whose arrival is
+# earlier by that much.
+proc gated_registers {gate} {
+    set registers {}
+    set pending {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend pending [$iterm getNet]
+        }
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[$master isSequential] && [$master getType] eq "CORE"} {
+                lappend registers [timing_pin $iterm]
+            } elseif {[string match {BUF*} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+set driven_nets {}
+foreach net $tree_nets {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lappend driven_nets [list $net [get_property [timing_pin $driver] arrival_max_rise] \
+            {*}[lrange [$driver getAvgXY] 1 2]]
+    }
+}
+foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+        set gate [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]] ||
+            [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        set gated [gated_registers $gate]
+        if {![llength $gated]} {
+            continue
+        }
+        set late   [expr {[mean_arrival $gated arrival_max_rise] - $register_arrival}]
+        set target [expr {[slow_arrival $iterm] - $late}]
+        lassign [$iterm getAvgXY] found x y
+        set best $net
+        set best_error [expr {abs($late)}]
+        foreach candidate $driven_nets {
+            lassign $candidate other arrival other_x other_y
+            if {abs($other_x - $x) + abs($other_y - $y) <= [ord::microns_to_dbu 80] &&
+                abs($arrival - $target) < $best_error} {
+                set best $other
+                set best_error [expr {abs($arrival - $target)}]
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+        }
+        puts [format "Clock: gate %s %.0f ps late, moved to %s" [$gate getName] $late [$best getName]]
+    }
+}
+estimate_parasitics -placement
+
+# ===========================================================================
+# Root delay
+# ===========================================================================
+# The chip balances every block to one insertion, so delay buffers at the
+# trunk's end bring the registers' mean arrival up to the plan's. The trunk
+# itself stays early for the taps below.
+set trunk_end [$block findNet $::clock_trunk_net]
+lassign [[$trunk_end getFirstOutput] getAvgXY] found root_x root_y
+set root_master [$db findMaster BUFx6f_ASAP7_75t_R]
+set stages 0
+while {$register_arrival < $::plan(tree_mean) - 10 && $stages < 40} {
+    set buffer [odb::dbInst_create $block $root_master clk_root_delay_[incr stages]]
+    $buffer setLocation $root_x [expr {$root_y + $stages * [ord::microns_to_dbu 0.27]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_root_delay_$stages]
+    $net setSigType CLOCK
+    foreach iterm [$trunk_end getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    [$buffer findITerm A] connect $trunk_end
+    [$buffer findITerm Y] connect $net
+    estimate_parasitics -placement
+    mean_arrival $registers arrival_max_rise
+    set register_arrival [mean_arrival $registers arrival_max_rise]
+}
+set_dont_touch [get_cells -quiet clk_root_delay_*]
+puts [format "Clock: %d delay buffers at the trunk's end, registers at %.0f ps" $stages $register_arrival]
+
+# ===========================================================================
+# Banks
+# ===========================================================================
+# Each bank gets a buffer beside its clock pin, fed from whichever of the
+# six nearest tree nets brings the pin closest to the registers' mean
+# arrival, so that the bank is clocked with the registers around it.
+set count 0
+foreach iterm [held_pins $::plan(bank_master)] {
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $branch_master clk_bank_buffer_[incr count]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clk_bank_buffer_$count]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    $iterm connect $branch
+    set best ""
+    set best_error 1e9
+    foreach candidate [nearest_nets $tree_nets $x $y 6] {
+        set net [lindex $candidate 0]
+        [$buffer findITerm A] connect $net
+        set error [expr {abs([slow_arrival $iterm] - $register_arrival)}]
+        [$buffer findITerm A] disconnect
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    [$buffer findITerm A] connect $best
+    puts [format "Clock: %s from %s at %.0f ps" [[$iterm getInst] getName] [$best getName] [slow_arrival $iterm]]
+}
+
+# ===========================================================================
+# Partitions
+# ===========================================================================
+# A partition's own tree adds its insertion behind its clock pin, so the pin
+# is fed from the nearest trunk net through a branch buffer and delay
+# buffers beside the pin, until it arrives that much ahead of the registers.
+set corr_target [expr {$register_arrival - $::plan(corr_insertion)}]
+set count 0
+foreach iterm [held_pins $::plan(corr_master)] {
+    lassign [$iterm getAvgXY] found x y
+    add_branch $iterm [lindex [nearest_nets $trunk_nets $x $y 1] 0 0] $branch_master \
+        clk_corr_branch_[incr count]
+    set stages 0
+    while {[slow_arrival $iterm] < $corr_target - 10 && $stages < 30} {
+        set buffer [add_stage $iterm $stage_master $x [expr {$y + [ord::microns_to_dbu 2.0]}] \
+            clk_corr_delay_${count}_[incr stages]]
+    }
+    puts [format "Clock: %s at %.0f ps after %d delay buffers" [[$iterm getInst] getName] [slow_arrival $iterm] $stages]
+}
+
+# ===========================================================================
+# PHY
+# ===========================================================================
+# The PHY's clock pin is tapped early on the trunk and its facing registers
+# sit at the full depth of the tree, so that the pin leads them by about
+# 300 ps at SS. Buffer delay shrinks at FF while the PHY's own insertion
+# does not, so the lead must stay within the window at every corner: it is
+# set where the slow and fast margins to the window are equal, for the
+# ratio of fast to slow lead that the tree gives.
+
+# Facing registers: those that capture rx_* or launch tx_*, through no more
+# than a few buffers or delay cells
+proc facing_registers {phy} {
+    set registers {}
+    foreach iterm [$phy getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        set frontier [list $net]
+        for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+            set next {}
+            foreach net $frontier {
+                set ends [expr {[$iterm isOutputSignal] ? [$net getITerms] : [list [$net getFirstOutput]]}]
+                foreach end $ends {
+                    if {$end eq "NULL" || [$end getInst] eq $phy} {
+                        continue
+                    }
+                    set inst [$end getInst]
+                    if {[[$inst getMaster] isSequential]} {
+                        lappend registers [$inst getName]
+                        continue
+                    }
+                    foreach other [$inst getITerms] {
+                        set step [expr {[$iterm isOutputSignal] ? [$other isOutputSignal] : [$other isInputSignal]}]
+                        if {$step && [$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+                            lappend next [$other getNet]
+                        }
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+    set pins {}
+    foreach name [lsort -unique $registers] {
+        foreach pin [get_pins -of_objects [get_cells $name]] {
+            if {[get_property $pin is_register_clock]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return $pins
+}
+
+# Returns the slow and fast lead and the slow lead at the window's centre
+proc phy_lead {facing phy_pin} {
+    estimate_parasitics -placement
+    get_property $phy_pin arrival_max_rise
+    set slow [expr {[mean_arrival $facing arrival_max_rise] - [get_property $phy_pin arrival_max_rise]}]
+    set fast [expr {[mean_arrival $facing arrival_min_rise] - [get_property $phy_pin arrival_min_rise]}]
+    set centre [expr {($::plan(phy_lead_max) + $::plan(phy_lead_min)) / (1.0 + $fast / max($slow, 1.0))}]
+    return [list $slow $fast $centre]
+}
+
+set phy      [lindex [plan_instances $::plan(phy_master)] 0]
+set phy_term [lindex [held_pins $::plan(phy_master)] 0]
+set phy_pin  [timing_pin $phy_term]
+set facing   [facing_registers $phy]
+if {![llength $facing]} {
+    error "no register faces the PHY"
+}
+
+# Tap: the trunk net that leads by the least above the centre, or else by
+# the most
+set branch [add_branch $phy_term [lindex $trunk_nets 0] $branch_master clk_phy_branch]
+set best_tap ""
+set best_excess 1e9
+foreach net $trunk_nets {
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    $branch setLocation $x [expr {$y + [ord::microns_to_dbu 1.0]}]
+    [$branch findITerm A] connect $net
+    lassign [phy_lead $facing $phy_pin] slow fast centre
+    [$branch findITerm A] disconnect
+    set excess [expr {$slow - $centre}]
+    if {$best_tap eq "" || ($excess >= 0 && ($best_excess < 0 || $excess < $best_excess)) ||
+        ($excess < 0 && $best_excess < 0 && $excess > $best_excess)} {
+        set best_tap $net
+        set best_excess $excess
+    }
+}
+lassign [[$best_tap getFirstOutput] getAvgXY] found x y
+$branch setLocation $x [expr {$y + [ord::microns_to_dbu 1.0]}]
+[$branch findITerm A] connect $best_tap
+
+# Delay buffers below the keep-out take the lead down to the centre
+lassign [$phy_term getAvgXY] found delay_x delay_y
+set delay_y [expr {[[$phy getBBox] yMin] - [ord::microns_to_dbu [expr {$::plan(phy_keepout) + 1.0}]]}]
+set stages 0
+lassign [phy_lead $facing $phy_pin] slow fast centre
+while {$slow - $centre > 8 && $stages < 20} {
+    add_stage $phy_term $stage_master $delay_x $delay_y clk_phy_delay_[incr stages]
+    lassign [phy_lead $facing $phy_pin] slow fast centre
+}
+puts [format "Clock: PHY pin on %s leads %d facing registers by %.0f ps (slow) and %.0f ps (fast), %d delay buffers" \
+    [$best_tap getName] [llength $facing] $slow $fast $stages]
+
+# The buffers added here stay as placed by hand through repair
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(bank|corr|phy)_} [$inst getName]]} {
+        set_dont_touch [get_cells [$inst getName]]
+    }
+}
+global_connect
+
+# ===========================================================================
+# Arrivals
+# ===========================================================================
+set arrivals [lsort -real [lmap pin $registers {get_property $pin arrival_max_rise}]]
+set partitions [lmap iterm [held_pins $::plan(corr_master)] {timing_pin $iterm}]
+puts [format "Clock: %d registers from %.0f to %.0f ps (mean %.0f), partitions' pins at %.0f ps (slow)" \
+    [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $registers arrival_max_rise] \
+    [mean_arrival $partitions arrival_max_rise]]
+
+# ===========================================================================
+# Repair
+# ===========================================================================
+repair_timing_helper
+detailed_placement
+check_placement -verbose

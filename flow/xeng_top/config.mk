@@ -1,0 +1,80 @@
+# ---------------------------------------------------------------------------
+# config.mk: xeng_top layout settings by stage
+# ---------------------------------------------------------------------------
+# Read by the layout flow only; everything waits for DESIGN_CONFIG.
+ifneq ($(DESIGN_CONFIG),)
+
+XENG_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+XENG_TOP  := $(XENG_ROOT)/flow/xeng_top
+
+# ---------------------------------------------------------------------------
+# Design and libraries
+# ---------------------------------------------------------------------------
+# The partition's abstract comes from its own flow. The banks' model is
+# typical only, so it stands in both corners.
+CORR_ABSTRACT ?= $(XENG_ROOT)/build/corr-flow/abstract
+BANK_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+export DESIGN_NAME         = xeng_top
+export DESIGN_NICKNAME     = xeng_top
+export PLATFORM            = asap7
+export ASAP7_USE_VT        = RVT LVT SLVT
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(BANK_LIB) $(XENG_ROOT)/views/serdes_x4_ss.lib \
+                             $(CORR_ABSTRACT)/xeng_corr_ss.lib
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(BANK_LIB) $(XENG_ROOT)/views/serdes_x4_ff.lib \
+                             $(CORR_ABSTRACT)/xeng_corr_ff.lib
+export ADDITIONAL_LIBS     = $(BANK_LIB) $(XENG_ROOT)/views/serdes_x4_ss.lib $(CORR_ABSTRACT)/xeng_corr_ss.lib
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(XENG_ROOT)/views/serdes_x4.lef \
+                             $(CORR_ABSTRACT)/xeng_corr.lef
+export GDS_ALLOW_EMPTY     = (fakeram_256x128|serdes_x4)
+export SDC_FILE            = $(XENG_ROOT)/constraints/xeng_top/layout.sdc
+
+# M8 and M9 carry the power mesh, and the platform gives them no resistance
+export LAYER_PARASITICS_FILE = $(XENG_TOP)/layer_rc.tcl
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The die follows from the partition and PHY outlines (floorplan.tcl). Its
+# height stacks the partition row, a crossing of 30 um and the PHY, and its
+# width is 1.5 times that. The top's own cells fill under a tenth of the
+# rows that remain.
+export PRE_FLOORPLAN_TCL   = $(XENG_TOP)/floorplan.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+export IO_CONSTRAINTS      = $(XENG_TOP)/pins.tcl
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+export PLACE_PINS_ARGS     = -exclude top:* -exclude right:* -exclude bottom:*
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(XENG_TOP)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PRE_TAPCELL_TCL     = $(XENG_TOP)/keepout.tcl
+
+# Power grid
+export PDN_TCL             = $(XENG_TOP)/pdn.tcl
+export POST_PDN_TCL        = $(XENG_TOP)/supply.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY       = 0.40
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+export PRE_CTS_TCL            = $(XENG_TOP)/clock.tcl
+export POST_CTS_TCL           = $(XENG_TOP)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1
+
+endif
