@@ -130,8 +130,10 @@ number.
 A new ``rx_sop`` always ends the packet before it. A packet is judged as
 follows, and each outcome updates the counters of section 6.
 
-* Header with a sync field other than 0xA7: the packet is ignored (MALFORMED).
-* Header while ``CTRL.rx_enable`` is 0: the packet is ignored and not counted.
+* Header with a sync field other than 0xA7: the packet is ignored (MALFORMED),
+  whatever ``CTRL.rx_enable`` is.
+* Valid header while ``CTRL.rx_enable`` is 0: the packet is ignored and not
+  counted.
 * Group-0 packet: at its first row (after its second payload word) it takes a
   set. A set that holds part of a block (section 5.2) is discarded
   (DISCARDS) and reused. Otherwise a free set is taken, set 0 when both are
@@ -148,7 +150,8 @@ follows, and each outcome updates the counters of section 6.
   group-0 packet takes its partner with it.
 * Payload words after the 1,024th and before the next ``rx_sop`` are ignored,
   and the packet counts once as MALFORMED. Its 1,024 words stand.
-* Payload words that belong to no accepted packet are ignored.
+* Payload words that belong to no accepted packet are ignored. A packet that
+  is dropped (ORPHANS, OVERRUNS) or ignored is not judged short or long.
 
 The sequence check starts afresh after a core reset and after ``tu_sync``. The
 first group-0 packet that takes a set then sets the expected number to its own
@@ -298,7 +301,8 @@ data word.
 is filling (DISCARDS), ends the packet in progress (its remaining words are
 ignored, and it is not counted as MALFORMED), and restarts the sequence check.
 Full sets, reads and frames in progress are not affected. The next packet with
-a valid header is judged normally.
+a valid header is judged normally. A receive word in the same cycle as
+``tu_sync`` is taken after it.
 
 6 Registers
 ===========

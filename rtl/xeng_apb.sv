@@ -1,0 +1,140 @@
+// ---------------------------------------------------------------------------
+// xeng_apb.sv: APB register port on pclk
+// ---------------------------------------------------------------------------
+module xeng_apb (
+  input  logic        pclk,
+  input  logic        rst_n,
+  input  logic        core_run,
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        rx_enable,
+  output logic        request,
+  output logic [2:0]  register_index,
+  input  logic        acknowledge,
+  input  logic [31:0] snapshot
+);
+
+  localparam logic [31:0] BLOCK_ID = 32'h5845_4E47;
+
+  // -------------------------------------------------------------------------
+  // Core reset flag
+  // -------------------------------------------------------------------------
+  logic [1:0] core_run_delay;
+  logic       core_in_reset;
+
+  always_ff @(posedge pclk) begin
+    core_run_delay <= {core_run_delay[0], core_run};
+  end
+
+  assign core_in_reset = ~core_run_delay[1];
+
+  // -------------------------------------------------------------------------
+  // Address decode
+  // -------------------------------------------------------------------------
+  logic [9:0]  word_address;
+  logic        select_id;
+  logic        select_ctrl;
+  logic        select_state;
+  logic        select_status;
+  logic        select_counter;
+  logic        select_core;
+  logic [31:0] local_data;
+
+  assign word_address   = apb_paddr[11:2];
+  assign select_id      = word_address == 10'h000;
+  assign select_ctrl    = word_address == 10'h001;
+  assign select_state   = word_address == 10'h002;
+  assign select_status  = word_address == 10'h004;
+  assign select_counter = (word_address[9:3] == 7'h01) & (word_address[2:0] != 3'd7);
+  assign select_core    = select_status | select_counter;
+
+  always_comb begin
+    if (select_id) begin
+      local_data = BLOCK_ID;
+    end else if (select_ctrl) begin
+      local_data = {31'd0, rx_enable};
+    end else if (select_state) begin
+      local_data = {31'd0, core_in_reset};
+    end else begin
+      local_data = 32'd0;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Transfers
+  // -------------------------------------------------------------------------
+  // A transfer starts on the first edge that sees it selected, in its setup
+  // phase or, just after a reset, in its access phase.
+  logic acknowledge_sync;
+  logic waiting;
+  logic start;
+
+  xeng_sync u_acknowledge_sync (
+    .clk      (pclk),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_sync)
+  );
+
+  assign start = apb_psel & ~waiting & ~apb_pready;
+
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      apb_pready  <= 1'b0;
+      apb_pslverr <= 1'b0;
+      apb_prdata  <= 32'd0;
+      waiting     <= 1'b0;
+      request     <= 1'b0;
+      rx_enable   <= 1'b1;
+    end else begin
+      if (apb_psel & apb_penable) begin
+        apb_pready <= 1'b0;
+      end
+      if (start) begin
+        if (apb_pwrite) begin
+          apb_pready  <= 1'b1;
+          apb_pslverr <= ~select_ctrl;
+          apb_prdata  <= 32'd0;
+          if (select_ctrl) begin
+            rx_enable <= apb_pwdata[0];
+          end
+        end else if (select_core & ~core_in_reset) begin
+          waiting <= 1'b1;
+        end else begin
+          apb_pready  <= 1'b1;
+          apb_pslverr <= ~(select_id | select_ctrl | select_state);
+          apb_prdata  <= local_data;
+        end
+      end else if (waiting) begin
+        // The core reset withdraws the request, so a core in reset never answers
+        if (core_in_reset) begin
+          waiting     <= 1'b0;
+          request     <= 1'b0;
+          apb_pready  <= 1'b1;
+          apb_pslverr <= 1'b1;
+          apb_prdata  <= 32'd0;
+        end else if (request & acknowledge_sync) begin
+          waiting     <= 1'b0;
+          request     <= 1'b0;
+          apb_pready  <= 1'b1;
+          apb_pslverr <= 1'b0;
+          apb_prdata  <= snapshot;
+        end else if (~request & ~acknowledge_sync) begin
+          request <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (start) begin
+      register_index <= select_status ? 3'd0 : word_address[2:0] + 3'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,30 @@
+// ---------------------------------------------------------------------------
+// xeng_ct_bank.sv: corner-turn bank, one 256x128 macro
+// ---------------------------------------------------------------------------
+module xeng_ct_bank (
+  input  logic         clk,
+  input  logic         read_enable,
+  input  logic [7:0]   read_address,
+  input  logic         write_enable,
+  input  logic [7:0]   write_address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  logic       chip_enable;
+  logic [7:0] address;
+
+  // Single port shared by the writer and the reader
+  assign chip_enable = read_enable | write_enable;
+  assign address     = write_enable ? write_address : read_address;
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

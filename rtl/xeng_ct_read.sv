@@ -1,0 +1,225 @@
+// ---------------------------------------------------------------------------
+// xeng_ct_read.sv: corner-turn read schedule and sample buses
+// ---------------------------------------------------------------------------
+module xeng_ct_read (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     full_valid,
+  input  logic                     full_set,
+  input  logic [1:0][15:0]         set_seq,
+  output logic                     read_take,
+  output logic                     read_release,
+  output logic                     read_set,
+  output logic [1:0]               bank_read_enable,
+  output logic [7:0]               bank_read_address,
+  input  logic [1:0][3:0][127:0]   bank_read_data,
+  output logic                     header_push,
+  output logic                     header_push_round,
+  output logic [15:0]              header_push_seq,
+  output logic [3:0]               smp_valid,
+  output logic [3:0]               smp_sof,
+  output logic [3:0][63:0]         smp_data
+);
+
+  localparam logic [5:0] SLOT_LAST = 6'd39;
+
+  // -------------------------------------------------------------------------
+  // Slot counter
+  // -------------------------------------------------------------------------
+  logic [5:0] slot_count;
+  logic       slot_last;
+
+  assign slot_last = slot_count == SLOT_LAST;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || slot_last) begin
+      slot_count <= 6'd0;
+    end else begin
+      slot_count <= slot_count + 6'd1;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Set being read
+  // -------------------------------------------------------------------------
+  logic       read_active;
+  logic [5:0] read_sample;
+  logic       read_round;
+  logic       sample_done;
+
+  // A full set is taken at the end of the slot before its first read
+  assign read_take    = slot_last & ~read_active & full_valid;
+  assign sample_done  = read_active & (slot_count == 6'd3);
+  assign read_release = sample_done & read_round & (read_sample == 6'd63);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      read_sample <= 6'd0;
+      read_round  <= 1'b0;
+    end else begin
+      if (read_take) begin
+        read_active <= 1'b1;
+      end else if (read_release) begin
+        read_active <= 1'b0;
+      end
+      if (sample_done) begin
+        {read_round, read_sample} <= {read_round, read_sample} + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_take) begin
+      read_set <= full_set;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Issue: bank read enables in slot cycles 0 to 3
+  // -------------------------------------------------------------------------
+  // Beat j reads row g = j[1], half w = j[0]. In one cycle all four banks of
+  // the set read address {g, t, r}, and partition p takes bank (p + t + 2g) mod 4.
+  logic       issue_next;
+  logic       issue_set_next;
+  logic [1:0] issue_beat_next;
+  logic       issue_sof;
+  logic       issue_half;
+  logic [1:0] issue_rotation;
+
+  assign issue_next      = (slot_last & (read_active | full_valid)) | (read_active & (slot_count < 6'd3));
+  assign issue_set_next  = read_active ? read_set : full_set;
+  assign issue_beat_next = slot_last ? 2'd0 : slot_count[1:0] + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_read_enable <= 2'b00;
+      issue_sof        <= 1'b0;
+    end else begin
+      bank_read_enable <= {issue_next & issue_set_next, issue_next & ~issue_set_next};
+      issue_sof        <= issue_next & (read_sample == 6'd0) & (issue_beat_next == 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_read_address <= {issue_beat_next[1], read_sample, read_round};
+    issue_half        <= issue_beat_next[0];
+    issue_rotation    <= read_sample[1:0] + {issue_beat_next[1], 1'b0};
+    header_push_round <= read_round;
+    header_push_seq   <= set_seq[issue_set_next];
+  end
+
+  // Each round announces its frame header with its first read
+  assign header_push = issue_sof;
+
+  // -------------------------------------------------------------------------
+  // Read cycle: half select and rotation to partition order
+  // -------------------------------------------------------------------------
+  // The selects are registered one-hot and copied per bank and per
+  // partition, so each copy drives 64 bits. A bank not read in the previous
+  // cycle is never selected, since its output is unknown.
+  logic                  read_valid;
+  logic                  read_sof;
+  logic [3:0][3:0]       half_select;
+  logic [3:0][3:0]       rotate_select;
+  logic [3:0][63:0]      bank_half;
+  logic [3:0][63:0]      rotate_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid    <= 1'b0;
+      read_sof      <= 1'b0;
+      half_select   <= '0;
+      rotate_select <= '0;
+    end else begin
+      read_valid <= |bank_read_enable;
+      read_sof   <= issue_sof;
+      for (int bank = 0; bank < 4; bank++) begin
+        half_select[bank] <= {bank_read_enable[1] & issue_half, bank_read_enable[1] & ~issue_half,
+                              bank_read_enable[0] & issue_half, bank_read_enable[0] & ~issue_half};
+      end
+      for (int partition = 0; partition < 4; partition++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          rotate_select[partition][bank] <= bank[1:0] == partition[1:0] + issue_rotation;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_half[bank] = ({64{half_select[bank][0]}} & bank_read_data[0][bank][63:0])
+                      | ({64{half_select[bank][1]}} & bank_read_data[0][bank][127:64])
+                      | ({64{half_select[bank][2]}} & bank_read_data[1][bank][63:0])
+                      | ({64{half_select[bank][3]}} & bank_read_data[1][bank][127:64]);
+    end
+  end
+
+  always_comb begin
+    for (int partition = 0; partition < 4; partition++) begin
+      rotate_next[partition] = '0;
+      for (int bank = 0; bank < 4; bank++) begin
+        rotate_next[partition] = rotate_next[partition] | ({64{rotate_select[partition][bank]}} & bank_half[bank]);
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Rotation register beside the banks
+  // -------------------------------------------------------------------------
+  logic             rotate_valid;
+  logic             rotate_sof;
+  logic             rotate_clk;
+  logic [3:0][63:0] rotate_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_valid <= 1'b0;
+      rotate_sof   <= 1'b0;
+    end else begin
+      rotate_valid <= read_valid;
+      rotate_sof   <= read_sof;
+    end
+  end
+
+  xeng_clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
+  );
+
+  always_ff @(posedge rotate_clk) begin
+    rotate_data <= rotate_next;
+  end
+
+  // -------------------------------------------------------------------------
+  // Wire stage toward each partition
+  // -------------------------------------------------------------------------
+  for (genvar partition = 0; partition < 4; partition++) begin : gen_partition
+    logic wire_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        smp_valid[partition] <= 1'b0;
+        smp_sof[partition]   <= 1'b0;
+      end else begin
+        smp_valid[partition] <= rotate_valid;
+        smp_sof[partition]   <= rotate_sof;
+      end
+    end
+
+    xeng_clock_gate u_wire_gate (
+      .clk         (clk),
+      .enable      (rotate_valid),
+      .test_enable (scan_en),
+      .gated_clk   (wire_clk)
+    );
+
+    always_ff @(posedge wire_clk) begin
+      smp_data[partition] <= rotate_data[partition];
+    end
+  end
+
+endmodule
