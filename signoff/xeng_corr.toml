@@ -1,0 +1,49 @@
+# ---------------------------------------------------------------------------
+# xeng_corr.toml: sign-off configuration of the correlation partition
+# ---------------------------------------------------------------------------
+include = "signoff/xeng_corr.limits.toml"
+design  = "designs/xeng_corr.json"
+
+# Function
+[[macro]]
+name  = "fakeregfile_128x64"
+lib   = "views/fakeregfile_128x64.lib"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "serdes_x4"
+model = ["tb/xeng_phy_pkg.sv", "sim/serdes_x4.sv"]
+
+# Layout
+[files]
+synth = "build/corr-flow/xeng_corr_synth.v"
+def   = "build/corr-flow/results/asap7/xeng_corr/base/6_final.def"
+gds   = "build/corr-flow/results/asap7/xeng_corr/base/6_final.gds"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Timing
+[[mode]]
+name = "func"
+sdc  = ["constraints/xeng_corr/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xeng_corr/shift.sdc"]
+
+# Port budgets: 60% of the period on the top's side of every port, each
+# port driven by a buffer of the top and loading one register there
+[[timing.port]]
+name       = "*"
+input_pct  = [0, 60]
+output_pct = [0, 60]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4

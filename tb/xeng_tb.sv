@@ -1,0 +1,1088 @@
+// ---------------------------------------------------------------------------
+// xeng_tb.sv: self-checking top-level testbench
+// ---------------------------------------------------------------------------
+module xeng_tb;
+
+  import xeng_phy_pkg::*;
+  import xeng_ref_pkg::*;
+
+  // ===========================================================================
+  // Register map
+  // ===========================================================================
+  localparam logic [11:0] ADDR_ID     = 12'h000;
+  localparam logic [11:0] ADDR_CTRL   = 12'h004;
+  localparam logic [11:0] ADDR_STATE  = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h010;
+  localparam logic [31:0] ID_VALUE    = 32'h5845_4E47;
+
+  localparam int APB_WAIT_LIMIT = 64;
+
+  // ===========================================================================
+  // Clocks and resets
+  // ===========================================================================
+  real    period_ns;
+  real    clk_high_ns;
+  real    clk_low_ns;
+  logic   clk     = 1'b0;
+  logic   pclk    = 1'b0;
+  logic   rst_n   = 1'b1;
+  logic   presetn = 1'b1;
+  longint pclk_edges = 0;
+
+  initial begin
+    period_ns = 0.941;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_low_ns  = period_ns - clk_high_ns;
+    #0.2;
+    forever begin
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+      #(clk_low_ns);
+    end
+  end
+
+  // pclk is offset so that its edges rarely meet those of clk
+  initial begin
+    #2.3;
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #5.0;
+    end
+  end
+
+  always @(posedge pclk)
+    pclk_edges <= pclk_edges + 1;
+
+  // ===========================================================================
+  // Design under test
+  // ===========================================================================
+  logic        apb_psel    = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite  = 1'b0;
+  logic [11:0] apb_paddr   = '0;
+  logic [31:0] apb_pwdata  = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        tu_sync;
+  logic        scan_mode = 1'b0;
+  logic [19:0] scan_out;
+
+  assign tu_sync = sync_out;
+
+  xeng_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .tu_sync     (tu_sync),
+    .scan_en     (1'b0),
+    .scan_mode   (scan_mode),
+    .scan_in     (20'd0),
+    .scan_out    (scan_out)
+  );
+
+  // ===========================================================================
+  // Reference model feed
+  // ===========================================================================
+  xeng_reference model  = new();
+  xeng_stream    stream = new();
+
+  bit     core_held        = 1'b1;
+  longint accept_from_edge = 0;
+  longint release_edge     = 0;
+  longint fall_edge        = 0;
+  longint fall_pclk_edge   = 0;
+
+  function automatic void service();
+    rx_launch_t launch;
+    while (rx_log.size() > 0) begin
+      launch = rx_log.pop_front();
+      if (core_held || launch.edge_index < accept_from_edge)
+        continue;
+      model.receive_word(launch.line, launch.edge_index);
+      if (launch.line.sync)
+        model.receive_sync(launch.edge_index);
+    end
+    while (tx_log.size() > 0)
+      model.transmit_word(tx_log.pop_front());
+  endfunction
+
+  always @(negedge clk)
+    service();
+
+  // rst_n falls at a falling clk edge
+  task automatic core_reset_assert();
+    @(negedge clk);
+    service();
+    rst_n          = 1'b0;
+    core_held      = 1'b1;
+    fall_edge      = edge_count;
+    fall_pclk_edge = pclk_edges;
+    model.receive_reset();
+    model.transmit_core_reset(edge_count);
+  endtask
+
+  // Called at a falling clk edge: edge 1 is the next rising edge
+  function automatic void core_reset_release_now();
+    service();
+    rst_n            = 1'b1;
+    core_held        = 1'b0;
+    release_edge     = edge_count;
+    accept_from_edge = edge_count + 3;
+    model.transmit_core_release();
+  endfunction
+
+  // ===========================================================================
+  // APB master and checks
+  // ===========================================================================
+  bit     apb_in_access = 1'b0;
+  longint apb_done_pclk = 0;
+
+  // pready is low while the APB logic is in reset
+  int apb_reset_edges = 0;
+  always @(posedge pclk)
+    apb_reset_edges <= presetn ? 0 : apb_reset_edges + 1;
+  always @(negedge pclk)
+    if (!presetn && apb_reset_edges >= 2 && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready high at %0t while presetn is low", $time));
+
+  // Signals change 1 ns after a rising edge, so the design never samples
+  // them in the step in which they change. The setup phase starts at once.
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error, output int waits,
+                              output bit aborted);
+    rdata       = '0;
+    error       = 1'b0;
+    waits       = 0;
+    aborted     = 1'b0;
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? wdata : $urandom;
+    @(posedge pclk);
+    #1.0;
+    apb_penable   = 1'b1;
+    apb_in_access = 1'b1;
+    forever begin
+      @(negedge pclk);
+      if (!presetn) begin
+        aborted       = 1'b1;
+        apb_in_access = 1'b0;
+        return;
+      end
+      if (apb_pready === 1'b1) begin
+        apb_done_pclk = pclk_edges + 1;
+        rdata         = apb_prdata;
+        error         = apb_pslverr;
+        @(posedge pclk);
+        #1.0;
+        apb_psel      = 1'b0;
+        apb_penable   = 1'b0;
+        apb_in_access = 1'b0;
+        return;
+      end
+      waits++;
+      if (waits > APB_WAIT_LIMIT)
+        fail($sformatf("apb_pready not seen within %0d wait states (address %03h)", APB_WAIT_LIMIT, address));
+      @(posedge pclk);
+    end
+  endtask
+
+  // One process runs every transfer, so the transfer code exists once
+  logic        request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_wdata;
+  bit          request_at_edge;
+  int          requests_made   = 0;
+  int          requests_served = 0;
+  logic [31:0] reply_rdata;
+  bit          reply_error;
+  int          reply_waits;
+  bit          reply_aborted;
+
+  initial
+    forever begin
+      wait (requests_made != requests_served);
+      if (request_at_edge) begin
+        @(posedge pclk);
+        #1.0;
+      end
+      apb_transfer(request_write, request_address, request_wdata,
+                   reply_rdata, reply_error, reply_waits, reply_aborted);
+      requests_served = requests_made;
+    end
+
+  // With at_edge set the setup phase starts 1 ns after the next rising edge
+  task automatic apb_call(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          input bit at_edge, output logic [31:0] rdata, output bit error,
+                          output int waits, output bit aborted);
+    request_write   = write;
+    request_address = address;
+    request_wdata   = wdata;
+    request_at_edge = at_edge;
+    requests_made++;
+    wait (requests_served == requests_made);
+    rdata   = reply_rdata;
+    error   = reply_error;
+    waits   = reply_waits;
+    aborted = reply_aborted;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata,
+                          output bit error, output int waits);
+    bit aborted;
+    apb_call(1'b0, address, '0, 1'b1, rdata, error, waits, aborted);
+    if (aborted)
+      fail($sformatf("read of %03h cut by presetn", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata,
+                           output bit error, output int waits);
+    logic [31:0] unused;
+    bit          aborted;
+    apb_call(1'b1, address, wdata, 1'b1, unused, error, waits, aborted);
+    if (aborted)
+      fail($sformatf("write of %03h cut by presetn", address));
+  endtask
+
+  // Registers in the pclk domain answer with no wait state. A wait state is
+  // reported at the end of the run, so the rest of the run still checks.
+  string wait_fault = "";
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected,
+                             input bit expect_error, input bit no_wait, input string what);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    apb_read(address, data, error, waits);
+    if (data !== expected || error !== expect_error)
+      fail($sformatf("%s: read of %03h returned %08h pslverr %0b, expected %08h pslverr %0b",
+                     what, address, data, error, expected, expect_error));
+    if (no_wait && waits != 0 && wait_fault == "")
+      wait_fault = $sformatf("%s: read of %03h took %0d wait states, expected none", what, address, waits);
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] wdata,
+                              input bit expect_error, input string what);
+    bit error;
+    int waits;
+    apb_write(address, wdata, error, waits);
+    if (error !== expect_error)
+      fail($sformatf("%s: write of %08h to %03h ended with pslverr %0b, expected %0b",
+                     what, wdata, address, error, expect_error));
+  endtask
+
+  // A snapshot is taken somewhere in the access, a few cycles behind the port
+  function automatic void check_live_value(int index, logic [31:0] data, longint first_edge,
+                                           longint last_edge, string what);
+    int low  = model.count_at(index, first_edge - 100);
+    int high = model.count_at(index, last_edge + 80);
+    if (data < low || data > high)
+      fail($sformatf("%s: %s read %0d, expected %0d to %0d", what, counter_name(index), data, low, high));
+  endfunction
+
+  task automatic check_counter_live(int index, string what);
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    longint      first_edge = edge_count;
+    longint      last_edge;
+    apb_read(counter_address(index), data, error, waits);
+    last_edge = edge_count;
+    if (error)
+      fail($sformatf("%s: read of %s ended with pslverr", what, counter_name(index)));
+    repeat (80) @(negedge clk);
+    check_live_value(index, data, first_edge, last_edge, what);
+  endtask
+
+  task automatic check_counters_final(string what);
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      expect_read(counter_address(i), 32'(model.count[i]), 1'b0, 1'b0, $sformatf("%s %s", what, counter_name(i)));
+    expect_read(ADDR_STATUS, 32'h0, 1'b0, 1'b0, $sformatf("%s STATUS", what));
+  endtask
+
+  function automatic void expect_counts(int blocks, int overruns, int orphans, int malformed,
+                                        int discards, int seq_gaps);
+    int expected [NUM_COUNTERS];
+    expected = '{blocks, 2 * blocks, overruns, orphans, malformed, discards, seq_gaps};
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      if (model.count[i] != expected[i])
+        fail($sformatf("bench: reference %s is %0d, the stimulus was built for %0d",
+                       counter_name(i), model.count[i], expected[i]));
+  endfunction
+
+  task automatic wait_core_ready();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    for (int i = 0; i < 100; i++) begin
+      apb_read(ADDR_STATE, data, error, waits);
+      if (error)
+        fail("STATE read ended with pslverr");
+      if (data[0] == 1'b0)
+        return;
+    end
+    fail("STATE.core_in_reset still 1 after 100 reads");
+  endtask
+
+  // ===========================================================================
+  // Waiting
+  // ===========================================================================
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_headers(int headers);
+    while (model.header_edges.size() < headers)
+      @(negedge clk);
+  endtask
+
+  task automatic wait_stream_sent();
+    while (pending_lines() > 0)
+      @(negedge clk);
+  endtask
+
+  // Every expected frame out, then a quiet spell in which no frame may start
+  task automatic wait_frames_done(int timeout_cycles, int quiet_cycles = 2000);
+    int cycles = 0;
+    wait_stream_sent();
+    @(negedge clk);
+    while (model.frames_pending() > 0 || model.tx_in_frame) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > timeout_cycles)
+        fail($sformatf("%0d expected frames still missing after %0d cycles", model.frames_pending(), cycles));
+    end
+    wait_cycles(quiet_cycles);
+    if (model.tx_in_frame || model.frames_pending() > 0)
+      fail("a frame started after the last expected one");
+  endtask
+
+  // ===========================================================================
+  // Start-up
+  // ===========================================================================
+  task automatic apb_reset_release_only();
+    model.receive_reset();
+    model.scoreboard_reset();
+    #0.1;
+    rst_n     = 1'b0;
+    presetn   = 1'b0;
+    core_held = 1'b1;
+    model.transmit_core_reset(edge_count);
+    repeat (3) @(posedge pclk);
+    #2.0;
+    presetn = 1'b1;
+    repeat (2) @(posedge pclk);
+  endtask
+
+  task automatic start_up();
+    apb_reset_release_only();
+    @(negedge clk);
+    core_reset_release_now();
+  endtask
+
+  // ===========================================================================
+  // test=workload: full rate random blocks and the throughput figure
+  // ===========================================================================
+  localparam int WORKLOAD_BLOCKS = 12;
+  localparam int WINDOW_FIRST    = 2;
+  localparam int WINDOW_BLOCKS   = 8;
+
+  bit traffic_done = 1'b0;
+  bit reader_done  = 1'b0;
+
+  task automatic run_workload();
+    logic [15:0] seq = 16'hFFFA;
+    longint      cycles;
+    real         msps;
+
+    start_up();
+    wait_core_ready();
+
+    // Sequence numbers wrap inside the run
+    for (int b = 0; b < WORKLOAD_BLOCKS; b++) begin
+      stream.random_block();
+      stream.put_block(seq + 16'(b));
+    end
+
+    fork
+      begin
+        while (!traffic_done) begin
+          check_counter_live($urandom_range(NUM_COUNTERS - 1), "workload live");
+          repeat (200) @(posedge pclk);
+        end
+        reader_done = 1'b1;
+      end
+    join_none
+
+    wait_frames_done(20000);
+    traffic_done = 1'b1;
+    while (!reader_done)
+      @(negedge clk);
+    expect_counts(WORKLOAD_BLOCKS, 0, 0, 0, 0, 0);
+
+    // Eight blocks repeat the phase of the input against the slot counter
+    cycles = model.header_edges[2 * (WINDOW_FIRST + WINDOW_BLOCKS)] - model.header_edges[2 * WINDOW_FIRST];
+    msps   = real'(2 * WINDOW_BLOCKS * 256) * 1000.0 / (real'(cycles) * period_ns);
+    $display("workload: %0d frames between the headers at edges %0d and %0d",
+             2 * WINDOW_BLOCKS, model.header_edges[2 * WINDOW_FIRST], model.header_edges[2 * (WINDOW_FIRST + WINDOW_BLOCKS)]);
+    $display("FIGURE throughput_msps %.2f", msps);
+    if (msps < 106.0)
+      fail($sformatf("throughput %.2f Msamples/s is under 106.0", msps));
+
+    wait_cycles(400);
+    check_counters_final("workload");
+  endtask
+
+  // ===========================================================================
+  // test=core_reset: rst_n alone in mid-traffic
+  // ===========================================================================
+  task automatic run_core_reset();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    longint      done_pclk;
+    bit          pending_done;
+    rx_line_t    line;
+
+    start_up();
+    wait_core_ready();
+    for (int b = 0; b < 4; b++) begin
+      stream.random_block();
+      stream.put_block(16'd100 + 16'(b));
+    end
+
+    // Mid-frame of seq 101 round 0, with seq 102 filling
+    wait_headers(3);
+    wait_cycles(300);
+
+    // A counter read pending when rst_n falls
+    pending_done = 1'b0;
+    fork
+      begin
+        apb_call(1'b0, counter_address(BLOCKS), '0, 1'b1, data, error, waits, aborted);
+        pending_done = 1'b1;
+      end
+    join_none
+    while (!apb_in_access)
+      @(negedge clk);
+    wait_cycles(3);
+    core_reset_assert();
+    if (!model.tx_in_frame)
+      fail("bench: no frame in progress when rst_n fell");
+    while (!pending_done)
+      @(negedge clk);
+    done_pclk = apb_done_pclk;
+    $display("core_reset: read pending at rst_n fall ended %0d pclk edges later, data %0d pslverr %0b",
+             done_pclk - fall_pclk_edge, data, error);
+    if (done_pclk - fall_pclk_edge > 3) begin
+      if (!error || data !== 32'h0)
+        fail($sformatf("read pending at rst_n fall ended %0d pclk edges later with %08h pslverr %0b, expected pslverr and 0",
+                       done_pclk - fall_pclk_edge, data, error));
+    end else if (!error && data != 32'd2)
+      fail($sformatf("read ending just after rst_n fell returned %0d, expected 2 or pslverr", data));
+
+    // Core-domain accesses end at once with an error
+    repeat (6) @(posedge pclk);
+    expect_read(ADDR_STATE, 32'h1, 1'b0, 1'b0, "core reset STATE");
+    expect_read(counter_address(BLOCKS), 32'h0, 1'b1, 1'b1, "core reset BLOCKS");
+    expect_read(counter_address(FRAMES), 32'h0, 1'b1, 1'b1, "core reset FRAMES");
+    expect_read(ADDR_STATUS, 32'h0, 1'b1, 1'b1, "core reset STATUS");
+    expect_write(counter_address(BLOCKS), 32'h5, 1'b1, "core reset BLOCKS");
+    expect_read(ADDR_CTRL, 32'h1, 1'b0, 1'b0, "core reset CTRL");
+
+    // Idle lines ahead of the release
+    while (edge_count - fall_edge < 600)
+      @(negedge clk);
+    rx_queue.delete();
+    stream.idle_noise = 1'b0;
+    stream.put_idle(12);
+    stream.idle_noise = 1'b1;
+    wait_stream_sent();
+    @(negedge clk);
+
+    // Edge 2 carries a header that must be ignored, edge 3 the first packet
+    stream.random_block();
+    stream.push('0);
+    line       = '0;
+    line.valid = 1'b1;
+    line.sop   = 1'b1;
+    line.data  = stream.header_word(1'b0, 16'h0BAD);
+    stream.push(line);
+    line.data  = stream.header_word(1'b0, 16'd200);
+    stream.push(line);
+    stream.idle_noise = 1'b0;
+    stream.put_idle(3);
+    stream.idle_noise = 1'b1;
+    stream.pattern_phase = 0;
+    stream.put_body(1'b0, 1024);
+    stream.put_packet(1'b1, 16'd200);
+    core_reset_release_now();
+    for (int b = 1; b < 3; b++) begin
+      stream.random_block();
+      stream.put_block(16'd200 + 16'(b));
+    end
+
+    // Counters read their reset value in the access after STATE clears
+    wait_core_ready();
+    expect_read(counter_address(BLOCKS), 32'h0, 1'b0, 1'b0, "first read after core reset");
+    expect_read(counter_address(MALFORMED), 32'h0, 1'b0, 1'b0, "second read after core reset");
+
+    wait_frames_done(20000);
+    expect_counts(3, 0, 0, 0, 0, 0);
+    check_counters_final("core reset");
+  endtask
+
+  // ===========================================================================
+  // test=apb_reset: presetn alone in mid-traffic
+  // ===========================================================================
+  task automatic run_apb_reset();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    bit          pending_done;
+    longint      first_edge;
+
+    start_up();
+    wait_core_ready();
+    for (int b = 0; b < 4; b++) begin
+      stream.random_block();
+      stream.put_block(16'd300 + 16'(b));
+    end
+    wait_headers(2);
+    wait_cycles(200);
+
+    // presetn falls in the wait states of a counter read
+    pending_done = 1'b0;
+    fork
+      begin
+        apb_call(1'b0, counter_address(FRAMES), '0, 1'b1, data, error, waits, aborted);
+        pending_done = 1'b1;
+      end
+    join_none
+    while (!apb_in_access)
+      @(negedge clk);
+    @(negedge pclk);
+    #2.0;
+    if (!apb_in_access)
+      fail("the counter read ended before presetn fell");
+    presetn     = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    while (!pending_done)
+      @(negedge clk);
+    if (!aborted)
+      fail("the counter read was not cut by presetn");
+    repeat (5) @(posedge pclk);
+
+    // Setup phase in the cycle in which presetn rises
+    #3.0;
+    presetn    = 1'b1;
+    first_edge = edge_count;
+    apb_call(1'b0, counter_address(BLOCKS), '0, 1'b0, data, error, waits, aborted);
+    if (aborted || error)
+      fail($sformatf("read set up as presetn rose ended with pslverr %0b aborted %0b", error, aborted));
+    repeat (80) @(negedge clk);
+    check_live_value(BLOCKS, data, first_edge, edge_count - 80, "read set up as presetn rose");
+
+    // Setup phase in the first full cycle after presetn rises
+    repeat (20) @(posedge pclk);
+    #4.0;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #6.0;
+    presetn = 1'b1;
+    first_edge = edge_count;
+    apb_call(1'b0, counter_address(FRAMES), '0, 1'b1, data, error, waits, aborted);
+    if (aborted || error)
+      fail($sformatf("read set up after presetn rose ended with pslverr %0b aborted %0b", error, aborted));
+    repeat (80) @(negedge clk);
+    check_live_value(FRAMES, data, first_edge, edge_count - 80, "read set up after presetn rose");
+
+    expect_read(ADDR_CTRL, 32'h1, 1'b0, 1'b0, "CTRL after APB reset");
+    expect_read(ADDR_ID, ID_VALUE, 1'b0, 1'b0, "ID after APB reset");
+    check_counter_live(BLOCKS, "after APB reset");
+
+    wait_frames_done(20000);
+    expect_counts(4, 0, 0, 0, 0, 0);
+    check_counters_final("APB reset");
+  endtask
+
+  // ===========================================================================
+  // test=sync: tu_sync inside packets, between them and during frames
+  // ===========================================================================
+  task automatic run_sync();
+    start_up();
+    wait_core_ready();
+    stream.pattern = "11000";
+
+    stream.random_block();
+    stream.put_block(16'd5);
+
+    // Inside a group-0 packet: its set is discarded and its partner orphaned
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd6, 1024, 300);
+    stream.put_packet(1'b1, 16'd6);
+    stream.put_idle(100);
+
+    // The sequence check restarts
+    stream.random_block();
+    stream.put_block(16'd100);
+    stream.random_block();
+    stream.put_block(16'd101);
+    stream.random_block();
+    stream.put_block(16'd103);
+
+    // Group 0 complete and waiting
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd104);
+    stream.put_idle(50);
+    stream.put_sync();
+    stream.put_packet(1'b1, 16'd104);
+
+    stream.random_block();
+    stream.put_block(16'd7);
+
+    // Inside a group-1 packet
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd8);
+    stream.put_packet(1'b1, 16'd8, 1024, 500);
+
+    // No set filling, a frame in progress
+    stream.random_block();
+    stream.put_block(16'd9);
+    stream.put_idle(3000);
+    stream.put_sync();
+    stream.random_block();
+    stream.put_block(16'd10);
+    stream.random_block();
+    stream.put_block(16'd11);
+
+    wait_frames_done(20000);
+    expect_counts(8, 0, 2, 0, 3, 1);
+    check_counters_final("sync");
+  endtask
+
+  // ===========================================================================
+  // test=apb: registers, errors and rx_enable
+  // ===========================================================================
+  task automatic run_apb();
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    logic [11:0] unmapped [7] = '{12'h00C, 12'h014, 12'h018, 12'h01C, 12'h03C, 12'h100, 12'hFFC};
+
+    apb_reset_release_only();
+
+    // Reset values with the core still in reset
+    expect_read(ADDR_ID, ID_VALUE, 1'b0, 1'b1, "reset ID");
+    expect_read(ADDR_CTRL, 32'h1, 1'b0, 1'b1, "reset CTRL");
+    expect_read(ADDR_STATE, 32'h1, 1'b0, 1'b1, "reset STATE");
+    expect_read(counter_address(BLOCKS), 32'h0, 1'b1, 1'b1, "BLOCKS in core reset");
+    @(negedge clk);
+    core_reset_release_now();
+    wait_core_ready();
+    check_counters_final("reset");
+
+    // Byte lanes are ignored
+    expect_read(12'h001, ID_VALUE, 1'b0, 1'b1, "ID at 001");
+    expect_read(12'h002, ID_VALUE, 1'b0, 1'b1, "ID at 002");
+    expect_read(12'h007, 32'h1, 1'b0, 1'b1, "CTRL at 007");
+    expect_read(12'h03B, 32'h0, 1'b0, 1'b0, "SEQ_GAPS at 03B");
+
+    // CTRL keeps bit 0 only
+    expect_write(ADDR_CTRL, 32'hFFFF_FFFE, 1'b0, "CTRL");
+    expect_read(ADDR_CTRL, 32'h0, 1'b0, 1'b1, "CTRL after writing FFFFFFFE");
+    expect_write(12'h006, 32'hFFFF_FFFF, 1'b0, "CTRL at 006");
+    expect_read(ADDR_CTRL, 32'h1, 1'b0, 1'b1, "CTRL after writing FFFFFFFF");
+
+    // Read-only registers
+    expect_write(ADDR_ID, 32'h0, 1'b1, "ID");
+    expect_write(ADDR_STATE, 32'h1, 1'b1, "STATE");
+    expect_write(ADDR_STATUS, 32'h7, 1'b1, "STATUS");
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      expect_write(counter_address(i), 32'hFFFF_FFFF, 1'b1, counter_name(i));
+    expect_read(ADDR_ID, ID_VALUE, 1'b0, 1'b1, "ID after a write");
+    expect_read(ADDR_STATE, 32'h0, 1'b0, 1'b1, "STATE after a write");
+    check_counters_final("after read-only writes");
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      expect_read(unmapped[i], 32'h0, 1'b1, 1'b0, "unmapped");
+      expect_write(unmapped[i], 32'h1, 1'b1, "unmapped");
+    end
+    expect_read(ADDR_CTRL, 32'h1, 1'b0, 1'b1, "CTRL after unmapped writes");
+
+    // APB reset returns CTRL to 1
+    expect_write(ADDR_CTRL, 32'h0, 1'b0, "CTRL");
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #5.0;
+    presetn = 1'b1;
+    expect_read(ADDR_CTRL, 32'h1, 1'b0, 1'b0, "CTRL after APB reset");
+
+    // Packets are ignored while rx_enable is 0
+    expect_write(ADDR_CTRL, 32'h0, 1'b0, "CTRL");
+    wait_cycles(20);
+    model.rx_enable = 1'b0;
+    stream.random_block();
+    stream.put_block(16'd1);
+    wait_stream_sent();
+    stream.put_idle(100);
+    wait_stream_sent();
+    for (int i = 0; i < NUM_COUNTERS; i++)
+      expect_read(counter_address(i), 32'h0, 1'b0, 1'b0, $sformatf("%s with rx_enable 0", counter_name(i)));
+
+    expect_write(ADDR_CTRL, 32'h1, 1'b0, "CTRL");
+    wait_cycles(20);
+    model.rx_enable = 1'b1;
+    stream.random_block();
+    stream.put_block(16'd2);
+    stream.random_block();
+    stream.put_block(16'd3);
+
+    // One set filling, no frame yet
+    wait_cycles(1500);
+    apb_read(ADDR_STATUS, data, error, waits);
+    if (error || !(data == 32'h1 || data == 32'h2))
+      fail($sformatf("STATUS while the first set fills read %08h pslverr %0b, expected one set not free", data, error));
+
+    // One set read, one filling, a frame in progress
+    wait_headers(1);
+    wait_cycles(200);
+    expect_read(ADDR_STATUS, 32'h7, 1'b0, 1'b0, "STATUS during a frame");
+
+    wait_frames_done(20000);
+
+    // rx_enable falls inside a packet, which still completes, and the next
+    // block is ignored without moving the expected sequence number
+    stream.random_block();
+    stream.put_block(16'd4);
+    while (pending_lines() > 1200)
+      @(negedge clk);
+    expect_write(ADDR_CTRL, 32'h0, 1'b0, "CTRL");
+    model.rx_enable = 1'b0;
+    stream.random_block();
+    stream.put_block(16'd5);
+    wait_stream_sent();
+    stream.put_idle(100);
+    wait_stream_sent();
+    expect_write(ADDR_CTRL, 32'h1, 1'b0, "CTRL");
+    wait_cycles(20);
+    model.rx_enable = 1'b1;
+    stream.random_block();
+    stream.put_block(16'd6);
+
+    wait_frames_done(20000);
+    expect_counts(4, 0, 0, 0, 0, 1);
+    check_counters_final("apb");
+  endtask
+
+  // ===========================================================================
+  // test=extremes: samples at the ends of their range
+  // ===========================================================================
+  task automatic run_extremes();
+    start_up();
+    wait_core_ready();
+    stream.pattern = "11000";
+
+    stream.constant_block(8'h88);
+    stream.put_block(16'd40);
+    stream.constant_block(8'h77);
+    stream.put_block(16'd41);
+    stream.corner_block(1'b0);
+    stream.put_block(16'd42);
+    stream.corner_block(1'b1);
+    stream.put_block(16'd43);
+
+    wait_frames_done(20000);
+    expect_counts(4, 0, 0, 0, 0, 0);
+    check_counters_final("extremes");
+  endtask
+
+  // ===========================================================================
+  // test=packets: bad, short, long and orphaned packets
+  // ===========================================================================
+  task automatic run_packets();
+    start_up();
+    wait_core_ready();
+
+    stream.random_block();
+    stream.put_block(16'd1);
+
+    // Bad sync
+    stream.put_packet(1'b0, 16'd2, 1024, -1, 8'h5A);
+
+    // Long group 1
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd2);
+    stream.put_packet(1'b1, 16'd2, 1030);
+
+    // Short group 0 takes its partner with it
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd3, 500);
+    stream.put_packet(1'b1, 16'd3);
+
+    // A second group 0 reuses the set of the first
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd4);
+    stream.random_block();
+    stream.put_block(16'd5);
+
+    // Group 1 with no group 0
+    stream.put_packet(1'b1, 16'd6);
+
+    // Sequence gap, then a group 1 of another number
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd9);
+    stream.put_packet(1'b1, 16'd8);
+    stream.put_packet(1'b1, 16'd9);
+
+    // Short group 1
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd10);
+    stream.put_packet(1'b1, 16'd10, 1000);
+    stream.random_block();
+    stream.put_block(16'd11);
+
+    // Long group 0
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd12, 1030);
+    stream.put_packet(1'b1, 16'd12);
+
+    // A bad header that cuts a packet short counts twice in one cycle
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd13, 700);
+    stream.put_packet(1'b0, 16'd13, 1024, -1, 8'h00);
+    stream.random_block();
+    stream.put_block(16'd14);
+
+    // A group 0 repeated with its own number replaces the first
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd15);
+    stream.random_block();
+    stream.put_block(16'd15);
+
+    // A group 0 cut before its first row takes no set, so the waiting one stays
+    stream.random_block();
+    stream.put_packet(1'b0, 16'd16);
+    stream.put_packet(1'b0, 16'd16, 1);
+    stream.put_packet(1'b1, 16'd16);
+
+    wait_frames_done(20000);
+    expect_counts(9, 0, 3, 8, 5, 2);
+    check_counters_final("packets");
+  endtask
+
+  // ===========================================================================
+  // test=scan_reset: scan_mode bypasses the reset synchronizers
+  // ===========================================================================
+  task automatic run_scan_reset();
+    scan_mode = 1'b1;
+    apb_reset_release_only();
+
+    // rst_n acts directly, so a header launched at edge 1 is received
+    @(negedge clk);
+    stream.random_block();
+    stream.pattern_phase = 0;
+    stream.put_block(16'd77);
+    core_reset_release_now();
+    accept_from_edge = release_edge + 1;
+
+    wait_core_ready();
+    wait_frames_done(20000);
+    expect_counts(1, 0, 0, 0, 0, 0);
+    check_counters_final("scan reset");
+  endtask
+
+  // ===========================================================================
+  // test=vectors: the reference model's cases
+  // ===========================================================================
+  task automatic run_vectors(string case_name);
+    string       folder = {"tests/cases/", case_name, "/"};
+    int          fd;
+    string       text;
+    int          fields;
+    int          valid;
+    int          sop;
+    int          sync;
+    int          idle;
+    logic [63:0] data;
+    string       name;
+    int          value;
+    rx_line_t    lines[$];
+    int          expected_count [NUM_COUNTERS];
+    bit          expected_seen  [NUM_COUNTERS];
+    int          frames;
+    int          cycles;
+    vector_word_t word;
+
+    start_up();
+    model.vectors_mode = 1'b1;
+    model.strict       = 1'b0;
+
+    // Stimulus
+    fd = $fopen({folder, "stimulus.txt"}, "r");
+    if (fd == 0)
+      fail({"cannot open ", folder, "stimulus.txt"});
+    while ($fgets(text, fd) > 0) begin
+      if (text.len() == 0 || text[0] == "#" || text[0] == "\n")
+        continue;
+      if (text[0] == "I") begin
+        if ($sscanf(text, "I %d", idle) != 1)
+          fail({"unreadable stimulus line: ", text});
+        repeat (idle)
+          lines.push_back('0);
+      end else begin
+        fields = $sscanf(text, "%d %d %h %d", valid, sop, data, sync);
+        if (fields != 4)
+          fail({"unreadable stimulus line: ", text});
+        lines.push_back('{valid: valid[0], sop: sop[0], sync: sync[0], data: data});
+      end
+    end
+    $fclose(fd);
+
+    // Expected transmit words
+    fd = $fopen({folder, "expected_frames.txt"}, "r");
+    if (fd == 0)
+      fail({"cannot open ", folder, "expected_frames.txt"});
+    frames = 0;
+    while ($fgets(text, fd) > 0) begin
+      if (text.len() == 0 || text[0] == "#" || text[0] == "\n")
+        continue;
+      if ($sscanf(text, "%d %h", sop, data) != 2)
+        fail({"unreadable expected frame line: ", text});
+      word.sop  = sop[0];
+      word.data = data;
+      model.vector_words.push_back(word);
+      if (sop[0])
+        frames++;
+    end
+    $fclose(fd);
+
+    // Expected counters
+    fd = $fopen({folder, "expected_counters.txt"}, "r");
+    if (fd == 0)
+      fail({"cannot open ", folder, "expected_counters.txt"});
+    foreach (expected_seen[i])
+      expected_seen[i] = 1'b0;
+    while ($fgets(text, fd) > 0) begin
+      if (text.len() == 0 || text[0] == "#" || text[0] == "\n")
+        continue;
+      if ($sscanf(text, "%s %d", name, value) != 2 || counter_index(name) < 0)
+        fail({"unreadable expected counter line: ", text});
+      expected_count[counter_index(name)] = value;
+      expected_seen[counter_index(name)]  = 1'b1;
+    end
+    $fclose(fd);
+    foreach (expected_seen[i])
+      if (!expected_seen[i])
+        fail({"expected_counters.txt has no ", counter_name(i)});
+    $display("vectors %s: %0d stimulus cycles, %0d transmit words in %0d frames",
+             case_name, lines.size(), model.vector_words.size(), frames);
+
+    // Line 0 is launched at the 20th rising edge with rst_n high
+    while (edge_count < release_edge + 19)
+      @(negedge clk);
+    foreach (lines[i])
+      push_line(lines[i]);
+    wait_stream_sent();
+
+    cycles = 0;
+    while (model.vector_index < model.vector_words.size()) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > frames * 3000 + 20000)
+        fail($sformatf("only %0d of %0d transmit words seen %0d cycles after the stream ended",
+                       model.vector_index, model.vector_words.size(), cycles));
+    end
+    wait_cycles(2000);
+    if (model.tx_in_frame)
+      fail("a frame is still open after the last expected word");
+
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
+      expect_read(counter_address(i), 32'(expected_count[i]), 1'b0, 1'b0,
+                  $sformatf("vectors %s %s", case_name, counter_name(i)));
+      if (model.count[i] != expected_count[i])
+        $display("NOTE bench reference gives %s %0d where the case expects %0d",
+                 counter_name(i), model.count[i], expected_count[i]);
+    end
+    if (model.notes > 0)
+      $display("NOTE bench reference met %0d set-release decisions it cannot resolve", model.notes);
+  endtask
+
+  // ===========================================================================
+  // Test selection and watchdog
+  // ===========================================================================
+  bit    test_done = 1'b0;
+  string test_name = "workload";
+  string case_name = "stream";
+
+  initial begin
+    real limit_us;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+
+    case (test_name)
+      "workload":   limit_us = 120.0;
+      "vectors":    limit_us = 400.0;
+      "sync":       limit_us = 120.0;
+      "packets":    limit_us = 120.0;
+      default:      limit_us = 80.0;
+    endcase
+
+    fork
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: test %s still running after %.0f us", test_name, limit_us));
+      end
+    join_none
+
+    case (test_name)
+      "workload":   run_workload();
+      "core_reset": run_core_reset();
+      "apb_reset":  run_apb_reset();
+      "sync":       run_sync();
+      "apb":        run_apb();
+      "extremes":   run_extremes();
+      "packets":    run_packets();
+      "scan_reset": run_scan_reset();
+      "vectors":    run_vectors(case_name);
+      default:      fail({"unknown test ", test_name});
+    endcase
+
+    if (wait_fault != "")
+      fail(wait_fault);
+    if (!failed)
+      $display("test %s passed at %0t", test_name, $time);
+    test_done = 1'b1;
+    $finish;
+  end
+
+  final
+    if (failed)
+      $display("BENCH FAIL %s", first_failure);
+    else if (!test_done)
+      $display("BENCH FAIL simulation ended before test %s finished", test_name);
+    else
+      $display("BENCH PASS");
+
+endmodule
