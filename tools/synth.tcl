@@ -2,8 +2,9 @@
 # synth.tcl: gatesyn synthesis of one level at the SS corner
 # ---------------------------------------------------------------------------
 # gatesyn tools/synth.tcl TOP NETLIST SDC REPORT SOURCES..; MACRO_LIBS,
-# SYNTH_RESETS, SYNTH_THREADS and SYNTH_BLACKBOXES (hardened blocks, whose
-# Liberty is among MACRO_LIBS) come from the environment.
+# SYNTH_RESETS, SYNTH_THREADS, SYNTH_BLACKBOXES (hardened blocks, whose
+# Liberty is among MACRO_LIBS) and SYNTH_STAGES (a folder for the inner stages
+# that guide eqcheck) come from the environment.
 
 lassign $argv top netlist sdc report
 set sources [lrange $argv 4 end]
@@ -41,7 +42,14 @@ if {[info exists ::env(SYNTH_BLACKBOXES)]} {
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort high
+# The inner stages only guide the equivalence proof; the netlist is the same
+# with or without them.
+set stages {}
+if {[info exists ::env(SYNTH_STAGES)] && $::env(SYNTH_STAGES) ne ""} {
+    file delete -force $::env(SYNTH_STAGES)
+    set stages [list -stages $::env(SYNTH_STAGES)]
+}
+synthesize -effort high {*}$stages
 report_results
 report_cell_usage > $report
 write_netlist $netlist
