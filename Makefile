@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 BUILD       ?= build
 PYTHON      ?= python3
 
-.PHONY: all ci model-test cases bench signoff clean
+.PHONY: all ci model-test cases bench function top-early-netlist signoff clean
 
 all: ci
 
@@ -23,9 +23,24 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Function checks on both levels
+FUNCTION_CHECKS ?= lock,design,bench,mutants,goals
+
 bench:
 	signoff run signoff/xeng_corr.toml --only lock,design,bench
 	signoff run signoff/xeng_top.toml --only lock,design,bench
+
+function:
+	signoff run signoff/xeng_corr.toml --only $(FUNCTION_CHECKS)
+	signoff run signoff/xeng_top.toml --only $(FUNCTION_CHECKS)
+
+# Constraints of the top against its synthesized netlist
+top-early-netlist: $(TOP_NETLIST)
+	signoff run signoff/xeng_top.toml --early $(TOP_NETLIST)
+
+# Continuous integration: function, the partition through global placement
+# with its hard-rule and floorplan checks, equivalence of that netlist, and
+# the constraints of both levels
+ci: model-test function corr-check corr-equiv corr-early top-early-netlist
 
 clean:
 	rm -rf $(BUILD)/*

@@ -18,21 +18,32 @@ views:
 CORR_BUILD    := $(CURDIR)/build/corr-flow
 CORR_RESULTS  := $(CORR_BUILD)/results/asap7/xeng_corr/base
 CORR_NETLIST  := $(CORR_BUILD)/xeng_corr_synth.v
+CORR_STAGES   := $(CORR_BUILD)/xeng_corr_stages
 CORR_DEF      := $(CORR_BUILD)/xeng_corr_placed.def
 CORR_VIEWS    := $(CURDIR)/views/fakeregfile_128x64.lib
 CORR_DESIGN   := $(wildcard designs/xeng_corr.json)
 CORR_SOURCES  := $(if $(CORR_DESIGN),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CORR_DESIGN)"))["files"]))'),$(wildcard rtl/*.sv))
-CORR_LAYOUT   := $(wildcard flow/xeng_corr/*) $(wildcard flow/*.tcl) $(wildcard constraints/xeng_corr/*.sdc)
+CORR_ABSTRACT := $(CORR_BUILD)/abstract
+include flow/xeng_corr/cells.mk
+CORR_LAYOUT   := flow/xeng_corr/config.mk flow/xeng_corr/cells.mk flow/xeng_corr/macros.tcl \
+                 flow/xeng_corr/pdn.tcl flow/xeng_corr/pins.tcl flow/scan_swap.tcl flow/scan_stitch.tcl \
+                 constraints/xeng_corr/layout.sdc constraints/xeng_corr/partition.sdc
+CORR_CLOCK    := flow/xeng_corr/clock.mk flow/xeng_corr/layer_rc.tcl flow/xeng_corr/clock_post.tcl
+CORR_ROUTE    := flow/xeng_corr/route.mk
 CORR_ORFS      = cd $(CORR_BUILD) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/xeng_corr/config.mk \
-                 WORK_HOME=$(CORR_BUILD) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" SYNTH_NETLIST_FILES=$(CORR_NETLIST)
+                 WORK_HOME=$(CORR_BUILD) DONT_USE_CELLS="$(CORR_DONT_USE)" SYNTH_NETLIST_FILES=$(CORR_NETLIST)
+CORR_SKIP      = -o $(CORR_RESULTS)/1_2_yosys.v -o $(CORR_RESULTS)/1_2_yosys.sdc
+CORR_LOGS     := $(CORR_BUILD)/logs/asap7/xeng_corr/base
 
-.PHONY: corr-synth corr-place corr-check corr-early
+.PHONY: corr-synth corr-place corr-check corr-check-bad corr-early corr-equiv corr-equiv-bad \
+        corr-cts corr-route corr-final corr-timing corr-abstract
 
 # Synthesis at SS, with the functional constraints
 corr-synth: $(CORR_NETLIST)
-$(CORR_NETLIST): $(CORR_DESIGN) $(CORR_SOURCES) $(wildcard constraints/xeng_corr/*.sdc) $(CORR_VIEWS) tools/synth.tcl
+$(CORR_NETLIST): $(CORR_DESIGN) $(CORR_SOURCES) constraints/xeng_corr/func.sdc constraints/xeng_corr/partition.sdc \
+                 $(CORR_VIEWS) tools/synth.tcl
 	mkdir -p $(@D)
-	$(call synthesize,xeng_corr,$@,constraints/xeng_corr/func.sdc,$(CORR_BUILD)/xeng_corr_synth.txt,$(CORR_SOURCES),$(CORR_VIEWS),rst_n)
+	$(call synthesize,xeng_corr,$@,constraints/xeng_corr/func.sdc,$(CORR_BUILD)/xeng_corr_synth.txt,$(CORR_SOURCES),$(CORR_VIEWS),rst_n,,$(CORR_STAGES))
 	tail -6 $(CORR_BUILD)/xeng_corr_synth.txt
 
 # Floorplan, scan swap, macros, grid and global placement with stitched chains.
@@ -43,18 +54,119 @@ $(CORR_RESULTS)/3_3_place_gp.odb: $(CORR_NETLIST) $(CORR_LAYOUT)
 	mkdir -p $(CORR_RESULTS)
 	cp $(CORR_NETLIST) $(CORR_RESULTS)/1_2_yosys.v
 	echo "source $(CURDIR)/constraints/xeng_corr/layout.sdc" > $(CORR_RESULTS)/1_2_yosys.sdc
-	$(CORR_ORFS) -o $(CORR_RESULTS)/1_2_yosys.v -o $(CORR_RESULTS)/1_2_yosys.sdc $@
+	$(CORR_ORFS) $(CORR_SKIP) $@
 
-# Hard rules on the placed database, its DEF and its worst paths
+# Hard rules on the placed database, its DEF and its worst paths, then the
+# floorplan and scan targets
 corr-check: $(CORR_DEF)
-$(CORR_DEF): $(CORR_RESULTS)/3_3_place_gp.odb flow/check_stage.tcl
+$(CORR_DEF): $(CORR_RESULTS)/3_3_place_gp.odb flow/check_stage.tcl flow/xeng_corr/check_floorplan.tcl
 	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_3_3 \
 	    CHECK_STAGE=3_3_place_gp CHECK_SDC=$(CURDIR)/constraints/xeng_corr/layout.sdc CHECK_PINS_INWARD=1 \
-	    CHECK_DEF=$@ CHECK_REPORT=$(CORR_BUILD)/xeng_corr_placed_timing.rpt
+	    CHECK_DEF=$@.tmp CHECK_REPORT=$(CORR_BUILD)/xeng_corr_placed_timing.rpt
+	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_3_3 \
+	    FLOORPLAN_INPUT=$(CORR_RESULTS)/3_3_place_gp.odb
+	mv $@.tmp $@
+
+# The floorplan check must fail on the placed DEF with one dump pin moved to
+# the south edge, the north-east macro mirrored and chain 0 cut at its first
+# flop.
+corr-check-bad: $(CORR_DEF)
+	sed -E -e '/^ *- dmp_data\[5\] \+ NET/,/PLACED/ s/PLACED \( ([0-9]+) [0-9]+ \) N/PLACED ( \1 42 ) S/' \
+	    -e 's/^( *- g_slice\\\[4\\\]\.u_slice\.u_ram\.u_macro fakeregfile_128x64 \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/\1 FN ;/' \
+	    -e '/^ *- scan_in_buffered_0 \(/ s/\( [^ ]+ SI \)//' \
+	    $(CORR_DEF) > $(CORR_BUILD)/xeng_corr_bad_floorplan.def
+	! ($(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_bad \
+	    FLOORPLAN_INPUT=$(CORR_BUILD)/xeng_corr_bad_floorplan.def)
+	for target in "pins on north edge" "macro orientation" "scan chains"; do \
+	    grep -q "^$$target  *FAIL" $(CORR_LOGS)/floorplan_bad.log || exit 1; \
+	done
 
 # Constraints of both modes against the placed design
 corr-early: $(CORR_DEF)
 	signoff run signoff/xeng_corr.toml --early $(CORR_DEF)
+
+# Equivalence of the placed, stitched netlist with the RTL, in functional
+# mode: scan_en is held at 0, and the scan outputs, which the RTL ties low,
+# are left out of both sides.
+CORR_EQ          := $(CURDIR)/build/corr-eq
+CORR_EQ_NETLIST  := $(CORR_EQ)/xeng_corr_placed.v
+CORR_EQ_COMPARE  := $(CORR_EQ)/xeng_corr_placed_compare.v
+
+$(CORR_EQ_COMPARE): $(CORR_RESULTS)/3_3_place_gp.odb flow/write_netlist.tcl
+	mkdir -p $(CORR_EQ)
+	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_3_3 \
+	    NETLIST_STAGE=3_3_place_gp NETLIST_FILE=$(CORR_EQ_NETLIST) NETLIST_COMPARE_FILE=$@ \
+	    NETLIST_DROP_PORTS="scan_out*"
+
+corr-equiv: $(CORR_EQ)/placed.pass
+$(CORR_EQ)/placed.pass: $(CORR_EQ_COMPARE) $(CORR_NETLIST) $(CORR_SOURCES) $(CORR_VIEWS) tools/equiv.sh
+	rm -f $@
+	$(call equivalence,xeng_corr,$(CORR_EQ)/placed,$(CORR_EQ_COMPARE),$(CORR_STAGES),$(CORR_SOURCES),$(CORR_VIEWS),scan_out,scan_en:0,clk)
+	touch $@
+
+# The proof must fail on the same netlist with one gate changed.
+corr-equiv-bad: $(CORR_EQ_COMPARE) $(CORR_NETLIST)
+	$(call equivalence,xeng_corr,$(CORR_EQ)/changed,$(CORR_EQ_COMPARE),$(CORR_STAGES),$(CORR_SOURCES),$(CORR_VIEWS),scan_out,scan_en:0,clk,changed)
+
+# Each later stage starts again from its own database when its settings
+# change: its results are removed, and the flow rebuilds them and every
+# stage after them.
+
+# Repair, detailed placement and clock tree
+corr-cts: $(CORR_RESULTS)/4_cts.odb
+$(CORR_RESULTS)/4_cts.odb: $(CORR_RESULTS)/3_3_place_gp.odb $(CORR_CLOCK)
+	rm -f $(CORR_RESULTS)/4_*
+	$(CORR_ORFS) $(CORR_SKIP) $@
+
+# Global route, which stops on overflow, then detailed route and filler
+# cells. Detailed routing may take THREADS=8 when nothing else runs.
+$(CORR_RESULTS)/5_1_grt.odb: $(CORR_RESULTS)/4_cts.odb $(CORR_ROUTE)
+	rm -f $(CORR_RESULTS)/5_*
+	$(CORR_ORFS) $(CORR_SKIP) $@
+
+corr-route: $(CORR_RESULTS)/5_route.odb
+$(CORR_RESULTS)/5_route.odb: $(CORR_RESULTS)/5_1_grt.odb
+	$(CORR_ORFS) $(CORR_SKIP) $@
+
+# Final database, DEF, netlist, parasitics and GDS, held again to the
+# floorplan targets, now with the routed wires
+corr-final: $(CORR_BUILD)/xeng_corr_final_floorplan.log
+$(CORR_RESULTS)/6_final.gds: $(CORR_RESULTS)/5_route.odb
+	$(CORR_ORFS) $(CORR_SKIP) $@
+
+$(CORR_BUILD)/xeng_corr_final_floorplan.log: $(CORR_RESULTS)/6_final.gds flow/xeng_corr/check_floorplan.tcl
+	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_6_final \
+	    FLOORPLAN_INPUT=$(CORR_RESULTS)/6_final.odb FLOORPLAN_PLACED=0
+	cp $(CORR_LOGS)/floorplan_6_final.log $@
+
+# Routed timing with the extracted parasitics, one corner and mode a session
+corr-timing: $(CORR_BUILD)/xeng_corr_routed_timing.rpt
+$(CORR_BUILD)/xeng_corr_routed_timing.rpt: $(CORR_RESULTS)/6_final.gds flow/xeng_corr/corner_timing.tcl \
+        constraints/xeng_corr/func.sdc constraints/xeng_corr/shift.sdc
+	rm -f $@.tmp
+	for mode in func shift; do \
+	    for corner in ss ff; do \
+	        $(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/corner_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	            TIMING_CORNER=$$corner TIMING_SDC=$(CURDIR)/constraints/xeng_corr/$$mode.sdc > /dev/null || exit 1; \
+	        sed -n '/^timing: /,$$p' $(CORR_LOGS)/timing_$${mode}_$$corner.log >> $@.tmp; \
+	    done; \
+	done
+	mv $@.tmp $@
+	grep -A2 "^timing: \|^worst slack\|^tns" $@
+
+# Abstract for the top: one LEF, and Liberty at SS, TT and FF, each corner
+# in a session of its own. The views are written under a stamp, so that the
+# top reads them as plain inputs and never pulls the partition's flow.
+corr-abstract: $(CORR_ABSTRACT)/views.stamp
+$(CORR_ABSTRACT)/views.stamp: $(CORR_RESULTS)/6_final.gds flow/xeng_corr/abstract.tcl constraints/xeng_corr/abstract.sdc
+	mkdir -p $(CORR_ABSTRACT)
+	rm -f $@
+	for corner in ss tt ff; do \
+	    $(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	        ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(CURDIR)/constraints/xeng_corr/abstract.sdc \
+	        ABSTRACT_DIR=$(CORR_ABSTRACT) || exit 1; \
+	done
+	touch $@
 
 # ---------------------------------------------------------------------------
 # xeng_top
@@ -63,8 +175,12 @@ TOP_BUILD     := $(CURDIR)/build/top-synth
 TOP_NETLIST   := $(TOP_BUILD)/xeng_top.v
 TOP_DESIGN    := $(wildcard designs/xeng_top.json)
 TOP_SOURCES   := $(if $(TOP_DESIGN),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'),$(wildcard rtl/*.sv))
-TOP_VIEWS     := $(KIT_LIB)/fakeram_256x128.lib $(CURDIR)/views/serdes_x4_ss.lib \
-                 $(wildcard $(CURDIR)/build/corr-flow/abstract/xeng_corr_ss.lib)
+TOP_VIEWS     := $(KIT_LIB)/fakeram_256x128.lib $(CURDIR)/views/serdes_x4_ss.lib
+
+# The partition's abstract is read where it exists, and is no prerequisite:
+# its own rule would start the partition's flow from a top target. Remove
+# the netlist to synthesize again against a newer abstract.
+TOP_ABSTRACT  := $(wildcard $(CURDIR)/build/corr-flow/abstract/xeng_corr_ss.lib)
 
 .PHONY: top-synth
 
@@ -72,5 +188,5 @@ TOP_VIEWS     := $(KIT_LIB)/fakeram_256x128.lib $(CURDIR)/views/serdes_x4_ss.lib
 top-synth: $(TOP_NETLIST)
 $(TOP_NETLIST): $(TOP_DESIGN) $(TOP_SOURCES) $(wildcard constraints/xeng_top/*.sdc) $(TOP_VIEWS) tools/synth.tcl
 	mkdir -p $(@D)
-	$(call synthesize,xeng_top,$@,constraints/xeng_top/func.sdc,$(TOP_BUILD)/xeng_top_synth.txt,$(TOP_SOURCES),$(TOP_VIEWS),rst_n presetn,xeng_corr)
+	$(call synthesize,xeng_top,$@,constraints/xeng_top/func.sdc,$(TOP_BUILD)/xeng_top_synth.txt,$(TOP_SOURCES),$(TOP_VIEWS) $(TOP_ABSTRACT),rst_n presetn,xeng_corr)
 	tail -6 $(TOP_BUILD)/xeng_top_synth.txt

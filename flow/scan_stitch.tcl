@@ -2,7 +2,8 @@
 # scan_stitch.tcl: stitches the scan flops into chains by placement
 # ---------------------------------------------------------------------------
 # Runs after global placement. SCAN_DOMAINS gives each clock port its chains,
-# as in "clk:0,1,2,3 pclk:4"; chain N runs from scan_in[N] to scan_out[N].
+# as in "clk:0,1,2,3 pclk:4"; chain N runs from scan_in[N] to scan_out[N],
+# each behind a buffer of SCAN_PORT_BUFFER (cell, input and output pin).
 # A domain's flops are cut into equal vertical strips, one for each chain, and
 # each strip is walked down its west half and back up its east half, so that a
 # chain starts and ends near the north edge, where its pins are.
@@ -132,6 +133,44 @@ proc drop_unread {net} {
     }
 }
 
+# Puts a buffer between a port and the chain, beside the port on the nearest
+# row, as the flow did for the other ports before the chains existed.
+proc buffer_port {block port name net_name} {
+    lassign $::env(SCAN_PORT_BUFFER) cell input output
+    set master [[ord::get_db] findMaster $cell]
+    set buffer [odb::dbInst_create $block $master $name]
+    set inner [odb::dbNet_create $block $net_name]
+    set outer [$port getNet]
+    if {[$port getIoType] eq "INPUT"} {
+        foreach pin [$outer getITerms] {
+            $pin disconnect
+            $pin connect $inner
+        }
+        [$buffer findITerm $input] connect $outer
+        [$buffer findITerm $output] connect $inner
+    } else {
+        $port disconnect
+        $port connect $inner
+        [$buffer findITerm $input] connect $outer
+        [$buffer findITerm $output] connect $inner
+    }
+
+    set pin [$port getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set best {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_x [expr {max([$box xMin], min($x, [$box xMax] - [$master getWidth]))}]
+        set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+            set best [list $distance $row_x [$box yMin]]
+        }
+    }
+    $buffer setLocation [lindex $best 1] [lindex $best 2]
+    $buffer setPlacementStatus PLACED
+}
+
 proc port_of {block name} {
     set port [$block findBTerm $name]
     if {$port eq "NULL"} {
@@ -233,6 +272,8 @@ foreach entry $::env(SCAN_DOMAINS) {
             drop_unread $tied
         }
         $output connect $previous
+        buffer_port $block $input "scan_in_buffer_$chain" "scan_in_buffered_$chain"
+        buffer_port $block $output "scan_out_buffer_$chain" "scan_out_buffered_$chain"
 
         puts "scan stitch: chain $chain ($clock) holds [llength $order] flops"
         if {[llength $order] > $::env(SCAN_MAX_FLOPS)} {
@@ -242,4 +283,5 @@ foreach entry $::env(SCAN_DOMAINS) {
         incr stitched
     }
 }
+global_connect
 puts "scan stitch: $total flops in $stitched chains"

@@ -16,6 +16,8 @@ model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "serdes_x4"
+lef   = "views/serdes_x4.lef"
+lib   = { slow = "views/serdes_x4_ss.lib", typical = "views/serdes_x4_tt.lib", fast = "views/serdes_x4_ff.lib" }
 model = ["tb/xeng_phy_pkg.sv", "sim/serdes_x4.sv"]
 
 # Layout

@@ -17,8 +17,12 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 
 # Drivers and loads at the pins
-# Every port faces a register or a repeater of the top beside the pin.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Every port faces a register or a repeater of the top beside the pin. The
+# abstract's views are written without the driver, because the timing model
+# would count its delay into every input arc.
+if {![info exists abstract_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4.0 [all_outputs]
 
 # ---------------------------------------------------------------------------

@@ -56,7 +56,14 @@ export PDN_TCL             = $(XENG_FLOW)/xeng_corr/pdn.tcl
 export PLACE_DENSITY       = 0.62
 export POST_GLOBAL_PLACE_TCL = $(XENG_FLOW)/scan_stitch.tcl
 export SCAN_DOMAINS        = clk:0,1,2,3
-export SCAN_MAX_FLOPS      = 1600
+export SCAN_MAX_FLOPS      = 1500
+export SCAN_PORT_BUFFER    = BUFx2_ASAP7_75t_R A Y
+
+# ---------------------------------------------------------------------------
+# Clock tree and routing
+# ---------------------------------------------------------------------------
+include $(XENG_FLOW)/xeng_corr/clock.mk
+include $(XENG_FLOW)/xeng_corr/route.mk
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -1,0 +1,19 @@
+# ---------------------------------------------------------------------------
+# clock.mk: xeng_corr clock tree settings
+# ---------------------------------------------------------------------------
+# Read through config.mk by the layout flow only.
+ifneq ($(DESIGN_CONFIG),)
+
+export LAYER_PARASITICS_FILE  = $(XENG_FLOW)/xeng_corr/layer_rc.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(XENG_FLOW)/xeng_corr/clock_post.tcl
+export CORR_SDC               = $(SDC_FILE)
+
+# Repair margins
+# Hold inside a partition reads a few picoseconds worse in flat timing than
+# alone, so the block keeps 10 ps in hand.
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
+
+endif
