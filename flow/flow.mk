@@ -190,3 +190,15 @@ $(TOP_NETLIST): $(TOP_DESIGN) $(TOP_SOURCES) $(wildcard constraints/xeng_top/*.s
 	mkdir -p $(@D)
 	$(call synthesize,xeng_top,$@,constraints/xeng_top/func.sdc,$(TOP_BUILD)/xeng_top_synth.txt,$(TOP_SOURCES),$(TOP_VIEWS) $(TOP_ABSTRACT),rst_n presetn,xeng_corr)
 	tail -6 $(TOP_BUILD)/xeng_top_synth.txt
+
+# Picture of the routed partition, drawn by the open GUI without a display
+CORR_IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                   $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+
+.PHONY: corr-image
+corr-image: doc/images/xeng_corr_routed.png
+doc/images/xeng_corr_routed.png: $(CORR_RESULTS)/6_final.def flow/xeng_corr/image.tcl
+	mkdir -p $(@D)
+	cd $(CORR_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CORR_IMAGE_LEFS)" IMAGE_DEF=$< \
+	    IMAGE_FILE=$(CURDIR)/$@ openroad -gui $(CURDIR)/flow/xeng_corr/image.tcl > $(CORR_BUILD)/image.log 2>&1

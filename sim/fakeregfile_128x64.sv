@@ -43,4 +43,11 @@ module fakeregfile_128x64 (
     @(posedge rclk) !collision
   ) else $error("fakeregfile_128x64 %m: read and write of address %0d at the same edge", raddr_in);
 
+  // The collision rule above holds only while both ports share one clock
+  // edge, so a write edge without a read-clock edge is flagged.
+  always @(posedge wclk) begin
+    a_one_clock: assert (rclk === 1'b1)
+      else $error("fakeregfile_128x64 %m: write clock edge without a read clock edge");
+  end
+
 endmodule

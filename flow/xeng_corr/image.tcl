@@ -1,0 +1,19 @@
+# ---------------------------------------------------------------------------
+# image.tcl: picture of the routed xeng_corr DEF
+# ---------------------------------------------------------------------------
+# Runs in the open GUI without a display: IMAGE_LEFS, IMAGE_DEF, IMAGE_FILE.
+
+foreach lef $::env(IMAGE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Macros, cells and the signal routing up to M6
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+
+set die [[ord::get_db_block] getDieArea]
+save_image -resolution 0.16 \
+    -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]] \
+    $::env(IMAGE_FILE)
+exit
