@@ -333,7 +333,9 @@ Offset  Name         Type Reset      Domain Description
 0x038   SEQ_GAPS     RO   0          clk    sequence numbers out of order
 ======= ============ ==== ========== ====== ==================================================
 
-Counters are 32 bits and wrap. The following outcomes hold for every access:
+Counters are 32 bits and wrap. ``apb_pslverr`` is 0 in every cycle except the
+last cycle of a transfer that ends in error. The following outcomes hold for
+every access:
 
 * a read of an unmapped address returns 0 with ``apb_pslverr``;
 * a write to any register but CTRL has no effect and ends with
