@@ -32,6 +32,7 @@
       "rtl/xeng_apb.sv",
       "rtl/xeng_ct_bank.sv",
       "rtl/xeng_ct_read.sv",
+      "rtl/xeng_ct_set.sv",
       "rtl/xeng_event_counter.sv",
       "rtl/xeng_reset_sync.sv",
       "rtl/xeng_rx_framer.sv",
@@ -60,7 +61,8 @@
       "+test=apb",
       "+test=extremes",
       "+test=packets",
-      "+test=scan_reset"
+      "+test=scan_reset",
+      "+test=long_count"
     ]
   },
   "spec": "doc/interface.rst",

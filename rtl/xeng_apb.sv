@@ -92,8 +92,10 @@ module xeng_apb (
       request     <= 1'b0;
       rx_enable   <= 1'b1;
     end else begin
+      // pready and pslverr last for the transfer's last cycle only
       if (apb_psel & apb_penable) begin
-        apb_pready <= 1'b0;
+        apb_pready  <= 1'b0;
+        apb_pslverr <= 1'b0;
       end
       if (start) begin
         if (apb_pwrite) begin

@@ -11,9 +11,11 @@ module xeng_ct_read (
   output logic                     read_take,
   output logic                     read_release,
   output logic                     read_set,
-  output logic [1:0]               bank_read_enable,
-  output logic [7:0]               bank_read_address,
-  input  logic [1:0][3:0][127:0]   bank_read_data,
+  output logic [1:0]               read_request,
+  output logic [7:0]               read_address,
+  output logic                     read_half,
+  output logic [1:0]               read_rotation,
+  input  logic [1:0][3:0][63:0]    rotate_data,
   output logic                     header_push,
   output logic                     header_push_round,
   output logic [15:0]              header_push_seq,
@@ -77,35 +79,57 @@ module xeng_ct_read (
   end
 
   // -------------------------------------------------------------------------
-  // Issue: bank read enables in slot cycles 0 to 3
+  // Issue: bank reads in slot cycles 0 to 3
   // -------------------------------------------------------------------------
   // Beat j reads row g = j[1], half w = j[0]. In one cycle all four banks of
-  // the set read address {g, t, r}, and partition p takes bank (p + t + 2g) mod 4.
+  // the set read address {g, t, r}, and partition p takes bank (p + t + 2g)
+  // mod 4. Each set registers its own copy of the request beside its banks.
   logic       issue_next;
   logic       issue_set_next;
   logic [1:0] issue_beat_next;
-  logic       issue_sof;
-  logic       issue_half;
-  logic [1:0] issue_rotation;
 
   assign issue_next      = (slot_last & (read_active | full_valid)) | (read_active & (slot_count < 6'd3));
   assign issue_set_next  = read_active ? read_set : full_set;
   assign issue_beat_next = slot_last ? 2'd0 : slot_count[1:0] + 2'd1;
 
+  assign read_request  = {issue_next & issue_set_next, issue_next & ~issue_set_next};
+  assign read_address  = {issue_beat_next[1], read_sample, read_round};
+  assign read_half     = issue_beat_next[0];
+  assign read_rotation = read_sample[1:0] + {issue_beat_next[1], 1'b0};
+
+  // -------------------------------------------------------------------------
+  // Beat valid, first beat and set, in step with the data
+  // -------------------------------------------------------------------------
+  logic issue_valid;
+  logic issue_sof;
+  logic issue_set;
+  logic read_valid;
+  logic read_sof;
+  logic read_cycle_set;
+  logic rotate_valid;
+  logic rotate_sof;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_read_enable <= 2'b00;
-      issue_sof        <= 1'b0;
+      issue_valid  <= 1'b0;
+      issue_sof    <= 1'b0;
+      read_valid   <= 1'b0;
+      read_sof     <= 1'b0;
+      rotate_valid <= 1'b0;
+      rotate_sof   <= 1'b0;
     end else begin
-      bank_read_enable <= {issue_next & issue_set_next, issue_next & ~issue_set_next};
-      issue_sof        <= issue_next & (read_sample == 6'd0) & (issue_beat_next == 2'd0);
+      issue_valid  <= issue_next;
+      issue_sof    <= issue_next & (read_sample == 6'd0) & (issue_beat_next == 2'd0);
+      read_valid   <= issue_valid;
+      read_sof     <= issue_sof;
+      rotate_valid <= read_valid;
+      rotate_sof   <= read_sof;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_read_address <= {issue_beat_next[1], read_sample, read_round};
-    issue_half        <= issue_beat_next[0];
-    issue_rotation    <= read_sample[1:0] + {issue_beat_next[1], 1'b0};
+    issue_set         <= issue_set_next;
+    read_cycle_set    <= issue_set;
     header_push_round <= read_round;
     header_push_seq   <= set_seq[issue_set_next];
   end
@@ -114,91 +138,16 @@ module xeng_ct_read (
   assign header_push = issue_sof;
 
   // -------------------------------------------------------------------------
-  // Read cycle: half select and rotation to partition order
+  // Wire stage toward each partition, with the set select
   // -------------------------------------------------------------------------
-  // The selects are registered one-hot and copied per bank and per
-  // partition, so each copy drives 64 bits. A bank not read in the previous
-  // cycle is never selected, since its output is unknown.
-  logic                  read_valid;
-  logic                  read_sof;
-  logic [3:0][3:0]       half_select;
-  logic [3:0][3:0]       rotate_select;
-  logic [3:0][63:0]      bank_half;
-  logic [3:0][63:0]      rotate_next;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid    <= 1'b0;
-      read_sof      <= 1'b0;
-      half_select   <= '0;
-      rotate_select <= '0;
-    end else begin
-      read_valid <= |bank_read_enable;
-      read_sof   <= issue_sof;
-      for (int bank = 0; bank < 4; bank++) begin
-        half_select[bank] <= {bank_read_enable[1] & issue_half, bank_read_enable[1] & ~issue_half,
-                              bank_read_enable[0] & issue_half, bank_read_enable[0] & ~issue_half};
-      end
-      for (int partition = 0; partition < 4; partition++) begin
-        for (int bank = 0; bank < 4; bank++) begin
-          rotate_select[partition][bank] <= bank[1:0] == partition[1:0] + issue_rotation;
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_half[bank] = ({64{half_select[bank][0]}} & bank_read_data[0][bank][63:0])
-                      | ({64{half_select[bank][1]}} & bank_read_data[0][bank][127:64])
-                      | ({64{half_select[bank][2]}} & bank_read_data[1][bank][63:0])
-                      | ({64{half_select[bank][3]}} & bank_read_data[1][bank][127:64]);
-    end
-  end
-
-  always_comb begin
-    for (int partition = 0; partition < 4; partition++) begin
-      rotate_next[partition] = '0;
-      for (int bank = 0; bank < 4; bank++) begin
-        rotate_next[partition] = rotate_next[partition] | ({64{rotate_select[partition][bank]}} & bank_half[bank]);
-      end
-    end
-  end
-
-  // -------------------------------------------------------------------------
-  // Rotation register beside the banks
-  // -------------------------------------------------------------------------
-  logic             rotate_valid;
-  logic             rotate_sof;
-  logic             rotate_clk;
-  logic [3:0][63:0] rotate_data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rotate_valid <= 1'b0;
-      rotate_sof   <= 1'b0;
-    end else begin
-      rotate_valid <= read_valid;
-      rotate_sof   <= read_sof;
-    end
-  end
-
-  xeng_clock_gate u_rotate_gate (
-    .clk         (clk),
-    .enable      (read_valid),
-    .test_enable (scan_en),
-    .gated_clk   (rotate_clk)
-  );
-
-  always_ff @(posedge rotate_clk) begin
-    rotate_data <= rotate_next;
-  end
-
-  // -------------------------------------------------------------------------
-  // Wire stage toward each partition
-  // -------------------------------------------------------------------------
+  // The select is copied per partition, so each copy drives 64 bits.
   for (genvar partition = 0; partition < 4; partition++) begin : gen_partition
+    logic rotate_set;
     logic wire_clk;
+
+    always_ff @(posedge clk) begin
+      rotate_set <= read_cycle_set;
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -218,7 +167,7 @@ module xeng_ct_read (
     );
 
     always_ff @(posedge wire_clk) begin
-      smp_data[partition] <= rotate_data[partition];
+      smp_data[partition] <= rotate_set ? rotate_data[1][partition] : rotate_data[0][partition];
     end
   end
 

@@ -185,9 +185,14 @@ module xeng_rx_framer (
   // -------------------------------------------------------------------------
   // Set ownership
   // -------------------------------------------------------------------------
+  // The last row waits a cycle in the write register beside its set, so the
+  // full set is offered to the reader a cycle later as well.
+  logic block_written;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_active    <= 1'b0;
+      block_written  <= 1'b0;
       full_valid     <= 1'b0;
       sequence_valid <= 1'b0;
     end else begin
@@ -196,7 +201,8 @@ module xeng_rx_framer (
       end else if (fill_discard | block_done) begin
         fill_active <= 1'b0;
       end
-      if (block_done) begin
+      block_written <= block_done;
+      if (block_written) begin
         full_valid <= 1'b1;
       end else if (read_take) begin
         full_valid <= 1'b0;
@@ -315,6 +321,6 @@ module xeng_rx_framer (
   // -------------------------------------------------------------------------
   // Checks
   // -------------------------------------------------------------------------
-  full_set_single: assert property (@(posedge clk) disable iff (!rst_n) !(block_done && full_valid));
+  full_set_single: assert property (@(posedge clk) disable iff (!rst_n) !(block_written && full_valid));
 
 endmodule

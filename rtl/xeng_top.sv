@@ -138,101 +138,19 @@ module xeng_top (
   );
 
   // -------------------------------------------------------------------------
-  // Corner-turn banks
-  // -------------------------------------------------------------------------
-  logic [1:0]            bank_read_enable;
-  logic [7:0]            bank_read_address;
-  logic [1:0][3:0][127:0] bank_read_data;
-
-  xeng_ct_bank u_set0_bank0 (
-    .clk           (clk),
-    .read_enable   (bank_read_enable[0]),
-    .read_address  (bank_read_address),
-    .write_enable  (bank_write_enable[0][0]),
-    .write_address (bank_write_address),
-    .write_data    (bank_write_data),
-    .read_data     (bank_read_data[0][0])
-  );
-
-  xeng_ct_bank u_set0_bank1 (
-    .clk           (clk),
-    .read_enable   (bank_read_enable[0]),
-    .read_address  (bank_read_address),
-    .write_enable  (bank_write_enable[0][1]),
-    .write_address (bank_write_address),
-    .write_data    (bank_write_data),
-    .read_data     (bank_read_data[0][1])
-  );
-
-  xeng_ct_bank u_set0_bank2 (
-    .clk           (clk),
-    .read_enable   (bank_read_enable[0]),
-    .read_address  (bank_read_address),
-    .write_enable  (bank_write_enable[0][2]),
-    .write_address (bank_write_address),
-    .write_data    (bank_write_data),
-    .read_data     (bank_read_data[0][2])
-  );
-
-  xeng_ct_bank u_set0_bank3 (
-    .clk           (clk),
-    .read_enable   (bank_read_enable[0]),
-    .read_address  (bank_read_address),
-    .write_enable  (bank_write_enable[0][3]),
-    .write_address (bank_write_address),
-    .write_data    (bank_write_data),
-    .read_data     (bank_read_data[0][3])
-  );
-
-  xeng_ct_bank u_set1_bank0 (
-    .clk           (clk),
-    .read_enable   (bank_read_enable[1]),
-    .read_address  (bank_read_address),
-    .write_enable  (bank_write_enable[1][0]),
-    .write_address (bank_write_address),
-    .write_data    (bank_write_data),
-    .read_data     (bank_read_data[1][0])
-  );
-
-  xeng_ct_bank u_set1_bank1 (
-    .clk           (clk),
-    .read_enable   (bank_read_enable[1]),
-    .read_address  (bank_read_address),
-    .write_enable  (bank_write_enable[1][1]),
-    .write_address (bank_write_address),
-    .write_data    (bank_write_data),
-    .read_data     (bank_read_data[1][1])
-  );
-
-  xeng_ct_bank u_set1_bank2 (
-    .clk           (clk),
-    .read_enable   (bank_read_enable[1]),
-    .read_address  (bank_read_address),
-    .write_enable  (bank_write_enable[1][2]),
-    .write_address (bank_write_address),
-    .write_data    (bank_write_data),
-    .read_data     (bank_read_data[1][2])
-  );
-
-  xeng_ct_bank u_set1_bank3 (
-    .clk           (clk),
-    .read_enable   (bank_read_enable[1]),
-    .read_address  (bank_read_address),
-    .write_enable  (bank_write_enable[1][3]),
-    .write_address (bank_write_address),
-    .write_data    (bank_write_data),
-    .read_data     (bank_read_data[1][3])
-  );
-
-  // -------------------------------------------------------------------------
   // Read schedule and sample buses
   // -------------------------------------------------------------------------
-  logic             header_push;
-  logic             header_push_round;
-  logic [15:0]      header_push_seq;
-  logic [3:0]       smp_valid;
-  logic [3:0]       smp_sof;
-  logic [3:0][63:0] smp_data;
+  logic [1:0]            read_request;
+  logic [7:0]            read_address;
+  logic                  read_half;
+  logic [1:0]            read_rotation;
+  logic [1:0][3:0][63:0] rotate_data;
+  logic                  header_push;
+  logic                  header_push_round;
+  logic [15:0]           header_push_seq;
+  logic [3:0]            smp_valid;
+  logic [3:0]            smp_sof;
+  logic [3:0][63:0]      smp_data;
 
   xeng_ct_read u_reader (
     .clk               (clk),
@@ -244,15 +162,54 @@ module xeng_top (
     .read_take         (read_take),
     .read_release      (read_release),
     .read_set          (read_set),
-    .bank_read_enable  (bank_read_enable),
-    .bank_read_address (bank_read_address),
-    .bank_read_data    (bank_read_data),
+    .read_request      (read_request),
+    .read_address      (read_address),
+    .read_half         (read_half),
+    .read_rotation     (read_rotation),
+    .rotate_data       (rotate_data),
     .header_push       (header_push),
     .header_push_round (header_push_round),
     .header_push_seq   (header_push_seq),
     .smp_valid         (smp_valid),
     .smp_sof           (smp_sof),
     .smp_data          (smp_data)
+  );
+
+  // -------------------------------------------------------------------------
+  // Corner-turn sets
+  // -------------------------------------------------------------------------
+  // Set 0 stands west of the PHY and set 1 east, each with its own write
+  // and rotation registers beside its four banks.
+  logic [1:0] set_read_enable;
+
+  xeng_ct_set u_set0 (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .write_enable_in  (bank_write_enable[0]),
+    .write_address_in (bank_write_address),
+    .write_data_in    (bank_write_data),
+    .read_request     (read_request[0]),
+    .read_address_in  (read_address),
+    .read_half_in     (read_half),
+    .read_rotation_in (read_rotation),
+    .read_enable      (set_read_enable[0]),
+    .rotate_data      (rotate_data[0])
+  );
+
+  xeng_ct_set u_set1 (
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .write_enable_in  (bank_write_enable[1]),
+    .write_address_in (bank_write_address),
+    .write_data_in    (bank_write_data),
+    .read_request     (read_request[1]),
+    .read_address_in  (read_address),
+    .read_half_in     (read_half),
+    .read_rotation_in (read_rotation),
+    .read_enable      (set_read_enable[1]),
+    .rotate_data      (rotate_data[1])
   );
 
   // -------------------------------------------------------------------------
@@ -401,9 +358,6 @@ module xeng_top (
   // Every beat is at each partition pin three cycles after its bank read
   // enable, so the partition input register takes it at the fourth edge.
   beat_latency: assert property (@(posedge clk) disable iff (!core_rst_n)
-    smp_valid == {4{$past(|bank_read_enable, 3)}});
-
-  bank_single_port: assert property (@(posedge clk) disable iff (!core_rst_n)
-    !(bank_read_enable[0] && |bank_write_enable[0]) && !(bank_read_enable[1] && |bank_write_enable[1]));
+    smp_valid == {4{$past(|set_read_enable, 3)}});
 
 endmodule

@@ -45,8 +45,15 @@ module xeng_tx_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    dump_data <= dump_data_in;
+  // One register per partition, placed beside that partition's dump pins
+  for (genvar partition = 0; partition < 4; partition++) begin : gen_capture
+    logic [31:0] data;
+
+    always_ff @(posedge clk) begin
+      data <= dump_data_in[partition];
+    end
+
+    assign dump_data[32 * partition +: 32] = data;
   end
 
   // -------------------------------------------------------------------------
