@@ -13,3 +13,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [file normalize [info script]]] top.sdc]
+
+# Scan chains
+# With scan_en at 0 no scan flop takes its chain input, so the chain ports
+# carry no data here. Their setup is timed in shift mode at the shift rate,
+# and their hold in every mode.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

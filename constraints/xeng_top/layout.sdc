@@ -9,8 +9,16 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 # Mode
 # scan_en and scan_mode are left free here, unlike in func.sdc and shift.sdc,
 # so that layout times both the functional and the chain inputs of every scan
-# flop and repairs hold on the chains too. Both are static within a pattern,
-# so they are timed from the clock edge alone.
-set control_budget 0
+# flop and repairs hold on the chains too.
 
 source [file join [file dirname [file normalize [info script]]] top.sdc]
+
+# Scan ports
+# The chain ports carry data in shift mode alone, where both clocks run at
+# 10 ns, and scan_en and scan_mode are static in every pattern, so their
+# setup is not held to the core clock here. At that clock scan_en would miss
+# the far partitions, whose own scan_en tree takes about 550 ps. Their hold
+# is kept, so that layout repairs it, and scan_en still gets a buffer tree
+# from the slew and load limits.
+set_false_path -setup -from [get_ports {scan_in[*] scan_en scan_mode}]
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -65,7 +65,10 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # ---------------------------------------------------------------------------
 # rst_n and presetn are asynchronous: they clear the reset synchronizers at
 # once and are released through them. Each is bounded to the period of the
-# clock that it resets and has no hold or removal check.
+# clock that it resets and has no hold or removal check. Their input delay
+# names no clock, because their edges keep no relation to either clock; it
+# only marks them as driven from outside, and the bound does the timing.
+set_input_delay 0 [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $core_period
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports presetn] $apb_period

@@ -62,7 +62,10 @@ export POST_PDN_TCL        = $(XENG_TOP)/supply.tcl
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-export PLACE_DENSITY       = 0.40
+export PLACE_DENSITY                = 0.40
+
+# Each set's own registers beside its banks, the receive capture under the PHY
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(XENG_TOP)/regions.tcl
 
 # ---------------------------------------------------------------------------
 # Clock tree

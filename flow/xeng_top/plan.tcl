@@ -23,6 +23,14 @@ set ::plan(bank_channel)  10.8
 set ::plan(corr_channel)  10.8
 set ::plan(macro_grid)    0.048
 
+# Height of the placement bands: each set's own registers under its banks,
+# the receive capture registers under the PHY keep-out, and the dump capture
+# registers above each partition
+set ::plan(set_band)      20.0
+set ::plan(receive_band)  4.0
+set ::plan(capture_band)  4.0
+set ::plan(capture_width) 20.0
+
 # Ports
 set ::plan(pin_layer)     M4
 
