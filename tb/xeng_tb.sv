@@ -159,6 +159,17 @@ module xeng_tb;
     if (!presetn && apb_reset_edges >= 2 && apb_pready !== 1'b0)
       fail($sformatf("apb_pready high at %0t while presetn is low", $time));
 
+  // pslverr is high only in the last cycle of a transfer that ends in error.
+  // Nothing is judged before presetn has first acted.
+  bit apb_reset_seen = 1'b0;
+  always @(negedge pclk) begin
+    if (!presetn)
+      apb_reset_seen = 1'b1;
+    if (apb_reset_seen && apb_pslverr !== 1'b0 && !(apb_psel && apb_penable && apb_pready === 1'b1))
+      fail($sformatf("apb_pslverr %b at %0t outside the last cycle of a transfer (psel %b penable %b pready %b)",
+                     apb_pslverr, $time, apb_psel, apb_penable, apb_pready));
+  end
+
   // Signals change 1 ns after a rising edge, so the design never samples
   // them in the step in which they change. The setup phase starts at once.
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
@@ -913,6 +924,60 @@ module xeng_tb;
   endtask
 
   // ===========================================================================
+  // test=long_count: MALFORMED past 16 bits
+  // ===========================================================================
+  // Bad headers back to back, one in every cycle, each counted once
+  task automatic put_bad_headers(int headers);
+    rx_line_t    line = '0;
+    logic [7:0]  sync;
+    line.valid = 1'b1;
+    line.sop   = 1'b1;
+    repeat (headers) begin
+      do
+        sync = 8'($urandom);
+      while (sync == 8'hA7);
+      line.data = stream.header_word(1'($urandom), 16'($urandom), sync);
+      push_line(line);
+    end
+  endtask
+
+  task automatic check_live_while_sending(string what);
+    while (pending_lines() > 0) begin
+      check_counter_live(MALFORMED, what);
+      repeat (100) @(posedge pclk);
+    end
+  endtask
+
+  task automatic run_long_count();
+    start_up();
+    wait_core_ready();
+
+    // Lower half full
+    put_bad_headers(65535);
+    check_live_while_sending("long count, lower half filling");
+    wait_cycles(20);
+    expect_read(counter_address(MALFORMED), 32'h0000_FFFF, 1'b0, 1'b0, "MALFORMED at 65535");
+
+    // Carry into the upper half
+    put_bad_headers(1);
+    wait_stream_sent();
+    wait_cycles(20);
+    expect_read(counter_address(MALFORMED), 32'h0001_0000, 1'b0, 1'b0, "MALFORMED at 65536");
+
+    // Bad headers count whatever rx_enable is
+    expect_write(ADDR_CTRL, 32'h0, 1'b0, "CTRL");
+    wait_cycles(20);
+    model.rx_enable = 1'b0;
+    put_bad_headers(2000);
+    check_live_while_sending("long count, upper half set");
+    wait_cycles(20);
+    expect_read(counter_address(MALFORMED), 32'h0001_07D0, 1'b0, 1'b0, "MALFORMED at 67536");
+
+    expect_counts(0, 0, 0, 67536, 0, 0);
+    check_counters_final("long count");
+  endtask
+
+  // ===========================================================================
   // test=vectors: the reference model's cases
   // ===========================================================================
   task automatic run_vectors(string case_name);
@@ -1046,6 +1111,7 @@ module xeng_tb;
       "vectors":    limit_us = 400.0;
       "sync":       limit_us = 120.0;
       "packets":    limit_us = 120.0;
+      "long_count": limit_us = 120.0;
       default:      limit_us = 80.0;
     endcase
 
@@ -1065,6 +1131,7 @@ module xeng_tb;
       "extremes":   run_extremes();
       "packets":    run_packets();
       "scan_reset": run_scan_reset();
+      "long_count": run_long_count();
       "vectors":    run_vectors(case_name);
       default:      fail({"unknown test ", test_name});
     endcase
