@@ -22,7 +22,8 @@ c1    xeng_corr 52385fb global place   +80.2    0         not timed       not ru
 c2    xeng_corr bc3f2dc detailed route +29.6    0         +26.5 SS, +9.8  0        0       56.4% final
                                                           FF
 t1    xeng_top  f5c3246 detailed place -335.7   -11,972.7 not timed       not run  not run 3.6% of rows
+t2    xeng_top  c4ab604 detailed place +47.9    0         not timed       not run  not run 2,895 um2, 6.2%
 ===== ========= ======= ============== ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
-``t1-top-placement.rst``.
+``t1-top-placement.rst``, ``t2-top-placement.rst``.
