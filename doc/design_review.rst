@@ -13,7 +13,9 @@ The plan was reviewed before any design work by working concrete cases through
 it, covering ordinary operation, limits and errors, and the budgets. Every
 finding is listed with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. Tests are named by their
-testbench arguments. None of the covering runs has been run yet.
+testbench arguments. Every testbench run passes at both levels (sign-off
+bench check, commit d02720b), and layout runs are named as in the run table.
+A covering run that has not been made is marked as not yet run.
 
 The findings of the first review are listed in the following table.
 
@@ -35,12 +37,14 @@ The findings of the first review are listed in the following table.
      - serious
      - One frame per round for all four partitions, with one header
        (sequence number, round) and the beats in the fixed order of
-       *Kasai-XENG interface*, Section 4.4. Merge FIFOs sized for the 16-beat
-       burst (*Kasai-XENG specification*, Section 4.2).
+       *Kasai-XENG interface*, Section 4.4. One merge FIFO of nine 128-bit
+       entries, sized for the 16-beat burst (*Kasai-XENG specification*,
+       Section 4.2).
      - ``test=workload``, whose checker parses ``tx_data`` from the headers
-       alone and checks all 4 x 576 beats of every round. Top cell count of
-       the first synthesis against the plan.
-     - not yet run
+       alone and checks all 4 x 576 beats of every round, passes at both
+       levels. The top's cells are 6,898 at first synthesis (run t1) and
+       8,858 after the per-set registers (run t2), against 14,000 planned.
+     - passed
    * - DR-2
      - With one bank read per 128-bit row sent as two beats on one bus, the
        second beat left a cycle after the first and reached the partition's
@@ -48,9 +52,11 @@ The findings of the first review are listed in the following table.
      - serious
      - Each beat is its own bank read, with half-select and rotation in the
        read cycle, on the schedule of *Kasai-XENG specification*, Section 3.
-     - Testbench assertion on every beat in every run, on RTL and netlists.
-       Flat timing of the wire stage to the farthest partition at SS.
-     - not yet run
+     - The assertion ``beat_latency`` holds on every beat of every run at
+       both levels, on RTL. Top placement meets setup at SS with +47.9 ps
+       (run t2). Flat timing of the wire stage to the farthest partition at
+       SS and runs on the netlists are not yet run.
+     - partly run
    * - DR-3
      - Dumps ran only in spare slots of the next round's samples. After the
        last block or any pause the last round stayed in the accumulators, and
@@ -60,19 +66,21 @@ The findings of the first review are listed in the following table.
        marks a finished round, and a cleared set is not dumped.
      - ``test=vectors case=stream``, with a finite stream and a pause,
        counting frames per round against the reference model, the first
-       after reset included.
-     - not yet run
+       after reset included, passes at both levels.
+     - passed
    * - DR-4
      - With write-back ``d`` cycles after the read, at ``d = 3`` the dump read
        and the zero write hit one address on one edge of the 1R1W macro, and
        at ``d >= 4`` no spare write slot was free.
      - moderate
      - The zero write goes through the write-back path ``d`` cycles after the
-       dump read, into a free write slot.
+       dump read, into a free write slot. As built ``d = 3``, the dump read
+       issues in slot cycle 36 and its zero lands at the end of cycle 0 of
+       the next slot, where neither port is busy.
      - The 1R1W macro model flags a same-address read and write, or two
-       writes, in one cycle in every run. ``test=workload`` checks every
-       dumped word.
-     - not yet run
+       writes, in one cycle in every run, and ``test=workload`` checks every
+       dumped word. Both pass at both levels.
+     - passed
    * - DR-5
      - An overrun dropped the group-0 packet of block N+2, its group-1 packet
        opened the freed set, and every later set paired group 0 of block k+1
@@ -85,8 +93,8 @@ The findings of the first review are listed in the following table.
      - ``test=vectors case=overrun`` (one overrun), ``test=sync``
        (``tu_sync`` inside a group-0 packet) and ``test=core_reset``
        (``rst_n`` inside a packet), each checking later frames and the drop
-       counters against the model.
-     - not yet run
+       counters against the model. All three pass at both levels.
+     - passed
    * - DR-6
      - With ``rst_n`` low for 1,000 cycles and ``presetn`` high, the snapshot
        handshake did not complete, and the APB port stalled for the whole
@@ -97,8 +105,9 @@ The findings of the first review are listed in the following table.
        is cleared.
      - ``test=core_reset``, with a read during the reset expecting
        ``apb_pslverr`` and a read in the first ``pclk`` cycle after the flag
-       clears expecting the counter's value.
-     - not yet run
+       clears expecting the counter's value, passes at both levels. Every run
+       also holds ``apb_pslverr`` low outside the last cycle of a transfer.
+     - passed
    * - DR-7
      - A 240 ps PHY lead made of tree buffers shrank to about 130 ps at FF,
        and the PHY's internal clock landed about 110 ps after the registers
@@ -108,7 +117,8 @@ The findings of the first review are listed in the following table.
        corner, and about 60 ps of delay cells on ``rx_data``, ``rx_valid``
        and ``rx_sop`` (*Kasai-XENG specification*, Section 6).
      - PHY balance script at SS, TT and FF on the flat extracted design.
-       Flat timing of receive hold at SS and FF.
+       Flat timing of receive hold at SS and FF. Neither has been run, since
+       the top's clock tree has not yet been built in a recorded run.
      - not yet run
    * - DR-8
      - Locked ceilings of 50,000 and 28,000 cells let the size check pass a
@@ -118,27 +128,29 @@ The findings of the first review are listed in the following table.
        alone move the count by half. The plan stays at 25,000 and 14,000
        cells, the first synthesis is compared with it, and the 54%
        utilization catches a netlist that outgrows its outline.
-     - First synthesis cell counts against the plan. Floorplan check script
-       on utilization.
-     - not yet run
+     - First synthesis cell counts against the plan: 9,692 partition cells
+       (run c1) against 25,000, and 6,898 top cells (run t1) against 14,000.
+       Floorplan check script on utilization: 54.0% at global placement
+       (run c1) and 56.4% routed (run c2).
+     - passed
    * - DR-9
      - A 240 um die left 4 um of rows under the PHY keep-out, and about 420 to
        490 east-west signals needed more than 80% of the M4 and M6 tracks
        there, before the PHY's own nets.
      - moderate
-     - Die about 384 x 256 um, with a crossing at least 30 um tall and at
+     - Die of 393.12 x 261.36 um, with a crossing at least 30 um tall and at
        least 20 um of rows under the keep-out (*Kasai-XENG specification*,
        Section 8.1).
-     - Top global route, with its overflow and congestion at the cut under
-       the PHY. Floorplan check script on the crossing height.
-     - not yet run
+     - Floorplan check script on the crossing height passes with 32.0 um and
+       21.9 um of rows under the keep-out (run t2). Top global route, with
+       its overflow and congestion at the cut under the PHY, is not yet run.
+     - partly run
 
 2 Second review
 ===============
 
 The revised plan was reviewed again in the same way. The cases that it found
-are listed in the following table. None of their covering runs has been run
-yet.
+are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -158,19 +170,21 @@ yet.
      - A group-0 packet that takes a set discards a partly filled set and
        reuses it (*Kasai-XENG interface*, Section 4.3).
      - ``test=vectors case=faults``, with two lost group-1 packets in
-       succession.
-     - not yet run
+       succession, passes at both levels.
+     - passed
    * - SR-2
      - Reading waited up to 39 cycles for the next 40-cycle slot, which used
        up the margin between a set's release and the claim of the block that
        needs it, and blocks were dropped as overruns at the full rate.
      - serious
      - All four beats of a sample are read in the first four cycles of the
-       slot, and a group-0 packet claims a set at its first row. The set is
-       free at most 5,124 cycles after it is full, against at least 5,131 for
-       the claim (*Kasai-XENG specification*, Section 4.1).
-     - ``test=workload`` at the full rate ends with OVERRUNS at 0.
-     - not yet run
+       slot, and a group-0 packet claims a set at its first row. With the
+       write register beside the banks, the set is free at most 5,126 cycles
+       after its last word, against at least 5,131 for the claim
+       (*Kasai-XENG specification*, Section 4.1).
+     - ``test=workload`` at the full rate ends with OVERRUNS at 0 at both
+       levels.
+     - passed
    * - SR-3
      - ``tu_sync`` was constrained from ``clk`` with no launch insertion. Hold
        repair could add about 560 ps, which silicon, launching at 595 ps,
@@ -179,8 +193,10 @@ yet.
      - A virtual clock with a source latency of 595 ps, the chip's balanced
        insertion, for setup and hold (*Kasai-XENG specification*,
        Section 7.2).
-     - The top's SDC and the sign-off sdc check.
-     - not yet run
+     - The top's SDC carries the virtual clock, and the sign-off sdc check
+       passes on it (early checks, constraints of commit c4ab604). Hold at
+       FF against the chip's real launch is not checked by any run.
+     - passed
    * - SR-4
      - The core reset flag was asserted asynchronously into running APB
        logic, which could see it change in the middle of a transfer.
@@ -188,8 +204,9 @@ yet.
      - Two more ``pclk`` flops after the synchronizer, and a four-phase
        snapshot handshake (*Kasai-XENG interface*, Section 6.2).
      - ``test=core_reset``. ``test=apb`` for snapshot reads and
-       ``test=apb_reset`` for a request withdrawn under ``presetn``.
-     - not yet run
+       ``test=apb_reset`` for a request withdrawn under ``presetn``. All
+       three pass at both levels.
+     - passed
    * - SR-5
      - The block sequence number had two sources, the packet headers and a
        count restarted by ``tu_sync``, which could disagree in the frames.
@@ -197,5 +214,108 @@ yet.
      - Each set stores its header's number, and both frames of the block
        carry it. ``tu_sync`` only drops the partial block and restarts the
        sequence check (*Kasai-XENG interface*, Sections 4.3 and 5.7).
-     - ``test=sync`` and ``test=vectors case=faults``.
-     - not yet run
+     - ``test=sync`` and ``test=vectors case=faults``, both passing at both
+       levels.
+     - passed
+
+3 Findings from layout
+======================
+
+The first layouts of both levels found the cases listed in the following
+table. Each is described in the record of the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+     - Status
+   * - LR-1
+     - One rotation register took the banks of both sets, which stand on
+       either side of the PHY, and the bank read cycle crossed the die. Top
+       placement missed setup by 283.5 ps on it (run t1).
+     - serious
+     - Each set has its own read enable, address, select and rotation
+       registers beside its banks, held there by a placement region, and the
+       set is chosen in the wire stage, so the four-edge bound holds
+       (*Kasai-XENG specification*, Section 3.1).
+     - Top placement meets setup at SS with +47.9 ps (run t2). The assertion
+       ``beat_latency`` holds in every run at both levels.
+     - passed
+   * - LR-2
+     - Bank write data crossed from the framer south of the PHY to the far
+       banks in one cycle, 264.0 ps short (run t1).
+     - serious
+     - One write register per set beside its banks. The last row reaches
+       its bank a cycle later and the set is offered to the reader a cycle
+       later, which takes one cycle of the set-release margin
+       (*Kasai-XENG specification*, Section 4.1).
+     - Top placement (run t2). ``test=workload`` ends with OVERRUNS at 0 at
+       both levels.
+     - passed
+   * - LR-3
+     - The scan ports were held to the core clock with the top's port budget
+       in the functional mode, in which they carry no data, and missed by up
+       to 335.7 ps (run t1).
+     - moderate
+     - In ``func`` the scan ports have false paths for setup only and keep
+       their hold, because with ``scan_en`` at 0 no scan flop takes its chain
+       input. Their setup is timed in ``shift``.
+     - Top placement (run t2). Sign-off's sdc and exceptions checks pass on
+       the constraints of commit c4ab604.
+     - passed
+   * - LR-4
+     - An M5 track fell on the pin edge of the east accumulator column, and
+       the first detailed route of the partition left 1,071 violations at
+       its pins (run c2).
+     - moderate
+     - The macro script sets each column so that an M5 track crosses its
+       pins 20 nm in from the edge, which moved the east column 18 nm west.
+     - Detailed route with no violation (run c2).
+     - passed
+   * - LR-5
+     - The partition's ``scan_out`` ports had no buffer, and sign-off's
+       electrical check failed them on the routed layout (run c2).
+     - moderate
+     - The scan stitch puts a buffer at every scan input and output.
+     - Partition layout (run c2). The electrical check has not been rerun in
+       a whole sign-off run.
+     - partly run
+   * - LR-6
+     - Hold at FF in the routed partition is +9.8 ps, under the 10 ps margin
+       that the flow sets (run c2).
+     - minor
+     - None yet. The slack is positive with the derates, and flat timing at
+       FF is the final check.
+     - Flat timing at FF, not yet run.
+     - open
+
+4 Testbench status
+==================
+
+The testbench has 12 runs: ``test=workload``, ``test=vectors`` with the cases
+``stream``, ``faults`` and ``overrun``, and ``test=core_reset``,
+``test=apb_reset``, ``test=sync``, ``test=apb``, ``test=extremes``,
+``test=packets``, ``test=scan_reset`` and ``test=long_count``. All of them pass
+at both levels. The figures of sign-off's function checks on the testbench of
+commit d02720b are given in the following table.
+
+============================== ================== ==================
+Figure                         ``xeng_top``       ``xeng_corr``
+============================== ================== ==================
+runs passing                   12 of 12           12 of 12
+throughput, ``test=workload``  106.17 Msamples/s  106.17 Msamples/s
+mutants caught, all            28 of 30           29 of 30
+mutants caught, control        20 of 20           18 of 20
+line coverage of the RTL       not measured       100%
+branch coverage of the RTL     not measured       100%
+============================== ================== ==================
+
+The partition is tested through the top, as its four instances. The
+surviving mutants stand as listed misses until a test catches them. The
+figures are from runs on RTL, and gate-level simulation has not yet been
+recorded.

@@ -9,42 +9,50 @@ Kasai-XENG integration notes
 1 Design
 ========
 
-``xeng_top`` is a hard block of about 384 x 256 um. It contains four placed
+``xeng_top`` is a hard block of 393.12 x 261.36 um. It contains four placed
 instances of the hardened partition ``xeng_corr`` (``u_corr0`` to
 ``u_corr3``), eight corner-turn banks and the SerDes PHY ``serdes_x4``
 (``u_phy``) as a black box centred on its north edge. All signal ports are on
-the west edge, and their function is specified in *Kasai-XENG interface*,
-Section 3. Budgets, floorplan and power plan are in *Kasai-XENG
-specification*. No view has been built yet, and the figures below are the
-specification's targets.
+the west edge, on M4, and their function is specified in *Kasai-XENG
+interface*, Section 3. Budgets, floorplan and power plan are in *Kasai-XENG
+specification*.
+
+The partition has been routed and its views written (run c2). The top has
+been placed (run t2), and its clock tree, routing and final views have not
+yet been built. Figures for the top below are therefore the specification's
+targets unless a run is named.
 
 2 Hand-off views
 ================
 
-The hand-off holds the views listed in the following table.
+The hand-off holds the views listed in the following table, with the state of
+each.
 
-==================== ============================================ ==============
-View                 Contents                                     Corners, modes
-==================== ============================================ ==============
-top GDS              ``xeng_top`` with the four partition
-                     instances and the banks, without the PHY
-                     layout
-partition abstract   ``xeng_corr`` LEF and Liberty, one set for   SS, TT, FF
-                     all four placements
-PHY views            ``serdes_x4`` LEF, Liberty and behavioural   SS, TT, FF
-                     model, written from the PHY's data sheet
-netlists             final netlists of ``xeng_top`` and
-                     ``xeng_corr``
-SPEF                 one per level, extracted from the final      slow, fast
-                     layout
-SDC                  one per level and mode                       ``func``,
-                                                                  ``shift``
-==================== ============================================ ==============
+==================== ================================== ============== ====================
+View                 Contents                           Corners, modes State
+==================== ================================== ============== ====================
+top GDS              ``xeng_top`` with the four                        not yet built
+                     partition instances and the
+                     banks, without the PHY layout
+partition GDS        ``xeng_corr``, routed                             built (run c2)
+partition abstract   ``xeng_corr`` LEF and Liberty,     SS, TT, FF     built (run c2)
+                     one set for all four placements
+PHY views            ``serdes_x4`` LEF, Liberty and     SS, TT, FF     written
+                     behavioural model, written from
+                     the PHY's data sheet
+netlists             final netlists of ``xeng_top``                    partition routed
+                     and ``xeng_corr``                                 (run c2), top placed
+                                                                       (run t2)
+SPEF                 one per level, extracted from the  slow, fast     partition (run c2)
+                     final layout
+SDC                  one per level and mode             ``func``,      both levels
+                                                        ``shift``
+==================== ================================== ============== ====================
 
 Flat timing reads both netlists, links the top, and reads the top's SPEF and
 each partition's SPEF under its instance path. The partition Liberty models only
 the paths at its ports, and flat timing is the reference for the paths
-between the levels.
+between the levels. Flat timing has not yet been run.
 
 3 Clock
 =======
@@ -52,8 +60,10 @@ between the levels.
 The chip balances every block to 595 ps of insertion delay at SS. Inside the
 top every register and macro clock pin is reached within 595 ps of the ``clk``
 port, counted flat through the partitions, with at most 100 ps of skew. The
-measured insertion comes with the timing views. Where it is below 595 ps, the
-chip can add the difference ahead of the ``clk`` port.
+partition's own tree takes 130 to 178 ps at SS and 80 to 108 ps at FF from its
+clock pin (run c2). The flat insertion comes with the top's timing views, and
+where it is below 595 ps the chip can add the difference ahead of the ``clk``
+port.
 
 The PHY's clock pin is tapped early inside the top, about 300 ps ahead of the
 registers facing it at SS, because the PHY adds a fixed 240 ps internally
@@ -69,14 +79,17 @@ The supplies are listed in the following table.
 ========= ======= ================================== =====================
 Net       Voltage Bumps                              Static drop on die
 ========= ======= ================================== =====================
-VDD, VSS  0.7 V   on M9, 30 um pitch per net, VSS    2% in the top, 1% in
-                  offset by half a pitch             each partition
+VDD, VSS  0.7 V   96 of each on M9, on every strap   2% in the top, 1% in
+                  of the rail (19.2 um apart) and    each partition
+                  every 48 um along it, 20 um pads
 VDDA      0.7 V   four of its own, over the PHY      2% at 60 mA
 ========= ======= ================================== =====================
 
-``VDDA`` is the PHY's analog supply and is never joined to ``VDD``. The drop
-budgets end at the bumps, and the package and board are outside them. The
-bump pitch is derived in *Kasai-XENG specification*, Section 9.3.
+The ``VSS`` rows are offset from the ``VDD`` rows by 24 um. ``VDDA`` is the
+PHY's analog supply and is never joined to ``VDD``. The drop budgets end at
+the bumps, and the package and board are outside them. The bump grid is
+derived in *Kasai-XENG specification*, Section 9.3, where the top's drop is
+estimated at about 1.5% at 5 W/mm². The IR run has not yet been made.
 
 5 Port timing
 =============
@@ -84,10 +97,15 @@ bump pitch is derived in *Kasai-XENG specification*, Section 9.3.
 The APB ports take 4.5 ns of input and output delay against ``pclk``.
 ``tu_sync`` must be launched by a ``clk`` register on the chip's balanced tree,
 which the top's constraints model as a virtual clock with a source latency of
-595 ps at SS. The pulse must reach the port between 0 and 470 ps after that
-launch edge. A launch from an unbalanced point of the
-tree breaks this budget. The reason for the virtual clock is given in
-*Kasai-XENG specification*, Section 7.2.
+595 ps at SS, and of the top's own mean clock arrival at TT and FF. The pulse
+must reach the port between 0 and 470 ps after that launch edge. A launch from
+an unbalanced point of the tree breaks this budget. The reason for the virtual
+clock is given in *Kasai-XENG specification*, Section 7.2.
+
+``rst_n`` and ``presetn`` are asynchronous. Each is timed only to its reset
+synchronizers, within one period of the clock that it resets. The scan ports
+are timed in ``shift`` at 4.5 ns against the chain's clock, and in ``func``
+for hold only.
 
 6 Scan
 ======
@@ -95,10 +113,11 @@ tree breaks this budget. The reason for the virtual clock is given in
 The top has 20 scan inputs and 20 scan outputs. Chains 0 to 15 pass through
 the partitions, chains 16 to 18 hold the top's ``clk`` flops and chain 19 its
 ``pclk`` flops. Each chain has one clock and at most 1,500 flops, and its
-order comes with the netlist. In the shift mode ``scan_en`` and ``scan_mode``
-are held at 1, and both clocks run at 10 ns. ``scan_mode`` bypasses the reset
-synchronizers, so ``rst_n`` and ``presetn`` act directly and must be held high
-while shifting. The hand-off holds no test patterns.
+order comes with the netlist. Each partition's four chains hold 645 or 646
+flops (run c2). In the shift mode ``scan_en`` and ``scan_mode`` are held at 1,
+and both clocks run at 10 ns. ``scan_mode`` bypasses the reset synchronizers,
+so ``rst_n`` and ``presetn`` act directly and must be held high while
+shifting. The hand-off holds no test patterns.
 
 7 What the chip provides
 ========================
@@ -111,8 +130,8 @@ The chip must provide the following:
 * An APB requester that meets the 4.5 ns budgets.
 * ``rst_n`` and ``presetn``, which may be asserted at any time and are
   synchronized inside the top.
-* Core ``VDD`` and ``VSS`` bumps on the 30 um grid, and a separate 0.7 V
-  ``VDDA`` supply of at least 60 mA on its four bumps.
+* Core ``VDD`` and ``VSS`` bumps on the grid of Section 4, and a separate
+  0.7 V ``VDDA`` supply of at least 60 mA on its four bumps.
 * The PHY's layout, its serial lanes and their package connections, which are
   not part of these views.
 * Scan access to the 20 chains at 10 ns.

@@ -231,10 +231,10 @@ counter that begins after the set is full and after the previous set's last
 read. It takes one slot per sample, and the four beats of each partition are
 read in the first four cycles of the slot, so all four partitions receive the
 same sample index in the same cycles. The set is free again in the cycle after
-its last read, at most 5,124 cycles after it became full. At the rate of
-section 4.2 the next block that needs the set reaches its first row no sooner
-than 5,131 cycles after the set became full, so no block is dropped at the full
-input rate.
+its last read, at most 5,126 cycles after the last word of its block is
+received. At the rate of section 4.2 the next block that needs the set claims
+it with its first row no sooner than 5,131 cycles after that word, so no block
+is dropped at the full input rate.
 
 5.4 Partition sample bus
 ------------------------

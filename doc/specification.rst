@@ -41,16 +41,20 @@ The data path has the following stages:
 * The receive framer sits just south of the PHY keep-out. It registers
   ``rx_data``, ``rx_valid`` and ``rx_sop``, judges each header
   (*Kasai-XENG interface*, Section 4.3), pairs payload words into 128-bit rows
-  and writes each row into the filling set.
-* The corner turn holds two sets of four ``fakeram_256x128`` banks, one block
-  per set, with the diagonal bank map of *Kasai-XENG interface*, Section 5.2.
-  The filling set and the set being read are different banks, and no write
-  waits on a read.
+  and registers each row for the filling set.
+* The corner turn holds two sets of four ``fakeram_256x128`` banks, with the
+  diagonal bank map of *Kasai-XENG interface*, Section 5.2. Each set is one
+  module (``xeng_ct_set``, instances ``u_set0`` and ``u_set1``) that contains
+  its four banks, a write register, the read enable and address registers,
+  the one-hot beat selects and its own rotation register. All of these sit
+  beside the set's banks. The filling set and the set being read are
+  different banks, and no write waits on a read.
 * A full set is read in two rounds of 64 samples, one 40-cycle slot per
   sample. Each 64-bit beat is its own bank read, and all four beats of every
   partition are read in the first four cycles of the slot. In each of these
   cycles the four partitions address four different banks, and each bank is
-  read four times per slot.
+  read four times per slot. The set being read is chosen in the wire stage,
+  after the two rotation registers.
 * Each partition steps a 4 x 4 tile of complex multiply-accumulates over the
   36 tile positions of the 32 x 32 input matrix. A tile word of 16 complex sums
   (512 bits) is spread over eight ``fakeregfile_128x64`` macros, 64 bits in
@@ -58,7 +62,8 @@ The data path has the following stages:
   ``{s, k[5:0]}``. A sample takes 36 position slots and 4 spare slots.
 * A finished set is read out in the spare slots, one tile word per sample slot,
   and shifted out as 16 beats of 32 bits on the partition's dump bus. The top
-  merges the four dump buses into one transmit frame per round.
+  captures each dump bus beside the partition's pins and merges the four into
+  one transmit frame per round.
 * The APB logic holds control, status and counters. Control bits cross to
   ``clk`` through two-flop synchronizers, and counters cross back as a
   four-phase snapshot.
@@ -93,55 +98,87 @@ The input limits the steady-state rate slightly below the compute rate. A
 block of 512 samples arrives in 2,050 words (two headers and 2,048 payload
 words), which take 5,125 cycles at two words in five cycles. That gives 106.17
 million samples per second against the compute rate of 106.27, and both are
-above the goal of 106.0 that the workload run measures. The margin of 0.16%
-leaves no room for an idle cycle, and the design has no bubble between
-samples, channels or blocks in steady state.
+above the goal of 106.0. The workload run (``test=workload``) measures 106.17
+million samples per second at both levels (sign-off bench check, commit
+d02720b). The margin of 0.16% leaves no room for an idle cycle, and the design
+has no bubble between samples, channels or blocks in steady state.
 
 3 Pipelines
 ===========
 
+3.1 Sample read
+---------------
+
 The read of a sample beat follows a fixed schedule, given in the following
-table, which an assertion in the RTL checks on every beat.
+table. Edges are counted from the one that loads the read enable.
 
 ======== =====================================================================
 Edge     Register loaded
 ======== =====================================================================
-cycle 0  read enable and address driven to the bank
-1        bank samples the read, and the beat's half of the row is selected and
-         rotated to partition order in the same cycle
-2        rotation register beside the banks
-3        wire-stage register in the crossing under the PHY keep-out
+0        read enable and address registers beside the set's banks
+1        bank samples the read, and the one-hot selects of the beat are
+         registered beside it
+2        set's rotation register, after the half select and rotation to
+         partition order in the cycle after edge 1
+3        wire-stage register in the crossing under the PHY keep-out, which
+         also chooses between the two sets
 4        partition input register (``smp_data`` port register)
 ======== =====================================================================
 
-The bank read cycle is about 580 ps of the 941 ps period, an estimate from the
-typical-only bank model (218 ps access before derating). The wire stage
-splits the longest run, about 300 um from the west banks to ``u_corr3``, into
-two cycles.
+The assertion ``beat_latency`` in ``xeng_top`` checks on every beat of every
+run that the wire-stage register is loaded exactly three edges after the read
+enable. The fourth edge is the partition's own port register.
 
-The other pipelines are outlined in the following table. Their depths are
-fixed by the RTL within the bounds given.
+The bank read cycle is about 580 ps of the 941 ps period, an estimate from the
+typical-only bank model (218 ps access before derating). Because the rotation
+register of each set sits beside its own banks, the read cycle stays on one
+side of the PHY. The wire stage splits the longest run, about 300 um from the
+west banks to ``u_corr3``, into two cycles.
+
+3.2 Other pipelines
+-------------------
+
+The other pipelines are outlined in the following table.
 
 =============== =============================================================
 Pipeline        Stages
 =============== =============================================================
-Receive         delay cells, receive register, header check and word pairing,
-                row register, bank write
+Receive         receive register, header check and word pairing, row
+                register in the framer, write register beside the set's
+                banks, bank write
 Accumulate      operand select, multiply, read register, add, write back
-                ``d`` cycles after the read, with ``d <= 39`` because the
-                same word is read again 40 cycles later
+                ``d = 3`` cycles after the read
 Dump            spare-slot read into the 512-bit dump register, 16 beats to
-                the ``dmp_data`` port register, the top's dump register,
-                merge FIFOs, transmit register
+                the ``dmp_data`` port register, the top's capture register
+                beside the partition's pins, merge FIFO, transmit register
 Dump zeroing    the zero write follows the dump read through the write-back
-                path ``d`` cycles later, into a free write slot
+                path ``d`` cycles later, into a cycle that no position uses
 APB             ``pclk`` access logic, snapshot request and acknowledge
 =============== =============================================================
 
+Each partition runs a 40-cycle slot of its own. Its schedule in one slot is
+given in the following table. A macro read or write happens at the edge that
+ends the cycle named.
+
+==================== ==========================================================
+Slot cycle           Event
+==================== ==========================================================
+``k`` (0 to 35)      position ``k`` issues its read
+``k + 1``            macro read of position ``k``
+``k + 4``            write-back of position ``k``, ``d = 3`` cycles after its
+                     read
+36                   dump read issues, macro read at the end of cycle 37
+39                   dump register loaded
+0 of the next slot   zero write of the dumped word
+1 to 16              the 16 beats at the ``dmp_data`` port
+==================== ==========================================================
+
 The accumulate pipeline needs no forwarding, because a word is written back
-before it is read again. The dump read and the zero write of one word never
-meet on one address in one cycle, because the write lands ``d`` cycles after
-the read, in a write slot that the position slots leave free.
+at the end of cycle ``k + 4`` and read again 40 cycles after its last read.
+Reads fall at the ends of cycles 1 to 37 and writes at the ends of cycles 4
+to 39, so the zero write at the end of cycle 0 meets neither port, and a read
+and a write never meet on one word in one cycle. The macro model flags a read
+and a write of one address, or two writes, in one cycle in every run.
 
 4 Buffers and margins
 =====================
@@ -149,71 +186,95 @@ the read, in a write slot that the position slots leave free.
 4.1 Corner-turn set release
 ---------------------------
 
-A set must be free again before the block that needs it claims it. Reading
-starts at the first slot that begins after the set is full, after a wait of up
-to 39 cycles. A group-0 packet claims a set at its first row, after its second
-payload word. The times are counted in the following table from the arrival of
-the last word of the full set. The set becomes full, and a row claims a set, at
-the row write, which follows its word by the same latency in both cases.
+A set must be free again before the block that needs it claims it. The times
+in the following table are counted in cycles from the cycle in which the last
+word of the full set is judged in the receive register (cycle 0). A word is
+judged in the cycle after its capture, and a group-0 packet claims a set in the
+cycle in which its second payload word, which completes its first row, is
+judged.
 
 =========================================== ============ ============
 Event                                       Densest      Average
                                             arrival      full rate
 =========================================== ============ ============
-first read slot begins                      at most 40   at most 40
-last read (slot 127, cycle 3)               5,123        5,123
-set free (cycle after the last read)        5,124        5,124
-next header of the block that needs the set 5,126        5,127
+set offered to the reader                   2            2
+first read (slot cycle 0)                   at most 42   at most 42
+last read (slot 127, cycle 3)               5,125        5,125
+set free (cycle after the last read)        5,126        5,126
+header of the block that needs the set      5,126        5,127
 first row of that block, which claims       5,131        5,132
-margin at the claim                         7            8
+margin at the claim                         5            6
 =========================================== ============ ============
 
-The last read falls at ``40 + 127 x 40 + 3 = 5,123`` cycles. The block that
-needs the set is two blocks on. Its header is the 2,051st word after the
-last word of the full set and its first row ends with the 2,053rd. At two
-words in five cycles the densest legal arrival puts word ``k`` at
-``5 floor(k/2) + (k mod 2)`` cycles, which gives 5,126 and 5,131, and the
-average of 2.5 cycles a word gives 5,127 and 5,132. A block takes at least
-5,125 cycles to arrive and a set is read within 5,124 cycles of being full.
-Reading of a set therefore does not wait for the previous set. The workload
-run at the full rate must end with OVERRUNS at 0.
+The last row of the full set is registered in the framer at the end of cycle
+0, moves to the write register beside its banks at the end of cycle 1 and is
+written into its bank at the end of cycle 2. The full flag follows the row by
+the same two edges, so the set is offered to the reader in cycle 2. The reader
+takes a full set in the last cycle of a slot and issues its first read in
+cycle 0 of the next slot. The wait is 1 to 40 cycles, which puts the first
+read at most 40 cycles after the set is offered, in cycle 42. The last read
+then falls at ``42 + 127 x 40 + 3 = 5,125``, and the set is free from the next
+cycle.
+
+The block that needs the set is two blocks on. Its header is the 2,051st
+word after the last word of the full set and its first row ends with the
+2,053rd. At two words in five cycles the densest legal arrival puts word
+``k`` at ``5 floor(k/2) + (k mod 2)`` cycles, which gives 5,126 and 5,131, and
+the average of 2.5 cycles a word gives 5,127 and 5,132. The claim sees the
+set free when it comes at least one cycle after the last read, so the margin
+is 5 cycles at the densest arrival and 6 at the average rate.
+
+A block takes at least 5,125 cycles to arrive. The next set is therefore
+offered at 5,127 at the earliest, after the reader has finished with the
+previous one, and reading of a set never waits for the previous set. The
+workload run at the full rate must end with OVERRUNS at 0, and it does at
+both levels (sign-off bench check, commit d02720b). The stream case reaches
+the latest slot phase with a margin of a few cycles.
 
 The margin rests on the four beats of a sample being read in the first four
-cycles of the slot and on the claim at the first row. A beat read at the end
-of the slot would move the release 36 cycles later, and a claim at the header
-would leave 2 cycles.
+cycles of the slot, on the claim at the first row and on one write register
+between the framer and the banks. A beat read at the end of the slot would
+move the release 36 cycles later, and a claim at the header would leave no
+margin at the densest arrival. Each further register on the write path, or on
+the full flag, takes one cycle of the margin.
 
-4.2 Merge FIFOs
----------------
+4.2 Merge FIFO
+--------------
 
 The four partitions dump in lockstep. In each sample slot every partition
-sends one tile word as 16 beats of 32 bits on consecutive cycles, and the top
-receives 128 bits a cycle, two transmit words, for 16 cycles. The PHY takes
-one word a cycle and never stalls. The merge uses two FIFOs of 64 bits, one
-for word ``{V1, V0}`` of partitions 0 and 1 and one for word ``{V3, V2}`` of
-partitions 2 and 3, read alternately in the order of *Kasai-XENG interface*,
-Section 4.4.
+sends one tile word as 16 beats of 32 bits on consecutive cycles. The top
+captures each partition's beat in a register beside its dump pins, and the
+merge writes the four beats of one cycle as one 128-bit entry of a single
+FIFO. Each entry leaves as two transmit words, ``{V1, V0}`` and then
+``{V3, V2}``, in the order of *Kasai-XENG interface*, Section 4.4. The PHY
+takes one word a cycle and never stalls, so one entry leaves every second
+cycle.
 
-A word can leave in the cycle after it is written. During a burst 32 words
-arrive in 16 cycles, and 15 data words leave, since the first output cycle
-carries the header in the first burst of a frame and is empty in the others.
-At the end of the burst 17 words are held, 8 for partitions 0 and 1 and 9 for
-partitions 2 and 3. The depths are given in the following table.
+Edges are counted from the one that writes beat 0. The entry of beat 0 is
+sent in the next two cycles and leaves at edge 2, and beat ``j`` leaves at
+edge ``2 + 2j``. When beat 15 is written at edge 15, beats 0 to 6 have left at
+edges 2 to 14. After edge ``k`` of the burst the FIFO holds
+``k + 1 - floor(k/2)`` entries, which grows with ``k`` and peaks at edge 15.
+The figures are given in the following table.
 
-================================ ==========
-Item                             Words
-================================ ==========
-arriving in one burst            32
-leaving during the burst         15
-peak, FIFO of partitions 0 and 1 8
-peak, FIFO of partitions 2 and 3 9
-depth of each FIFO               9
-================================ ==========
+===================================== ========
+Item                                  Entries
+===================================== ========
+written in one burst                  16
+left by the edge that writes beat 15  7
+peak occupancy                        9
+depth                                 9
+===================================== ========
 
-The 17 words drain in the 17 cycles after the burst, 7 cycles before the next
-burst starts 40 cycles after the previous one. A frame of 1,153 words spans 36
+In the first burst of a frame the header is sent in the cycle in which beat
+0 is written, while the FIFO is still empty, so it delays no data. The last
+entry leaves at edge 32 and the next burst writes its first beat at edge 40,
+which leaves the FIFO empty for eight cycles between bursts. A frame of 1,153 words spans 36
 slots (1,440 cycles) and the next round's frame starts at least 2,560 cycles
-after the previous one. Two frames do not share the FIFOs.
+after the previous one, so two frames never share the FIFO. A two-entry queue
+holds the header of each round from its first read until its frame starts.
+Assertions in the merge flag a write to a full FIFO and a header sent while
+the FIFO holds data or a frame is open.
 
 5 Clocks and modes
 ==================
@@ -240,12 +301,14 @@ FF                  hold
 OCV                 5% early and late on cells and nets
 Macro derate        10% on macros that have only a typical view
                     (both ``fakeram_256x128`` and ``fakeregfile_128x64``)
+PHY derate          10% on ``serdes_x4``, whose views repeat one set of
+                    figures at every corner
 Setup uncertainty   30 ps in both modes
 Hold uncertainty    8 ps in both modes
 =================== =========================================================
 
 Figures that rest on the typical-only macro models are estimates, including
-the bank read cycle and the accumulate loop.
+the bank read cycle, the accumulate loop and every slack through a macro.
 
 6 Clock plan
 ============
@@ -255,19 +318,26 @@ the bank read cycle and the accumulate loop.
 
 Every register and macro clock pin is reached within 595 ps, counted flat
 through the partition's clock pin, with at most 100 ps of skew. The clock
-enters on the west edge, and a trunk runs east along the band above the
-partitions. The insertion budget is split as follows.
+enters on the west edge, and a trunk of large buffers runs east along the
+crossing to the middle of the die. The banks, the PHY and the partitions'
+clock pins are tapped from the tree at the depth each needs. The insertion
+budget is split as given in the following table.
 
-================================== ========= ======================
+================================== ========= =================================
 Segment                            SS        Basis
-================================== ========= ======================
+================================== ========= =================================
 top tree to a partition clock pin  350 ps    estimate, from the plan
-partition tree, pin to registers   200 ps    estimate, from the plan
+partition tree, pin to registers   200 ps    plan, 130 to 178 ps routed (c2)
 total at partition registers       550 ps    limit 595 ps
 top registers and bank clock pins  550 ps    balanced to the same
-================================== ========= ======================
+================================== ========= =================================
 
-This leaves 45 ps to the 595 ps limit across a die 384 um wide.
+This leaves 45 ps to the 595 ps limit across a die 393 um wide. The routed
+partition (run c2) reaches its registers and macros in 130 to 178 ps at SS
+(153 to 205 ps with the derates) and in 80 to 108 ps at FF, with about 51 ps
+of skew with the derates. The latest register, at 178 ps, is within the 200 ps share before the
+derates and 5 ps over it with them.
+The top's tree and the flat insertion and skew have not yet been measured.
 
 6.2 PHY clock balance
 ---------------------
@@ -297,7 +367,8 @@ offset from the facing registers    60 ps      78 ps      100 ps
 
 The FF column is the SS column scaled by 0.54 and is an estimate. TT lies
 between the two. The PHY balance script checks the window at SS, TT and FF on
-the flat extracted design.
+the flat extracted design. The top's clock tree has not yet been built in a
+recorded run, and the PHY balance has not yet been run.
 
 6.3 Receive and transmit timing
 -------------------------------
@@ -316,8 +387,10 @@ hold has more than 100 ps of slack there.
 
 On the transmit side the PHY needs 200 ps of setup and 60 ps of hold at its
 clock pin. With the launching registers 300 ps after that pin at SS, setup
-has about 300 ps of slack, and hold at FF has more than 100 ps. All figures in
-this section are estimates until flat timing with extracted parasitics.
+has about 300 ps of slack, and hold at FF has more than 100 ps. The receive
+capture registers are held in a strip just under the PHY keep-out, below its
+receive pins (Section 8.1). All figures in this section are estimates until
+flat timing with extracted parasitics, which has not yet been run.
 
 7 Port budgets
 ==============
@@ -327,32 +400,50 @@ this section are estimates until flat timing with extracted parasitics.
 
 The budgets at the top's ports are given in the following table. An input
 delay is the time taken outside the top after the launching edge, and an
-output delay the time needed outside before the capturing edge.
+output delay the time needed outside before the capturing edge. Delays
+against ``clk`` and ``pclk`` count from the mean clock arrival at the top's
+registers.
 
-===================== ======= ==================== ========== ===========
-Port                  Mode    Reference            Max        Min
-===================== ======= ==================== ========== ===========
-``apb_*`` inputs      func    ``pclk``             4.5 ns     0
-``apb_*`` outputs     func    ``pclk``             4.5 ns     0
-``tu_sync``           func    virtual clock        470 ps     0
-``scan_in``           shift   chain's clock        4.5 ns     0
-``scan_out``          shift   chain's clock        4.5 ns     0
-===================== ======= ==================== ========== ===========
+=========================== ======= ================ =========== ===========
+Port                        Mode    Reference        Max         Min
+=========================== ======= ================ =========== ===========
+``apb_*`` inputs            func    ``pclk``         4.5 ns      0
+``apb_*`` outputs           func    ``pclk``         4.5 ns      0
+``tu_sync``                 func    ``tu_clk``       470 ps      0
+``tu_sync``                 shift   ``tu_clk``       4.5 ns      0
+``scan_in``, ``scan_out``   shift   chain's clock    4.5 ns      0
+``scan_in``, ``scan_out``   func    chain's clock    not timed   0
+``rst_n``                   both    none             1 period    not timed
+``presetn``                 both    none             1 period    not timed
+=========================== ======= ================ =========== ===========
 
-The APB paths have 5.5 ns inside the top. ``scan_en`` and ``scan_mode`` are
-static and are set by case analysis in each mode. ``rst_n`` and ``presetn``
-are asynchronous and reach only their reset synchronizers and the
-``scan_mode`` bypass.
+The APB paths have 5.5 ns inside the top. The scan budgets are 45% of the
+chain's clock period, and chains 0 to 18 shift on ``clk`` and chain 19 on
+``pclk``. In ``func`` the scan inputs and outputs have false paths for setup
+only, and their hold is kept. With ``scan_en`` at 0 no scan flop takes its
+chain input, so the chain ports carry no data in that mode. ``scan_en`` and
+``scan_mode`` are static and are set by case analysis in each mode. In the
+layout constraints they are left free, with setup false paths, so that layout
+times and repairs both inputs of every scan flop.
+
+``rst_n`` and ``presetn`` are asynchronous and reach only their reset
+synchronizers and the ``scan_mode`` bypass. Each has an input delay that names
+no clock and is bounded to one period of the clock that it resets, with no
+hold or removal check.
 
 7.2 Sync pulse
 --------------
 
 ``tu_sync`` is launched in the chip's timing unit by a register on the chip's
 balanced clock, which reaches it 595 ps after the clock source at SS. It is
-therefore constrained against a virtual clock of the ``clk`` period whose
-source latency is 595 ps, for setup and for hold. A source latency is used
-because a plain latency on a virtual clock is not kept once the tree is
-propagated.
+therefore constrained against a virtual clock ``tu_clk`` of the ``clk``
+period whose source latency is 595 ps, for setup and for hold. A source
+latency is used because a plain latency on a virtual clock is not kept once
+the tree is propagated. Until the top's tree is built, ``clk`` carries the same
+595 ps as ideal latency, so that the port delays line up with ``tu_clk``. At
+TT and FF, once the tree is built, the source latency of ``tu_clk`` is the
+top's own mean clock arrival, since the chip balances every block to the same
+insertion at each corner.
 
 Without that latency the launch would sit at 0 ps while the capturing register
 sits near 550 ps, and hold repair would add about 560 ps to ``tu_sync``. In
@@ -371,8 +462,9 @@ slack before derates                    about 370 ps
 ======================================= ========
 
 Hold then starts at the same 595 ps launch against a capture near 550 ps, and
-hold repair adds little or nothing. The top's SDC carries this clock, and the
-sign-off sdc check holds it against the specification's budgets.
+hold repair adds little or nothing. These figures are estimates until the
+top's tree is built. Sign-off's sdc check passes on the top's constraints
+(early checks, on the constraints of commit c4ab604).
 
 7.3 Partition ports
 -------------------
@@ -380,16 +472,16 @@ sign-off sdc check holds it against the specification's budgets.
 All four placements share one budget set. Every partition port is registered
 next to its pin, and so is the top's end of each partition port. Each
 boundary path therefore runs from a register in one level to a register in
-the other. Budgets are stated against the balanced edge, the clock edge at the
-partition's registers. In the partition's own constraints this is a virtual
-clock whose source latency equals the partition's insertion delay.
+the other. Budgets are stated against the mean clock arrival at the
+partition's registers.
 
 The partition's side holds a pin buffer and the port register, about 60 ps
 with setup at SS. The top's side carries clock-to-output and the route to or
-from the wire stage and the merge, and in the flat design it also absorbs up
-to 100 ps of skew between the levels. The top's side is therefore given 60% of
-the period, 565 ps, and the partition keeps ``941 - 565 - 30 = 346`` ps. The
-budgets are given in the following table.
+from the wire stage and the dump capture, and in the flat design it also
+absorbs up to 100 ps of skew between the levels. The top's side is therefore
+given 60% of the period, 565 ps, and the partition keeps
+``941 - 565 - 30 = 346`` ps. Each input is driven by a ``BUFx4`` of the top
+and each output loads 4 fF. The budgets are given in the following table.
 
 =============================== ======= =========== =========== ==========
 Ports                           Mode    Top side    Partition   Min
@@ -403,17 +495,20 @@ Ports                           Mode    Top side    Partition   Min
 ``scan_out`` (out)
 =============================== ======= =========== =========== ==========
 
-The budgets leave out the skew between the levels. Flat timing with extracted
-parasitics at SS and FF is the final check of each boundary path.
+The partition's constraints and its sign-off configuration carry the same
+60%. The budgets leave out the skew between the levels. Flat timing with
+extracted parasitics at SS and FF is the final check of each boundary path,
+and it has not yet been run.
 
 7.4 Clock-domain crossings
 --------------------------
 
 Paths between ``clk`` and ``pclk`` pass only through the two-flop
 synchronizers, the core reset flag and the snapshot handshake. They are bounded
-at 941 ps, data path only. That is less than the two-flop synchronization time
-of either receiving domain, and a word held stable under the four-phase
-handshake has settled before it is sampled. No other exception is planned.
+at 941 ps without the clock latencies, data path only, and have no hold check.
+That is less than the two-flop synchronization time of either receiving
+domain, and a word held stable under the four-phase handshake has settled
+before it is sampled. No other exception crosses between the clocks.
 
 8 Floorplan
 ===========
@@ -425,86 +520,107 @@ The top is 3:2 with the PHY centred on the north edge, the corner-turn banks in
 a band along the north edge and the four partitions in one row along the south
 edge. No top signal crosses the PHY, and over the partitions the top has only
 M7, which runs north to south. Every east-west signal therefore passes through
-the crossing between the PHY and the partitions. The top's pins are on the
-west edge, on horizontal layers. The placement rules are listed in the
-following table, with coordinates from the die's lower left corner.
+the crossing between the PHY and the partitions. The top's 128 pins are on the
+west edge, on M4. The placement is given in the following table, with
+coordinates from the die's lower left corner, as built by the floorplan
+scripts and checked on run t2.
 
 ======================== ======================= =================================
 Item                     Size                    Place
 ======================== ======================= =================================
-die                      384 x 256 um            3:2
-``u_phy``                40 x 90 um              x 172 to 212, y 166 to 256
-PHY keep-out             10 um on three sides    x 162 to 222, y 156 to 256
-corner-turn banks (8)    16.72 x 84 um each      four each side of the keep-out,
-                                                 along the north edge, pins west
-                                                 on M4
-bank pin channels        at most 12 um           west of each bank
-crossing                 30 um tall              y 136 to 166 under the PHY
-rows under the keep-out  20 um                   y 136 to 156
-``u_corr0`` to           76 x 136 um each        y 0 to 136, x from 22 at a
-``u_corr3``                                      pitch of 88 um, all R0
-channels between         12 um                   between adjacent partitions
+die                      393.12 x 261.36 um      ratio 1.50, core inset 2.16 um
+                                                 east and west, 1.08 um north and
+                                                 south
+``u_phy``                40 x 90 um              x 176.5 to 216.5,
+                                                 y 170.3 to 260.3
+PHY keep-out             10 um on three sides    x 166.5 to 226.5, y 160.3 to top
+corner-turn banks (8)    16.72 x 84 um each      y 176.3 to 260.3, four each side
+                                                 of the keep-out, set 0 west in
+                                                 R0 and set 1 east mirrored
+bank pin channels        10.8 um                 on the pin side of each bank
+``u_corr0`` to           56.538 x 137.16 um      y 1.08 to 138.24, x from 67.3 at
+``u_corr3``              each                    a pitch of 67.34 um, all R0,
+                                                 pins north
+channels between         10.8 um                 between adjacent partitions
 partitions
+crossing                 32.0 um                 PHY to partitions, 21.9 um of
+                                                 rows under the keep-out
 ======================== ======================= =================================
 
 The main sizes are derived as follows:
 
-* Height. The PHY's 90 um, the 30 um crossing and the 136 um partitions add
-  up to 256 um. The stack has no spare height, and a taller partition grows
-  the die.
+* Height. The partition's 137.16 um, a 30 um crossing, the PHY's 90 um and the
+  margins of 1.08 um add up to 259.32 um. Rounded up to the die step of
+  2.16 um this gives 261.36 um, and the crossing grows to 32.0 um.
+* Width. 1.5 times the height is 392.04 um, which the same step rounds up to
+  393.12 um.
 * Width at the south edge. Four partitions and three channels take
-  ``4 x 76 + 3 x 12 = 340`` um, leaving 22 um at each side. The row is centred
-  under the PHY, with the middle channel below it.
+  ``4 x 56.538 + 3 x 10.8 = 258.6`` um. The row is centred under the PHY,
+  with the middle channel below it, and leaves about 65 um of the core at
+  each side.
 * Width at the north edge. Each group of four banks with its pin channels takes
-  ``4 x (16.72 + 12) = 114.9`` um. The two groups and the keep-out take
-  290 um, leaving about 47 um of rows at each side for top logic.
+  ``4 x (16.72 + 10.8) = 110.1`` um. The two groups and the keep-out take
+  280.2 um, leaving about 54 um of rows at each side for top logic.
 * Crossing. About 420 to 490 east-west signals (an estimate) pass under the
   PHY. Counting only M4 (48 nm pitch) and M6 (64 nm pitch), since M2 serves
-  the cells and M8 carries power, the crossing has 36.5 tracks per um. Keeping the use at or
-  under half gives ``490 / (0.5 x 36.5) = 27`` um, rounded up to 30 um, where
-  the signals take 38 to 45% of 1,094 tracks. At the 14 um of a 240 um die
-  they took 82 to 96% of 511 tracks. The rows under the keep-out are
-  ``30 - 10 = 20`` um.
-* Area. Of the 98,304 um² die, the partitions take 41,344, the PHY and
-  its keep-out 6,000 and the banks 11,236. About 39,700 um² remains
-  for 14,000 top cells. The top is bound by wiring, not by area.
+  the cells and M8 carries power, the crossing has 36.5 tracks per um. Keeping
+  the use at or under half needs ``490 / (0.5 x 36.5) = 27`` um, and the
+  32.0 um built give 1,168 tracks, of which the signals take 36 to 42%.
+* Area. The top's own cells take 6.2% of the 47,040 um² of rows left to them
+  after placement (floorplan check, run t2). The top is bound by wiring, not
+  by area.
 
-The receive framer sits just south of the PHY keep-out, beside the PHY's pins.
-The corner-turn logic, merge and APB logic sit beside the banks and in the
-rows under the keep-out. The top's 128 pins take about 2 um each on the
-256 um west edge.
+Placement regions hold three groups of registers where their timing needs
+them:
+
+* Each set's write, read issue and rotation registers, with the selects, are
+  held in a band 20 um tall under the set's own banks, on their side of the
+  keep-out. Left free, the rotation registers follow their loads toward the
+  far partitions, and the bank read cycle then crosses the die.
+* The framer's receive capture registers are held in a strip 4 um tall just
+  under the PHY keep-out, below the receive pins on the west half of the PHY.
+* The top's dump capture registers of each partition are held in a strip 4 um
+  tall and 20 um wide in the crossing, above that partition's dump pins.
+
+The rest of the corner-turn logic, the merge and the APB logic sit beside the
+banks and in the rows under the keep-out. The top's 128 pins take about 2 um
+each on the 261 um west edge. The floorplan check passes on run t2. The top
+has not yet been routed, so the congestion in the crossing is not yet known.
 
 8.2 Partition
 -------------
 
 The partition is one rectangle at 54% utilization, counted as cells, taps and
-macros over the core, routed on M1 to M6. The eight accumulator macros stand in
+macros over the core, routed on M2 to M6. The eight accumulator macros stand in
 two columns of four along the west and east edges, with their pins facing the
-centre, and the west column is mirrored. The multiply-accumulate datapath lies
-between the columns in eight slices, one per macro. Every pin lies on the
-north edge, on M5, and the sample and dump port registers sit along that edge.
-The 112 partition pins take about 0.7 um each on the 76 um edge.
+centre. The macro's pins are on its west edge, so the west column is mirrored
+and the east column is R0. The multiply-accumulate datapath lies between the
+columns in eight slices, one per macro. Every signal pin lies on the north
+edge, on M5, and the sample and dump port registers sit along that edge. The
+supply pins are the M6 straps. The 112 partition pins take about 0.5 um each
+on the 56.5 um edge.
 
-The outline is derived in the following table. The cell area comes from the
-first synthesis, and until then it is estimated.
+The outline is derived in the following table from the first synthesis.
 
 =================================== ===================== ============================
 Item                                Value                 Basis
 =================================== ===================== ============================
 macro column height                 4 x 33.6 = 134.4 um   ``fakeregfile_128x64`` LEF
-outline height                      136 um                column and 0.8 um each end
+core height                         135.0 um              column and 0.3 um each end
+die height                          137.16 um             core and 1.08 um each side
 macro area                          2,247 um²             8 x 8.36 x 33.6 um
-cell area                           3,334 um²             estimate, from the plan
-                                                          (0.133 um² a cell)
-outline area at 54%                 10,336 um²            (cells + macros) / 0.54
-outline width                       76 um                 area / 136
-widest partition the die allows     87 um                 (384 - 3 x 12) / 4
-cell area at 87 um                  4,142 um²             24% above the estimate
+cell area at first synthesis        1,489 um²             run c1, before scan and taps
+cells, taps and macros at placement 3,961 um²             run c1, with scan flops
+core at 54%                         7,341 um²             54.4 x 135.0 um
+die                                 56.538 x 137.16 um    core and 1.08 um each side
 =================================== ===================== ============================
 
-The outline width is set from the first synthesis's cell area as
-``(A + 2,247) / (0.54 x 136)``. A cell area above 4,142 um² makes the
-die grow.
+Global placement reached 54.0% (run c1). The partition was at 54.6% after
+placement and at 56.4% when routed (run c2), with 1,189 hold cells on the
+macro inputs. Each macro column is set so that an M5 track crosses its pins
+20 nm in from the edge. The east column therefore stands 18 nm west of the
+position of the first layout (x 47.080 um), which had left vias on the
+macros' M4 supply bars (run c2).
 
 9 Power
 =======
@@ -512,22 +628,27 @@ die grow.
 9.1 Grid
 --------
 
-Core ``VDD`` and ``VSS`` are 0.7 V. The supply nets and their layers are given
-in the following table.
+Core ``VDD`` and ``VSS`` are 0.7 V. The supply nets and their layers, as built
+by the grid scripts of each level, are given in the following table.
 
 =========== ========= ============================================ =================
 Net         Level     Layers                                       Fed from
 =========== ========= ============================================ =================
-VDD, VSS    partition M1 and M2 rails, M5 and M6 straps, pins M6   the top, through
-                                                                   M7
-VDD, VSS    top       M1 and M2 rails, M5 and M6 straps in the     bumps on M9
-                      top's rows, M8 and M9 mesh, M7 for vias only
-VDDA        top       separate M8 and M9 straps over the PHY       four bumps of its
-                                                                   own
+VDD, VSS    partition M1 and M2 rails, M5 and M6 straps at         the top, through
+                      5.4 um, pins M6                              M7
+VDD, VSS    top       M1 and M2 rails, M5 and M6 straps at 5.4 um, bumps on M9
+                      M7 straps at 10.8 um, M8 straps 1.6 um wide
+                      every 9.6 um, M9 straps 1.6 um wide every
+                      19.2 um per net
+VDDA        top       M9 straps over the PHY's own ``VDDA``        four bumps of its
+                      columns                                      own
 =========== ========= ============================================ =================
 
-``VDDA`` is never joined to ``VDD``. The core mesh stops at the PHY's outline
-on M8 and M9 wherever ``VDDA`` straps run.
+The M9 straps take the phase, pitch and width of the PHY's own ``VDD`` and
+``VSS`` columns, and each strap that lines up with a column is continued into
+it. ``VDDA`` has no other wire and is never joined to ``VDD``. The banks join
+the M5 straps from their M4 pins, and the partitions join the M7 straps from
+their M6 pins.
 
 9.2 IR budget
 -------------
@@ -553,41 +674,42 @@ Macro                    Count Each    Total
 all macros                             232 mW
 ======================== ===== ======= ========
 
-On the 0.0983 mm² die the macros alone give 2.4 W/mm². With the logic the
-die is expected at 4 to 5 W/mm², about 0.39 to 0.49 W or 0.56 to 0.70 A at
-0.7 V. This is an estimate until the power run on the
-workload.
+On the 0.1027 mm² die the macros alone give 2.3 W/mm². With the logic the
+die is expected at 4 to 5 W/mm², about 0.41 to 0.51 W or 0.59 to 0.73 A at
+0.7 V. This is an estimate, because the power run on the workload has not yet
+been made.
 
-9.3 Bump pitch
---------------
+9.3 Bumps
+---------
 
 On this kit a 50 um bump pitch at 1.6 W/mm² gives a 2.7% drop with one
 feed point per bump, and 1.3% with the feed points spread over a 16 um pad.
-For a mesh fed from a regular bump array, each bump carries the current of a
-square of side ``p``, and the drop scales with the power density times ``p``
-squared. The logarithmic spreading term falls as the pad grows relative to the
-pitch, and the scaling therefore overestimates the drop at smaller pitches.
-The figures below scale the kit's figures, and the whole drop is charged to
-the top's 2% share.
+Static drop grows with the current of a bump, which is the power density
+times the area that the bump serves. The figures below scale the kit's
+figures in that way, and the whole drop is charged to the top's 2% share.
 
-=================== ============ =========== ===========
-Density             Pitch        Pad points  One point
-=================== ============ =========== ===========
-1.6 W/mm²           50 um        1.3%        2.7%
-5 W/mm²             50 um        4.1%        8.4%
-5 W/mm²             30 um        1.46%       3.0%
-4 W/mm²             30 um        1.17%       2.4%
-=================== ============ =========== ===========
+Each rail's bumps stand on every M9 strap of that rail, 19.2 um apart, and
+every 48 um along it, so each bump serves 921.6 um². The ``VSS`` rows are
+offset from the ``VDD`` rows by 24 um, and the pads are 20 um long on the
+strap. The figures are given in the following table.
 
-At 5 W/mm² the 2% share allows ``50 x sqrt(2 / 4.06) = 35`` um with
-pad points and ``50 x sqrt(2 / 8.44) = 24`` um with one point. The core bumps
-are placed on M9 at a pitch of 30 um between bumps of one net, with ``VSS`` on
-the same grid offset by half a pitch in both directions, and each bump is fed
-over its 16 um pad. That gives 1.17 to 1.46% and leaves at least 0.5% of the
-top's share for the via stacks and the top's rows. About 96 sites per net fit
-on the die, each carrying about 7.5 mA. The sites over the PHY give way to the
-four ``VDDA`` bumps. All figures in this section are estimates until the IR
-run at the workload's power.
+=================== ============= =========== ===========
+Density             Area a bump   Pad points  One point
+=================== ============= =========== ===========
+1.6 W/mm²           2,500 um²     1.3%        2.7%
+5 W/mm²             2,500 um²     4.1%        8.4%
+5 W/mm²             921.6 um²     1.5%        3.1%
+4 W/mm²             921.6 um²     1.2%        2.5%
+=================== ============= =========== ===========
+
+At 5 W/mm² the drop with pad points is
+``1.3% x (5 / 1.6) x (921.6 / 2,500) = 1.5%``, and the 20 um pads only lower
+it. That leaves about 0.5% of the top's share for the via stacks and the
+top's rows. The floorplan check counts 96 ``VDD``, 96 ``VSS`` and 4 ``VDDA``
+bumps on run t2, each core bump carrying about 6 to 8 mA. The ``VDDA`` bumps
+stand two on each ``VDDA`` strap, a quarter of the PHY's height from its ends.
+All figures in this section are estimates, because the IR run at the
+workload's power has not yet been made.
 
 10 Scan
 =======
@@ -597,10 +719,11 @@ swapped in by a database script after the floorplan and stitched by location
 after a first global placement. Functional flops use a synchronous reset or
 none, because no ASAP7 scan flop has an asynchronous reset. Reset
 synchronizers are bypassed by ``scan_mode``. Clock gates are ICG cells behind
-one wrapper, with ``SE`` on ``scan_en``, and they gate the multiply-accumulate
-pipeline between samples, the dump register and the merge FIFOs. Each chain
-has one clock, and in ``shift`` both clocks run at 10 ns. ``scan_en`` gets a
-buffer tree.
+one wrapper, with ``SE`` on ``scan_en``. They gate the corner-turn write,
+rotation and wire-stage registers, the multiply-accumulate pipeline between
+samples, the dump register and each merge FIFO entry. Each chain has one
+clock, and in ``shift`` both clocks run at 10 ns. ``scan_en`` gets a buffer
+tree. The stitch puts a buffer at every scan input and output.
 
 The chains are listed in the following table. Each holds at most 1,500 flops.
 
@@ -608,39 +731,48 @@ The chains are listed in the following table. Each holds at most 1,500 flops.
 Chains         Clock    Flops                                   Top ports
 ============== ======== ======================================= ========================
 0 to 15        ``clk``  chain ``4p + k`` is chain ``k`` of       ``scan_in[15:0]``,
-                        ``u_corr<p>``, at most 6,000 flops in    ``scan_out[15:0]``
-                        each partition
-16 to 18       ``clk``  the top's ``clk`` flops, at most 4,500   ``scan_in[18:16]``,
+                        ``u_corr<p>``, 645 or 646 flops each     ``scan_out[15:0]``
+                        (run c2)
+16 to 18       ``clk``  the top's ``clk`` flops                 ``scan_in[18:16]``,
                                                                  ``scan_out[18:16]``
 19             ``pclk`` the top's ``pclk`` flops                 ``scan_in[19]``,
                                                                  ``scan_out[19]``
 ============== ======== ======================================= ========================
 
 The top therefore has 20 ``scan_in`` and 20 ``scan_out`` ports, and each
-partition has four of each. The flop counts per chain come from the first
-synthesis and the stitching.
+partition has four of each. The partition's floorplan and scan check passes
+on its routed database (run c2). The top's 3,226 flops of run t2 fit the four
+top chains, and their lengths come with the top's stitching.
 
 11 Sizes
 ========
 
-The planned sizes and the locked ceilings are given in the following table.
-The first synthesis of each level is compared with the plan.
+The planned sizes, the locked ceilings and the first syntheses are given in
+the following table.
 
-================ ======== ========= ======================== ================
-Level            Planned  Locked    Macros                   First synthesis
+================ ======== ========= ======================== =======================
+Level            Planned  Locked    Macros                   Synthesized cells
                  cells    ceiling
-================ ======== ========= ======================== ================
-``xeng_corr``    25,000   50,000    8 ``fakeregfile_128x64`` not yet run
-``xeng_top``     14,000   28,000    8 ``fakeram_256x128``,   not yet run
-                                    ``u_phy`` (black box)
-whole design     114,000            40 SRAM macros
-================ ======== ========= ======================== ================
+================ ======== ========= ======================== =======================
+``xeng_corr``    25,000   50,000    8 ``fakeregfile_128x64`` 9,692, 2,582 flops (c1)
+``xeng_top``     14,000   28,000    8 ``fakeram_256x128``,   6,898 (t1), 8,858 with
+                                    ``u_phy`` (black box)    3,226 flops (t2)
+whole design     114,000            40 SRAM macros           47,626 (c1, t2)
+================ ======== ========= ======================== =======================
+
+The partition's first synthesis has 1,489 um² of cells and 2,247 um² of
+macros. It is smaller than the plan because the sample staging, the 16
+multipliers of 4-bit operands and the eight accumulator slices are all that
+the function needs, and no cell was added to reach the planned size. The top
+grew from 6,898 to 8,858 cells when each corner-turn set got its own write,
+read issue and rotation registers (run t2).
 
 The locked figure is a ceiling at twice the plan, because synthesis settings
 alone move the count by half. The size check admits 1.5 times the ceiling,
-three times the plan. The partition's 54% utilization, measured by the
-floorplan check script, is the check that catches a netlist that outgrows its
-outline. SLVT cells are at most 28% of the cells at each level.
+three times the plan. The partition's utilization, measured by the floorplan
+check script, is the check that catches a netlist that outgrows its outline.
+SLVT cells are at most 28% of the cells at each level, and they were 4.3% in
+the partition (run c1) and 0.2% in the top (run t1).
 
 12 Known risks
 ==============
@@ -649,20 +781,22 @@ The known risks are the following:
 
 * Receive hold rests on the PHY's early clock. The lead window of 140 to 340 ps
   must hold at every corner, and the delay cells must not be removed by
-  repair.
+  repair. Neither the top's tree nor the PHY balance has been run yet.
 * Congestion at the top is highest beside the PHY keep-out, where four sample
-  buses, four dump buses and the PHY's 128 data pins meet at the banks.
-* Static IR drop at 4 to 5 W/mm² depends on the 30 um bump pitch, and
+  buses, four dump buses and the PHY's 128 data pins meet at the banks. The
+  top has not yet been routed.
+* Static IR drop at 4 to 5 W/mm² rests on the bump grid of Section 9.3, and
   the logic power is not yet known.
-* The 595 ps insertion limit leaves about 45 ps across a die 384 um wide.
+* The 595 ps insertion limit leaves about 45 ps across a die 393 um wide.
 * Each partition's accumulate loop spans eight macros and the multiplier array
-  every cycle, and macro placement inside the outline sets its timing. Both
-  macro types have typical views only.
-* The throughput margin of 0.16% and the set-release margin of 7 cycles allow
-  no idle cycle and no added read latency.
-* The die height has no spare. A partition taller than 136 um, or a cell area
-  above 4,142 um², grows the die.
-* Hold on ``tu_sync`` at FF is checked against a launch at 595 ps, later than
-  the chip's tree gives at FF (about 320 ps). The real margin at FF rests on
-  the top's capture insertion scaling with the chip's tree, and is not checked
-  by any run.
+  every cycle. Both macro types have typical views only, so its slack of
+  +29.6 ps at SS (run c2) is an estimate.
+* Hold at FF in the partition is +9.8 ps (run c2), under the 10 ps margin
+  that the flow sets.
+* The throughput margin of 0.16% and the set-release margin of 5 cycles at
+  the densest arrival allow no idle cycle and no added read or write latency.
+* The die height has no spare. A taller partition grows the die.
+* Hold on ``tu_sync`` at SS is checked against a launch at 595 ps, and at TT
+  and FF against the top's own mean arrival. The real margin rests on the
+  chip's tree reaching the timing unit at the same insertion as the top, and
+  is not checked by any run.

@@ -84,6 +84,15 @@ package xeng_phy_pkg;
         push(idle_line());
     endfunction
 
+    // The pattern's period is finished before the extra idle cycles, so the
+    // rate limit holds and every later word moves by exactly that many cycles
+    function void put_gap(int cycles);
+      while (pattern_phase != 0)
+        push(idle_line());
+      repeat (cycles)
+        push_line(idle_line());
+    endfunction
+
     // Waits for the next word slot of the rate pattern
     function void put_word(bit sop, logic [63:0] data);
       rx_line_t line = '0;

@@ -409,25 +409,68 @@ module xeng_tb;
   // ===========================================================================
   // test=workload: full rate random blocks and the throughput figure
   // ===========================================================================
-  localparam int WORKLOAD_BLOCKS = 12;
-  localparam int WINDOW_FIRST    = 2;
-  localparam int WINDOW_BLOCKS   = 8;
+  localparam int WINDOW_FIRST  = 2;
+  localparam int WINDOW_BLOCKS = 8;
+  localparam int SLOT_CYCLES   = 40;
+
+  // Two packets of 1,025 words at two words in five cycles
+  localparam int BLOCK_CYCLES  = 5125;
 
   bit traffic_done = 1'b0;
   bit reader_done  = 1'b0;
 
+  // The slot counter starts with the core reset, and a received word enters
+  // the core a fixed number of cycles after its launch edge (edge 3 is the
+  // first received). The counter therefore reads (launch edge - edge 1 + k)
+  // mod 40 when a word arrives, for a constant k of the design, and a block
+  // completing at each of the 40 values below meets every phase of it.
+  function automatic int slot_phase(longint launch_edge);
+    return int'((launch_edge - (release_edge + 1)) % SLOT_CYCLES);
+  endfunction
+
   task automatic run_workload();
     logic [15:0] seq = 16'hFFFA;
+    int          blocks = 0;
+    int          missing = SLOT_CYCLES;
+    int          gap;
+    longint      last_edge = 0;
+    bit          planned [SLOT_CYCLES];
+    bit          seen [SLOT_CYCLES];
     longint      cycles;
     real         msps;
 
     start_up();
     wait_core_ready();
 
-    // Sequence numbers wrap inside the run
-    for (int b = 0; b < WORKLOAD_BLOCKS; b++) begin
+    // The stream is built at one falling edge, so queue line n is launched
+    // at edge edge_count + n + 1
+    @(negedge clk);
+    foreach (planned[p])
+      planned[p] = 1'b0;
+
+    // Blocks in the throughput window follow back to back. Those before it
+    // take one idle cycle more, so they complete at phases of other residues
+    // mod 5, and those after it take the fewest extra idle cycles that reach
+    // a phase not yet planned. Sequence numbers wrap inside the run.
+    while (blocks <= WINDOW_FIRST + WINDOW_BLOCKS || missing > 0) begin
+      gap = 0;
+      if (blocks > 0 && blocks <= WINDOW_FIRST)
+        gap = 1;
+      else if (blocks > WINDOW_FIRST + WINDOW_BLOCKS)
+        while (planned[slot_phase(last_edge + BLOCK_CYCLES + gap)])
+          gap++;
+      stream.put_gap(gap);
       stream.random_block();
-      stream.put_block(seq + 16'(b));
+      stream.put_block(seq + 16'(blocks));
+
+      if (blocks > 0 && edge_count + pending_lines() != last_edge + BLOCK_CYCLES + gap)
+        fail($sformatf("bench: block %0d ends at edge %0d, planned for %0d",
+                       blocks, edge_count + pending_lines(), last_edge + BLOCK_CYCLES + gap));
+      last_edge = edge_count + pending_lines();
+      if (!planned[slot_phase(last_edge)])
+        missing--;
+      planned[slot_phase(last_edge)] = 1'b1;
+      blocks++;
     end
 
     fork
@@ -444,7 +487,18 @@ module xeng_tb;
     traffic_done = 1'b1;
     while (!reader_done)
       @(negedge clk);
-    expect_counts(WORKLOAD_BLOCKS, 0, 0, 0, 0, 0);
+    expect_counts(blocks, 0, 0, 0, 0, 0);
+
+    // Completion phases as the reference model received them
+    foreach (seen[p])
+      seen[p] = 1'b0;
+    foreach (model.count_log[i])
+      if (model.count_log[i].index == BLOCKS)
+        seen[slot_phase(model.count_log[i].edge_index)] = 1'b1;
+    foreach (seen[p])
+      if (!seen[p])
+        fail($sformatf("bench: no block completed at phase %0d of the slot counter", p));
+    $display("workload: %0d blocks completed at all %0d phases of the slot counter", blocks, SLOT_CYCLES);
 
     // Eight blocks repeat the phase of the input against the slot counter
     cycles = model.header_edges[2 * (WINDOW_FIRST + WINDOW_BLOCKS)] - model.header_edges[2 * WINDOW_FIRST];
@@ -1107,7 +1161,7 @@ module xeng_tb;
     void'($value$plusargs("case=%s", case_name));
 
     case (test_name)
-      "workload":   limit_us = 120.0;
+      "workload":   limit_us = 300.0;
       "vectors":    limit_us = 400.0;
       "sync":       limit_us = 120.0;
       "packets":    limit_us = 120.0;
