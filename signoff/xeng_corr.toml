@@ -26,6 +26,11 @@ synth = "build/corr-flow/xeng_corr_synth.v"
 def   = "build/corr-flow/results/asap7/xeng_corr/base/6_final.def"
 gds   = "build/corr-flow/results/asap7/xeng_corr/base/6_final.gds"
 
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the partition has no reset synchronizer or test mux to bypass; the port keeps one scan interface for every level"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

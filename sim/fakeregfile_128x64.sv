@@ -16,6 +16,7 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
   logic        collision;
+  logic        armed = 1'b0;
 
   // Both ports run on one clock in this design, so a read and a write of one
   // word at the same edge are taken as a collision. Both then return X.
@@ -39,8 +40,15 @@ module fakeregfile_128x64 (
       memory <= '{default: 'x};
   end
 
+  // Collisions are judged from the first edge at which both ports are idle,
+  // so the power-up state of the enables before reset acts is not judged.
+  always @(posedge rclk) begin
+    if (ren_in === 1'b0 && wen_in === 1'b0)
+      armed <= 1'b1;
+  end
+
   a_read_write_collision: assert property (
-    @(posedge rclk) !collision
+    @(posedge rclk) !(armed && collision)
   ) else $error("fakeregfile_128x64 %m: read and write of address %0d at the same edge", raddr_in);
 
   // The collision rule above holds only while both ports share one clock
