@@ -19,8 +19,12 @@ lef   = "views/serdes_x4.lef"
 lib   = { slow = "views/serdes_x4_ss.lib", typical = "views/serdes_x4_tt.lib", fast = "views/serdes_x4_ff.lib" }
 model = ["tb/xeng_phy_pkg.sv", "sim/serdes_x4.sv"]
 
+# The hardened partition, from its own flow's final results
 [[macro]]
 name = "xeng_corr"
+lef  = "build/corr-flow/abstract/xeng_corr.lef"
+gds  = "build/corr-flow/results/asap7/xeng_corr/base/6_final.gds"
+lib  = { slow = "build/corr-flow/abstract/xeng_corr_ss.lib", typical = "build/corr-flow/abstract/xeng_corr_tt.lib", fast = "build/corr-flow/abstract/xeng_corr_ff.lib" }
 
 # Layout
 [files]
