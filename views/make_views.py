@@ -258,6 +258,11 @@ PIN_PITCH = 0.288
 CENTRE_TRACK = 416
 TRACK_OFFSET, TRACK_PITCH = 0.012, 0.048
 SPACING = 0.024
+# Obstruction strips beside the pins are wider than 0.025 um, so M5 needs
+# 0.072 um between them and a pin; M9 needs 1.0 um beside the supply pins,
+# which are wider than 1 um and run longer than 1.8 um.
+STRIP_SPACING = 0.072
+SUPPLY_SPACING = 1.0
 
 # Supply straps on M9 across the whole height. VDDA has straps of its own
 # under its bumps and never meets VDD.
@@ -340,15 +345,15 @@ MACRO {PHY}
             text += f"      {rect(0, PIN_DEPTH + SPACING, PHY_WIDTH, PHY_HEIGHT)}\n"
             edges = [0.0] + [edge for _, _, x in places for edge in (x - PIN_WIDTH / 2, x + PIN_WIDTH / 2)] + [PHY_WIDTH]
             for left, right in zip(edges[0::2], edges[1::2]):
-                left = left + SPACING if left > 0 else left
-                right = right - SPACING if right < PHY_WIDTH else right
+                left = left + STRIP_SPACING if left > 0 else left
+                right = right - STRIP_SPACING if right < PHY_WIDTH else right
                 if right - left >= PIN_WIDTH:
                     text += f"      {rect(left, 0, right, PIN_DEPTH + SPACING)}\n"
         elif layer == "M9":
             edges = [0.0] + [edge for _, x, width in STRAPS for edge in (x - width / 2, x + width / 2)] + [PHY_WIDTH]
             for left, right in zip(edges[0::2], edges[1::2]):
-                left = left + 0.2 if left > 0 else left
-                right = right - 0.2 if right < PHY_WIDTH else right
+                left = left + SUPPLY_SPACING if left > 0 else left
+                right = right - SUPPLY_SPACING if right < PHY_WIDTH else right
                 text += f"      {rect(left, 0, right, PHY_HEIGHT)}\n"
         else:
             text += f"      {rect(0, 0, PHY_WIDTH, PHY_HEIGHT)}\n"

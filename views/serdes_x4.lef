@@ -1123,140 +1123,140 @@ MACRO serdes_x4
       RECT 0.000 0.000 40.000 90.000 ;
     LAYER M5 ;
       RECT 0.000 0.216 40.000 90.000 ;
-      RECT 0.000 0.000 0.936 0.216 ;
-      RECT 1.008 0.000 1.224 0.216 ;
-      RECT 1.296 0.000 1.512 0.216 ;
-      RECT 1.584 0.000 1.800 0.216 ;
-      RECT 1.872 0.000 2.088 0.216 ;
-      RECT 2.160 0.000 2.376 0.216 ;
-      RECT 2.448 0.000 2.664 0.216 ;
-      RECT 2.736 0.000 2.952 0.216 ;
-      RECT 3.024 0.000 3.240 0.216 ;
-      RECT 3.312 0.000 3.528 0.216 ;
-      RECT 3.600 0.000 3.816 0.216 ;
-      RECT 3.888 0.000 4.104 0.216 ;
-      RECT 4.176 0.000 4.392 0.216 ;
-      RECT 4.464 0.000 4.680 0.216 ;
-      RECT 4.752 0.000 4.968 0.216 ;
-      RECT 5.040 0.000 5.256 0.216 ;
-      RECT 5.328 0.000 5.544 0.216 ;
-      RECT 5.616 0.000 5.832 0.216 ;
-      RECT 5.904 0.000 6.120 0.216 ;
-      RECT 6.192 0.000 6.408 0.216 ;
-      RECT 6.480 0.000 6.696 0.216 ;
-      RECT 6.768 0.000 6.984 0.216 ;
-      RECT 7.056 0.000 7.272 0.216 ;
-      RECT 7.344 0.000 7.560 0.216 ;
-      RECT 7.632 0.000 7.848 0.216 ;
-      RECT 7.920 0.000 8.136 0.216 ;
-      RECT 8.208 0.000 8.424 0.216 ;
-      RECT 8.496 0.000 8.712 0.216 ;
-      RECT 8.784 0.000 9.000 0.216 ;
-      RECT 9.072 0.000 9.288 0.216 ;
-      RECT 9.360 0.000 9.576 0.216 ;
-      RECT 9.648 0.000 9.864 0.216 ;
-      RECT 9.936 0.000 10.152 0.216 ;
-      RECT 10.224 0.000 10.440 0.216 ;
-      RECT 10.512 0.000 10.728 0.216 ;
-      RECT 10.800 0.000 11.016 0.216 ;
-      RECT 11.088 0.000 11.304 0.216 ;
-      RECT 11.376 0.000 11.592 0.216 ;
-      RECT 11.664 0.000 11.880 0.216 ;
-      RECT 11.952 0.000 12.168 0.216 ;
-      RECT 12.240 0.000 12.456 0.216 ;
-      RECT 12.528 0.000 12.744 0.216 ;
-      RECT 12.816 0.000 13.032 0.216 ;
-      RECT 13.104 0.000 13.320 0.216 ;
-      RECT 13.392 0.000 13.608 0.216 ;
-      RECT 13.680 0.000 13.896 0.216 ;
-      RECT 13.968 0.000 14.184 0.216 ;
-      RECT 14.256 0.000 14.472 0.216 ;
-      RECT 14.544 0.000 14.760 0.216 ;
-      RECT 14.832 0.000 15.048 0.216 ;
-      RECT 15.120 0.000 15.336 0.216 ;
-      RECT 15.408 0.000 15.624 0.216 ;
-      RECT 15.696 0.000 15.912 0.216 ;
-      RECT 15.984 0.000 16.200 0.216 ;
-      RECT 16.272 0.000 16.488 0.216 ;
-      RECT 16.560 0.000 16.776 0.216 ;
-      RECT 16.848 0.000 17.064 0.216 ;
-      RECT 17.136 0.000 17.352 0.216 ;
-      RECT 17.424 0.000 17.640 0.216 ;
-      RECT 17.712 0.000 17.928 0.216 ;
-      RECT 18.000 0.000 18.216 0.216 ;
-      RECT 18.288 0.000 18.504 0.216 ;
-      RECT 18.576 0.000 18.792 0.216 ;
-      RECT 18.864 0.000 19.080 0.216 ;
-      RECT 19.152 0.000 19.368 0.216 ;
-      RECT 19.440 0.000 19.656 0.216 ;
-      RECT 19.728 0.000 19.944 0.216 ;
-      RECT 20.016 0.000 20.232 0.216 ;
-      RECT 20.304 0.000 20.520 0.216 ;
-      RECT 20.592 0.000 20.808 0.216 ;
-      RECT 20.880 0.000 21.096 0.216 ;
-      RECT 21.168 0.000 21.384 0.216 ;
-      RECT 21.456 0.000 21.672 0.216 ;
-      RECT 21.744 0.000 21.960 0.216 ;
-      RECT 22.032 0.000 22.248 0.216 ;
-      RECT 22.320 0.000 22.536 0.216 ;
-      RECT 22.608 0.000 22.824 0.216 ;
-      RECT 22.896 0.000 23.112 0.216 ;
-      RECT 23.184 0.000 23.400 0.216 ;
-      RECT 23.472 0.000 23.688 0.216 ;
-      RECT 23.760 0.000 23.976 0.216 ;
-      RECT 24.048 0.000 24.264 0.216 ;
-      RECT 24.336 0.000 24.552 0.216 ;
-      RECT 24.624 0.000 24.840 0.216 ;
-      RECT 24.912 0.000 25.128 0.216 ;
-      RECT 25.200 0.000 25.416 0.216 ;
-      RECT 25.488 0.000 25.704 0.216 ;
-      RECT 25.776 0.000 25.992 0.216 ;
-      RECT 26.064 0.000 26.280 0.216 ;
-      RECT 26.352 0.000 26.568 0.216 ;
-      RECT 26.640 0.000 26.856 0.216 ;
-      RECT 26.928 0.000 27.144 0.216 ;
-      RECT 27.216 0.000 27.432 0.216 ;
-      RECT 27.504 0.000 27.720 0.216 ;
-      RECT 27.792 0.000 28.008 0.216 ;
-      RECT 28.080 0.000 28.296 0.216 ;
-      RECT 28.368 0.000 28.584 0.216 ;
-      RECT 28.656 0.000 28.872 0.216 ;
-      RECT 28.944 0.000 29.160 0.216 ;
-      RECT 29.232 0.000 29.448 0.216 ;
-      RECT 29.520 0.000 29.736 0.216 ;
-      RECT 29.808 0.000 30.024 0.216 ;
-      RECT 30.096 0.000 30.312 0.216 ;
-      RECT 30.384 0.000 30.600 0.216 ;
-      RECT 30.672 0.000 30.888 0.216 ;
-      RECT 30.960 0.000 31.176 0.216 ;
-      RECT 31.248 0.000 31.464 0.216 ;
-      RECT 31.536 0.000 31.752 0.216 ;
-      RECT 31.824 0.000 32.040 0.216 ;
-      RECT 32.112 0.000 32.328 0.216 ;
-      RECT 32.400 0.000 32.616 0.216 ;
-      RECT 32.688 0.000 32.904 0.216 ;
-      RECT 32.976 0.000 33.192 0.216 ;
-      RECT 33.264 0.000 33.480 0.216 ;
-      RECT 33.552 0.000 33.768 0.216 ;
-      RECT 33.840 0.000 34.056 0.216 ;
-      RECT 34.128 0.000 34.344 0.216 ;
-      RECT 34.416 0.000 34.632 0.216 ;
-      RECT 34.704 0.000 34.920 0.216 ;
-      RECT 34.992 0.000 35.208 0.216 ;
-      RECT 35.280 0.000 35.496 0.216 ;
-      RECT 35.568 0.000 35.784 0.216 ;
-      RECT 35.856 0.000 36.072 0.216 ;
-      RECT 36.144 0.000 36.360 0.216 ;
-      RECT 36.432 0.000 36.648 0.216 ;
-      RECT 36.720 0.000 36.936 0.216 ;
-      RECT 37.008 0.000 37.224 0.216 ;
-      RECT 37.296 0.000 37.512 0.216 ;
-      RECT 37.584 0.000 37.800 0.216 ;
-      RECT 37.872 0.000 38.088 0.216 ;
-      RECT 38.160 0.000 38.376 0.216 ;
-      RECT 38.448 0.000 38.664 0.216 ;
-      RECT 38.736 0.000 38.952 0.216 ;
-      RECT 39.024 0.000 40.000 0.216 ;
+      RECT 0.000 0.000 0.888 0.216 ;
+      RECT 1.056 0.000 1.176 0.216 ;
+      RECT 1.344 0.000 1.464 0.216 ;
+      RECT 1.632 0.000 1.752 0.216 ;
+      RECT 1.920 0.000 2.040 0.216 ;
+      RECT 2.208 0.000 2.328 0.216 ;
+      RECT 2.496 0.000 2.616 0.216 ;
+      RECT 2.784 0.000 2.904 0.216 ;
+      RECT 3.072 0.000 3.192 0.216 ;
+      RECT 3.360 0.000 3.480 0.216 ;
+      RECT 3.648 0.000 3.768 0.216 ;
+      RECT 3.936 0.000 4.056 0.216 ;
+      RECT 4.224 0.000 4.344 0.216 ;
+      RECT 4.512 0.000 4.632 0.216 ;
+      RECT 4.800 0.000 4.920 0.216 ;
+      RECT 5.088 0.000 5.208 0.216 ;
+      RECT 5.376 0.000 5.496 0.216 ;
+      RECT 5.664 0.000 5.784 0.216 ;
+      RECT 5.952 0.000 6.072 0.216 ;
+      RECT 6.240 0.000 6.360 0.216 ;
+      RECT 6.528 0.000 6.648 0.216 ;
+      RECT 6.816 0.000 6.936 0.216 ;
+      RECT 7.104 0.000 7.224 0.216 ;
+      RECT 7.392 0.000 7.512 0.216 ;
+      RECT 7.680 0.000 7.800 0.216 ;
+      RECT 7.968 0.000 8.088 0.216 ;
+      RECT 8.256 0.000 8.376 0.216 ;
+      RECT 8.544 0.000 8.664 0.216 ;
+      RECT 8.832 0.000 8.952 0.216 ;
+      RECT 9.120 0.000 9.240 0.216 ;
+      RECT 9.408 0.000 9.528 0.216 ;
+      RECT 9.696 0.000 9.816 0.216 ;
+      RECT 9.984 0.000 10.104 0.216 ;
+      RECT 10.272 0.000 10.392 0.216 ;
+      RECT 10.560 0.000 10.680 0.216 ;
+      RECT 10.848 0.000 10.968 0.216 ;
+      RECT 11.136 0.000 11.256 0.216 ;
+      RECT 11.424 0.000 11.544 0.216 ;
+      RECT 11.712 0.000 11.832 0.216 ;
+      RECT 12.000 0.000 12.120 0.216 ;
+      RECT 12.288 0.000 12.408 0.216 ;
+      RECT 12.576 0.000 12.696 0.216 ;
+      RECT 12.864 0.000 12.984 0.216 ;
+      RECT 13.152 0.000 13.272 0.216 ;
+      RECT 13.440 0.000 13.560 0.216 ;
+      RECT 13.728 0.000 13.848 0.216 ;
+      RECT 14.016 0.000 14.136 0.216 ;
+      RECT 14.304 0.000 14.424 0.216 ;
+      RECT 14.592 0.000 14.712 0.216 ;
+      RECT 14.880 0.000 15.000 0.216 ;
+      RECT 15.168 0.000 15.288 0.216 ;
+      RECT 15.456 0.000 15.576 0.216 ;
+      RECT 15.744 0.000 15.864 0.216 ;
+      RECT 16.032 0.000 16.152 0.216 ;
+      RECT 16.320 0.000 16.440 0.216 ;
+      RECT 16.608 0.000 16.728 0.216 ;
+      RECT 16.896 0.000 17.016 0.216 ;
+      RECT 17.184 0.000 17.304 0.216 ;
+      RECT 17.472 0.000 17.592 0.216 ;
+      RECT 17.760 0.000 17.880 0.216 ;
+      RECT 18.048 0.000 18.168 0.216 ;
+      RECT 18.336 0.000 18.456 0.216 ;
+      RECT 18.624 0.000 18.744 0.216 ;
+      RECT 18.912 0.000 19.032 0.216 ;
+      RECT 19.200 0.000 19.320 0.216 ;
+      RECT 19.488 0.000 19.608 0.216 ;
+      RECT 19.776 0.000 19.896 0.216 ;
+      RECT 20.064 0.000 20.184 0.216 ;
+      RECT 20.352 0.000 20.472 0.216 ;
+      RECT 20.640 0.000 20.760 0.216 ;
+      RECT 20.928 0.000 21.048 0.216 ;
+      RECT 21.216 0.000 21.336 0.216 ;
+      RECT 21.504 0.000 21.624 0.216 ;
+      RECT 21.792 0.000 21.912 0.216 ;
+      RECT 22.080 0.000 22.200 0.216 ;
+      RECT 22.368 0.000 22.488 0.216 ;
+      RECT 22.656 0.000 22.776 0.216 ;
+      RECT 22.944 0.000 23.064 0.216 ;
+      RECT 23.232 0.000 23.352 0.216 ;
+      RECT 23.520 0.000 23.640 0.216 ;
+      RECT 23.808 0.000 23.928 0.216 ;
+      RECT 24.096 0.000 24.216 0.216 ;
+      RECT 24.384 0.000 24.504 0.216 ;
+      RECT 24.672 0.000 24.792 0.216 ;
+      RECT 24.960 0.000 25.080 0.216 ;
+      RECT 25.248 0.000 25.368 0.216 ;
+      RECT 25.536 0.000 25.656 0.216 ;
+      RECT 25.824 0.000 25.944 0.216 ;
+      RECT 26.112 0.000 26.232 0.216 ;
+      RECT 26.400 0.000 26.520 0.216 ;
+      RECT 26.688 0.000 26.808 0.216 ;
+      RECT 26.976 0.000 27.096 0.216 ;
+      RECT 27.264 0.000 27.384 0.216 ;
+      RECT 27.552 0.000 27.672 0.216 ;
+      RECT 27.840 0.000 27.960 0.216 ;
+      RECT 28.128 0.000 28.248 0.216 ;
+      RECT 28.416 0.000 28.536 0.216 ;
+      RECT 28.704 0.000 28.824 0.216 ;
+      RECT 28.992 0.000 29.112 0.216 ;
+      RECT 29.280 0.000 29.400 0.216 ;
+      RECT 29.568 0.000 29.688 0.216 ;
+      RECT 29.856 0.000 29.976 0.216 ;
+      RECT 30.144 0.000 30.264 0.216 ;
+      RECT 30.432 0.000 30.552 0.216 ;
+      RECT 30.720 0.000 30.840 0.216 ;
+      RECT 31.008 0.000 31.128 0.216 ;
+      RECT 31.296 0.000 31.416 0.216 ;
+      RECT 31.584 0.000 31.704 0.216 ;
+      RECT 31.872 0.000 31.992 0.216 ;
+      RECT 32.160 0.000 32.280 0.216 ;
+      RECT 32.448 0.000 32.568 0.216 ;
+      RECT 32.736 0.000 32.856 0.216 ;
+      RECT 33.024 0.000 33.144 0.216 ;
+      RECT 33.312 0.000 33.432 0.216 ;
+      RECT 33.600 0.000 33.720 0.216 ;
+      RECT 33.888 0.000 34.008 0.216 ;
+      RECT 34.176 0.000 34.296 0.216 ;
+      RECT 34.464 0.000 34.584 0.216 ;
+      RECT 34.752 0.000 34.872 0.216 ;
+      RECT 35.040 0.000 35.160 0.216 ;
+      RECT 35.328 0.000 35.448 0.216 ;
+      RECT 35.616 0.000 35.736 0.216 ;
+      RECT 35.904 0.000 36.024 0.216 ;
+      RECT 36.192 0.000 36.312 0.216 ;
+      RECT 36.480 0.000 36.600 0.216 ;
+      RECT 36.768 0.000 36.888 0.216 ;
+      RECT 37.056 0.000 37.176 0.216 ;
+      RECT 37.344 0.000 37.464 0.216 ;
+      RECT 37.632 0.000 37.752 0.216 ;
+      RECT 37.920 0.000 38.040 0.216 ;
+      RECT 38.208 0.000 38.328 0.216 ;
+      RECT 38.496 0.000 38.616 0.216 ;
+      RECT 38.784 0.000 38.904 0.216 ;
+      RECT 39.072 0.000 40.000 0.216 ;
     LAYER M6 ;
       RECT 0.000 0.000 40.000 90.000 ;
     LAYER M7 ;
@@ -1264,13 +1264,13 @@ MACRO serdes_x4
     LAYER M8 ;
       RECT 0.000 0.000 40.000 90.000 ;
     LAYER M9 ;
-      RECT 0.000 0.000 3.000 90.000 ;
-      RECT 5.000 0.000 8.600 90.000 ;
-      RECT 12.200 0.000 15.800 90.000 ;
-      RECT 17.800 0.000 22.200 90.000 ;
-      RECT 24.200 0.000 27.800 90.000 ;
-      RECT 31.400 0.000 35.000 90.000 ;
-      RECT 37.000 0.000 40.000 90.000 ;
+      RECT 0.000 0.000 2.200 90.000 ;
+      RECT 5.800 0.000 7.800 90.000 ;
+      RECT 13.000 0.000 15.000 90.000 ;
+      RECT 18.600 0.000 21.400 90.000 ;
+      RECT 25.000 0.000 27.000 90.000 ;
+      RECT 32.200 0.000 34.200 90.000 ;
+      RECT 37.800 0.000 40.000 90.000 ;
   END
 END serdes_x4
 
