@@ -136,7 +136,7 @@ result "die aspect" [expr {abs($aspect - $target(aspect)) <= $target(aspect_tol)
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] ne "BLOCK"} {
+    if {[$master getType] ni {BLOCK CORE_SPACER}} {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
@@ -210,7 +210,10 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
+    set shapes [odb::dbWireShapeItr]
+    set shape  [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
         if {[$shape isVia]} {
             continue
         }
@@ -357,7 +360,10 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
+    set shapes [odb::dbWireShapeItr]
+    set shape  [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
         if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
             lappend high_signals [$net getName]
             break

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# clock_post.tcl: banks, partitions and PHY hung on the tree
+# clock_post.tcl: root delay, trunk, macro taps and delay cells
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] plan.tcl]
@@ -90,34 +90,88 @@ proc nearest_nets {nets x y count} {
 
 set stage_master  [$db findMaster BUFx2_ASAP7_75t_R]
 set branch_master [$db findMaster BUFx4f_ASAP7_75t_R]
-set trunk_nets {}
-foreach net [$block getNets] {
-    if {[string match clk_trunk_* [$net getName]] && [$net getName] ne "clk_trunk_0" ||
-        [$net getName] eq $::clock_trunk_net} {
-        lappend trunk_nets $net
-    }
-}
+set port          [$block findBTerm clk]
+set port_net      [$port getNet]
+set port_box      [[lindex [$port getBPins] 0] getBBox]
+set port_x        [$port_box xMax]
+set port_y        [$port_box yMin]
+
+# Every register of the core clock, gated or not, on the tree as built. The
+# macros' clock pins are still held off it.
+set registers [all_registers -clock clk -clock_pins]
+set register_arrival [mean_arrival $registers arrival_max_rise]
+puts [format "Clock: tree built, %d registers at %.0f ps" [llength $registers] $register_arrival]
 
 # ===========================================================================
-# Register tree
+# Trunk
 # ===========================================================================
-# The nets below the trunk reached through buffers alone, and the registers
-# that they clock without a gate between
+# A chain of large buffers carries the clock from its pin east along the
+# crossing to the middle of the die, below the PHY's clock pin. The PHY and
+# the partitions are tapped on it. It loads the pin's net, so it is built
+# ahead of the root delay.
+set trunk_master [$db findMaster $::plan(trunk_master)]
+set trunk_step   [ord::microns_to_dbu $::plan(trunk_step)]
+set trunk_end    [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set trunk_count  [expr {int(ceil(double($trunk_end - $port_x) / $trunk_step))}]
+set trunk_nets   {}
+set previous     $port_net
+for {set stage 1} {$stage <= $trunk_count} {incr stage} {
+    set buffer [odb::dbInst_create $block $trunk_master clk_trunk_buffer_$stage]
+    $buffer setLocation [expr {$trunk_end - ($trunk_count - $stage) * $trunk_step}] $port_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_trunk_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    lappend trunk_nets $net
+    set previous $net
+}
+set_dont_touch [get_cells clk_trunk_buffer_*]
+puts [format "Clock: trunk of %d buffers to %.1f um" $trunk_count [ord::dbu_to_microns $trunk_end]]
+
+# ===========================================================================
+# Root delay
+# ===========================================================================
+# The chip balances every block to one insertion, so delay buffers beside
+# the clock pin bring the registers' mean arrival up to the plan's. The pin's
+# own net stays early for the trunk.
+set root_master [$db findMaster BUFx6f_ASAP7_75t_R]
+set tree_root   $port_net
+set stages 0
+while {$register_arrival < $::plan(tree_mean) - 10 && $stages < 40} {
+    set buffer [odb::dbInst_create $block $root_master clk_root_delay_[incr stages]]
+    $buffer setLocation [expr {$port_x + [ord::microns_to_dbu 3.0]}] \
+        [expr {$port_y + $stages * [ord::microns_to_dbu 0.27]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clk_root_delay_$stages]
+    $net setSigType CLOCK
+    foreach iterm [$tree_root getITerms] {
+        if {[$iterm isInputSignal] && ![string match clk_trunk_buffer_* [[$iterm getInst] getName]]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    [$buffer findITerm A] connect $tree_root
+    [$buffer findITerm Y] connect $net
+    set tree_root $net
+    estimate_parasitics -placement
+    mean_arrival $registers arrival_max_rise
+    set register_arrival [mean_arrival $registers arrival_max_rise]
+}
+set_dont_touch [get_cells -quiet clk_root_delay_*]
+puts [format "Clock: %d delay buffers at the root, registers at %.0f ps" $stages $register_arrival]
+
+# The tree's own nets below the root delay, through buffers and inverters
 set tree_nets {}
-set registers {}
-set pending [list [$block findNet $::clock_trunk_net]]
+set pending [list $tree_root]
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     lappend tree_nets $net
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
         set master [[$iterm getInst] getMaster]
-        if {[$master isSequential] && [$master getType] eq "CORE"} {
-            lappend registers [timing_pin $iterm]
-        } elseif {[string match {BUF*} [$master getName]] || [string match {CKINV*} [$master getName]]} {
+        if {[$iterm isInputSignal] && ([string match {BUF*} [$master getName]] ||
+                                       [string match {CKINV*} [$master getName]])} {
             foreach output [[$iterm getInst] getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend pending [$output getNet]
@@ -126,123 +180,15 @@ while {[llength $pending]} {
         }
     }
 }
-set register_arrival [mean_arrival $registers arrival_max_rise]
-
-# ===========================================================================
-# Gated branches
-# ===========================================================================
-# The builder does not balance a clock gate's own tree against the rest, so
-# its registers come late by the gate and that tree. Each gate's clock pin
-# moves up the tree to the net, driven within 80 um, whose arrival is
-# earlier by that much.
-proc gated_registers {gate} {
-    set registers {}
-    set pending {}
-    foreach iterm [$gate getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend pending [$iterm getNet]
-        }
-    }
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            if {[$master isSequential] && [$master getType] eq "CORE"} {
-                lappend registers [timing_pin $iterm]
-            } elseif {[string match {BUF*} [$master getName]]} {
-                foreach output [[$iterm getInst] getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend pending [$output getNet]
-                    }
-                }
-            }
-        }
-    }
-    return $registers
-}
-
-set driven_nets {}
-foreach net $tree_nets {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-        lappend driven_nets [list $net [get_property [timing_pin $driver] arrival_max_rise] \
-            {*}[lrange [$driver getAvgXY] 1 2]]
-    }
-}
-foreach net $tree_nets {
-    foreach iterm [$net getITerms] {
-        set gate [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match ICG* [[$gate getMaster] getName]] ||
-            [[$iterm getMTerm] getName] ne "CLK"} {
-            continue
-        }
-        set gated [gated_registers $gate]
-        if {![llength $gated]} {
-            continue
-        }
-        set late   [expr {[mean_arrival $gated arrival_max_rise] - $register_arrival}]
-        set target [expr {[slow_arrival $iterm] - $late}]
-        lassign [$iterm getAvgXY] found x y
-        set best $net
-        set best_error [expr {abs($late)}]
-        foreach candidate $driven_nets {
-            lassign $candidate other arrival other_x other_y
-            if {abs($other_x - $x) + abs($other_y - $y) <= [ord::microns_to_dbu 80] &&
-                abs($arrival - $target) < $best_error} {
-                set best $other
-                set best_error [expr {abs($arrival - $target)}]
-            }
-        }
-        if {$best ne $net} {
-            $iterm disconnect
-            $iterm connect $best
-        }
-        puts [format "Clock: gate %s %.0f ps late, moved to %s" [$gate getName] $late [$best getName]]
-    }
-}
 estimate_parasitics -placement
-
-# ===========================================================================
-# Root delay
-# ===========================================================================
-# The chip balances every block to one insertion, so delay buffers at the
-# trunk's end bring the registers' mean arrival up to the plan's. The trunk
-# itself stays early for the taps below.
-set trunk_end [$block findNet $::clock_trunk_net]
-lassign [[$trunk_end getFirstOutput] getAvgXY] found root_x root_y
-set root_master [$db findMaster BUFx6f_ASAP7_75t_R]
-set stages 0
-while {$register_arrival < $::plan(tree_mean) - 10 && $stages < 40} {
-    set buffer [odb::dbInst_create $block $root_master clk_root_delay_[incr stages]]
-    $buffer setLocation $root_x [expr {$root_y + $stages * [ord::microns_to_dbu 0.27]}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_root_delay_$stages]
-    $net setSigType CLOCK
-    foreach iterm [$trunk_end getITerms] {
-        if {[$iterm isInputSignal]} {
-            $iterm disconnect
-            $iterm connect $net
-        }
-    }
-    [$buffer findITerm A] connect $trunk_end
-    [$buffer findITerm Y] connect $net
-    estimate_parasitics -placement
-    mean_arrival $registers arrival_max_rise
-    set register_arrival [mean_arrival $registers arrival_max_rise]
-}
-set_dont_touch [get_cells -quiet clk_root_delay_*]
-puts [format "Clock: %d delay buffers at the trunk's end, registers at %.0f ps" $stages $register_arrival]
 
 # ===========================================================================
 # Banks
 # ===========================================================================
 # Each bank gets a buffer beside its clock pin, fed from whichever of the
-# six nearest tree nets brings the pin closest to the registers' mean
-# arrival, so that the bank is clocked with the registers around it.
+# ten nearest tree nets brings the pin latest without passing the registers'
+# mean arrival, so that the bank is clocked with the registers around it.
+# Delay buffers beside the pin make up the rest.
 set count 0
 foreach iterm [held_pins $::plan(bank_master)] {
     lassign [$iterm getAvgXY] found x y
@@ -254,19 +200,28 @@ foreach iterm [held_pins $::plan(bank_master)] {
     [$buffer findITerm Y] connect $branch
     $iterm connect $branch
     set best ""
-    set best_error 1e9
-    foreach candidate [nearest_nets $tree_nets $x $y 6] {
+    set best_arrival 0
+    foreach candidate [nearest_nets $tree_nets $x $y 10] {
         set net [lindex $candidate 0]
         [$buffer findITerm A] connect $net
-        set error [expr {abs([slow_arrival $iterm] - $register_arrival)}]
+        set arrival [slow_arrival $iterm]
         [$buffer findITerm A] disconnect
-        if {$error < $best_error} {
+        set early [expr {$arrival <= $register_arrival + 10}]
+        set best_early [expr {$best_arrival <= $register_arrival + 10}]
+        if {$best eq "" || ($early && (!$best_early || $arrival > $best_arrival)) ||
+            (!$early && !$best_early && $arrival < $best_arrival)} {
             set best $net
-            set best_error $error
+            set best_arrival $arrival
         }
     }
     [$buffer findITerm A] connect $best
-    puts [format "Clock: %s from %s at %.0f ps" [[$iterm getInst] getName] [$best getName] [slow_arrival $iterm]]
+    set stages 0
+    while {$register_arrival - [slow_arrival $iterm] > 10 && $stages < 10} {
+        add_stage $iterm $stage_master $x [expr {$y + [ord::microns_to_dbu 1.0]}] \
+            clk_bank_delay_${count}_[incr stages]
+    }
+    puts [format "Clock: %s from %s at %.0f ps after %d delay buffers" [[$iterm getInst] getName] \
+        [$best getName] [slow_arrival $iterm] $stages]
 }
 
 # ===========================================================================
@@ -403,6 +358,71 @@ foreach inst [$block getInsts] {
     }
 }
 global_connect
+
+# ===========================================================================
+# Receive and sync delay cells
+# ===========================================================================
+# Receive data changes about 10 ps after the edge at its capture registers
+# at SS, so each rx_* pin of the PHY drives its registers through delay
+# cells beside the pin. tu_sync is launched at this level's own mean arrival
+# at FF, which the flow, timing both corners in one session at the slow
+# launch, does not see, so its input gets delay cells too. Repair keeps
+# them.
+proc add_delay_cells {driver target prefix x y} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::plan(delay_master)]
+    set source [$driver getNet]
+    set loads  {}
+    foreach iterm [$source getITerms] {
+        if {$iterm ne $driver && [$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set start [get_property [timing_pin $driver] arrival_max_rise]
+    set net   $source
+    set delay 0.0
+    for {set stage 1} {$delay < $target && $stage <= 8} {incr stage} {
+        set cell [odb::dbInst_create $block $master ${prefix}_$stage]
+        $cell setLocation $x [expr {$y - $stage * [ord::microns_to_dbu 0.27]}]
+        $cell setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${prefix}_$stage]
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $output
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        set net $output
+        estimate_parasitics -placement
+        get_property [get_pins ${prefix}_$stage/Y] arrival_max_rise
+        set delay [expr {[get_property [get_pins ${prefix}_$stage/Y] arrival_max_rise] - $start}]
+    }
+    set_dont_touch [get_cells ${prefix}_*]
+    return [list [expr {$stage - 1}] $delay]
+}
+
+set receive_y [expr {[[$phy getBBox] yMin] - [ord::microns_to_dbu [expr {$::plan(phy_keepout) + 2.0}]]}]
+set count 0
+set total 0
+foreach iterm [$phy getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+        lassign [$iterm getAvgXY] found x y
+        lassign [add_delay_cells $iterm $::plan(rx_delay) clk_rx_delay_[incr count] $x $receive_y] stages delay
+        incr total $stages
+    }
+}
+puts [format "Clock: %d receive pins with %d delay cells, the last %.0f ps at SS" $count $total $delay]
+
+set sync_buffer [lindex [[[$block findBTerm tu_sync] getNet] getITerms] 0]
+set sync_output ""
+foreach iterm [[$sync_buffer getInst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set sync_output $iterm
+    }
+}
+lassign [$sync_output getAvgXY] found x y
+lassign [add_delay_cells $sync_output $::plan(sync_delay) clk_sync_delay $x $y] stages delay
+puts [format "Clock: tu_sync with %d delay cells, %.0f ps at SS" $stages $delay]
 
 # ===========================================================================
 # Arrivals

@@ -13,7 +13,9 @@ XENG_TOP  := $(XENG_ROOT)/flow/xeng_top
 # The partition's abstract comes from its own flow. The banks' model is
 # typical only, so it stands in both corners.
 CORR_ABSTRACT ?= $(XENG_ROOT)/build/corr-flow/abstract
+CORR_GDS      ?= $(XENG_ROOT)/build/corr-flow/results/asap7/xeng_corr/base/6_final.gds
 BANK_LIB       = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+PHY_LEF       ?= $(XENG_ROOT)/views/serdes_x4.lef
 
 export DESIGN_NAME         = xeng_top
 export DESIGN_NICKNAME     = xeng_top
@@ -26,9 +28,8 @@ export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(BANK_LIB) $(XENG_ROOT)/views
 export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(BANK_LIB) $(XENG_ROOT)/views/serdes_x4_ff.lib \
                              $(CORR_ABSTRACT)/xeng_corr_ff.lib
 export ADDITIONAL_LIBS     = $(BANK_LIB) $(XENG_ROOT)/views/serdes_x4_ss.lib $(CORR_ABSTRACT)/xeng_corr_ss.lib
-export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(XENG_ROOT)/views/serdes_x4.lef \
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PHY_LEF) \
                              $(CORR_ABSTRACT)/xeng_corr.lef
-export GDS_ALLOW_EMPTY     = (fakeram_256x128|serdes_x4)
 export SDC_FILE            = $(XENG_ROOT)/constraints/xeng_top/layout.sdc
 
 # M8 and M9 carry the power mesh, and the platform gives them no resistance
@@ -74,6 +75,11 @@ export PRE_CTS_TCL            = $(XENG_TOP)/clock.tcl
 export POST_CTS_TCL           = $(XENG_TOP)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+
+# ---------------------------------------------------------------------------
+# Routing and final GDS
+# ---------------------------------------------------------------------------
+include $(XENG_TOP)/route.mk
 
 # ---------------------------------------------------------------------------
 # Reports

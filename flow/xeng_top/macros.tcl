@@ -47,8 +47,11 @@ lassign [plan_master_size $::plan(corr_master)] corr_width corr_height
 set corr_step [expr {$corr_width + $::plan(corr_channel)}]
 set row_width [expr {[llength $partitions] * $corr_step - $::plan(corr_channel)}]
 set corr_x    [plan_snap [expr {($core_left + $core_right - $row_width) / 2}] $grid]
+# The outline's width is no multiple of the track pitch, so each partition
+# is snapped again, or its pins would miss the M5 tracks.
 foreach partition $partitions {
-    place_macro -macro_name [$partition getName] -location [list $corr_x $core_bottom] -orientation R0 -exact
+    place_macro -macro_name [$partition getName] -location [list [plan_snap $corr_x $grid] $core_bottom] \
+        -orientation R0 -exact
     set corr_x [expr {$corr_x + $corr_step}]
 }
 

@@ -36,14 +36,21 @@ set ::plan(pin_layer)     M4
 
 # Clock, in ps at SS: the mean arrival at the top's registers, under the
 # chip's 595 ps by the spread of the leaves; the partition's own tree from
-# its clock pin to its registers; and the window for the lead of the PHY's
-# clock pin over its facing registers at every corner
+# its clock pin to its registers, midway between the shortest and longest
+# path of its abstract; and the window for the lead of the PHY's clock pin
+# over its facing registers at every corner
 set ::plan(tree_mean)      500
-set ::plan(corr_insertion) 200
+set ::plan(corr_insertion) 155
 set ::plan(trunk_master)   BUFx24_ASAP7_75t_SL
 set ::plan(trunk_step)     96.0
 set ::plan(phy_lead_min)   140
 set ::plan(phy_lead_max)   340
+
+# Delay cells, in ps at SS: behind each receive pin of the PHY, for hold
+# with the PHY's early clock, and behind tu_sync, for hold at FF
+set ::plan(delay_master)   BUFx2_ASAP7_75t_R
+set ::plan(rx_delay)       60
+set ::plan(sync_delay)     60
 
 # Returns the instances of one master, sorted by name
 proc plan_instances {master_name} {

@@ -7,14 +7,22 @@
 TOP_FLOW_BUILD    := $(CURDIR)/build/top-flow
 TOP_FLOW_RESULTS  := $(TOP_FLOW_BUILD)/results/asap7/xeng_top/base
 TOP_FLOW_DEF      := $(TOP_FLOW_BUILD)/xeng_top_placed.def
-TOP_FLOW_LAYOUT   := $(wildcard flow/xeng_top/*.tcl) flow/xeng_top/config.mk $(wildcard constraints/xeng_top/*.sdc)
+TOP_FLOW_CLOCK    := flow/xeng_top/clock.tcl flow/xeng_top/clock_post.tcl
+TOP_FLOW_ROUTE    := flow/xeng_top/route.mk flow/xeng_top/route_layers.tcl
+TOP_FLOW_REPORTS  := flow/xeng_top/clock_report.tcl flow/xeng_top/corner_timing.tcl flow/xeng_top/image.tcl \
+                     flow/xeng_top/check_floorplan.tcl
+TOP_FLOW_LAYOUT   := $(filter-out $(TOP_FLOW_CLOCK) $(TOP_FLOW_ROUTE) $(TOP_FLOW_REPORTS),$(wildcard flow/xeng_top/*.tcl)) \
+                     flow/xeng_top/config.mk $(wildcard constraints/xeng_top/*.sdc)
 TOP_CORR_ABSTRACT ?= $(CURDIR)/build/corr-flow/abstract
+TOP_PHY_LEF       ?= $(CURDIR)/views/serdes_x4.lef
 TOP_FLOW_ORFS      = cd $(TOP_FLOW_BUILD) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/xeng_top/config.mk \
                      WORK_HOME=$(TOP_FLOW_BUILD) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-                     CORR_ABSTRACT=$(TOP_CORR_ABSTRACT)
+                     CORR_ABSTRACT=$(TOP_CORR_ABSTRACT) PHY_LEF=$(TOP_PHY_LEF)
 TOP_FLOW_SKIP      = -o $(TOP_FLOW_RESULTS)/1_2_yosys.v -o $(TOP_FLOW_RESULTS)/1_2_yosys.sdc
+TOP_FLOW_LOGS     := $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/base
 
-.PHONY: top-floorplan top-place top-cts top-check top-check-bad top-early top-image
+.PHONY: top-floorplan top-place top-cts top-cts-timing top-clock top-check top-check-bad top-early top-grt top-route top-final \
+        top-timing top-image
 
 # Floorplan, macros, keep-out, grid and bumps. The netlist is put in place
 # of the flow's own synthesis, which -o skips.
@@ -31,10 +39,78 @@ top-place: $(TOP_FLOW_RESULTS)/3_place.odb
 $(TOP_FLOW_RESULTS)/3_place.odb: $(TOP_FLOW_RESULTS)/2_floorplan.odb
 	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@
 
-# Clock tree, with the banks, partitions and PHY hung on it afterwards
-top-cts: $(TOP_FLOW_RESULTS)/4_1_cts.odb
-$(TOP_FLOW_RESULTS)/4_1_cts.odb: $(TOP_FLOW_RESULTS)/3_place.odb
+# Each later stage starts again from its own database when its settings
+# change: its results are removed, and the flow rebuilds them and every
+# stage after them.
+
+# Clock tree, with the banks, partitions and PHY hung on it afterwards, and
+# repair against the constraints read again with the tree built
+top-cts: $(TOP_FLOW_RESULTS)/4_cts.odb
+$(TOP_FLOW_RESULTS)/4_cts.odb: $(TOP_FLOW_RESULTS)/3_place.odb $(TOP_FLOW_CLOCK)
+	rm -f $(TOP_FLOW_RESULTS)/4_* $(TOP_FLOW_RESULTS)/5_* $(TOP_FLOW_RESULTS)/6_*
 	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@
+
+# Insertion, skew and PHY lead of a database at SS, TT and FF, one corner a
+# session: the tree after repair, or the final database with its parasitics
+TOP_CLOCK_DATABASE ?= $(TOP_FLOW_RESULTS)/4_cts.odb
+TOP_CLOCK_SPEF     ?=
+TOP_CLOCK_REPORT   ?= $(TOP_FLOW_BUILD)/xeng_top_clock.rpt
+top-clock: $(TOP_CLOCK_DATABASE) flow/xeng_top/clock_report.tcl
+	rm -f $(TOP_CLOCK_REPORT)
+	for corner in ss tt ff; do \
+	    $(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_$$corner \
+	        CLOCK_CORNER=$$corner CLOCK_DATABASE=$(TOP_CLOCK_DATABASE) CLOCK_SPEF=$(TOP_CLOCK_SPEF) > /dev/null || exit 1; \
+	    grep "^clock: " $(TOP_FLOW_LOGS)/clock_$$corner.log >> $(TOP_CLOCK_REPORT); \
+	done
+	cat $(TOP_CLOCK_REPORT)
+
+# Timing of the tree after repair at SS and FF, with placement parasitics,
+# one corner a session
+top-cts-timing: $(TOP_FLOW_RESULTS)/4_cts.odb flow/xeng_top/corner_timing.tcl
+	rm -f $(TOP_FLOW_BUILD)/xeng_top_cts_timing.rpt
+	for corner in ss ff; do \
+	    $(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/corner_timing.tcl RUN_LOG_NAME_STEM=cts_timing_$$corner \
+	        TIMING_CORNER=$$corner TIMING_STAGE=4_cts TIMING_SDC=$(CURDIR)/constraints/xeng_top/func.sdc > /dev/null || exit 1; \
+	    sed -n '/^timing: /,$$p' $(TOP_FLOW_LOGS)/cts_timing_$$corner.log >> $(TOP_FLOW_BUILD)/xeng_top_cts_timing.rpt; \
+	done
+	grep -A2 "^timing: \|^worst slack\|^tns" $(TOP_FLOW_BUILD)/xeng_top_cts_timing.rpt
+
+# Global route, which stops on overflow, then detailed route and filler
+# cells. Detailed routing may take THREADS=8 when nothing else runs.
+top-grt: $(TOP_FLOW_RESULTS)/5_1_grt.odb
+$(TOP_FLOW_RESULTS)/5_1_grt.odb: $(TOP_FLOW_RESULTS)/4_cts.odb $(TOP_FLOW_ROUTE)
+	rm -f $(TOP_FLOW_RESULTS)/5_* $(TOP_FLOW_RESULTS)/6_*
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@
+
+top-route: $(TOP_FLOW_RESULTS)/5_route.odb
+$(TOP_FLOW_RESULTS)/5_route.odb: $(TOP_FLOW_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@
+
+# Final database, DEF, netlist, parasitics and the GDS merged with the
+# partition's, held again to the floorplan targets with the routed wires
+top-final: $(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log
+$(TOP_FLOW_RESULTS)/6_final.gds: $(TOP_FLOW_RESULTS)/5_route.odb
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@
+
+$(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log: $(TOP_FLOW_RESULTS)/6_final.gds flow/xeng_top/check_floorplan.tcl
+	$(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_6_final \
+	    FLOORPLAN_INPUT=$(TOP_FLOW_RESULTS)/6_final.odb FLOORPLAN_PLACED=0
+	cp $(TOP_FLOW_LOGS)/floorplan_6_final.log $@
+
+# Routed timing with the extracted parasitics, one corner and mode a session
+top-timing: $(TOP_FLOW_BUILD)/xeng_top_routed_timing.rpt
+$(TOP_FLOW_BUILD)/xeng_top_routed_timing.rpt: $(TOP_FLOW_RESULTS)/6_final.gds flow/xeng_top/corner_timing.tcl \
+        constraints/xeng_top/func.sdc constraints/xeng_top/shift.sdc constraints/xeng_top/top.sdc
+	rm -f $@.tmp
+	for mode in func shift; do \
+	    for corner in ss ff; do \
+	        $(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/corner_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	            TIMING_CORNER=$$corner TIMING_SDC=$(CURDIR)/constraints/xeng_top/$$mode.sdc > /dev/null || exit 1; \
+	        sed -n '/^timing: /,$$p' $(TOP_FLOW_LOGS)/timing_$${mode}_$$corner.log >> $@.tmp; \
+	    done; \
+	done
+	mv $@.tmp $@
+	grep -A2 "^timing: \|^worst slack\|^tns" $@
 
 # Hard rules of the flow, then the floorplan targets, on the placed database
 top-check: $(TOP_FLOW_DEF)
@@ -53,18 +129,23 @@ top-check-bad: $(TOP_FLOW_DEF)
 	    $(TOP_FLOW_DEF) > $(TOP_FLOW_BUILD)/xeng_top_bad_port.def
 	! ($(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_port \
 	    FLOORPLAN_INPUT=$(TOP_FLOW_BUILD)/xeng_top_bad_port.def)
-	grep -q "^ports on west edge *FAIL" $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/base/check_bad_port.log
+	grep -q "^ports on west edge *FAIL" $(TOP_FLOW_LOGS)/check_bad_port.log
 
 # Constraints of both modes against the placed design
 top-early: $(TOP_FLOW_DEF)
 	signoff run signoff/xeng_top.toml --early $(TOP_FLOW_DEF)
 
-# Picture of the placed floorplan, drawn by the open GUI without a display
+# Picture of the routed top, drawn by the open GUI without a display. At
+# 0.4 um a pixel the picture stays under 600 KB.
 TOP_FLOW_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                 $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(CURDIR)/views/serdes_x4.lef \
+                 $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TOP_PHY_LEF) \
                  $(TOP_CORR_ABSTRACT)/xeng_corr.lef
 
-top-image: $(TOP_FLOW_DEF) flow/xeng_top/image.tcl
-	cd $(TOP_FLOW_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_FLOW_LEFS)" IMAGE_DEF=$(TOP_FLOW_DEF) \
-	    IMAGE_FILE=$(TOP_FLOW_BUILD)/xeng_top_placed.png openroad -gui $(CURDIR)/flow/xeng_top/image.tcl
+top-image: doc/images/xeng_top_routed.png
+doc/images/xeng_top_routed.png: $(TOP_FLOW_RESULTS)/6_final.def flow/xeng_top/image.tcl
+	mkdir -p $(@D)
+	cd $(TOP_FLOW_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_FLOW_LEFS)" IMAGE_DEF=$< \
+	    IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(CURDIR)/$@ openroad -gui $(CURDIR)/flow/xeng_top/image.tcl \
+	    > $(TOP_FLOW_BUILD)/image.log 2>&1
+	ls -l $@
