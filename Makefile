@@ -14,6 +14,7 @@ all: ci
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/xeng_top/top.mk
+-include checks/checks.mk
 
 # Reference model
 model-test:
@@ -41,6 +42,18 @@ top-early-netlist: $(TOP_NETLIST)
 # with its hard-rule and floorplan checks, equivalence of that netlist, and
 # the constraints of both levels
 ci: model-test function corr-check corr-equiv corr-early top-early-netlist
+
+# Every level from the sources to GDS, then the sign-off command on each
+# level and the project's own checks. Every step runs, and the target fails if
+# any of them failed.
+signoff:
+	$(MAKE) corr-final corr-abstract
+	$(MAKE) top-final
+	status=0; \
+	signoff run signoff/xeng_corr.toml || status=1; \
+	signoff run signoff/xeng_top.toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
