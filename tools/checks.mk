@@ -1,0 +1,20 @@
+# ---------------------------------------------------------------------------
+# checks.mk: simulator and timer commands of the project's checks
+# ---------------------------------------------------------------------------
+
+# Simulator
+# Four-state runs, which exit 1 on $error or a failed assertion.
+# $(call simulate,TOP,LIBRARY_FILES,FILES[,PLUSARGS])
+SIMULATOR    := poppy
+simulate      = $(SIMULATOR) sim --top $(1) $(foreach file,$(2),-v $(file)) $(3) $(4)
+
+# Gate netlists start from X with the kit's cell models, without their delays
+# and timing checks. The macro models' assertions are left out, because a
+# shifted pattern reaches the macros' enables and addresses at random.
+# $(call simulate_gates,TOP,LIBRARY_FILES,FILES[,PLUSARGS])
+simulate_gates = $(SIMULATOR) sim --top $(1) -nospecify --no-assert $(foreach file,$(2),-v $(file)) $(3) $(4)
+
+# Timer
+# The checks' timing scripts run in the layout tool, in one session each.
+# $(call time_script,SCRIPT)
+time_script   = $(LAYOUT) $(1)
