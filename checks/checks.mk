@@ -1,0 +1,218 @@
+# ---------------------------------------------------------------------------
+# checks.mk: the project's own checks beside sign-off
+# ---------------------------------------------------------------------------
+# Each check reads finished results and never starts the layout flow. Each
+# one has a -bad target that must see it fail on a broken input.
+
+include tools/checks.mk
+
+CHECKS_BUILD := $(CURDIR)/build/checks
+
+.PHONY: checks checks-bad check-scan check-scan-top check-scan-bad check-reset check-reset-bad \
+        check-cells check-cells-bad check-flat check-flat-bad
+
+checks: check-scan check-scan-top check-reset check-cells check-flat
+checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad
+
+# ---------------------------------------------------------------------------
+# Cell models
+# ---------------------------------------------------------------------------
+# The kit models its RVT cells alone. The LVT and SLVT copies differ only in
+# their names, and use the primitives of the RVT file.
+CHECK_KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_CELL_GROUPS := INVBUF AO OA SEQ SIMPLE
+CHECK_CELL_MODELS := $(foreach vt,R L SL,$(foreach group,$(CHECK_CELL_GROUPS),$(CHECKS_BUILD)/cells/$(group)_$(vt).v))
+
+$(CHECKS_BUILD)/cells/models.stamp:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	for group in $(CHECK_CELL_GROUPS); do \
+	    source=$$(ls $(CHECK_KIT_MODELS)/asap7sc7p5t_$${group}_RVT_TT_*.v) || exit 1; \
+	    cp $$source $(@D)/$${group}_R.v; \
+	    for vt in L SL; do \
+	        sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" \
+	            $$source > $(@D)/$${group}_$$vt.v; \
+	    done; \
+	done
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Scan shift through every chain
+# ---------------------------------------------------------------------------
+# The chains are traced in the netlist and held to the stitch step's record,
+# then a pattern is shifted through all of them at 10 ns. check-scan-bad cuts
+# chain 2 of the partition at its 300th flop, and crosses chains 0 and 1;
+# the tracer and the simulation must each fail on both netlists. At the top,
+# each partition's chains are traced in its own netlist and passed through.
+CHECK_SCAN_NETLIST     ?= $(CORR_RESULTS)/6_final.v
+CHECK_SCAN_STITCH      ?= $(CORR_LOGS)/3_3_place_gp.log
+CHECK_SCAN_OPTIONS     := --top xeng_corr --chains 4 --max-flops 1500 --stitch-log $(CHECK_SCAN_STITCH)
+CHECK_SCAN_MODELS      := $(CURDIR)/sim/fakeregfile_128x64.sv
+CHECK_SCAN_LENGTHS     := $(CHECKS_BUILD)/scan_lengths.args
+CHECK_SCAN_TOP_NETLIST ?= $(TOP_FLOW_RESULTS)/6_final.v
+CHECK_SCAN_TOP_STITCH  ?= $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/base/3_3_place_gp.log
+CHECK_SCAN_TOP_OPTIONS := --top xeng_top --chains 20 --max-flops 1500 --stitch-log $(CHECK_SCAN_TOP_STITCH) \
+                          --block xeng_corr:4=$(CHECK_SCAN_NETLIST)
+CHECK_SCAN_TOP_MODELS  := $(CURDIR)/sim/fakeregfile_128x64.sv $(CURDIR)/sim/fakeram_256x128.sv $(CURDIR)/rtl/serdes_x4.sv
+CHECK_SCAN_TOP_LENGTHS := $(CHECKS_BUILD)/scan_top_lengths.args
+
+check-scan: $(CHECKS_BUILD)/cells/models.stamp
+	$(PYTHON) checks/scan_chains.py $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_OPTIONS) --plusargs $(CHECK_SCAN_LENGTHS) \
+	    2>&1 | tee $(CHECKS_BUILD)/scan_chains.log; exit $${PIPESTATUS[0]}
+	$(call simulate_gates,scan_shift_tb,$(CHECK_CELL_MODELS),$(CHECK_SCAN_MODELS) $(CHECK_SCAN_NETLIST) \
+	    checks/scan_shift_check.sv checks/scan_shift_tb.sv,$$(cat $(CHECK_SCAN_LENGTHS))) \
+	    2>&1 | tee $(CHECKS_BUILD)/scan_shift.log; exit $${PIPESTATUS[0]}
+
+# The top's chains, simulated flat with the partition's netlist in each
+# instance. The simulation runs even where the tracer fails, so that both
+# verdicts are seen.
+check-scan-top: $(CHECKS_BUILD)/cells/models.stamp
+	rm -f $(CHECK_SCAN_TOP_LENGTHS)
+	$(PYTHON) checks/scan_chains.py $(CHECK_SCAN_TOP_NETLIST) $(CHECK_SCAN_TOP_OPTIONS) \
+	    --plusargs $(CHECK_SCAN_TOP_LENGTHS) > $(CHECKS_BUILD)/scan_top_chains.log 2>&1; \
+	    traced=$$?; cat $(CHECKS_BUILD)/scan_top_chains.log; \
+	    test -s $(CHECK_SCAN_TOP_LENGTHS) || exit 1; \
+	    $(call simulate_gates,scan_shift_top_tb,$(CHECK_CELL_MODELS),$(CHECK_SCAN_TOP_MODELS) $(CHECK_SCAN_NETLIST) \
+	        $(CHECK_SCAN_TOP_NETLIST) checks/scan_shift_check.sv checks/scan_shift_top_tb.sv,$$(cat $(CHECK_SCAN_TOP_LENGTHS))) \
+	        > $(CHECKS_BUILD)/scan_top_shift.log 2>&1; \
+	    shifted=$$?; grep "^chain\|scan shift" $(CHECKS_BUILD)/scan_top_shift.log | grep -v "edge [0-9]"; \
+	    test $$traced -eq 0 -a $$shifted -eq 0
+
+check-scan-bad: $(CHECKS_BUILD)/cells/models.stamp
+	$(PYTHON) checks/scan_chains.py $(CHECK_SCAN_NETLIST) $(CHECK_SCAN_OPTIONS) --plusargs $(CHECK_SCAN_LENGTHS) \
+	    > $(CHECKS_BUILD)/scan_chains.log
+	$(PYTHON) checks/scan_faults.py $(CHECK_SCAN_NETLIST) --top xeng_corr --chains 4 \
+	    --cut $(CHECKS_BUILD)/scan_cut.v --crossed $(CHECKS_BUILD)/scan_crossed.v
+	for fault in cut crossed; do \
+	    ! $(PYTHON) checks/scan_chains.py $(CHECKS_BUILD)/scan_$$fault.v $(CHECK_SCAN_OPTIONS) \
+	        > $(CHECKS_BUILD)/scan_chains_$$fault.log 2>&1 || exit 1; \
+	    grep -q "^scan chains: FAIL" $(CHECKS_BUILD)/scan_chains_$$fault.log || exit 1; \
+	    ! $(call simulate_gates,scan_shift_tb,$(CHECK_CELL_MODELS),$(CHECK_SCAN_MODELS) \
+	        $(CHECKS_BUILD)/scan_$$fault.v checks/scan_shift_check.sv checks/scan_shift_tb.sv,$$(cat $(CHECK_SCAN_LENGTHS))) \
+	        > $(CHECKS_BUILD)/scan_shift_$$fault.log 2>&1 || exit 1; \
+	    grep -q "scan shift: FAIL" $(CHECKS_BUILD)/scan_shift_$$fault.log || exit 1; \
+	    grep -h "FAIL\|^chain" $(CHECKS_BUILD)/scan_chains_$$fault.log $(CHECKS_BUILD)/scan_shift_$$fault.log; \
+	    echo "scan: the $$fault netlist fails, as it must"; \
+	done
+
+# ---------------------------------------------------------------------------
+# Four-state run of the top's RTL through reset
+# ---------------------------------------------------------------------------
+# check-reset-bad removes the reset of apb_pready (pclk domain) in one RTL
+# copy and of tx_valid (clk domain) in another; each run must fail.
+CHECK_RESET_MODELS  := tb/xeng_phy_pkg.sv sim/serdes_x4.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv
+CHECK_RESET_SOURCES := $(filter-out rtl/serdes_x4.sv,$(TOP_SOURCES))
+CHECK_RESET_CELLS   := $(CHECKS_BUILD)/cells/INVBUF_R.v $(CHECKS_BUILD)/cells/SEQ_R.v
+
+check-reset: $(CHECKS_BUILD)/cells/models.stamp
+	$(call simulate,reset_x_tb,$(CHECK_RESET_CELLS),$(CHECK_RESET_MODELS) $(CHECK_RESET_SOURCES) checks/reset_x_tb.sv) \
+	    2>&1 | tee $(CHECKS_BUILD)/reset_x.log; exit $${PIPESTATUS[0]}
+
+check-reset-bad: $(CHECKS_BUILD)/cells/models.stamp
+	rm -rf $(CHECKS_BUILD)/reset_bad
+	mkdir -p $(CHECKS_BUILD)/reset_bad
+	for mutant in xeng_apb:apb_pready xeng_tx_merge:tx_valid; do \
+	    module=$${mutant%%:*}; register=$${mutant##*:}; \
+	    copy=$(CHECKS_BUILD)/reset_bad/$$module.sv; \
+	    sed "/if (!rst_n) begin/,/end else begin/{/^ *$$register *<= *1'b0;/d}" rtl/$$module.sv > $$copy; \
+	    ! cmp -s rtl/$$module.sv $$copy || { echo "reset: no reset of $$register found in $$module"; exit 1; }; \
+	    sources="$$(echo $(CHECK_RESET_SOURCES) | tr ' ' '\n' | grep -v "^rtl/$$module.sv$$") $$copy"; \
+	    ! $(call simulate,reset_x_tb,$(CHECK_RESET_CELLS),$(CHECK_RESET_MODELS) $$sources checks/reset_x_tb.sv) \
+	        > $(CHECKS_BUILD)/reset_x_$$register.log 2>&1 || exit 1; \
+	    grep -q "reset x: FAIL" $(CHECKS_BUILD)/reset_x_$$register.log || exit 1; \
+	    grep -h "^reset x:" $(CHECKS_BUILD)/reset_x_$$register.log; \
+	    echo "reset: the copy without the reset of $$register fails, as it must"; \
+	done
+
+# ---------------------------------------------------------------------------
+# SLVT share and cell counts
+# ---------------------------------------------------------------------------
+# The top is counted from its routed netlist where one exists, and else from
+# its synthesized netlist, which the log names. check-cells-bad turns every
+# RVT cell of the partition into SLVT.
+CHECK_CELLS_MACROS := fakeram_256x128,fakeregfile_128x64,serdes_x4
+CHECK_CELLS_TOP    ?= $(firstword $(wildcard $(TOP_FLOW_RESULTS)/6_final.v) $(TOP_NETLIST))
+
+check-cells:
+	mkdir -p $(CHECKS_BUILD)
+	( status=0; \
+	  echo "partition: $(CORR_RESULTS)/6_final.v"; \
+	  $(PYTHON) checks/cell_share.py $(CORR_RESULTS)/6_final.v --top xeng_corr --macros $(CHECK_CELLS_MACROS) || status=1; \
+	  echo "top: $(CHECK_CELLS_TOP)"; \
+	  $(PYTHON) checks/cell_share.py $(CHECK_CELLS_TOP) --top xeng_top --macros $(CHECK_CELLS_MACROS) \
+	      --block xeng_corr=$(CORR_RESULTS)/6_final.v || status=1; \
+	  exit $$status ) 2>&1 | tee $(CHECKS_BUILD)/cell_share.log; \
+	    exit $${PIPESTATUS[0]}
+
+check-cells-bad:
+	mkdir -p $(CHECKS_BUILD)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CORR_RESULTS)/6_final.v > $(CHECKS_BUILD)/cell_share_slvt.v
+	! $(PYTHON) checks/cell_share.py $(CHECKS_BUILD)/cell_share_slvt.v --top xeng_corr --macros $(CHECK_CELLS_MACROS) \
+	    > $(CHECKS_BUILD)/cell_share_bad.log 2>&1
+	grep "FAIL.*SLVT" $(CHECKS_BUILD)/cell_share_bad.log
+	@echo "cells: the all-SLVT netlist fails, as it must"
+
+# ---------------------------------------------------------------------------
+# Flat timing of the top with its four partitions
+# ---------------------------------------------------------------------------
+# The top's routed netlist and SPEF are read with the partition's in each
+# of its four instances, at SS, TT and FF in functional mode. Setup and hold
+# are judged at SS and FF, insertion and skew at SS, the PHY lead at all
+# three. With CHECK_FLAT_SOURCE=estimate the top's newest placed database
+# stands in, with wires estimated from placement, and every figure is an
+# estimate. check-flat-bad moves the PHY's clock pin to the clock port, and
+# the lead must fail.
+CHECK_FLAT_SOURCE   ?= routed
+CHECK_FLAT_DATABASE ?= $(firstword $(wildcard $(foreach stage,5_route 4_cts 4_1_cts 3_place,$(TOP_FLOW_RESULTS)/$(stage).odb)))
+CHECK_FLAT_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                       $(firstword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))))) \
+                       $(KIT_LIB)/fakeram_256x128.lib $(CURDIR)/views/serdes_x4_ss.lib \
+                       $(CURDIR)/views/fakeregfile_128x64.lib $(CORR_ABSTRACT)/xeng_corr_ss.lib
+ifeq ($(CHECK_FLAT_SOURCE),estimate)
+CHECK_FLAT_TOP_NETLIST := $(CHECKS_BUILD)/flat/xeng_top_estimate.v
+CHECK_FLAT_TOP_SPEF    := $(CHECKS_BUILD)/flat/xeng_top_estimate.spef
+CHECK_FLAT_LABEL       := top wires estimated from placement
+else
+CHECK_FLAT_TOP_NETLIST ?= $(TOP_FLOW_RESULTS)/6_final.v
+CHECK_FLAT_TOP_SPEF    ?= $(TOP_FLOW_RESULTS)/6_final.spef
+CHECK_FLAT_LABEL       := routed and extracted
+endif
+
+# $(call flat_timing,TOP_NETLIST,LOG_STEM,CORNERS)
+flat_timing = failed=""; \
+    for corner in $(3); do \
+        env FLOW_HOME=$(FLOW_HOME) FLAT_ROOT=$(CURDIR) FLAT_CORNER=$$corner FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
+            FLAT_SDC=$(CURDIR)/constraints/xeng_top/func.sdc \
+            FLAT_TOP_NETLIST=$(1) FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) \
+            FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CORR_RESULTS)/6_final.spef \
+            FLAT_SETUP_CORNERS="ss ff" FLAT_HOLD_CORNERS="ss ff" FLAT_CLOCK_CORNERS=ss \
+            FLAT_INSERTION_PS=595 FLAT_SKEW_PS=100 FLAT_LEAD_MIN_PS=140 FLAT_LEAD_MAX_PS=340 \
+            $(call time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$$corner.log 2>&1 || failed="$$failed $$corner"; \
+        grep -h "^flat timing\|^setup\|^hold\|^tns\|^  [tu]\|^clk sinks\|^insertion\|^earliest\|^skew\|^phy\|^FAIL\|^Error" \
+            $(2)_$$corner.log; \
+    done
+
+check-flat:
+	mkdir -p $(CHECKS_BUILD)/flat
+	$(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(top_estimate))
+	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss tt ff); \
+	    test -z "$$failed" || { echo "flat timing: FAIL at$$failed"; exit 1; }
+
+check-flat-bad:
+	mkdir -p $(CHECKS_BUILD)/flat
+	$(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(top_estimate))
+	sed '/^ *serdes_x4 u_phy /,/;/ s/\.clk([^)]*)/.clk(clk)/' $(CHECK_FLAT_TOP_NETLIST) > $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
+	! cmp -s $(CHECK_FLAT_TOP_NETLIST) $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
+	$(call flat_timing,$(CHECKS_BUILD)/flat/xeng_top_phy_early.v,$(CHECKS_BUILD)/flat/phy_early,ss); \
+	    test -n "$$failed" && grep -q "^FAIL phy lead .* over" $(CHECKS_BUILD)/flat/phy_early_ss.log
+	@echo "flat timing: the PHY clocked from the clock port fails, as it must"
+
+# Estimated top netlist and SPEF, from a copy of the placed database, which
+# the flow may replace at any time
+top_estimate = test -n "$(CHECK_FLAT_DATABASE)" || { echo "flat timing: the top has no placed database"; exit 1; }; \
+    cp $(CHECK_FLAT_DATABASE) $(CHECKS_BUILD)/flat/xeng_top_placed.odb && \
+    echo "flat timing: estimate from $(CHECK_FLAT_DATABASE)" && \
+    env FLOW_HOME=$(FLOW_HOME) ESTIMATE_LIBS="$(CHECK_FLAT_LIBS)" ESTIMATE_DATABASE=$(CHECKS_BUILD)/flat/xeng_top_placed.odb \
+        ESTIMATE_SPEF=$(CHECK_FLAT_TOP_SPEF) ESTIMATE_NETLIST=$(CHECK_FLAT_TOP_NETLIST) \
+        $(call time_script,$(CURDIR)/checks/top_estimate.tcl) > $(CHECKS_BUILD)/flat/estimate.log 2>&1 || \
+        { tail $(CHECKS_BUILD)/flat/estimate.log; exit 1; }
