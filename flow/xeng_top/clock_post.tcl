@@ -41,7 +41,7 @@ proc add_branch {iterm tap master name} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x [expr {$y + [ord::microns_to_dbu 1.0]}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $net
@@ -55,7 +55,7 @@ proc add_stage {iterm master x y name} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     set source [$iterm getNet]
     $iterm disconnect
@@ -143,7 +143,7 @@ while {$register_arrival < $::plan(tree_mean) - 10 && $stages < 40} {
     $buffer setLocation [expr {$port_x + [ord::microns_to_dbu 3.0]}] \
         [expr {$port_y + $stages * [ord::microns_to_dbu 0.27]}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clk_root_delay_$stages]
+    set net [odb::dbNet_create $block clk_root_delay_${stages}_net]
     $net setSigType CLOCK
     foreach iterm [$tree_root getITerms] {
         if {[$iterm isInputSignal] && ![string match clk_trunk_buffer_* [[$iterm getInst] getName]]} {
@@ -195,7 +195,7 @@ foreach iterm [held_pins $::plan(bank_master)] {
     set buffer [odb::dbInst_create $block $branch_master clk_bank_buffer_[incr count]]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block clk_bank_buffer_$count]
+    set branch [odb::dbNet_create $block clk_bank_buffer_${count}_net]
     $branch setSigType CLOCK
     [$buffer findITerm Y] connect $branch
     $iterm connect $branch
@@ -385,7 +385,7 @@ proc add_delay_cells {driver target prefix x y} {
         set cell [odb::dbInst_create $block $master ${prefix}_$stage]
         $cell setLocation $x [expr {$y - $stage * [ord::microns_to_dbu 0.27]}]
         $cell setPlacementStatus PLACED
-        set output [odb::dbNet_create $block ${prefix}_$stage]
+        set output [odb::dbNet_create $block ${prefix}_${stage}_net]
         [$cell findITerm A] connect $net
         [$cell findITerm Y] connect $output
         foreach iterm $loads {

@@ -49,6 +49,7 @@ export IO_CONSTRAINTS      = $(XENG_TOP)/pins.tcl
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 export PLACE_PINS_ARGS     = -exclude top:* -exclude right:* -exclude bottom:*
+export POST_FLOORPLAN_TCL  = $(XENG_ROOT)/flow/scan_swap.tcl
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(XENG_TOP)/macros.tcl
@@ -68,6 +69,15 @@ export PLACE_DENSITY                = 0.40
 # Each set's own registers beside its banks, the receive capture under the PHY
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(XENG_TOP)/regions.tcl
 
+# Scan chains of the top's own flops: 16 to 18 on clk, 19 on pclk. Chains 0
+# to 15 pass through the partitions and are joined in the RTL. The reset
+# synchronizers' flops have an asynchronous reset and no scan twin, so they
+# stay out of every chain.
+export POST_GLOBAL_PLACE_TCL        = $(XENG_ROOT)/flow/scan_stitch.tcl
+export SCAN_DOMAINS                 = clk:16,17,18 pclk:19
+export SCAN_MAX_FLOPS               = 1500
+export SCAN_PORT_BUFFER             = BUFx2_ASAP7_75t_R A Y
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
@@ -75,6 +85,10 @@ export PRE_CTS_TCL            = $(XENG_TOP)/clock.tcl
 export POST_CTS_TCL           = $(XENG_TOP)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+
+# Repair keeps 10 ps of hold in hand. The chains' shift paths have no logic
+# between flops, and without a margin they met hold at FF by 1.5 ps.
+export HOLD_SLACK_MARGIN      = 10
 
 # ---------------------------------------------------------------------------
 # Routing and final GDS

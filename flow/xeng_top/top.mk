@@ -12,7 +12,7 @@ TOP_FLOW_ROUTE    := flow/xeng_top/route.mk flow/xeng_top/route_layers.tcl
 TOP_FLOW_REPORTS  := flow/xeng_top/clock_report.tcl flow/xeng_top/corner_timing.tcl flow/xeng_top/image.tcl \
                      flow/xeng_top/check_floorplan.tcl
 TOP_FLOW_LAYOUT   := $(filter-out $(TOP_FLOW_CLOCK) $(TOP_FLOW_ROUTE) $(TOP_FLOW_REPORTS),$(wildcard flow/xeng_top/*.tcl)) \
-                     flow/xeng_top/config.mk $(wildcard constraints/xeng_top/*.sdc)
+                     flow/xeng_top/config.mk flow/scan_swap.tcl flow/scan_stitch.tcl $(wildcard constraints/xeng_top/*.sdc)
 TOP_CORR_ABSTRACT ?= $(CURDIR)/build/corr-flow/abstract
 TOP_PHY_LEF       ?= $(CURDIR)/views/serdes_x4.lef
 TOP_FLOW_ORFS      = cd $(TOP_FLOW_BUILD) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/xeng_top/config.mk \
