@@ -56,3 +56,45 @@ input_pct  = [0, 45]
 output_pct = [0, 45]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10
+
+# Logic
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[31:1]"]
+reason = "registers are word addressed and CTRL has one bit; the APB bus keeps its standard width"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.request", "u_apb.rx_enable", "u_status.acknowledge"]
+reason = "snapshot request and rx_enable cross pclk to clk, the acknowledge clk to pclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.register_index"]
+to     = ["u_status.snapshot"]
+reason = "the register index is held for the whole four-phase request; the snapshot loads only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status.snapshot"]
+to     = ["u_apb.apb_prdata"]
+reason = "the snapshot is held until the request falls; read data loads only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_flag_sync.stage", "u_core_reset_sync.stage"]
+modes  = ["func"]
+reason = "the core reset is asserted at once and released through two-flop synchronizers in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_reset_sync.stage"]
+modes  = ["func"]
+reason = "the APB reset is asserted at once and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+reason = "scan inputs carry no data in the functional mode, where scan_en at 0 holds every scan mux on its functional input"
