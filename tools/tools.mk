@@ -4,6 +4,7 @@
 
 THREADS      ?= 4
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 
 # Synthesis
 # $(call synthesize,TOP,NETLIST,SDC,REPORT,SOURCES,MACRO_LIBS,RESETS,BLACK_BOXES[,STAGES])
