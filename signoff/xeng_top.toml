@@ -60,8 +60,8 @@ load_ff    = 10
 # Logic
 [[allow]]
 what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[31:1]"]
-reason = "registers are word addressed and CTRL has one bit; the APB bus keeps its standard width"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata"]
+reason = "registers are word addressed and CTRL has one bit (apb_pwdata[0]), so the other bits are unread; the APB bus keeps its standard width"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -93,6 +93,19 @@ from   = ["presetn"]
 to     = ["u_apb_reset_sync.stage"]
 modes  = ["func"]
 reason = "the APB reset is asserted at once and released through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_apb.core_run_delay"]
+modes  = ["func"]
+reason = "the core reset flag, set at once by rst_n, passes through two more pclk flops before the APB logic reads it"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the reset synchronizer asserts the core reset at once, and every core flop takes it as a synchronous reset; a flop that samples its fall late takes the reset value one edge later while rst_n stays low, and the release is synchronous"
 
 [[crossing]]
 scheme = "static"
