@@ -52,13 +52,19 @@ module xeng_top (
   );
 
   // Edge 1 is the first clk edge with rst_n high. core_rst_n rises after
-  // edge 2 and this register after edge 3, so the receive capture drops what
+  // edge 2 and this reset after edge 3, so the receive capture drops what
   // it samples at edge 3 (launched at edge 2) and first takes the word
   // launched at edge 3, on edge 4. The partitions leave reset from it too,
-  // all four in one cycle.
-  always_ff @(posedge clk) begin
-    reset_delayed_n <= core_rst_n;
-  end
+  // all four in one cycle. It is asserted at once like core_rst_n, so the
+  // partitions see the reset before their first edge.
+  xeng_reset_sync #(
+    .STAGES (3)
+  ) u_core_reset_delay (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .scan_mode   (scan_mode),
+    .reset_out_n (reset_delayed_n)
+  );
 
   // -------------------------------------------------------------------------
   // PHY

@@ -62,7 +62,7 @@ module xeng_tx_merge (
   logic [3:0]   write_pointer;
   logic [3:0]   read_pointer;
   logic [3:0]   occupancy;
-  logic [127:0] entry [DEPTH];
+  logic [DEPTH-1:0][127:0] entry;
   logic         header_send;
   logic         word_send;
   logic         word_half;
