@@ -178,10 +178,15 @@ CHECK_FLAT_TOP_SPEF    ?= $(TOP_FLOW_RESULTS)/6_final.spef
 CHECK_FLAT_LABEL       := routed and extracted
 endif
 
+# At SS, tu_sync is launched at the chip's balanced insertion, not at this
+# level's mean clock arrival as in sign-off, for setup and hold.
+CHECK_TU_SYNC_LAUNCH_PS ?= 595
+
 # $(call flat_timing,TOP_NETLIST,LOG_STEM,CORNERS)
 flat_timing = failed=""; \
     for corner in $(3); do \
         env FLOW_HOME=$(FLOW_HOME) FLAT_ROOT=$(CURDIR) FLAT_CORNER=$$corner FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
+            $$(test $$corner = ss && echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_PS)) \
             FLAT_SDC=$(CURDIR)/constraints/xeng_top/func.sdc \
             FLAT_TOP_NETLIST=$(1) FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) \
             FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CORR_RESULTS)/6_final.spef \

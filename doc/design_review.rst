@@ -190,12 +190,13 @@ are listed in the following table.
        repair could add about 560 ps, which silicon, launching at 595 ps,
        sees as a late arrival that breaks setup.
      - serious
-     - A virtual clock with a source latency of 595 ps, the chip's balanced
-       insertion, for setup and hold (*Kasai-XENG specification*,
-       Section 7.2).
-     - The top's SDC carries the virtual clock, and the sign-off sdc check
-       passes on it (early checks, constraints of commit c4ab604). Hold at
-       FF against the chip's real launch is not checked by any run.
+     - The budget counts from the top's own mean clock arrival, so hold
+       repair sees a launch near its capture edge; the project's flat timing
+       check times ``tu_sync`` again at SS from a virtual clock at the chip's
+       595 ps, for setup and hold (*Kasai-XENG specification*, Section 7.2).
+     - Sign-off's sdc check on the top, and the flat timing check
+       (``make check-flat``) at SS. Hold at FF against the chip's launch is
+       not checked by any run.
      - passed
    * - SR-4
      - The core reset flag was asserted asynchronously into running APB

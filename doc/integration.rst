@@ -96,11 +96,11 @@ estimated at about 1.5% at 5 W/mm². The IR run has not yet been made.
 
 The APB ports take 4.5 ns of input and output delay against ``pclk``.
 ``tu_sync`` must be launched by a ``clk`` register on the chip's balanced tree,
-which the top's constraints model as a virtual clock with a source latency of
-595 ps at SS, and of the top's own mean clock arrival at TT and FF. The pulse
-must reach the port between 0 and 470 ps after that launch edge. A launch from
-an unbalanced point of the tree breaks this budget. The reason for the virtual
-clock is given in *Kasai-XENG specification*, Section 7.2.
+at 595 ps at SS, and must reach the port between 0 and 470 ps after that
+launch edge. The top's constraints count the budget from the top's own mean
+clock arrival, and the project's flat timing check times it from the chip's
+595 ps (*Kasai-XENG specification*, Section 7.2). A launch from an unbalanced
+point of the tree breaks this budget.
 
 ``rst_n`` and ``presetn`` are asynchronous. Each is timed only to its reset
 synchronizers, within one period of the clock that it resets. The scan ports

@@ -409,8 +409,8 @@ Port                        Mode    Reference        Max         Min
 =========================== ======= ================ =========== ===========
 ``apb_*`` inputs            func    ``pclk``         4.5 ns      0
 ``apb_*`` outputs           func    ``pclk``         4.5 ns      0
-``tu_sync``                 func    ``tu_clk``       470 ps      0
-``tu_sync``                 shift   ``tu_clk``       4.5 ns      0
+``tu_sync``                 func    ``clk``          470 ps      0
+``tu_sync``                 shift   ``clk``          4.5 ns      0
 ``scan_in``, ``scan_out``   shift   chain's clock    4.5 ns      0
 ``scan_in``, ``scan_out``   func    chain's clock    not timed   0
 ``rst_n``                   both    none             1 period    not timed
@@ -435,36 +435,28 @@ hold or removal check.
 --------------
 
 ``tu_sync`` is launched in the chip's timing unit by a register on the chip's
-balanced clock, which reaches it 595 ps after the clock source at SS. It is
-therefore constrained against a virtual clock ``tu_clk`` of the ``clk``
-period whose source latency is 595 ps, for setup and for hold. A source
-latency is used because a plain latency on a virtual clock is not kept once
-the tree is propagated. Until the top's tree is built, ``clk`` carries the same
-595 ps as ideal latency, so that the port delays line up with ``tu_clk``. At
-TT and FF, once the tree is built, the source latency of ``tu_clk`` is the
-top's own mean clock arrival, since the chip balances every block to the same
-insertion at each corner.
+balanced clock, which reaches it 595 ps after the clock source at SS. In the
+top's constraints its budget counts from the mean clock arrival of the top's
+registers, as for every other port. Hold repair then sees a launch near its
+own capture edge and adds no long delay. A launch at 0 ps against a capture
+near 475 ps would have had about 480 ps of hold delay added, which silicon,
+launching at 595 ps, would see as a pulse arriving after the next capture
+edge.
 
-Without that latency the launch would sit at 0 ps while the capturing register
-sits near 550 ps, and hold repair would add about 560 ps to ``tu_sync``. In
-silicon the launch is at 595 ps, and that delay would arrive late, at
-``595 + 470 + 560 = 1,625`` ps against a capture edge near
-``941 + 550 - 30 = 1,461`` ps. With the virtual clock the setup figures are as
-follows.
+The top's registers sit at a mean of about 475 ps at SS, earlier than the
+chip's 595 ps, so silicon sees ``tu_sync`` about 120 ps later than sign-off
+does. The project's flat timing check therefore times ``tu_sync`` again at SS
+from a virtual clock whose source latency is the chip's 595 ps, for setup and
+for hold (variable ``TU_SYNC_LAUNCH_PS`` of the top's SDC). The capture edge
+is then near ``941 + 475 - 30 = 1,386`` ps against a launch at
+``595 + 470 = 1,065`` ps, which leaves about 320 ps less the capture
+register's setup and the path inside the top.
 
-======================================= ========
-Item                                    SS
-======================================= ========
-launch (source latency + input delay)   1,065 ps
-capture edge (941 + 550 - 30)           1,461 ps
-register setup, about                   25 ps
-slack before derates                    about 370 ps
-======================================= ========
-
-Hold then starts at the same 595 ps launch against a capture near 550 ps, and
-hold repair adds little or nothing. These figures are estimates until the
-top's tree is built. Sign-off's sdc check passes on the top's constraints
-(early checks, on the constraints of commit c4ab604).
+For hold the later launch only adds margin. The earlier constraint, a
+virtual clock at 595 ps in sign-off too, failed sign-off's sdc check, whose
+port budgets count from the level's mean arrival ("tu_sync: [0.1204, 0.5904]
+ns against the mean clock arrival at SS", run t4), so the chip's launch moved
+to the project's own check.
 
 7.3 Partition ports
 -------------------
@@ -714,9 +706,12 @@ workload's power has not yet been made.
 10 Scan
 =======
 
-Scan is full. Every flop is an ASAP7 ``SDFH`` scan flop (QN output only),
-swapped in by a database script after the floorplan and stitched by location
-after a first global placement. Functional flops use a synchronous reset or
+Scan is full. Every flop but the six of the reset synchronizers is an ASAP7
+``SDFH`` scan flop (QN output only), swapped in by a database script after the
+floorplan and stitched by location after a first global placement. The reset
+synchronizers need an asynchronous reset, which no scan flop has, so they stay
+plain ``DFFASRHQN`` flops off the chains. The two flops of each two-flop
+synchronizer stand next to each other inside a chain, never at its end. Functional flops use a synchronous reset or
 none, because no ASAP7 scan flop has an asynchronous reset. Reset
 synchronizers are bypassed by ``scan_mode``. Clock gates are ICG cells behind
 one wrapper, with ``SE`` on ``scan_en``. They gate the corner-turn write,
@@ -733,16 +728,17 @@ Chains         Clock    Flops                                   Top ports
 0 to 15        ``clk``  chain ``4p + k`` is chain ``k`` of       ``scan_in[15:0]``,
                         ``u_corr<p>``, 645 or 646 flops each     ``scan_out[15:0]``
                         (run c2)
-16 to 18       ``clk``  the top's ``clk`` flops                 ``scan_in[18:16]``,
-                                                                 ``scan_out[18:16]``
-19             ``pclk`` the top's ``pclk`` flops                 ``scan_in[19]``,
+16 to 18       ``clk``  the top's ``clk`` flops, 1,060, 1,058   ``scan_in[18:16]``,
+                        and 1,058 (run t4)                       ``scan_out[18:16]``
+19             ``pclk`` the top's ``pclk`` flops, 44 (run t4)   ``scan_in[19]``,
                                                                  ``scan_out[19]``
 ============== ======== ======================================= ========================
 
 The top therefore has 20 ``scan_in`` and 20 ``scan_out`` ports, and each
 partition has four of each. The partition's floorplan and scan check passes
-on its routed database (run c2). The top's 3,226 flops of run t2 fit the four
-top chains, and their lengths come with the top's stitching.
+on its routed database (run c2). The project's scan-shift check shifts a
+pattern through all 20 chains of the routed top and finds every chain known
+after its length (run t4).
 
 11 Sizes
 ========

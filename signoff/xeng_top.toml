@@ -83,7 +83,7 @@ reason = "the snapshot is held until the request falls; read data loads only on 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_flag_sync.stage", "u_core_reset_sync.stage"]
+to     = ["u_core_flag_sync.stage", "u_core_reset_sync.stage", "u_core_reset_delay.stage"]
 modes  = ["func"]
 reason = "the core reset is asserted at once and released through two-flop synchronizers in each domain"
 

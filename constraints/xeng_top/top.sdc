@@ -7,9 +7,10 @@ set apb_period  [get_property [get_clocks pclk] period]
 source /opt/signoff/sdc.tcl
 
 # Chip insertion delay
-# Every block on the chip balances its clock to 595 ps at SS. Until the tree
-# is built, clk carries it as ideal latency, so that its port delays line up
-# with the timing unit's virtual clock below.
+# Every block on the chip balances its clock to at most 595 ps at SS. Until
+# the tree is built, clk carries that as ideal latency, so that placement
+# times the port paths against a clock that arrives where the tree will put
+# it.
 set insertion 595
 if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
     set_clock_latency $insertion [get_clocks clk]
@@ -17,15 +18,16 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 
 # Timing unit
 # tu_sync is launched by a register of the timing unit, which the chip's tree
-# clocks at the balanced insertion. Its delay counts from a virtual clock with
-# that latency for setup and hold, so that hold repair here cannot add delay
-# that silicon would only see as a late pulse. At the typical and fast
-# corners the balanced insertion is this level's own mean arrival.
-create_clock -name tu_clk -period $core_period
-if {[info exists ::env(SIGNOFF_ROLE)] && $::env(SIGNOFF_ROLE) ne "slow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
-    set insertion [mean_clock_arrival clk]
+# clocks at the balanced insertion, 595 ps at SS. Its budget counts from this
+# level's mean clock arrival, as for every port, so hold repair sees a launch
+# near its own capture edge and adds no long delay. This level's registers sit
+# earlier than 595 ps, which silicon sees as a later pulse: the project's flat
+# timing check therefore times tu_sync again from a virtual clock at the
+# chip's insertion (TU_SYNC_LAUNCH_PS), for setup and hold.
+if {[info exists ::env(TU_SYNC_LAUNCH_PS)]} {
+    create_clock -name tu_clk -period $core_period
+    set_clock_latency -source $::env(TU_SYNC_LAUNCH_PS) [get_clocks tu_clk]
 }
-set_clock_latency -source $insertion [get_clocks tu_clk]
 
 # Clock margins
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -90,8 +92,13 @@ set_output_delay {*}$outside_apb -min 0 [get_ports {apb_prdata[*] apb_pready apb
 if {![info exists tu_budget]} {
     set tu_budget 470
 }
-set_input_delay -clock tu_clk -max $tu_budget [get_ports tu_sync]
-set_input_delay -clock tu_clk -min 0 [get_ports tu_sync]
+if {[info exists ::env(TU_SYNC_LAUNCH_PS)]} {
+    set outside_sync [list -clock tu_clk]
+} else {
+    set outside_sync $outside_core
+}
+set_input_delay {*}$outside_sync -max $tu_budget [get_ports tu_sync]
+set_input_delay {*}$outside_sync -min 0 [get_ports tu_sync]
 
 # Scan chains
 # The tester's pins get 45% of each chain's clock period on the outside, as

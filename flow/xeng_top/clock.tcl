@@ -43,7 +43,3 @@ foreach inst [concat [plan_instances $::plan(bank_master)] [plan_instances $::pl
 # trunk that taps the PHY and the partitions early is added once the tree
 # is built.
 
-# The timing unit's virtual clock arrives 595 ps after the source, and the
-# builder would delay the whole tree by some 250 ps to meet it. Its latency
-# is taken off while the tree is built; clock_post.tcl reads the SDC again.
-set_clock_latency -source 0 [get_clocks tu_clk]

@@ -74,12 +74,14 @@ foreach pin [phy_columns $phy VDDA $m9] {
 # current of a bump, which is the power density times the area it serves.
 # At 5 W/mm2 the same bumps would give 1.3% x 5 / 1.6 = 4.1%, over the 2%
 # that the top has of the 3% budget. Each rail's bumps therefore stand on
-# every M9 strap of the rail (19.2 um apart, set by the PHY's columns) and
-# every 48 um along it: 921.6 um2 a bump, or 1.3% x (5 / 1.6) x
-# (921.6 / 2,500) = 1.5% with 16 um pads. The pads are 20 um long on the
+# every M9 strap of the rail (19.2 um apart, set by the PHY's columns). At
+# 48 um along the strap (921.6 um2 a bump, an estimated 1.5%) the sign-off
+# drop came out at 2.05% on VDD and 2.38% on VSS, worst over the partitions,
+# so the bumps now stand every 28.8 um: 553 um2 a bump, or 1.3% x (5 / 1.6)
+# x (553 / 2,500) = 0.9% with 16 um pads. The pads are 20 um long on the
 # strap, which only lowers that figure. VDD and VSS rows alternate every
-# 24 um, so the nearest bumps of the two rails are 24.8 um apart.
-set bump_row   [ord::microns_to_dbu 48.0]
+# 14.4 um on straps of their own.
+set bump_row   [ord::microns_to_dbu 28.8]
 set bump_pad   [ord::microns_to_dbu 20.0]
 set core       [$block getCoreArea]
 
