@@ -79,17 +79,17 @@ The supplies are listed in the following table.
 ========= ======= ================================== =====================
 Net       Voltage Bumps                              Static drop on die
 ========= ======= ================================== =====================
-VDD, VSS  0.7 V   96 of each on M9, on every strap   2% in the top, 1% in
+VDD, VSS  0.7 V   154 of each on M9, on every strap  2% in the top, 1% in
                   of the rail (19.2 um apart) and    each partition
-                  every 48 um along it, 20 um pads
+                  every 28.8 um along it, 20 um pads
 VDDA      0.7 V   four of its own, over the PHY      2% at 60 mA
 ========= ======= ================================== =====================
 
-The ``VSS`` rows are offset from the ``VDD`` rows by 24 um. ``VDDA`` is the
+The ``VSS`` rows are offset from the ``VDD`` rows by 14.4 um. ``VDDA`` is the
 PHY's analog supply and is never joined to ``VDD``. The drop budgets end at
 the bumps, and the package and board are outside them. The bump grid is
-derived in *Kasai-XENG specification*, Section 9.3, where the top's drop is
-estimated at about 1.5% at 5 W/mm². The IR run has not yet been made.
+derived in *Kasai-XENG specification*, Section 9.3. The measured drop is in
+the run records.
 
 5 Port timing
 =============

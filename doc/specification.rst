@@ -681,8 +681,8 @@ times the area that the bump serves. The figures below scale the kit's
 figures in that way, and the whole drop is charged to the top's 2% share.
 
 Each rail's bumps stand on every M9 strap of that rail, 19.2 um apart, and
-every 48 um along it, so each bump serves 921.6 um². The ``VSS`` rows are
-offset from the ``VDD`` rows by 24 um, and the pads are 20 um long on the
+every 28.8 um along it, so each bump serves 553 um². The ``VSS`` rows are
+offset from the ``VDD`` rows by 14.4 um, and the pads are 20 um long on the
 strap. The figures are given in the following table.
 
 =================== ============= =========== ===========
@@ -691,22 +691,22 @@ Density             Area a bump   Pad points  One point
 1.6 W/mm²           2,500 um²     1.3%        2.7%
 5 W/mm²             2,500 um²     4.1%        8.4%
 5 W/mm²             921.6 um²     1.5%        3.1%
-4 W/mm²             921.6 um²     1.2%        2.5%
+5 W/mm²             553 um²       0.9%        1.9%
 =================== ============= =========== ===========
 
-At 5 W/mm² the drop with pad points is
-``1.3% x (5 / 1.6) x (921.6 / 2,500) = 1.5%``, and the 20 um pads only lower
-it. That leaves about 0.5% of the top's share for the via stacks and the
-top's rows. The floorplan check counts 96 ``VDD``, 96 ``VSS`` and 4 ``VDDA``
-bumps on run t2, each core bump carrying about 6 to 8 mA. The ``VDDA`` bumps
-stand two on each ``VDDA`` strap, a quarter of the PHY's height from its ends.
-All figures in this section are estimates, because the IR run at the
-workload's power has not yet been made.
+The first grid had bumps every 48 um along each strap (921.6 um² a bump, an
+estimated 1.5%). Sign-off's IR check on that layout (run t4) measured 2.05% on
+``VDD`` and 2.38% on ``VSS``, worst over the partitions, against the top's 2%.
+The scaling from the kit's figure had underestimated the drop by more than a
+factor of 1.3, so the bump row was shortened to 28.8 um, which gives 154
+``VDD``, 154 ``VSS`` and 4 ``VDDA`` bumps (run t5). The ``VDDA`` bumps stand
+two on each ``VDDA`` strap, a quarter of the PHY's height from its ends. The
+measured drop of run t5 is given in the run record.
 
 10 Scan
 =======
 
-Scan is full. Every flop but the six of the reset synchronizers is an ASAP7
+Scan is full. Every flop but the nine of the reset synchronizers is an ASAP7
 ``SDFH`` scan flop (QN output only), swapped in by a database script after the
 floorplan and stitched by location after a first global placement. The reset
 synchronizers need an asynchronous reset, which no scan flop has, so they stay
@@ -728,9 +728,9 @@ Chains         Clock    Flops                                   Top ports
 0 to 15        ``clk``  chain ``4p + k`` is chain ``k`` of       ``scan_in[15:0]``,
                         ``u_corr<p>``, 645 or 646 flops each     ``scan_out[15:0]``
                         (run c2)
-16 to 18       ``clk``  the top's ``clk`` flops, 1,060, 1,058   ``scan_in[18:16]``,
-                        and 1,058 (run t4)                       ``scan_out[18:16]``
-19             ``pclk`` the top's ``pclk`` flops, 44 (run t4)   ``scan_in[19]``,
+16 to 18       ``clk``  the top's ``clk`` flops, 1,059, 1,058   ``scan_in[18:16]``,
+                        and 1,058 (run t5)                       ``scan_out[18:16]``
+19             ``pclk`` the top's ``pclk`` flops, 44 (run t5)   ``scan_in[19]``,
                                                                  ``scan_out[19]``
 ============== ======== ======================================= ========================
 
@@ -738,7 +738,7 @@ The top therefore has 20 ``scan_in`` and 20 ``scan_out`` ports, and each
 partition has four of each. The partition's floorplan and scan check passes
 on its routed database (run c2). The project's scan-shift check shifts a
 pattern through all 20 chains of the routed top and finds every chain known
-after its length (run t4).
+after its length (runs t4 and t5).
 
 11 Sizes
 ========

@@ -8,7 +8,7 @@ Runs
 
 Each run of the layout flow that decided something is listed below, with the
 commit whose files it ran and the record that explains it. Slack is at the SS
-corner for setup and at the corner named for hold, in ps. Placement figures
+corner for setup and at the worst corner for hold, in ps. Placement figures
 use placement parasitics and ideal clocks. Routed figures use extracted
 parasitics and propagated clocks, one corner per session. Area is the standard
 cells' and macros' area over the core, as the flow reports it.
@@ -19,11 +19,18 @@ The following table lists the runs.
 Run   Level     Commit  Stage          WNS      TNS       Hold            Overflow DRC     Area
 ===== ========= ======= ============== ======== ========= =============== ======== ======= ================
 c1    xeng_corr 52385fb global place   +80.2    0         not timed       not run  not run 3,961 um2, 54.0%
-c2    xeng_corr bc3f2dc detailed route +29.6    0         +26.5 SS, +9.8  0        0       56.4% final
-                                                          FF
+c2    xeng_corr bc3f2dc detailed route +29.6    0         +9.8 FF         0        0       56.4% final
 t1    xeng_top  f5c3246 detailed place -335.7   -11,972.7 not timed       not run  not run 3.6% of rows
 t2    xeng_top  c4ab604 detailed place +47.9    0         not timed       not run  not run 2,895 um2, 6.2%
+t3    xeng_top  b419d12 detailed route +95.3    0         +11.7 FF        0        0       not recorded
+c3    xeng_corr bd50f79 sign-off       +36.5    0         +8.3            0        0       56.4% final
+t4    xeng_top  9227cb3 detailed route +106.0   0         +9.8 FF         6 edges  0       3,547 um2 cells
+f1    flat      2b92096 routed, flat   +29.6    0         +9.8 FF         n/a      n/a     n/a
+f2    flat      9227cb3 routed, flat   +29.6    0         +9.8 FF         n/a      n/a     n/a
+t5    xeng_top  93ca6b3 sign-off       +115.4   0         +2.3            2 edges  0       3,115 um2 cells
+f3    flat      93ca6b3 routed, flat   +29.6    0         +7.7 FF         n/a      n/a     n/a
 ===== ========= ======= ============== ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
-``t1-top-placement.rst``, ``t2-top-placement.rst``.
+``t1-top-placement.rst``, ``t2-top-placement.rst``, ``t3-top-route.rst``,
+``c3-partition-signoff.rst``, ``t4-top-scan.rst``, ``t5-top-signoff.rst``.

@@ -10,33 +10,42 @@ of complex multiply-accumulates and eight accumulator macros. The top merges
 the four dump streams into one transmit frame per round. Control and status
 are on an APB port in its own clock domain.
 
-The design is **not signed off**. The partition is routed; the top is placed.
+The design is **not signed off**. The partition `xeng_corr` has passed a
+whole sign-off run (SIGNOFF PASS, run c3). On the top's final layout every
+sign-off check but DRC has been run and passes, apart from `levels`, which
+waits for the partition's run on the same RTL; DRC passed on the previous
+layout (run t4). The open items stand in `signoff/pending`.
 
-![Routed xeng_corr partition, 56.5 x 137.2 um](doc/images/xeng_corr_routed.png)
+![Routed xeng_top, 393.1 x 261.4 um](doc/images/xeng_top_routed.png)
 
-*Routed partition `xeng_corr` (run c2): accumulator macros in two columns,
-datapath between them, pins on the north edge.*
+*Routed top `xeng_top` (run t5): PHY centred on the north edge, the two
+corner-turn sets of four banks on either side of it, the four partitions in
+one row along the south edge. The routed partition is shown in
+`doc/images/xeng_corr_routed.png`.*
 
 ## Targets and results
 
-Figures come from the runs in `runs/runs.rst`, each named with its run and
-commit. The limits are the specification's (`signoff/*.limits.toml`).
+Figures come from the runs listed in `runs/runs.rst`, each with its commit.
+The limits are the specification's (`signoff/*.limits.toml`). Paths through
+the accumulator macros and the corner-turn banks rest on typical-only timing
+views, so their slacks, and the power and IR figures, are estimates.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS with 5% OCV | 941 ps | partition routed +29.6 ps; top placed -335.7 ps | c2 bc3f2dc; t1 f5c3246 |
-| Hold at SS and FF | 0 ps | partition routed +26.5 ps SS, +9.8 ps FF; top not timed | c2 bc3f2dc |
-| Throughput, workload run | at least 106.0 Msamples/s | 106.17 Msamples/s | bench workload, c593484 |
-| Insertion delay, flat | at most 595 ps | partition alone 130 to 178 ps; flat not measured | c2 bc3f2dc |
-| Skew | at most 100 ps | partition alone 51 ps with derates; flat not measured | c2 bc3f2dc |
-| PHY clock-pin lead over its registers | 140 to 340 ps at every corner | not measured on the real netlist | none |
-| APB 4.5 ns, tu_sync 470 ps budgets | as written in the SDC | sign-off sdc check passes (early) | CI, this commit |
-| Partition outline | one rectangle, 54%, pins north, M1-M6 | 56.5 x 137.2 um, 54.6% placed, pins north, M1-M6 | c2 bc3f2dc |
-| Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um | 388.8 x 259.2 um (1.50), channels 10.8 um, crossing 31.0 um | t1 f5c3246 |
-| SLVT share | at most 28% of cells | partition 4.3%, top 0.2% | c1 52385fb; t1 f5c3246 |
-| Static IR drop | 3% per core rail (2% top, 1% partition), VDDA 2% | not run | none |
-| Cells | 50,000 partition, 28,000 top (ceilings) | 9,692 partition, 6,898 top | c1; t1 |
-| Full scan, chains | every flop, at most 1,500 per chain | partition 4 chains of 645 and 646 | c2 bc3f2dc |
+| Core clock, setup at SS, 5% OCV | 941 ps | flat +29.6 ps; partition +36.5 ps and top +115.4 ps in sign-off | f3, c3, t5 |
+| Hold at SS and FF, both modes | 0 ps | flat +7.7 ps at FF; partition +8.3 ps and top +2.3 ps in sign-off | f3, c3, t5 |
+| Throughput, workload run | at least 106.0 Msamples/s | 106.17 Msamples/s | c3, t5 |
+| Insertion delay, flat | at most 595 ps | 545.8 ps at SS | f3 |
+| Skew, flat | at most 100 ps | 72.7 ps at SS | f3 |
+| PHY clock-pin lead over its registers | 140 to 340 ps at every corner | 281 to 308 ps SS, 209 to 231 ps TT, 169 to 187 ps FF | f3 |
+| tu_sync from the chip's 595 ps launch | setup and hold met at SS | met (inside the flat figures) | f3 |
+| Static IR drop | 1% partition, 2% top, 2% VDDA at 60 mA | within each limit in sign-off | c3, t5 |
+| Partition outline | one rectangle, 54%, pins north, M1-M6 | 56.5 x 137.2 um, 54.6% placed, pins north, M1-M6 | c2 |
+| Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um | 393.1 x 261.4 um (1.50), channels 10.8 um, crossing 32.0 um | t5 |
+| SLVT share | at most 28% of cells | partition 2.7%, top 6.4% | f3 |
+| Cells (ceilings) | 50,000 partition, 28,000 top | 9,684 partition, 8,841 top at synthesis | c3, t5 |
+| Full scan | every flop, at most 1,500 per chain | 20 chains, 645 to 1,059 flops, shifted end to end; the 9 reset-synchronizer flops have no scan twin | f3 |
+| DRC, LVS | no error class beyond a stock block's | partition pass (c3); top LVS pass (t5), DRC pass on the previous layout (t4) | c3, t5, t4 |
 
 ## Status
 
@@ -44,21 +53,23 @@ Closed:
 
 - specification, interface, review table and integration notes (`doc/`);
 - reference model and generated vector cases (`model/`, `tests/cases/`);
-- RTL of both levels at full size, and the testbench with eleven runs that pass
-  at both levels, mutants within the bars;
-- partition placed at 941 ps, routed with no violation, abstracts at SS, TT and
-  FF, equivalence of the placed netlist proved;
-- the constraints of both levels pass sign-off's early checks.
+- RTL of both levels at full size and the testbench's twelve runs, which pass
+  at both levels with mutants and coverage within the bars;
+- the partition: routed, abstracts at SS, TT and FF, SIGNOFF PASS (run c3);
+- the top: routed with no router violation, full scan, GDS merged with the
+  partitions, every sign-off check but DRC and levels passing on its final
+  layout (run t5);
+- flat timing, insertion, skew, PHY balance, tu_sync from the chip's launch,
+  scan shift through every chain, the reset check and the SLVT share, by the
+  project's own checks (`make checks`).
 
-Open:
+Open (in `signoff/pending`):
 
-- top placement misses setup by 335.7 ps (run t1); the read cycle and the bank
-  writes are being pipelined per set;
-- top clock tree, routing and GDS, flat timing, PHY balance, IR drop, DRC and
-  LVS, scan-shift and four-state simulations, a whole sign-off run at either
-  level;
-- coverage is in CI for neither level yet (it passes at the partition level
-  when run by hand).
+- the top's DRC on its final layout, and its whole run with the figures
+  recorded in `runs/signoff.csv`;
+- the partition's whole run on the final RTL, which the top's `levels` check
+  needs;
+- RTL freeze is not declared, and coverage is not yet in CI.
 
 ## Building and testing
 
@@ -66,16 +77,16 @@ The test command is `.ci/run`, which runs `make ci`: the reference model's
 unit tests, sign-off's function checks (lock, design, bench, mutants, goals)
 at both levels, the partition through global placement with its hard-rule,
 floorplan and scan checks, equivalence of the placed netlist with the RTL, and
-sign-off's early checks of both levels.
+sign-off's early checks of both levels. It takes about ten minutes.
 
-`build/` is a link to a folder outside the checkout, made by hand. Other
-targets: `make corr-route corr-final corr-abstract` (the partition to GDS and
-its views), `make top-synth top-check top-image` (the top through placement).
+`make signoff` rebuilds both levels from the sources to GDS, runs the sign-off
+command on each, and then the project's own checks (`make checks`). `build/`
+is a link to a folder outside the checkout, made by hand.
 
-Required tools: the installed `signoff` command (sign-off), OpenROAD-flow-scripts
-for ASAP7 in `$FLOW_HOME`, OpenROAD and Verilator. The synthesis, layout,
-simulation and equivalence tools, their versions and the steps each runs are
-listed in `tools/README.rst`.
+Required tools: the installed `signoff` command (sign-off),
+OpenROAD-flow-scripts for ASAP7 in `/opt/orfs/flow`, OpenROAD, KLayout and
+Verilator. The synthesis, layout, simulation and equivalence tools, their
+versions and the steps each runs are listed in `tools/README.rst`.
 
 ## Layout of the repository
 
@@ -86,8 +97,9 @@ listed in `tools/README.rst`.
 | `model/`, `tests/cases/` | reference model and its generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, clock and check scripts per level |
+| `checks/` | the project's own checks |
 | `views/` | PHY and accumulator macro views and their generator |
-| `signoff/` | sign-off configurations and the specification's limits |
+| `signoff/` | sign-off configurations, limits and the pending list |
 | `doc/` | specification, interface, review table, integration notes |
-| `runs/` | run table and run records |
+| `runs/` | run table, run records and recorded sign-off figures |
 | `tools/` | tool bindings |
