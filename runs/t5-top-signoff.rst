@@ -52,6 +52,10 @@ run's report.
     figures: bench_throughput_msps=106.17 synth_cells=8841 power_mw=212.18
              setup_slack_ns=0.11544 hold_slack_ns=0.002279
 
+The static drop at the workload's power (212 mW for the top, partitions
+included) is 1.85% on ``VDD``, 1.96% on ``VSS`` and 0.004% on ``VDDA``, against
+the top's 2%. The partition's own run gives 0.61% and 0.43% against its 1%.
+
 The hold slack of 2.3 ps at FF is small, and it is positive in every mode and
 corner. DRC was not run on this layout, because a whole run takes about 45
 minutes. The layout differs from that of run t4, whose DRC passed, by the

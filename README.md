@@ -39,7 +39,7 @@ views, so their slacks, and the power and IR figures, are estimates.
 | Skew, flat | at most 100 ps | 72.7 ps at SS | f3 |
 | PHY clock-pin lead over its registers | 140 to 340 ps at every corner | 281 to 308 ps SS, 209 to 231 ps TT, 169 to 187 ps FF | f3 |
 | tu_sync from the chip's 595 ps launch | setup and hold met at SS | met (inside the flat figures) | f3 |
-| Static IR drop | 1% partition, 2% top, 2% VDDA at 60 mA | within each limit in sign-off | c3, t5 |
+| Static IR drop | 1% partition, 2% top, 2% VDDA at 60 mA | partition 0.61% VDD, 0.43% VSS; top 1.85% VDD, 1.96% VSS, 0.004% VDDA | c3, t5 |
 | Partition outline | one rectangle, 54%, pins north, M1-M6 | 56.5 x 137.2 um, 54.6% placed, pins north, M1-M6 | c2 |
 | Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um | 393.1 x 261.4 um (1.50), channels 10.8 um, crossing 32.0 um | t5 |
 | SLVT share | at most 28% of cells | partition 2.7%, top 6.4% | f3 |
