@@ -71,6 +71,19 @@ Open (in `signoff/pending`):
   needs;
 - RTL freeze is not declared, and coverage is not yet in CI.
 
+Known weaknesses:
+
+- make reruns a stage when an input's date changes, not its content, so
+  regenerating a view or touching a script rebuilds what follows it;
+- the top's hold slack at FF is 2.3 ps in sign-off (scan_in[16] into a scan
+  flop), and the PHY clock-pin lead has 32 ps of margin at SS that no step
+  aimed at;
+- hold on tu_sync at FF against the chip's own launch is checked by no run;
+- two mutants survive at each level: a slot compare bit that cannot change
+  the result (slot never passes 39) and an accumulator read enable held on,
+  which only adds reads that nothing uses; no stimulus at the ports can show
+  either.
+
 ## Building and testing
 
 The test command is `.ci/run`, which runs `make ci`: the reference model's
