@@ -79,10 +79,14 @@ Known weaknesses:
   flop), and the PHY clock-pin lead has 32 ps of margin at SS that no step
   aimed at;
 - hold on tu_sync at FF against the chip's own launch is checked by no run;
-- two mutants survive at each level: a slot compare bit that cannot change
-  the result (slot never passes 39) and an accumulator read enable held on,
-  which only adds reads that nothing uses; no stimulus at the ports can show
-  either.
+- surviving mutants, within the bars: at the partition (run c3) an
+  accumulator read enable held on, which only adds reads that nothing uses,
+  the reset of the dump-valid output register, whose one stale cycle falls
+  while the top is in reset too, and the valid qualifier of the last beat,
+  which the rule of consecutive beats makes redundant; at the top (run t5)
+  the same read enable and a write condition of the merge's header queue
+  (rtl/xeng_tx_merge.sv line 134), not yet analysed, which needs a better
+  test or a proof.
 
 ## Building and testing
 
