@@ -84,9 +84,11 @@ Known weaknesses:
   the reset of the dump-valid output register, whose one stale cycle falls
   while the top is in reset too, and the valid qualifier of the last beat,
   which the rule of consecutive beats makes redundant; at the top (run t5)
-  the same read enable and a write condition of the merge's header queue
-  (rtl/xeng_tx_merge.sv line 134), not yet analysed, which needs a better
-  test or a proof.
+  the same read enable and the write of the second entry of the merge's
+  header queue (rtl/xeng_tx_merge.sv line 134): rounds alternate with the
+  queue's tail, so that entry always holds round 1, and a mutant that never
+  writes it differs only where its power-up value is 0. The round bit is
+  redundant with the queue index there, which is a weakness of the RTL.
 
 ## Building and testing
 
