@@ -40,3 +40,8 @@ minutes. The following lines are from its report.
 Paths through the accumulator macros rest on their typical-only timing view,
 so those slacks are estimates. The macros' power is what their Liberty states,
 so the power and IR figures are estimates too.
+
+The top's RTL changed after this run (the partitions' reset and the merge
+FIFO, run t5), and the top's ``levels`` check asks for the partition's run on
+the same RTL. The whole run was therefore repeated on commit 93ca6b3 (run c4).
+It gave SIGNOFF PASS with the same figures.

@@ -27,6 +27,7 @@ c3    xeng_corr bd50f79 sign-off       +36.5    0         +8.3            0     
 t4    xeng_top  9227cb3 detailed route +106.0   0         +9.8 FF         6 edges  0       3,547 um2 cells
 f1    flat      2b92096 routed, flat   +29.6    0         +9.8 FF         n/a      n/a     n/a
 f2    flat      9227cb3 routed, flat   +29.6    0         +9.8 FF         n/a      n/a     n/a
+c4    xeng_corr 93ca6b3 sign-off       +36.5    0         +8.3            0        0       56.4% final
 t5    xeng_top  93ca6b3 sign-off       +115.4   0         +2.3            2 edges  0       3,115 um2 cells
 f3    flat      93ca6b3 routed, flat   +29.6    0         +7.7 FF         n/a      n/a     n/a
 ===== ========= ======= ============== ======== ========= =============== ======== ======= ================
