@@ -29,9 +29,11 @@ f1    flat      2b92096 routed, flat   +29.6    0         +9.8 FF         n/a   
 f2    flat      9227cb3 routed, flat   +29.6    0         +9.8 FF         n/a      n/a     n/a
 c4    xeng_corr 93ca6b3 sign-off       +36.5    0         +8.3            0        0       56.4% final
 t5    xeng_top  93ca6b3 sign-off       +115.4   0         +2.3            2 edges  0       3,115 um2 cells
+t6    xeng_top  93ca6b3 sign-off       +115.4   0         +2.3            2 edges  0       3,115 um2 cells
 f3    flat      93ca6b3 routed, flat   +29.6    0         +7.7 FF         n/a      n/a     n/a
 ===== ========= ======= ============== ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
 ``t1-top-placement.rst``, ``t2-top-placement.rst``, ``t3-top-route.rst``,
-``c3-partition-signoff.rst``, ``t4-top-scan.rst``, ``t5-top-signoff.rst``.
+``c3-partition-signoff.rst``, ``t4-top-scan.rst``, ``t5-top-signoff.rst``
+(runs t5 and t6).

@@ -56,11 +56,26 @@ The static drop at the workload's power (212 mW for the top, partitions
 included) is 1.85% on ``VDD``, 1.96% on ``VSS`` and 0.004% on ``VDDA``, against
 the top's 2%. The partition's own run gives 0.61% and 0.43% against its 1%.
 
+A whole run with ``--record`` was then made on the same layout and RTL (run
+t6, 44 minutes on 14 cores), after the partition's whole run on the final RTL
+(run c4) had passed. Every check passed, DRC included (the deck ran on 216 of
+the die's 1,080 windows, and 132,112 markers fell in the 14 rules that stock
+blocks also break). The run still ended in SIGNOFF FAIL, because the two rows
+of the pending list, for the top's DRC and its recorded figures, had nothing
+left under them::
+
+    PASS  levels       1 of 1 items passed
+    FAIL  drc          3 of 4 items passed
+            fail pending/*: nothing fails under the pending row xeng_top:drc
+    FAIL  record       0 of 1 items passed
+            fail pending/*: nothing fails under the pending row xeng_top:record
+    SIGNOFF FAIL xeng_top (not signed off): 28 passed; failed: drc, record
+
+Both rows were removed, and the top's figures now stand in
+``runs/signoff.csv``. No run was made after the removal.
+
 The hold slack of 2.3 ps at FF is small, and it is positive in every mode and
-corner. DRC was not run on this layout, because a whole run takes about 45
-minutes. The layout differs from that of run t4, whose DRC passed, by the
-bump pins on M9, the reset synchronizer's cells and the routing that
-followed.
+corner.
 
 The project's own checks on this layout all pass (run f3): setup +29.6 ps and
 hold +7.7 ps flat, with ``tu_sync`` launched at the chip's 595 ps at SS, an

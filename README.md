@@ -10,15 +10,16 @@ of complex multiply-accumulates and eight accumulator macros. The top merges
 the four dump streams into one transmit frame per round. Control and status
 are on an APB port in its own clock domain.
 
-The design is **not signed off**. The partition `xeng_corr` has passed a
-whole sign-off run (SIGNOFF PASS, run c3). On the top's final layout every
-sign-off check but DRC has been run and passes, apart from `levels`, which
-waits for the partition's run on the same RTL; DRC passed on the previous
-layout (run t4). The open items stand in `signoff/pending`.
+The design is **not signed off**. Both levels have passed every sign-off
+check on their final layouts: the partition with SIGNOFF PASS (run c4), and
+the top in a whole run (t6) whose only failures were its two pending rows, for
+DRC and the recorded figures, once nothing failed under them. Those rows are
+removed, and no run was made after that. A `make signoff` from a clean
+checkout, which the sign-off needs, has not been run.
 
 ![Routed xeng_top, 393.1 x 261.4 um](doc/images/xeng_top_routed.png)
 
-*Routed top `xeng_top` (run t5): PHY centred on the north edge, the two
+*Routed top `xeng_top` (runs t5 and t6): PHY centred on the north edge, the two
 corner-turn sets of four banks on either side of it, the four partitions in
 one row along the south edge. The routed partition is shown in
 `doc/images/xeng_corr_routed.png`.*
@@ -32,8 +33,8 @@ views, so their slacks, and the power and IR figures, are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV | 941 ps | flat +29.6 ps; partition +36.5 ps and top +115.4 ps in sign-off | f3, c3, t5 |
-| Hold at SS and FF, both modes | 0 ps | flat +7.7 ps at FF; partition +8.3 ps and top +2.3 ps in sign-off | f3, c3, t5 |
+| Core clock, setup at SS, 5% OCV | 941 ps | flat +29.6 ps; partition +36.5 ps and top +115.4 ps in sign-off | f3, c4, t6 |
+| Hold at SS and FF, both modes | 0 ps | flat +7.7 ps at FF; partition +8.3 ps and top +2.3 ps in sign-off | f3, c4, t6 |
 | Throughput, workload run | at least 106.0 Msamples/s | 106.17 Msamples/s | c3, t5 |
 | Insertion delay, flat | at most 595 ps | 545.8 ps at SS | f3 |
 | Skew, flat | at most 100 ps | 72.7 ps at SS | f3 |
@@ -45,7 +46,7 @@ views, so their slacks, and the power and IR figures, are estimates.
 | SLVT share | at most 28% of cells | partition 2.7%, top 6.4% | f3 |
 | Cells (ceilings) | 50,000 partition, 28,000 top | 9,684 partition, 8,841 top at synthesis | c3, t5 |
 | Full scan | every flop, at most 1,500 per chain | 20 chains, 645 to 1,059 flops, shifted end to end; the 9 reset-synchronizer flops have no scan twin | f3 |
-| DRC, LVS | no error class beyond a stock block's | partition pass (c3); top LVS pass (t5), DRC pass on the previous layout (t4) | c3, t5, t4 |
+| DRC, LVS | no error class beyond a stock block's | pass at both levels | c4, t6 |
 
 ## Status
 
@@ -55,20 +56,17 @@ Closed:
 - reference model and generated vector cases (`model/`, `tests/cases/`);
 - RTL of both levels at full size and the testbench's twelve runs, which pass
   at both levels with mutants and coverage within the bars;
-- the partition: routed, abstracts at SS, TT and FF, SIGNOFF PASS (run c3);
-- the top: routed with no router violation, full scan, GDS merged with the
-  partitions, every sign-off check but DRC and levels passing on its final
-  layout (run t5);
+- the partition: routed, abstracts at SS, TT and FF, SIGNOFF PASS (run c4);
+- the top: routed with full scan, its GDS merged with the partitions, every
+  sign-off check passing (run t6), figures in `runs/signoff.csv`;
 - flat timing, insertion, skew, PHY balance, tu_sync from the chip's launch,
   scan shift through every chain, the reset check and the SLVT share, by the
-  project's own checks (`make checks`).
+  project's own checks (`make checks`, run f3).
 
-Open (in `signoff/pending`):
+Open:
 
-- the top's DRC on its final layout, and its whole run with the figures
-  recorded in `runs/signoff.csv`;
-- the partition's whole run on the final RTL, which the top's `levels` check
-  needs;
+- `make signoff` from a clean checkout, and a whole top run after the pending
+  rows were removed;
 - RTL freeze is not declared, and coverage is not yet in CI.
 
 Known weaknesses:
