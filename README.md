@@ -116,7 +116,7 @@ versions and the steps each runs are listed in `tools/README.rst`.
 | `flow/` | floorplan, grid, scan, clock and check scripts per level |
 | `checks/` | the project's own checks |
 | `views/` | PHY and accumulator macro views and their generator |
-| `signoff/` | sign-off configurations, limits and the pending list |
+| `signoff/` | sign-off configurations and the specification's limits |
 | `doc/` | specification, interface, review table, integration notes |
 | `runs/` | run table, run records and recorded sign-off figures |
 | `tools/` | tool bindings |
