@@ -10,6 +10,24 @@ PYTHON      ?= python3
 
 all: ci
 
+# Content stamps. A stage depends on the stamp of its own sources, scripts
+# and settings, which is rewritten only when their bytes or their list
+# change, so that a file touched or generated again with the same contents
+# reruns nothing. $(call content,NAME,FILES) defines the stamp's rule and
+# gives its path. A missing file fails the stamp.
+STAMPS := $(CURDIR)/$(BUILD)/stamps
+
+.PHONY: FORCE
+FORCE:
+
+define content_rule
+$(STAMPS)/$(1).sha256: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "content: $(1) changed"; fi
+endef
+content = $(eval $(call content_rule,$(1),$(2)))$(STAMPS)/$(1).sha256
+
 # Tool bindings and per-level flow targets
 -include tools/tools.mk
 -include flow/flow.mk
@@ -44,16 +62,28 @@ top-early-netlist: $(TOP_NETLIST)
 ci: model-test function corr-check corr-equiv corr-early top-early-netlist
 
 # Every level from the sources to GDS, then the sign-off command on each
-# level and the project's own checks. Every step runs, and the target fails if
-# any of them failed.
+# level and the project's own checks. The partition's sign-off runs beside
+# the top's layout, and the top's sign-off after both, since its level check
+# reads the partition's report. Every step runs, and the target fails if any
+# of them failed; the failed steps are listed in $(BUILD)/signoff-failed.
+SIGNOFF_FAILED     := $(CURDIR)/$(BUILD)/signoff-failed
+SIGNOFF_CORES_CORR ?= 8
+SIGNOFF_CORES_TOP  ?= 14
+
+.PHONY: signoff-run-corr signoff-run-top
+
 signoff:
+	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) corr-final corr-abstract
-	$(MAKE) top-final
-	status=0; \
-	signoff run signoff/xeng_corr.toml || status=1; \
-	signoff run signoff/xeng_top.toml || status=1; \
-	$(MAKE) checks || status=1; \
-	exit $$status
+	$(MAKE) -j2 signoff-run-top || echo "layout of xeng_top" >> $(SIGNOFF_FAILED)
+	$(MAKE) checks || echo "own checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+
+signoff-run-corr:
+	signoff run signoff/xeng_corr.toml -j $(SIGNOFF_CORES_CORR) || echo "sign-off of xeng_corr" >> $(SIGNOFF_FAILED)
+
+signoff-run-top: signoff-run-corr top-final
+	signoff run signoff/xeng_top.toml -j $(SIGNOFF_CORES_TOP) || echo "sign-off of xeng_top" >> $(SIGNOFF_FAILED)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -40,8 +40,8 @@ CORR_LOGS     := $(CORR_BUILD)/logs/asap7/xeng_corr/base
 
 # Synthesis at SS, with the functional constraints
 corr-synth: $(CORR_NETLIST)
-$(CORR_NETLIST): $(CORR_DESIGN) $(CORR_SOURCES) constraints/xeng_corr/func.sdc constraints/xeng_corr/partition.sdc \
-                 $(CORR_VIEWS) tools/synth.tcl
+$(CORR_NETLIST): $(call content,corr-synth,$(CORR_DESIGN) $(CORR_SOURCES) constraints/xeng_corr/func.sdc \
+                     constraints/xeng_corr/partition.sdc $(CORR_VIEWS) tools/synth.tcl)
 	mkdir -p $(@D)
 	$(call synthesize,xeng_corr,$@,constraints/xeng_corr/func.sdc,$(CORR_BUILD)/xeng_corr_synth.txt,$(CORR_SOURCES),$(CORR_VIEWS),rst_n,,$(CORR_STAGES))
 	tail -6 $(CORR_BUILD)/xeng_corr_synth.txt
@@ -49,7 +49,7 @@ $(CORR_NETLIST): $(CORR_DESIGN) $(CORR_SOURCES) constraints/xeng_corr/func.sdc c
 # Floorplan, scan swap, macros, grid and global placement with stitched chains.
 # The netlist is put in place of the flow's own synthesis, which -o skips.
 corr-place: $(CORR_RESULTS)/3_3_place_gp.odb
-$(CORR_RESULTS)/3_3_place_gp.odb: $(CORR_NETLIST) $(CORR_LAYOUT)
+$(CORR_RESULTS)/3_3_place_gp.odb: $(CORR_NETLIST) $(call content,corr-layout,$(CORR_LAYOUT))
 	rm -rf $(CORR_BUILD)/results $(CORR_BUILD)/logs $(CORR_BUILD)/objects $(CORR_BUILD)/reports
 	mkdir -p $(CORR_RESULTS)
 	cp $(CORR_NETLIST) $(CORR_RESULTS)/1_2_yosys.v
@@ -59,7 +59,8 @@ $(CORR_RESULTS)/3_3_place_gp.odb: $(CORR_NETLIST) $(CORR_LAYOUT)
 # Hard rules on the placed database, its DEF and its worst paths, then the
 # floorplan and scan targets
 corr-check: $(CORR_DEF)
-$(CORR_DEF): $(CORR_RESULTS)/3_3_place_gp.odb flow/check_stage.tcl flow/xeng_corr/check_floorplan.tcl
+$(CORR_DEF): $(CORR_RESULTS)/3_3_place_gp.odb \
+             $(call content,corr-check,flow/check_stage.tcl flow/xeng_corr/check_floorplan.tcl constraints/xeng_corr/layout.sdc)
 	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_3_3 \
 	    CHECK_STAGE=3_3_place_gp CHECK_SDC=$(CURDIR)/constraints/xeng_corr/layout.sdc CHECK_PINS_INWARD=1 \
 	    CHECK_DEF=$@.tmp CHECK_REPORT=$(CORR_BUILD)/xeng_corr_placed_timing.rpt
@@ -92,14 +93,14 @@ CORR_EQ          := $(CURDIR)/build/corr-eq
 CORR_EQ_NETLIST  := $(CORR_EQ)/xeng_corr_placed.v
 CORR_EQ_COMPARE  := $(CORR_EQ)/xeng_corr_placed_compare.v
 
-$(CORR_EQ_COMPARE): $(CORR_RESULTS)/3_3_place_gp.odb flow/write_netlist.tcl
+$(CORR_EQ_COMPARE): $(CORR_RESULTS)/3_3_place_gp.odb $(call content,corr-write-netlist,flow/write_netlist.tcl)
 	mkdir -p $(CORR_EQ)
 	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_3_3 \
 	    NETLIST_STAGE=3_3_place_gp NETLIST_FILE=$(CORR_EQ_NETLIST) NETLIST_COMPARE_FILE=$@ \
 	    NETLIST_DROP_PORTS="scan_out*"
 
 corr-equiv: $(CORR_EQ)/placed.pass
-$(CORR_EQ)/placed.pass: $(CORR_EQ_COMPARE) $(CORR_NETLIST) $(CORR_SOURCES) $(CORR_VIEWS) tools/equiv.sh
+$(CORR_EQ)/placed.pass: $(CORR_EQ_COMPARE) $(CORR_NETLIST) $(call content,corr-equiv,$(CORR_SOURCES) $(CORR_VIEWS) tools/equiv.sh)
 	rm -f $@
 	$(call equivalence,xeng_corr,$(CORR_EQ)/placed,$(CORR_EQ_COMPARE),$(CORR_STAGES),$(CORR_SOURCES),$(CORR_VIEWS),scan_out,scan_en:0,clk)
 	touch $@
@@ -108,41 +109,47 @@ $(CORR_EQ)/placed.pass: $(CORR_EQ_COMPARE) $(CORR_NETLIST) $(CORR_SOURCES) $(COR
 corr-equiv-bad: $(CORR_EQ_COMPARE) $(CORR_NETLIST)
 	$(call equivalence,xeng_corr,$(CORR_EQ)/changed,$(CORR_EQ_COMPARE),$(CORR_STAGES),$(CORR_SOURCES),$(CORR_VIEWS),scan_out,scan_en:0,clk,changed)
 
-# Each later stage starts again from its own database when its settings
-# change: its results are removed, and the flow rebuilds them and every
-# stage after them.
+# Each later stage starts again from the database of the stage before it
+# when that database or the stage's own settings change: the stage's
+# results and every later one are removed, and the flow, given its input
+# files as old (-o), rebuilds only the stage.
+corr_from = $(foreach file,$(1),-o $(CORR_RESULTS)/$(file))
 
 # Repair, detailed placement and clock tree
 corr-cts: $(CORR_RESULTS)/4_cts.odb
-$(CORR_RESULTS)/4_cts.odb: $(CORR_RESULTS)/3_3_place_gp.odb $(CORR_CLOCK)
-	rm -f $(CORR_RESULTS)/4_*
-	$(CORR_ORFS) $(CORR_SKIP) $@
+$(CORR_RESULTS)/4_cts.odb: $(CORR_RESULTS)/3_3_place_gp.odb $(call content,corr-clock,$(CORR_CLOCK))
+	cd $(CORR_RESULTS) && rm -f 3_4_* 3_5_* 3_6_* 3_place.* 4_* 5_* 6_*
+	$(CORR_ORFS) $(CORR_SKIP) $(call corr_from,3_3_place_gp.odb 2_floorplan.sdc) $@
 
 # Global route, which stops on overflow, then detailed route and filler
 # cells. Detailed routing may take THREADS=8 when nothing else runs.
-$(CORR_RESULTS)/5_1_grt.odb: $(CORR_RESULTS)/4_cts.odb $(CORR_ROUTE)
-	rm -f $(CORR_RESULTS)/5_*
-	$(CORR_ORFS) $(CORR_SKIP) $@
+$(CORR_RESULTS)/5_1_grt.odb: $(CORR_RESULTS)/4_cts.odb $(call content,corr-route,$(CORR_ROUTE))
+	cd $(CORR_RESULTS) && rm -f 5_* 6_*
+	$(CORR_ORFS) $(CORR_SKIP) $(call corr_from,4_cts.odb 4_cts.sdc) $@
 
 corr-route: $(CORR_RESULTS)/5_route.odb
 $(CORR_RESULTS)/5_route.odb: $(CORR_RESULTS)/5_1_grt.odb
-	$(CORR_ORFS) $(CORR_SKIP) $@
+	cd $(CORR_RESULTS) && rm -f 5_2_* 5_3_* 5_route.* 6_*
+	$(CORR_ORFS) $(CORR_SKIP) $(call corr_from,5_1_grt.odb 5_1_grt.sdc) $@
 
 # Final database, DEF, netlist, parasitics and GDS, held again to the
 # floorplan targets, now with the routed wires
 corr-final: $(CORR_BUILD)/xeng_corr_final_floorplan.log
 $(CORR_RESULTS)/6_final.gds: $(CORR_RESULTS)/5_route.odb
-	$(CORR_ORFS) $(CORR_SKIP) $@
+	cd $(CORR_RESULTS) && rm -f 6_*
+	rm -f $(CORR_LOGS)/6_*
+	$(CORR_ORFS) $(CORR_SKIP) $(call corr_from,5_route.odb 5_route.sdc) $@
 
-$(CORR_BUILD)/xeng_corr_final_floorplan.log: $(CORR_RESULTS)/6_final.gds flow/xeng_corr/check_floorplan.tcl
+$(CORR_BUILD)/xeng_corr_final_floorplan.log: $(CORR_RESULTS)/6_final.gds \
+        $(call content,corr-final-check,flow/xeng_corr/check_floorplan.tcl)
 	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_6_final \
 	    FLOORPLAN_INPUT=$(CORR_RESULTS)/6_final.odb FLOORPLAN_PLACED=0
 	cp $(CORR_LOGS)/floorplan_6_final.log $@
 
 # Routed timing with the extracted parasitics, one corner and mode a session
 corr-timing: $(CORR_BUILD)/xeng_corr_routed_timing.rpt
-$(CORR_BUILD)/xeng_corr_routed_timing.rpt: $(CORR_RESULTS)/6_final.gds flow/xeng_corr/corner_timing.tcl \
-        constraints/xeng_corr/func.sdc constraints/xeng_corr/shift.sdc
+$(CORR_BUILD)/xeng_corr_routed_timing.rpt: $(CORR_RESULTS)/6_final.gds \
+        $(call content,corr-timing,flow/xeng_corr/corner_timing.tcl $(wildcard constraints/xeng_corr/*.sdc))
 	rm -f $@.tmp
 	for mode in func shift; do \
 	    for corner in ss ff; do \
@@ -158,7 +165,8 @@ $(CORR_BUILD)/xeng_corr_routed_timing.rpt: $(CORR_RESULTS)/6_final.gds flow/xeng
 # in a session of its own. The views are written under a stamp, so that the
 # top reads them as plain inputs and never pulls the partition's flow.
 corr-abstract: $(CORR_ABSTRACT)/views.stamp
-$(CORR_ABSTRACT)/views.stamp: $(CORR_RESULTS)/6_final.gds flow/xeng_corr/abstract.tcl constraints/xeng_corr/abstract.sdc
+$(CORR_ABSTRACT)/views.stamp: $(CORR_RESULTS)/6_final.gds \
+        $(call content,corr-abstract,flow/xeng_corr/abstract.tcl $(wildcard constraints/xeng_corr/*.sdc))
 	mkdir -p $(CORR_ABSTRACT)
 	rm -f $@
 	for corner in ss tt ff; do \
@@ -177,16 +185,17 @@ TOP_DESIGN    := $(wildcard designs/xeng_top.json)
 TOP_SOURCES   := $(if $(TOP_DESIGN),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'),$(wildcard rtl/*.sv))
 TOP_VIEWS     := $(KIT_LIB)/fakeram_256x128.lib $(CURDIR)/views/serdes_x4_ss.lib
 
-# The partition's abstract is read where it exists, and is no prerequisite:
-# its own rule would start the partition's flow from a top target. Remove
-# the netlist to synthesize again against a newer abstract.
+# The partition's abstract is read where it exists, and its content is a
+# prerequisite, but not its rule, which would start the partition's flow from
+# a top target.
 TOP_ABSTRACT  := $(wildcard $(CURDIR)/build/corr-flow/abstract/xeng_corr_ss.lib)
 
 .PHONY: top-synth
 
 # Synthesis at SS with the partitions as hardened blocks
 top-synth: $(TOP_NETLIST)
-$(TOP_NETLIST): $(TOP_DESIGN) $(TOP_SOURCES) $(wildcard constraints/xeng_top/*.sdc) $(TOP_VIEWS) tools/synth.tcl
+$(TOP_NETLIST): $(call content,top-synth,$(TOP_DESIGN) $(TOP_SOURCES) $(wildcard constraints/xeng_top/*.sdc) \
+                    $(TOP_VIEWS) $(TOP_ABSTRACT) tools/synth.tcl)
 	mkdir -p $(@D)
 	$(call synthesize,xeng_top,$@,constraints/xeng_top/func.sdc,$(TOP_BUILD)/xeng_top_synth.txt,$(TOP_SOURCES),$(TOP_VIEWS) $(TOP_ABSTRACT),rst_n presetn,xeng_corr)
 	tail -6 $(TOP_BUILD)/xeng_top_synth.txt
@@ -198,7 +207,7 @@ CORR_IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: corr-image
 corr-image: doc/images/xeng_corr_routed.png
-doc/images/xeng_corr_routed.png: $(CORR_RESULTS)/6_final.def flow/xeng_corr/image.tcl
+doc/images/xeng_corr_routed.png: $(CORR_RESULTS)/6_final.def $(call content,corr-image,flow/xeng_corr/image.tcl)
 	mkdir -p $(@D)
 	cd $(CORR_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CORR_IMAGE_LEFS)" IMAGE_DEF=$< \
 	    IMAGE_FILE=$(CURDIR)/$@ openroad -gui $(CURDIR)/flow/xeng_corr/image.tcl > $(CORR_BUILD)/image.log 2>&1

@@ -20,6 +20,11 @@ TOP_FLOW_ORFS      = cd $(TOP_FLOW_BUILD) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flo
                      CORR_ABSTRACT=$(TOP_CORR_ABSTRACT) PHY_LEF=$(TOP_PHY_LEF)
 TOP_FLOW_SKIP      = -o $(TOP_FLOW_RESULTS)/1_2_yosys.v -o $(TOP_FLOW_RESULTS)/1_2_yosys.sdc
 TOP_FLOW_LOGS     := $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/base
+# The partition's views and GDS as the top's layout reads them
+TOP_CORR_FILES     = $(wildcard $(TOP_CORR_ABSTRACT)/xeng_corr.lef $(TOP_CORR_ABSTRACT)/xeng_corr_*.lib \
+                     $(CURDIR)/build/corr-flow/results/asap7/xeng_corr/base/6_final.gds)
+# Input files of a stage, given to the flow as old (-o)
+top_from           = $(foreach file,$(1),-o $(TOP_FLOW_RESULTS)/$(file))
 
 .PHONY: top-floorplan top-place top-cts top-cts-timing top-clock top-check top-check-bad top-early top-grt top-route top-final \
         top-timing top-image
@@ -27,7 +32,8 @@ TOP_FLOW_LOGS     := $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/base
 # Floorplan, macros, keep-out, grid and bumps. The netlist is put in place
 # of the flow's own synthesis, which -o skips.
 top-floorplan: $(TOP_FLOW_RESULTS)/2_floorplan.odb
-$(TOP_FLOW_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW_LAYOUT)
+$(TOP_FLOW_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) \
+        $(call content,top-layout,$(TOP_FLOW_LAYOUT) $(TOP_PHY_LEF) $(filter-out %.gds,$(TOP_CORR_FILES)))
 	rm -rf $(TOP_FLOW_BUILD)/results $(TOP_FLOW_BUILD)/logs $(TOP_FLOW_BUILD)/objects $(TOP_FLOW_BUILD)/reports
 	mkdir -p $(TOP_FLOW_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_FLOW_RESULTS)/1_2_yosys.v
@@ -37,18 +43,20 @@ $(TOP_FLOW_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_FLOW_LAYOUT)
 # Global and detailed placement
 top-place: $(TOP_FLOW_RESULTS)/3_place.odb
 $(TOP_FLOW_RESULTS)/3_place.odb: $(TOP_FLOW_RESULTS)/2_floorplan.odb
-	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@
+	cd $(TOP_FLOW_RESULTS) && rm -f 3_* 4_* 5_* 6_*
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,2_floorplan.odb 2_floorplan.sdc) $@
 
-# Each later stage starts again from its own database when its settings
-# change: its results are removed, and the flow rebuilds them and every
-# stage after them.
+# Each later stage starts again from the database of the stage before it
+# when that database or the stage's own settings change: the stage's
+# results and every later one are removed, and the flow, given its input
+# files as old (-o), rebuilds only the stage.
 
 # Clock tree, with the banks, partitions and PHY hung on it afterwards, and
 # repair against the constraints read again with the tree built
 top-cts: $(TOP_FLOW_RESULTS)/4_cts.odb
-$(TOP_FLOW_RESULTS)/4_cts.odb: $(TOP_FLOW_RESULTS)/3_place.odb $(TOP_FLOW_CLOCK)
-	rm -f $(TOP_FLOW_RESULTS)/4_* $(TOP_FLOW_RESULTS)/5_* $(TOP_FLOW_RESULTS)/6_*
-	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@
+$(TOP_FLOW_RESULTS)/4_cts.odb: $(TOP_FLOW_RESULTS)/3_place.odb $(call content,top-clock,$(TOP_FLOW_CLOCK))
+	cd $(TOP_FLOW_RESULTS) && rm -f 4_* 5_* 6_*
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,3_place.odb 3_place.sdc) $@
 
 # Insertion, skew and PHY lead of a database at SS, TT and FF, one corner a
 # session: the tree after repair, or the final database with its parasitics
@@ -78,29 +86,33 @@ top-cts-timing: $(TOP_FLOW_RESULTS)/4_cts.odb flow/xeng_top/corner_timing.tcl
 # Global route, which stops on overflow, then detailed route and filler
 # cells. Detailed routing may take THREADS=8 when nothing else runs.
 top-grt: $(TOP_FLOW_RESULTS)/5_1_grt.odb
-$(TOP_FLOW_RESULTS)/5_1_grt.odb: $(TOP_FLOW_RESULTS)/4_cts.odb $(TOP_FLOW_ROUTE)
-	rm -f $(TOP_FLOW_RESULTS)/5_* $(TOP_FLOW_RESULTS)/6_*
-	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@
+$(TOP_FLOW_RESULTS)/5_1_grt.odb: $(TOP_FLOW_RESULTS)/4_cts.odb $(call content,top-route,$(TOP_FLOW_ROUTE))
+	cd $(TOP_FLOW_RESULTS) && rm -f 5_* 6_*
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,4_cts.odb 4_cts.sdc) $@
 
 top-route: $(TOP_FLOW_RESULTS)/5_route.odb
 $(TOP_FLOW_RESULTS)/5_route.odb: $(TOP_FLOW_RESULTS)/5_1_grt.odb
-	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@
+	cd $(TOP_FLOW_RESULTS) && rm -f 5_2_* 5_3_* 5_route.* 6_*
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,5_1_grt.odb 5_1_grt.sdc) $@
 
 # Final database, DEF, netlist, parasitics and the GDS merged with the
 # partition's, held again to the floorplan targets with the routed wires
 top-final: $(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log
-$(TOP_FLOW_RESULTS)/6_final.gds: $(TOP_FLOW_RESULTS)/5_route.odb
-	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@
+$(TOP_FLOW_RESULTS)/6_final.gds: $(TOP_FLOW_RESULTS)/5_route.odb $(call content,top-merge,$(filter %.gds,$(TOP_CORR_FILES)))
+	cd $(TOP_FLOW_RESULTS) && rm -f 6_*
+	rm -f $(TOP_FLOW_LOGS)/6_*
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,5_route.odb 5_route.sdc) $@
 
-$(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log: $(TOP_FLOW_RESULTS)/6_final.gds flow/xeng_top/check_floorplan.tcl
+$(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log: $(TOP_FLOW_RESULTS)/6_final.gds \
+        $(call content,top-final-check,flow/xeng_top/check_floorplan.tcl)
 	$(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_6_final \
 	    FLOORPLAN_INPUT=$(TOP_FLOW_RESULTS)/6_final.odb FLOORPLAN_PLACED=0
 	cp $(TOP_FLOW_LOGS)/floorplan_6_final.log $@
 
 # Routed timing with the extracted parasitics, one corner and mode a session
 top-timing: $(TOP_FLOW_BUILD)/xeng_top_routed_timing.rpt
-$(TOP_FLOW_BUILD)/xeng_top_routed_timing.rpt: $(TOP_FLOW_RESULTS)/6_final.gds flow/xeng_top/corner_timing.tcl \
-        constraints/xeng_top/func.sdc constraints/xeng_top/shift.sdc constraints/xeng_top/top.sdc
+$(TOP_FLOW_BUILD)/xeng_top_routed_timing.rpt: $(TOP_FLOW_RESULTS)/6_final.gds \
+        $(call content,top-timing,flow/xeng_top/corner_timing.tcl $(wildcard constraints/xeng_top/*.sdc))
 	rm -f $@.tmp
 	for mode in func shift; do \
 	    for corner in ss ff; do \
@@ -114,7 +126,8 @@ $(TOP_FLOW_BUILD)/xeng_top_routed_timing.rpt: $(TOP_FLOW_RESULTS)/6_final.gds fl
 
 # Hard rules of the flow, then the floorplan targets, on the placed database
 top-check: $(TOP_FLOW_DEF)
-$(TOP_FLOW_DEF): $(TOP_FLOW_RESULTS)/3_place.odb flow/check_stage.tcl flow/xeng_top/check_floorplan.tcl
+$(TOP_FLOW_DEF): $(TOP_FLOW_RESULTS)/3_place.odb \
+        $(call content,top-check,flow/check_stage.tcl flow/xeng_top/check_floorplan.tcl constraints/xeng_top/layout.sdc)
 	$(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_3_place \
 	    CHECK_STAGE=3_place CHECK_SDC=$(CURDIR)/constraints/xeng_top/layout.sdc \
 	    CHECK_DEF=$@.tmp CHECK_REPORT=$(TOP_FLOW_BUILD)/xeng_top_placed_timing.rpt
@@ -143,7 +156,7 @@ TOP_FLOW_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(TOP_CORR_ABSTRACT)/xeng_corr.lef
 
 top-image: doc/images/xeng_top_routed.png
-doc/images/xeng_top_routed.png: $(TOP_FLOW_RESULTS)/6_final.def flow/xeng_top/image.tcl
+doc/images/xeng_top_routed.png: $(TOP_FLOW_RESULTS)/6_final.def $(call content,top-image,flow/xeng_top/image.tcl)
 	mkdir -p $(@D)
 	cd $(TOP_FLOW_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_FLOW_LEFS)" IMAGE_DEF=$< \
 	    IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(CURDIR)/$@ openroad -gui $(CURDIR)/flow/xeng_top/image.tcl \
