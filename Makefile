@@ -42,7 +42,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 # Function checks on both levels
-FUNCTION_CHECKS ?= lock,design,bench,mutants,goals
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants,goals
 
 bench:
 	signoff run signoff/xeng_corr.toml --only lock,design,bench
