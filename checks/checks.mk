@@ -178,22 +178,28 @@ CHECK_FLAT_TOP_SPEF    ?= $(TOP_FLOW_RESULTS)/6_final.spef
 CHECK_FLAT_LABEL       := routed and extracted
 endif
 
-# At SS, tu_sync is launched at the chip's balanced insertion, not at this
-# level's mean clock arrival as in sign-off, for setup and hold.
-CHECK_TU_SYNC_LAUNCH_PS ?= 595
+# tu_sync is launched at the chip's balanced insertion, not at this level's
+# mean clock arrival as in sign-off, for setup and hold: 595 ps at SS, and at
+# FF the same scaled by this level's fastest branch, 595 x 259.1 / 545.8 ps
+# (earliest sink at FF over latest sink at SS, run f3), so that the launch
+# is as early as any branch of a tree like this one makes it. TT is timed
+# against the mean arrival alone.
+CHECK_TU_SYNC_LAUNCH_PS    ?= 595
+CHECK_TU_SYNC_LAUNCH_FF_PS ?= 282
 
 # $(call flat_timing,TOP_NETLIST,LOG_STEM,CORNERS)
 flat_timing = failed=""; \
     for corner in $(3); do \
         env FLOW_HOME=$(FLOW_HOME) FLAT_ROOT=$(CURDIR) FLAT_CORNER=$$corner FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
-            $$(test $$corner = ss && echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_PS)) \
+            $$(case $$corner in ss) echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_PS);; \
+                                ff) echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_FF_PS);; esac) \
             FLAT_SDC=$(CURDIR)/constraints/xeng_top/func.sdc \
             FLAT_TOP_NETLIST=$(1) FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) \
             FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CORR_RESULTS)/6_final.spef \
             FLAT_SETUP_CORNERS="ss ff" FLAT_HOLD_CORNERS="ss ff" FLAT_CLOCK_CORNERS=ss \
             FLAT_INSERTION_PS=595 FLAT_SKEW_PS=100 FLAT_LEAD_MIN_PS=140 FLAT_LEAD_MAX_PS=340 \
             $(call time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$$corner.log 2>&1 || failed="$$failed $$corner"; \
-        grep -h "^flat timing\|^setup\|^hold\|^tns\|^  [tu]\|^clk sinks\|^insertion\|^earliest\|^skew\|^phy\|^FAIL\|^Error" \
+        grep -h "^flat timing\|^tu_sync\|^setup\|^hold\|^tns\|^  [tu]\|^clk sinks\|^insertion\|^earliest\|^skew\|^phy\|^FAIL\|^Error" \
             $(2)_$$corner.log; \
     done
 

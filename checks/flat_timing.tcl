@@ -80,6 +80,17 @@ if {$corner in $::env(FLAT_SETUP_CORNERS) && $setup < 0} {
 if {$corner in $::env(FLAT_HOLD_CORNERS) && $hold < 0} {
     fault [format "hold slack %.1f ps at %s" $hold $corner]
 }
+# The sync pulse alone, whose launch the chip's tree sets (TU_SYNC_LAUNCH_PS
+# in the SDC); already inside the figures above
+foreach {kind delay} {setup max hold min} {
+    set paths [find_timing_paths -from [get_ports tu_sync] -path_delay $delay]
+    if {[llength $paths] == 0} {
+        fault "tu_sync has no $kind path at $corner"
+        continue
+    }
+    puts [format "tu_sync %-5s %7.1f ps  launch %s" $kind [get_property [lindex $paths 0] slack] \
+        [expr {[info exists ::env(TU_SYNC_LAUNCH_PS)] ? "at $::env(TU_SYNC_LAUNCH_PS) ps" : "at the mean arrival"}]]
+}
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 1
 

@@ -452,7 +452,15 @@ is then near ``941 + 475 - 30 = 1,386`` ps against a launch at
 ``595 + 470 = 1,065`` ps, which leaves about 320 ps less the capture
 register's setup and the path inside the top.
 
-For hold the later launch only adds margin. The earlier constraint, a
+At FF the chip's insertion is taken as 595 ps scaled by the top's own
+fastest branch, the earliest sink at FF over the latest at SS
+(``595 x 259.1 / 545.8 = 282`` ps, run f3), and the same check times
+``tu_sync`` at FF from a virtual clock at 282 ps. A tree like the top's
+reaches no register earlier than that at FF, so the check takes the earliest
+launch that such a chip makes, which is the bound for hold. TT is timed
+against the mean arrival alone.
+
+For hold at SS the later launch only adds margin. The earlier constraint, a
 virtual clock at 595 ps in sign-off too, failed sign-off's sdc check, whose
 port budgets count from the level's mean arrival ("tu_sync: [0.1204, 0.5904]
 ns against the mean clock arrival at SS", run t4), so the chip's launch moved
@@ -792,7 +800,7 @@ The known risks are the following:
 * The throughput margin of 0.16% and the set-release margin of 5 cycles at
   the densest arrival allow no idle cycle and no added read or write latency.
 * The die height has no spare. A taller partition grows the die.
-* Hold on ``tu_sync`` at SS is checked against a launch at 595 ps, and at TT
-  and FF against the top's own mean arrival. The real margin rests on the
-  chip's tree reaching the timing unit at the same insertion as the top, and
-  is not checked by any run.
+* Hold on ``tu_sync`` is checked against a launch at 595 ps at SS and 282 ps
+  at FF (Section 7.2), and at TT against the top's own mean arrival. The FF
+  figure assumes that the chip's tree scales between corners like the top's;
+  a chip tree that is faster at FF than that is not covered.

@@ -23,7 +23,8 @@ if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
 # near its own capture edge and adds no long delay. This level's registers sit
 # earlier than 595 ps, which silicon sees as a later pulse: the project's flat
 # timing check therefore times tu_sync again from a virtual clock at the
-# chip's insertion (TU_SYNC_LAUNCH_PS), for setup and hold.
+# chip's insertion (TU_SYNC_LAUNCH_PS, 595 ps at SS and its FF equivalent,
+# Kasai-XENG specification, Section 7.2), for setup and hold.
 if {[info exists ::env(TU_SYNC_LAUNCH_PS)]} {
     create_clock -name tu_clk -period $core_period
     set_clock_latency -source $::env(TU_SYNC_LAUNCH_PS) [get_clocks tu_clk]
