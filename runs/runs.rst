@@ -31,9 +31,16 @@ c4    xeng_corr 93ca6b3 sign-off       +36.5    0         +8.3            0     
 t5    xeng_top  93ca6b3 sign-off       +115.4   0         +2.3            2 edges  0       3,115 um2 cells
 t6    xeng_top  93ca6b3 sign-off       +115.4   0         +2.3            2 edges  0       3,115 um2 cells
 f3    flat      93ca6b3 routed, flat   +29.6    0         +7.7 FF         n/a      n/a     n/a
+f4    flat      29a0faa routed, flat   +29.6    0         +7.7 FF         n/a      n/a     n/a
 ===== ========= ======= ============== ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
 ``t1-top-placement.rst``, ``t2-top-placement.rst``, ``t3-top-route.rst``,
 ``c3-partition-signoff.rst``, ``t4-top-scan.rst``, ``t5-top-signoff.rst``
-(runs t5 and t6).
+(runs t5 and t6), ``rtl-freeze.rst`` (the RTL freeze).
+
+Run f4 is the flat check of commit 29a0faa on the layouts of runs c4 and t6,
+which adds the FF check of ``tu_sync`` from the chip's launch at 282 ps
+(specification, Section 7.2): ``tu_sync`` setup and hold +70.2 and +250.5 ps
+at SS (launch at 595 ps), +251.6 and +55.0 ps at TT (mean arrival), +316.7
+and +49.3 ps at FF (launch at 282 ps). Every other figure equals run f3's.

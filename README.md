@@ -39,12 +39,13 @@ views, so their slacks, and the power and IR figures, are estimates.
 | Insertion delay, flat | at most 595 ps | 545.8 ps at SS | f3 |
 | Skew, flat | at most 100 ps | 72.7 ps at SS | f3 |
 | PHY clock-pin lead over its registers | 140 to 340 ps at every corner | 281 to 308 ps SS, 209 to 231 ps TT, 169 to 187 ps FF | f3 |
-| tu_sync from the chip's 595 ps launch | setup and hold met at SS | met (inside the flat figures) | f3 |
+| tu_sync from the chip's launch | setup and hold met | SS (launch 595 ps) +70.2 / +250.5 ps, FF (launch 282 ps) +316.7 / +49.3 ps | f4 |
 | Static IR drop | 1% partition, 2% top, 2% VDDA at 60 mA | partition 0.61% VDD, 0.43% VSS; top 1.85% VDD, 1.96% VSS, 0.004% VDDA | c3, t5 |
 | Partition outline | one rectangle, 54%, pins north, M1-M6 | 56.5 x 137.2 um, 54.6% placed, pins north, M1-M6 | c2 |
 | Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um | 393.1 x 261.4 um (1.50), channels 10.8 um, crossing 32.0 um | t5 |
 | SLVT share | at most 28% of cells | partition 2.7%, top 6.4% | f3 |
 | Cells (ceilings) | 50,000 partition, 28,000 top | 9,684 partition, 8,841 top at synthesis | c3, t5 |
+| Line and branch coverage, all runs | at least 90% each | 100% / 100% at both levels | 28fc1eb, in CI |
 | Full scan | every flop, at most 1,500 per chain | 20 chains, 645 to 1,059 flops, shifted end to end; the 9 reset-synchronizer flops have no scan twin | f3 |
 | DRC, LVS | no error class beyond a stock block's | pass at both levels | c4, t6 |
 
@@ -56,6 +57,9 @@ Closed:
 - reference model and generated vector cases (`model/`, `tests/cases/`);
 - RTL of both levels at full size and the testbench's twelve runs, which pass
   at both levels with mutants and coverage within the bars;
+- RTL freeze, declared at commit 4663cf2 (`runs/rtl-freeze.rst`): later RTL
+  changes need a reason from a report, a review finding or a failing test;
+- line and branch coverage in CI at both levels;
 - the partition: routed, abstracts at SS, TT and FF, SIGNOFF PASS (run c4);
 - the top: routed with full scan, its GDS merged with the partitions, every
   sign-off check passing (run t6), figures in `runs/signoff.csv`;
@@ -67,16 +71,15 @@ Open:
 
 - `make signoff` from a clean checkout, and a whole top run after the pending
   rows were removed;
-- RTL freeze is not declared, and coverage is not yet in CI.
 
 Known weaknesses:
 
-- make reruns a stage when an input's date changes, not its content, so
-  regenerating a view or touching a script rebuilds what follows it;
 - the top's hold slack at FF is 2.3 ps in sign-off (scan_in[16] into a scan
   flop), and the PHY clock-pin lead has 32 ps of margin at SS that no step
   aimed at;
-- hold on tu_sync at FF against the chip's own launch is checked by no run;
+- hold on tu_sync at FF is checked against a launch at 282 ps, the chip's
+  595 ps scaled like the top's own fastest branch; a chip tree that is
+  relatively faster at FF is not covered;
 - surviving mutants, within the bars: at the partition (run c3) an
   accumulator read enable held on, which only adds reads that nothing uses,
   the reset of the dump-valid output register, whose one stale cycle falls
