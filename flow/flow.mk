@@ -112,7 +112,8 @@ corr-equiv-bad: $(CORR_EQ_COMPARE) $(CORR_NETLIST)
 # Each later stage starts again from the database of the stage before it
 # when that database or the stage's own settings change: the stage's
 # results and every later one are removed, and the flow, given its input
-# files as old (-o), rebuilds only the stage.
+# files as old (-o), rebuilds only the stage. Each stage also asks for the
+# constraints file that the next one reads.
 corr_from = $(foreach file,$(1),-o $(CORR_RESULTS)/$(file))
 
 # Repair, detailed placement and clock tree
@@ -130,7 +131,7 @@ $(CORR_RESULTS)/5_1_grt.odb: $(CORR_RESULTS)/4_cts.odb $(call content,corr-route
 corr-route: $(CORR_RESULTS)/5_route.odb
 $(CORR_RESULTS)/5_route.odb: $(CORR_RESULTS)/5_1_grt.odb
 	cd $(CORR_RESULTS) && rm -f 5_2_* 5_3_* 5_route.* 6_*
-	$(CORR_ORFS) $(CORR_SKIP) $(call corr_from,5_1_grt.odb 5_1_grt.sdc) $@
+	$(CORR_ORFS) $(CORR_SKIP) $(call corr_from,5_1_grt.odb 5_1_grt.sdc) $@ $(CORR_RESULTS)/5_route.sdc
 
 # Final database, DEF, netlist, parasitics and GDS, held again to the
 # floorplan targets, now with the routed wires

@@ -38,25 +38,26 @@ $(TOP_FLOW_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) \
 	mkdir -p $(TOP_FLOW_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_FLOW_RESULTS)/1_2_yosys.v
 	echo "source $(CURDIR)/constraints/xeng_top/layout.sdc" > $(TOP_FLOW_RESULTS)/1_2_yosys.sdc
-	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $@ $(TOP_FLOW_RESULTS)/2_floorplan.sdc
 
 # Global and detailed placement
 top-place: $(TOP_FLOW_RESULTS)/3_place.odb
 $(TOP_FLOW_RESULTS)/3_place.odb: $(TOP_FLOW_RESULTS)/2_floorplan.odb
 	cd $(TOP_FLOW_RESULTS) && rm -f 3_* 4_* 5_* 6_*
-	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,2_floorplan.odb 2_floorplan.sdc) $@
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,2_floorplan.odb 2_floorplan.sdc) $@ $(TOP_FLOW_RESULTS)/3_place.sdc
 
 # Each later stage starts again from the database of the stage before it
 # when that database or the stage's own settings change: the stage's
 # results and every later one are removed, and the flow, given its input
-# files as old (-o), rebuilds only the stage.
+# files as old (-o), rebuilds only the stage. Each stage also asks for the
+# constraints file that the next one reads.
 
 # Clock tree, with the banks, partitions and PHY hung on it afterwards, and
 # repair against the constraints read again with the tree built
 top-cts: $(TOP_FLOW_RESULTS)/4_cts.odb
 $(TOP_FLOW_RESULTS)/4_cts.odb: $(TOP_FLOW_RESULTS)/3_place.odb $(call content,top-clock,$(TOP_FLOW_CLOCK))
 	cd $(TOP_FLOW_RESULTS) && rm -f 4_* 5_* 6_*
-	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,3_place.odb 3_place.sdc) $@
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,3_place.odb 3_place.sdc) $@ $(TOP_FLOW_RESULTS)/4_cts.sdc
 
 # Insertion, skew and PHY lead of a database at SS, TT and FF, one corner a
 # session: the tree after repair, or the final database with its parasitics
@@ -93,7 +94,7 @@ $(TOP_FLOW_RESULTS)/5_1_grt.odb: $(TOP_FLOW_RESULTS)/4_cts.odb $(call content,to
 top-route: $(TOP_FLOW_RESULTS)/5_route.odb
 $(TOP_FLOW_RESULTS)/5_route.odb: $(TOP_FLOW_RESULTS)/5_1_grt.odb
 	cd $(TOP_FLOW_RESULTS) && rm -f 5_2_* 5_3_* 5_route.* 6_*
-	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,5_1_grt.odb 5_1_grt.sdc) $@
+	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,5_1_grt.odb 5_1_grt.sdc) $@ $(TOP_FLOW_RESULTS)/5_route.sdc
 
 # Final database, DEF, netlist, parasitics and the GDS merged with the
 # partition's, held again to the floorplan targets with the routed wires
