@@ -156,9 +156,9 @@ check-cells-bad:
 # Flat timing of the top with its four partitions
 # ---------------------------------------------------------------------------
 # The top's routed netlist and SPEF are read with the partition's in each
-# of its four instances, at SS, TT and FF in functional mode. Setup and hold
-# are judged at SS and FF, insertion and skew at SS, the PHY lead at all
-# three. With CHECK_FLAT_SOURCE=estimate the top's newest placed database
+# of its four instances, at SS, TT and FF in functional mode and at SS and
+# FF in shift mode. Setup and hold are judged at SS and FF in both modes,
+# insertion and skew at SS, the PHY lead at all three corners. With CHECK_FLAT_SOURCE=estimate the top's newest placed database
 # stands in, with wires estimated from placement, and every figure is an
 # estimate. check-flat-bad moves the PHY's clock pin to the clock port, and
 # the lead must fail.
@@ -187,26 +187,35 @@ endif
 CHECK_TU_SYNC_LAUNCH_PS    ?= 595
 CHECK_TU_SYNC_LAUNCH_FF_PS ?= 282
 
-# $(call flat_timing,TOP_NETLIST,LOG_STEM,CORNERS)
-flat_timing = failed=""; \
+flat_tu_sync_launch = $$(case $$corner in ss) echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_PS);; \
+                          ff) echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_FF_PS);; esac)
+
+# $(call flat_timing,TOP_NETLIST,LOG_STEM,CORNERS,MODE): adds each failed
+# corner and mode to the shell variable failed. The clock's insertion, skew
+# and PHY lead are judged in func alone, and tu_sync from the chip's launch
+# there too; in shift the tester drives it at the shift rate.
+flat_timing = \
     for corner in $(3); do \
         env FLOW_HOME=$(FLOW_HOME) FLAT_ROOT=$(CURDIR) FLAT_CORNER=$$corner FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
-            $$(case $$corner in ss) echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_PS);; \
-                                ff) echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_FF_PS);; esac) \
-            FLAT_SDC=$(CURDIR)/constraints/xeng_top/func.sdc \
+            $(if $(filter func,$(4)),$(flat_tu_sync_launch)) \
+            FLAT_SDC=$(CURDIR)/constraints/xeng_top/$(4).sdc FLAT_CLOCK_CHECKS=$(if $(filter func,$(4)),1,0) \
             FLAT_TOP_NETLIST=$(1) FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) \
             FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CORR_RESULTS)/6_final.spef \
             FLAT_SETUP_CORNERS="ss ff" FLAT_HOLD_CORNERS="ss ff" FLAT_CLOCK_CORNERS=ss \
             FLAT_INSERTION_PS=595 FLAT_SKEW_PS=100 FLAT_LEAD_MIN_PS=140 FLAT_LEAD_MAX_PS=340 \
-            $(call time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$$corner.log 2>&1 || failed="$$failed $$corner"; \
+            $(call time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$(4)_$$corner.log 2>&1 || \
+            failed="$$failed $$corner/$(4)"; \
         grep -h "^flat timing\|^tu_sync\|^setup\|^hold\|^tns\|^  [tu]\|^clk sinks\|^insertion\|^earliest\|^skew\|^phy\|^FAIL\|^Error" \
-            $(2)_$$corner.log; \
+            $(2)_$(4)_$$corner.log; \
     done
 
+# Both modes at SS and FF, and func at TT for the clock figures
 check-flat:
 	mkdir -p $(CHECKS_BUILD)/flat
 	$(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(top_estimate))
-	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss tt ff); \
+	failed=""; \
+	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss tt ff,func); \
+	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss ff,shift); \
 	    test -z "$$failed" || { echo "flat timing: FAIL at$$failed"; exit 1; }
 
 check-flat-bad:
@@ -214,8 +223,9 @@ check-flat-bad:
 	$(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(top_estimate))
 	sed '/^ *serdes_x4 u_phy /,/;/ s/\.clk([^)]*)/.clk(clk)/' $(CHECK_FLAT_TOP_NETLIST) > $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
 	! cmp -s $(CHECK_FLAT_TOP_NETLIST) $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
-	$(call flat_timing,$(CHECKS_BUILD)/flat/xeng_top_phy_early.v,$(CHECKS_BUILD)/flat/phy_early,ss); \
-	    test -n "$$failed" && grep -q "^FAIL phy lead .* over" $(CHECKS_BUILD)/flat/phy_early_ss.log
+	failed=""; \
+	$(call flat_timing,$(CHECKS_BUILD)/flat/xeng_top_phy_early.v,$(CHECKS_BUILD)/flat/phy_early,ss,func); \
+	    test -n "$$failed" && grep -q "^FAIL phy lead .* over" $(CHECKS_BUILD)/flat/phy_early_func_ss.log
 	@echo "flat timing: the PHY clocked from the clock port fails, as it must"
 
 # Estimated top netlist and SPEF, from a copy of the placed database, which

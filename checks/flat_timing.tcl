@@ -94,113 +94,117 @@ foreach {kind delay} {setup max hold min} {
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 1
 
-# ---------------------------------------------------------------------------
-# Insertion delay and skew of clk, flat through the partitions' pins
-# ---------------------------------------------------------------------------
-# Late arrivals with the mode's derates, at every flop and every macro
-# clock pin; the PHY's own pin is judged by its lead below.
-set sinks {}
-foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
-    dict set sinks [get_full_name $pin] $pin
-}
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
-    foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro" *] -filter "is_clock"] {
+# The clock's insertion, skew and PHY lead are judged in the functional
+# mode (FLAT_CLOCK_CHECKS = 1), where the tree serves the core.
+if {$::env(FLAT_CLOCK_CHECKS)} {
+    # -----------------------------------------------------------------------
+    # Insertion delay and skew of clk, flat through the partitions' pins
+    # -----------------------------------------------------------------------
+    # Late arrivals with the mode's derates, at every flop and every macro
+    # clock pin; the PHY's own pin is judged by its lead below.
+    set sinks {}
+    foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
         dict set sinks [get_full_name $pin] $pin
     }
-}
-dict unset sinks u_phy/clk
+    foreach macro {fakeram_256x128 fakeregfile_128x64} {
+        foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro" *] -filter "is_clock"] {
+            dict set sinks [get_full_name $pin] $pin
+        }
+    }
+    dict unset sinks u_phy/clk
 
-set earliest {}
-set latest {}
-set groups {}
-foreach {name pin} $sinks {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
-        continue
-    }
-    if {![llength $earliest] || $arrival < [lindex $earliest 0]} {
-        set earliest [list $arrival $name]
-    }
-    if {![llength $latest] || $arrival > [lindex $latest 0]} {
-        set latest [list $arrival $name]
-    }
+    set earliest {}
+    set latest {}
+    set groups {}
+    foreach {name pin} $sinks {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        if {![llength $earliest] || $arrival < [lindex $earliest 0]} {
+            set earliest [list $arrival $name]
+        }
+        if {![llength $latest] || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival $name]
+        }
 
-    # Spread by level and kind of sink
-    set level [expr {[regexp {^(u_corr[0-9]+)/} $name -> instance] ? $instance : "top"}]
-    set kind [expr {[regexp {^fake} [get_property [get_property $pin instance] ref_name]] ? "macros" : "flops"}]
-    set key "$level $kind"
-    if {[dict exists $groups $key]} {
+        # Spread by level and kind of sink
+        set level [expr {[regexp {^(u_corr[0-9]+)/} $name -> instance] ? $instance : "top"}]
+        set kind [expr {[regexp {^fake} [get_property [get_property $pin instance] ref_name]] ? "macros" : "flops"}]
+        set key "$level $kind"
+        if {[dict exists $groups $key]} {
+            lassign [dict get $groups $key] low high count
+            dict set groups $key [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
+        } else {
+            dict set groups $key [list $arrival $arrival 1]
+        }
+    }
+    foreach key [lsort [dict keys $groups]] {
         lassign [dict get $groups $key] low high count
-        dict set groups $key [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
+        puts [format "  %-16s %6d sinks  %7.1f to %7.1f ps" $key $count $low $high]
+    }
+    if {![llength $latest]} {
+        fault "no clock arrival at any register of clk"
     } else {
-        dict set groups $key [list $arrival $arrival 1]
-    }
-}
-foreach key [lsort [dict keys $groups]] {
-    lassign [dict get $groups $key] low high count
-    puts [format "  %-16s %6d sinks  %7.1f to %7.1f ps" $key $count $low $high]
-}
-if {![llength $latest]} {
-    fault "no clock arrival at any register of clk"
-} else {
-    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
-    puts [format "clk sinks  %8d" [dict size $sinks]]
-    puts [format "insertion  %8.1f ps  latest at %s" {*}$latest]
-    puts [format "earliest   %8.1f ps  at %s" {*}$earliest]
-    puts [format "skew       %8.1f ps" $skew]
-    if {$corner in $::env(FLAT_CLOCK_CORNERS)} {
-        if {[lindex $latest 0] > $::env(FLAT_INSERTION_PS)} {
-            fault [format "insertion %.1f ps at %s, over %s" [lindex $latest 0] [lindex $latest 1] $::env(FLAT_INSERTION_PS)]
-        }
-        if {$skew > $::env(FLAT_SKEW_PS)} {
-            fault [format "skew %.1f ps, over %s" $skew $::env(FLAT_SKEW_PS)]
+        set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+        puts [format "clk sinks  %8d" [dict size $sinks]]
+        puts [format "insertion  %8.1f ps  latest at %s" {*}$latest]
+        puts [format "earliest   %8.1f ps  at %s" {*}$earliest]
+        puts [format "skew       %8.1f ps" $skew]
+        if {$corner in $::env(FLAT_CLOCK_CORNERS)} {
+            if {[lindex $latest 0] > $::env(FLAT_INSERTION_PS)} {
+                fault [format "insertion %.1f ps at %s, over %s" [lindex $latest 0] [lindex $latest 1] $::env(FLAT_INSERTION_PS)]
+            }
+            if {$skew > $::env(FLAT_SKEW_PS)} {
+                fault [format "skew %.1f ps, over %s" $skew $::env(FLAT_SKEW_PS)]
+            }
         }
     }
-}
 
-# ---------------------------------------------------------------------------
-# PHY clock-pin lead
-# ---------------------------------------------------------------------------
-# The registers facing the PHY capture its receive pins and launch its
-# transmit pins. Their clock must lead the PHY's pin by the window at every
-# corner, since the PHY's own 240 ps of insertion does not scale.
-set phy_clock [get_pins u_phy/clk]
-set phy_arrival [get_property $phy_clock arrival_max_rise]
-set facing {}
-foreach cell [get_cells [get_fanout -from [get_pins {u_phy/rx_*}] -endpoints_only -only_cells]] {
-    lappend facing $cell
-}
-foreach cell [get_cells [get_fanin -to [get_pins {u_phy/tx_*}] -startpoints_only -only_cells]] {
-    lappend facing $cell
-}
-set leads {}
-foreach cell $facing {
-    if {[get_property $cell ref_name] eq "serdes_x4"} {
-        continue
+    # -----------------------------------------------------------------------
+    # PHY clock-pin lead
+    # -----------------------------------------------------------------------
+    # The registers facing the PHY capture its receive pins and launch its
+    # transmit pins. Their clock must lead the PHY's pin by the window at every
+    # corner, since the PHY's own 240 ps of insertion does not scale.
+    set phy_clock [get_pins u_phy/clk]
+    set phy_arrival [get_property $phy_clock arrival_max_rise]
+    set facing {}
+    foreach cell [get_cells [get_fanout -from [get_pins {u_phy/rx_*}] -endpoints_only -only_cells]] {
+        lappend facing $cell
     }
-    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
-        lappend leads [list [expr {[get_property $pin arrival_max_rise] - $phy_arrival}] [get_full_name $pin]]
+    foreach cell [get_cells [get_fanin -to [get_pins {u_phy/tx_*}] -startpoints_only -only_cells]] {
+        lappend facing $cell
     }
-}
-if {![string is double -strict $phy_arrival] || ![llength $leads]} {
-    fault "no clock arrival at the PHY or at the registers facing it"
-} else {
-    set leads [lsort -real -index 0 $leads]
-    set least [lindex $leads 0]
-    set most [lindex $leads end]
-    puts [format "phy clock  %8.1f ps  at u_phy/clk" $phy_arrival]
-    puts [format "phy lead   %8.1f to %.1f ps over %d registers (window %s to %s)" \
-        [lindex $least 0] [lindex $most 0] [llength $leads] $::env(FLAT_LEAD_MIN_PS) $::env(FLAT_LEAD_MAX_PS)]
-    if {[lindex $least 0] < $::env(FLAT_LEAD_MIN_PS)} {
-        fault [format "phy lead %.1f ps at %s, under %s" {*}$least $::env(FLAT_LEAD_MIN_PS)]
+    set leads {}
+    foreach cell $facing {
+        if {[get_property $cell ref_name] eq "serdes_x4"} {
+            continue
+        }
+        foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+            lappend leads [list [expr {[get_property $pin arrival_max_rise] - $phy_arrival}] [get_full_name $pin]]
+        }
     }
-    if {[lindex $most 0] > $::env(FLAT_LEAD_MAX_PS)} {
-        fault [format "phy lead %.1f ps at %s, over %s" {*}$most $::env(FLAT_LEAD_MAX_PS)]
+    if {![string is double -strict $phy_arrival] || ![llength $leads]} {
+        fault "no clock arrival at the PHY or at the registers facing it"
+    } else {
+        set leads [lsort -real -index 0 $leads]
+        set least [lindex $leads 0]
+        set most [lindex $leads end]
+        puts [format "phy clock  %8.1f ps  at u_phy/clk" $phy_arrival]
+        puts [format "phy lead   %8.1f to %.1f ps over %d registers (window %s to %s)" \
+            [lindex $least 0] [lindex $most 0] [llength $leads] $::env(FLAT_LEAD_MIN_PS) $::env(FLAT_LEAD_MAX_PS)]
+        if {[lindex $least 0] < $::env(FLAT_LEAD_MIN_PS)} {
+            fault [format "phy lead %.1f ps at %s, under %s" {*}$least $::env(FLAT_LEAD_MIN_PS)]
+        }
+        if {[lindex $most 0] > $::env(FLAT_LEAD_MAX_PS)} {
+            fault [format "phy lead %.1f ps at %s, over %s" {*}$most $::env(FLAT_LEAD_MAX_PS)]
+        }
     }
 }
 
 if {[llength $faults]} {
-    puts "flat timing: FAIL at $corner ([llength $faults] faults)"
+    puts "flat timing: FAIL at $corner, [file tail $::env(FLAT_SDC)] ([llength $faults] faults)"
     exit 1
 }
-puts "flat timing: PASS at $corner"
+puts "flat timing: PASS at $corner, [file tail $::env(FLAT_SDC)]"
