@@ -32,6 +32,7 @@ t5    xeng_top  93ca6b3 sign-off       +115.4   0         +2.3            2 edge
 t6    xeng_top  93ca6b3 sign-off       +115.4   0         +2.3            2 edges  0       3,115 um2 cells
 f3    flat      93ca6b3 routed, flat   +29.6    0         +7.7 FF         n/a      n/a     n/a
 f4    flat      29a0faa routed, flat   +29.6    0         +7.7 FF         n/a      n/a     n/a
+f5    flat      4ea342b routed, flat   +29.6    0         +7.7 FF         n/a      n/a     n/a
 ===== ========= ======= ============== ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
@@ -44,3 +45,7 @@ which adds the FF check of ``tu_sync`` from the chip's launch at 282 ps
 (specification, Section 7.2): ``tu_sync`` setup and hold +70.2 and +250.5 ps
 at SS (launch at 595 ps), +251.6 and +55.0 ps at TT (mean arrival), +316.7
 and +49.3 ps at FF (launch at 282 ps). Every other figure equals run f3's.
+
+Run f5 is the flat check of commit 4ea342b on the same layouts, which adds
+shift mode at SS and FF: setup +4,271.9 ps and hold +17.3 ps at SS, +4,882.8
+and +7.7 ps at FF. The functional figures equal run f4's.
