@@ -13,9 +13,11 @@ The plan was reviewed before any design work by working concrete cases through
 it, covering ordinary operation, limits and errors, and the budgets. Every
 finding is listed with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. Tests are named by their
-testbench arguments. Every testbench run passes at both levels (sign-off
-bench check, commit d02720b), and layout runs are named as in the run table.
-A covering run that has not been made is marked as not yet run.
+testbench arguments. Every testbench run passes at both levels, on the RTL and
+on the synthesized and final netlists (sign-off bench and gatesim checks, runs
+c4 and t6), and layout runs are named as in the run table. A finding whose
+covering runs were made only in part is marked partly run, and one that no
+run covers yet is marked open.
 
 The findings of the first review are listed in the following table.
 
@@ -42,8 +44,9 @@ The findings of the first review are listed in the following table.
        Section 4.2).
      - ``test=workload``, whose checker parses ``tx_data`` from the headers
        alone and checks all 4 x 576 beats of every round, passes at both
-       levels. The top's cells are 6,898 at first synthesis (run t1) and
-       8,858 after the per-set registers (run t2), against 14,000 planned.
+       levels. The top's cells are 6,898 at first synthesis (run t1), 8,858
+       after the per-set registers (run t2) and 8,841 on the frozen RTL (run
+       t6), against 14,000 planned.
      - passed
    * - DR-2
      - With one bank read per 128-bit row sent as two beats on one bus, the
@@ -53,9 +56,11 @@ The findings of the first review are listed in the following table.
      - Each beat is its own bank read, with half-select and rotation in the
        read cycle, on the schedule of *Kasai-XENG specification*, Section 3.
      - The assertion ``beat_latency`` holds on every beat of every run at
-       both levels, on RTL. Top placement meets setup at SS with +47.9 ps
-       (run t2). Flat timing of the wire stage to the farthest partition at
-       SS and runs on the netlists are not yet run.
+       both levels, on RTL. Flat timing at SS meets setup on every path, the
+       wire stage to the farthest partition included, with at least +29.6 ps
+       (run f3). The testbench passes on the synthesized and final netlists
+       (runs c4 and t6), but the assertion is part of the RTL and does not
+       run there, so the four-edge bound is not checked on the netlists.
      - partly run
    * - DR-3
      - Dumps ran only in spare slots of the next round's samples. After the
@@ -116,10 +121,12 @@ The findings of the first review are listed in the following table.
      - Lead near 300 ps at SS, inside the window of 140 to 340 ps at every
        corner, and about 60 ps of delay cells on ``rx_data``, ``rx_valid``
        and ``rx_sop`` (*Kasai-XENG specification*, Section 6).
-     - PHY balance script at SS, TT and FF on the flat extracted design.
-       Flat timing of receive hold at SS and FF. Neither has been run, since
-       the top's clock tree has not yet been built in a recorded run.
-     - not yet run
+     - The flat timing check measures the lead at 280.9 to 308.3 ps at SS,
+       209.4 to 230.6 ps at TT and 168.9 to 186.6 ps at FF, inside the window
+       (run f3). It times receive hold at SS and FF with the rest of the flat
+       design, whose worst hold slack is +17.3 ps at SS and +7.7 ps at FF
+       (run f3). The receive paths' own slacks were not recorded.
+     - passed
    * - DR-8
      - Locked ceilings of 50,000 and 28,000 cells let the size check pass a
        netlist three times the plan.
@@ -130,8 +137,9 @@ The findings of the first review are listed in the following table.
        utilization catches a netlist that outgrows its outline.
      - First synthesis cell counts against the plan: 9,692 partition cells
        (run c1) against 25,000, and 6,898 top cells (run t1) against 14,000.
-       Floorplan check script on utilization: 54.0% at global placement
-       (run c1) and 56.4% routed (run c2).
+       On the frozen RTL the counts are 9,684 (run c4) and 8,841 (run t6).
+       Floorplan check script on utilization: 54.0% at global placement (run
+       c1), and 54.6% placed and 56.4% routed (run c4).
      - passed
    * - DR-9
      - A 240 um die left 4 um of rows under the PHY keep-out, and about 420 to
@@ -142,9 +150,11 @@ The findings of the first review are listed in the following table.
        least 20 um of rows under the keep-out (*Kasai-XENG specification*,
        Section 8.1).
      - Floorplan check script on the crossing height passes with 32.0 um and
-       21.9 um of rows under the keep-out (run t2). Top global route, with
-       its overflow and congestion at the cut under the PHY, is not yet run.
-     - partly run
+       21.9 um of rows under the keep-out (run t2). The top's global route
+       ends with overflow on two gcell edges and detailed routing with no
+       violation (runs t5 and t6), and DRC and LVS pass (run t6). The track
+       use at the cut under the PHY was not recorded for this layout.
+     - passed
 
 2 Second review
 ===============
@@ -191,12 +201,14 @@ are listed in the following table.
        sees as a late arrival that breaks setup.
      - serious
      - The budget counts from the top's own mean clock arrival, so hold
-       repair sees a launch near its capture edge; the project's flat timing
-       check times ``tu_sync`` again at SS from a virtual clock at the chip's
-       595 ps, for setup and hold (*Kasai-XENG specification*, Section 7.2).
-     - Sign-off's sdc check on the top, and the flat timing check
-       (``make check-flat``) at SS. Hold at FF against the chip's launch is
-       not checked by any run.
+       repair sees a launch near its capture edge. The project's flat timing
+       check times ``tu_sync`` again from a virtual clock at the chip's
+       595 ps at SS and at 282 ps at FF, for setup and hold (*Kasai-XENG
+       specification*, Section 7.2).
+     - Sign-off's sdc check on the top (run t6). The flat timing check
+       (``make check-flat``) gives setup and hold of +70.2 ps and +250.5 ps
+       at SS and +316.7 ps and +49.3 ps at FF (run f4). A chip tree that is
+       relatively faster at FF than the top's own is not covered.
      - passed
    * - SR-4
      - The core reset flag was asserted asynchronously into running APB
@@ -244,8 +256,9 @@ table. Each is described in the record of the run named.
        registers beside its banks, held there by a placement region, and the
        set is chosen in the wire stage, so the four-edge bound holds
        (*Kasai-XENG specification*, Section 3.1).
-     - Top placement meets setup at SS with +47.9 ps (run t2). The assertion
-       ``beat_latency`` holds in every run at both levels.
+     - Top placement meets setup at SS with +47.9 ps (run t2), the routed
+       top with +115.4 ps (run t6) and the flat design with +29.6 ps (run
+       f3). The assertion ``beat_latency`` holds in every run at both levels.
      - passed
    * - LR-2
      - Bank write data crossed from the framer south of the PHY to the far
@@ -255,8 +268,8 @@ table. Each is described in the record of the run named.
        its bank a cycle later and the set is offered to the reader a cycle
        later, which takes one cycle of the set-release margin
        (*Kasai-XENG specification*, Section 4.1).
-     - Top placement (run t2). ``test=workload`` ends with OVERRUNS at 0 at
-       both levels.
+     - Top placement (run t2) and the routed top (run t6) meet setup at SS.
+       ``test=workload`` ends with OVERRUNS at 0 at both levels.
      - passed
    * - LR-3
      - The scan ports were held to the core clock with the top's port budget
@@ -267,7 +280,9 @@ table. Each is described in the record of the run named.
        their hold, because with ``scan_en`` at 0 no scan flop takes its chain
        input. Their setup is timed in ``shift``.
      - Top placement (run t2). Sign-off's sdc and exceptions checks pass on
-       the constraints of commit c4ab604.
+       the constraints of commit c4ab604 and in run t6. Flat timing in
+       ``shift`` meets setup with +4,271.9 ps at SS and hold with +7.7 ps at
+       FF (run f5).
      - passed
    * - LR-4
      - An M5 track fell on the pin edge of the east accumulator column, and
@@ -276,24 +291,26 @@ table. Each is described in the record of the run named.
      - moderate
      - The macro script sets each column so that an M5 track crosses its
        pins 20 nm in from the edge, which moved the east column 18 nm west.
-     - Detailed route with no violation (run c2).
+     - Detailed route with no violation (runs c2 and c4).
      - passed
    * - LR-5
      - The partition's ``scan_out`` ports had no buffer, and sign-off's
        electrical check failed them on the routed layout (run c2).
      - moderate
      - The scan stitch puts a buffer at every scan input and output.
-     - Partition layout (run c2). The electrical check has not been rerun in
-       a whole sign-off run.
-     - partly run
+     - Sign-off's electrical check passes in the partition's whole run (run
+       c4).
+     - passed
    * - LR-6
      - Hold at FF in the routed partition is +9.8 ps, under the 10 ps margin
        that the flow sets (run c2).
      - minor
-     - None yet. The slack is positive with the derates, and flat timing at
+     - No change. The slack is positive with the derates, and flat timing at
        FF is the final check.
-     - Flat timing at FF, not yet run.
-     - open
+     - Hold at FF is +8.3 ps in the partition's sign-off run (run c4) and
+       +7.7 ps flat (run f3). Both are positive and both stay under the
+       10 ps margin.
+     - passed
 
 4 Testbench status
 ==================
@@ -302,21 +319,24 @@ The testbench has 12 runs: ``test=workload``, ``test=vectors`` with the cases
 ``stream``, ``faults`` and ``overrun``, and ``test=core_reset``,
 ``test=apb_reset``, ``test=sync``, ``test=apb``, ``test=extremes``,
 ``test=packets``, ``test=scan_reset`` and ``test=long_count``. All of them pass
-at both levels. The figures of sign-off's function checks on the testbench of
-commit d02720b are given in the following table.
+at both levels. The figures of sign-off's function checks are given in the
+following table. Runs, throughput, gate-level runs and mutants come from the
+whole sign-off runs c4 and t6. Coverage comes from sign-off's coverage check
+on the RTL and testbench of commit 28fc1eb, and CI runs that check at both
+levels from commit 75f0c37.
 
-============================== ================== ==================
-Figure                         ``xeng_top``       ``xeng_corr``
-============================== ================== ==================
-runs passing                   12 of 12           12 of 12
-throughput, ``test=workload``  106.17 Msamples/s  106.17 Msamples/s
-mutants caught, all            28 of 30           29 of 30
-mutants caught, control        20 of 20           18 of 20
-line coverage of the RTL       not measured       100%
-branch coverage of the RTL     not measured       100%
-============================== ================== ==================
+============================== ==================== ==================
+Figure                         ``xeng_top``         ``xeng_corr``
+============================== ==================== ==================
+runs passing on the RTL        12 of 12             12 of 12
+runs passing on the netlists   12 of 12             12 of 12
+throughput, ``test=workload``  106.17 Msamples/s    106.17 Msamples/s
+mutants caught, all            29 of 30             29 of 30
+mutants caught, control        19 of 20             18 of 20
+line coverage of the RTL       100% of 517 lines    100% of 148 lines
+branch coverage of the RTL     100% of 208          100% of 49
+============================== ==================== ==================
 
 The partition is tested through the top, as its four instances. The
-surviving mutants stand as listed misses until a test catches them. The
-figures are from runs on RTL, and gate-level simulation has not yet been
-recorded.
+surviving mutants stand as listed misses until a test catches them, and
+both levels are within sign-off's bars of 26 of 30 and 14 of 20.

@@ -99,8 +99,8 @@ block of 512 samples arrives in 2,050 words (two headers and 2,048 payload
 words), which take 5,125 cycles at two words in five cycles. That gives 106.17
 million samples per second against the compute rate of 106.27, and both are
 above the goal of 106.0. The workload run (``test=workload``) measures 106.17
-million samples per second at both levels (sign-off bench check, commit
-d02720b). The margin of 0.16% leaves no room for an idle cycle, and the design
+million samples per second at both levels (sign-off bench check, runs c4 and
+t6). The margin of 0.16% leaves no room for an idle cycle, and the design
 has no bubble between samples, channels or blocks in steady state.
 
 3 Pipelines
@@ -133,7 +133,10 @@ The bank read cycle is about 580 ps of the 941 ps period, an estimate from the
 typical-only bank model (218 ps access before derating). Because the rotation
 register of each set sits beside its own banks, the read cycle stays on one
 side of the PHY. The wire stage splits the longest run, about 300 um from the
-west banks to ``u_corr3``, into two cycles.
+west banks to ``u_corr3``, into two cycles. In the routed top every path meets
+setup at SS with at least +115.4 ps (run t6), and the flat design, wire stage
+included, with at least +29.6 ps (run f3). Both figures rest on the same
+typical-only bank model.
 
 3.2 Other pipelines
 -------------------
@@ -228,7 +231,7 @@ A block takes at least 5,125 cycles to arrive. The next set is therefore
 offered at 5,127 at the earliest, after the reader has finished with the
 previous one, and reading of a set never waits for the previous set. The
 workload run at the full rate must end with OVERRUNS at 0, and it does at
-both levels (sign-off bench check, commit d02720b). The stream case reaches
+both levels (sign-off bench check, runs c4 and t6). The stream case reaches
 the latest slot phase with a margin of a few cycles.
 
 The margin rests on the four beats of a sample being read in the first four
@@ -269,9 +272,10 @@ depth                                 9
 In the first burst of a frame the header is sent in the cycle in which beat
 0 is written, while the FIFO is still empty, so it delays no data. The last
 entry leaves at edge 32 and the next burst writes its first beat at edge 40,
-which leaves the FIFO empty for eight cycles between bursts. A frame of 1,153 words spans 36
-slots (1,440 cycles) and the next round's frame starts at least 2,560 cycles
-after the previous one, so two frames never share the FIFO. A two-entry queue
+which leaves the FIFO empty for eight cycles between bursts. A frame of 1,153
+words spans 36 slots (1,440 cycles) and the next round's frame starts at
+least 2,560 cycles after the previous one, so two frames never share the
+FIFO. A two-entry queue
 holds the header of each round from its first read until its frame starts.
 Assertions in the merge flag a write to a full FIFO and a header sent while
 the FIFO holds data or a frame is open.
@@ -335,9 +339,25 @@ top registers and bank clock pins  550 ps    balanced to the same
 This leaves 45 ps to the 595 ps limit across a die 393 um wide. The routed
 partition (run c2) reaches its registers and macros in 130 to 178 ps at SS
 (153 to 205 ps with the derates) and in 80 to 108 ps at FF, with about 51 ps
-of skew with the derates. The latest register, at 178 ps, is within the 200 ps share before the
-derates and 5 ps over it with them.
-The top's tree and the flat insertion and skew have not yet been measured.
+of skew with the derates. The latest register, at 178 ps, is within the 200 ps
+share before the derates and 5 ps over it with them.
+
+The flat timing check measures the latest arrival and the skew over every
+register and macro clock pin of the routed design, counted through the
+partitions' clock pins with the derates of the mode. Its figures are given in
+the following table (run f3).
+
+====== ========== ========
+Corner Insertion  Skew
+====== ========== ========
+SS     545.8 ps   72.7 ps
+TT     394.3 ps   53.5 ps
+FF     310.3 ps   51.1 ps
+====== ========== ========
+
+The check holds the SS figures to the limits of 595 ps and 100 ps, and the
+other corners lie below them. At SS the insertion leaves 49.2 ps to the
+limit, against the 45 ps planned.
 
 6.2 PHY clock balance
 ---------------------
@@ -366,9 +386,22 @@ offset from the facing registers    60 ps      78 ps      100 ps
 =================================== ========== ========== ===============
 
 The FF column is the SS column scaled by 0.54 and is an estimate. TT lies
-between the two. The PHY balance script checks the window at SS, TT and FF on
-the flat extracted design. The top's clock tree has not yet been built in a
-recorded run, and the PHY balance has not yet been run.
+between the two. The flat timing check measures the lead of every register
+facing the PHY at SS, TT and FF on the flat extracted design. The measured
+lead is given in the following table (run f3).
+
+====== ================= ===============
+Corner Lead ``L``        Window
+====== ================= ===============
+SS     280.9 to 308.3 ps 140 to 340 ps
+TT     209.4 to 230.6 ps 140 to 340 ps
+FF     168.9 to 186.6 ps 140 to 340 ps
+====== ================= ===============
+
+The lead is inside the window at every corner, with 31.7 ps to its upper edge
+at SS and 28.9 ps to its lower edge at FF. No step of the flow aims at the
+lead, so this margin is what the built tree gives, and the check must pass
+again after every rebuild of the top's tree.
 
 6.3 Receive and transmit timing
 -------------------------------
@@ -389,8 +422,14 @@ On the transmit side the PHY needs 200 ps of setup and 60 ps of hold at its
 clock pin. With the launching registers 300 ps after that pin at SS, setup
 has about 300 ps of slack, and hold at FF has more than 100 ps. The receive
 capture registers are held in a strip just under the PHY keep-out, below its
-receive pins (Section 8.1). All figures in this section are estimates until
-flat timing with extracted parasitics, which has not yet been run.
+receive pins (Section 8.1).
+
+The figures in this section are the plan's. The flat timing check times the
+receive and transmit paths with extracted parasitics together with the rest of
+the design, whose worst slacks are +29.6 ps for setup at SS and +17.3 ps at SS
+and +7.7 ps at FF for hold (run f3). The slacks of the PHY paths alone were not
+recorded. The PHY views repeat one set of figures at every corner, so these
+paths carry the PHY derate of Section 5.
 
 7 Port budgets
 ==============
@@ -466,6 +505,17 @@ port budgets count from the level's mean arrival ("tu_sync: [0.1204, 0.5904]
 ns against the mean clock arrival at SS", run t4), so the chip's launch moved
 to the project's own check.
 
+The slacks of ``tu_sync`` in that check are given in the following table
+(run f4).
+
+====== ====================== ========== ==========
+Corner Launch                 Setup      Hold
+====== ====================== ========== ==========
+SS     595 ps                 +70.2 ps   +250.5 ps
+TT     top's mean arrival     +251.6 ps  +55.0 ps
+FF     282 ps                 +316.7 ps  +49.3 ps
+====== ====================== ========== ==========
+
 7.3 Partition ports
 -------------------
 
@@ -497,8 +547,18 @@ Ports                           Mode    Top side    Partition   Min
 
 The partition's constraints and its sign-off configuration carry the same
 60%. The budgets leave out the skew between the levels. Flat timing with
-extracted parasitics at SS and FF is the final check of each boundary path,
-and it has not yet been run.
+extracted parasitics at SS and FF is the final check of each boundary path.
+It times every path of the flat design, the boundary paths included, and its
+worst slacks are given in the following table (runs f3 to f5).
+
+====== ====== ============= ======== ========
+Mode   Corner Setup         Hold     Run
+====== ====== ============= ======== ========
+func   SS     +29.6 ps      +17.3 ps f3
+func   FF     +291.2 ps     +7.7 ps  f4
+shift  SS     +4,271.9 ps   +17.3 ps f5
+shift  FF     +4,882.8 ps   +7.7 ps  f5
+====== ====== ============= ======== ========
 
 7.4 Clock-domain crossings
 --------------------------
@@ -523,7 +583,7 @@ M7, which runs north to south. Every east-west signal therefore passes through
 the crossing between the PHY and the partitions. The top's 128 pins are on the
 west edge, on M4. The placement is given in the following table, with
 coordinates from the die's lower left corner, as built by the floorplan
-scripts and checked on run t2.
+scripts, checked on run t2 and routed in runs t5 and t6.
 
 ======================== ======================= =================================
 Item                     Size                    Place
@@ -584,8 +644,14 @@ them:
 
 The rest of the corner-turn logic, the merge and the APB logic sit beside the
 banks and in the rows under the keep-out. The top's 128 pins take about 2 um
-each on the 261 um west edge. The floorplan check passes on run t2. The top
-has not yet been routed, so the congestion in the crossing is not yet known.
+each on the 261 um west edge. The floorplan check passes on run t2.
+
+The routed top (runs t5 and t6) ends global routing with overflow on two gcell
+edges and detailed routing with no violation, and it passes sign-off's DRC and
+LVS checks (run t6). The track use in the crossing was not recorded for this
+layout. On the first routed layout (run t3) global routing used 6.5% of the
+tracks, and the one edge over its reserve lay under the west corner of the
+PHY keep-out.
 
 8.2 Partition
 -------------
@@ -615,12 +681,12 @@ core at 54%                         7,341 um²             54.4 x 135.0 um
 die                                 56.538 x 137.16 um    core and 1.08 um each side
 =================================== ===================== ============================
 
-Global placement reached 54.0% (run c1). The partition was at 54.6% after
-placement and at 56.4% when routed (run c2), with 1,189 hold cells on the
-macro inputs. Each macro column is set so that an M5 track crosses its pins
-20 nm in from the edge. The east column therefore stands 18 nm west of the
-position of the first layout (x 47.080 um), which had left vias on the
-macros' M4 supply bars (run c2).
+Global placement reached 54.0% (run c1). The partition is at 54.6% after
+placement and at 56.4% when routed (runs c2 and c4), and run c2 needed 1,189
+hold cells on the macro inputs. Each macro column is set so that an M5 track
+crosses its pins 20 nm in from the edge. The east column therefore stands
+18 nm west of the position of the first layout (x 47.080 um), which had left
+vias on the macros' M4 supply bars (run c2).
 
 9 Power
 =======
@@ -675,9 +741,16 @@ all macros                             232 mW
 ======================== ===== ======= ========
 
 On the 0.1027 mm² die the macros alone give 2.3 W/mm². With the logic the
-die is expected at 4 to 5 W/mm², about 0.41 to 0.51 W or 0.59 to 0.73 A at
-0.7 V. This is an estimate, because the power run on the workload has not yet
-been made.
+die was planned at 4 to 5 W/mm², about 0.41 to 0.51 W or 0.59 to 0.73 A at
+0.7 V.
+
+Sign-off's power check on the workload gives 212.2 mW for the whole top,
+partitions included (run t6), and 45.8 mW for one partition (run c4). Over the
+die that is 2.1 W/mm², or 0.30 A at 0.7 V. The check takes each macro's power
+from its Liberty view, and the whole top measures less than the 232 mW of the
+macro table alone, so the views give the macros less than the figures above.
+The power and the IR drop of Section 9.3 therefore rest on the views, and are
+estimates. Neither was measured with the macros at the figures of the table.
 
 9.3 Bumps
 ---------
@@ -708,8 +781,23 @@ estimated 1.5%). Sign-off's IR check on that layout (run t4) measured 2.05% on
 The scaling from the kit's figure had underestimated the drop by more than a
 factor of 1.3, so the bump row was shortened to 28.8 um, which gives 154
 ``VDD``, 154 ``VSS`` and 4 ``VDDA`` bumps (run t5). The ``VDDA`` bumps stand
-two on each ``VDDA`` strap, a quarter of the PHY's height from its ends. The
-measured drop of run t5 is given in the run record.
+two on each ``VDDA`` strap, a quarter of the PHY's height from its ends.
+
+The measured drop on this grid, at the workload's power of Section 9.2, is
+given in the following table.
+
+=================== ====== ======== ======== ======
+Net and level       Share  Measured Margin   Run
+=================== ====== ======== ======== ======
+``VDD``, top        2%     1.85%    0.15%    t5
+``VSS``, top        2%     1.96%    0.04%    t5
+``VDDA``            2%     0.004%   1.996%   t5
+``VDD``, partition  1%     0.61%    0.39%    c4
+``VSS``, partition  1%     0.43%    0.57%    c4
+=================== ====== ======== ======== ======
+
+Every net is within its share, but ``VSS`` at the top has 0.04% left, and a
+rise of about 2% in the top's current would use it up.
 
 10 Scan
 =======
@@ -719,14 +807,15 @@ Scan is full. Every flop but the nine of the reset synchronizers is an ASAP7
 floorplan and stitched by location after a first global placement. The reset
 synchronizers need an asynchronous reset, which no scan flop has, so they stay
 plain ``DFFASRHQN`` flops off the chains. The two flops of each two-flop
-synchronizer stand next to each other inside a chain, never at its end. Functional flops use a synchronous reset or
-none, because no ASAP7 scan flop has an asynchronous reset. Reset
-synchronizers are bypassed by ``scan_mode``. Clock gates are ICG cells behind
-one wrapper, with ``SE`` on ``scan_en``. They gate the corner-turn write,
-rotation and wire-stage registers, the multiply-accumulate pipeline between
-samples, the dump register and each merge FIFO entry. Each chain has one
-clock, and in ``shift`` both clocks run at 10 ns. ``scan_en`` gets a buffer
-tree. The stitch puts a buffer at every scan input and output.
+synchronizer stand next to each other inside a chain, never at its end.
+Functional flops use a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous reset. Reset synchronizers are bypassed by ``scan_mode``.
+Clock gates are ICG cells behind one wrapper, with ``SE`` on ``scan_en``.
+They gate the corner-turn write, rotation and wire-stage registers, the
+multiply-accumulate pipeline between samples, the dump register and each
+merge FIFO entry. Each chain has one clock, and in ``shift`` both clocks run
+at 10 ns. ``scan_en`` gets a buffer tree. The stitch puts a buffer at every
+scan input and output.
 
 The chains are listed in the following table. Each holds at most 1,500 flops.
 
@@ -737,16 +826,18 @@ Chains         Clock    Flops                                   Top ports
                         ``u_corr<p>``, 645 or 646 flops each     ``scan_out[15:0]``
                         (run c2)
 16 to 18       ``clk``  the top's ``clk`` flops, 1,059, 1,058   ``scan_in[18:16]``,
-                        and 1,058 (run t5)                       ``scan_out[18:16]``
-19             ``pclk`` the top's ``pclk`` flops, 44 (run t5)   ``scan_in[19]``,
-                                                                 ``scan_out[19]``
+                        and 1,058 (runs t5 and t6)               ``scan_out[18:16]``
+19             ``pclk`` the top's ``pclk`` flops, 44 (runs       ``scan_in[19]``,
+                        t5 and t6)                               ``scan_out[19]``
 ============== ======== ======================================= ========================
 
 The top therefore has 20 ``scan_in`` and 20 ``scan_out`` ports, and each
 partition has four of each. The partition's floorplan and scan check passes
 on its routed database (run c2). The project's scan-shift check shifts a
 pattern through all 20 chains of the routed top and finds every chain known
-after its length (runs t4 and t5).
+after its length (runs t4 and f3). Shift timing at 10 ns is met flat with
++4,271.9 ps of setup and +17.3 ps of hold at SS, and +4,882.8 ps and +7.7 ps
+at FF (run f5).
 
 11 Sizes
 ========
@@ -769,38 +860,42 @@ macros. It is smaller than the plan because the sample staging, the 16
 multipliers of 4-bit operands and the eight accumulator slices are all that
 the function needs, and no cell was added to reach the planned size. The top
 grew from 6,898 to 8,858 cells when each corner-turn set got its own write,
-read issue and rotation registers (run t2).
+read issue and rotation registers (run t2). The frozen RTL synthesizes to
+9,684 cells in the partition (run c4) and 8,841 in the top (run t6), 47,577
+for the whole design.
 
 The locked figure is a ceiling at twice the plan, because synthesis settings
 alone move the count by half. The size check admits 1.5 times the ceiling,
 three times the plan. The partition's utilization, measured by the floorplan
 check script, is the check that catches a netlist that outgrows its outline.
-SLVT cells are at most 28% of the cells at each level, and they were 4.3% in
-the partition (run c1) and 0.2% in the top (run t1).
+SLVT cells are at most 28% of the cells at each level. On the final layouts
+they are 2.7% in the partition and 6.4% in the top (run f3).
 
 12 Known risks
 ==============
 
 The known risks are the following:
 
-* Receive hold rests on the PHY's early clock. The lead window of 140 to 340 ps
-  must hold at every corner, and the delay cells must not be removed by
-  repair. Neither the top's tree nor the PHY balance has been run yet.
-* Congestion at the top is highest beside the PHY keep-out, where four sample
-  buses, four dump buses and the PHY's 128 data pins meet at the banks. The
-  top has not yet been routed.
-* Static IR drop at 4 to 5 W/mm² rests on the bump grid of Section 9.3, and
-  the logic power is not yet known.
-* The 595 ps insertion limit leaves about 45 ps across a die 393 um wide.
 * Each partition's accumulate loop spans eight macros and the multiplier array
-  every cycle. Both macro types have typical views only, so its slack of
-  +29.6 ps at SS (run c2) is an estimate.
-* Hold at FF in the partition is +9.8 ps (run c2), under the 10 ps margin
-  that the flow sets.
+  every cycle, and the top's bank read cycle starts in a bank. Both macro types
+  have typical views only, so the setup slacks of +36.5 ps in the partition
+  (run c4), +115.4 ps in the top (run t6) and +29.6 ps flat (run f3), and the
+  power and IR figures of Section 9, are estimates.
+* Hold margins at FF are small: +8.3 ps in the partition (run c4), +7.7 ps
+  flat (run f3) and +2.3 ps in the top, from ``scan_in[16]`` into a scan flop
+  (run t6). All are positive with the derates, and all are under the 10 ps
+  hold margin that the layout flow aims at.
+* The top's ``VSS`` drop is 1.96% against its 2% share (run t5), at a power
+  that rests on the macros' Liberty views, which give the macros less than
+  the figures of Section 9.2.
+* The PHY clock-pin lead has 31.7 ps of margin to the window at SS and 28.9 ps
+  at FF (run f3), which no step of the flow aims at. Receive hold also rests on
+  the delay cells before the receive registers, which repair must not remove.
 * The throughput margin of 0.16% and the set-release margin of 5 cycles at
   the densest arrival allow no idle cycle and no added read or write latency.
 * The die height has no spare. A taller partition grows the die.
 * Hold on ``tu_sync`` is checked against a launch at 595 ps at SS and 282 ps
-  at FF (Section 7.2), and at TT against the top's own mean arrival. The FF
-  figure assumes that the chip's tree scales between corners like the top's;
-  a chip tree that is faster at FF than that is not covered.
+  at FF (Section 7.2), and at TT against the top's own mean arrival, with at
+  least +49.3 ps (run f4). The FF figure assumes that the chip's tree scales
+  between corners like the top's, and a chip tree that is faster at FF than
+  that is not covered.
