@@ -54,3 +54,10 @@ input_pct  = [0, 60]
 output_pct = [0, 60]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 4
+
+# Power
+# The specification takes 5 mW for each accumulator macro, whose Liberty view
+# gives 4.72 to 4.73 mW on the workload; the difference is added to each
+# instance, so that the drop is judged at the specified macro power.
+[power]
+macro_mw.fakeregfile_128x64 = 0.3

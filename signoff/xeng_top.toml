@@ -111,3 +111,10 @@ reason = "the reset synchronizer asserts the core reset at once, and every core 
 scheme = "static"
 from   = ["scan_in"]
 reason = "scan inputs carry no data in the functional mode, where scan_en at 0 holds every scan mux on its functional input"
+
+# Power
+# The specification takes 9 mW for each bank macro, whose Liberty view gives
+# 3.0 mW on the workload; the difference is added to each instance, so that
+# the drop is judged at the specified macro power.
+[power]
+macro_mw.fakeram_256x128 = 6.0
