@@ -48,7 +48,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0
+
+# M7 crosses each partition's M6 pins every 5.4 um a net. At 10.8 um most of
+# the drop at a partition (about 10 of 13.7 mV on VSS) fell along its 0.288 um
+# pins between two M7 straps.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
 
 # Mesh
 # M9 takes the PHY's own VDD and VSS columns as its phase, pitch and width,
