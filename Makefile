@@ -69,6 +69,9 @@ ci: model-test function corr-check corr-equiv corr-early top-early-netlist
 SIGNOFF_FAILED     := $(CURDIR)/$(BUILD)/signoff-failed
 SIGNOFF_CORES_CORR ?= 8
 SIGNOFF_CORES_TOP  ?= 14
+# --record writes the run's figures to runs/signoff.csv, after a change that
+# moves them
+SIGNOFF_ARGS       ?=
 
 .PHONY: signoff-run-corr signoff-run-top
 
@@ -80,10 +83,10 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 signoff-run-corr:
-	signoff run signoff/xeng_corr.toml -j $(SIGNOFF_CORES_CORR) || echo "sign-off of xeng_corr" >> $(SIGNOFF_FAILED)
+	signoff run signoff/xeng_corr.toml -j $(SIGNOFF_CORES_CORR) $(SIGNOFF_ARGS) || echo "sign-off of xeng_corr" >> $(SIGNOFF_FAILED)
 
 signoff-run-top: signoff-run-corr top-final
-	signoff run signoff/xeng_top.toml -j $(SIGNOFF_CORES_TOP) || echo "sign-off of xeng_top" >> $(SIGNOFF_FAILED)
+	signoff run signoff/xeng_top.toml -j $(SIGNOFF_CORES_TOP) $(SIGNOFF_ARGS) || echo "sign-off of xeng_top" >> $(SIGNOFF_FAILED)
 
 clean:
 	rm -rf $(BUILD)/*
