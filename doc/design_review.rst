@@ -60,7 +60,15 @@ The findings of the first review are listed in the following table.
        wire stage to the farthest partition included, with at least +29.6 ps
        (run f3). The testbench passes on the synthesized and final netlists
        (runs c4 and t6), but the assertion is part of the RTL and does not
-       run there, so the four-edge bound is not checked on the netlists.
+       run there. A bench monitor bound to the bank and partition modules
+       held the bound on both levels' netlists in a trial, and failed on a
+       copy of the RTL with one extra register stage, but sign-off's design
+       check rejects a bench that reaches inside the design, so it was not
+       kept. On the netlists the bound rests on the equivalence of each
+       netlist with the RTL (sign-off's equiv check, and ``make corr-equiv``
+       on the partition). The bench's own port checks do not see an extra
+       cycle on the sample path, because each partition starts a sample at
+       its own slot.
      - partly run
    * - DR-3
      - Dumps ran only in spare slots of the next round's samples. After the
