@@ -10,44 +10,47 @@ of complex multiply-accumulates and eight accumulator macros. The top merges
 the four dump streams into one transmit frame per round. Control and status
 are on an APB port in its own clock domain.
 
-The design is **not signed off**. Both levels have passed every sign-off
-check on their final layouts: the partition with SIGNOFF PASS (run c4), and
-the top in a whole run (t6) whose only failures were its two pending rows, for
-DRC and the recorded figures, once nothing failed under them. Those rows are
-removed, and no run was made after that. A `make signoff` from a clean
-checkout, which the sign-off needs, has not been run.
+Both levels are **signed off**: `make signoff` on a clean checkout of commit
+222f908 rebuilt them from the sources to GDS and gave SIGNOFF PASS for the
+partition (run c5) and for the top (run t7), and every check of the project's
+own passed (run f6). The records are in `runs/c5-t7-clean-signoff.rst`.
 
 ![Routed xeng_top, 393.1 x 261.4 um](doc/images/xeng_top_routed.png)
 
-*Routed top `xeng_top` (runs t5 and t6): PHY centred on the north edge, the two
+*Routed top `xeng_top` (run t7): PHY centred on the north edge, the two
 corner-turn sets of four banks on either side of it, the four partitions in
 one row along the south edge. The routed partition is shown in
 `doc/images/xeng_corr_routed.png`.*
 
 ## Targets and results
 
-Figures come from the runs listed in `runs/runs.rst`, each with its commit.
-The limits are the specification's (`signoff/*.limits.toml`). Paths through
-the accumulator macros and the corner-turn banks rest on typical-only timing
-views, so their slacks, and the power and IR figures, are estimates.
+Figures come from the runs listed in `runs/runs.rst`, each with its commit;
+runs c5, t7 and f6 are of commit 222f908. The limits are the specification's
+(`signoff/*.limits.toml`). Paths through the accumulator macros and the
+corner-turn banks rest on typical-only timing views, and their power on the
+specification's 9 and 5 mW a macro, so those slacks and the power and IR
+figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV | 941 ps | flat +29.6 ps; partition +36.5 ps and top +115.4 ps in sign-off | f3, c4, t6 |
-| Hold at SS and FF, both modes | 0 ps | flat +7.7 ps at FF; partition +8.3 ps and top +2.3 ps in sign-off | f3, c4, t6 |
-| Throughput, workload run | at least 106.0 Msamples/s | 106.17 Msamples/s | c3, t5 |
-| Insertion delay, flat | at most 595 ps | 545.8 ps at SS | f3 |
-| Skew, flat | at most 100 ps | 72.7 ps at SS | f3 |
-| PHY clock-pin lead over its registers | 140 to 340 ps at every corner | 281 to 308 ps SS, 209 to 231 ps TT, 169 to 187 ps FF | f3 |
-| tu_sync from the chip's launch | setup and hold met | SS (launch 595 ps) +70.2 / +250.5 ps, FF (launch 282 ps) +316.7 / +49.3 ps | f4 |
-| Static IR drop | 1% partition, 2% top, 2% VDDA at 60 mA | partition 0.61% VDD, 0.43% VSS; top 1.85% VDD, 1.96% VSS, 0.004% VDDA | c3, t5 |
-| Partition outline | one rectangle, 54%, pins north, M1-M6 | 56.5 x 137.2 um, 54.6% placed, pins north, M1-M6 | c2 |
-| Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um | 393.1 x 261.4 um (1.50), channels 10.8 um, crossing 32.0 um | t5 |
-| SLVT share | at most 28% of cells | partition 2.7%, top 6.4% | f3 |
-| Cells (ceilings) | 50,000 partition, 28,000 top | 9,684 partition, 8,841 top at synthesis | c3, t5 |
-| Line and branch coverage, all runs | at least 90% each | 100% / 100% at both levels | 28fc1eb, in CI |
-| Full scan | every flop, at most 1,500 per chain | 20 chains, 645 to 1,059 flops, shifted end to end; the 9 reset-synchronizer flops have no scan twin | f3 |
-| DRC, LVS | no error class beyond a stock block's | pass at both levels | c4, t6 |
+| Core clock, setup at SS, 5% OCV | 941 ps | flat +29.6 ps; partition +36.5 ps and top +95.5 ps in sign-off | f6, c5, t7 |
+| Hold at SS and FF, both modes | 0 ps | flat +4.0 ps at FF; partition +8.3 ps and top +4.5 ps in sign-off | f6, c5, t7 |
+| Shift mode (10 ns), flat | met | setup +4,256.1 ps, hold +4.0 ps at FF | f6 |
+| Throughput, workload run | at least 106.0 Msamples/s | 106.17 Msamples/s | c5, t7 |
+| Insertion delay, flat | at most 595 ps | 549.9 ps at SS | f6 |
+| Skew, flat | at most 100 ps | 69.8 ps at SS | f6 |
+| PHY clock-pin lead over its registers | 140 to 340 ps at every corner | 294 to 304 ps SS, 221 to 231 ps TT, 181 to 189 ps FF | f6 |
+| tu_sync from the chip's launch | setup and hold met | SS (launch 595 ps) +54.4 / +260.2 ps, FF (launch 282 ps) +313.0 / +50.1 ps | f6 |
+| Static IR drop at 9 mW a bank and 5 mW an accumulator macro | 1% partition, 2% top, 2% VDDA at 60 mA | partition 0.65% VDD, 0.46% VSS; top 1.14% VDD, 1.19% VSS, 0.004% VDDA | c5, t7 |
+| Power on the workload, TT | none | partition 48.2 mW, top with partitions 269.8 mW | c5, t7 |
+| Partition outline | one rectangle, 54%, pins north, M1-M6 | 56.5 x 137.2 um, 54.6% placed, pins north, M1-M6 | c5 |
+| Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um | 393.1 x 261.4 um (1.50), channels 10.8 um, crossing 32.0 um | t7 |
+| SLVT share | at most 28% of cells | partition 2.7%, top's own cells 8.9%, flat 4.9% | f6 |
+| Cells (ceilings) | 50,000 partition, 28,000 top | 9,684 partition, 8,841 top at synthesis | c5, t7 |
+| Line and branch coverage, all runs | at least 90% each | 100% / 100% at both levels | c5, t7 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | c5, t7 |
+| Full scan | every flop, at most 1,500 per chain | 20 chains, 44 to 1,059 flops, shifted end to end; the 9 reset-synchronizer flops have no scan twin | f6 |
+| DRC, LVS | no error class beyond a stock block's | pass at both levels | c5, t7 |
 
 ## Status
 
@@ -56,52 +59,59 @@ Closed:
 - specification, interface, review table and integration notes (`doc/`);
 - reference model and generated vector cases (`model/`, `tests/cases/`);
 - RTL of both levels at full size and the testbench's twelve runs, which pass
-  at both levels with mutants and coverage within the bars;
+  at both levels on the RTL and the netlists, with mutants and coverage
+  within the bars;
 - RTL freeze, declared at commit 4663cf2 (`runs/rtl-freeze.rst`): later RTL
   changes need a reason from a report, a review finding or a failing test;
 - line and branch coverage in CI at both levels;
-- the partition: routed, abstracts at SS, TT and FF, SIGNOFF PASS (run c4);
-- the top: routed with full scan, its GDS merged with the partitions, every
-  sign-off check passing (run t6), figures in `runs/signoff.csv`;
-- flat timing, insertion, skew, PHY balance, tu_sync from the chip's launch,
-  scan shift through every chain, the reset check and the SLVT share, by the
-  project's own checks (`make checks`, run f3).
+- both levels rebuilt from a clean checkout by `make signoff`, with SIGNOFF
+  PASS for each (runs c5 and t7) and the project's own checks passing (run
+  f6): flat timing in both modes, insertion, skew, PHY balance, tu_sync from
+  the chip's launch, scan shift through every chain, the reset check and the
+  SLVT share.
 
-Open:
-
-- `make signoff` from a clean checkout, and a whole top run after the pending
-  rows were removed;
+Open: nothing is pending in sign-off.
 
 Known weaknesses:
 
-- the top's hold slack at FF is 2.3 ps in sign-off (scan_in[16] into a scan
-  flop), and the PHY clock-pin lead has 32 ps of margin at SS that no step
-  aimed at;
+- the four-edge bound from bank read to partition input register is held by
+  an RTL assertion in every run; on the netlists it rests on their proved
+  equivalence with the RTL, because sign-off's design check bars a bench that
+  reaches inside the design, and the bench's port checks do not see one
+  extra cycle on that path;
+- hold margins are small: +4.5 ps at FF in the top's sign-off and +4.0 ps
+  flat, both on scan paths inside the merge FIFO; the PHY clock-pin lead has
+  36 ps of margin at SS that no step aims at;
 - hold on tu_sync at FF is checked against a launch at 282 ps, the chip's
   595 ps scaled like the top's own fastest branch; a chip tree that is
   relatively faster at FF is not covered;
-- surviving mutants, within the bars: at the partition (run c3) an
-  accumulator read enable held on, which only adds reads that nothing uses,
-  the reset of the dump-valid output register, whose one stale cycle falls
-  while the top is in reset too, and the valid qualifier of the last beat,
-  which the rule of consecutive beats makes redundant; at the top (run t5)
-  the same read enable and the write of the second entry of the merge's
-  header queue (rtl/xeng_tx_merge.sv line 134): rounds alternate with the
-  queue's tail, so that entry always holds round 1, and a mutant that never
-  writes it differs only where its power-up value is 0. The round bit is
-  redundant with the queue index there, which is a weakness of the RTL.
+- the macros' power is the specification's figure, added over their Liberty
+  views, and no macro has a view at SS or FF;
+- surviving mutants, within the bars (runs c5 and t7, the same as in c3 and
+  t5): at the partition an accumulator read enable held on, which only adds
+  reads that nothing uses, the reset of the dump-valid output register, whose
+  one stale cycle falls while the top is in reset too, and the valid
+  qualifier of the last beat, which the rule of consecutive beats makes
+  redundant; at the top the same read enable and the write of the second
+  entry of the merge's header queue (rtl/xeng_tx_merge.sv line 134): rounds
+  alternate with the queue's tail, so that entry always holds round 1, and a
+  mutant that never writes it differs only where its power-up value is 0. The
+  round bit is redundant with the queue index there, which is a weakness of
+  the RTL.
 
 ## Building and testing
 
 The test command is `.ci/run`, which runs `make ci`: the reference model's
-unit tests, sign-off's function checks (lock, design, bench, mutants, goals)
-at both levels, the partition through global placement with its hard-rule,
+unit tests, sign-off's function checks (lock, design, bench, coverage,
+mutants, goals) at both levels, the partition through global placement with its hard-rule,
 floorplan and scan checks, equivalence of the placed netlist with the RTL, and
 sign-off's early checks of both levels. It takes about ten minutes.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs the sign-off
-command on each, and then the project's own checks (`make checks`). `build/`
-is a link to a folder outside the checkout, made by hand.
+command on each (the partition's beside the top's layout), and then the
+project's own checks (`make checks`); it took 45 minutes on 15 cores (run
+t7). Each layout stage reruns only when the contents of its inputs change.
+`build/` is a link to a folder outside the checkout, made by hand.
 
 Required tools: the installed `signoff` command (sign-off),
 OpenROAD-flow-scripts for ASAP7 in `/opt/orfs/flow`, OpenROAD, KLayout and
