@@ -15,7 +15,7 @@ finding is listed with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. Tests are named by their
 testbench arguments. Every testbench run passes at both levels, on the RTL and
 on the synthesized and final netlists (sign-off bench and gatesim checks, runs
-c4 and t6), and layout runs are named as in the run table. A finding whose
+c5 and t7), and layout runs are named as in the run table. A finding whose
 covering runs were made only in part is marked partly run, and one that no
 run covers yet is marked open.
 
@@ -46,7 +46,7 @@ The findings of the first review are listed in the following table.
        alone and checks all 4 x 576 beats of every round, passes at both
        levels. The top's cells are 6,898 at first synthesis (run t1), 8,858
        after the per-set registers (run t2) and 8,841 on the frozen RTL (run
-       t6), against 14,000 planned.
+       t7), against 14,000 planned.
      - passed
    * - DR-2
      - With one bank read per 128-bit row sent as two beats on one bus, the
@@ -58,8 +58,8 @@ The findings of the first review are listed in the following table.
      - The assertion ``beat_latency`` holds on every beat of every run at
        both levels, on RTL. Flat timing at SS meets setup on every path, the
        wire stage to the farthest partition included, with at least +29.6 ps
-       (run f3). The testbench passes on the synthesized and final netlists
-       (runs c4 and t6), but the assertion is part of the RTL and does not
+       (run f6). The testbench passes on the synthesized and final netlists
+       (runs c5 and t7), but the assertion is part of the RTL and does not
        run there. A bench monitor bound to the bank and partition modules
        held the bound on both levels' netlists in a trial, and failed on a
        copy of the RTL with one extra register stage, but sign-off's design
@@ -129,11 +129,11 @@ The findings of the first review are listed in the following table.
      - Lead near 300 ps at SS, inside the window of 140 to 340 ps at every
        corner, and about 60 ps of delay cells on ``rx_data``, ``rx_valid``
        and ``rx_sop`` (*Kasai-XENG specification*, Section 6).
-     - The flat timing check measures the lead at 280.9 to 308.3 ps at SS,
-       209.4 to 230.6 ps at TT and 168.9 to 186.6 ps at FF, inside the window
-       (run f3). It times receive hold at SS and FF with the rest of the flat
-       design, whose worst hold slack is +17.3 ps at SS and +7.7 ps at FF
-       (run f3). The receive paths' own slacks were not recorded.
+     - The flat timing check measures the lead at 293.6 to 304.3 ps at SS,
+       221.4 to 230.9 ps at TT and 181.2 to 189.4 ps at FF, inside the window
+       (run f6). It times receive hold at SS and FF with the rest of the flat
+       design, whose worst hold slack is +13.7 ps at SS and +4.0 ps at FF
+       (run f6). The receive paths' own slacks were not recorded.
      - passed
    * - DR-8
      - Locked ceilings of 50,000 and 28,000 cells let the size check pass a
@@ -145,9 +145,9 @@ The findings of the first review are listed in the following table.
        utilization catches a netlist that outgrows its outline.
      - First synthesis cell counts against the plan: 9,692 partition cells
        (run c1) against 25,000, and 6,898 top cells (run t1) against 14,000.
-       On the frozen RTL the counts are 9,684 (run c4) and 8,841 (run t6).
+       On the frozen RTL the counts are 9,684 (run c5) and 8,841 (run t7).
        Floorplan check script on utilization: 54.0% at global placement (run
-       c1), and 54.6% placed and 56.4% routed (run c4).
+       c1), 54.6% placed (run c4) and 56.4% routed (run c5).
      - passed
    * - DR-9
      - A 240 um die left 4 um of rows under the PHY keep-out, and about 420 to
@@ -159,9 +159,11 @@ The findings of the first review are listed in the following table.
        Section 8.1).
      - Floorplan check script on the crossing height passes with 32.0 um and
        21.9 um of rows under the keep-out (run t2). The top's global route
-       ends with overflow on two gcell edges and detailed routing with no
-       violation (runs t5 and t6), and DRC and LVS pass (run t6). The track
-       use at the cut under the PHY was not recorded for this layout.
+       ends with six gcell edges (M2 and M6) over their adjusted capacity by
+       six tracks in all, each with free tracks left, at 7.2% use overall.
+       Detailed routing leaves no violation, and DRC and LVS pass (run t7).
+       The track use at the cut under the PHY was not recorded for this
+       layout.
      - passed
 
 2 Second review
@@ -213,9 +215,9 @@ are listed in the following table.
        check times ``tu_sync`` again from a virtual clock at the chip's
        595 ps at SS and at 282 ps at FF, for setup and hold (*Kasai-XENG
        specification*, Section 7.2).
-     - Sign-off's sdc check on the top (run t6). The flat timing check
-       (``make check-flat``) gives setup and hold of +70.2 ps and +250.5 ps
-       at SS and +316.7 ps and +49.3 ps at FF (run f4). A chip tree that is
+     - Sign-off's sdc check on the top (run t7). The flat timing check
+       (``make check-flat``) gives setup and hold of +54.4 ps and +260.2 ps
+       at SS and +313.0 ps and +50.1 ps at FF (run f6). A chip tree that is
        relatively faster at FF than the top's own is not covered.
      - passed
    * - SR-4
@@ -265,8 +267,8 @@ table. Each is described in the record of the run named.
        set is chosen in the wire stage, so the four-edge bound holds
        (*Kasai-XENG specification*, Section 3.1).
      - Top placement meets setup at SS with +47.9 ps (run t2), the routed
-       top with +115.4 ps (run t6) and the flat design with +29.6 ps (run
-       f3). The assertion ``beat_latency`` holds in every run at both levels.
+       top with +95.5 ps (run t7) and the flat design with +29.6 ps (run
+       f6). The assertion ``beat_latency`` holds in every run at both levels.
      - passed
    * - LR-2
      - Bank write data crossed from the framer south of the PHY to the far
@@ -276,7 +278,7 @@ table. Each is described in the record of the run named.
        its bank a cycle later and the set is offered to the reader a cycle
        later, which takes one cycle of the set-release margin
        (*Kasai-XENG specification*, Section 4.1).
-     - Top placement (run t2) and the routed top (run t6) meet setup at SS.
+     - Top placement (run t2) and the routed top (run t7) meet setup at SS.
        ``test=workload`` ends with OVERRUNS at 0 at both levels.
      - passed
    * - LR-3
@@ -288,9 +290,9 @@ table. Each is described in the record of the run named.
        their hold, because with ``scan_en`` at 0 no scan flop takes its chain
        input. Their setup is timed in ``shift``.
      - Top placement (run t2). Sign-off's sdc and exceptions checks pass on
-       the constraints of commit c4ab604 and in run t6. Flat timing in
-       ``shift`` meets setup with +4,271.9 ps at SS and hold with +7.7 ps at
-       FF (run f5).
+       the constraints of commit c4ab604 and in run t7. Flat timing in
+       ``shift`` meets setup with +4,256.1 ps at SS and hold with +4.0 ps at
+       FF (run f6).
      - passed
    * - LR-4
      - An M5 track fell on the pin edge of the east accumulator column, and
@@ -299,7 +301,7 @@ table. Each is described in the record of the run named.
      - moderate
      - The macro script sets each column so that an M5 track crosses its
        pins 20 nm in from the edge, which moved the east column 18 nm west.
-     - Detailed route with no violation (runs c2 and c4).
+     - Detailed route with no violation (runs c2 and c5).
      - passed
    * - LR-5
      - The partition's ``scan_out`` ports had no buffer, and sign-off's
@@ -307,7 +309,7 @@ table. Each is described in the record of the run named.
      - moderate
      - The scan stitch puts a buffer at every scan input and output.
      - Sign-off's electrical check passes in the partition's whole run (run
-       c4).
+       c5).
      - passed
    * - LR-6
      - Hold at FF in the routed partition is +9.8 ps, under the 10 ps margin
@@ -315,8 +317,8 @@ table. Each is described in the record of the run named.
      - minor
      - No change. The slack is positive with the derates, and flat timing at
        FF is the final check.
-     - Hold at FF is +8.3 ps in the partition's sign-off run (run c4) and
-       +7.7 ps flat (run f3). Both are positive and both stay under the
+     - Hold at FF is +8.3 ps in the partition's sign-off run (run c5) and
+       +4.0 ps flat (run f6). Both are positive and both stay under the
        10 ps margin.
      - passed
 
@@ -328,10 +330,9 @@ The testbench has 12 runs: ``test=workload``, ``test=vectors`` with the cases
 ``test=apb_reset``, ``test=sync``, ``test=apb``, ``test=extremes``,
 ``test=packets``, ``test=scan_reset`` and ``test=long_count``. All of them pass
 at both levels. The figures of sign-off's function checks are given in the
-following table. Runs, throughput, gate-level runs and mutants come from the
-whole sign-off runs c4 and t6. Coverage comes from sign-off's coverage check
-on the RTL and testbench of commit 28fc1eb, and CI runs that check at both
-levels from commit 75f0c37.
+following table. Runs, throughput, gate-level runs, mutants and coverage come
+from the whole sign-off runs c5 and t7, and CI runs the coverage check at
+both levels from commit 75f0c37.
 
 ============================== ==================== ==================
 Figure                         ``xeng_top``         ``xeng_corr``

@@ -99,8 +99,8 @@ block of 512 samples arrives in 2,050 words (two headers and 2,048 payload
 words), which take 5,125 cycles at two words in five cycles. That gives 106.17
 million samples per second against the compute rate of 106.27, and both are
 above the goal of 106.0. The workload run (``test=workload``) measures 106.17
-million samples per second at both levels (sign-off bench check, runs c4 and
-t6). The margin of 0.16% leaves no room for an idle cycle, and the design
+million samples per second at both levels (sign-off bench check, runs c5 and
+t7). The margin of 0.16% leaves no room for an idle cycle, and the design
 has no bubble between samples, channels or blocks in steady state.
 
 3 Pipelines
@@ -134,8 +134,8 @@ typical-only bank model (218 ps access before derating). Because the rotation
 register of each set sits beside its own banks, the read cycle stays on one
 side of the PHY. The wire stage splits the longest run, about 300 um from the
 west banks to ``u_corr3``, into two cycles. In the routed top every path meets
-setup at SS with at least +115.4 ps (run t6), and the flat design, wire stage
-included, with at least +29.6 ps (run f3). Both figures rest on the same
+setup at SS with at least +95.5 ps (run t7), and the flat design, wire stage
+included, with at least +29.6 ps (run f6). Both figures rest on the same
 typical-only bank model.
 
 3.2 Other pipelines
@@ -231,7 +231,7 @@ A block takes at least 5,125 cycles to arrive. The next set is therefore
 offered at 5,127 at the earliest, after the reader has finished with the
 previous one, and reading of a set never waits for the previous set. The
 workload run at the full rate must end with OVERRUNS at 0, and it does at
-both levels (sign-off bench check, runs c4 and t6). The stream case reaches
+both levels (sign-off bench check, runs c5 and t7). The stream case reaches
 the latest slot phase with a margin of a few cycles.
 
 The margin rests on the four beats of a sample being read in the first four
@@ -345,18 +345,18 @@ share before the derates and 5 ps over it with them.
 The flat timing check measures the latest arrival and the skew over every
 register and macro clock pin of the routed design, counted through the
 partitions' clock pins with the derates of the mode. Its figures are given in
-the following table (run f3).
+the following table (run f6).
 
 ====== ========== ========
 Corner Insertion  Skew
 ====== ========== ========
-SS     545.8 ps   72.7 ps
-TT     394.3 ps   53.5 ps
-FF     310.3 ps   51.1 ps
+SS     549.9 ps   69.8 ps
+TT     397.8 ps   49.7 ps
+FF     313.3 ps   45.5 ps
 ====== ========== ========
 
 The check holds the SS figures to the limits of 595 ps and 100 ps, and the
-other corners lie below them. At SS the insertion leaves 49.2 ps to the
+other corners lie below them. At SS the insertion leaves 45.1 ps to the
 limit, against the 45 ps planned.
 
 6.2 PHY clock balance
@@ -388,18 +388,18 @@ offset from the facing registers    60 ps      78 ps      100 ps
 The FF column is the SS column scaled by 0.54 and is an estimate. TT lies
 between the two. The flat timing check measures the lead of every register
 facing the PHY at SS, TT and FF on the flat extracted design. The measured
-lead is given in the following table (run f3).
+lead is given in the following table (run f6).
 
 ====== ================= ===============
 Corner Lead ``L``        Window
 ====== ================= ===============
-SS     280.9 to 308.3 ps 140 to 340 ps
-TT     209.4 to 230.6 ps 140 to 340 ps
-FF     168.9 to 186.6 ps 140 to 340 ps
+SS     293.6 to 304.3 ps 140 to 340 ps
+TT     221.4 to 230.9 ps 140 to 340 ps
+FF     181.2 to 189.4 ps 140 to 340 ps
 ====== ================= ===============
 
-The lead is inside the window at every corner, with 31.7 ps to its upper edge
-at SS and 28.9 ps to its lower edge at FF. No step of the flow aims at the
+The lead is inside the window at every corner, with 35.7 ps to its upper edge
+at SS and 41.2 ps to its lower edge at FF. No step of the flow aims at the
 lead, so this margin is what the built tree gives, and the check must pass
 again after every rebuild of the top's tree.
 
@@ -426,8 +426,8 @@ receive pins (Section 8.1).
 
 The figures in this section are the plan's. The flat timing check times the
 receive and transmit paths with extracted parasitics together with the rest of
-the design, whose worst slacks are +29.6 ps for setup at SS and +17.3 ps at SS
-and +7.7 ps at FF for hold (run f3). The slacks of the PHY paths alone were not
+the design, whose worst slacks are +29.6 ps for setup at SS and +13.7 ps at SS
+and +4.0 ps at FF for hold (run f6). The slacks of the PHY paths alone were not
 recorded. The PHY views repeat one set of figures at every corner, so these
 paths carry the PHY derate of Section 5.
 
@@ -496,8 +496,10 @@ fastest branch, the earliest sink at FF over the latest at SS
 (``595 x 259.1 / 545.8 = 282`` ps, run f3), and the same check times
 ``tu_sync`` at FF from a virtual clock at 282 ps. A tree like the top's
 reaches no register earlier than that at FF, so the check takes the earliest
-launch that such a chip makes, which is the bound for hold. TT is timed
-against the mean arrival alone.
+launch that such a chip makes, which is the bound for hold. On the tree of
+run f6 the same ratio gives 290 ps (267.8 ps at FF over 549.9 ps at SS), so
+the launch at 282 ps stays on the early side. TT is timed against the mean
+arrival alone.
 
 For hold at SS the later launch only adds margin. The earlier constraint, a
 virtual clock at 595 ps in sign-off too, failed sign-off's sdc check, whose
@@ -506,14 +508,14 @@ ns against the mean clock arrival at SS", run t4), so the chip's launch moved
 to the project's own check.
 
 The slacks of ``tu_sync`` in that check are given in the following table
-(run f4).
+(run f6).
 
 ====== ====================== ========== ==========
 Corner Launch                 Setup      Hold
 ====== ====================== ========== ==========
-SS     595 ps                 +70.2 ps   +250.5 ps
-TT     top's mean arrival     +251.6 ps  +55.0 ps
-FF     282 ps                 +316.7 ps  +49.3 ps
+SS     595 ps                 +54.4 ps   +260.2 ps
+TT     top's mean arrival     +237.6 ps  +61.4 ps
+FF     282 ps                 +313.0 ps  +50.1 ps
 ====== ====================== ========== ==========
 
 7.3 Partition ports
@@ -549,15 +551,16 @@ The partition's constraints and its sign-off configuration carry the same
 60%. The budgets leave out the skew between the levels. Flat timing with
 extracted parasitics at SS and FF is the final check of each boundary path.
 It times every path of the flat design, the boundary paths included, and its
-worst slacks are given in the following table (runs f3 to f5).
+worst slacks are given in the following table (run f6).
 
 ====== ====== ============= ======== ========
 Mode   Corner Setup         Hold     Run
 ====== ====== ============= ======== ========
-func   SS     +29.6 ps      +17.3 ps f3
-func   FF     +291.2 ps     +7.7 ps  f4
-shift  SS     +4,271.9 ps   +17.3 ps f5
-shift  FF     +4,882.8 ps   +7.7 ps  f5
+func   SS     +29.6 ps      +13.7 ps f6
+func   TT     +233.6 ps     +10.8 ps f6
+func   FF     +268.7 ps     +4.0 ps  f6
+shift  SS     +4,256.1 ps   +13.7 ps f6
+shift  FF     +4,900.2 ps   +4.0 ps  f6
 ====== ====== ============= ======== ========
 
 7.4 Clock-domain crossings
@@ -583,7 +586,7 @@ M7, which runs north to south. Every east-west signal therefore passes through
 the crossing between the PHY and the partitions. The top's 128 pins are on the
 west edge, on M4. The placement is given in the following table, with
 coordinates from the die's lower left corner, as built by the floorplan
-scripts, checked on run t2 and routed in runs t5 and t6.
+scripts, checked on run t2 and routed in run t7.
 
 ======================== ======================= =================================
 Item                     Size                    Place
@@ -646,12 +649,13 @@ The rest of the corner-turn logic, the merge and the APB logic sit beside the
 banks and in the rows under the keep-out. The top's 128 pins take about 2 um
 each on the 261 um west edge. The floorplan check passes on run t2.
 
-The routed top (runs t5 and t6) ends global routing with overflow on two gcell
-edges and detailed routing with no violation, and it passes sign-off's DRC and
-LVS checks (run t6). The track use in the crossing was not recorded for this
-layout. On the first routed layout (run t3) global routing used 6.5% of the
-tracks, and the one edge over its reserve lay under the west corner of the
-PHY keep-out.
+Global routing of the top ends with six gcell edges, on M2 and M6, over their
+adjusted capacity by six tracks in all, each with free tracks left, at 7.2%
+use overall. Detailed routing leaves no violation, and the top passes
+sign-off's DRC and LVS checks (run t7). The track use in the crossing was not
+recorded for this layout. On the first routed layout (run t3) global routing
+used 6.5% of the tracks, and the one edge over its reserve lay under the west
+corner of the PHY keep-out.
 
 8.2 Partition
 -------------
@@ -703,9 +707,9 @@ Net         Level     Layers                                       Fed from
 VDD, VSS    partition M1 and M2 rails, M5 and M6 straps at         the top, through
                       5.4 um, pins M6                              M7
 VDD, VSS    top       M1 and M2 rails, M5 and M6 straps at 5.4 um, bumps on M9
-                      M7 straps at 10.8 um, M8 straps 1.6 um wide
-                      every 9.6 um, M9 straps 1.6 um wide every
-                      19.2 um per net
+                      M7 straps every 5.4 um per net, M8 straps
+                      1.6 um wide every 9.6 um, M9 straps 1.6 um
+                      wide every 19.2 um per net
 VDDA        top       M9 straps over the PHY's own ``VDDA``        four bumps of its
                       columns                                      own
 =========== ========= ============================================ =================
@@ -715,6 +719,14 @@ The M9 straps take the phase, pitch and width of the PHY's own ``VDD`` and
 it. ``VDDA`` has no other wire and is never joined to ``VDD``. The banks join
 the M5 straps from their M4 pins, and the partitions join the M7 straps from
 their M6 pins.
+
+The top's worst drop lies at the partitions' M6 pins, between the M7
+straps. With the straps 10.8 um apart per net, sign-off's power and IR
+checks on the layout of run t6, with the banks at the power of Section 9.2,
+put the worst node in the middle of ``u_corr2``. About 10 of its 13.7 mV on
+``VSS`` fell along the partition's 0.288 um M6 pin between two M7 straps, and
+with the partitions at 48.18 mW the drop would have passed the top's 2%. The
+M7 straps therefore stand every 5.4 um per net.
 
 9.2 IR budget
 -------------
@@ -744,13 +756,14 @@ On the 0.1027 mm² die the macros alone give 2.3 W/mm². With the logic the
 die was planned at 4 to 5 W/mm², about 0.41 to 0.51 W or 0.59 to 0.73 A at
 0.7 V.
 
-Sign-off's power check on the workload gives 212.2 mW for the whole top,
-partitions included (run t6), and 45.8 mW for one partition (run c4). Over the
-die that is 2.1 W/mm², or 0.30 A at 0.7 V. The check takes each macro's power
-from its Liberty view, and the whole top measures less than the 232 mW of the
-macro table alone, so the views give the macros less than the figures above.
-The power and the IR drop of Section 9.3 therefore rest on the views, and are
-estimates. Neither was measured with the macros at the figures of the table.
+The macros' Liberty views give 3.0 mW for a bank and 4.72 mW for an
+accumulator macro on the workload. Sign-off adds the difference to each
+instance, so power and IR drop are judged with the macros at the figures of
+the table above. Sign-off's power check on the workload then gives 269.8 mW
+for the whole top, partitions included (run t7), and 48.18 mW for one
+partition (run c5). Over the die that is 2.6 W/mm², or 0.39 A at 0.7 V. The
+macro figures are the specified ones, not measured, so the power and the IR
+drop of Section 9.3 are estimates.
 
 9.3 Bumps
 ---------
@@ -783,21 +796,21 @@ factor of 1.3, so the bump row was shortened to 28.8 um, which gives 154
 ``VDD``, 154 ``VSS`` and 4 ``VDDA`` bumps (run t5). The ``VDDA`` bumps stand
 two on each ``VDDA`` strap, a quarter of the PHY's height from its ends.
 
-The measured drop on this grid, at the workload's power of Section 9.2, is
-given in the following table.
+The measured drop on this grid, with the M7 straps of Section 9.1 and at the
+workload's power of Section 9.2, is given in the following table.
 
 =================== ====== ======== ======== ======
 Net and level       Share  Measured Margin   Run
 =================== ====== ======== ======== ======
-``VDD``, top        2%     1.85%    0.15%    t5
-``VSS``, top        2%     1.96%    0.04%    t5
-``VDDA``            2%     0.004%   1.996%   t5
-``VDD``, partition  1%     0.61%    0.39%    c4
-``VSS``, partition  1%     0.43%    0.57%    c4
+``VDD``, top        2%     1.14%    0.86%    t7
+``VSS``, top        2%     1.19%    0.81%    t7
+``VDDA``            2%     0.004%   1.996%   t7
+``VDD``, partition  1%     0.65%    0.35%    c5
+``VSS``, partition  1%     0.46%    0.54%    c5
 =================== ====== ======== ======== ======
 
-Every net is within its share, but ``VSS`` at the top has 0.04% left, and a
-rise of about 2% in the top's current would use it up.
+Every net is within its share. The least margin is 0.81%, on the top's
+``VSS``.
 
 10 Scan
 =======
@@ -824,20 +837,20 @@ Chains         Clock    Flops                                   Top ports
 ============== ======== ======================================= ========================
 0 to 15        ``clk``  chain ``4p + k`` is chain ``k`` of       ``scan_in[15:0]``,
                         ``u_corr<p>``, 645 or 646 flops each     ``scan_out[15:0]``
-                        (run c2)
+                        (run f6)
 16 to 18       ``clk``  the top's ``clk`` flops, 1,059, 1,058   ``scan_in[18:16]``,
-                        and 1,058 (runs t5 and t6)               ``scan_out[18:16]``
-19             ``pclk`` the top's ``pclk`` flops, 44 (runs       ``scan_in[19]``,
-                        t5 and t6)                               ``scan_out[19]``
+                        and 1,058 (run f6)                       ``scan_out[18:16]``
+19             ``pclk`` the top's ``pclk`` flops, 44 (run f6)    ``scan_in[19]``,
+                                                                 ``scan_out[19]``
 ============== ======== ======================================= ========================
 
 The top therefore has 20 ``scan_in`` and 20 ``scan_out`` ports, and each
-partition has four of each. The partition's floorplan and scan check passes
-on its routed database (run c2). The project's scan-shift check shifts a
-pattern through all 20 chains of the routed top and finds every chain known
-after its length (runs t4 and f3). Shift timing at 10 ns is met flat with
-+4,271.9 ps of setup and +17.3 ps of hold at SS, and +4,882.8 ps and +7.7 ps
-at FF (run f5).
+partition has four of each. The partition's floorplan check passes on its
+routed database (run c5). The project's scan-shift check shifts a pattern
+through the partition's four chains and through all 20 chains of the routed
+top, and finds every chain known after its length (run f6). Shift timing at
+10 ns is met flat with +4,256.1 ps of setup and +13.7 ps of hold at SS, and
++4,900.2 ps and +4.0 ps at FF (run f6).
 
 11 Sizes
 ========
@@ -861,7 +874,7 @@ multipliers of 4-bit operands and the eight accumulator slices are all that
 the function needs, and no cell was added to reach the planned size. The top
 grew from 6,898 to 8,858 cells when each corner-turn set got its own write,
 read issue and rotation registers (run t2). The frozen RTL synthesizes to
-9,684 cells in the partition (run c4) and 8,841 in the top (run t6), 47,577
+9,684 cells in the partition (run c5) and 8,841 in the top (run t7), 47,577
 for the whole design.
 
 The locked figure is a ceiling at twice the plan, because synthesis settings
@@ -869,7 +882,8 @@ alone move the count by half. The size check admits 1.5 times the ceiling,
 three times the plan. The partition's utilization, measured by the floorplan
 check script, is the check that catches a netlist that outgrows its outline.
 SLVT cells are at most 28% of the cells at each level. On the final layouts
-they are 2.7% in the partition and 6.4% in the top (run f3).
+they are 2.71% of the partition's cells, 8.90% of the top's own cells and
+4.87% of the flat design's (run f6).
 
 12 Known risks
 ==============
@@ -879,23 +893,22 @@ The known risks are the following:
 * Each partition's accumulate loop spans eight macros and the multiplier array
   every cycle, and the top's bank read cycle starts in a bank. Both macro types
   have typical views only, so the setup slacks of +36.5 ps in the partition
-  (run c4), +115.4 ps in the top (run t6) and +29.6 ps flat (run f3), and the
-  power and IR figures of Section 9, are estimates.
-* Hold margins at FF are small: +8.3 ps in the partition (run c4), +7.7 ps
-  flat (run f3) and +2.3 ps in the top, from ``scan_in[16]`` into a scan flop
-  (run t6). All are positive with the derates, and all are under the 10 ps
-  hold margin that the layout flow aims at.
-* The top's ``VSS`` drop is 1.96% against its 2% share (run t5), at a power
-  that rests on the macros' Liberty views, which give the macros less than
-  the figures of Section 9.2.
-* The PHY clock-pin lead has 31.7 ps of margin to the window at SS and 28.9 ps
-  at FF (run f3), which no step of the flow aims at. Receive hold also rests on
+  (run c5), +95.5 ps in the top (run t7) and +29.6 ps flat (run f6) are
+  estimates. The macro power behind Section 9 is the specified figure, not a
+  measurement.
+* Hold margins at FF are small: +8.3 ps in the partition (run c5), +4.5 ps in
+  the top (run t7) and +4.0 ps flat (run f6). The worst path in the top and
+  flat is a scan path inside the merge FIFO (``u_merge.tx_data[59]`` to
+  ``u_merge.entry[1118]``). All are positive with the derates, and all are
+  under the 10 ps hold margin that the layout flow aims at.
+* The PHY clock-pin lead has 35.7 ps of margin to the window at SS and 41.2 ps
+  at FF (run f6), which no step of the flow aims at. Receive hold also rests on
   the delay cells before the receive registers, which repair must not remove.
 * The throughput margin of 0.16% and the set-release margin of 5 cycles at
   the densest arrival allow no idle cycle and no added read or write latency.
 * The die height has no spare. A taller partition grows the die.
 * Hold on ``tu_sync`` is checked against a launch at 595 ps at SS and 282 ps
   at FF (Section 7.2), and at TT against the top's own mean arrival, with at
-  least +49.3 ps (run f4). The FF figure assumes that the chip's tree scales
+  least +50.1 ps (run f6). The FF figure assumes that the chip's tree scales
   between corners like the top's, and a chip tree that is faster at FF than
   that is not covered.

@@ -111,6 +111,25 @@ The flat check (f6), ``tu_sync`` from the chip's launch:
     tu_sync setup   313.0 ps  launch at 282 ps      (FF)
     tu_sync hold     50.1 ps  launch at 282 ps      (FF)
 
+The flat check's figures by mode and corner (f6) are given in the following
+table, in ps.
+
+===== ====== ========= ====== ========== ======= ===============
+Mode  Corner Setup     Hold   Insertion  Skew    PHY lead
+===== ====== ========= ====== ========== ======= ===============
+func  SS     +29.6     +13.7  549.9      69.8    293.6 to 304.3
+func  TT     +233.6    +10.8  397.8      49.7    221.4 to 230.9
+func  FF     +268.7    +4.0   313.3      45.5    181.2 to 189.4
+shift SS     +4,256.1  +13.7  n/a        n/a     n/a
+shift FF     +4,900.2  +4.0   n/a        n/a     n/a
+===== ====== ========= ====== ========== ======= ===============
+
+The own checks also gave: scan chains of 645 and 646 flops in the partition,
+1,059, 1,058, 1,058 and 44 in the top's own chains 16 to 19, every chain
+shifted end to end with no wrong bit; no unknown control output after reset;
+SLVT at 2.71% of the partition's cells, 8.90% of the top's own and 4.87% of
+the flat design's.
+
 What stays unchecked
 ====================
 
