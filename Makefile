@@ -80,6 +80,7 @@ signoff:
 	$(MAKE) corr-final corr-abstract
 	$(MAKE) -j2 signoff-run-top || echo "layout of xeng_top" >> $(SIGNOFF_FAILED)
 	$(MAKE) checks || echo "own checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 signoff-run-corr:
@@ -87,6 +88,28 @@ signoff-run-corr:
 
 signoff-run-top: signoff-run-corr top-final
 	signoff run signoff/xeng_top.toml -j $(SIGNOFF_CORES_TOP) $(SIGNOFF_ARGS) || echo "sign-off of xeng_top" >> $(SIGNOFF_FAILED)
+
+# Hand-off views of both levels, gathered in one folder: GDS, LEF, Liberty at
+# SS, TT and FF, final netlist, SPEF and the SDC of each mode
+HANDOFF := $(CURDIR)/$(BUILD)/handoff
+
+.PHONY: handoff
+handoff: corr-abstract top-abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/xeng_corr $(HANDOFF)/xeng_top
+	cp $(CORR_RESULTS)/6_final.gds $(HANDOFF)/xeng_corr/xeng_corr.gds
+	cp $(CORR_RESULTS)/6_final.v $(HANDOFF)/xeng_corr/xeng_corr.v
+	cp $(CORR_RESULTS)/6_final.spef $(HANDOFF)/xeng_corr/xeng_corr.spef
+	cp $(CORR_ABSTRACT)/xeng_corr.lef $(CORR_ABSTRACT)/xeng_corr_*.lib $(HANDOFF)/xeng_corr/
+	cp $(TOP_FLOW_RESULTS)/6_final.gds $(HANDOFF)/xeng_top/xeng_top.gds
+	cp $(TOP_FLOW_RESULTS)/6_final.v $(HANDOFF)/xeng_top/xeng_top.v
+	cp $(TOP_FLOW_RESULTS)/6_final.spef $(HANDOFF)/xeng_top/xeng_top.spef
+	cp $(TOP_VIEWS_DIR)/xeng_top.lef $(TOP_VIEWS_DIR)/xeng_top_*.lib $(HANDOFF)/xeng_top/
+	for level in xeng_corr xeng_top; do \
+	    mkdir -p $(HANDOFF)/$$level/sdc && cp constraints/$$level/*.sdc $(HANDOFF)/$$level/sdc/; \
+	done
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	ls -lR $(HANDOFF) | grep -c "^-"
 
 clean:
 	rm -rf $(BUILD)/*

@@ -48,7 +48,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */serdes_x4]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */serdes_x4]
 
 # Drivers and loads at the pins
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without the driver, because the timing model
+# would count its delay into every input arc.
+if {![info exists abstract_view]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 # ---------------------------------------------------------------------------

@@ -10,7 +10,7 @@ TOP_FLOW_DEF      := $(TOP_FLOW_BUILD)/xeng_top_placed.def
 TOP_FLOW_CLOCK    := flow/xeng_top/clock.tcl flow/xeng_top/clock_post.tcl
 TOP_FLOW_ROUTE    := flow/xeng_top/route.mk flow/xeng_top/route_layers.tcl
 TOP_FLOW_REPORTS  := flow/xeng_top/clock_report.tcl flow/xeng_top/corner_timing.tcl flow/xeng_top/image.tcl \
-                     flow/xeng_top/check_floorplan.tcl
+                     flow/xeng_top/check_floorplan.tcl flow/xeng_top/abstract.tcl
 TOP_FLOW_LAYOUT   := $(filter-out $(TOP_FLOW_CLOCK) $(TOP_FLOW_ROUTE) $(TOP_FLOW_REPORTS),$(wildcard flow/xeng_top/*.tcl)) \
                      flow/xeng_top/config.mk flow/scan_swap.tcl flow/scan_stitch.tcl $(wildcard constraints/xeng_top/*.sdc)
 TOP_CORR_ABSTRACT ?= $(CURDIR)/build/corr-flow/abstract
@@ -124,6 +124,24 @@ $(TOP_FLOW_BUILD)/xeng_top_routed_timing.rpt: $(TOP_FLOW_RESULTS)/6_final.gds \
 	done
 	mv $@.tmp $@
 	grep -A2 "^timing: \|^worst slack\|^tns" $@
+
+# Timing views of the top for the chip: one LEF, and Liberty at SS, TT and
+# FF, each corner in a session of its own
+TOP_VIEWS_DIR := $(TOP_FLOW_BUILD)/abstract
+
+.PHONY: top-abstract
+top-abstract: $(TOP_VIEWS_DIR)/views.stamp
+$(TOP_VIEWS_DIR)/views.stamp: $(TOP_FLOW_RESULTS)/6_final.gds \
+        $(call content,top-abstract,flow/xeng_top/abstract.tcl $(wildcard constraints/xeng_top/*.sdc))
+	mkdir -p $(@D)
+	rm -f $@
+	for corner in ss tt ff; do \
+	    $(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	        ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(CURDIR)/constraints/xeng_top/abstract.sdc \
+	        ABSTRACT_DIR=$(@D) > /dev/null || exit 1; \
+	    grep -A1 "^worst slack" $(TOP_FLOW_LOGS)/abstract_$$corner.log; \
+	done
+	touch $@
 
 # Hard rules of the flow, then the floorplan targets, on the placed database
 top-check: $(TOP_FLOW_DEF)
