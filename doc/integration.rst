@@ -22,15 +22,18 @@ The design is signed off. One ``make signoff`` on a clean checkout of commit
 the partition (run c5) and for the top, with its GDS merged with the four
 partitions and DRC included (run t7). The project's own checks passed on the
 same layouts (run f6). That checkout held no copy of the locked limits, so
-the lock check did not apply there. It passes at both levels in the working
-checkout at the same commit. Every figure below names the run that made it.
+the lock check did not apply there. A second clean run on commit aa0d2c8,
+which added the top's timing views, rebuilt bit-identical layouts and passed
+every check again, lock and recorded figures included (runs c6, t8, f7).
+Every figure below names the run that made it.
 
 2 Hand-off views
 ================
 
 The hand-off holds the views listed in the following table, with the state of
-each. The views of both levels come from the layouts of commit 222f908, on
-the RTL frozen at commit 4663cf2.
+each. The views of both levels come from the layouts of commit 222f908,
+rebuilt bit-identical at commit aa0d2c8 (runs c6 and t8), on the RTL frozen at
+commit 4663cf2.
 
 ==================== ================================== ============== ====================
 View                 Contents                           Corners, modes State
@@ -38,6 +41,9 @@ View                 Contents                           Corners, modes State
 top GDS              ``xeng_top`` with the four                        built, DRC and LVS
                      partition instances and the                       pass (run t7)
                      banks, without the PHY layout
+top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     built (run t8,
+                     each corner written in a session                  ``make handoff``)
+                     of its own
 partition GDS        ``xeng_corr``, routed                             built, DRC and LVS
                                                                        pass (run c5)
 partition abstract   ``xeng_corr`` LEF and Liberty,     SS, TT, FF     built (run c5)
@@ -54,6 +60,14 @@ SPEF                 one per level, extracted from the                 built (ru
 SDC                  one per level and mode             ``func``,      both levels
                                                         ``shift``
 ==================== ================================== ============== ====================
+
+``make handoff`` gathers these views of both levels in one folder with a
+manifest of their checksums, and ``make signoff`` ends with it. The timing
+views are written from the functional constraints without the input driver,
+because the timing model would count its delay into every input arc. The
+timing model leaves out path exceptions with ``-through`` or ``-to``, so the
+top's model times the constrained crossings and the scan inputs more tightly
+than the block does.
 
 Flat timing reads both netlists, links the top, and reads the top's SPEF and
 each partition's SPEF under its instance path. The partition Liberty models

@@ -2,9 +2,9 @@
 .. c5-t7-clean-signoff.rst: sign-off of both levels from a clean checkout
 .. ---------------------------------------------------------------------------
 
-=====================================================
-c5, t7, f6: sign-off of both levels from a clean checkout
-=====================================================
+==============================================================
+c5 to c6, t7 to t8, f6 to f7: sign-off from a clean checkout
+==============================================================
 
 ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` ran on a fresh clone of
 commit 222f908, with ``build/`` linked to an empty folder. It synthesized
@@ -129,6 +129,32 @@ The own checks also gave: scan chains of 645 and 646 flops in the partition,
 shifted end to end with no wrong bit; no unknown control output after reset;
 SLVT at 2.71% of the partition's cells, 8.90% of the top's own and 4.87% of
 the flat design's.
+
+Repeat on commit aa0d2c8 (runs c6, t8, f7)
+==========================================
+
+Commit aa0d2c8 added the top's timing views and ``make handoff``, and moved
+the top's input driver behind a switch that only the views' constraints set.
+The top's synthesized netlist and final database came out bit-identical to
+those of run t7. ``make signoff THREADS=4`` on a fresh clone of that commit,
+placed beside the project's other folders so that the ``lock`` check had its
+files, took 45 minutes and ended with exit status 0:
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       15 of 15 items passed
+    SIGNOFF PASS xeng_corr: 28 passed; not applicable: frozen, antenna,
+             rebuilt, levels, goals, faults
+    PASS  lock         2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS xeng_top: 30 passed; not applicable: frozen, antenna,
+             rebuilt, faults
+
+Every figure equals that of runs c5, t7 and f6, and ``record`` compared them
+with ``runs/signoff.csv``. The own checks passed, and ``make handoff`` wrote
+the 24 views of both levels with their manifest.
 
 What stays unchecked
 ====================

@@ -36,14 +36,17 @@ f5    flat      4ea342b routed, flat   +29.6    0         +7.7 FF         n/a   
 c5    xeng_corr 222f908 sign-off       +36.5    0         +8.3            0        0       56.4% final
 t7    xeng_top  222f908 sign-off       +95.5    0         +4.5            6 edges  0       3,188 um2 cells
 f6    flat      222f908 routed, flat   +29.6    0         +4.0 FF         n/a      n/a     n/a
+c6    xeng_corr aa0d2c8 sign-off       +36.5    0         +8.3            0        0       56.4% final
+t8    xeng_top  aa0d2c8 sign-off       +95.5    0         +4.5            6 edges  0       3,188 um2 cells
+f7    flat      aa0d2c8 routed, flat   +29.6    0         +4.0 FF         n/a      n/a     n/a
 ===== ========= ======= ============== ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
 ``t1-top-placement.rst``, ``t2-top-placement.rst``, ``t3-top-route.rst``,
 ``c3-partition-signoff.rst``, ``t4-top-scan.rst``, ``t5-top-signoff.rst``
 (runs t5 and t6), ``rtl-freeze.rst`` (the RTL freeze),
-``c5-t7-clean-signoff.rst`` (runs c5, t7 and f6: ``make signoff`` from a
-clean checkout).
+``c5-t7-clean-signoff.rst`` (runs c5 to c6, t7 to t8 and f6 to f7:
+``make signoff`` from a clean checkout).
 
 Run f4 is the flat check of commit 29a0faa on the layouts of runs c4 and t6,
 which adds the FF check of ``tu_sync`` from the chip's launch at 282 ps

@@ -11,9 +11,12 @@ the four dump streams into one transmit frame per round. Control and status
 are on an APB port in its own clock domain.
 
 Both levels are **signed off**: `make signoff` on a clean checkout of commit
-222f908 rebuilt them from the sources to GDS and gave SIGNOFF PASS for the
-partition (run c5) and for the top (run t7), and every check of the project's
-own passed (run f6). The records are in `runs/c5-t7-clean-signoff.rst`.
+aa0d2c8 rebuilt them from the sources to GDS and gave SIGNOFF PASS for the
+partition (run c6) and for the top (run t8), with the lock and record checks
+included, every check of the project's own passed (run f7), and the hand-off
+views were written. Every figure equals that of runs c5, t7 and f6 on commit
+222f908, whose layouts are bit-identical. The records are in
+`runs/c5-t7-clean-signoff.rst`.
 
 ![Routed xeng_top, 393.1 x 261.4 um](doc/images/xeng_top_routed.png)
 
@@ -25,7 +28,8 @@ one row along the south edge. The routed partition is shown in
 ## Targets and results
 
 Figures come from the runs listed in `runs/runs.rst`, each with its commit;
-runs c5, t7 and f6 are of commit 222f908. The limits are the specification's
+runs c5, t7 and f6 are of commit 222f908, and runs c6, t8 and f7 of commit
+aa0d2c8 gave the same figures. The limits are the specification's
 (`signoff/*.limits.toml`). Paths through the accumulator macros and the
 corner-turn banks rest on typical-only timing views, and their power on the
 specification's 9 and 5 mW a macro, so those slacks and the power and IR
@@ -65,10 +69,12 @@ Closed:
   changes need a reason from a report, a review finding or a failing test;
 - line and branch coverage in CI at both levels;
 - both levels rebuilt from a clean checkout by `make signoff`, with SIGNOFF
-  PASS for each (runs c5 and t7) and the project's own checks passing (run
-  f6): flat timing in both modes, insertion, skew, PHY balance, tu_sync from
+  PASS for each (runs c6 and t8) and the project's own checks passing (run
+  f7): flat timing in both modes, insertion, skew, PHY balance, tu_sync from
   the chip's launch, scan shift through every chain, the reset check and the
-  SLVT share.
+  SLVT share;
+- hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist,
+  SPEF, SDC), gathered by `make handoff`.
 
 Open: nothing is pending in sign-off.
 
@@ -109,8 +115,8 @@ sign-off's early checks of both levels. It takes about ten minutes.
 
 `make signoff` rebuilds both levels from the sources to GDS, runs the sign-off
 command on each (the partition's beside the top's layout), and then the
-project's own checks (`make checks`); it took 45 minutes on 15 cores (run
-t7). Each layout stage reruns only when the contents of its inputs change.
+project's own checks (`make checks`), and gathers the hand-off views in
+`build/handoff/` (`make handoff`); it took 45 minutes on 15 cores (run t8). Each layout stage reruns only when the contents of its inputs change.
 `build/` is a link to a folder outside the checkout, made by hand.
 
 Required tools: the installed `signoff` command (sign-off),
