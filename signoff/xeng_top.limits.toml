@@ -42,3 +42,8 @@ input_ns = [0.0, 0.47]
 [[goal]]
 figure = "bench_throughput_msps"
 min = 106.0
+
+# Outline at RTL freeze: about 3:2, PHY centred north, partitions in one row
+[[goal]]
+figure = "die_area_um2"
+max = 102746.0
