@@ -8,7 +8,7 @@ KIT_LIB         := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: views
 
-# Macro and PHY views, generated and committed
+# PHY views, generated and committed
 views:
 	$(PYTHON) views/make_views.py
 
@@ -20,7 +20,7 @@ CORR_RESULTS  := $(CORR_BUILD)/results/asap7/xeng_corr/base
 CORR_NETLIST  := $(CORR_BUILD)/xeng_corr_synth.v
 CORR_STAGES   := $(CORR_BUILD)/xeng_corr_stages
 CORR_DEF      := $(CORR_BUILD)/xeng_corr_placed.def
-CORR_VIEWS    := $(CURDIR)/views/fakeregfile_128x64.lib
+CORR_VIEWS    := $(KIT_LIB)/fakeregfile_128x64.lib
 CORR_DESIGN   := $(wildcard designs/xeng_corr.json)
 CORR_SOURCES  := $(if $(CORR_DESIGN),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CORR_DESIGN)"))["files"]))'),$(wildcard rtl/*.sv))
 CORR_ABSTRACT := $(CORR_BUILD)/abstract

@@ -7,7 +7,7 @@ design  = "designs/xeng_corr.json"
 # Function
 [[macro]]
 name  = "fakeregfile_128x64"
-lib   = "views/fakeregfile_128x64.lib"
+lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
 model = ["sim/fakeregfile_128x64.sv"]
 
 [[macro]]
@@ -57,7 +57,7 @@ load_ff    = 4
 
 # Power
 # The specification takes 5 mW for each accumulator macro, whose Liberty view
-# gives 4.72 to 4.73 mW on the workload; the difference is added to each
+# gives 5.56 to 5.57 mW on the workload; the difference is taken off each
 # instance, so that the drop is judged at the specified macro power.
 [power]
-macro_mw.fakeregfile_128x64 = 0.3
+macro_mw.fakeregfile_128x64 = -0.56

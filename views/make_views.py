@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------------------
-# make_views.py: writes the accumulator macro and PHY views
+# make_views.py: writes the PHY views
 # ---------------------------------------------------------------------------
-"""Writes views/fakeregfile_128x64.lib, views/serdes_x4.lef and
-views/serdes_x4_{ss,tt,ff}.lib next to this script.
+"""Writes views/serdes_x4.lef and views/serdes_x4_{ss,tt,ff}.lib next to
+this script. The accumulator macro uses the kit's own Liberty view; only its
+simulation model is the project's (sim/), because the kit's model has other
+ports.
 
 Run it again after any change here and commit its outputs with it.
 """
@@ -191,53 +193,6 @@ def output_pin(name, arcs, width=None, extra=""):
 
 
 # ---------------------------------------------------------------------------
-# Accumulator macro: fakeregfile_128x64 (1R1W, read on rclk, write on wclk)
-# ---------------------------------------------------------------------------
-
-REGFILE = "fakeregfile_128x64"
-REGFILE_NOTE = ("Estimate, typical corner only: the kit ships no Liberty for this macro. "
-                "Figures follow the kit's fakeram views (clock to output 0.2 ns, setup and hold 0.05 ns).")
-
-
-def regfile_lib():
-    text = liberty_banner(f"{REGFILE}.lib", "accumulator macro timing, typical estimate")
-    text += f"""/*
- * An estimate, written by views/make_views.py; not characterised. The kit
- * ships no Liberty for {REGFILE}, and its model has other ports. Pins and
- * directions are those of the kit's LEF. Paths through this view are
- * estimates and carry the 10% derate of a typical-only view.
- */
-"""
-    text += library_head(REGFILE, "tt", REGFILE_NOTE)
-    text += bus_type("data_64", 64) + bus_type("address_7", 7)
-    text += f"""    cell({REGFILE}) {{
-        area : 280.896;
-        interface_timing : true;
-        cell_leakage_power : 32.0;
-        memory() {{
-            type : ram;
-            address_width : 7;
-            word_width : 64;
-        }}
-"""
-    # Read port on rclk
-    text += clock_pin("rclk", 0.025, 1.100)
-    text += input_pin("ren_in", "rclk", 0.050, 0.050, 0.005)
-    text += input_pin("raddr_in", "rclk", 0.050, 0.050, 0.005, "address_7")
-    text += output_pin("rdata_out", output_arc("rclk", 0.200), "data_64",
-                       "\n            memory_read() {\n                address : raddr_in;\n            }")
-
-    # Write port on wclk
-    text += clock_pin("wclk", 0.025, 1.100)
-    text += input_pin("wen_in", "wclk", 0.050, 0.050, 0.005)
-    text += input_pin("waddr_in", "wclk", 0.050, 0.050, 0.005, "address_7")
-    text += input_pin("wdata_in", "wclk", 0.050, 0.050, 0.005, "data_64",
-                      '\n            memory_write() {\n                address : waddr_in;\n                clocked_on : "wclk";\n            }')
-    text += input_pin("wmask_in", "wclk", 0.050, 0.050, 0.005, "data_64")
-    return text + "    }\n}\n"
-
-
-# ---------------------------------------------------------------------------
 # PHY black box: serdes_x4
 # ---------------------------------------------------------------------------
 
@@ -392,7 +347,6 @@ def phy_lib(corner):
 
 
 def main():
-    (HERE / f"{REGFILE}.lib").write_text(regfile_lib())
     (HERE / f"{PHY}.lef").write_text(phy_lef())
     for corner in CORNERS:
         (HERE / f"{PHY}_{corner}.lib").write_text(phy_lib(corner))
