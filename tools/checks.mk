@@ -18,3 +18,11 @@ simulate_gates = $(SIMULATOR) sim --top $(1) -nospecify --no-assert $(foreach fi
 # The checks' timing scripts run in the layout tool, in one session each.
 # $(call time_script,SCRIPT)
 time_script   = $(LAYOUT) $(1)
+
+# Power-grid solver
+# The layout tool's solver modelled the PHY's VDDA straps only between their
+# bumps (6 resistors, 0.47% at 60 mA) and missed the drop along them to the
+# PHY's middle. OpenROAD meshes the whole strap (222 resistors, 3.44% on the
+# same layout), so it solves the analog supply, from the DEF.
+# $(call ir_script,SCRIPT)
+ir_script     = openroad -no_splash -no_init -exit -threads $(THREADS) $(1)
