@@ -9,10 +9,10 @@ include tools/checks.mk
 CHECKS_BUILD := $(CURDIR)/build/checks
 
 .PHONY: checks checks-bad check-scan check-scan-top check-scan-bad check-reset check-reset-bad \
-        check-cells check-cells-bad check-flat check-flat-bad
+        check-cells check-cells-bad check-flat check-flat-bad check-vdda check-vdda-bad
 
-checks: check-scan check-scan-top check-reset check-cells check-flat
-checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad
+checks: check-scan check-scan-top check-reset check-cells check-flat check-vdda
+checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad check-vdda-bad
 
 # ---------------------------------------------------------------------------
 # Cell models
@@ -167,7 +167,7 @@ CHECK_FLAT_DATABASE ?= $(firstword $(wildcard $(foreach stage,5_route 4_cts 4_1_
 CHECK_FLAT_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                        $(firstword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))))) \
                        $(KIT_LIB)/fakeram_256x128.lib $(CURDIR)/views/serdes_x4_ss.lib \
-                       $(CURDIR)/views/fakeregfile_128x64.lib $(CORR_ABSTRACT)/xeng_corr_ss.lib
+                       $(KIT_LIB)/fakeregfile_128x64.lib $(CORR_ABSTRACT)/xeng_corr_ss.lib
 ifeq ($(CHECK_FLAT_SOURCE),estimate)
 CHECK_FLAT_TOP_NETLIST := $(CHECKS_BUILD)/flat/xeng_top_estimate.v
 CHECK_FLAT_TOP_SPEF    := $(CHECKS_BUILD)/flat/xeng_top_estimate.spef
@@ -199,13 +199,14 @@ flat_timing = \
         env FLOW_HOME=$(FLOW_HOME) FLAT_ROOT=$(CURDIR) FLAT_CORNER=$$corner FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
             $(if $(filter func,$(4)),$(flat_tu_sync_launch)) \
             FLAT_SDC=$(CURDIR)/constraints/xeng_top/$(4).sdc FLAT_CLOCK_CHECKS=$(if $(filter func,$(4)),1,0) \
+            FLAT_SCAN_EN=$(if $(filter shift,$(4)),1,0) \
             FLAT_TOP_NETLIST=$(1) FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) \
             FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CORR_RESULTS)/6_final.spef \
             FLAT_SETUP_CORNERS="ss ff" FLAT_HOLD_CORNERS="ss ff" FLAT_CLOCK_CORNERS=ss \
             FLAT_INSERTION_PS=595 FLAT_SKEW_PS=100 FLAT_LEAD_MIN_PS=140 FLAT_LEAD_MAX_PS=340 \
             $(call time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$(4)_$$corner.log 2>&1 || \
             failed="$$failed $$corner/$(4)"; \
-        grep -h "^flat timing\|^tu_sync\|^setup\|^hold\|^tns\|^  [tu]\|^clk sinks\|^insertion\|^earliest\|^skew\|^phy\|^FAIL\|^Error" \
+        grep -h "^flat timing\|^tu_sync\|^scan_en\|^setup\|^hold\|^tns\|^  [tu]\|^clk sinks\|^insertion\|^earliest\|^skew\|^phy\|^FAIL\|^Error" \
             $(2)_$(4)_$$corner.log; \
     done
 
@@ -237,3 +238,26 @@ top_estimate = test -n "$(CHECK_FLAT_DATABASE)" || { echo "flat timing: the top 
         ESTIMATE_SPEF=$(CHECK_FLAT_TOP_SPEF) ESTIMATE_NETLIST=$(CHECK_FLAT_TOP_NETLIST) \
         $(call time_script,$(CURDIR)/checks/top_estimate.tcl) > $(CHECKS_BUILD)/flat/estimate.log 2>&1 || \
         { tail $(CHECKS_BUILD)/flat/estimate.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# PHY analog supply drop
+# ---------------------------------------------------------------------------
+# The specification's 60 mA on VDDA, drawn by the PHY alone and fed at its
+# four bumps, must drop at most 2% of 0.7 V in the routed top. Sign-off
+# solves VDDA at the PHY view's own power, which is far below it.
+# check-vdda-bad draws four times the current, and must fail.
+CHECK_VDDA_DEF ?= $(TOP_FLOW_RESULTS)/6_final.def
+
+vdda_drop = mkdir -p $(CHECKS_BUILD)/vdda && \
+    env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VDDA_LEFS="$(TOP_FLOW_LEFS)" VDDA_DEF=$(CHECK_VDDA_DEF) \
+        VDDA_INSTANCE=u_phy VDDA_CURRENT_MA=$(1) VDDA_LIMIT_PCT=2.0 VDDA_OUT=$(CHECKS_BUILD)/vdda \
+        $(call ir_script,$(CURDIR)/checks/vdda_drop.tcl) > $(CHECKS_BUILD)/vdda/$(2).log 2>&1; \
+    status=$$?; grep -h "^bump\|^vdda\|^sheet\|resistors\|^FAIL\|Error" $(CHECKS_BUILD)/vdda/$(2).log; exit $$status
+
+check-vdda:
+	$(call vdda_drop,60,vdda_drop)
+
+check-vdda-bad:
+	! ( $(call vdda_drop,240,vdda_drop_bad) )
+	grep -q "^vdda drop: FAIL" $(CHECKS_BUILD)/vdda/vdda_drop_bad.log
+	@echo "vdda drop: four times the current fails, as it must"

@@ -34,7 +34,7 @@ foreach vt {RVT LVT SLVT} {
 
 # The banks and the accumulator macros have a typical view only.
 read_liberty $kit/fakeram_256x128.lib
-read_liberty $::env(FLAT_ROOT)/views/fakeregfile_128x64.lib
+read_liberty $kit/fakeregfile_128x64.lib
 read_liberty $::env(FLAT_ROOT)/views/serdes_x4_$corner.lib
 
 # ---------------------------------------------------------------------------
@@ -91,6 +91,30 @@ foreach {kind delay} {setup max hold min} {
     puts [format "tu_sync %-5s %7.1f ps  launch %s" $kind [get_property [lindex $paths 0] slack] \
         [expr {[info exists ::env(TU_SYNC_LAUNCH_PS)] ? "at $::env(TU_SYNC_LAUNCH_PS) ps" : "at the mean arrival"}]]
 }
+
+# scan_en alone, in shift mode (FLAT_SCAN_EN = 1), where it is free and
+# reaches every scan flop and clock gate of both levels; already inside the
+# figures above
+if {$::env(FLAT_SCAN_EN)} {
+    foreach {kind delay} {setup max hold min} {
+        # Worst over every path group, clock-gating checks included
+        set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+            fault "scan_en has no $kind path at $corner"
+            continue
+        }
+        set path [lindex $paths 0]
+        foreach other $paths {
+            if {[get_property $other slack] < [get_property $path slack]} {
+                set path $other
+            }
+        }
+        puts [format "scan_en %-5s %7.1f ps  to %s" $kind [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    report_checks -from [get_ports scan_en] -path_delay min_max -digits 1
+}
+
 report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 -digits 1
 

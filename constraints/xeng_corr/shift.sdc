@@ -6,9 +6,9 @@
 create_clock -name clk -period 10000 [get_ports clk]
 
 # Mode
-# Shift mode holds scan_en and scan_mode high for the whole pattern, so
-# only the chains are timed into the scan flops.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan_mode high. scan_en stays free, with the budget of the
+# chain inputs, so that its tree to every scan flop and clock gate is timed
+# at the shift period for the change between shift and capture.
 set_case_analysis 1 [get_ports scan_mode]
 
 source [file join [file dirname [file normalize [info script]]] partition.sdc]

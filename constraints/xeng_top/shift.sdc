@@ -7,10 +7,10 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # Mode
-# Shift mode holds scan_en and scan_mode high for the whole pattern, so only
-# the chains are timed into the scan flops and the resets bypass their
-# synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds scan_mode high, so the resets bypass their synchronizers.
+# scan_en stays free, with the tester's budget of the chain inputs, so that
+# its tree into both levels is timed at the shift period for the change
+# between shift and capture.
 set_case_analysis 1 [get_ports scan_mode]
 
 # The tester drives tu_sync like its other pins at the shift rate.

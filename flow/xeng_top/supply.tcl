@@ -124,13 +124,16 @@ foreach net_name {VDD VSS} {
     set phase [expr {$bump_row / 2}]
 }
 
-# PHY analog supply: two bumps on each VDDA strap, a quarter of the PHY's
-# height from its ends
+# PHY analog supply: two bumps on each VDDA strap, one bump row apart and
+# centred on the PHY. The PHY's 60 mA is drawn at its middle, so the strap
+# from the pads to there carries it all; with the pads a quarter of the
+# height from the ends the drop was 3.4%, over the 2% of the specification.
 set bterm [supply_bterm $vdda]
 foreach swire [$vdda getSWires] {
     foreach strap [$swire getWires] {
-        foreach fraction {0.25 0.75} {
-            add_bump $bterm $strap [expr {round([$strap yMin] + $fraction * [$strap getDY])}] $bump_pad $m9
+        set middle [expr {([$strap yMin] + [$strap yMax]) / 2}]
+        foreach offset [list [expr {-$bump_row / 2}] [expr {$bump_row / 2}]] {
+            add_bump $bterm $strap [expr {$middle + $offset}] $bump_pad $m9
         }
     }
 }
