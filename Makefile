@@ -13,8 +13,10 @@ all: ci
 # Content stamps. A stage depends on the stamp of its own sources, scripts
 # and settings, which is rewritten only when their bytes or their list
 # change, so that a file touched or generated again with the same contents
-# reruns nothing. $(call content,NAME,FILES) defines the stamp's rule and
-# gives its path. A missing file fails the stamp.
+# reruns nothing. Paths inside the checkout are hashed relative to it, so a
+# copy of the checkout and its build reruns nothing either. $(call
+# content,NAME,FILES) defines the stamp's rule and gives its path. A missing
+# file fails the stamp.
 STAMPS := $(CURDIR)/$(BUILD)/stamps
 
 .PHONY: FORCE
@@ -23,7 +25,7 @@ FORCE:
 define content_rule
 $(STAMPS)/$(1).sha256: FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@cd $(CURDIR) && sha256sum $(patsubst $(CURDIR)/%,%,$(2)) > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "content: $(1) changed"; fi
 endef
 content = $(eval $(call content_rule,$(1),$(2)))$(STAMPS)/$(1).sha256
