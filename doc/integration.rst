@@ -9,78 +9,198 @@ Kasai-XENG integration notes
 1 Design
 ========
 
-``xeng_top`` is a hard block of 393.12 x 261.36 um. It contains four placed
-instances of the hardened partition ``xeng_corr`` (``u_corr0`` to
-``u_corr3``), eight corner-turn banks and the SerDes PHY ``serdes_x4``
-(``u_phy``) as a black box centred on its north edge. All signal ports are on
-the west edge, on M4, and their function is specified in *Kasai-XENG
-interface*, Section 3. Budgets, floorplan and power plan are in *Kasai-XENG
-specification*.
+``xeng_top`` is a hard block of 393.12 x 261.36 um in ASAP7, clocked at
+941 ps. It contains four placed instances of the hardened partition
+``xeng_corr`` (``u_corr0`` to ``u_corr3``) in a row along the south edge,
+eight corner-turn banks along the north edge and the SerDes PHY
+``serdes_x4`` (``u_phy``), a black box centred on the north edge. Every signal
+port is on the west edge, and its function is specified in *Kasai-XENG
+interface*, Section 3. Budgets, floorplan and power plan are derived in
+*Kasai-XENG specification*.
 
-The design is signed off. One ``make signoff`` on a clean checkout of commit
-222f908 synthesized and laid out both levels and ended in SIGNOFF PASS for
-the partition (run c5) and for the top, with its GDS merged with the four
-partitions and DRC included (run t7). The project's own checks passed on the
-same layouts (run f6). That checkout held no copy of the locked limits, so
-the lock check did not apply there. A second clean run on commit aa0d2c8,
-which added the top's timing views, rebuilt bit-identical layouts and passed
-every check again, lock and recorded figures included (runs c6, t8, f7).
-Every figure below names the run that made it.
+These notes give the figures of commit aa0d2c8. One ``make signoff`` on a
+clean checkout of that commit synthesized and laid out both levels and ended
+in SIGNOFF PASS for the partition (run c6) and for the top, with DRC, LVS and
+the lock check included (run t8). The project's own checks passed on the same
+layouts (run f7). These layouts are bit-identical to those of runs c5 and t7
+on commit 222f908. Every figure below names the run that made it.
 
 2 Hand-off views
 ================
 
 The hand-off holds the views listed in the following table, with the state of
-each. The views of both levels come from the layouts of commit 222f908,
-rebuilt bit-identical at commit aa0d2c8 (runs c6 and t8), on the RTL frozen at
-commit 4663cf2.
+each. ``make handoff`` gathers the views of both levels in one folder with a
+manifest of their checksums, 24 files in all (run t8).
 
 ==================== ================================== ============== ====================
 View                 Contents                           Corners, modes State
 ==================== ================================== ============== ====================
 top GDS              ``xeng_top`` with the four                        built, DRC and LVS
-                     partition instances and the                       pass (run t7)
+                     partition instances and the                       pass (run t8)
                      banks, without the PHY layout
-top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     built (run t8,
-                     each corner written in a session                  ``make handoff``)
+top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     built (run t8)
+                     each corner written in a session
                      of its own
 partition GDS        ``xeng_corr``, routed                             built, DRC and LVS
-                                                                       pass (run c5)
-partition abstract   ``xeng_corr`` LEF and Liberty,     SS, TT, FF     built (run c5)
+                                                                       pass (run c6)
+partition abstract   ``xeng_corr`` LEF and Liberty,     SS, TT, FF     built (run c6)
                      one set for all four placements,
                      each corner written in a session
                      of its own
-PHY views            ``serdes_x4`` LEF, Liberty and     SS, TT, FF     written
-                     behavioural model, written from
+PHY views            ``serdes_x4`` LEF, Liberty and     SS, TT, FF     written, kept in
+                     behavioural model, written from                   ``views/``
                      the PHY's data sheet
-netlists             final netlists of ``xeng_top``                    built (runs c5 and
-                     and ``xeng_corr``                                 t7)
-SPEF                 one per level, extracted from the                 built (runs c5 and
-                     final layout                                      t7)
-SDC                  one per level and mode             ``func``,      both levels
-                                                        ``shift``
+netlists             final netlists of ``xeng_top``                    built (runs c6 and
+                     and ``xeng_corr``                                 t8)
+SPEF                 one per level, extracted from the                 built (runs c6 and
+                     final layout                                      t8)
+SDC                  the constraints of each level      ``func``,      source files, not
+                                                        ``shift``      standalone
 ==================== ================================== ============== ====================
 
-``make handoff`` gathers these views of both levels in one folder with a
-manifest of their checksums, and ``make signoff`` ends with it. The timing
-views are written from the functional constraints without the input driver,
-because the timing model would count its delay into every input arc. The
-timing model leaves out path exceptions with ``-through`` or ``-to``, so the
-top's model times the constrained crossings and the scan inputs more tightly
-than the block does.
+The SDC in the hand-off are the project's own constraint files. They read one
+another and a helper script of the sign-off tool for the mean clock arrival,
+so they do not stand alone. The hand-off SDC is to be written by the timer per
+level, mode and corner, standing alone.
+
+The timing views are written from the functional constraints without the
+input driver, because the timing model would count its delay into every input
+arc. The timing model leaves out path exceptions with ``-through`` or ``-to``,
+so the top's model times the constrained crossings and the scan inputs more
+tightly than the block does.
 
 Flat timing reads both netlists, links the top, and reads the top's SPEF and
 each partition's SPEF under its instance path. The partition Liberty models
 only the paths at its ports, and flat timing is the reference for the paths
-between the levels. The project's flat timing check on these views meets
-setup and hold at SS and FF in both modes. Its worst slacks over the whole
-flat design are +29.6 ps for setup at SS and +4.0 ps for hold at FF in
-``func``, and +4,256.1 ps and +4.0 ps in ``shift`` (run f6). The
-figures by mode and corner are given in *Kasai-XENG specification*, Section
-7.3. Paths through the accumulator macros and the corner-turn banks rest on
-typical-only timing views, so their slacks are estimates.
+between the levels. The worst slacks over the whole flat design are given in
+the following table.
 
-3 Clock
+====== ====== ============ ========= ======
+Mode   Corner Setup        Hold      Run
+====== ====== ============ ========= ======
+func   SS     +29.6 ps     +13.7 ps  f7
+func   TT     +233.6 ps    +10.8 ps  f7
+func   FF     +268.7 ps    +4.0 ps   f7
+shift  SS     +4,256.1 ps  +13.7 ps  f7
+shift  FF     +4,900.2 ps  +4.0 ps   f7
+====== ====== ============ ========= ======
+
+Paths through the accumulator macros and the corner-turn banks rest on
+typical-only timing views with a 10% derate, so their slacks are estimates.
+These runs took the accumulator macro from the project's own estimated view,
+with 200 ps from clock to output. That view is being replaced by the kit's own
+Liberty view, which gives 218 ps at the typical corner only and keeps the 10%
+derate. The slacks on the kit's view have not been measured yet.
+
+3 Pins
+======
+
+3.1 Top
+-------
+
+The top's pins are given by edge and layer in the following table, from the
+final DEF and the abstract LEF.
+
+============ ===== ===== ============================================= ======
+Edge         Layer Pins  Contents                                      Run
+============ ===== ===== ============================================= ======
+west         M4    128   every signal port (Section 3.2)               t8
+north        none  0     ``u_phy`` stands 1.08 um inside the edge      t8
+south        none  0                                                   t8
+east         none  0                                                   t8
+over the die M9    312   154 ``VDD``, 154 ``VSS`` and 4 ``VDDA`` bump  t8
+                         pins (Section 5.1)
+============ ===== ===== ============================================= ======
+
+The PHY's serial lanes leave through the PHY's own layout, which the chip
+provides, and have no pin in the top's views.
+
+3.2 West edge
+-------------
+
+The signal pins stand in three groups along the west edge, each beside the
+logic that it serves. The groups are given in the following table, with pin
+centres counted from the die's lower left corner. Within a group the ports
+follow the order listed from south to north, bit 0 first. Each pin is an M4
+shape on a track, 0.096 um deep and 0.024 um wide.
+
+====== ======================================= ==== ================= ============ ======
+Group  Ports, south to north                   Pins y (um)            Pitch (um)   Run
+====== ======================================= ==== ================= ============ ======
+scan   ``scan_in[0]`` to ``scan_in[19]``, then 40   10.620 to 128.748 3.02 to 3.07 t8
+       ``scan_out[0]`` to ``scan_out[19]``
+core   ``rst_n``, ``tu_sync``, ``clk``,        5    145.260 to        6.00 to 6.05 t8
+       ``scan_en``, ``scan_mode``                   169.308
+APB    ``pclk``, ``presetn``, then the         83   178.764 to        0.96 to 1.01 t8
+       ``apb_*`` ports in name order                257.820
+====== ======================================= ==== ================= ============ ======
+
+The scan group lies beside the partition row. The core group lies in the
+crossing between the partitions and the banks, with ``clk`` at y 157.260 um,
+where the clock trunk starts east. The APB group lies beside the register
+block west of the banks.
+
+3.3 Partition
+-------------
+
+The partition is placed only inside the top, four times in R0. Its pins are
+given in the following table.
+
+============ ===== ===== ============================================= ======
+Edge         Layer Pins  Contents                                      Run
+============ ===== ===== ============================================= ======
+north        M5    112   every signal port, x 1.164 to 55.308 um       c6
+over the die M6    50    25 ``VDD`` and 25 ``VSS`` straps, east to     c6
+                         west across the partition, joined by the
+                         top's M7 straps
+============ ===== ===== ============================================= ======
+
+4 Blockages and routing layers
+==============================
+
+The PHY keep-out and the blockages of the top are given in the following
+table. The floorplan check of the routed top measured each of them.
+
+======================== ============================ ========= ============================ ======
+Item                     Extent (um)                  Layers    Measured                     Run
+======================== ============================ ========= ============================ ======
+PHY keep-out             10 west, east and south of   placement no instance inside, nearest  t8
+                         ``u_phy``, x 166.544 to                at 10.00 um
+                         226.544, y 160.280 to the
+                         north edge
+PHY signal obstruction   ``u_phy`` above its pin      M1 to M7  no net over the PHY, no      t8
+                         strip, x 176.544 to 216.544,           layer left open
+                         y 170.572 to 260.280
+signal routing           whole die                    M2 to M7  no net above M7              t8
+supply mesh              whole die                    M1 to M9  M8 and M9 carry supplies     t8
+                                                                only
+======================== ============================ ========= ============================ ======
+
+No top-level signal crosses the PHY, so every east-west signal passes through
+the crossing between the PHY and the partitions, 32.04 um tall (run t8). Over
+the partitions the top routes on M7 alone, because the partition's abstract
+obstructs M1 to M6. M1 holds cell pins and the supply rails only. The signal
+wiring of each layer is given in the following table.
+
+====== ================== ===================
+Layer  Top (run t8)       Partition (run c6)
+====== ================== ===================
+M2     56,292 um          10,747 um
+M3     73,339 um          24,192 um
+M4     107,483 um         12,756 um
+M5     65,701 um          22,260 um
+M6     97,872 um          2,399 um
+M7     10,273 um          none
+total  410,959 um         72,354 um
+====== ================== ===================
+
+The top's abstract LEF obstructs the whole die, 393.12 x 261.36 um, on M1 to
+M9 and on the threshold-voltage layers (run t8). The chip therefore routes
+nothing over the block and connects to it only at its pins. The supply pins
+lie inside the M9 obstruction, so each is reached from the bump layer above
+M9.
+
+5 Clock
 =======
 
 The chip balances every block to 595 ps of insertion delay at SS. Inside the
@@ -99,7 +219,7 @@ the window of 140 to 340 ps (run f6). This balance is internal to the top and
 needs nothing from the chip. ``pclk`` is a separate 100 MHz clock,
 asynchronous to ``clk``. In ``shift`` both clocks run at 10 ns.
 
-4 Supplies and bumps
+6 Supplies and bumps
 ====================
 
 The supplies are listed in the following table.
@@ -127,7 +247,7 @@ for an accumulator macro, where their Liberty views give 3.0 and 4.72 mW
 power is the specified figure, not a measurement, so the power and the drop
 are estimates.
 
-5 Port timing
+7 Port timing
 =============
 
 The APB ports take 4.5 ns of input and output delay against ``pclk``.
@@ -147,7 +267,7 @@ synchronizers, within one period of the clock that it resets. The scan ports
 are timed in ``shift`` at 4.5 ns against the chain's clock, and in ``func``
 for hold only.
 
-6 Scan
+8 Scan
 ======
 
 The top has 20 scan inputs and 20 scan outputs. Chains 0 to 15 pass through
@@ -162,7 +282,7 @@ pattern through all 20 chains of the routed top (run f6). In the shift mode
 act directly and must be held high while shifting. The hand-off holds no test
 patterns.
 
-7 What the chip provides
+9 What the chip provides
 ========================
 
 The chip must provide the following:
@@ -173,7 +293,7 @@ The chip must provide the following:
 * An APB requester that meets the 4.5 ns budgets.
 * ``rst_n`` and ``presetn``, which may be asserted at any time and are
   synchronized inside the top.
-* Core ``VDD`` and ``VSS`` bumps on the grid of Section 4, and a separate
+* Core ``VDD`` and ``VSS`` bumps on the grid of Section 6, and a separate
   0.7 V ``VDDA`` supply of at least 60 mA on its four bumps.
 * The PHY's layout, its serial lanes and their package connections, which are
   not part of these views.
