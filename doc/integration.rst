@@ -200,7 +200,109 @@ nothing over the block and connects to it only at its pins. The supply pins
 lie inside the M9 obstruction, so each is reached from the bump layer above
 M9.
 
-5 Clock
+5 Supplies and power
+====================
+
+5.1 Supply pins and bumps
+-------------------------
+
+The top has three supplies, given in the following table. Every supply pin is
+an M9 pad shape 20 um long on a strap of the top's mesh, and the chip places
+one bump on each. Coordinates are pad centres from the die's lower left
+corner.
+
+====== ======= ===== ========== ========================================== ======
+Net    Voltage Pins  Pad (um)   Place (um)                                 Run
+====== ======= ===== ========== ========================================== ======
+VDD    0.7 V   154   1.6 x 20   20 M9 straps at x 7.744 + 19.2 k, rows     t8
+                                every 28.8 from y 15.48
+VSS    0.7 V   154   1.6 x 20   20 M9 straps at x 20.544 + 19.2 k, rows    t8
+                                every 28.8 from y 29.88
+VDDA   0.7 V   4     3.2 x 20   the PHY's two ``VDDA`` columns, x 186.944  t8
+                                and 206.144, at y 192.78 and 237.78
+====== ======= ===== ========== ========================================== ======
+
+The four straps that run into the PHY's own ``VDD`` and ``VSS`` columns, at
+x 180.544 and 199.744 um for ``VDD`` and 193.344 and 212.544 um for ``VSS``,
+end at the PHY's south edge and hold five bumps each, so no core bump stands
+over the PHY. ``VDDA`` is the PHY's analog supply. It has no wire but its
+straps over the PHY's own columns and is never joined to ``VDD``.
+
+The bump grid and the upper mesh are given in the following table, as the
+grid scripts build them (run t8).
+
+=============================== ===============================================
+Item                            Value
+=============================== ===============================================
+M9 straps, each net             1.6 um wide, 19.2 um apart, in the phase of
+                                the PHY's own columns
+``VSS`` straps from ``VDD``     12.8 um east
+bumps along a strap             every 28.8 um
+``VSS`` rows from ``VDD`` rows  14.4 um north
+area served by one bump         553 um² (19.2 x 28.8 um)
+M8 straps, each net             1.6 um wide, every 9.6 um, no pins
+``VDDA`` bumps                  two on each ``VDDA`` column, a quarter of the
+                                PHY's height from its ends
+=============================== ===============================================
+
+The drop budgets end at the bumps, and the package and board are outside them.
+The bump grid is derived in *Kasai-XENG specification*, Section 9.3.
+
+5.2 Power and IR drop
+---------------------
+
+Sign-off's power check runs the workload (``test=workload``) in ``func`` at TT.
+It takes each macro at its specified power, 9 mW for a bank and 5 mW for an
+accumulator macro, where their Liberty views give 3.0 and 4.72 mW, and counts
+each partition at the power of its own run (*Kasai-XENG specification*,
+Section 9.2). The power by group is given in the following table.
+
+============================= =============== ===================
+Group                         Top (run t8)    Partition (run c6)
+============================= =============== ===================
+clock network                 1.31 mW         1.64 mW
+sequential cells              1.64 mW         3.84 mW
+combinational cells           2.12 mW         2.53 mW
+partitions                    192.72 mW
+corner-turn banks             71.99 mW
+PHY                           0.05 mW
+accumulator macros                            40.17 mW
+total                         269.83 mW       48.18 mW
+============================= =============== ===================
+
+The partitions are four times 48.18 mW, the banks eight times 9.0 mW and the
+accumulator macros eight times 5.02 mW. The PHY's Liberty view gives only the
+internal power of its digital pins, and sign-off draws that figure from each of
+the PHY's supplies.
+
+Sign-off solves each supply net statically, fed with ideal supplies at its M9
+pin shapes in the top and at its 25 M6 pin shapes in the partition. The worst
+static drop is given in the following table.
+
+================== ====== ================== ==================================== ======
+Net and level      Share  Measured           Worst node                           Run
+================== ====== ================== ==================================== ======
+``VDD``, top       2%     1.14%, 7.95 mV     ``u_corr1`` (162.909, 67.857)        t8
+``VSS``, top       2%     1.19%, 8.32 mV     ``u_corr2`` (230.253, 67.473)        t8
+``VDDA``           2%     0.004%, 0.027 mV   ``u_phy`` (196.544, 215.28)          t8
+``VDD``, partition 1%     0.65%, 4.56 mV     accumulator macro of slice 5         c6
+``VSS``, partition 1%     0.46%, 3.21 mV     accumulator macro of slice 5         c6
+================== ====== ================== ==================================== ======
+
+The drops of the two levels add, to 1.79% on ``VDD`` and 1.65% on ``VSS``
+against the 3% of each core rail (runs c6 and t8). The macro power is the specified figure,
+not a measurement, so the power and the drop are estimates.
+
+The ``VDDA`` figure was solved with the PHY at the 47.1 uW of its Liberty view,
+about 67 uA, and not at the 60 mA of the specification (run t8). It gives
+about 0.4 ohm from the four bumps to the node where the solver draws the
+PHY's current, at the PHY's centre. Scaled to 60 mA, the same grid would drop
+about 24 mV (3.4%), over the 2% share and over the 0.23 ohm of the
+specification. This scaled figure is an estimate, and the real drop depends on
+where along its columns the PHY draws its current. The ``VDDA`` drop at 60 mA
+is therefore not shown to meet its share.
+
+6 Clock
 =======
 
 The chip balances every block to 595 ps of insertion delay at SS. Inside the
@@ -218,34 +320,6 @@ registers facing it at SS, because the PHY adds a fixed 240 ps internally
 the window of 140 to 340 ps (run f6). This balance is internal to the top and
 needs nothing from the chip. ``pclk`` is a separate 100 MHz clock,
 asynchronous to ``clk``. In ``shift`` both clocks run at 10 ns.
-
-6 Supplies and bumps
-====================
-
-The supplies are listed in the following table.
-
-========= ======= ================================== =====================
-Net       Voltage Bumps                              Static drop on die
-========= ======= ================================== =====================
-VDD, VSS  0.7 V   154 of each on M9, on every strap  2% in the top, 1% in
-                  of the rail (19.2 um apart) and    each partition
-                  every 28.8 um along it, 20 um pads
-VDDA      0.7 V   four of its own, over the PHY      2% at 60 mA
-========= ======= ================================== =====================
-
-The ``VSS`` rows are offset from the ``VDD`` rows by 14.4 um. ``VDDA`` is the
-PHY's analog supply and is never joined to ``VDD``. The drop budgets end at
-the bumps, and the package and board are outside them. The bump grid is
-derived in *Kasai-XENG specification*, Section 9.3.
-
-Sign-off takes each macro at its specified power, 9 mW for a bank and 5 mW
-for an accumulator macro, where their Liberty views give 3.0 and 4.72 mW
-(*Kasai-XENG specification*, Section 9.2). At the workload's power of
-269.8 mW for the whole top, the static drop in the top is 1.14% on ``VDD``,
-1.19% on ``VSS`` and 0.004% on ``VDDA`` (run t7). In the partition, at
-48.18 mW, it is 0.65% on ``VDD`` and 0.46% on ``VSS`` (run c5). The macro
-power is the specified figure, not a measurement, so the power and the drop
-are estimates.
 
 7 Port timing
 =============
@@ -293,7 +367,7 @@ The chip must provide the following:
 * An APB requester that meets the 4.5 ns budgets.
 * ``rst_n`` and ``presetn``, which may be asserted at any time and are
   synchronized inside the top.
-* Core ``VDD`` and ``VSS`` bumps on the grid of Section 6, and a separate
+* Core ``VDD`` and ``VSS`` bumps on the grid of Section 5.1, and a separate
   0.7 V ``VDDA`` supply of at least 60 mA on its four bumps.
 * The PHY's layout, its serial lanes and their package connections, which are
   not part of these views.
