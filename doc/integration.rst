@@ -302,44 +302,185 @@ specification. This scaled figure is an estimate, and the real drop depends on
 where along its columns the PHY draws its current. The ``VDDA`` drop at 60 mA
 is therefore not shown to meet its share.
 
-6 Clock
-=======
+6 Clocks
+========
+
+6.1 Insertion delay and skew
+----------------------------
 
 The chip balances every block to 595 ps of insertion delay at SS. Inside the
-top every register and macro clock pin is reached within 595 ps of the ``clk``
-port, counted flat through the partitions, with at most 100 ps of skew. The
-partition's own tree takes 130 to 178 ps at SS and 80 to 108 ps at FF from its
-clock pin (run c2). The flat insertion is 549.9 ps at SS, 397.8 ps at TT and
-313.3 ps at FF, with at most 69.8 ps of skew (run f6). The chip can add the
-45.1 ps left at SS ahead of the ``clk`` port.
+top every register and macro clock pin is reached from the ``clk`` port within
+that figure, counted flat through the partitions, with at most 100 ps of skew
+(*Kasai-XENG specification*, Section 6.1). The flat timing check measures both
+over the 13,580 clock sinks of the routed design, with the derates of the
+mode. Its figures are given in the following table.
 
-The PHY's clock pin is tapped early inside the top, about 300 ps ahead of the
-registers facing it at SS, because the PHY adds a fixed 240 ps internally
-(*Kasai-XENG specification*, Section 6.2). The measured lead is 293.6 to
-304.3 ps at SS, 221.4 to 230.9 ps at TT and 181.2 to 189.4 ps at FF, inside
-the window of 140 to 340 ps (run f6). This balance is internal to the top and
-needs nothing from the chip. ``pclk`` is a separate 100 MHz clock,
-asynchronous to ``clk``. In ``shift`` both clocks run at 10 ns.
+====== ========= ========== ========= ================ ======
+Corner Earliest  Latest     Skew      595 ps less the  Run
+                                      latest
+====== ========= ========== ========= ================ ======
+SS     480.1 ps  549.9 ps   69.8 ps   45.1 ps          f7
+TT     348.1 ps  397.8 ps   49.7 ps   197.2 ps         f7
+FF     267.8 ps  313.3 ps   45.5 ps   281.7 ps         f7
+====== ========= ========== ========= ================ ======
 
-7 Port timing
-=============
+The limits of 595 ps and 100 ps apply at SS, where the chip can add up to
+45.1 ps ahead of the ``clk`` port. The TT and FF rows serve the chip's
+balancing at those corners, where its own tree is faster too. The latest sink
+is a dump register of ``u_corr1`` at every corner. The partition's own tree
+takes 130 to 178 ps at SS and 80 to 108 ps at FF from its clock pin (run c2).
 
-The APB ports take 4.5 ns of input and output delay against ``pclk``.
-``tu_sync`` must be launched by a ``clk`` register on the chip's balanced tree,
-at 595 ps at SS, and must reach the port between 0 and 470 ps after that
-launch edge. The top's constraints count the budget from the top's own mean
-clock arrival, and the project's flat timing check times it from the chip's
-595 ps at SS and from 282 ps at FF (*Kasai-XENG specification*, Section 7.2).
-It gives setup and hold slacks of +54.4 ps and +260.2 ps at SS and +313.0 ps
-and +50.1 ps at FF (run f6). The FF launch assumes that the chip's tree
-scales between corners like the top's, and a chip tree that is relatively
-faster at FF is not covered. A launch from an unbalanced point of the tree
-breaks this budget.
+The port budgets count from the mean clock arrival at the registers of their
+level. Sign-off measured that arrival at each corner, as given in the
+following table.
 
-``rst_n`` and ``presetn`` are asynchronous. Each is timed only to its reset
-synchronizers, within one period of the clock that it resets. The scan ports
-are timed in ``shift`` at 4.5 ns against the chain's clock, and in ``func``
-for hold only.
+============ ======== ========= ========= ========= ======
+Level        Clock    SS        TT        FF        Run
+============ ======== ========= ========= ========= ======
+top          ``clk``  471.8 ps  350.0 ps  283.0 ps  t8
+top          ``pclk`` 39.4 ps   28.5 ps   23.1 ps   t8
+partition    ``clk``  178.7 ps  129.7 ps  102.5 ps  c6
+============ ======== ========= ========= ========= ======
+
+``pclk`` is a separate 100 MHz clock, asynchronous to ``clk``, and needs no
+balancing beyond its APB budgets. In ``shift`` both clocks run at 10 ns.
+
+6.2 PHY clock-pin lead
+----------------------
+
+The PHY adds a fixed 240 ps after its clock pin, and its internal clock must
+land within 100 ps of the registers facing it. The lead of those registers
+over the PHY's clock pin must therefore lie between 140 and 340 ps at every
+corner (*Kasai-XENG specification*, Section 6.2). The PHY's clock pin is
+tapped early from the top's trunk for this purpose. The flat timing check
+measures the lead of the 132 registers facing the PHY, as given in the
+following table.
+
+====== ============= ================= ============== ================== ======
+Corner PHY clock pin Lead              Window         Margin             Run
+====== ============= ================= ============== ================== ======
+SS     203.1 ps      293.6 to 304.3 ps 140 to 340 ps  35.7 ps to the top f7
+TT     146.4 ps      221.4 to 230.9 ps 140 to 340 ps  81.4 ps to the     f7
+                                                      bottom
+FF     116.1 ps      181.2 to 189.4 ps 140 to 340 ps  41.2 ps to the     f7
+                                                      bottom
+====== ============= ================= ============== ================== ======
+
+This balance is internal to the top and needs nothing from the chip. No step
+of the flow aims at the lead, so the margin is what the built tree gives, and
+the check must pass again after every rebuild of the top's tree.
+
+7 Port budgets
+==============
+
+7.1 Top
+-------
+
+An input delay is the time taken outside the top after the launching edge, and
+an output delay the time needed outside before the capturing edge. Both count
+from the mean clock arrival at the top's registers (Section 6.1). Each input
+is driven by a ``BUFx4_ASAP7_75t_R`` and each output loads 10 fF. The budgets
+of the top's ports are given in the following table, as sign-off checked them
+(run t8).
+
+================================== ====== ========== ============ =========
+Ports                              Mode   Clock      Max          Min
+================================== ====== ========== ============ =========
+``apb_psel``, ``apb_penable``,     func   ``pclk``   4.5 ns       0
+``apb_pwrite``, ``apb_paddr``,
+``apb_pwdata`` (in)
+``apb_prdata``, ``apb_pready``,    func   ``pclk``   4.5 ns       0
+``apb_pslverr`` (out)
+``tu_sync``                        func   ``clk``    470 ps       0
+``tu_sync``                        shift  ``clk``    4.5 ns       0
+``scan_in[18:0]``,                 shift  ``clk``    4.5 ns       0
+``scan_out[18:0]``
+``scan_in[19]``, ``scan_out[19]``  shift  ``pclk``   4.5 ns       0
+``scan_in``, ``scan_out``          func   chain's    not timed    0
+                                          clock
+``scan_en``, ``scan_mode``         both   static     held         held
+``rst_n``                          both   none       941 ps       not timed
+``presetn``                        both   none       10 ns        not timed
+================================== ====== ========== ============ =========
+
+The APB paths have 5.5 ns inside the top. The scan budgets are 45% of the
+chain's clock period, the same share as the APB port takes. In ``func`` the
+scan ports have false paths for setup only, because with ``scan_en`` at 0 no
+scan flop takes its chain input, and their hold is kept. ``scan_en`` and
+``scan_mode`` are held by case analysis in each mode, so sign-off does not
+time them. ``scan_en`` is to be timed in ``shift`` at 10 ns. ``rst_n`` and
+``presetn`` are bounded to one period of the clock that they reset, up to
+their reset synchronizers, with no hold or removal check (Section 8).
+
+The worst slacks at the top's ports in sign-off are given in the following
+table.
+
+=============================================== ========== ============ ======
+Path                                            Mode,      Slack        Run
+                                                corner
+=============================================== ========== ============ ======
+``u_apb`` to ``apb_pready``, output setup       func, SS   +5,246.5 ps  t8
+``u_apb`` to ``apb_prdata[0]``, output hold     func, FF   +58.9 ps     t8
+``rst_n`` to the core reset synchronizer,       func, SS   +930.5 ps    t8
+recovery
+``scan_in[18]`` into the merge FIFO, setup      shift, SS  +4,307.3 ps  t8
+``u_set1`` to ``scan_out[17]``, output setup    shift, SS  +4,602.3 ps  t8
+=============================================== ========== ============ ======
+
+7.2 Sync pulse
+--------------
+
+``tu_sync`` must be launched by a ``clk`` register on the chip's balanced
+tree, which reaches it 595 ps after the clock source at SS, and must reach the
+port between 0 and 470 ps after that launch edge. The top's constraints count
+the budget from the top's own mean clock arrival, as for every port. The
+project's flat timing check times it again from the chip's launch, at 595 ps
+at SS and at 282 ps at FF (*Kasai-XENG specification*, Section 7.2). Its
+slacks are given in the following table.
+
+====== ====================== ========== ========== ======
+Corner Launch                 Setup      Hold       Run
+====== ====================== ========== ========== ======
+SS     595 ps                 +54.4 ps   +260.2 ps  f7
+TT     top's mean arrival     +237.6 ps  +61.4 ps   f7
+FF     282 ps                 +313.0 ps  +50.1 ps   f7
+====== ====================== ========== ========== ======
+
+The FF launch assumes that the chip's tree scales between corners like the
+top's, and a chip tree that is relatively faster at FF is not covered. A
+launch from an unbalanced point of the tree breaks this budget.
+
+7.3 Partition
+-------------
+
+All four placements of the partition share one budget set. Every partition
+port is registered next to its pin, and so is the top's end of it. The top's
+side gets 60% of the period and the partition keeps the rest less the 30 ps
+of uncertainty. The minimum delays are 0, because both levels balance the
+clock to the same insertion (*Kasai-XENG specification*, Section 7.3). Each
+input is driven by a ``BUFx4_ASAP7_75t_R`` of the top and each output loads
+4 fF. The budgets are given in the following table, as sign-off checked them
+(run c6).
+
+=================================== ======= =========== =========== ====
+Ports                               Mode    Top side    Partition   Min
+                                            (max)       side
+=================================== ======= =========== =========== ====
+``smp_valid``, ``smp_sof``,         func    565 ps      346 ps      0
+``smp_data``, ``rst_n`` (in)
+``dmp_valid``, ``dmp_sof``,         func    565 ps      346 ps      0
+``dmp_data`` (out)
+``scan_in`` (in), ``scan_out``      shift   6.0 ns      3.97 ns     0
+(out)
+``scan_en``, ``scan_mode``          both    held        held        held
+=================================== ======= =========== =========== ====
+
+The partition's timing views are written with ``scan_en`` and ``scan_mode``
+free and a budget of 0, so that they hold the arcs of both of the top's modes.
+The budgets leave out the skew between the levels, and flat timing is the
+final check of each boundary path (Section 2). In the partition's sign-off
+the worst output setup slack is +166.5 ps at SS on ``dmp_data[1]`` and the
+worst output hold slack +49.2 ps at FF (run c6).
 
 8 Scan
 ======
