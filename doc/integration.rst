@@ -482,23 +482,86 @@ final check of each boundary path (Section 2). In the partition's sign-off
 the worst output setup slack is +166.5 ps at SS on ``dmp_data[1]`` and the
 worst output hold slack +49.2 ps at FF (run c6).
 
-8 Scan
+8 Resets
+========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a synchronizer on its own clock. The two resets are
+independent and may be asserted at any time and in either order. Their
+behaviour is specified in *Kasai-XENG interface*, Section 7, and summarized in
+the following table.
+
+========= =========== ================================ =========================================
+Domain    Reset       Release                          While asserted
+========= =========== ================================ =========================================
+``clk``   ``rst_n``   two ``clk`` flops, and a third   every core state returns to reset: both
+                      for the receive capture and the  corner-turn sets free, the counters at 0,
+                      partitions, so that all four     the sequence check restarted, and each
+                      partitions leave reset in one    partition clears both accumulator sets in
+                      cycle                            72 cycles after release. Receive words
+                                                       are ignored, ``tx_valid`` falls within
+                                                       three ``clk`` edges and the frame in
+                                                       progress is never resumed.
+``pclk``  ``presetn`` two ``pclk`` flops               ``apb_pready`` is low, so the port takes
+                                                       no transfer. CTRL returns to its reset
+                                                       value, with ``rx_enable`` at 1, and a
+                                                       snapshot request in flight is withdrawn.
+========= =========== ================================ =========================================
+
+A reset of one domain alone leaves the other running. While ``rst_n`` alone is
+low, the ``pclk`` registers keep their values and the APB port still answers.
+``STATE.core_in_reset`` is set as ``rst_n`` falls, and every access to a
+``clk``-domain register ends at once with ``apb_pslverr`` and read data 0. An
+access that ends within three ``pclk`` edges of ``rst_n`` falling may still
+complete with data from before the reset. Edge 1 is the first rising edge of
+``clk`` at which ``rst_n`` is high, and a receive word that the PHY launches
+at edge 3 or later is received normally. While ``presetn`` alone is low, data
+keeps flowing through the core, which sees the change only through
+``rx_enable``. A transfer whose setup phase falls in the first cycle after
+``presetn`` rises is held with wait states and then completes normally.
+
+``rst_n`` and ``presetn`` reach only their reset synchronizers and the
+``scan_mode`` bypass. Each is bounded to one period of the clock that it
+resets, with no hold or removal check, and the recovery slack of ``rst_n`` is
++930.5 ps at SS (run t8). With ``scan_mode`` high the synchronizers are
+bypassed, so ``rst_n`` and ``presetn`` act directly and must be held high
+while shifting.
+
+The reset runs of the testbench (``test=core_reset``, ``test=apb_reset`` and
+``test=scan_reset``) pass on the RTL and on the synthesized and final
+netlists, from four start states each (runs c6 and t8). The project's reset
+check finds no unknown control output after reset in either domain (run f7).
+
+9 Scan
 ======
 
-The top has 20 scan inputs and 20 scan outputs. Chains 0 to 15 pass through
-the partitions, chains 16 to 18 hold the top's ``clk`` flops and chain 19 its
-``pclk`` flops. Each chain has one clock and at most 1,500 flops, and its
-order comes with the netlist. Each partition's four chains hold 645 or 646
-flops, and the top's chains 16 to 18 hold 1,059, 1,058 and 1,058 flops and
-chain 19 holds 44. The project's scan checks trace these lengths and shift a
-pattern through all 20 chains of the routed top (run f6). In the shift mode
-``scan_en`` and ``scan_mode`` are held at 1, and both clocks run at 10 ns.
-``scan_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``presetn``
-act directly and must be held high while shifting. The hand-off holds no test
-patterns.
+Scan is full. Every flop but the nine of the reset synchronizers is an ASAP7
+``SDFH`` scan flop with a QN output only. Each chain has one clock, and its
+order comes with the netlist. The chains are given in the following table.
 
-9 What the chip provides
-========================
+============ ======== ============================================ ============= ======
+Chains       Clock    Flops                                        Polarity      Run
+============ ======== ============================================ ============= ======
+0 to 15      ``clk``  chain ``4p + k`` is chain ``k`` of           even chains   f7
+                      ``u_corr<p>``, 645 flops for even ``k`` and  invert, odd
+                      646 for odd ``k``                            chains do not
+16           ``clk``  1,059 of the top's ``clk`` flops             inverting     f7
+17           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f7
+18           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f7
+19           ``pclk`` 44, every ``pclk`` flop of the top           non-inverting f7
+============ ======== ============================================ ============= ======
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold
+13,547 flops, at most 1,500 in each, and the nine synchronizer flops of the
+flat design's 13,556 have no scan twin (run f7). In ``shift`` ``scan_en`` and
+``scan_mode`` are held at 1, and both clocks run at 10 ns. Shift timing is
+met flat with +4,256.1 ps of setup at SS and +4.0 ps of hold at FF (run f7).
+The project's scan-shift check shifts a pattern through all 20 chains of the
+routed top and finds each ``scan_out`` known after exactly its chain length,
+with no wrong bit (run f7). The hand-off holds no test patterns.
+
+10 What the chip provides
+=========================
 
 The chip must provide the following:
 
