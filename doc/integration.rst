@@ -285,18 +285,18 @@ Net and level      Share  Measured           Worst node                         
 ``VDD``, top       2%     1.14%, 7.95 mV     ``u_corr1`` (162.909, 67.857)        t8
 ``VSS``, top       2%     1.19%, 8.32 mV     ``u_corr2`` (230.253, 67.473)        t8
 ``VDDA``           2%     0.004%, 0.027 mV   ``u_phy`` (196.544, 215.28)          t8
-``VDD``, partition 1%     0.65%, 4.56 mV     accumulator macro of slice 5         c6
-``VSS``, partition 1%     0.46%, 3.21 mV     accumulator macro of slice 5         c6
+``VDD``, partition 1%     0.65%, 4.56 mV     macro of slice 5 (51.26, 85.248)     c6
+``VSS``, partition 1%     0.46%, 3.21 mV     macro of slice 5 (51.26, 84.864)     c6
 ================== ====== ================== ==================================== ======
 
 The drops of the two levels add, to 1.79% on ``VDD`` and 1.65% on ``VSS``
-against the 3% of each core rail (runs c6 and t8). The macro power is the specified figure,
-not a measurement, so the power and the drop are estimates.
+against the 3% of each core rail (runs c6 and t8). The macro power is the
+specified figure, not a measurement, so the power and the drop are estimates.
 
 The ``VDDA`` figure was solved with the PHY at the 47.1 uW of its Liberty view,
-about 67 uA, and not at the 60 mA of the specification (run t8). It gives
-about 0.4 ohm from the four bumps to the node where the solver draws the
-PHY's current, at the PHY's centre. Scaled to 60 mA, the same grid would drop
+about 67 uA, and not at the 60 mA of the specification (run t8). That drop
+corresponds to about 0.4 ohm between the four bumps and the node at the PHY's
+centre where the solver draws the PHY's current. Scaled to 60 mA, the same grid would drop
 about 24 mV (3.4%), over the 2% share and over the 0.23 ohm of the
 specification. This scaled figure is an estimate, and the real drop depends on
 where along its columns the PHY draws its current. The ``VDDA`` drop at 60 mA
@@ -327,8 +327,7 @@ FF     267.8 ps  313.3 ps   45.5 ps   281.7 ps         f7
 The limits of 595 ps and 100 ps apply at SS, where the chip can add up to
 45.1 ps ahead of the ``clk`` port. The TT and FF rows serve the chip's
 balancing at those corners, where its own tree is faster too. The latest sink
-is a dump register of ``u_corr1`` at every corner. The partition's own tree
-takes 130 to 178 ps at SS and 80 to 108 ps at FF from its clock pin (run c2).
+is a dump register of ``u_corr1`` at every corner.
 
 The port budgets count from the mean clock arrival at the registers of their
 level. Sign-off measured that arrival at each corner, as given in the
@@ -494,14 +493,15 @@ the following table.
 ========= =========== ================================ =========================================
 Domain    Reset       Release                          While asserted
 ========= =========== ================================ =========================================
-``clk``   ``rst_n``   two ``clk`` flops, and a third   every core state returns to reset: both
-                      for the receive capture and the  corner-turn sets free, the counters at 0,
-                      partitions, so that all four     the sequence check restarted, and each
-                      partitions leave reset in one    partition clears both accumulator sets in
-                      cycle                            72 cycles after release. Receive words
-                                                       are ignored, ``tx_valid`` falls within
-                                                       three ``clk`` edges and the frame in
-                                                       progress is never resumed.
+``clk``   ``rst_n``   two ``clk`` flops, and a third   Every core state returns to reset. Both
+                      for the receive capture and the  corner-turn sets are free, the counters
+                      partitions, so that all four     are 0 and the sequence check restarts,
+                      partitions leave reset in one    and each partition clears both
+                      cycle                            accumulator sets in 72 cycles after
+                                                       release. Receive words are ignored,
+                                                       ``tx_valid`` falls within three ``clk``
+                                                       edges and the frame in progress is
+                                                       never resumed.
 ``pclk``  ``presetn`` two ``pclk`` flops               ``apb_pready`` is low, so the port takes
                                                        no transfer. CTRL returns to its reset
                                                        value, with ``rx_enable`` at 1, and a
@@ -553,26 +553,71 @@ Chains       Clock    Flops                                        Polarity     
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold
 13,547 flops, at most 1,500 in each, and the nine synchronizer flops of the
-flat design's 13,556 have no scan twin (run f7). In ``shift`` ``scan_en`` and
-``scan_mode`` are held at 1, and both clocks run at 10 ns. Shift timing is
+flat design's 13,556 have no scan twin (run f7). Shift mode holds ``scan_en``
+and ``scan_mode`` at 1, and both clocks run at 10 ns. Shift timing is
 met flat with +4,256.1 ps of setup at SS and +4.0 ps of hold at FF (run f7).
 The project's scan-shift check shifts a pattern through all 20 chains of the
 routed top and finds each ``scan_out`` known after exactly its chain length,
 with no wrong bit (run f7). The hand-off holds no test patterns.
 
-10 What the chip provides
+10 Known weaknesses
+===================
+
+The weaknesses known in this release are listed in the following table.
+
+=================================================== ====================== ==========
+Weakness                                            Figure                 Run
+=================================================== ====================== ==========
+Both macro types have typical-only timing views,    setup +36.5 ps in the  c6, t8, f7
+so the slacks through them are estimates. The       partition, +95.5 ps in
+accumulator macro's view is being replaced by the   the top, +29.6 ps flat
+kit's own (Section 2).
+Hold margins are small. The worst paths in the top  +4.5 ps in the top's   t8, f7
+and flat are scan paths inside the merge FIFO       sign-off, +4.0 ps flat
+(``u_merge.tx_data[59]`` to ``u_merge.entry[1118]``
+at FF).
+No step of the flow aims at the PHY clock-pin       35.7 ps to the top of  f7
+lead.                                               the window at SS
+Hold on ``tu_sync`` at FF is checked against a      hold +50.1 ps at FF    f7
+launch at 282 ps, the chip's 595 ps scaled like
+the top's own fastest branch. A chip tree that is
+relatively faster at FF is not covered.
+The macro power is the specified figure added over  269.83 mW top,         c6, t8
+the Liberty views, and no macro has a view at SS    48.18 mW partition
+or FF.
+The ``VDDA`` drop was solved at the PHY's Liberty   0.004% at 47.1 uW,     t8
+power, not at 60 mA (Section 5.2).                  about 3.4% scaled to
+                                                    60 mA
+The four-edge bound from bank read to partition     equivalence of the     c6, t8
+input register is held by an RTL assertion in       netlists with the RTL
+every run. On the netlists it rests on their
+proved equivalence with the RTL, because the
+bench's port checks do not see one extra cycle on
+that path.
+Some mutants survive within the bars, each on       partition 29 of 30     c6, t8
+logic that is redundant or whose effect falls in    and 18 of 20, top 29
+reset. At the top the round bit of the merge's      of 30 and 19 of 20
+header queue is redundant with the queue index.     caught
+The hand-off SDC are source files that do not       none                   t8
+stand alone, and ``scan_en`` and ``scan_mode`` are
+held by case analysis, so no sign-off run times
+them (Section 7.1).
+=================================================== ====================== ==========
+
+11 What the chip provides
 =========================
 
 The chip must provide the following:
 
-* ``clk`` through its balanced tree, with any difference to 595 ps added ahead
-  of the port, and ``pclk`` at 100 MHz.
+* ``clk`` through its balanced tree, with any difference to 595 ps at SS
+  added ahead of the port, and ``pclk`` at 100 MHz.
 * ``tu_sync`` from a register on the balanced ``clk`` tree, within 470 ps.
 * An APB requester that meets the 4.5 ns budgets.
 * ``rst_n`` and ``presetn``, which may be asserted at any time and are
   synchronized inside the top.
-* Core ``VDD`` and ``VSS`` bumps on the grid of Section 5.1, and a separate
-  0.7 V ``VDDA`` supply of at least 60 mA on its four bumps.
+* Core ``VDD`` and ``VSS`` bumps on their 154 pins each (Section 5.1), and a
+  separate 0.7 V ``VDDA`` supply of at least 60 mA on its four bumps.
 * The PHY's layout, its serial lanes and their package connections, which are
   not part of these views.
+* No wire over the block on M1 to M9.
 * Scan access to the 20 chains at 10 ns.
