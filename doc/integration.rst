@@ -21,7 +21,7 @@ interface*, Section 3. Budgets, floorplan and power plan are derived in
 These notes give the figures of commit aa0d2c8. One ``make signoff`` on a
 clean checkout of that commit synthesized and laid out both levels and ended
 in SIGNOFF PASS for the partition (run c6) and for the top, with DRC, LVS and
-the lock check included (run t8). The project's own checks passed on the same
+the lock check included (run t8). The project's checks passed on the same
 layouts (run f7). These layouts are bit-identical to those of runs c5 and t7
 on commit 222f908. Every figure below names the run that made it.
 
@@ -58,13 +58,13 @@ SDC                  the constraints of each level      ``func``,      source fi
                                                         ``shift``      standalone
 ==================== ================================== ============== ====================
 
-The SDC in the hand-off are the project's own constraint files. They read one
+The SDC in the hand-off are the project's constraint files. They read one
 another and a helper script of the sign-off tool for the mean clock arrival,
 so they do not stand alone. The hand-off SDC is to be written by the timer per
 level, mode and corner, standing alone.
 
 The timing views are written from the functional constraints without the
-input driver, because the timing model would count its delay into every input
+input driver, because the timing model would count its delay into each input
 arc. The timing model leaves out path exceptions with ``-through`` or ``-to``,
 so the top's model times the constrained crossings and the scan inputs more
 tightly than the block does.
@@ -87,7 +87,7 @@ shift  FF     +4,900.2 ps  +4.0 ps   f7
 
 Paths through the accumulator macros and the corner-turn banks rest on
 typical-only timing views with a 10% derate, so their slacks are estimates.
-These runs took the accumulator macro from the project's own estimated view,
+These runs took the accumulator macro from the project's estimated view,
 with 200 ps from clock to output. That view is being replaced by the kit's own
 Liberty view, which gives 218 ps at the typical corner only and keeps the 10%
 derate. The slacks on the kit's view have not been measured yet.
@@ -112,7 +112,7 @@ over the die M9    312   154 ``VDD``, 154 ``VSS`` and 4 ``VDDA`` bump  t8
                          pins (Section 5.1)
 ============ ===== ===== ============================================= ======
 
-The PHY's serial lanes leave through the PHY's own layout, which the chip
+The PHY's serial lanes leave through the PHY's layout, which the chip
 provides, and have no pin in the top's views.
 
 3.2 West edge
@@ -222,11 +222,11 @@ VDDA   0.7 V   4     3.2 x 20   the PHY's two ``VDDA`` columns, x 186.944  t8
                                 and 206.144, at y 192.78 and 237.78
 ====== ======= ===== ========== ========================================== ======
 
-The four straps that run into the PHY's own ``VDD`` and ``VSS`` columns, at
+The four straps that run into the PHY's ``VDD`` and ``VSS`` columns, at
 x 180.544 and 199.744 um for ``VDD`` and 193.344 and 212.544 um for ``VSS``,
 end at the PHY's south edge and hold five bumps each, so no core bump stands
 over the PHY. ``VDDA`` is the PHY's analog supply. It has no wire but its
-straps over the PHY's own columns and is never joined to ``VDD``.
+straps over the PHY's columns and is not joined to ``VDD``.
 
 The bump grid and the upper mesh are given in the following table, as the
 grid scripts build them (run t8).
@@ -235,7 +235,7 @@ grid scripts build them (run t8).
 Item                            Value
 =============================== ===============================================
 M9 straps, each net             1.6 um wide, 19.2 um apart, in the phase of
-                                the PHY's own columns
+                                the PHY's columns
 ``VSS`` straps from ``VDD``     12.8 um east
 bumps along a strap             every 28.8 um
 ``VSS`` rows from ``VDD`` rows  14.4 um north
@@ -254,7 +254,7 @@ The bump grid is derived in *Kasai-XENG specification*, Section 9.3.
 Sign-off's power check runs the workload (``test=workload``) in ``func`` at TT.
 It takes each macro at its specified power, 9 mW for a bank and 5 mW for an
 accumulator macro, where their Liberty views give 3.0 and 4.72 mW, and counts
-each partition at the power of its own run (*Kasai-XENG specification*,
+each partition at the power of its run (*Kasai-XENG specification*,
 Section 9.2). The power by group is given in the following table.
 
 ============================= =============== ===================
@@ -309,7 +309,7 @@ is therefore not shown to meet its share.
 ----------------------------
 
 The chip balances every block to 595 ps of insertion delay at SS. Inside the
-top every register and macro clock pin is reached from the ``clk`` port within
+top each register and macro clock pin is reached from the ``clk`` port within
 that figure, counted flat through the partitions, with at most 100 ps of skew
 (*Kasai-XENG specification*, Section 6.1). The flat timing check measures both
 over the 13,580 clock sinks of the routed design, with the derates of the
@@ -326,7 +326,7 @@ FF     267.8 ps  313.3 ps   45.5 ps   281.7 ps         f7
 
 The limits of 595 ps and 100 ps apply at SS, where the chip can add up to
 45.1 ps ahead of the ``clk`` port. The TT and FF rows serve the chip's
-balancing at those corners, where its own tree is faster too. The latest sink
+balancing at those corners, where the chip's tree is faster too. The latest sink
 is a dump register of ``u_corr1`` at every corner.
 
 The port budgets count from the mean clock arrival at the registers of their
@@ -367,7 +367,7 @@ FF     116.1 ps      181.2 to 189.4 ps 140 to 340 ps  41.2 ps to the     f7
 
 This balance is internal to the top and needs nothing from the chip. No step
 of the flow aims at the lead, so the margin is what the built tree gives, and
-the check must pass again after every rebuild of the top's tree.
+the check must pass again after each rebuild of the top's tree.
 
 7 Port budgets
 ==============
@@ -398,8 +398,10 @@ Ports                              Mode   Clock      Max          Min
 ``scan_in``, ``scan_out``          func   chain's    not timed    0
                                           clock
 ``scan_en``, ``scan_mode``         both   static     held         held
-``rst_n``                          both   none       941 ps       not timed
-``presetn``                        both   none       10 ns        not timed
+``rst_n``                          both   none       one ``clk``  not timed
+                                                     period
+``presetn``                        both   none       one ``pclk`` not timed
+                                                     period
 ================================== ====== ========== ============ =========
 
 The APB paths have 5.5 ns inside the top. The scan budgets are 45% of the
@@ -432,7 +434,7 @@ recovery
 ``tu_sync`` must be launched by a ``clk`` register on the chip's balanced
 tree, which reaches it 595 ps after the clock source at SS, and must reach the
 port between 0 and 470 ps after that launch edge. The top's constraints count
-the budget from the top's own mean clock arrival, as for every port. The
+the budget from the top's mean clock arrival, as for all ports. The
 project's flat timing check times it again from the chip's launch, at 595 ps
 at SS and at 282 ps at FF (*Kasai-XENG specification*, Section 7.2). Its
 slacks are given in the following table.
@@ -484,8 +486,8 @@ worst output hold slack +49.2 ps at FF (run c6).
 8 Resets
 ========
 
-Each clock domain has its own active-low reset, asserted asynchronously and
-released through a synchronizer on its own clock. The two resets are
+Each clock domain has an active-low reset, asserted asynchronously and
+released through a synchronizer on that domain's clock. The two resets are
 independent and may be asserted at any time and in either order. Their
 behaviour is specified in *Kasai-XENG interface*, Section 7, and summarized in
 the following table.
@@ -510,7 +512,7 @@ Domain    Reset       Release                          While asserted
 
 A reset of one domain alone leaves the other running. While ``rst_n`` alone is
 low, the ``pclk`` registers keep their values and the APB port still answers.
-``STATE.core_in_reset`` is set as ``rst_n`` falls, and every access to a
+``STATE.core_in_reset`` is set as ``rst_n`` falls, and each access to a
 ``clk``-domain register ends at once with ``apb_pslverr`` and read data 0. An
 access that ends within three ``pclk`` edges of ``rst_n`` falling may still
 complete with data from before the reset. Edge 1 is the first rising edge of
@@ -548,7 +550,7 @@ Chains       Clock    Flops                                        Polarity     
 16           ``clk``  1,059 of the top's ``clk`` flops             inverting     f7
 17           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f7
 18           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f7
-19           ``pclk`` 44, every ``pclk`` flop of the top           non-inverting f7
+19           ``pclk`` 44, all ``pclk`` flops of the top            non-inverting f7
 ============ ======== ============================================ ============= ======
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold
@@ -580,7 +582,7 @@ No step of the flow aims at the PHY clock-pin       35.7 ps to the top of  f7
 lead.                                               the window at SS
 Hold on ``tu_sync`` at FF is checked against a      hold +50.1 ps at FF    f7
 launch at 282 ps, the chip's 595 ps scaled like
-the top's own fastest branch. A chip tree that is
+the top's fastest branch. A chip tree that is
 relatively faster at FF is not covered.
 The macro power is the specified figure added over  269.83 mW top,         c6, t8
 the Liberty views, and no macro has a view at SS    48.18 mW partition
