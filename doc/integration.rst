@@ -59,7 +59,7 @@ SDC                  the constraints of each level      ``func``,      source fi
 ==================== ================================== ============== ====================
 
 The SDC in the hand-off are the project's constraint files. They read one
-another and a helper script of the sign-off tool for the mean clock arrival,
+another and a script of the sign-off tool for the mean clock arrival,
 so they do not stand alone. The hand-off SDC is to be written by the timer per
 level, mode and corner, standing alone.
 
