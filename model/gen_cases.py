@@ -3,6 +3,7 @@
 # gen_cases.py: writes the top-level test vector cases
 # ---------------------------------------------------------------------------
 
+import argparse
 import itertools
 import os
 import random
@@ -306,6 +307,10 @@ def check_case(name, folder, stimulus, model, margin_needed):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=CASES_DIR, help="folder for the cases (default: tests/cases)")
+    options = parser.parse_args()
+
     failed = False
     print(f"{'case':<8} {'cycles':>7} {'lines':>6} {'frames':>6}  "
           + " ".join(f"{name:>9}" for name in COUNTER_NAMES) + "  margin")
@@ -313,7 +318,7 @@ def main():
     for name, build in CASES.items():
         stimulus, description, margin_needed = build()
         model = XengModel().run(stimulus.entries()).finish()
-        folder = os.path.join(CASES_DIR, name)
+        folder = os.path.join(options.out, name)
         write_case(folder, description, stimulus, model)
         margin, problems = check_case(name, folder, stimulus, model, margin_needed)
 

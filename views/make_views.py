@@ -8,6 +8,7 @@ views/serdes_x4_{ss,tt,ff}.lib next to this script.
 Run it again after any change here and commit its outputs with it.
 """
 
+import argparse
 import pathlib
 
 HERE = pathlib.Path(__file__).resolve().parent
@@ -392,10 +393,15 @@ def phy_lib(corner):
 
 
 def main():
-    (HERE / f"{REGFILE}.lib").write_text(regfile_lib())
-    (HERE / f"{PHY}.lef").write_text(phy_lef())
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=pathlib.Path, default=HERE, help="folder for the views (default: views/)")
+    out = parser.parse_args().out
+    out.mkdir(parents=True, exist_ok=True)
+
+    (out / f"{REGFILE}.lib").write_text(regfile_lib())
+    (out / f"{PHY}.lef").write_text(phy_lef())
     for corner in CORNERS:
-        (HERE / f"{PHY}_{corner}.lib").write_text(phy_lib(corner))
+        (out / f"{PHY}_{corner}.lib").write_text(phy_lib(corner))
 
 
 if __name__ == "__main__":
