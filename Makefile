@@ -41,6 +41,17 @@ model-test:
 cases:
 	$(PYTHON) model/gen_cases.py
 
+# Fresh copies of the committed generated files, for the sign-off's rebuilt
+# check: the PHY views and the test cases here, and each level's picture
+# from its final DEF (rebuilt-corr-image, rebuilt-top-image)
+REBUILT := $(CURDIR)/$(BUILD)/rebuilt
+
+.PHONY: rebuilt-views
+rebuilt-views:
+	rm -rf $(REBUILT)/views $(REBUILT)/cases
+	$(PYTHON) views/make_views.py --out $(REBUILT)/views
+	$(PYTHON) model/gen_cases.py --out $(REBUILT)/cases
+
 # Function checks on both levels
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants,goals
 
@@ -64,8 +75,9 @@ ci: model-test function corr-check corr-equiv corr-early top-early-netlist
 # Every level from the sources to GDS, then the sign-off command on each
 # level and the project's own checks. The partition's sign-off runs beside
 # the top's layout, and the top's sign-off after both, since its level check
-# reads the partition's report. Every step runs, and the target fails if any
-# of them failed; the failed steps are listed in $(BUILD)/signoff-failed.
+# reads the partition's report. Each sign-off run is preceded by the fresh
+# copies that its rebuilt check reads. Every step runs, and the target fails
+# if any of them failed; the failed steps are listed in $(BUILD)/signoff-failed.
 SIGNOFF_FAILED     := $(CURDIR)/$(BUILD)/signoff-failed
 SIGNOFF_CORES_CORR ?= 8
 SIGNOFF_CORES_TOP  ?= 14
@@ -77,6 +89,7 @@ SIGNOFF_ARGS       ?=
 
 signoff:
 	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) rebuilt-views || echo "rebuilt views" >> $(SIGNOFF_FAILED)
 	$(MAKE) corr-final corr-abstract
 	$(MAKE) -j2 signoff-run-top || echo "layout of xeng_top" >> $(SIGNOFF_FAILED)
 	$(MAKE) checks || echo "own checks" >> $(SIGNOFF_FAILED)
@@ -84,9 +97,11 @@ signoff:
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 signoff-run-corr:
+	$(MAKE) rebuilt-corr-image || echo "rebuilt picture of xeng_corr" >> $(SIGNOFF_FAILED)
 	signoff run signoff/xeng_corr.toml -j $(SIGNOFF_CORES_CORR) $(SIGNOFF_ARGS) || echo "sign-off of xeng_corr" >> $(SIGNOFF_FAILED)
 
 signoff-run-top: signoff-run-corr top-final
+	$(MAKE) rebuilt-top-image || echo "rebuilt picture of xeng_top" >> $(SIGNOFF_FAILED)
 	signoff run signoff/xeng_top.toml -j $(SIGNOFF_CORES_TOP) $(SIGNOFF_ARGS) || echo "sign-off of xeng_top" >> $(SIGNOFF_FAILED)
 
 # Hand-off views of both levels, gathered in one folder: GDS, LEF, Liberty at

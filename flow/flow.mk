@@ -201,14 +201,22 @@ $(TOP_NETLIST): $(call content,top-synth,$(TOP_DESIGN) $(TOP_SOURCES) $(wildcard
 	$(call synthesize,xeng_top,$@,constraints/xeng_top/func.sdc,$(TOP_BUILD)/xeng_top_synth.txt,$(TOP_SOURCES),$(TOP_VIEWS) $(TOP_ABSTRACT),rst_n presetn,xeng_corr)
 	tail -6 $(TOP_BUILD)/xeng_top_synth.txt
 
-# Picture of the routed partition, drawn by the open GUI without a display
+# Picture of the routed partition, drawn by the open GUI without a display.
+# $(call corr_image,PNG)
 CORR_IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+corr_image       = cd $(CORR_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CORR_IMAGE_LEFS)" \
+                   IMAGE_DEF=$(CORR_RESULTS)/6_final.def IMAGE_FILE=$(1) \
+                   openroad -gui $(CURDIR)/flow/xeng_corr/image.tcl > $(CORR_BUILD)/image.log 2>&1
 
-.PHONY: corr-image
+.PHONY: corr-image rebuilt-corr-image
 corr-image: doc/images/xeng_corr_routed.png
 doc/images/xeng_corr_routed.png: $(CORR_RESULTS)/6_final.def $(call content,corr-image,flow/xeng_corr/image.tcl)
 	mkdir -p $(@D)
-	cd $(CORR_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CORR_IMAGE_LEFS)" IMAGE_DEF=$< \
-	    IMAGE_FILE=$(CURDIR)/$@ openroad -gui $(CURDIR)/flow/xeng_corr/image.tcl > $(CORR_BUILD)/image.log 2>&1
+	$(call corr_image,$(CURDIR)/$@)
+
+# The same picture under build/rebuilt, from the final DEF as it stands
+rebuilt-corr-image:
+	mkdir -p $(REBUILT)/images
+	$(call corr_image,$(REBUILT)/images/xeng_corr_routed.png)

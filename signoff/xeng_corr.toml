@@ -61,3 +61,24 @@ load_ff    = 4
 # instance, so that the drop is judged at the specified macro power.
 [power]
 macro_mw.fakeregfile_128x64 = 0.3
+
+# ---------------------------------------------------------------------------
+# Generated files and planted faults
+# ---------------------------------------------------------------------------
+# Committed generated files against the copies that make rebuilt-views and
+# rebuilt-corr-image write
+[[rebuilt]]
+committed = "views/serdes_x4.lef"
+built     = "build/rebuilt/views/serdes_x4.lef"
+
+[[rebuilt]]
+committed = "views/serdes_x4_*.lib"
+built     = "build/rebuilt/views/serdes_x4_*.lib"
+
+[[rebuilt]]
+committed = "tests/cases/*/*.txt"
+built     = "build/rebuilt/cases/*/*.txt"
+
+[[rebuilt]]
+committed = "doc/images/xeng_corr_routed.png"
+built     = "build/rebuilt/images/xeng_corr_routed.png"

@@ -118,3 +118,24 @@ reason = "scan inputs carry no data in the functional mode, where scan_en at 0 h
 # the drop is judged at the specified macro power.
 [power]
 macro_mw.fakeram_256x128 = 6.0
+
+# ---------------------------------------------------------------------------
+# Generated files and planted faults
+# ---------------------------------------------------------------------------
+# Committed generated files against the copies that make rebuilt-views and
+# rebuilt-top-image write
+[[rebuilt]]
+committed = "views/serdes_x4.lef"
+built     = "build/rebuilt/views/serdes_x4.lef"
+
+[[rebuilt]]
+committed = "views/serdes_x4_*.lib"
+built     = "build/rebuilt/views/serdes_x4_*.lib"
+
+[[rebuilt]]
+committed = "tests/cases/*/*.txt"
+built     = "build/rebuilt/cases/*/*.txt"
+
+[[rebuilt]]
+committed = "doc/images/xeng_top_routed.png"
+built     = "build/rebuilt/images/xeng_top_routed.png"

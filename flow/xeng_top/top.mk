@@ -169,15 +169,23 @@ top-early: $(TOP_FLOW_DEF)
 
 # Picture of the routed top, drawn by the open GUI without a display. At
 # 0.4 um a pixel the picture stays under 600 KB.
+# $(call top_image,PNG)
 TOP_FLOW_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TOP_PHY_LEF) \
                  $(TOP_CORR_ABSTRACT)/xeng_corr.lef
+top_image      = cd $(TOP_FLOW_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_FLOW_LEFS)" \
+                 IMAGE_DEF=$(TOP_FLOW_RESULTS)/6_final.def IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(1) \
+                 openroad -gui $(CURDIR)/flow/xeng_top/image.tcl > $(TOP_FLOW_BUILD)/image.log 2>&1
 
+.PHONY: rebuilt-top-image
 top-image: doc/images/xeng_top_routed.png
 doc/images/xeng_top_routed.png: $(TOP_FLOW_RESULTS)/6_final.def $(call content,top-image,flow/xeng_top/image.tcl)
 	mkdir -p $(@D)
-	cd $(TOP_FLOW_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_FLOW_LEFS)" IMAGE_DEF=$< \
-	    IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(CURDIR)/$@ openroad -gui $(CURDIR)/flow/xeng_top/image.tcl \
-	    > $(TOP_FLOW_BUILD)/image.log 2>&1
+	$(call top_image,$(CURDIR)/$@)
 	ls -l $@
+
+# The same picture under build/rebuilt, from the final DEF as it stands
+rebuilt-top-image:
+	mkdir -p $(REBUILT)/images
+	$(call top_image,$(REBUILT)/images/xeng_top_routed.png)
