@@ -15,6 +15,22 @@ checks: check-scan check-scan-top check-reset check-cells check-flat
 checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad
 
 # ---------------------------------------------------------------------------
+# Planted faults
+# ---------------------------------------------------------------------------
+# The -bad targets and the sign-off faults plant the same faults, which
+# tests/faults holds: patches of the RTL, sed scripts of netlists, and Tcl
+# scripts that change a database in the layout tool. plant-fault runs one
+# of the last from FAULT_INPUT to FAULT_OUTPUT, which sign-off's faults set
+# to the same file in their copy of the project.
+# $(call plant,SCRIPT,INPUT,OUTPUT)
+plant = env FAULT_INPUT=$(2) FAULT_OUTPUT=$(3) $(LAYOUT) $(1)
+
+.PHONY: plant-fault
+plant-fault:
+	test -f "$(FAULT_SCRIPT)" -a -f "$(FAULT_INPUT)" -a -n "$(FAULT_OUTPUT)"
+	$(call plant,$(FAULT_SCRIPT),$(FAULT_INPUT),$(FAULT_OUTPUT))
+
+# ---------------------------------------------------------------------------
 # Cell models
 # ---------------------------------------------------------------------------
 # The kit models its RVT cells alone. The LVT and SLVT copies differ only in
@@ -41,9 +57,10 @@ $(CHECKS_BUILD)/cells/models.stamp:
 # ---------------------------------------------------------------------------
 # The chains are traced in the netlist and held to the stitch step's record,
 # then a pattern is shifted through all of them at 10 ns. check-scan-bad cuts
-# chain 2 of the partition at its 300th flop, and crosses chains 0 and 1;
-# the tracer and the simulation must each fail on both netlists. At the top,
-# each partition's chains are traced in its own netlist and passed through.
+# chain 2 of the partition at its 300th flop, and crosses chains 0 and 1
+# (checks/scan_faults.py); the tracer and the simulation must each fail on
+# both netlists. At the top, each partition's chains are traced in its own
+# netlist and passed through.
 CHECK_SCAN_NETLIST     ?= $(CORR_RESULTS)/6_final.v
 CHECK_SCAN_STITCH      ?= $(CORR_LOGS)/3_3_place_gp.log
 CHECK_SCAN_OPTIONS     := --top xeng_corr --chains 4 --max-flops 1500 --stitch-log $(CHECK_SCAN_STITCH)
@@ -99,10 +116,12 @@ check-scan-bad: $(CHECKS_BUILD)/cells/models.stamp
 # Four-state run of the top's RTL through reset
 # ---------------------------------------------------------------------------
 # check-reset-bad removes the reset of apb_pready (pclk domain) in one RTL
-# copy and of tx_valid (clk domain) in another; each run must fail.
+# copy and of tx_valid (clk domain) in another, by the patches of
+# tests/faults; each run must fail.
 CHECK_RESET_MODELS  := tb/xeng_phy_pkg.sv sim/serdes_x4.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv
 CHECK_RESET_SOURCES := $(filter-out rtl/serdes_x4.sv,$(TOP_SOURCES))
 CHECK_RESET_CELLS   := $(CHECKS_BUILD)/cells/INVBUF_R.v $(CHECKS_BUILD)/cells/SEQ_R.v
+CHECK_RESET_FAULTS  := reset_apb_pready reset_tx_valid
 
 check-reset: $(CHECKS_BUILD)/cells/models.stamp
 	$(call simulate,reset_x_tb,$(CHECK_RESET_CELLS),$(CHECK_RESET_MODELS) $(CHECK_RESET_SOURCES) checks/reset_x_tb.sv) \
@@ -111,17 +130,16 @@ check-reset: $(CHECKS_BUILD)/cells/models.stamp
 check-reset-bad: $(CHECKS_BUILD)/cells/models.stamp
 	rm -rf $(CHECKS_BUILD)/reset_bad
 	mkdir -p $(CHECKS_BUILD)/reset_bad
-	for mutant in xeng_apb:apb_pready xeng_tx_merge:tx_valid; do \
-	    module=$${mutant%%:*}; register=$${mutant##*:}; \
-	    copy=$(CHECKS_BUILD)/reset_bad/$$module.sv; \
-	    sed "/if (!rst_n) begin/,/end else begin/{/^ *$$register *<= *1'b0;/d}" rtl/$$module.sv > $$copy; \
-	    ! cmp -s rtl/$$module.sv $$copy || { echo "reset: no reset of $$register found in $$module"; exit 1; }; \
-	    sources="$$(echo $(CHECK_RESET_SOURCES) | tr ' ' '\n' | grep -v "^rtl/$$module.sv$$") $$copy"; \
+	for fault in $(CHECK_RESET_FAULTS); do \
+	    source=$$(sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' tests/faults/$$fault.patch); \
+	    copy=$(CHECKS_BUILD)/reset_bad/$$(basename $$source); \
+	    patch -s -p1 -o $$copy < tests/faults/$$fault.patch || exit 1; \
+	    sources="$$(echo $(CHECK_RESET_SOURCES) | tr ' ' '\n' | grep -v "^$$source$$") $$copy"; \
 	    ! $(call simulate,reset_x_tb,$(CHECK_RESET_CELLS),$(CHECK_RESET_MODELS) $$sources checks/reset_x_tb.sv) \
-	        > $(CHECKS_BUILD)/reset_x_$$register.log 2>&1 || exit 1; \
-	    grep -q "reset x: FAIL" $(CHECKS_BUILD)/reset_x_$$register.log || exit 1; \
-	    grep -h "^reset x:" $(CHECKS_BUILD)/reset_x_$$register.log; \
-	    echo "reset: the copy without the reset of $$register fails, as it must"; \
+	        > $(CHECKS_BUILD)/$$fault.log 2>&1 || exit 1; \
+	    grep -q "reset x: FAIL" $(CHECKS_BUILD)/$$fault.log || exit 1; \
+	    grep -h "^reset x:" $(CHECKS_BUILD)/$$fault.log; \
+	    echo "reset: $$source with $$fault fails, as it must"; \
 	done
 
 # ---------------------------------------------------------------------------
@@ -129,7 +147,7 @@ check-reset-bad: $(CHECKS_BUILD)/cells/models.stamp
 # ---------------------------------------------------------------------------
 # The top is counted from its routed netlist where one exists, and else from
 # its synthesized netlist, which the log names. check-cells-bad turns every
-# RVT cell of the partition into SLVT.
+# RVT cell of the partition into SLVT (tests/faults/all_slvt.sed).
 CHECK_CELLS_MACROS := fakeram_256x128,fakeregfile_128x64,serdes_x4
 CHECK_CELLS_TOP    ?= $(firstword $(wildcard $(TOP_FLOW_RESULTS)/6_final.v) $(TOP_NETLIST))
 
@@ -146,7 +164,7 @@ check-cells:
 
 check-cells-bad:
 	mkdir -p $(CHECKS_BUILD)
-	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(CORR_RESULTS)/6_final.v > $(CHECKS_BUILD)/cell_share_slvt.v
+	sed -f tests/faults/all_slvt.sed $(CORR_RESULTS)/6_final.v > $(CHECKS_BUILD)/cell_share_slvt.v
 	! $(PYTHON) checks/cell_share.py $(CHECKS_BUILD)/cell_share_slvt.v --top xeng_corr --macros $(CHECK_CELLS_MACROS) \
 	    > $(CHECKS_BUILD)/cell_share_bad.log 2>&1
 	grep "FAIL.*SLVT" $(CHECKS_BUILD)/cell_share_bad.log
@@ -160,8 +178,8 @@ check-cells-bad:
 # FF in shift mode. Setup and hold are judged at SS and FF in both modes,
 # insertion and skew at SS, the PHY lead at all three corners. With CHECK_FLAT_SOURCE=estimate the top's newest placed database
 # stands in, with wires estimated from placement, and every figure is an
-# estimate. check-flat-bad moves the PHY's clock pin to the clock port, and
-# the lead must fail.
+# estimate. check-flat-bad moves the PHY's clock pin to the clock port
+# (tests/faults/phy_clock_early.sed), and the lead must fail.
 CHECK_FLAT_SOURCE   ?= routed
 CHECK_FLAT_DATABASE ?= $(firstword $(wildcard $(foreach stage,5_route 4_cts 4_1_cts 3_place,$(TOP_FLOW_RESULTS)/$(stage).odb)))
 CHECK_FLAT_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
@@ -221,7 +239,7 @@ check-flat:
 check-flat-bad:
 	mkdir -p $(CHECKS_BUILD)/flat
 	$(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(top_estimate))
-	sed '/^ *serdes_x4 u_phy /,/;/ s/\.clk([^)]*)/.clk(clk)/' $(CHECK_FLAT_TOP_NETLIST) > $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
+	sed -f tests/faults/phy_clock_early.sed $(CHECK_FLAT_TOP_NETLIST) > $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
 	! cmp -s $(CHECK_FLAT_TOP_NETLIST) $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
 	failed=""; \
 	$(call flat_timing,$(CHECKS_BUILD)/flat/xeng_top_phy_early.v,$(CHECKS_BUILD)/flat/phy_early,ss,func); \

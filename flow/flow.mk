@@ -56,6 +56,12 @@ $(CORR_RESULTS)/3_3_place_gp.odb: $(CORR_NETLIST) $(call content,corr-layout,$(C
 	echo "source $(CURDIR)/constraints/xeng_corr/layout.sdc" > $(CORR_RESULTS)/1_2_yosys.sdc
 	$(CORR_ORFS) $(CORR_SKIP) $@
 
+# Floorplan and scan targets of a database or DEF, with utilization judged
+# unless PLACED is 0
+# $(call corr_floorplan,INPUT,LOG_STEM[,PLACED])
+corr_floorplan = $(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/check_floorplan.tcl RUN_LOG_NAME_STEM=$(2) \
+                 FLOORPLAN_INPUT=$(1) $(if $(3),FLOORPLAN_PLACED=$(3))
+
 # Hard rules on the placed database, its DEF and its worst paths, then the
 # floorplan and scan targets
 corr-check: $(CORR_DEF)
@@ -64,20 +70,15 @@ $(CORR_DEF): $(CORR_RESULTS)/3_3_place_gp.odb \
 	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_3_3 \
 	    CHECK_STAGE=3_3_place_gp CHECK_SDC=$(CURDIR)/constraints/xeng_corr/layout.sdc CHECK_PINS_INWARD=1 \
 	    CHECK_DEF=$@.tmp CHECK_REPORT=$(CORR_BUILD)/xeng_corr_placed_timing.rpt
-	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_3_3 \
-	    FLOORPLAN_INPUT=$(CORR_RESULTS)/3_3_place_gp.odb
+	$(call corr_floorplan,$(CORR_RESULTS)/3_3_place_gp.odb,floorplan_3_3)
 	mv $@.tmp $@
 
-# The floorplan check must fail on the placed DEF with one dump pin moved to
-# the south edge, the north-east macro mirrored and chain 0 cut at its first
-# flop.
-corr-check-bad: $(CORR_DEF)
-	sed -E -e '/^ *- dmp_data\[5\] \+ NET/,/PLACED/ s/PLACED \( ([0-9]+) [0-9]+ \) N/PLACED ( \1 42 ) S/' \
-	    -e 's/^( *- g_slice\\\[4\\\]\.u_slice\.u_ram\.u_macro fakeregfile_128x64 \+ FIXED \( [0-9]+ [0-9]+ \)) N ;/\1 FN ;/' \
-	    -e '/^ *- scan_in_buffered_0 \(/ s/\( [^ ]+ SI \)//' \
-	    $(CORR_DEF) > $(CORR_BUILD)/xeng_corr_bad_floorplan.def
-	! ($(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_bad \
-	    FLOORPLAN_INPUT=$(CORR_BUILD)/xeng_corr_bad_floorplan.def)
+# The floorplan check must fail on a copy of the placed database with one
+# dump pin moved to the south edge, the north-east macro mirrored and chain 0
+# cut at its first flop. Sign-off plants the same faults in the final one.
+corr-check-bad: $(CORR_RESULTS)/3_3_place_gp.odb
+	$(call plant,tests/faults/corr_floorplan.tcl,$<,$(CORR_BUILD)/xeng_corr_bad_floorplan.odb)
+	! ($(call corr_floorplan,$(CORR_BUILD)/xeng_corr_bad_floorplan.odb,floorplan_bad))
 	for target in "pins on north edge" "macro orientation" "scan chains"; do \
 	    grep -q "^$$target  *FAIL" $(CORR_LOGS)/floorplan_bad.log || exit 1; \
 	done
@@ -89,25 +90,36 @@ corr-early: $(CORR_DEF)
 # Equivalence of the placed, stitched netlist with the RTL, in functional
 # mode: scan_en is held at 0, and the scan outputs, which the RTL ties low,
 # are left out of both sides.
-CORR_EQ          := $(CURDIR)/build/corr-eq
-CORR_EQ_NETLIST  := $(CORR_EQ)/xeng_corr_placed.v
-CORR_EQ_COMPARE  := $(CORR_EQ)/xeng_corr_placed_compare.v
+# $(call corr_equiv,DATABASE,NAME): netlist of DATABASE and its proof, in
+# files and a run folder of that name
+CORR_EQ    := $(CURDIR)/build/corr-eq
+corr_equiv  = mkdir -p $(CORR_EQ) && \
+              ($(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_$(2) \
+                  NETLIST_DATABASE=$(1) NETLIST_FILE=$(CORR_EQ)/xeng_corr_$(2).v \
+                  NETLIST_COMPARE_FILE=$(CORR_EQ)/xeng_corr_$(2)_compare.v NETLIST_DROP_PORTS="scan_out*") && \
+              $(call equivalence,xeng_corr,$(CORR_EQ)/$(2),$(CORR_EQ)/xeng_corr_$(2)_compare.v,$(CORR_STAGES),$(CORR_SOURCES),$(CORR_VIEWS),scan_out,scan_en:0,clk)
 
-$(CORR_EQ_COMPARE): $(CORR_RESULTS)/3_3_place_gp.odb $(call content,corr-write-netlist,flow/write_netlist.tcl)
-	mkdir -p $(CORR_EQ)
-	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl RUN_LOG_NAME_STEM=netlist_3_3 \
-	    NETLIST_STAGE=3_3_place_gp NETLIST_FILE=$(CORR_EQ_NETLIST) NETLIST_COMPARE_FILE=$@ \
-	    NETLIST_DROP_PORTS="scan_out*"
+# The proof of the placed database as it stands. It has no prerequisites,
+# so that it never starts synthesis or the flow.
+.PHONY: corr-equiv-check
+corr-equiv-check:
+	$(call corr_equiv,$(CORR_RESULTS)/3_3_place_gp.odb,placed)
 
 corr-equiv: $(CORR_EQ)/placed.pass
-$(CORR_EQ)/placed.pass: $(CORR_EQ_COMPARE) $(CORR_NETLIST) $(call content,corr-equiv,$(CORR_SOURCES) $(CORR_VIEWS) tools/equiv.sh)
+$(CORR_EQ)/placed.pass: $(CORR_RESULTS)/3_3_place_gp.odb $(CORR_NETLIST) \
+        $(call content,corr-equiv,$(CORR_SOURCES) $(CORR_VIEWS) flow/write_netlist.tcl tools/equiv.sh)
 	rm -f $@
-	$(call equivalence,xeng_corr,$(CORR_EQ)/placed,$(CORR_EQ_COMPARE),$(CORR_STAGES),$(CORR_SOURCES),$(CORR_VIEWS),scan_out,scan_en:0,clk)
+	$(MAKE) --no-print-directory corr-equiv-check
 	touch $@
 
-# The proof must fail on the same netlist with one gate changed.
-corr-equiv-bad: $(CORR_EQ_COMPARE) $(CORR_NETLIST)
-	$(call equivalence,xeng_corr,$(CORR_EQ)/changed,$(CORR_EQ_COMPARE),$(CORR_STAGES),$(CORR_SOURCES),$(CORR_VIEWS),scan_out,scan_en:0,clk,changed)
+# The proof must tell the RTL apart from a copy of the placed database with
+# one gate changed, by a definite answer (exit 1) and not by a time-out.
+corr-equiv-bad: $(CORR_RESULTS)/3_3_place_gp.odb $(CORR_NETLIST)
+	mkdir -p $(CORR_EQ)
+	$(call plant,tests/faults/swap_gate.tcl,$<,$(CORR_EQ)/changed.odb)
+	status=0; $(call corr_equiv,$(CORR_EQ)/changed.odb,changed) || status=$$?; \
+	    test $$status -eq 1 || { echo "equivalence: the changed netlist gave exit $$status, not 1"; exit 1; }
+	@echo "equivalence: the changed netlist is told apart, as it must be"
 
 # Each later stage starts again from the database of the stage before it
 # when that database or the stage's own settings change: the stage's
@@ -135,6 +147,7 @@ $(CORR_RESULTS)/5_route.odb: $(CORR_RESULTS)/5_1_grt.odb
 
 # Final database, DEF, netlist, parasitics and GDS, held again to the
 # floorplan targets, now with the routed wires
+.PHONY: corr-final-check
 corr-final: $(CORR_BUILD)/xeng_corr_final_floorplan.log
 $(CORR_RESULTS)/6_final.gds: $(CORR_RESULTS)/5_route.odb
 	cd $(CORR_RESULTS) && rm -f 6_*
@@ -143,9 +156,13 @@ $(CORR_RESULTS)/6_final.gds: $(CORR_RESULTS)/5_route.odb
 
 $(CORR_BUILD)/xeng_corr_final_floorplan.log: $(CORR_RESULTS)/6_final.gds \
         $(call content,corr-final-check,flow/xeng_corr/check_floorplan.tcl)
-	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_6_final \
-	    FLOORPLAN_INPUT=$(CORR_RESULTS)/6_final.odb FLOORPLAN_PLACED=0
-	cp $(CORR_LOGS)/floorplan_6_final.log $@
+	$(MAKE) --no-print-directory corr-final-check
+
+# The final check alone, on the final database as it stands; it never
+# starts the flow
+corr-final-check:
+	$(call corr_floorplan,$(CORR_RESULTS)/6_final.odb,floorplan_6_final,0)
+	cp $(CORR_LOGS)/floorplan_6_final.log $(CORR_BUILD)/xeng_corr_final_floorplan.log
 
 # Routed timing with the extracted parasitics, one corner and mode a session
 corr-timing: $(CORR_BUILD)/xeng_corr_routed_timing.rpt

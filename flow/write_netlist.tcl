@@ -1,11 +1,11 @@
 # ---------------------------------------------------------------------------
 # write_netlist.tcl: netlist of one flow stage, for equivalence
 # ---------------------------------------------------------------------------
-# NETLIST_STAGE names a database in RESULTS_DIR. NETLIST_FILE gets its logic
+# NETLIST_DATABASE names a database. NETLIST_FILE gets its logic
 # cells, and NETLIST_COMPARE_FILE a copy without the ports of
 # NETLIST_DROP_PORTS, which the RTL lacks or ties off.
 
-read_db $::env(RESULTS_DIR)/$::env(NETLIST_STAGE).odb
+read_db $::env(NETLIST_DATABASE)
 set block [ord::get_db_block]
 
 # Taps, fill and decap have no function and no timing view.
@@ -32,4 +32,4 @@ foreach port $dropped {
     odb::dbBTerm_destroy $port
 }
 write_verilog -remove_cells $physical $::env(NETLIST_COMPARE_FILE)
-puts "netlist: $::env(NETLIST_STAGE), [llength $physical] physical cell types left out, [llength $dropped] ports dropped from the copy"
+puts "netlist: [file tail $::env(NETLIST_DATABASE)], [llength $physical] physical cell types left out, [llength $dropped] ports dropped from the copy"

@@ -106,9 +106,14 @@ $(TOP_FLOW_RESULTS)/6_final.gds: $(TOP_FLOW_RESULTS)/5_route.odb $(call content,
 
 $(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log: $(TOP_FLOW_RESULTS)/6_final.gds \
         $(call content,top-final-check,flow/xeng_top/check_floorplan.tcl)
-	$(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/check_floorplan.tcl RUN_LOG_NAME_STEM=floorplan_6_final \
-	    FLOORPLAN_INPUT=$(TOP_FLOW_RESULTS)/6_final.odb FLOORPLAN_PLACED=0
-	cp $(TOP_FLOW_LOGS)/floorplan_6_final.log $@
+	$(MAKE) --no-print-directory top-final-check
+
+# The final check alone, on the final database as it stands; it never
+# starts the flow
+.PHONY: top-final-check
+top-final-check:
+	$(call top_floorplan,$(TOP_FLOW_RESULTS)/6_final.odb,floorplan_6_final,0)
+	cp $(TOP_FLOW_LOGS)/floorplan_6_final.log $(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log
 
 # Routed timing with the extracted parasitics, one corner and mode a session
 top-timing: $(TOP_FLOW_BUILD)/xeng_top_routed_timing.rpt
@@ -143,6 +148,11 @@ $(TOP_VIEWS_DIR)/views.stamp: $(TOP_FLOW_RESULTS)/6_final.gds \
 	done
 	touch $@
 
+# Floorplan targets of a database or DEF
+# $(call top_floorplan,INPUT,LOG_STEM[,PLACED])
+top_floorplan = $(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/check_floorplan.tcl RUN_LOG_NAME_STEM=$(2) \
+                FLOORPLAN_INPUT=$(1) $(if $(3),FLOORPLAN_PLACED=$(3))
+
 # Hard rules of the flow, then the floorplan targets, on the placed database
 top-check: $(TOP_FLOW_DEF)
 $(TOP_FLOW_DEF): $(TOP_FLOW_RESULTS)/3_place.odb \
@@ -150,17 +160,15 @@ $(TOP_FLOW_DEF): $(TOP_FLOW_RESULTS)/3_place.odb \
 	$(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_3_place \
 	    CHECK_STAGE=3_place CHECK_SDC=$(CURDIR)/constraints/xeng_top/layout.sdc \
 	    CHECK_DEF=$@.tmp CHECK_REPORT=$(TOP_FLOW_BUILD)/xeng_top_placed_timing.rpt
-	$(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
-	    FLOORPLAN_INPUT=$(TOP_FLOW_RESULTS)/3_place.odb
+	$(call top_floorplan,$(TOP_FLOW_RESULTS)/3_place.odb,check_floorplan)
 	mv $@.tmp $@
 
-# The floorplan check must fail on the placed DEF with one port moved from
-# the west edge to the east edge.
-top-check-bad: $(TOP_FLOW_DEF)
-	awk '/^ *- apb_psel \+ NET/ {port = 1} port && /FIXED|PLACED/ {sub(/\( [0-9]+ /, "( 388752 "); port = 0} {print}' \
-	    $(TOP_FLOW_DEF) > $(TOP_FLOW_BUILD)/xeng_top_bad_port.def
-	! ($(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_bad_port \
-	    FLOORPLAN_INPUT=$(TOP_FLOW_BUILD)/xeng_top_bad_port.def)
+# The floorplan check must fail on a copy of the placed database with one
+# port moved from the west edge to the east edge. Sign-off plants the same
+# fault in the final one.
+top-check-bad: $(TOP_FLOW_RESULTS)/3_place.odb
+	$(call plant,tests/faults/top_port.tcl,$<,$(TOP_FLOW_BUILD)/xeng_top_bad_port.odb)
+	! ($(call top_floorplan,$(TOP_FLOW_BUILD)/xeng_top_bad_port.odb,check_bad_port))
 	grep -q "^ports on west edge *FAIL" $(TOP_FLOW_LOGS)/check_bad_port.log
 
 # Constraints of both modes against the placed design
