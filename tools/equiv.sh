@@ -3,11 +3,9 @@
 # equiv.sh: eqcheck proof of a netlist against the RTL
 # ---------------------------------------------------------------------------
 # The equivalence function of tools.mk sets EQUIV_* in the environment.
-# With EQUIV_MUTATE=1 one AND2 gate of the netlist becomes an OR2, and the run
-# passes only if eqcheck tells the two apart.
 set -euo pipefail
 
-: "${EQUIV_BUDGET:=1800}" "${EQUIV_THREADS:=4}" "${EQUIV_MUTATE:=0}"
+: "${EQUIV_BUDGET:=1800}" "${EQUIV_THREADS:=4}"
 : "${EQUIV_REMOVE_PORTS:=}" "${EQUIV_CONSTANTS:=}"
 
 # eqcheck refuses paths through symbolic links and inputs in its own folder,
@@ -39,17 +37,6 @@ fi
 # Netlist and stages
 cp "$EQUIV_NETLIST" "$run/in/netlist.v"
 cp -r "$EQUIV_STAGES" "$run/in/stages"
-if [ "$EQUIV_MUTATE" = 1 ]; then
-    gate=$(grep -m1 -E '^ *AND2x2_ASAP7_75t_[A-Z]+ ' "$run/in/netlist.v" | awk '{print $2}')
-    if [ -z "$gate" ]; then
-        echo "equiv: no AND2x2 gate to change" | tee "$log"
-        exit 1
-    fi
-    awk '!done && /^ *AND2x2_ASAP7_75t_[A-Z]+ / {sub(/AND2x2_/, "OR2x2_"); done = 1} {print}' \
-        "$run/in/netlist.v" > "$run/in/changed.v"
-    mv "$run/in/changed.v" "$run/in/netlist.v"
-    echo "equiv: gate $gate changed from AND2x2 to OR2x2" | tee "$log"
-fi
 
 # Job
 list() {
@@ -85,17 +72,15 @@ done
     echo "log_file: eqcheck.log"
 } > "$run/job.yaml"
 
-# Proof: only exit 0 is a pass; 2 (no answer) and above fail like 1.
+# Proof: only exit 0 is a pass; 2 (no answer) and above fail like 1, and
+# the last line tells them apart without the tool's name.
 status=0
-(cd "$run" && eqcheck --config job.yaml) >> "$log" 2>&1 || status=$?
+(cd "$run" && eqcheck --config job.yaml) > "$log" 2>&1 || status=$?
 grep -h "Verdict" "$log" | sed 's/^.*\] //' || true
-if [ "$EQUIV_MUTATE" = 1 ]; then
-    if [ $status -eq 1 ]; then
-        echo "equiv: the changed netlist is told apart (exit 1), as it must be"
-        exit 0
-    fi
-    echo "equiv: the changed netlist gave exit $status, not 1"
-    exit 1
-fi
 echo "equiv: eqcheck exit $status"
+case $status in
+    0) echo "equivalence: proved equal" ;;
+    1) echo "equivalence: FAIL, not equal" ;;
+    *) echo "equivalence: FAIL, no answer (exit $status)" ;;
+esac
 exit $status

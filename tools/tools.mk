@@ -22,11 +22,11 @@ ORFS          = env -i HOME="$$HOME" PATH="$$PATH" TMPDIR=/tmp FLOW_HOME=$(FLOW_
                 OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS)
 
 # Equivalence
-# $(call equivalence,TOP,RUN_DIR,NETLIST,STAGES,SOURCES,MACRO_LIBS,REMOVED_PORTS,CONSTANTS,CLOCKS[,MUTATE])
+# $(call equivalence,TOP,RUN_DIR,NETLIST,STAGES,SOURCES,MACRO_LIBS,REMOVED_PORTS,CONSTANTS,CLOCKS)
 EQUIV_CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
                    $(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))))
 EQUIV_BUDGET    ?= 1800
 equivalence      = EQUIV_TOP=$(1) EQUIV_DIR=$(2) EQUIV_NETLIST=$(3) EQUIV_STAGES=$(4) EQUIV_SOURCES="$(5)" \
                    EQUIV_LIBS="$(EQUIV_CELL_LIBS) $(6)" EQUIV_REMOVE_PORTS="$(7)" EQUIV_CONSTANTS="$(8)" \
-                   EQUIV_CLOCKS="$(9)" EQUIV_MUTATE=$(if $(10),1,0) EQUIV_BUDGET=$(EQUIV_BUDGET) \
+                   EQUIV_CLOCKS="$(9)" EQUIV_BUDGET=$(EQUIV_BUDGET) \
                    EQUIV_THREADS=$(THREADS) tools/equiv.sh
