@@ -82,3 +82,36 @@ built     = "build/rebuilt/cases/*/*.txt"
 [[rebuilt]]
 committed = "doc/images/xeng_corr_routed.png"
 built     = "build/rebuilt/images/xeng_corr_routed.png"
+
+# Faults of the own checks, each planted in sign-off's copy of the project
+# by the script that the check's -bad target uses. Each command runs on
+# existing results and never starts synthesis or the layout flow.
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 checks/scan_faults.py build/corr-flow/results/asap7/xeng_corr/base/6_final.v --top xeng_corr --chains 4 --cut build/corr-flow/results/asap7/xeng_corr/base/6_final.v"
+command = "make check-scan"
+says    = "scan chains: FAIL"
+needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.v"]
+
+[[fault]]
+name    = "scan_chains_crossed"
+build   = "python3 checks/scan_faults.py build/corr-flow/results/asap7/xeng_corr/base/6_final.v --top xeng_corr --chains 4 --crossed build/corr-flow/results/asap7/xeng_corr/base/6_final.v"
+command = "make check-scan"
+says    = "scan chains: FAIL"
+needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.v"]
+
+[[fault]]
+name    = "floorplan_pin_macro_chain"
+build   = "make plant-fault FAULT_SCRIPT=tests/faults/corr_floorplan.tcl FAULT_INPUT=build/corr-flow/results/asap7/xeng_corr/base/6_final.odb FAULT_OUTPUT=build/corr-flow/results/asap7/xeng_corr/base/6_final.odb"
+command = "make corr-final-check"
+says    = "floorplan check: FAIL (4 targets)"
+needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.odb"]
+
+[[fault]]
+name    = "equivalence_gate_changed"
+build   = "make plant-fault FAULT_SCRIPT=tests/faults/swap_gate.tcl FAULT_INPUT=build/corr-flow/results/asap7/xeng_corr/base/3_3_place_gp.odb FAULT_OUTPUT=build/corr-flow/results/asap7/xeng_corr/base/3_3_place_gp.odb"
+command = "make corr-equiv-check"
+says    = "equivalence: FAIL, not equal"
+needs   = ["build/corr-flow/results/asap7/xeng_corr/base/3_3_place_gp.odb",
+           "build/corr-flow/xeng_corr_stages/adders.v", "build/corr-flow/xeng_corr_stages/cells.v",
+           "build/corr-flow/xeng_corr_stages/mapped.v", "build/corr-flow/xeng_corr_stages/sized.v"]

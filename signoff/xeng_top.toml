@@ -139,3 +139,46 @@ built     = "build/rebuilt/cases/*/*.txt"
 [[rebuilt]]
 committed = "doc/images/xeng_top_routed.png"
 built     = "build/rebuilt/images/xeng_top_routed.png"
+
+# Faults of the own checks, each planted in sign-off's copy of the project
+# by the script or patch that the check's -bad target uses. Each command
+# runs on existing results and never starts synthesis or the layout flow.
+# The cell check counts both levels, so its fault stands here, where the
+# partition's final netlist is certain to be complete.
+[[fault]]
+name    = "reset_apb_pready"
+patch   = "tests/faults/reset_apb_pready.patch"
+command = "make check-reset"
+says    = "reset x: FAIL"
+
+[[fault]]
+name    = "reset_tx_valid"
+patch   = "tests/faults/reset_tx_valid.patch"
+command = "make check-reset"
+says    = "reset x: FAIL"
+
+[[fault]]
+name    = "cells_all_slvt"
+build   = "sed -i -f tests/faults/all_slvt.sed build/corr-flow/results/asap7/xeng_corr/base/6_final.v"
+command = "make check-cells"
+says    = "FAIL xeng_corr: SLVT"
+needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.v",
+           "build/top-flow/results/asap7/xeng_top/base/6_final.v"]
+
+[[fault]]
+name    = "floorplan_port_east"
+build   = "make plant-fault FAULT_SCRIPT=tests/faults/top_port.tcl FAULT_INPUT=build/top-flow/results/asap7/xeng_top/base/6_final.odb FAULT_OUTPUT=build/top-flow/results/asap7/xeng_top/base/6_final.odb"
+command = "make top-final-check"
+says    = "floorplan check: FAIL (1)"
+needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.odb"]
+
+[[fault]]
+name    = "flat_phy_clock_early"
+build   = "sed -i -f tests/faults/phy_clock_early.sed build/top-flow/results/asap7/xeng_top/base/6_final.v"
+command = "make check-flat"
+says    = "FAIL phy lead"
+needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.v",
+           "build/top-flow/results/asap7/xeng_top/base/6_final.spef",
+           "build/corr-flow/results/asap7/xeng_corr/base/6_final.v",
+           "build/corr-flow/results/asap7/xeng_corr/base/6_final.spef"]
+release = true
