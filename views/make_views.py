@@ -10,6 +10,7 @@ ports.
 Run it again after any change here and commit its outputs with it.
 """
 
+import argparse
 import pathlib
 
 HERE = pathlib.Path(__file__).resolve().parent
@@ -347,9 +348,14 @@ def phy_lib(corner):
 
 
 def main():
-    (HERE / f"{PHY}.lef").write_text(phy_lef())
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=pathlib.Path, default=HERE, help="folder for the views (default: views/)")
+    out = parser.parse_args().out
+    out.mkdir(parents=True, exist_ok=True)
+
+    (out / f"{PHY}.lef").write_text(phy_lef())
     for corner in CORNERS:
-        (HERE / f"{PHY}_{corner}.lib").write_text(phy_lib(corner))
+        (out / f"{PHY}_{corner}.lib").write_text(phy_lib(corner))
 
 
 if __name__ == "__main__":
