@@ -56,11 +56,10 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 4
 
 # Power
-# The specification takes 5 mW for each accumulator macro, whose Liberty view
-# gives 5.56 to 5.57 mW on the workload; the difference is taken off each
-# instance, so that the drop is judged at the specified macro power.
-[power]
-macro_mw.fakeregfile_128x64 = -0.56
+# The specification takes 5 mW for each accumulator macro. The kit's Liberty
+# view gives 5.56 to 5.57 mW on the workload, and sign-off takes no negative
+# difference, so the drop is judged at the view's own power, above the
+# specified figure.
 
 # ---------------------------------------------------------------------------
 # Generated files and planted faults

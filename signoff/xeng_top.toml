@@ -107,6 +107,13 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "the reset synchronizer asserts the core reset at once, and every core flop takes it as a synchronous reset; a flop that samples its fall late takes the reset value one edge later while rst_n stays low, and the release is synchronous"
 
+# Shift mode bypasses the reset synchronizers, ahead of the entries above
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in shift mode scan_mode bypasses the reset synchronizers, and the tester holds rst_n and presetn high for the whole pattern, so neither changes while a clock runs"
+
 [[crossing]]
 scheme = "static"
 from   = ["scan_in"]
