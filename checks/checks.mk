@@ -263,7 +263,7 @@ top_estimate = test -n "$(CHECK_FLAT_DATABASE)" || { echo "flat timing: the top 
 # The specification's 60 mA on VDDA, drawn by the PHY alone and fed at its
 # four bumps, must drop at most 2% of 0.7 V in the routed top. Sign-off
 # solves VDDA at the PHY view's own power, which is far below it.
-# check-vdda-bad draws four times the current, and must fail.
+# check-vdda-bad leaves one of the four bumps, and must fail.
 CHECK_VDDA_DEF ?= $(TOP_FLOW_RESULTS)/6_final.def
 
 vdda_drop = mkdir -p $(CHECKS_BUILD)/vdda && \
@@ -276,6 +276,9 @@ check-vdda:
 	$(call vdda_drop,60,vdda_drop)
 
 check-vdda-bad:
-	! ( $(call vdda_drop,240,vdda_drop_bad) )
-	grep -q "^vdda drop: FAIL" $(CHECKS_BUILD)/vdda/vdda_drop_bad.log
-	@echo "vdda drop: four times the current fails, as it must"
+	mkdir -p $(CHECKS_BUILD)/vdda
+	$(call plant,$(CURDIR)/tests/faults/vdda_one_bump.tcl,$(TOP_FLOW_RESULTS)/6_final.odb,$(CHECKS_BUILD)/vdda/one_bump.def) \
+	    > $(CHECKS_BUILD)/vdda/one_bump_plant.log 2>&1
+	! ( $(MAKE) --no-print-directory check-vdda CHECK_VDDA_DEF=$(CHECKS_BUILD)/vdda/one_bump.def )
+	grep -q "^vdda drop: FAIL" $(CHECKS_BUILD)/vdda/vdda_drop.log
+	@echo "vdda drop: one bump of four fails, as it must"

@@ -189,3 +189,11 @@ needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.v",
            "build/corr-flow/results/asap7/xeng_corr/base/6_final.v",
            "build/corr-flow/results/asap7/xeng_corr/base/6_final.spef"]
 release = true
+
+[[fault]]
+name    = "vdda_one_bump"
+build   = "make plant-fault FAULT_SCRIPT=tests/faults/vdda_one_bump.tcl FAULT_INPUT=build/top-flow/results/asap7/xeng_top/base/6_final.odb FAULT_OUTPUT=build/top-flow/results/asap7/xeng_top/base/6_final.def"
+command = "make check-vdda"
+says    = "vdda drop: FAIL"
+needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.odb",
+           "build/top-flow/results/asap7/xeng_top/base/6_final.def"]
