@@ -92,24 +92,52 @@ signoff-run-top: signoff-run-corr top-final
 	signoff run signoff/xeng_top.toml -j $(SIGNOFF_CORES_TOP) $(SIGNOFF_ARGS) || echo "sign-off of xeng_top" >> $(SIGNOFF_FAILED)
 
 # Hand-off views of both levels, gathered in one folder: GDS, LEF, Liberty at
-# SS, TT and FF, final netlist, SPEF and the SDC of each mode
-HANDOFF := $(CURDIR)/$(BUILD)/handoff
+# SS, TT and FF, final netlist, SPEF, the resolved constraints of each mode
+# and corner, the partition's port budgets, and the macro and PHY views that
+# timing reads
+HANDOFF         := $(CURDIR)/$(BUILD)/handoff
+HANDOFF_LOGS    := $(CURDIR)/$(BUILD)/handoff-logs
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_VIEWS    = $(ACCUMULATOR_LIB) $(BANK_LIB) $(foreach corner,$(HANDOFF_CORNERS),$(call phy_lib,$(corner))) \
+                   $(CURDIR)/views/serdes_x4.lef
+
+# Parasitics of each level: the flow's extraction (flow), or the one that
+# sign-off made from the final layout and timed (signoff). Sign-off extracts
+# one corner, so its SS file serves every corner.
+HANDOFF_SPEF    ?= flow
+handoff_spef     = $(if $(filter signoff,$(HANDOFF_SPEF)),$(CURDIR)/$(BUILD)/signoff/$(1)/parasitics/SS.spef,$(2)/6_final.spef)
+
+# The constraints of one level, mode and corner, resolved against the final
+# database and written as plain SDC, one session each.
+# $(call handoff_sdc,LEVEL,RESULTS,LIBRARIES,MODE,CORNER)
+define handoff_sdc
+	env HANDOFF_LIBS="$(3)" HANDOFF_DATABASE=$(2)/6_final.odb HANDOFF_SPEF=$(call handoff_spef,$(1),$(2)) \
+	    HANDOFF_SDC=$(CURDIR)/constraints/$(1)/$(4).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(1)/sdc/$(1)_$(4)_$(5).sdc \
+	    $(LAYOUT) $(CURDIR)/flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(4)_$(5).log 2>&1 || \
+	    { grep -h "^handoff sdc\|^Error" $(HANDOFF_LOGS)/$(1)_$(4)_$(5).log; exit 1; }
+	grep -h "^handoff sdc" $(HANDOFF_LOGS)/$(1)_$(4)_$(5).log
+
+endef
 
 .PHONY: handoff
 handoff: corr-abstract top-abstract
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/xeng_corr $(HANDOFF)/xeng_top
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF)/xeng_corr/sdc $(HANDOFF)/xeng_top/sdc $(HANDOFF)/views $(HANDOFF_LOGS)
 	cp $(CORR_RESULTS)/6_final.gds $(HANDOFF)/xeng_corr/xeng_corr.gds
 	cp $(CORR_RESULTS)/6_final.v $(HANDOFF)/xeng_corr/xeng_corr.v
-	cp $(CORR_RESULTS)/6_final.spef $(HANDOFF)/xeng_corr/xeng_corr.spef
+	cp $(call handoff_spef,xeng_corr,$(CORR_RESULTS)) $(HANDOFF)/xeng_corr/xeng_corr.spef
 	cp $(CORR_ABSTRACT)/xeng_corr.lef $(CORR_ABSTRACT)/xeng_corr_*.lib $(HANDOFF)/xeng_corr/
 	cp $(TOP_FLOW_RESULTS)/6_final.gds $(HANDOFF)/xeng_top/xeng_top.gds
 	cp $(TOP_FLOW_RESULTS)/6_final.v $(HANDOFF)/xeng_top/xeng_top.v
-	cp $(TOP_FLOW_RESULTS)/6_final.spef $(HANDOFF)/xeng_top/xeng_top.spef
+	cp $(call handoff_spef,xeng_top,$(TOP_FLOW_RESULTS)) $(HANDOFF)/xeng_top/xeng_top.spef
 	cp $(TOP_VIEWS_DIR)/xeng_top.lef $(TOP_VIEWS_DIR)/xeng_top_*.lib $(HANDOFF)/xeng_top/
-	for level in xeng_corr xeng_top; do \
-	    mkdir -p $(HANDOFF)/$$level/sdc && cp constraints/$$level/*.sdc $(HANDOFF)/$$level/sdc/; \
-	done
+	cp $(HANDOFF_VIEWS) $(HANDOFF)/views/
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_sdc,xeng_corr,$(CORR_RESULTS),$(call cell_libs,$(corner)) $(call corr_view_libs,$(corner)),$(mode),$(corner))\
+	    $(call handoff_sdc,xeng_top,$(TOP_FLOW_RESULTS),$(call cell_libs,$(corner)) $(call top_view_libs,$(corner)),$(mode),$(corner))))
+	$(PYTHON) flow/handoff_budgets.py $(HANDOFF)/xeng_corr/sdc --level xeng_corr --modes $(HANDOFF_MODES) \
+	    --corners $(HANDOFF_CORNERS) --output $(HANDOFF)/xeng_corr/xeng_corr_budgets.rst
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
 	ls -lR $(HANDOFF) | grep -c "^-"
 
