@@ -9,7 +9,8 @@ include tools/checks.mk
 CHECKS_BUILD := $(CURDIR)/build/checks
 
 .PHONY: checks checks-bad check-scan check-scan-top check-scan-bad check-reset check-reset-bad \
-        check-cells check-cells-bad check-flat check-flat-bad check-vdda check-vdda-bad
+        check-cells check-cells-bad check-flat check-flat-bad check-vdda check-vdda-bad \
+        check-handoff check-handoff-bad
 
 checks: check-scan check-scan-top check-reset check-cells check-flat check-vdda
 checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad check-vdda-bad
@@ -261,3 +262,83 @@ check-vdda-bad:
 	! ( $(call vdda_drop,240,vdda_drop_bad) )
 	grep -q "^vdda drop: FAIL" $(CHECKS_BUILD)/vdda/vdda_drop_bad.log
 	@echo "vdda drop: four times the current fails, as it must"
+
+# ---------------------------------------------------------------------------
+# Timing from the hand-off folder alone
+# ---------------------------------------------------------------------------
+# Each level, and the top flat with the partition in its four instances, is
+# timed in both modes at SS and FF from the hand-off's netlists, SPEF, SDC and
+# views, with only the standard cells taken from the kit. Each level's worst
+# slacks must match sign-off's and the flat ones check-flat's, within
+# CHECK_HANDOFF_TOLERANCE_PS. check-handoff-bad cuts the partition's period at
+# SS, deletes the input delays of its sample bus in shift mode at SS and
+# removes the top's SPEF; each must fail.
+CHECK_HANDOFF_DIR          ?= $(HANDOFF)
+CHECK_HANDOFF_LOGS         ?= $(CHECKS_BUILD)/handoff
+CHECK_HANDOFF_MODES        := func shift
+CHECK_HANDOFF_CORNERS      := ss ff
+CHECK_HANDOFF_TOLERANCE_PS ?= 0.5
+
+# Views of each level in the hand-off folder, by corner
+handoff_views = $(if $(filter xeng_corr,$(2)),$(1)/views/$(notdir $(ACCUMULATOR_LIB)),\
+                $(if $(filter xeng_top,$(2)),,$(1)/views/$(notdir $(ACCUMULATOR_LIB))) \
+                $(1)/views/$(notdir $(BANK_LIB)) $(1)/views/serdes_x4_$(3).lib \
+                $(if $(filter xeng_top,$(2)),$(1)/xeng_corr/xeng_corr_$(3).lib))
+
+# $(call handoff_session,FOLDER,LOG_FOLDER,LABEL,MODE,CORNER): one timing
+# session. A session that fails leaves no figure, which the comparison fails.
+define handoff_session
+	env FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(1) HANDOFF_LABEL=$(3) HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) \
+	    HANDOFF_CELL_LIBS="$(call cell_libs,$(5))" HANDOFF_VIEW_LIBS="$(call handoff_views,$(1),$(3),$(5))" \
+	    $(if $(filter flat,$(3)),HANDOFF_DESIGN=xeng_top HANDOFF_NETLIST=$(1)/xeng_top/xeng_top.v \
+	        HANDOFF_SPEF=$(1)/xeng_top/xeng_top.spef HANDOFF_SDC=$(1)/xeng_top/sdc/xeng_top_$(4)_$(5).sdc \
+	        HANDOFF_BLOCK=xeng_corr HANDOFF_BLOCK_NETLIST=$(1)/xeng_corr/xeng_corr.v \
+	        HANDOFF_BLOCK_SPEF=$(1)/xeng_corr/xeng_corr.spef,\
+	      HANDOFF_DESIGN=$(3) HANDOFF_NETLIST=$(1)/$(3)/$(3).v HANDOFF_SPEF=$(1)/$(3)/$(3).spef \
+	        HANDOFF_SDC=$(1)/$(3)/sdc/$(3)_$(4)_$(5).sdc) \
+	    $(call time_script,$(CURDIR)/checks/handoff_timing.tcl) > $(2)/$(3)_$(4)_$(5).log 2>&1 || \
+	    echo "handoff timing: $(3) $(4) $(5) failed, see $(2)/$(3)_$(4)_$(5).log"
+	@grep -h "^handoff timing\|^Error" $(2)/$(3)_$(4)_$(5).log || true
+
+endef
+
+# $(call handoff_sessions,FOLDER,LOG_FOLDER)
+define handoff_sessions
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(foreach label,xeng_corr xeng_top flat,$(foreach mode,$(CHECK_HANDOFF_MODES),$(foreach corner,$(CHECK_HANDOFF_CORNERS),\
+	    $(call handoff_session,$(1),$(2),$(label),$(mode),$(corner)))))
+endef
+
+handoff_compare = $(PYTHON) checks/handoff_compare.py $(1) --flat $(CHECKS_BUILD)/flat \
+    --signoff xeng_corr=$(CURDIR)/build/signoff/xeng_corr/report.json xeng_top=$(CURDIR)/build/signoff/xeng_top/report.json \
+    --modes $(CHECK_HANDOFF_MODES) --corners $(CHECK_HANDOFF_CORNERS) --tolerance $(CHECK_HANDOFF_TOLERANCE_PS)
+
+check-handoff:
+	$(call handoff_sessions,$(CHECK_HANDOFF_DIR),$(CHECK_HANDOFF_LOGS))
+	$(call handoff_compare,$(CHECK_HANDOFF_LOGS)) 2>&1 | tee $(CHECK_HANDOFF_LOGS)/compare.log; exit $${PIPESTATUS[0]}
+
+# The bad copy shares the hand-off's files through hard links, and each
+# fault replaces its file. Its figures are held first to those of the last
+# check-handoff run, where only the faults may fail, then to sign-off's.
+CHECK_HANDOFF_BAD := $(CHECKS_BUILD)/handoff_bad
+
+check-handoff-bad:
+	test -s $(CHECK_HANDOFF_LOGS)/xeng_corr_func_ss.log || { echo "handoff timing: run check-handoff first"; exit 1; }
+	rm -rf $(CHECK_HANDOFF_BAD)
+	cp -al $(CHECK_HANDOFF_DIR) $(CHECK_HANDOFF_BAD)
+	sed -i 's/^\(create_clock -name clk -period\) 941\.0*/\1 900.0000/' $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_func_ss.sdc
+	grep -q "^create_clock -name clk -period 900.0000" $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_func_ss.sdc
+	sed -i '/^set_input_delay .* -max .*get_ports {smp_data\[/d' $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_shift_ss.sdc
+	! grep -q "^set_input_delay .* -max .*get_ports {smp_data\[" $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_shift_ss.sdc
+	rm $(CHECK_HANDOFF_BAD)/xeng_top/xeng_top.spef
+	$(call handoff_sessions,$(CHECK_HANDOFF_BAD),$(CHECK_HANDOFF_BAD)-logs)
+	! $(call handoff_compare,$(CHECK_HANDOFF_BAD)-logs) --baseline $(CHECK_HANDOFF_LOGS) > $(CHECK_HANDOFF_BAD)-logs/baseline.log 2>&1
+	! $(call handoff_compare,$(CHECK_HANDOFF_BAD)-logs) > $(CHECK_HANDOFF_BAD)-logs/compare.log 2>&1
+	grep "FAIL" $(CHECK_HANDOFF_BAD)-logs/baseline.log
+	grep -q "^xeng_corr  func  ss     setup .* FAIL" $(CHECK_HANDOFF_BAD)-logs/baseline.log
+	grep -q "^xeng_corr  shift ss     setup .* FAIL" $(CHECK_HANDOFF_BAD)-logs/baseline.log
+	test $$(grep -c "^xeng_top .* missing .* FAIL" $(CHECK_HANDOFF_BAD)-logs/baseline.log) -eq 8
+	test $$(grep -c "^flat .* missing .* FAIL" $(CHECK_HANDOFF_BAD)-logs/baseline.log) -eq 8
+	test $$(grep -c "FAIL$$" $(CHECK_HANDOFF_BAD)-logs/baseline.log) -eq 18
+	@echo "handoff timing: the cut period, the deleted input delays and the missing SPEF each fail, as they must"
