@@ -92,27 +92,39 @@ signoff-run-top: signoff-run-corr top-final
 	signoff run signoff/xeng_top.toml -j $(SIGNOFF_CORES_TOP) $(SIGNOFF_ARGS) || echo "sign-off of xeng_top" >> $(SIGNOFF_FAILED)
 
 # Hand-off views of both levels, gathered in one folder: GDS, LEF, Liberty at
-# SS, TT and FF, final netlist, SPEF, the resolved constraints of each mode
-# and corner, the partition's port budgets, and the macro and PHY views that
-# timing reads
+# SS, TT and FF, final netlist, the signed-off SPEF, the resolved constraints
+# of each mode and corner, the partition's port budgets, and the macro and
+# PHY views that timing reads
 HANDOFF         := $(CURDIR)/$(BUILD)/handoff
 HANDOFF_LOGS    := $(CURDIR)/$(BUILD)/handoff-logs
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_VIEWS    = $(ACCUMULATOR_LIB) $(BANK_LIB) $(foreach corner,$(HANDOFF_CORNERS),$(call phy_lib,$(corner))) \
+HANDOFF_VIEWS    = $(CORR_VIEWS) $(BANK_LIB) $(foreach corner,$(HANDOFF_CORNERS),$(call phy_lib,$(corner))) \
                    $(CURDIR)/views/serdes_x4.lef
 
-# Parasitics of each level: the flow's extraction (flow), or the one that
-# sign-off made from the final layout and timed (signoff). Sign-off extracts
-# one corner, so its SS file serves every corner.
-HANDOFF_SPEF    ?= flow
-handoff_spef     = $(if $(filter signoff,$(HANDOFF_SPEF)),$(CURDIR)/$(BUILD)/signoff/$(1)/parasitics/SS.spef,$(2)/6_final.spef)
+# Parasitics as signed off
+# Sign-off extracts each level afresh and times it on that file, not on the
+# flow's SPEF, so the hand-off carries sign-off's, and the constraints are
+# resolved on it too. Sign-off writes one file per corner, and the hand-off
+# stops if they differ, since it carries one SPEF for each level.
+handoff_parasitics = $(CURDIR)/$(BUILD)/signoff/$(1)/parasitics
+handoff_spef       = $(call handoff_parasitics,$(1))/SS.spef
+
+define handoff_parasitics_check
+	for corner in SS TT FF; do \
+	    test -s $(call handoff_parasitics,$(1))/$$corner.spef || \
+	        { echo "handoff: no $(call handoff_parasitics,$(1))/$$corner.spef; run sign-off of $(1) first"; exit 1; }; \
+	    cmp -s $(call handoff_spef,$(1)) $(call handoff_parasitics,$(1))/$$corner.spef || \
+	        { echo "handoff: sign-off's $$corner.spef of $(1) differs from SS.spef"; exit 1; }; \
+	done
+
+endef
 
 # The constraints of one level, mode and corner, resolved against the final
 # database and written as plain SDC, one session each.
 # $(call handoff_sdc,LEVEL,RESULTS,LIBRARIES,MODE,CORNER)
 define handoff_sdc
-	env HANDOFF_LIBS="$(3)" HANDOFF_DATABASE=$(2)/6_final.odb HANDOFF_SPEF=$(call handoff_spef,$(1),$(2)) \
+	env HANDOFF_LIBS="$(3)" HANDOFF_DATABASE=$(2)/6_final.odb HANDOFF_SPEF=$(call handoff_spef,$(1)) \
 	    HANDOFF_SDC=$(CURDIR)/constraints/$(1)/$(4).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(1)/sdc/$(1)_$(4)_$(5).sdc \
 	    $(LAYOUT) $(CURDIR)/flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(4)_$(5).log 2>&1 || \
 	    { grep -h "^handoff sdc\|^Error" $(HANDOFF_LOGS)/$(1)_$(4)_$(5).log; exit 1; }
@@ -122,15 +134,17 @@ endef
 
 .PHONY: handoff
 handoff: corr-abstract top-abstract
+	$(call handoff_parasitics_check,xeng_corr)
+	$(call handoff_parasitics_check,xeng_top)
 	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
 	mkdir -p $(HANDOFF)/xeng_corr/sdc $(HANDOFF)/xeng_top/sdc $(HANDOFF)/views $(HANDOFF_LOGS)
 	cp $(CORR_RESULTS)/6_final.gds $(HANDOFF)/xeng_corr/xeng_corr.gds
 	cp $(CORR_RESULTS)/6_final.v $(HANDOFF)/xeng_corr/xeng_corr.v
-	cp $(call handoff_spef,xeng_corr,$(CORR_RESULTS)) $(HANDOFF)/xeng_corr/xeng_corr.spef
+	cp $(call handoff_spef,xeng_corr) $(HANDOFF)/xeng_corr/xeng_corr.spef
 	cp $(CORR_ABSTRACT)/xeng_corr.lef $(CORR_ABSTRACT)/xeng_corr_*.lib $(HANDOFF)/xeng_corr/
 	cp $(TOP_FLOW_RESULTS)/6_final.gds $(HANDOFF)/xeng_top/xeng_top.gds
 	cp $(TOP_FLOW_RESULTS)/6_final.v $(HANDOFF)/xeng_top/xeng_top.v
-	cp $(call handoff_spef,xeng_top,$(TOP_FLOW_RESULTS)) $(HANDOFF)/xeng_top/xeng_top.spef
+	cp $(call handoff_spef,xeng_top) $(HANDOFF)/xeng_top/xeng_top.spef
 	cp $(TOP_VIEWS_DIR)/xeng_top.lef $(TOP_VIEWS_DIR)/xeng_top_*.lib $(HANDOFF)/xeng_top/
 	cp $(HANDOFF_VIEWS) $(HANDOFF)/views/
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
