@@ -156,28 +156,37 @@ check-cells-bad:
 # ---------------------------------------------------------------------------
 # Flat timing of the top with its four partitions
 # ---------------------------------------------------------------------------
-# The top's routed netlist and SPEF are read with the partition's in each
-# of its four instances, at SS, TT and FF in functional mode and at SS and
-# FF in shift mode. Setup and hold are judged at SS and FF in both modes,
-# insertion and skew at SS, the PHY lead at all three corners. With CHECK_FLAT_SOURCE=estimate the top's newest placed database
-# stands in, with wires estimated from placement, and every figure is an
-# estimate. check-flat-bad moves the PHY's clock pin to the clock port, and
-# the lead must fail.
+# The top's routed netlist is read with the partition's in each of its four
+# instances, at SS, TT and FF in functional mode and at SS and FF in shift
+# mode. Setup and hold are judged at SS and FF in both modes, insertion and
+# skew at SS, the PHY lead at all three corners. With CHECK_FLAT_SOURCE=estimate
+# the top's newest placed database stands in, with wires estimated from
+# placement, and every figure is an estimate. check-flat-bad moves the PHY's
+# clock pin to the clock port, and the lead must fail.
+#
+# Both levels take the parasitics that sign-off extracted and timed
+# (CHECK_FLAT_TOP_SPEF, CHECK_FLAT_BLOCK_SPEF), not the flow's SPEF, so that
+# the flat figures are those of the signed-off layouts. The estimate keeps
+# its own wires for the top. A missing file fails, so the check runs after
+# sign-off.
 CHECK_FLAT_SOURCE   ?= routed
 CHECK_FLAT_DATABASE ?= $(firstword $(wildcard $(foreach stage,5_route 4_cts 4_1_cts 3_place,$(TOP_FLOW_RESULTS)/$(stage).odb)))
 CHECK_FLAT_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                        $(firstword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))))) \
-                       $(KIT_LIB)/fakeram_256x128.lib $(CURDIR)/views/serdes_x4_ss.lib \
-                       $(KIT_LIB)/fakeregfile_128x64.lib $(CORR_ABSTRACT)/xeng_corr_ss.lib
+                       $(BANK_LIB) $(call phy_lib,ss) $(CORR_VIEWS) $(CORR_ABSTRACT)/xeng_corr_ss.lib
 ifeq ($(CHECK_FLAT_SOURCE),estimate)
 CHECK_FLAT_TOP_NETLIST := $(CHECKS_BUILD)/flat/xeng_top_estimate.v
 CHECK_FLAT_TOP_SPEF    := $(CHECKS_BUILD)/flat/xeng_top_estimate.spef
 CHECK_FLAT_LABEL       := top wires estimated from placement
 else
 CHECK_FLAT_TOP_NETLIST ?= $(TOP_FLOW_RESULTS)/6_final.v
-CHECK_FLAT_TOP_SPEF    ?= $(TOP_FLOW_RESULTS)/6_final.spef
-CHECK_FLAT_LABEL       := routed and extracted
+CHECK_FLAT_TOP_SPEF    ?= $(CURDIR)/build/signoff/xeng_top/parasitics/SS.spef
+CHECK_FLAT_LABEL       := routed, parasitics as signed off
 endif
+CHECK_FLAT_BLOCK_SPEF  ?= $(CURDIR)/build/signoff/xeng_corr/parasitics/SS.spef
+
+flat_parasitics = for file in $(CHECK_FLAT_TOP_SPEF) $(CHECK_FLAT_BLOCK_SPEF); do \
+    test -s $$file || { echo "flat timing: no $$file; run sign-off first"; exit 1; }; done
 
 # tu_sync is launched at the chip's balanced insertion, not at this level's
 # mean clock arrival as in sign-off, for setup and hold: 595 ps at SS, and at
@@ -197,12 +206,13 @@ flat_tu_sync_launch = $$(case $$corner in ss) echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_
 # there too; in shift the tester drives it at the shift rate.
 flat_timing = \
     for corner in $(3); do \
-        env FLOW_HOME=$(FLOW_HOME) FLAT_ROOT=$(CURDIR) FLAT_CORNER=$$corner FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
+        env FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$$corner FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
+            FLAT_VIEW_LIBS="$(BANK_LIB) $(CORR_VIEWS) $(call phy_lib,$$corner)" \
             $(if $(filter func,$(4)),$(flat_tu_sync_launch)) \
             FLAT_SDC=$(CURDIR)/constraints/xeng_top/$(4).sdc FLAT_CLOCK_CHECKS=$(if $(filter func,$(4)),1,0) \
             FLAT_SCAN_EN=$(if $(filter shift,$(4)),1,0) \
             FLAT_TOP_NETLIST=$(1) FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) \
-            FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CORR_RESULTS)/6_final.spef \
+            FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CHECK_FLAT_BLOCK_SPEF) \
             FLAT_SETUP_CORNERS="ss ff" FLAT_HOLD_CORNERS="ss ff" FLAT_CLOCK_CORNERS=ss \
             FLAT_INSERTION_PS=595 FLAT_SKEW_PS=100 FLAT_LEAD_MIN_PS=140 FLAT_LEAD_MAX_PS=340 \
             $(call time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$(4)_$$corner.log 2>&1 || \
@@ -215,6 +225,7 @@ flat_timing = \
 check-flat:
 	mkdir -p $(CHECKS_BUILD)/flat
 	$(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(top_estimate))
+	$(flat_parasitics)
 	failed=""; \
 	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss tt ff,func); \
 	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss ff,shift); \
@@ -223,6 +234,7 @@ check-flat:
 check-flat-bad:
 	mkdir -p $(CHECKS_BUILD)/flat
 	$(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(top_estimate))
+	$(flat_parasitics)
 	sed '/^ *serdes_x4 u_phy /,/;/ s/\.clk([^)]*)/.clk(clk)/' $(CHECK_FLAT_TOP_NETLIST) > $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
 	! cmp -s $(CHECK_FLAT_TOP_NETLIST) $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
 	failed=""; \

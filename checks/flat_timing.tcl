@@ -32,10 +32,11 @@ foreach vt {RVT LVT SLVT} {
     }
 }
 
-# The banks and the accumulator macros have a typical view only.
-read_liberty $kit/fakeram_256x128.lib
-read_liberty $kit/fakeregfile_128x64.lib
-read_liberty $::env(FLAT_ROOT)/views/serdes_x4_$corner.lib
+# Macro and PHY views. The banks and the accumulator macros have a typical
+# view only.
+foreach file $::env(FLAT_VIEW_LIBS) {
+    read_liberty $file
+}
 
 # ---------------------------------------------------------------------------
 # Netlists and parasitics
