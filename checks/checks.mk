@@ -281,21 +281,43 @@ check-vdda-bad:
 # Each level, and the top flat with the partition in its four instances, is
 # timed in both modes at SS and FF from the hand-off's netlists, SPEF, SDC and
 # views, with only the standard cells taken from the kit. Each level's worst
-# slacks must match sign-off's and the flat ones check-flat's, within
-# CHECK_HANDOFF_TOLERANCE_PS. check-handoff-bad cuts the partition's period at
-# SS, deletes the input delays of its sample bus in shift mode at SS and
-# removes the top's SPEF; each must fail.
-CHECK_HANDOFF_DIR          ?= $(HANDOFF)
-CHECK_HANDOFF_LOGS         ?= $(CHECKS_BUILD)/handoff
-CHECK_HANDOFF_MODES        := func shift
-CHECK_HANDOFF_CORNERS      := ss ff
-CHECK_HANDOFF_TOLERANCE_PS ?= 0.5
+# slacks must match sign-off's report, and the flat ones check-flat's logs. A
+# missing figure fails. check-handoff-bad cuts the partition's period at SS,
+# deletes the maximum delays of all its inputs in shift mode at SS and removes
+# the top's SPEF, and each must fail.
+CHECK_HANDOFF_DIR     ?= $(HANDOFF)
+CHECK_HANDOFF_LOGS    ?= $(CHECKS_BUILD)/handoff
+CHECK_HANDOFF_MODES   := func shift
+CHECK_HANDOFF_CORNERS := ss ff
 
-# Views of each level in the hand-off folder, by corner
-handoff_views = $(if $(filter xeng_corr,$(2)),$(1)/views/$(notdir $(ACCUMULATOR_LIB)),\
-                $(if $(filter xeng_top,$(2)),,$(1)/views/$(notdir $(ACCUMULATOR_LIB))) \
-                $(1)/views/$(notdir $(BANK_LIB)) $(1)/views/serdes_x4_$(3).lib \
-                $(if $(filter xeng_top,$(2)),$(1)/xeng_corr/xeng_corr_$(3).lib))
+# Tolerances
+# check-flat runs this timer on the same netlists and SPEF, so the flat
+# figures must agree to 0.5 ps, which covers its rounding to 0.1 ps. Sign-off
+# times with a timer of its own, and each level is allowed 2 ps against it for
+# two causes seen on runs c6 and t8. The timers differ by up to 0.6 ps on one
+# path (the clock pin of an accumulator macro at FF). The port budgets count
+# from the register nearest the mean clock arrival, which the layout tool
+# picks here and sign-off's timer picks there. Among thousands of registers
+# that tie within 0.1 ps the two pick different ones, whose late arrivals
+# differ by up to 1.4 ps (xeng_top at FF), and every port budget moves with
+# that.
+#
+# check-flat counts the top's port budgets from the mean over the registers of
+# both levels, because it reads the top's constraints into the flat netlist.
+# The hand-off counts them from the top's own registers, as sign-off does. A
+# flat figure that a top port sets therefore differs by the gap between the
+# two references (20 ps at SS on runs c6 and t8, the scan inputs and scan_en
+# in shift mode), and fails as a listed miss.
+CHECK_HANDOFF_TOLERANCE_PS      ?= 2.0
+CHECK_HANDOFF_FLAT_TOLERANCE_PS ?= 0.5
+
+# Views that each session reads from the hand-off folder, by corner: the
+# accumulator macros for the partition, the banks, the PHY and the
+# partition's abstract for the top, and all but the abstract flat
+# $(call handoff_views,FOLDER,LABEL,CORNER)
+handoff_views = $(addprefix $(1)/views/,$(if $(filter xeng_top,$(2)),,$(notdir $(CORR_VIEWS))) \
+                    $(if $(filter xeng_corr,$(2)),,$(notdir $(BANK_LIB)) $(notdir $(call phy_lib,$(3))))) \
+                $(if $(filter xeng_top,$(2)),$(1)/xeng_corr/xeng_corr_$(3).lib)
 
 # $(call handoff_session,FOLDER,LOG_FOLDER,LABEL,MODE,CORNER): one timing
 # session. A session that fails leaves no figure, which the comparison fails.
@@ -324,7 +346,8 @@ endef
 
 handoff_compare = $(PYTHON) checks/handoff_compare.py $(1) --flat $(CHECKS_BUILD)/flat \
     --signoff xeng_corr=$(CURDIR)/build/signoff/xeng_corr/report.json xeng_top=$(CURDIR)/build/signoff/xeng_top/report.json \
-    --modes $(CHECK_HANDOFF_MODES) --corners $(CHECK_HANDOFF_CORNERS) --tolerance $(CHECK_HANDOFF_TOLERANCE_PS)
+    --modes $(CHECK_HANDOFF_MODES) --corners $(CHECK_HANDOFF_CORNERS) \
+    --tolerance $(CHECK_HANDOFF_TOLERANCE_PS) --flat-tolerance $(CHECK_HANDOFF_FLAT_TOLERANCE_PS)
 
 check-handoff:
 	$(call handoff_sessions,$(CHECK_HANDOFF_DIR),$(CHECK_HANDOFF_LOGS))
@@ -341,8 +364,8 @@ check-handoff-bad:
 	cp -al $(CHECK_HANDOFF_DIR) $(CHECK_HANDOFF_BAD)
 	sed -i 's/^\(create_clock -name clk -period\) 941\.0*/\1 900.0000/' $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_func_ss.sdc
 	grep -q "^create_clock -name clk -period 900.0000" $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_func_ss.sdc
-	sed -i '/^set_input_delay .* -max .*get_ports {smp_data\[/d' $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_shift_ss.sdc
-	! grep -q "^set_input_delay .* -max .*get_ports {smp_data\[" $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_shift_ss.sdc
+	grep -q "^set_input_delay .* -max " $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_shift_ss.sdc
+	sed -i '/^set_input_delay .* -max /d' $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_shift_ss.sdc
 	rm $(CHECK_HANDOFF_BAD)/xeng_top/xeng_top.spef
 	$(call handoff_sessions,$(CHECK_HANDOFF_BAD),$(CHECK_HANDOFF_BAD)-logs)
 	! $(call handoff_compare,$(CHECK_HANDOFF_BAD)-logs) --baseline $(CHECK_HANDOFF_LOGS) > $(CHECK_HANDOFF_BAD)-logs/baseline.log 2>&1

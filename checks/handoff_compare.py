@@ -51,7 +51,8 @@ def main():
     parser.add_argument("--flat", type=pathlib.Path, required=True, help="check-flat's log folder")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
-    parser.add_argument("--tolerance", type=float, required=True, help="ps")
+    parser.add_argument("--tolerance", type=float, required=True, help="each level against sign-off, ps")
+    parser.add_argument("--flat-tolerance", type=float, required=True, help="flat against check-flat, ps")
     parser.add_argument("--baseline", type=pathlib.Path,
                         help="logs of another hand-off run, compared with in place of sign-off and check-flat")
     options = parser.parse_args()
@@ -75,6 +76,7 @@ def main():
                 else:
                     source = references[label]
                     theirs = signoff_figures(source, mode, corner) if source.is_file() else {}
+                tolerance = options.flat_tolerance if label == "flat" else options.tolerance
                 for kind in ("setup", "hold"):
                     if ours is None:
                         rows.append((label, mode, corner, kind, "missing", "", "", "FAIL"))
@@ -85,7 +87,7 @@ def main():
                         faults += 1
                         continue
                     difference = ours[kind] - theirs[kind]
-                    verdict = "PASS" if abs(difference) <= options.tolerance else "FAIL"
+                    verdict = "PASS" if abs(difference) <= tolerance else "FAIL"
                     faults += verdict == "FAIL"
                     rows.append((label, mode, corner, kind, f"{ours[kind]:.2f}", f"{theirs[kind]:.2f}",
                                  f"{difference:+.2f}", verdict))
@@ -93,15 +95,15 @@ def main():
     print(f"{'level':10} {'mode':5} {'corner':6} {'check':5} {'hand-off':>9} {'reference':>9} {'diff':>7}")
     for row in rows:
         print(f"{row[0]:10} {row[1]:5} {row[2]:6} {row[3]:5} {row[4]:>9} {row[5]:>9} {row[6]:>7}  {row[7]}")
+    limits = f"{options.tolerance} ps for each level, {options.flat_tolerance} ps flat"
     if options.baseline:
-        print(f"reference: the hand-off run in {options.baseline}; tolerance {options.tolerance} ps")
+        print(f"reference: the hand-off run in {options.baseline}; tolerance {limits}")
     else:
-        print("references: sign-off's report for each level, check-flat's logs for flat; "
-              f"tolerance {options.tolerance} ps")
+        print(f"references: sign-off's report for each level, check-flat's logs for flat; tolerance {limits}")
     if faults:
-        print(f"handoff timing: FAIL, {faults} of {len(rows)} figures missing or off by more than {options.tolerance} ps")
+        print(f"handoff timing: FAIL, {faults} of {len(rows)} figures missing or off by more than {limits}")
         sys.exit(1)
-    print(f"handoff timing: PASS, {len(rows)} figures within {options.tolerance} ps")
+    print(f"handoff timing: PASS, {len(rows)} figures within {limits}")
 
 
 if __name__ == "__main__":

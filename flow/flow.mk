@@ -13,10 +13,9 @@ KIT_LIB         := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_tag       = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,$(if $(filter ff,$(1)),FF,$(error no corner $(1)))))
 cell_libs        = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                    $(firstword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_$(call corner_tag,$(1))_nldm_*)))))
-ACCUMULATOR_LIB := $(KIT_LIB)/fakeregfile_128x64.lib
 BANK_LIB        := $(KIT_LIB)/fakeram_256x128.lib
 phy_lib          = $(CURDIR)/views/serdes_x4_$(1).lib
-corr_view_libs   = $(ACCUMULATOR_LIB)
+corr_view_libs   = $(CORR_VIEWS)
 top_view_libs    = $(BANK_LIB) $(call phy_lib,$(1)) $(CORR_ABSTRACT)/xeng_corr_$(1).lib
 
 .PHONY: views
