@@ -64,10 +64,11 @@ top-early-netlist: $(TOP_NETLIST)
 ci: model-test function corr-check corr-equiv corr-early top-early-netlist
 
 # Every level from the sources to GDS, then the sign-off command on each
-# level and the project's own checks. The partition's sign-off runs beside
-# the top's layout, and the top's sign-off after both, since its level check
-# reads the partition's report. Every step runs, and the target fails if any
-# of them failed; the failed steps are listed in $(BUILD)/signoff-failed.
+# level, the project's own checks, the hand-off folder and the timing from
+# the hand-off alone. The partition's sign-off runs beside the top's layout,
+# and the top's sign-off after both, since its level check reads the
+# partition's report. Every step runs, and the target fails if any of them
+# failed; the failed steps are listed in $(BUILD)/signoff-failed.
 SIGNOFF_FAILED     := $(CURDIR)/$(BUILD)/signoff-failed
 SIGNOFF_CORES_CORR ?= 8
 SIGNOFF_CORES_TOP  ?= 14
@@ -83,6 +84,7 @@ signoff:
 	$(MAKE) -j2 signoff-run-top || echo "layout of xeng_top" >> $(SIGNOFF_FAILED)
 	$(MAKE) checks || echo "own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-handoff || echo "hand-off timing" >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 
 signoff-run-corr:

@@ -13,7 +13,7 @@ CHECKS_BUILD := $(CURDIR)/build/checks
         check-handoff check-handoff-bad
 
 checks: check-scan check-scan-top check-reset check-cells check-flat check-vdda
-checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad check-vdda-bad
+checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad check-vdda-bad check-handoff-bad
 
 # ---------------------------------------------------------------------------
 # Cell models
