@@ -9,10 +9,11 @@ include tools/checks.mk
 CHECKS_BUILD := $(CURDIR)/build/checks
 
 .PHONY: checks checks-bad check-scan check-scan-top check-scan-bad check-reset check-reset-bad \
-        check-cells check-cells-bad check-flat check-flat-bad check-vdda check-vdda-bad
+        check-cells check-cells-bad check-flat check-flat-bad check-vdda check-vdda-bad \
+        check-handoff check-handoff-bad
 
 checks: check-scan check-scan-top check-reset check-cells check-flat check-vdda
-checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad check-vdda-bad
+checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad check-vdda-bad check-handoff-bad
 
 # ---------------------------------------------------------------------------
 # Planted faults
@@ -173,28 +174,38 @@ check-cells-bad:
 # ---------------------------------------------------------------------------
 # Flat timing of the top with its four partitions
 # ---------------------------------------------------------------------------
-# The top's routed netlist and SPEF are read with the partition's in each
-# of its four instances, at SS, TT and FF in functional mode and at SS and
-# FF in shift mode. Setup and hold are judged at SS and FF in both modes,
-# insertion and skew at SS, the PHY lead at all three corners. With CHECK_FLAT_SOURCE=estimate the top's newest placed database
-# stands in, with wires estimated from placement, and every figure is an
-# estimate. check-flat-bad moves the PHY's clock pin to the clock port
-# (tests/faults/phy_clock_early.sed), and the lead must fail.
+# The top's routed netlist is read with the partition's in each of its four
+# instances, at SS, TT and FF in functional mode and at SS and FF in shift
+# mode. Setup and hold are judged at SS and FF in both modes, insertion and
+# skew at SS, the PHY lead at all three corners. With CHECK_FLAT_SOURCE=estimate
+# the top's newest placed database stands in, with wires estimated from
+# placement, and every figure is an estimate. check-flat-bad moves the PHY's
+# clock pin to the clock port (tests/faults/phy_clock_early.sed), and the
+# lead must fail.
+#
+# Both levels take the parasitics that sign-off extracted and timed
+# (CHECK_FLAT_TOP_SPEF, CHECK_FLAT_BLOCK_SPEF), not the flow's SPEF, so that
+# the flat figures are those of the signed-off layouts. The estimate keeps
+# its own wires for the top. A missing file fails, so the check runs after
+# sign-off.
 CHECK_FLAT_SOURCE   ?= routed
 CHECK_FLAT_DATABASE ?= $(firstword $(wildcard $(foreach stage,5_route 4_cts 4_1_cts 3_place,$(TOP_FLOW_RESULTS)/$(stage).odb)))
 CHECK_FLAT_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                        $(firstword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))))) \
-                       $(KIT_LIB)/fakeram_256x128.lib $(CURDIR)/views/serdes_x4_ss.lib \
-                       $(KIT_LIB)/fakeregfile_128x64.lib $(CORR_ABSTRACT)/xeng_corr_ss.lib
+                       $(BANK_LIB) $(call phy_lib,ss) $(CORR_VIEWS) $(CORR_ABSTRACT)/xeng_corr_ss.lib
 ifeq ($(CHECK_FLAT_SOURCE),estimate)
 CHECK_FLAT_TOP_NETLIST := $(CHECKS_BUILD)/flat/xeng_top_estimate.v
 CHECK_FLAT_TOP_SPEF    := $(CHECKS_BUILD)/flat/xeng_top_estimate.spef
 CHECK_FLAT_LABEL       := top wires estimated from placement
 else
 CHECK_FLAT_TOP_NETLIST ?= $(TOP_FLOW_RESULTS)/6_final.v
-CHECK_FLAT_TOP_SPEF    ?= $(TOP_FLOW_RESULTS)/6_final.spef
-CHECK_FLAT_LABEL       := routed and extracted
+CHECK_FLAT_TOP_SPEF    ?= $(CURDIR)/build/signoff/xeng_top/parasitics/SS.spef
+CHECK_FLAT_LABEL       := routed, parasitics as signed off
 endif
+CHECK_FLAT_BLOCK_SPEF  ?= $(CURDIR)/build/signoff/xeng_corr/parasitics/SS.spef
+
+flat_parasitics = for file in $(CHECK_FLAT_TOP_SPEF) $(CHECK_FLAT_BLOCK_SPEF); do \
+    test -s $$file || { echo "flat timing: no $$file; run sign-off first"; exit 1; }; done
 
 # tu_sync is launched at the chip's balanced insertion, not at this level's
 # mean clock arrival as in sign-off, for setup and hold: 595 ps at SS, and at
@@ -214,12 +225,13 @@ flat_tu_sync_launch = $$(case $$corner in ss) echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_
 # there too; in shift the tester drives it at the shift rate.
 flat_timing = \
     for corner in $(3); do \
-        env FLOW_HOME=$(FLOW_HOME) FLAT_ROOT=$(CURDIR) FLAT_CORNER=$$corner FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
+        env FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$$corner FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
+            FLAT_VIEW_LIBS="$(BANK_LIB) $(CORR_VIEWS) $(call phy_lib,$$corner)" \
             $(if $(filter func,$(4)),$(flat_tu_sync_launch)) \
             FLAT_SDC=$(CURDIR)/constraints/xeng_top/$(4).sdc FLAT_CLOCK_CHECKS=$(if $(filter func,$(4)),1,0) \
             FLAT_SCAN_EN=$(if $(filter shift,$(4)),1,0) \
             FLAT_TOP_NETLIST=$(1) FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) \
-            FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CORR_RESULTS)/6_final.spef \
+            FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CHECK_FLAT_BLOCK_SPEF) \
             FLAT_SETUP_CORNERS="ss ff" FLAT_HOLD_CORNERS="ss ff" FLAT_CLOCK_CORNERS=ss \
             FLAT_INSERTION_PS=595 FLAT_SKEW_PS=100 FLAT_LEAD_MIN_PS=140 FLAT_LEAD_MAX_PS=340 \
             $(call time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$(4)_$$corner.log 2>&1 || \
@@ -232,6 +244,7 @@ flat_timing = \
 check-flat:
 	mkdir -p $(CHECKS_BUILD)/flat
 	$(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(top_estimate))
+	$(flat_parasitics)
 	failed=""; \
 	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss tt ff,func); \
 	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss ff,shift); \
@@ -240,6 +253,7 @@ check-flat:
 check-flat-bad:
 	mkdir -p $(CHECKS_BUILD)/flat
 	$(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(top_estimate))
+	$(flat_parasitics)
 	sed -f tests/faults/phy_clock_early.sed $(CHECK_FLAT_TOP_NETLIST) > $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
 	! cmp -s $(CHECK_FLAT_TOP_NETLIST) $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
 	failed=""; \
@@ -282,3 +296,106 @@ check-vdda-bad:
 	! ( $(MAKE) --no-print-directory check-vdda CHECK_VDDA_DEF=$(CHECKS_BUILD)/vdda/one_bump.def )
 	grep -q "^vdda drop: FAIL" $(CHECKS_BUILD)/vdda/vdda_drop.log
 	@echo "vdda drop: one bump of four fails, as it must"
+
+# ---------------------------------------------------------------------------
+# Timing from the hand-off folder alone
+# ---------------------------------------------------------------------------
+# Each level, and the top flat with the partition in its four instances, is
+# timed in both modes at SS and FF from the hand-off's netlists, SPEF, SDC and
+# views, with only the standard cells taken from the kit. Each level's worst
+# slacks must match sign-off's report, and the flat ones check-flat's logs. A
+# missing figure fails. check-handoff-bad cuts the partition's period at SS,
+# deletes the maximum delays of all its inputs in shift mode at SS and removes
+# the top's SPEF, and each must fail.
+CHECK_HANDOFF_DIR     ?= $(HANDOFF)
+CHECK_HANDOFF_LOGS    ?= $(CHECKS_BUILD)/handoff
+CHECK_HANDOFF_MODES   := func shift
+CHECK_HANDOFF_CORNERS := ss ff
+
+# Tolerances
+# check-flat runs this timer on the same netlists and SPEF, so the flat
+# figures must agree to 0.5 ps, which covers its rounding to 0.1 ps. Sign-off
+# times with a timer of its own, and each level is allowed 2 ps against it for
+# two causes seen on runs c6 and t8. The timers differ by up to 0.6 ps on one
+# path (the clock pin of an accumulator macro at FF). The port budgets count
+# from the register nearest the mean clock arrival, which the layout tool
+# picks here and sign-off's timer picks there. Among thousands of registers
+# that tie within 0.1 ps the two pick different ones, whose late arrivals
+# differ by up to 1.4 ps (xeng_top at FF), and every port budget moves with
+# that.
+#
+# check-flat counts the top's port budgets from the mean over the registers of
+# both levels, because it reads the top's constraints into the flat netlist.
+# The hand-off counts them from the top's own registers, as sign-off does. A
+# flat figure that a top port sets therefore differs by the gap between the
+# two references (20 ps at SS on runs c6 and t8, the scan inputs and scan_en
+# in shift mode), and fails as a listed miss.
+CHECK_HANDOFF_TOLERANCE_PS      ?= 2.0
+CHECK_HANDOFF_FLAT_TOLERANCE_PS ?= 0.5
+
+# Views that each session reads from the hand-off folder, by corner: the
+# accumulator macros for the partition, the banks, the PHY and the
+# partition's abstract for the top, and all but the abstract flat
+# $(call handoff_views,FOLDER,LABEL,CORNER)
+handoff_views = $(addprefix $(1)/views/,$(if $(filter xeng_top,$(2)),,$(notdir $(CORR_VIEWS))) \
+                    $(if $(filter xeng_corr,$(2)),,$(notdir $(BANK_LIB)) $(notdir $(call phy_lib,$(3))))) \
+                $(if $(filter xeng_top,$(2)),$(1)/xeng_corr/xeng_corr_$(3).lib)
+
+# $(call handoff_session,FOLDER,LOG_FOLDER,LABEL,MODE,CORNER): one timing
+# session. A session that fails leaves no figure, which the comparison fails.
+define handoff_session
+	env FLOW_HOME=$(FLOW_HOME) HANDOFF_DIR=$(1) HANDOFF_LABEL=$(3) HANDOFF_MODE=$(4) HANDOFF_CORNER=$(5) \
+	    HANDOFF_CELL_LIBS="$(call cell_libs,$(5))" HANDOFF_VIEW_LIBS="$(call handoff_views,$(1),$(3),$(5))" \
+	    $(if $(filter flat,$(3)),HANDOFF_DESIGN=xeng_top HANDOFF_NETLIST=$(1)/xeng_top/xeng_top.v \
+	        HANDOFF_SPEF=$(1)/xeng_top/xeng_top.spef HANDOFF_SDC=$(1)/xeng_top/sdc/xeng_top_$(4)_$(5).sdc \
+	        HANDOFF_BLOCK=xeng_corr HANDOFF_BLOCK_NETLIST=$(1)/xeng_corr/xeng_corr.v \
+	        HANDOFF_BLOCK_SPEF=$(1)/xeng_corr/xeng_corr.spef,\
+	      HANDOFF_DESIGN=$(3) HANDOFF_NETLIST=$(1)/$(3)/$(3).v HANDOFF_SPEF=$(1)/$(3)/$(3).spef \
+	        HANDOFF_SDC=$(1)/$(3)/sdc/$(3)_$(4)_$(5).sdc) \
+	    $(call time_script,$(CURDIR)/checks/handoff_timing.tcl) > $(2)/$(3)_$(4)_$(5).log 2>&1 || \
+	    echo "handoff timing: $(3) $(4) $(5) failed, see $(2)/$(3)_$(4)_$(5).log"
+	@grep -h "^handoff timing\|^Error" $(2)/$(3)_$(4)_$(5).log || true
+
+endef
+
+# $(call handoff_sessions,FOLDER,LOG_FOLDER)
+define handoff_sessions
+	rm -rf $(2)
+	mkdir -p $(2)
+	$(foreach label,xeng_corr xeng_top flat,$(foreach mode,$(CHECK_HANDOFF_MODES),$(foreach corner,$(CHECK_HANDOFF_CORNERS),\
+	    $(call handoff_session,$(1),$(2),$(label),$(mode),$(corner)))))
+endef
+
+handoff_compare = $(PYTHON) checks/handoff_compare.py $(1) --flat $(CHECKS_BUILD)/flat \
+    --signoff xeng_corr=$(CURDIR)/build/signoff/xeng_corr/report.json xeng_top=$(CURDIR)/build/signoff/xeng_top/report.json \
+    --modes $(CHECK_HANDOFF_MODES) --corners $(CHECK_HANDOFF_CORNERS) \
+    --tolerance $(CHECK_HANDOFF_TOLERANCE_PS) --flat-tolerance $(CHECK_HANDOFF_FLAT_TOLERANCE_PS)
+
+check-handoff:
+	$(call handoff_sessions,$(CHECK_HANDOFF_DIR),$(CHECK_HANDOFF_LOGS))
+	$(call handoff_compare,$(CHECK_HANDOFF_LOGS)) 2>&1 | tee $(CHECK_HANDOFF_LOGS)/compare.log; exit $${PIPESTATUS[0]}
+
+# The bad copy shares the hand-off's files through hard links, and each
+# fault replaces its file. Its figures are held first to those of the last
+# check-handoff run, where only the faults may fail, then to sign-off's.
+CHECK_HANDOFF_BAD := $(CHECKS_BUILD)/handoff_bad
+
+check-handoff-bad:
+	test -s $(CHECK_HANDOFF_LOGS)/xeng_corr_func_ss.log || { echo "handoff timing: run check-handoff first"; exit 1; }
+	rm -rf $(CHECK_HANDOFF_BAD)
+	cp -al $(CHECK_HANDOFF_DIR) $(CHECK_HANDOFF_BAD)
+	sed -i 's/^\(create_clock -name clk -period\) 941\.0*/\1 900.0000/' $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_func_ss.sdc
+	grep -q "^create_clock -name clk -period 900.0000" $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_func_ss.sdc
+	grep -q "^set_input_delay .* -max " $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_shift_ss.sdc
+	sed -i '/^set_input_delay .* -max /d' $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_shift_ss.sdc
+	rm $(CHECK_HANDOFF_BAD)/xeng_top/xeng_top.spef
+	$(call handoff_sessions,$(CHECK_HANDOFF_BAD),$(CHECK_HANDOFF_BAD)-logs)
+	! $(call handoff_compare,$(CHECK_HANDOFF_BAD)-logs) --baseline $(CHECK_HANDOFF_LOGS) > $(CHECK_HANDOFF_BAD)-logs/baseline.log 2>&1
+	! $(call handoff_compare,$(CHECK_HANDOFF_BAD)-logs) > $(CHECK_HANDOFF_BAD)-logs/compare.log 2>&1
+	grep "FAIL" $(CHECK_HANDOFF_BAD)-logs/baseline.log
+	grep -q "^xeng_corr  func  ss     setup .* FAIL" $(CHECK_HANDOFF_BAD)-logs/baseline.log
+	grep -q "^xeng_corr  shift ss     setup .* FAIL" $(CHECK_HANDOFF_BAD)-logs/baseline.log
+	test $$(grep -c "^xeng_top .* missing .* FAIL" $(CHECK_HANDOFF_BAD)-logs/baseline.log) -eq 8
+	test $$(grep -c "^flat .* missing .* FAIL" $(CHECK_HANDOFF_BAD)-logs/baseline.log) -eq 8
+	test $$(grep -c "FAIL$$" $(CHECK_HANDOFF_BAD)-logs/baseline.log) -eq 18
+	@echo "handoff timing: the cut period, the deleted input delays and the missing SPEF each fail, as they must"

@@ -151,7 +151,9 @@ built     = "build/rebuilt/images/xeng_top_routed.png"
 # by the script or patch that the check's -bad target uses. Each command
 # runs on existing results and never starts synthesis or the layout flow.
 # The cell check counts both levels, so its fault stands here, where the
-# partition's final netlist is certain to be complete.
+# partition's final netlist is certain to be complete. The flat check reads
+# the flow's SPEF here, since sign-off empties its own folder, where the
+# signed-off parasitics lie, at the start of this run.
 [[fault]]
 name    = "reset_apb_pready"
 patch   = "tests/faults/reset_apb_pready.patch"
@@ -182,7 +184,7 @@ needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.odb"]
 [[fault]]
 name    = "flat_phy_clock_early"
 build   = "sed -i -f tests/faults/phy_clock_early.sed build/top-flow/results/asap7/xeng_top/base/6_final.v"
-command = "make check-flat"
+command = "make check-flat CHECK_FLAT_TOP_SPEF=build/top-flow/results/asap7/xeng_top/base/6_final.spef CHECK_FLAT_BLOCK_SPEF=build/corr-flow/results/asap7/xeng_corr/base/6_final.spef"
 says    = "FAIL phy lead"
 needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.v",
            "build/top-flow/results/asap7/xeng_top/base/6_final.spef",
