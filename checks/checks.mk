@@ -216,29 +216,39 @@ flat_parasitics = for file in $(CHECK_FLAT_TOP_SPEF) $(CHECK_FLAT_BLOCK_SPEF); d
 CHECK_TU_SYNC_LAUNCH_PS    ?= 595
 CHECK_TU_SYNC_LAUNCH_FF_PS ?= 282
 
-flat_tu_sync_launch = $$(case $$corner in ss) echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_PS);; \
-                          ff) echo TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_FF_PS);; esac)
+flat_tu_sync_launch = $(if $(filter ss,$(1)),TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_PS),$(if $(filter ff,$(1)),TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_LAUNCH_FF_PS)))
+
+# The top's constraints are first resolved at the top level alone, with the
+# partition as its abstract, exactly as sign-off and the hand-off read them,
+# and written as plain SDC. Read flat instead, they would count the top's
+# port budgets from the mean arrival over the partitions' registers too,
+# about 20 ps later at SS.
+CHECK_FLAT_RESOLVE_DATABASE = $(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(CHECKS_BUILD)/flat/xeng_top_placed.odb,$(TOP_FLOW_RESULTS)/6_final.odb)
 
 # $(call flat_timing,TOP_NETLIST,LOG_STEM,CORNERS,MODE): adds each failed
 # corner and mode to the shell variable failed. The clock's insertion, skew
 # and PHY lead are judged in func alone, and tu_sync from the chip's launch
 # there too; in shift the tester drives it at the shift rate.
 flat_timing = \
-    for corner in $(3); do \
-        env FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$$corner FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
-            FLAT_VIEW_LIBS="$(BANK_LIB) $(CORR_VIEWS) $(call phy_lib,$$corner)" \
-            $(if $(filter func,$(4)),$(flat_tu_sync_launch)) \
-            FLAT_SDC=$(CURDIR)/constraints/xeng_top/$(4).sdc FLAT_CLOCK_CHECKS=$(if $(filter func,$(4)),1,0) \
-            FLAT_SCAN_EN=$(if $(filter shift,$(4)),1,0) \
-            FLAT_TOP_NETLIST=$(1) FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) \
-            FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CHECK_FLAT_BLOCK_SPEF) \
-            FLAT_SETUP_CORNERS="ss ff" FLAT_HOLD_CORNERS="ss ff" FLAT_CLOCK_CORNERS=ss \
-            FLAT_INSERTION_PS=595 FLAT_SKEW_PS=100 FLAT_LEAD_MIN_PS=140 FLAT_LEAD_MAX_PS=340 \
-            $(call time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$(4)_$$corner.log 2>&1 || \
-            failed="$$failed $$corner/$(4)"; \
-        grep -h "^flat timing\|^tu_sync\|^scan_en\|^setup\|^hold\|^tns\|^  [tu]\|^clk sinks\|^insertion\|^earliest\|^skew\|^phy\|^FAIL\|^Error" \
-            $(2)_$(4)_$$corner.log; \
-    done
+    $(foreach corner,$(3),\
+    env HANDOFF_LIBS="$(call cell_libs,$(corner)) $(call top_view_libs,$(corner))" \
+        HANDOFF_DATABASE=$(CHECK_FLAT_RESOLVE_DATABASE) HANDOFF_SPEF=$(CHECK_FLAT_TOP_SPEF) \
+        $(if $(filter func,$(4)),$(call flat_tu_sync_launch,$(corner))) \
+        HANDOFF_SDC=$(CURDIR)/constraints/xeng_top/$(4).sdc HANDOFF_OUTPUT=$(2)_$(4)_$(corner).sdc \
+        $(LAYOUT) $(CURDIR)/flow/handoff_sdc.tcl > $(2)_$(4)_$(corner)_sdc.log 2>&1 || \
+        { failed="$$failed $(corner)/$(4)"; grep -h "^handoff sdc\|^Error" $(2)_$(4)_$(corner)_sdc.log; }; \
+    env FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(corner) FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
+        FLAT_VIEW_LIBS="$(BANK_LIB) $(CORR_VIEWS) $(call phy_lib,$(corner))" \
+        FLAT_SDC=$(2)_$(4)_$(corner).sdc FLAT_CLOCK_CHECKS=$(if $(filter func,$(4)),1,0) \
+        FLAT_SCAN_EN=$(if $(filter shift,$(4)),1,0) \
+        FLAT_TOP_NETLIST=$(1) FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) \
+        FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CHECK_FLAT_BLOCK_SPEF) \
+        FLAT_SETUP_CORNERS="ss ff" FLAT_HOLD_CORNERS="ss ff" FLAT_CLOCK_CORNERS=ss \
+        FLAT_INSERTION_PS=595 FLAT_SKEW_PS=100 FLAT_LEAD_MIN_PS=140 FLAT_LEAD_MAX_PS=340 \
+        $(call time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$(4)_$(corner).log 2>&1 || \
+        failed="$$failed $(corner)/$(4)"; \
+    grep -h "^flat timing\|^tu_sync\|^scan_en\|^setup\|^hold\|^tns\|^  [tu]\|^clk sinks\|^insertion\|^earliest\|^skew\|^phy\|^FAIL\|^Error" \
+        $(2)_$(4)_$(corner).log; )
 
 # Both modes at SS and FF, and func at TT for the clock figures
 check-flat:
