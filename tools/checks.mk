@@ -26,3 +26,11 @@ time_script   = $(LAYOUT) $(1)
 # same layout), so it solves the analog supply, from the DEF.
 # $(call ir_script,SCRIPT)
 ir_script     = openroad -no_splash -no_init -exit -threads $(THREADS) $(1)
+
+# Constraint resolver
+# The layout tool's stand-in for the mean clock arrival picked another
+# register than sign-off's timer as the reference of the port budgets, which
+# moved the partition's setup at FF by 4.6 ps. OpenSTA picks sign-off's, so
+# it writes the resolved constraints, from the netlist and SPEF.
+# $(call sdc_script,SCRIPT)
+sdc_script    = sta -no_splash -exit $(1)
