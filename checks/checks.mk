@@ -223,7 +223,7 @@ flat_tu_sync_launch = $(if $(filter ss,$(1)),TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_L
 # and written as plain SDC. Read flat instead, they would count the top's
 # port budgets from the mean arrival over the partitions' registers too,
 # about 20 ps later at SS.
-CHECK_FLAT_RESOLVE_DATABASE = $(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(CHECKS_BUILD)/flat/xeng_top_placed.odb,$(TOP_FLOW_RESULTS)/6_final.odb)
+CHECK_FLAT_RESOLVE_NETLIST = $(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(CHECK_FLAT_TOP_NETLIST),$(TOP_FLOW_RESULTS)/6_final.v)
 
 # $(call flat_timing,TOP_NETLIST,LOG_STEM,CORNERS,MODE): adds each failed
 # corner and mode to the shell variable failed. The clock's insertion, skew
@@ -232,12 +232,13 @@ CHECK_FLAT_RESOLVE_DATABASE = $(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(CHE
 flat_timing = \
     $(foreach corner,$(3),\
     env HANDOFF_LIBS="$(call cell_libs,$(corner)) $(call top_view_libs,$(corner))" \
-        HANDOFF_DATABASE=$(CHECK_FLAT_RESOLVE_DATABASE) HANDOFF_SPEF=$(CHECK_FLAT_TOP_SPEF) \
+        HANDOFF_NETLIST=$(CHECK_FLAT_RESOLVE_NETLIST) HANDOFF_TOP=xeng_top HANDOFF_SPEF=$(CHECK_FLAT_TOP_SPEF) \
         $(if $(filter func,$(4)),$(call flat_tu_sync_launch,$(corner))) \
         HANDOFF_SDC=$(CURDIR)/constraints/xeng_top/$(4).sdc HANDOFF_OUTPUT=$(2)_$(4)_$(corner).sdc \
-        $(LAYOUT) $(CURDIR)/flow/handoff_sdc.tcl > $(2)_$(4)_$(corner)_sdc.log 2>&1 || \
+        $(call sdc_script,$(CURDIR)/flow/handoff_sdc.tcl) > $(2)_$(4)_$(corner)_sdc.log 2>&1 || \
         { failed="$$failed $(corner)/$(4)"; grep -h "^handoff sdc\|^Error" $(2)_$(4)_$(corner)_sdc.log; }; \
     env FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(corner) FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
+        $(if $(filter func,$(4)),$(call flat_tu_sync_launch,$(corner))) \
         FLAT_VIEW_LIBS="$(BANK_LIB) $(CORR_VIEWS) $(call phy_lib,$(corner))" \
         FLAT_SDC=$(2)_$(4)_$(corner).sdc FLAT_CLOCK_CHECKS=$(if $(filter func,$(4)),1,0) \
         FLAT_SCAN_EN=$(if $(filter shift,$(4)),1,0) \
@@ -256,8 +257,8 @@ check-flat:
 	$(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(top_estimate))
 	$(flat_parasitics)
 	failed=""; \
-	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss tt ff,func); \
-	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss ff,shift); \
+	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss tt ff,func) \
+	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss ff,shift) \
 	    test -z "$$failed" || { echo "flat timing: FAIL at$$failed"; exit 1; }
 
 check-flat-bad:
@@ -267,7 +268,7 @@ check-flat-bad:
 	sed -f tests/faults/phy_clock_early.sed $(CHECK_FLAT_TOP_NETLIST) > $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
 	! cmp -s $(CHECK_FLAT_TOP_NETLIST) $(CHECKS_BUILD)/flat/xeng_top_phy_early.v
 	failed=""; \
-	$(call flat_timing,$(CHECKS_BUILD)/flat/xeng_top_phy_early.v,$(CHECKS_BUILD)/flat/phy_early,ss,func); \
+	$(call flat_timing,$(CHECKS_BUILD)/flat/xeng_top_phy_early.v,$(CHECKS_BUILD)/flat/phy_early,ss,func) \
 	    test -n "$$failed" && grep -q "^FAIL phy lead .* over" $(CHECKS_BUILD)/flat/phy_early_func_ss.log
 	@echo "flat timing: the PHY clocked from the clock port fails, as it must"
 
@@ -323,24 +324,15 @@ CHECK_HANDOFF_MODES   := func shift
 CHECK_HANDOFF_CORNERS := ss ff
 
 # Tolerances
-# check-flat runs this timer on the same netlists and SPEF, so the flat
-# figures must agree to 0.5 ps, which covers its rounding to 0.1 ps. Sign-off
-# times with a timer of its own, and each level is allowed 2 ps against it for
-# two causes seen on runs c6 and t8. The timers differ by up to 0.6 ps on one
-# path (the clock pin of an accumulator macro at FF). The port budgets count
-# from the register nearest the mean clock arrival, which the layout tool
-# picks here and sign-off's timer picks there. Among thousands of registers
-# that tie within 0.1 ps the two pick different ones, whose late arrivals
-# differ by up to 1.4 ps (xeng_top at FF), and every port budget moves with
-# that.
-#
-# check-flat counts the top's port budgets from the mean over the registers of
-# both levels, because it reads the top's constraints into the flat netlist.
-# The hand-off counts them from the top's own registers, as sign-off does. A
-# flat figure that a top port sets therefore differs by the gap between the
-# two references (20 ps at SS on runs c6 and t8, the scan inputs and scan_en
-# in shift mode), and fails as a listed miss.
-CHECK_HANDOFF_TOLERANCE_PS      ?= 2.0
+# The sessions run in OpenSTA, the timer that sign-off uses, on constraints
+# that OpenSTA resolved against the signed-off parasitics, so each level must
+# match sign-off's report to 0.5 ps, which covers its rounding. The layout
+# tool's own timer gave 4.6 ps less on a scan output of the partition at FF,
+# and its stand-in for the mean clock arrival picked other reference
+# registers, so it is not used here. check-flat times in the layout tool, on
+# constraints resolved the same way, and its flat figures must agree to 0.5
+# ps too.
+CHECK_HANDOFF_TOLERANCE_PS      ?= 0.5
 CHECK_HANDOFF_FLAT_TOLERANCE_PS ?= 0.5
 
 # Views that each session reads from the hand-off folder, by corner: the
@@ -362,7 +354,7 @@ define handoff_session
 	        HANDOFF_BLOCK_SPEF=$(1)/xeng_corr/xeng_corr.spef,\
 	      HANDOFF_DESIGN=$(3) HANDOFF_NETLIST=$(1)/$(3)/$(3).v HANDOFF_SPEF=$(1)/$(3)/$(3).spef \
 	        HANDOFF_SDC=$(1)/$(3)/sdc/$(3)_$(4)_$(5).sdc) \
-	    $(call time_script,$(CURDIR)/checks/handoff_timing.tcl) > $(2)/$(3)_$(4)_$(5).log 2>&1 || \
+	    $(call sdc_script,$(CURDIR)/checks/handoff_timing.tcl) > $(2)/$(3)_$(4)_$(5).log 2>&1 || \
 	    echo "handoff timing: $(3) $(4) $(5) failed, see $(2)/$(3)_$(4)_$(5).log"
 	@grep -h "^handoff timing\|^Error" $(2)/$(3)_$(4)_$(5).log || true
 
@@ -394,7 +386,7 @@ check-handoff-bad:
 	test -s $(CHECK_HANDOFF_LOGS)/xeng_corr_func_ss.log || { echo "handoff timing: run check-handoff first"; exit 1; }
 	rm -rf $(CHECK_HANDOFF_BAD)
 	cp -al $(CHECK_HANDOFF_DIR) $(CHECK_HANDOFF_BAD)
-	sed -i 's/^\(create_clock -name clk -period\) 941\.0*/\1 900.0000/' $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_func_ss.sdc
+	sed -i 's/^\(create_clock -name clk -period\) [0-9.]*/\1 900.0000/' $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_func_ss.sdc
 	grep -q "^create_clock -name clk -period 900.0000" $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_func_ss.sdc
 	grep -q "^set_input_delay .* -max " $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_shift_ss.sdc
 	sed -i '/^set_input_delay .* -max /d' $(CHECK_HANDOFF_BAD)/xeng_corr/sdc/xeng_corr_shift_ss.sdc

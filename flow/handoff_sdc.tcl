@@ -6,7 +6,8 @@
 foreach file $::env(HANDOFF_LIBS) {
     read_liberty $file
 }
-read_db $::env(HANDOFF_DATABASE)
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_TOP)
 read_spef $::env(HANDOFF_SPEF)
 
 # Constraints with the tree built
