@@ -55,7 +55,9 @@ rebuilt-views:
 	$(PYTHON) model/gen_cases.py --out $(REBUILT)/cases
 
 # Function checks on both levels
-FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants,goals
+# The goals include the outline's die area, which only a layout gives, so
+# they are judged in make signoff; the bench still measures the throughput.
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run signoff/xeng_corr.toml --only lock,design,bench

@@ -109,7 +109,7 @@ Known weaknesses:
 
 The test command is `.ci/run`, which runs `make ci`: the reference model's
 unit tests, sign-off's function checks (lock, design, bench, coverage,
-mutants, goals) at both levels, the partition through global placement with its hard-rule,
+mutants) at both levels, the partition through global placement with its hard-rule,
 floorplan and scan checks, equivalence of the placed netlist with the RTL, and
 sign-off's early checks of both levels. It takes about ten minutes.
 
