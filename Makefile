@@ -78,11 +78,12 @@ ci: model-test function corr-check corr-equiv corr-early top-early-netlist
 
 # Every level from the sources to GDS, then the sign-off command on each
 # level, the project's own checks, the hand-off folder and the timing from
-# the hand-off alone. The partition's sign-off runs beside the top's layout,
-# and the top's sign-off after both, since its level check reads the
-# partition's report. Each sign-off run is preceded by the fresh copies that
-# its rebuilt check reads. Every step runs, and the target fails if any of
-# them failed; the failed steps are listed in $(BUILD)/signoff-failed.
+# the hand-off alone. Both layouts are finished before any sign-off run,
+# because a run's faults copy the build, which must not change meanwhile.
+# The top's sign-off follows the partition's, since its level check reads
+# the partition's report. Each sign-off run is preceded by the fresh copies
+# that its rebuilt check reads. Every step runs, and the target fails if any
+# of them failed; the failed steps are listed in $(BUILD)/signoff-failed.
 SIGNOFF_FAILED     := $(CURDIR)/$(BUILD)/signoff-failed
 SIGNOFF_CORES_CORR ?= 8
 SIGNOFF_CORES_TOP  ?= 14
@@ -96,7 +97,8 @@ signoff:
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) rebuilt-views || echo "rebuilt views" >> $(SIGNOFF_FAILED)
 	$(MAKE) corr-final corr-abstract
-	$(MAKE) -j2 signoff-run-top || echo "layout of xeng_top" >> $(SIGNOFF_FAILED)
+	$(MAKE) top-final || echo "layout of xeng_top" >> $(SIGNOFF_FAILED)
+	$(MAKE) signoff-run-top
 	$(MAKE) checks || echo "own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-handoff || echo "hand-off timing" >> $(SIGNOFF_FAILED)
