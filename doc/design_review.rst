@@ -15,7 +15,7 @@ finding is listed with its failing case, its severity, the fix or the reason
 for none, and the test or run that covers it. Tests are named by their
 testbench arguments. Every testbench run passes at both levels, on the RTL and
 on the synthesized and final netlists (sign-off bench and gatesim checks, runs
-c5 and t7), and layout runs are named as in the run table. A finding whose
+c8 and t10), and layout runs are named as in the run table. A finding whose
 covering runs were made only in part is marked partly run, and one that no
 run covers yet is marked open.
 
@@ -322,7 +322,83 @@ table. Each is described in the record of the run named.
        10 ps margin.
      - passed
 
-4 Testbench status
+4 Hand-off review
+================
+
+The repository was reviewed as a block owner's hand-off before release, by
+reading the views, the constraints and the checks as an integrator would
+take them. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+     - Status
+   * - HR-1
+     - The accumulator macro ``fakeregfile_128x64`` was timed by the
+       project's estimated view, with 200 ps from clock to output, where the
+       kit's own Liberty view gives 218 ps. After the 10% derate every path
+       from a macro read port was timed about 20 ps early.
+     - serious
+     - The kit's view is read everywhere: synthesis, layout, the partition's
+       abstract, sign-off, the flat timing check and the power check. It is
+       typical only and keeps the 10% derate. The estimated view and its
+       generator are removed. The simulation model stays, because the kit's
+       model has other ports.
+     - The worst read-port path of the partition in ``func`` at SS was
+       +622.3 ps with the estimate (``g_slice[7]``, ``rdata_out[1]`` to
+       ``read_data[1]``, 220.0 ps from clock to output with the derate) and
+       is +608.9 ps with the kit's view (``g_slice[4]``, ``rdata_out[25]`` to
+       ``read_data[25]``, 239.8 ps). The partition's sign-off gives setup
+       +31.2 ps at SS and hold +9.8 ps at FF (run c8), and flat timing
+       +31.2 ps and +3.4 ps (run f9).
+     - passed
+   * - HR-2
+     - ``scan_en`` was never timed. ``func`` and ``shift`` both held it by
+       case analysis and layout removed its setup, so no mode timed
+       ``scan_en`` to the scan multiplexers and the clock-gate test enables.
+     - moderate
+     - In ``shift`` ``scan_en`` is free, with the tester budget of the chain
+       inputs (6,000 ps at the partition and 4,500 ps at the top, of the
+       10 ns shift period), while ``scan_mode`` is still held at 1. ``func``
+       still holds ``scan_en`` at 0.
+     - Sign-off in ``shift`` at SS, where the worst setup path starts at
+       ``scan_en``: +3,145.4 ps in the partition (run c8) and +2,702.2 ps in
+       the top (run t10). Flat ``scan_en`` slacks, setup and hold, are
+       +2,708.1 and +75.7 ps at SS and +4,089.6 and +21.8 ps at FF (run f9).
+     - passed
+   * - HR-3
+     - Sign-off solved ``VDDA`` at the PHY view's own power, 47 uW, not at the
+       specified 60 mA. At 60 mA the drop was 3.44%, over the 2% share, with
+       the four ``VDDA`` bumps a quarter of the PHY's height from its ends,
+       on the routed top of run t8.
+     - serious
+     - The ``VDDA`` bumps stand one bump row (28.8 um) apart, centred on the
+       PHY. An own check (``make check-vdda``) solves ``VDDA`` at 60 mA on
+       the routed top (*Kasai-XENG specification*, Section 9.3).
+     - ``make check-vdda`` gives 1.29% (9.04 mV) at 60 mA (run f9). Its bad
+       input, one bump of four, reads 4.95% and fails, and sign-off runs it
+       as the fault ``vdda_one_bump``.
+     - passed
+   * - HR-4
+     - The hand-off SDC were the project's constraint files, which read one
+       another and a helper script of the sign-off tool, so they did not
+       stand alone.
+     - moderate
+     - ``make handoff`` writes plain SDC for each level, mode and corner,
+       resolved by the timer on the signed-off netlist and parasitics, with
+       no ``source`` or procedure, times in ps and loads in fF.
+     - ``make check-handoff`` times each level and the flat design from the
+       hand-off folder alone and compares 24 figures with sign-off and the
+       flat check. All are within 0.5 ps, the worst 0.42 ps (run f9).
+     - passed
+
+5 Testbench status
 ==================
 
 The testbench has 12 runs: ``test=workload``, ``test=vectors`` with the cases
@@ -331,7 +407,7 @@ The testbench has 12 runs: ``test=workload``, ``test=vectors`` with the cases
 ``test=packets``, ``test=scan_reset`` and ``test=long_count``. All of them pass
 at both levels. The figures of sign-off's function checks are given in the
 following table. Runs, throughput, gate-level runs, mutants and coverage come
-from the whole sign-off runs c5 and t7, and CI runs the coverage check at
+from the whole sign-off runs c8 and t10, and CI runs the coverage check at
 both levels from commit 75f0c37.
 
 ============================== ==================== ==================
