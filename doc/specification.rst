@@ -99,8 +99,8 @@ block of 512 samples arrives in 2,050 words (two headers and 2,048 payload
 words), which take 5,125 cycles at two words in five cycles. That gives 106.17
 million samples per second against the compute rate of 106.27, and both are
 above the goal of 106.0. The workload run (``test=workload``) measures 106.17
-million samples per second at both levels (sign-off bench check, runs c5 and
-t7). The margin of 0.16% leaves no room for an idle cycle, and the design
+million samples per second at both levels (sign-off bench check, runs c8 and
+t10). The margin of 0.16% leaves no room for an idle cycle, and the design
 has no bubble between samples, channels or blocks in steady state.
 
 3 Pipelines
@@ -134,8 +134,8 @@ typical-only bank model (218 ps access before derating). Because the rotation
 register of each set sits beside its own banks, the read cycle stays on one
 side of the PHY. The wire stage splits the longest run, about 300 um from the
 west banks to ``u_corr3``, into two cycles. In the routed top every path meets
-setup at SS with at least +95.5 ps (run t7), and the flat design, wire stage
-included, with at least +29.6 ps (run f6). Both figures rest on the same
+setup at SS with at least +81.8 ps (run t10), and the flat design, wire stage
+included, with at least +31.2 ps (run f9). Both figures rest on the same
 typical-only bank model.
 
 3.2 Other pipelines
@@ -231,7 +231,7 @@ A block takes at least 5,125 cycles to arrive. The next set is therefore
 offered at 5,127 at the earliest, after the reader has finished with the
 previous one, and reading of a set never waits for the previous set. The
 workload run at the full rate must end with OVERRUNS at 0, and it does at
-both levels (sign-off bench check, runs c5 and t7). The stream case reaches
+both levels (sign-off bench check, runs c8 and t10). The stream case reaches
 the latest slot phase with a margin of a few cycles.
 
 The margin rests on the four beats of a sample being read in the first four
@@ -293,8 +293,12 @@ Clock     ``func``   ``shift``  Source
                                 ``clk``
 ========= ========== ========== =============================================
 
-In ``func`` both ``scan_en`` and ``scan_mode`` are 0, and in ``shift`` both
-are 1. The analysis conditions are given in the following table.
+In ``func`` both ``scan_en`` and ``scan_mode`` are held at 0. In ``shift``
+``scan_mode`` is held at 1 and ``scan_en`` is left free, with the tester's
+budget of the chain inputs (Sections 7.1 and 7.3), so that its tree to every
+scan multiplexer and clock-gate test enable is timed at the shift period for
+the change between shift and capture. The analysis conditions are given in
+the following table.
 
 =================== =========================================================
 Item                Value
@@ -304,7 +308,8 @@ TT                  PHY clock balance and timing views
 FF                  hold
 OCV                 5% early and late on cells and nets
 Macro derate        10% on macros that have only a typical view
-                    (both ``fakeram_256x128`` and ``fakeregfile_128x64``)
+                    (the kit's ``fakeram_256x128`` and
+                    ``fakeregfile_128x64`` views)
 PHY derate          10% on ``serdes_x4``, whose views repeat one set of
                     figures at every corner
 Setup uncertainty   30 ps in both modes
@@ -312,7 +317,22 @@ Hold uncertainty    8 ps in both modes
 =================== =========================================================
 
 Figures that rest on the typical-only macro models are estimates, including
-the bank read cycle, the accumulate loop and every slack through a macro.
+the bank read cycle, the accumulate loop and every slack through a macro. The
+accumulator macro is timed by the kit's own view, with 218 ps from clock to
+output before the derate.
+
+The flat timing check times ``scan_en`` in ``shift`` from the top's port
+through both levels. Its worst slacks are given in the following table
+(run f9).
+
+====== =========== ========= ==============================================
+Corner Setup       Hold      Worst endpoint
+====== =========== ========= ==============================================
+SS     +2,708.1 ps +75.7 ps  setup at a clock-gate test enable in
+                             ``u_corr0``, hold at a synchronizer of
+                             ``u_status``
+FF     +4,089.6 ps +21.8 ps  the same
+====== =========== ========= ==============================================
 
 6 Clock plan
 ============
@@ -345,19 +365,20 @@ share before the derates and 5 ps over it with them.
 The flat timing check measures the latest arrival and the skew over every
 register and macro clock pin of the routed design, counted through the
 partitions' clock pins with the derates of the mode. Its figures are given in
-the following table (run f6).
+the following table (run f9).
 
 ====== ========== ========
 Corner Insertion  Skew
 ====== ========== ========
-SS     549.9 ps   69.8 ps
-TT     397.8 ps   49.7 ps
-FF     313.3 ps   45.5 ps
+SS     551.7 ps   76.0 ps
+TT     399.9 ps   48.2 ps
+FF     315.5 ps   31.9 ps
 ====== ========== ========
 
 The check holds the SS figures to the limits of 595 ps and 100 ps, and the
-other corners lie below them. At SS the insertion leaves 45.1 ps to the
-limit, against the 45 ps planned.
+other corners lie below them. At SS the insertion leaves 43.3 ps to the
+limit, against the 45 ps planned. The latest sink is a bank clock pin of
+``u_set1`` at every corner.
 
 6.2 PHY clock balance
 ---------------------
@@ -388,18 +409,18 @@ offset from the facing registers    60 ps      78 ps      100 ps
 The FF column is the SS column scaled by 0.54 and is an estimate. TT lies
 between the two. The flat timing check measures the lead of every register
 facing the PHY at SS, TT and FF on the flat extracted design. The measured
-lead is given in the following table (run f6).
+lead is given in the following table (run f9).
 
 ====== ================= ===============
 Corner Lead ``L``        Window
 ====== ================= ===============
-SS     293.6 to 304.3 ps 140 to 340 ps
-TT     221.4 to 230.9 ps 140 to 340 ps
-FF     181.2 to 189.4 ps 140 to 340 ps
+SS     289.6 to 319.5 ps 140 to 340 ps
+TT     219.4 to 236.8 ps 140 to 340 ps
+FF     181.0 to 193.4 ps 140 to 340 ps
 ====== ================= ===============
 
-The lead is inside the window at every corner, with 35.7 ps to its upper edge
-at SS and 41.2 ps to its lower edge at FF. No step of the flow aims at the
+The lead is inside the window at every corner, with 20.5 ps to its upper edge
+at SS and 41.0 ps to its lower edge at FF. No step of the flow aims at the
 lead, so this margin is what the built tree gives, and the check must pass
 again after every rebuild of the top's tree.
 
@@ -426,8 +447,8 @@ receive pins (Section 8.1).
 
 The figures in this section are the plan's. The flat timing check times the
 receive and transmit paths with extracted parasitics together with the rest of
-the design, whose worst slacks are +29.6 ps for setup at SS and +13.7 ps at SS
-and +4.0 ps at FF for hold (run f6). The slacks of the PHY paths alone were not
+the design, whose worst slacks are +31.2 ps for setup at SS and +20.2 ps at SS
+and +3.4 ps at FF for hold (run f9). The slacks of the PHY paths alone were not
 recorded. The PHY views repeat one set of figures at every corner, so these
 paths carry the PHY derate of Section 5.
 
@@ -452,6 +473,9 @@ Port                        Mode    Reference        Max         Min
 ``tu_sync``                 shift   ``clk``          4.5 ns      0
 ``scan_in``, ``scan_out``   shift   chain's clock    4.5 ns      0
 ``scan_in``, ``scan_out``   func    chain's clock    not timed   0
+``scan_en``                 shift   ``clk``          4.5 ns      0
+``scan_en``                 func    held at 0        not timed   not timed
+``scan_mode``               both    held             not timed   not timed
 ``rst_n``                   both    none             1 period    not timed
 ``presetn``                 both    none             1 period    not timed
 =========================== ======= ================ =========== ===========
@@ -460,15 +484,21 @@ The APB paths have 5.5 ns inside the top. The scan budgets are 45% of the
 chain's clock period, and chains 0 to 18 shift on ``clk`` and chain 19 on
 ``pclk``. In ``func`` the scan inputs and outputs have false paths for setup
 only, and their hold is kept. With ``scan_en`` at 0 no scan flop takes its
-chain input, so the chain ports carry no data in that mode. ``scan_en`` and
-``scan_mode`` are static and are set by case analysis in each mode. In the
-layout constraints they are left free, with setup false paths, so that layout
-times and repairs both inputs of every scan flop.
+chain input, so the chain ports carry no data in that mode. ``scan_mode`` is
+held by case analysis in both modes, at 0 in ``func`` and at 1 in ``shift``.
+``scan_en`` is held at 0 in ``func`` and is free in ``shift``, where it has the
+chain inputs' budget of 4.5 ns, so that sign-off times it to every scan
+multiplexer and clock-gate test enable of both levels. In the layout
+constraints both are left free, with setup false paths, so that layout repairs
+the hold of both inputs of every scan flop.
 
 ``rst_n`` and ``presetn`` are asynchronous and reach only their reset
 synchronizers and the ``scan_mode`` bypass. Each has an input delay that names
 no clock and is bounded to one period of the clock that it resets, with no
-hold or removal check.
+hold or removal check. In ``shift`` the bypass takes both straight to 433
+registers, so the tester must hold ``rst_n`` and ``presetn`` high for the whole
+pattern. Sign-off's crossings check lists them for that mode with this
+reason.
 
 7.2 Sync pulse
 --------------
@@ -497,7 +527,7 @@ fastest branch, the earliest sink at FF over the latest at SS
 ``tu_sync`` at FF from a virtual clock at 282 ps. A tree like the top's
 reaches no register earlier than that at FF, so the check takes the earliest
 launch that such a chip makes, which is the bound for hold. On the tree of
-run f6 the same ratio gives 290 ps (267.8 ps at FF over 549.9 ps at SS), so
+run f9 the same ratio gives 306 ps (283.5 ps at FF over 551.7 ps at SS), so
 the launch at 282 ps stays on the early side. TT is timed against the mean
 arrival alone.
 
@@ -508,14 +538,14 @@ ns against the mean clock arrival at SS", run t4), so the chip's launch moved
 to the project's own check.
 
 The slacks of ``tu_sync`` in that check are given in the following table
-(run f6).
+(run f9).
 
 ====== ====================== ========== ==========
 Corner Launch                 Setup      Hold
 ====== ====================== ========== ==========
-SS     595 ps                 +54.4 ps   +260.2 ps
-TT     top's mean arrival     +237.6 ps  +61.4 ps
-FF     282 ps                 +313.0 ps  +50.1 ps
+SS     595 ps                 +59.5 ps   +255.9 ps
+TT     top's mean arrival     +246.8 ps  +55.3 ps
+FF     282 ps                 +312.9 ps  +50.0 ps
 ====== ====================== ========== ==========
 
 7.3 Partition ports
@@ -545,23 +575,29 @@ Ports                           Mode    Top side    Partition   Min
 ``dmp_data`` (out)
 ``scan_in`` (in),               shift   6.0 ns      3.97 ns     0
 ``scan_out`` (out)
+``scan_en`` (in)                shift   6.0 ns      3.97 ns     0
 =============================== ======= =========== =========== ==========
 
 The partition's constraints and its sign-off configuration carry the same
-60%. The budgets leave out the skew between the levels. Flat timing with
-extracted parasitics at SS and FF is the final check of each boundary path.
-It times every path of the flat design, the boundary paths included, and its
-worst slacks are given in the following table (run f6).
+60%, and the hand-off carries the budgets of every port, mode and corner as a
+generated table beside the partition's views. The budgets leave out the skew
+between the levels. Flat timing with sign-off's extracted parasitics of both
+levels at SS and FF is the final check of each boundary path. It times every
+path of the flat design, the boundary paths included, and its worst slacks
+are given in the following table (run f9).
 
 ====== ====== ============= ======== ========
 Mode   Corner Setup         Hold     Run
 ====== ====== ============= ======== ========
-func   SS     +29.6 ps      +13.7 ps f6
-func   TT     +233.6 ps     +10.8 ps f6
-func   FF     +268.7 ps     +4.0 ps  f6
-shift  SS     +4,256.1 ps   +13.7 ps f6
-shift  FF     +4,900.2 ps   +4.0 ps  f6
+func   SS     +31.2 ps      +20.2 ps f9
+func   TT     +242.5 ps     +14.0 ps f9
+func   FF     +278.5 ps     +3.4 ps  f9
+shift  SS     +2,708.1 ps   +20.2 ps f9
+shift  FF     +4,089.6 ps   +3.4 ps  f9
 ====== ====== ============= ======== ========
+
+In ``shift`` the worst setup path at both corners starts at ``scan_en``
+(Section 5).
 
 7.4 Clock-domain crossings
 --------------------------
@@ -586,7 +622,7 @@ M7, which runs north to south. Every east-west signal therefore passes through
 the crossing between the PHY and the partitions. The top's 128 pins are on the
 west edge, on M4. The placement is given in the following table, with
 coordinates from the die's lower left corner, as built by the floorplan
-scripts, checked on run t2 and routed in run t7.
+scripts, checked on run t2 and routed in run t10.
 
 ======================== ======================= =================================
 Item                     Size                    Place
@@ -649,10 +685,10 @@ The rest of the corner-turn logic, the merge and the APB logic sit beside the
 banks and in the rows under the keep-out. The top's 128 pins take about 2 um
 each on the 261 um west edge. The floorplan check passes on run t2.
 
-Global routing of the top ends with six gcell edges, on M2 and M6, over their
-adjusted capacity by six tracks in all, each with free tracks left, at 7.2%
-use overall. Detailed routing leaves no violation, and the top passes
-sign-off's DRC and LVS checks (run t7). The track use in the crossing was not
+Global routing of the top ends with seven gcell edges, on M2, M4 and M6, over
+their adjusted capacity by seven tracks in all, each with free tracks left, at
+7.2% use overall. Detailed routing leaves no violation, and the top passes
+sign-off's DRC and LVS checks (run t10). The track use in the crossing was not
 recorded for this layout. On the first routed layout (run t3) global routing
 used 6.5% of the tracks, and the one edge over its reserve lay under the west
 corner of the PHY keep-out.
@@ -837,20 +873,20 @@ Chains         Clock    Flops                                   Top ports
 ============== ======== ======================================= ========================
 0 to 15        ``clk``  chain ``4p + k`` is chain ``k`` of       ``scan_in[15:0]``,
                         ``u_corr<p>``, 645 or 646 flops each     ``scan_out[15:0]``
-                        (run f6)
+                        (run f9)
 16 to 18       ``clk``  the top's ``clk`` flops, 1,059, 1,058   ``scan_in[18:16]``,
-                        and 1,058 (run f6)                       ``scan_out[18:16]``
-19             ``pclk`` the top's ``pclk`` flops, 44 (run f6)    ``scan_in[19]``,
+                        and 1,058 (run f9)                       ``scan_out[18:16]``
+19             ``pclk`` the top's ``pclk`` flops, 44 (run f9)    ``scan_in[19]``,
                                                                  ``scan_out[19]``
 ============== ======== ======================================= ========================
 
 The top therefore has 20 ``scan_in`` and 20 ``scan_out`` ports, and each
 partition has four of each. The partition's floorplan check passes on its
-routed database (run c5). The project's scan-shift check shifts a pattern
+routed database (run c8). The project's scan-shift check shifts a pattern
 through the partition's four chains and through all 20 chains of the routed
-top, and finds every chain known after its length (run f6). Shift timing at
-10 ns is met flat with +4,256.1 ps of setup and +13.7 ps of hold at SS, and
-+4,900.2 ps and +4.0 ps at FF (run f6).
+top, and finds every chain known after its length (run f9). Shift timing at
+10 ns, ``scan_en`` included, is met flat with +2,708.1 ps of setup and
++20.2 ps of hold at SS, and +4,089.6 ps and +3.4 ps at FF (run f9).
 
 11 Sizes
 ========
@@ -874,16 +910,16 @@ multipliers of 4-bit operands and the eight accumulator slices are all that
 the function needs, and no cell was added to reach the planned size. The top
 grew from 6,898 to 8,858 cells when each corner-turn set got its own write,
 read issue and rotation registers (run t2). The frozen RTL synthesizes to
-9,684 cells in the partition (run c5) and 8,841 in the top (run t7), 47,577
-for the whole design.
+9,717 cells in the partition (run c8) and 8,834 in the top (run t10), 47,702
+for the whole design, with the kit's accumulator macro view.
 
 The locked figure is a ceiling at twice the plan, because synthesis settings
 alone move the count by half. The size check admits 1.5 times the ceiling,
 three times the plan. The partition's utilization, measured by the floorplan
 check script, is the check that catches a netlist that outgrows its outline.
 SLVT cells are at most 28% of the cells at each level. On the final layouts
-they are 2.71% of the partition's cells, 8.90% of the top's own cells and
-4.87% of the flat design's (run f6).
+they are 5.44% of the partition's cells, 8.38% of the top's own cells and
+6.44% of the flat design's (run f9).
 
 12 Known risks
 ==============
@@ -892,23 +928,31 @@ The known risks are the following:
 
 * Each partition's accumulate loop spans eight macros and the multiplier array
   every cycle, and the top's bank read cycle starts in a bank. Both macro types
-  have typical views only, so the setup slacks of +36.5 ps in the partition
-  (run c5), +95.5 ps in the top (run t7) and +29.6 ps flat (run f6) are
-  estimates. The macro power behind Section 9 is the specified figure, not a
-  measurement.
-* Hold margins at FF are small: +8.3 ps in the partition (run c5), +4.5 ps in
-  the top (run t7) and +4.0 ps flat (run f6). The worst path in the top and
-  flat is a scan path inside the merge FIFO (``u_merge.tx_data[59]`` to
-  ``u_merge.entry[1118]``). All are positive with the derates, and all are
+  have the kit's typical views only, so the setup slacks of +31.2 ps in the
+  partition (run c8), +81.8 ps in the top (run t10) and +31.2 ps flat (run f9)
+  are estimates.
+* The accumulator macro's view draws 5.56 to 5.57 mW on the workload, above the
+  5 mW of Section 9.2, and the banks' power is the specified 9 mW, not a
+  measurement. The power and the drop of Section 9 are estimates.
+* Hold margins at FF are small: +9.8 ps in the partition (run c8), +3.4 ps in
+  the top (run t10) and +3.4 ps flat (run f9). The worst path in the top and
+  flat is a scan path inside the merge FIFO (``u_merge.tx_data[61]`` to
+  ``u_merge.entry[61]``). All are positive with the derates, and all are
   under the 10 ps hold margin that the layout flow aims at.
-* The PHY clock-pin lead has 35.7 ps of margin to the window at SS and 41.2 ps
-  at FF (run f6), which no step of the flow aims at. Receive hold also rests on
+* The PHY clock-pin lead has 20.5 ps of margin to the window at SS and 41.0 ps
+  at FF (run f9), which no step of the flow aims at. Receive hold also rests on
   the delay cells before the receive registers, which repair must not remove.
 * The throughput margin of 0.16% and the set-release margin of 5 cycles at
   the densest arrival allow no idle cycle and no added read or write latency.
 * The die height has no spare. A taller partition grows the die.
 * Hold on ``tu_sync`` is checked against a launch at 595 ps at SS and 282 ps
   at FF (Section 7.2), and at TT against the top's own mean arrival, with at
-  least +50.1 ps (run f6). The FF figure assumes that the chip's tree scales
+  least +50.0 ps (run f9). The FF figure assumes that the chip's tree scales
   between corners like the top's, and a chip tree that is faster at FF than
   that is not covered.
+* Sign-off solves ``VDDA`` at the PHY view's own power, 47 uW. The drop at the
+  specified 60 mA is measured only by the project's own check (Section 9.3).
+* In ``shift`` the reset synchronizers are bypassed, and the crossing of
+  ``rst_n`` and ``presetn`` into 433 registers rests on the tester holding
+  both high for the whole pattern. Sign-off lists that crossing with its
+  reason and does not verify it.
