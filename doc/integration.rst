@@ -18,50 +18,98 @@ port is on the west edge, and its function is specified in *Kasai-XENG
 interface*, Section 3. Budgets, floorplan and power plan are derived in
 *Kasai-XENG specification*.
 
-These notes give the figures of commit aa0d2c8. One ``make signoff`` on a
-clean checkout of that commit synthesized and laid out both levels and ended
-in SIGNOFF PASS for the partition (run c6) and for the top, with DRC, LVS and
-the lock check included (run t8). The project's checks passed on the same
-layouts (run f7). These layouts are bit-identical to those of runs c5 and t7
-on commit 222f908. Every figure below names the run that made it.
+This is release 1.0 of the block. The figures below come from ``make
+signoff`` on commit a2c02f3, which signed off the layouts of commit 4edd028
+(partition run c8, top run t10) and ran the project's own checks and the
+hand-off on them (run f9). The release runs from a clean checkout and their
+commit are named in the README. Every figure below names the run that made
+it.
 
 2 Hand-off views
 ================
 
-The hand-off holds the views listed in the following table, with the state of
-each. ``make handoff`` gathers the views of both levels in one folder with a
-manifest of their checksums, 24 files in all (run t8).
+``make handoff`` gathers the views of both levels in one folder
+(``build/handoff/``) with a manifest of their SHA-256 checksums
+(``MANIFEST.sha256``). The views are listed in the following table, with the
+state of each.
 
 ==================== ================================== ============== ====================
 View                 Contents                           Corners, modes State
 ==================== ================================== ============== ====================
 top GDS              ``xeng_top`` with the four                        built, DRC and LVS
-                     partition instances and the                       pass (run t8)
+                     partition instances and the                       pass (run t10)
                      banks, without the PHY layout
-top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     built (run t8)
+top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     built (run t10)
                      each corner written in a session
                      of its own
 partition GDS        ``xeng_corr``, routed                             built, DRC and LVS
-                                                                       pass (run c6)
-partition abstract   ``xeng_corr`` LEF and Liberty,     SS, TT, FF     built (run c6)
+                                                                       pass (run c8)
+partition abstract   ``xeng_corr`` LEF and Liberty,     SS, TT, FF     built (run c8)
                      one set for all four placements,
                      each corner written in a session
                      of its own
-PHY views            ``serdes_x4`` LEF, Liberty and     SS, TT, FF     written, kept in
-                     behavioural model, written from                   ``views/``
-                     the PHY's data sheet
-netlists             final netlists of ``xeng_top``                    built (runs c6 and
-                     and ``xeng_corr``                                 t8)
-SPEF                 one per level, extracted from the                 built (runs c6 and
-                     final layout                                      t8)
-SDC                  the constraints of each level      ``func``,      source files, not
-                                                        ``shift``      standalone
+netlists             final netlists of ``xeng_top``                    built (runs c8 and
+                     and ``xeng_corr``                                 t10)
+SPEF                 sign-off's extraction of each                     runs c8 and t10
+                     level, one file for every corner
+SDC                  plain SDC for each level, mode     ``func`` and   written (run f9)
+                     and corner                         ``shift``,
+                                                        SS, TT, FF
+partition budgets    ``xeng_corr_budgets.rst``, the     ``func`` and   generated (run f9)
+                     partition's port budgets, read     ``shift``,
+                     from its hand-off SDC              SS, TT, FF
+PHY views            ``serdes_x4`` LEF and Liberty,     SS, TT, FF     kept in ``views/``,
+                     written from the PHY's data sheet                 copied
+macro views          the kit's Liberty views of         typical only   copied from the kit
+                     ``fakeram_256x128`` and
+                     ``fakeregfile_128x64``
 ==================== ================================== ============== ====================
 
-The SDC in the hand-off are the project's constraint files. They read one
-another and a script of the sign-off tool for the mean clock arrival,
-so they do not stand alone. The hand-off SDC is to be written by the timer per
-level, mode and corner, standing alone.
+The SPEF of each level is the one that sign-off extracted and timed, not the
+layout flow's. Sign-off writes the same file for every corner, and the hand-off
+stops if the corners differ.
+
+The SDC of each level, mode and corner are written by the timer from the
+project's constraints, resolved on the final netlist and the signed-off SPEF
+(``build/handoff/LEVEL/sdc/LEVEL_MODE_CORNER.sdc``). The port budgets count
+from the mean clock arrival of the level, which only the built tree gives, so
+each file holds numbers for its own corner. Each file holds constraint
+commands and object queries only, with no ``source`` command, procedure or
+variable, and gives times in ps and loads in fF. ``make handoff`` reads each
+file again in an interpreter that knows only those commands, and stops on
+anything else.
+
+``make check-handoff`` times each level and the flat design from the hand-off
+folder alone and compares the worst slacks with sign-off's report of each
+level and with the logs of the flat timing check. The results are given in
+the following table (run f9).
+
+========= ======= ====== =================== =================== ========
+Level     Mode    Corner Setup, hand-off     Hold, hand-off      Worst
+                         and reference       and reference       gap
+========= ======= ====== =================== =================== ========
+xeng_corr func    SS     +31.21 / +31.21 ps  +25.74 / +25.74 ps  0.00 ps
+xeng_corr func    FF     +236.45 / +236.44   +9.83 / +9.83       0.00
+xeng_corr shift   SS     +3,145.40 /         +25.74 / +25.74     0.00
+                         +3,145.40
+xeng_corr shift   FF     +3,563.06 /         +9.83 / +9.83       0.00
+                         +3,563.06
+xeng_top  func    SS     +81.81 / +81.81     +20.20 / +20.20     0.00
+xeng_top  func    FF     +278.36 / +278.36   +3.38 / +3.38       0.00
+xeng_top  shift   SS     +2,702.58 /         +20.20 / +20.20     0.42
+                         +2,702.16
+xeng_top  shift   FF     +4,088.91 /         +3.38 / +3.38       0.12
+                         +4,089.03
+flat      func    SS     +31.21 / +31.20     +20.20 / +20.20     0.01
+flat      func    FF     +278.36 / +278.50   +3.38 / +3.40       0.14
+flat      shift   SS     +2,708.45 /         +20.20 / +20.20     0.35
+                         +2,708.10
+flat      shift   FF     +4,089.40 /         +3.38 / +3.40       0.20
+                         +4,089.60
+========= ======= ====== =================== =================== ========
+
+TT is not compared. All 24 figures agree within 0.5 ps, the worst gap being 0.42 ps on the top's
+shift setup at SS. The log is ``build/checks/handoff/compare.log``.
 
 The timing views are written from the functional constraints without the
 input driver, because the timing model would count its delay into each input
@@ -69,28 +117,27 @@ arc. The timing model leaves out path exceptions with ``-through`` or ``-to``,
 so the top's model times the constrained crossings and the scan inputs more
 tightly than the block does.
 
-Flat timing reads both netlists, links the top, and reads the top's SPEF and
-each partition's SPEF under its instance path. The partition Liberty models
-only the paths at its ports, and flat timing is the reference for the paths
-between the levels. The worst slacks over the whole flat design are given in
-the following table.
+Flat timing reads both netlists, links the top, and reads sign-off's SPEF of
+the top and the partition's under each instance path. It reads the top's
+constraints resolved at the top level first, as sign-off and the hand-off do.
+The partition Liberty models only the paths at its ports, and flat timing is
+the reference for the paths between the levels. The worst slacks over the
+whole flat design are given in the following table.
 
 ====== ====== ============ ========= ======
 Mode   Corner Setup        Hold      Run
 ====== ====== ============ ========= ======
-func   SS     +29.6 ps     +13.7 ps  f7
-func   TT     +233.6 ps    +10.8 ps  f7
-func   FF     +268.7 ps    +4.0 ps   f7
-shift  SS     +4,256.1 ps  +13.7 ps  f7
-shift  FF     +4,900.2 ps  +4.0 ps   f7
+func   SS     +31.2 ps     +20.2 ps  f9
+func   TT     +242.5 ps    +14.0 ps  f9
+func   FF     +278.5 ps    +3.4 ps   f9
+shift  SS     +2,708.1 ps  +20.2 ps  f9
+shift  FF     +4,089.6 ps  +3.4 ps   f9
 ====== ====== ============ ========= ======
 
-Paths through the accumulator macros and the corner-turn banks rest on
-typical-only timing views with a 10% derate, so their slacks are estimates.
-These runs took the accumulator macro from the project's estimated view,
-with 200 ps from clock to output. That view is being replaced by the kit's own
-Liberty view, which gives 218 ps at the typical corner only and keeps the 10%
-derate. The slacks on the kit's view have not been measured yet.
+Paths through the accumulator macros and the corner-turn banks rest on the
+kit's typical-only Liberty views with a 10% derate, so their slacks are
+estimates. The accumulator macro's view gives 218 ps from clock to output
+before the derate.
 
 3 Pins
 ======
@@ -104,11 +151,11 @@ final DEF and the abstract LEF.
 ============ ===== ===== ============================================= ======
 Edge         Layer Pins  Contents                                      Run
 ============ ===== ===== ============================================= ======
-west         M4    128   every signal port (Section 3.2)               t8
-north        none  0     ``u_phy`` stands 1.08 um inside the edge      t8
-south        none  0                                                   t8
-east         none  0                                                   t8
-over the die M9    312   154 ``VDD``, 154 ``VSS`` and 4 ``VDDA`` bump  t8
+west         M4    128   every signal port (Section 3.2)               t10
+north        none  0     ``u_phy`` stands 1.08 um inside the edge      t10
+south        none  0                                                   t10
+east         none  0                                                   t10
+over the die M9    312   154 ``VDD``, 154 ``VSS`` and 4 ``VDDA`` bump  t10
                          pins (Section 5.1)
 ============ ===== ===== ============================================= ======
 
@@ -127,11 +174,11 @@ shape on a track, 0.096 um deep and 0.024 um wide.
 ====== ======================================= ==== ================= ============ ======
 Group  Ports, south to north                   Pins y (um)            Pitch (um)   Run
 ====== ======================================= ==== ================= ============ ======
-scan   ``scan_in[0]`` to ``scan_in[19]``, then 40   10.620 to 128.748 3.02 to 3.07 t8
+scan   ``scan_in[0]`` to ``scan_in[19]``, then 40   10.620 to 128.748 3.02 to 3.07 t10
        ``scan_out[0]`` to ``scan_out[19]``
-core   ``rst_n``, ``tu_sync``, ``clk``,        5    145.260 to        6.00 to 6.05 t8
+core   ``rst_n``, ``tu_sync``, ``clk``,        5    145.260 to        6.00 to 6.05 t10
        ``scan_en``, ``scan_mode``                   169.308
-APB    ``pclk``, ``presetn``, then the         83   178.764 to        0.96 to 1.01 t8
+APB    ``pclk``, ``presetn``, then the         83   178.764 to        0.96 to 1.01 t10
        ``apb_*`` ports in name order                257.820
 ====== ======================================= ==== ================= ============ ======
 
@@ -149,8 +196,8 @@ given in the following table.
 ============ ===== ===== ============================================= ======
 Edge         Layer Pins  Contents                                      Run
 ============ ===== ===== ============================================= ======
-north        M5    112   every signal port, x 1.164 to 55.308 um       c6
-over the die M6    50    25 ``VDD`` and 25 ``VSS`` straps, east to     c6
+north        M5    112   every signal port, x 1.164 to 55.308 um       c8
+over the die M6    50    25 ``VDD`` and 25 ``VSS`` straps, east to     c8
                          west across the partition, joined by the
                          top's M7 straps
 ============ ===== ===== ============================================= ======
@@ -164,38 +211,38 @@ table. The floorplan check of the routed top measured each of them.
 ======================== ============================ ========= ============================ ======
 Item                     Extent (um)                  Layers    Measured                     Run
 ======================== ============================ ========= ============================ ======
-PHY keep-out             10 west, east and south of   placement no instance inside, nearest  t8
+PHY keep-out             10 west, east and south of   placement no instance inside, nearest  t10
                          ``u_phy``, x 166.544 to                at 10.00 um
                          226.544, y 160.280 to the
                          north edge
-PHY signal obstruction   ``u_phy`` above its pin      M1 to M7  no net over the PHY, no      t8
+PHY signal obstruction   ``u_phy`` above its pin      M1 to M7  no net over the PHY, no      t10
                          strip, x 176.544 to 216.544,           layer left open
                          y 170.572 to 260.280
-signal routing           whole die                    M2 to M7  no net above M7              t8
-supply mesh              whole die                    M1 to M9  M8 and M9 carry supplies     t8
+signal routing           whole die                    M2 to M7  no net above M7              t10
+supply mesh              whole die                    M1 to M9  M8 and M9 carry supplies     t10
                                                                 only
 ======================== ============================ ========= ============================ ======
 
 No top-level signal crosses the PHY, so every east-west signal passes through
-the crossing between the PHY and the partitions, 32.04 um tall (run t8). Over
+the crossing between the PHY and the partitions, 32.04 um tall (run t10). Over
 the partitions the top routes on M7 alone, because the partition's abstract
 obstructs M1 to M6. M1 holds cell pins and the supply rails only. The signal
 wiring of each layer is given in the following table.
 
 ====== ================== ===================
-Layer  Top (run t8)       Partition (run c6)
+Layer  Top (run t10)      Partition (run c8)
 ====== ================== ===================
-M2     56,292 um          10,747 um
-M3     73,339 um          24,192 um
-M4     107,483 um         12,756 um
-M5     65,701 um          22,260 um
-M6     97,872 um          2,399 um
-M7     10,273 um          none
-total  410,959 um         72,354 um
+M2     68,890 um          11,178 um
+M3     74,051 um          24,698 um
+M4     102,962 um         12,705 um
+M5     57,798 um          22,017 um
+M6     95,520 um          2,146 um
+M7     16,319 um          none
+total  415,540 um         72,744 um
 ====== ================== ===================
 
 The top's abstract LEF obstructs the whole die, 393.12 x 261.36 um, on M1 to
-M9 and on the threshold-voltage layers (run t8). The chip therefore routes
+M9 and on the threshold-voltage layers (run t10). The chip therefore routes
 nothing over the block and connects to it only at its pins. The supply pins
 lie inside the M9 obstruction, so each is reached from the bump layer above
 M9.
@@ -214,12 +261,12 @@ corner.
 ====== ======= ===== ========== ========================================== ======
 Net    Voltage Pins  Pad (um)   Place (um)                                 Run
 ====== ======= ===== ========== ========================================== ======
-VDD    0.7 V   154   1.6 x 20   20 M9 straps at x 7.744 + 19.2 k, rows     t8
+VDD    0.7 V   154   1.6 x 20   20 M9 straps at x 7.744 + 19.2 k, rows     t10
                                 every 28.8 from y 15.48
-VSS    0.7 V   154   1.6 x 20   20 M9 straps at x 20.544 + 19.2 k, rows    t8
+VSS    0.7 V   154   1.6 x 20   20 M9 straps at x 20.544 + 19.2 k, rows    t10
                                 every 28.8 from y 29.88
-VDDA   0.7 V   4     3.2 x 20   the PHY's two ``VDDA`` columns, x 186.944  t8
-                                and 206.144, at y 192.78 and 237.78
+VDDA   0.7 V   4     3.2 x 20   the PHY's two ``VDDA`` columns, x 186.944  t10
+                                and 206.144, at y 200.88 and 229.68
 ====== ======= ===== ========== ========================================== ======
 
 The four straps that run into the PHY's ``VDD`` and ``VSS`` columns, at
@@ -229,7 +276,7 @@ over the PHY. ``VDDA`` is the PHY's analog supply. It has no wire but its
 straps over the PHY's columns and is not joined to ``VDD``.
 
 The bump grid and the upper mesh are given in the following table, as the
-grid scripts build them (run t8).
+grid scripts build them (run t10).
 
 =============================== ===============================================
 Item                            Value
@@ -241,8 +288,8 @@ bumps along a strap             every 28.8 um
 ``VSS`` rows from ``VDD`` rows  14.4 um north
 area served by one bump         553 um² (19.2 x 28.8 um)
 M8 straps, each net             1.6 um wide, every 9.6 um, no pins
-``VDDA`` bumps                  two on each ``VDDA`` column, a quarter of the
-                                PHY's height from its ends
+``VDDA`` bumps                  two on each ``VDDA`` column, one bump row
+                                (28.8 um) apart, centred on the PHY
 =============================== ===============================================
 
 The drop budgets end at the bumps, and the package and board are outside them.
@@ -319,15 +366,15 @@ mode. Its figures are given in the following table.
 Corner Earliest  Latest     Skew      595 ps less the  Run
                                       latest
 ====== ========= ========== ========= ================ ======
-SS     480.1 ps  549.9 ps   69.8 ps   45.1 ps          f7
-TT     348.1 ps  397.8 ps   49.7 ps   197.2 ps         f7
-FF     267.8 ps  313.3 ps   45.5 ps   281.7 ps         f7
+SS     475.7 ps  551.7 ps   76.0 ps   43.3 ps          f9
+TT     351.7 ps  399.9 ps   48.2 ps   195.1 ps         f9
+FF     283.5 ps  315.5 ps   31.9 ps   279.5 ps         f9
 ====== ========= ========== ========= ================ ======
 
 The limits of 595 ps and 100 ps apply at SS, where the chip can add up to
-45.1 ps ahead of the ``clk`` port. The TT and FF rows serve the chip's
-balancing at those corners, where the chip's tree is faster too. The latest sink
-is a dump register of ``u_corr1`` at every corner.
+43.3 ps ahead of the ``clk`` port. The TT and FF rows serve the chip's
+balancing at those corners, where the chip's tree is faster too. The latest
+sink is the clock pin of a corner-turn bank of ``u_set1`` at every corner.
 
 The port budgets count from the mean clock arrival at the registers of their
 level. Sign-off measured that arrival at each corner, as given in the
@@ -336,9 +383,9 @@ following table.
 ============ ======== ========= ========= ========= ======
 Level        Clock    SS        TT        FF        Run
 ============ ======== ========= ========= ========= ======
-top          ``clk``  471.8 ps  350.0 ps  283.0 ps  t8
-top          ``pclk`` 39.4 ps   28.5 ps   23.1 ps   t8
-partition    ``clk``  178.7 ps  129.7 ps  102.5 ps  c6
+top          ``clk``  472.0 ps  348.9 ps  281.1 ps  t10
+top          ``pclk`` 39.3 ps   28.4 ps   23.1 ps   t10
+partition    ``clk``  178.8 ps  129.5 ps  102.7 ps  c8
 ============ ======== ========= ========= ========= ======
 
 ``pclk`` is a separate 100 MHz clock, asynchronous to ``clk``, and needs no
@@ -358,10 +405,10 @@ following table.
 ====== ============= ================= ============== ================== ======
 Corner PHY clock pin Lead              Window         Margin             Run
 ====== ============= ================= ============== ================== ======
-SS     203.1 ps      293.6 to 304.3 ps 140 to 340 ps  35.7 ps to the top f7
-TT     146.4 ps      221.4 to 230.9 ps 140 to 340 ps  81.4 ps to the     f7
+SS     207.1 ps      289.6 to 319.5 ps 140 to 340 ps  20.5 ps to the top f9
+TT     149.6 ps      219.4 to 236.8 ps 140 to 340 ps  79.4 ps to the     f9
                                                       bottom
-FF     116.1 ps      181.2 to 189.4 ps 140 to 340 ps  41.2 ps to the     f7
+FF     118.4 ps      181.0 to 193.4 ps 140 to 340 ps  41.0 ps to the     f9
                                                       bottom
 ====== ============= ================= ============== ================== ======
 
@@ -380,7 +427,7 @@ an output delay the time needed outside before the capturing edge. Both count
 from the mean clock arrival at the top's registers (Section 6.1). Each input
 is driven by a ``BUFx4_ASAP7_75t_R`` and each output loads 10 fF. The budgets
 of the top's ports are given in the following table, as sign-off checked them
-(run t8).
+(run t10).
 
 ================================== ====== ========== ============ =========
 Ports                              Mode   Clock      Max          Min
@@ -397,7 +444,9 @@ Ports                              Mode   Clock      Max          Min
 ``scan_in[19]``, ``scan_out[19]``  shift  ``pclk``   4.5 ns       0
 ``scan_in``, ``scan_out``          func   chain's    not timed    0
                                           clock
-``scan_en``, ``scan_mode``         both   static     held         held
+``scan_en``                        shift  ``clk``    4.5 ns       0
+``scan_en``                        func   held at 0  not timed    not timed
+``scan_mode``                      both   held       not timed    not timed
 ``rst_n``                          both   none       one ``clk``  not timed
                                                      period
 ``presetn``                        both   none       one ``pclk`` not timed
@@ -407,11 +456,13 @@ Ports                              Mode   Clock      Max          Min
 The APB paths have 5.5 ns inside the top. The scan budgets are 45% of the
 chain's clock period, the same share as the APB port takes. In ``func`` the
 scan ports have false paths for setup only, because with ``scan_en`` at 0 no
-scan flop takes its chain input, and their hold is kept. ``scan_en`` and
-``scan_mode`` are held by case analysis in each mode, so sign-off does not
-time them. ``scan_en`` is to be timed in ``shift`` at 10 ns. ``rst_n`` and
-``presetn`` are bounded to one period of the clock that they reset, up to
-their reset synchronizers, with no hold or removal check (Section 8).
+scan flop takes its chain input, and their hold is kept. ``scan_mode`` is
+held by case analysis, at 0 in ``func`` and at 1 in ``shift``. ``scan_en`` is
+held at 0 in ``func`` and is free in ``shift``, with the chain inputs' budget
+of 4.5 ns, so that sign-off times it at 10 ns to every scan multiplexer and
+clock-gate test enable of both levels. ``rst_n`` and ``presetn`` are bounded to
+one period of the clock that they reset, up to their reset synchronizers,
+with no hold or removal check (Section 8).
 
 The worst slacks at the top's ports in sign-off are given in the following
 table.
@@ -420,12 +471,13 @@ table.
 Path                                            Mode,      Slack        Run
                                                 corner
 =============================================== ========== ============ ======
-``u_apb`` to ``apb_pready``, output setup       func, SS   +5,246.5 ps  t8
-``u_apb`` to ``apb_prdata[0]``, output hold     func, FF   +58.9 ps     t8
-``rst_n`` to the core reset synchronizer,       func, SS   +930.5 ps    t8
+``u_apb`` to ``apb_pready``, output setup       func, SS   +5,249.7 ps  t10
+``u_apb`` to ``apb_prdata[0]``, output hold     func, FF   +57.5 ps     t10
+``rst_n`` to the core reset synchronizer,       func, SS   +923.1 ps    t10
 recovery
-``scan_in[18]`` into the merge FIFO, setup      shift, SS  +4,307.3 ps  t8
-``u_set1`` to ``scan_out[17]``, output setup    shift, SS  +4,602.3 ps  t8
+``scan_en`` to the ``scan_en`` pin of           shift, SS  +2,702.2 ps  t10
+``u_corr0``, setup
+``u_corr3`` to ``scan_out[13]``, output setup   shift, SS  +4,311.1 ps  t10
 =============================================== ========== ============ ======
 
 7.2 Sync pulse
@@ -442,9 +494,9 @@ slacks are given in the following table.
 ====== ====================== ========== ========== ======
 Corner Launch                 Setup      Hold       Run
 ====== ====================== ========== ========== ======
-SS     595 ps                 +54.4 ps   +260.2 ps  f7
-TT     top's mean arrival     +237.6 ps  +61.4 ps   f7
-FF     282 ps                 +313.0 ps  +50.1 ps   f7
+SS     595 ps                 +59.5 ps   +255.9 ps  f9
+TT     top's mean arrival     +246.8 ps  +55.3 ps   f9
+FF     282 ps                 +312.9 ps  +50.0 ps   f9
 ====== ====================== ========== ========== ======
 
 The FF launch assumes that the chip's tree scales between corners like the
@@ -461,7 +513,8 @@ of uncertainty. The minimum delays are 0, because both levels balance the
 clock to the same insertion (*Kasai-XENG specification*, Section 7.3). Each
 input is driven by a ``BUFx4_ASAP7_75t_R`` of the top and each output loads
 4 fF. The budgets are given in the following table, as sign-off checked them
-(run c6).
+(run c8). The hand-off carries the same budgets for every mode and corner in
+``xeng_corr_budgets.rst`` (Section 2).
 
 =================================== ======= =========== =========== ====
 Ports                               Mode    Top side    Partition   Min
@@ -473,15 +526,19 @@ Ports                               Mode    Top side    Partition   Min
 ``dmp_data`` (out)
 ``scan_in`` (in), ``scan_out``      shift   6.0 ns      3.97 ns     0
 (out)
-``scan_en``, ``scan_mode``          both    held        held        held
+``scan_en`` (in)                    shift   6.0 ns      3.97 ns     0
+``scan_en`` (in)                    func    held at 0   held at 0   held
+``scan_mode`` (in)                  both    held        held        held
 =================================== ======= =========== =========== ====
 
 The partition's timing views are written with ``scan_en`` and ``scan_mode``
 free and a budget of 0, so that they hold the arcs of both of the top's modes.
 The budgets leave out the skew between the levels, and flat timing is the
 final check of each boundary path (Section 2). In the partition's sign-off
-the worst output setup slack is +166.5 ps at SS on ``dmp_data[1]`` and the
-worst output hold slack +49.2 ps at FF (run c6).
+the worst output setup slack in ``func`` is +133.8 ps at SS on
+``scan_out[1]`` and the worst output hold slack +55.9 ps at FF on
+``dmp_valid`` (run c8). In ``shift`` the worst setup path at SS runs from
+``scan_en`` to a clock-gate test enable, with +3,145.4 ps (run c8).
 
 8 Resets
 ========
@@ -525,14 +582,15 @@ keeps flowing through the core, which sees the change only through
 ``rst_n`` and ``presetn`` reach only their reset synchronizers and the
 ``scan_mode`` bypass. Each is bounded to one period of the clock that it
 resets, with no hold or removal check, and the recovery slack of ``rst_n`` is
-+930.5 ps at SS (run t8). With ``scan_mode`` high the synchronizers are
-bypassed, so ``rst_n`` and ``presetn`` act directly and must be held high
-while shifting.
++923.1 ps at SS (run t10). With ``scan_mode`` high the synchronizers are
+bypassed, so ``rst_n`` and ``presetn`` reach 433 registers directly and must
+be held high for the whole of a scan pattern. Sign-off's crossings check lists
+them as a crossing of ``shift`` with that reason.
 
 The reset runs of the testbench (``test=core_reset``, ``test=apb_reset`` and
 ``test=scan_reset``) pass on the RTL and on the synthesized and final
-netlists, from four start states each (runs c6 and t8). The project's reset
-check finds no unknown control output after reset in either domain (run f7).
+netlists, from four start states each (runs c8 and t10). The project's reset
+check finds no unknown control output after reset in either domain (run f9).
 
 9 Scan
 ======
@@ -544,23 +602,27 @@ order comes with the netlist. The chains are given in the following table.
 ============ ======== ============================================ ============= ======
 Chains       Clock    Flops                                        Polarity      Run
 ============ ======== ============================================ ============= ======
-0 to 15      ``clk``  chain ``4p + k`` is chain ``k`` of           even chains   f7
+0 to 15      ``clk``  chain ``4p + k`` is chain ``k`` of           even chains   f9
                       ``u_corr<p>``, 645 flops for even ``k`` and  invert, odd
                       646 for odd ``k``                            chains do not
-16           ``clk``  1,059 of the top's ``clk`` flops             inverting     f7
-17           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f7
-18           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f7
-19           ``pclk`` 44, all ``pclk`` flops of the top            non-inverting f7
+16           ``clk``  1,059 of the top's ``clk`` flops             inverting     f9
+17           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f9
+18           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f9
+19           ``pclk`` 44, all ``pclk`` flops of the top            non-inverting f9
 ============ ======== ============================================ ============= ======
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold
 13,547 flops, at most 1,500 in each, and the nine synchronizer flops of the
-flat design's 13,556 have no scan twin (run f7). Shift mode holds ``scan_en``
-and ``scan_mode`` at 1, and both clocks run at 10 ns. Shift timing is
-met flat with +4,256.1 ps of setup at SS and +4.0 ps of hold at FF (run f7).
-The project's scan-shift check shifts a pattern through all 20 chains of the
-routed top and finds each ``scan_out`` known after exactly its chain length,
-with no wrong bit (run f7). The hand-off holds no test patterns.
+flat design's 13,556 have no scan twin (run f9). Shift mode holds
+``scan_mode`` at 1 and times ``scan_en`` from the port with a budget of
+4.5 ns, and both clocks run at 10 ns. Shift timing is met flat with
++2,708.1 ps of setup at SS and +3.4 ps of hold at FF (run f9). ``scan_en``
+alone has setup and hold slacks of +2,708.1 ps and +75.7 ps at SS and
++4,089.6 ps and +21.8 ps at FF, its worst setup endpoints being clock-gate
+test enables in ``u_corr0`` (run f9). The project's scan-shift check shifts a
+pattern through all 20 chains of the routed top and finds each ``scan_out``
+known after exactly its chain length, with no wrong bit (run f9). The
+hand-off holds no test patterns.
 
 10 Known weaknesses
 ===================
@@ -570,40 +632,39 @@ The weaknesses known in this release are listed in the following table.
 =================================================== ====================== ==========
 Weakness                                            Figure                 Run
 =================================================== ====================== ==========
-Both macro types have typical-only timing views,    setup +36.5 ps in the  c6, t8, f7
-so the slacks through them are estimates. The       partition, +95.5 ps in
-accumulator macro's view is being replaced by the   the top, +29.6 ps flat
-kit's own (Section 2).
-Hold margins are small. The worst paths in the top  +4.5 ps in the top's   t8, f7
-and flat are scan paths inside the merge FIFO       sign-off, +4.0 ps flat
-(``u_merge.tx_data[59]`` to ``u_merge.entry[1118]``
+Both macro types have the kit's typical-only        setup +31.2 ps in the  c8, t10,
+timing views with a 10% derate, so the slacks       partition, +81.8 ps in f9
+through them are estimates.                         the top, +31.2 ps flat
+Hold margins are small. The worst paths in the top  +3.4 ps in the top's   t10, f9
+and flat are scan paths inside the merge FIFO       sign-off and flat
+(``u_merge.tx_data[61]`` to ``u_merge.entry[61]``
 at FF).
-No step of the flow aims at the PHY clock-pin       35.7 ps to the top of  f7
+No step of the flow aims at the PHY clock-pin       20.5 ps to the top of  f9
 lead.                                               the window at SS
-Hold on ``tu_sync`` at FF is checked against a      hold +50.1 ps at FF    f7
+Hold on ``tu_sync`` at FF is checked against a      hold +50.0 ps at FF    f9
 launch at 282 ps, the chip's 595 ps scaled like
 the top's fastest branch. A chip tree that is
 relatively faster at FF is not covered.
-The macro power is the specified figure added over  269.83 mW top,         c6, t8
-the Liberty views, and no macro has a view at SS    48.18 mW partition
-or FF.
-The ``VDDA`` drop was solved at the PHY's Liberty   0.004% at 47.1 uW,     t8
-power, not at 60 mA (Section 5.2).                  about 3.4% scaled to
-                                                    60 mA
-The four-edge bound from bank read to partition     equivalence of the     c6, t8
+POWER_WEAKNESS
+Sign-off solves ``VDDA`` at the PHY view's 47 uW.   1.29% at 60 mA         f9
+The drop at 60 mA is measured only by the
+project's own check (Section 5.2).
+The four-edge bound from bank read to partition     equivalence of the     c8, t10
 input register is held by an RTL assertion in       netlists with the RTL
 every run. On the netlists it rests on their
 proved equivalence with the RTL, because the
 bench's port checks do not see one extra cycle on
 that path.
-Some mutants survive within the bars, each on       partition 29 of 30     c6, t8
+Some mutants survive within the bars, each on       partition 29 of 30     c8, t10
 logic that is redundant or whose effect falls in    and 18 of 20, top 29
 reset. At the top the round bit of the merge's      of 30 and 19 of 20
 header queue is redundant with the queue index.     caught
-The hand-off SDC are source files that do not       none                   t8
-stand alone, and ``scan_en`` and ``scan_mode`` are
-held by case analysis, so no sign-off run times
-them (Section 7.1).
+In ``shift`` ``rst_n`` and ``presetn`` bypass the   433 registers          t10
+reset synchronizers. Sign-off lists that crossing
+with the tester's promise to hold both high, and
+does not verify it (Section 8).
+The hand-off timing check compares SS and FF only,  24 figures within      f9
+not TT.                                             0.5 ps
 =================================================== ====================== ==========
 
 11 What the chip provides
@@ -622,4 +683,6 @@ The chip must provide the following:
 * The PHY's layout, its serial lanes and their package connections, which are
   not part of these views.
 * No wire over the block on M1 to M9.
-* Scan access to the 20 chains at 10 ns.
+* Scan access to the 20 chains at 10 ns, with ``scan_en`` and the chain
+  inputs within their 4.5 ns budgets and ``rst_n`` and ``presetn`` held high
+  for the whole of each pattern.
