@@ -382,8 +382,8 @@ take them. The findings are listed in the following table.
        PHY. An own check (``make check-vdda``) solves ``VDDA`` at 60 mA on
        the routed top (*Kasai-XENG specification*, Section 9.3).
      - ``make check-vdda`` gives 1.29% (9.04 mV) at 60 mA (run f9). Its bad
-       input, one bump of four, reads 4.95% and fails, and sign-off runs it
-       as the fault ``vdda_one_bump``.
+       input, one bump of four, reads 4.95% and fails in sign-off's fault
+       ``vdda_one_bump`` (run t10).
      - passed
    * - HR-4
      - The hand-off SDC were the project's constraint files, which read one

@@ -18,12 +18,19 @@ port is on the west edge, and its function is specified in *Kasai-XENG
 interface*, Section 3. Budgets, floorplan and power plan are derived in
 *Kasai-XENG specification*.
 
-This is release 1.0 of the block. The figures below come from ``make
-signoff`` on commit a2c02f3, which signed off the layouts of commit 4edd028
-(partition run c8, top run t10) and ran the project's own checks and the
-hand-off on them (run f9). The release runs from a clean checkout and their
-commit are named in the README. Every figure below names the run that made
-it.
+This is release 1.0 of the block. The release runs, made by ``make
+signoff`` on a clean checkout, and their commit are named in the README. The
+figures below come from ``make signoff`` on commit a2c02f3, which ran sign-off
+on the layouts of commit 4edd028 (partition run c8, top run t10) and the
+project's own checks and the hand-off on them (run f9). Every figure below
+names the run that made it.
+
+Runs c8 and t10 ended in SIGNOFF FAIL on one check each. In run c8 the
+planted fault ``equivalence_gate_changed`` (one AND gate of the placed
+partition turned into an OR) was answered "no answer" by the equivalence
+check instead of "not equal", so the fault check failed. Run t10 failed only
+its levels check, because the partition's report says FAIL. Every other
+check passed at both levels, and the project's own checks passed (run f9).
 
 2 Hand-off views
 ================
@@ -299,55 +306,57 @@ The bump grid is derived in *Kasai-XENG specification*, Section 9.3.
 ---------------------
 
 Sign-off's power check runs the workload (``test=workload``) in ``func`` at TT.
-It takes each macro at its specified power, 9 mW for a bank and 5 mW for an
-accumulator macro, where their Liberty views give 3.0 and 4.72 mW, and counts
-each partition at the power of its run (*Kasai-XENG specification*,
-Section 9.2). The power by group is given in the following table.
+It takes each bank at the specified 9 mW, 6.0 mW over the 3.0 mW of its
+Liberty view, and each accumulator macro at the kit view's own power, 5.86 to
+5.87 mW, which is above the specified 5 mW because sign-off takes no negative
+addition. Each partition counts at the power of its own run
+(*Kasai-XENG specification*, Section 9.2). The power by group is given in the
+following table.
 
 ============================= =============== ===================
-Group                         Top (run t8)    Partition (run c6)
+Group                         Top (run t10)   Partition (run c8)
 ============================= =============== ===================
-clock network                 1.31 mW         1.64 mW
-sequential cells              1.64 mW         3.84 mW
-combinational cells           2.12 mW         2.53 mW
-partitions                    192.72 mW
+clock network                 1.36 mW         1.69 mW
+sequential cells              1.62 mW         3.86 mW
+combinational cells           2.11 mW         2.59 mW
+partitions                    220.15 mW
 corner-turn banks             71.99 mW
 PHY                           0.05 mW
-accumulator macros                            40.17 mW
-total                         269.83 mW       48.18 mW
+accumulator macros                            46.89 mW
+total                         297.29 mW       55.04 mW
 ============================= =============== ===================
 
-The partitions are four times 48.18 mW, the banks eight times 9.0 mW and the
-accumulator macros eight times 5.02 mW. The PHY's Liberty view gives only the
+The partitions are four times 55.04 mW, the banks eight times 9.0 mW and the
+accumulator macros eight times 5.86 mW. The PHY's Liberty view gives only the
 internal power of its digital pins, and sign-off draws that figure from each of
 the PHY's supplies.
 
 Sign-off solves each supply net statically, fed with ideal supplies at its M9
-pin shapes in the top and at its 25 M6 pin shapes in the partition. The worst
+pin shapes in the top and at its 25 M6 pin shapes in the partition. The
+project's analog supply check (``make check-vdda``) solves ``VDDA`` again at
+the specified 60 mA, drawn at the PHY's centre, on the routed top. The worst
 static drop is given in the following table.
 
-================== ====== ================== ==================================== ======
-Net and level      Share  Measured           Worst node                           Run
-================== ====== ================== ==================================== ======
-``VDD``, top       2%     1.14%, 7.95 mV     ``u_corr1`` (162.909, 67.857)        t8
-``VSS``, top       2%     1.19%, 8.32 mV     ``u_corr2`` (230.253, 67.473)        t8
-``VDDA``           2%     0.004%, 0.027 mV   ``u_phy`` (196.544, 215.28)          t8
-``VDD``, partition 1%     0.65%, 4.56 mV     macro of slice 5 (51.26, 85.248)     c6
-``VSS``, partition 1%     0.46%, 3.21 mV     macro of slice 5 (51.26, 84.864)     c6
-================== ====== ================== ==================================== ======
+======================= ====== ================== ==================================== ======
+Net and level           Share  Measured           Worst node                           Run
+======================= ====== ================== ==================================== ======
+``VDD``, top            2%     1.30%, 9.09 mV     ``u_corr1`` (162.909, 67.857)        t10
+``VSS``, top            2%     1.36%, 9.50 mV     ``u_corr2`` (230.253, 67.473)        t10
+``VDDA``, 60 mA         2%     1.29%, 9.04 mV     ``u_phy`` centre                     f9
+``VDDA``, 46 uW         2%     0.001%, 0.01 mV    ``u_phy`` (196.544, 215.28)          t10
+``VDD``, partition      1%     0.76%, 5.32 mV     macro of slice 5 (51.26, 85.248)     c8
+``VSS``, partition      1%     0.54%, 3.75 mV     macro of slice 5 (51.26, 84.864)     c8
+======================= ====== ================== ==================================== ======
 
-The drops of the two levels add, to 1.79% on ``VDD`` and 1.65% on ``VSS``
-against the 3% of each core rail (runs c6 and t8). The macro power is the
+The drops of the two levels add, to 2.06% on ``VDD`` and 1.90% on ``VSS``
+against the 3% of each core rail (runs c8 and t10). The bank power is the
 specified figure, not a measurement, so the power and the drop are estimates.
 
-The ``VDDA`` figure was solved with the PHY at the 47.1 uW of its Liberty view,
-about 67 uA, and not at the 60 mA of the specification (run t8). That drop
-corresponds to about 0.4 ohm between the four bumps and the node at the PHY's
-centre where the solver draws the PHY's current. Scaled to 60 mA, the same grid would drop
-about 24 mV (3.4%), over the 2% share and over the 0.23 ohm of the
-specification. This scaled figure is an estimate, and the real drop depends on
-where along its columns the PHY draws its current. The ``VDDA`` drop at 60 mA
-is therefore not shown to meet its share.
+The four ``VDDA`` bumps stand one bump row (28.8 um) apart, centred on the
+PHY. With the bumps a quarter of the PHY's height from its ends, as on the
+layout of run t8, the same check gave 3.44% at 60 mA, over the 2% share. With
+one bump of four it reads 4.95% and fails (sign-off's fault
+``vdda_one_bump``, run t10).
 
 6 Clocks
 ========
@@ -645,8 +654,11 @@ Hold on ``tu_sync`` at FF is checked against a      hold +50.0 ps at FF    f9
 launch at 282 ps, the chip's 595 ps scaled like
 the top's fastest branch. A chip tree that is
 relatively faster at FF is not covered.
-POWER_WEAKNESS
-Sign-off solves ``VDDA`` at the PHY view's 47 uW.   1.29% at 60 mA         f9
+The accumulator macro's kit view draws 5.86 to     55.04 mW a partition,  c8, t10
+5.87 mW on the workload, above the specified 5 mW.  297.29 mW top
+The bank power is the specified 9 mW over its
+view, and no macro has a view at SS or FF.
+Sign-off solves ``VDDA`` at the PHY view's 46 uW.   1.29% at 60 mA         f9
 The drop at 60 mA is measured only by the
 project's own check (Section 5.2).
 The four-edge bound from bank read to partition     equivalence of the     c8, t10

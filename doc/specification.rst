@@ -792,14 +792,16 @@ On the 0.1027 mm² die the macros alone give 2.3 W/mm². With the logic the
 die was planned at 4 to 5 W/mm², about 0.41 to 0.51 W or 0.59 to 0.73 A at
 0.7 V.
 
-The macros' Liberty views give 3.0 mW for a bank and 4.72 mW for an
-accumulator macro on the workload. Sign-off adds the difference to each
-instance, so power and IR drop are judged with the macros at the figures of
-the table above. Sign-off's power check on the workload then gives 269.8 mW
-for the whole top, partitions included (run t7), and 48.18 mW for one
-partition (run c5). Over the die that is 2.6 W/mm², or 0.39 A at 0.7 V. The
-macro figures are the specified ones, not measured, so the power and the IR
-drop of Section 9.3 are estimates.
+The bank's Liberty view gives 3.0 mW on the workload, and sign-off adds
+6.0 mW to each bank, so the banks are judged at the 9 mW of the table above.
+The kit's view of the accumulator macro gives 5.86 to 5.87 mW on the workload
+(run c8), above the specified 5 mW. Sign-off takes no negative addition, so
+the accumulator macros are judged at their view's own power, which is the
+conservative side for the drop. Sign-off's power check on the workload then
+gives 55.04 mW for one partition (run c8) and 297.3 mW for the whole top,
+partitions included (run t10). Over the die that is 2.9 W/mm², or 0.42 A at
+0.7 V. The bank figure is the specified one, not measured, so the power and
+the IR drop of Section 9.3 are estimates.
 
 9.3 Bumps
 ---------
@@ -829,24 +831,35 @@ estimated 1.5%). Sign-off's IR check on that layout (run t4) measured 2.05% on
 ``VDD`` and 2.38% on ``VSS``, worst over the partitions, against the top's 2%.
 The scaling from the kit's figure had underestimated the drop by more than a
 factor of 1.3, so the bump row was shortened to 28.8 um, which gives 154
-``VDD``, 154 ``VSS`` and 4 ``VDDA`` bumps (run t5). The ``VDDA`` bumps stand
-two on each ``VDDA`` strap, a quarter of the PHY's height from its ends.
+``VDD``, 154 ``VSS`` and 4 ``VDDA`` bumps (run t5).
+
+The ``VDDA`` bumps stand two on each ``VDDA`` strap, one bump row (28.8 um)
+apart and centred on the PHY. The PHY's 60 mA is taken at its middle, so the
+strap from the bumps to there carries all of it. Sign-off solves ``VDDA`` only
+at the PHY view's own power, 46 uW (run t10), so the project's analog supply
+check (``make check-vdda``) solves it at 60 mA on the routed top. With the
+bumps a quarter of the PHY's height from its ends, that check gave 3.44% on
+the routed top of run t8, over the 2% share. Centred one bump row apart, they
+give 1.29% (run f9). With one bump of four the check reads 4.95% and fails,
+as it must (sign-off's fault ``vdda_one_bump``, run t10).
 
 The measured drop on this grid, with the M7 straps of Section 9.1 and at the
 workload's power of Section 9.2, is given in the following table.
 
-=================== ====== ======== ======== ======
-Net and level       Share  Measured Margin   Run
-=================== ====== ======== ======== ======
-``VDD``, top        2%     1.14%    0.86%    t7
-``VSS``, top        2%     1.19%    0.81%    t7
-``VDDA``            2%     0.004%   1.996%   t7
-``VDD``, partition  1%     0.65%    0.35%    c5
-``VSS``, partition  1%     0.46%    0.54%    c5
-=================== ====== ======== ======== ======
+========================= ====== ======== ======== ======
+Net and level             Share  Measured Margin   Run
+========================= ====== ======== ======== ======
+``VDD``, top              2%     1.30%    0.70%    t10
+``VSS``, top              2%     1.36%    0.64%    t10
+``VDDA``, at 60 mA        2%     1.29%    0.71%    f9
+``VDDA``, at 46 uW        2%     0.001%   1.999%   t10
+``VDD``, partition        1%     0.76%    0.24%    c8
+``VSS``, partition        1%     0.54%    0.46%    c8
+========================= ====== ======== ======== ======
 
-Every net is within its share. The least margin is 0.81%, on the top's
-``VSS``.
+Every net is within its share. The least margin is 0.24%, on the
+partition's ``VDD``. The drops of the two levels add to 2.06% on ``VDD`` and
+1.90% on ``VSS``, against the 3% of each core rail (runs c8 and t10).
 
 10 Scan
 =======
@@ -950,8 +963,9 @@ The known risks are the following:
   least +50.0 ps (run f9). The FF figure assumes that the chip's tree scales
   between corners like the top's, and a chip tree that is faster at FF than
   that is not covered.
-* Sign-off solves ``VDDA`` at the PHY view's own power, 47 uW. The drop at the
-  specified 60 mA is measured only by the project's own check (Section 9.3).
+* Sign-off solves ``VDDA`` at the PHY view's own power, 46 uW (run t10). The
+  drop at the specified 60 mA is measured only by the project's own check
+  (Section 9.3).
 * In ``shift`` the reset synchronizers are bypassed, and the crossing of
   ``rst_n`` and ``presetn`` into 433 registers rests on the tester holding
   both high for the whole pattern. Sign-off lists that crossing with its
