@@ -323,7 +323,7 @@ table. Each is described in the record of the run named.
      - passed
 
 4 Hand-off review
-================
+=================
 
 The repository was reviewed as a block owner's hand-off before release, by
 reading the views, the constraints and the checks as an integrator would

@@ -654,8 +654,9 @@ Hold on ``tu_sync`` at FF is checked against a      hold +50.0 ps at FF    f9
 launch at 282 ps, the chip's 595 ps scaled like
 the top's fastest branch. A chip tree that is
 relatively faster at FF is not covered.
-The accumulator macro's kit view draws 5.86 to     55.04 mW a partition,  c8, t10
-5.87 mW on the workload, above the specified 5 mW.  297.29 mW top
+The accumulator macro's kit view draws 5.86 to      55.04 mW a             c8, t10
+5.87 mW on the workload, above the specified 5 mW.  partition, 297.29 mW
+                                                    top
 The bank power is the specified 9 mW over its
 view, and no macro has a view at SS or FF.
 Sign-off solves ``VDDA`` at the PHY view's 46 uW.   1.29% at 60 mA         f9
