@@ -350,10 +350,11 @@ take them. The findings are listed in the following table.
        typical only and keeps the 10% derate. The estimated view and its
        generator are removed. The simulation model stays, because the kit's
        model has other ports.
-     - The worst read-port path of the partition in ``func`` at SS was
-       +622.3 ps with the estimate (``g_slice[7]``, ``rdata_out[1]`` to
-       ``read_data[1]``, 220.0 ps from clock to output with the derate) and
-       is +608.9 ps with the kit's view (``g_slice[4]``, ``rdata_out[25]`` to
+     - The worst read-port path of the partition in ``func`` at SS, timed
+       alone, was +622.3 ps with the estimate on the layout of run c6
+       (``g_slice[7]``, ``rdata_out[1]`` to ``read_data[1]``, 220.0 ps from
+       clock to output with the derate) and is +608.9 ps with the kit's view
+       on the layout of run c8 (``g_slice[4]``, ``rdata_out[25]`` to
        ``read_data[25]``, 239.8 ps). The partition's sign-off gives setup
        +31.2 ps at SS and hold +9.8 ps at FF (run c8), and flat timing
        +31.2 ps and +3.4 ps (run f9).

@@ -37,8 +37,8 @@ check passed at both levels, and the project's own checks passed (run f9).
 
 ``make handoff`` gathers the views of both levels in one folder
 (``build/handoff/``) with a manifest of their SHA-256 checksums
-(``MANIFEST.sha256``). The views are listed in the following table, with the
-state of each.
+(``MANIFEST.sha256``), 34 files in all (run f9). The views are listed in the
+following table, with the state of each.
 
 ==================== ================================== ============== ====================
 View                 Contents                           Corners, modes State
@@ -78,13 +78,14 @@ stops if the corners differ.
 
 The SDC of each level, mode and corner are written by the timer from the
 project's constraints, resolved on the final netlist and the signed-off SPEF
-(``build/handoff/LEVEL/sdc/LEVEL_MODE_CORNER.sdc``). The port budgets count
-from the mean clock arrival of the level, which only the built tree gives, so
-each file holds numbers for its own corner. Each file holds constraint
-commands and object queries only, with no ``source`` command, procedure or
-variable, and gives times in ps and loads in fF. ``make handoff`` reads each
-file again in an interpreter that knows only those commands, and stops on
-anything else.
+(``build/handoff/LEVEL/sdc/LEVEL_MODE_CORNER.sdc``). Each port delay is
+stated against the clock pin of a reference register, the one nearest the
+level's mean clock arrival at that corner, so each file holds for its own
+corner only. Each file holds constraint commands and object queries only,
+with no ``source`` command, procedure or variable. Times are in ps and loads
+in fF, the units of the kit's standard-cell Liberty, which the timer must
+read before any other library. ``make handoff`` reads each file again in an
+interpreter that knows only those commands, and stops on anything else.
 
 ``make check-handoff`` times each level and the flat design from the hand-off
 folder alone and compares the worst slacks with sign-off's report of each
