@@ -944,9 +944,9 @@ The known risks are the following:
   have the kit's typical views only, so the setup slacks of +31.2 ps in the
   partition (run c8), +81.8 ps in the top (run t10) and +31.2 ps flat (run f9)
   are estimates.
-* The accumulator macro's view draws 5.56 to 5.57 mW on the workload, above the
-  5 mW of Section 9.2, and the banks' power is the specified 9 mW, not a
-  measurement. The power and the drop of Section 9 are estimates.
+* The accumulator macro's view draws 5.86 to 5.87 mW on the workload (run
+  c8), above the 5 mW of Section 9.2, and the banks' power is the specified
+  9 mW, not a measurement. The power and the drop of Section 9 are estimates.
 * Hold margins at FF are small: +9.8 ps in the partition (run c8), +3.4 ps in
   the top (run t10) and +3.4 ps flat (run f9). The worst path in the top and
   flat is a scan path inside the merge FIFO (``u_merge.tx_data[61]`` to
