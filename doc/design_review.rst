@@ -377,7 +377,8 @@ take them. The findings are listed in the following table.
      - Sign-off solved ``VDDA`` at the PHY view's own power, 47 uW, not at the
        specified 60 mA. At 60 mA the drop was 3.44%, over the 2% share, with
        the four ``VDDA`` bumps a quarter of the PHY's height from its ends,
-       on the routed top of run t8.
+       on the routed top of commit 3e1c88a, whose straps and bumps are
+       those of run t8.
      - serious
      - The ``VDDA`` bumps stand one bump row (28.8 um) apart, centred on the
        PHY. An own check (``make check-vdda``) solves ``VDDA`` at 60 mA on

@@ -355,7 +355,8 @@ specified figure, not a measurement, so the power and the drop are estimates.
 
 The four ``VDDA`` bumps stand one bump row (28.8 um) apart, centred on the
 PHY. With the bumps a quarter of the PHY's height from its ends, as on the
-layout of run t8, the same check gave 3.44% at 60 mA, over the 2% share. With
+routed top of commit 3e1c88a (the straps and bumps of run t8), the same
+check gave 3.44% at 60 mA, over the 2% share. With
 one bump of four it reads 4.95% and fails (sign-off's fault
 ``vdda_one_bump``, run t10).
 

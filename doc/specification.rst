@@ -839,7 +839,8 @@ strap from the bumps to there carries all of it. Sign-off solves ``VDDA`` only
 at the PHY view's own power, 46 uW (run t10), so the project's analog supply
 check (``make check-vdda``) solves it at 60 mA on the routed top. With the
 bumps a quarter of the PHY's height from its ends, that check gave 3.44% on
-the routed top of run t8, over the 2% share. Centred one bump row apart, they
+the routed top of commit 3e1c88a, whose straps and bumps are those of run
+t8, over the 2% share. Centred one bump row apart, they
 give 1.29% (run f9). With one bump of four the check reads 4.95% and fails,
 as it must (sign-off's fault ``vdda_one_bump``, run t10).
 

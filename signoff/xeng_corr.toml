@@ -57,7 +57,7 @@ load_ff    = 4
 
 # Power
 # The specification takes 5 mW for each accumulator macro. The kit's Liberty
-# view gives 5.56 to 5.57 mW on the workload, and sign-off takes no negative
+# view gives 5.86 to 5.87 mW on the workload, and sign-off takes no negative
 # difference, so the drop is judged at the view's own power, above the
 # specified figure.
 
