@@ -39,6 +39,15 @@ f6    flat      222f908 routed, flat   +29.6    0         +4.0 FF         n/a   
 c6    xeng_corr aa0d2c8 sign-off       +36.5    0         +8.3            0        0       56.4% final
 t8    xeng_top  aa0d2c8 sign-off       +95.5    0         +4.5            6 edges  0       3,188 um2 cells
 f7    flat      aa0d2c8 routed, flat   +29.6    0         +4.0 FF         n/a      n/a     n/a
+c7    xeng_corr 4edd028 sign-off, FAIL +31.2    0         +9.8 FF         0        0       1,865 um2 cells
+t9    xeng_top  4edd028 sign-off, FAIL +81.8    0         +3.4 FF         7 edges  0       3,201 um2 cells
+f8    flat      4edd028 routed, flat   +22.5    0         +6.4 FF         n/a      n/a     n/a
+c8    xeng_corr c56ee23 sign-off, FAIL +31.2    0         +9.8 FF         0        0       1,865 um2 cells
+t10   xeng_top  c56ee23 sign-off, FAIL +81.8    0         +3.4 FF         7 edges  0       3,201 um2 cells
+f9    flat      c56ee23 routed, flat   +31.2    0         +3.4 FF         n/a      n/a     n/a
+c9    xeng_corr 19923db release        +31.2    0         +9.8 FF         0        0       1,865 um2 cells
+t11   xeng_top  19923db release        +81.8    0         +3.4 FF         7 edges  0       3,201 um2 cells
+f10   flat      19923db routed, flat   +31.2    0         +3.4 FF         n/a      n/a     n/a
 ===== ========= ======= ============== ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
@@ -46,7 +55,13 @@ Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
 ``c3-partition-signoff.rst``, ``t4-top-scan.rst``, ``t5-top-signoff.rst``
 (runs t5 and t6), ``rtl-freeze.rst`` (the RTL freeze),
 ``c5-t7-clean-signoff.rst`` (runs c5 to c6, t7 to t8 and f6 to f7:
-``make signoff`` from a clean checkout).
+``make signoff`` from a clean checkout), ``c7-c9-release.rst`` (runs c7 to
+c9, t9 to t11 and f8 to f10: the kit's accumulator view, ``scan_en`` timed,
+and release 1.0 from a clean checkout).
+
+Run f8 read the flow's SPEF and the top's constraints flat; runs f9 and f10
+read sign-off's parasitics of both levels and the top's constraints resolved
+at the top level, and their figures are not comparable with f8's.
 
 Run f4 is the flat check of commit 29a0faa on the layouts of runs c4 and t6,
 which adds the FF check of ``tu_sync`` from the chip's launch at 282 ps
