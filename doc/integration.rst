@@ -18,19 +18,15 @@ port is on the west edge, and its function is specified in *Kasai-XENG
 interface*, Section 3. Budgets, floorplan and power plan are derived in
 *Kasai-XENG specification*.
 
-This is release 1.0 of the block. The release runs, made by ``make
-signoff`` on a clean checkout, and their commit are named in the README. The
-figures below come from ``make signoff`` on commit a2c02f3, which ran sign-off
-on the layouts of commit 4edd028 (partition run c8, top run t10) and the
-project's own checks and the hand-off on them (run f9). Every figure below
-names the run that made it.
-
-Runs c8 and t10 ended in SIGNOFF FAIL on one check each. In run c8 the
-planted fault ``equivalence_gate_changed`` (one AND gate of the placed
-partition turned into an OR) was answered "no answer" by the equivalence
-check instead of "not equal", so the fault check failed. Run t10 failed only
-its levels check, because the partition's report says FAIL. Every other
-check passed at both levels, and the project's own checks passed (run f9).
+This is release 1.0 of the block. ``make signoff SIGNOFF_ARGS=--release`` on
+a clean checkout of commit 19923db gave SIGNOFF PASS at the release bars for
+the partition (run c9) and the top (run t11), and the project's own checks
+and the hand-off timing passed (run f10). Its netlists and layouts are
+bit-identical to those of runs c8, t10 and f9 (commit c56ee23, in a working
+build), and every figure of runs c9, t11 and f10 equals theirs. The figures
+below name runs c8, t10 and f9, where they were first measured. In run c8 one
+planted fault had left the proof without an answer, and run t10 failed its
+level check on that report; the fault was moved before the release run.
 
 2 Hand-off views
 ================
