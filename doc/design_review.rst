@@ -409,8 +409,9 @@ The testbench has 12 runs: ``test=workload``, ``test=vectors`` with the cases
 ``test=packets``, ``test=scan_reset`` and ``test=long_count``. All of them pass
 at both levels. The figures of sign-off's function checks are given in the
 following table. Runs, throughput, gate-level runs, mutants and coverage come
-from the whole sign-off runs c8 and t10, and CI runs the coverage check at
-both levels from commit 75f0c37.
+from the whole sign-off runs c8 and t10, which the release runs c9 and t11
+repeated with the same figures, and CI runs the coverage check at both
+levels from commit 75f0c37.
 
 ============================== ==================== ==================
 Figure                         ``xeng_top``         ``xeng_corr``
