@@ -177,10 +177,16 @@ The header word is laid out as follows.
 Bits     Field      Description
 ======== ========== ==============================================
 63:56    sync       0xB4
-55:17    reserved   0
+55:25    reserved   0
+24       valid      1 if bits 23:17 hold the station number (section 6.3)
+23:17    station    the core's copy of ``STATION`` (section 6.3)
 16       round      0 for channels 0 to 3, 1 for channels 4 to 7
 15:0     seq        sequence number of the block
 ======== ========== ==============================================
+
+Bits 24:17 are the core's copy of the station number and its valid flag as they
+stood in the cycle before ``tx_sop`` rises (section 6.3). They were reserved
+and 0 before release 1.1. The receive header is unchanged.
 
 The data words follow in this fixed order:
 
@@ -331,6 +337,7 @@ Offset  Name         Type Reset      Domain Description
 0x030   MALFORMED    RO   0          clk    bad headers, short and long packets
 0x034   DISCARDS     RO   0          clk    sets discarded while filling
 0x038   SEQ_GAPS     RO   0          clk    sequence numbers out of order
+0x040   STATION      RW   0x00000000 pclk   bits 6:0 station number; other bits read 0
 ======= ============ ==== ========== ====== ==================================================
 
 Counters are 32 bits and wrap. ``apb_pslverr`` is 0 in every cycle except the
@@ -338,8 +345,11 @@ last cycle of a transfer that ends in error. The following outcomes hold for
 every access:
 
 * a read of an unmapped address returns 0 with ``apb_pslverr``;
-* a write to any register but CTRL has no effect and ends with
+* a write to any register but CTRL and STATION has no effect and ends with
   ``apb_pslverr``;
+* no access to STATION ends with ``apb_pslverr``; a read answers with no wait
+  state, and a write takes wait states until the core has the number
+  (section 6.3);
 * while ``STATE.core_in_reset`` is 1, an access to a ``clk``-domain register
   ends at once with ``apb_pslverr`` and read data 0;
 * ``rx_enable`` reaches the core through a two-flop synchronizer and is
@@ -362,6 +372,98 @@ core in reset never appears to answer. When the core reset flag is seen with a
 request pending, the access ends with ``apb_pslverr``, and the request is
 withdrawn.
 
+6.3 Station number
+------------------
+
+``STATION`` (offset 0x040) holds the station number, bits 6:0, which software
+writes once after ``presetn``. It is a ``pclk`` register like CTRL: ``presetn``
+clears it, a core reset leaves it unchanged, and its other bits read 0 and
+ignore writes. The core keeps a copy of the number with a valid flag, and every
+transmit header carries both (section 4.4). A receiver trusts bits 23:17 of a
+header only where bit 24 is 1.
+
+The copy crosses from ``pclk`` to ``clk`` through a four-phase request and
+acknowledge of its own, separate from the snapshots of section 6.2. Edges are
+rising edges; ``S`` is the ``pclk`` edge at which a write to STATION starts
+(the first edge that sees its setup phase, as for any transfer).
+
+1. At ``S`` STATION takes ``apb_pwdata[6:0]``.
+2. At the first ``pclk`` edge ``L`` after ``S`` at which no request is high and
+   the synchronized acknowledge is low, the APB side loads a holding register
+   from STATION; at ``L + 1`` it raises the request. The holding register
+   changes only at such an edge, so it is stable from a ``pclk`` cycle before
+   the request rises until at least a ``pclk`` cycle after it falls.
+3. The core synchronizes the request through two ``clk`` flops. At the first
+   ``clk`` edge at which the synchronized request is high and its acknowledge
+   low, it loads all seven bits of the copy, sets the valid flag and raises the
+   acknowledge. The acknowledge follows the synchronized request, so it falls
+   again after the request falls.
+4. The APB side synchronizes the acknowledge through two ``pclk`` flops. At the
+   first ``pclk`` edge at which it is high, the request falls, and the write
+   ends (``apb_pready`` in the next cycle) unless a newer STATION value is
+   waiting to be sent, in which case steps 2 to 4 repeat for it.
+
+Unhindered, ``L = S + 1``, and the write ends with 4 or 5 wait states. Every
+header whose ``tx_sop`` rises after the write's last APB cycle carries the new
+number; a header sent while the write is in flight carries the old number or
+the new one in all seven bits, never a mix. A header carries the copy and flag
+as they stood in the ``clk`` cycle before ``tx_sop`` rises: where the copy loads
+at the very edge at which ``tx_sop`` rises, that header still carries the old
+copy. The core sees the request fall within three ``clk`` edges, far less than
+a ``pclk`` period (10.6 ``clk`` periods), so the holding register is stable
+whenever the core may sample it.
+
+Core reset. While ``rst_n`` is low and until the core reset is released, the
+copy and its flag are held at 0, and every header sent afterwards carries flag
+0 until the core has the number again. The APB side sees the reset as
+``STATE.core_in_reset`` (section 6.2):
+
+* at the first ``pclk`` edge that sees ``STATE.core_in_reset`` at 1, a request
+  in flight is withdrawn, and a STATION write waiting for it ends there with
+  OKAY (not an error);
+* while ``STATE.core_in_reset`` is 1, a STATION write updates STATION at its
+  start and ends at once, without a wait state;
+* if STATION has been written since ``presetn``, the APB side sends it again
+  after the reset: the holding register loads at the first ``pclk`` edge that
+  sees ``STATE.core_in_reset`` at 0, and the request rises at the next
+  one. This resend takes the handshake ahead of any STATION write that starts
+  meanwhile, which is sent after it and ends once its own handshake is done.
+
+Since STATION is updated when a write starts, and every core reset is
+followed by the resend, the copy equals STATION with the flag at 1 once the
+resend is done, whatever the order of a write and a core reset. The outcomes
+of the races, where ``R`` is the first ``pclk`` edge that sees
+``STATE.core_in_reset`` at 1:
+
+======================================= ========================================================
+Event                                   Outcome
+======================================= ========================================================
+``rst_n`` falls before ``L + 1``        the core never saw the request; the write ends OKAY at
+                                        ``R``; the resend loads the new number
+``rst_n`` falls after ``L + 1`` and     the core may load before the reset (the reset then
+before the acknowledge is seen          clears it) or after it (the request is still high);
+                                        the write ends at ``R`` or by the acknowledge,
+                                        whichever comes first, always OKAY; the resend loads
+                                        the new number
+``rst_n`` falls after the write ended   the copy is cleared and the resend loads it again
+``rst_n`` pulses for a few ns at any    as above: ``STATE.core_in_reset`` is 1 for at least
+phase                                   one ``pclk`` cycle, so the resend always follows
+write while ``core_in_reset`` is 1      STATION updated, OKAY at once; sent by the resend
+======================================= ========================================================
+
+APB reset. ``presetn`` clears STATION and the mark that it was written, and
+withdraws a request in flight, at the first ``pclk`` edge ``P`` at which the
+APB logic is in reset. The holding register, the core's copy and its flag are
+not reset, so traffic goes on with the last number the core received, while
+STATION reads 0. If ``P`` comes after ``L + 1`` and before the write ends, the
+core holds either its old copy and flag or the new number with flag 1, in all
+seven bits; if ``P`` is at or before ``L + 1``, the request never rises and the
+copy is unchanged. After an APB reset nothing is sent until software writes
+STATION again, and a core reset before that write leaves flag 0 in every
+header. A STATION access whose setup phase comes in the first cycle after
+``presetn`` rises is held with wait states until the APB logic leaves reset
+and then completes as above.
+
 7 Resets
 ========
 
@@ -378,7 +480,8 @@ synchronizer. While it is low:
 * ``tx_valid`` falls within three rising edges of ``clk`` after ``rst_n``
   falls, and a frame in progress is never resumed;
 * APB accesses to ``clk``-domain registers end with ``apb_pslverr`` (section 6.2);
-* ``pclk``-domain registers (CTRL) keep their values.
+* ``pclk``-domain registers (CTRL, STATION) keep their values; the core's copy
+  of STATION and its valid flag are 0 until the resend of section 6.3.
 
 Let edge 1 be the first rising edge of ``clk`` at which ``rst_n`` is high. A
 receive word that the PHY launches at edge 3 or later is received normally.
@@ -392,7 +495,8 @@ synchronizer on ``pclk``. While the APB logic is in reset, ``apb_pready`` is
 low, so the port takes no transfer. A transfer whose setup phase comes in the
 first cycle after ``presetn`` rises is held with wait states until the APB
 logic leaves reset and then completes normally. CTRL returns to its reset
-value, so ``rx_enable`` is 1 again. A snapshot request in flight is withdrawn.
+value, so ``rx_enable`` is 1 again, and STATION reads 0. A snapshot or STATION
+request in flight is withdrawn; the core's copy of STATION is kept (section 6.3).
 Traffic through the core is not affected, other than through ``rx_enable``.
 
 7.3 Scan
