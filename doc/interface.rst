@@ -184,8 +184,9 @@ Bits     Field      Description
 15:0     seq        sequence number of the block
 ======== ========== ==============================================
 
-Bits 24:17 are the core's copy of the station number and its valid flag as they
-stood in the cycle before ``tx_sop`` rises (section 6.3). They were reserved
+``tx_sop`` is high, with ``tx_valid``, only in the one cycle in which the
+header word is sent. Bits 24:17 are the core's copy of the station number and
+its valid flag as they stood in the cycle before that cycle (section 6.3). They were reserved
 and 0 before release 1.1. The receive header is unchanged.
 
 The data words follow in this fixed order:
@@ -348,8 +349,8 @@ every access:
 * a write to any register but CTRL and STATION has no effect and ends with
   ``apb_pslverr``;
 * no access to STATION ends with ``apb_pslverr``; a read answers with no wait
-  state, and a write takes wait states until the core has the number
-  (section 6.3);
+  state, and a write while the core is out of reset takes wait states until
+  the core has the number (section 6.3 gives the cases of both resets);
 * while ``STATE.core_in_reset`` is 1, an access to a ``clk``-domain register
   ends at once with ``apb_pslverr`` and read data 0;
 * ``rx_enable`` reaches the core through a two-flop synchronizer and is
@@ -359,7 +360,7 @@ every access:
 -------------------------------------
 
 ``STATE.core_in_reset`` is set by ``rst_n`` falling, without waiting for a
-clock, and cleared through a synchronizer after ``rst_n`` rises. It passes
+clock, and cleared through a two-flop ``pclk`` synchronizer after ``rst_n`` rises. It passes
 through two more ``pclk`` flops before the APB logic uses it, so it is clean in
 the ``pclk`` domain. An access that ends within three ``pclk`` edges of
 ``rst_n`` falling may still complete normally with data from before the
@@ -388,22 +389,26 @@ rising edges; ``S`` is the ``pclk`` edge at which a write to STATION starts
 (the first edge that sees its setup phase, as for any transfer).
 
 1. At ``S`` STATION takes ``apb_pwdata[6:0]``.
-2. At the first ``pclk`` edge ``L`` after ``S`` at which no request is high and
-   the synchronized acknowledge is low, the APB side loads a holding register
-   from STATION; at ``L + 1`` it raises the request. The holding register
-   changes only at such an edge, so it is stable from a ``pclk`` cycle before
-   the request rises until at least a ``pclk`` cycle after it falls.
+2. At the first ``pclk`` edge ``L`` after ``S`` that sees no request high, the
+   synchronized acknowledge low and ``STATE.core_in_reset`` at 0, the APB side
+   loads a holding register from STATION; at ``L + 1`` it raises the request.
+   The holding register changes only at such an edge, so it is stable from a
+   ``pclk`` cycle before the request rises until at least a ``pclk`` cycle
+   after it falls.
 3. The core synchronizes the request through two ``clk`` flops. At the first
    ``clk`` edge at which the synchronized request is high and its acknowledge
    low, it loads all seven bits of the copy, sets the valid flag and raises the
    acknowledge. The acknowledge follows the synchronized request, so it falls
    again after the request falls.
 4. The APB side synchronizes the acknowledge through two ``pclk`` flops. At the
-   first ``pclk`` edge at which it is high, the request falls, and the write
-   ends (``apb_pready`` in the next cycle) unless a newer STATION value is
-   waiting to be sent, in which case steps 2 to 4 repeat for it.
+   first ``pclk`` edge that sees it high, the request falls, and the write
+   ends (``apb_pready`` in the next cycle) if this handshake carried its value.
 
-Unhindered, ``L = S + 1``, and the write ends with 4 or 5 wait states. Every
+Unhindered, ``L = S + 1``, the request rises at ``S + 2``, the acknowledge is
+seen at ``S + 5``, and the write ends with exactly 5 wait states. A write that
+starts while an earlier handshake is loaded or in flight (a resend, section
+7.1) gets a handshake of its own after that one, even with the same value, and
+ends with at most 11 wait states. Every
 header whose ``tx_sop`` rises after the write's last APB cycle carries the new
 number; a header sent while the write is in flight carries the old number or
 the new one in all seven bits, never a mix. A header carries the copy and flag
@@ -418,47 +423,50 @@ copy and its flag are held at 0, and every header sent afterwards carries flag
 0 until the core has the number again. The APB side sees the reset as
 ``STATE.core_in_reset`` (section 6.2):
 
-* at the first ``pclk`` edge that sees ``STATE.core_in_reset`` at 1, a request
-  in flight is withdrawn, and a STATION write waiting for it ends there with
-  OKAY (not an error);
+* at the first ``pclk`` edge ``R`` that sees ``STATE.core_in_reset`` at 1, a
+  loaded holding register is dropped and a request in flight is withdrawn, and
+  a STATION write in progress ends there with OKAY (not an error); no request
+  rises while ``STATE.core_in_reset`` is 1;
 * while ``STATE.core_in_reset`` is 1, a STATION write updates STATION at its
   start and ends at once, without a wait state;
 * if STATION has been written since ``presetn``, the APB side sends it again
-  after the reset: the holding register loads at the first ``pclk`` edge that
-  sees ``STATE.core_in_reset`` at 0, and the request rises at the next
-  one. This resend takes the handshake ahead of any STATION write that starts
-  meanwhile, which is sent after it and ends once its own handshake is done.
+  after the reset, by steps 2 to 4: the holding register loads at the first
+  ``pclk`` edge ``T`` that sees ``STATE.core_in_reset`` at 0 again, and the
+  request rises at ``T + 1``. This resend takes the handshake ahead of any
+  STATION write that starts at ``T`` or later, which is sent after it.
 
 Since STATION is updated when a write starts, and every core reset is
 followed by the resend, the copy equals STATION with the flag at 1 once the
 resend is done, whatever the order of a write and a core reset. The outcomes
-of the races, where ``R`` is the first ``pclk`` edge that sees
-``STATE.core_in_reset`` at 1:
+of the races of a STATION write (edges ``S`` and ``L`` of steps 1 and 2) with a
+core reset seen at ``R`` are given in the following table.
 
 ======================================= ========================================================
 Event                                   Outcome
 ======================================= ========================================================
-``rst_n`` falls before ``L + 1``        the core never saw the request; the write ends OKAY at
-                                        ``R``; the resend loads the new number
-``rst_n`` falls after ``L + 1`` and     the core may load before the reset (the reset then
-before the acknowledge is seen          clears it) or after it (the request is still high);
-                                        the write ends at ``R`` or by the acknowledge,
-                                        whichever comes first, always OKAY; the resend loads
-                                        the new number
-``rst_n`` falls after the write ended   the copy is cleared and the resend loads it again
-``rst_n`` pulses for a few ns at any    as above: ``STATE.core_in_reset`` is 1 for at least
-phase                                   one ``pclk`` cycle, so the resend always follows
+``R`` at or before ``L + 1``            the request never rises; the write ends OKAY at ``R``;
+                                        a short ``rst_n`` pulse may already be over, and the
+                                        core's copy is 0 with flag 0 until the resend
+``R`` after ``L + 1``, before the       the core may have loaded the number before or during the
+acknowledge is seen                     reset, or load it after a short pulse; the write ends
+                                        OKAY at ``R``; the reset clears whatever was loaded
+``R`` after the write ended             the copy is cleared and the resend loads it again
+``rst_n`` pulse of a few ns at any      as above, since ``STATE.core_in_reset`` reads 1 for at
+phase                                   least one ``pclk`` cycle after any pulse
 write while ``core_in_reset`` is 1      STATION updated, OKAY at once; sent by the resend
 ======================================= ========================================================
+
+In every row the resend leaves the copy equal to STATION with the flag at 1.
 
 APB reset. ``presetn`` clears STATION and the mark that it was written, and
 withdraws a request in flight, at the first ``pclk`` edge ``P`` at which the
 APB logic is in reset. The holding register, the core's copy and its flag are
 not reset, so traffic goes on with the last number the core received, while
 STATION reads 0. If ``P`` comes after ``L + 1`` and before the write ends, the
-core holds either its old copy and flag or the new number with flag 1, in all
-seven bits; if ``P`` is at or before ``L + 1``, the request never rises and the
-copy is unchanged. After an APB reset nothing is sent until software writes
+request has been high for a ``pclk`` cycle, so the core holds the new number
+with flag 1 (unless it is in reset itself); if ``P`` is at or before
+``L + 1``, the request never rises and the copy is unchanged. The holding
+register is not reset, so the core never loads a mix of two numbers. After an APB reset nothing is sent until software writes
 STATION again, and a core reset before that write leaves flag 0 in every
 header. A STATION access whose setup phase comes in the first cycle after
 ``presetn`` rises is held with wait states until the APB logic leaves reset
