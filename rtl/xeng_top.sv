@@ -291,24 +291,30 @@ module xeng_top (
   // -------------------------------------------------------------------------
   // Dump merge and transmit
   // -------------------------------------------------------------------------
-  logic frame_active;
+  logic       frame_active;
+  logic       station_request;
+  logic [6:0] station_data;
+  logic       station_acknowledge;
 
   // The partitions run in lockstep, so partition 0 paces the merge
   xeng_tx_merge u_merge (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .dump_valid_in     (dmp_valid[0]),
-    .dump_sof_in       (dmp_sof[0]),
-    .dump_data_in      (dmp_data),
-    .header_push       (header_push),
-    .header_push_round (header_push_round),
-    .header_push_seq   (header_push_seq),
-    .tx_data           (tx_data),
-    .tx_valid          (tx_valid),
-    .tx_sop            (tx_sop),
-    .frame_active      (frame_active),
-    .event_frame       (event_frame)
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .dump_valid_in       (dmp_valid[0]),
+    .dump_sof_in         (dmp_sof[0]),
+    .dump_data_in        (dmp_data),
+    .header_push         (header_push),
+    .header_push_round   (header_push_round),
+    .header_push_seq     (header_push_seq),
+    .station_request     (station_request),
+    .station_data        (station_data),
+    .station_acknowledge (station_acknowledge),
+    .tx_data             (tx_data),
+    .tx_valid            (tx_valid),
+    .tx_sop              (tx_sop),
+    .frame_active        (frame_active),
+    .event_frame         (event_frame)
   );
 
   // -------------------------------------------------------------------------
@@ -337,22 +343,25 @@ module xeng_top (
   );
 
   xeng_apb u_apb (
-    .pclk           (pclk),
-    .rst_n          (apb_rst_n),
-    .core_run       (core_run_pclk),
-    .apb_psel       (apb_psel),
-    .apb_penable    (apb_penable),
-    .apb_pwrite     (apb_pwrite),
-    .apb_paddr      (apb_paddr),
-    .apb_pwdata     (apb_pwdata),
-    .apb_prdata     (apb_prdata),
-    .apb_pready     (apb_pready),
-    .apb_pslverr    (apb_pslverr),
-    .rx_enable      (rx_enable_pclk),
-    .request        (request),
-    .register_index (register_index),
-    .acknowledge    (acknowledge),
-    .snapshot       (snapshot)
+    .pclk                (pclk),
+    .rst_n               (apb_rst_n),
+    .core_run            (core_run_pclk),
+    .apb_psel            (apb_psel),
+    .apb_penable         (apb_penable),
+    .apb_pwrite          (apb_pwrite),
+    .apb_paddr           (apb_paddr),
+    .apb_pwdata          (apb_pwdata),
+    .apb_prdata          (apb_prdata),
+    .apb_pready          (apb_pready),
+    .apb_pslverr         (apb_pslverr),
+    .rx_enable           (rx_enable_pclk),
+    .request             (request),
+    .register_index      (register_index),
+    .acknowledge         (acknowledge),
+    .snapshot            (snapshot),
+    .station_request     (station_request),
+    .station_data        (station_data),
+    .station_acknowledge (station_acknowledge)
   );
 
   // -------------------------------------------------------------------------

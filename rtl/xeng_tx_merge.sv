@@ -11,6 +11,9 @@ module xeng_tx_merge (
   input  logic                header_push,
   input  logic                header_push_round,
   input  logic [15:0]         header_push_seq,
+  input  logic                station_request,
+  input  logic [6:0]          station_data,
+  output logic                station_acknowledge,
   output logic [63:0]         tx_data,
   output logic                tx_valid,
   output logic                tx_sop,
@@ -137,6 +140,33 @@ module xeng_tx_merge (
   end
 
   // -------------------------------------------------------------------------
+  // Copy of the station number
+  // -------------------------------------------------------------------------
+  logic       station_request_sync;
+  logic [6:0] station_copy;
+  logic       station_valid;
+
+  xeng_sync u_station_request_sync (
+    .clk      (clk),
+    .data_in  (station_request),
+    .data_out (station_request_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      station_acknowledge <= 1'b0;
+      station_copy        <= 7'd0;
+      station_valid       <= 1'b0;
+    end else begin
+      station_acknowledge <= station_request_sync;
+      if (station_request_sync & ~station_acknowledge) begin
+        station_copy  <= station_data;
+        station_valid <= 1'b1;
+      end
+    end
+  end
+
+  // -------------------------------------------------------------------------
   // Transmit registers facing the PHY
   // -------------------------------------------------------------------------
   logic [127:0] head_entry;
@@ -163,7 +193,7 @@ module xeng_tx_merge (
 
   always_ff @(posedge clk) begin
     if (header_send) begin
-      tx_data <= {FRAME_SYNC, 39'd0, queue_round[queue_head], queue_seq[queue_head]};
+      tx_data <= {FRAME_SYNC, 31'd0, station_valid, station_copy, queue_round[queue_head], queue_seq[queue_head]};
     end else begin
       tx_data <= head_word;
     end
