@@ -34,6 +34,7 @@ content = $(eval $(call content_rule,$(1),$(2)))$(STAMPS)/$(1).sha256
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/xeng_top/top.mk
+-include eco/eco.mk
 -include checks/checks.mk
 
 # Reference model
@@ -163,14 +164,14 @@ handoff: corr-abstract top-abstract
 	cp $(CORR_RESULTS)/6_final.v $(HANDOFF)/xeng_corr/xeng_corr.v
 	cp $(call handoff_spef,xeng_corr) $(HANDOFF)/xeng_corr/xeng_corr.spef
 	cp $(CORR_ABSTRACT)/xeng_corr.lef $(CORR_ABSTRACT)/xeng_corr_*.lib $(HANDOFF)/xeng_corr/
-	cp $(TOP_FLOW_RESULTS)/6_final.gds $(HANDOFF)/xeng_top/xeng_top.gds
-	cp $(TOP_FLOW_RESULTS)/6_final.v $(HANDOFF)/xeng_top/xeng_top.v
+	cp $(TOP_FINAL_RESULTS)/6_final.gds $(HANDOFF)/xeng_top/xeng_top.gds
+	cp $(TOP_FINAL_RESULTS)/6_final.v $(HANDOFF)/xeng_top/xeng_top.v
 	cp $(call handoff_spef,xeng_top) $(HANDOFF)/xeng_top/xeng_top.spef
 	cp $(TOP_VIEWS_DIR)/xeng_top.lef $(TOP_VIEWS_DIR)/xeng_top_*.lib $(HANDOFF)/xeng_top/
 	cp $(HANDOFF_VIEWS) $(HANDOFF)/views/
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_sdc,xeng_corr,$(CORR_RESULTS),$(call cell_libs,$(corner)) $(call corr_view_libs,$(corner)),$(mode),$(corner))\
-	    $(call handoff_sdc,xeng_top,$(TOP_FLOW_RESULTS),$(call cell_libs,$(corner)) $(call top_view_libs,$(corner)),$(mode),$(corner))))
+	    $(call handoff_sdc,xeng_top,$(TOP_FINAL_RESULTS),$(call cell_libs,$(corner)) $(call top_view_libs,$(corner)),$(mode),$(corner))))
 	$(PYTHON) flow/handoff_budgets.py $(HANDOFF)/xeng_corr/sdc --level xeng_corr --modes $(HANDOFF_MODES) \
 	    --corners $(HANDOFF_CORNERS) --output $(HANDOFF)/xeng_corr/xeng_corr_budgets.rst
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256

@@ -67,8 +67,8 @@ CHECK_SCAN_STITCH      ?= $(CORR_LOGS)/3_3_place_gp.log
 CHECK_SCAN_OPTIONS     := --top xeng_corr --chains 4 --max-flops 1500 --stitch-log $(CHECK_SCAN_STITCH)
 CHECK_SCAN_MODELS      := $(CURDIR)/sim/fakeregfile_128x64.sv
 CHECK_SCAN_LENGTHS     := $(CHECKS_BUILD)/scan_lengths.args
-CHECK_SCAN_TOP_NETLIST ?= $(TOP_FLOW_RESULTS)/6_final.v
-CHECK_SCAN_TOP_STITCH  ?= $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/base/3_3_place_gp.log
+CHECK_SCAN_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+CHECK_SCAN_TOP_STITCH  ?= $(TOP_FINAL_LOGS)/eco.log
 CHECK_SCAN_TOP_OPTIONS := --top xeng_top --chains 20 --max-flops 1500 --stitch-log $(CHECK_SCAN_TOP_STITCH) \
                           --block xeng_corr:4=$(CHECK_SCAN_NETLIST)
 CHECK_SCAN_TOP_MODELS  := $(CURDIR)/sim/fakeregfile_128x64.sv $(CURDIR)/sim/fakeram_256x128.sv $(CURDIR)/rtl/serdes_x4.sv
@@ -150,7 +150,7 @@ check-reset-bad: $(CHECKS_BUILD)/cells/models.stamp
 # its synthesized netlist, which the log names. check-cells-bad turns every
 # RVT cell of the partition into SLVT (tests/faults/all_slvt.sed).
 CHECK_CELLS_MACROS := fakeram_256x128,fakeregfile_128x64,serdes_x4
-CHECK_CELLS_TOP    ?= $(firstword $(wildcard $(TOP_FLOW_RESULTS)/6_final.v) $(TOP_NETLIST))
+CHECK_CELLS_TOP    ?= $(firstword $(wildcard $(TOP_FINAL_RESULTS)/6_final.v) $(TOP_NETLIST))
 
 check-cells:
 	mkdir -p $(CHECKS_BUILD)
@@ -198,7 +198,7 @@ CHECK_FLAT_TOP_NETLIST := $(CHECKS_BUILD)/flat/xeng_top_estimate.v
 CHECK_FLAT_TOP_SPEF    := $(CHECKS_BUILD)/flat/xeng_top_estimate.spef
 CHECK_FLAT_LABEL       := top wires estimated from placement
 else
-CHECK_FLAT_TOP_NETLIST ?= $(TOP_FLOW_RESULTS)/6_final.v
+CHECK_FLAT_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 CHECK_FLAT_TOP_SPEF    ?= $(CURDIR)/build/signoff/xeng_top/parasitics/SS.spef
 CHECK_FLAT_LABEL       := routed, parasitics as signed off
 endif
@@ -223,7 +223,7 @@ flat_tu_sync_launch = $(if $(filter ss,$(1)),TU_SYNC_LAUNCH_PS=$(CHECK_TU_SYNC_L
 # and written as plain SDC. Read flat instead, they would count the top's
 # port budgets from the mean arrival over the partitions' registers too,
 # about 20 ps later at SS.
-CHECK_FLAT_RESOLVE_NETLIST = $(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(CHECK_FLAT_TOP_NETLIST),$(TOP_FLOW_RESULTS)/6_final.v)
+CHECK_FLAT_RESOLVE_NETLIST = $(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(CHECK_FLAT_TOP_NETLIST),$(TOP_FINAL_RESULTS)/6_final.v)
 
 # $(call flat_timing,TOP_NETLIST,LOG_STEM,CORNERS,MODE): adds each failed
 # corner and mode to the shell variable failed. The clock's insertion, skew
@@ -289,7 +289,7 @@ top_estimate = test -n "$(CHECK_FLAT_DATABASE)" || { echo "flat timing: the top 
 # four bumps, must drop at most 2% of 0.7 V in the routed top. Sign-off
 # solves VDDA at the PHY view's own power, which is far below it.
 # check-vdda-bad leaves one of the four bumps, and must fail.
-CHECK_VDDA_DEF ?= $(TOP_FLOW_RESULTS)/6_final.def
+CHECK_VDDA_DEF ?= $(TOP_FINAL_RESULTS)/6_final.def
 
 vdda_drop = mkdir -p $(CHECKS_BUILD)/vdda && \
     env PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VDDA_LEFS="$(TOP_FLOW_LEFS)" VDDA_DEF=$(CHECK_VDDA_DEF) \
@@ -302,7 +302,7 @@ check-vdda:
 
 check-vdda-bad:
 	mkdir -p $(CHECKS_BUILD)/vdda
-	$(call plant,$(CURDIR)/tests/faults/vdda_one_bump.tcl,$(TOP_FLOW_RESULTS)/6_final.odb,$(CHECKS_BUILD)/vdda/one_bump.def) \
+	$(call plant,$(CURDIR)/tests/faults/vdda_one_bump.tcl,$(TOP_FINAL_RESULTS)/6_final.odb,$(CHECKS_BUILD)/vdda/one_bump.def) \
 	    > $(CHECKS_BUILD)/vdda/one_bump_plant.log 2>&1
 	! ( $(MAKE) --no-print-directory check-vdda CHECK_VDDA_DEF=$(CHECKS_BUILD)/vdda/one_bump.def )
 	grep -q "^vdda drop: FAIL" $(CHECKS_BUILD)/vdda/vdda_drop.log

@@ -1,7 +1,8 @@
 # ---------------------------------------------------------------------------
 # image.tcl: picture of the routed xeng_top DEF
 # ---------------------------------------------------------------------------
-# Runs in the open GUI without a display: IMAGE_LEFS, IMAGE_DEF, IMAGE_FILE.
+# Runs in the open GUI without a display: IMAGE_LEFS, IMAGE_DEF, IMAGE_FILE,
+# and IMAGE_HIGHLIGHT if cells are to stand out.
 
 foreach lef $::env(IMAGE_LEFS) {
     read_lef $lef
@@ -14,6 +15,16 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/*" visible true
+
+# Cells that IMAGE_HIGHLIGHT names (patterns), such as those an ECO added,
+# over the placement alone
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    foreach pattern $::env(IMAGE_HIGHLIGHT) {
+        select -type Inst -name $pattern -highlight 0
+    }
+}
 
 set die [[ord::get_db_block] getDieArea]
 save_image -resolution $::env(IMAGE_RESOLUTION) \

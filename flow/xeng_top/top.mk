@@ -20,6 +20,12 @@ TOP_FLOW_ORFS      = cd $(TOP_FLOW_BUILD) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flo
                      CORR_ABSTRACT=$(TOP_CORR_ABSTRACT) PHY_LEF=$(TOP_PHY_LEF)
 TOP_FLOW_SKIP      = -o $(TOP_FLOW_RESULTS)/1_2_yosys.v -o $(TOP_FLOW_RESULTS)/1_2_yosys.sdc
 TOP_FLOW_LOGS     := $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/base
+# Release 1.1's top is a functional ECO on release 1.0's routed top
+# (eco/eco.mk), which the flow keeps as its variant eco. The base variant
+# lays out the present netlist afresh, for a release that is not an ECO.
+TOP_FINAL_RESULTS := $(TOP_FLOW_BUILD)/results/asap7/xeng_top/eco
+TOP_FINAL_LOGS    := $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/eco
+TOP_FINAL_ORFS     = $(TOP_FLOW_ORFS) FLOW_VARIANT=eco
 # The partition's views and GDS as the top's layout reads them
 TOP_CORR_FILES     = $(wildcard $(TOP_CORR_ABSTRACT)/xeng_corr.lef $(TOP_CORR_ABSTRACT)/xeng_corr_*.lib \
                      $(CURDIR)/build/corr-flow/results/asap7/xeng_corr/base/6_final.gds)
@@ -97,14 +103,17 @@ $(TOP_FLOW_RESULTS)/5_route.odb: $(TOP_FLOW_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,5_1_grt.odb 5_1_grt.sdc) $@ $(TOP_FLOW_RESULTS)/5_route.sdc
 
 # Final database, DEF, netlist, parasitics and the GDS merged with the
-# partition's, held again to the floorplan targets with the routed wires
+# partition's of a fresh layout (top-base-final), and of the ECO (top-final),
+# held again to the floorplan targets with the routed wires
+.PHONY: top-base-final
+top-base-final: $(TOP_FLOW_RESULTS)/6_final.gds
 top-final: $(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log
 $(TOP_FLOW_RESULTS)/6_final.gds: $(TOP_FLOW_RESULTS)/5_route.odb $(call content,top-merge,$(filter %.gds,$(TOP_CORR_FILES)))
 	cd $(TOP_FLOW_RESULTS) && rm -f 6_*
 	rm -f $(TOP_FLOW_LOGS)/6_*
 	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,5_route.odb 5_route.sdc) $@
 
-$(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log: $(TOP_FLOW_RESULTS)/6_final.gds \
+$(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log: $(TOP_FINAL_RESULTS)/6_final.gds \
         $(call content,top-final-check,flow/xeng_top/check_floorplan.tcl)
 	$(MAKE) --no-print-directory top-final-check
 
@@ -112,19 +121,19 @@ $(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log: $(TOP_FLOW_RESULTS)/6_final.gds 
 # starts the flow
 .PHONY: top-final-check
 top-final-check:
-	$(call top_floorplan,$(TOP_FLOW_RESULTS)/6_final.odb,floorplan_6_final,0)
+	$(call top_floorplan,$(TOP_FINAL_RESULTS)/6_final.odb,floorplan_6_final,0)
 	cp $(TOP_FLOW_LOGS)/floorplan_6_final.log $(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log
 
 # Routed timing with the extracted parasitics, one corner and mode a session
 top-timing: $(TOP_FLOW_BUILD)/xeng_top_routed_timing.rpt
-$(TOP_FLOW_BUILD)/xeng_top_routed_timing.rpt: $(TOP_FLOW_RESULTS)/6_final.gds \
+$(TOP_FLOW_BUILD)/xeng_top_routed_timing.rpt: $(TOP_FINAL_RESULTS)/6_final.gds \
         $(call content,top-timing,flow/xeng_top/corner_timing.tcl $(wildcard constraints/xeng_top/*.sdc))
 	rm -f $@.tmp
 	for mode in func shift; do \
 	    for corner in ss ff; do \
-	        $(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/corner_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	        $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/corner_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
 	            TIMING_CORNER=$$corner TIMING_SDC=$(CURDIR)/constraints/xeng_top/$$mode.sdc > /dev/null || exit 1; \
-	        sed -n '/^timing: /,$$p' $(TOP_FLOW_LOGS)/timing_$${mode}_$$corner.log >> $@.tmp; \
+	        sed -n '/^timing: /,$$p' $(TOP_FINAL_LOGS)/timing_$${mode}_$$corner.log >> $@.tmp; \
 	    done; \
 	done
 	mv $@.tmp $@
@@ -136,15 +145,15 @@ TOP_VIEWS_DIR := $(TOP_FLOW_BUILD)/abstract
 
 .PHONY: top-abstract
 top-abstract: $(TOP_VIEWS_DIR)/views.stamp
-$(TOP_VIEWS_DIR)/views.stamp: $(TOP_FLOW_RESULTS)/6_final.gds \
+$(TOP_VIEWS_DIR)/views.stamp: $(TOP_FINAL_RESULTS)/6_final.gds \
         $(call content,top-abstract,flow/xeng_top/abstract.tcl $(wildcard constraints/xeng_top/*.sdc))
 	mkdir -p $(@D)
 	rm -f $@
 	for corner in ss tt ff; do \
-	    $(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    $(TOP_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	        ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(CURDIR)/constraints/xeng_top/abstract.sdc \
 	        ABSTRACT_DIR=$(@D) > /dev/null || exit 1; \
-	    grep -A1 "^worst slack" $(TOP_FLOW_LOGS)/abstract_$$corner.log; \
+	    grep -A1 "^worst slack" $(TOP_FINAL_LOGS)/abstract_$$corner.log; \
 	done
 	touch $@
 
@@ -175,25 +184,31 @@ top-check-bad: $(TOP_FLOW_RESULTS)/3_place.odb
 top-early: $(TOP_FLOW_DEF)
 	signoff run signoff/xeng_top.toml --early $(TOP_FLOW_DEF)
 
-# Picture of the routed top, drawn by the open GUI without a display. At
-# 0.4 um a pixel the picture stays under 600 KB.
-# $(call top_image,PNG)
+# Pictures of the routed top, drawn by the open GUI without a display: the
+# routed layout, and the placement with the cells of the release 1.1 ECO
+# highlighted. At 0.4 um a pixel a picture stays under 600 KB.
+# $(call top_image,PNG[,HIGHLIGHT])
 TOP_FLOW_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TOP_PHY_LEF) \
                  $(TOP_CORR_ABSTRACT)/xeng_corr.lef
+TOP_ECO_CELLS := eco11_* u_apb.station* u_apb.u_station_acknowledge_sync.* u_merge.station* \
+                 u_merge.u_station_request_sync.*
 top_image      = cd $(TOP_FLOW_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_FLOW_LEFS)" \
-                 IMAGE_DEF=$(TOP_FLOW_RESULTS)/6_final.def IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(1) \
+                 $(if $(2),IMAGE_HIGHLIGHT="$(2)") \
+                 IMAGE_DEF=$(TOP_FINAL_RESULTS)/6_final.def IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(1) \
                  openroad -gui $(CURDIR)/flow/xeng_top/image.tcl > $(TOP_FLOW_BUILD)/image.log 2>&1
 
 .PHONY: rebuilt-top-image
 top-image: doc/images/xeng_top_routed.png
-doc/images/xeng_top_routed.png: $(TOP_FLOW_RESULTS)/6_final.def $(call content,top-image,flow/xeng_top/image.tcl)
+doc/images/xeng_top_routed.png: $(TOP_FINAL_RESULTS)/6_final.def $(call content,top-image,flow/xeng_top/image.tcl)
 	mkdir -p $(@D)
 	$(call top_image,$(CURDIR)/$@)
-	ls -l $@
+	$(call top_image,$(CURDIR)/doc/images/xeng_top_eco.png,$(TOP_ECO_CELLS))
+	ls -l $@ doc/images/xeng_top_eco.png
 
 # The same picture under build/rebuilt, from the final DEF as it stands
 rebuilt-top-image:
 	mkdir -p $(REBUILT)/images
 	$(call top_image,$(REBUILT)/images/xeng_top_routed.png)
+	$(call top_image,$(REBUILT)/images/xeng_top_eco.png,$(TOP_ECO_CELLS))
