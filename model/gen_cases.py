@@ -248,6 +248,10 @@ def write_case(folder, description, stimulus, model):
 
     with open(os.path.join(folder, "expected_frames.txt"), "w") as handle:
         handle.write(GENERATED + "\n")
+        if model.station is None:
+            handle.write("# STATION never written: valid flag 0 and station bits 0 in every header\n")
+        else:
+            handle.write(f"# station number {model.station} with valid flag 1 in every header\n")
         for number, (seq, round_index, words) in enumerate(model.frames):
             handle.write(f"# frame {number}: seq {seq}, round {round_index}\n")
             handle.write(f"1 {words[0]:016x}\n")
@@ -283,7 +287,7 @@ def check_case(name, folder, stimulus, model, margin_needed):
         problems.append(f"{len(frames)} frames against FRAMES and BLOCKS")
     for number, words in enumerate(frames):
         seq, round_index = model.frames[number][:2]
-        if len(words) != FRAME_WORDS + 1 or words[0] != tx_header(seq, round_index):
+        if len(words) != FRAME_WORDS + 1 or words[0] != tx_header(seq, round_index, model.station):
             problems.append(f"frame {number} malformed")
 
     # input rate

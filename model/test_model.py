@@ -171,6 +171,66 @@ class FrameTests(unittest.TestCase):
 
 
 # ---------------------------------------------------------------------------
+# Station field of the transmit header
+# ---------------------------------------------------------------------------
+
+class StationTests(unittest.TestCase):
+    def setUp(self):
+        rng = random.Random(29)
+        self.payloads = [random_payload(rng) for _ in range(4)]
+
+    def test_header_fields(self):
+        self.assertEqual(tx_header(0x1234, 1), 0xB400_0000_0001_1234)
+        self.assertEqual(tx_header(0x1234, 1, 0), 0xB400_0000_0101_1234)
+        self.assertEqual(tx_header(0xFFFF, 0, 0x7F), 0xB400_0000_01FE_FFFF)
+        self.assertEqual(tx_header(5, 1, 0x55), 0xB400_0000_01AB_0005)
+        for station in range(128):
+            header = tx_header(0xFFFF, 1, station)
+            self.assertEqual((header >> 17) & 0x7F, station)
+            self.assertEqual((header >> 24) & 1, 1)
+            self.assertEqual((header >> 25) & ((1 << 31) - 1), 0)
+
+    def test_station_out_of_range(self):
+        for station in (-1, 128, 0x1FF):
+            with self.assertRaises(ValueError):
+                tx_header(1, 0, station)
+            with self.assertRaises(ValueError):
+                XengModel(station=station)
+
+    def test_default_is_never_written(self):
+        model = XengModel()
+        send_block(model, 9, self.payloads[0], self.payloads[1])
+        model.finish()
+        for seq, round_index, words in model.frames:
+            self.assertEqual(words[0] >> 17 & 0xFF, 0)
+
+    def test_station_input(self):
+        model = XengModel(station=0x2A)
+        send_block(model, 9, self.payloads[0], self.payloads[1])
+        model.finish()
+        reference = XengModel()
+        send_block(reference, 9, self.payloads[0], self.payloads[1])
+        reference.finish()
+        for frame, plain in zip(model.frames, reference.frames):
+            self.assertEqual(frame[2][0], tx_header(9, frame[1], 0x2A))
+            self.assertEqual(frame[2][0] ^ plain[2][0], (1 << 24) | (0x2A << 17))
+            self.assertEqual(frame[2][1:], plain[2][1:])
+
+    def test_station_set_between_blocks(self):
+        model = XengModel()
+        send_block(model, 1, self.payloads[0], self.payloads[1])
+        model.set_station(0x7F)
+        send_block(model, 2, self.payloads[2], self.payloads[3])
+        model.set_station(None)
+        model.idle(12000)
+        send_block(model, 3, self.payloads[0], self.payloads[1])
+        model.finish()
+        self.assertEqual([words[0] for seq, round_index, words in model.frames],
+                         [tx_header(1, 0), tx_header(1, 1), tx_header(2, 0, 0x7F), tx_header(2, 1, 0x7F),
+                          tx_header(3, 0), tx_header(3, 1)])
+
+
+# ---------------------------------------------------------------------------
 # Packet acceptance
 # ---------------------------------------------------------------------------
 

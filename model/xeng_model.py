@@ -23,6 +23,8 @@ READ_SLOTS     = 2 * SAMPLES
 READ_CYCLES    = READ_SLOTS * SLOT_CYCLES
 RELEASE_OFFSET = (READ_SLOTS - 1) * SLOT_CYCLES + 4
 
+STATION_BITS   = 7
+
 COUNTER_NAMES = ("BLOCKS", "FRAMES", "OVERRUNS", "ORPHANS", "MALFORMED", "DISCARDS", "SEQ_GAPS")
 
 TILE_PAIRS = [(i, j) for i in range(8) for j in range(i, 8)]
@@ -40,8 +42,17 @@ def rx_header(group, seq, sync=RX_SYNC, reserved=0):
     return (sync << 56) | ((reserved & ((1 << 39) - 1)) << 17) | ((group & 1) << 16) | (seq & 0xFFFF)
 
 
-def tx_header(seq, round_index):
-    return (TX_SYNC << 56) | (round_index << 16) | (seq & 0xFFFF)
+def check_station(station):
+    if station is not None and not 0 <= station < (1 << STATION_BITS):
+        raise ValueError(f"station number {station} does not fit in {STATION_BITS} bits")
+    return station
+
+
+def tx_header(seq, round_index, station=None):
+    """Header word; station None is a core without the number (valid flag 0, bits 23:17 zero)."""
+    check_station(station)
+    valid, number = (0, 0) if station is None else (1, station)
+    return (TX_SYNC << 56) | (valid << 24) | (number << 17) | (round_index << 16) | (seq & 0xFFFF)
 
 
 def decode_payload(words):
@@ -71,7 +82,7 @@ def pack_visibility(vis_re, vis_im):
     return ((vis_im & 0xFFFF) << 16) | (vis_re & 0xFFFF)
 
 
-def block_frames(seq, group0_words, group1_words):
+def block_frames(seq, group0_words, group1_words, station=None):
     """Return both frames of a full set as (seq, round, [header] + 1,152 data words)."""
     re, im = block_samples(group0_words, group1_words)
     frames = []
@@ -81,7 +92,7 @@ def block_frames(seq, group0_words, group1_words):
             channel = 4 * round_index + partition
             vis_re, vis_im = visibilities(re[:, channel, :], im[:, channel, :])
             packed.append(pack_visibility(vis_re[BEAT_A, BEAT_B], vis_im[BEAT_A, BEAT_B]).tolist())
-        words = [tx_header(seq, round_index)]
+        words = [tx_header(seq, round_index, station)]
         for beat in range(len(TILE_PAIRS) * 16):
             words.append((packed[1][beat] << 32) | packed[0][beat])
             words.append((packed[3][beat] << 32) | packed[2][beat])
@@ -121,9 +132,10 @@ class Packet:
 # ---------------------------------------------------------------------------
 
 class XengModel:
-    def __init__(self, slot_phase=0, rx_enable=1):
+    def __init__(self, slot_phase=0, rx_enable=1, station=None):
         self.slot_phase = slot_phase % SLOT_CYCLES
         self.rx_enable = rx_enable
+        self.station = check_station(station)
         self.cycle = 0
         self.sets = [CornerSet(0), CornerSet(1)]
         self.packet = None
@@ -153,6 +165,12 @@ class XengModel:
 
     def idle(self, count):
         self.cycle += count
+
+    # The core's copy of STATION, None until it has the number. Frames take
+    # it when their block is full, so a change must not fall between a
+    # block's last word and the headers of its frames.
+    def set_station(self, station):
+        self.station = check_station(station)
 
     def run(self, entries):
         for entry in entries:
@@ -322,7 +340,7 @@ class XengModel:
         corner_set.state = "full"
         self.counts["BLOCKS"] += 1
         self._schedule_read(corner_set)
-        self.frames.extend(block_frames(corner_set.seq, corner_set.rows[0], corner_set.rows[1]))
+        self.frames.extend(block_frames(corner_set.seq, corner_set.rows[0], corner_set.rows[1], self.station))
 
     def _note_decision(self):
         free = [s for s in self.sets if s.state == "free"]
@@ -408,9 +426,11 @@ def main():
     parser = argparse.ArgumentParser(description="Run the reference model on a stimulus file.")
     parser.add_argument("stimulus")
     parser.add_argument("--phase", type=int, default=0, help="slot counter phase at stimulus line 0")
+    parser.add_argument("--station", type=int, default=None,
+                        help="station number held by the core (default: none, valid flag 0)")
     args = parser.parse_args()
 
-    model = XengModel(slot_phase=args.phase).run(read_stimulus(args.stimulus)).finish()
+    model = XengModel(slot_phase=args.phase, station=args.station).run(read_stimulus(args.stimulus)).finish()
     report(model)
 
 
