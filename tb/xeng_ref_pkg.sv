@@ -402,6 +402,64 @@ package xeng_ref_pkg;
       end
     endfunction
 
+    // Station field of the transmit header, {valid, number[6:0]}. Each step
+    // holds a value that headers rising at may_edge or later can carry, and
+    // from must_edge on must carry, until a later step takes over. The base
+    // is the last step that must have happened, and the steps after it that
+    // may have happened add their values.
+    typedef struct {
+      logic [7:0] value;
+      longint     may_edge;
+      longint     must_edge;
+    } station_step_t;
+
+    station_step_t station_steps[$];
+    logic [7:0]    header_stations[$];
+
+    function void station_restart();
+      station_steps.delete();
+      station_steps.push_back('{value: 8'h00, may_edge: 0, must_edge: 0});
+    endfunction
+
+    function int station_step(logic [7:0] value, longint may_edge, longint must_edge);
+      station_steps.push_back('{value: value, may_edge: may_edge, must_edge: must_edge});
+      return station_steps.size() - 1;
+    endfunction
+
+    typedef logic [7:0] station_list_t[$];
+
+    function station_list_t station_allowed(longint rise_edge);
+      station_list_t values;
+      int            base = 0;
+      foreach (station_steps[i])
+        if (station_steps[i].must_edge <= rise_edge)
+          base = i;
+      values.push_back(station_steps[base].value);
+      for (int i = base + 1; i < station_steps.size(); i++)
+        if (station_steps[i].may_edge <= rise_edge && !(station_steps[i].value inside {values}))
+          values.push_back(station_steps[i].value);
+      return values;
+    endfunction
+
+    function string station_text(logic [7:0] value);
+      return value[7] ? $sformatf("number %0d", value[6:0]) : $sformatf("flag 0 with bits %02h", value[6:0]);
+    endfunction
+
+    // tx_sop rose at the edge before the one that captured it
+    function void check_station(tx_capture_t capture);
+      station_list_t values = station_allowed(capture.edge_index - 1);
+      logic [7:0]    seen   = capture.data[24:17];
+      string         text   = "";
+
+      header_stations.push_back(seen);
+      if (seen inside {values})
+        return;
+      foreach (values[i])
+        text = {text, i ? " or " : "", station_text(values[i])};
+      fail($sformatf("frame header %016h rising at edge %0d carries %s, expected %s",
+                     capture.data, capture.edge_index - 1, station_text(seen), text));
+    endfunction
+
     // Transmit scoreboard
     bit           vectors_mode;
     vector_word_t vector_words[$];
@@ -432,12 +490,14 @@ package xeng_ref_pkg;
       header_edges.delete();
       header_seqs.delete();
       header_rounds.delete();
+      header_stations.delete();
       expect_seq.delete();
       expect_round.delete();
       expect_rows.delete();
       rx_enable = 1'b1;
       strict    = 1'b1;
       notes     = 0;
+      station_restart();
     endfunction
 
     function int frames_pending();
@@ -474,9 +534,10 @@ package xeng_ref_pkg;
     function void start_frame(tx_capture_t capture);
       logic [255:0] rows [256];
 
-      if (capture.data[63:56] != 8'hB4 || capture.data[55:17] != '0)
+      if (capture.data[63:56] != 8'hB4 || capture.data[55:25] != '0)
         fail($sformatf("frame header %016h at edge %0d has a bad sync or reserved field",
                        capture.data, capture.edge_index));
+      check_station(capture);
       tx_seq      = capture.data[15:0];
       tx_round    = capture.data[16];
       tx_in_frame = 1'b1;
@@ -518,9 +579,10 @@ package xeng_ref_pkg;
       end
     endfunction
 
-    // Words in the three edges after rst_n falls belong to a frame that is cut anyway
+    // Words in the three edges after rst_n falls belong to a frame that is
+    // cut anyway, also where a short pulse has already ended
     function void transmit_word(tx_capture_t capture);
-      if (tx_in_reset && capture.edge_index < tx_quiet_edge)
+      if (capture.edge_index < tx_quiet_edge)
         return;
       if (capture.sop && !capture.valid)
         fail($sformatf("tx_sop without tx_valid at edge %0d", capture.edge_index));

@@ -9,11 +9,12 @@ module xeng_tb;
   // ===========================================================================
   // Register map
   // ===========================================================================
-  localparam logic [11:0] ADDR_ID     = 12'h000;
-  localparam logic [11:0] ADDR_CTRL   = 12'h004;
-  localparam logic [11:0] ADDR_STATE  = 12'h008;
-  localparam logic [11:0] ADDR_STATUS = 12'h010;
-  localparam logic [31:0] ID_VALUE    = 32'h5845_4E47;
+  localparam logic [11:0] ADDR_ID      = 12'h000;
+  localparam logic [11:0] ADDR_CTRL    = 12'h004;
+  localparam logic [11:0] ADDR_STATE   = 12'h008;
+  localparam logic [11:0] ADDR_STATUS  = 12'h010;
+  localparam logic [11:0] ADDR_STATION = 12'h040;
+  localparam logic [31:0] ID_VALUE     = 32'h5845_4E47;
 
   localparam int APB_WAIT_LIMIT = 64;
 
@@ -146,6 +147,199 @@ module xeng_tb;
   endfunction
 
   // ===========================================================================
+  // Station number
+  // ===========================================================================
+  localparam real    PCLK_NS       = 10.0;
+  localparam real    FIRST_CLK_NS  = 0.2;
+  localparam real    FIRST_PCLK_NS = 2.3;
+  localparam real    EDGE_GUARD_NS = 0.02;
+  localparam longint NEVER         = 64'h7FFF_FFFF_FFFF_FFFF;
+
+  // The resend has surely loaded the core's copy this long after rst_n
+  // rises: the reset flag clears within five pclk edges, and the handshake
+  // takes two more.
+  localparam real    RESEND_NS     = 200.0;
+
+  function automatic real clk_edge_ns(longint edge_index);
+    return FIRST_CLK_NS + real'(edge_index - 1) * period_ns;
+  endfunction
+
+  function automatic real pclk_edge_ns(longint pclk_index);
+    return FIRST_PCLK_NS + real'(pclk_index - 1) * PCLK_NS;
+  endfunction
+
+  // Index of the pclk edge at a time, or of the first one after it
+  function automatic longint pclk_edge_index(real time_ns);
+    return longint'($ceil((time_ns - FIRST_PCLK_NS) / PCLK_NS - 0.001)) + 1;
+  endfunction
+
+  // First clk edge later than a time
+  function automatic longint clk_edge_after(real time_ns);
+    longint edge_index = longint'($floor((time_ns - FIRST_CLK_NS) / period_ns)) + 1;
+    while (edge_index > 1 && clk_edge_ns(edge_index - 1) > time_ns)
+      edge_index--;
+    while (clk_edge_ns(edge_index) <= time_ns)
+      edge_index++;
+    return edge_index;
+  endfunction
+
+  // The edge numbering of the PHY model against the clock's own times
+  longint clk_edges = 0;
+  always @(posedge clk) begin
+    clk_edges++;
+    if (clk_edges % 1024 == 1 && ($realtime - clk_edge_ns(clk_edges) > 0.0005 || clk_edge_ns(clk_edges) - $realtime > 0.0005))
+      fail($sformatf("bench: clk edge %0d at %.3f ns, expected at %.3f ns", clk_edges, $realtime, clk_edge_ns(clk_edges)));
+  end
+
+  // Unhindered, the request rises at S + 2 and the core loads its copy at the
+  // third clk edge after that, so headers rising from the next edge on carry
+  // the number. A clk edge within the guard of the request may take it or not.
+  function automatic void predict_load(real setup_ns, output longint may_edge, output longint must_edge);
+    real    request_ns = setup_ns + 2.0 * PCLK_NS;
+    longint first      = clk_edge_after(request_ns);
+    may_edge  = first + 3;
+    must_edge = first + 3;
+    if (clk_edge_ns(first - 1) > request_ns - EDGE_GUARD_NS)
+      may_edge--;
+    if (clk_edge_ns(first) < request_ns + EDGE_GUARD_NS)
+      must_edge++;
+  endfunction
+
+  // STATION as written, and the write in progress
+  logic [6:0] station_value    = '0;
+  bit         station_written  = 1'b0;
+  bit         station_pending  = 1'b0;
+  int         station_index    = 0;
+  bit         station_precise  = 1'b0;
+  bit         station_disturbed = 1'b0;
+  bit         station_in_reset = 1'b0;
+  bit         station_core_low = 1'b0;
+  real        station_setup_ns = 0.0;
+  real        station_end_ns   = -1.0e9;
+  bit         station_end_own  = 1'b1;
+  longint     resend_must_edge = 0;
+  bit         station_near_reset = 1'b0;
+  real        rst_fall_ns      = -1.0e9;
+  real        rst_rise_ns      = -1.0e9;
+  real        presetn_rise_ns  = -1.0e9;
+  int         station_waits [16];
+
+  // With both resets long settled and the last write ended by its own
+  // handshake, the spec's steps fix the edge at which the core loads
+  function automatic bit station_unhindered(real setup_ns);
+    return rst_n === 1'b1 && setup_ns >= rst_rise_ns + RESEND_NS + 3.0 * PCLK_NS &&
+           presetn === 1'b1 && setup_ns >= presetn_rise_ns + 6.0 * PCLK_NS &&
+           (station_end_own || setup_ns >= station_end_ns + 4.0 * PCLK_NS);
+  endfunction
+
+  function automatic void station_setup(logic [6:0] value, real setup_ns);
+    longint may_edge;
+    longint must_edge;
+
+    station_value     = value;
+    station_written   = 1'b1;
+    station_pending   = 1'b1;
+    station_setup_ns  = setup_ns;
+    station_disturbed = 1'b0;
+    station_precise   = station_unhindered(setup_ns);
+    station_core_low  = rst_n !== 1'b1;
+    station_in_reset  = rst_n === 1'b0 && setup_ns >= rst_fall_ns + 4.0 * PCLK_NS;
+    station_near_reset = station_core_low || setup_ns < rst_fall_ns + 4.0 * PCLK_NS;
+    if (station_precise)
+      predict_load(setup_ns, may_edge, must_edge);
+    else begin
+      may_edge  = clk_edge_after(setup_ns);
+      must_edge = NEVER;
+    end
+    station_index = model.station_step({1'b1, value}, may_edge, must_edge);
+  endfunction
+
+  // A write near a core reset ends at R, the third pclk edge after rst_n
+  // falls, or at once, and the resend carries its value. Other writes end
+  // after their own handshake, behind a resend at most.
+  function automatic void station_end(real end_ns, int waits, bit error);
+    longint end_edge   = clk_edge_after(end_ns);
+    longint setup_pclk = pclk_edge_index(station_setup_ns);
+    longint end_pclk   = pclk_edge_index(end_ns);
+    longint last_pclk  = pclk_edge_index(rst_fall_ns) + 3;
+
+    station_pending = 1'b0;
+    station_end_ns  = end_ns;
+    station_end_own = !station_disturbed && !station_near_reset;
+    if (error)
+      fail($sformatf("STATION write of %02h set up at %.3f ns ended with pslverr", station_value, station_setup_ns));
+    if (station_in_reset && waits != 0)
+      fail($sformatf("STATION write set up at %.3f ns while the core is in reset took %0d wait states, expected none",
+                     station_setup_ns, waits));
+    if (station_disturbed || station_near_reset) begin
+      if (end_pclk > setup_pclk + 1 && end_pclk > last_pclk)
+        fail($sformatf("STATION write set up at %.3f ns, with rst_n falling at %.3f ns, ended at %.3f ns, after R",
+                       station_setup_ns, rst_fall_ns, end_ns));
+    end else if (station_precise) begin
+      if (waits < 16)
+        station_waits[waits]++;
+      if (waits != 5)
+        fail($sformatf("STATION write set up at %.3f ns took %0d wait states, expected 5", station_setup_ns, waits));
+      if (end_edge <= model.station_steps[station_index].must_edge - 1)
+        fail($sformatf("STATION write set up at %.3f ns ended at %.3f ns, before the core can load at edge %0d",
+                       station_setup_ns, end_ns, model.station_steps[station_index].must_edge - 1));
+    end else begin
+      if (waits > 11)
+        fail($sformatf("STATION write set up at %.3f ns took %0d wait states, expected at most 11", station_setup_ns, waits));
+      model.station_steps[station_index].must_edge = end_edge > resend_must_edge ? end_edge : resend_must_edge;
+    end
+  endfunction
+
+  // The copy clears within two clk edges, and no write in flight is sure to land
+  always @(negedge rst_n) begin : core_fall
+    longint fall_edge;
+    fall_edge   = clk_edge_after($realtime);
+    rst_fall_ns = $realtime;
+    foreach (model.station_steps[i])
+      if (model.station_steps[i].value[7] && model.station_steps[i].must_edge > fall_edge)
+        model.station_steps[i].must_edge = NEVER;
+    void'(model.station_step(8'h00, fall_edge + 1, fall_edge + 2));
+    if (station_pending)
+      station_disturbed = 1'b1;
+  end
+
+  always @(posedge rst_n) begin
+    rst_rise_ns = $realtime;
+    if (station_written) begin
+      resend_must_edge = clk_edge_after($realtime + RESEND_NS);
+      void'(model.station_step({1'b1, station_value}, clk_edge_after($realtime), resend_must_edge));
+    end
+  end
+
+  // presetn at or before L + 1 keeps the request low, and after it the
+  // request has been high for a pclk cycle, so the core loads as planned
+  always @(negedge presetn) begin : apb_fall
+    real    first_edge_ns;
+    longint now_edge;
+    first_edge_ns = pclk_edge_ns(pclk_edges + 1);
+    now_edge      = clk_edge_after($realtime);
+
+    if (station_pending) begin
+      if (station_precise && !station_disturbed && first_edge_ns <= station_setup_ns + 2.0 * PCLK_NS + EDGE_GUARD_NS) begin
+        model.station_steps[station_index].may_edge  = NEVER;
+        model.station_steps[station_index].must_edge = NEVER;
+      end else if (!(station_precise && !station_disturbed))
+        model.station_steps[station_index].must_edge = NEVER;
+      station_pending = 1'b0;
+      station_end_own = 1'b0;
+      station_end_ns  = $realtime;
+    end
+    foreach (model.station_steps[i])
+      if (model.station_steps[i].value[7] && model.station_steps[i].must_edge > now_edge)
+        model.station_steps[i].must_edge = NEVER;
+    station_value   = '0;
+    station_written = 1'b0;
+  end
+
+  always @(posedge presetn)
+    presetn_rise_ns = $realtime;
+
+  // ===========================================================================
   // APB master and checks
   // ===========================================================================
   bit     apb_in_access = 1'b0;
@@ -185,6 +379,8 @@ module xeng_tb;
     apb_paddr   = address;
     apb_pwdata  = write ? wdata : $urandom;
     @(posedge pclk);
+    if (write && address[11:2] == ADDR_STATION[11:2])
+      station_setup(wdata[6:0], $realtime);
     #1.0;
     apb_penable   = 1'b1;
     apb_in_access = 1'b1;
@@ -200,6 +396,8 @@ module xeng_tb;
         rdata         = apb_prdata;
         error         = apb_pslverr;
         @(posedge pclk);
+        if (write && address[11:2] == ADDR_STATION[11:2])
+          station_end($realtime, waits, error);
         #1.0;
         apb_psel      = 1'b0;
         apb_penable   = 1'b0;
@@ -1153,47 +1351,81 @@ module xeng_tb;
   bit    test_done = 1'b0;
   string test_name = "workload";
   string case_name = "stream";
+  string running   = "";
+  real   deadline_ns;
+
+  // Tests of one run follow each other in the order given, each from its
+  // own start-up
+  task automatic bench_restart();
+    rx_queue.delete();
+    rx_log.delete();
+    tx_log.delete();
+    stream      = new();
+    model       = new();
+    scan_mode   = 1'b0;
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    station_end_own = 1'b1;
+    foreach (station_waits[i])
+      station_waits[i] = 0;
+    @(negedge clk);
+  endtask
+
+  function automatic real test_limit_us(string name);
+    case (name)
+      "workload":           return 300.0;
+      "vectors":            return 400.0;
+      "sync":               return 120.0;
+      "packets":            return 120.0;
+      "long_count":         return 120.0;
+      default:              return 80.0;
+    endcase
+  endfunction
+
+  initial
+    forever begin
+      #1000.0;
+      if (running != "" && $realtime > deadline_ns)
+        fail($sformatf("watchdog: test %s still running after %.0f us", running, test_limit_us(running)));
+    end
 
   initial begin
-    real limit_us;
+    string tests[$];
+    int    from;
 
+    from = 0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_name));
-
-    case (test_name)
-      "workload":   limit_us = 300.0;
-      "vectors":    limit_us = 400.0;
-      "sync":       limit_us = 120.0;
-      "packets":    limit_us = 120.0;
-      "long_count": limit_us = 120.0;
-      default:      limit_us = 80.0;
-    endcase
-
-    fork
-      begin
-        #(limit_us * 1000.0);
-        fail($sformatf("watchdog: test %s still running after %.0f us", test_name, limit_us));
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(from, i - 1));
+        from = i + 1;
       end
-    join_none
 
-    case (test_name)
-      "workload":   run_workload();
-      "core_reset": run_core_reset();
-      "apb_reset":  run_apb_reset();
-      "sync":       run_sync();
-      "apb":        run_apb();
-      "extremes":   run_extremes();
-      "packets":    run_packets();
-      "scan_reset": run_scan_reset();
-      "long_count": run_long_count();
-      "vectors":    run_vectors(case_name);
-      default:      fail({"unknown test ", test_name});
-    endcase
-
-    if (wait_fault != "")
-      fail(wait_fault);
-    if (!failed)
-      $display("test %s passed at %0t", test_name, $time);
+    foreach (tests[i]) begin
+      if (i > 0)
+        bench_restart();
+      running     = tests[i];
+      deadline_ns = $realtime + test_limit_us(running) * 1000.0;
+      case (running)
+        "workload":           run_workload();
+        "core_reset":         run_core_reset();
+        "apb_reset":          run_apb_reset();
+        "sync":               run_sync();
+        "apb":                run_apb();
+        "extremes":           run_extremes();
+        "packets":            run_packets();
+        "scan_reset":         run_scan_reset();
+        "long_count":         run_long_count();
+        "vectors":            run_vectors(case_name);
+        default:              fail({"unknown test ", running});
+      endcase
+      if (wait_fault != "")
+        fail(wait_fault);
+      if (!failed)
+        $display("test %s passed at %0t", running, $time);
+    end
+    running   = "";
     test_done = 1'b1;
     $finish;
   end
