@@ -66,10 +66,10 @@
       "+test=vectors +case=stream",
       "+test=vectors +case=faults",
       "+test=vectors +case=overrun",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset,station_core_reset",
+      "+test=apb_reset,station_apb_reset",
       "+test=sync",
-      "+test=apb",
+      "+test=apb,station",
       "+test=extremes",
       "+test=packets",
       "+test=scan_reset",

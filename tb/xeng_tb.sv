@@ -1230,6 +1230,387 @@ module xeng_tb;
   endtask
 
   // ===========================================================================
+  // Station tests: traffic, headers and timed events
+  // ===========================================================================
+  bit          traffic_on = 1'b0;
+  logic [15:0] traffic_seq;
+
+  // Blocks back to back at the full rate until stop_traffic
+  task automatic start_traffic(logic [15:0] first_seq);
+    traffic_seq = first_seq;
+    traffic_on  = 1'b1;
+    fork
+      while (traffic_on) begin
+        if (pending_lines() < 1000) begin
+          stream.random_block();
+          stream.put_block(traffic_seq);
+          traffic_seq++;
+        end
+        @(negedge clk);
+      end
+    join_none
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on = 1'b0;
+    @(negedge clk);
+  endtask
+
+  // Index of the first header captured after an edge
+  task automatic wait_header_after(longint edge_index, output int index);
+    index = 0;
+    forever begin
+      while (index >= model.header_edges.size())
+        @(negedge clk);
+      if (model.header_edges[index] > edge_index)
+        return;
+      index++;
+    end
+  endtask
+
+  task automatic expect_header(longint edge_index, logic [7:0] expected, string what);
+    int index;
+    wait_header_after(edge_index, index);
+    if (model.header_stations[index] !== expected)
+      fail($sformatf("%s: header rising at edge %0d carries %s, expected %s", what, model.header_edges[index] - 1,
+                     model.station_text(model.header_stations[index]), model.station_text(expected)));
+  endtask
+
+  function automatic logic [6:0] fresh_station(logic [6:0] old);
+    logic [6:0] value;
+    do
+      value = 7'($urandom);
+    while ($countones(value ^ old) < 4);
+    return value;
+  endfunction
+
+  task automatic station_write(logic [31:0] wdata, output int waits);
+    bit error;
+    apb_write(ADDR_STATION, wdata, error, waits);
+  endtask
+
+  // The setup phase is seen at pclk edge setup_edge
+  task automatic station_write_at(longint setup_edge, logic [31:0] wdata, output int waits, output bit aborted);
+    logic [31:0] unused;
+    bit          error;
+    while (pclk_edges < setup_edge - 1)
+      @(negedge pclk);
+    if (pclk_edges != setup_edge - 1)
+      fail($sformatf("bench: STATION write planned for pclk edge %0d, now past edge %0d", setup_edge, pclk_edges));
+    apb_call(1'b1, ADDR_STATION, wdata, 1'b0, unused, error, waits, aborted);
+  endtask
+
+  // Of the setup edges that load the copy near a header's rise, one whose
+  // offset from it is small and has been met seldom
+  function automatic longint plan_setup(longint rise_edge, int reached [int]);
+    longint best       = 0;
+    int     best_score = 1 << 30;
+    longint centre     = pclk_edge_index(clk_edge_ns(rise_edge) - 2.0 * PCLK_NS);
+    longint may_edge;
+    longint must_edge;
+    int     offset;
+    int     score;
+    for (longint k = centre - 2; k <= centre + 1; k++) begin
+      predict_load(pclk_edge_ns(k), may_edge, must_edge);
+      offset = int'(must_edge - 1 - rise_edge);
+      score  = offset * offset + (reached.exists(offset) ? 3 * reached[offset] : 0);
+      if (score < best_score) begin
+        best       = k;
+        best_score = score;
+      end
+    end
+    return best;
+  endfunction
+
+  // Reset edges are kept 0.2 ns clear of every clock edge, so that no edge
+  // of either clock meets one in the same time step
+  function automatic real clear_of_edges(real time_ns);
+    real    moved = time_ns;
+    longint next  = clk_edge_after(moved);
+    if (clk_edge_ns(next) - moved < 0.2 || moved - clk_edge_ns(next - 1) < 0.2)
+      moved = clk_edge_ns(next - 1) + 0.45;
+    for (int k = 0; k < 2; k++) begin
+      next = longint'($floor((moved - FIRST_PCLK_NS) / PCLK_NS)) + 1;
+      if (moved - pclk_edge_ns(next) < 0.2 || pclk_edge_ns(next + 1) - moved < 0.2)
+        moved = moved + 0.941;
+    end
+    return moved;
+  endfunction
+
+  // rst_n low from fall_ns for width_ns, with the model following
+  task automatic core_pulse_at(real fall_ns, real width_ns);
+    real fall = clear_of_edges(fall_ns);
+    if (fall < $realtime)
+      fail($sformatf("bench: rst_n pulse planned for %.3f ns at %.3f ns", fall, $realtime));
+    #(fall - $realtime);
+    service();
+    rst_n          = 1'b0;
+    core_held      = 1'b1;
+    fall_edge      = edge_count;
+    fall_pclk_edge = pclk_edges;
+    model.receive_reset();
+    model.transmit_core_reset(edge_count);
+    #(clear_of_edges($realtime + width_ns) - $realtime);
+    core_reset_release_now();
+  endtask
+
+  // ===========================================================================
+  // test=station: register, power-on frames and writes around headers
+  // ===========================================================================
+  task automatic run_station();
+    int         waits;
+    int         index;
+    longint     spacing;
+    longint     round0_edge;
+    longint     load_edge;
+    longint     setup_edge;
+    bit         aborted;
+    bit         exact;
+    logic [6:0] value;
+    int         reached [int];
+    string      text = "";
+
+    apb_reset_release_only();
+    expect_read(ADDR_STATION, 32'h0, 1'b0, 1'b1, "STATION reset value, core in reset");
+    @(negedge clk);
+    core_reset_release_now();
+    wait_core_ready();
+    expect_read(ADDR_STATION, 32'h0, 1'b0, 1'b1, "STATION reset value");
+
+    // Power-on frames, before the first write
+    stream.random_block();
+    stream.put_block(16'd500);
+    wait_headers(2);
+    for (int i = 0; i < 2; i++)
+      if (model.header_stations[i] !== 8'h00)
+        fail($sformatf("power-on frame %0d carries %s, expected flag 0", i, model.station_text(model.header_stations[i])));
+    spacing = model.header_edges[1] - model.header_edges[0];
+    $display("station: power-on headers at edges %0d and %0d carry flag 0", model.header_edges[0] - 1,
+             model.header_edges[1] - 1);
+
+    // Bits 6:0 only, byte lanes ignored
+    station_write(32'hFFFF_FFAA, waits);
+    expect_read(ADDR_STATION, 32'h0000_002A, 1'b0, 1'b1, "STATION after writing FFFFFFAA");
+    expect_write(12'h043, 32'h0000_0080, 1'b0, "STATION at 043");
+    expect_read(12'h042, 32'h0, 1'b0, 1'b1, "STATION at 042 after writing 00000080");
+    expect_read(ADDR_CTRL, 32'h1, 1'b0, 1'b1, "CTRL after STATION writes");
+    station_write(32'h5555_5555, waits);
+    expect_read(ADDR_STATION, 32'h0000_0055, 1'b0, 1'b1, "STATION after writing 55555555");
+
+    start_traffic(16'd501);
+    expect_header(edge_count, 8'hD5, "first header after writing 55");
+
+    // Each write loads the copy a few edges from a round-1 header, which
+    // follows its round-0 header by the spacing of the power-on frames
+    value = 7'h55;
+    repeat (16) begin
+      do
+        wait_header_after(model.header_edges.size() ? model.header_edges[$] : 0, index);
+      while (model.header_rounds[index] != 1'b0);
+      round0_edge = model.header_edges[index] - 1;
+      setup_edge  = plan_setup(round0_edge + spacing, reached);
+      value       = fresh_station(value);
+      station_write_at(setup_edge, {25'h1FF_FFFF, value}, waits, aborted);
+      if (aborted)
+        fail("bench: STATION write aborted");
+      load_edge = model.station_steps[station_index].must_edge - 1;
+      exact     = model.station_steps[station_index].may_edge == model.station_steps[station_index].must_edge;
+
+      wait_header_after(round0_edge + 1, index);
+      if (exact && station_precise)
+        reached[int'(load_edge - (model.header_edges[index] - 1))]++;
+    end
+    foreach (reached[offset])
+      text = {text, $sformatf(" %0d:%0d", offset, reached[offset])};
+    $display("station: copy loaded at these edges from a header's tx_sop rise (offset:count):%s", text);
+    $display("station: %0d unhindered writes, each with 5 wait states", station_waits[5]);
+    if (!reached.exists(-1) || !reached.exists(0) || !reached.exists(1))
+      fail("bench: no write loaded the copy at the edge before, at and after a header's tx_sop rise");
+
+    stop_traffic();
+    wait_frames_done(20000);
+    check_counters_final("station");
+  endtask
+
+  // ===========================================================================
+  // test=station_core_reset: rst_n pulses at every phase of a STATION write
+  // ===========================================================================
+  task automatic run_station_core_reset();
+    // rst_n falls this long after S (ns), for this long: before S, before the
+    // request (S to L + 1), request high, acknowledge high, after the end.
+    // The long ones put R at S to S + 3 with the core held in reset.
+    real        fall_offsets [14] = '{-5.0, 4.0, 14.0, 20.6, 21.5, 23.5, 33.0, 44.0, 53.0, 75.0,
+                                       -25.0, -15.0, -5.0, 4.0};
+    real        widths [14]       = '{2.6, 2.6, 2.6, 2.6, 3.4, 2.6, 2.6, 2.6, 2.6, 3.4,
+                                       1000.0, 1000.0, 1000.0, 1000.0};
+    int         waits;
+    bit         aborted;
+    longint     setup_edge;
+    logic [6:0] value = 7'h33;
+
+    start_up();
+    wait_core_ready();
+    start_traffic(16'd700);
+
+    station_write({25'h0, value}, waits);
+    expect_header(edge_count, {1'b1, value}, "first header after writing STATION");
+
+    foreach (fall_offsets[i]) begin
+      value      = fresh_station(value);
+      setup_edge = pclk_edges + 4;
+      fork
+        station_write_at(setup_edge, {25'h0, value}, waits, aborted);
+        core_pulse_at(pclk_edge_ns(setup_edge) + fall_offsets[i], widths[i]);
+      join
+      $display("station_core_reset: rst_n low %.1f ns from S + %.1f ns, write ended after %0d wait states",
+               widths[i], fall_offsets[i], waits);
+      if (aborted)
+        fail("bench: STATION write aborted");
+      expect_read(ADDR_STATION, {25'h0, value}, 1'b0, 1'b1, "STATION after a write cut by rst_n");
+      expect_header(release_edge, {1'b1, value},
+                    $sformatf("first header after rst_n at S + %.1f ns for %.1f ns", fall_offsets[i], widths[i]));
+    end
+
+    // rst_n alone in mid-frame, long after the write
+    wait_cycles(1200);
+    core_pulse_at($realtime + 3.0, 2.6);
+    expect_header(release_edge, {1'b1, value}, "first header after rst_n in mid-frame");
+
+    stop_traffic();
+    wait_frames_done(20000);
+    check_counters_final("station core reset");
+  endtask
+
+  // ===========================================================================
+  // test=station_apb_reset: presetn in mid-write and accesses after resets
+  // ===========================================================================
+  task automatic run_station_apb_reset();
+    // presetn falls this long after S (ns): P at L, at L + 1, with the
+    // request high before the core loads, and twice after it loads
+    real         fall_offsets [5] = '{4.0, 14.0, 21.0, 31.0, 45.0};
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    int          index;
+    longint      setup_edge;
+    longint      fall_edge_index;
+    logic [6:0]  base;
+    logic [6:0]  value = 7'h19;
+    logic [7:0]  kept;
+    logic [6:0]  chain [4];
+
+    start_up();
+    wait_core_ready();
+    start_traffic(16'd900);
+
+    foreach (fall_offsets[i]) begin
+      base = fresh_station(value);
+      station_write({25'h0, base}, waits);
+      repeat (8) @(posedge pclk);
+      value      = fresh_station(base);
+      setup_edge = pclk_edges + 4;
+      fork
+        station_write_at(setup_edge, {25'h0, value}, waits, aborted);
+        begin
+          #(pclk_edge_ns(setup_edge) + fall_offsets[i] - $realtime);
+          presetn         = 1'b0;
+          fall_edge_index = edge_count;
+        end
+      join
+      if (!aborted)
+        fail($sformatf("bench: STATION write not cut by presetn at S + %.1f ns", fall_offsets[i]));
+      apb_psel    = 1'b0;
+      apb_penable = 1'b0;
+      repeat (3) @(posedge pclk);
+      #3.0;
+      presetn = 1'b1;
+
+      // Setup phase in the first cycle after presetn rises
+      apb_call(1'b0, ADDR_STATION, '0, 1'b0, data, error, waits, aborted);
+      if (aborted || error || data !== 32'h0)
+        fail($sformatf("STATION read set up as presetn rose returned %08h pslverr %0b aborted %0b, expected 0",
+                       data, error, aborted));
+
+      wait_header_after(fall_edge_index + 3, index);
+      kept = model.header_stations[index];
+      if (fall_offsets[i] < 20.0 && kept !== {1'b1, base})
+        fail($sformatf("presetn at S + %.1f ns: header carries %s, expected the old number %0d",
+                       fall_offsets[i], model.station_text(kept), base));
+      if (fall_offsets[i] > 20.0 && kept !== {1'b1, value})
+        fail($sformatf("presetn at S + %.1f ns: header carries %s, expected the new number %0d",
+                       fall_offsets[i], model.station_text(kept), value));
+      expect_header(model.header_edges[index], kept, $sformatf("second header after presetn at S + %.1f ns", fall_offsets[i]));
+      $display("station_apb_reset: presetn at S + %.1f ns, headers keep %s", fall_offsets[i], model.station_text(kept));
+      value = kept[6:0];
+    end
+
+    // STATION not written since presetn: no resend, so flag 0
+    core_pulse_at($realtime + 3.0, 2.6);
+    expect_header(release_edge, 8'h00, "first header after rst_n with STATION not written since presetn");
+    expect_read(ADDR_STATION, 32'h0, 1'b0, 1'b1, "STATION after presetn and rst_n");
+
+    // Write set up in the first cycle after presetn rises
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #3.0;
+    presetn = 1'b1;
+    value   = fresh_station(value);
+    apb_call(1'b1, ADDR_STATION, {25'h0, value}, 1'b0, data, error, waits, aborted);
+    if (aborted)
+      fail("STATION write set up as presetn rose was cut");
+    $display("station_apb_reset: write set up as presetn rose ended after %0d wait states", waits);
+    expect_read(ADDR_STATION, {25'h0, value}, 1'b0, 1'b1, "STATION written as presetn rose");
+    expect_header(edge_count, {1'b1, value}, "header after a write set up as presetn rose");
+
+    // Write during a core reset ends at once, and the resend sends it
+    value = fresh_station(value);
+    fork
+      core_pulse_at($realtime + 3.0, 400.0);
+      begin
+        #100.0;
+        station_write({25'h0, value}, waits);
+        expect_read(ADDR_STATION, {25'h0, value}, 1'b0, 1'b1, "STATION written in a core reset");
+      end
+    join
+    expect_header(release_edge, {1'b1, value}, "first header after a write in a core reset");
+
+    // Writes set up in the first cycles after rst_n rises, ahead of the
+    // resend, behind it and in its handshake
+    for (int k = 1; k <= 7; k += 2) begin
+      value = fresh_station(value);
+      core_pulse_at($realtime + 3.0, 2.6);
+      setup_edge = pclk_edges + k;
+      station_write_at(setup_edge, {25'h0, value}, waits, aborted);
+      if (aborted)
+        fail("bench: STATION write aborted");
+      $display("station_apb_reset: write set up %0d pclk edges after rst_n rose ended after %0d wait states", k, waits);
+      expect_read(ADDR_STATION, {25'h0, value}, 1'b0, 1'b1, "STATION written after rst_n");
+      expect_header(release_edge, {1'b1, value}, $sformatf("first header after a write %0d pclk edges after rst_n", k));
+    end
+
+    // Back-to-back writes
+    foreach (chain[i]) begin
+      value    = fresh_station(value);
+      chain[i] = value;
+    end
+    station_write({25'h0, chain[0]}, waits);
+    for (int i = 1; i < 4; i++) begin
+      apb_call(1'b1, ADDR_STATION, {25'h0, chain[i]}, 1'b0, data, error, waits, aborted);
+      if (aborted)
+        fail("bench: STATION write aborted");
+    end
+    expect_read(ADDR_STATION, {25'h0, value}, 1'b0, 1'b1, "STATION after back-to-back writes");
+    expect_header(edge_count, {1'b1, value}, "header after back-to-back writes");
+
+    stop_traffic();
+    wait_frames_done(20000);
+    check_counters_final("station APB reset");
+    $display("station_apb_reset: %0d unhindered writes, each with 5 wait states", station_waits[5]);
+  endtask
+
+  // ===========================================================================
   // test=vectors: the reference model's cases
   // ===========================================================================
   task automatic run_vectors(string case_name);
@@ -1378,6 +1759,9 @@ module xeng_tb;
       "sync":               return 120.0;
       "packets":            return 120.0;
       "long_count":         return 120.0;
+      "station":            return 150.0;
+      "station_core_reset": return 300.0;
+      "station_apb_reset":  return 200.0;
       default:              return 80.0;
     endcase
   endfunction
@@ -1418,6 +1802,9 @@ module xeng_tb;
         "scan_reset":         run_scan_reset();
         "long_count":         run_long_count();
         "vectors":            run_vectors(case_name);
+        "station":            run_station();
+        "station_core_reset": run_station_core_reset();
+        "station_apb_reset":  run_station_apb_reset();
         default:              fail({"unknown test ", running});
       endcase
       if (wait_fault != "")
