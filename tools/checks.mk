@@ -8,6 +8,11 @@
 SIMULATOR    := poppy
 simulate      = $(SIMULATOR) sim --top $(1) $(foreach file,$(2),-v $(file)) $(3) $(4)
 
+# The testbench sets no timescale of its own, so its runs are given 1ns/1ps
+# as sign-off gives them.
+# $(call simulate_bench,TOP,LIBRARY_FILES,FILES[,PLUSARGS])
+simulate_bench = $(SIMULATOR) sim --top $(1) --timescale 1ns/1ps $(foreach file,$(2),-v $(file)) $(3) $(4)
+
 # Gate netlists start from X with the kit's cell models, without their delays
 # and timing checks. The macro models' assertions are left out, because a
 # shifted pattern reaches the macros' enables and addresses at random.
