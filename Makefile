@@ -63,6 +63,17 @@ bench:
 	signoff run signoff/xeng_corr.toml --only lock,design,bench
 	signoff run signoff/xeng_top.toml --only lock,design,bench
 
+# One run of the testbench in the four-state simulator, with the plusargs of
+# one entry of the bench's runs: make bench-sim BENCH_RUN=+test=station
+BENCH_RUN     ?= +test=workload +seed=1
+BENCH_CELLS    = $(CHECKS_BUILD)/cells/INVBUF_R.v $(CHECKS_BUILD)/cells/SEQ_R.v
+BENCH_SOURCES  = tb/xeng_phy_pkg.sv sim/serdes_x4.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv \
+                 tb/xeng_ref_pkg.sv $(filter-out rtl/serdes_x4.sv,$(TOP_SOURCES)) tb/xeng_tb.sv
+
+.PHONY: bench-sim
+bench-sim: $(CHECKS_BUILD)/cells/models.stamp
+	$(call simulate_bench,xeng_tb,$(BENCH_CELLS),$(BENCH_SOURCES),$(BENCH_RUN) +period_ns=0.941)
+
 function:
 	signoff run signoff/xeng_corr.toml --only $(FUNCTION_CHECKS)
 	signoff run signoff/xeng_top.toml --only $(FUNCTION_CHECKS)
