@@ -222,7 +222,7 @@ module xeng_tb;
   real        rst_fall_ns      = -1.0e9;
   real        rst_rise_ns      = -1.0e9;
   real        presetn_rise_ns  = -1.0e9;
-  int         station_waits [16];
+  int         station_waits [16] = '{default: 0};
 
   // With both resets long settled and the last write ended by its own
   // handshake, the spec's steps fix the edge at which the core loads
