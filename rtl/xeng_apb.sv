@@ -50,6 +50,14 @@ module xeng_apb (
   logic        select_station;
   logic [31:0] local_data;
   logic [6:0]  station;
+  logic        station_written;
+  logic        station_busy;
+  logic        station_pending;
+  logic        station_loaded;
+  logic        station_acknowledge_sync;
+  logic        station_write;
+  logic        station_load;
+  logic        station_done;
 
   assign word_address   = apb_paddr[11:2];
   assign select_id      = word_address == 10'h000;
@@ -161,15 +169,6 @@ module xeng_apb (
   // stays stable while the core may still sample it after presetn withdraws
   // the request. Every core reset clears the copy, so the number is sent
   // again once the core is out of reset.
-  logic station_written;
-  logic station_busy;
-  logic station_pending;
-  logic station_loaded;
-  logic station_acknowledge_sync;
-  logic station_write;
-  logic station_load;
-  logic station_done;
-
   xeng_sync u_station_acknowledge_sync (
     .clk      (pclk),
     .data_in  (station_acknowledge),
