@@ -43,7 +43,7 @@ $(TOP_ECO_PATCH): $(ECO_BASE)/release.stamp $(TOP_NETLIST) $(call content,eco-pa
 
 # Patch, placement, clock, scan and incremental routing, one session
 eco-route: $(TOP_ECO_RESULTS)/5_route.odb
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_PATCH) $(call content,eco-route,eco/eco.tcl eco/patch.tcl eco/place.tcl eco/route.tcl)
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_PATCH) $(call content,eco-route,eco/eco.tcl eco/patch.tcl eco/place.tcl eco/repair.tcl eco/route.tcl)
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(ECO_BASE_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc

@@ -22,5 +22,8 @@ write_db $::env(RESULTS_DIR)/eco_1_patch.odb
 source $eco/place.tcl
 write_db $::env(RESULTS_DIR)/eco_2_place.odb
 
+source $eco/repair.tcl
+write_db $::env(RESULTS_DIR)/eco_3_repair.odb
+
 source $eco/route.tcl
 write_db $::env(RESULTS_DIR)/5_route.odb

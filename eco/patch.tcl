@@ -3,8 +3,9 @@
 # ---------------------------------------------------------------------------
 # Sourced by eco.tcl with ECO_PATCH naming the patch that make_patch.py wrote.
 # Objects are found by name: registers by their RTL name, ports, and macro
-# pins. New cells and nets take the prefix eco11_. Cells that only fed the
-# replaced next states are swept.
+# pins. New cells and nets take the prefix eco11_. eco_sweep, which
+# place.tcl calls once new inputs have taken their nearest signals, removes
+# the cells that only fed the replaced next states.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -137,12 +138,29 @@ proc eco_next_state {register data} {
 }
 
 # Where SELECT is 1 the register takes SOURCE, else its old next state:
-# D = ~(selectN | sourceN) | (selectN & old), on QN outputs
+# D = ~(selectN | sourceN) | (selectN & old), on QN outputs. The selects of
+# one register share a buffer of their own, so that the old select net
+# gains a single load.
 set eco_selects 0
+set eco_anchors {}
+set eco_select_nets {}
+proc eco_select_net {select register} {
+    if {![dict exists $::eco_select_nets $select]} {
+        set name "eco11_select_[regsub -all {[^A-Za-z0-9_]} $select _]"
+        set buffer [eco_create $name BUFx4_ASAP7_75t_R]
+        set net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+        eco_connect $buffer A [eco_net [list register $select]]
+        eco_connect $buffer Y $net
+        dict set ::eco_anchors $buffer $register
+        dict set ::eco_select_nets $select $net
+    }
+    return [dict get $::eco_select_nets $select]
+}
+
 proc eco_select {register select source} {
     set inst [eco_register_inst $register]
     set old [[$inst findITerm D] getNet]
-    set select_n [eco_net [list register $select]]
+    set select_n [eco_select_net $select $inst]
     set source_n [eco_net [list register $source]]
     set index [incr ::eco_selects]
     set block [ord::get_db_block]
@@ -160,6 +178,8 @@ proc eco_select {register select source} {
     eco_connect $mux B $both
     eco_connect $mux Y $next
     eco_connect $inst D $next
+    dict set ::eco_anchors $nor $inst
+    dict set ::eco_anchors $mux $inst
 }
 
 # Sweep
@@ -219,7 +239,6 @@ proc eco_sweep {names} {
 }
 
 source $::env(ECO_PATCH)
-set eco_swept [eco_sweep [lsort -unique $eco_touched]]
 
 set flops 0
 foreach inst $eco_added {
@@ -227,7 +246,4 @@ foreach inst $eco_added {
         incr flops
     }
 }
-puts "eco patch: [llength $eco_added] cells added ($flops flops), [llength $eco_swept] swept"
-foreach name [lsort $eco_swept] {
-    puts "eco swept: $name"
-}
+puts "eco patch: [llength $eco_added] cells added ($flops flops)"

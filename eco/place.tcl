@@ -116,6 +116,8 @@ foreach inst [$block getInsts] {
 # Each new cell goes to the mean of the pins it connects to, ports and
 # placed cells alike, leaving out nets of more than 16 pins (clock, shift
 # enable, resets). Cells that connect only to new cells follow after them.
+# A select in front of a register's old next state stands at the register,
+# since the old cone's path runs through it.
 proc eco_pins_centre {inst placed} {
     set x 0
     set y 0
@@ -157,9 +159,15 @@ foreach inst [$block getInsts] {
         dict set placed $inst [eco_centre $inst]
     }
 }
+dict for {inst register} $eco_anchors {
+    dict set placed $inst [eco_centre $register]
+}
 for {set round 0} {$round < 8} {incr round} {
     set moved 0
     foreach inst $eco_added {
+        if {[dict exists $eco_anchors $inst]} {
+            continue
+        }
         set centre [eco_pins_centre $inst $placed]
         if {[llength $centre]} {
             dict set placed $inst $centre
@@ -273,6 +281,13 @@ foreach inst [lrange $eco_added 0 end] {
 }
 puts "eco place: $switched inputs moved to a nearer copy of their signal"
 
+# Old cells that nothing reads any more
+set eco_swept [eco_sweep [lsort -unique $eco_touched]]
+puts "eco place: [llength $eco_swept] cells swept"
+foreach name [lsort $eco_swept] {
+    puts "eco swept: $name"
+}
+
 # ---------------------------------------------------------------------------
 # Clock
 # ---------------------------------------------------------------------------
@@ -350,9 +365,8 @@ foreach inst $eco_new_flops {
 # Scan
 # ---------------------------------------------------------------------------
 # Each new flop, or synchronizer pair, goes into the chain of its domain
-# after the nearest old flop, through a buffer on each new link. A pair
-# keeps its second stage right behind the first, and no insertion follows a
-# first stage.
+# after the nearest old flop. A pair keeps its second stage right behind the
+# first, and no insertion follows a first stage.
 set link_master BUFx2_ASAP7_75t_R
 set links 0
 proc eco_link {from to_inst} {
@@ -434,9 +448,11 @@ foreach inst $eco_new_flops {
     }
 }
 
+# Each unit joins the old flop nearest to it; units that join the same flop
+# form one run, in the order found
+set runs {}
 foreach unit $units_to_stitch {
     set first [lindex $unit 0]
-    set last [lindex $unit end]
     set domain [dict get $domain_of [$first getName]]
     lassign [eco_centre $first] x y
     set best {}
@@ -447,33 +463,34 @@ foreach unit $units_to_stitch {
         lassign [eco_centre $inst] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {![llength $best] || $distance < [lindex $best 0]} {
-            set next [eco_scan_loads [[$inst findITerm QN] getNet]]
-            if {[llength $next] == 1} {
-                set best [list $distance $inst [lindex $next 0]]
+            if {[llength [eco_scan_loads [[$inst findITerm QN] getNet]]] == 1} {
+                set best [list $distance $inst]
             }
         }
     }
     if {![llength $best]} {
         error "eco scan: no chain of $domain near [$first getName]"
     }
-    lassign $best distance after successor
-    lassign $successor next_flop next_net
-    # After <after>: its SI net feeds the first new flop, the last one feeds
-    # the old successor
+    dict lappend runs [lindex $best 1] {*}$unit
+}
+
+# A run enters through a buffer, which gives its first SI a net of its own;
+# the links inside it and its exit are new nets, which repair may pad
+dict for {after run} $runs {
+    lassign [lindex [eco_scan_loads [[$after findITerm QN] getNet]] 0] next_flop next_net
     [$next_flop findITerm SI] disconnect
     lappend eco_touched [$next_net getName]
-    eco_link $next_net $first
-    for {set index 1} {$index < [llength $unit]} {incr index} {
-        eco_link [eco_output_net [lindex $unit [expr {$index - 1}]] QN] [lindex $unit $index]
+    eco_link $next_net [lindex $run 0]
+    for {set index 1} {$index < [llength $run]} {incr index} {
+        eco_connect [lindex $run $index] SI [eco_output_net [lindex $run [expr {$index - 1}]] QN]
     }
-    eco_link [eco_output_net $last QN] $next_flop
-    foreach inst $unit {
+    eco_connect $next_flop SI [eco_output_net [lindex $run end] QN]
+    foreach inst $run {
         eco_connect $inst SE [[$after findITerm SE] getNet]
     }
-    set chain [eco_chain_of $last]
-    dict incr inserted $chain [llength $unit]
-    puts [format "eco scan: %-48s after %s, chain %s (%.1f um)" [join [lmap inst $unit {$inst getName}] " "] \
-        [$after getName] $chain [expr {$distance / double($units)}]]
+    set chain [eco_chain_of [lindex $run end]]
+    dict incr inserted $chain [llength $run]
+    puts [format "eco scan: %2d flops after %s, chain %s" [llength $run] [$after getName] $chain]
 }
 
 # Chain lengths: the start layout's stitch record plus the flops inserted
@@ -509,4 +526,3 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose

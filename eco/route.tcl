@@ -20,10 +20,22 @@ foreach name [lsort -unique $eco_touched] {
 }
 puts "eco route: $rerouted wires destroyed, [llength [lsort -unique $eco_touched]] nets touched"
 
+# Every cell is locked while the router runs, which would otherwise shift
+# old cells beside the new ones for pin access
+set unlocked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend unlocked $inst
+    }
+}
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+foreach inst $unlocked {
+    $inst setPlacementStatus PLACED
+}
 
 # Filler cells back into the free sites
 filler_placement $::env(FILL_CELLS)

@@ -29,8 +29,26 @@ lib  = { slow = "build/corr-flow/abstract/xeng_corr_ss.lib", typical = "build/co
 # Layout
 [files]
 synth = "build/top-synth/xeng_top.v"
-def   = "build/top-flow/results/asap7/xeng_top/base/6_final.def"
-gds   = "build/top-flow/results/asap7/xeng_top/base/6_final.gds"
+def   = "build/top-flow/results/asap7/xeng_top/eco/6_final.def"
+gds   = "build/top-flow/results/asap7/xeng_top/eco/6_final.gds"
+
+# Release 1.1 is a functional ECO on release 1.0's routed top, which the
+# ECO rebuilds from the release commit (eco/eco.mk)
+[frozen]
+start  = "build/release-1.0/build/top-flow/results/asap7/xeng_top/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Swept: the old gates that fed only the replaced next states of
+# apb_pready, apb_pslverr and apb_prdata[6:0] (the ECO's log lists them).
+# Added: the 32 flops of the STATION register, its handshake and the core's
+# copy, each on a leaf of its domain's tree.
+except = [
+          "_10799_", "_10815_", "_10816_", "_10817_", "_10828_", "_10831_", "_10833_", "_10848_",
+          "_10850_", "_10852_", "_10853_", "_10854_", "_10855_", "_10856_", "_10857_", "_10858_",
+          "_10859_", "_10860_", "_10861_", "_10862_", "_15479_", "_15480_", "_15607_", "_15608_",
+          "_15609_",
+          "u_apb.station*", "u_apb.u_station_acknowledge_sync.*",
+          "u_merge.station*", "u_merge.u_station_request_sync.*"]
+reason = "the ECO sweeps the old gates that only fed the replaced next states, and adds the flops of the STATION register, its handshake and the core's copy"
 
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -61,7 +79,7 @@ load_ff    = 10
 [[allow]]
 what   = "unread_input"
 names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata"]
-reason = "registers are word addressed and CTRL has one bit (apb_pwdata[0]), so the other bits are unread; the APB bus keeps its standard width"
+reason = "registers are word addressed, CTRL has one bit (apb_pwdata[0]) and STATION seven (apb_pwdata[6:0]), so the other bits are unread; the APB bus keeps its standard width"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,6 +97,17 @@ scheme = "qualified"
 from   = ["u_status.snapshot"]
 to     = ["u_apb.apb_prdata"]
 reason = "the snapshot is held until the request falls; read data loads only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.station_request", "u_merge.station_acknowledge"]
+reason = "the STATION request crosses pclk to clk, and its acknowledge clk to pclk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.station_data"]
+to     = ["u_merge.station_copy"]
+reason = "the holding register loads a pclk cycle before the request rises and holds until a pclk cycle after it falls; the copy loads only on the synchronized request"
 
 [[crossing]]
 scheme = "reset"
@@ -147,6 +176,10 @@ built     = "build/rebuilt/cases/*/*.txt"
 committed = "doc/images/xeng_top_routed.png"
 built     = "build/rebuilt/images/xeng_top_routed.png"
 
+[[rebuilt]]
+committed = "doc/images/xeng_top_eco.png"
+built     = "build/rebuilt/images/xeng_top_eco.png"
+
 # Faults of the own checks, each planted in sign-off's copy of the project
 # by the script or patch that the check's -bad target uses. Each command
 # runs on existing results and never starts synthesis or the layout flow.
@@ -172,30 +205,30 @@ build   = "sed -i -f tests/faults/all_slvt.sed build/corr-flow/results/asap7/xen
 command = "make check-cells"
 says    = "FAIL xeng_corr: SLVT"
 needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.v",
-           "build/top-flow/results/asap7/xeng_top/base/6_final.v"]
+           "build/top-flow/results/asap7/xeng_top/eco/6_final.v"]
 
 [[fault]]
 name    = "floorplan_port_east"
-build   = "make plant-fault FAULT_SCRIPT=tests/faults/top_port.tcl FAULT_INPUT=build/top-flow/results/asap7/xeng_top/base/6_final.odb FAULT_OUTPUT=build/top-flow/results/asap7/xeng_top/base/6_final.odb"
+build   = "make plant-fault FAULT_SCRIPT=tests/faults/top_port.tcl FAULT_INPUT=build/top-flow/results/asap7/xeng_top/eco/6_final.odb FAULT_OUTPUT=build/top-flow/results/asap7/xeng_top/eco/6_final.odb"
 command = "make top-final-check"
 says    = "floorplan check: FAIL (1)"
-needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.odb"]
+needs   = ["build/top-flow/results/asap7/xeng_top/eco/6_final.odb"]
 
 [[fault]]
 name    = "flat_phy_clock_early"
-build   = "sed -i -f tests/faults/phy_clock_early.sed build/top-flow/results/asap7/xeng_top/base/6_final.v"
-command = "make check-flat CHECK_FLAT_TOP_SPEF=build/top-flow/results/asap7/xeng_top/base/6_final.spef CHECK_FLAT_BLOCK_SPEF=build/corr-flow/results/asap7/xeng_corr/base/6_final.spef"
+build   = "sed -i -f tests/faults/phy_clock_early.sed build/top-flow/results/asap7/xeng_top/eco/6_final.v"
+command = "make check-flat CHECK_FLAT_TOP_SPEF=build/top-flow/results/asap7/xeng_top/eco/6_final.spef CHECK_FLAT_BLOCK_SPEF=build/corr-flow/results/asap7/xeng_corr/base/6_final.spef"
 says    = "FAIL phy lead"
-needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.v",
-           "build/top-flow/results/asap7/xeng_top/base/6_final.spef",
+needs   = ["build/top-flow/results/asap7/xeng_top/eco/6_final.v",
+           "build/top-flow/results/asap7/xeng_top/eco/6_final.spef",
            "build/corr-flow/results/asap7/xeng_corr/base/6_final.v",
            "build/corr-flow/results/asap7/xeng_corr/base/6_final.spef"]
 release = true
 
 [[fault]]
 name    = "vdda_one_bump"
-build   = "make plant-fault FAULT_SCRIPT=tests/faults/vdda_one_bump.tcl FAULT_INPUT=build/top-flow/results/asap7/xeng_top/base/6_final.odb FAULT_OUTPUT=build/top-flow/results/asap7/xeng_top/base/6_final.def"
+build   = "make plant-fault FAULT_SCRIPT=tests/faults/vdda_one_bump.tcl FAULT_INPUT=build/top-flow/results/asap7/xeng_top/eco/6_final.odb FAULT_OUTPUT=build/top-flow/results/asap7/xeng_top/eco/6_final.def"
 command = "make check-vdda"
 says    = "vdda drop: FAIL"
-needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.odb",
-           "build/top-flow/results/asap7/xeng_top/base/6_final.def"]
+needs   = ["build/top-flow/results/asap7/xeng_top/eco/6_final.odb",
+           "build/top-flow/results/asap7/xeng_top/eco/6_final.def"]
