@@ -41,14 +41,21 @@ $(TOP_ECO_PATCH): $(ECO_BASE)/release.stamp $(TOP_NETLIST) $(call content,eco-pa
 	$(PYTHON) eco/make_patch.py --old $(ECO_BASE_NETLIST) --new $(TOP_NETLIST) --changes eco/station.changes \
 	    --lef $(TOP_ECO_LEFS) --output $@ --report $(TOP_FLOW_BUILD)/eco_patch.txt
 
-# Patch, placement, clock, scan and incremental routing, one session
+# Patch, placement, clock, scan, incremental routing and the fix on the
+# routed wires, one session. Setup margins in ps: the repair against
+# placement parasitics aims further, since these read the long wires from
+# the core's copy of STATION to the header bits short; the fix on the
+# extracted wires allows for sign-off's own extraction.
+ECO_SETUP_MARGIN ?= 100
+ECO_FIX_MARGIN   ?= 15
+
 eco-route: $(TOP_ECO_RESULTS)/5_route.odb
-$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_PATCH) $(call content,eco-route,eco/eco.tcl eco/patch.tcl eco/place.tcl eco/repair.tcl eco/route.tcl)
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_ECO_PATCH) $(call content,eco-route,eco/eco.tcl eco/patch.tcl eco/place.tcl eco/repair.tcl eco/route.tcl eco/fix.tcl)
 	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(ECO_BASE_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=eco \
-	    ECO_START=$(ECO_START) ECO_PATCH=$(TOP_ECO_PATCH) \
+	    ECO_START=$(ECO_START) ECO_PATCH=$(TOP_ECO_PATCH) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FIX_MARGIN=$(ECO_FIX_MARGIN) \
 	    ECO_STITCH_LOG=$(ECO_BASE)/build/top-flow/logs/asap7/xeng_top/base/3_3_place_gp.log > /dev/null
 	grep "^eco patch\|^eco route\|DPL-\|violations" $(TOP_ECO_LOGS)/eco.log | tail -8
 

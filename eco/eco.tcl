@@ -26,4 +26,12 @@ source $eco/repair.tcl
 write_db $::env(RESULTS_DIR)/eco_3_repair.odb
 
 source $eco/route.tcl
+write_db $::env(RESULTS_DIR)/eco_4_route.odb
+
+source $eco/fix.tcl
+
+# Filler cells back into the free sites
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -44,8 +44,7 @@ proc eco_clock_root {net {gated 0}} {
     return {}
 }
 
-# The flop, or port, that a data net comes from through buffers and
-# inverters
+# The flop that a data net comes from through buffers and inverters, or ""
 proc eco_data_source {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         set driver ""
@@ -153,40 +152,45 @@ proc eco_pins_centre {inst placed} {
     list [expr {$x / $count}] [expr {$y / $count}]
 }
 
-set placed {}
-foreach inst [$block getInsts] {
-    if {$inst ni $eco_added && [$inst isPlaced]} {
-        dict set placed $inst [eco_centre $inst]
+# Cells named in fixed keep the place given there.
+proc eco_spread {cells fixed} {
+    set block [ord::get_db_block]
+    set placed $fixed
+    foreach inst [$block getInsts] {
+        if {$inst ni $cells && [$inst isPlaced]} {
+            dict set placed $inst [eco_centre $inst]
+        }
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        foreach inst $cells {
+            if {[dict exists $fixed $inst]} {
+                continue
+            }
+            set centre [eco_pins_centre $inst $placed]
+            if {[llength $centre]} {
+                dict set placed $inst $centre
+            }
+        }
+    }
+    set core [$block getCoreArea]
+    foreach inst $cells {
+        if {![dict exists $placed $inst]} {
+            error "eco place: [$inst getName] connects to nothing placed"
+        }
+        lassign [dict get $placed $inst] x y
+        set master [$inst getMaster]
+        set x [expr {max([$core xMin], min($x - [$master getWidth] / 2, [$core xMax] - [$master getWidth]))}]
+        set y [expr {max([$core yMin], min($y - [$master getHeight] / 2, [$core yMax] - [$master getHeight]))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
     }
 }
+
+set fixed {}
 dict for {inst register} $eco_anchors {
-    dict set placed $inst [eco_centre $register]
+    dict set fixed $inst [eco_centre $register]
 }
-for {set round 0} {$round < 8} {incr round} {
-    set moved 0
-    foreach inst $eco_added {
-        if {[dict exists $eco_anchors $inst]} {
-            continue
-        }
-        set centre [eco_pins_centre $inst $placed]
-        if {[llength $centre]} {
-            dict set placed $inst $centre
-            incr moved
-        }
-    }
-}
-set core [$block getCoreArea]
-foreach inst $eco_added {
-    if {![dict exists $placed $inst]} {
-        error "eco place: [$inst getName] connects to nothing placed"
-    }
-    lassign [dict get $placed $inst] x y
-    set master [$inst getMaster]
-    set x [expr {max([$core xMin], min($x - [$master getWidth] / 2, [$core xMax] - [$master getWidth]))}]
-    set y [expr {max([$core yMin], min($y - [$master getHeight] / 2, [$core yMax] - [$master getHeight]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
+eco_spread $eco_added $fixed
 
 # ---------------------------------------------------------------------------
 # Nearest copy of each old signal
@@ -293,7 +297,31 @@ foreach name [lsort $eco_swept] {
 # ---------------------------------------------------------------------------
 # A new flop takes the nearest leaf of its domain's tree: a net that a tree
 # buffer drives straight to flops, with no clock gate on the way, and none
-# of whose flops face the PHY.
+# of whose flops face the PHY. A leaf takes eight new flops while another
+# leaf is left, and each moves among its leaf's sinks, so that its clock
+# wire stays short.
+# Flops that a data net reaches at D through buffers, inverters and the
+# delay cells in front of the receive registers
+proc eco_data_loads {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master] && [[$term getMTerm] getName] eq "D"} {
+            lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} {
+                lappend found {*}[eco_data_loads $out]
+            }
+        }
+    }
+    return $found
+}
+
 set phy [$block findInst u_phy]
 set facing {}
 foreach term [$phy getITerms] {
@@ -302,10 +330,8 @@ foreach term [$phy getITerms] {
         continue
     }
     if {[$term isOutputSignal]} {
-        foreach load [$net getITerms] {
-            if {![$load isOutputSignal]} {
-                dict set facing [[$load getInst] getName] 1
-            }
+        foreach flop [eco_data_loads $net] {
+            dict set facing [$flop getName] 1
         }
     } else {
         set source [eco_data_source $net]
@@ -327,6 +353,26 @@ foreach inst $old_flops {
     }
     dict set leaves [$net getName] $root
 }
+puts "eco clock: [dict size $facing] flops face the PHY, [dict size $barred] leaves barred"
+# Mean place of the loads of a net, other than one cell (or that cell's own
+# place if it has none)
+proc eco_sinks_centre {net except} {
+    set x 0
+    set y 0
+    set count 0
+    foreach term [$net getITerms] {
+        if {![$term isOutputSignal] && [$term getInst] ne $except} {
+            lassign [eco_centre [$term getInst]] sink_x sink_y
+            set x [expr {$x + $sink_x}]
+            set y [expr {$y + $sink_y}]
+            incr count
+        }
+    }
+    if {!$count} {
+        return [eco_centre $except]
+    }
+    list [expr {$x / $count}] [expr {$y / $count}]
+}
 proc eco_leaf_driver {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
@@ -335,31 +381,45 @@ proc eco_leaf_driver {net} {
     }
     return ""
 }
+set taken {}
 foreach inst $eco_new_flops {
     set root [[[$inst findITerm CLK] getNet] getName]
     lassign [eco_centre $inst] x y
     set best {}
-    dict for {name domain} $leaves {
-        if {$domain ne $root || [dict exists $barred $name]} {
-            continue
+    foreach limit {8 1000000} {
+        dict for {name domain} $leaves {
+            if {$domain ne $root || [dict exists $barred $name]
+                    || ([dict exists $taken $name] && [dict get $taken $name] >= $limit)} {
+                continue
+            }
+            set driver [eco_leaf_driver [$block findNet $name]]
+            if {$driver eq ""} {
+                continue
+            }
+            lassign [eco_centre $driver] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} {
+                set best [list $distance $name]
+            }
         }
-        set driver [eco_leaf_driver [$block findNet $name]]
-        if {$driver eq ""} {
-            continue
-        }
-        lassign [eco_centre $driver] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-            set best [list $distance $name]
+        if {[llength $best]} {
+            break
         }
     }
     if {![llength $best]} {
         error "eco clock: no leaf of $root for [$inst getName]"
     }
-    eco_connect $inst CLK [$block findNet [lindex $best 1]]
+    set leaf [$block findNet [lindex $best 1]]
+    eco_connect $inst CLK $leaf
+    dict incr taken [lindex $best 1]
     dict set domain_of [$inst getName] $root
+    dict set fixed $inst [eco_sinks_centre $leaf $inst]
     puts [format "eco clock: %-48s %s (%.1f um)" [$inst getName] [lindex $best 1] [expr {[lindex $best 0] / double($units)}]]
 }
+
+# The new flops move among the sinks of their leaves, and the other new
+# cells follow them
+eco_spread $eco_added $fixed
 
 # ---------------------------------------------------------------------------
 # Scan

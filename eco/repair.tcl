@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_sdc $::env(RESULTS_DIR)/5_route.sdc
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
 set new {}
@@ -40,6 +42,7 @@ foreach net [$block getNets] {
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # New buffers are new cells too

@@ -36,8 +36,3 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 foreach inst $unlocked {
     $inst setPlacementStatus PLACED
 }
-
-# Filler cells back into the free sites
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
