@@ -64,9 +64,13 @@ The data path has the following stages:
   and shifted out as 16 beats of 32 bits on the partition's dump bus. The top
   captures each dump bus beside the partition's pins and merges the four into
   one transmit frame per round.
-* The APB logic holds control, status and counters. Control bits cross to
-  ``clk`` through two-flop synchronizers, and counters cross back as a
-  four-phase snapshot.
+* The APB logic holds control, status, counters and, from release 1.1, the
+  station number (STATION). Control bits cross to ``clk`` through two-flop
+  synchronizers, and counters cross back as a four-phase snapshot. The
+  station number crosses by a four-phase handshake of its own into a copy
+  beside the merge, and every transmit header carries that copy and its
+  valid flag in bits 23:17 and 24 (*Kasai-XENG interface*, Sections 4.4 and
+  6.3).
 
 2 Throughput
 ============
@@ -157,6 +161,11 @@ Dump            spare-slot read into the 512-bit dump register, 16 beats to
 Dump zeroing    the zero write follows the dump read through the write-back
                 path ``d`` cycles later, into a cycle that no position uses
 APB             ``pclk`` access logic, snapshot request and acknowledge
+Station         STATION, holding register and request on ``pclk``, two
+                ``clk`` synchronizer flops, the copy, its valid flag and the
+                acknowledge beside the merge, two ``pclk`` synchronizer flops
+                back. The transmit register takes the copy and flag into
+                bits 24:17 with the header word.
 =============== =============================================================
 
 Each partition runs a 40-cycle slot of its own. Its schedule in one slot is
@@ -496,8 +505,9 @@ the hold of both inputs of every scan flop.
 synchronizers and the ``scan_mode`` bypass. Each has an input delay that names
 no clock and is bounded to one period of the clock that it resets, with no
 hold or removal check. In ``shift`` the bypass takes both straight to 433
-registers, so the tester must hold ``rst_n`` and ``presetn`` high for the whole
-pattern. Sign-off's crossings check lists them for that mode with this
+registers in release 1.0 and to {{FIG:bypass_registers}} in release 1.1 (run
+{{FIG:run_top}}), so the tester must hold ``rst_n`` and ``presetn`` high for
+the whole pattern. Sign-off's crossings check lists them for that mode with this
 reason.
 
 7.2 Sync pulse
@@ -603,11 +613,37 @@ In ``shift`` the worst setup path at both corners starts at ``scan_en``
 --------------------------
 
 Paths between ``clk`` and ``pclk`` pass only through the two-flop
-synchronizers, the core reset flag and the snapshot handshake. They are bounded
-at 941 ps without the clock latencies, data path only, and have no hold check.
-That is less than the two-flop synchronization time of either receiving
-domain, and a word held stable under the four-phase handshake has settled
-before it is sampled. No other exception crosses between the clocks.
+synchronizers, the core reset flag, the snapshot handshake and the station
+handshake. They are bounded at 941 ps without the clock latencies, data path
+only, and have no hold check. That is less than the two-flop synchronization
+time of either receiving domain, and a word held stable under the four-phase
+handshake has settled before it is sampled. No other exception crosses
+between the clocks.
+
+The station handshake of release 1.1 adds two synchronizers and one data
+crossing, given in the following table.
+
+============================================== ============= ===============
+Path                                           Scheme        Receiving clock
+============================================== ============= ===============
+request, ``u_apb.station_request`` to          two-flop      ``clk``
+``u_merge.u_station_request_sync``             synchronizer
+acknowledge, ``u_merge.station_acknowledge``   two-flop      ``pclk``
+to ``u_apb.u_station_acknowledge_sync``        synchronizer
+holding register ``u_apb.station_data`` to     held under    ``clk``
+the copy ``u_merge.station_copy``              the request
+============================================== ============= ===============
+
+The holding register loads one ``pclk`` cycle (10 ns) before the request
+rises, and it loads again only once the request is low and the synchronized
+acknowledge is low too. The copy loads at the first ``clk`` edge that sees
+the synchronized request, at least two ``clk`` edges after the request
+arrives. The seven bits have therefore been stable for more than 10 ns when
+they are sampled, against the 941 ps bound of their path. After a core reset
+or an APB reset withdraws the request, the core stops sampling within three
+``clk`` edges, and the holding register cannot load before the next ``pclk``
+edge, so the copy never takes a mix of two numbers (*Kasai-XENG interface*,
+Section 6.3).
 
 8 Floorplan
 ===========
@@ -882,17 +918,20 @@ scan input and output.
 
 The chains are listed in the following table. Each holds at most 1,500 flops.
 
-============== ======== ======================================= ========================
-Chains         Clock    Flops                                   Top ports
-============== ======== ======================================= ========================
-0 to 15        ``clk``  chain ``4p + k`` is chain ``k`` of       ``scan_in[15:0]``,
-                        ``u_corr<p>``, 645 or 646 flops each     ``scan_out[15:0]``
+============== ======== ========================================= ========================
+Chains         Clock    Flops                                     Top ports
+============== ======== ========================================= ========================
+0 to 15        ``clk``  chain ``4p + k`` is chain ``k`` of         ``scan_in[15:0]``,
+                        ``u_corr<p>``, 645 or 646 flops each       ``scan_out[15:0]``
                         (run f9)
-16 to 18       ``clk``  the top's ``clk`` flops, 1,059, 1,058   ``scan_in[18:16]``,
-                        and 1,058 (run f9)                       ``scan_out[18:16]``
-19             ``pclk`` the top's ``pclk`` flops, 44 (run f9)    ``scan_in[19]``,
-                                                                 ``scan_out[19]``
-============== ======== ======================================= ========================
+16 to 18       ``clk``  the top's ``clk`` flops, 1,070, 1,058     ``scan_in[18:16]``,
+                        and 1,058 (run {{FIG:run_top}}), against   ``scan_out[18:16]``
+                        1,059, 1,058 and 1,058 in release 1.0
+                        (run f9)
+19             ``pclk`` the top's ``pclk`` flops, 65 (run          ``scan_in[19]``,
+                        {{FIG:run_top}}), against 44 in release    ``scan_out[19]``
+                        1.0 (run f9)
+============== ======== ========================================= ========================
 
 The top therefore has 20 ``scan_in`` and 20 ``scan_out`` ports, and each
 partition has four of each. The partition's floorplan check passes on its
@@ -901,6 +940,18 @@ through the partition's four chains and through all 20 chains of the routed
 top, and finds every chain known after its length (run f9). Shift timing at
 10 ns, ``scan_en`` included, is met flat with +2,708.1 ps of setup and
 +20.2 ps of hold at SS, and +4,089.6 ps and +3.4 ps at FF (run f9).
+
+The ECO of release 1.1 (Section 13) stitches its 11 new ``clk`` flops into
+chain 16 and its 21 new ``pclk`` flops into chain 19. Each flop, or
+synchronizer pair, goes in after the nearest old flop of its domain, with a
+buffer on each new link. A pair goes in as two adjacent links, so the two
+flops of each new synchronizer stand next to each other, and nothing is
+inserted behind the first stage of an old synchronizer. Each scan flop
+inverts, so a chain's polarity changes with the parity of its length, and
+chain 16 becomes non-inverting and chain 19 inverting. The scan-shift check
+of the ECO's layout takes the new lengths from the stitch record of the ECO
+session ({{FIG:scan_top_result}}, run {{FIG:run_flat}}). The adjacency of the
+new pairs is made by the stitch and shown in its log, and no check tests it.
 
 11 Sizes
 ========
@@ -926,6 +977,14 @@ grew from 6,898 to 8,858 cells when each corner-turn set got its own write,
 read issue and rotation registers (run t2). The frozen RTL synthesizes to
 9,717 cells in the partition (run c8) and 8,834 in the top (run t10), 47,702
 for the whole design, with the kit's accumulator macro view.
+
+The RTL of release 1.1 synthesizes to 8,991 instances in the top with 3,260
+flops, against 8,847 instances with 3,228 flops in release 1.0's netlist
+(run {{FIG:run_top}}). Both counts include the 13 instances of the banks,
+the PHY and the partitions, so release 1.0's figure is the 8,834 cells
+above. The 32 added flops are STATION and its handshake. The top of
+release 1.1 is not laid out from this netlist but made by the ECO of Section
+13 on release 1.0's layout.
 
 The locked figure is a ceiling at twice the plan, because synthesis settings
 alone move the count by half. The size check admits 1.5 times the ceiling,
@@ -968,6 +1027,187 @@ The known risks are the following:
   drop at the specified 60 mA is measured only by the project's own check
   (Section 9.3).
 * In ``shift`` the reset synchronizers are bypassed, and the crossing of
-  ``rst_n`` and ``presetn`` into 433 registers rests on the tester holding
-  both high for the whole pattern. Sign-off lists that crossing with its
-  reason and does not verify it.
+  ``rst_n`` and ``presetn`` into 433 registers of release 1.0, and
+  {{FIG:bypass_registers}} of release 1.1 (run {{FIG:run_top}}), rests on
+  the tester holding both high for the whole pattern. Sign-off lists that
+  crossing with its reason and does not verify it.
+* The top of release 1.1 is release 1.0's layout with a patch (Section 13).
+  The ECO runs no timing repair, so the new cells keep the sizes of the 1.1
+  synthesis and the place that the ECO gives them beside locked cells. Their
+  timing is what sign-off measures on the ECO's layout, setup
+  {{FIG:setup_top_ss}} at SS and hold {{FIG:hold_top_ff}} at FF (run
+  {{FIG:run_top}}). The new flops of the merge stand where hold at FF was
+  +3.4 ps in release 1.0 (run t10), and their scan links have a buffer each.
+* The adjacency of the two new synchronizer pairs in their chains is made by
+  the ECO's stitch and read from its log. No check tests it (Section 10).
+* No register shows the valid flag of the core's copy of STATION. Software
+  knows that the core has the number only from the end of its STATION write,
+  and after ``presetn`` STATION reads 0 while the headers still carry the
+  last number with the flag at 1 (*Kasai-XENG interface*, Section 6.3).
+
+13 Release 1.1 change
+=====================
+
+13.1 Function
+-------------
+
+Release 1.1 adds the station number. Software writes it to STATION (offset
+0x040, ``pclk`` domain), the core takes a copy of it with a valid flag by a
+four-phase handshake, and every transmit header carries the copy in bits
+23:17 and the flag in bit 24. The function, the wait states and the races
+with both resets are specified in *Kasai-XENG interface*, Sections 4.4 and
+6.3. The partition is unchanged, and its layout is release 1.0's bit for
+bit, which ``make eco-partition-check`` checks against the release's
+checksums.
+
+The change adds 32 registers to the RTL, listed in the following table.
+
+====================================== ======== ===== ==============================
+Register                               Clock    Flops Function
+====================================== ======== ===== ==============================
+``u_apb.station``                      ``pclk`` 7     STATION
+``u_apb.station_written``,             ``pclk`` 5     write mark, write in progress,
+``station_busy``,                                     send queued, holding register
+``station_pending``,                                  loaded, request
+``station_loaded``,
+``station_request``
+``u_apb.station_data``                 ``pclk`` 7     holding register, not reset
+``u_apb.u_station_acknowledge_sync``   ``pclk`` 2     acknowledge synchronizer
+``u_merge.u_station_request_sync``     ``clk``  2     request synchronizer
+``u_merge.station_acknowledge``        ``clk``  1     acknowledge
+``u_merge.station_copy``               ``clk``  7     the core's copy
+``u_merge.station_valid``              ``clk``  1     valid flag
+====================================== ======== ===== ==============================
+
+Seventeen register bits of release 1.0 change their next state:
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata[6:0]`` of ``u_apb``, which
+answer STATION accesses, and ``u_merge.tx_data[24:17]``, which take the copy
+and its flag in a header word. No other register of release 1.0 changes.
+
+13.2 ECO method
+---------------
+
+The top of release 1.1 is made as a functional ECO on the routed top of
+release 1.0 (commit 19923db, runs c9, t11 and f10), so that every cell and
+wire of the released layout that the change does not touch stays as it was
+signed off. The steps are given in the following table.
+
+===================== ============================================ =================
+Step                  Action                                       Result
+===================== ============================================ =================
+start layout          ``make eco-base`` rebuilds release 1.0 from  release 1.0's
+                      the release commit's own tree in a folder    routed database
+                      of its own and checks its database and
+                      netlist against the release's checksums
+synthesis             the 1.1 RTL, with the release's synthesis    1.1 netlist
+                      script
+patch                 the patch generator compares the 1.0 and     patch
+                      1.1 netlists (``make eco-patch``)
+patch stage           cells created, D pins reconnected, dead      ``eco_1_patch``
+                      cells swept
+placement stage       placement, clock, scan stitch,               ``eco_2_place``
+                      legalization
+route stage           incremental global and detailed route,       ``5_route``
+                      filler cells back
+final                 the flow's final stage in its variant        ``6_final``
+                      ``eco``: database, DEF, netlist,
+                      parasitics, GDS
+===================== ============================================ =================
+
+The patch, placement and route stages run in one layout session
+(``make eco-route``), because the incremental global route opens before the
+first edit and closes after the last, and a database is written after each
+stage.
+
+The patch generator takes every register that only the 1.1 netlist has with
+its fan-in cone, copied from the 1.1 netlist. A cone ends at registers, input
+ports and macro pins, and the patch names each of them by query, so that it
+holds no object of one layout. A changed register gets one of two edits,
+named register by register in the change list of the ECO:
+
+* copy, where the register takes its whole new cone from the 1.1 netlist
+  (``apb_pready``, ``apb_pslverr`` and ``apb_prdata[6:0]``);
+* select, where the old cone stays and a select in front of it takes the new
+  source where a select register is 1 (``tx_data[24:17]``).
+
+The select of the header bits is ``u_merge.dump_sof`` (``header_send``),
+which is 1 in the cycle at whose end the transmit register loads a header
+word. The old
+cone gives 0 in bits 24:17 there, since they were reserved, and stays valid
+for every data word, so the bits take the copy and the flag only where
+``dump_sof`` is 1. Each select is a NOR2 and an AO21 on the flops' QN
+outputs, two cells a bit. Cells of release 1.0 whose outputs are no longer
+read after the copy edits are swept, and so on up their inputs. Registers and
+macros are never swept.
+
+The placement stage places each new cell at the mean of the pins that it
+connects to, leaving out nets of more than 16 pins (clock, shift enable and
+resets). A new input on a signal of release 1.0 is connected to the nearest
+buffered copy of that signal, so that no port loses its input buffer and no
+loaded flop output is loaded further. An input port that nothing read before (``apb_pwdata[6:1]``) gets a
+buffer beside its pin, as every other port has. Each new flop is clocked
+from the nearest leaf of its domain's tree, a net that a tree buffer drives
+straight to flops with no clock gate on the way and none of whose flops face
+the PHY, so that the clock of the registers facing the PHY, and with it the
+lead of Section 6.2, does not change. The new
+flops are stitched into the chains as described in Section 10. Legalization
+then moves only the new cells, with every cell of release 1.0 locked.
+
+The route stage destroys the wires of every net that the patch touched and
+routes them again, first by the incremental global route and then by
+detailed routing, and puts the filler cells back into the free sites. The
+fillers of release 1.0 are removed before the patch to make room for the new
+cells.
+
+Sign-off's frozen check compares the ECO's layout with release 1.0's DEF.
+The swept cells are listed in its configuration as exceptions with their
+reason, and no cell of release 1.0 is resized. The equivalence check proves
+the final netlist against the 1.1 RTL, and the crossings check covers the
+new paths of Section 7.4.
+
+13.3 Patch size
+---------------
+
+The plan first gave 60 to 100 cells, which the review of the change found
+several times too small, and then about 25 flops and 150 to 400 cells
+(*Kasai-XENG design review*, Section 6). The plan and the patch of the ECO
+run are compared in the following table.
+
+============================ ================ ==============================
+Item                         Planned          ECO (run {{FIG:run_top}})
+============================ ================ ==============================
+new flops, ``pclk``          about 25 in all  {{FIG:flops_pclk}}
+new flops, ``clk``                            {{FIG:flops_clk}}
+cells copied from the 1.1                     {{FIG:cells_copied}}
+netlist, flops excluded
+select cells                                  {{FIG:cells_select}}
+scan-link buffers                             {{FIG:scan_link_buffers}}
+input buffers                                 {{FIG:input_buffers}}
+cells added in all           150 to 400       {{FIG:cells_added}}
+cells of release 1.0 swept                    {{FIG:cells_swept}}
+============================ ================ ==============================
+
+The plan gave only the flops and the cells in all. The RTL has 32 new
+flops: beside STATION, the holding register, the copy, the flag, the
+acknowledge and the two synchronizers, it keeps five control flops on
+``pclk`` (write mark, write in progress, queued send, loaded and request).
+
+13.4 Results
+------------
+
+The figures of the ECO's layout are given in the following table. Figures of
+release 1.0 elsewhere in this specification name runs c8, t10 and f9.
+
+=================================== =============================== =====================
+Figure                              Release 1.1                     Run
+=================================== =============================== =====================
+top setup, ``func``, SS             {{FIG:setup_top_ss}}            {{FIG:run_top}}
+top hold, ``func``, FF              {{FIG:hold_top_ff}}             {{FIG:run_top}}
+flat setup, ``func``, SS            {{FIG:setup_flat_ss}}           {{FIG:run_flat}}
+flat hold, ``func``, FF             {{FIG:hold_flat_ff}}            {{FIG:run_flat}}
+detailed route violations           {{FIG:route_violations}}        {{FIG:run_top}}
+frozen check against release 1.0    {{FIG:frozen_result}}           {{FIG:run_top}}
+equivalence with the 1.1 RTL        {{FIG:equiv_result}}            {{FIG:run_top}}
+crossings                           {{FIG:crossings_result}}        {{FIG:run_top}}
+scan shift through the 20 chains    {{FIG:scan_top_result}}         {{FIG:run_flat}}
+=================================== =============================== =====================
