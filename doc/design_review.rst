@@ -428,3 +428,218 @@ branch coverage of the RTL     100% of 208          100% of 49
 The partition is tested through the top, as its four instances. The
 surviving mutants stand as listed misses until a test catches them, and
 both levels are within sign-off's bars of 26 of 30 and 14 of 20.
+
+6 Release 1.1 review
+====================
+
+The change of release 1.1, the station number and its ECO on release 1.0's
+routed top (*Kasai-XENG specification*, Section 13), was reviewed in one
+pass before its RTL was written. The review was given the requirements, the
+specification and the change, and worked cases through them by reading,
+edge by edge for the handshake. CR-1 to CR-5 were found on the plan of the
+change and fixed there. CR-6 to CR-10 were found on the change as
+*Kasai-XENG interface* first stated it, and were fixed in that document
+(Sections 4.4, 6.1 and 6.3) and in the specification. Each finding is listed
+with the testbench run or the run of the ECO that covers it. The testbench
+runs ``test=station``, ``test=station_core_reset`` and
+``test=station_apb_reset`` and the ECO run are named as covers, and their
+verdicts are given in the status column.
+
+The findings are listed in the following table. ``S`` is the ``pclk`` edge
+at which a STATION write starts, ``L`` the edge that loads the holding
+register, ``R`` the first edge that sees ``STATE.core_in_reset`` at 1 and
+``T0`` the first that sees it at 0 again, as in *Kasai-XENG interface*,
+Section 6.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+     - Status
+   * - CR-1
+     - With STATION in the ``clk`` domain, a 100 ns ``rst_n`` pulse cleared
+       it. ``STATE.core_in_reset`` read 1 for only about 120 ns, so polling
+       software missed it, and from about 7.7 us later every frame carried
+       station 0 until software wrote again. Frames could also leave before
+       the first write, because ``rx_enable`` is 1 after reset.
+     - serious
+     - STATION is a ``pclk`` register kept through a core reset. The core
+       keeps a copy with a valid flag in header bit 24, which a core reset
+       clears. Once the core is out of reset, the APB side sends STATION
+       again if it was written since ``presetn`` (*Kasai-XENG interface*,
+       Section 6.3).
+     - ``test=station_core_reset`` (``rst_n`` alone in mid-traffic: flag 0
+       until the resend, then the written number) and ``test=station``
+       (frames before the first write carry flag 0).
+     - {{FIG:cr1_status}}
+   * - CR-2
+     - A request rose and ``rst_n`` pulsed for 3 ns. The request
+       synchronizer has no reset, so the core loaded the number after its
+       reset while the APB side ended the write in error. With ``rst_n``
+       falling 0.2 ns after the acknowledge was sampled, the write ended
+       OKAY with the copy at 0.
+     - serious
+     - STATION is updated when the write starts, and the resend follows
+       every core reset, so every race ends with the copy equal to STATION.
+       No STATION write ends in error, and the interface gives the outcome
+       of each race by its edges.
+     - ``test=station_core_reset``, with ``rst_n`` pulses of a few ns at
+       each phase of a STATION write's handshake and the header after the
+       resend checked against STATION.
+     - {{FIG:cr2_status}}
+   * - CR-3
+     - The frozen check of the layout against release 1.0 would have failed
+       on the change's own edits. Sweeping dead gates removes cells of release 1.0,
+       and resizing a locked cell changes its footprint, while only the
+       added flops were to be listed.
+     - moderate
+     - The swept cells are listed as exceptions of the frozen check, with
+       their reason, and no cell of release 1.0 is resized
+       (*Kasai-XENG specification*, Section 13.2).
+     - Sign-off's frozen check on the ECO's layout, with its counts of
+       removed, moved and resized cells in the record of run
+       {{FIG:run_top}}.
+     - {{FIG:cr3_status}}
+   * - CR-4
+     - The plan gave 60 to 100 cells for the patch. The next states of
+       ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, the handshake
+       registers and ``tx_data[23:17]`` all change, and copying their cones,
+       the merge FIFO's read multiplexer included, comes to 250 to 400 cells
+       beside the merge and the register block.
+     - moderate
+     - The patch is the smallest change that equivalence proves. A register
+       whose old cone stays valid gets a select at its input instead of a
+       new cone (``tx_data[24:17]``, selected by ``header_send``). The plan
+       takes its count from the 1.1 synthesis and the patch, about 25 flops
+       and 150 to 400 cells.
+     - The patch's counts in the record of run {{FIG:run_top}}
+       (*Kasai-XENG specification*, Section 13.3), the frozen check's count
+       of added cells, and sign-off's equiv check of the final netlist
+       against the 1.1 RTL.
+     - {{FIG:cr4_status}}
+   * - CR-5
+     - ``tx_data`` loads at the edge after ``header_send``, and the header
+       is at the pins in the cycle after that edge. If the copy loads at that
+       same edge, it holds the new number in the cycle in which the header is
+       sent, but the header carries the old one, so a bench written from the
+       rule failed.
+     - moderate
+     - A header carries the copy and its flag as they stood in the cycle
+       before ``tx_sop`` rises (*Kasai-XENG interface*, Sections 4.4 and
+       6.3).
+     - ``test=station``, which loads the copy at the edges before, at and
+       after a header's ``tx_sop`` rise and checks each header against the
+       model.
+     - {{FIG:cr5_status}}
+   * - CR-6
+     - A STATION write whose handshake had not started at ``R`` was neither
+       cancelled nor ended. With ``R = S + 1`` the load rule had no term for
+       the core reset, so the holding register loaded at ``R`` and the
+       request rose during the reset, where nothing withdrew it. The write
+       then waited for an acknowledge that the core could not give, and the
+       APB bus stalled for the whole core reset. ``R = S + 2`` and a write
+       queued behind a resend were undefined in the same way. The core later
+       answered the stale request, and a write made during the reset could
+       take that stale acknowledge as its own, leaving the old number in
+       the copy with flag 1 while STATION held the new one. The race table
+       gave outcomes that the rules did not produce.
+     - serious
+     - The load needs ``STATE.core_in_reset`` at 0. At ``R`` a loaded
+       holding register is dropped, a request in flight is withdrawn and a
+       STATION write in progress ends OKAY, and no request rises while the
+       flag is 1. The resend loads under the same rule at the first edge at
+       or after ``T0`` that allows it. The race table is keyed on ``R``
+       against ``L`` and ``L + 1`` (*Kasai-XENG interface*, Section 6.3).
+     - ``test=station_core_reset``: ``R`` at ``S + 1``, ``S + 2`` and
+       ``S + 3`` of a write, a core reset of 10 us with a write of another
+       value during it. The write ends OKAY at ``R``, no request is high
+       while ``STATE.core_in_reset`` is 1, and the header after the resend
+       carries STATION with flag 1.
+     - {{FIG:cr6_status}}
+   * - CR-7
+     - The specification did not describe the change. Its crossings section
+       said that no other exception crosses between the clocks, while the holding
+       register to copy path is a new data crossing that needs the same
+       bound and stability argument. A stitch into the nearest chain that
+       appends at the chain's end could put a new synchronizer pair at a
+       chain end or split it. The chain lengths, the count of registers that
+       the reset bypass reaches and the APB pipeline no longer described the
+       design.
+     - moderate
+     - The specification gives the station handshake with its 941 ps bound
+       (Sections 1.1, 3.2 and 7.4), the chain lengths and bypass count of
+       the ECO run (Sections 7.1 and 10) and the change itself (Section
+       13). The stitch puts each new synchronizer pair in as two adjacent
+       links after the nearest old flop of its domain, never behind a first
+       stage.
+     - ``make check-scan-top`` through all 20 chains with the new lengths
+       (run {{FIG:run_flat}}), and sign-off's crossings check with the new
+       data crossing bounded (run {{FIG:run_top}}). The adjacency of the pairs is shown by the
+       stitch lines of the ECO session in the record of that run, and no
+       check tests it.
+     - {{FIG:cr7_status}}
+   * - CR-8
+     - Outcomes were given as ranges where the edges fix one value. An
+       unhindered write has its acknowledge seen at ``S + 5``, so exactly 5
+       wait states, and 4 needs a one-flop synchronizer, which a bench that
+       accepts 4 or 5 passes. A write behind a resend (``S = T0``) takes 11,
+       and no bound was given. "Unless a newer value is waiting" was not
+       defined, so a write that repeats the resend's value could end after
+       4 or after 11 wait states. After ``presetn`` with ``P`` after
+       ``L + 1`` the core always loads the new number, but the text allowed
+       the old copy too.
+     - moderate
+     - Exactly 5 wait states unhindered, at most 11 behind a resend, a
+       handshake of its own for every write that starts while another is
+       loaded or in flight, even with the same value, and the new number
+       with flag 1 after an APB reset with ``P`` after ``L + 1``, unless
+       the core is in reset (*Kasai-XENG interface*, Section 6.3).
+     - ``test=station`` (exactly 5 wait states on every unhindered write),
+       ``test=station_core_reset`` (at most 11 behind a resend, with the
+       same and with another value) and ``test=station_apb_reset``
+       (``presetn`` in mid-write, the new number with flag 1 in the next
+       header).
+     - {{FIG:cr8_status}}
+   * - CR-9
+     - *Kasai-XENG interface*, Section 6.1 said without condition that a
+       STATION write waits until the core has the number. A write while
+       ``STATE.core_in_reset`` is 1 ends at once, a write ended at ``R``
+       ends before the core has the number, and after ``presetn`` STATION
+       reads 0 while the headers carry the last number with flag 1. No
+       register shows the copy's flag.
+     - minor
+     - Section 6.1 limits the sentence to writes while the core is out of
+       reset and refers to Section 6.3 for both resets. The read-only flag
+       that the review suggested is not added. Software learns that the
+       core has the number from the end of its write, and a receiver reads
+       the flag in each header. The gap is listed as a known risk
+       (*Kasai-XENG specification*, Section 12).
+     - ``test=station_core_reset`` and ``test=station_apb_reset``, with
+       STATION read after a write during a core reset and after ``presetn``
+       and compared with the next header.
+     - {{FIG:cr9_status}}
+   * - CR-10
+     - The header rule was anchored on ``tx_sop`` rising, and the port did
+       not tie ``tx_sop`` to ``tx_valid``. With ``tx_sop`` high while
+       ``tx_valid`` is low and the header word taken a cycle later, the rule
+       gives the old number and a bench keyed on the word's transfer the new
+       one. The same held for a ``tx_sop`` kept high across a core reset.
+     - minor
+     - ``tx_sop`` is high, with ``tx_valid``, only in the one cycle in which
+       the header word is sent, and the rule is anchored on that cycle
+       (*Kasai-XENG interface*, Section 4.4).
+     - The bench's transmit checker, which fails on ``tx_sop`` without
+       ``tx_valid`` in every run, and ``test=station``, which loads the copy
+       at the edge that sends a header and at the edge before it.
+     - {{FIG:cr10_status}}
+
+Cases that the review found sound include back-to-back writes, the
+stability of the holding register in the normal flow and after a
+withdrawal, an APB reset in mid-write, both resets together in either order
+of release and the resend racing a new write. No STATION access ends with
+``apb_pslverr`` in any of them.
