@@ -28,6 +28,15 @@ below name runs c8, t10 and f9, where they were first measured. In run c8 one
 planted fault had left the proof without an answer, and run t10 failed its
 level check on that report; the fault was moved before the release run.
 
+Release 1.1 adds the station number, which software writes to STATION and
+every transmit header carries (Section 9). The partition is release 1.0's,
+bit for bit. The top is release 1.0's routed layout with a patch for the
+change, made as an ECO (*Kasai-XENG specification*, Section 13), and
+sign-off of that layout gave {{FIG:signoff_result}} (run {{FIG:run_top}}).
+Figures below that name runs c8, t10 and f9 are those of release 1.0. They
+hold for release 1.1 where the ECO did not change them, as for the
+partition.
+
 2 Hand-off views
 ================
 
@@ -570,8 +579,9 @@ Domain    Reset       Release                          While asserted
                                                        never resumed.
 ``pclk``  ``presetn`` two ``pclk`` flops               ``apb_pready`` is low, so the port takes
                                                        no transfer. CTRL returns to its reset
-                                                       value, with ``rx_enable`` at 1, and a
-                                                       snapshot request in flight is withdrawn.
+                                                       value, with ``rx_enable`` at 1, STATION
+                                                       reads 0, and a snapshot or STATION
+                                                       request in flight is withdrawn.
 ========= =========== ================================ =========================================
 
 A reset of one domain alone leaves the other running. While ``rst_n`` alone is
@@ -590,8 +600,9 @@ keeps flowing through the core, which sees the change only through
 ``scan_mode`` bypass. Each is bounded to one period of the clock that it
 resets, with no hold or removal check, and the recovery slack of ``rst_n`` is
 +923.1 ps at SS (run t10). With ``scan_mode`` high the synchronizers are
-bypassed, so ``rst_n`` and ``presetn`` reach 433 registers directly and must
-be held high for the whole of a scan pattern. Sign-off's crossings check lists
+bypassed, so ``rst_n`` and ``presetn`` reach registers directly, 433 in
+release 1.0 and {{FIG:bypass_registers}} in release 1.1 (run
+{{FIG:run_top}}), and must be held high for the whole of a scan pattern. Sign-off's crossings check lists
 them as a crossing of ``shift`` with that reason.
 
 The reset runs of the testbench (``test=core_reset``, ``test=apb_reset`` and
@@ -599,8 +610,66 @@ The reset runs of the testbench (``test=core_reset``, ``test=apb_reset`` and
 netlists, from four start states each (runs c8 and t10). The project's reset
 check finds no unknown control output after reset in either domain (run f9).
 
-9 Scan
-======
+9 Station number
+================
+
+Release 1.1 gives the block a station number, which software writes to
+STATION and which every transmit header carries. The register is given in
+the following table. Its function, and every race with the resets, is
+specified in *Kasai-XENG interface*, Section 6.3.
+
+====== ========= ==== ========== ====== ==========================================
+Offset Name      Type Reset      Domain Description
+====== ========= ==== ========== ====== ==========================================
+0x040  STATION   RW   0x00000000 pclk   bits 6:0 station number, other bits read 0
+                                        and ignore writes
+====== ========= ==== ========== ====== ==========================================
+
+The core keeps a copy of the number with a valid flag, and each transmit
+header carries the copy in bits 23:17 and the flag in bit 24
+(*Kasai-XENG interface*, Section 4.4). The flag is 1 when bits 23:17 hold a
+number that the core received from STATION. It is 0 from power-on until the
+first write reaches the core, and after each core reset until the block has
+sent the number to the core again. A receiver uses bits 23:17 only where bit
+24 is 1.
+
+Software writes STATION once after ``presetn``. The number is kept through
+every core reset. Each core reset clears the core's copy and its flag, and
+the block sends the number again by itself once the core is out of reset,
+so software does nothing after ``rst_n``. After an APB reset STATION reads 0
+and nothing is sent until software writes it again. Until that write the
+headers carry the last number that the core received, with the flag at 1,
+and a core reset in that time leaves the flag at 0 in every header.
+
+A write while the core is out of reset ends once the core has the number,
+and every header whose ``tx_sop`` rises after the write's last APB cycle
+carries it. The wait states of STATION accesses are given in the following
+table. No STATION access ends with ``apb_pslverr``.
+
+=================================================== ===========================
+Access                                              Wait states
+=================================================== ===========================
+read                                                none
+write, core out of reset, no send in progress       exactly 5
+write that starts while the resend after a core     at most 11
+reset is in progress
+write while ``STATE.core_in_reset`` is 1            none, and the resend
+                                                    carries the number
+write in progress when the core reset is seen       ends OKAY at that edge,
+                                                    and the resend carries
+                                                    the number
+write whose setup phase is in the first cycle       held until the APB logic
+after ``presetn`` rises                             leaves reset, then as
+                                                    above
+=================================================== ===========================
+
+No register shows the valid flag. The end of a write while the core is out
+of reset tells software that the core has the number. A write that ends
+during a core reset does not, and its number reaches the headers by the
+resend. Section 11 lists this.
+
+10 Scan
+=======
 
 Scan is full. Every flop but the nine of the reset synchronizers is an ASAP7
 ``SDFH`` scan flop with a QN output only. Each chain has one clock, and its
@@ -612,15 +681,21 @@ Chains       Clock    Flops                                        Polarity     
 0 to 15      ``clk``  chain ``4p + k`` is chain ``k`` of           even chains   f9
                       ``u_corr<p>``, 645 flops for even ``k`` and  invert, odd
                       646 for odd ``k``                            chains do not
-16           ``clk``  1,059 of the top's ``clk`` flops             inverting     f9
+16           ``clk``  1,070 of the top's ``clk`` flops, 1,059 in   non-inverting {{FIG:run_top}}
+                      release 1.0 (inverting)
 17           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f9
 18           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f9
-19           ``pclk`` 44, all ``pclk`` flops of the top            non-inverting f9
+19           ``pclk`` 65, all ``pclk`` flops of the top, 44 in     inverting     {{FIG:run_top}}
+                      release 1.0 (non-inverting)
 ============ ======== ============================================ ============= ======
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold
-13,547 flops, at most 1,500 in each, and the nine synchronizer flops of the
-flat design's 13,556 have no scan twin (run f9). Shift mode holds
+13,579 flops in release 1.1 and 13,547 in release 1.0, at most 1,500 in
+each, and the nine synchronizer flops of the flat design's 13,588 (13,556 in
+release 1.0) have no scan twin (runs {{FIG:run_top}} and f9). The ECO of
+release 1.1 put its 11 new ``clk`` flops into chain 16 and its 21 new
+``pclk`` flops into chain 19, so both chains changed polarity. Each new
+synchronizer pair stands as two adjacent flops inside its chain. Shift mode holds
 ``scan_mode`` at 1 and times ``scan_en`` from the port with a budget of
 4.5 ns, and both clocks run at 10 ns. Shift timing is met flat with
 +2,708.1 ps of setup at SS and +3.4 ps of hold at FF (run f9). ``scan_en``
@@ -628,10 +703,11 @@ alone has setup and hold slacks of +2,708.1 ps and +75.7 ps at SS and
 +4,089.6 ps and +21.8 ps at FF, its worst setup endpoints being clock-gate
 test enables in ``u_corr0`` (run f9). The project's scan-shift check shifts a
 pattern through all 20 chains of the routed top and finds each ``scan_out``
-known after exactly its chain length, with no wrong bit (run f9). The
-hand-off holds no test patterns.
+known after exactly its chain length, with no wrong bit (run f9). On the
+layout of release 1.1 the same check gave {{FIG:scan_top_result}} (run
+{{FIG:run_flat}}). The hand-off holds no test patterns.
 
-10 Known weaknesses
+11 Known weaknesses
 ===================
 
 The weaknesses known in this release are listed in the following table.
@@ -670,15 +746,27 @@ Some mutants survive within the bars, each on       partition 29 of 30     c8, t
 logic that is redundant or whose effect falls in    and 18 of 20, top 29
 reset. At the top the round bit of the merge's      of 30 and 19 of 20
 header queue is redundant with the queue index.     caught
-In ``shift`` ``rst_n`` and ``presetn`` bypass the   433 registers          t10
-reset synchronizers. Sign-off lists that crossing
-with the tester's promise to hold both high, and
+In ``shift`` ``rst_n`` and ``presetn`` bypass the   433 registers in 1.0   t10,
+reset synchronizers. Sign-off lists that crossing   and the count of the   {{FIG:run_top}}
+with the tester's promise to hold both high, and    ECO run in 1.1
 does not verify it (Section 8).
+The top of release 1.1 is release 1.0's layout      setup                  {{FIG:run_top}}
+with an ECO patch. The ECO runs no timing repair,   {{FIG:setup_top_ss}}
+so the new cells keep the sizes of synthesis.       at SS, hold
+                                                    {{FIG:hold_top_ff}}
+                                                    at FF
+The adjacency of each new synchronizer pair in its  2 pairs                {{FIG:run_top}}
+chain is made by the ECO's stitch and read from
+its log. No check tests it.
+No register shows the valid flag of the core's      none                   none
+copy of STATION. After ``presetn`` STATION reads 0
+while the headers carry the last number with flag
+1 (Section 9).
 The hand-off timing check compares SS and FF only,  24 figures within      f9
 not TT.                                             0.5 ps
 =================================================== ====================== ==========
 
-11 What the chip provides
+12 What the chip provides
 =========================
 
 The chip must provide the following:
