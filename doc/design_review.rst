@@ -473,9 +473,10 @@ Section 6.3.
        clears. Once the core is out of reset, the APB side sends STATION
        again if it was written since ``presetn`` (*Kasai-XENG interface*,
        Section 6.3).
-     - ``test=station_core_reset`` (``rst_n`` alone in mid-traffic: flag 0
-       until the resend, then the written number) and ``test=station``
-       (frames before the first write carry flag 0).
+     - ``test=station_core_reset``, with ``rst_n`` alone in mid-traffic and
+       flag 0 expected until the resend and the written number after it, and
+       ``test=station``, with flag 0 expected in frames before the first
+       write.
      - {{FIG:cr1_status}}
    * - CR-2
      - A request rose and ``rst_n`` pulsed for 3 ns. The request
@@ -555,11 +556,11 @@ Section 6.3.
        flag is 1. The resend loads under the same rule at the first edge at
        or after ``T0`` that allows it. The race table is keyed on ``R``
        against ``L`` and ``L + 1`` (*Kasai-XENG interface*, Section 6.3).
-     - ``test=station_core_reset``: ``R`` at ``S + 1``, ``S + 2`` and
-       ``S + 3`` of a write, a core reset of 10 us with a write of another
-       value during it. The write ends OKAY at ``R``, no request is high
-       while ``STATE.core_in_reset`` is 1, and the header after the resend
-       carries STATION with flag 1.
+     - ``test=station_core_reset``, with ``R`` at ``S + 1``, ``S + 2`` and
+       ``S + 3`` of a write and a core reset of 10 us with a write of another
+       value during it. The write must end OKAY at ``R``, no request may be
+       high while ``STATE.core_in_reset`` is 1, and the header after the
+       resend must carry STATION with flag 1.
      - {{FIG:cr6_status}}
    * - CR-7
      - The specification did not describe the change. Its crossings section

@@ -1036,8 +1036,8 @@ The known risks are the following:
   synthesis and the place that the ECO gives them beside locked cells. Their
   timing is what sign-off measures on the ECO's layout, setup
   {{FIG:setup_top_ss}} at SS and hold {{FIG:hold_top_ff}} at FF (run
-  {{FIG:run_top}}). The new flops of the merge stand where hold at FF was
-  +3.4 ps in release 1.0 (run t10), and their scan links have a buffer each.
+  {{FIG:run_top}}). Hold in the merge was +3.4 ps at FF in release 1.0
+  (run t10), and each new scan link has one buffer and no other delay.
 * The adjacency of the two new synchronizer pairs in their chains is made by
   the ECO's stitch and read from its log. No check tests it (Section 10).
 * No register shows the valid flag of the core's copy of STATION. Software
@@ -1110,8 +1110,8 @@ placement stage       placement, clock, scan stitch,               ``eco_2_place
 route stage           incremental global and detailed route,       ``5_route``
                       filler cells back
 final                 the flow's final stage in its variant        ``6_final``
-                      ``eco``: database, DEF, netlist,
-                      parasitics, GDS
+                      ``eco``, which writes database, DEF,
+                      netlist, parasitics and GDS
 ===================== ============================================ =================
 
 The patch, placement and route stages run in one layout session
@@ -1126,7 +1126,7 @@ holds no object of one layout. A changed register gets one of two edits,
 named register by register in the change list of the ECO:
 
 * copy, where the register takes its whole new cone from the 1.1 netlist
-  (``apb_pready``, ``apb_pslverr`` and ``apb_prdata[6:0]``);
+  (``apb_pready``, ``apb_pslverr`` and ``apb_prdata[6:0]``),
 * select, where the old cone stays and a select in front of it takes the new
   source where a select register is 1 (``tx_data[24:17]``).
 
@@ -1187,10 +1187,10 @@ cells added in all           150 to 400       {{FIG:cells_added}}
 cells of release 1.0 swept                    {{FIG:cells_swept}}
 ============================ ================ ==============================
 
-The plan gave only the flops and the cells in all. The RTL has 32 new
-flops: beside STATION, the holding register, the copy, the flag, the
-acknowledge and the two synchronizers, it keeps five control flops on
-``pclk`` (write mark, write in progress, queued send, loaded and request).
+The plan gave only the flops and the cells in all. Beside STATION, the
+holding register, the copy, the flag, the acknowledge and the two
+synchronizers, the RTL keeps five control flops on ``pclk`` (write mark,
+write in progress, queued send, loaded and request), 32 new flops in all.
 
 13.4 Results
 ------------
