@@ -440,15 +440,13 @@ edge by edge for the handshake. CR-1 to CR-5 were found on the plan of the
 change and fixed there. CR-6 to CR-10 were found on the change as
 *Kasai-XENG interface* first stated it, and were fixed in that document
 (Sections 4.4, 6.1 and 6.3) and in the specification. Each finding is listed
-with the testbench run or the run of the ECO that covers it. The testbench
-runs ``test=station``, ``test=station_core_reset`` and
-``test=station_apb_reset`` and the ECO run are named as covers, and their
-verdicts are given in the status column.
+with the testbench run or the run of the ECO that covers it, and the
+status column gives the verdict of that run.
 
 The findings are listed in the following table. ``S`` is the ``pclk`` edge
 at which a STATION write starts, ``L`` the edge that loads the holding
 register, ``R`` the first edge that sees ``STATE.core_in_reset`` at 1 and
-``T0`` the first that sees it at 0 again, as in *Kasai-XENG interface*,
+``T`` the first that sees it at 0 again, as in *Kasai-XENG interface*,
 Section 6.3.
 
 .. list-table::
@@ -554,7 +552,7 @@ Section 6.3.
        holding register is dropped, a request in flight is withdrawn and a
        STATION write in progress ends OKAY, and no request rises while the
        flag is 1. The resend loads under the same rule at the first edge at
-       or after ``T0`` that allows it. The race table is keyed on ``R``
+       or after ``T`` that allows it. The race table is keyed on ``R``
        against ``L`` and ``L + 1`` (*Kasai-XENG interface*, Section 6.3).
      - ``test=station_core_reset``, with ``R`` at ``S + 1``, ``S + 2`` and
        ``S + 3`` of a write and a core reset of 10 us with a write of another
@@ -588,7 +586,7 @@ Section 6.3.
      - Outcomes were given as ranges where the edges fix one value. An
        unhindered write has its acknowledge seen at ``S + 5``, so exactly 5
        wait states, and 4 needs a one-flop synchronizer, which a bench that
-       accepts 4 or 5 passes. A write behind a resend (``S = T0``) takes 11,
+       accepts 4 or 5 passes. A write behind a resend (``S = T``) takes 11,
        and no bound was given. "Unless a newer value is waiting" was not
        defined, so a write that repeats the resend's value could end after
        4 or after 11 wait states. After ``presetn`` with ``P`` after
