@@ -197,8 +197,9 @@ eco_spread $eco_added $fixed
 # ---------------------------------------------------------------------------
 # A new input on an old signal takes the nearest of the nets that buffers
 # copy it to, so that a port keeps its input buffer and a flop's loaded
-# output is not loaded further. The nets reached through buffers alone carry
-# the same value.
+# output is not loaded further. The nets reached through old buffers alone
+# carry the same value; the patch's own buffers are left out, or a buffer
+# could take its own output.
 proc eco_copies {net} {
     set found [list $net]
     set index 0
@@ -210,7 +211,7 @@ proc eco_copies {net} {
                 continue
             }
             set inst [$term getInst]
-            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match eco11_* [$inst getName]]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL" && $out ni $found && [$out getSigType] ne "CLOCK"} {
                     lappend found $out
