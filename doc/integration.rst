@@ -32,7 +32,7 @@ Release 1.1 adds the station number, which software writes to STATION and
 every transmit header carries (Section 9). The partition is release 1.0's,
 bit for bit. The top is release 1.0's routed layout with a patch for the
 change, made as an ECO (*Kasai-XENG specification*, Section 13), and
-sign-off of that layout gave {{FIG:signoff_result}} (run {{FIG:run_top}}).
+sign-off of that layout gave SIGNOFF PASS (run t13).
 Figures below that name runs c8, t10 and f9 are those of release 1.0. They
 hold for release 1.1 where the ECO did not change them, as for the
 partition.
@@ -601,8 +601,8 @@ keeps flowing through the core, which sees the change only through
 resets, with no hold or removal check, and the recovery slack of ``rst_n`` is
 +923.1 ps at SS (run t10). With ``scan_mode`` high the synchronizers are
 bypassed, so ``rst_n`` and ``presetn`` reach registers directly, 433 in
-release 1.0 and {{FIG:bypass_registers}} in release 1.1 (run
-{{FIG:run_top}}), and must be held high for the whole of a scan pattern. Sign-off's crossings check lists
+release 1.0 and 454 in release 1.1 (run
+t13), and must be held high for the whole of a scan pattern. Sign-off's crossings check lists
 them as a crossing of ``shift`` with that reason.
 
 The reset runs of the testbench (``test=core_reset``, ``test=apb_reset`` and
@@ -681,20 +681,22 @@ Chains       Clock    Flops                                        Polarity     
 0 to 15      ``clk``  chain ``4p + k`` is chain ``k`` of           even chains   f9
                       ``u_corr<p>``, 645 flops for even ``k`` and  invert, odd
                       646 for odd ``k``                            chains do not
-16           ``clk``  1,070 of the top's ``clk`` flops, 1,059 in   non-inverting {{FIG:run_top}}
+16           ``clk``  1,062 of the top's ``clk`` flops, 1,059 in   non-inverting t13
                       release 1.0 (inverting)
-17           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f9
+17           ``clk``  1,066 of the top's ``clk`` flops, 1,058 in   non-inverting t13
+                      release 1.0
 18           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f9
-19           ``pclk`` 65, all ``pclk`` flops of the top, 44 in     inverting     {{FIG:run_top}}
+19           ``pclk`` 65, all ``pclk`` flops of the top, 44 in     inverting     t13
                       release 1.0 (non-inverting)
 ============ ======== ============================================ ============= ======
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold
 13,579 flops in release 1.1 and 13,547 in release 1.0, at most 1,500 in
 each, and the nine synchronizer flops of the flat design's 13,588 (13,556 in
-release 1.0) have no scan twin (runs {{FIG:run_top}} and f9). The ECO of
-release 1.1 put its 11 new ``clk`` flops into chain 16 and its 21 new
-``pclk`` flops into chain 19, so both chains changed polarity. Each new
+release 1.0) have no scan twin (runs t13 and f9). The ECO of
+release 1.1 put its 11 new ``clk`` flops into chains 16 (3) and 17 (8) and
+its 21 new ``pclk`` flops into chain 19, so chains 16 and 19 changed
+polarity. Each new
 synchronizer pair stands as two adjacent flops inside its chain. Shift mode holds
 ``scan_mode`` at 1 and times ``scan_en`` from the port with a budget of
 4.5 ns, and both clocks run at 10 ns. Shift timing is met flat with
@@ -704,8 +706,8 @@ alone has setup and hold slacks of +2,708.1 ps and +75.7 ps at SS and
 test enables in ``u_corr0`` (run f9). The project's scan-shift check shifts a
 pattern through all 20 chains of the routed top and finds each ``scan_out``
 known after exactly its chain length, with no wrong bit (run f9). On the
-layout of release 1.1 the same check gave {{FIG:scan_top_result}} (run
-{{FIG:run_flat}}). The hand-off holds no test patterns.
+layout of release 1.1 the same check gave pass (run
+f11). The hand-off holds no test patterns.
 
 11 Known weaknesses
 ===================
@@ -747,15 +749,15 @@ logic that is redundant or whose effect falls in    and 18 of 20, top 29
 reset. At the top the round bit of the merge's      of 30 and 19 of 20
 header queue is redundant with the queue index.     caught
 In ``shift`` ``rst_n`` and ``presetn`` bypass the   433 registers in 1.0   t10,
-reset synchronizers. Sign-off lists that crossing   and the count of the   {{FIG:run_top}}
+reset synchronizers. Sign-off lists that crossing   and the count of the   t13
 with the tester's promise to hold both high, and    ECO run in 1.1
 does not verify it (Section 8).
-The top of release 1.1 is release 1.0's layout      setup                  {{FIG:run_top}}
-with an ECO patch. The ECO runs no timing repair,   {{FIG:setup_top_ss}}
+The top of release 1.1 is release 1.0's layout      setup                  t13
+with an ECO patch. The ECO runs no timing repair,   +77.3 ps
 so the new cells keep the sizes of synthesis.       at SS, hold
-                                                    {{FIG:hold_top_ff}}
+                                                    +3.3 ps
                                                     at FF
-The adjacency of each new synchronizer pair in its  2 pairs                {{FIG:run_top}}
+The adjacency of each new synchronizer pair in its  2 pairs                t13
 chain is made by the ECO's stitch and read from
 its log. No check tests it.
 No register shows the valid flag of the core's      none                   none

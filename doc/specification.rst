@@ -505,8 +505,8 @@ the hold of both inputs of every scan flop.
 synchronizers and the ``scan_mode`` bypass. Each has an input delay that names
 no clock and is bounded to one period of the clock that it resets, with no
 hold or removal check. In ``shift`` the bypass takes both straight to 433
-registers in release 1.0 and to {{FIG:bypass_registers}} in release 1.1 (run
-{{FIG:run_top}}), so the tester must hold ``rst_n`` and ``presetn`` high for
+registers in release 1.0 and to 454 in release 1.1 (run
+t13), so the tester must hold ``rst_n`` and ``presetn`` high for
 the whole pattern. Sign-off's crossings check lists them for that mode with this
 reason.
 
@@ -921,16 +921,14 @@ The chains are listed in the following table. Each holds at most 1,500 flops.
 ============== ======== ========================================= ========================
 Chains         Clock    Flops                                     Top ports
 ============== ======== ========================================= ========================
-0 to 15        ``clk``  chain ``4p + k`` is chain ``k`` of         ``scan_in[15:0]``,
-                        ``u_corr<p>``, 645 or 646 flops each       ``scan_out[15:0]``
+0 to 15        ``clk``  chain ``4p + k`` is chain ``k`` of        ``scan_in[15:0]``,
+                        ``u_corr<p>``, 645 or 646 flops each      ``scan_out[15:0]``
                         (run f9)
-16 to 18       ``clk``  the top's ``clk`` flops, 1,070, 1,058     ``scan_in[18:16]``,
-                        and 1,058 (run {{FIG:run_top}}), against   ``scan_out[18:16]``
-                        1,059, 1,058 and 1,058 in release 1.0
-                        (run f9)
-19             ``pclk`` the top's ``pclk`` flops, 65 (run          ``scan_in[19]``,
-                        {{FIG:run_top}}), against 44 in release    ``scan_out[19]``
-                        1.0 (run f9)
+16 to 18       ``clk``  the top's ``clk`` flops, 1,062, 1,066     ``scan_in[18:16]``,
+                        and 1,058 (run t13), against 1,059,       ``scan_out[18:16]``
+                        1,058 and 1,058 in release 1.0 (run f9)
+19             ``pclk`` the top's ``pclk`` flops, 65 (run t13),   ``scan_in[19]``,
+                        against 44 in release 1.0 (run f9)        ``scan_out[19]``
 ============== ======== ========================================= ========================
 
 The top therefore has 20 ``scan_in`` and 20 ``scan_out`` ports, and each
@@ -942,15 +940,17 @@ top, and finds every chain known after its length (run f9). Shift timing at
 +20.2 ps of hold at SS, and +4,089.6 ps and +3.4 ps at FF (run f9).
 
 The ECO of release 1.1 (Section 13) stitches its 11 new ``clk`` flops into
-chain 16 and its 21 new ``pclk`` flops into chain 19. Each flop, or
-synchronizer pair, goes in after the nearest old flop of its domain, with a
-buffer on each new link. A pair goes in as two adjacent links, so the two
-flops of each new synchronizer stand next to each other, and nothing is
-inserted behind the first stage of an old synchronizer. Each scan flop
-inverts, so a chain's polarity changes with the parity of its length, and
-chain 16 becomes non-inverting and chain 19 inverting. The scan-shift check
+chains 16 (3) and 17 (8) and its 21 new ``pclk`` flops into chain 19. Each
+flop, or synchronizer pair, goes in after the nearest old flop of its
+domain. The new flops that go in after one old flop form a run, which
+enters through one buffer, so that its first SI has a net of its own that
+hold repair may pad. A pair goes in as two adjacent links, so the two flops
+of each new synchronizer stand next to each other, and nothing is inserted
+behind the first stage of an old synchronizer. Each scan flop inverts, so a
+chain's polarity changes with the parity of its length: chain 16 becomes
+non-inverting and chain 19 inverting, and chain 17 stays non-inverting. The scan-shift check
 of the ECO's layout takes the new lengths from the stitch record of the ECO
-session ({{FIG:scan_top_result}}, run {{FIG:run_flat}}). The adjacency of the
+session (pass, run f11). The adjacency of the
 new pairs is made by the stitch and shown in its log, and no check tests it.
 
 11 Sizes
@@ -980,7 +980,7 @@ for the whole design, with the kit's accumulator macro view.
 
 The RTL of release 1.1 synthesizes to 8,991 instances in the top with 3,260
 flops, against 8,847 instances with 3,228 flops in release 1.0's netlist
-(run {{FIG:run_top}}). Both counts include the 13 instances of the banks,
+(run t13). Both counts include the 13 instances of the banks,
 the PHY and the partitions, so release 1.0's figure is the 8,834 cells
 above. The 32 added flops are STATION and its handshake. The top of
 release 1.1 is not laid out from this netlist but made by the ECO of Section
@@ -1028,16 +1028,19 @@ The known risks are the following:
   (Section 9.3).
 * In ``shift`` the reset synchronizers are bypassed, and the crossing of
   ``rst_n`` and ``presetn`` into 433 registers of release 1.0, and
-  {{FIG:bypass_registers}} of release 1.1 (run {{FIG:run_top}}), rests on
+  454 of release 1.1 (run t13), rests on
   the tester holding both high for the whole pattern. Sign-off lists that
   crossing with its reason and does not verify it.
 * The top of release 1.1 is release 1.0's layout with a patch (Section 13).
-  The ECO runs no timing repair, so the new cells keep the sizes of the 1.1
-  synthesis and the place that the ECO gives them beside locked cells. Their
-  timing is what sign-off measures on the ECO's layout, setup
-  {{FIG:setup_top_ss}} at SS and hold {{FIG:hold_top_ff}} at FF (run
-  {{FIG:run_top}}). Hold in the merge was +3.4 ps at FF in release 1.0
-  (run t10), and each new scan link has one buffer and no other delay.
+  The ECO repairs only its own cells and nets, with every cell of release
+  1.0 held, so a path that runs through old cells can gain nothing from it.
+  Sign-off measures setup +77.3 ps at SS and hold
+  +3.3 ps at FF on the ECO's layout (run t13),
+  against +81.8 ps and +3.4 ps in release 1.0 (run t10). The copy and the
+  flag stand 84 to 262 um (Manhattan) from their header bits in the ECO's
+  layout, since every leaf of the tree near the transmit registers also
+  clocks registers facing the PHY, and their paths to ``tx_data[24:17]`` are
+  buffered over that distance.
 * The adjacency of the two new synchronizer pairs in their chains is made by
   the ECO's stitch and read from its log. No check tests it (Section 10).
 * No register shows the valid flag of the core's copy of STATION. Software
@@ -1103,18 +1106,22 @@ synthesis             the 1.1 RTL, with the release's synthesis    1.1 netlist
                       script
 patch                 the patch generator compares the 1.0 and     patch
                       1.1 netlists (``make eco-patch``)
-patch stage           cells created, D pins reconnected, dead      ``eco_1_patch``
-                      cells swept
-placement stage       placement, clock, scan stitch,               ``eco_2_place``
+patch stage           cells created, D pins reconnected            ``eco_1_patch``
+placement stage       placement, nearest signal copies, sweep of   ``eco_2_place``
+                      dead cells, clock, scan stitch,
                       legalization
-route stage           incremental global and detailed route,       ``5_route``
-                      filler cells back
+repair stage          slew, load and setup and hold of the new     ``eco_3_repair``
+                      nets, on placement parasitics
+route stage           incremental global and detailed route        ``eco_4_route``
+fix stage             setup and hold of the new paths on the       ``5_route``
+                      extracted wires, routed again where cells
+                      change, filler cells back
 final                 the flow's final stage in its variant        ``6_final``
                       ``eco``, which writes database, DEF,
                       netlist, parasitics and GDS
 ===================== ============================================ =================
 
-The patch, placement and route stages run in one layout session
+The stages from the patch to the fix run in one layout session
 (``make eco-route``), because the incremental global route opens before the
 first edit and closes after the last, and a database is written after each
 stage.
@@ -1136,34 +1143,48 @@ word. The old
 cone gives 0 in bits 24:17 there, since they were reserved, and stays valid
 for every data word, so the bits take the copy and the flag only where
 ``dump_sof`` is 1. Each select is a NOR2 and an AO21 on the flops' QN
-outputs, two cells a bit. Cells of release 1.0 whose outputs are no longer
-read after the copy edits are swept, and so on up their inputs. Registers and
-macros are never swept.
+outputs, two cells a bit, and the selects share a buffer of their own on
+``dump_sof``, so that its old net gains one load. Each select stands at its
+register, since the old cone's path to the register runs through it. Cells
+of release 1.0 whose outputs are no longer read after the copy edits are
+swept, and so on up their inputs. Registers and macros are never swept.
 
 The placement stage places each new cell at the mean of the pins that it
 connects to, leaving out nets of more than 16 pins (clock, shift enable and
 resets). A new input on a signal of release 1.0 is connected to the nearest
 buffered copy of that signal, so that no port loses its input buffer and no
 loaded flop output is loaded further. An input port that nothing read before (``apb_pwdata[6:1]``) gets a
-buffer beside its pin, as every other port has. Each new flop is clocked
-from the nearest leaf of its domain's tree, a net that a tree buffer drives
-straight to flops with no clock gate on the way and none of whose flops face
-the PHY, so that the clock of the registers facing the PHY, and with it the
-lead of Section 6.2, does not change. The new
-flops are stitched into the chains as described in Section 10. Legalization
-then moves only the new cells, with every cell of release 1.0 locked.
+buffer beside its pin, as every other port has. The cells of release 1.0
+that no longer feed anything are swept only then, so that their buffers can
+still serve. Each new flop is clocked from the nearest leaf of its domain's
+tree, a net that a tree buffer drives straight to flops with no clock gate
+on the way and none of whose flops face the PHY, so that the clock of the
+registers facing the PHY, and with it the lead of Section 6.2, does not
+change. A leaf takes eight new flops while another leaf is left, and each
+new flop moves among its leaf's sinks, which keeps its clock wire short; the
+other new cells then follow it. The new flops are stitched into the chains
+as described in Section 10. Legalization then moves only the new cells, with
+every cell of release 1.0 locked.
 
-The route stage destroys the wires of every net that the patch touched and
-routes them again, first by the incremental global route and then by
-detailed routing, and puts the filler cells back into the free sites. The
-fillers of release 1.0 are removed before the patch to make room for the new
-cells.
+The repair stage holds every cell and net of release 1.0 untouched and
+locked, and buffers and sizes the new nets against slew, load and setup with
+a margin of 100 ps (``ECO_SETUP_MARGIN``), since placement parasitics read
+the long wires from the copy to the header bits 60 to 75 ps short, and
+against hold with the flow's 10 ps. The route stage destroys the wires of
+every net that the patch touched and routes them again, first by the
+incremental global route and then by detailed routing, with every cell
+locked, since the router otherwise shifts old cells beside new ones for pin
+access. The fix stage times the new paths on the extracted wires and
+repairs them to a 15 ps setup margin (``ECO_FIX_MARGIN``), again on new
+cells only, and routes the nets of every cell that it adds or sizes again.
+It then puts the filler cells back into the free sites. The fillers of
+release 1.0 are removed before the patch to make room for the new cells.
 
 Sign-off's frozen check compares the ECO's layout with release 1.0's DEF.
 The swept cells are listed in its configuration as exceptions with their
 reason, and no cell of release 1.0 is resized. The equivalence check proves
-the final netlist against the 1.1 RTL, and the crossings check covers the
-new paths of Section 7.4.
+the final netlist against the 1.1 netlist, the RTL check against the 1.1
+RTL, and the crossings check covers the new paths of Section 7.4.
 
 13.3 Patch size
 ---------------
@@ -1174,17 +1195,20 @@ several times too small, and then about 25 flops and 150 to 400 cells
 run are compared in the following table.
 
 ============================ ================ ==============================
-Item                         Planned          ECO (run {{FIG:run_top}})
+Item                         Planned          ECO (run t13)
 ============================ ================ ==============================
-new flops, ``pclk``          about 25 in all  {{FIG:flops_pclk}}
-new flops, ``clk``                            {{FIG:flops_clk}}
-cells copied from the 1.1                     {{FIG:cells_copied}}
+new flops, ``pclk``          about 25 in all  21
+new flops, ``clk``                            11
+cells copied from the 1.1                     135
 netlist, flops excluded
-select cells                                  {{FIG:cells_select}}
-scan-link buffers                             {{FIG:scan_link_buffers}}
-input buffers                                 {{FIG:input_buffers}}
-cells added in all           150 to 400       {{FIG:cells_added}}
-cells of release 1.0 swept                    {{FIG:cells_swept}}
+select cells                                  17 (8 NOR2, 8 AO21, 1 buffer)
+scan-link buffers                             17
+input buffers                                 6
+repair buffers (slew,                         72
+wire length)
+hold buffers                                  2
+cells added in all           150 to 400       281
+cells of release 1.0 swept                    25
 ============================ ================ ==============================
 
 The plan gave only the flops and the cells in all. Beside STATION, the
@@ -1201,13 +1225,14 @@ release 1.0 elsewhere in this specification name runs c8, t10 and f9.
 =================================== =============================== =====================
 Figure                              Release 1.1                     Run
 =================================== =============================== =====================
-top setup, ``func``, SS             {{FIG:setup_top_ss}}            {{FIG:run_top}}
-top hold, ``func``, FF              {{FIG:hold_top_ff}}             {{FIG:run_top}}
-flat setup, ``func``, SS            {{FIG:setup_flat_ss}}           {{FIG:run_flat}}
-flat hold, ``func``, FF             {{FIG:hold_flat_ff}}            {{FIG:run_flat}}
-detailed route violations           {{FIG:route_violations}}        {{FIG:run_top}}
-frozen check against release 1.0    {{FIG:frozen_result}}           {{FIG:run_top}}
-equivalence with the 1.1 RTL        {{FIG:equiv_result}}            {{FIG:run_top}}
-crossings                           {{FIG:crossings_result}}        {{FIG:run_top}}
-scan shift through the 20 chains    {{FIG:scan_top_result}}         {{FIG:run_flat}}
+top setup, ``func``, SS             +77.3 ps                        t13
+top hold, ``func``, FF              +3.3 ps                         t13
+flat setup, ``func``, SS            +31.2 ps                        f11
+flat hold, ``func``, FF             +3.3 ps                         f11
+detailed route violations           0                               t13
+frozen check against release 1.0    pass (25 listed removals,       t13
+                                    32 listed flops)
+equivalence with the 1.1 netlist    pass                            t13
+crossings                           pass                            t13
+scan shift through the 20 chains    pass                            f11
 =================================== =============================== =====================

@@ -13,16 +13,16 @@ xeng_corr,synth_cells,9717
 xeng_corr,timed_endpoints,14320
 xeng_corr,wire_length_um,72743.5
 xeng_top,bench_throughput_msps,106.17
-xeng_top,cell_area_um2,3201.33
+xeng_top,cell_area_um2,3231.12
 xeng_top,core_area_um2,100777
 xeng_top,die_area_um2,102746
-xeng_top,excepted_endpoints,1302
+xeng_top,excepted_endpoints,1426
 xeng_top,exceptions,13
-xeng_top,hold_slack_ns,0.003381
+xeng_top,hold_slack_ns,0.003286
 xeng_top,max_delays_ns,10.941
 xeng_top,period_ns,0.941
-xeng_top,power_mw,297.285
-xeng_top,setup_slack_ns,0.081813
-xeng_top,synth_cells,8834
-xeng_top,timed_endpoints,19164
-xeng_top,wire_length_um,415540
+xeng_top,power_mw,297.318
+xeng_top,setup_slack_ns,0.077251
+xeng_top,synth_cells,8978
+xeng_top,timed_endpoints,19326
+xeng_top,wire_length_um,421879
