@@ -32,7 +32,7 @@ Release 1.1 adds the station number, which software writes to STATION and
 every transmit header carries (Section 9). The partition is release 1.0's,
 bit for bit. The top is release 1.0's routed layout with a patch for the
 change, made as an ECO (*Kasai-XENG specification*, Section 13), and
-sign-off of that layout gave SIGNOFF PASS (run t13).
+sign-off of that layout gave SIGNOFF PASS (run t13, and run t14 at the release bars on commit 682cc9f).
 Figures below that name runs c8, t10 and f9 are those of release 1.0. They
 hold for release 1.1 where the ECO did not change them, as for the
 partition.

@@ -48,6 +48,13 @@ f9    flat      c56ee23 routed, flat   +31.2    0         +3.4 FF         n/a   
 c9    xeng_corr 19923db release        +31.2    0         +9.8 FF         0        0       1,865 um2 cells
 t11   xeng_top  19923db release        +81.8    0         +3.4 FF         7 edges  0       3,201 um2 cells
 f10   flat      19923db routed, flat   +31.2    0         +3.4 FF         n/a      n/a     n/a
+t12   xeng_top  749ba21 ECO, FAIL      +77.3    0         +3.3 FF         0 new    0       3,231 um2 cells
+f11   flat      749ba21 routed, flat   +31.2    0         +3.3 FF         n/a      n/a     n/a
+c10   xeng_corr 749ba21 sign-off       +31.2    0         +9.8 FF         0        0       1,865 um2 cells
+t13   xeng_top  749ba21 ECO sign-off   +77.3    0         +3.3 FF         0 new    0       3,231 um2 cells
+c11   xeng_corr 682cc9f release        +31.2    0         +9.8 FF         0        0       1,865 um2 cells
+t14   xeng_top  682cc9f release        +77.3    0         +3.3 FF         0 new    0       3,231 um2 cells
+f12   flat      682cc9f routed, flat   +31.2    0         +3.3 FF         n/a      n/a     n/a
 ===== ========= ======= ============== ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
@@ -57,7 +64,9 @@ Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
 ``c5-t7-clean-signoff.rst`` (runs c5 to c6, t7 to t8 and f6 to f7:
 ``make signoff`` from a clean checkout), ``c7-c9-release.rst`` (runs c7 to
 c9, t9 to t11 and f8 to f10: the kit's accumulator view, ``scan_en`` timed,
-and release 1.0 from a clean checkout).
+and release 1.0 from a clean checkout), ``t12-t14-release-1.1.rst`` (runs
+t12 to t14, c10 to c11 and f11 to f12: the ECO of release 1.1 on release
+1.0's routed top, and release 1.1 from a clean checkout).
 
 Run f8 read the flow's SPEF and the top's constraints flat; runs f9 and f10
 read sign-off's parasitics of both levels and the top's constraints resolved
