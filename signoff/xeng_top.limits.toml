@@ -43,7 +43,8 @@ input_ns = [0.0, 0.47]
 figure = "bench_throughput_msps"
 min = 106.0
 
-# Outline at RTL freeze: about 3:2, PHY centred north, partitions in one row
+# Outline of release 1.2: about 3:2, PHY centred north, partitions in one
+# row, each partition's macros at most three high
 [[goal]]
 figure = "die_area_um2"
-max = 102746.0
+max = 80000.0
