@@ -34,7 +34,6 @@ content = $(eval $(call content_rule,$(1),$(2)))$(STAMPS)/$(1).sha256
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/xeng_top/top.mk
--include eco/eco.mk
 -include release/release.mk
 -include checks/checks.mk
 

@@ -29,8 +29,8 @@ lib  = { slow = "build/corr-flow/abstract/xeng_corr_ss.lib", typical = "build/co
 # Layout
 [files]
 synth = "build/top-synth/xeng_top.v"
-def   = "build/top-flow/results/asap7/xeng_top/eco/6_final.def"
-gds   = "build/top-flow/results/asap7/xeng_top/eco/6_final.gds"
+def   = "build/top-flow/results/asap7/xeng_top/base/6_final.def"
+gds   = "build/top-flow/results/asap7/xeng_top/base/6_final.gds"
 
 # Release 1.1 is a functional ECO on release 1.0's routed top, which the
 # ECO rebuilds from the release commit (eco/eco.mk)
@@ -176,10 +176,6 @@ built     = "build/rebuilt/cases/*/*.txt"
 committed = "doc/images/xeng_top_routed.png"
 built     = "build/rebuilt/images/xeng_top_routed.png"
 
-[[rebuilt]]
-committed = "doc/images/xeng_top_eco.png"
-built     = "build/rebuilt/images/xeng_top_eco.png"
-
 # Faults of the own checks, each planted in sign-off's copy of the project
 # by the script or patch that the check's -bad target uses. Each command
 # runs on existing results and never starts synthesis or the layout flow.
@@ -205,30 +201,30 @@ build   = "sed -i -f tests/faults/all_slvt.sed build/corr-flow/results/asap7/xen
 command = "make check-cells"
 says    = "FAIL xeng_corr: SLVT"
 needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.v",
-           "build/top-flow/results/asap7/xeng_top/eco/6_final.v"]
+           "build/top-flow/results/asap7/xeng_top/base/6_final.v"]
 
 [[fault]]
 name    = "floorplan_port_east"
-build   = "make plant-fault FAULT_SCRIPT=tests/faults/top_port.tcl FAULT_INPUT=build/top-flow/results/asap7/xeng_top/eco/6_final.odb FAULT_OUTPUT=build/top-flow/results/asap7/xeng_top/eco/6_final.odb"
+build   = "make plant-fault FAULT_SCRIPT=tests/faults/top_port.tcl FAULT_INPUT=build/top-flow/results/asap7/xeng_top/base/6_final.odb FAULT_OUTPUT=build/top-flow/results/asap7/xeng_top/base/6_final.odb"
 command = "make top-final-check"
 says    = "floorplan check: FAIL (1)"
-needs   = ["build/top-flow/results/asap7/xeng_top/eco/6_final.odb"]
+needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.odb"]
 
 [[fault]]
 name    = "flat_phy_clock_early"
-build   = "sed -i -f tests/faults/phy_clock_early.sed build/top-flow/results/asap7/xeng_top/eco/6_final.v"
-command = "make check-flat CHECK_FLAT_TOP_SPEF=build/top-flow/results/asap7/xeng_top/eco/6_final.spef CHECK_FLAT_BLOCK_SPEF=build/corr-flow/results/asap7/xeng_corr/base/6_final.spef"
+build   = "sed -i -f tests/faults/phy_clock_early.sed build/top-flow/results/asap7/xeng_top/base/6_final.v"
+command = "make check-flat CHECK_FLAT_TOP_SPEF=build/top-flow/results/asap7/xeng_top/base/6_final.spef CHECK_FLAT_BLOCK_SPEF=build/corr-flow/results/asap7/xeng_corr/base/6_final.spef"
 says    = "FAIL phy lead"
-needs   = ["build/top-flow/results/asap7/xeng_top/eco/6_final.v",
-           "build/top-flow/results/asap7/xeng_top/eco/6_final.spef",
+needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.v",
+           "build/top-flow/results/asap7/xeng_top/base/6_final.spef",
            "build/corr-flow/results/asap7/xeng_corr/base/6_final.v",
            "build/corr-flow/results/asap7/xeng_corr/base/6_final.spef"]
 release = true
 
 [[fault]]
 name    = "vdda_one_bump"
-build   = "make plant-fault FAULT_SCRIPT=tests/faults/vdda_one_bump.tcl FAULT_INPUT=build/top-flow/results/asap7/xeng_top/eco/6_final.odb FAULT_OUTPUT=build/top-flow/results/asap7/xeng_top/eco/6_final.def"
+build   = "make plant-fault FAULT_SCRIPT=tests/faults/vdda_one_bump.tcl FAULT_INPUT=build/top-flow/results/asap7/xeng_top/base/6_final.odb FAULT_OUTPUT=build/top-flow/results/asap7/xeng_top/base/6_final.def"
 command = "make check-vdda"
 says    = "vdda drop: FAIL"
-needs   = ["build/top-flow/results/asap7/xeng_top/eco/6_final.odb",
-           "build/top-flow/results/asap7/xeng_top/eco/6_final.def"]
+needs   = ["build/top-flow/results/asap7/xeng_top/base/6_final.odb",
+           "build/top-flow/results/asap7/xeng_top/base/6_final.def"]

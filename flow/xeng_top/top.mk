@@ -20,12 +20,10 @@ TOP_FLOW_ORFS      = cd $(TOP_FLOW_BUILD) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flo
                      CORR_ABSTRACT=$(TOP_CORR_ABSTRACT) PHY_LEF=$(TOP_PHY_LEF)
 TOP_FLOW_SKIP      = -o $(TOP_FLOW_RESULTS)/1_2_yosys.v -o $(TOP_FLOW_RESULTS)/1_2_yosys.sdc
 TOP_FLOW_LOGS     := $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/base
-# Release 1.1's top is a functional ECO on release 1.0's routed top
-# (eco/eco.mk), which the flow keeps as its variant eco. The base variant
-# lays out the present netlist afresh, for a release that is not an ECO.
-TOP_FINAL_RESULTS := $(TOP_FLOW_BUILD)/results/asap7/xeng_top/eco
-TOP_FINAL_LOGS    := $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/eco
-TOP_FINAL_ORFS     = $(TOP_FLOW_ORFS) FLOW_VARIANT=eco
+# Final results, from the flow's base variant
+TOP_FINAL_RESULTS := $(TOP_FLOW_RESULTS)
+TOP_FINAL_LOGS    := $(TOP_FLOW_LOGS)
+TOP_FINAL_ORFS     = $(TOP_FLOW_ORFS)
 # The partition's views and GDS as the top's layout reads them
 TOP_CORR_FILES     = $(wildcard $(TOP_CORR_ABSTRACT)/xeng_corr.lef $(TOP_CORR_ABSTRACT)/xeng_corr_*.lib \
                      $(CURDIR)/build/corr-flow/results/asap7/xeng_corr/base/6_final.gds)
@@ -103,10 +101,7 @@ $(TOP_FLOW_RESULTS)/5_route.odb: $(TOP_FLOW_RESULTS)/5_1_grt.odb
 	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,5_1_grt.odb 5_1_grt.sdc) $@ $(TOP_FLOW_RESULTS)/5_route.sdc
 
 # Final database, DEF, netlist, parasitics and the GDS merged with the
-# partition's of a fresh layout (top-base-final), and of the ECO (top-final),
-# held again to the floorplan targets with the routed wires
-.PHONY: top-base-final
-top-base-final: $(TOP_FLOW_RESULTS)/6_final.gds
+# partition's, held again to the floorplan targets with the routed wires
 top-final: $(TOP_FLOW_BUILD)/xeng_top_final_floorplan.log
 $(TOP_FLOW_RESULTS)/6_final.gds: $(TOP_FLOW_RESULTS)/5_route.odb $(call content,top-merge,$(filter %.gds,$(TOP_CORR_FILES)))
 	cd $(TOP_FLOW_RESULTS) && rm -f 6_*
@@ -184,18 +179,14 @@ top-check-bad: $(TOP_FLOW_RESULTS)/3_place.odb
 top-early: $(TOP_FLOW_DEF)
 	signoff run signoff/xeng_top.toml --early $(TOP_FLOW_DEF)
 
-# Pictures of the routed top, drawn by the open GUI without a display: the
-# routed layout, and the placement with the cells of the release 1.1 ECO
-# highlighted. At 0.4 um a pixel a picture stays under 600 KB.
-# $(call top_image,PNG[,HIGHLIGHT])
+# Picture of the routed top, drawn by the open GUI without a display. At
+# 0.4 um a pixel it stays under 600 KB.
+# $(call top_image,PNG)
 TOP_FLOW_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TOP_PHY_LEF) \
                  $(TOP_CORR_ABSTRACT)/xeng_corr.lef
-TOP_ECO_CELLS := eco11_* u_apb.station* u_apb.u_station_acknowledge_sync.* u_merge.station* \
-                 u_merge.u_station_request_sync.*
 top_image      = cd $(TOP_FLOW_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_FLOW_LEFS)" \
-                 $(if $(2),IMAGE_HIGHLIGHT="$(2)") \
                  IMAGE_DEF=$(TOP_FINAL_RESULTS)/6_final.def IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(1) \
                  openroad -gui $(CURDIR)/flow/xeng_top/image.tcl > $(TOP_FLOW_BUILD)/image.log 2>&1
 
@@ -204,11 +195,9 @@ top-image: doc/images/xeng_top_routed.png
 doc/images/xeng_top_routed.png: $(TOP_FINAL_RESULTS)/6_final.def $(call content,top-image,flow/xeng_top/image.tcl)
 	mkdir -p $(@D)
 	$(call top_image,$(CURDIR)/$@)
-	$(call top_image,$(CURDIR)/doc/images/xeng_top_eco.png,$(TOP_ECO_CELLS))
-	ls -l $@ doc/images/xeng_top_eco.png
+	ls -l $@
 
 # The same picture under build/rebuilt, from the final DEF as it stands
 rebuilt-top-image:
 	mkdir -p $(REBUILT)/images
 	$(call top_image,$(REBUILT)/images/xeng_top_routed.png)
-	$(call top_image,$(REBUILT)/images/xeng_top_eco.png,$(TOP_ECO_CELLS))
