@@ -32,23 +32,12 @@ synth = "build/top-synth/xeng_top.v"
 def   = "build/top-flow/results/asap7/xeng_top/base/6_final.def"
 gds   = "build/top-flow/results/asap7/xeng_top/base/6_final.gds"
 
-# Release 1.1 is a functional ECO on release 1.0's routed top, which the
-# ECO rebuilds from the release commit (eco/eco.mk)
+# Ports and pin order of release 1.1, whose layouts are built again from
+# its commit (release/release.mk)
 [frozen]
-start  = "build/release-1.0/build/top-flow/results/asap7/xeng_top/base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# Swept: the old gates that fed only the replaced next states of
-# apb_pready, apb_pslverr and apb_prdata[6:0] (the ECO's log lists them).
-# Added: the 32 flops of the STATION register, its handshake and the core's
-# copy, each on a leaf of its domain's tree.
-except = [
-          "_10799_", "_10815_", "_10816_", "_10817_", "_10828_", "_10831_", "_10833_", "_10848_",
-          "_10850_", "_10852_", "_10853_", "_10854_", "_10855_", "_10856_", "_10857_", "_10858_",
-          "_10859_", "_10860_", "_10861_", "_10862_", "_15479_", "_15480_", "_15607_", "_15608_",
-          "_15609_",
-          "u_apb.station*", "u_apb.u_station_acknowledge_sync.*",
-          "u_merge.station*", "u_merge.u_station_request_sync.*"]
-reason = "the ECO sweeps the old gates that only fed the replaced next states, and adds the flops of the STATION register, its handshake and the core's copy"
+start  = "build/release-1.1/build/top-flow/results/asap7/xeng_top/eco/6_final.def"
+keep   = ["ports", "pin_order"]
+reason = "release 1.2 lays out both levels again with a new outline; the ports and pin order of release 1.1 stand"
 
 [[inserted]]
 hold   = { scan_en = 0 }
