@@ -90,8 +90,10 @@ ci: model-test function corr-check corr-equiv corr-early top-early-netlist
 
 # Every level from the sources to GDS, then the sign-off command on each
 # level, the project's own checks, the hand-off folder and the timing from
-# the hand-off alone. Both layouts are finished before any sign-off run,
-# because a run's faults copy the build, which must not change meanwhile.
+# the hand-off alone. Release 1.1, the start of both frozen checks, is
+# built from its commit beside the two layouts. All three are finished
+# before any sign-off run, because a run's faults copy the build, which must
+# not change meanwhile.
 # The top's sign-off follows the partition's, since its level check reads
 # the partition's report. Each sign-off run is preceded by the fresh copies
 # that its rebuilt check reads. Every step runs, and the target fails if any
@@ -108,8 +110,9 @@ SIGNOFF_ARGS       ?=
 signoff:
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) rebuilt-views || echo "rebuilt views" >> $(SIGNOFF_FAILED)
-	$(MAKE) corr-final corr-abstract
-	$(MAKE) top-final || echo "layout of xeng_top" >> $(SIGNOFF_FAILED)
+	{ $(MAKE) release-1.1 || echo "release 1.1" >> $(SIGNOFF_FAILED); } & \
+	    $(MAKE) corr-final corr-abstract && { $(MAKE) top-final || echo "layout of xeng_top" >> $(SIGNOFF_FAILED); }; \
+	    status=$$?; wait; exit $$status
 	$(MAKE) signoff-run-top
 	$(MAKE) checks || echo "own checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) handoff || echo "hand-off views" >> $(SIGNOFF_FAILED)
