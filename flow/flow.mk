@@ -249,3 +249,63 @@ doc/images/xeng_corr_routed.png: $(CORR_RESULTS)/6_final.def $(call content,corr
 rebuilt-corr-image:
 	mkdir -p $(REBUILT)/images
 	$(call corr_image,$(REBUILT)/images/xeng_corr_routed.png)
+
+# ---------------------------------------------------------------------------
+# xeng_corr: macro arrangements compared at placement
+# ---------------------------------------------------------------------------
+# Each arrangement of the two middle macros (flow/xeng_corr/macros.tcl) is
+# placed and repaired as a flow variant of its own name, in a build folder
+# of its own, and its figures at placement (flow/xeng_corr/compare_place.tcl)
+# are written beside it; then the same after the clock tree and timing
+# repair, to see what the repair makes of each. The build is the main
+# flow's, with only the arrangement changed.
+CORR_ARRANGEMENTS := outward stacked
+CORR_COMPARE      := $(CURDIR)/build/corr-compare
+corr_variant       = $(CORR_COMPARE)/results/asap7/xeng_corr/$(1)
+CORR_COMPARE_ORFS  = cd $(CORR_COMPARE) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/xeng_corr/config.mk \
+                     WORK_HOME=$(CORR_COMPARE) DONT_USE_CELLS="$(CORR_DONT_USE)" SYNTH_NETLIST_FILES=$(CORR_NETLIST)
+CORR_COMPARE_SCRIPT = flow/xeng_corr/compare_place.tcl
+
+.PHONY: corr-compare corr-compare-cts
+.SECONDARY: $(foreach arrangement,$(CORR_ARRANGEMENTS),$(call corr_variant,$(arrangement))/3_place.odb \
+                $(call corr_variant,$(arrangement))/4_cts.odb)
+corr-compare: $(foreach arrangement,$(CORR_ARRANGEMENTS),$(CORR_COMPARE)/place_$(arrangement).txt)
+corr-compare-cts: $(foreach arrangement,$(CORR_ARRANGEMENTS),$(CORR_COMPARE)/cts_$(arrangement).txt)
+
+$(CORR_COMPARE)/results/asap7/xeng_corr/%/3_place.odb: $(CORR_NETLIST) $(call content,corr-compare-layout,$(CORR_LAYOUT))
+	rm -rf $(call corr_variant,$*) $(CORR_COMPARE)/logs/asap7/xeng_corr/$* $(CORR_COMPARE)/objects/asap7/xeng_corr/$* \
+	    $(CORR_COMPARE)/reports/asap7/xeng_corr/$*
+	mkdir -p $(call corr_variant,$*)
+	cp $(CORR_NETLIST) $(call corr_variant,$*)/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/xeng_corr/layout.sdc" > $(call corr_variant,$*)/1_2_yosys.sdc
+	$(CORR_COMPARE_ORFS) FLOW_VARIANT=$* CORR_MACRO_ARRANGEMENT=$* \
+	    -o $(call corr_variant,$*)/1_2_yosys.v -o $(call corr_variant,$*)/1_2_yosys.sdc $@
+
+$(CORR_COMPARE)/results/asap7/xeng_corr/%/4_cts.odb: $(CORR_COMPARE)/results/asap7/xeng_corr/%/3_place.odb \
+        $(call content,corr-compare-clock,$(CORR_CLOCK))
+	cd $(call corr_variant,$*) && rm -f 4_* 5_* 6_*
+	$(CORR_COMPARE_ORFS) FLOW_VARIANT=$* CORR_MACRO_ARRANGEMENT=$* \
+	    $(foreach file,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.sdc 3_place.odb,-o $(call corr_variant,$*)/$(file)) \
+	    $(call corr_variant,$*)/3_place.sdc $@
+
+# $(call corr_compare,ARRANGEMENT,STAGE,FIGURES)
+corr_compare = $(CORR_COMPARE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/$(CORR_COMPARE_SCRIPT) RUN_LOG_NAME_STEM=compare_$(2) \
+                   COMPARE_DATABASE=$(call corr_variant,$(1))/$(2).odb COMPARE_DEF=$(CORR_COMPARE)/$(1)_$(2).def COMPARE_SDC=$(CURDIR)/constraints/xeng_corr/layout.sdc \
+                   COMPARE_CONGESTION=$(CORR_COMPARE)/$(1)_$(2)_congestion.rpt > /dev/null && \
+               grep "^compare: \|^Layer  \|^M[1-9]  \|^Total  " $(CORR_COMPARE)/logs/asap7/xeng_corr/$(1)/compare_$(2).log > $(3).tmp && \
+               mv $(3).tmp $(3) && cat $(3)
+
+$(CORR_COMPARE)/place_%.txt: $(CORR_COMPARE)/results/asap7/xeng_corr/%/3_place.odb $(call content,corr-compare,$(CORR_COMPARE_SCRIPT))
+	$(call corr_compare,$*,3_place,$@)
+
+$(CORR_COMPARE)/cts_%.txt: $(CORR_COMPARE)/results/asap7/xeng_corr/%/4_cts.odb $(call content,corr-compare,$(CORR_COMPARE_SCRIPT))
+	$(call corr_compare,$*,4_cts,$@)
+
+# Pictures of the placed arrangements with global routing's congestion map,
+# drawn by the open GUI without a display
+.PHONY: corr-compare-images
+corr-compare-images: $(foreach arrangement,$(CORR_ARRANGEMENTS),$(CORR_COMPARE)/$(arrangement)_3_place.png)
+
+$(CORR_COMPARE)/%_3_place.png: $(CORR_COMPARE)/place_%.txt flow/xeng_corr/compare_image.tcl
+	cd $(CORR_COMPARE) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CORR_IMAGE_LEFS)" IMAGE_DEF=$(CORR_COMPARE)/$*_3_place.def \
+	    IMAGE_FILE=$@ timeout 600 openroad -gui $(CURDIR)/flow/xeng_corr/compare_image.tcl > $(CORR_COMPARE)/image_$*.log 2>&1

@@ -17,8 +17,11 @@ set target(supply_layer)    M6
 set target(bottom_layer)    M1
 set target(top_layer)       M6
 set target(macros)          8
+set target(column_macros)   3
+set target(middle_macros)   2
 set target(west_orient)     MY
 set target(east_orient)     R0
+set target(pin_clearance)   5.0
 set target(halo_x)          1.08
 set target(halo_y)          0.54
 set target(chains)          4
@@ -170,36 +173,70 @@ proc pin_side {inst} {
     expr {$sum / $count < ([$box xMin] + [$box xMax]) / 2.0 ? "west" : "east"}
 }
 
-set middle [expr {([$core xMin] + [$core xMax]) / 2.0}]
+# Columns: three macros at each side of the core, flush with its west or
+# east edge (within one M5 pitch of the track step), each column's pins
+# facing the datapath; the other two stand between the columns on the
+# core's south edge. Every macro's pins face free core: the strip of
+# pin_clearance in front of its pin edge lies inside the core and touches no
+# other macro, so that each macro has a clear path to its slice.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $macro_master} {
         lappend macros $inst
     }
 }
+set edge_tolerance [ord::microns_to_dbu 0.1]
+set clearance [ord::microns_to_dbu $target(pin_clearance)]
 set west {}
 set east {}
+set middle {}
 set wrong {}
+set blocked {}
+set lowest [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
 foreach inst $macros {
     set box [$inst getBBox]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set side [expr {$centre < $middle ? "west" : "east"}]
-    lappend $side [$box xMin]
     set orient [$inst getOrient]
     set facing [pin_side $inst]
-    if {$side eq "west" && ($orient ne $target(west_orient) || $facing ne "east")} {
-        lappend wrong "[$inst getName] $orient pins $facing"
+    if {[$box xMin] - [$core xMin] <= $edge_tolerance} {
+        lappend west [$box xMin]
+        if {$orient ne $target(west_orient) || $facing ne "east"} {
+            lappend wrong "[$inst getName] $orient pins $facing"
+        }
+    } elseif {[$core xMax] - [$box xMax] <= $edge_tolerance} {
+        lappend east [$box xMin]
+        if {$orient ne $target(east_orient) || $facing ne "west"} {
+            lappend wrong "[$inst getName] $orient pins $facing"
+        }
+    } else {
+        lappend middle [$box yMin]
     }
-    if {$side eq "east" && ($orient ne $target(east_orient) || $facing ne "west")} {
-        lappend wrong "[$inst getName] $orient pins $facing"
+    # The strip in front of the pins
+    if {$facing eq "east"} {
+        set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $clearance}] [$box yMax]]
+    } else {
+        set strip [list [expr {[$box xMin] - $clearance}] [$box yMin] [$box xMin] [$box yMax]]
+    }
+    lassign $strip x0 y0 x1 y1
+    set clear [expr {$facing ne "none" && $x0 >= [$core xMin] && $x1 <= [$core xMax]}]
+    foreach other $macros {
+        set area [$other getBBox]
+        if {$other ne $inst && $x0 < [$area xMax] && [$area xMin] < $x1 && $y0 < [$area yMax] && [$area yMin] < $y1} {
+            set clear 0
+        }
+    }
+    if {!$clear} {
+        lappend blocked "[$inst getName] $orient pins $facing"
     }
 }
-set columns [expr {[llength $west] == $target(macros) / 2 && [llength $east] == $target(macros) / 2 &&
-                   [llength [lsort -unique $west]] == 1 && [llength [lsort -unique $east]] == 1}]
+set middle_south [expr {[llength $middle] && [tcl::mathfunc::min {*}$middle] == $lowest}]
+set columns [expr {[llength $west] == $target(column_macros) && [llength $east] == $target(column_macros) &&
+                   [llength $middle] == $target(middle_macros) && $middle_south &&
+                   [llength [lsort -unique $west]] == 1 && [llength [lsort -unique $east]] == 1 &&
+                   [llength $macros] == $target(macros)}]
 result "macro columns" $columns \
-    "[llength $macros] macros, [llength $west] in the west column, [llength $east] in the east"
-result "macro orientation" [expr {[llength $macros] && ![llength $wrong]}] \
-    "west $target(west_orient), east $target(east_orient), pins to the centre; [llength $wrong] wrong [lrange $wrong 0 3]"
+    "[llength $macros] macros: [llength $west] in the west column, [llength $east] in the east, [llength $middle] between them [expr {$middle_south ? "on the south edge" : "off the south edge"}]"
+result "macro orientation" [expr {[llength $macros] && ![llength $wrong] && ![llength $blocked]}] \
+    "west column $target(west_orient), east column $target(east_orient), pins to the datapath, $target(pin_clearance) um clear in front of every macro's pins; [llength $wrong] wrong [lrange $wrong 0 3], [llength $blocked] blocked [lrange $blocked 0 3]"
 
 # Keep-out: no cell inside a macro's halo
 set halo_x [ord::microns_to_dbu $target(halo_x)]

@@ -27,13 +27,16 @@ export SDC_FILE            = $(XENG_ROOT)/constraints/xeng_corr/layout.sdc
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-# Core height: 500 rows of 0.27 um hold the four stacked macros (4 x 33.6 um
-# above the step to the M4 grid). Core width, for 54% utilization: the
+# Core height: three macros of 33.6 um stand above the step to the M4 grid
+# (1.104 um) and reach 101.904 um, so the core needs 374 rows of 0.27 um (to
+# 102.06 um); 373 would not hold them. The die leaves four rows all round,
+# so it is 382 rows (103.14 um) tall. Core width, for 54% utilization: the
 # netlist's cells (1,489 um2), their scan twins (+188 um2), the taps (37 um2)
-# and the eight macros (2,247 um2) make 3,961 um2, which over 0.54 and 135 um
-# is 54.3 um, or 1,007 sites of 0.054 um. The die leaves four rows all round.
-export DIE_AREA            = 0 0 56.538 137.160
-export CORE_AREA           = 1.080 1.080 55.458 136.080
+# and the eight macros (2,247 um2) make 3,961 um2, which over 0.54 and
+# 100.98 um is 72.6 um; 1,352 sites of 0.054 um (73.008 um) give 53.7%, and
+# the die, 1,392 sites, is 75.168 x 103.14 um = 7,752.8 um2.
+export DIE_AREA            = 0 0 75.168 103.140
+export CORE_AREA           = 1.080 1.080 74.088 102.060
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 export IO_CONSTRAINTS      = $(XENG_FLOW)/xeng_corr/pins.tcl
@@ -43,6 +46,9 @@ export POST_FLOORPLAN_TCL  = $(XENG_FLOW)/scan_swap.tcl
 
 # Macros
 export MACRO_PLACEMENT_TCL = $(XENG_FLOW)/xeng_corr/macros.tcl
+# The two middle macros' arrangement (macros.tcl); the other is placed for
+# comparison as a flow variant of its own name (corr-compare)
+export CORR_MACRO_ARRANGEMENT ?= outward
 export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54

@@ -12,11 +12,69 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# M5 strap offset
+# The M4 stacks under each M5 strap crowd a macro's pins when a strap runs
+# within about a micron of its pin edge, and the router then leaves M4
+# shorts and spacing errors there. The offset is the one that leaves the
+# most room on the side of every macro's pins where their wires leave.
+set m5_pitch 5.400
+set m5_pair  0.312
+set block [ord::get_db_block]
+set edges {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set shape [$iterm getBBox]
+        set sum [expr {$sum + ([$shape xMin] + [$shape xMax]) / 2.0}]
+        incr count
+    }
+    if {$count && $sum / $count < ([$box xMin] + [$box xMax]) / 2.0} {
+        lappend edges [list [ord::dbu_to_microns [$box xMin]] -1]
+    } elseif {$count} {
+        lappend edges [list [ord::dbu_to_microns [$box xMax]] 1]
+    }
+}
+set m5_offset 0.300
+set best_room -1.0
+for {set step 0} {$step < 112} {incr step} {
+    set offset [expr {0.012 + $step * 0.048}]
+    set room 1e9
+    foreach edge $edges {
+        lassign $edge x side
+        set base [expr {$offset + floor(($x - $offset) / $m5_pitch) * $m5_pitch}]
+        for {set k -2} {$k <= 2} {incr k} {
+            set left  [expr {$base + $k * $m5_pitch}]
+            set right [expr {$left + $m5_pair}]
+            # Room between the edge and a pair on the wires' side; a pair
+            # over the macro counts only within half a micron of the edge
+            if {$side < 0} {
+                set gap [expr {$right <= $x ? $x - $right : ($left >= $x + 0.5 ? 1e9 : 0.0)}]
+            } else {
+                set gap [expr {$left >= $x ? $left - $x : ($right <= $x - 0.5 ? 1e9 : 0.0)}]
+            }
+            set room [expr {min($room, $gap)}]
+        }
+    }
+    if {$room > $best_room + 1e-6} {
+        set best_room $room
+        set m5_offset $offset
+    }
+}
+puts [format "Power grid: M5 straps at offset %.3f um, %.2f um clear of %d macro pin edges" $m5_offset $best_room [llength $edges]]
+
 # Core grid
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -299,14 +299,26 @@ proc facing_registers {phy} {
     return $pins
 }
 
-# Returns the slow and fast lead and the slow lead at the window's centre
+# Returns the slow and fast mean lead, the slow mean lead at the window's
+# centre, and the two margins to the window that bind: the latest facing
+# register's slow lead under the upper edge, and the earliest one's fast lead
+# over the lower edge. The spread of the facing registers' arrivals, about
+# 30 ps at SS, counts against the upper edge at SS and the lower one at FF.
 proc phy_lead {facing phy_pin} {
     estimate_parasitics -placement
     get_property $phy_pin arrival_max_rise
-    set slow [expr {[mean_arrival $facing arrival_max_rise] - [get_property $phy_pin arrival_max_rise]}]
-    set fast [expr {[mean_arrival $facing arrival_min_rise] - [get_property $phy_pin arrival_min_rise]}]
+    set phy_slow [get_property $phy_pin arrival_max_rise]
+    set phy_fast [get_property $phy_pin arrival_min_rise]
+    set slow [expr {[mean_arrival $facing arrival_max_rise] - $phy_slow}]
+    set fast [expr {[mean_arrival $facing arrival_min_rise] - $phy_fast}]
+    set slow_max -1e9
+    set fast_min 1e9
+    foreach pin $facing {
+        set slow_max [expr {max($slow_max, [get_property $pin arrival_max_rise] - $phy_slow)}]
+        set fast_min [expr {min($fast_min, [get_property $pin arrival_min_rise] - $phy_fast)}]
+    }
     set centre [expr {($::plan(phy_lead_max) + $::plan(phy_lead_min)) / (1.0 + $fast / max($slow, 1.0))}]
-    return [list $slow $fast $centre]
+    return [list $slow $fast $centre [expr {$::plan(phy_lead_max) - $slow_max}] [expr {$fast_min - $::plan(phy_lead_min)}]]
 }
 
 set phy      [lindex [plan_instances $::plan(phy_master)] 0]
@@ -339,15 +351,21 @@ lassign [[$best_tap getFirstOutput] getAvgXY] found x y
 $branch setLocation $x [expr {$y + [ord::microns_to_dbu 1.0]}]
 [$branch findITerm A] connect $best_tap
 
-# Delay buffers below the keep-out take the lead down to the centre
+# Delay buffers below the keep-out take the lead down until the two binding
+# margins are about equal: each stage takes more off the slow lead than off
+# the fast one, so it raises the upper margin by more than it lowers the
+# lower one, and the last stage is kept only while the upper margin is the
+# smaller by more than the stage's own effect (about 12 ps in all).
 lassign [$phy_term getAvgXY] found delay_x delay_y
 set delay_y [expr {[[$phy getBBox] yMin] - [ord::microns_to_dbu [expr {$::plan(phy_keepout) + 1.0}]]}]
 set stages 0
-lassign [phy_lead $facing $phy_pin] slow fast centre
-while {$slow - $centre > 8 && $stages < 20} {
+lassign [phy_lead $facing $phy_pin] slow fast centre upper lower
+while {$lower - $upper > 12 && $stages < 20} {
     add_stage $phy_term $stage_master $delay_x $delay_y clk_phy_delay_[incr stages]
-    lassign [phy_lead $facing $phy_pin] slow fast centre
+    lassign [phy_lead $facing $phy_pin] slow fast centre upper lower
 }
+puts [format "Clock: PHY pin margins to the lead window %.0f ps under the upper edge (slow) and %.0f ps over the lower edge (fast)" \
+    $upper $lower]
 puts [format "Clock: PHY pin on %s leads %d facing registers by %.0f ps (slow) and %.0f ps (fast), %d delay buffers" \
     [$best_tap getName] [llength $facing] $slow $fast $stages]
 
