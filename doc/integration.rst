@@ -9,7 +9,7 @@ Kasai-XENG integration notes
 1 Design
 ========
 
-``xeng_top`` is a hard block of 393.12 x 261.36 um in ASAP7, clocked at
+``xeng_top`` is a hard block of 341.28 x 226.80 um in ASAP7, clocked at
 941 ps. It contains four placed instances of the hardened partition
 ``xeng_corr`` (``u_corr0`` to ``u_corr3``) in a row along the south edge,
 eight corner-turn banks along the north edge and the SerDes PHY
@@ -18,56 +18,57 @@ port is on the west edge, and its function is specified in *Kasai-XENG
 interface*, Section 3. Budgets, floorplan and power plan are derived in
 *Kasai-XENG specification*.
 
-This is release 1.0 of the block. ``make signoff SIGNOFF_ARGS=--release`` on
-a clean checkout of commit 19923db gave SIGNOFF PASS at the release bars for
-the partition (run c9) and the top (run t11), and the project's own checks
-and the hand-off timing passed (run f10). Its netlists and layouts are
-bit-identical to those of runs c8, t10 and f9 (commit c56ee23, in a working
-build), and every figure of runs c9, t11 and f10 equals theirs. The figures
-below name runs c8, t10 and f9, where they were first measured. In run c8 one
-planted fault had left the proof without an answer, and run t10 failed its
-level check on that report; the fault was moved before the release run.
+This is release 1.2 of the block. It keeps the function, RTL, ports and port
+budgets of release 1.1 and recovers area with a squarer partition of
+75.168 x 103.14 um, whose accumulator macros stand at most three high. Both
+levels are laid out again, and the top shrinks from release 1.1's
+393.12 x 261.36 um to 341.28 x 226.80 um (*Kasai-XENG specification*,
+Section 14). The partition's layout and abstract of commit 698eb0b are the
+source of its figures below. The top's layout (run t15) and the sign-off of
+both levels are not yet recorded, and every figure that they give is marked
+FIGURE-PENDING.
 
-Release 1.1 adds the station number, which software writes to STATION and
-every transmit header carries (Section 9). The partition is release 1.0's,
-bit for bit. The top is release 1.0's routed layout with a patch for the
-change, made as an ECO (*Kasai-XENG specification*, Section 13), and
-sign-off of that layout gave SIGNOFF PASS (run t13, and run t14 at the release bars on commit 682cc9f).
-Figures below that name runs c8, t10 and f9 are those of release 1.0. They
-hold for release 1.1 where the ECO did not change them, as for the
-partition.
+Release 1.0 (commit 19923db, runs c9, t11 and f10) and release 1.1 (commit
+682cc9f, runs c11, t14 and f12) were signed off at the release bars. Release
+1.1 added the station number (Section 9) as an ECO on release 1.0's routed
+top, with release 1.0's partition bit for bit. Figures below that name runs
+c8, t10 and f9 are those of release 1.0, which release 1.1 kept where the ECO
+did not change them, and they are given for comparison until release 1.2's
+are measured.
 
 2 Hand-off views
 ================
 
 ``make handoff`` gathers the views of both levels in one folder
 (``build/handoff/``) with a manifest of their SHA-256 checksums
-(``MANIFEST.sha256``), 34 files in all (run f9). The views are listed in the
-following table, with the state of each.
+(``MANIFEST.sha256``), 34 files in all in release 1.0 (run f9). The views
+are listed in the following table, with the state of each in release 1.2.
 
 ==================== ================================== ============== ====================
-View                 Contents                           Corners, modes State
+View                 Contents                           Corners, modes State in release 1.2
 ==================== ================================== ============== ====================
-top GDS              ``xeng_top`` with the four                        built, DRC and LVS
-                     partition instances and the                       pass (run t10)
-                     banks, without the PHY layout
-top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     built (run t10)
+top GDS              ``xeng_top`` with the four                        DRC and LVS
+                     partition instances and the                       FIGURE-PENDING
+                     banks, without the PHY layout                     (run t15)
+top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     FIGURE-PENDING
+                     each corner written in a session                  (run t15)
+                     of its own
+partition GDS        ``xeng_corr``, routed                             built (commit
+                                                                       698eb0b), DRC and
+                                                                       LVS FIGURE-PENDING
+partition abstract   ``xeng_corr`` LEF and Liberty,     SS, TT, FF     built (commit
+                     one set for all four placements,                  698eb0b)
                      each corner written in a session
                      of its own
-partition GDS        ``xeng_corr``, routed                             built, DRC and LVS
-                                                                       pass (run c8)
-partition abstract   ``xeng_corr`` LEF and Liberty,     SS, TT, FF     built (run c8)
-                     one set for all four placements,
-                     each corner written in a session
-                     of its own
-netlists             final netlists of ``xeng_top``                    built (runs c8 and
-                     and ``xeng_corr``                                 t10)
-SPEF                 sign-off's extraction of each                     runs c8 and t10
+netlists             final netlists of ``xeng_top``                    partition built
+                     and ``xeng_corr``                                 (commit 698eb0b),
+                                                                       top FIGURE-PENDING
+SPEF                 sign-off's extraction of each                     FIGURE-PENDING
                      level, one file for every corner
-SDC                  plain SDC for each level, mode     ``func`` and   written (run f9)
+SDC                  plain SDC for each level, mode     ``func`` and   FIGURE-PENDING
                      and corner                         ``shift``,
                                                         SS, TT, FF
-partition budgets    ``xeng_corr_budgets.rst``, the     ``func`` and   generated (run f9)
+partition budgets    ``xeng_corr_budgets.rst``, the     ``func`` and   FIGURE-PENDING
                      partition's port budgets, read     ``shift``,
                      from its hand-off SDC              SS, TT, FF
 PHY views            ``serdes_x4`` LEF and Liberty,     SS, TT, FF     kept in ``views/``,
@@ -94,8 +95,10 @@ interpreter that knows only those commands, and stops on anything else.
 
 ``make check-handoff`` times each level and the flat design from the hand-off
 folder alone and compares the worst slacks with sign-off's report of each
-level and with the logs of the flat timing check. The results are given in
-the following table (run f9).
+level and with the logs of the flat timing check. The 24 figures of release
+1.2 are FIGURE-PENDING (hand-off check after run t15). Release 1.1's agreed
+within 0.49 ps (run f12), and release 1.0's are given in the following table
+(run f9).
 
 ========= ======= ====== =================== =================== ========
 Level     Mode    Corner Setup, hand-off     Hold, hand-off      Worst
@@ -135,7 +138,8 @@ the top and the partition's under each instance path. It reads the top's
 constraints resolved at the top level first, as sign-off and the hand-off do.
 The partition Liberty models only the paths at its ports, and flat timing is
 the reference for the paths between the levels. The worst slacks over the
-whole flat design are given in the following table.
+whole flat design of release 1.2 are FIGURE-PENDING (flat check after run
+t15). Those of release 1.0 are given in the following table.
 
 ====== ====== ============ ========= ======
 Mode   Corner Setup        Hold      Run
@@ -158,19 +162,21 @@ before the derate.
 3.1 Top
 -------
 
-The top's pins are given by edge and layer in the following table, from the
-final DEF and the abstract LEF.
+The top's pins are given by edge and layer in the following table, as the
+pin and grid scripts place them. The counts of release 1.1 are those of its
+final DEF and abstract LEF (run t10).
 
-============ ===== ===== ============================================= ======
-Edge         Layer Pins  Contents                                      Run
-============ ===== ===== ============================================= ======
-west         M4    128   every signal port (Section 3.2)               t10
-north        none  0     ``u_phy`` stands 1.08 um inside the edge      t10
-south        none  0                                                   t10
-east         none  0                                                   t10
-over the die M9    312   154 ``VDD``, 154 ``VSS`` and 4 ``VDDA`` bump  t10
-                         pins (Section 5.1)
-============ ===== ===== ============================================= ======
+============ ===== ============== ============================================
+Edge         Layer Pins           Contents
+============ ===== ============== ============================================
+west         M4    128            every signal port (Section 3.2)
+north        none  0              ``u_phy`` stands 1.08 um inside the edge
+south        none  0
+east         none  0
+over the die M9    FIGURE-PENDING ``VDD``, ``VSS`` and 4 ``VDDA`` bump pins
+                   (run t15)      (Section 5.1), against 154, 154 and 4 in
+                                  release 1.1
+============ ===== ============== ============================================
 
 The PHY's serial lanes leave through the PHY's layout, which the chip
 provides, and have no pin in the top's views.
@@ -179,86 +185,138 @@ provides, and have no pin in the top's views.
 -------------
 
 The signal pins stand in three groups along the west edge, each beside the
-logic that it serves. The groups are given in the following table, with pin
-centres counted from the die's lower left corner. Within a group the ports
-follow the order listed from south to north, bit 0 first. Each pin is an M4
-shape on a track, 0.096 um deep and 0.024 um wide.
+logic that it serves. The pin script spreads each group evenly over a span of
+the edge and puts each pin on the nearest M4 track. Within a group the ports
+follow the order listed from south to north, bit 0 first, as in release 1.1.
+Each pin is an M4 shape on a track, 0.096 um deep and 0.024 um wide. The
+groups are given in the following table, with coordinates from the die's
+lower left corner.
 
-====== ======================================= ==== ================= ============ ======
-Group  Ports, south to north                   Pins y (um)            Pitch (um)   Run
-====== ======================================= ==== ================= ============ ======
-scan   ``scan_in[0]`` to ``scan_in[19]``, then 40   10.620 to 128.748 3.02 to 3.07 t10
-       ``scan_out[0]`` to ``scan_out[19]``
-core   ``rst_n``, ``tu_sync``, ``clk``,        5    145.260 to        6.00 to 6.05 t10
-       ``scan_en``, ``scan_mode``                   169.308
-APB    ``pclk``, ``presetn``, then the         83   178.764 to        0.96 to 1.01 t10
-       ``apb_*`` ports in name order                257.820
-====== ======================================= ==== ================= ============ ======
+====== ======================================= ==== ================ ================
+Group  Ports, south to north                   Pins Span, y (um)     Pin centres
+====== ======================================= ==== ================ ================
+scan   ``scan_in[0]`` to ``scan_in[19]``, then 40   9.08 to 96.22,   FIGURE-PENDING
+       ``scan_out[0]`` to ``scan_out[19]``          about 2.18 a pin (run t15)
+core   ``rst_n``, ``tu_sync``, ``clk``,        5    108.22 to        FIGURE-PENDING
+       ``scan_en``, ``scan_mode``                   137.72, about    (run t15)
+                                                    5.9 a pin
+APB    ``pclk``, ``presetn``, then the         83   143.72 to        FIGURE-PENDING
+       ``apb_*`` ports in name order                223.72, about    (run t15)
+                                                    0.96 a pin
+====== ======================================= ==== ================ ================
 
-The scan group lies beside the partition row. The core group lies in the
-crossing between the partitions and the banks, with ``clk`` at y 157.260 um,
-where the clock trunk starts east. The APB group lies beside the register
-block west of the banks.
+The scan group lies beside the partition row, 8 um inside its ends. The core
+group lies in the crossing between the partitions and the banks, 4 um clear
+of each, with ``clk`` in its middle slot (near y 123 um), where the clock
+trunk starts east. The APB group lies beside the register block west of the
+banks. In release 1.1 the groups stood at y 10.620 to 128.748, 145.260 to
+169.308 and 178.764 to 257.820 um, with ``clk`` at 157.260 um (run t10).
 
 3.3 Partition
 -------------
 
-The partition is placed only inside the top, four times in R0. Its pins are
-given in the following table.
+The partition is placed only inside the top, four times in R0 along the
+south edge of the core, with channels of 10.8 um between them and the row
+centred in the core. The floorplan scripts place ``u_corr0`` to ``u_corr3``
+with their lower left corners at x 4.128, 90.096, 176.064 and 262.032 um and
+y 1.08 um, and the placement in the routed top is FIGURE-PENDING (run t15).
+Its abstract is 75.168 x 103.14 um and obstructs the whole outline on M1 to M6 and on the
+threshold-voltage layers (LEF of commit 698eb0b). Its pins are given in the
+following table.
 
-============ ===== ===== ============================================= ======
-Edge         Layer Pins  Contents                                      Run
-============ ===== ===== ============================================= ======
-north        M5    112   every signal port, x 1.164 to 55.308 um       c8
-over the die M6    50    25 ``VDD`` and 25 ``VSS`` straps, east to     c8
-                         west across the partition, joined by the
-                         top's M7 straps
-============ ===== ===== ============================================= ======
+============ ===== ===== =============================================
+Edge         Layer Pins  Contents
+============ ===== ===== =============================================
+north        M5    112   every signal port, pin centres x 1.548 to
+                         73.452 um
+over the die M6    38    19 ``VDD`` and 19 ``VSS`` straps, 0.288 um
+                         wide, east to west across the core (x 1.08
+                         to 74.088 um), joined by the top's M7 straps
+============ ===== ===== =============================================
+
+Each signal pin is an M5 shape on a track, 0.024 um wide and 0.084 um deep
+(y 103.056 to 103.140 um). The ports are release 1.1's. The pins stand in
+five groups along the north edge, given in the following table from west to
+east, with the x extent of each group's pin shapes.
+
+============ ================================================ ==== ==================
+Group        Ports, west to east                              Pins x (um)
+============ ================================================ ==== ==================
+scan, west   ``scan_mode``, ``scan_in[1]``, ``scan_in[0]``,   6    1.536 to 9.720
+             ``scan_out[1]``, ``scan_out[0]``, ``scan_en``
+sample       ``smp_data[0]`` to ``smp_data[63]``,             67   29.664 to 36.024
+             ``smp_valid``, ``smp_sof``, ``rst_n``, at a
+             pitch of 0.096 um
+clock        ``clk``                                          1    36.864 to 36.888
+dump         ``dmp_data[0]`` to ``dmp_data[31]`` at a pitch   34   39.168 to 47.832
+             of 0.096 um (to 42.168), ``dmp_valid`` at
+             44.736, ``dmp_sof`` at 47.808
+scan, east   ``scan_out[3]``, ``scan_out[2]``,                4    65.472 to 73.464
+             ``scan_in[3]``, ``scan_in[2]``
+============ ================================================ ==== ==================
+
+In release 1.1 the partition was 56.538 x 137.16 um with its pins at x 1.164
+to 55.308 um. Five single pins now stand in another order: ``smp_valid``,
+``smp_sof`` and ``rst_n`` lie east of the sample bus, where release 1.1 had
+``rst_n``, ``smp_sof`` and ``smp_valid`` west of it, and ``dmp_valid`` lies
+west of ``dmp_sof``, where release 1.1 had them the other way round. The
+buses, the clock and the scan pins keep release 1.1's order (Section 11).
+
+The supply straps stand every 5.4 um per net. Their centres are at
+y 1.593 + 5.4 k um for ``VSS`` and 1.977 + 5.4 k um for ``VDD``, k from 0 to
+18.
 
 4 Blockages and routing layers
 ==============================
 
 The PHY keep-out and the blockages of the top are given in the following
-table. The floorplan check of the routed top measured each of them.
+table, with the extents that the floorplan scripts give. The floorplan check
+of the routed top measures each of them, and its results for release 1.2 are
+FIGURE-PENDING (run t15).
 
-======================== ============================ ========= ============================ ======
-Item                     Extent (um)                  Layers    Measured                     Run
-======================== ============================ ========= ============================ ======
-PHY keep-out             10 west, east and south of   placement no instance inside, nearest  t10
-                         ``u_phy``, x 166.544 to                at 10.00 um
-                         226.544, y 160.280 to the
+======================== ============================ ========= ============================
+Item                     Extent (um)                  Layers    Checked
+======================== ============================ ========= ============================
+PHY keep-out             10 west, east and south of   placement no instance inside
+                         ``u_phy``, x 140.624 to
+                         200.624, y 125.720 to the
                          north edge
-PHY signal obstruction   ``u_phy`` above its pin      M1 to M7  no net over the PHY, no      t10
-                         strip, x 176.544 to 216.544,           layer left open
-                         y 170.572 to 260.280
-signal routing           whole die                    M2 to M7  no net above M7              t10
-supply mesh              whole die                    M1 to M9  M8 and M9 carry supplies     t10
+PHY signal obstruction   ``u_phy`` above its pin      M1 to M7  no net over the PHY, no
+                         strip, x 150.624 to 190.624,           layer left open
+                         y 136.012 to 225.720
+signal routing           whole die                    M2 to M7  no net above M7
+supply mesh              whole die                    M1 to M9  M8 and M9 carry supplies
                                                                 only
-======================== ============================ ========= ============================ ======
+======================== ============================ ========= ============================
 
 No top-level signal crosses the PHY, so every east-west signal passes through
-the crossing between the PHY and the partitions, 32.04 um tall (run t10). Over
-the partitions the top routes on M7 alone, because the partition's abstract
-obstructs M1 to M6. M1 holds cell pins and the supply rails only. The signal
-wiring of each layer is given in the following table.
+the crossing between the PHY and the partitions, 31.5 um tall (32.04 um in
+release 1.1, run t10). Over the partitions the top routes on M7 alone, because
+the partition's abstract obstructs M1 to M6. M1 holds cell pins and the
+supply rails only. The signal wiring of each layer is given in the following
+table. The partition's figures of release 1.2 are those of the routed
+partition of commit 698eb0b.
 
-====== ================== ===================
-Layer  Top (run t10)      Partition (run c8)
-====== ================== ===================
-M2     68,890 um          11,178 um
-M3     74,051 um          24,698 um
-M4     102,962 um         12,705 um
-M5     57,798 um          22,017 um
-M6     95,520 um          2,146 um
-M7     16,319 um          none
-total  415,540 um         72,744 um
-====== ================== ===================
+====== ================ ================ ================ ================
+Layer  Top, release 1.2 Partition,       Top, release 1.0 Partition,
+                        release 1.2      (run t10)        release 1.0
+                                                          (run c8)
+====== ================ ================ ================ ================
+M2     FIGURE-PENDING   11,714 um        68,890 um        11,178 um
+M3     FIGURE-PENDING   23,461 um        74,051 um        24,698 um
+M4     FIGURE-PENDING   14,307 um        102,962 um       12,705 um
+M5     FIGURE-PENDING   15,944 um        57,798 um        22,017 um
+M6     FIGURE-PENDING   4,095 um         95,520 um        2,146 um
+M7     FIGURE-PENDING   none             16,319 um        none
+total  FIGURE-PENDING   69,522 um        415,540 um       72,744 um
+====== ================ ================ ================ ================
 
-The top's abstract LEF obstructs the whole die, 393.12 x 261.36 um, on M1 to
-M9 and on the threshold-voltage layers (run t10). The chip therefore routes
-nothing over the block and connects to it only at its pins. The supply pins
-lie inside the M9 obstruction, so each is reached from the bump layer above
-M9.
+The top's figures of release 1.2 come from run t15. The top's abstract LEF
+obstructs the whole die, 341.28 x 226.80 um, on M1 to M9 and on the
+threshold-voltage layers, as release 1.1's did (run t10). The chip therefore
+routes nothing over the block and connects to it only at its pins. The supply
+pins lie inside the M9 obstruction, so each is reached from the bump layer
+above M9.
 
 5 Supplies and power
 ====================
@@ -269,27 +327,31 @@ M9.
 The top has three supplies, given in the following table. Every supply pin is
 an M9 pad shape 20 um long on a strap of the top's mesh, and the chip places
 one bump on each. Coordinates are pad centres from the die's lower left
-corner.
+corner. The places follow from the PHY's place and the grid scripts, which
+take the M9 straps' phase from the PHY's supply columns and start the bump
+rows half a row above the core's south edge. The pin counts depend on where
+each strap ends and are FIGURE-PENDING (run t15).
 
-====== ======= ===== ========== ========================================== ======
-Net    Voltage Pins  Pad (um)   Place (um)                                 Run
-====== ======= ===== ========== ========================================== ======
-VDD    0.7 V   154   1.6 x 20   20 M9 straps at x 7.744 + 19.2 k, rows     t10
-                                every 28.8 from y 15.48
-VSS    0.7 V   154   1.6 x 20   20 M9 straps at x 20.544 + 19.2 k, rows    t10
-                                every 28.8 from y 29.88
-VDDA   0.7 V   4     3.2 x 20   the PHY's two ``VDDA`` columns, x 186.944  t10
-                                and 206.144, at y 200.88 and 229.68
-====== ======= ===== ========== ========================================== ======
+====== ======= ============== ========== ==========================================
+Net    Voltage Pins           Pad (um)   Place (um)
+====== ======= ============== ========== ==========================================
+VDD    0.7 V   FIGURE-PENDING 1.6 x 20   17 M9 straps at x 20.224 + 19.2 k, rows
+                                         every 28.8 from y 15.48
+VSS    0.7 V   FIGURE-PENDING 1.6 x 20   17 M9 straps at x 13.824 + 19.2 k, rows
+                                         every 28.8 from y 29.88
+VDDA   0.7 V   4              3.2 x 20   the PHY's two ``VDDA`` columns, x 161.024
+                                         and 180.224, at y 166.32 and 195.12
+====== ======= ============== ========== ==========================================
 
-The four straps that run into the PHY's ``VDD`` and ``VSS`` columns, at
-x 180.544 and 199.744 um for ``VDD`` and 193.344 and 212.544 um for ``VSS``,
-end at the PHY's south edge and hold five bumps each, so no core bump stands
-over the PHY. ``VDDA`` is the PHY's analog supply. It has no wire but its
-straps over the PHY's columns and is not joined to ``VDD``.
+Release 1.1 had 154 ``VDD`` and 154 ``VSS`` pins on 20 straps of each net
+(run t10). The four straps that run into the PHY's ``VDD`` and ``VSS``
+columns, at x 154.624 and 173.824 um for ``VDD`` and 167.424 and 186.624 um
+for ``VSS``, end at the PHY's south edge, so no core bump stands over the
+PHY. ``VDDA`` is the PHY's analog supply. It has no wire but its straps over
+the PHY's columns and is not joined to ``VDD``.
 
 The bump grid and the upper mesh are given in the following table, as the
-grid scripts build them (run t10).
+grid scripts build them. They are release 1.1's (run t10).
 
 =============================== ===============================================
 Item                            Value
@@ -306,7 +368,8 @@ M8 straps, each net             1.6 um wide, every 9.6 um, no pins
 =============================== ===============================================
 
 The drop budgets end at the bumps, and the package and board are outside them.
-The bump grid is derived in *Kasai-XENG specification*, Section 9.3.
+The bump grid is derived in *Kasai-XENG specification*, Section 9.3, which
+also gives the reason that release 1.2 keeps it.
 
 5.2 Power and IR drop
 ---------------------
@@ -316,8 +379,10 @@ It takes each bank at the specified 9 mW, 6.0 mW over the 3.0 mW of its
 Liberty view, and each accumulator macro at the kit view's own power, 5.86 to
 5.87 mW, which is above the specified 5 mW because sign-off takes no negative
 addition. Each partition counts at the power of its own run
-(*Kasai-XENG specification*, Section 9.2). The power by group is given in the
-following table.
+(*Kasai-XENG specification*, Section 9.2). The power of release 1.2 by group
+is FIGURE-PENDING (sign-off of run t15 and the partition's sign-off of release
+1.2). That of release 1.0, which release 1.1 repeated in total (297.3 mW,
+run t13), is given in the following table.
 
 ============================= =============== ===================
 Group                         Top (run t10)   Partition (run c8)
@@ -338,32 +403,34 @@ internal power of its digital pins, and sign-off draws that figure from each of
 the PHY's supplies.
 
 Sign-off solves each supply net statically, fed with ideal supplies at its M9
-pin shapes in the top and at its 25 M6 pin shapes in the partition. The
-project's analog supply check (``make check-vdda``) solves ``VDDA`` again at
-the specified 60 mA, drawn at the PHY's centre, on the routed top. The worst
-static drop is given in the following table.
+pin shapes in the top and at its M6 pin shapes in the partition (38 in release
+1.2, 50 in release 1.1). The project's analog supply check
+(``make check-vdda``) solves ``VDDA`` again at the specified 60 mA, drawn at
+the PHY's centre, on the routed top. The worst static drop is given in the
+following table. The worst nodes of release 1.0 are given in its own
+coordinates, which the new outlines do not keep.
 
-======================= ====== ================== ==================================== ======
-Net and level           Share  Measured           Worst node                           Run
-======================= ====== ================== ==================================== ======
-``VDD``, top            2%     1.30%, 9.09 mV     ``u_corr1`` (162.909, 67.857)        t10
-``VSS``, top            2%     1.36%, 9.50 mV     ``u_corr2`` (230.253, 67.473)        t10
-``VDDA``, 60 mA         2%     1.29%, 9.04 mV     ``u_phy`` centre                     f9
-``VDDA``, 46 uW         2%     0.001%, 0.01 mV    ``u_phy`` (196.544, 215.28)          t10
-``VDD``, partition      1%     0.76%, 5.32 mV     macro of slice 5 (51.26, 85.248)     c8
-``VSS``, partition      1%     0.54%, 3.75 mV     macro of slice 5 (51.26, 84.864)     c8
-======================= ====== ================== ==================================== ======
+======================= ====== ================ ================================ ====== ==============
+Net and level           Share  Release 1.0      Worst node                       Run    Release 1.2
+======================= ====== ================ ================================ ====== ==============
+``VDD``, top            2%     1.30%, 9.09 mV   ``u_corr1`` (162.909, 67.857)    t10    FIGURE-PENDING
+``VSS``, top            2%     1.36%, 9.50 mV   ``u_corr2`` (230.253, 67.473)    t10    FIGURE-PENDING
+``VDDA``, 60 mA         2%     1.29%, 9.04 mV   ``u_phy`` centre                 f9     FIGURE-PENDING
+``VDDA``, 46 uW         2%     0.001%, 0.01 mV  ``u_phy`` (196.544, 215.28)      t10    FIGURE-PENDING
+``VDD``, partition      1%     0.76%, 5.32 mV   macro of slice 5 (51.26, 85.248) c8     FIGURE-PENDING
+``VSS``, partition      1%     0.54%, 3.75 mV   macro of slice 5 (51.26, 84.864) c8     FIGURE-PENDING
+======================= ====== ================ ================================ ====== ==============
 
-The drops of the two levels add, to 2.06% on ``VDD`` and 1.90% on ``VSS``
-against the 3% of each core rail (runs c8 and t10). The bank power is the
-specified figure, not a measurement, so the power and the drop are estimates.
+In release 1.0 the drops of the two levels add, to 2.06% on ``VDD`` and
+1.90% on ``VSS`` against the 3% of each core rail (runs c8 and t10). The bank
+power is the specified figure, not a measurement, so the power and the drop
+are estimates.
 
 The four ``VDDA`` bumps stand one bump row (28.8 um) apart, centred on the
 PHY. With the bumps a quarter of the PHY's height from its ends, as on the
 routed top of commit 3e1c88a (the straps and bumps of run t8), the same
-check gave 3.44% at 60 mA, over the 2% share. With
-one bump of four it reads 4.95% and fails (sign-off's fault
-``vdda_one_bump``, run t10).
+check gave 3.44% at 60 mA, over the 2% share. With one bump of four it reads
+4.95% and fails (sign-off's fault ``vdda_one_bump``, run t10).
 
 6 Clocks
 ========
@@ -375,34 +442,37 @@ The chip balances every block to 595 ps of insertion delay at SS. Inside the
 top each register and macro clock pin is reached from the ``clk`` port within
 that figure, counted flat through the partitions, with at most 100 ps of skew
 (*Kasai-XENG specification*, Section 6.1). The flat timing check measures both
-over the 13,580 clock sinks of the routed design, with the derates of the
-mode. Its figures are given in the following table.
+over every clock sink of the routed design (13,580 in release 1.0), with the
+derates of the mode. Its figures are given in the following table.
 
-====== ========= ========== ========= ================ ======
-Corner Earliest  Latest     Skew      595 ps less the  Run
-                                      latest
-====== ========= ========== ========= ================ ======
-SS     475.7 ps  551.7 ps   76.0 ps   43.3 ps          f9
-TT     351.7 ps  399.9 ps   48.2 ps   195.1 ps         f9
-FF     283.5 ps  315.5 ps   31.9 ps   279.5 ps         f9
-====== ========= ========== ========= ================ ======
+====== ========= ========== ========= ================ ====== ==============
+Corner Earliest  Latest     Skew      595 ps less the  Run    Release 1.2,
+                                      latest                  latest and skew
+====== ========= ========== ========= ================ ====== ==============
+SS     475.7 ps  551.7 ps   76.0 ps   43.3 ps          f9     FIGURE-PENDING
+TT     351.7 ps  399.9 ps   48.2 ps   195.1 ps         f9     FIGURE-PENDING
+FF     283.5 ps  315.5 ps   31.9 ps   279.5 ps         f9     FIGURE-PENDING
+====== ========= ========== ========= ================ ====== ==============
 
-The limits of 595 ps and 100 ps apply at SS, where the chip can add up to
-43.3 ps ahead of the ``clk`` port. The TT and FF rows serve the chip's
+The limits of 595 ps and 100 ps apply at SS, where the chip could add up to
+43.3 ps ahead of the ``clk`` port in release 1.0, and release 1.1 measured
+551.8 ps and 76.1 ps there (run f11). The TT and FF rows serve the chip's
 balancing at those corners, where the chip's tree is faster too. The latest
-sink is the clock pin of a corner-turn bank of ``u_set1`` at every corner.
+sink was the clock pin of a corner-turn bank of ``u_set1`` at every corner.
+Release 1.2's figures come from the flat check after run t15. The partition's
+tree is unchanged in insertion (*Kasai-XENG specification*, Section 6.1).
 
 The port budgets count from the mean clock arrival at the registers of their
 level. Sign-off measured that arrival at each corner, as given in the
 following table.
 
-============ ======== ========= ========= ========= ======
-Level        Clock    SS        TT        FF        Run
-============ ======== ========= ========= ========= ======
-top          ``clk``  472.0 ps  348.9 ps  281.1 ps  t10
-top          ``pclk`` 39.3 ps   28.4 ps   23.1 ps   t10
-partition    ``clk``  178.8 ps  129.5 ps  102.7 ps  c8
-============ ======== ========= ========= ========= ======
+============ ======== ========= ========= ========= ====== ==============
+Level        Clock    SS        TT        FF        Run    Release 1.2
+============ ======== ========= ========= ========= ====== ==============
+top          ``clk``  472.0 ps  348.9 ps  281.1 ps  t10    FIGURE-PENDING
+top          ``pclk`` 39.3 ps   28.4 ps   23.1 ps   t10    FIGURE-PENDING
+partition    ``clk``  178.8 ps  129.5 ps  102.7 ps  c8     FIGURE-PENDING
+============ ======== ========= ========= ========= ====== ==============
 
 ``pclk`` is a separate 100 MHz clock, asynchronous to ``clk``, and needs no
 balancing beyond its APB budgets. In ``shift`` both clocks run at 10 ns.
@@ -414,23 +484,31 @@ The PHY adds a fixed 240 ps after its clock pin, and its internal clock must
 land within 100 ps of the registers facing it. The lead of those registers
 over the PHY's clock pin must therefore lie between 140 and 340 ps at every
 corner (*Kasai-XENG specification*, Section 6.2). The PHY's clock pin is
-tapped early from the top's trunk for this purpose. The flat timing check
-measures the lead of the 132 registers facing the PHY, as given in the
-following table.
+tapped early from the top's trunk for this purpose. From release 1.2 the
+layout sets the lead where the two binding margins are about equal, the
+latest facing register's lead under 340 ps at SS and the earliest one's over
+140 ps at FF, and no longer aims the mean lead at the window's centre. The
+flat timing check measures the lead of every register facing the PHY (132 in
+release 1.0), as given in the following table.
 
-====== ============= ================= ============== ================== ======
-Corner PHY clock pin Lead              Window         Margin             Run
-====== ============= ================= ============== ================== ======
-SS     207.1 ps      289.6 to 319.5 ps 140 to 340 ps  20.5 ps to the top f9
-TT     149.6 ps      219.4 to 236.8 ps 140 to 340 ps  79.4 ps to the     f9
-                                                      bottom
-FF     118.4 ps      181.0 to 193.4 ps 140 to 340 ps  41.0 ps to the     f9
-                                                      bottom
-====== ============= ================= ============== ================== ======
+====== ============= ================= ================== ====== ==============
+Corner PHY clock pin Lead              Margin             Run    Release 1.2,
+                                                                 lead
+====== ============= ================= ================== ====== ==============
+SS     207.1 ps      289.6 to 319.5 ps 20.5 ps to the top f9     FIGURE-PENDING
+TT     149.6 ps      219.4 to 236.8 ps 79.4 ps to the     f9     FIGURE-PENDING
+                                       bottom
+FF     118.4 ps      181.0 to 193.4 ps 41.0 ps to the     f9     FIGURE-PENDING
+                                       bottom
+====== ============= ================= ================== ====== ==============
 
-This balance is internal to the top and needs nothing from the chip. No step
-of the flow aims at the lead, so the margin is what the built tree gives, and
-the check must pass again after each rebuild of the top's tree.
+Release 1.1 kept release 1.0's tree and measured 289 to 319 ps at SS and 181
+to 193 ps at FF (run f11). With the same spread, equal margins would leave
+about 33 ps on each side (*Kasai-XENG specification*, Section 6.2). This
+balance is internal to the top and needs nothing from the chip. The layout
+sets the lead on placement parasitics, so the routed margins are what the
+check measures, and the check must pass again after each rebuild of the top's
+tree.
 
 7 Port budgets
 ==============
@@ -443,7 +521,7 @@ an output delay the time needed outside before the capturing edge. Both count
 from the mean clock arrival at the top's registers (Section 6.1). Each input
 is driven by a ``BUFx4_ASAP7_75t_R`` and each output loads 10 fF. The budgets
 of the top's ports are given in the following table, as sign-off checked them
-(run t10).
+(run t10). Release 1.2 keeps them.
 
 ================================== ====== ========== ============ =========
 Ports                              Mode   Clock      Max          Min
@@ -480,8 +558,8 @@ clock-gate test enable of both levels. ``rst_n`` and ``presetn`` are bounded to
 one period of the clock that they reset, up to their reset synchronizers,
 with no hold or removal check (Section 8).
 
-The worst slacks at the top's ports in sign-off are given in the following
-table.
+The worst slacks at the top's ports in release 1.0's sign-off are given in
+the following table. Those of release 1.2 are FIGURE-PENDING (run t15).
 
 =============================================== ========== ============ ======
 Path                                            Mode,      Slack        Run
@@ -505,7 +583,9 @@ port between 0 and 470 ps after that launch edge. The top's constraints count
 the budget from the top's mean clock arrival, as for all ports. The
 project's flat timing check times it again from the chip's launch, at 595 ps
 at SS and at 282 ps at FF (*Kasai-XENG specification*, Section 7.2). Its
-slacks are given in the following table.
+slacks in release 1.0 are given in the following table, and release 1.1's
+were +59.9 and +255.5 ps at SS and +313.1 and +49.9 ps at FF (run f11).
+Those of release 1.2 are FIGURE-PENDING (flat check after run t15).
 
 ====== ====================== ========== ========== ======
 Corner Launch                 Setup      Hold       Run
@@ -550,11 +630,13 @@ Ports                               Mode    Top side    Partition   Min
 The partition's timing views are written with ``scan_en`` and ``scan_mode``
 free and a budget of 0, so that they hold the arcs of both of the top's modes.
 The budgets leave out the skew between the levels, and flat timing is the
-final check of each boundary path (Section 2). In the partition's sign-off
-the worst output setup slack in ``func`` is +133.8 ps at SS on
+final check of each boundary path (Section 2). In release 1.0's partition
+sign-off the worst output setup slack in ``func`` is +133.8 ps at SS on
 ``scan_out[1]`` and the worst output hold slack +55.9 ps at FF on
 ``dmp_valid`` (run c8). In ``shift`` the worst setup path at SS runs from
-``scan_en`` to a clock-gate test enable, with +3,145.4 ps (run c8).
+``scan_en`` to a clock-gate test enable, with +3,145.4 ps (run c8). The
+partition's slacks of release 1.2 are FIGURE-PENDING (its sign-off of release
+1.2).
 
 8 Resets
 ========
@@ -673,41 +755,39 @@ resend. Section 11 lists this.
 
 Scan is full. Every flop but the nine of the reset synchronizers is an ASAP7
 ``SDFH`` scan flop with a QN output only. Each chain has one clock, and its
-order comes with the netlist. The chains are given in the following table.
+order comes with the netlist. Release 1.2 stitches every chain afresh by
+location after the first global placement of each level. The chains are
+given in the following table, with release 1.1's top chains for comparison.
 
-============ ======== ============================================ ============= ======
-Chains       Clock    Flops                                        Polarity      Run
-============ ======== ============================================ ============= ======
-0 to 15      ``clk``  chain ``4p + k`` is chain ``k`` of           even chains   f9
-                      ``u_corr<p>``, 645 flops for even ``k`` and  invert, odd
+============ ======== ============================================ ============== =========
+Chains       Clock    Flops                                        Polarity       Source
+============ ======== ============================================ ============== =========
+0 to 15      ``clk``  chain ``4p + k`` is chain ``k`` of           even chains    commit
+                      ``u_corr<p>``, 645 flops for even ``k`` and  invert, odd    698eb0b
                       646 for odd ``k``                            chains do not
-16           ``clk``  1,062 of the top's ``clk`` flops, 1,059 in   non-inverting t13
-                      release 1.0 (inverting)
-17           ``clk``  1,066 of the top's ``clk`` flops, 1,058 in   non-inverting t13
-                      release 1.0
-18           ``clk``  1,058 of the top's ``clk`` flops             non-inverting f9
-19           ``pclk`` 65, all ``pclk`` flops of the top, 44 in     inverting     t13
-                      release 1.0 (non-inverting)
-============ ======== ============================================ ============= ======
+16 to 18     ``clk``  the top's ``clk`` flops, FIGURE-PENDING      FIGURE-PENDING run t15
+                      (1,062, 1,066 and 1,058 in release 1.1)
+19           ``pclk`` all 65 ``pclk`` flops of the top             FIGURE-PENDING run t15
+============ ======== ============================================ ============== =========
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains hold
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains held
 13,579 flops in release 1.1 and 13,547 in release 1.0, at most 1,500 in
 each, and the nine synchronizer flops of the flat design's 13,588 (13,556 in
-release 1.0) have no scan twin (runs t13 and f9). The ECO of
-release 1.1 put its 11 new ``clk`` flops into chains 16 (3) and 17 (8) and
-its 21 new ``pclk`` flops into chain 19, so chains 16 and 19 changed
-polarity. Each new
-synchronizer pair stands as two adjacent flops inside its chain. Shift mode holds
-``scan_mode`` at 1 and times ``scan_en`` from the port with a budget of
-4.5 ns, and both clocks run at 10 ns. Shift timing is met flat with
-+2,708.1 ps of setup at SS and +3.4 ps of hold at FF (run f9). ``scan_en``
-alone has setup and hold slacks of +2,708.1 ps and +75.7 ps at SS and
-+4,089.6 ps and +21.8 ps at FF, its worst setup endpoints being clock-gate
-test enables in ``u_corr0`` (run f9). The project's scan-shift check shifts a
-pattern through all 20 chains of the routed top and finds each ``scan_out``
-known after exactly its chain length, with no wrong bit (run f9). On the
-layout of release 1.1 the same check gave pass (run
-f11). The hand-off holds no test patterns.
+release 1.0) have no scan twin (runs t13 and f9). The partition's chains of
+release 1.2 hold release 1.1's 2,582 flops, and its floorplan check passes on
+the routed database of commit 698eb0b. Each synchronizer pair stands as two adjacent flops inside its
+chain. Shift mode holds ``scan_mode`` at 1 and times ``scan_en`` from the port
+with a budget of 4.5 ns, and both clocks run at 10 ns. In release 1.0 shift
+timing was met flat with +2,708.1 ps of setup at SS and +3.4 ps of hold at FF
+(run f9). ``scan_en`` alone had setup and hold slacks of +2,708.1 ps and
++75.7 ps at SS and +4,089.6 ps and +21.8 ps at FF, its worst setup endpoints
+being clock-gate test enables in ``u_corr0`` (run f9). The project's
+scan-shift check shifts a pattern through all 20 chains of the routed top and
+finds each ``scan_out`` known after exactly its chain length, with no wrong
+bit. It passed on the layouts of release 1.0 (run f9) and release 1.1 (run
+f11). The shift timing and scan-shift results of release 1.2 are
+FIGURE-PENDING (flat check after run t15). The hand-off holds no test
+patterns.
 
 11 Known weaknesses
 ===================
@@ -724,8 +804,10 @@ Hold margins are small. The worst paths in the top  +3.4 ps in the top's   t10, 
 and flat are scan paths inside the merge FIFO       sign-off and flat
 (``u_merge.tx_data[61]`` to ``u_merge.entry[61]``
 at FF).
-No step of the flow aims at the PHY clock-pin       20.5 ps to the top of  f9
-lead.                                               the window at SS
+The layout sets the PHY clock-pin lead on           FIGURE-PENDING, and    t15, f9
+placement parasitics, with its two binding margins  20.5 ps to the top of
+about equal, and routing moves the lead from that   the window at SS in
+estimate (Section 6.2).                             release 1.0
 Hold on ``tu_sync`` at FF is checked against a      hold +50.0 ps at FF    f9
 launch at 282 ps, the chip's 595 ps scaled like
 the top's fastest branch. A chip tree that is
@@ -749,17 +831,19 @@ logic that is redundant or whose effect falls in    and 18 of 20, top 29
 reset. At the top the round bit of the merge's      of 30 and 19 of 20
 header queue is redundant with the queue index.     caught
 In ``shift`` ``rst_n`` and ``presetn`` bypass the   433 registers in 1.0   t10,
-reset synchronizers. Sign-off lists that crossing   and the count of the   t13
-with the tester's promise to hold both high, and    ECO run in 1.1
+reset synchronizers. Sign-off lists that crossing   and 454 in 1.1         t13
+with the tester's promise to hold both high, and
 does not verify it (Section 8).
-The top of release 1.1 is release 1.0's layout      setup                  t13
-with an ECO patch. The ECO runs no timing repair,   +77.3 ps
-so the new cells keep the sizes of synthesis.       at SS, hold
-                                                    +3.3 ps
-                                                    at FF
-The adjacency of each new synchronizer pair in its  2 pairs                t13
-chain is made by the ECO's stitch and read from
-its log. No check tests it.
+The partition's M5 straps stand 1.02 um east of     0.04 um from slice 7's commit
+the places that the grid script judged, because     pin edge               698eb0b
+the script takes its offset from the die's edge
+and the grid from the core's. The router left no
+violation there (*Kasai-XENG specification*,
+Section 8.2).
+Five single pins of the partition stand in another  5 of 112 pins          commit
+order than in release 1.1 (Section 3.3). Sign-off's                        698eb0b
+frozen check keeps release 1.1's pin order, and
+its result is FIGURE-PENDING.
 No register shows the valid flag of the core's      none                   none
 copy of STATION. After ``presetn`` STATION reads 0
 while the headers carry the last number with flag
@@ -779,8 +863,9 @@ The chip must provide the following:
 * An APB requester that meets the 4.5 ns budgets.
 * ``rst_n`` and ``presetn``, which may be asserted at any time and are
   synchronized inside the top.
-* Core ``VDD`` and ``VSS`` bumps on their 154 pins each (Section 5.1), and a
-  separate 0.7 V ``VDDA`` supply of at least 60 mA on its four bumps.
+* Core ``VDD`` and ``VSS`` bumps on each of their pins (Section 5.1, counts
+  FIGURE-PENDING), and a separate 0.7 V ``VDDA`` supply of at least 60 mA on
+  its four bumps.
 * The PHY's layout, its serial lanes and their package connections, which are
   not part of these views.
 * No wire over the block on M1 to M9.

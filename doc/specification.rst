@@ -365,11 +365,17 @@ total at partition registers       550 ps    limit 595 ps
 top registers and bank clock pins  550 ps    balanced to the same
 ================================== ========= =================================
 
-This leaves 45 ps to the 595 ps limit across a die 393 um wide. The routed
-partition (run c2) reaches its registers and macros in 130 to 178 ps at SS
-(153 to 205 ps with the derates) and in 80 to 108 ps at FF, with about 51 ps
-of skew with the derates. The latest register, at 178 ps, is within the 200 ps
-share before the derates and 5 ps over it with them.
+This leaves 45 ps to the 595 ps limit across the die, 393 um wide in release
+1.1 and 341 um in release 1.2. The routed partition (run c2) reaches its
+registers and macros in 130 to 178 ps at SS (153 to 205 ps with the derates)
+and in 80 to 108 ps at FF, with about 51 ps of skew with the derates. The
+latest register, at 178 ps, is within the 200 ps share before the derates and
+5 ps over it with them.
+
+The partition of release 1.2 keeps the insertion of its tree. The mean
+arrival at its flops at SS is 209.1 ps by the placement estimate on its routed
+layout (commit 698eb0b), against 209.4 ps for release 1.1's partition by the
+same estimate, so the top's planned partition insertion stands.
 
 The flat timing check measures the latest arrival and the skew over every
 register and macro clock pin of the routed design, counted through the
@@ -387,7 +393,8 @@ FF     315.5 ps   31.9 ps
 The check holds the SS figures to the limits of 595 ps and 100 ps, and the
 other corners lie below them. At SS the insertion leaves 43.3 ps to the
 limit, against the 45 ps planned. The latest sink is a bank clock pin of
-``u_set1`` at every corner.
+``u_set1`` at every corner. The figures of release 1.2 are FIGURE-PENDING
+(flat check on the layouts of run t15).
 
 6.2 PHY clock balance
 ---------------------
@@ -398,40 +405,58 @@ registers facing it. With ``L`` the lead of those registers over the PHY's
 clock pin, ``|L - 240| <= 100``, so ``L`` must lie between 140 and 340 ps at
 every corner.
 
-The lead is made of tree buffers, and a buffer at FF takes about 0.54 times
-its SS delay. The window then requires ``L_SS <= 340`` ps and
-``0.54 L_SS >= 140`` ps, so ``L_SS`` lies between 259 and 340 ps. The lead is
-set near 300 ps at SS, the middle of that range, which gives about 160 ps at
-FF. The PHY's clock pin is therefore tapped early from the trunk, at about
-250 ps at SS. The resulting figures are given in the following table.
+The lead is made of tree buffers, which are faster at FF, so the lead at FF is
+a fraction of the lead at SS (0.54 in the plan, about 0.61 as built in run
+f9). The facing registers do not arrive together, and their leads spread over
+about 30 ps at SS and 12 ps at FF (run f9). The window therefore binds at two
+registers: the latest one at SS, whose lead must stay under 340 ps, and the
+earliest one at FF, whose lead must stay over 140 ps. The lead is set where
+these two margins are about equal.
 
-=================================== ========== ========== ===============
-Figure                              SS         FF         Limit
-=================================== ========== ========== ===============
-registers facing the PHY            550 ps     297 ps
-PHY clock pin                       250 ps     135 ps
-lead ``L``                          300 ps     162 ps     140 to 340 ps
-PHY internal clock (pin + 240 ps)   490 ps     375 ps
-offset from the facing registers    60 ps      78 ps      100 ps
-=================================== ========== ========== ===============
+With ``L`` the mean lead at SS, a fraction ``k`` at FF and the half spreads
+``s_SS`` and ``s_FF``, the margins are equal where
+``340 - (L + s_SS) = k L - s_FF - 140``. The figures of the built tree of
+run f9 (``k`` = 0.61, ``s_SS`` = 15 ps, ``s_FF`` = 6 ps) give ``L`` of about
+292 ps at SS and 179 ps at FF, as given in the following table. The figures
+are estimates, and TT lies between the two corners.
 
-The FF column is the SS column scaled by 0.54 and is an estimate. TT lies
-between the two. The flat timing check measures the lead of every register
-facing the PHY at SS, TT and FF on the flat extracted design. The measured
-lead is given in the following table (run f9).
+======================================= ========== ========== ===============
+Figure                                  SS         FF         Limit
+======================================= ========== ========== ===============
+mean lead ``L``                         292 ps     179 ps
+latest facing register's lead           307 ps                at most 340 ps
+earliest facing register's lead                    173 ps     at least 140 ps
+margin to the window                    33 ps      33 ps
+======================================= ========== ========== ===============
 
-====== ================= ===============
-Corner Lead ``L``        Window
-====== ================= ===============
-SS     289.6 to 319.5 ps 140 to 340 ps
-TT     219.4 to 236.8 ps 140 to 340 ps
-FF     181.0 to 193.4 ps 140 to 340 ps
-====== ================= ===============
+The top's clock step sets the lead after the tree is built, on placement
+parasitics with both corners timed. It taps the PHY's clock pin from the trunk
+net whose lead lies least above the window's centre and then adds delay
+buffers below the keep-out while the margin over 140 ps at FF exceeds the
+margin under 340 ps at SS by more than 12 ps, about the effect of one buffer
+on the two margins together. Routing and extraction move the lead from this
+estimate, so the flat timing check measures the lead of every facing register
+at SS, TT and FF on the flat extracted design, and the check must pass again
+after every rebuild of the top's tree.
 
-The lead is inside the window at every corner, with 20.5 ps to its upper edge
-at SS and 41.0 ps to its lower edge at FF. No step of the flow aims at the
-lead, so this margin is what the built tree gives, and the check must pass
-again after every rebuild of the top's tree.
+Release 1.0 and release 1.1 set the mean lead instead, so that the mean
+leads at SS and FF lay equally far inside the window, with the spread of the
+registers left out. The built tree then left 20.5 ps to the upper edge at SS
+and 41.0 ps to the lower edge at FF (run f9). The measured lead is given in
+the following table.
+
+====== ================= ================= ===============
+Corner Release 1.1       Release 1.2       Window
+       (run f9)
+====== ================= ================= ===============
+SS     289.6 to 319.5 ps FIGURE-PENDING    140 to 340 ps
+TT     219.4 to 236.8 ps FIGURE-PENDING    140 to 340 ps
+FF     181.0 to 193.4 ps FIGURE-PENDING    140 to 340 ps
+====== ================= ================= ===============
+
+Release 1.1's figures are those of release 1.0's tree, which the ECO kept
+(run f9, repeated within 1 ps by run f11). Release 1.2's come from the flat
+check on its layouts (run t15).
 
 6.3 Receive and transmit timing
 -------------------------------
@@ -656,54 +681,67 @@ a band along the north edge and the four partitions in one row along the south
 edge. No top signal crosses the PHY, and over the partitions the top has only
 M7, which runs north to south. Every east-west signal therefore passes through
 the crossing between the PHY and the partitions. The top's 128 pins are on the
-west edge, on M4. The placement is given in the following table, with
-coordinates from the die's lower left corner, as built by the floorplan
-scripts, checked on run t2 and routed in run t10.
+west edge, on M4.
+
+The partition sets the die. In release 1.1 the partition stood its macros four
+high and was 137.16 um tall, which made the die 393.12 x 261.36 um
+(102,746 um²), while the partition row filled only 258.6 um of the 390.96 um
+core width. Release 1.2 stands the macros at most three high (Section 8.2),
+and the die follows from the partition's 103.14 um. The placement of release
+1.2 is given in the following table, with coordinates from the die's lower
+left corner, as the floorplan scripts compute them from the outlines of the
+partition, the PHY and the banks.
 
 ======================== ======================= =================================
 Item                     Size                    Place
 ======================== ======================= =================================
-die                      393.12 x 261.36 um      ratio 1.50, core inset 2.16 um
+die                      341.28 x 226.80 um      ratio 1.505, core inset 2.16 um
                                                  east and west, 1.08 um north and
-                                                 south
-``u_phy``                40 x 90 um              x 176.5 to 216.5,
-                                                 y 170.3 to 260.3
-PHY keep-out             10 um on three sides    x 166.5 to 226.5, y 160.3 to top
-corner-turn banks (8)    16.72 x 84 um each      y 176.3 to 260.3, four each side
-                                                 of the keep-out, set 0 west in
-                                                 R0 and set 1 east mirrored
+                                                 south (core x 2.16 to 339.12,
+                                                 y 1.08 to 225.72)
+``u_phy``                40 x 90 um              x 150.624 to 190.624,
+                                                 y 135.72 to 225.72
+PHY keep-out             10 um on three sides    x 140.624 to 200.624,
+                                                 y 125.72 to top
+corner-turn banks (8)    16.72 x 84 um each      y 141.696 to 225.696, four each
+                                                 side of the keep-out, set 0 west
+                                                 in R0 and set 1 east mirrored
 bank pin channels        10.8 um                 on the pin side of each bank
-``u_corr0`` to           56.538 x 137.16 um      y 1.08 to 138.24, x from 67.3 at
-``u_corr3``              each                    a pitch of 67.34 um, all R0,
-                                                 pins north
+``u_corr0`` to           75.168 x 103.14 um      y 1.08 to 104.22, x 4.128,
+``u_corr3``              each                    90.096, 176.064 and 262.032, all
+                                                 R0, pins north
 channels between         10.8 um                 between adjacent partitions
 partitions
-crossing                 32.0 um                 PHY to partitions, 21.9 um of
+crossing                 31.5 um                 PHY to partitions, 21.3 um of
                                                  rows under the keep-out
 ======================== ======================= =================================
 
 The main sizes are derived as follows:
 
-* Height. The partition's 137.16 um, a 30 um crossing, the PHY's 90 um and the
-  margins of 1.08 um add up to 259.32 um. Rounded up to the die step of
-  2.16 um this gives 261.36 um, and the crossing grows to 32.0 um.
-* Width. 1.5 times the height is 392.04 um, which the same step rounds up to
-  393.12 um.
+* Height. The partition's 103.14 um, a 30 um crossing, the PHY's 90 um and the
+  margins of 1.08 um add up to 225.30 um. Rounded up to the die step of
+  2.16 um this gives 226.80 um, and the crossing grows to 31.5 um.
+* Width. 1.5 times the height is 340.2 um, which the same step rounds up to
+  341.28 um. The die is 77,402 um² at a ratio of 1.505, against the goal of at
+  most 80,000 um². A partition of up to 395 rows keeps the die within the goal,
+  and one of 396 rows would step it to 347.76 x 231.12 um (80,374 um²).
 * Width at the south edge. Four partitions and three channels take
-  ``4 x 56.538 + 3 x 10.8 = 258.6`` um. The row is centred under the PHY,
-  with the middle channel below it, and leaves about 65 um of the core at
-  each side.
+  ``4 x 75.168 + 3 x 10.8 = 333.07`` um of the 336.96 um core. The row is
+  centred in the core, snapped to the 48 nm macro grid, with the middle
+  channel below the PHY, and leaves about 1.9 um at each end.
 * Width at the north edge. Each group of four banks with its pin channels takes
-  ``4 x (16.72 + 10.8) = 110.1`` um. The two groups and the keep-out take
-  280.2 um, leaving about 54 um of rows at each side for top logic.
+  ``4 x (16.72 + 10.8) = 110.08`` um. The two groups and the keep-out take
+  280.16 um, centred on the PHY, which leaves about 28 um of rows at each end.
+  The APB block and the root of the clock tree use the west end.
 * Crossing. About 420 to 490 east-west signals (an estimate) pass under the
   PHY. Counting only M4 (48 nm pitch) and M6 (64 nm pitch), since M2 serves
   the cells and M8 carries power, the crossing has 36.5 tracks per um. Keeping
   the use at or under half needs ``490 / (0.5 x 36.5) = 27`` um, and the
-  32.0 um built give 1,168 tracks, of which the signals take 36 to 42%.
-* Area. The top's own cells take 6.2% of the 47,040 um² of rows left to them
-  after placement (floorplan check, run t2). The top is bound by wiring, not
-  by area.
+  31.5 um give 1,150 tracks, of which the signals take 37 to 43%.
+* Area. In release 1.1 the top's own cells took 6.2% of the 47,040 um² of rows
+  left to them after placement (floorplan check, run t2). In release 1.2 their
+  share is FIGURE-PENDING (floorplan check of run t15). The top is bound by
+  wiring, not by area.
 
 Placement regions hold three groups of registers where their timing needs
 them:
@@ -717,52 +755,192 @@ them:
 * The top's dump capture registers of each partition are held in a strip 4 um
   tall and 20 um wide in the crossing, above that partition's dump pins.
 
-The rest of the corner-turn logic, the merge and the APB logic sit beside the
-banks and in the rows under the keep-out. The top's 128 pins take about 2 um
-each on the 261 um west edge. The floorplan check passes on run t2.
+The rest of the corner-turn logic and the merge sit beside the banks and in
+the rows under the keep-out, and the APB logic west of the banks. The top's
+128 pins take about 1.8 um each on the 226.8 um west edge.
 
-Global routing of the top ends with seven gcell edges, on M2, M4 and M6, over
-their adjusted capacity by seven tracks in all, each with free tracks left, at
-7.2% use overall. Detailed routing leaves no violation, and the top passes
-sign-off's DRC and LVS checks (run t10). The track use in the crossing was not
-recorded for this layout. On the first routed layout (run t3) global routing
-used 6.5% of the tracks, and the one edge over its reserve lay under the west
-corner of the PHY keep-out.
+In release 1.1 global routing of the top ended with seven gcell edges, on M2,
+M4 and M6, over their adjusted capacity by seven tracks in all, each with free
+tracks left, at 7.2% use overall, and detailed routing left no violation
+(run t10). The floorplan check, the track use and the routing figures of
+release 1.2's top are FIGURE-PENDING (run t15).
 
 8.2 Partition
 -------------
 
 The partition is one rectangle at 54% utilization, counted as cells, taps and
-macros over the core, routed on M2 to M6. The eight accumulator macros stand in
-two columns of four along the west and east edges, with their pins facing the
-centre. The macro's pins are on its west edge, so the west column is mirrored
-and the east column is R0. The multiply-accumulate datapath lies between the
-columns in eight slices, one per macro. Every signal pin lies on the north
-edge, on M5, and the sample and dump port registers sit along that edge. The
-supply pins are the M6 straps. The 112 partition pins take about 0.5 um each
-on the 56.5 um edge.
+macros over the core, and is routed on M2 to M6. Its ports are release 1.1's.
+Every signal pin lies on the north edge, on M5, and the sample and dump port
+registers sit along that edge. The supply pins are the M6 straps. The 112
+signal pins take about 0.67 um each on the 75.2 um edge.
 
-The outline is derived in the following table from the first synthesis.
+The eight accumulator macros stand at most three high. Six stand in two
+columns of three along the west and east edges of the core, with their pins
+facing the datapath between the columns, and the other two (slices 3 and 7)
+stand on the core's south edge between the columns. The macro's pins are on
+its west edge, so a macro whose pins face east is mirrored (MY). The
+multiply-accumulate datapath lies between the columns in eight slices, one per
+macro.
 
-=================================== ===================== ============================
-Item                                Value                 Basis
-=================================== ===================== ============================
-macro column height                 4 x 33.6 = 134.4 um   ``fakeregfile_128x64`` LEF
-core height                         135.0 um              column and 0.3 um each end
-die height                          137.16 um             core and 1.08 um each side
-macro area                          2,247 um²             8 x 8.36 x 33.6 um
-cell area at first synthesis        1,489 um²             run c1, before scan and taps
-cells, taps and macros at placement 3,961 um²             run c1, with scan flops
-core at 54%                         7,341 um²             54.4 x 135.0 um
-die                                 56.538 x 137.16 um    core and 1.08 um each side
-=================================== ===================== ============================
+The outline is derived in the following table.
 
-Global placement reached 54.0% (run c1). The partition is at 54.6% after
-placement and at 56.4% when routed (runs c2 and c4), and run c2 needed 1,189
-hold cells on the macro inputs. Each macro column is set so that an M5 track
-crosses its pins 20 nm in from the edge. The east column therefore stands
-18 nm west of the position of the first layout (x 47.080 um), which had left
-vias on the macros' M4 supply bars (run c2).
+=================================== ====================== ===========================
+Item                                Value                  Basis
+=================================== ====================== ===========================
+macro column height                 3 x 33.6 = 100.8 um    ``fakeregfile_128x64`` LEF
+column bottom and top               y 1.104 to 101.904 um  first M4 step (48 nm) above
+                                                           the core's edge at 1.08 um
+core height                         374 rows of 0.27 um,   the fewest rows that hold
+                                    y 1.08 to 102.06 um    the column (373 end at
+                                                           101.79 um)
+die height                          382 rows, 103.14 um    four rows (1.08 um) all
+                                                           round
+cells, scan twins, taps and macros  3,961 um²              1,489 + 188 + 37 +
+                                                           2,247 um² (run c1)
+core width at 54%                   72.6 um                3,961 / 0.54 / 100.98
+core width                          1,352 sites of         x 1.08 to 74.088 um
+                                    0.054 um, 73.008 um
+die width                           1,392 sites, 75.168 um 20 sites (1.08 um) each
+                                                           side
+die                                 75.168 x 103.14 um,    goal at most 7,755 um²
+                                    7,752.8 um²
+core                                7,372 um²              53.7% at 3,961 um²
+=================================== ====================== ===========================
+
+The column height sets the partition's height, and with it the die's
+(Section 8.1). In release 1.1 the macros stood four high (134.4 um), which
+made the partition 56.538 x 137.16 um. Three high makes it 103.14 um tall at
+the same area, and the row of four partitions (333.07 um) then fits the
+336.96 um core of the 3:2 die that this height gives. Two high would make the
+partition about 69 um tall and 111 um wide. A row of four of those (about
+478 um) would not fit a 3:2 die of that height (about 289 um wide), so the die
+would have to grow well beyond 3:2.
+
+The macros are placed as given in the following table, each at its lower left
+corner.
+
+================ =========== ========== ======================== ===========
+Macro            Orientation x (um)     y (um)                   Pins face
+================ =========== ========== ======================== ===========
+slices 0, 1, 2   MY          1.080      68.304, 34.704, 1.104    east
+slices 4, 5, 6   R0          65.656     68.304, 34.704, 1.104    west
+slice 3          R0          28.648     1.104                    west
+slice 7          MY          38.088     1.104                    east
+================ =========== ========== ======================== ===========
+
+The columns stand at the core's west and east edges and the middle macros
+about its centre line (x 37.584 um), back to back and 1.08 um apart, inside
+both halos, so that no cell stands between them. Each middle macro's pins face
+the column on its own side across 19.2 um of datapath. The halo is 1 um for
+placement and 1.08 x 0.54 um for the rows.
+
+Two arrangements of the middle macros were placed and compared, each as a flow
+variant of its own with the same outline, columns, grid and pins
+(``make corr-compare`` at placement and ``make corr-compare-cts`` after the
+clock tree, commit 698eb0b):
+
+* outward, the arrangement of the table above, back to back about the core's
+  centre line with the pins facing outward,
+* stacked, both on the centre line one above the other, slice 3 in R0 at
+  x 33.400, y 1.104 with its pins west and slice 7 in MY at x 33.336,
+  y 34.704 with its pins east, the datapath split around them.
+
+The figures are at SS with the layout constraints, ideal clocks and placement
+parasitics. Each slack is the worst path of its group, and a slice's is the
+worst path that ends in the slice, which is the accumulate loop's add or the
+multiply-accumulate datapath. The slacks are given in the following table.
+
+=============================== =========== =========== =========== ===========
+Worst setup slack               Outward,    Stacked,    Outward,    Stacked,
+                                placement   placement   after tree  after tree
+=============================== =========== =========== =========== ===========
+all paths                       +85.9 ps    +80.1 ps    +85.9 ps    +80.1 ps
+macro read paths                +628.8 ps   +627.7 ps   +628.8 ps   +627.7 ps
+macro write paths               +480.3 ps   +537.3 ps   +480.3 ps   +537.3 ps
+slice 0                         +201.9 ps   +192.4 ps   +201.9 ps   +193.2 ps
+slice 1                         +193.6 ps   +203.7 ps   +193.1 ps   +205.0 ps
+slice 2                         +196.7 ps   +176.4 ps   +198.7 ps   +176.4 ps
+slice 3                         +184.5 ps   +101.6 ps   +184.6 ps   +101.6 ps
+slice 4                         +154.3 ps   +144.2 ps   +157.5 ps   +144.2 ps
+slice 5                         +119.1 ps   +110.4 ps   +119.1 ps   +112.6 ps
+slice 6                         +137.0 ps   +129.1 ps   +136.9 ps   +129.1 ps
+slice 7                         +109.1 ps   +101.7 ps   +106.7 ps   +101.8 ps
+=============================== =========== =========== =========== ===========
+
+The worst path of all ends at ``scan_out[1]`` in the outward arrangement and
+in the multiplier (``u_mac.product``) in the stacked one. The worst write path
+of both starts at an address register of ``u_control`` and ends at slice 2's
+macro. The wiring is compared in the following table. A slice net is a net
+from a macro's signal pin to its own slice, measured as its half perimeter,
+and a shared net is one on several macros (an address or control broadcast).
+
+=============================== =========== =========== =========== ===========
+Figure                          Outward,    Stacked,    Outward,    Stacked,
+                                placement   placement   after tree  after tree
+=============================== =========== =========== =========== ===========
+slice nets                      1,537       1,536       1,542       1,550
+slice nets, total               7,719 um    9,093 um    6,793 um    8,121 um
+slice nets, mean                5.0 um      5.9 um      4.4 um      5.2 um
+longest slice net               46.8 um     32.5 um     30.2 um     65.2 um
+shared nets                     32          28          31          22
+widest shared net               123.6 um    123.4 um    123.6 um    123.7 um
+global route use, all layers    15.50%      15.81%      16.21%      16.55%
+global route use, M6            9.53%       12.49%      10.00%      13.25%
+global route overflow           0           0           0           0
+=============================== =========== =========== =========== ===========
+
+The longest slice net of the outward arrangement at placement is slice 4's
+read enable, and that of the stacked arrangement after the tree is a read
+address bit of slice 0. Otherwise the longest are read data nets of 29 to
+33 um in both arrangements.
+
+The outward arrangement is the one built. Its slice nets are 15% shorter in
+sum at placement and 16% shorter after the tree, its global route uses less of
+M6 (9.5 against 12.5% at placement), and neither arrangement overflows. The
+slacks do not decide between them. The stacked arrangement's worst slices are
+its two middle ones, at +101.6 and +101.7 ps, against +109.1 ps for the
+outward arrangement's slice 7, and its worst path of all is 5.8 ps worse.
+These differences lie within the spread that repair and cell choice give. In
+an earlier run of the same comparison, before commit 698eb0b, the worst path
+of both arrangements was slice 7's loop, at +46.2 ps outward and +84.7 ps
+stacked at placement, so the worst path moved from one arrangement to the
+other between runs.
+
+Each macro stands where the router reaches its pins cleanly. The pins are
+24 nm squares at the pin edge, 24 nm from the ends of the macro's M4 supply
+bars, and the router reaches them without error only at some phases of the M5
+and M3 tracks. Each macro is therefore moved, in steps of 1 nm, to the nearest
+place with the phases of release 1.0's columns, which routed clean: an M5
+track 20 nm in from the pin edge, and an M3 track 17 nm in for pins on the
+west edge or 1 nm outside the edge for pins on the east edge. At another phase,
+with the M3 track 5 nm in, the router left about 900 M4 end-of-line, spacing
+and short errors against the supply bars in a trial layout of this outline.
+The east column therefore ends 72 nm inside the core's east edge. In release
+1.0 the first layout had left vias on the macros' M4 supply bars, and its east
+column was moved 18 nm west to put an M5 track 20 nm in from the pin edge
+(run c2).
+
+The M5 straps stand in pairs of ``VDD`` and ``VSS``, 0.312 um across, every
+5.4 um. The M4 stacks under a pair crowd a macro's pins where it runs within
+about a micron of the pin edge, so the grid script chooses the straps' offset,
+in steps of the M5 pitch, as the one that leaves the most room between the
+pairs and every macro's pin edge on the side where its wires leave. It chose
+an offset of 2.268 um and reports 3.63 um of room at every pin edge (grid log
+of commit 698eb0b). The script takes the offset as a pair's west edge, counted
+from the die's west edge, while the grid places the centre line of the ``VDD``
+strap at the offset from the core's west edge. The pairs were therefore built
+1.02 um east of the places judged, from x 3.288 + 5.4 k um to
+x 3.600 + 5.4 k um. In the routed partition the pair nearest slice 7's pin
+edge stands 0.04 um in front of its pins, and a pair over the west column runs
+0.44 um inside its pin edge. The east column and slice 3 have 2.66 and 3.45 um of room. Detailed
+routing leaves no violation all the same (Section 12).
+
+The routed partition of commit 698eb0b is at 56.2% (1,862 um² of cells, 36 um²
+of taps and 2,247 um² of macros over the 7,372 um² core), against 56.4% for
+release 1.1's (runs c2 and c4). Detailed routing leaves no violation, and the
+floorplan check passes on the routed database, with 5.0 um of free core in
+front of every macro's pins. Its sign-off figures are FIGURE-PENDING (the
+partition's sign-off of release 1.2, Section 14.4).
 
 9 Power
 =======
@@ -790,7 +968,7 @@ The M9 straps take the phase, pitch and width of the PHY's own ``VDD`` and
 ``VSS`` columns, and each strap that lines up with a column is continued into
 it. ``VDDA`` has no other wire and is never joined to ``VDD``. The banks join
 the M5 straps from their M4 pins, and the partitions join the M7 straps from
-their M6 pins.
+their M6 pins. The partition's M5 straps take the offset of Section 8.2.
 
 The top's worst drop lies at the partitions' M6 pins, between the M7
 straps. With the straps 10.8 um apart per net, sign-off's power and IR
@@ -824,9 +1002,10 @@ Macro                    Count Each    Total
 all macros                             232 mW
 ======================== ===== ======= ========
 
-On the 0.1027 mm² die the macros alone give 2.3 W/mm². With the logic the
-die was planned at 4 to 5 W/mm², about 0.41 to 0.51 W or 0.59 to 0.73 A at
-0.7 V.
+On release 1.1's die of 0.1027 mm² the macros alone give 2.3 W/mm². With the
+logic the die was planned at 4 to 5 W/mm², about 0.41 to 0.51 W or 0.59 to
+0.73 A at 0.7 V. Release 1.2's die of 0.0774 mm² holds the same macros and
+logic, so the macros alone give 3.0 W/mm² there.
 
 The bank's Liberty view gives 3.0 mW on the workload, and sign-off adds
 6.0 mW to each bank, so the banks are judged at the 9 mW of the table above.
@@ -835,9 +1014,11 @@ The kit's view of the accumulator macro gives 5.86 to 5.87 mW on the workload
 the accumulator macros are judged at their view's own power, which is the
 conservative side for the drop. Sign-off's power check on the workload then
 gives 55.04 mW for one partition (run c8) and 297.3 mW for the whole top,
-partitions included (run t10). Over the die that is 2.9 W/mm², or 0.42 A at
-0.7 V. The bank figure is the specified one, not measured, so the power and
-the IR drop of Section 9.3 are estimates.
+partitions included (run t10). Over release 1.1's die that is 2.9 W/mm², or
+0.42 A at 0.7 V, and the same power over release 1.2's die would be
+3.8 W/mm². The power of release 1.2 is FIGURE-PENDING (sign-off of run t15).
+The bank figure is the specified one, not measured, so the power and the IR
+drop of Section 9.3 are estimates.
 
 9.3 Bumps
 ---------
@@ -866,8 +1047,15 @@ The first grid had bumps every 48 um along each strap (921.6 um² a bump, an
 estimated 1.5%). Sign-off's IR check on that layout (run t4) measured 2.05% on
 ``VDD`` and 2.38% on ``VSS``, worst over the partitions, against the top's 2%.
 The scaling from the kit's figure had underestimated the drop by more than a
-factor of 1.3, so the bump row was shortened to 28.8 um, which gives 154
-``VDD``, 154 ``VSS`` and 4 ``VDDA`` bumps (run t5).
+factor of 1.3, so the bump row was shortened to 28.8 um, which gave 154
+``VDD``, 154 ``VSS`` and 4 ``VDDA`` bumps on release 1.1's die (run t5).
+
+Release 1.2 keeps the bump grid of 19.2 x 28.8 um and the M7 straps at 5.4 um
+a net. The top's worst drop lies inside a partition, along its M6 pins between
+the M7 straps, and follows the partition's power density of about 7.1 W/mm²
+(55.04 mW on 7,755 um², run c8), which the new outline does not change. The
+smaller die changes the number of bumps, not the area or the current of each.
+The bump count of release 1.2 is FIGURE-PENDING (run t15).
 
 The ``VDDA`` bumps stand two on each ``VDDA`` strap, one bump row (28.8 um)
 apart and centred on the PHY. The PHY's 60 mA is taken at its middle, so the
@@ -881,22 +1069,27 @@ give 1.29% (run f9). With one bump of four the check reads 4.95% and fails,
 as it must (sign-off's fault ``vdda_one_bump``, run t10).
 
 The measured drop on this grid, with the M7 straps of Section 9.1 and at the
-workload's power of Section 9.2, is given in the following table.
+workload's power of Section 9.2, is given in the following table. Release
+1.1's figures are those of release 1.0's layouts, which its ECO and its
+release runs repeated (runs c9 and t13).
 
-========================= ====== ======== ======== ======
-Net and level             Share  Measured Margin   Run
-========================= ====== ======== ======== ======
-``VDD``, top              2%     1.30%    0.70%    t10
-``VSS``, top              2%     1.36%    0.64%    t10
-``VDDA``, at 60 mA        2%     1.29%    0.71%    f9
-``VDDA``, at 46 uW        2%     0.001%   1.999%   t10
-``VDD``, partition        1%     0.76%    0.24%    c8
-``VSS``, partition        1%     0.54%    0.46%    c8
-========================= ====== ======== ======== ======
+========================= ====== ======== ======== ====== ================
+Net and level             Share  Release  Margin   Run    Release 1.2
+                                 1.1
+========================= ====== ======== ======== ====== ================
+``VDD``, top              2%     1.30%    0.70%    t10    FIGURE-PENDING
+``VSS``, top              2%     1.36%    0.64%    t10    FIGURE-PENDING
+``VDDA``, at 60 mA        2%     1.29%    0.71%    f9     FIGURE-PENDING
+``VDDA``, at 46 uW        2%     0.001%   1.999%   t10    FIGURE-PENDING
+``VDD``, partition        1%     0.76%    0.24%    c8     FIGURE-PENDING
+``VSS``, partition        1%     0.54%    0.46%    c8     FIGURE-PENDING
+========================= ====== ======== ======== ====== ================
 
-Every net is within its share. The least margin is 0.24%, on the
-partition's ``VDD``. The drops of the two levels add to 2.06% on ``VDD`` and
-1.90% on ``VSS``, against the 3% of each core rail (runs c8 and t10).
+Every net of release 1.1 is within its share. The least margin is 0.24%, on
+the partition's ``VDD``. The drops of the two levels add to 2.06% on ``VDD``
+and 1.90% on ``VSS``, against the 3% of each core rail (runs c8 and t10).
+The top's figures of release 1.2 come from the sign-off of run t15, and the
+partition's from its own sign-off of release 1.2.
 
 10 Scan
 =======
@@ -939,19 +1132,26 @@ top, and finds every chain known after its length (run f9). Shift timing at
 10 ns, ``scan_en`` included, is met flat with +2,708.1 ps of setup and
 +20.2 ps of hold at SS, and +4,089.6 ps and +3.4 ps at FF (run f9).
 
-The ECO of release 1.1 (Section 13) stitches its 11 new ``clk`` flops into
+Release 1.2 stitches every chain afresh by location after the first global
+placement of each level, as release 1.0 did. The partition's four chains hold
+645, 646, 645 and 646 flops, and its floorplan check passes on the routed
+database of commit 698eb0b. The lengths of the top's chains 16 to 19 and the
+scan-shift and shift timing results of release 1.2 are FIGURE-PENDING
+(run t15 and its flat check).
+
+The ECO of release 1.1 (Section 13) stitched its 11 new ``clk`` flops into
 chains 16 (3) and 17 (8) and its 21 new ``pclk`` flops into chain 19. Each
-flop, or synchronizer pair, goes in after the nearest old flop of its
-domain. The new flops that go in after one old flop form a run, which
-enters through one buffer, so that its first SI has a net of its own that
-hold repair may pad. A pair goes in as two adjacent links, so the two flops
-of each new synchronizer stand next to each other, and nothing is inserted
+flop, or synchronizer pair, went in after the nearest old flop of its
+domain. The new flops that went in after one old flop formed a run, which
+entered through one buffer, so that its first SI had a net of its own that
+hold repair could pad. A pair went in as two adjacent links, so the two flops
+of each new synchronizer stood next to each other, and nothing was inserted
 behind the first stage of an old synchronizer. Each scan flop inverts, so a
-chain's polarity changes with the parity of its length: chain 16 becomes
-non-inverting and chain 19 inverting, and chain 17 stays non-inverting. The scan-shift check
-of the ECO's layout takes the new lengths from the stitch record of the ECO
-session (pass, run f11). The adjacency of the
-new pairs is made by the stitch and shown in its log, and no check tests it.
+chain's polarity changes with the parity of its length: chain 16 became
+non-inverting and chain 19 inverting, and chain 17 stayed non-inverting. The
+scan-shift check of the ECO's layout took the new lengths from the stitch
+record of the ECO session (pass, run f11). The adjacency of the new pairs was
+made by the stitch and shown in its log, and no check tested it.
 
 11 Sizes
 ========
@@ -983,16 +1183,36 @@ flops, against 8,847 instances with 3,228 flops in release 1.0's netlist
 (run t13). Both counts include the 13 instances of the banks,
 the PHY and the partitions, so release 1.0's figure is the 8,834 cells
 above. The 32 added flops are STATION and its handshake. The top of
-release 1.1 is not laid out from this netlist but made by the ECO of Section
+release 1.1 was not laid out from this netlist but made by the ECO of Section
 13 on release 1.0's layout.
+
+Release 1.2 keeps release 1.1's RTL. The partition's synthesized netlist is
+release 1.1's, bit for bit (the same SHA-256 in the build of commit 698eb0b).
+The top is synthesized again against the new partition abstract and laid out
+afresh, and its cell count at synthesis is FIGURE-PENDING (run t15).
+
+The outlines of both levels are given in the following table.
+
+============== ========================== ========================== ================
+Level          Release 1.1                Release 1.2                Goal
+============== ========================== ========================== ================
+``xeng_corr``  56.538 x 137.16 um,        75.168 x 103.14 um,        at most
+               7,754.8 um² (run c9)       7,752.8 um² (commit        7,755 um² at 54%
+                                          698eb0b)
+``xeng_top``   393.12 x 261.36 um,        341.28 x 226.80 um,        at most
+               102,745.8 um² (run t13)    77,402.3 um² (Section 8.1) 80,000 um²
+============== ========================== ========================== ================
+
+Release 1.1's goal for the top was at most 102,746 um², its own outline.
 
 The locked figure is a ceiling at twice the plan, because synthesis settings
 alone move the count by half. The size check admits 1.5 times the ceiling,
 three times the plan. The partition's utilization, measured by the floorplan
 check script, is the check that catches a netlist that outgrows its outline.
 SLVT cells are at most 28% of the cells at each level. On the final layouts
-they are 5.44% of the partition's cells, 8.38% of the top's own cells and
-6.44% of the flat design's (run f9).
+of release 1.0 they are 5.44% of the partition's cells, 8.38% of the top's own
+cells and 6.44% of the flat design's (run f9). The shares of release 1.2 are
+FIGURE-PENDING (run t15 and its flat check).
 
 12 Known risks
 ==============
@@ -1012,12 +1232,31 @@ The known risks are the following:
   flat is a scan path inside the merge FIFO (``u_merge.tx_data[61]`` to
   ``u_merge.entry[61]``). All are positive with the derates, and all are
   under the 10 ps hold margin that the layout flow aims at.
-* The PHY clock-pin lead has 20.5 ps of margin to the window at SS and 41.0 ps
-  at FF (run f9), which no step of the flow aims at. Receive hold also rests on
-  the delay cells before the receive registers, which repair must not remove.
+* The PHY clock-pin lead had 20.5 ps of margin to the window at SS and
+  41.0 ps at FF in release 1.1 (run f9). Release 1.2's clock step balances the
+  two binding margins on placement parasitics (Section 6.2), and routing moves
+  the lead from that estimate. The routed margins are FIGURE-PENDING (flat
+  check of run t15). Receive hold also rests on the delay cells before the
+  receive registers, which repair must not remove.
 * The throughput margin of 0.16% and the set-release margin of 5 cycles at
   the densest arrival allow no idle cycle and no added read or write latency.
-* The die height has no spare. A taller partition grows the die.
+* The die's height has 1.5 um to spare over the partition, the crossing and
+  the PHY (225.30 um in 226.80 um). A partition more than five rows taller
+  grows the die by a step, and one of more than 395 rows puts it over the
+  goal of 80,000 um² (Section 8.1).
+* The partition's M5 straps stand 1.02 um east of the places that the grid
+  script judged, because the script takes its offset from the die's edge and
+  the grid from the core's (Section 8.2). One pair stands 0.04 um in front of
+  slice 7's pins. Detailed routing leaves no violation on the routed partition
+  (commit 698eb0b), but the room that the grid log reports is not the room
+  built.
+* Five single pins on the partition's north edge stand in another order than
+  in release 1.1: ``smp_valid``, ``smp_sof`` and ``rst_n`` lie east of the
+  sample bus, where release 1.1 had ``rst_n``, ``smp_sof`` and ``smp_valid``
+  west of it, and ``dmp_valid`` now lies west of ``dmp_sof``. The buses keep
+  their bit order. Sign-off's frozen check keeps release 1.1's pin order, and
+  its result on release 1.2 is FIGURE-PENDING (the partition's sign-off of
+  release 1.2).
 * Hold on ``tu_sync`` is checked against a launch at 595 ps at SS and 282 ps
   at FF (Section 7.2), and at TT against the top's own mean arrival, with at
   least +50.0 ps (run f9). The FF figure assumes that the chip's tree scales
@@ -1031,18 +1270,6 @@ The known risks are the following:
   454 of release 1.1 (run t13), rests on
   the tester holding both high for the whole pattern. Sign-off lists that
   crossing with its reason and does not verify it.
-* The top of release 1.1 is release 1.0's layout with a patch (Section 13).
-  The ECO repairs only its own cells and nets, with every cell of release
-  1.0 held, so a path that runs through old cells can gain nothing from it.
-  Sign-off measures setup +77.3 ps at SS and hold
-  +3.3 ps at FF on the ECO's layout (run t13),
-  against +81.8 ps and +3.4 ps in release 1.0 (run t10). The copy and the
-  flag stand 84 to 262 um (Manhattan) from their header bits in the ECO's
-  layout, since every leaf of the tree near the transmit registers also
-  clocks registers facing the PHY, and their paths to ``tx_data[24:17]`` are
-  buffered over that distance.
-* The adjacency of the two new synchronizer pairs in their chains is made by
-  the ECO's stitch and read from its log. No check tests it (Section 10).
 * No register shows the valid flag of the core's copy of STATION. Software
   knows that the core has the number only from the end of its STATION write,
   and after ``presetn`` STATION reads 0 while the headers still carry the
@@ -1050,6 +1277,13 @@ The known risks are the following:
 
 13 Release 1.1 change
 =====================
+
+This section records the change of release 1.1 as built and signed off on
+commit 682cc9f (runs c11, t14 and f12). Its ECO stage, with the change list,
+the patch generator, the layout session's scripts and release 1.0's
+checksums, is part of that commit and no longer of the current tree, and the
+make targets named below are that commit's. Release 1.2 builds release 1.1
+again from a clone of that commit (Section 14.3).
 
 13.1 Function
 -------------
@@ -1059,8 +1293,8 @@ Release 1.1 adds the station number. Software writes it to STATION (offset
 four-phase handshake, and every transmit header carries the copy in bits
 23:17 and the flag in bit 24. The function, the wait states and the races
 with both resets are specified in *Kasai-XENG interface*, Sections 4.4 and
-6.3. The partition is unchanged, and its layout is release 1.0's bit for
-bit, which ``make eco-partition-check`` checks against the release's
+6.3. The partition was unchanged, and its layout was release 1.0's bit for
+bit, which ``make eco-partition-check`` checked against the release's
 checksums.
 
 The change adds 32 registers to the RTL, listed in the following table.
@@ -1090,10 +1324,11 @@ and its flag in a header word. No other register of release 1.0 changes.
 13.2 ECO method
 ---------------
 
-The top of release 1.1 is made as a functional ECO on the routed top of
+The top of release 1.1 was made as a functional ECO on the routed top of
 release 1.0 (commit 19923db, runs c9, t11 and f10), so that every cell and
-wire of the released layout that the change does not touch stays as it was
-signed off. The steps are given in the following table.
+wire of the released layout that the change did not touch stayed as it was
+signed off. The steps are given in the following table, and the rest of this
+section describes them as release 1.1's commit runs them.
 
 ===================== ============================================ =================
 Step                  Action                                       Result
@@ -1236,3 +1471,111 @@ equivalence with the 1.1 netlist    pass                            t13
 crossings                           pass                            t13
 scan shift through the 20 chains    pass                            f11
 =================================== =============================== =====================
+
+In the ECO's layout the core's copy of STATION and its flag stood 84 to
+262 um (Manhattan) from their header bits, because every leaf of the tree
+near the transmit registers also clocks registers facing the PHY. Their paths
+to ``tx_data[24:17]`` were buffered over that distance and met setup (run
+t13).
+
+14 Release 1.2 change
+=====================
+
+14.1 Change
+-----------
+
+Release 1.2 recovers area. Release 1.1's top was 393.12 x 261.36 um
+(102,746 um²). Its height followed from the partition's 137.16 um, in which
+the eight accumulator macros stood in two columns of four, and the row of
+partitions filled only 258.6 um of the core's 390.96 um width. Release 1.2
+stands the partition's macros at most three high, which makes the partition
+75.168 x 103.14 um at the same area, and lays out both levels again around
+it. The top becomes 341.28 x 226.80 um (77,402 um²), 25% smaller than release
+1.1's and within the goal of at most 80,000 um². The outlines, the macro
+arrangement and their derivation are given in Section 8.
+
+14.2 What stands
+----------------
+
+What stands from release 1.1 and what is built again is given in the
+following table.
+
+=========================== ======================================================
+Item                        Release 1.2
+=========================== ======================================================
+function and registers      release 1.1's (*Kasai-XENG interface*)
+RTL of both levels          release 1.1's, unchanged
+ports of both levels        release 1.1's, the partition's signal pins on its
+                            north edge on M5 and its supply pins on M6
+targets and limits          release 1.1's, except the top's die goal, now at most
+                            80,000 um² instead of 102,746 um²
+partition area              at most 7,755 um² at 54%, routed on M1 to M6
+clock plan and port         release 1.1's, since the partition's insertion is
+budgets                     unchanged (Section 6.1)
+bump grid and M7 straps     release 1.1's (Section 9.3)
+partition netlist           release 1.1's, bit for bit
+partition layout            built again, with the new outline, macro arrangement,
+                            M5 strap offset and pin positions (Section 8.2)
+partition abstract          built again from the new layout, LEF and Liberty at
+                            SS, TT and FF
+top synthesis               built again against the new abstract
+top layout                  built again by the flow's base variant from the
+                            floorplan to GDS, with the PHY lead set on its
+                            binding margins (Section 6.2)
+hand-off views              built again from the new layouts
+=========================== ======================================================
+
+14.3 Release 1.1 built again
+----------------------------
+
+Release 1.1's layouts are the start of sign-off's frozen check at both levels.
+``make release-1.1`` clones this repository at release 1.1's commit 682cc9f
+into a folder of its own, builds there the partition, release 1.0 from its
+own commit and the ECO top of Section 13, and checks the layouts and the
+top's netlist against the checksums of release 1.1's release run
+(``release/release-1.1.sha256``). A plain archive of the commit would not
+build, because the commit's rebuild of release 1.0 takes it from the clone's
+history. ``make signoff`` builds release 1.1 beside the two layouts of release
+1.2 and lists it among the failed steps when its build or its checksums fail.
+
+Sign-off's frozen check keeps the ports and the pin order of both levels
+against release 1.1's routed DEFs, with the reason that release 1.2 lays out
+both levels again with a new outline. The ECO's frozen list against release
+1.0 is dropped.
+
+14.4 Results
+------------
+
+The figures of release 1.2 are given in the following table against release
+1.1's. Those of the top and the flat design come from run t15 and its flat
+check, and those of the partition from its sign-off of release 1.2. Neither
+is made yet, and each such figure is marked FIGURE-PENDING.
+
+=============================== ====================== ======= ======================
+Figure                          Release 1.1            Run     Release 1.2
+=============================== ====================== ======= ======================
+partition outline               56.538 x 137.16 um     c9      75.168 x 103.14 um
+                                                               (commit 698eb0b)
+top outline                     393.12 x 261.36 um,    t13     341.28 x 226.80 um,
+                                102,745.8 um²                  77,402.3 um²
+                                                               (Section 8.1)
+partition route violations      0                      c9      0 (commit 698eb0b)
+partition setup, SS             +31.2 ps               c9      FIGURE-PENDING
+partition hold, FF              +9.8 ps                c9      FIGURE-PENDING
+top setup, SS                   +77.3 ps               t13     FIGURE-PENDING
+top hold, FF                    +3.3 ps                t13     FIGURE-PENDING
+flat setup, SS                  +31.2 ps               f11     FIGURE-PENDING
+flat hold, FF                   +3.3 ps                f11     FIGURE-PENDING
+insertion and skew, flat, SS    551.8 ps, 76.1 ps      f11     FIGURE-PENDING
+PHY lead, SS                    289 to 319 ps          f11     FIGURE-PENDING
+PHY lead, FF                    181 to 193 ps          f11     FIGURE-PENDING
+static drop, top                1.30% VDD, 1.36% VSS   t13     FIGURE-PENDING
+static drop, partition          0.76% VDD, 0.54% VSS   c9      FIGURE-PENDING
+VDDA drop at 60 mA              1.29%                  f11     FIGURE-PENDING
+power, partition and top        55.0 mW, 297.3 mW      c9, t13 FIGURE-PENDING
+bumps, VDD, VSS and VDDA        154, 154, 4            t10     FIGURE-PENDING
+frozen check                    pass, against          t13     FIGURE-PENDING,
+                                release 1.0                    against release 1.1
+hand-off timing                 24 figures within      f12     FIGURE-PENDING
+                                0.5 ps
+=============================== ====================== ======= ======================
