@@ -258,7 +258,8 @@ rebuilt-corr-image:
 # of its own, and its figures at placement (flow/xeng_corr/compare_place.tcl)
 # are written beside it; then the same after the clock tree and timing
 # repair, to see what the repair makes of each. The build is the main
-# flow's, with only the arrangement changed.
+# flow's, with only the arrangement changed. At global route the timing
+# reads the routes' parasitics.
 CORR_ARRANGEMENTS := outward stacked
 CORR_COMPARE      := $(CURDIR)/build/corr-compare
 corr_variant       = $(CORR_COMPARE)/results/asap7/xeng_corr/$(1)
@@ -266,11 +267,12 @@ CORR_COMPARE_ORFS  = cd $(CORR_COMPARE) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/
                      WORK_HOME=$(CORR_COMPARE) DONT_USE_CELLS="$(CORR_DONT_USE)" SYNTH_NETLIST_FILES=$(CORR_NETLIST)
 CORR_COMPARE_SCRIPT = flow/xeng_corr/compare_place.tcl
 
-.PHONY: corr-compare corr-compare-cts
+.PHONY: corr-compare corr-compare-cts corr-compare-grt
 .SECONDARY: $(foreach arrangement,$(CORR_ARRANGEMENTS),$(call corr_variant,$(arrangement))/3_place.odb \
-                $(call corr_variant,$(arrangement))/4_cts.odb)
+                $(call corr_variant,$(arrangement))/4_cts.odb $(call corr_variant,$(arrangement))/5_1_grt.odb)
 corr-compare: $(foreach arrangement,$(CORR_ARRANGEMENTS),$(CORR_COMPARE)/place_$(arrangement).txt)
 corr-compare-cts: $(foreach arrangement,$(CORR_ARRANGEMENTS),$(CORR_COMPARE)/cts_$(arrangement).txt)
+corr-compare-grt: $(foreach arrangement,$(CORR_ARRANGEMENTS),$(CORR_COMPARE)/grt_$(arrangement).txt)
 
 $(CORR_COMPARE)/results/asap7/xeng_corr/%/3_place.odb: $(CORR_NETLIST) $(call content,corr-compare-layout,$(CORR_LAYOUT))
 	rm -rf $(call corr_variant,$*) $(CORR_COMPARE)/logs/asap7/xeng_corr/$* $(CORR_COMPARE)/objects/asap7/xeng_corr/$* \
@@ -288,18 +290,30 @@ $(CORR_COMPARE)/results/asap7/xeng_corr/%/4_cts.odb: $(CORR_COMPARE)/results/asa
 	    $(foreach file,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.sdc 3_place.odb,-o $(call corr_variant,$*)/$(file)) \
 	    $(call corr_variant,$*)/3_place.sdc $@
 
-# $(call corr_compare,ARRANGEMENT,STAGE,FIGURES)
+$(CORR_COMPARE)/results/asap7/xeng_corr/%/5_1_grt.odb: $(CORR_COMPARE)/results/asap7/xeng_corr/%/4_cts.odb \
+        $(call content,corr-compare-route,$(CORR_ROUTE))
+	cd $(call corr_variant,$*) && rm -f 5_* 6_*
+	$(CORR_COMPARE_ORFS) FLOW_VARIANT=$* CORR_MACRO_ARRANGEMENT=$* \
+	    $(foreach file,1_2_yosys.v 1_2_yosys.sdc 4_cts.odb 4_cts.sdc,-o $(call corr_variant,$*)/$(file)) $@
+
+# $(call corr_compare,ARRANGEMENT,STAGE,FIGURES[,PROPAGATED])
 corr_compare = $(CORR_COMPARE_ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/$(CORR_COMPARE_SCRIPT) RUN_LOG_NAME_STEM=compare_$(2) \
+                   COMPARE_PROPAGATED=$(if $(4),1,0) \
                    COMPARE_DATABASE=$(call corr_variant,$(1))/$(2).odb COMPARE_DEF=$(CORR_COMPARE)/$(1)_$(2).def COMPARE_SDC=$(CURDIR)/constraints/xeng_corr/layout.sdc \
                    COMPARE_CONGESTION=$(CORR_COMPARE)/$(1)_$(2)_congestion.rpt > /dev/null && \
                grep "^compare: \|^Layer  \|^M[1-9]  \|^Total  " $(CORR_COMPARE)/logs/asap7/xeng_corr/$(1)/compare_$(2).log > $(3).tmp && \
                mv $(3).tmp $(3) && cat $(3)
 
-$(CORR_COMPARE)/place_%.txt: $(CORR_COMPARE)/results/asap7/xeng_corr/%/3_place.odb $(call content,corr-compare,$(CORR_COMPARE_SCRIPT))
+CORR_COMPARE_STAMP := $(call content,corr-compare,$(CORR_COMPARE_SCRIPT))
+
+$(CORR_COMPARE)/place_%.txt: $(CORR_COMPARE)/results/asap7/xeng_corr/%/3_place.odb $(CORR_COMPARE_STAMP)
 	$(call corr_compare,$*,3_place,$@)
 
-$(CORR_COMPARE)/cts_%.txt: $(CORR_COMPARE)/results/asap7/xeng_corr/%/4_cts.odb $(call content,corr-compare,$(CORR_COMPARE_SCRIPT))
-	$(call corr_compare,$*,4_cts,$@)
+$(CORR_COMPARE)/cts_%.txt: $(CORR_COMPARE)/results/asap7/xeng_corr/%/4_cts.odb $(CORR_COMPARE_STAMP)
+	$(call corr_compare,$*,4_cts,$@,1)
+
+$(CORR_COMPARE)/grt_%.txt: $(CORR_COMPARE)/results/asap7/xeng_corr/%/5_1_grt.odb $(CORR_COMPARE_STAMP)
+	$(call corr_compare,$*,5_1_grt,$@,1)
 
 # Pictures of the placed arrangements with global routing's congestion map,
 # drawn by the open GUI without a display

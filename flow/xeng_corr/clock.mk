@@ -11,9 +11,10 @@ export POST_CTS_TCL           = $(XENG_FLOW)/xeng_corr/clock_post.tcl
 export CORR_SDC               = $(SDC_FILE)
 
 # Repair margins
-# Hold inside a partition reads a few picoseconds worse in flat timing than
-# alone, so the block keeps 10 ps in hand.
+# Hold inside a partition reads 4 to 6 ps worse in flat timing than alone,
+# and with 10 ps in hand the flat design kept only 3.3 ps at FF. The block
+# keeps 20 ps; hold repair does not create setup violations.
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 20
 
 endif

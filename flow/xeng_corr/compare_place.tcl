@@ -21,7 +21,17 @@ read_db $::env(COMPARE_DATABASE)
 write_def $::env(COMPARE_DEF)
 read_sdc $::env(COMPARE_SDC)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[info exists ::env(COMPARE_PROPAGATED)] && $::env(COMPARE_PROPAGATED)} {
+    set_propagated_clock [all_clocks]
+}
+# At global route the timing reads the routes' parasitics
+if {[string match *5_1_grt* $::env(COMPARE_DATABASE)]} {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 set block [ord::get_db_block]
 set macros [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
@@ -42,7 +52,7 @@ proc worst {label args} {
     set path [lindex $paths 0]
     set start [get_full_name [$path startpoint]]
     set end   [get_full_name [$path endpoint]]
-    puts [format "compare: %-14s %8.1f ps  %s -> %s" $label [expr {[$path slack] * 1e12}] $start $end]
+    puts [format "compare: %-16s %8.1f ps  %s -> %s" $label [expr {[$path slack] * 1e12}] $start $end]
     return $path
 }
 set macro_clocks {}
@@ -55,7 +65,7 @@ foreach macro $macros {
         }
     }
 }
-worst "all"
+worst "all registers" -from [all_registers] -to [all_registers]
 worst "macro read" -from $macros
 worst "macro write" -to $macro_inputs
 # Each slice: its worst path ending in it (the accumulate loop's add and the
@@ -70,52 +80,95 @@ report_checks -path_delay max -format full_clock_expanded -fields {fanout cap sl
 # ---------------------------------------------------------------------------
 # Wires from the macros
 # ---------------------------------------------------------------------------
-set spans {}
-foreach macro $macros {
-    set inst [$block findInst [get_full_name $macro]]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "" || [$iterm getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "clk"} {
+# Each signal pin's connection is traced through buffers and inverters (the
+# repair's and the hold fixes') to the cells at its ends. It is a slice wire
+# when every such cell lies in the macro's own slice, and a shared one (an
+# address or control broadcast) otherwise; its length is the sum of the half
+# perimeters of the traced nets.
+proc half_perimeter {net} {
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
+        set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
+    }
+    return [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
+}
+proc is_repeater {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+proc trace {net macro} {
+    set nets {}
+    set ends {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {$net in $nets} {
             continue
         }
-        set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
-        foreach other [$net getITerms] {
-            lassign [$other getAvgXY] ok x y
-            if {!$ok} {
-                set box [[$other getInst] getBBox]
-                set x [expr {([$box xMin] + [$box xMax]) / 2}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $macro} {
+                continue
             }
-            set x0 [expr {min($x0, $x)}]; set x1 [expr {max($x1, $x)}]
-            set y0 [expr {min($y0, $y)}]; set y1 [expr {max($y1, $y)}]
-        }
-        # A net on several macros (an address or control broadcast) is no
-        # wire to the macro's own slice, and is listed apart
-        set on_macros 0
-        foreach other [$net getITerms] {
-            if {[[[$other getInst] getMaster] isBlock]} {
-                incr on_macros
+            if {[is_repeater $inst]} {
+                foreach other [$inst getITerms] {
+                    if {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL"} {
+                        lappend pending [$other getNet]
+                    }
+                }
+            } else {
+                lappend ends $inst
             }
         }
-        set span [ord::dbu_to_microns [expr {$x1 - $x0 + $y1 - $y0}]]
-        if {$on_macros > 1} {
-            set shared([$net getName]) $span
+    }
+    return [list $nets $ends]
+}
+set spans {}
+set shared {}
+foreach macro $macros {
+    set inst [$block findInst [get_full_name $macro]]
+    regexp {^(g_slice\\?\[[0-9]+\\?\]\.)} [$inst getName] match slice
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "clk"} {
+            continue
+        }
+        lassign [trace $net $inst] nets ends
+        set length 0.0
+        foreach traced $nets {
+            set length [expr {$length + [half_perimeter $traced]}]
+        }
+        set own 1
+        foreach end $ends {
+            if {[string first $slice [$end getName]] != 0} {
+                set own 0
+            }
+        }
+        set label "[$inst getName] [[$iterm getMTerm] getName]"
+        if {$own} {
+            lappend spans [list $length $label]
         } else {
-            lappend spans [list $span "[$net getName] ([$inst getName] [[$iterm getMTerm] getName])"]
+            lappend shared [list $length $label]
         }
     }
 }
-set spans [lsort -real -decreasing -index 0 $spans]
+set spans  [lsort -real -decreasing -index 0 $spans]
+set shared [lsort -real -decreasing -index 0 $shared]
 set total 0.0
 foreach span $spans {
     set total [expr {$total + [lindex $span 0]}]
 }
-set widest 0.0
-foreach name [array names shared] {
-    set widest [expr {max($widest, $shared($name))}]
-}
-puts [format "compare: shared nets    %d on several macros, widest %.1f um" [array size shared] $widest]
-puts [format "compare: slice nets     %d, half perimeter %.0f um in all, mean %.1f um" \
+puts [format "compare: shared pins    %d on broadcasts, longest %.1f um (%s)" \
+    [llength $shared] [lindex $shared 0 0] [lindex $shared 0 1]]
+puts [format "compare: slice pins     %d, traced half perimeter %.0f um in all, mean %.1f um" \
     [llength $spans] $total [expr {$total / max(1, [llength $spans])}]]
 foreach span [lrange $spans 0 4] {
     puts [format "compare: longest wire   %6.1f um  %s" {*}$span]

@@ -48,7 +48,7 @@ export POST_FLOORPLAN_TCL  = $(XENG_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(XENG_FLOW)/xeng_corr/macros.tcl
 # The two middle macros' arrangement (macros.tcl); the other is placed for
 # comparison as a flow variant of its own name (corr-compare)
-export CORR_MACRO_ARRANGEMENT ?= outward
+export CORR_MACRO_ARRANGEMENT ?= stacked
 export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54

@@ -24,7 +24,7 @@ set core_x1 [expr {double([$core xMax]) / $micron}]
 set core_y0 [expr {double([$core yMin]) / $micron}]
 set core_y1 [expr {double([$core yMax]) / $micron}]
 set m4_pitch 0.048
-set arrangement [expr {[info exists ::env(CORR_MACRO_ARRANGEMENT)] ? $::env(CORR_MACRO_ARRANGEMENT) : "outward"}]
+set arrangement [expr {[info exists ::env(CORR_MACRO_ARRANGEMENT)] ? $::env(CORR_MACRO_ARRANGEMENT) : "stacked"}]
 if {$arrangement ni {outward stacked}} {
     error "macro placement: no arrangement $arrangement"
 }

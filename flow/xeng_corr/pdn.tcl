@@ -13,10 +13,11 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # M5 strap offset
-# The M4 stacks under each M5 strap crowd a macro's pins when a strap runs
-# within about a micron of its pin edge, and the router then leaves M4
-# shorts and spacing errors there. The offset is the one that leaves the
-# most room on the side of every macro's pins where their wires leave.
+# The via stacks under each M5 strap stand in the way of a macro's pin wires
+# where a strap runs close in front of its pin edge (the first layout of
+# this outline had a pair 0.3 um in front of a column's pins). The offset is
+# the one that leaves the most room on the side of every pin edge where the
+# wires leave; over the macro itself a pair may stand from half a micron in.
 set m5_pitch 5.400
 set m5_pair  0.312
 set block [ord::get_db_block]
@@ -42,14 +43,18 @@ foreach inst [$block getInsts] {
         lappend edges [list [ord::dbu_to_microns [$box xMax]] 1]
     }
 }
+# The grid takes the offset from the core's edge to the first strap's centre
+set m5_width  0.120
+set core_x0   [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set m5_offset 0.300
 set best_room -1.0
 for {set step 0} {$step < 112} {incr step} {
     set offset [expr {0.012 + $step * 0.048}]
+    set first  [expr {$core_x0 + $offset - $m5_width / 2}]
     set room 1e9
     foreach edge $edges {
         lassign $edge x side
-        set base [expr {$offset + floor(($x - $offset) / $m5_pitch) * $m5_pitch}]
+        set base [expr {$first + floor(($x - $first) / $m5_pitch) * $m5_pitch}]
         for {set k -2} {$k <= 2} {incr k} {
             set left  [expr {$base + $k * $m5_pitch}]
             set right [expr {$left + $m5_pair}]

@@ -24,15 +24,21 @@ proc bus {name bits} {
 set_io_pin_constraint -pin_names clk -region [span $width 0.49 0.51]
 
 # Sample bus and reset
-set_io_pin_constraint -pin_names [concat rst_n smp_valid smp_sof [bus smp_data 64]] -region [span $width 0.14 0.48]
-set_io_pin_constraint -group -order -pin_names [bus smp_data 64]
+# Each group keeps the order of release 1.0 along the edge, single pins
+# included, so that the outline can change while the pin order stands.
+set sample_pins [concat rst_n smp_sof smp_valid [bus smp_data 64]]
+set_io_pin_constraint -pin_names $sample_pins -region [span $width 0.14 0.48]
+set_io_pin_constraint -group -order -pin_names $sample_pins
 
 # Dump bus
-set_io_pin_constraint -pin_names [concat dmp_valid dmp_sof [bus dmp_data 32]] -region [span $width 0.52 0.86]
-set_io_pin_constraint -group -order -pin_names [bus dmp_data 32]
+set dump_pins [concat [bus dmp_data 32] dmp_sof dmp_valid]
+set_io_pin_constraint -pin_names $dump_pins -region [span $width 0.52 0.86]
+set_io_pin_constraint -group -order -pin_names $dump_pins
 
 # Scan
-set_io_pin_constraint -pin_names {scan_en scan_mode scan_in[0] scan_out[0] scan_in[1] scan_out[1]} \
-    -region [span $width 0.02 0.13]
-set_io_pin_constraint -pin_names {scan_in[2] scan_out[2] scan_in[3] scan_out[3]} \
-    -region [span $width 0.87 0.98]
+set west_scan {scan_mode scan_in[1] scan_in[0] scan_out[1] scan_out[0] scan_en}
+set east_scan {scan_out[3] scan_out[2] scan_in[3] scan_in[2]}
+set_io_pin_constraint -pin_names $west_scan -region [span $width 0.02 0.13]
+set_io_pin_constraint -group -order -pin_names $west_scan
+set_io_pin_constraint -pin_names $east_scan -region [span $width 0.87 0.98]
+set_io_pin_constraint -group -order -pin_names $east_scan
