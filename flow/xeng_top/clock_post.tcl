@@ -185,10 +185,24 @@ estimate_parasitics -placement
 # ===========================================================================
 # Banks
 # ===========================================================================
-# Each bank gets a buffer beside its clock pin, fed from whichever of the
-# ten nearest tree nets brings the pin latest without passing the registers'
-# mean arrival, so that the bank is clocked with the registers around it.
-# Delay buffers beside the pin make up the rest.
+# Each bank gets a branch buffer beside its clock pin, fed through a large
+# feed buffer beside the driver of whichever tree net brings the pin latest
+# without passing the registers' mean arrival, so that the bank is clocked
+# with the registers around it. The candidates are the twenty nets nearest
+# the pin and every net above the leaves, since the leaves under a set's
+# banks are often too late once the wire of 85 um or more up to the pin is
+# added. The feed buffer keeps that wire off the tap: hung on an upper net
+# directly, it slowed every register below by about 90 ps, and driven by the
+# branch buffer alone its edge at the pin reached 400 ps at SS. Delay
+# buffers beside the pin make up the rest.
+set feed_master [$db findMaster BUFx12f_ASAP7_75t_R]
+
+# Delay stages of one size, from about 20 ps at SS (RVT) to about half that
+# (SLVT): each is kept in the kind that lands nearest its target
+set stage_kinds {}
+foreach name {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL} {
+    lappend stage_kinds [$db findMaster $name]
+}
 set count 0
 foreach iterm [held_pins $::plan(bank_master)] {
     lassign [$iterm getAvgXY] found x y
@@ -199,13 +213,29 @@ foreach iterm [held_pins $::plan(bank_master)] {
     $branch setSigType CLOCK
     [$buffer findITerm Y] connect $branch
     $iterm connect $branch
+    set feed [odb::dbInst_create $block $feed_master clk_bank_feed_$count]
+    $feed setPlacementStatus PLACED
+    set feed_net [odb::dbNet_create $block clk_bank_feed_${count}_net]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    [$buffer findITerm A] connect $feed_net
     set best ""
     set best_arrival 0
-    foreach candidate [nearest_nets $tree_nets $x $y 10] {
-        set net [lindex $candidate 0]
-        [$buffer findITerm A] connect $net
+    set candidates {}
+    foreach candidate [nearest_nets $tree_nets $x $y 20] {
+        lappend candidates [lindex $candidate 0]
+    }
+    foreach net $tree_nets {
+        if {![string match *leaf* [$net getName]] && $net ni $candidates} {
+            lappend candidates $net
+        }
+    }
+    foreach net $candidates {
+        lassign [[$net getFirstOutput] getAvgXY] found tap_x tap_y
+        $feed setLocation $tap_x [expr {$tap_y + [ord::microns_to_dbu 1.0]}]
+        [$feed findITerm A] connect $net
         set arrival [slow_arrival $iterm]
-        [$buffer findITerm A] disconnect
+        [$feed findITerm A] disconnect
         set early [expr {$arrival <= $register_arrival + 10}]
         set best_early [expr {$best_arrival <= $register_arrival + 10}]
         if {$best eq "" || ($early && (!$best_early || $arrival > $best_arrival)) ||
@@ -214,11 +244,36 @@ foreach iterm [held_pins $::plan(bank_master)] {
             set best_arrival $arrival
         }
     }
-    [$buffer findITerm A] connect $best
+    lassign [[$best getFirstOutput] getAvgXY] found tap_x tap_y
+    $feed setLocation $tap_x [expr {$tap_y + [ord::microns_to_dbu 1.0]}]
+    [$feed findITerm A] connect $best
     set stages 0
-    while {$register_arrival - [slow_arrival $iterm] > 10 && $stages < 10} {
-        add_stage $iterm $stage_master $x [expr {$y + [ord::microns_to_dbu 1.0]}] \
-            clk_bank_delay_${count}_[incr stages]
+    set arrival [slow_arrival $iterm]
+    while {$register_arrival - $arrival > 10 && $stages < 10} {
+        set stage [add_stage $iterm $stage_master $x [expr {$y + [ord::microns_to_dbu 1.0]}] \
+            clk_bank_delay_${count}_[incr stages]]
+        set best_kind ""
+        set best_gap [expr {abs($register_arrival - $arrival)}]
+        foreach kind $stage_kinds {
+            $stage swapMaster $kind
+            set gap [expr {abs($register_arrival - [slow_arrival $iterm])}]
+            if {$gap < $best_gap} {
+                set best_kind $kind
+                set best_gap $gap
+            }
+        }
+        if {$best_kind eq ""} {
+            set source [[$stage findITerm A] getNet]
+            set stage_net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $source
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $stage_net
+            incr stages -1
+            break
+        }
+        $stage swapMaster $best_kind
+        set arrival [slow_arrival $iterm]
     }
     puts [format "Clock: %s from %s at %.0f ps after %d delay buffers" [[$iterm getInst] getName] \
         [$best getName] [slow_arrival $iterm] $stages]
@@ -351,17 +406,41 @@ lassign [[$best_tap getFirstOutput] getAvgXY] found x y
 $branch setLocation $x [expr {$y + [ord::microns_to_dbu 1.0]}]
 [$branch findITerm A] connect $best_tap
 
-# Delay buffers below the keep-out take the lead down until the two binding
-# margins are about equal: each stage takes more off the slow lead than off
-# the fast one, so it raises the upper margin by more than it lowers the
-# lower one, and the last stage is kept only while the upper margin is the
-# smaller by more than the stage's own effect (about 12 ps in all).
+# Delay buffers below the keep-out take the lead down while that raises the
+# smaller of the two binding margins. Each stage takes more off the slow
+# lead than off the fast one. A stage is tried as each of three buffers of
+# one size, from about 20 ps at SS (RVT) to about half that (SLVT), and
+# kept in the kind that leaves the smaller margin highest; the loop stops
+# when no kind raises it.
 lassign [$phy_term getAvgXY] found delay_x delay_y
 set delay_y [expr {[[$phy getBBox] yMin] - [ord::microns_to_dbu [expr {$::plan(phy_keepout) + 1.0}]]}]
 set stages 0
 lassign [phy_lead $facing $phy_pin] slow fast centre upper lower
-while {$lower - $upper > 12 && $stages < 20} {
-    add_stage $phy_term $stage_master $delay_x $delay_y clk_phy_delay_[incr stages]
+while {$upper < $lower && $stages < 20} {
+    set stage [add_stage $phy_term [lindex $stage_kinds 0] $delay_x $delay_y clk_phy_delay_[incr stages]]
+    set best_kind ""
+    set best_margin [expr {min($upper, $lower)}]
+    foreach kind $stage_kinds {
+        $stage swapMaster $kind
+        lassign [phy_lead $facing $phy_pin] slow fast centre next_upper next_lower
+        puts [format "Clock: PHY delay stage %d as %s, margins %.1f and %.1f ps" $stages [$kind getName] $next_upper $next_lower]
+        if {min($next_upper, $next_lower) > $best_margin} {
+            set best_kind $kind
+            set best_margin [expr {min($next_upper, $next_lower)}]
+        }
+    }
+    if {$best_kind eq ""} {
+        set source [[$stage findITerm A] getNet]
+        set stage_net [$phy_term getNet]
+        $phy_term disconnect
+        $phy_term connect $source
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $stage_net
+        incr stages -1
+        lassign [phy_lead $facing $phy_pin] slow fast centre upper lower
+        break
+    }
+    $stage swapMaster $best_kind
     lassign [phy_lead $facing $phy_pin] slow fast centre upper lower
 }
 puts [format "Clock: PHY pin margins to the lead window %.0f ps under the upper edge (slow) and %.0f ps over the lower edge (fast)" \

@@ -86,9 +86,11 @@ export POST_CTS_TCL           = $(XENG_TOP)/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
-# Repair keeps 10 ps of hold in hand. The chains' shift paths have no logic
-# between flops, and without a margin they met hold at FF by 1.5 ps.
-export HOLD_SLACK_MARGIN      = 10
+# Repair keeps 20 ps of hold in hand. The chains' shift paths have no logic
+# between flops: without a margin they met hold at FF by 1.5 ps, and with
+# 10 ps by 3.3 ps after extraction. Hold repair does not create setup
+# violations.
+export HOLD_SLACK_MARGIN      = 20
 
 # ---------------------------------------------------------------------------
 # Routing and final GDS

@@ -40,15 +40,18 @@ proc place_port_group {patterns low high} {
     }
 }
 
-# Core clock and core-domain inputs
-# In the crossing, where the clock trunk starts east above the partitions;
-# clk takes the middle slot.
-place_port_group {rst_n tu_sync clk scan_en scan_mode} \
-    [expr {$corr_top + 4}] [expr {$bank_bottom - 4}]
-
 # Scan chains
-# Beside the partition row, whose chains take sixteen of them
-place_port_group {scan_in* scan_out*} [expr {$core_bottom + 8}] [expr {$corr_top - 8}]
+# At the foot of the crossing, above the partitions' west ends, where their
+# chains' pins are. Beside the partition row the west end has no rows (the
+# first partition stands 2 um from the core's edge), and the ports' nets ran
+# up to 95 um before their first buffer.
+place_port_group {scan_in* scan_out*} [expr {$corr_top + 1}] [expr {$corr_top + 21}]
+
+# Core clock and core-domain inputs
+# Above the scan ports in the crossing, where the clock trunk starts east
+# above the partitions; clk takes the middle slot.
+place_port_group {rst_n tu_sync clk scan_en scan_mode} \
+    [expr {$corr_top + 23}] [expr {$bank_bottom - 4}]
 
 # APB port
 # Beside the logic west of the banks, where the register block is placed
