@@ -23,10 +23,11 @@ budgets of release 1.1 and recovers area with a squarer partition of
 75.168 x 103.14 um, whose accumulator macros stand at most three high. Both
 levels are laid out again, and the top shrinks from release 1.1's
 393.12 x 261.36 um to 341.28 x 226.80 um (*Kasai-XENG specification*,
-Section 14). The partition's layout and abstract of commit 698eb0b are the
-source of its figures below. The top's layout (run t15) and the sign-off of
-both levels are not yet recorded, and every figure that they give is marked
-FIGURE-PENDING.
+Section 14). The outlines, pins and grids below are those that the layout
+scripts of both levels build. The partition's sign-off (run c13), the top's
+sign-off (run t15) and the flat and project checks on those layouts (run f13)
+are not yet recorded, and every figure that they give is marked
+FIGURE-PENDING with its run.
 
 Release 1.0 (commit 19923db, runs c9, t11 and f10) and release 1.1 (commit
 682cc9f, runs c11, t14 and f12) were signed off at the release bars. Release
@@ -48,27 +49,25 @@ are listed in the following table, with the state of each in release 1.2.
 View                 Contents                           Corners, modes State in release 1.2
 ==================== ================================== ============== ====================
 top GDS              ``xeng_top`` with the four                        DRC and LVS
-                     partition instances and the                       FIGURE-PENDING
-                     banks, without the PHY layout                     (run t15)
-top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     FIGURE-PENDING
-                     each corner written in a session                  (run t15)
-                     of its own
-partition GDS        ``xeng_corr``, routed                             built (commit
-                                                                       698eb0b), DRC and
-                                                                       LVS FIGURE-PENDING
-partition abstract   ``xeng_corr`` LEF and Liberty,     SS, TT, FF     built (commit
-                     one set for all four placements,                  698eb0b)
+                     partition instances and the                       FIGURE-PENDING t15
+                     banks, without the PHY layout
+top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     FIGURE-PENDING t15
                      each corner written in a session
                      of its own
-netlists             final netlists of ``xeng_top``                    partition built
-                     and ``xeng_corr``                                 (commit 698eb0b),
-                                                                       top FIGURE-PENDING
-SPEF                 sign-off's extraction of each                     FIGURE-PENDING
-                     level, one file for every corner
-SDC                  plain SDC for each level, mode     ``func`` and   FIGURE-PENDING
+partition GDS        ``xeng_corr``, routed                             DRC and LVS
+                                                                       FIGURE-PENDING c13
+partition abstract   ``xeng_corr`` LEF and Liberty,     SS, TT, FF     FIGURE-PENDING c13
+                     one set for all four placements,
+                     each corner written in a session
+                     of its own
+netlists             final netlists of ``xeng_top``                    FIGURE-PENDING c13
+                     and ``xeng_corr``                                 and t15
+SPEF                 sign-off's extraction of each                     FIGURE-PENDING c13
+                     level, one file for every corner                  and t15
+SDC                  plain SDC for each level, mode     ``func`` and   FIGURE-PENDING f13
                      and corner                         ``shift``,
                                                         SS, TT, FF
-partition budgets    ``xeng_corr_budgets.rst``, the     ``func`` and   FIGURE-PENDING
+partition budgets    ``xeng_corr_budgets.rst``, the     ``func`` and   FIGURE-PENDING f13
                      partition's port budgets, read     ``shift``,
                      from its hand-off SDC              SS, TT, FF
 PHY views            ``serdes_x4`` LEF and Liberty,     SS, TT, FF     kept in ``views/``,
@@ -96,7 +95,7 @@ interpreter that knows only those commands, and stops on anything else.
 ``make check-handoff`` times each level and the flat design from the hand-off
 folder alone and compares the worst slacks with sign-off's report of each
 level and with the logs of the flat timing check. The 24 figures of release
-1.2 are FIGURE-PENDING (hand-off check after run t15). Release 1.1's agreed
+1.2 are FIGURE-PENDING f13 (hand-off check). Release 1.1's agreed
 within 0.49 ps (run f12), and release 1.0's are given in the following table
 (run f9).
 
@@ -138,8 +137,8 @@ the top and the partition's under each instance path. It reads the top's
 constraints resolved at the top level first, as sign-off and the hand-off do.
 The partition Liberty models only the paths at its ports, and flat timing is
 the reference for the paths between the levels. The worst slacks over the
-whole flat design of release 1.2 are FIGURE-PENDING (flat check after run
-t15). Those of release 1.0 are given in the following table.
+whole flat design of release 1.2 are FIGURE-PENDING f13. Those of release 1.0
+are given in the following table.
 
 ====== ====== ============ ========= ======
 Mode   Corner Setup        Hold      Run
@@ -173,9 +172,9 @@ west         M4    128            every signal port (Section 3.2)
 north        none  0              ``u_phy`` stands 1.08 um inside the edge
 south        none  0
 east         none  0
-over the die M9    FIGURE-PENDING ``VDD``, ``VSS`` and 4 ``VDDA`` bump pins
-                   (run t15)      (Section 5.1), against 154, 154 and 4 in
-                                  release 1.1
+over the die M9    230            113 ``VDD``, 113 ``VSS`` and 4 ``VDDA`` bump
+                                  pins (Section 5.1), against 154, 154 and 4
+                                  in release 1.1
 ============ ===== ============== ============================================
 
 The PHY's serial lanes leave through the PHY's layout, which the chip
@@ -185,32 +184,37 @@ provides, and have no pin in the top's views.
 -------------
 
 The signal pins stand in three groups along the west edge, each beside the
-logic that it serves. The pin script spreads each group evenly over a span of
-the edge and puts each pin on the nearest M4 track. Within a group the ports
-follow the order listed from south to north, bit 0 first, as in release 1.1.
-Each pin is an M4 shape on a track, 0.096 um deep and 0.024 um wide. The
-groups are given in the following table, with coordinates from the die's
-lower left corner.
+logic or the pins that it serves. The pin script spreads each group evenly
+over a span of the edge and puts each pin on the nearest M4 track. The groups
+follow one another from south to north, and within a group the ports follow
+the order listed, bit 0 first, as in release 1.1. Each pin is an M4 shape on
+a track, 0.096 um deep and 0.024 um wide. The groups are given in the
+following table, with coordinates from the die's lower left corner.
 
 ====== ======================================= ==== ================ ================
 Group  Ports, south to north                   Pins Span, y (um)     Pin centres
 ====== ======================================= ==== ================ ================
-scan   ``scan_in[0]`` to ``scan_in[19]``, then 40   9.08 to 96.22,   FIGURE-PENDING
-       ``scan_out[0]`` to ``scan_out[19]``          about 2.18 a pin (run t15)
-core   ``rst_n``, ``tu_sync``, ``clk``,        5    108.22 to        FIGURE-PENDING
-       ``scan_en``, ``scan_mode``                   137.72, about    (run t15)
-                                                    5.9 a pin
+scan   ``scan_in[0]`` to ``scan_in[19]``, then 40   105.22 to        FIGURE-PENDING
+       ``scan_out[0]`` to ``scan_out[19]``          125.22, 0.5 a    t15
+                                                    pin
+core   ``rst_n``, ``tu_sync``, ``clk``,        5    127.22 to        FIGURE-PENDING
+       ``scan_en``, ``scan_mode``                   137.72, 2.1 a    t15
+                                                    pin
 APB    ``pclk``, ``presetn``, then the         83   143.72 to        FIGURE-PENDING
-       ``apb_*`` ports in name order                223.72, about    (run t15)
+       ``apb_*`` ports in name order                223.72, about    t15
                                                     0.96 a pin
 ====== ======================================= ==== ================ ================
 
-The scan group lies beside the partition row, 8 um inside its ends. The core
-group lies in the crossing between the partitions and the banks, 4 um clear
-of each, with ``clk`` in its middle slot (near y 123 um), where the clock
-trunk starts east. The APB group lies beside the register block west of the
-banks. In release 1.1 the groups stood at y 10.620 to 128.748, 145.260 to
-169.308 and 178.764 to 257.820 um, with ``clk`` at 157.260 um (run t10).
+The scan group lies at the foot of the crossing, from 1 to 21 um above the
+partitions' north edges (y 104.22 um), which carry the partitions' scan pins.
+It stood beside the partition row in release 1.1, but on this die
+``u_corr0`` stands 1.97 um from the core's west edge, which leaves no rows
+there for the ports' first buffers. The core group lies above it in the
+crossing, 2 um above the scan group and 4 um clear of the banks, with ``clk``
+in its middle slot (near y 132.5 um), where the clock trunk starts east. The
+APB group lies beside the register block west of the banks. In release 1.1
+the groups stood at y 10.620 to 128.748, 145.260 to 169.308 and 178.764 to
+257.820 um, with ``clk`` at 157.260 um (run t10).
 
 3.3 Partition
 -------------
@@ -219,48 +223,45 @@ The partition is placed only inside the top, four times in R0 along the
 south edge of the core, with channels of 10.8 um between them and the row
 centred in the core. The floorplan scripts place ``u_corr0`` to ``u_corr3``
 with their lower left corners at x 4.128, 90.096, 176.064 and 262.032 um and
-y 1.08 um, and the placement in the routed top is FIGURE-PENDING (run t15).
-Its abstract is 75.168 x 103.14 um and obstructs the whole outline on M1 to M6 and on the
-threshold-voltage layers (LEF of commit 698eb0b). Its pins are given in the
-following table.
+y 1.08 um, and the placement in the routed top is FIGURE-PENDING t15. Its
+abstract is 75.168 x 103.14 um and obstructs the whole outline on M1 to M6
+and on the threshold-voltage layers, as the abstract script wrote it for the
+same outline in commit 698eb0b. Its pins are given in the following table.
 
 ============ ===== ===== =============================================
 Edge         Layer Pins  Contents
 ============ ===== ===== =============================================
-north        M5    112   every signal port, pin centres x 1.548 to
-                         73.452 um
+north        M5    112   every signal port, between x 1.503 and
+                         73.665 um
 over the die M6    38    19 ``VDD`` and 19 ``VSS`` straps, 0.288 um
                          wide, east to west across the core (x 1.08
                          to 74.088 um), joined by the top's M7 straps
 ============ ===== ===== =============================================
 
 Each signal pin is an M5 shape on a track, 0.024 um wide and 0.084 um deep
-(y 103.056 to 103.140 um). The ports are release 1.1's. The pins stand in
-five groups along the north edge, given in the following table from west to
-east, with the x extent of each group's pin shapes.
+(y 103.056 to 103.140 um). The ports and their order along the edge are
+release 1.1's. The pins stand in five groups along the north edge, given in
+the following table from west to east. The pin script holds each group to a
+region of the edge, a fixed share of the die's width, and keeps the order of
+every group, single pins included. The pin centres inside each region are
+FIGURE-PENDING c13.
 
 ============ ================================================ ==== ==================
-Group        Ports, west to east                              Pins x (um)
+Group        Ports, west to east                              Pins Region x (um)
 ============ ================================================ ==== ==================
-scan, west   ``scan_mode``, ``scan_in[1]``, ``scan_in[0]``,   6    1.536 to 9.720
+scan, west   ``scan_mode``, ``scan_in[1]``, ``scan_in[0]``,   6    1.503 to 9.772
              ``scan_out[1]``, ``scan_out[0]``, ``scan_en``
-sample       ``smp_data[0]`` to ``smp_data[63]``,             67   29.664 to 36.024
-             ``smp_valid``, ``smp_sof``, ``rst_n``, at a
-             pitch of 0.096 um
-clock        ``clk``                                          1    36.864 to 36.888
-dump         ``dmp_data[0]`` to ``dmp_data[31]`` at a pitch   34   39.168 to 47.832
-             of 0.096 um (to 42.168), ``dmp_valid`` at
-             44.736, ``dmp_sof`` at 47.808
-scan, east   ``scan_out[3]``, ``scan_out[2]``,                4    65.472 to 73.464
+sample       ``rst_n``, ``smp_sof``, ``smp_valid``, then      67   10.524 to 36.081
+             ``smp_data[0]`` to ``smp_data[63]``
+clock        ``clk``                                          1    36.832 to 38.336
+dump         ``dmp_data[0]`` to ``dmp_data[31]``, then        34   39.087 to 64.644
+             ``dmp_sof``, ``dmp_valid``
+scan, east   ``scan_out[3]``, ``scan_out[2]``,                4    65.396 to 73.665
              ``scan_in[3]``, ``scan_in[2]``
 ============ ================================================ ==== ==================
 
 In release 1.1 the partition was 56.538 x 137.16 um with its pins at x 1.164
-to 55.308 um. Five single pins now stand in another order: ``smp_valid``,
-``smp_sof`` and ``rst_n`` lie east of the sample bus, where release 1.1 had
-``rst_n``, ``smp_sof`` and ``smp_valid`` west of it, and ``dmp_valid`` lies
-west of ``dmp_sof``, where release 1.1 had them the other way round. The
-buses, the clock and the scan pins keep release 1.1's order (Section 11).
+to 55.308 um, in the same order.
 
 The supply straps stand every 5.4 um per net. Their centres are at
 y 1.593 + 5.4 k um for ``VSS`` and 1.977 + 5.4 k um for ``VDD``, k from 0 to
@@ -272,7 +273,7 @@ y 1.593 + 5.4 k um for ``VSS`` and 1.977 + 5.4 k um for ``VDD``, k from 0 to
 The PHY keep-out and the blockages of the top are given in the following
 table, with the extents that the floorplan scripts give. The floorplan check
 of the routed top measures each of them, and its results for release 1.2 are
-FIGURE-PENDING (run t15).
+FIGURE-PENDING t15.
 
 ======================== ============================ ========= ============================
 Item                     Extent (um)                  Layers    Checked
@@ -294,29 +295,27 @@ the crossing between the PHY and the partitions, 31.5 um tall (32.04 um in
 release 1.1, run t10). Over the partitions the top routes on M7 alone, because
 the partition's abstract obstructs M1 to M6. M1 holds cell pins and the
 supply rails only. The signal wiring of each layer is given in the following
-table. The partition's figures of release 1.2 are those of the routed
-partition of commit 698eb0b.
+table.
 
-====== ================ ================ ================ ================
-Layer  Top, release 1.2 Partition,       Top, release 1.0 Partition,
-                        release 1.2      (run t10)        release 1.0
-                                                          (run c8)
-====== ================ ================ ================ ================
-M2     FIGURE-PENDING   11,714 um        68,890 um        11,178 um
-M3     FIGURE-PENDING   23,461 um        74,051 um        24,698 um
-M4     FIGURE-PENDING   14,307 um        102,962 um       12,705 um
-M5     FIGURE-PENDING   15,944 um        57,798 um        22,017 um
-M6     FIGURE-PENDING   4,095 um         95,520 um        2,146 um
-M7     FIGURE-PENDING   none             16,319 um        none
-total  FIGURE-PENDING   69,522 um        415,540 um       72,744 um
-====== ================ ================ ================ ================
+====== ================== ================== ================ ================
+Layer  Top, release 1.2   Partition,         Top, release 1.0 Partition,
+                          release 1.2        (run t10)        release 1.0
+                                                              (run c8)
+====== ================== ================== ================ ================
+M2     FIGURE-PENDING t15 FIGURE-PENDING c13 68,890 um        11,178 um
+M3     FIGURE-PENDING t15 FIGURE-PENDING c13 74,051 um        24,698 um
+M4     FIGURE-PENDING t15 FIGURE-PENDING c13 102,962 um       12,705 um
+M5     FIGURE-PENDING t15 FIGURE-PENDING c13 57,798 um        22,017 um
+M6     FIGURE-PENDING t15 FIGURE-PENDING c13 95,520 um        2,146 um
+M7     FIGURE-PENDING t15 none               16,319 um        none
+total  FIGURE-PENDING t15 FIGURE-PENDING c13 415,540 um       72,744 um
+====== ================== ================== ================ ================
 
-The top's figures of release 1.2 come from run t15. The top's abstract LEF
-obstructs the whole die, 341.28 x 226.80 um, on M1 to M9 and on the
-threshold-voltage layers, as release 1.1's did (run t10). The chip therefore
-routes nothing over the block and connects to it only at its pins. The supply
-pins lie inside the M9 obstruction, so each is reached from the bump layer
-above M9.
+The top's abstract LEF obstructs the whole die, 341.28 x 226.80 um, on M1 to
+M9 and on the threshold-voltage layers, as release 1.1's did (run t10). The
+chip therefore routes nothing over the block and connects to it only at its
+pins. The supply pins lie inside the M9 obstruction, so each is reached from
+the bump layer above M9.
 
 5 Supplies and power
 ====================
@@ -329,22 +328,26 @@ an M9 pad shape 20 um long on a strap of the top's mesh, and the chip places
 one bump on each. Coordinates are pad centres from the die's lower left
 corner. The places follow from the PHY's place and the grid scripts, which
 take the M9 straps' phase from the PHY's supply columns and start the bump
-rows half a row above the core's south edge. The pin counts depend on where
-each strap ends and are FIGURE-PENDING (run t15).
+rows half a row above the core's south edge. Of the 17 straps of each core
+net, the 15 that run the core's full height carry seven bumps each and the
+two that run into the PHY's columns carry four.
 
 ====== ======= ============== ========== ==========================================
 Net    Voltage Pins           Pad (um)   Place (um)
 ====== ======= ============== ========== ==========================================
-VDD    0.7 V   FIGURE-PENDING 1.6 x 20   17 M9 straps at x 20.224 + 19.2 k, rows
+VDD    0.7 V   113            1.6 x 20   17 M9 straps at x 20.224 + 19.2 k, rows
                                          every 28.8 from y 15.48
-VSS    0.7 V   FIGURE-PENDING 1.6 x 20   17 M9 straps at x 13.824 + 19.2 k, rows
+VSS    0.7 V   113            1.6 x 20   17 M9 straps at x 13.824 + 19.2 k, rows
                                          every 28.8 from y 29.88
 VDDA   0.7 V   4              3.2 x 20   the PHY's two ``VDDA`` columns, x 161.024
                                          and 180.224, at y 166.32 and 195.12
 ====== ======= ============== ========== ==========================================
 
 Release 1.1 had 154 ``VDD`` and 154 ``VSS`` pins on 20 straps of each net
-(run t10). The four straps that run into the PHY's ``VDD`` and ``VSS``
+(run t10). The straps keep the phase of the PHY's columns, so the westmost
+``VDD`` strap (x 20.224 um) and the eastmost ``VSS`` strap (x 321.024 um)
+stand about 18 um from the core's edges, and their bumps serve more area
+than the others. The four straps that run into the PHY's ``VDD`` and ``VSS``
 columns, at x 154.624 and 173.824 um for ``VDD`` and 167.424 and 186.624 um
 for ``VSS``, end at the PHY's south edge, so no core bump stands over the
 PHY. ``VDDA`` is the PHY's analog supply. It has no wire but its straps over
@@ -361,7 +364,9 @@ M9 straps, each net             1.6 um wide, 19.2 um apart, in the phase of
 ``VSS`` straps from ``VDD``     12.8 um east
 bumps along a strap             every 28.8 um
 ``VSS`` rows from ``VDD`` rows  14.4 um north
-area served by one bump         553 um² (19.2 x 28.8 um)
+area served by one bump         553 um² (19.2 x 28.8 um), more on the
+                                westmost ``VDD`` and eastmost ``VSS``
+                                straps
 M8 straps, each net             1.6 um wide, every 9.6 um, no pins
 ``VDDA`` bumps                  two on each ``VDDA`` column, one bump row
                                 (28.8 um) apart, centred on the PHY
@@ -380,8 +385,8 @@ Liberty view, and each accumulator macro at the kit view's own power, 5.86 to
 5.87 mW, which is above the specified 5 mW because sign-off takes no negative
 addition. Each partition counts at the power of its own run
 (*Kasai-XENG specification*, Section 9.2). The power of release 1.2 by group
-is FIGURE-PENDING (sign-off of run t15 and the partition's sign-off of release
-1.2). That of release 1.0, which release 1.1 repeated in total (297.3 mW,
+is FIGURE-PENDING t15 for the top and FIGURE-PENDING c13 for the partition.
+That of release 1.0, which release 1.1 repeated in total (297.3 mW,
 run t13), is given in the following table.
 
 ============================= =============== ===================
@@ -408,18 +413,21 @@ pin shapes in the top and at its M6 pin shapes in the partition (38 in release
 (``make check-vdda``) solves ``VDDA`` again at the specified 60 mA, drawn at
 the PHY's centre, on the routed top. The worst static drop is given in the
 following table. The worst nodes of release 1.0 are given in its own
-coordinates, which the new outlines do not keep.
+coordinates, which the new outlines do not keep. In release 1.2 the end
+partitions lie farther from one rail's M9 straps than the middle ones
+(Section 5.1), so the top's worst node is read for each of the four
+partitions.
 
-======================= ====== ================ ================================ ====== ==============
+======================= ====== ================ ================================ ====== ==================
 Net and level           Share  Release 1.0      Worst node                       Run    Release 1.2
-======================= ====== ================ ================================ ====== ==============
-``VDD``, top            2%     1.30%, 9.09 mV   ``u_corr1`` (162.909, 67.857)    t10    FIGURE-PENDING
-``VSS``, top            2%     1.36%, 9.50 mV   ``u_corr2`` (230.253, 67.473)    t10    FIGURE-PENDING
-``VDDA``, 60 mA         2%     1.29%, 9.04 mV   ``u_phy`` centre                 f9     FIGURE-PENDING
-``VDDA``, 46 uW         2%     0.001%, 0.01 mV  ``u_phy`` (196.544, 215.28)      t10    FIGURE-PENDING
-``VDD``, partition      1%     0.76%, 5.32 mV   macro of slice 5 (51.26, 85.248) c8     FIGURE-PENDING
-``VSS``, partition      1%     0.54%, 3.75 mV   macro of slice 5 (51.26, 84.864) c8     FIGURE-PENDING
-======================= ====== ================ ================================ ====== ==============
+======================= ====== ================ ================================ ====== ==================
+``VDD``, top            2%     1.30%, 9.09 mV   ``u_corr1`` (162.909, 67.857)    t10    FIGURE-PENDING t15
+``VSS``, top            2%     1.36%, 9.50 mV   ``u_corr2`` (230.253, 67.473)    t10    FIGURE-PENDING t15
+``VDDA``, 60 mA         2%     1.29%, 9.04 mV   ``u_phy`` centre                 f9     FIGURE-PENDING f13
+``VDDA``, 46 uW         2%     0.001%, 0.01 mV  ``u_phy`` (196.544, 215.28)      t10    FIGURE-PENDING t15
+``VDD``, partition      1%     0.76%, 5.32 mV   macro of slice 5 (51.26, 85.248) c8     FIGURE-PENDING c13
+``VSS``, partition      1%     0.54%, 3.75 mV   macro of slice 5 (51.26, 84.864) c8     FIGURE-PENDING c13
+======================= ====== ================ ================================ ====== ==================
 
 In release 1.0 the drops of the two levels add, to 2.06% on ``VDD`` and
 1.90% on ``VSS`` against the 3% of each core rail (runs c8 and t10). The bank
@@ -445,34 +453,37 @@ that figure, counted flat through the partitions, with at most 100 ps of skew
 over every clock sink of the routed design (13,580 in release 1.0), with the
 derates of the mode. Its figures are given in the following table.
 
-====== ========= ========== ========= ================ ====== ==============
+====== ========= ========== ========= ================ ====== ==================
 Corner Earliest  Latest     Skew      595 ps less the  Run    Release 1.2,
                                       latest                  latest and skew
-====== ========= ========== ========= ================ ====== ==============
-SS     475.7 ps  551.7 ps   76.0 ps   43.3 ps          f9     FIGURE-PENDING
-TT     351.7 ps  399.9 ps   48.2 ps   195.1 ps         f9     FIGURE-PENDING
-FF     283.5 ps  315.5 ps   31.9 ps   279.5 ps         f9     FIGURE-PENDING
-====== ========= ========== ========= ================ ====== ==============
+====== ========= ========== ========= ================ ====== ==================
+SS     475.7 ps  551.7 ps   76.0 ps   43.3 ps          f9     FIGURE-PENDING f13
+TT     351.7 ps  399.9 ps   48.2 ps   195.1 ps         f9     FIGURE-PENDING f13
+FF     283.5 ps  315.5 ps   31.9 ps   279.5 ps         f9     FIGURE-PENDING f13
+====== ========= ========== ========= ================ ====== ==================
 
 The limits of 595 ps and 100 ps apply at SS, where the chip could add up to
 43.3 ps ahead of the ``clk`` port in release 1.0, and release 1.1 measured
 551.8 ps and 76.1 ps there (run f11). The TT and FF rows serve the chip's
 balancing at those corners, where the chip's tree is faster too. The latest
 sink was the clock pin of a corner-turn bank of ``u_set1`` at every corner.
-Release 1.2's figures come from the flat check after run t15. The partition's
-tree is unchanged in insertion (*Kasai-XENG specification*, Section 6.1).
+In release 1.2 each bank's clock pin is fed through a feed buffer beside an
+upper net of the tree and delay stages beside the pin, so that it arrives with
+the registers around it (*Kasai-XENG specification*, Section 6.1). Release
+1.2's figures come from the flat check (run f13). The partition's tree is
+unchanged in insertion (*Kasai-XENG specification*, Section 6.1).
 
 The port budgets count from the mean clock arrival at the registers of their
 level. Sign-off measured that arrival at each corner, as given in the
 following table.
 
-============ ======== ========= ========= ========= ====== ==============
+============ ======== ========= ========= ========= ====== ==================
 Level        Clock    SS        TT        FF        Run    Release 1.2
-============ ======== ========= ========= ========= ====== ==============
-top          ``clk``  472.0 ps  348.9 ps  281.1 ps  t10    FIGURE-PENDING
-top          ``pclk`` 39.3 ps   28.4 ps   23.1 ps   t10    FIGURE-PENDING
-partition    ``clk``  178.8 ps  129.5 ps  102.7 ps  c8     FIGURE-PENDING
-============ ======== ========= ========= ========= ====== ==============
+============ ======== ========= ========= ========= ====== ==================
+top          ``clk``  472.0 ps  348.9 ps  281.1 ps  t10    FIGURE-PENDING t15
+top          ``pclk`` 39.3 ps   28.4 ps   23.1 ps   t10    FIGURE-PENDING t15
+partition    ``clk``  178.8 ps  129.5 ps  102.7 ps  c8     FIGURE-PENDING c13
+============ ======== ========= ========= ========= ====== ==================
 
 ``pclk`` is a separate 100 MHz clock, asynchronous to ``clk``, and needs no
 balancing beyond its APB budgets. In ``shift`` both clocks run at 10 ns.
@@ -485,22 +496,24 @@ land within 100 ps of the registers facing it. The lead of those registers
 over the PHY's clock pin must therefore lie between 140 and 340 ps at every
 corner (*Kasai-XENG specification*, Section 6.2). The PHY's clock pin is
 tapped early from the top's trunk for this purpose. From release 1.2 the
-layout sets the lead where the two binding margins are about equal, the
-latest facing register's lead under 340 ps at SS and the earliest one's over
-140 ps at FF, and no longer aims the mean lead at the window's centre. The
-flat timing check measures the lead of every register facing the PHY (132 in
-release 1.0), as given in the following table.
+layout sets the lead on the two binding margins, the latest facing register's
+lead under 340 ps at SS and the earliest one's over 140 ps at FF, and no
+longer aims the mean lead at the window's centre. It adds delay stages, each
+the ``BUFx2`` of the R, L or SL flavour that leaves the smaller margin
+highest, while that raises the smaller margin. The flat timing check measures
+the lead of every register facing the PHY (132 in release 1.0), as given in
+the following table.
 
-====== ============= ================= ================== ====== ==============
+====== ============= ================= ================== ====== ==================
 Corner PHY clock pin Lead              Margin             Run    Release 1.2,
                                                                  lead
-====== ============= ================= ================== ====== ==============
-SS     207.1 ps      289.6 to 319.5 ps 20.5 ps to the top f9     FIGURE-PENDING
-TT     149.6 ps      219.4 to 236.8 ps 79.4 ps to the     f9     FIGURE-PENDING
+====== ============= ================= ================== ====== ==================
+SS     207.1 ps      289.6 to 319.5 ps 20.5 ps to the top f9     FIGURE-PENDING f13
+TT     149.6 ps      219.4 to 236.8 ps 79.4 ps to the     f9     FIGURE-PENDING f13
                                        bottom
-FF     118.4 ps      181.0 to 193.4 ps 41.0 ps to the     f9     FIGURE-PENDING
+FF     118.4 ps      181.0 to 193.4 ps 41.0 ps to the     f9     FIGURE-PENDING f13
                                        bottom
-====== ============= ================= ================== ====== ==============
+====== ============= ================= ================== ====== ==================
 
 Release 1.1 kept release 1.0's tree and measured 289 to 319 ps at SS and 181
 to 193 ps at FF (run f11). With the same spread, equal margins would leave
@@ -559,7 +572,7 @@ one period of the clock that they reset, up to their reset synchronizers,
 with no hold or removal check (Section 8).
 
 The worst slacks at the top's ports in release 1.0's sign-off are given in
-the following table. Those of release 1.2 are FIGURE-PENDING (run t15).
+the following table. Those of release 1.2 are FIGURE-PENDING t15.
 
 =============================================== ========== ============ ======
 Path                                            Mode,      Slack        Run
@@ -585,7 +598,7 @@ project's flat timing check times it again from the chip's launch, at 595 ps
 at SS and at 282 ps at FF (*Kasai-XENG specification*, Section 7.2). Its
 slacks in release 1.0 are given in the following table, and release 1.1's
 were +59.9 and +255.5 ps at SS and +313.1 and +49.9 ps at FF (run f11).
-Those of release 1.2 are FIGURE-PENDING (flat check after run t15).
+Those of release 1.2 are FIGURE-PENDING f13.
 
 ====== ====================== ========== ========== ======
 Corner Launch                 Setup      Hold       Run
@@ -635,8 +648,7 @@ sign-off the worst output setup slack in ``func`` is +133.8 ps at SS on
 ``scan_out[1]`` and the worst output hold slack +55.9 ps at FF on
 ``dmp_valid`` (run c8). In ``shift`` the worst setup path at SS runs from
 ``scan_en`` to a clock-gate test enable, with +3,145.4 ps (run c8). The
-partition's slacks of release 1.2 are FIGURE-PENDING (its sign-off of release
-1.2).
+partition's slacks of release 1.2 are FIGURE-PENDING c13.
 
 8 Resets
 ========
@@ -765,29 +777,30 @@ Chains       Clock    Flops                                        Polarity     
 0 to 15      ``clk``  chain ``4p + k`` is chain ``k`` of           even chains    commit
                       ``u_corr<p>``, 645 flops for even ``k`` and  invert, odd    698eb0b
                       646 for odd ``k``                            chains do not
-16 to 18     ``clk``  the top's ``clk`` flops, FIGURE-PENDING      FIGURE-PENDING run t15
-                      (1,062, 1,066 and 1,058 in release 1.1)
+16 to 18     ``clk``  the top's ``clk`` flops, FIGURE-PENDING t15  FIGURE-PENDING run t15
+                      (1,062, 1,066 and 1,058 in release 1.1)      t15
 19           ``pclk`` all 65 ``pclk`` flops of the top             FIGURE-PENDING run t15
+                                                                   t15
 ============ ======== ============================================ ============== =========
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains held
-13,579 flops in release 1.1 and 13,547 in release 1.0, at most 1,500 in
-each, and the nine synchronizer flops of the flat design's 13,588 (13,556 in
-release 1.0) have no scan twin (runs t13 and f9). The partition's chains of
-release 1.2 hold release 1.1's 2,582 flops, and its floorplan check passes on
-the routed database of commit 698eb0b. Each synchronizer pair stands as two adjacent flops inside its
-chain. Shift mode holds ``scan_mode`` at 1 and times ``scan_en`` from the port
-with a budget of 4.5 ns, and both clocks run at 10 ns. In release 1.0 shift
-timing was met flat with +2,708.1 ps of setup at SS and +3.4 ps of hold at FF
-(run f9). ``scan_en`` alone had setup and hold slacks of +2,708.1 ps and
-+75.7 ps at SS and +4,089.6 ps and +21.8 ps at FF, its worst setup endpoints
-being clock-gate test enables in ``u_corr0`` (run f9). The project's
-scan-shift check shifts a pattern through all 20 chains of the routed top and
-finds each ``scan_out`` known after exactly its chain length, with no wrong
-bit. It passed on the layouts of release 1.0 (run f9) and release 1.1 (run
-f11). The shift timing and scan-shift results of release 1.2 are
-FIGURE-PENDING (flat check after run t15). The hand-off holds no test
-patterns.
+13,579 flops in release 1.1 and 13,547 in release 1.0, at most 1,500 in each,
+and the nine synchronizer flops of the flat design's 13,588 (13,556 in release
+1.0) have no scan twin (runs t13 and f9). The partition's chains of release
+1.2 hold release 1.1's 2,582 flops, split by count, so their lengths do not
+depend on the macro arrangement. The partition's floorplan check on its routed
+database is FIGURE-PENDING c13. Each synchronizer pair stands as two adjacent
+flops inside its chain. Shift mode holds ``scan_mode`` at 1 and times
+``scan_en`` from the port with a budget of 4.5 ns, and both clocks run at
+10 ns. In release 1.0 shift timing was met flat with +2,708.1 ps of setup at SS
+and +3.4 ps of hold at FF (run f9). ``scan_en`` alone had setup and hold
+slacks of +2,708.1 ps and +75.7 ps at SS and +4,089.6 ps and +21.8 ps at FF,
+its worst setup endpoints being clock-gate test enables in ``u_corr0`` (run
+f9). The project's scan-shift check shifts a pattern through all 20 chains of
+the routed top and finds each ``scan_out`` known after exactly its chain
+length, with no wrong bit. It passed on the layouts of release 1.0 (run f9)
+and release 1.1 (run f11). The shift timing and scan-shift results of release
+1.2 are FIGURE-PENDING f13. The hand-off holds no test patterns.
 
 11 Known weaknesses
 ===================
@@ -803,11 +816,12 @@ through them are estimates.                         the top, +31.2 ps flat
 Hold margins are small. The worst paths in the top  +3.4 ps in the top's   t10, f9
 and flat are scan paths inside the merge FIFO       sign-off and flat
 (``u_merge.tx_data[61]`` to ``u_merge.entry[61]``
-at FF).
-The layout sets the PHY clock-pin lead on           FIGURE-PENDING, and    t15, f9
-placement parasitics, with its two binding margins  20.5 ps to the top of
-about equal, and routing moves the lead from that   the window at SS in
-estimate (Section 6.2).                             release 1.0
+at FF). Release 1.2 repairs hold with 20 ps in
+hand at both levels, against 10 ps before.
+The layout sets the PHY clock-pin lead on           FIGURE-PENDING f13,    f13, f9
+placement parasitics, on its two binding margins,   and 20.5 ps to the top
+and routing moves the lead from that estimate       of the window at SS in
+(Section 6.2).                                      release 1.0
 Hold on ``tu_sync`` at FF is checked against a      hold +50.0 ps at FF    f9
 launch at 282 ps, the chip's 595 ps scaled like
 the top's fastest branch. A chip tree that is
@@ -834,16 +848,16 @@ In ``shift`` ``rst_n`` and ``presetn`` bypass the   433 registers in 1.0   t10,
 reset synchronizers. Sign-off lists that crossing   and 454 in 1.1         t13
 with the tester's promise to hold both high, and
 does not verify it (Section 8).
-The partition's M5 straps stand 1.02 um east of     0.04 um from slice 7's commit
-the places that the grid script judged, because     pin edge               698eb0b
-the script takes its offset from the die's edge
-and the grid from the core's. The router left no
-violation there (*Kasai-XENG specification*,
-Section 8.2).
-Five single pins of the partition stand in another  5 of 112 pins          commit
-order than in release 1.1 (Section 3.3). Sign-off's                        698eb0b
-frozen check keeps release 1.1's pin order, and
-its result is FIGURE-PENDING.
+The westmost ``VDD`` strap and the eastmost ``VSS`` FIGURE-PENDING t15     t15
+strap on M9 stand about 18 um from the core's
+edges, so the end partitions lie farther from one
+rail's bumps (Section 5.1). The top's worst node
+is read for all four partitions.
+The partition's middle macros stand stacked, on     loop +93.0 ps against  c12
+the accumulate loop's slack at global route.        +35.3 ps at global
+Earlier comparisons with ideal clocks only had put  route
+the two arrangements in either order
+(*Kasai-XENG specification*, Section 8.2).
 No register shows the valid flag of the core's      none                   none
 copy of STATION. After ``presetn`` STATION reads 0
 while the headers carry the last number with flag
@@ -863,8 +877,8 @@ The chip must provide the following:
 * An APB requester that meets the 4.5 ns budgets.
 * ``rst_n`` and ``presetn``, which may be asserted at any time and are
   synchronized inside the top.
-* Core ``VDD`` and ``VSS`` bumps on each of their pins (Section 5.1, counts
-  FIGURE-PENDING), and a separate 0.7 V ``VDDA`` supply of at least 60 mA on
+* Core ``VDD`` and ``VSS`` bumps on each of their pins, 113 of each
+  (Section 5.1), and a separate 0.7 V ``VDDA`` supply of at least 60 mA on
   its four bumps.
 * The PHY's layout, its serial lanes and their package connections, which are
   not part of these views.

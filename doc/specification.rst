@@ -373,9 +373,30 @@ latest register, at 178 ps, is within the 200 ps share before the derates and
 5 ps over it with them.
 
 The partition of release 1.2 keeps the insertion of its tree. The mean
-arrival at its flops at SS is 209.1 ps by the placement estimate on its routed
-layout (commit 698eb0b), against 209.4 ps for release 1.1's partition by the
-same estimate, so the top's planned partition insertion stands.
+arrival at its flops at SS is 209.1 ps by the placement estimate on the routed
+layout of commit 698eb0b, against 209.4 ps for release 1.1's partition by the
+same estimate. The top therefore keeps its plan of feeding each partition's
+clock pin 155 ps ahead of its own registers' mean arrival. The layout of
+commit 698eb0b had the other arrangement of the two middle macros
+(Section 8.2), and the mean arrival of the partition as built is
+FIGURE-PENDING c13.
+
+The top's clock step builds the tree with the banks', the PHY's and the
+partitions' clock pins held off it, and then taps each of them. Each bank's
+clock pin gets a branch buffer beside it, fed through a feed buffer
+(``BUFx12f``) placed beside the driver of the tree net that brings the pin
+latest without passing the registers' mean arrival by more than 10 ps. The
+candidates are the 20 tree nets nearest the pin and every net above the
+leaves, because a leaf under a set's banks is often too late once the wire of
+85 um or more up to the pin is added. The feed buffer keeps that wire off the
+tapped net, which would otherwise slow every register below it. Delay stages
+beside the pin then bring the bank up to the registers' mean arrival. Each
+stage is tried as a ``BUFx2`` of the R, L and SL flavours (about 20 ps at SS
+for R, about half that for SL) and kept in the kind that lands nearest the
+mean, and a stage that brings the pin no nearer is removed. In a trial layout
+of this top, with each bank's branch buffer hung directly on one of the ten
+tree nets nearest its pin, the banks' clock pins ended up to 60 ps after the
+registers.
 
 The flat timing check measures the latest arrival and the skew over every
 register and macro clock pin of the routed design, counted through the
@@ -393,8 +414,8 @@ FF     315.5 ps   31.9 ps
 The check holds the SS figures to the limits of 595 ps and 100 ps, and the
 other corners lie below them. At SS the insertion leaves 43.3 ps to the
 limit, against the 45 ps planned. The latest sink is a bank clock pin of
-``u_set1`` at every corner. The figures of release 1.2 are FIGURE-PENDING
-(flat check on the layouts of run t15).
+``u_set1`` at every corner. The figures of release 1.2 are FIGURE-PENDING f13
+(flat check on the layouts of runs c13 and t15).
 
 6.2 PHY clock balance
 ---------------------
@@ -430,14 +451,18 @@ margin to the window                    33 ps      33 ps
 ======================================= ========== ========== ===============
 
 The top's clock step sets the lead after the tree is built, on placement
-parasitics with both corners timed. It taps the PHY's clock pin from the trunk
-net whose lead lies least above the window's centre and then adds delay
-buffers below the keep-out while the margin over 140 ps at FF exceeds the
-margin under 340 ps at SS by more than 12 ps, about the effect of one buffer
-on the two margins together. Routing and extraction move the lead from this
-estimate, so the flat timing check measures the lead of every facing register
-at SS, TT and FF on the flat extracted design, and the check must pass again
-after every rebuild of the top's tree.
+parasitics with both corners timed. It taps the PHY's clock pin through a
+branch buffer from the trunk net whose lead lies least above the window's
+centre. It then adds delay stages below the keep-out while the margin under
+340 ps at SS is the smaller of the two, because each stage takes more off the
+slow lead than off the fast one. Each stage is tried as a ``BUFx2`` of the R,
+L and SL flavours (about 20 ps at SS for R, about half that for SL) and kept
+in the kind that leaves ``min(upper margin, lower margin)`` highest. When no
+kind raises that minimum, the stage is removed and the step stops. Routing
+and extraction move the lead from this estimate, so the flat timing check
+measures the lead of every facing register at SS, TT and FF on the flat
+extracted design, and the check must pass again after every rebuild of the
+top's tree.
 
 Release 1.0 and release 1.1 set the mean lead instead, so that the mean
 leads at SS and FF lay equally far inside the window, with the spread of the
@@ -445,18 +470,18 @@ registers left out. The built tree then left 20.5 ps to the upper edge at SS
 and 41.0 ps to the lower edge at FF (run f9). The measured lead is given in
 the following table.
 
-====== ================= ================= ===============
-Corner Release 1.1       Release 1.2       Window
+====== ================= ================== ===============
+Corner Release 1.1       Release 1.2        Window
        (run f9)
-====== ================= ================= ===============
-SS     289.6 to 319.5 ps FIGURE-PENDING    140 to 340 ps
-TT     219.4 to 236.8 ps FIGURE-PENDING    140 to 340 ps
-FF     181.0 to 193.4 ps FIGURE-PENDING    140 to 340 ps
-====== ================= ================= ===============
+====== ================= ================== ===============
+SS     289.6 to 319.5 ps FIGURE-PENDING f13 140 to 340 ps
+TT     219.4 to 236.8 ps FIGURE-PENDING f13 140 to 340 ps
+FF     181.0 to 193.4 ps FIGURE-PENDING f13 140 to 340 ps
+====== ================= ================== ===============
 
 Release 1.1's figures are those of release 1.0's tree, which the ECO kept
 (run f9, repeated within 1 ps by run f11). Release 1.2's come from the flat
-check on its layouts (run t15).
+check on its layouts (run f13).
 
 6.3 Receive and transmit timing
 -------------------------------
@@ -700,7 +725,9 @@ die                      341.28 x 226.80 um      ratio 1.505, core inset 2.16 um
                                                  south (core x 2.16 to 339.12,
                                                  y 1.08 to 225.72)
 ``u_phy``                40 x 90 um              x 150.624 to 190.624,
-                                                 y 135.72 to 225.72
+                                                 y 135.72 to 225.72, its centre
+                                                 0.016 um west of the core's
+                                                 centre
 PHY keep-out             10 um on three sides    x 140.624 to 200.624,
                                                  y 125.72 to top
 corner-turn banks (8)    16.72 x 84 um each      y 141.696 to 225.696, four each
@@ -723,8 +750,7 @@ The main sizes are derived as follows:
   2.16 um this gives 226.80 um, and the crossing grows to 31.5 um.
 * Width. 1.5 times the height is 340.2 um, which the same step rounds up to
   341.28 um. The die is 77,402 um² at a ratio of 1.505, against the goal of at
-  most 80,000 um². A partition of up to 395 rows keeps the die within the goal,
-  and one of 396 rows would step it to 347.76 x 231.12 um (80,374 um²).
+  most 80,000 um², which bounds the partition at 395 rows (Section 8.2).
 * Width at the south edge. Four partitions and three channels take
   ``4 x 75.168 + 3 x 10.8 = 333.07`` um of the 336.96 um core. The row is
   centred in the core, snapped to the 48 nm macro grid, with the middle
@@ -739,9 +765,9 @@ The main sizes are derived as follows:
   the use at or under half needs ``490 / (0.5 x 36.5) = 27`` um, and the
   31.5 um give 1,150 tracks, of which the signals take 37 to 43%.
 * Area. In release 1.1 the top's own cells took 6.2% of the 47,040 um² of rows
-  left to them after placement (floorplan check, run t2). In release 1.2 their
-  share is FIGURE-PENDING (floorplan check of run t15). The top is bound by
-  wiring, not by area.
+  left to them after placement (floorplan check, run t2). In release 1.2 they
+  take 15.6% of the rows left to them (floorplan check on the placed top of
+  run t15). The top is bound by wiring, not by area.
 
 Placement regions hold three groups of registers where their timing needs
 them:
@@ -756,31 +782,41 @@ them:
   tall and 20 um wide in the crossing, above that partition's dump pins.
 
 The rest of the corner-turn logic and the merge sit beside the banks and in
-the rows under the keep-out, and the APB logic west of the banks. The top's
-128 pins take about 1.8 um each on the 226.8 um west edge.
+the rows under the keep-out, and the APB logic west of the banks.
+
+The top's 128 pins stand in three groups on the west edge, in release 1.1's
+order (*Kasai-XENG integration notes*, Section 3.2). The 40 scan ports stand
+at the foot of the crossing, from 1 to 21 um above the partitions' north
+edges, which carry the partitions' scan pins. In release 1.1 they stood
+beside the partition row, but on this die ``u_corr0`` stands 1.97 um from the
+core's west edge, which leaves no rows there for the ports' first buffers.
+The five core-domain inputs stand above them in the crossing, with ``clk``
+where the trunk starts east, and the APB port beside the logic west of the
+banks.
 
 In release 1.1 global routing of the top ended with seven gcell edges, on M2,
 M4 and M6, over their adjusted capacity by seven tracks in all, each with free
 tracks left, at 7.2% use overall, and detailed routing left no violation
-(run t10). The floorplan check, the track use and the routing figures of
-release 1.2's top are FIGURE-PENDING (run t15).
+(run t10). The track use and the routing figures of release 1.2's top are
+FIGURE-PENDING t15.
 
 8.2 Partition
 -------------
 
 The partition is one rectangle at 54% utilization, counted as cells, taps and
-macros over the core, and is routed on M2 to M6. Its ports are release 1.1's.
-Every signal pin lies on the north edge, on M5, and the sample and dump port
-registers sit along that edge. The supply pins are the M6 straps. The 112
-signal pins take about 0.67 um each on the 75.2 um edge.
+macros over the core, and is routed on M2 to M6. Its ports and their order
+along the edge are release 1.1's. Every signal pin lies on the north edge, on
+M5, and the sample and dump port registers sit along that edge. The supply
+pins are the M6 straps. The 112 signal pins take about 0.67 um each on the
+75.2 um edge.
 
 The eight accumulator macros stand at most three high. Six stand in two
 columns of three along the west and east edges of the core, with their pins
-facing the datapath between the columns, and the other two (slices 3 and 7)
-stand on the core's south edge between the columns. The macro's pins are on
-its west edge, so a macro whose pins face east is mirrored (MY). The
-multiply-accumulate datapath lies between the columns in eight slices, one per
-macro.
+facing the datapath between the columns. The other two (slices 3 and 7) stand
+one above the other on the core's centre line, from its south edge, with the
+datapath split around them. The macro's pins are on its west edge, so a macro
+whose pins face east is mirrored (MY). The multiply-accumulate datapath is
+split into eight slices, one per macro.
 
 The outline is derived in the following table.
 
@@ -809,12 +845,28 @@ core                                7,372 um²              53.7% at 3,961 um²
 
 The column height sets the partition's height, and with it the die's
 (Section 8.1). In release 1.1 the macros stood four high (134.4 um), which
-made the partition 56.538 x 137.16 um. Three high makes it 103.14 um tall at
-the same area, and the row of four partitions (333.07 um) then fits the
-336.96 um core of the 3:2 die that this height gives. Two high would make the
-partition about 69 um tall and 111 um wide. A row of four of those (about
-478 um) would not fit a 3:2 die of that height (about 289 um wide), so the die
-would have to grow well beyond 3:2.
+made the partition 56.538 x 137.16 um and the die 393.12 x 261.36 um. Three
+high makes the partition 103.14 um tall at the same area, and the row of four
+partitions (333.07 um) then fits the 336.96 um core of the 3:2 die that this
+height gives. Two high would make the partition about 69 um tall and 111 um
+wide. A row of four of those (about 478 um) would not fit a 3:2 die of that
+height (about 289 um wide), so the die would have to grow well beyond 3:2.
+
+The top's die is the partition's height, a crossing of at least 30 um, the
+PHY's 90 um and 2.16 um of margins, rounded up to the die step of 2.16 um,
+and 1.5 times that height in width, rounded up the same way. The number of
+rows therefore bounds the die, as given in the following table.
+
+==== ================= ===================== =========== =================
+Rows Partition height  Top die               Top area    Goal 80,000 um²
+==== ================= ===================== =========== =================
+382  103.14 um         341.28 x 226.80 um    77,402 um²  met
+395  106.65 um         343.44 x 228.96 um    78,634 um²  met
+396  106.92 um         347.76 x 231.12 um    80,374 um²  missed
+==== ================= ===================== =========== =================
+
+The partition has at most 395 rows, and 382 are the fewest that hold three
+macros.
 
 The macros are placed as given in the following table, each at its lower left
 corner.
@@ -824,87 +876,16 @@ Macro            Orientation x (um)     y (um)                   Pins face
 ================ =========== ========== ======================== ===========
 slices 0, 1, 2   MY          1.080      68.304, 34.704, 1.104    east
 slices 4, 5, 6   R0          65.656     68.304, 34.704, 1.104    west
-slice 3          R0          28.648     1.104                    west
-slice 7          MY          38.088     1.104                    east
+slice 3          R0          33.400     1.104                    west
+slice 7          MY          33.336     34.704                   east
 ================ =========== ========== ======================== ===========
 
-The columns stand at the core's west and east edges and the middle macros
-about its centre line (x 37.584 um), back to back and 1.08 um apart, inside
-both halos, so that no cell stands between them. Each middle macro's pins face
-the column on its own side across 19.2 um of datapath. The halo is 1 um for
-placement and 1.08 x 0.54 um for the rows.
-
-Two arrangements of the middle macros were placed and compared, each as a flow
-variant of its own with the same outline, columns, grid and pins
-(``make corr-compare`` at placement and ``make corr-compare-cts`` after the
-clock tree, commit 698eb0b):
-
-* outward, the arrangement of the table above, back to back about the core's
-  centre line with the pins facing outward,
-* stacked, both on the centre line one above the other, slice 3 in R0 at
-  x 33.400, y 1.104 with its pins west and slice 7 in MY at x 33.336,
-  y 34.704 with its pins east, the datapath split around them.
-
-The figures are at SS with the layout constraints, ideal clocks and placement
-parasitics. Each slack is the worst path of its group, and a slice's is the
-worst path that ends in the slice, which is the accumulate loop's add or the
-multiply-accumulate datapath. The slacks are given in the following table.
-
-=============================== =========== =========== =========== ===========
-Worst setup slack               Outward,    Stacked,    Outward,    Stacked,
-                                placement   placement   after tree  after tree
-=============================== =========== =========== =========== ===========
-all paths                       +85.9 ps    +80.1 ps    +85.9 ps    +80.1 ps
-macro read paths                +628.8 ps   +627.7 ps   +628.8 ps   +627.7 ps
-macro write paths               +480.3 ps   +537.3 ps   +480.3 ps   +537.3 ps
-slice 0                         +201.9 ps   +192.4 ps   +201.9 ps   +193.2 ps
-slice 1                         +193.6 ps   +203.7 ps   +193.1 ps   +205.0 ps
-slice 2                         +196.7 ps   +176.4 ps   +198.7 ps   +176.4 ps
-slice 3                         +184.5 ps   +101.6 ps   +184.6 ps   +101.6 ps
-slice 4                         +154.3 ps   +144.2 ps   +157.5 ps   +144.2 ps
-slice 5                         +119.1 ps   +110.4 ps   +119.1 ps   +112.6 ps
-slice 6                         +137.0 ps   +129.1 ps   +136.9 ps   +129.1 ps
-slice 7                         +109.1 ps   +101.7 ps   +106.7 ps   +101.8 ps
-=============================== =========== =========== =========== ===========
-
-The worst path of all ends at ``scan_out[1]`` in the outward arrangement and
-in the multiplier (``u_mac.product``) in the stacked one. The worst write path
-of both starts at an address register of ``u_control`` and ends at slice 2's
-macro. The wiring is compared in the following table. A slice net is a net
-from a macro's signal pin to its own slice, measured as its half perimeter,
-and a shared net is one on several macros (an address or control broadcast).
-
-=============================== =========== =========== =========== ===========
-Figure                          Outward,    Stacked,    Outward,    Stacked,
-                                placement   placement   after tree  after tree
-=============================== =========== =========== =========== ===========
-slice nets                      1,537       1,536       1,542       1,550
-slice nets, total               7,719 um    9,093 um    6,793 um    8,121 um
-slice nets, mean                5.0 um      5.9 um      4.4 um      5.2 um
-longest slice net               46.8 um     32.5 um     30.2 um     65.2 um
-shared nets                     32          28          31          22
-widest shared net               123.6 um    123.4 um    123.6 um    123.7 um
-global route use, all layers    15.50%      15.81%      16.21%      16.55%
-global route use, M6            9.53%       12.49%      10.00%      13.25%
-global route overflow           0           0           0           0
-=============================== =========== =========== =========== ===========
-
-The longest slice net of the outward arrangement at placement is slice 4's
-read enable, and that of the stacked arrangement after the tree is a read
-address bit of slice 0. Otherwise the longest are read data nets of 29 to
-33 um in both arrangements.
-
-The outward arrangement is the one built. Its slice nets are 15% shorter in
-sum at placement and 16% shorter after the tree, its global route uses less of
-M6 (9.5 against 12.5% at placement), and neither arrangement overflows. The
-slacks do not decide between them. The stacked arrangement's worst slices are
-its two middle ones, at +101.6 and +101.7 ps, against +109.1 ps for the
-outward arrangement's slice 7, and its worst path of all is 5.8 ps worse.
-These differences lie within the spread that repair and cell choice give. In
-an earlier run of the same comparison, before commit 698eb0b, the worst path
-of both arrangements was slice 7's loop, at +46.2 ps outward and +84.7 ps
-stacked at placement, so the worst path moved from one arrangement to the
-other between runs.
+The columns stand at the core's west and east edges. The middle macros stand
+on the core's centre line (x 37.584 um), slice 3 from the core's south edge
+and slice 7 on top of it up to y 68.304 um. Slice 3's pins face the west
+column and slice 7's the east column, each across 23.96 um of rows. Above the
+stack the core is free of macros between the columns, from y 68.304 um to its
+north edge. The halo is 1 um for placement and 1.08 x 0.54 um for the rows.
 
 Each macro stands where the router reaches its pins cleanly. The pins are
 24 nm squares at the pin edge, 24 nm from the ends of the macro's M4 supply
@@ -915,32 +896,81 @@ track 20 nm in from the pin edge, and an M3 track 17 nm in for pins on the
 west edge or 1 nm outside the edge for pins on the east edge. At another phase,
 with the M3 track 5 nm in, the router left about 900 M4 end-of-line, spacing
 and short errors against the supply bars in a trial layout of this outline.
-The east column therefore ends 72 nm inside the core's east edge. In release
-1.0 the first layout had left vias on the macros' M4 supply bars, and its east
-column was moved 18 nm west to put an M5 track 20 nm in from the pin edge
-(run c2).
+The east column therefore ends 72 nm inside the core's east edge, and slices
+3 and 7 stand 4 nm and 68 nm west of the centred place (x 33.404 um). In
+release 1.0 the first layout had left vias on the macros' M4 supply bars, and
+its east column was moved 18 nm west to put an M5 track 20 nm in from the pin
+edge (run c2).
 
 The M5 straps stand in pairs of ``VDD`` and ``VSS``, 0.312 um across, every
-5.4 um. The M4 stacks under a pair crowd a macro's pins where it runs within
-about a micron of the pin edge, so the grid script chooses the straps' offset,
-in steps of the M5 pitch, as the one that leaves the most room between the
-pairs and every macro's pin edge on the side where its wires leave. It chose
-an offset of 2.268 um and reports 3.63 um of room at every pin edge (grid log
-of commit 698eb0b). The script takes the offset as a pair's west edge, counted
-from the die's west edge, while the grid places the centre line of the ``VDD``
-strap at the offset from the core's west edge. The pairs were therefore built
-1.02 um east of the places judged, from x 3.288 + 5.4 k um to
-x 3.600 + 5.4 k um. In the routed partition the pair nearest slice 7's pin
-edge stands 0.04 um in front of its pins, and a pair over the west column runs
-0.44 um inside its pin edge. The east column and slice 3 have 2.66 and 3.45 um of room. Detailed
-routing leaves no violation all the same (Section 12).
+5.4 um. The via stacks under a pair stand in the way of a macro's pin wires
+where the pair runs close in front of its pin edge. The grid script therefore
+chooses the straps' offset, in steps of the M5 track pitch (48 nm), as the one
+that leaves the most room between the pairs and every macro's pin edge on the
+side where its wires leave. A pair may stand over a macro from half a micron
+inside its pin edge. The offset is counted as the grid builds it, from the
+core's west edge to the centre of the first ``VDD`` strap. It is 1.260 um,
+which puts the pairs at x 2.280 + 5.4 k to 2.592 + 5.4 k um and leaves at
+least 3.64 um at each of the eight pin edges, as the grid script reports
+("Power grid: M5 straps at offset 1.260 um, 3.64 um clear of 8 macro pin
+edges").
 
-The routed partition of commit 698eb0b is at 56.2% (1,862 um² of cells, 36 um²
-of taps and 2,247 um² of macros over the 7,372 um² core), against 56.4% for
-release 1.1's (runs c2 and c4). Detailed routing leaves no violation, and the
-floorplan check passes on the routed database, with 5.0 um of free core in
-front of every macro's pins. Its sign-off figures are FIGURE-PENDING (the
-partition's sign-off of release 1.2, Section 14.4).
+Two arrangements of the middle macros were placed and compared in run c12,
+each as a flow variant of its own with the same netlist, outline, columns,
+grid and pins (``make corr-compare``, ``make corr-compare-cts`` and
+``make corr-compare-grt``):
+
+* stacked, the arrangement of the table above,
+* outward, back to back about the core's centre line and 1.08 um apart, both
+  from the core's south edge, slice 3 in R0 at x 28.648 um with its pins west
+  and slice 7 in MY at x 38.088 um with its pins east, each facing its column
+  across 19.2 um of rows.
+
+The figures are at SS with the layout constraints. They are taken at
+placement with ideal clocks and placement parasitics, after the clock tree
+and its repair with propagated clocks, and at global route with propagated
+clocks and the global routes' parasitics. A slice wire is the connection from
+a macro's signal pin to the cells of its own slice, traced through the
+buffers and inverters of repair and hold fixing, and its length is the sum of
+the half perimeters of the traced nets. A pin whose connection reaches cells
+of another slice (an address or control broadcast) is counted apart. The
+figures are given in the following table (run c12).
+
+============================================= =========== ===========
+Figure                                        Outward     Stacked
+============================================= =========== ===========
+worst register path, placement                +46.7 ps    +112.5 ps
+worst register path, after the clock tree     +28.6 ps    +95.4 ps
+worst accumulate loop path, global route      +35.3 ps    +93.0 ps
+traced slice wires, total                     10,564 um   12,611 um
+longest traced slice wire                     29.9 um     32.4 um
+global route use, all layers                  16.31%      16.68%
+============================================= =========== ===========
+
+At placement and after the tree the worst register path of both
+arrangements is in the accumulate loop. At global route the outward
+arrangement's worst loop path ends in slice 7, and its worst path of all is an
+operand path of the multiply-accumulate array (``u_mac``) at +27.6 ps. The
+outward arrangement's traced slice wires are about 16 to 19% shorter in sum.
+The stacked arrangement's global route uses 13.5% of M6 and leaves 2 overflows
+on one gcell edge, which detailed routing cleared in a trial route of this
+layout (0 violations). The route of the release is FIGURE-PENDING c13.
+
+The stacked arrangement is the one built. At global route it keeps about
+58 ps more slack in the accumulate loop than the outward one, and the loop is
+the partition's binding timing margin. The longer slice wires of the stacked
+arrangement cost some area and power, but no timing.
+
+The order of the two arrangements moved between runs of the comparison while
+it timed ideal clocks on placement parasitics only. In the comparison of
+commit 698eb0b the outward arrangement led, with a worst path of +85.9 ps
+against +80.1 ps at placement, and in a run before it the stacked one led,
+with slice 7's loop at +84.7 ps against +46.2 ps. The comparison therefore
+now times the built tree with propagated clocks and goes on to global route,
+and in run c12 the stacked arrangement leads at all three stages.
+
+The utilization, route violations and floorplan check of the routed partition
+are FIGURE-PENDING c13, and so are its sign-off figures (Section 14.4).
 
 9 Power
 =======
@@ -1016,7 +1046,8 @@ conservative side for the drop. Sign-off's power check on the workload then
 gives 55.04 mW for one partition (run c8) and 297.3 mW for the whole top,
 partitions included (run t10). Over release 1.1's die that is 2.9 W/mm², or
 0.42 A at 0.7 V, and the same power over release 1.2's die would be
-3.8 W/mm². The power of release 1.2 is FIGURE-PENDING (sign-off of run t15).
+3.8 W/mm². The power of release 1.2 is FIGURE-PENDING t15 (the top's
+sign-off) and FIGURE-PENDING c13 (the partition's).
 The bank figure is the specified one, not measured, so the power and the IR
 drop of Section 9.3 are estimates.
 
@@ -1053,9 +1084,22 @@ factor of 1.3, so the bump row was shortened to 28.8 um, which gave 154
 Release 1.2 keeps the bump grid of 19.2 x 28.8 um and the M7 straps at 5.4 um
 a net. The top's worst drop lies inside a partition, along its M6 pins between
 the M7 straps, and follows the partition's power density of about 7.1 W/mm²
-(55.04 mW on 7,755 um², run c8), which the new outline does not change. The
-smaller die changes the number of bumps, not the area or the current of each.
-The bump count of release 1.2 is FIGURE-PENDING (run t15).
+(55.04 mW on 7,755 um², run c8), which the new outline does not change. On
+the smaller die the grid scripts place 113 ``VDD``, 113 ``VSS`` and 4 ``VDDA``
+bumps. Of the 17 M9 straps of each core net, the 15 that run the core's full
+height carry seven bumps each, and the two that run into the PHY's columns
+carry four.
+
+The M9 straps keep the phase of the PHY's columns, so the die's ends do not
+fall on a strap. The westmost ``VDD`` strap stands at x 20.224 um and the
+eastmost ``VSS`` strap at x 321.024 um, about 18 um from the core's edges, so
+the bumps on those two straps serve more area than the 553 um² of the others.
+The west end of ``u_corr0`` lies up to about 16 um from a ``VDD`` strap and
+the east end of ``u_corr3`` up to about 16 um from a ``VSS`` strap, while the
+rest of the partition row lies within about 10 um of a strap of each net. The
+end partitions may therefore see a larger drop than the middle ones, and the
+worst node of sign-off's IR check is read for all four partitions
+(FIGURE-PENDING t15).
 
 The ``VDDA`` bumps stand two on each ``VDDA`` strap, one bump row (28.8 um)
 apart and centred on the PHY. The PHY's 60 mA is taken at its middle, so the
@@ -1073,23 +1117,24 @@ workload's power of Section 9.2, is given in the following table. Release
 1.1's figures are those of release 1.0's layouts, which its ECO and its
 release runs repeated (runs c9 and t13).
 
-========================= ====== ======== ======== ====== ================
+========================= ====== ======== ======== ====== ==================
 Net and level             Share  Release  Margin   Run    Release 1.2
                                  1.1
-========================= ====== ======== ======== ====== ================
-``VDD``, top              2%     1.30%    0.70%    t10    FIGURE-PENDING
-``VSS``, top              2%     1.36%    0.64%    t10    FIGURE-PENDING
-``VDDA``, at 60 mA        2%     1.29%    0.71%    f9     FIGURE-PENDING
-``VDDA``, at 46 uW        2%     0.001%   1.999%   t10    FIGURE-PENDING
-``VDD``, partition        1%     0.76%    0.24%    c8     FIGURE-PENDING
-``VSS``, partition        1%     0.54%    0.46%    c8     FIGURE-PENDING
-========================= ====== ======== ======== ====== ================
+========================= ====== ======== ======== ====== ==================
+``VDD``, top              2%     1.30%    0.70%    t10    FIGURE-PENDING t15
+``VSS``, top              2%     1.36%    0.64%    t10    FIGURE-PENDING t15
+``VDDA``, at 60 mA        2%     1.29%    0.71%    f9     FIGURE-PENDING f13
+``VDDA``, at 46 uW        2%     0.001%   1.999%   t10    FIGURE-PENDING t15
+``VDD``, partition        1%     0.76%    0.24%    c8     FIGURE-PENDING c13
+``VSS``, partition        1%     0.54%    0.46%    c8     FIGURE-PENDING c13
+========================= ====== ======== ======== ====== ==================
 
 Every net of release 1.1 is within its share. The least margin is 0.24%, on
 the partition's ``VDD``. The drops of the two levels add to 2.06% on ``VDD``
 and 1.90% on ``VSS``, against the 3% of each core rail (runs c8 and t10).
-The top's figures of release 1.2 come from the sign-off of run t15, and the
-partition's from its own sign-off of release 1.2.
+The top's figures of release 1.2 come from its sign-off (run t15), the
+partition's from its own sign-off (run c13) and ``VDDA`` at 60 mA from the
+project's own check (run f13).
 
 10 Scan
 =======
@@ -1133,11 +1178,12 @@ top, and finds every chain known after its length (run f9). Shift timing at
 +20.2 ps of hold at SS, and +4,089.6 ps and +3.4 ps at FF (run f9).
 
 Release 1.2 stitches every chain afresh by location after the first global
-placement of each level, as release 1.0 did. The partition's four chains hold
-645, 646, 645 and 646 flops, and its floorplan check passes on the routed
-database of commit 698eb0b. The lengths of the top's chains 16 to 19 and the
-scan-shift and shift timing results of release 1.2 are FIGURE-PENDING
-(run t15 and its flat check).
+placement of each level, as release 1.0 did. The stitch splits the
+partition's 2,582 flops by count, so its four chains hold 645, 646, 645 and
+646 flops in either macro arrangement (commit 698eb0b). The partition's
+floorplan check on its routed database is FIGURE-PENDING c13, the lengths of
+the top's chains 16 to 19 are FIGURE-PENDING t15, and the scan-shift and
+shift timing results of release 1.2 are FIGURE-PENDING f13.
 
 The ECO of release 1.1 (Section 13) stitched its 11 new ``clk`` flops into
 chains 16 (3) and 17 (8) and its 21 new ``pclk`` flops into chain 19. Each
@@ -1189,7 +1235,7 @@ release 1.1 was not laid out from this netlist but made by the ECO of Section
 Release 1.2 keeps release 1.1's RTL. The partition's synthesized netlist is
 release 1.1's, bit for bit (the same SHA-256 in the build of commit 698eb0b).
 The top is synthesized again against the new partition abstract and laid out
-afresh, and its cell count at synthesis is FIGURE-PENDING (run t15).
+afresh, and its cell count at synthesis is FIGURE-PENDING t15.
 
 The outlines of both levels are given in the following table.
 
@@ -1197,8 +1243,7 @@ The outlines of both levels are given in the following table.
 Level          Release 1.1                Release 1.2                Goal
 ============== ========================== ========================== ================
 ``xeng_corr``  56.538 x 137.16 um,        75.168 x 103.14 um,        at most
-               7,754.8 um² (run c9)       7,752.8 um² (commit        7,755 um² at 54%
-                                          698eb0b)
+               7,754.8 um² (run c9)       7,752.8 um² (Section 8.2)  7,755 um² at 54%
 ``xeng_top``   393.12 x 261.36 um,        341.28 x 226.80 um,        at most
                102,745.8 um² (run t13)    77,402.3 um² (Section 8.1) 80,000 um²
 ============== ========================== ========================== ================
@@ -1212,7 +1257,8 @@ check script, is the check that catches a netlist that outgrows its outline.
 SLVT cells are at most 28% of the cells at each level. On the final layouts
 of release 1.0 they are 5.44% of the partition's cells, 8.38% of the top's own
 cells and 6.44% of the flat design's (run f9). The shares of release 1.2 are
-FIGURE-PENDING (run t15 and its flat check).
+FIGURE-PENDING c13 for the partition, FIGURE-PENDING t15 for the top and
+FIGURE-PENDING f13 for the flat design.
 
 12 Known risks
 ==============
@@ -1231,32 +1277,34 @@ The known risks are the following:
   the top (run t10) and +3.4 ps flat (run f9). The worst path in the top and
   flat is a scan path inside the merge FIFO (``u_merge.tx_data[61]`` to
   ``u_merge.entry[61]``). All are positive with the derates, and all are
-  under the 10 ps hold margin that the layout flow aims at.
+  under the 10 ps hold margin that the layout flow then aimed at. Release 1.1
+  kept +3.3 ps at FF in the top (run t13) and flat (run f11). Release 1.2
+  repairs hold with 20 ps in hand at both levels, because hold inside a
+  partition reads a few picoseconds worse flat than alone and the chains'
+  shift paths have no logic between flops. Its hold figures are
+  FIGURE-PENDING c13, t15 and f13.
 * The PHY clock-pin lead had 20.5 ps of margin to the window at SS and
   41.0 ps at FF in release 1.1 (run f9). Release 1.2's clock step balances the
   two binding margins on placement parasitics (Section 6.2), and routing moves
-  the lead from that estimate. The routed margins are FIGURE-PENDING (flat
-  check of run t15). Receive hold also rests on the delay cells before the
-  receive registers, which repair must not remove.
+  the lead from that estimate. The routed margins are FIGURE-PENDING f13.
+  Receive hold also rests on the delay cells before the receive registers,
+  which repair must not remove.
 * The throughput margin of 0.16% and the set-release margin of 5 cycles at
   the densest arrival allow no idle cycle and no added read or write latency.
 * The die's height has 1.5 um to spare over the partition, the crossing and
   the PHY (225.30 um in 226.80 um). A partition more than five rows taller
   grows the die by a step, and one of more than 395 rows puts it over the
-  goal of 80,000 um² (Section 8.1).
-* The partition's M5 straps stand 1.02 um east of the places that the grid
-  script judged, because the script takes its offset from the die's edge and
-  the grid from the core's (Section 8.2). One pair stands 0.04 um in front of
-  slice 7's pins. Detailed routing leaves no violation on the routed partition
-  (commit 698eb0b), but the room that the grid log reports is not the room
-  built.
-* Five single pins on the partition's north edge stand in another order than
-  in release 1.1: ``smp_valid``, ``smp_sof`` and ``rst_n`` lie east of the
-  sample bus, where release 1.1 had ``rst_n``, ``smp_sof`` and ``smp_valid``
-  west of it, and ``dmp_valid`` now lies west of ``dmp_sof``. The buses keep
-  their bit order. Sign-off's frozen check keeps release 1.1's pin order, and
-  its result on release 1.2 is FIGURE-PENDING (the partition's sign-off of
-  release 1.2).
+  goal of 80,000 um² (Section 8.2).
+* The stacked arrangement of the partition's middle macros was chosen on the
+  accumulate loop's slack at global route, +93.0 ps against +35.3 ps for the
+  outward arrangement (run c12). Earlier runs of the comparison, with ideal
+  clocks only, had put the two arrangements in either order (Section 8.2).
+  The routed partition's loop slack is FIGURE-PENDING c13.
+* The top's M9 straps leave about 18 um between the core's west edge and the
+  first ``VDD`` strap and between the last ``VSS`` strap and the core's east
+  edge, so the end partitions lie farther from one rail's bumps than the
+  middle ones (Section 9.3). The worst node of the IR check is read for all
+  four partitions, FIGURE-PENDING t15.
 * Hold on ``tu_sync`` is checked against a launch at 595 ps at SS and 282 ps
   at FF (Section 7.2), and at TT against the top's own mean arrival, with at
   least +50.0 ps (run f9). The FF figure assumes that the chip's tree scales
@@ -1505,8 +1553,9 @@ Item                        Release 1.2
 =========================== ======================================================
 function and registers      release 1.1's (*Kasai-XENG interface*)
 RTL of both levels          release 1.1's, unchanged
-ports of both levels        release 1.1's, the partition's signal pins on its
-                            north edge on M5 and its supply pins on M6
+ports of both levels        release 1.1's, in release 1.1's order along each
+                            edge, the partition's signal pins on its north
+                            edge on M5 and its supply pins on M6
 targets and limits          release 1.1's, except the top's die goal, now at most
                             80,000 um² instead of 102,746 um²
 partition area              at most 7,755 um² at 54%, routed on M1 to M6
@@ -1514,14 +1563,18 @@ clock plan and port         release 1.1's, since the partition's insertion is
 budgets                     unchanged (Section 6.1)
 bump grid and M7 straps     release 1.1's (Section 9.3)
 partition netlist           release 1.1's, bit for bit
-partition layout            built again, with the new outline, macro arrangement,
-                            M5 strap offset and pin positions (Section 8.2)
+partition layout            built again, with the new outline, the middle
+                            macros stacked, the M5 strap offset and the pin
+                            positions (Section 8.2)
 partition abstract          built again from the new layout, LEF and Liberty at
                             SS, TT and FF
 top synthesis               built again against the new abstract
 top layout                  built again by the flow's base variant from the
-                            floorplan to GDS, with the PHY lead set on its
-                            binding margins (Section 6.2)
+                            floorplan to GDS, with the banks' clock pins fed
+                            through feed buffers (Section 6.1), the PHY lead
+                            set on its binding margins (Section 6.2) and the
+                            scan ports in the crossing (Section 8.1)
+hold repair                 20 ps in hand at both levels, against 10 ps
 hand-off views              built again from the new layouts
 =========================== ======================================================
 
@@ -1547,35 +1600,40 @@ both levels again with a new outline. The ECO's frozen list against release
 ------------
 
 The figures of release 1.2 are given in the following table against release
-1.1's. Those of the top and the flat design come from run t15 and its flat
-check, and those of the partition from its sign-off of release 1.2. Neither
-is made yet, and each such figure is marked FIGURE-PENDING.
+1.1's. Those of the partition come from its sign-off (run c13), those of the
+top from its sign-off (run t15), and those of the flat design, the analog
+supply and the hand-off from the project's own checks on those layouts (run
+f13). None is made yet, and each such figure is marked FIGURE-PENDING with
+its run.
 
 =============================== ====================== ======= ======================
 Figure                          Release 1.1            Run     Release 1.2
 =============================== ====================== ======= ======================
 partition outline               56.538 x 137.16 um     c9      75.168 x 103.14 um
-                                                               (commit 698eb0b)
+                                                               (Section 8.2)
 top outline                     393.12 x 261.36 um,    t13     341.28 x 226.80 um,
                                 102,745.8 um²                  77,402.3 um²
                                                                (Section 8.1)
-partition route violations      0                      c9      0 (commit 698eb0b)
-partition setup, SS             +31.2 ps               c9      FIGURE-PENDING
-partition hold, FF              +9.8 ps                c9      FIGURE-PENDING
-top setup, SS                   +77.3 ps               t13     FIGURE-PENDING
-top hold, FF                    +3.3 ps                t13     FIGURE-PENDING
-flat setup, SS                  +31.2 ps               f11     FIGURE-PENDING
-flat hold, FF                   +3.3 ps                f11     FIGURE-PENDING
-insertion and skew, flat, SS    551.8 ps, 76.1 ps      f11     FIGURE-PENDING
-PHY lead, SS                    289 to 319 ps          f11     FIGURE-PENDING
-PHY lead, FF                    181 to 193 ps          f11     FIGURE-PENDING
-static drop, top                1.30% VDD, 1.36% VSS   t13     FIGURE-PENDING
-static drop, partition          0.76% VDD, 0.54% VSS   c9      FIGURE-PENDING
-VDDA drop at 60 mA              1.29%                  f11     FIGURE-PENDING
-power, partition and top        55.0 mW, 297.3 mW      c9, t13 FIGURE-PENDING
-bumps, VDD, VSS and VDDA        154, 154, 4            t10     FIGURE-PENDING
-frozen check                    pass, against          t13     FIGURE-PENDING,
-                                release 1.0                    against release 1.1
-hand-off timing                 24 figures within      f12     FIGURE-PENDING
+partition route violations      0                      c9      FIGURE-PENDING c13
+partition setup, SS             +31.2 ps               c9      FIGURE-PENDING c13
+partition hold, FF              +9.8 ps                c9      FIGURE-PENDING c13
+top setup, SS                   +77.3 ps               t13     FIGURE-PENDING t15
+top hold, FF                    +3.3 ps                t13     FIGURE-PENDING t15
+flat setup, SS                  +31.2 ps               f11     FIGURE-PENDING f13
+flat hold, FF                   +3.3 ps                f11     FIGURE-PENDING f13
+insertion and skew, flat, SS    551.8 ps, 76.1 ps      f11     FIGURE-PENDING f13
+PHY lead, SS                    289 to 319 ps          f11     FIGURE-PENDING f13
+PHY lead, FF                    181 to 193 ps          f11     FIGURE-PENDING f13
+static drop, top                1.30% VDD, 1.36% VSS   t13     FIGURE-PENDING t15
+static drop, partition          0.76% VDD, 0.54% VSS   c9      FIGURE-PENDING c13
+VDDA drop at 60 mA              1.29%                  f11     FIGURE-PENDING f13
+power, partition                55.0 mW                c9      FIGURE-PENDING c13
+power, top                      297.3 mW               t13     FIGURE-PENDING t15
+bumps, VDD, VSS and VDDA        154, 154, 4            t10     113, 113, 4
+                                                               (Section 9.3)
+frozen check                    top, pass against      t13     FIGURE-PENDING c13
+                                release 1.0                    and t15, against
+                                                               release 1.1
+hand-off timing                 24 figures within      f12     FIGURE-PENDING f13
                                 0.5 ps
 =============================== ====================== ======= ======================

@@ -40,7 +40,7 @@ export LAYER_PARASITICS_FILE = $(XENG_TOP)/layer_rc.tcl
 # ---------------------------------------------------------------------------
 # The die follows from the partition and PHY outlines (floorplan.tcl). Its
 # height stacks the partition row, a crossing of 30 um and the PHY, and its
-# width is 1.5 times that. The top's own cells fill under a tenth of the
+# width is 1.5 times that. The top's own cells fill about a sixth of the
 # rows that remain.
 export PRE_FLOORPLAN_TCL   = $(XENG_TOP)/floorplan.tcl
 export MIN_ROUTING_LAYER   = M2
