@@ -113,11 +113,17 @@ set trunk_master [$db findMaster $::plan(trunk_master)]
 set trunk_step   [ord::microns_to_dbu $::plan(trunk_step)]
 set trunk_end    [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set trunk_count  [expr {int(ceil(double($trunk_end - $port_x) / $trunk_step))}]
+
+# The clock pin stands level with the PHY's keep-out, so the trunk runs just
+# below it. Legalisation would otherwise move the trunk's end after the
+# arrivals below have been set.
+set trunk_phy    [lindex [plan_instances $::plan(phy_master)] 0]
+set trunk_y      [expr {min($port_y, [[$trunk_phy getBBox] yMin] - [ord::microns_to_dbu [expr {$::plan(phy_keepout) + 1.0}]])}]
 set trunk_nets   {}
 set previous     $port_net
 for {set stage 1} {$stage <= $trunk_count} {incr stage} {
     set buffer [odb::dbInst_create $block $trunk_master clk_trunk_buffer_$stage]
-    $buffer setLocation [expr {$trunk_end - ($trunk_count - $stage) * $trunk_step}] $port_y
+    $buffer setLocation [expr {$trunk_end - ($trunk_count - $stage) * $trunk_step}] $trunk_y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clk_trunk_$stage]
     $net setSigType CLOCK
