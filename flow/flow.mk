@@ -86,12 +86,12 @@ $(CORR_DEF): $(CORR_RESULTS)/3_3_place_gp.odb \
 	mv $@.tmp $@
 
 # The floorplan check must fail on a copy of the placed database with one
-# dump pin moved to the south edge, the north-east macro mirrored and chain 0
-# cut at its first flop. Sign-off plants the same faults in the final one.
+# dump pin moved to the south edge, the north-east and upper middle macros
+# mirrored and chain 0 cut at its first flop. Sign-off plants the same faults in the final one.
 corr-check-bad: $(CORR_RESULTS)/3_3_place_gp.odb
 	$(call plant,tests/faults/corr_floorplan.tcl,$<,$(CORR_BUILD)/xeng_corr_bad_floorplan.odb)
 	! ($(call corr_floorplan,$(CORR_BUILD)/xeng_corr_bad_floorplan.odb,floorplan_bad))
-	for target in "pins on north edge" "macro orientation" "scan chains"; do \
+	for target in "pins on north edge" "macro orientation" "middle macros" "scan chains"; do \
 	    grep -q "^$$target  *FAIL" $(CORR_LOGS)/floorplan_bad.log || exit 1; \
 	done
 

@@ -110,7 +110,7 @@ needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.v"]
 name    = "floorplan_pin_macro_chain"
 build   = "make plant-fault FAULT_SCRIPT=tests/faults/corr_floorplan.tcl FAULT_INPUT=build/corr-flow/results/asap7/xeng_corr/base/6_final.odb FAULT_OUTPUT=build/corr-flow/results/asap7/xeng_corr/base/6_final.odb"
 command = "make corr-final-check"
-says    = "floorplan check: FAIL (4 targets)"
+says    = "floorplan check: FAIL (5 targets)"
 needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.odb"]
 
 [[fault]]

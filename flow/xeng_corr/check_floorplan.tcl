@@ -21,6 +21,8 @@ set target(column_macros)   3
 set target(middle_macros)   2
 set target(west_orient)     MY
 set target(east_orient)     R0
+set target(middle_orients)  {R0 MY}
+set target(middle_offset)   0.1
 set target(pin_clearance)   5.0
 set target(halo_x)          1.08
 set target(halo_y)          0.54
@@ -190,6 +192,7 @@ set clearance [ord::microns_to_dbu $target(pin_clearance)]
 set west {}
 set east {}
 set middle {}
+set stack {}
 set wrong {}
 set blocked {}
 set lowest [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
@@ -209,6 +212,7 @@ foreach inst $macros {
         }
     } else {
         lappend middle [$box yMin]
+        lappend stack [list [$box yMin] $inst]
     }
     # The strip in front of the pins
     if {$facing eq "east"} {
@@ -237,6 +241,31 @@ result "macro columns" $columns \
     "[llength $macros] macros: [llength $west] in the west column, [llength $east] in the east, [llength $middle] between them [expr {$middle_south ? "on the south edge" : "off the south edge"}]"
 result "macro orientation" [expr {[llength $macros] && ![llength $wrong] && ![llength $blocked]}] \
     "west column $target(west_orient), east column $target(east_orient), pins to the datapath, $target(pin_clearance) um clear in front of every macro's pins; [llength $wrong] wrong [lrange $wrong 0 3], [llength $blocked] blocked [lrange $blocked 0 3]"
+
+# Middle macros stacked on the core's centre line, the lower one's pins
+# facing west and the upper one's east
+set centre [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set middle_offset [ord::microns_to_dbu $target(middle_offset)]
+set stacked {}
+set previous_top ""
+set middle_ok [expr {[llength $stack] == [llength $target(middle_orients)]}]
+foreach entry [lsort -integer -index 0 $stack] orient $target(middle_orients) {
+    set inst [lindex $entry 1]
+    if {$inst eq ""} {
+        continue
+    }
+    set box [$inst getBBox]
+    set offset [expr {([$box xMin] + [$box xMax]) / 2.0 - $centre}]
+    lappend stacked [format "%s %s pins %s %.3f um off the centre line" \
+        [$inst getName] [$inst getOrient] [pin_side $inst] [ord::dbu_to_microns [expr {round($offset)}]]]
+    if {[$inst getOrient] ne $orient || abs($offset) > $middle_offset ||
+        ($previous_top ne "" && [$box yMin] < $previous_top)} {
+        set middle_ok 0
+    }
+    set previous_top [$box yMax]
+}
+result "middle macros" $middle_ok \
+    "stacked $target(middle_orients) from the south, within $target(middle_offset) um of the centre line; [join $stacked {, }]"
 
 # Keep-out: no cell inside a macro's halo
 set halo_x [ord::microns_to_dbu $target(halo_x)]

@@ -1,9 +1,9 @@
 # ---------------------------------------------------------------------------
-# corr_floorplan.tcl: xeng_corr database with three floorplan faults
+# corr_floorplan.tcl: xeng_corr database with four floorplan faults
 # ---------------------------------------------------------------------------
 # Deliberate test bug: dmp_data[5] moves to the south edge, the north-east
-# macro is mirrored and chain 0 is cut at its first flop. The floorplan
-# check must fail on each.
+# macro and the upper middle macro are mirrored and chain 0 is cut at its
+# first flop. The floorplan check must fail on each.
 
 read_db $::env(FAULT_INPUT)
 set block [ord::get_db_block]
@@ -29,6 +29,18 @@ set status [$macro getPlacementStatus]
 set corner [list [[$macro getBBox] xMin] [[$macro getBBox] yMin]]
 $macro setPlacementStatus PLACED
 $macro setOrient MY
+lassign [$macro getLocation] x y
+$macro setLocation [expr {$x + [lindex $corner 0] - [[$macro getBBox] xMin]}] \
+    [expr {$y + [lindex $corner 1] - [[$macro getBBox] yMin]}]
+$macro setPlacementStatus $status
+puts "fault: [$macro getName] mirrored to [$macro getOrient]"
+
+# Upper middle macro mirrored in its own place, its pins facing west
+set macro  [$block findInst "g_slice\[7\].u_slice.u_ram.u_macro"]
+set status [$macro getPlacementStatus]
+set corner [list [[$macro getBBox] xMin] [[$macro getBBox] yMin]]
+$macro setPlacementStatus PLACED
+$macro setOrient R0
 lassign [$macro getLocation] x y
 $macro setLocation [expr {$x + [lindex $corner 0] - [[$macro getBBox] xMin]}] \
     [expr {$y + [lindex $corner 1] - [[$macro getBBox] yMin]}]
