@@ -1,18 +1,8 @@
 # ---------------------------------------------------------------------------
-# compare_place.tcl: figures of one macro arrangement at placement
+# compare_place.tcl: figures of one macro arrangement
 # ---------------------------------------------------------------------------
-# Reads the placed and repaired database of a flow variant
-# (COMPARE_DATABASE) at SS with the layout constraints (scan flops, clock
-# gates, OCV and uncertainty; the clock ideal) and placement parasitics, and
-# prints, each line starting "compare:":
-#   - the worst setup slack in all, and the accumulate loop's: the worst
-#     path that starts at a macro (its read) and the worst that ends at one
-#     (its write), with their end points
-#   - the longest wire from a macro pin to its slice: the half perimeter of
-#     each net on a macro's signal pins, the largest first
-#   - global routing's congestion (overflow and the worst layers), with the
-#     report file COMPARE_CONGESTION for the picture
-# It exits 1 when a figure cannot be read.
+# Exits 1 when a figure cannot be read, so that no comparison rests on a
+# missing line.
 
 foreach file $::env(SLOW_LIB_FILES) {
     read_liberty $file
