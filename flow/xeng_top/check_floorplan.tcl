@@ -16,6 +16,7 @@ set target(north_edge_tol)  2.16
 set target(phy_keepout)     10.0
 set target(channel_max)     12.0
 set target(pin_room_min)    4.0
+set target(west_end_max)    60.0
 set target(crossing_min)    30.0
 set target(rows_min)        20.0
 set target(south_edge_tol)  2.16
@@ -285,15 +286,16 @@ result "channels" [expr {[llength $wide] == 0}] \
     [format "widest %.2f um, %d over %s um %s" $widest [llength $wide] $target(channel_max) $wide]
 
 # Bank pins face a channel or the logic beyond the outer banks, never the
-# die edge or an abutting macro
+# core's edge or an abutting macro
+set core [$block getCoreArea]
 set blocked {}
 foreach bank $banks {
     set side [pin_side $bank]
     set box  [$bank getBBox]
     if {$side eq "west"} {
-        set room [um [expr {[$box xMin] - [$die xMin]}]]
+        set room [um [expr {[$box xMin] - [$core xMin]}]]
     } elseif {$side eq "east"} {
-        set room [um [expr {[$die xMax] - [$box xMax]}]]
+        set room [um [expr {[$core xMax] - [$box xMax]}]]
     } else {
         lappend blocked "[$bank getName]:$side"
         continue
@@ -315,6 +317,38 @@ foreach bank $banks {
 }
 result "bank pins face logic" [expr {[llength $blocked] == 0}] \
     "[llength $banks] banks, [llength $blocked] with under $target(pin_room_min) um before their pins $blocked"
+
+# West end: the rows west of the bank band, above the partitions, hold the
+# APB block and the root of the clock tree
+set band_west [tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] xMin}]]
+set corr_top  [tcl::mathfunc::max {*}[lmap corr $corrs {[$corr getBBox] yMax}]]
+set west_cells 0.0
+set west_rows  0.0
+set strays {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $corr_top && [$box xMin] < $band_west} {
+        set west_rows [expr {$west_rows + [um [expr {min([$box xMax], $band_west) - [$box xMin]}]] * [um [$box dy]]}]
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {BLOCK CORE_SPACER} || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set west [expr {[$box xMax] <= $band_west && [$box yMin] >= $corr_top}]
+    if {$west && ![string match TAPCELL* [$inst getName]]} {
+        set west_cells [expr {$west_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    if {!$west && ([string match u_apb.* [$inst getName]] || [string match clk_root_delay_* [$inst getName]])} {
+        lappend strays [$inst getName]
+    }
+}
+set west_density [expr {$west_rows > 0 ? 100 * $west_cells / $west_rows : 100}]
+result "west end" [expr {$west_rows > 0 && [llength $strays] == 0 && $west_density <= $target(west_end_max)}] \
+    [format "%.0f um2 of cells in %.0f um2 of rows west of x %.2f um, %.1f%%; APB registers and clock root outside: %d %s" \
+        $west_cells $west_rows [um $band_west] $west_density [llength $strays] [lrange $strays 0 3]]
 
 # Partitions: one row on the south edge, all R0, pins north
 set row_y   [[lindex $corrs 0] getBBox]

@@ -168,12 +168,16 @@ $(TOP_FLOW_DEF): $(TOP_FLOW_RESULTS)/3_place.odb \
 	mv $@.tmp $@
 
 # The floorplan check must fail on a copy of the placed database with one
-# port moved from the west edge to the east edge. Sign-off plants the same
-# fault in the final one.
+# port moved from the west edge to the east edge, and on one with an APB
+# register moved to the east end. Sign-off plants the first fault in the
+# final one.
 top-check-bad: $(TOP_FLOW_RESULTS)/3_place.odb
 	$(call plant,tests/faults/top_port.tcl,$<,$(TOP_FLOW_BUILD)/xeng_top_bad_port.odb)
 	! ($(call top_floorplan,$(TOP_FLOW_BUILD)/xeng_top_bad_port.odb,check_bad_port))
 	grep -q "^ports on west edge *FAIL" $(TOP_FLOW_LOGS)/check_bad_port.log
+	$(call plant,tests/faults/top_west_end.tcl,$<,$(TOP_FLOW_BUILD)/xeng_top_bad_west.odb)
+	! ($(call top_floorplan,$(TOP_FLOW_BUILD)/xeng_top_bad_west.odb,check_bad_west))
+	grep -q "^west end *FAIL" $(TOP_FLOW_LOGS)/check_bad_west.log
 
 # Constraints of both modes against the placed design
 top-early: $(TOP_FLOW_DEF)
