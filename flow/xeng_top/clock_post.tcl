@@ -200,7 +200,10 @@ estimate_parasitics -placement
 # added. The feed buffer keeps that wire off the tap: hung on an upper net
 # directly, it slowed every register below by about 90 ps, and driven by the
 # branch buffer alone its edge at the pin reached 400 ps at SS. Delay
-# buffers beside the pin make up the rest.
+# buffers beside the pin make up the rest. A feed whose wire would slow the
+# branch buffer's input edge past the plan's bound is taken only when no
+# other fits: from the root net at the west end, one bank's edge had reached
+# 347 ps at SS after extraction, over the 320 ps limit.
 set feed_master [$db findMaster BUFx12f_ASAP7_75t_R]
 
 # Delay stages of one size, from about 20 ps at SS (RVT) to about half that
@@ -236,18 +239,22 @@ foreach iterm [held_pins $::plan(bank_master)] {
             lappend candidates $net
         }
     }
+    set best_fits 0
     foreach net $candidates {
         lassign [[$net getFirstOutput] getAvgXY] found tap_x tap_y
         $feed setLocation $tap_x [expr {$tap_y + [ord::microns_to_dbu 1.0]}]
         [$feed findITerm A] connect $net
         set arrival [slow_arrival $iterm]
+        set fits [expr {[get_property [timing_pin [$buffer findITerm A]] slew_max] <= $::plan(bank_feed_slew)}]
         [$feed findITerm A] disconnect
         set early [expr {$arrival <= $register_arrival + 10}]
         set best_early [expr {$best_arrival <= $register_arrival + 10}]
-        if {$best eq "" || ($early && (!$best_early || $arrival > $best_arrival)) ||
-            (!$early && !$best_early && $arrival < $best_arrival)} {
+        if {$best eq "" || ($fits && !$best_fits) || ($fits == $best_fits &&
+            (($early && (!$best_early || $arrival > $best_arrival)) ||
+             (!$early && !$best_early && $arrival < $best_arrival)))} {
             set best $net
             set best_arrival $arrival
+            set best_fits $fits
         }
     }
     lassign [[$best getFirstOutput] getAvgXY] found tap_x tap_y
@@ -281,8 +288,8 @@ foreach iterm [held_pins $::plan(bank_master)] {
         $stage swapMaster $best_kind
         set arrival [slow_arrival $iterm]
     }
-    puts [format "Clock: %s from %s at %.0f ps after %d delay buffers" [[$iterm getInst] getName] \
-        [$best getName] [slow_arrival $iterm] $stages]
+    puts [format "Clock: %s from %s at %.0f ps after %d delay buffers, feed edge %.0f ps" [[$iterm getInst] getName] \
+        [$best getName] [slow_arrival $iterm] $stages [get_property [timing_pin [$buffer findITerm A]] slew_max]]
 }
 
 # ===========================================================================
@@ -540,5 +547,36 @@ puts [format "Clock: %d registers from %.0f to %.0f ps (mean %.0f), partitions' 
 # Repair
 # ===========================================================================
 repair_timing_helper
+
+# Scan inputs keep 40 ps of hold at FF, twice the repair's margin. Shift
+# paths run from flop to flop with no logic, and after detailed routing the
+# clock of a gated leaf in the merge FIFO came out up to 19 ps later than
+# global route had estimated. A delay on SI costs no functional setup, and
+# shift has microseconds to spare.
+set scan_margin 40.0
+set scan_master [$db findMaster BUFx2_ASAP7_75t_R]
+set scan_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+    set short {}
+    foreach pin [get_pins -quiet */SI] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $scan_margin} {
+            lappend short $pin
+        }
+    }
+    if {![llength $short]} {
+        break
+    }
+    foreach pin $short {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        insert_buffer -buffer_cell [$scan_master getName] -load_pins [get_full_name $pin] -buffer_name scan_hold \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        incr scan_buffers
+    }
+    estimate_parasitics -placement
+}
+set scan_worst [tcl::mathfunc::min {*}[lmap pin [get_pins -quiet */SI] {get_property $pin slack_min}]]
+puts [format "Scan: %d hold buffers on scan inputs, worst scan input hold %.1f ps" $scan_buffers $scan_worst]
+
 detailed_placement
 check_placement -verbose

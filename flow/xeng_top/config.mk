@@ -89,7 +89,8 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_AS
 # Repair keeps 20 ps of hold in hand. The chains' shift paths have no logic
 # between flops: without a margin they met hold at FF by 1.5 ps, and with
 # 10 ps by 3.3 ps after extraction. Hold repair does not create setup
-# violations.
+# violations, but 40 ps here cost tu_sync 52 ps of setup from the chip's
+# launch, so scan inputs alone get more (clock_post.tcl).
 export HOLD_SLACK_MARGIN      = 20
 
 # ---------------------------------------------------------------------------

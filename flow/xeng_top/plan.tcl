@@ -46,6 +46,10 @@ set ::plan(trunk_step)     96.0
 set ::plan(phy_lead_min)   140
 set ::plan(phy_lead_max)   340
 
+# Input edge of a bank's branch buffer at SS, placement estimate, with room
+# to the 320 ps limit for the extracted wire
+set ::plan(bank_feed_slew) 200
+
 # Delay cells, in ps at SS: behind each receive pin of the PHY, for hold
 # with the PHY's early clock, and behind tu_sync, for hold at FF
 set ::plan(delay_master)   BUFx2_ASAP7_75t_R
