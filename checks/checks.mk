@@ -260,6 +260,22 @@ check-flat:
 	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss tt ff,func) \
 	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/flat,ss ff,shift) \
 	    test -z "$$failed" || { echo "flat timing: FAIL at$$failed"; exit 1; }
+	$(MAKE) --no-print-directory check-tu-sync-launch
+
+# The FF launch of tu_sync must be no later than 595 ps scaled by this
+# layout's own tree, the earliest sink at FF over the latest at SS, so that
+# its hold is judged on the early side.
+CHECK_TU_SYNC_LOGS ?= $(CHECKS_BUILD)/flat/flat
+.PHONY: check-tu-sync-launch
+check-tu-sync-launch:
+	awk -v launch=$(CHECK_TU_SYNC_LAUNCH_PS) -v launch_ff=$(CHECK_TU_SYNC_LAUNCH_FF_PS) \
+	    'FILENAME ~ /_ss.log$$/ && $$1 == "insertion" { latest = $$2 } \
+	     FILENAME ~ /_ff.log$$/ && $$1 == "earliest" { earliest = $$2 } \
+	     END { if (latest == "" || earliest == "") { print "tu_sync launch: FAIL, no insertion at SS or earliest sink at FF"; exit 1 } \
+	           scaled = launch * earliest / latest; \
+	           printf "tu_sync launch: FF %.1f ps, tree scaled %.1f x %.1f / %.1f = %.1f ps\n", launch_ff, launch, earliest, latest, scaled; \
+	           if (launch_ff > scaled + 0.05) { print "tu_sync launch: FAIL, the FF launch is later than the scaled tree"; exit 1 } }' \
+	    $(CHECK_TU_SYNC_LOGS)_func_ss.log $(CHECK_TU_SYNC_LOGS)_func_ff.log
 
 check-flat-bad:
 	mkdir -p $(CHECKS_BUILD)/flat
@@ -271,6 +287,20 @@ check-flat-bad:
 	$(call flat_timing,$(CHECKS_BUILD)/flat/xeng_top_phy_early.v,$(CHECKS_BUILD)/flat/phy_early,ss,func) \
 	    test -n "$$failed" && grep -q "^FAIL phy lead .* over" $(CHECKS_BUILD)/flat/phy_early_func_ss.log
 	@echo "flat timing: the PHY clocked from the clock port fails, as it must"
+	! $(MAKE) --no-print-directory check-flat-corner CHECK_FLAT_TOP_SPEF=$(CHECK_FLAT_BLOCK_SPEF) CHECK_FLAT_STEM=stale
+	grep -q "^FAIL .* nets without parasitics" $(CHECKS_BUILD)/flat/stale_func_ss.log
+	@echo "flat timing: the top timed on parasitics of another layout fails, as it must"
+	! $(MAKE) --no-print-directory check-tu-sync-launch CHECK_TU_SYNC_LAUNCH_FF_PS=400
+	@echo "flat timing: a tu_sync launch at FF later than the scaled tree fails, as it must"
+
+# One corner and mode alone, for the planted faults
+CHECK_FLAT_STEM ?= one
+.PHONY: check-flat-corner
+check-flat-corner:
+	mkdir -p $(CHECKS_BUILD)/flat
+	failed=""; \
+	$(call flat_timing,$(CHECK_FLAT_TOP_NETLIST),$(CHECKS_BUILD)/flat/$(CHECK_FLAT_STEM),ss,func) \
+	    test -z "$$failed"
 
 # Estimated top netlist and SPEF, from a copy of the placed database, which
 # the flow may replace at any time

@@ -63,7 +63,60 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 set_propagated_clock [all_clocks]
 
-report_parasitic_annotation -report_unannotated
+# Parasitics of another layout than the netlists' leave nets bare, and the
+# timing would then read as if those nets had no wire. A driver without
+# loads (an unread input port, a spare tie cell) has no wire to annotate.
+proc driver_loads {name} {
+    if {[string first / $name] >= 0} {
+        set nets [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    } else {
+        set nets [get_nets -quiet -of_objects [get_ports -quiet $name]]
+    }
+    if {![llength $nets]} {
+        return -1
+    }
+    set loads [get_pins -quiet -of_objects $nets -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $nets -filter "direction == output"]
+    return [expr {[llength $loads] + [llength $outputs]}]
+}
+
+with_output_to_variable annotation_log [list report_parasitic_annotation -report_unannotated]
+puts $annotation_log
+set lines [split $annotation_log \n]
+set bare {}
+set unloaded 0
+set unknown {}
+set section ""
+foreach line $lines {
+    if {[regexp {^Found (\d+) unannotated drivers} $line]} {
+        set section full
+        continue
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line]} {
+        set section partial
+        continue
+    }
+    set name [string trim $line]
+    if {$section eq "" || $name eq ""} {
+        continue
+    }
+    set loads [driver_loads $name]
+    if {$loads < 0} {
+        lappend unknown $name
+    } elseif {$loads == 0} {
+        incr unloaded
+    } else {
+        lappend bare "$section $name"
+    }
+}
+puts [format "parasitics: %d drivers without loads and %d loaded drivers left unannotated" $unloaded [llength $bare]]
+if {![regexp {Found \d+ unannotated drivers} $annotation_log] ||
+    ![regexp {Found \d+ partially unannotated drivers} $annotation_log]} {
+    fault "the parasitics' annotation report could not be read"
+} elseif {[llength $unknown]} {
+    fault "[llength $unknown] unannotated drivers not found in the netlists: [lrange $unknown 0 4]"
+} elseif {[llength $bare]} {
+    fault "[llength $bare] nets without parasitics ([lrange $bare 0 4]); the parasitics are not the netlists' layout"
+}
 
 # ---------------------------------------------------------------------------
 # Setup and hold
