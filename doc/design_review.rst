@@ -644,3 +644,267 @@ stability of the holding register in the normal flow and after a
 withdrawal, an APB reset in mid-write, both resets together in either order
 of release and the resend racing a new write. No STATION access ends with
 ``apb_pslverr`` in any of them.
+
+7 Release 1.2 review
+====================
+
+The change of release 1.2, the squarer partition and the smaller top
+(*Kasai-XENG specification*, Section 14), was reviewed in three passes. The
+plan of the change was reviewed first, given the requirements and the
+change, by working the outline, the pins, the IR drop, the clocks and the
+accumulate loop against their budgets by reading. That pass found AR-1 to
+AR-4, which were fixed in the plan before any layout. The floorplan change
+was then reviewed twice by one reviewer, given the requirements, the
+specification and the change, after the placement comparison of run c12.
+The first of those reviews read the back-to-back arrangement of the middle
+macros, which was the one chosen at that time, and found FR-1 to FR-10. Its
+finding FR-5 led to a new comparison, and the stacked arrangement was
+chosen after it. The second review read the stacked arrangement and found
+FR-11 to FR-15.
+
+7.1 Review of the plan
+----------------------
+
+The findings on the plan are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+     - Status
+   * - AR-1
+     - The core of a 341.28 um die is 336.96 um wide and the bank band
+       280.16 um. With the PHY centred, the westmost bank's pin channel
+       starts at x 30.5 um, so each end keeps about 28 um, and leaving 55 um
+       at the west end would move the PHY about 27 um off centre.
+     - moderate
+     - The band stays centred, with about 28 um at each end. The APB block
+       and the root of the clock tree go into the west end.
+     - The top's floorplan check: PHY centre -0.016 um, bank pins facing
+       logic, and the west-end target, which finds the APB registers and
+       the clock root west of the bank band at 18.1% fill of its rows
+       (run t17).
+     - pass
+   * - AR-2
+     - Three macros stacked from the first M4 step reach y 101.90 um in a
+       core whose top is at 102.06 um, so the columns take both ends of the
+       pin edge, and the two other macros cannot stand there.
+     - moderate
+     - The two other macros go into the south half, either back to back
+       between the columns with their pins facing outward, or stacked in
+       the middle with the datapath split around them. Both were built.
+     - The placement comparison (run c12) and the partition's floorplan
+       check, with the middle-macro target added after FR-14 (run c14).
+     - pass
+   * - AR-3
+     - A bump pitch derived from the top's average power density
+       (3.9 W/mm²) allows about 1,580 um² a bump, while the worst drop lies
+       inside a partition, at its own 7.1 W/mm².
+     - moderate
+     - The bumps stay at 19.2 x 28.8 um and the M7 straps at 5.4 um a net.
+       The first sign-off of the new top read 2.14% on VSS at ``u_corr2``
+       (run t15), over the 2% of the top, so the M8 straps went from 9.6 to
+       4.8 um a net.
+     - Sign-off's IR check with its worst node read for all four
+       partitions (runs t15 and t17, Section 7.3).
+     - pass
+   * - AR-4
+     - The die steps in 2.16 um. A partition of 395 rows gives a die of
+       78,634 um², and one of 396 rows 80,374 um², over the goal.
+     - moderate
+     - The partition has at most 395 rows. It has 382.
+     - The die that the top's floorplan script prints (341.28 x 226.80 um)
+       and sign-off's die-area goal, 77,402 um² (run t17).
+     - pass
+
+7.2 Review of the floorplan
+---------------------------
+
+The findings of both floorplan reviews are listed in the following table.
+FR-1 to FR-10 were found on the back-to-back arrangement, and FR-11 to FR-15
+on the stacked one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+     - Status
+   * - FR-1
+     - The banks of ``u_set0`` were clocked at 551 to 577 ps at SS, up to
+       60 ps after the registers around them, because the leaves under a
+       set's banks are late once the wire of 85 um or more up to the pin is
+       added.
+     - serious
+     - Each bank's branch buffer is fed through a large feed buffer beside
+       the driver of an upper tree net, chosen so that the bank arrives with
+       the registers, and delay stages of three kinds make up the rest.
+     - The clock step's log (banks at 501 to 525 ps against registers at
+       497 to 527 ps) and the flat check's skew at every corner (run f14).
+     - pass
+   * - FR-2
+     - The top's first ``VDD`` M9 strap stands about 18 um from the core's
+       west edge and the last ``VSS`` strap about 18 um from its east edge,
+       so the end partitions' bumps serve about 44% more area than the
+       middle ones. The specification had said that the end partitions were
+       no worse.
+     - moderate
+     - The IR check's worst node is read for all four partitions, and the
+       specification gives the drop of each (Section 9.3). The end
+       partitions are not the worst: the drop is set by the run from a
+       partition's M6 pins along M7 to M8 (AR-3).
+     - Runs t15 and t17, Section 7.3.
+     - pass
+   * - FR-3
+     - The PHY clock-pin lead was set by a rule on one margin, while both
+       the upper margin at SS and the lower one at FF bind, and routing had
+       moved the lead of release 1.1 by 10 to 18 ps from its estimate.
+     - moderate
+     - The clock step keeps the delay-stage kind that maximizes the smaller
+       of the two margins and removes a stage that does not help
+       (*Kasai-XENG specification*, Section 6.2).
+     - The flat check's PHY lead at SS, TT and FF (run f14).
+     - pass
+   * - FR-4
+     - The flat check read the parasitics of whatever layouts sign-off had
+       last extracted, and timed the design without error when they
+       belonged to another layout.
+     - moderate
+     - The flat check fails when a driver with loads has no parasitics.
+     - ``make check-flat-bad``, which times the top on the partition's
+       parasitics and must fail (run f14).
+     - pass
+   * - FR-5
+     - The placement comparison timed ideal clocks and counted a macro's
+       nets by their first net only, so its figures did not show what the
+       tree and repair made of each arrangement.
+     - minor
+     - The comparison times the built tree with propagated clocks, goes on
+       to global route, and traces slice wires through buffers. The
+       stacked arrangement was chosen on its figures.
+     - Run c12.
+     - pass
+   * - FR-6
+     - The specification still described release 1.1's partition in
+       Sections 8, 9 and 11.
+     - minor
+     - Sections 6, 8, 9, 11, 12 and 14 were rewritten for release 1.2.
+     - This specification.
+     - pass
+   * - FR-7
+     - The grid script's comment gave a clearance threshold that the code
+       did not use.
+     - minor
+     - The comment now states the code's rule (a pair may stand over a
+       macro from half a micron inside its pin edge).
+     - No test. The grid's log line reports the clearance (3.64 um).
+     - pass
+   * - FR-8
+     - The flow repaired hold with 10 ps in hand, under the few picoseconds
+       that a partition loses flat and that routing moves a shift path.
+     - minor
+     - Repair keeps 20 ps at both levels, and the top's scan inputs keep
+       40 ps at FF (*Kasai-XENG specification*, Section 12).
+     - Sign-off's hold at every mode and corner (runs c14 and t17) and the
+       flat check (run f14).
+     - pass
+   * - FR-9
+     - The top's scan ports stood beside ``u_corr0``, where no rows are, so
+       their input buffers were placed far from them.
+     - minor
+     - The scan ports moved up into the crossing, beside the partitions'
+       scan pins, in release 1.1's order.
+     - The top's floorplan check (ports on the west edge) and sign-off's
+       frozen check of pin order (run t17).
+     - pass
+   * - FR-10
+     - The top's check that a bank's pins face logic measured the room to
+       the die's edge, not to the core's.
+     - minor
+     - The room is measured to the core's edge.
+     - The top's floorplan check (run t17).
+     - pass
+   * - FR-11
+     - The M9 offsets drop the strap of one rail at each end of the core, so
+       the end partitions were estimated to reach 1.9% on ``VDD`` and 2.0%
+       on ``VSS``, against the top's 2%.
+     - serious
+     - Not built as proposed. The measured drop is set by the run along M7
+       to M8 over a partition, not by the end straps: in run t15 the worst
+       node was in ``u_corr2``, a middle partition. The M8 straps went from
+       9.6 to 4.8 um a net (AR-3).
+     - Sign-off's IR check for all four partitions (run t17, Section 7.3).
+     - pass
+   * - FR-12
+     - The trunk ran level with the clock pin, inside the PHY's keep-out,
+       so legalization moved its end buffer about 7 um after the PHY's and
+       the partitions' arrivals had been set.
+     - minor
+     - The trunk runs 1 um below the keep-out.
+     - The routed DEF, with the end buffer within 0.02 um of its place
+       (run t17), and the flat check's PHY lead (run f14).
+     - pass
+   * - FR-13
+     - The run that decided the arrangement had no record, and a top
+       figure was cited from a run that had not been made.
+     - moderate
+     - The record of run c12 gives both arrangements' figures and pictures
+       and the reason for the choice, and the specification cites only
+       runs that were made.
+     - ``runs/c12-partition-arrangements.rst``.
+     - pass
+   * - FR-14
+     - The partition's floorplan check did not check the middle macros'
+       orientation, so the stacked pair with both pins facing west would
+       have passed.
+     - minor
+     - A middle-macro target: stacked on the centre line within 0.1 um,
+       the lower one R0 with its pins west and the upper one MY with its
+       pins east.
+     - ``make corr-check-bad`` and sign-off's planted floorplan faults,
+       which mirror the upper middle macro and must fail the target
+       (run c14).
+     - pass
+   * - FR-15
+     - The flat check's ``tu_sync`` launch at FF, 282 ps, was derived from
+       release 1.0's tree and never checked against the new one.
+     - minor
+     - The flat check scales 595 ps by this layout's earliest sink at FF
+       over its latest at SS, and fails if 282 ps is later than that.
+     - ``make check-tu-sync-launch`` in the flat check (run f14), and
+       ``make check-flat-bad``, which must fail with a launch of 400 ps.
+     - pass
+
+7.3 Drop at each partition
+--------------------------
+
+The worst node of sign-off's IR check in each partition is given in the
+following table, with the first sign-off of the new top (run t15, M8 straps
+every 9.6 um a net) beside the final one (run t17, every 4.8 um). Each node
+lies on the partition's middle M6 pin row, at the partition's centre. The
+partition's own drop, solved at its own level, comes on top of these
+figures: 0.72% on ``VDD`` and 0.51% on ``VSS`` (run c14).
+
+============ ============ ============ ============ ============
+Partition    ``VDD`` t15  ``VSS`` t15  ``VDD`` t17  ``VSS`` t17
+============ ============ ============ ============ ============
+``u_corr0``  1.29%        2.11%        0.96%        1.62%
+``u_corr1``  1.31%        1.81%        0.82%        1.45%
+``u_corr2``  0.86%        2.14%        0.52%        1.66%
+``u_corr3``  1.57%        1.86%        1.11%        1.46%
+============ ============ ============ ============ ============
+
+The end partitions (``u_corr0`` and ``u_corr3``) are not the worst on
+``VSS``, and ``u_corr3`` is the worst on ``VDD`` by 0.15% over ``u_corr0``.
+The drop follows how far a partition's centre lies from the nearest M9 and
+M8 strap of the rail, not whether the partition stands at the end of the
+row.
