@@ -66,8 +66,9 @@ set m9_width [lindex $vdd_first 1]
 set m9_pitch [expr {[lindex $vdd_second 0] - [lindex $vdd_first 0]}]
 # M8 carries no signals, so each net gets a strap every 4.8 um. At 9.6 um a
 # partition's current ran up to 5 um along the M7 straps to reach M8, and
-# the VSS drop at u_corr2 was 2.14%.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 4.8 -offset 2.0
+# the VSS drop at u_corr2 was 2.14%. Wires of 1 um and wider need 1 um of
+# space on M8, so the straps are 1.4 um wide.
+add_pdn_stripe -grid core -layer M8 -width 1.4 -spacing 1.0 -pitch 4.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -nets VDD \
     -offset [expr {fmod([lindex $vdd_first 0] + $m9_width / 2 - $core_left, $m9_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -nets VSS \
