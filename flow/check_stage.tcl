@@ -81,8 +81,14 @@ foreach inst $macros {
         }
     }
 
-    # Signal pins face the core's centre, where CHECK_PINS_INWARD asks it
+    # Signal pins of a macro at the core's west or east edge face the core's
+    # centre, where CHECK_PINS_INWARD asks it. Macros between the columns are
+    # judged by the floorplan check's own targets.
     if {![info exists ::env(CHECK_PINS_INWARD)] || !$::env(CHECK_PINS_INWARD)} {
+        continue
+    }
+    set edge_tolerance [ord::microns_to_dbu 0.1]
+    if {[$box xMin] - [$core xMin] > $edge_tolerance && [$core xMax] - [$box xMax] > $edge_tolerance} {
         continue
     }
     set west 0

@@ -82,7 +82,7 @@ $(CORR_DEF): $(CORR_RESULTS)/3_3_place_gp.odb \
 	$(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_stage.tcl RUN_LOG_NAME_STEM=check_3_3 \
 	    CHECK_STAGE=3_3_place_gp CHECK_SDC=$(CURDIR)/constraints/xeng_corr/layout.sdc CHECK_PINS_INWARD=1 \
 	    CHECK_DEF=$@.tmp CHECK_REPORT=$(CORR_BUILD)/xeng_corr_placed_timing.rpt
-	$(call corr_floorplan,$(CORR_RESULTS)/3_3_place_gp.odb,floorplan_3_3)
+	$(call corr_floorplan,$(CORR_RESULTS)/3_3_place_gp.odb,floorplan_3_3) FLOORPLAN_LEGAL=0
 	mv $@.tmp $@
 
 # The floorplan check must fail on a copy of the placed database with one

@@ -4,7 +4,10 @@
 # Reads FLOORPLAN_INPUT, a database or a DEF (with the flow's LEF files), and
 # exits 1 when any target is missed or cannot be measured. Utilization is a
 # target of the placed design; with FLOORPLAN_PLACED=0 (a later stage, with
-# the tree and the repair buffers) it is only reported.
+# the tree and the repair buffers) it is only reported. Global placement
+# leaves cells beside the middle macros' pins inside their halos, which
+# legalization clears, so with FLOORPLAN_LEGAL=0 the keep-out is only
+# reported.
 
 # ===========================================================================
 # Targets
@@ -284,8 +287,12 @@ foreach inst [$block getInsts] {
         }
     }
 }
-result "macro keep-out" [expr {![llength $intruders]}] \
-    "$target(halo_x) x $target(halo_y) um, [llength $intruders] cells inside [lrange $intruders 0 3]"
+set figure "$target(halo_x) x $target(halo_y) um, [llength $intruders] cells inside [lrange $intruders 0 3]"
+if {[info exists ::env(FLOORPLAN_LEGAL)] && !$::env(FLOORPLAN_LEGAL)} {
+    puts [format "%-26s %-5s %s" "macro keep-out" note "$figure before legalization; judged on legal placements only"]
+} else {
+    result "macro keep-out" [expr {![llength $intruders]}] $figure
+}
 
 # ===========================================================================
 # Routing layers
