@@ -139,8 +139,9 @@ register of each set sits beside its own banks, the read cycle stays on one
 side of the PHY. The wire stage splits the longest run, about 300 um from the
 west banks to ``u_corr3``, into two cycles. In the routed top every path meets
 setup at SS with at least +81.8 ps (run t10), and the flat design, wire stage
-included, with at least +31.2 ps (run f9). Both figures rest on the same
-typical-only bank model.
+included, with at least +31.2 ps (run f9). In release 1.2 the figures are
++101.3 ps (run t17) and +75.9 ps (run f14). All rest on the same typical-only
+bank model.
 
 3.2 Other pipelines
 -------------------
@@ -343,6 +344,10 @@ SS     +2,708.1 ps +75.7 ps  setup at a clock-gate test enable in
 FF     +4,089.6 ps +21.8 ps  the same
 ====== =========== ========= ==============================================
 
+In release 1.2 they are +3,712.4 ps and +56.5 ps at SS and +4,555.4 ps and
++18.3 ps at FF, with the setup endpoint a clock-gate test enable in
+``u_corr1`` and the hold endpoint the same synchronizer (run f14).
+
 6 Clock plan
 ============
 
@@ -352,9 +357,10 @@ FF     +4,089.6 ps +21.8 ps  the same
 Every register and macro clock pin is reached within 595 ps, counted flat
 through the partition's clock pin, with at most 100 ps of skew. The clock
 enters on the west edge, and a trunk of large buffers runs east along the
-crossing to the middle of the die. The banks, the PHY and the partitions'
-clock pins are tapped from the tree at the depth each needs. The insertion
-budget is split as given in the following table.
+crossing to the middle of the die, 1 um below the PHY keep-out (y 124.72 um),
+where legalisation leaves its end buffer in place. The banks, the PHY and the
+partitions' clock pins are tapped from the tree at the depth each needs. The
+insertion budget is split as given in the following table.
 
 ================================== ========= =================================
 Segment                            SS        Basis
@@ -378,8 +384,11 @@ layout of commit 698eb0b, against 209.4 ps for release 1.1's partition by the
 same estimate. The top therefore keeps its plan of feeding each partition's
 clock pin 155 ps ahead of its own registers' mean arrival. The layout of
 commit 698eb0b had the other arrangement of the two middle macros
-(Section 8.2), and the mean arrival of the partition as built is
-FIGURE-PENDING c13.
+(Section 8.2). The partition as built reaches its registers at a mean of
+173.3 ps at SS in its sign-off (run c14), against 178.8 ps for release 1.1's
+partition (run c8). The top's clock step of run t17 puts its registers at 497
+to 527 ps at SS on placement parasitics (mean 514 ps) and the partitions'
+clock pins at 359 ps, 155 ps ahead.
 
 The top's clock step builds the tree with the banks', the PHY's and the
 partitions' clock pins held off it, and then taps each of them. Each bank's
@@ -388,34 +397,62 @@ clock pin gets a branch buffer beside it, fed through a feed buffer
 latest without passing the registers' mean arrival by more than 10 ps. The
 candidates are the 20 tree nets nearest the pin and every net above the
 leaves, because a leaf under a set's banks is often too late once the wire of
-85 um or more up to the pin is added. The feed buffer keeps that wire off the
-tapped net, which would otherwise slow every register below it. Delay stages
-beside the pin then bring the bank up to the registers' mean arrival. Each
-stage is tried as a ``BUFx2`` of the R, L and SL flavours (about 20 ps at SS
-for R, about half that for SL) and kept in the kind that lands nearest the
-mean, and a stage that brings the pin no nearer is removed. In a trial layout
-of this top, with each bank's branch buffer hung directly on one of the ten
-tree nets nearest its pin, the banks' clock pins ended up to 60 ps after the
-registers.
+85 um or more up to the pin is added. A candidate is taken only where the
+branch buffer's input edge stays within 200 ps at SS on placement parasitics,
+and one beyond that bound only when no other fits. The feed buffer keeps that
+wire off the tapped net, which would otherwise slow every register below it.
+Delay stages beside the pin then bring the bank up to the registers' mean
+arrival. Each stage is tried as a ``BUFx2`` of the R, L and SL flavours (about
+20 ps at SS for R, about half that for SL) and kept in the kind that lands
+nearest the mean, and a stage that brings the pin no nearer is removed. In a
+trial layout of this top, with each bank's branch buffer hung directly on one
+of the ten tree nets nearest its pin, the banks' clock pins ended up to 60 ps
+after the registers.
+
+The edge bound follows from the slew limit of 320 ps. Without it, one bank of
+``u_set1`` was fed from the root net at the west end, and the input edge of
+its branch buffer (``clk_bank_buffer_7``) read 338 ps at SS and 326 ps at TT
+after extraction (run t16), and 347 ps at SS on a later layout of the same
+feeds. The bound of 200 ps on placement parasitics leaves room for the wire
+that extraction adds. On the layout of run t17 the latest feed edge is 180 ps
+on placement parasitics (bank 2 of ``u_set1``, fed from an upper net), and
+sign-off reads at most 153.7 ps at SS on that pin.
 
 The flat timing check measures the latest arrival and the skew over every
 register and macro clock pin of the routed design, counted through the
 partitions' clock pins with the derates of the mode. Its figures are given in
-the following table (run f9).
+the following table for release 1.1 (run f11) and release 1.2 (run f14).
 
-====== ========== ========
-Corner Insertion  Skew
-====== ========== ========
-SS     551.7 ps   76.0 ps
-TT     399.9 ps   48.2 ps
-FF     315.5 ps   31.9 ps
-====== ========== ========
+====== ===================== =====================
+Corner Release 1.1           Release 1.2
+       insertion, skew       insertion, skew
+====== ===================== =====================
+SS     551.8 ps, 76.1 ps     542.3 ps, 68.8 ps
+TT     399.9 ps, 48.2 ps     385.4 ps, 43.5 ps
+FF     316.7 ps, 32.9 ps     307.8 ps, 42.4 ps
+====== ===================== =====================
 
 The check holds the SS figures to the limits of 595 ps and 100 ps, and the
-other corners lie below them. At SS the insertion leaves 43.3 ps to the
-limit, against the 45 ps planned. The latest sink is a bank clock pin of
-``u_set1`` at every corner. The figures of release 1.2 are FIGURE-PENDING f13
-(flat check on the layouts of runs c13 and t15).
+other corners lie below them. At SS the insertion of release 1.2 leaves
+52.7 ps to the limit, against the 45 ps planned. Its latest sink at SS is a
+flop of ``u_corr0`` and at TT and FF a merge FIFO entry, and its earliest sink
+at every corner is bank 2 of ``u_set1`` (473.5 ps at SS). In release 1.1 the
+latest sink was a bank clock pin of ``u_set1`` at SS and TT and a flop of the
+core's copy of STATION at FF. The sinks of each level at SS
+are given in the following table (run f14).
+
+=================== ====== ==================
+Sinks               Count  Arrival at SS
+=================== ====== ==================
+top flops           3,191  479.1 to 529.4 ps
+banks               8      473.5 to 508.0 ps
+``u_corr0``         2,598  517.8 to 542.3 ps
+``u_corr1``         2,598  512.2 to 536.7 ps
+``u_corr2``         2,598  511.1 to 535.6 ps
+``u_corr3``         2,598  493.4 to 517.9 ps
+=================== ====== ==================
+
+Each partition's count holds its 2,582 flops and 16 macro clock pins.
 
 6.2 PHY clock balance
 ---------------------
@@ -470,18 +507,22 @@ registers left out. The built tree then left 20.5 ps to the upper edge at SS
 and 41.0 ps to the lower edge at FF (run f9). The measured lead is given in
 the following table.
 
-====== ================= ================== ===============
-Corner Release 1.1       Release 1.2        Window
-       (run f9)
-====== ================= ================== ===============
-SS     289.6 to 319.5 ps FIGURE-PENDING f13 140 to 340 ps
-TT     219.4 to 236.8 ps FIGURE-PENDING f13 140 to 340 ps
-FF     181.0 to 193.4 ps FIGURE-PENDING f13 140 to 340 ps
-====== ================= ================== ===============
+====== ================= ================= ===============
+Corner Release 1.1       Release 1.2       Window
+       (run f9)          (run f14)
+====== ================= ================= ===============
+SS     289.6 to 319.5 ps 293.0 to 311.2 ps 140 to 340 ps
+TT     219.4 to 236.8 ps 222.0 to 238.5 ps 140 to 340 ps
+FF     181.0 to 193.4 ps 181.8 to 199.0 ps 140 to 340 ps
+====== ================= ================= ===============
 
 Release 1.1's figures are those of release 1.0's tree, which the ECO kept
 (run f9, repeated within 1 ps by run f11). Release 1.2's come from the flat
-check on its layouts (run f13).
+check on the layouts of runs c14 and t17 (run f14). The clock step of run t17
+set the lead with one ``BUFx2`` stage of the R flavour, leaving 19 ps under
+the upper edge at SS and 27 ps over the lower edge at FF on placement
+parasitics. Routed and extracted, the margins are 28.8 ps at SS and 41.8 ps
+at FF, against 20.5 ps and 41.0 ps in release 1.1.
 
 6.3 Receive and transmit timing
 -------------------------------
@@ -598,15 +639,22 @@ ns against the mean clock arrival at SS", run t4), so the chip's launch moved
 to the project's own check.
 
 The slacks of ``tu_sync`` in that check are given in the following table
-(run f9).
+for release 1.0 (run f9) and release 1.2 (run f14). Release 1.1 read +59.9
+and +255.5 ps at SS and +313.1 and +49.9 ps at FF (run f11).
 
-====== ====================== ========== ==========
-Corner Launch                 Setup      Hold
-====== ====================== ========== ==========
-SS     595 ps                 +59.5 ps   +255.9 ps
-TT     top's mean arrival     +246.8 ps  +55.3 ps
-FF     282 ps                 +312.9 ps  +50.0 ps
-====== ====================== ========== ==========
+====== ================== ===================== =====================
+Corner Launch             Release 1.0           Release 1.2
+                          setup, hold           setup, hold
+====== ================== ===================== =====================
+SS     595 ps             +59.5 ps, +255.9 ps   +75.9 ps, +243.3 ps
+TT     top's mean arrival +246.8 ps, +55.3 ps   +264.0 ps, +44.1 ps
+FF     282 ps             +312.9 ps, +50.0 ps   +317.5 ps, +48.4 ps
+====== ================== ===================== =====================
+
+On the tree of run t17 the ratio gives 291.2 ps (595 x 265.4 / 542.3, run
+f14), so the launch at 282 ps stays on the early side, and the check fails
+when the FF launch is set later than the scaled tree (seen with 400 ps). In
+release 1.2 ``tu_sync`` at SS is the worst setup path of the flat design.
 
 7.3 Partition ports
 -------------------
@@ -644,20 +692,25 @@ generated table beside the partition's views. The budgets leave out the skew
 between the levels. Flat timing with sign-off's extracted parasitics of both
 levels at SS and FF is the final check of each boundary path. It times every
 path of the flat design, the boundary paths included, and its worst slacks
-are given in the following table (run f9).
+are given in the following table for release 1.1 (run f11) and release 1.2
+(run f14).
 
-====== ====== ============= ======== ========
-Mode   Corner Setup         Hold     Run
-====== ====== ============= ======== ========
-func   SS     +31.2 ps      +20.2 ps f9
-func   TT     +242.5 ps     +14.0 ps f9
-func   FF     +278.5 ps     +3.4 ps  f9
-shift  SS     +2,708.1 ps   +20.2 ps f9
-shift  FF     +4,089.6 ps   +3.4 ps  f9
-====== ====== ============= ======== ========
+====== ====== ====================== ======================
+Mode   Corner Release 1.1            Release 1.2
+              setup, hold            setup, hold
+====== ====== ====================== ======================
+func   SS     +31.2 ps, +20.6 ps     +75.9 ps, +28.5 ps
+func   TT     +242.3 ps, +14.3 ps    +264.0 ps, +27.4 ps
+func   FF     +278.3 ps, +3.3 ps     +303.4 ps, +15.6 ps
+shift  SS     +2,704.9 ps, +20.6 ps  +3,712.4 ps, +28.5 ps
+shift  FF     +4,088.1 ps, +3.3 ps   +4,555.4 ps, +16.0 ps
+====== ====== ====================== ======================
 
 In ``shift`` the worst setup path at both corners starts at ``scan_en``
-(Section 5).
+(Section 5). In release 1.2 the worst ``func`` setup path at SS is
+``tu_sync`` from the chip's launch (Section 7.2), and the worst hold path at
+FF lies inside ``u_corr2``, from the product register to slice 0's write
+register.
 
 7.4 Clock-domain crossings
 --------------------------
@@ -758,16 +811,22 @@ The main sizes are derived as follows:
 * Width at the north edge. Each group of four banks with its pin channels takes
   ``4 x (16.72 + 10.8) = 110.08`` um. The two groups and the keep-out take
   280.16 um, centred on the PHY, which leaves about 28 um of rows at each end.
-  The APB block and the root of the clock tree use the west end.
+  The APB block and the root of the clock tree use the west end. The top's
+  floorplan check holds every APB register and the clock root west of the
+  bank band (x 41.34 um) and reports the fill of the rows there, 18.1% on the
+  routed top (813 um² of cells in 4,501 um², run t17).
 * Crossing. About 420 to 490 east-west signals (an estimate) pass under the
   PHY. Counting only M4 (48 nm pitch) and M6 (64 nm pitch), since M2 serves
   the cells and M8 carries power, the crossing has 36.5 tracks per um. Keeping
   the use at or under half needs ``490 / (0.5 x 36.5) = 27`` um, and the
   31.5 um give 1,150 tracks, of which the signals take 37 to 43%.
 * Area. In release 1.1 the top's own cells took 6.2% of the 47,040 um² of rows
-  left to them after placement (floorplan check, run t2). In release 1.2 they
-  take 15.6% of the rows left to them (floorplan check on the placed top of
-  run t15). The top is bound by wiring, not by area.
+  left to them after placement (floorplan check, run t2), and 7.6% of them on
+  release 1.0's routed top, which the ECO of release 1.1 kept. In release 1.2
+  they take 17.0% of the 22,372 um² of rows left to them on the routed top
+  (3,804 um², floorplan check, run t17). The hold buffers of the scan inputs
+  (Section 10) take 390 um² of that, 1.7 points. The top is bound by wiring,
+  not by area.
 
 Placement regions hold three groups of registers where their timing needs
 them:
@@ -797,8 +856,11 @@ banks.
 In release 1.1 global routing of the top ended with seven gcell edges, on M2,
 M4 and M6, over their adjusted capacity by seven tracks in all, each with free
 tracks left, at 7.2% use overall, and detailed routing left no violation
-(run t10). The track use and the routing figures of release 1.2's top are
-FIGURE-PENDING t15.
+(run t10). In release 1.2 global routing of the top ends with six gcell
+edges over their adjusted capacity, three on M2, two on M4 and one on M6, at
+11.7% use overall, and detailed routing leaves no violation on a signal net
+(run t17). It reports 130 spacing violations between the ``VDD`` and ``VSS``
+straps on M8, which Section 9.1 explains.
 
 8.2 Partition
 -------------
@@ -807,8 +869,9 @@ The partition is one rectangle at 54% utilization, counted as cells, taps and
 macros over the core, and is routed on M2 to M6. Its ports and their order
 along the edge are release 1.1's. Every signal pin lies on the north edge, on
 M5, and the sample and dump port registers sit along that edge. The supply
-pins are the M6 straps. The 112 signal pins take about 0.67 um each on the
-75.2 um edge.
+pins are the M6 straps. The 112 signal pins stand in five groups, two M5
+tracks (0.096 um) apart within a group (*Kasai-XENG integration notes*,
+Section 3.3).
 
 The eight accumulator macros stand at most three high. Six stand in two
 columns of three along the west and east edges of the core, with their pins
@@ -954,7 +1017,9 @@ operand path of the multiply-accumulate array (``u_mac``) at +27.6 ps. The
 outward arrangement's traced slice wires are about 16 to 19% shorter in sum.
 The stacked arrangement's global route uses 13.5% of M6 and leaves 2 overflows
 on one gcell edge, which detailed routing cleared in a trial route of this
-layout (0 violations). The route of the release is FIGURE-PENDING c13.
+layout (0 violations). The routed partition of run c14 ends global routing
+with no edge over its capacity at 16.6% use (13.4% on M6), and detailed
+routing leaves no violation.
 
 The stacked arrangement is the one built. At global route it keeps about
 58 ps more slack in the accumulate loop than the outward one, and the loop is
@@ -969,8 +1034,18 @@ with slice 7's loop at +84.7 ps against +46.2 ps. The comparison therefore
 now times the built tree with propagated clocks and goes on to global route,
 and in run c12 the stacked arrangement leads at all three stages.
 
-The utilization, route violations and floorplan check of the routed partition
-are FIGURE-PENDING c13, and so are its sign-off figures (Section 14.4).
+The routed partition takes 56.4% of its core (1,874 um² of cells, 40 um² of
+taps and 2,247 um² of macros in 7,372 um²), against 56.5% in release 1.1,
+and its floorplan check passes on the routed database (run c14). The check's
+middle-macro target requires the two middle macros stacked on the core's
+centre line within 0.1 um, slice 3 from the south edge in R0 with its pins
+west and slice 7 above it in MY with its pins east. It reads -0.004 um and
+-0.068 um off the centre line, and it fails on a planted fault that mirrors
+the upper macro, which the orientation target of the columns alone does not
+catch. The accumulate loop of slice 7 is the worst path of the routed
+partition, with +105.6 ps at SS in its sign-off (run c14), against +93.0 ps
+at global route in run c12. The other sign-off figures are given in Section
+14.4.
 
 9 Power
 =======
@@ -988,8 +1063,8 @@ VDD, VSS    partition M1 and M2 rails, M5 and M6 straps at         the top, thro
                       5.4 um, pins M6                              M7
 VDD, VSS    top       M1 and M2 rails, M5 and M6 straps at 5.4 um, bumps on M9
                       M7 straps every 5.4 um per net, M8 straps
-                      1.6 um wide every 9.6 um, M9 straps 1.6 um
-                      wide every 19.2 um per net
+                      1.6 um wide every 4.8 um per net, M9 straps
+                      1.6 um wide every 19.2 um per net
 VDDA        top       M9 straps over the PHY's own ``VDDA``        four bumps of its
                       columns                                      own
 =========== ========= ============================================ =================
@@ -1007,6 +1082,27 @@ put the worst node in the middle of ``u_corr2``. About 10 of its 13.7 mV on
 ``VSS`` fell along the partition's 0.288 um M6 pin between two M7 straps, and
 with the partitions at 48.18 mW the drop would have passed the top's 2%. The
 M7 straps therefore stand every 5.4 um per net.
+
+Release 1.1 had the M8 straps every 9.6 um per net. On release 1.2's die the
+first sign-off of the top (run t15) read 2.14% (15.0 mV) on ``VSS`` at the
+centre of ``u_corr2``, over the top's 2%, with all four partitions between
+1.81% and 2.14%. A partition's current climbs from its M6 pins through the M7
+straps to the nearest M8 strap of its net. With M8 straps every 9.6 um per net
+that climb runs up to 4.8 um along M7, and with 4.8 um per net up to 2.4 um,
+which halves the resistance of that run, while each partition's height gains
+M8 straps of each net from 10 or 11 to 21 or 22. M8 carries no signal, so the
+denser straps cost no routing. The worst drop then fell to 1.66% on ``VSS``
+and 1.11% on ``VDD`` (runs t16 and t17, Section 9.3).
+
+The M8 straps of the two nets stand 0.8 um apart, which is under the 1.0 um
+that the kit's LEF requires between M8 wires wider than 1.0 um over a parallel
+run of 1.8 um or more. The router reports 130 such spacing violations between
+the ``VDD`` and ``VSS`` straps on the layout of run t17, and sign-off's rule
+check found 122 markers of the matching rule (M8.S.8) in the 161 of 805
+windows that it ran, which it counts among the rules that stock blocks break
+and does not judge. The straps of release 1.1 stood 3.2 um apart. Straps of
+1.4 um at the same pitch would keep the 1.0 um, and no layout with them has
+been made (Section 12).
 
 9.2 IR budget
 -------------
@@ -1045,11 +1141,12 @@ the accumulator macros are judged at their view's own power, which is the
 conservative side for the drop. Sign-off's power check on the workload then
 gives 55.04 mW for one partition (run c8) and 297.3 mW for the whole top,
 partitions included (run t10). Over release 1.1's die that is 2.9 W/mm², or
-0.42 A at 0.7 V, and the same power over release 1.2's die would be
-3.8 W/mm². The power of release 1.2 is FIGURE-PENDING t15 (the top's
-sign-off) and FIGURE-PENDING c13 (the partition's).
-The bank figure is the specified one, not measured, so the power and the IR
-drop of Section 9.3 are estimates.
+0.42 A at 0.7 V. Release 1.2 draws 54.93 mW in one partition (run c14) and
+296.92 mW in the whole top (run t17), 3.8 W/mm² over its smaller die. The
+top's own cells draw 5.1 mW in both releases, so the change of 0.4 mW lies in
+the partitions, 54.93 against 55.04 mW each. The bank figure is the specified
+one, not measured, so the power and the IR drop of Section 9.3 are
+estimates.
 
 9.3 Bumps
 ---------
@@ -1082,13 +1179,13 @@ factor of 1.3, so the bump row was shortened to 28.8 um, which gave 154
 ``VDD``, 154 ``VSS`` and 4 ``VDDA`` bumps on release 1.1's die (run t5).
 
 Release 1.2 keeps the bump grid of 19.2 x 28.8 um and the M7 straps at 5.4 um
-a net. The top's worst drop lies inside a partition, along its M6 pins between
-the M7 straps, and follows the partition's power density of about 7.1 W/mm²
-(55.04 mW on 7,755 um², run c8), which the new outline does not change. On
-the smaller die the grid scripts place 113 ``VDD``, 113 ``VSS`` and 4 ``VDDA``
-bumps. Of the 17 M9 straps of each core net, the 15 that run the core's full
-height carry seven bumps each, and the two that run into the PHY's columns
-carry four.
+a net, and sets the M8 straps every 4.8 um a net (Section 9.1). The top's
+worst drop lies inside a partition, along its M6 pins between the M7 straps,
+and follows the partition's power density of about 7.1 W/mm² (55.04 mW on
+7,755 um², run c8), which the new outline does not change. On the smaller die
+the grid scripts place 113 ``VDD``, 113 ``VSS`` and 4 ``VDDA`` bumps. Of the
+17 M9 straps of each core net, the 15 that run the core's full height carry
+seven bumps each, and the two that run into the PHY's columns carry four.
 
 The M9 straps keep the phase of the PHY's columns, so the die's ends do not
 fall on a strap. The westmost ``VDD`` strap stands at x 20.224 um and the
@@ -1098,8 +1195,23 @@ The west end of ``u_corr0`` lies up to about 16 um from a ``VDD`` strap and
 the east end of ``u_corr3`` up to about 16 um from a ``VSS`` strap, while the
 rest of the partition row lies within about 10 um of a strap of each net. The
 end partitions may therefore see a larger drop than the middle ones, and the
-worst node of sign-off's IR check is read for all four partitions
-(FIGURE-PENDING t15).
+worst node of sign-off's IR check is read for all four partitions, as given
+in the following table. Sign-off draws each partition's current at the
+partition's centre, so each worst node lies there.
+
+=========== =============== =============== =============== ===============
+Partition   ``VDD``, t15    ``VDD``, t17    ``VSS``, t15    ``VSS``, t17
+=========== =============== =============== =============== ===============
+``u_corr0`` 1.29%           0.96%           2.11%           1.62%
+``u_corr1`` 1.31%           0.82%           1.81%           1.45%
+``u_corr2`` 0.86%           0.52%           2.14%           1.66%
+``u_corr3`` 1.57%           1.11%           1.86%           1.46%
+=========== =============== =============== =============== ===============
+
+Run t15 had the M8 straps every 9.6 um a net and run t17 every 4.8 um. The
+worst ``VDD`` node is in the east end partition and the worst ``VSS`` node
+in ``u_corr2``, with the west end partition within 0.05% of it, so in this
+model the gaps at the ends of the strap row do not set the worst drop.
 
 The ``VDDA`` bumps stand two on each ``VDDA`` strap, one bump row (28.8 um)
 apart and centred on the PHY. The PHY's 60 mA is taken at its middle, so the
@@ -1117,24 +1229,25 @@ workload's power of Section 9.2, is given in the following table. Release
 1.1's figures are those of release 1.0's layouts, which its ECO and its
 release runs repeated (runs c9 and t13).
 
-========================= ====== ======== ======== ====== ==================
-Net and level             Share  Release  Margin   Run    Release 1.2
-                                 1.1
-========================= ====== ======== ======== ====== ==================
-``VDD``, top              2%     1.30%    0.70%    t10    FIGURE-PENDING t15
-``VSS``, top              2%     1.36%    0.64%    t10    FIGURE-PENDING t15
-``VDDA``, at 60 mA        2%     1.29%    0.71%    f9     FIGURE-PENDING f13
-``VDDA``, at 46 uW        2%     0.001%   1.999%   t10    FIGURE-PENDING t15
-``VDD``, partition        1%     0.76%    0.24%    c8     FIGURE-PENDING c13
-``VSS``, partition        1%     0.54%    0.46%    c8     FIGURE-PENDING c13
-========================= ====== ======== ======== ====== ==================
+========================= ====== ======== ======== ====== ========= ======== ======
+Net and level             Share  Release  Margin   Run    Release   Margin   Run
+                                 1.1                      1.2
+========================= ====== ======== ======== ====== ========= ======== ======
+``VDD``, top              2%     1.30%    0.70%    t10    1.11%     0.89%    t17
+``VSS``, top              2%     1.36%    0.64%    t10    1.66%     0.34%    t17
+``VDDA``, at 60 mA        2%     1.29%    0.71%    f9     1.29%     0.71%    f14
+``VDDA``, at 46 uW        2%     0.001%   1.999%   t10    0.001%    1.999%   t17
+``VDD``, partition        1%     0.76%    0.24%    c8     0.72%     0.28%    c14
+``VSS``, partition        1%     0.54%    0.46%    c8     0.51%     0.49%    c14
+========================= ====== ======== ======== ====== ========= ======== ======
 
-Every net of release 1.1 is within its share. The least margin is 0.24%, on
-the partition's ``VDD``. The drops of the two levels add to 2.06% on ``VDD``
-and 1.90% on ``VSS``, against the 3% of each core rail (runs c8 and t10).
-The top's figures of release 1.2 come from its sign-off (run t15), the
-partition's from its own sign-off (run c13) and ``VDDA`` at 60 mA from the
-project's own check (run f13).
+Every net of both releases is within its share. In release 1.1 the least
+margin is 0.24%, on the partition's ``VDD``, and in release 1.2 0.34%, on the
+top's ``VSS``. The drops of the two levels add to 2.06% on ``VDD`` and 1.90%
+on ``VSS`` in release 1.1 (runs c8 and t10) and to 1.83% and 2.17% in
+release 1.2 (runs c14 and t17), against the 3% of each core rail. The worst
+nodes of the two levels lie at different places, so these sums bound the
+drop from above.
 
 10 Scan
 =======
@@ -1162,11 +1275,12 @@ Chains         Clock    Flops                                     Top ports
 0 to 15        ``clk``  chain ``4p + k`` is chain ``k`` of        ``scan_in[15:0]``,
                         ``u_corr<p>``, 645 or 646 flops each      ``scan_out[15:0]``
                         (run f9)
-16 to 18       ``clk``  the top's ``clk`` flops, 1,062, 1,066     ``scan_in[18:16]``,
-                        and 1,058 (run t13), against 1,059,       ``scan_out[18:16]``
-                        1,058 and 1,058 in release 1.0 (run f9)
-19             ``pclk`` the top's ``pclk`` flops, 65 (run t13),   ``scan_in[19]``,
-                        against 44 in release 1.0 (run f9)        ``scan_out[19]``
+16 to 18       ``clk``  the top's ``clk`` flops, 1,064, 1,061     ``scan_in[18:16]``,
+                        and 1,061 (run f14), against 1,062,       ``scan_out[18:16]``
+                        1,066 and 1,058 in release 1.1 (run t13)
+19             ``pclk`` the top's ``pclk`` flops, 65 (runs t13    ``scan_in[19]``,
+                        and f14), against 44 in release 1.0       ``scan_out[19]``
+                        (run f9)
 ============== ======== ========================================= ========================
 
 The top therefore has 20 ``scan_in`` and 20 ``scan_out`` ports, and each
@@ -1181,9 +1295,31 @@ Release 1.2 stitches every chain afresh by location after the first global
 placement of each level, as release 1.0 did. The stitch splits the
 partition's 2,582 flops by count, so its four chains hold 645, 646, 645 and
 646 flops in either macro arrangement (commit 698eb0b). The partition's
-floorplan check on its routed database is FIGURE-PENDING c13, the lengths of
-the top's chains 16 to 19 are FIGURE-PENDING t15, and the scan-shift and
-shift timing results of release 1.2 are FIGURE-PENDING f13.
+floorplan check passes its scan targets on the routed database (four chains,
+every scan flop on a chain with its ``SE`` on ``scan_en``, no synchronizer's
+first stage at a chain's end, run c14). The top's chains 16 to 18 hold 1,064,
+1,061 and 1,061 flops and chain 19 holds 65. The scan-shift check finds every
+chain of both levels known after exactly its length with no wrong bit, and
+shift timing at 10 ns is met flat with +3,712.4 ps of setup and +28.5 ps of
+hold at SS, and +4,555.4 ps and +16.0 ps at FF (run f14).
+
+Hold repair keeps 20 ps in hand at both levels. At the top each scan input
+(``SI`` pin) also keeps 40 ps of hold at FF. The top's clock step inserts a
+``BUFx2`` in front of every ``SI`` pin under that margin, in up to three
+rounds on placement parasitics, 5,328 buffers on the layout of run t17 (5,269
+still ``BUFx2`` in its final netlist and 59 sized up to ``BUFx4``). The shift
+paths have no logic between flops, and from global route to extraction they
+lost up to 19 ps. On the layout of run t16, repaired with 20 ps for every
+path, the worst hold of the top was +1.6 ps at FF, a scan path from
+``u_merge.tx_data[31]`` to ``u_merge.entry[156]`` whose capture flop sits
+behind a gated leaf 36 ps later. A layout with 40 ps for every path kept
++27.6 ps of hold at FF, but it put two hold buffers on ``tu_sync``, whose flat
+setup at SS fell to +25.9 ps from +77.4 ps on the layout of run t16 (run f13),
+and the top's own worst setup was +70.3 ps, against +87.6 ps in run t15. It
+was not recorded as a run. A delay on an ``SI`` pin costs no functional setup,
+and shift has microseconds to spare, so only the scan inputs get the larger
+margin. The top's worst hold is then +18.0 ps at FF, on an APB input (run
+t17).
 
 The ECO of release 1.1 (Section 13) stitched its 11 new ``clk`` flops into
 chains 16 (3) and 17 (8) and its 21 new ``pclk`` flops into chain 19. Each
@@ -1235,7 +1371,11 @@ release 1.1 was not laid out from this netlist but made by the ECO of Section
 Release 1.2 keeps release 1.1's RTL. The partition's synthesized netlist is
 release 1.1's, bit for bit (the same SHA-256 in the build of commit 698eb0b).
 The top is synthesized again against the new partition abstract and laid out
-afresh, and its cell count at synthesis is FIGURE-PENDING t15.
+afresh. It has 8,955 cells with 3,260 flops at synthesis (run t17), against
+8,978 in release 1.1 (run t13). Its final netlist holds 30,196 cells of its
+own, against 25,150 in release 1.1, and 5,328 of them are the hold buffers of
+the scan inputs (Section 10). The partition's final netlist holds 12,234
+cells, against 12,014 in release 1.1.
 
 The outlines of both levels are given in the following table.
 
@@ -1256,9 +1396,8 @@ three times the plan. The partition's utilization, measured by the floorplan
 check script, is the check that catches a netlist that outgrows its outline.
 SLVT cells are at most 28% of the cells at each level. On the final layouts
 of release 1.0 they are 5.44% of the partition's cells, 8.38% of the top's own
-cells and 6.44% of the flat design's (run f9). The shares of release 1.2 are
-FIGURE-PENDING c13 for the partition, FIGURE-PENDING t15 for the top and
-FIGURE-PENDING f13 for the flat design.
+cells and 6.44% of the flat design's (run f9). In release 1.2 they are 5.89%,
+8.37% and 6.83% (run f14).
 
 12 Known risks
 ==============
@@ -1267,28 +1406,41 @@ The known risks are the following:
 
 * Each partition's accumulate loop spans eight macros and the multiplier array
   every cycle, and the top's bank read cycle starts in a bank. Both macro types
-  have the kit's typical views only, so the setup slacks of +31.2 ps in the
-  partition (run c8), +81.8 ps in the top (run t10) and +31.2 ps flat (run f9)
-  are estimates.
+  have the kit's typical views only, so the setup slacks through them are
+  estimates. In release 1.2 the worst setup is +105.6 ps in the partition (run
+  c14), +101.3 ps in the top (run t17) and +75.9 ps flat (run f14), the last
+  on ``tu_sync`` from the chip's launch. Release 1.1 had +31.2 ps, +77.3 ps
+  and +31.2 ps (runs c9, t13 and f11).
 * The accumulator macro's view draws 5.86 to 5.87 mW on the workload (run
   c8), above the 5 mW of Section 9.2, and the banks' power is the specified
   9 mW, not a measurement. The power and the drop of Section 9 are estimates.
-* Hold margins at FF are small: +9.8 ps in the partition (run c8), +3.4 ps in
-  the top (run t10) and +3.4 ps flat (run f9). The worst path in the top and
-  flat is a scan path inside the merge FIFO (``u_merge.tx_data[61]`` to
-  ``u_merge.entry[61]``). All are positive with the derates, and all are
-  under the 10 ps hold margin that the layout flow then aimed at. Release 1.1
-  kept +3.3 ps at FF in the top (run t13) and flat (run f11). Release 1.2
-  repairs hold with 20 ps in hand at both levels, because hold inside a
-  partition reads a few picoseconds worse flat than alone and the chains'
-  shift paths have no logic between flops. Its hold figures are
-  FIGURE-PENDING c13, t15 and f13.
-* The PHY clock-pin lead had 20.5 ps of margin to the window at SS and
-  41.0 ps at FF in release 1.1 (run f9). Release 1.2's clock step balances the
-  two binding margins on placement parasitics (Section 6.2), and routing moves
-  the lead from that estimate. The routed margins are FIGURE-PENDING f13.
-  Receive hold also rests on the delay cells before the receive registers,
-  which repair must not remove.
+* Hold margins at FF are small. Release 1.1 kept +9.8 ps in the partition
+  (run c9), +3.3 ps in the top (run t13) and +3.3 ps flat (run f11), on a scan
+  path inside the merge FIFO. Release 1.2 repairs hold with 20 ps in hand at
+  both levels and 40 ps on the top's scan inputs (Section 10), and keeps
+  +15.9 ps in the partition (run c14), +18.0 ps in the top (run t17) and
+  +15.6 ps flat (run f14), the flat path inside ``u_corr2``. Routing took up
+  to 19 ps from the shift paths between global route and extraction, so a
+  margin under that can be lost after the repair.
+* The top's 5,328 scan-input hold buffers (Section 10) add cells and area,
+  and they toggle in ``func`` too, since the chain wires carry the flops'
+  outputs. Sign-off's power check counts them in the top's 296.92 mW (run
+  t17).
+* The M8 straps of ``VDD`` and ``VSS`` stand 0.8 um apart, under the kit's
+  1.0 um for wide M8 wires. The router reports 130 spacing violations between
+  the straps, and sign-off does not judge the matching markers (Section 9.1).
+  A rule check that judges that rule fails this grid as it stands.
+* The top's IR check draws each partition's current at the partition's
+  centre node, so the top's drop inside a partition is that of one load at
+  its centre, not of the partition's own current map. The worst nodes of the
+  two levels are not at the same place, and their sum (1.83% ``VDD``, 2.17%
+  ``VSS``, runs c14 and t17) is a bound, not a measured figure.
+* The PHY clock-pin lead is set on placement parasitics (Section 6.2), and
+  routing moves it. Release 1.1 had 20.5 ps of margin to the window at SS and
+  41.0 ps at FF (run f9), and release 1.2 has 28.8 ps and 41.8 ps on the
+  routed and extracted design, where the clock step had estimated 19 ps and
+  27 ps (run f14). Receive hold also rests on the delay cells before the
+  receive registers, which repair must not remove.
 * The throughput margin of 0.16% and the set-release margin of 5 cycles at
   the densest arrival allow no idle cycle and no added read or write latency.
 * The die's height has 1.5 um to spare over the partition, the crossing and
@@ -1299,18 +1451,25 @@ The known risks are the following:
   accumulate loop's slack at global route, +93.0 ps against +35.3 ps for the
   outward arrangement (run c12). Earlier runs of the comparison, with ideal
   clocks only, had put the two arrangements in either order (Section 8.2).
-  The routed partition's loop slack is FIGURE-PENDING c13.
+  The routed loop keeps +105.6 ps at SS (run c14). The outward arrangement
+  was never routed, so no routed figure compares the two.
 * The top's M9 straps leave about 18 um between the core's west edge and the
   first ``VDD`` strap and between the last ``VSS`` strap and the core's east
-  edge, so the end partitions lie farther from one rail's bumps than the
-  middle ones (Section 9.3). The worst node of the IR check is read for all
-  four partitions, FIGURE-PENDING t15.
+  edge (Section 9.3). With the partitions' current at their centres, the
+  worst nodes are 1.11% ``VDD`` in ``u_corr3`` and 1.66% ``VSS`` in
+  ``u_corr2`` (run t17). A current map that puts more of a partition's
+  current toward its outer edge would raise the end partitions' drop.
+* A bank fed from the root net at the west end broke the slew limit after
+  extraction (338 ps at SS in run t16). The feed is now chosen on placement
+  parasitics with a bound of 200 ps (Section 6.1), and a feed beyond it is
+  still taken when no other fits. On the layout of run t17 the latest is
+  180 ps, and sign-off reads 153.7 ps.
 * Hold on ``tu_sync`` is checked against a launch at 595 ps at SS and 282 ps
   at FF (Section 7.2), and at TT against the top's own mean arrival, with at
-  least +50.0 ps (run f9). The FF figure assumes that the chip's tree scales
+  least +44.1 ps (run f14). The FF figure assumes that the chip's tree scales
   between corners like the top's, and a chip tree that is faster at FF than
   that is not covered.
-* Sign-off solves ``VDDA`` at the PHY view's own power, 46 uW (run t10). The
+* Sign-off solves ``VDDA`` at the PHY view's own power, 46 uW (run t17). The
   drop at the specified 60 mA is measured only by the project's own check
   (Section 9.3).
 * In ``shift`` the reset synchronizers are bypassed, and the crossing of
@@ -1322,6 +1481,9 @@ The known risks are the following:
   knows that the core has the number only from the end of its STATION write,
   and after ``presetn`` STATION reads 0 while the headers still carry the
   last number with the flag at 1 (*Kasai-XENG interface*, Section 6.3).
+* The figures of release 1.2 come from the working build (runs c14, t17 and
+  f14). The release runs c15, t18 and f15 from a clean clone, and the
+  hand-off views of release 1.2 with their timing check, are not yet made.
 
 13 Release 1.1 change
 =====================
@@ -1562,6 +1724,7 @@ partition area              at most 7,755 um² at 54%, routed on M1 to M6
 clock plan and port         release 1.1's, since the partition's insertion is
 budgets                     unchanged (Section 6.1)
 bump grid and M7 straps     release 1.1's (Section 9.3)
+M8 straps                   every 4.8 um a net instead of 9.6 um (Section 9.1)
 partition netlist           release 1.1's, bit for bit
 partition layout            built again, with the new outline, the middle
                             macros stacked, the M5 strap offset and the pin
@@ -1570,11 +1733,17 @@ partition abstract          built again from the new layout, LEF and Liberty at
                             SS, TT and FF
 top synthesis               built again against the new abstract
 top layout                  built again by the flow's base variant from the
-                            floorplan to GDS, with the banks' clock pins fed
-                            through feed buffers (Section 6.1), the PHY lead
-                            set on its binding margins (Section 6.2) and the
-                            scan ports in the crossing (Section 8.1)
-hold repair                 20 ps in hand at both levels, against 10 ps
+                            floorplan to GDS, with the clock trunk 1 um below
+                            the PHY keep-out, the banks' clock pins fed
+                            through feed buffers chosen within a 200 ps edge
+                            (Section 6.1), the PHY lead set on its binding
+                            margins (Section 6.2) and the scan ports in the
+                            crossing (Section 8.1)
+hold repair                 20 ps in hand at both levels, against 10 ps, and
+                            40 ps at FF on the top's scan inputs (Section 10)
+floorplan checks            the partition's with a middle-macro target
+                            (Section 8.2), the top's with a west-end target
+                            (Section 8.1)
 hand-off views              built again from the new layouts
 =========================== ======================================================
 
@@ -1600,40 +1769,67 @@ both levels again with a new outline. The ECO's frozen list against release
 ------------
 
 The figures of release 1.2 are given in the following table against release
-1.1's. Those of the partition come from its sign-off (run c13), those of the
-top from its sign-off (run t15), and those of the flat design, the analog
-supply and the hand-off from the project's own checks on those layouts (run
-f13). None is made yet, and each such figure is marked FIGURE-PENDING with
-its run.
+1.1's. Those of the partition come from its sign-off (run c14), those of the
+top from its sign-off (run t17), and those of the flat design and the analog
+supply from the project's own checks on those layouts (run f14). The release
+runs (c15, t18 and f15) and the hand-off views are still to be made, and each
+figure that only they give is marked FIGURE-PENDING with its run. Slacks are
+in ps and worst over all paths of the mode.
 
-=============================== ====================== ======= ======================
-Figure                          Release 1.1            Run     Release 1.2
-=============================== ====================== ======= ======================
-partition outline               56.538 x 137.16 um     c9      75.168 x 103.14 um
-                                                               (Section 8.2)
-top outline                     393.12 x 261.36 um,    t13     341.28 x 226.80 um,
-                                102,745.8 um²                  77,402.3 um²
-                                                               (Section 8.1)
-partition route violations      0                      c9      FIGURE-PENDING c13
-partition setup, SS             +31.2 ps               c9      FIGURE-PENDING c13
-partition hold, FF              +9.8 ps                c9      FIGURE-PENDING c13
-top setup, SS                   +77.3 ps               t13     FIGURE-PENDING t15
-top hold, FF                    +3.3 ps                t13     FIGURE-PENDING t15
-flat setup, SS                  +31.2 ps               f11     FIGURE-PENDING f13
-flat hold, FF                   +3.3 ps                f11     FIGURE-PENDING f13
-insertion and skew, flat, SS    551.8 ps, 76.1 ps      f11     FIGURE-PENDING f13
-PHY lead, SS                    289 to 319 ps          f11     FIGURE-PENDING f13
-PHY lead, FF                    181 to 193 ps          f11     FIGURE-PENDING f13
-static drop, top                1.30% VDD, 1.36% VSS   t13     FIGURE-PENDING t15
-static drop, partition          0.76% VDD, 0.54% VSS   c9      FIGURE-PENDING c13
-VDDA drop at 60 mA              1.29%                  f11     FIGURE-PENDING f13
-power, partition                55.0 mW                c9      FIGURE-PENDING c13
-power, top                      297.3 mW               t13     FIGURE-PENDING t15
-bumps, VDD, VSS and VDDA        154, 154, 4            t10     113, 113, 4
-                                                               (Section 9.3)
-frozen check                    top, pass against      t13     FIGURE-PENDING c13
-                                release 1.0                    and t15, against
-                                                               release 1.1
-hand-off timing                 24 figures within      f12     FIGURE-PENDING f13
+=============================== ======================= ======= ======================= =======
+Figure                          Release 1.1             Run     Release 1.2             Run
+=============================== ======================= ======= ======================= =======
+partition outline               56.538 x 137.16 um,     c9      75.168 x 103.14 um,     c14
+                                7,754.75 um²                    7,752.83 um²
+partition utilization           56.5%                   rebuilt 56.4%                   c14
+top outline                     393.12 x 261.36 um,     t13     341.28 x 226.80 um,     t17
+                                102,745.8 um²                   77,402.3 um²
+top rows' fill                  7.6%                    rebuilt 17.0%                   t17
+route violations, both levels   0, 0                    c9, t13 0, 0 on signals         c14, t17
+partition setup, SS, TT, FF     +31.2, +194.0, +236.4   c9      +105.6, +205.3, +246.9  c14
+partition hold, SS, TT, FF      +25.7, +15.5, +9.8      c9      +41.5, +27.8, +15.9     c14
+top setup, SS, TT, FF           +77.3, +242.4, +278.2   t13     +101.3, +264.7, +303.3  t17
+top hold, SS, TT, FF            +20.6, +14.2, +3.3      t13     +25.1, +27.5, +18.0     t17
+flat setup, SS, TT, FF          +31.2, +242.3, +278.3   f11     +75.9, +264.0, +303.4   f14
+flat hold, SS, TT, FF           +20.6, +14.3, +3.3      f11     +28.5, +27.4, +15.6     f14
+flat shift, SS, setup and hold  +2,704.9, +20.6         f11     +3,712.4, +28.5         f14
+flat shift, FF, setup and hold  +4,088.1, +3.3          f11     +4,555.4, +16.0         f14
+insertion and skew, flat, SS    551.8, 76.1             f11     542.3, 68.8             f14
+insertion and skew, flat, FF    316.7, 32.9             f11     307.8, 42.4             f14
+PHY lead, SS                    289 to 319              f11     293 to 311              f14
+PHY lead, FF                    181 to 193              f11     182 to 199              f14
+static drop, top                1.30% VDD, 1.36% VSS    t13     1.11% VDD, 1.66% VSS    t17
+static drop, partition          0.76% VDD, 0.54% VSS    c9      0.72% VDD, 0.51% VSS    c14
+VDDA drop at 60 mA              1.29%                   f11     1.29%                   f14
+power, partition                55.04 mW                c9      54.93 mW                c14
+power, top                      297.32 mW               t13     296.92 mW               t17
+bumps, VDD, VSS and VDDA        154, 154, 4             t10     113, 113, 4             t17
+frozen check                    top, pass against       t13     both levels, ports and  c14, t17
+                                release 1.0                     pin order as release
+                                                                1.1's
+hand-off timing                 24 figures within       f12     FIGURE-PENDING f15      f15
                                 0.5 ps
-=============================== ====================== ======= ======================
+release run                     SIGNOFF PASS at both    c11,    FIGURE-PENDING c15,     c15,
+                                levels from a clean     t14,    FIGURE-PENDING t18,     t18,
+                                checkout                f12     FIGURE-PENDING f15      f15
+=============================== ======================= ======= ======================= =======
+
+Release 1.1's partition is release 1.0's layout, whose figures runs c8 to
+c11 repeat. The two figures marked rebuilt were read by the floorplan checks
+on the layouts that ``make release-1.1`` builds again, which match the
+release run's checksums, and the rows' fill is that of release 1.0's routed
+top, which the ECO kept.
+
+The partition's first sign-off (run c13) failed two items that were not of
+the layout: the views that sign-off rebuilds had not been built before the
+run, and the planted floorplan fault still expected four failing targets
+after the middle-macro target had made them five. Run c14 signed off the
+same layout. The top's first sign-off (run t15) failed its IR check with
+2.14% on ``VSS`` at ``u_corr2``, which the M8 straps every 4.8 um a net fixed
+(Section 9.1). The next (run t16) failed its slew check on a bank's branch
+buffer fed from the root net, which the feed's edge bound fixed (Section
+6.1), and kept only +1.6 ps of hold at FF on a scan path, which the scan
+inputs' 40 ps fixed (Section 10). Its level and fault checks failed because
+layouts were rebuilt while it ran. Run t17 signed off the top with
+SIGNOFF PASS, and every own check passed on the layouts of runs c14 and t17
+(run f14).

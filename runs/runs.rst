@@ -15,47 +15,58 @@ cells' and macros' area over the core, as the flow reports it.
 
 The following table lists the runs.
 
-===== ========= ======= ============== ======== ========= =============== ======== ======= ================
-Run   Level     Commit  Stage          WNS      TNS       Hold            Overflow DRC     Area
-===== ========= ======= ============== ======== ========= =============== ======== ======= ================
-c1    xeng_corr 52385fb global place   +80.2    0         not timed       not run  not run 3,961 um2, 54.0%
-c2    xeng_corr bc3f2dc detailed route +29.6    0         +9.8 FF         0        0       56.4% final
-t1    xeng_top  f5c3246 detailed place -335.7   -11,972.7 not timed       not run  not run 3.6% of rows
-t2    xeng_top  c4ab604 detailed place +47.9    0         not timed       not run  not run 2,895 um2, 6.2%
-t3    xeng_top  b419d12 detailed route +95.3    0         +11.7 FF        0        0       not recorded
-c3    xeng_corr bd50f79 sign-off       +36.5    0         +8.3            0        0       56.4% final
-t4    xeng_top  9227cb3 detailed route +106.0   0         +9.8 FF         6 edges  0       3,547 um2 cells
-f1    flat      2b92096 routed, flat   +29.6    0         +9.8 FF         n/a      n/a     n/a
-f2    flat      9227cb3 routed, flat   +29.6    0         +9.8 FF         n/a      n/a     n/a
-c4    xeng_corr 93ca6b3 sign-off       +36.5    0         +8.3            0        0       56.4% final
-t5    xeng_top  93ca6b3 sign-off       +115.4   0         +2.3            2 edges  0       3,115 um2 cells
-t6    xeng_top  93ca6b3 sign-off       +115.4   0         +2.3            2 edges  0       3,115 um2 cells
-f3    flat      93ca6b3 routed, flat   +29.6    0         +7.7 FF         n/a      n/a     n/a
-f4    flat      29a0faa routed, flat   +29.6    0         +7.7 FF         n/a      n/a     n/a
-f5    flat      4ea342b routed, flat   +29.6    0         +7.7 FF         n/a      n/a     n/a
-c5    xeng_corr 222f908 sign-off       +36.5    0         +8.3            0        0       56.4% final
-t7    xeng_top  222f908 sign-off       +95.5    0         +4.5            6 edges  0       3,188 um2 cells
-f6    flat      222f908 routed, flat   +29.6    0         +4.0 FF         n/a      n/a     n/a
-c6    xeng_corr aa0d2c8 sign-off       +36.5    0         +8.3            0        0       56.4% final
-t8    xeng_top  aa0d2c8 sign-off       +95.5    0         +4.5            6 edges  0       3,188 um2 cells
-f7    flat      aa0d2c8 routed, flat   +29.6    0         +4.0 FF         n/a      n/a     n/a
-c7    xeng_corr 4edd028 sign-off, FAIL +31.2    0         +9.8 FF         0        0       1,865 um2 cells
-t9    xeng_top  4edd028 sign-off, FAIL +81.8    0         +3.4 FF         7 edges  0       3,201 um2 cells
-f8    flat      4edd028 routed, flat   +22.5    0         +6.4 FF         n/a      n/a     n/a
-c8    xeng_corr c56ee23 sign-off, FAIL +31.2    0         +9.8 FF         0        0       1,865 um2 cells
-t10   xeng_top  c56ee23 sign-off, FAIL +81.8    0         +3.4 FF         7 edges  0       3,201 um2 cells
-f9    flat      c56ee23 routed, flat   +31.2    0         +3.4 FF         n/a      n/a     n/a
-c9    xeng_corr 19923db release        +31.2    0         +9.8 FF         0        0       1,865 um2 cells
-t11   xeng_top  19923db release        +81.8    0         +3.4 FF         7 edges  0       3,201 um2 cells
-f10   flat      19923db routed, flat   +31.2    0         +3.4 FF         n/a      n/a     n/a
-t12   xeng_top  749ba21 ECO, FAIL      +77.3    0         +3.3 FF         0 new    0       3,231 um2 cells
-f11   flat      749ba21 routed, flat   +31.2    0         +3.3 FF         n/a      n/a     n/a
-c10   xeng_corr 749ba21 sign-off       +31.2    0         +9.8 FF         0        0       1,865 um2 cells
-t13   xeng_top  749ba21 ECO sign-off   +77.3    0         +3.3 FF         0 new    0       3,231 um2 cells
-c11   xeng_corr 682cc9f release        +31.2    0         +9.8 FF         0        0       1,865 um2 cells
-t14   xeng_top  682cc9f release        +77.3    0         +3.3 FF         0 new    0       3,231 um2 cells
-f12   flat      682cc9f routed, flat   +31.2    0         +3.3 FF         n/a      n/a     n/a
-===== ========= ======= ============== ======== ========= =============== ======== ======= ================
+===== ========= ======= ================ ======== ========= =============== ======== ======= ================
+Run   Level     Commit  Stage            WNS      TNS       Hold            Overflow DRC     Area
+===== ========= ======= ================ ======== ========= =============== ======== ======= ================
+c1    xeng_corr 52385fb global place     +80.2    0         not timed       not run  not run 3,961 um2, 54.0%
+c2    xeng_corr bc3f2dc detailed route   +29.6    0         +9.8 FF         0        0       56.4% final
+t1    xeng_top  f5c3246 detailed place   -335.7   -11,972.7 not timed       not run  not run 3.6% of rows
+t2    xeng_top  c4ab604 detailed place   +47.9    0         not timed       not run  not run 2,895 um2, 6.2%
+t3    xeng_top  b419d12 detailed route   +95.3    0         +11.7 FF        0        0       not recorded
+c3    xeng_corr bd50f79 sign-off         +36.5    0         +8.3            0        0       56.4% final
+t4    xeng_top  9227cb3 detailed route   +106.0   0         +9.8 FF         6 edges  0       3,547 um2 cells
+f1    flat      2b92096 routed, flat     +29.6    0         +9.8 FF         n/a      n/a     n/a
+f2    flat      9227cb3 routed, flat     +29.6    0         +9.8 FF         n/a      n/a     n/a
+c4    xeng_corr 93ca6b3 sign-off         +36.5    0         +8.3            0        0       56.4% final
+t5    xeng_top  93ca6b3 sign-off         +115.4   0         +2.3            2 edges  0       3,115 um2 cells
+t6    xeng_top  93ca6b3 sign-off         +115.4   0         +2.3            2 edges  0       3,115 um2 cells
+f3    flat      93ca6b3 routed, flat     +29.6    0         +7.7 FF         n/a      n/a     n/a
+f4    flat      29a0faa routed, flat     +29.6    0         +7.7 FF         n/a      n/a     n/a
+f5    flat      4ea342b routed, flat     +29.6    0         +7.7 FF         n/a      n/a     n/a
+c5    xeng_corr 222f908 sign-off         +36.5    0         +8.3            0        0       56.4% final
+t7    xeng_top  222f908 sign-off         +95.5    0         +4.5            6 edges  0       3,188 um2 cells
+f6    flat      222f908 routed, flat     +29.6    0         +4.0 FF         n/a      n/a     n/a
+c6    xeng_corr aa0d2c8 sign-off         +36.5    0         +8.3            0        0       56.4% final
+t8    xeng_top  aa0d2c8 sign-off         +95.5    0         +4.5            6 edges  0       3,188 um2 cells
+f7    flat      aa0d2c8 routed, flat     +29.6    0         +4.0 FF         n/a      n/a     n/a
+c7    xeng_corr 4edd028 sign-off, FAIL   +31.2    0         +9.8 FF         0        0       1,865 um2 cells
+t9    xeng_top  4edd028 sign-off, FAIL   +81.8    0         +3.4 FF         7 edges  0       3,201 um2 cells
+f8    flat      4edd028 routed, flat     +22.5    0         +6.4 FF         n/a      n/a     n/a
+c8    xeng_corr c56ee23 sign-off, FAIL   +31.2    0         +9.8 FF         0        0       1,865 um2 cells
+t10   xeng_top  c56ee23 sign-off, FAIL   +81.8    0         +3.4 FF         7 edges  0       3,201 um2 cells
+f9    flat      c56ee23 routed, flat     +31.2    0         +3.4 FF         n/a      n/a     n/a
+c9    xeng_corr 19923db release          +31.2    0         +9.8 FF         0        0       1,865 um2 cells
+t11   xeng_top  19923db release          +81.8    0         +3.4 FF         7 edges  0       3,201 um2 cells
+f10   flat      19923db routed, flat     +31.2    0         +3.4 FF         n/a      n/a     n/a
+t12   xeng_top  749ba21 ECO, FAIL        +77.3    0         +3.3 FF         0 new    0       3,231 um2 cells
+f11   flat      749ba21 routed, flat     +31.2    0         +3.3 FF         n/a      n/a     n/a
+c10   xeng_corr 749ba21 sign-off         +31.2    0         +9.8 FF         0        0       1,865 um2 cells
+t13   xeng_top  749ba21 ECO sign-off     +77.3    0         +3.3 FF         0 new    0       3,231 um2 cells
+c11   xeng_corr 682cc9f release          +31.2    0         +9.8 FF         0        0       1,865 um2 cells
+t14   xeng_top  682cc9f release          +77.3    0         +3.3 FF         0 new    0       3,231 um2 cells
+f12   flat      682cc9f routed, flat     +31.2    0         +3.3 FF         n/a      n/a     n/a
+c12   xeng_corr 3431f77 global route     +93.0    0         not timed       1 edge   not run not recorded
+c13   xeng_corr a5d49ba sign-off, FAIL   +105.6   0         +15.9 FF        0        0       1,874 um2 cells
+t15   xeng_top  f96e2b1 sign-off, FAIL   +87.6    0         +14.7 FF        3 edges  0       3,224 um2 cells
+c14   xeng_corr 2534542 sign-off         +105.6   0         +15.9 FF        0        0       1,874 um2 cells
+t16   xeng_top  2534542 sign-off, FAIL   +57.9    0         +1.6 FF         1 edge   0       3,241 um2 cells
+f13   flat      2534542 routed, flat     +57.6    0         +1.5 FF         n/a      n/a     n/a
+t17   xeng_top  c1bde70 sign-off         +101.3   0         +18.0 FF        6 edges  0       3,546 um2 cells
+f14   flat      8cfeac7 routed, flat     +75.9    0         +15.6 FF        n/a      n/a     n/a
+c15   xeng_corr pending release, pending pending  pending   pending         pending  pending pending
+t18   xeng_top  pending release, pending pending  pending   pending         pending  pending pending
+f15   flat      pending release, pending pending  pending   pending         pending  pending pending
+===== ========= ======= ================ ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
 ``t1-top-placement.rst``, ``t2-top-placement.rst``, ``t3-top-route.rst``,
@@ -66,7 +77,21 @@ Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
 c9, t9 to t11 and f8 to f10: the kit's accumulator view, ``scan_en`` timed,
 and release 1.0 from a clean checkout), ``t12-t14-release-1.1.rst`` (runs
 t12 to t14, c10 to c11 and f11 to f12: the ECO of release 1.1 on release
-1.0's routed top, and release 1.1 from a clean checkout).
+1.0's routed top, and release 1.1 from a clean checkout),
+``c12-partition-arrangements.rst`` (run c12: the two arrangements of the
+partition's middle macros), ``c13-t18-release-1.2.rst`` (runs c13 to c15,
+t15 to t18 and f13 to f15: the layouts of release 1.2, the M8 pitch, the
+banks' feeds and the scan inputs' hold).
+
+Run c12 compared two arrangements of the partition's middle macros to global
+route, and its row gives the stacked arrangement's figures at SS with
+propagated clocks. Run t15 signed off the layout of commit f96e2b1, with the
+M8 straps every 9.6 um a net. The DRC figures of runs t16 and t17 are
+sign-off's judged violations. The router's report of both layouts lists 130
+spacing violations between the ``VDD`` and ``VSS`` straps on M8, whose rule
+sign-off counts among those that stock blocks break
+(``c13-t18-release-1.2.rst``). Rows c15, t18 and f15 are the release runs of
+release 1.2, still to be made.
 
 Run f8 read the flow's SPEF and the top's constraints flat; runs f9 and f10
 read sign-off's parasitics of both levels and the top's constraints resolved
