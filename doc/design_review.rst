@@ -687,8 +687,8 @@ The findings on the plan are listed in the following table.
        and the root of the clock tree go into the west end.
      - The top's floorplan check: PHY centre -0.016 um, bank pins facing
        logic, and the west-end target, which finds the APB registers and
-       the clock root west of the bank band at 18.1% fill of its rows
-       (run t17).
+       the clock root west of the bank band at 18.6% fill of its rows
+       (run t18).
      - pass
    * - AR-2
      - Three macros stacked from the first M4 step reach y 101.90 um in a
@@ -711,7 +711,7 @@ The findings on the plan are listed in the following table.
        (run t15), over the 2% of the top, so the M8 straps went from 9.6 to
        4.8 um a net.
      - Sign-off's IR check with its worst node read for all four
-       partitions (runs t15 and t17, Section 7.3).
+       partitions (runs t15 and t18, Section 7.3).
      - pass
    * - AR-4
      - The die steps in 2.16 um. A partition of 395 rows gives a die of
@@ -719,7 +719,7 @@ The findings on the plan are listed in the following table.
      - moderate
      - The partition has at most 395 rows. It has 382.
      - The die that the top's floorplan script prints (341.28 x 226.80 um)
-       and sign-off's die-area goal, 77,402 um² (run t17).
+       and sign-off's die-area goal, 77,402 um² (run t18).
      - pass
 
 7.2 Review of the floorplan
@@ -748,8 +748,9 @@ on the stacked one.
      - Each bank's branch buffer is fed through a large feed buffer beside
        the driver of an upper tree net, chosen so that the bank arrives with
        the registers, and delay stages of three kinds make up the rest.
-     - The clock step's log (banks at 501 to 525 ps against registers at
-       497 to 527 ps) and the flat check's skew at every corner (run f14).
+     - The clock step's log (banks at 478 to 501 ps against registers at
+       482 to 517 ps, run t18) and the flat check's skew at every corner
+       (run f15).
      - pass
    * - FR-2
      - The top's first ``VDD`` M9 strap stands about 18 um from the core's
@@ -762,7 +763,7 @@ on the stacked one.
        specification gives the drop of each (Section 9.3). The end
        partitions are not the worst: the drop is set by the run from a
        partition's M6 pins along M7 to M8 (AR-3).
-     - Runs t15 and t17, Section 7.3.
+     - Runs t15 and t18, Section 7.3.
      - pass
    * - FR-3
      - The PHY clock-pin lead was set by a rule on one margin, while both
@@ -772,7 +773,12 @@ on the stacked one.
      - The clock step keeps the delay-stage kind that maximizes the smaller
        of the two margins and removes a stage that does not help
        (*Kasai-XENG specification*, Section 6.2).
-     - The flat check's PHY lead at SS, TT and FF (run f14).
+     - The flat check's PHY lead at SS, TT and FF (run f15), within the
+       window with 18.6 ps to its top at SS and 51.6 ps to its bottom at
+       FF. The clock step had balanced its estimate at 25.5 and 24.0 ps
+       (run t18), and routing moved the lead again, so the margin at SS is
+       under release 1.1's 20.9 ps (run f12) and the lead did not move
+       nearer the window's middle (*Kasai-XENG specification*, Section 12).
      - pass
    * - FR-4
      - The flat check read the parasitics of whatever layouts sign-off had
@@ -781,7 +787,8 @@ on the stacked one.
      - moderate
      - The flat check fails when a driver with loads has no parasitics.
      - ``make check-flat-bad``, which times the top on the partition's
-       parasitics and must fail (run f14).
+       parasitics and must fail (run f14, on the layout of run t17; not run
+       again on that of run t18).
      - pass
    * - FR-5
      - The placement comparison timed ideal clocks and counted a macro's
@@ -814,8 +821,8 @@ on the stacked one.
      - minor
      - Repair keeps 20 ps at both levels, and the top's scan inputs keep
        40 ps at FF (*Kasai-XENG specification*, Section 12).
-     - Sign-off's hold at every mode and corner (runs c14 and t17) and the
-       flat check (run f14).
+     - Sign-off's hold at every mode and corner (runs c14 and t18) and the
+       flat check (run f15).
      - pass
    * - FR-9
      - The top's scan ports stood beside ``u_corr0``, where no rows are, so
@@ -824,14 +831,14 @@ on the stacked one.
      - The scan ports moved up into the crossing, beside the partitions'
        scan pins, in release 1.1's order.
      - The top's floorplan check (ports on the west edge) and sign-off's
-       frozen check of pin order (run t17).
+       frozen check of pin order (run t18).
      - pass
    * - FR-10
      - The top's check that a bank's pins face logic measured the room to
        the die's edge, not to the core's.
      - minor
      - The room is measured to the core's edge.
-     - The top's floorplan check (run t17).
+     - The top's floorplan check (run t18).
      - pass
    * - FR-11
      - The M9 offsets drop the strap of one rail at each end of the core, so
@@ -842,7 +849,7 @@ on the stacked one.
        to M8 over a partition, not by the end straps: in run t15 the worst
        node was in ``u_corr2``, a middle partition. The M8 straps went from
        9.6 to 4.8 um a net (AR-3).
-     - Sign-off's IR check for all four partitions (run t17, Section 7.3).
+     - Sign-off's IR check for all four partitions (run t18, Section 7.3).
      - pass
    * - FR-12
      - The trunk ran level with the clock pin, inside the PHY's keep-out,
@@ -850,8 +857,9 @@ on the stacked one.
        the partitions' arrivals had been set.
      - minor
      - The trunk runs 1 um below the keep-out.
-     - The routed DEF, with the end buffer within 0.02 um of its place
-       (run t17), and the flat check's PHY lead (run f14).
+     - The routed DEF, with the end buffer 0.38 um east and 0.25 um south
+       of the place that the clock step gives it (run t18), and the flat
+       check's PHY lead (run f15).
      - pass
    * - FR-13
      - The run that decided the arrangement had no record, and a top
@@ -880,8 +888,9 @@ on the stacked one.
      - minor
      - The flat check scales 595 ps by this layout's earliest sink at FF
        over its latest at SS, and fails if 282 ps is later than that.
-     - ``make check-tu-sync-launch`` in the flat check (run f14), and
-       ``make check-flat-bad``, which must fail with a launch of 400 ps.
+     - ``make check-tu-sync-launch`` in the flat check, 282 ps against
+       289.8 ps (run f15), and ``make check-flat-bad``, which must fail with
+       a launch of 400 ps (run f14).
      - pass
 
 7.3 Drop at each partition
@@ -889,22 +898,22 @@ on the stacked one.
 
 The worst node of sign-off's IR check in each partition is given in the
 following table, with the first sign-off of the new top (run t15, M8 straps
-every 9.6 um a net) beside the final one (run t17, every 4.8 um). Each node
-lies on the partition's middle M6 pin row, at the partition's centre. The
-partition's own drop, solved at its own level, comes on top of these
-figures: 0.72% on ``VDD`` and 0.51% on ``VSS`` (run c14).
+1.6 um wide every 9.6 um a net) beside the final one (run t18, 1.4 um wide
+every 4.8 um). Each node lies on the partition's middle M6 pin row, at the
+partition's centre. The partition's own drop, solved at its own level, comes
+on top of these figures: 0.72% on ``VDD`` and 0.51% on ``VSS`` (run c14).
 
 ============ ============ ============ ============ ============
-Partition    ``VDD`` t15  ``VSS`` t15  ``VDD`` t17  ``VSS`` t17
+Partition    ``VDD`` t15  ``VSS`` t15  ``VDD`` t18  ``VSS`` t18
 ============ ============ ============ ============ ============
-``u_corr0``  1.29%        2.11%        0.96%        1.62%
-``u_corr1``  1.31%        1.81%        0.82%        1.45%
-``u_corr2``  0.86%        2.14%        0.52%        1.66%
-``u_corr3``  1.57%        1.86%        1.11%        1.46%
+``u_corr0``  1.29%        2.11%        0.99%        1.67%
+``u_corr1``  1.31%        1.81%        0.89%        1.48%
+``u_corr2``  0.86%        2.14%        0.56%        1.72%
+``u_corr3``  1.57%        1.86%        1.18%        1.50%
 ============ ============ ============ ============ ============
 
 The end partitions (``u_corr0`` and ``u_corr3``) are not the worst on
-``VSS``, and ``u_corr3`` is the worst on ``VDD`` by 0.15% over ``u_corr0``.
+``VSS``, and ``u_corr3`` is the worst on ``VDD`` by 0.19% over ``u_corr0``.
 The drop follows how far a partition's centre lies from the nearest M9 and
 M8 strap of the rail, not whether the partition stands at the end of the
 row.

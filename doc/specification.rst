@@ -140,7 +140,7 @@ side of the PHY. The wire stage splits the longest run, about 300 um from the
 west banks to ``u_corr3``, into two cycles. In the routed top every path meets
 setup at SS with at least +81.8 ps (run t10), and the flat design, wire stage
 included, with at least +31.2 ps (run f9). In release 1.2 the figures are
-+101.3 ps (run t17) and +75.9 ps (run f14). All rest on the same typical-only
++54.1 ps (run t18) and +30.2 ps (run f15). All rest on the same typical-only
 bank model.
 
 3.2 Other pipelines
@@ -344,9 +344,10 @@ SS     +2,708.1 ps +75.7 ps  setup at a clock-gate test enable in
 FF     +4,089.6 ps +21.8 ps  the same
 ====== =========== ========= ==============================================
 
-In release 1.2 they are +3,712.4 ps and +56.5 ps at SS and +4,555.4 ps and
-+18.3 ps at FF, with the setup endpoint a clock-gate test enable in
-``u_corr1`` and the hold endpoint the same synchronizer (run f14).
+In release 1.2 they are +3,700.3 ps and +90.6 ps at SS and +4,542.7 ps and
++28.8 ps at FF, with the setup endpoint a clock-gate test enable in
+``u_corr2`` and the hold endpoint the scan enable of a merge FIFO entry
+(run f15).
 
 6 Clock plan
 ============
@@ -386,9 +387,11 @@ clock pin 155 ps ahead of its own registers' mean arrival. The layout of
 commit 698eb0b had the other arrangement of the two middle macros
 (Section 8.2). The partition as built reaches its registers at a mean of
 173.3 ps at SS in its sign-off (run c14), against 178.8 ps for release 1.1's
-partition (run c8). The top's clock step of run t17 puts its registers at 497
-to 527 ps at SS on placement parasitics (mean 514 ps) and the partitions'
-clock pins at 359 ps, 155 ps ahead.
+partition (run c8). The top's clock step of run t18 puts its registers at 482
+to 517 ps at SS on placement parasitics (mean 497 ps) and the partitions'
+clock pins at 329 to 338 ps. The step aims the pins 155 ps ahead of the
+registers' mean before the banks and the PHY are tapped (492 ps), and those
+taps moved the mean 5 ps later, so the pins lead it by 163 ps.
 
 The top's clock step builds the tree with the banks', the PHY's and the
 partitions' clock pins held off it, and then taps each of them. Each bank's
@@ -414,42 +417,44 @@ The edge bound follows from the slew limit of 320 ps. Without it, one bank of
 its branch buffer (``clk_bank_buffer_7``) read 338 ps at SS and 326 ps at TT
 after extraction (run t16), and 347 ps at SS on a later layout of the same
 feeds. The bound of 200 ps on placement parasitics leaves room for the wire
-that extraction adds. On the layout of run t17 the latest feed edge is 180 ps
-on placement parasitics (bank 2 of ``u_set1``, fed from an upper net), and
-sign-off reads at most 153.7 ps at SS on that pin.
+that extraction adds. On the layout of run t18 the latest feed edge is 174 ps
+on placement parasitics (bank 3 of ``u_set1``, fed from an upper net), and
+sign-off's worst slew on any pin of the top is 157.5 ps at SS, at a bank's
+delay stage.
 
 The flat timing check measures the latest arrival and the skew over every
 register and macro clock pin of the routed design, counted through the
 partitions' clock pins with the derates of the mode. Its figures are given in
-the following table for release 1.1 (run f11) and release 1.2 (run f14).
+the following table for release 1.1 (run f11) and release 1.2 (run f15).
 
 ====== ===================== =====================
 Corner Release 1.1           Release 1.2
        insertion, skew       insertion, skew
 ====== ===================== =====================
-SS     551.8 ps, 76.1 ps     542.3 ps, 68.8 ps
-TT     399.9 ps, 48.2 ps     385.4 ps, 43.5 ps
-FF     316.7 ps, 32.9 ps     307.8 ps, 42.4 ps
+SS     551.8 ps, 76.1 ps     523.3 ps, 58.9 ps
+TT     399.9 ps, 48.2 ps     387.6 ps, 49.2 ps
+FF     316.7 ps, 32.9 ps     313.2 ps, 58.3 ps
 ====== ===================== =====================
 
 The check holds the SS figures to the limits of 595 ps and 100 ps, and the
 other corners lie below them. At SS the insertion of release 1.2 leaves
-52.7 ps to the limit, against the 45 ps planned. Its latest sink at SS is a
-flop of ``u_corr0`` and at TT and FF a merge FIFO entry, and its earliest sink
-at every corner is bank 2 of ``u_set1`` (473.5 ps at SS). In release 1.1 the
-latest sink was a bank clock pin of ``u_set1`` at SS and TT and a flop of the
-core's copy of STATION at FF. The sinks of each level at SS
-are given in the following table (run f14).
+71.7 ps to the limit, against the 45 ps planned. Its latest sink at every
+corner is a register of the framer (``u_framer.write_high[16]``), and its
+earliest sink is bank 3 of ``u_set1`` at SS and TT (464.4 ps at SS) and a
+flop of ``u_corr0`` at FF. In release 1.1 the latest sink was a bank clock
+pin of ``u_set1`` at SS and TT and a flop of the core's copy of STATION at
+FF. The sinks of each level at SS are given in the following table (run
+f15).
 
 =================== ====== ==================
 Sinks               Count  Arrival at SS
 =================== ====== ==================
-top flops           3,191  479.1 to 529.4 ps
-banks               8      473.5 to 508.0 ps
-``u_corr0``         2,598  517.8 to 542.3 ps
-``u_corr1``         2,598  512.2 to 536.7 ps
-``u_corr2``         2,598  511.1 to 535.6 ps
-``u_corr3``         2,598  493.4 to 517.9 ps
+top flops           3,191  481.5 to 523.3 ps
+banks               8      464.4 to 498.4 ps
+``u_corr0``         2,598  487.1 to 511.5 ps
+``u_corr1``         2,598  488.1 to 512.6 ps
+``u_corr2``         2,598  480.3 to 504.8 ps
+``u_corr3``         2,598  475.3 to 499.7 ps
 =================== ====== ==================
 
 Each partition's count holds its 2,582 flops and 16 macro clock pins.
@@ -509,20 +514,26 @@ the following table.
 
 ====== ================= ================= ===============
 Corner Release 1.1       Release 1.2       Window
-       (run f9)          (run f14)
+       (run f9)          (run f15)
 ====== ================= ================= ===============
-SS     289.6 to 319.5 ps 293.0 to 311.2 ps 140 to 340 ps
-TT     219.4 to 236.8 ps 222.0 to 238.5 ps 140 to 340 ps
-FF     181.0 to 193.4 ps 181.8 to 199.0 ps 140 to 340 ps
+SS     289.6 to 319.5 ps 298.9 to 321.4 ps 140 to 340 ps
+TT     219.4 to 236.8 ps 230.4 to 245.6 ps 140 to 340 ps
+FF     181.0 to 193.4 ps 191.6 to 202.8 ps 140 to 340 ps
 ====== ================= ================= ===============
 
 Release 1.1's figures are those of release 1.0's tree, which the ECO kept
 (run f9, repeated within 1 ps by run f11). Release 1.2's come from the flat
-check on the layouts of runs c14 and t17 (run f14). The clock step of run t17
-set the lead with one ``BUFx2`` stage of the R flavour, leaving 19 ps under
-the upper edge at SS and 27 ps over the lower edge at FF on placement
-parasitics. Routed and extracted, the margins are 28.8 ps at SS and 41.8 ps
-at FF, against 20.5 ps and 41.0 ps in release 1.1.
+check on the layouts of runs c14 and t18 (run f15). The clock step of run t18
+set the lead with one ``BUFx2`` stage of the L flavour, leaving 25.5 ps under
+the upper edge at SS and 24.0 ps over the lower edge at FF on placement
+parasitics, with a mean lead of 310 ps at SS over its 126 facing registers.
+Routed and extracted, the latest facing register leads by 321.4 ps at SS,
+about 11 ps over that mean, and the earliest by 191.6 ps at FF, about 27 ps
+over the step's estimate. The margins are therefore 18.6 ps at SS and
+51.6 ps at FF, against 20.5 ps and 41.0 ps in release 1.1. Setting the lead
+on both binding margins was meant to bring it nearer the window's middle,
+and on this layout it did not at SS, where the margin is smaller than
+release 1.1's (Section 12).
 
 6.3 Receive and transmit timing
 -------------------------------
@@ -639,22 +650,24 @@ ns against the mean clock arrival at SS", run t4), so the chip's launch moved
 to the project's own check.
 
 The slacks of ``tu_sync`` in that check are given in the following table
-for release 1.0 (run f9) and release 1.2 (run f14). Release 1.1 read +59.9
+for release 1.0 (run f9) and release 1.2 (run f15). Release 1.1 read +59.9
 and +255.5 ps at SS and +313.1 and +49.9 ps at FF (run f11).
 
 ====== ================== ===================== =====================
 Corner Launch             Release 1.0           Release 1.2
                           setup, hold           setup, hold
 ====== ================== ===================== =====================
-SS     595 ps             +59.5 ps, +255.9 ps   +75.9 ps, +243.3 ps
-TT     top's mean arrival +246.8 ps, +55.3 ps   +264.0 ps, +44.1 ps
-FF     282 ps             +312.9 ps, +50.0 ps   +317.5 ps, +48.4 ps
+SS     595 ps             +59.5 ps, +255.9 ps   +30.2 ps, +282.1 ps
+TT     top's mean arrival +246.8 ps, +55.3 ps   +238.2 ps, +67.6 ps
+FF     282 ps             +312.9 ps, +50.0 ps   +304.3 ps, +64.6 ps
 ====== ================== ===================== =====================
 
-On the tree of run t17 the ratio gives 291.2 ps (595 x 265.4 / 542.3, run
-f14), so the launch at 282 ps stays on the early side, and the check fails
+On the tree of run t18 the ratio gives 289.8 ps (595 x 254.9 / 523.3, run
+f15), so the launch at 282 ps stays on the early side, and the check fails
 when the FF launch is set later than the scaled tree (seen with 400 ps). In
 release 1.2 ``tu_sync`` at SS is the worst setup path of the flat design.
+The top's hold repair put two hold buffers on it (67.8 ps at SS), and its
+setup at SS is 1.0 ps below release 1.1's worst flat setup (Section 12).
 
 7.3 Partition ports
 -------------------
@@ -693,17 +706,17 @@ between the levels. Flat timing with sign-off's extracted parasitics of both
 levels at SS and FF is the final check of each boundary path. It times every
 path of the flat design, the boundary paths included, and its worst slacks
 are given in the following table for release 1.1 (run f11) and release 1.2
-(run f14).
+(run f15).
 
 ====== ====== ====================== ======================
 Mode   Corner Release 1.1            Release 1.2
               setup, hold            setup, hold
 ====== ====== ====================== ======================
-func   SS     +31.2 ps, +20.6 ps     +75.9 ps, +28.5 ps
-func   TT     +242.3 ps, +14.3 ps    +264.0 ps, +27.4 ps
-func   FF     +278.3 ps, +3.3 ps     +303.4 ps, +15.6 ps
-shift  SS     +2,704.9 ps, +20.6 ps  +3,712.4 ps, +28.5 ps
-shift  FF     +4,088.1 ps, +3.3 ps   +4,555.4 ps, +16.0 ps
+func   SS     +31.2 ps, +20.6 ps     +30.2 ps, +41.6 ps
+func   TT     +242.3 ps, +14.3 ps    +238.2 ps, +27.6 ps
+func   FF     +278.3 ps, +3.3 ps     +303.2 ps, +15.6 ps
+shift  SS     +2,704.9 ps, +20.6 ps  +3,700.3 ps, +41.6 ps
+shift  FF     +4,088.1 ps, +3.3 ps   +4,542.7 ps, +16.0 ps
 ====== ====== ====================== ======================
 
 In ``shift`` the worst setup path at both corners starts at ``scan_en``
@@ -813,8 +826,8 @@ The main sizes are derived as follows:
   280.16 um, centred on the PHY, which leaves about 28 um of rows at each end.
   The APB block and the root of the clock tree use the west end. The top's
   floorplan check holds every APB register and the clock root west of the
-  bank band (x 41.34 um) and reports the fill of the rows there, 18.1% on the
-  routed top (813 um² of cells in 4,501 um², run t17).
+  bank band (x 41.34 um) and reports the fill of the rows there, 18.6% on the
+  routed top (838 um² of cells in 4,501 um², run t18).
 * Crossing. About 420 to 490 east-west signals (an estimate) pass under the
   PHY. Counting only M4 (48 nm pitch) and M6 (64 nm pitch), since M2 serves
   the cells and M8 carries power, the crossing has 36.5 tracks per um. Keeping
@@ -823,9 +836,9 @@ The main sizes are derived as follows:
 * Area. In release 1.1 the top's own cells took 6.2% of the 47,040 um² of rows
   left to them after placement (floorplan check, run t2), and 7.6% of them on
   release 1.0's routed top, which the ECO of release 1.1 kept. In release 1.2
-  they take 17.0% of the 22,372 um² of rows left to them on the routed top
-  (3,804 um², floorplan check, run t17). The hold buffers of the scan inputs
-  (Section 10) take 390 um² of that, 1.7 points. The top is bound by wiring,
+  they take 17.5% of the 22,372 um² of rows left to them on the routed top
+  (3,918 um², floorplan check, run t18). The hold buffers of the scan inputs
+  (Section 10) take 389 um² of that, 1.7 points. The top is bound by wiring,
   not by area.
 
 Placement regions hold three groups of registers where their timing needs
@@ -856,11 +869,10 @@ banks.
 In release 1.1 global routing of the top ended with seven gcell edges, on M2,
 M4 and M6, over their adjusted capacity by seven tracks in all, each with free
 tracks left, at 7.2% use overall, and detailed routing left no violation
-(run t10). In release 1.2 global routing of the top ends with six gcell
-edges over their adjusted capacity, three on M2, two on M4 and one on M6, at
-11.7% use overall, and detailed routing leaves no violation on a signal net
-(run t17). It reports 130 spacing violations between the ``VDD`` and ``VSS``
-straps on M8, which Section 9.1 explains.
+(run t10). In release 1.2 global routing of the top ends with five gcell
+edges over their adjusted capacity, three on M2 and two on M4, each with
+free tracks left, at 12.5% use overall, and detailed routing leaves no
+violation (run t18).
 
 8.2 Partition
 -------------
@@ -1063,7 +1075,7 @@ VDD, VSS    partition M1 and M2 rails, M5 and M6 straps at         the top, thro
                       5.4 um, pins M6                              M7
 VDD, VSS    top       M1 and M2 rails, M5 and M6 straps at 5.4 um, bumps on M9
                       M7 straps every 5.4 um per net, M8 straps
-                      1.6 um wide every 4.8 um per net, M9 straps
+                      1.4 um wide every 4.8 um per net, M9 straps
                       1.6 um wide every 19.2 um per net
 VDDA        top       M9 straps over the PHY's own ``VDDA``        four bumps of its
                       columns                                      own
@@ -1092,17 +1104,19 @@ that climb runs up to 4.8 um along M7, and with 4.8 um per net up to 2.4 um,
 which halves the resistance of that run, while each partition's height gains
 M8 straps of each net from 10 or 11 to 21 or 22. M8 carries no signal, so the
 denser straps cost no routing. The worst drop then fell to 1.66% on ``VSS``
-and 1.11% on ``VDD`` (runs t16 and t17, Section 9.3).
+and 1.11% on ``VDD`` (run t16, Section 9.3).
 
-The M8 straps of the two nets stand 0.8 um apart, which is under the 1.0 um
-that the kit's LEF requires between M8 wires wider than 1.0 um over a parallel
-run of 1.8 um or more. The router reports 130 such spacing violations between
-the ``VDD`` and ``VSS`` straps on the layout of run t17, and sign-off's rule
-check found 122 markers of the matching rule (M8.S.8) in the 161 of 805
-windows that it ran, which it counts among the rules that stock blocks break
-and does not judge. The straps of release 1.1 stood 3.2 um apart. Straps of
-1.4 um at the same pitch would keep the 1.0 um, and no layout with them has
-been made (Section 12).
+The kit's LEF requires 1.0 um between M8 wires of 1.0 um width or more over a
+parallel run of 1.8 um or more. At 4.8 um a net, straps 1.6 um wide stood
+0.8 um apart, and the router reported 130 spacing violations between the
+``VDD`` and ``VSS`` straps (run t17). Sign-off's rule check counts the
+matching rule (M8.S.8) among those that stock blocks break and does not
+judge it, so only the router's report showed them. The straps are therefore
+1.4 um wide with 1.0 um between them, at the same pitch. The router reports
+no violation on that layout, and sign-off's rule check finds no M8.S.8
+marker in the 161 of 805 windows that it runs (run t18). The narrower straps
+raise the top's worst drop to 1.18% on ``VDD`` and 1.72% on ``VSS``, from
+1.11% and 1.66%.
 
 9.2 IR budget
 -------------
@@ -1142,11 +1156,11 @@ conservative side for the drop. Sign-off's power check on the workload then
 gives 55.04 mW for one partition (run c8) and 297.3 mW for the whole top,
 partitions included (run t10). Over release 1.1's die that is 2.9 W/mm², or
 0.42 A at 0.7 V. Release 1.2 draws 54.93 mW in one partition (run c14) and
-296.92 mW in the whole top (run t17), 3.8 W/mm² over its smaller die. The
-top's own cells draw 5.1 mW in both releases, so the change of 0.4 mW lies in
-the partitions, 54.93 against 55.04 mW each. The bank figure is the specified
-one, not measured, so the power and the IR drop of Section 9.3 are
-estimates.
+297.02 mW in the whole top (run t18), 3.8 W/mm² over its smaller die. The
+partitions draw 0.11 mW less each, 54.93 against 55.04 mW, and the top's own
+cells 5.24 mW against 5.1 mW, of which the hold buffers of the scan inputs
+(Section 10) take 0.15 mW. The bank figure is the specified one, not
+measured, so the power and the IR drop of Section 9.3 are estimates.
 
 9.3 Bumps
 ---------
@@ -1200,18 +1214,19 @@ in the following table. Sign-off draws each partition's current at the
 partition's centre, so each worst node lies there.
 
 =========== =============== =============== =============== ===============
-Partition   ``VDD``, t15    ``VDD``, t17    ``VSS``, t15    ``VSS``, t17
+Partition   ``VDD``, t15    ``VDD``, t18    ``VSS``, t15    ``VSS``, t18
 =========== =============== =============== =============== ===============
-``u_corr0`` 1.29%           0.96%           2.11%           1.62%
-``u_corr1`` 1.31%           0.82%           1.81%           1.45%
-``u_corr2`` 0.86%           0.52%           2.14%           1.66%
-``u_corr3`` 1.57%           1.11%           1.86%           1.46%
+``u_corr0`` 1.29%           0.99%           2.11%           1.67%
+``u_corr1`` 1.31%           0.89%           1.81%           1.48%
+``u_corr2`` 0.86%           0.56%           2.14%           1.72%
+``u_corr3`` 1.57%           1.18%           1.86%           1.50%
 =========== =============== =============== =============== ===============
 
-Run t15 had the M8 straps every 9.6 um a net and run t17 every 4.8 um. The
-worst ``VDD`` node is in the east end partition and the worst ``VSS`` node
-in ``u_corr2``, with the west end partition within 0.05% of it, so in this
-model the gaps at the ends of the strap row do not set the worst drop.
+Run t15 had the M8 straps 1.6 um wide every 9.6 um a net, and run t18 has
+them 1.4 um wide every 4.8 um. The worst ``VDD`` node is in the east end
+partition and the worst ``VSS`` node in ``u_corr2``, with the west end
+partition within 0.05% of it, so in this model the gaps at the ends of the
+strap row do not set the worst drop.
 
 The ``VDDA`` bumps stand two on each ``VDDA`` strap, one bump row (28.8 um)
 apart and centred on the PHY. The PHY's 60 mA is taken at its middle, so the
@@ -1233,19 +1248,19 @@ release runs repeated (runs c9 and t13).
 Net and level             Share  Release  Margin   Run    Release   Margin   Run
                                  1.1                      1.2
 ========================= ====== ======== ======== ====== ========= ======== ======
-``VDD``, top              2%     1.30%    0.70%    t10    1.11%     0.89%    t17
-``VSS``, top              2%     1.36%    0.64%    t10    1.66%     0.34%    t17
-``VDDA``, at 60 mA        2%     1.29%    0.71%    f9     1.29%     0.71%    f14
-``VDDA``, at 46 uW        2%     0.001%   1.999%   t10    0.001%    1.999%   t17
+``VDD``, top              2%     1.30%    0.70%    t10    1.18%     0.82%    t18
+``VSS``, top              2%     1.36%    0.64%    t10    1.72%     0.28%    t18
+``VDDA``, at 60 mA        2%     1.29%    0.71%    f9     1.29%     0.71%    f15
+``VDDA``, at 46 uW        2%     0.001%   1.999%   t10    0.001%    1.999%   t18
 ``VDD``, partition        1%     0.76%    0.24%    c8     0.72%     0.28%    c14
 ``VSS``, partition        1%     0.54%    0.46%    c8     0.51%     0.49%    c14
 ========================= ====== ======== ======== ====== ========= ======== ======
 
 Every net of both releases is within its share. In release 1.1 the least
-margin is 0.24%, on the partition's ``VDD``, and in release 1.2 0.34%, on the
+margin is 0.24%, on the partition's ``VDD``, and in release 1.2 0.28%, on the
 top's ``VSS``. The drops of the two levels add to 2.06% on ``VDD`` and 1.90%
-on ``VSS`` in release 1.1 (runs c8 and t10) and to 1.83% and 2.17% in
-release 1.2 (runs c14 and t17), against the 3% of each core rail. The worst
+on ``VSS`` in release 1.1 (runs c8 and t10) and to 1.90% and 2.23% in
+release 1.2 (runs c14 and t18), against the 3% of each core rail. The worst
 nodes of the two levels lie at different places, so these sums bound the
 drop from above.
 
@@ -1276,10 +1291,10 @@ Chains         Clock    Flops                                     Top ports
                         ``u_corr<p>``, 645 or 646 flops each      ``scan_out[15:0]``
                         (run f9)
 16 to 18       ``clk``  the top's ``clk`` flops, 1,064, 1,061     ``scan_in[18:16]``,
-                        and 1,061 (run f14), against 1,062,       ``scan_out[18:16]``
+                        and 1,061 (run f15), against 1,062,       ``scan_out[18:16]``
                         1,066 and 1,058 in release 1.1 (run t13)
 19             ``pclk`` the top's ``pclk`` flops, 65 (runs t13    ``scan_in[19]``,
-                        and f14), against 44 in release 1.0       ``scan_out[19]``
+                        and f15), against 44 in release 1.0       ``scan_out[19]``
                         (run f9)
 ============== ======== ========================================= ========================
 
@@ -1300,14 +1315,14 @@ every scan flop on a chain with its ``SE`` on ``scan_en``, no synchronizer's
 first stage at a chain's end, run c14). The top's chains 16 to 18 hold 1,064,
 1,061 and 1,061 flops and chain 19 holds 65. The scan-shift check finds every
 chain of both levels known after exactly its length with no wrong bit, and
-shift timing at 10 ns is met flat with +3,712.4 ps of setup and +28.5 ps of
-hold at SS, and +4,555.4 ps and +16.0 ps at FF (run f14).
+shift timing at 10 ns is met flat with +3,700.3 ps of setup and +41.6 ps of
+hold at SS, and +4,542.7 ps and +16.0 ps at FF (run f15).
 
 Hold repair keeps 20 ps in hand at both levels. At the top each scan input
 (``SI`` pin) also keeps 40 ps of hold at FF. The top's clock step inserts a
 ``BUFx2`` in front of every ``SI`` pin under that margin, in up to three
-rounds on placement parasitics, 5,328 buffers on the layout of run t17 (5,269
-still ``BUFx2`` in its final netlist and 59 sized up to ``BUFx4``). The shift
+rounds on placement parasitics, 5,332 buffers on the layout of run t18 (5,311
+still ``BUFx2`` in its final netlist and 21 sized up to ``BUFx4``). The shift
 paths have no logic between flops, and from global route to extraction they
 lost up to 19 ps. On the layout of run t16, repaired with 20 ps for every
 path, the worst hold of the top was +1.6 ps at FF, a scan path from
@@ -1318,8 +1333,11 @@ setup at SS fell to +25.9 ps from +77.4 ps on the layout of run t16 (run f13),
 and the top's own worst setup was +70.3 ps, against +87.6 ps in run t15. It
 was not recorded as a run. A delay on an ``SI`` pin costs no functional setup,
 and shift has microseconds to spare, so only the scan inputs get the larger
-margin. The top's worst hold is then +18.0 ps at FF, on an APB input (run
-t17).
+margin. The top's worst hold is then +17.5 ps at FF, on an APB input (run
+t18). The repair with 20 ps can still put hold buffers on a setup path: on
+the layout of run t18 it put two on ``tu_sync`` and two on the path to
+``u_merge.tx_data[20]``, the worst setup paths of the flat design and of the
+top (Section 12).
 
 The ECO of release 1.1 (Section 13) stitched its 11 new ``clk`` flops into
 chains 16 (3) and 17 (8) and its 21 new ``pclk`` flops into chain 19. Each
@@ -1371,9 +1389,9 @@ release 1.1 was not laid out from this netlist but made by the ECO of Section
 Release 1.2 keeps release 1.1's RTL. The partition's synthesized netlist is
 release 1.1's, bit for bit (the same SHA-256 in the build of commit 698eb0b).
 The top is synthesized again against the new partition abstract and laid out
-afresh. It has 8,955 cells with 3,260 flops at synthesis (run t17), against
-8,978 in release 1.1 (run t13). Its final netlist holds 30,196 cells of its
-own, against 25,150 in release 1.1, and 5,328 of them are the hold buffers of
+afresh. It has 8,955 cells with 3,260 flops at synthesis (run t18), against
+8,978 in release 1.1 (run t13). Its final netlist holds 31,748 cells of its
+own, against 25,150 in release 1.1, and 5,332 of them are the hold buffers of
 the scan inputs (Section 10). The partition's final netlist holds 12,234
 cells, against 12,014 in release 1.1.
 
@@ -1397,7 +1415,7 @@ check script, is the check that catches a netlist that outgrows its outline.
 SLVT cells are at most 28% of the cells at each level. On the final layouts
 of release 1.0 they are 5.44% of the partition's cells, 8.38% of the top's own
 cells and 6.44% of the flat design's (run f9). In release 1.2 they are 5.89%,
-8.37% and 6.83% (run f14).
+9.40% and 7.27% (run f15).
 
 12 Known risks
 ==============
@@ -1408,9 +1426,15 @@ The known risks are the following:
   every cycle, and the top's bank read cycle starts in a bank. Both macro types
   have the kit's typical views only, so the setup slacks through them are
   estimates. In release 1.2 the worst setup is +105.6 ps in the partition (run
-  c14), +101.3 ps in the top (run t17) and +75.9 ps flat (run f14), the last
+  c14), +54.1 ps in the top (run t18) and +30.2 ps flat (run f15), the last
   on ``tu_sync`` from the chip's launch. Release 1.1 had +31.2 ps, +77.3 ps
-  and +31.2 ps (runs c9, t13 and f11).
+  and +31.2 ps (runs c9, t13 and f11), so the top and the flat design have
+  less setup slack at SS than in release 1.1.
+* The top's hold repair keeps 20 ps in hand and can put hold buffers on paths
+  that also bind setup. On the layout of run t18 the worst setup path of the
+  top, from ``u_merge.word_half`` to ``u_merge.tx_data[20]``, ends in two
+  hold buffers (63.2 ps at SS), and the path from ``tu_sync`` carries two
+  more (67.8 ps at SS, run f15).
 * The accumulator macro's view draws 5.86 to 5.87 mW on the workload (run
   c8), above the 5 mW of Section 9.2, and the banks' power is the specified
   9 mW, not a measurement. The power and the drop of Section 9 are estimates.
@@ -1418,29 +1442,30 @@ The known risks are the following:
   (run c9), +3.3 ps in the top (run t13) and +3.3 ps flat (run f11), on a scan
   path inside the merge FIFO. Release 1.2 repairs hold with 20 ps in hand at
   both levels and 40 ps on the top's scan inputs (Section 10), and keeps
-  +15.9 ps in the partition (run c14), +18.0 ps in the top (run t17) and
-  +15.6 ps flat (run f14), the flat path inside ``u_corr2``. Routing took up
+  +15.9 ps in the partition (run c14), +17.5 ps in the top (run t18) and
+  +15.6 ps flat (run f15), the flat path inside ``u_corr2``. Routing took up
   to 19 ps from the shift paths between global route and extraction, so a
   margin under that can be lost after the repair.
-* The top's 5,328 scan-input hold buffers (Section 10) add cells and area,
+* The top's 5,332 scan-input hold buffers (Section 10) add cells and area,
   and they toggle in ``func`` too, since the chain wires carry the flops'
-  outputs. Sign-off's power check counts them in the top's 296.92 mW (run
-  t17).
-* The M8 straps of ``VDD`` and ``VSS`` stand 0.8 um apart, under the kit's
-  1.0 um for wide M8 wires. The router reports 130 spacing violations between
-  the straps, and sign-off does not judge the matching markers (Section 9.1).
-  A rule check that judges that rule fails this grid as it stands.
+  outputs. Sign-off's power check counts them in the top's 297.02 mW (run
+  t18).
+* Sign-off's rule check does not judge the M8 spacing rule of Section 9.1,
+  so only the router's report shows that the top's supply straps keep it.
 * The top's IR check draws each partition's current at the partition's
   centre node, so the top's drop inside a partition is that of one load at
   its centre, not of the partition's own current map. The worst nodes of the
-  two levels are not at the same place, and their sum (1.83% ``VDD``, 2.17%
-  ``VSS``, runs c14 and t17) is a bound, not a measured figure.
+  two levels are not at the same place, and their sum (1.90% ``VDD``, 2.23%
+  ``VSS``, runs c14 and t18) is a bound, not a measured figure.
 * The PHY clock-pin lead is set on placement parasitics (Section 6.2), and
   routing moves it. Release 1.1 had 20.5 ps of margin to the window at SS and
-  41.0 ps at FF (run f9), and release 1.2 has 28.8 ps and 41.8 ps on the
-  routed and extracted design, where the clock step had estimated 19 ps and
-  27 ps (run f14). Receive hold also rests on the delay cells before the
-  receive registers, which repair must not remove.
+  41.0 ps at FF (run f9). Release 1.2 has 18.6 ps and 51.6 ps on the routed
+  and extracted design, where the clock step had estimated 25.5 ps and
+  24.0 ps (runs t18 and f15), so its margin at SS is the smaller of the two
+  releases' and the lead did not move nearer the window's middle. The step's
+  log gives the mean lead of the 126 facing registers, and the latest of
+  them leads about 11 ps more after routing. Receive hold also rests on the
+  delay cells before the receive registers, which repair must not remove.
 * The throughput margin of 0.16% and the set-release margin of 5 cycles at
   the densest arrival allow no idle cycle and no added read or write latency.
 * The die's height has 1.5 um to spare over the partition, the crossing and
@@ -1456,20 +1481,20 @@ The known risks are the following:
 * The top's M9 straps leave about 18 um between the core's west edge and the
   first ``VDD`` strap and between the last ``VSS`` strap and the core's east
   edge (Section 9.3). With the partitions' current at their centres, the
-  worst nodes are 1.11% ``VDD`` in ``u_corr3`` and 1.66% ``VSS`` in
-  ``u_corr2`` (run t17). A current map that puts more of a partition's
+  worst nodes are 1.18% ``VDD`` in ``u_corr3`` and 1.72% ``VSS`` in
+  ``u_corr2`` (run t18). A current map that puts more of a partition's
   current toward its outer edge would raise the end partitions' drop.
 * A bank fed from the root net at the west end broke the slew limit after
   extraction (338 ps at SS in run t16). The feed is now chosen on placement
   parasitics with a bound of 200 ps (Section 6.1), and a feed beyond it is
-  still taken when no other fits. On the layout of run t17 the latest is
-  180 ps, and sign-off reads 153.7 ps.
+  still taken when no other fits. On the layout of run t18 the latest is
+  174 ps, and sign-off's worst slew on any pin is 157.5 ps.
 * Hold on ``tu_sync`` is checked against a launch at 595 ps at SS and 282 ps
   at FF (Section 7.2), and at TT against the top's own mean arrival, with at
-  least +44.1 ps (run f14). The FF figure assumes that the chip's tree scales
+  least +64.6 ps (run f15). The FF figure assumes that the chip's tree scales
   between corners like the top's, and a chip tree that is faster at FF than
   that is not covered.
-* Sign-off solves ``VDDA`` at the PHY view's own power, 46 uW (run t17). The
+* Sign-off solves ``VDDA`` at the PHY view's own power, 46 uW (run t18). The
   drop at the specified 60 mA is measured only by the project's own check
   (Section 9.3).
 * In ``shift`` the reset synchronizers are bypassed, and the crossing of
@@ -1481,9 +1506,12 @@ The known risks are the following:
   knows that the core has the number only from the end of its STATION write,
   and after ``presetn`` STATION reads 0 while the headers still carry the
   last number with the flag at 1 (*Kasai-XENG interface*, Section 6.3).
-* The figures of release 1.2 come from the working build (runs c14, t17 and
-  f14). The release runs c15, t18 and f15 from a clean clone, and the
+* The figures of release 1.2 come from the working build (runs c14, t18 and
+  f15). The release runs c15, t19 and f16 from a clean clone, and the
   hand-off views of release 1.2 with their timing check, are not yet made.
+* The planted faults of the flat check (``make check-flat-bad``) were not
+  run again on the layout of run t18. They last failed as they must on the
+  layout of run t17, whose M8 straps broke the kit's spacing.
 
 13 Release 1.1 change
 =====================
@@ -1724,7 +1752,8 @@ partition area              at most 7,755 um² at 54%, routed on M1 to M6
 clock plan and port         release 1.1's, since the partition's insertion is
 budgets                     unchanged (Section 6.1)
 bump grid and M7 straps     release 1.1's (Section 9.3)
-M8 straps                   every 4.8 um a net instead of 9.6 um (Section 9.1)
+M8 straps                   every 4.8 um a net instead of 9.6 um, 1.4 um wide
+                            and 1.0 um apart (Section 9.1)
 partition netlist           release 1.1's, bit for bit
 partition layout            built again, with the new outline, the middle
                             macros stacked, the M5 strap offset and the pin
@@ -1770,9 +1799,9 @@ both levels again with a new outline. The ECO's frozen list against release
 
 The figures of release 1.2 are given in the following table against release
 1.1's. Those of the partition come from its sign-off (run c14), those of the
-top from its sign-off (run t17), and those of the flat design and the analog
-supply from the project's own checks on those layouts (run f14). The release
-runs (c15, t18 and f15) and the hand-off views are still to be made, and each
+top from its sign-off (run t18), and those of the flat design and the analog
+supply from the project's own checks on those layouts (run f15). The release
+runs (c15, t19 and f16) and the hand-off views are still to be made, and each
 figure that only they give is marked FIGURE-PENDING with its run. Slacks are
 in ps and worst over all paths of the mode.
 
@@ -1782,36 +1811,36 @@ Figure                          Release 1.1             Run     Release 1.2     
 partition outline               56.538 x 137.16 um,     c9      75.168 x 103.14 um,     c14
                                 7,754.75 um²                    7,752.83 um²
 partition utilization           56.5%                   rebuilt 56.4%                   c14
-top outline                     393.12 x 261.36 um,     t13     341.28 x 226.80 um,     t17
+top outline                     393.12 x 261.36 um,     t13     341.28 x 226.80 um,     t18
                                 102,745.8 um²                   77,402.3 um²
-top rows' fill                  7.6%                    rebuilt 17.0%                   t17
-route violations, both levels   0, 0                    c9, t13 0, 0 on signals         c14, t17
+top rows' fill                  7.6%                    rebuilt 17.5%                   t18
+route violations, both levels   0, 0                    c9, t13 0, 0                    c14, t18
 partition setup, SS, TT, FF     +31.2, +194.0, +236.4   c9      +105.6, +205.3, +246.9  c14
 partition hold, SS, TT, FF      +25.7, +15.5, +9.8      c9      +41.5, +27.8, +15.9     c14
-top setup, SS, TT, FF           +77.3, +242.4, +278.2   t13     +101.3, +264.7, +303.3  t17
-top hold, SS, TT, FF            +20.6, +14.2, +3.3      t13     +25.1, +27.5, +18.0     t17
-flat setup, SS, TT, FF          +31.2, +242.3, +278.3   f11     +75.9, +264.0, +303.4   f14
-flat hold, SS, TT, FF           +20.6, +14.3, +3.3      f11     +28.5, +27.4, +15.6     f14
-flat shift, SS, setup and hold  +2,704.9, +20.6         f11     +3,712.4, +28.5         f14
-flat shift, FF, setup and hold  +4,088.1, +3.3          f11     +4,555.4, +16.0         f14
-insertion and skew, flat, SS    551.8, 76.1             f11     542.3, 68.8             f14
-insertion and skew, flat, FF    316.7, 32.9             f11     307.8, 42.4             f14
-PHY lead, SS                    289 to 319              f11     293 to 311              f14
-PHY lead, FF                    181 to 193              f11     182 to 199              f14
-static drop, top                1.30% VDD, 1.36% VSS    t13     1.11% VDD, 1.66% VSS    t17
+top setup, SS, TT, FF           +77.3, +242.4, +278.2   t13     +54.1, +237.5, +293.7   t18
+top hold, SS, TT, FF            +20.6, +14.2, +3.3      t13     +48.5, +28.1, +17.5     t18
+flat setup, SS, TT, FF          +31.2, +242.3, +278.3   f11     +30.2, +238.2, +303.2   f15
+flat hold, SS, TT, FF           +20.6, +14.3, +3.3      f11     +41.6, +27.6, +15.6     f15
+flat shift, SS, setup and hold  +2,704.9, +20.6         f11     +3,700.3, +41.6         f15
+flat shift, FF, setup and hold  +4,088.1, +3.3          f11     +4,542.7, +16.0         f15
+insertion and skew, flat, SS    551.8, 76.1             f11     523.3, 58.9             f15
+insertion and skew, flat, FF    316.7, 32.9             f11     313.2, 58.3             f15
+PHY lead, SS                    289 to 319              f11     299 to 321              f15
+PHY lead, FF                    181 to 193              f11     192 to 203              f15
+static drop, top                1.30% VDD, 1.36% VSS    t13     1.18% VDD, 1.72% VSS    t18
 static drop, partition          0.76% VDD, 0.54% VSS    c9      0.72% VDD, 0.51% VSS    c14
-VDDA drop at 60 mA              1.29%                   f11     1.29%                   f14
+VDDA drop at 60 mA              1.29%                   f11     1.29%                   f15
 power, partition                55.04 mW                c9      54.93 mW                c14
-power, top                      297.32 mW               t13     296.92 mW               t17
-bumps, VDD, VSS and VDDA        154, 154, 4             t10     113, 113, 4             t17
-frozen check                    top, pass against       t13     both levels, ports and  c14, t17
+power, top                      297.32 mW               t13     297.02 mW               t18
+bumps, VDD, VSS and VDDA        154, 154, 4             t10     113, 113, 4             t18
+frozen check                    top, pass against       t13     both levels, ports and  c14, t18
                                 release 1.0                     pin order as release
                                                                 1.1's
-hand-off timing                 24 figures within       f12     FIGURE-PENDING f15      f15
+hand-off timing                 24 figures within       f12     FIGURE-PENDING f16      f16
                                 0.5 ps
 release run                     SIGNOFF PASS at both    c11,    FIGURE-PENDING c15,     c15,
-                                levels from a clean     t14,    FIGURE-PENDING t18,     t18,
-                                checkout                f12     FIGURE-PENDING f15      f15
+                                levels from a clean     t14,    FIGURE-PENDING t19,     t19,
+                                checkout                f12     FIGURE-PENDING f16      f16
 =============================== ======================= ======= ======================= =======
 
 Release 1.1's partition is release 1.0's layout, whose figures runs c8 to
@@ -1830,6 +1859,8 @@ same layout. The top's first sign-off (run t15) failed its IR check with
 buffer fed from the root net, which the feed's edge bound fixed (Section
 6.1), and kept only +1.6 ps of hold at FF on a scan path, which the scan
 inputs' 40 ps fixed (Section 10). Its level and fault checks failed because
-layouts were rebuilt while it ran. Run t17 signed off the top with
-SIGNOFF PASS, and every own check passed on the layouts of runs c14 and t17
-(run f14).
+layouts were rebuilt while it ran. The next (run t17) passed sign-off, but
+the router reported 130 spacing violations between its M8 straps, in a rule
+that sign-off does not judge, and the straps were narrowed to keep it
+(Section 9.1). Run t18 signed off that top with SIGNOFF PASS, and every own
+check passed on the layouts of runs c14 and t18 (run f15).

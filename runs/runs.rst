@@ -63,9 +63,11 @@ t16   xeng_top  2534542 sign-off, FAIL   +57.9    0         +1.6 FF         1 ed
 f13   flat      2534542 routed, flat     +57.6    0         +1.5 FF         n/a      n/a     n/a
 t17   xeng_top  c1bde70 sign-off         +101.3   0         +18.0 FF        6 edges  0       3,546 um2 cells
 f14   flat      8cfeac7 routed, flat     +75.9    0         +15.6 FF        n/a      n/a     n/a
+t18   xeng_top  652e9d0 sign-off         +54.1    0         +17.5 FF        5 edges  0       3,660 um2 cells
+f15   flat      652e9d0 routed, flat     +30.2    0         +15.6 FF        n/a      n/a     n/a
 c15   xeng_corr pending release, pending pending  pending   pending         pending  pending pending
-t18   xeng_top  pending release, pending pending  pending   pending         pending  pending pending
-f15   flat      pending release, pending pending  pending   pending         pending  pending pending
+t19   xeng_top  pending release, pending pending  pending   pending         pending  pending pending
+f16   flat      pending release, pending pending  pending   pending         pending  pending pending
 ===== ========= ======= ================ ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
@@ -79,18 +81,20 @@ and release 1.0 from a clean checkout), ``t12-t14-release-1.1.rst`` (runs
 t12 to t14, c10 to c11 and f11 to f12: the ECO of release 1.1 on release
 1.0's routed top, and release 1.1 from a clean checkout),
 ``c12-partition-arrangements.rst`` (run c12: the two arrangements of the
-partition's middle macros), ``c13-t18-release-1.2.rst`` (runs c13 to c15,
-t15 to t18 and f13 to f15: the layouts of release 1.2, the M8 pitch, the
-banks' feeds and the scan inputs' hold).
+partition's middle macros), ``c13-t19-release-1.2.rst`` (runs c13 to c15,
+t15 to t19 and f13 to f16: the layouts of release 1.2, the M8 pitch and
+spacing, the banks' feeds and the scan inputs' hold).
 
 Run c12 compared two arrangements of the partition's middle macros to global
 route, and its row gives the stacked arrangement's figures at SS with
 propagated clocks. Run t15 signed off the layout of commit f96e2b1, with the
-M8 straps every 9.6 um a net. The DRC figures of runs t16 and t17 are
-sign-off's judged violations. The router's report of both layouts lists 130
-spacing violations between the ``VDD`` and ``VSS`` straps on M8, whose rule
-sign-off counts among those that stock blocks break
-(``c13-t18-release-1.2.rst``). Rows c15, t18 and f15 are the release runs of
+M8 straps every 9.6 um a net. The DRC figures of runs t16 to t18 are
+sign-off's judged violations. The router's report of the layouts of runs t16
+and t17 lists 130 spacing violations between the ``VDD`` and ``VSS`` straps
+on M8, whose rule sign-off counts among those that stock blocks break, and
+that of run t18 lists none. Run t17 passed sign-off and is superseded by run
+t18, whose M8 straps keep the kit's spacing, and run f14 by run f15
+(``c13-t19-release-1.2.rst``). Rows c15, t19 and f16 are the release runs of
 release 1.2, still to be made.
 
 Run f8 read the flow's SPEF and the top's constraints flat; runs f9 and f10

@@ -27,27 +27,27 @@ checksums (`release/release-1.1.sha256`). Its layouts are the reference of
 sign-off's frozen check, which keeps the ports and pin order of both levels.
 
 Both levels of release 1.2 give **SIGNOFF PASS** on the working build: the
-partition in run c14 (commit 2534542) and the top in run t17 (commit
-c1bde70), and every check of the project's own passes on those layouts (run
-f14). Only SIGNOFF PASS from the installed `signoff` command counts as signed
+partition in run c14 (commit 2534542) and the top in run t18 (commit
+652e9d0), and every check of the project's own passes on those layouts (run
+f15). Only SIGNOFF PASS from the installed `signoff` command counts as signed
 off. The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone,
-is still to be made (runs c15, t18 and f15), and so are the hand-off views of
+is still to be made (runs c15, t19 and f16), and so are the hand-off views of
 release 1.2.
 
 ![Routed xeng_top, 341.3 x 226.8 um](doc/images/xeng_top_routed.png)
 
-*Routed top `xeng_top` of release 1.2 (run t17): PHY centred on the north
+*Routed top `xeng_top` of release 1.2 (run t18): PHY centred on the north
 edge, the two corner-turn sets of four banks on either side of it, the four
 partitions in one row along the south edge. The routed partition is shown in
 `doc/images/xeng_corr_routed.png` (run c14).*
 
 ## Targets and results
 
-Every figure of the top and of the flat design comes from runs t17 and f14
-on commit c1bde70, and the partition's from run c14 on commit 2534542. The
-release runs c15, t18 and f15 are to repeat them (FIGURE-PENDING c15,
-FIGURE-PENDING t18, FIGURE-PENDING f15). `runs/runs.rst` lists the runs, and
-`runs/c13-t18-release-1.2.rst` compares release 1.2 with release 1.1 figure
+Every figure of the top and of the flat design comes from runs t18 and f15
+on commit 652e9d0, and the partition's from run c14 on commit 2534542. The
+release runs c15, t19 and f16 are to repeat them (FIGURE-PENDING c15,
+FIGURE-PENDING t19, FIGURE-PENDING f16). `runs/runs.rst` lists the runs, and
+`runs/c13-t19-release-1.2.rst` compares release 1.2 with release 1.1 figure
 by figure. The limits are the specification's (`signoff/*.limits.toml`).
 Paths through the accumulator macros and the corner-turn banks rest on
 typical-only timing views, and the banks' power on the specification's 9 mW a
@@ -55,27 +55,27 @@ macro, so those slacks and the power and IR figures are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV | 941 ps | flat +75.9 ps (`tu_sync` from the chip's launch); partition +105.6 ps and top +101.3 ps in sign-off | f14, c14, t17 |
-| Hold at SS and FF, both modes | 0 ps | flat +15.6 ps at FF; partition +15.9 ps and top +18.0 ps in sign-off | f14, c14, t17 |
-| Shift mode (10 ns), flat, `scan_en` timed | met | setup +3,712.4 ps at SS (`scan_en` to a partition's clock gate), hold +16.0 ps at FF; `scan_en` hold +56.5 ps SS, +18.3 ps FF | f14 |
-| Throughput, workload run | at least 106.0 Msamples/s | 106.17 Msamples/s | c14, t17 |
-| Insertion delay, flat | at most 595 ps | 542.3 ps SS, 385.4 ps TT, 307.8 ps FF | f14 |
-| Skew, flat | at most 100 ps | 68.8 ps SS, 43.5 ps TT, 42.4 ps FF | f14 |
-| PHY clock-pin lead over its registers | 140 to 340 ps at every corner | 293 to 311 ps SS, 222 to 239 ps TT, 182 to 199 ps FF | f14 |
-| tu_sync from the chip's launch | setup and hold met | SS (launch 595 ps) +75.9 / +243.3 ps, FF (launch 282 ps) +317.5 / +48.4 ps | f14 |
-| Static IR drop, core rails (banks at 9 mW, accumulator macros at their view's 5.86 mW) | 1% partition, 2% top | partition 0.72% VDD, 0.51% VSS; top 1.11% VDD (`u_corr3`), 1.66% VSS (`u_corr2`) | c14, t17 |
-| Static IR drop, VDDA at 60 mA | 2% | 1.29% (9.04 mV), the project's own check | f14 |
-| Power on the workload, TT | none | partition 54.9 mW, top with partitions 296.9 mW | c14, t17 |
+| Core clock, setup at SS, 5% OCV | 941 ps | flat +30.2 ps (`tu_sync` from the chip's launch); partition +105.6 ps and top +54.1 ps in sign-off | f15, c14, t18 |
+| Hold at SS and FF, both modes | 0 ps | flat +15.6 ps at FF; partition +15.9 ps and top +17.5 ps in sign-off | f15, c14, t18 |
+| Shift mode (10 ns), flat, `scan_en` timed | met | setup +3,700.3 ps at SS (`scan_en` to a partition's clock gate), hold +16.0 ps at FF; `scan_en` hold +90.6 ps SS, +28.8 ps FF | f15 |
+| Throughput, workload run | at least 106.0 Msamples/s | 106.17 Msamples/s | c14, t18 |
+| Insertion delay, flat | at most 595 ps | 523.3 ps SS, 387.6 ps TT, 313.2 ps FF | f15 |
+| Skew, flat | at most 100 ps | 58.9 ps SS, 49.2 ps TT, 58.3 ps FF | f15 |
+| PHY clock-pin lead over its registers | 140 to 340 ps at every corner | 298.9 to 321.4 ps SS, 230.4 to 245.6 ps TT, 191.6 to 202.8 ps FF | f15 |
+| tu_sync from the chip's launch | setup and hold met | SS (launch 595 ps) +30.2 / +282.1 ps, FF (launch 282 ps) +304.3 / +64.6 ps | f15 |
+| Static IR drop, core rails (banks at 9 mW, accumulator macros at their view's 5.86 mW) | 1% partition, 2% top | partition 0.72% VDD, 0.51% VSS; top 1.18% VDD (`u_corr3`), 1.72% VSS (`u_corr2`) | c14, t18 |
+| Static IR drop, VDDA at 60 mA | 2% | 1.29% (9.04 mV), the project's own check | f15 |
+| Power on the workload, TT | none | partition 54.9 mW, top with partitions 297.0 mW | c14, t18 |
 | Partition outline | one rectangle, 54%, pins north, M1-M6; goal 7,755 um2 | 75.168 x 103.14 um = 7,752.83 um2, 382 rows, macros three high with the middle two stacked, 56.4% at the end, pins north, M1-M6 | c14 |
-| Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um; goal 80,000 um2 | 341.28 x 226.80 um = 77,402.3 um2 (1.505), channels 10.8 um | t17 |
-| Ports and pin order | release 1.1's at both levels | sign-off's frozen check against release 1.1's routed DEFs: 0 changes at both levels | c14, t17 |
-| SLVT share | at most 28% of cells | partition 5.89%, top's own cells 8.37%, flat 6.83% | f14 |
-| Cells (ceilings) | 50,000 partition, 28,000 top | 9,717 partition, 8,955 top at synthesis | c14, t17 |
-| Line and branch coverage, all runs | at least 90% each | 100% / 100% at both levels | c14, t17 |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | c14, t17 |
-| Full scan | every flop, at most 1,500 per chain | 20 chains, 65 to 1,064 flops, shifted end to end; the 9 reset-synchronizer flops have no scan twin | f14 |
-| DRC, LVS | no error class beyond a stock block's | pass at both levels; the router's 130 spacing violations between the top's M8 supply straps fall in a rule that sign-off does not judge | c14, t17 |
-| Hand-off timing from the hand-off folder alone | sign-off's figures | FIGURE-PENDING f15 | f15 |
+| Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um; goal 80,000 um2 | 341.28 x 226.80 um = 77,402.3 um2 (1.505), channels 10.8 um | t18 |
+| Ports and pin order | release 1.1's at both levels | sign-off's frozen check against release 1.1's routed DEFs: 0 changes at both levels | c14, t18 |
+| SLVT share | at most 28% of cells | partition 5.89%, top's own cells 9.40%, flat 7.27% | f15 |
+| Cells (ceilings) | 50,000 partition, 28,000 top | 9,717 partition, 8,955 top at synthesis | c14, t18 |
+| Line and branch coverage, all runs | at least 90% each | 100% / 100% at both levels | c14, t18 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | c14, t18 |
+| Full scan | every flop, at most 1,500 per chain | 20 chains, 65 to 1,064 flops, shifted end to end; the 9 reset-synchronizer flops have no scan twin | f15 |
+| DRC, LVS | no error class beyond a stock block's | pass at both levels, and the router's reports of both levels list no violation | c14, t18 |
+| Hand-off timing from the hand-off folder alone | sign-off's figures | FIGURE-PENDING f16 | f16 |
 
 ## Status
 
@@ -93,11 +93,20 @@ Closed:
 - the top of release 1.2 laid out afresh: the clock trunk 1 um below the PHY
   keep-out, each bank fed through a feed buffer chosen within a 200 ps input
   edge, the PHY lead set on its binding margins, the scan ports in the
-  crossing, M8 straps every 4.8 um a net, hold repaired with 20 ps in hand and
-  40 ps on every scan input, SIGNOFF PASS (run t17);
+  crossing, M8 straps every 4.8 um a net, 1.4 um wide and 1.0 um apart, hold
+  repaired with 20 ps in hand and 40 ps on every scan input, SIGNOFF PASS
+  (run t18);
+- the spacing of the top's M8 supply straps: they stood 0.8 um apart, under
+  the kit's 1.0 um for M8 wires 1 um and wider, in a rule that sign-off does
+  not judge, and only the router reported it; they are now 1.4 um wide with
+  1.0 um between them at the same pitch, and the router reports no
+  violation (run t18);
 - floorplan checks with a middle-macro target in the partition and a west-end
-  target in the top;
-- the project's own checks on the layouts of release 1.2 (run f14): flat
+  target in the top, and the placed partition's checks in continuous
+  integration, which apply the rule that macro pins face the core's centre
+  to the columns only and report the keep-out at global placement without
+  judging it;
+- the project's own checks on the layouts of release 1.2 (run f15): flat
   timing in both modes at SS, TT and FF, insertion, skew, PHY balance,
   tu_sync from the chip's launch, scan shift through every chain, the reset
   check, the SLVT share and the VDDA drop at 60 mA;
@@ -106,24 +115,33 @@ Closed:
 
 Open:
 
-- the release run of release 1.2 from a clean clone (runs c15, t18 and f15);
-- the hand-off views of release 1.2 and their timing check;
-- the spacing of the top's M8 supply straps (0.8 um, under the kit's 1.0 um
-  for wide wires), which sign-off does not judge.
+- the release run of release 1.2 from a clean clone (runs c15, t19 and f16);
+- the hand-off views of release 1.2 and their timing check, which the
+  release run makes.
 
 Known weaknesses:
 
+- the PHY clock-pin lead keeps 18.6 ps to the top of its window at SS, less
+  than release 1.1's 20.9 ps, and 51.6 ps to the bottom at FF (run f15); the
+  clock step balanced its estimate at 26 and 24 ps on placement parasitics,
+  but the latest facing register leads about 11 ps more than the mean that
+  the step logs, and routing moved the lead at FF up by about 27 ps, so the
+  lead did not move nearer the window's middle at SS;
+- the worst flat setup is `tu_sync` from the chip's launch, +30.2 ps at SS,
+  1.0 ps under release 1.1's worst flat setup; the top's hold repair put two hold buffers on
+  that path and two on the top's own worst path (+54.1 ps, to
+  `u_merge.tx_data[20]`), which is 23.2 ps under release 1.1's top;
 - sign-off's IR check draws each partition's current at the partition's
   centre node, so the top's drop inside a partition is that of one central
-  load; the drops of the two levels add to at most 1.83% on VDD and 2.17% on
+  load; the drops of the two levels add to at most 1.90% on VDD and 2.23% on
   VSS of the 3% of each core rail;
-- the 5,328 hold buffers on the top's scan inputs add cells and 390 um2 of
+- the 5,332 hold buffers on the top's scan inputs add cells and 389 um2 of
   area and toggle in `func` too; sign-off's power check counts them;
-- hold margins at FF are +15.9 ps in the partition, +18.0 ps in the top and
+- hold margins at FF are +15.9 ps in the partition, +17.5 ps in the top and
   +15.6 ps flat; routing took up to 19 ps from the shift paths after global
   route, which is why the scan inputs keep 40 ps;
-- the PHY clock-pin lead is set on placement parasitics and keeps 28.8 ps to
-  the window at SS and 41.8 ps at FF after routing;
+- sign-off's rule check does not judge the M8 spacing rule, so only the
+  router's report shows that the top's supply straps keep it;
 - the four-edge bound from bank read to partition input register is held by
   an RTL assertion in every run; on the netlists it rests on their proved
   equivalence with the RTL, because sign-off's design check bars a bench that
@@ -144,7 +162,7 @@ Known weaknesses:
 - that no STATION request rises while `STATE.core_in_reset` is 1 rests on
   the RTL's load condition and is not asserted in the bench, which sees the
   ports alone;
-- surviving mutants, within the bars (runs c14 and t17): at the partition an
+- surviving mutants, within the bars (runs c14 and t18): at the partition an
   accumulator read enable held on, which only adds reads that nothing uses,
   the reset of the dump-valid output register, whose one stale cycle falls
   while the top is in reset too, and the valid qualifier of the last beat,
@@ -171,7 +189,7 @@ checks`), gathers the hand-off views in `build/handoff/` (`make handoff`) and
 times them on their own (`make check-handoff`); `SIGNOFF_ARGS=--release`
 applies the release bars, and `SIGNOFF_ARGS=--record` writes the figures to
 `runs/signoff.csv`. At eight threads the layout of the partition takes
-1.2 minutes and that of the top 2.8 minutes (runs c14 and t17); the release
+1.2 minutes and that of the top 3.2 minutes (runs c14 and t18); the release
 run of release 1.1 took 79 minutes on 15 cores. Each layout stage reruns only
 when the contents of its inputs change. `make corr-compare`, `make
 corr-compare-cts` and `make corr-compare-grt` build the two arrangements of
