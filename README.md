@@ -117,7 +117,11 @@ Open:
 
 - the release run of release 1.2 from a clean clone (runs c15, t19 and f16);
 - the hand-off views of release 1.2 and their timing check, which the
-  release run makes.
+  release run makes;
+- hold repair that costs no setup: the layout flow's hold repair may take a
+  path's setup slack down to zero, and in run t18 it put two hold buffers on
+  the top's worst setup path and two on `tu_sync` (see the weaknesses
+  below); a setup margin for hold repair has not been tried.
 
 Known weaknesses:
 
