@@ -281,6 +281,12 @@ if {$::env(FLAT_CLOCK_CHECKS)} {
     }
 }
 
+# Worst slacks with tu_sync apart, which the hand-off's flat timing is held
+# to, since it launches tu_sync at the top's mean arrival
+set_false_path -from [get_ports tu_sync]
+puts [format "setup wns apart from tu_sync  %8.1f ps" [worst_slack -max]]
+puts [format "hold  wns apart from tu_sync  %8.1f ps" [worst_slack -min]]
+
 if {[llength $faults]} {
     puts "flat timing: FAIL at $corner, [file tail $::env(FLAT_SDC)] ([llength $faults] faults)"
     exit 1

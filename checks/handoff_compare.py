@@ -11,15 +11,19 @@ import re
 import sys
 
 RESULT = re.compile(r"^handoff timing: (\S+) (\S+) (\S+) setup (-?[\d.]+) ps hold (-?[\d.]+) ps$", re.M)
-FLAT = {"setup": re.compile(r"^setup wns\s+(-?[\d.]+) ps$", re.M),
-        "hold": re.compile(r"^hold  wns\s+(-?[\d.]+) ps$", re.M)}
+APART = re.compile(r"^handoff timing apart from tu_sync: (\S+) (\S+) (\S+) setup (-?[\d.]+) ps hold (-?[\d.]+) ps$", re.M)
+FLAT = {"setup": re.compile(r"^setup wns apart from tu_sync\s+(-?[\d.]+) ps$", re.M),
+        "hold": re.compile(r"^hold  wns apart from tu_sync\s+(-?[\d.]+) ps$", re.M)}
 
 
 def handoff_figures(path, label, mode, corner):
-    """Setup and hold slack of one session's log, or None."""
+    """Setup and hold slack of one session's log, or None. Flat figures
+    leave tu_sync apart, since check-flat launches it at the chip's
+    insertion and the hand-off at the top's mean arrival."""
     if not path.is_file():
         return None
-    for found in RESULT.finditer(path.read_text()):
+    pattern = APART if label == "flat" else RESULT
+    for found in pattern.finditer(path.read_text()):
         if found.groups()[:3] == (label, mode, corner):
             return {"setup": float(found.group(4)), "hold": float(found.group(5))}
     return None
@@ -37,7 +41,7 @@ def signoff_figures(path, mode, corner):
 
 
 def flat_figures(path):
-    """check-flat's worst slacks, given there to 0.1 ps."""
+    """check-flat's worst slacks with tu_sync apart, given there to 0.1 ps."""
     if not path.is_file():
         return {}
     text = path.read_text()

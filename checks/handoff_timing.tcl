@@ -74,3 +74,12 @@ if {![string is double -strict $setup] || ![string is double -strict $hold]} {
 }
 puts [format "handoff timing: %s %s %s setup %.2f ps hold %.2f ps" \
     $::env(HANDOFF_LABEL) $::env(HANDOFF_MODE) $::env(HANDOFF_CORNER) $setup $hold]
+
+# Flat figures again with tu_sync apart, as check-flat gives them, since
+# check-flat launches tu_sync at the chip's insertion and the hand-off at the
+# top's mean arrival
+if {$flat} {
+    set_false_path -from [get_ports tu_sync]
+    puts [format "handoff timing apart from tu_sync: %s %s %s setup %.2f ps hold %.2f ps" \
+        $::env(HANDOFF_LABEL) $::env(HANDOFF_MODE) $::env(HANDOFF_CORNER) [worst_slack -max] [worst_slack -min]]
+}
