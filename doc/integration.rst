@@ -27,9 +27,9 @@ Section 14). The outlines, pins and grids below are those of the routed
 layouts. Their figures come from the partition's sign-off (run c14, commit
 2534542), the top's sign-off (run t18, commit 652e9d0) and the flat and
 project checks on those layouts (run f15), all with SIGNOFF PASS or PASS. The
-release runs from a clean clone (c15, t19 and f16) and the hand-off views of
-release 1.2 are still to be made, and every figure that only they give is
-marked FIGURE-PENDING with its run.
+release run from a clean clone of commit 8af3b69 (runs c15, t19 and f16)
+repeats those layouts bit for bit with SIGNOFF PASS at both levels, and
+gathers the hand-off views of release 1.2.
 
 Release 1.0 (commit 19923db, runs c9, t11 and f10) and release 1.1 (commit
 682cc9f, runs c11, t14 and f12) were signed off at the release bars. Release
@@ -52,7 +52,7 @@ View                 Contents                           Corners, modes State in 
 top GDS              ``xeng_top`` with the four                        DRC and LVS pass
                      partition instances and the                       (run t18)
                      banks, without the PHY layout
-top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     FIGURE-PENDING f16
+top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     written (run f16)
                      each corner written in a session
                      of its own
 partition GDS        ``xeng_corr``, routed                             DRC and LVS pass
@@ -65,10 +65,10 @@ netlists             final netlists of ``xeng_top``                    equivalen
                      and ``xeng_corr``                                 (runs c14 and t18)
 SPEF                 sign-off's extraction of each                     runs c14 and t18
                      level, one file for every corner
-SDC                  plain SDC for each level, mode     ``func`` and   FIGURE-PENDING f16
-                     and corner                         ``shift``,
+SDC                  plain SDC for each level, mode     ``func`` and   written and read as
+                     and corner                         ``shift``,     plain SDC (run f16)
                                                         SS, TT, FF
-partition budgets    ``xeng_corr_budgets.rst``, the     ``func`` and   FIGURE-PENDING f16
+partition budgets    ``xeng_corr_budgets.rst``, the     ``func`` and   written (run f16)
                      partition's port budgets, read     ``shift``,
                      from its hand-off SDC              SS, TT, FF
 PHY views            ``serdes_x4`` LEF and Liberty,     SS, TT, FF     kept in ``views/``,
@@ -95,9 +95,14 @@ interpreter that knows only those commands, and stops on anything else.
 
 ``make check-handoff`` times each level and the flat design from the hand-off
 folder alone and compares the worst slacks with sign-off's report of each
-level and with the logs of the flat timing check. The 24 figures of release
-1.2 are FIGURE-PENDING f16 (hand-off check), since the working build of runs
-c14, t18 and f15 gathered no hand-off views. Release 1.1's agreed
+level and with the logs of the flat timing check. The flat figures are
+compared with ``tu_sync`` apart, since the flat check launches it at the
+chip's insertion and the hand-off at the top's mean arrival. In release 1.2,
+23 of the 24 figures agree within 0.5 ps. The top's shift setup at SS is
+0.53 ps under sign-off's (3,697.88 against 3,698.41 ps), because the
+hand-off's resolved mean clock arrival, from which the port budgets count,
+is 0.55 ps later than sign-off's, so the check fails on that figure (runs
+f16 and f17). Release 1.1's agreed
 within 0.49 ps (run f12), and release 1.0's are given in the following table
 (run f9).
 
@@ -965,9 +970,10 @@ No register shows the valid flag of the core's      none                   none
 copy of STATION. After ``presetn`` STATION reads 0
 while the headers carry the last number with flag
 1 (Section 9).
-The hand-off timing check compares SS and FF only,  24 figures within      f12
-not TT, and release 1.2's hand-off views are not    0.5 ps in release 1.1,
-yet made.                                           FIGURE-PENDING f16
+The hand-off timing check compares SS and FF only,  24 figures within      f12, f17
+not TT, and in release 1.2 one figure is 0.53 ps    0.5 ps in release 1.1,
+off sign-off's against its 0.5 ps.                  23 of 24 in release
+                                                    1.2
 =================================================== ====================== ==========
 
 12 What the chip provides

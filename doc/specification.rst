@@ -1506,9 +1506,10 @@ The known risks are the following:
   knows that the core has the number only from the end of its STATION write,
   and after ``presetn`` STATION reads 0 while the headers still carry the
   last number with the flag at 1 (*Kasai-XENG interface*, Section 6.3).
-* The figures of release 1.2 come from the working build (runs c14, t18 and
-  f15). The release runs c15, t19 and f16 from a clean clone, and the
-  hand-off views of release 1.2 with their timing check, are not yet made.
+* The hand-off timing check fails on one of its 24 figures: the top's shift
+  setup at SS from the hand-off folder is 0.53 ps under sign-off's, over the
+  check's 0.5 ps, because the hand-off's resolved mean clock arrival is
+  0.55 ps later than sign-off's (runs f16 and f17).
 * The planted faults of the flat check (``make check-flat-bad``) were not
   run again on the layout of run t18. They last failed as they must on the
   layout of run t17, whose M8 straps broke the kit's spacing.
@@ -1801,8 +1802,8 @@ The figures of release 1.2 are given in the following table against release
 1.1's. Those of the partition come from its sign-off (run c14), those of the
 top from its sign-off (run t18), and those of the flat design and the analog
 supply from the project's own checks on those layouts (run f15). The release
-runs (c15, t19 and f16) and the hand-off views are still to be made, and each
-figure that only they give is marked FIGURE-PENDING with its run. Slacks are
+runs c15, t19 and f16 (commit 8af3b69) repeat them with bit-identical DEFs.
+Slacks are
 in ps and worst over all paths of the mode.
 
 =============================== ======================= ======= ======================= =======
@@ -1836,11 +1837,13 @@ bumps, VDD, VSS and VDDA        154, 154, 4             t10     113, 113, 4     
 frozen check                    top, pass against       t13     both levels, ports and  c14, t18
                                 release 1.0                     pin order as release
                                                                 1.1's
-hand-off timing                 24 figures within       f12     FIGURE-PENDING f16      f16
-                                0.5 ps
-release run                     SIGNOFF PASS at both    c11,    FIGURE-PENDING c15,     c15,
-                                levels from a clean     t14,    FIGURE-PENDING t19,     t19,
-                                checkout                f12     FIGURE-PENDING f16      f16
+hand-off timing                 24 figures within       f12     23 of 24 within         f16,
+                                0.5 ps                          0.5 ps; top shift SS    f17
+                                                                0.53 ps off, FAIL
+release run                     SIGNOFF PASS at both    c11,    SIGNOFF PASS at both    c15,
+                                levels from a clean     t14,    levels from a clean     t19,
+                                checkout                f12     clone; hand-off timing  f16
+                                                                fails
 =============================== ======================= ======= ======================= =======
 
 Release 1.1's partition is release 1.0's layout, whose figures runs c8 to

@@ -2,9 +2,9 @@
 .. c12-partition-arrangements.rst: middle macros of the squarer partition
 .. ---------------------------------------------------------------------------
 
-==================================================
+======================================================
 c12: two arrangements of the partition's middle macros
-==================================================
+======================================================
 
 Release 1.2 gives the partition an outline of 75.168 x 103.14 um (382 rows),
 in which six accumulator macros stand three high in a column at the west and

@@ -374,16 +374,65 @@ top                      2.5 min (release 1.0's   3.2 min
 
 Release 1.1's figures come from ``make release-1.1`` in the working build,
 and release 1.2's from the working build of runs c14 and t18. The release run
-of release 1.1 took 79 minutes on 15 cores in all. The release run of
-release 1.2 is FIGURE-PENDING c15, FIGURE-PENDING t19 and FIGURE-PENDING f16.
+of release 1.1 took 79 minutes on 15 cores in all. In the release run of
+release 1.2, at four threads, the partition's flow took 1.1 min and the
+top's 2.6 min, and the whole run 70 minutes.
 
 Release runs c15, t19 and f16
 =============================
 
-``make signoff SIGNOFF_ARGS=--release`` on a clean clone is still to run. Its
-verdicts, its layouts' checksums against runs c14 and t18, its run time and
-the hand-off timing of release 1.2 are FIGURE-PENDING c15, FIGURE-PENDING t19
-and FIGURE-PENDING f16.
+``make signoff THREADS=4 SIGNOFF_ARGS=--release`` ran on a fresh clone of
+commit 8af3b69, placed beside the project's other folders and with
+``build/`` linked to an empty folder. It built release 1.1 again from its
+commit and checked it against that release's checksums, laid out both levels
+of release 1.2, ran the partition's and the top's whole sign-off at the
+release bars, the project's own checks, the hand-off and the timing from the
+hand-off folder. Its DEF files came out bit-identical to those of runs c14
+and t18. Both levels give SIGNOFF PASS. The run took 70 minutes, and make ended with
+exit status 2 because the hand-off timing check failed:
+
+::
+
+    build/corr-flow/results/asap7/xeng_corr/base/6_final.def: OK
+    build/top-flow/results/asap7/xeng_top/eco/6_final.def: OK
+    PASS  frozen       2 of 2 items passed, 66 s
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS xeng_corr: 32 passed; not applicable: antenna, levels
+    PASS  drc          3 of 3 items passed, 1413 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 463 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS xeng_top: 33 passed; not applicable: antenna
+    xeng_top   shift ss     setup   3697.88   3698.41   -0.53  FAIL
+    flat       func  ss     setup     54.07     30.20  +23.87  FAIL
+    flat       func  ff     setup    293.89    303.20   -9.31  FAIL
+    handoff timing: FAIL, 3 of 24 figures missing or off by more than 0.5 ps for each level, 0.5 ps flat
+    failed:
+    hand-off timing
+
+The hand-off check of that commit compared the flat figures with the flat
+timing check's, which launches ``tu_sync`` at the chip's insertion, while the
+hand-off launches it at the top's mean arrival. Since ``tu_sync`` is now the
+worst flat path, the two differed by 23.87 ps at SS and 9.31 ps at FF.
+Commit 6d28eef compares the flat figures with ``tu_sync`` apart on both
+sides. Run f17 ran the flat check and the hand-off check of that commit on
+the working build, whose DEFs are the release run's, and one figure still
+fails:
+
+::
+
+    xeng_top   shift ss     setup   3697.88   3698.41   -0.53  FAIL
+    flat       func  ss     setup     54.07     53.80   +0.27  PASS
+    flat       func  ff     setup    303.13    303.20   -0.07  PASS
+    handoff timing: FAIL, 1 of 24 figures missing or off by more than 0.5 ps for each level, 0.5 ps flat
+
+The top's shift setup at SS is a path from ``scan_en`` to ``u_corr2``, and
+the hand-off's input delay starts 0.55 ps later than sign-off's (496.05
+against 495.50 ps), the mean clock arrival from which the port budgets
+count. The 0.5 ps tolerance was not changed, and the figure stays a listed
+miss. ``make check-handoff-bad`` still fails on its three planted faults
+with the fix in place.
 
 Weaknesses and what was not checked
 ===================================
@@ -414,7 +463,9 @@ Weaknesses and what was not checked
 * The level and fault failures of run t16 came from rebuilding layouts in the
   same build while the run was going, not from its layout, and the run was
   not repeated on that layout.
-* The hand-off views of release 1.2 and their timing check were not made in
-  the working build.
-* The figures of the release runs c15, t19 and f16 are pending until those
-  runs.
+* The hand-off timing check fails on the top's shift setup at SS, 0.53 ps
+  off sign-off's against 0.5 ps (runs f16 and f17). The cause found is the
+  0.55 ps between the two timers' mean clock arrival, and it was not traced
+  further.
+* Run f17 ran the fixed hand-off check on the working build, not in a
+  second release run from a clean clone.

@@ -65,9 +65,10 @@ t17   xeng_top  c1bde70 sign-off         +101.3   0         +18.0 FF        6 ed
 f14   flat      8cfeac7 routed, flat     +75.9    0         +15.6 FF        n/a      n/a     n/a
 t18   xeng_top  652e9d0 sign-off         +54.1    0         +17.5 FF        5 edges  0       3,660 um2 cells
 f15   flat      652e9d0 routed, flat     +30.2    0         +15.6 FF        n/a      n/a     n/a
-c15   xeng_corr pending release, pending pending  pending   pending         pending  pending pending
-t19   xeng_top  pending release, pending pending  pending   pending         pending  pending pending
-f16   flat      pending release, pending pending  pending   pending         pending  pending pending
+c15   xeng_corr 8af3b69 release          +105.6   0         +15.9 FF        0        0       1,874 um2 cells
+t19   xeng_top  8af3b69 release          +54.1    0         +17.5 FF        5 edges  0       3,660 um2 cells
+f16   flat      8af3b69 release, FAIL    +30.2    0         +15.6 FF        n/a      n/a     n/a
+f17   flat      6d28eef hand-off, FAIL   +30.2    0         +15.6 FF        n/a      n/a     n/a
 ===== ========= ======= ================ ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
@@ -94,8 +95,10 @@ and t17 lists 130 spacing violations between the ``VDD`` and ``VSS`` straps
 on M8, whose rule sign-off counts among those that stock blocks break, and
 that of run t18 lists none. Run t17 passed sign-off and is superseded by run
 t18, whose M8 straps keep the kit's spacing, and run f14 by run f15
-(``c13-t19-release-1.2.rst``). Rows c15, t19 and f16 are the release runs of
-release 1.2, still to be made.
+(``c13-t19-release-1.2.rst``). Rows c15, t19 and f16 are the release run of
+release 1.2 on commit 8af3b69, which failed only on the hand-off timing
+check, and row f17 is that check, fixed for ``tu_sync``, on the working
+build, where one figure still misses by 0.03 ps.
 
 Run f8 read the flow's SPEF and the top's constraints flat; runs f9 and f10
 read sign-off's parasitics of both levels and the top's constraints resolved

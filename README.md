@@ -26,13 +26,19 @@ builds it, release 1.0 included, and checks it against its release run's
 checksums (`release/release-1.1.sha256`). Its layouts are the reference of
 sign-off's frozen check, which keeps the ports and pin order of both levels.
 
-Both levels of release 1.2 give **SIGNOFF PASS** on the working build: the
-partition in run c14 (commit 2534542) and the top in run t18 (commit
-652e9d0), and every check of the project's own passes on those layouts (run
-f15). Only SIGNOFF PASS from the installed `signoff` command counts as signed
-off. The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone,
-is still to be made (runs c15, t19 and f16), and so are the hand-off views of
-release 1.2.
+Both levels of release 1.2 give **SIGNOFF PASS** in the release run, `make
+signoff THREADS=4 SIGNOFF_ARGS=--release` on a clean clone of commit 8af3b69
+with an empty build folder: the partition in run c15 and the top in run t19,
+with the lock, the goals and every recorded figure within 2% of runs c14
+and t18, whose DEFs they repeat bit for bit. The same run built release 1.1
+again from its commit and matched its checksums. Every check of the project's
+own passed in it (run f16) except the hand-off timing check, which failed on
+3 of its 24 figures. Two of them compared `tu_sync` at two different
+launches, a fault of the check that commit 6d28eef fixes. The third, the
+top's shift setup at SS, is 0.53 ps off sign-off's against the check's
+0.5 ps, and it stays a listed miss (run f17, the fixed check on the working
+build, whose DEFs are the release run's). Only SIGNOFF PASS from the
+installed `signoff` command counts as signed off.
 
 ![Routed xeng_top, 341.3 x 226.8 um](doc/images/xeng_top_routed.png)
 
@@ -45,8 +51,8 @@ partitions in one row along the south edge. The routed partition is shown in
 
 Every figure of the top and of the flat design comes from runs t18 and f15
 on commit 652e9d0, and the partition's from run c14 on commit 2534542. The
-release runs c15, t19 and f16 are to repeat them (FIGURE-PENDING c15,
-FIGURE-PENDING t19, FIGURE-PENDING f16). `runs/runs.rst` lists the runs, and
+release runs c15, t19 and f16 on commit 8af3b69 repeat them, with
+bit-identical DEFs and every recorded figure within 2%. `runs/runs.rst` lists the runs, and
 `runs/c13-t19-release-1.2.rst` compares release 1.2 with release 1.1 figure
 by figure. The limits are the specification's (`signoff/*.limits.toml`).
 Paths through the accumulator macros and the corner-turn banks rest on
@@ -75,7 +81,7 @@ macro, so those slacks and the power and IR figures are estimates.
 | Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20, top 29 of 30 and 19 of 20 | c14, t18 |
 | Full scan | every flop, at most 1,500 per chain | 20 chains, 65 to 1,064 flops, shifted end to end; the 9 reset-synchronizer flops have no scan twin | f15 |
 | DRC, LVS | no error class beyond a stock block's | pass at both levels, and the router's reports of both levels list no violation | c14, t18 |
-| Hand-off timing from the hand-off folder alone | sign-off's figures | FIGURE-PENDING f16 | f16 |
+| Hand-off timing from the hand-off folder alone | sign-off's figures within 0.5 ps, flat within 0.5 ps | 23 of 24 figures within 0.5 ps; the top's shift setup at SS is 0.53 ps off (3,697.88 against 3,698.41 ps), **FAIL** | f16, f17 |
 
 ## Status
 
@@ -111,13 +117,18 @@ Closed:
   tu_sync from the chip's launch, scan shift through every chain, the reset
   check, the SLVT share and the VDDA drop at 60 mA;
 - release 1.1, rebuilt by `make release-1.1` with release 1.0 through it and
-  checked against its release run's checksums.
+  checked against its release run's checksums;
+- the release run of release 1.2 from a clean clone of commit 8af3b69: SIGNOFF
+  PASS at both levels (runs c15 and t19), the project's own checks (run f16)
+  and the hand-off views of both levels.
 
 Open:
 
-- the release run of release 1.2 from a clean clone (runs c15, t19 and f16);
-- the hand-off views of release 1.2 and their timing check, which the
-  release run makes;
+- the hand-off timing check, which fails on one of its 24 figures: the
+  top's shift setup at SS from the hand-off folder is 0.53 ps under
+  sign-off's, over the check's 0.5 ps, because the hand-off's resolved mean
+  clock arrival, from which the port budgets count, is 0.55 ps later than
+  sign-off's (runs f16 and f17);
 - hold repair that costs no setup: the layout flow's hold repair may take a
   path's setup slack down to zero, and in run t18 it put two hold buffers on
   the top's worst setup path and two on `tu_sync` (see the weaknesses
