@@ -787,8 +787,8 @@ on the stacked one.
      - moderate
      - The flat check fails when a driver with loads has no parasitics.
      - ``make check-flat-bad``, which times the top on the partition's
-       parasitics and must fail (run f14, on the layout of run t17; not run
-       again on that of run t18).
+       parasitics and must fail (run f14 on the layout of run t17, and run
+       f17 on that of run t18, with 20,832 nets bare).
      - pass
    * - FR-5
      - The placement comparison timed ideal clocks and counted a macro's
@@ -890,7 +890,7 @@ on the stacked one.
        over its latest at SS, and fails if 282 ps is later than that.
      - ``make check-tu-sync-launch`` in the flat check, 282 ps against
        289.8 ps (run f15), and ``make check-flat-bad``, which must fail with
-       a launch of 400 ps (run f14).
+       a launch of 400 ps (runs f14 and f17).
      - pass
 
 7.3 Drop at each partition

@@ -1510,9 +1510,6 @@ The known risks are the following:
   setup at SS from the hand-off folder is 0.53 ps under sign-off's, over the
   check's 0.5 ps, because the hand-off's resolved mean clock arrival is
   0.55 ps later than sign-off's (runs f16 and f17).
-* The planted faults of the flat check (``make check-flat-bad``) were not
-  run again on the layout of run t18. They last failed as they must on the
-  layout of run t17, whose M8 straps broke the kit's spacing.
 
 13 Release 1.1 change
 =====================

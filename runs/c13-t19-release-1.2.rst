@@ -217,8 +217,8 @@ The project's own checks (``make checks``, run f15) passed on the layouts
 of runs c14 and t18, with the checks of commit 8cfeac7, which have not
 changed since: scan chains and shift at both levels, the reset check, the
 SLVT share, flat timing in both modes, the ``tu_sync`` launch and the
-``VDDA`` drop at 60 mA. The planted faults of ``make check-flat-bad`` were
-not run again on these layouts.
+``VDDA`` drop at 60 mA. The planted faults of ``make check-flat-bad`` failed
+as they must on these layouts in run f17.
 
 ::
 
@@ -416,9 +416,10 @@ timing check's, which launches ``tu_sync`` at the chip's insertion, while the
 hand-off launches it at the top's mean arrival. Since ``tu_sync`` is now the
 worst flat path, the two differed by 23.87 ps at SS and 9.31 ps at FF.
 Commit 6d28eef compares the flat figures with ``tu_sync`` apart on both
-sides. Run f17 ran the flat check and the hand-off check of that commit on
-the working build, whose DEFs are the release run's, and one figure still
-fails:
+sides. Run f17 ran the flat check, the hand-off check and their planted faults
+(``make check-flat-bad`` and ``make check-handoff-bad``) of that commit on
+the working build, whose DEFs are the release run's. Every planted fault
+failed as it must, and one figure of the hand-off check still fails:
 
 ::
 
@@ -457,9 +458,6 @@ Weaknesses and what was not checked
   output. Sign-off's power check counts them in the top's 297.02 mW.
 * Sign-off's rule check does not judge the M8 spacing rule, so only the
   router's report shows that the straps of run t18 keep it.
-* The planted faults of the flat check (``make check-flat-bad``) last ran
-  in run f14, on the layouts of runs c14 and t17, and not on those of run
-  t18.
 * The level and fault failures of run t16 came from rebuilding layouts in the
   same build while the run was going, not from its layout, and the run was
   not repeated on that layout.
