@@ -32,10 +32,15 @@ time_script   = $(LAYOUT) $(1)
 # $(call ir_script,SCRIPT)
 ir_script     = openroad -no_splash -no_init -exit -threads $(THREADS) $(1)
 
-# Constraint resolver
+# Constraint resolver and hand-off timing
 # The layout tool's stand-in for the mean clock arrival picked another
 # register than sign-off's timer as the reference of the port budgets, which
-# moved the partition's setup at FF by 4.6 ps. OpenSTA picks sign-off's, so
-# it writes the resolved constraints, from the netlist and SPEF.
-# $(call sdc_script,SCRIPT)
+# moved the partition's setup at FF by 4.6 ps. OpenROAD's own OpenSTA, the
+# timer that sign-off runs, writes the resolved constraints instead, from the
+# LEFs, netlist and SPEF: with the LEFs read, its database names the macros,
+# the partition and the PHY as blocks, which the mean clock arrival leaves
+# out as sign-off's does. The hand-off's own timing sessions read netlist,
+# SPEF and Liberty alone, in OpenSTA.
+# $(call sdc_resolve_script,SCRIPT), $(call sdc_script,SCRIPT)
+sdc_resolve_script = openroad -no_splash -no_init -exit -threads 1 $(1)
 sdc_script    = sta -no_splash -exit $(1)
