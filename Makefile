@@ -157,12 +157,15 @@ define handoff_parasitics_check
 endef
 
 # The constraints of one level, mode and corner, resolved against the final
-# database and written as plain SDC, one session each.
+# database and written as plain SDC, one session each, with the level's LEFs
+handoff_lefs = $(if $(filter xeng_top,$(1)),$(TOP_FLOW_LEFS),$(CORR_IMAGE_LEFS))
+
 # $(call handoff_sdc,LEVEL,RESULTS,LIBRARIES,MODE,CORNER)
 define handoff_sdc
-	env HANDOFF_LIBS="$(3)" HANDOFF_NETLIST=$(2)/6_final.v HANDOFF_TOP=$(1) HANDOFF_SPEF=$(call handoff_spef,$(1)) \
+	env HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(3)" HANDOFF_NETLIST=$(2)/6_final.v HANDOFF_TOP=$(1) \
+	    HANDOFF_SPEF=$(call handoff_spef,$(1)) \
 	    HANDOFF_SDC=$(CURDIR)/constraints/$(1)/$(4).sdc HANDOFF_OUTPUT=$(HANDOFF)/$(1)/sdc/$(1)_$(4)_$(5).sdc \
-	    $(call sdc_script,$(CURDIR)/flow/handoff_sdc.tcl) > $(HANDOFF_LOGS)/$(1)_$(4)_$(5).log 2>&1 || \
+	    $(call sdc_resolve_script,$(CURDIR)/flow/handoff_sdc.tcl) > $(HANDOFF_LOGS)/$(1)_$(4)_$(5).log 2>&1 || \
 	    { grep -h "^handoff sdc\|^Error" $(HANDOFF_LOGS)/$(1)_$(4)_$(5).log; exit 1; }
 	grep -h "^handoff sdc" $(HANDOFF_LOGS)/$(1)_$(4)_$(5).log
 

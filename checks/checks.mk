@@ -231,11 +231,11 @@ CHECK_FLAT_RESOLVE_NETLIST = $(if $(filter estimate,$(CHECK_FLAT_SOURCE)),$(CHEC
 # there too; in shift the tester drives it at the shift rate.
 flat_timing = \
     $(foreach corner,$(3),\
-    env HANDOFF_LIBS="$(call cell_libs,$(corner)) $(call top_view_libs,$(corner))" \
+    env HANDOFF_LEFS="$(TOP_FLOW_LEFS)" HANDOFF_LIBS="$(call cell_libs,$(corner)) $(call top_view_libs,$(corner))" \
         HANDOFF_NETLIST=$(CHECK_FLAT_RESOLVE_NETLIST) HANDOFF_TOP=xeng_top HANDOFF_SPEF=$(CHECK_FLAT_TOP_SPEF) \
         $(if $(filter func,$(4)),$(call flat_tu_sync_launch,$(corner))) \
         HANDOFF_SDC=$(CURDIR)/constraints/xeng_top/$(4).sdc HANDOFF_OUTPUT=$(2)_$(4)_$(corner).sdc \
-        $(call sdc_script,$(CURDIR)/flow/handoff_sdc.tcl) > $(2)_$(4)_$(corner)_sdc.log 2>&1 || \
+        $(call sdc_resolve_script,$(CURDIR)/flow/handoff_sdc.tcl) > $(2)_$(4)_$(corner)_sdc.log 2>&1 || \
         { failed="$$failed $(corner)/$(4)"; grep -h "^handoff sdc\|^Error" $(2)_$(4)_$(corner)_sdc.log; }; \
     env FLOW_HOME=$(FLOW_HOME) FLAT_CORNER=$(corner) FLAT_LABEL="$(CHECK_FLAT_LABEL)" \
         $(if $(filter func,$(4)),$(call flat_tu_sync_launch,$(corner))) \

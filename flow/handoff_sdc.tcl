@@ -2,6 +2,15 @@
 # handoff_sdc.tcl: resolved constraints of one level, mode and corner
 # ---------------------------------------------------------------------------
 
+# Physical views first, so that the macros, the partition and the PHY are
+# known as blocks. The mean clock arrival that the port budgets count from
+# leaves blocks out of its registers only where the database names them so;
+# read from the netlist alone it took in their 13 clock pins at the top (8
+# at the partition) and chose another reference register than sign-off did.
+foreach file $::env(HANDOFF_LEFS) {
+    read_lef $file
+}
+
 # Libraries of this corner alone
 foreach file $::env(HANDOFF_LIBS) {
     read_liberty $file
