@@ -367,24 +367,46 @@ proc facing_registers {phy} {
     return $pins
 }
 
+# Late rising arrival of a pin at the fast corner. The lead window is
+# judged on late arrivals at every corner, while this session's early
+# arrivals at the fast corner (arrival_min_rise) come with the early derate
+# and read the fast lead about 10% short. report_arrival gives each scene's
+# early and late rising arrival as "r EARLY:LATE".
+proc fast_late_arrival {pin} {
+    sta::redirect_string_begin
+    report_arrival -scene fast $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
+        error "no late rising arrival of clk at the fast corner on [get_full_name $pin]: $text"
+    }
+    return $late
+}
+
 # Returns the slow and fast mean lead, the slow mean lead at the window's
 # centre, and the two margins to the window that bind: the latest facing
 # register's slow lead under the upper edge, and the earliest one's fast lead
-# over the lower edge. The spread of the facing registers' arrivals, about
-# 30 ps at SS, counts against the upper edge at SS and the lower one at FF.
+# over the lower edge, each from late arrivals as the window is judged. The
+# spread of the facing registers' arrivals, about 30 ps at SS, counts against
+# the upper edge at SS and the lower one at FF.
 proc phy_lead {facing phy_pin} {
     estimate_parasitics -placement
     get_property $phy_pin arrival_max_rise
     set phy_slow [get_property $phy_pin arrival_max_rise]
-    set phy_fast [get_property $phy_pin arrival_min_rise]
-    set slow [expr {[mean_arrival $facing arrival_max_rise] - $phy_slow}]
-    set fast [expr {[mean_arrival $facing arrival_min_rise] - $phy_fast}]
+    set phy_fast [fast_late_arrival $phy_pin]
+    set slow_sum 0.0
+    set fast_sum 0.0
     set slow_max -1e9
     set fast_min 1e9
     foreach pin $facing {
-        set slow_max [expr {max($slow_max, [get_property $pin arrival_max_rise] - $phy_slow)}]
-        set fast_min [expr {min($fast_min, [get_property $pin arrival_min_rise] - $phy_fast)}]
+        set slow_lead [expr {[get_property $pin arrival_max_rise] - $phy_slow}]
+        set fast_lead [expr {[fast_late_arrival $pin] - $phy_fast}]
+        set slow_sum [expr {$slow_sum + $slow_lead}]
+        set fast_sum [expr {$fast_sum + $fast_lead}]
+        set slow_max [expr {max($slow_max, $slow_lead)}]
+        set fast_min [expr {min($fast_min, $fast_lead)}]
     }
+    set slow [expr {$slow_sum / [llength $facing]}]
+    set fast [expr {$fast_sum / [llength $facing]}]
     set centre [expr {($::plan(phy_lead_max) + $::plan(phy_lead_min)) / (1.0 + $fast / max($slow, 1.0))}]
     return [list $slow $fast $centre [expr {$::plan(phy_lead_max) - $slow_max}] [expr {$fast_min - $::plan(phy_lead_min)}]]
 }

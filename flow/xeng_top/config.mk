@@ -88,10 +88,15 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_AS
 
 # Repair keeps 20 ps of hold in hand. The chains' shift paths have no logic
 # between flops: without a margin they met hold at FF by 1.5 ps, and with
-# 10 ps by 3.3 ps after extraction. Hold repair does not create setup
-# violations, but 40 ps here cost tu_sync 52 ps of setup from the chip's
-# launch, so scan inputs alone get more (clock_post.tcl).
+# 10 ps by 3.3 ps after extraction. 40 ps here cost tu_sync 52 ps of setup
+# from the chip's launch, so scan inputs alone get more (clock_post.tcl).
+# Hold repair takes no path's setup under the setup margin, and setup repair
+# aims at it too. With none (run t18), hold buffers went onto the worst setup
+# path, a merge-FIFO register to tx_data[20] that had 59 ps of hold at FF
+# once routed, and the top's setup at SS fell from 77.3 ps (release 1.1) to
+# 54.1; with 75 ps it is 145.0 for the same cell area and hold.
 export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 75
 
 # ---------------------------------------------------------------------------
 # Routing and final GDS
