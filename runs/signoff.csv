@@ -13,16 +13,16 @@ xeng_corr,synth_cells,9717
 xeng_corr,timed_endpoints,14320
 xeng_corr,wire_length_um,71690.2
 xeng_top,bench_throughput_msps,106.17
-xeng_top,cell_area_um2,3659.81
+xeng_top,cell_area_um2,3644.26
 xeng_top,core_area_um2,75694.7
 xeng_top,die_area_um2,77402.3
 xeng_top,excepted_endpoints,1422
 xeng_top,exceptions,13
-xeng_top,hold_slack_ns,0.017549
+xeng_top,hold_slack_ns,0.017309
 xeng_top,max_delays_ns,10.941
 xeng_top,period_ns,0.941
-xeng_top,power_mw,297.025
-xeng_top,setup_slack_ns,0.054067
+xeng_top,power_mw,297.082
+xeng_top,setup_slack_ns,0.145031
 xeng_top,synth_cells,8955
 xeng_top,timed_endpoints,19324
-xeng_top,wire_length_um,417068
+xeng_top,wire_length_um,422492
