@@ -19,10 +19,13 @@ simulate_bench = $(SIMULATOR) sim --top $(1) --timescale 1ns/1ps $(foreach file,
 # $(call simulate_gates,TOP,LIBRARY_FILES,FILES[,PLUSARGS])
 simulate_gates = $(SIMULATOR) sim --top $(1) -nospecify --no-assert $(foreach file,$(2),-v $(file)) $(3) $(4)
 
-# Timer
-# The checks' timing scripts run in the layout tool, in one session each.
-# $(call time_script,SCRIPT)
+# Timers
+# The placement estimate runs in the layout tool. Flat timing runs in
+# OpenSTA, sign-off's timer: the layout tool's read one full adder's carry
+# arc 9.4 ps slower inside the partitions.
+# $(call time_script,SCRIPT), $(call flat_time_script,SCRIPT)
 time_script   = $(LAYOUT) $(1)
+flat_time_script = sta -no_splash -exit $(1)
 
 # Power-grid solver
 # The layout tool's solver modelled the PHY's VDDA straps only between their
