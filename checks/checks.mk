@@ -246,7 +246,7 @@ flat_timing = \
         FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CHECK_FLAT_BLOCK_SPEF) \
         FLAT_SETUP_CORNERS="ss ff" FLAT_HOLD_CORNERS="ss ff" FLAT_CLOCK_CORNERS=ss \
         FLAT_INSERTION_PS=595 FLAT_SKEW_PS=100 FLAT_LEAD_MIN_PS=140 FLAT_LEAD_MAX_PS=340 \
-        $(call time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$(4)_$(corner).log 2>&1 || \
+        $(call flat_time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$(4)_$(corner).log 2>&1 || \
         failed="$$failed $(corner)/$(4)"; \
     grep -h "^flat timing\|^tu_sync\|^scan_en\|^setup\|^hold\|^tns\|^  [tu]\|^clk sinks\|^insertion\|^earliest\|^skew\|^phy\|^FAIL\|^Error" \
         $(2)_$(4)_$(corner).log; )
@@ -355,13 +355,10 @@ CHECK_HANDOFF_CORNERS := ss ff
 
 # Tolerances
 # The sessions run in OpenSTA, the timer that sign-off uses, on constraints
-# that OpenSTA resolved against the signed-off parasitics, so each level must
-# match sign-off's report to 0.5 ps, which covers its rounding. The layout
-# tool's own timer gave 4.6 ps less on a scan output of the partition at FF,
-# and its stand-in for the mean clock arrival picked other reference
-# registers, so it is not used here. check-flat times in the layout tool, on
-# constraints resolved the same way, and its flat figures must agree to 0.5
-# ps too.
+# resolved against the signed-off parasitics, so each level must match
+# sign-off's report to 0.5 ps, which covers its rounding. check-flat times
+# in OpenSTA too, on constraints resolved the same way, and its flat figures
+# must agree to 0.5 ps as well.
 CHECK_HANDOFF_TOLERANCE_PS      ?= 0.5
 CHECK_HANDOFF_FLAT_TOLERANCE_PS ?= 0.5
 

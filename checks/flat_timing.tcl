@@ -70,7 +70,7 @@ proc driver_loads {name} {
     if {[string first / $name] >= 0} {
         set nets [get_nets -quiet -of_objects [get_pins -quiet $name]]
     } else {
-        set nets [get_nets -quiet -of_objects [get_ports -quiet $name]]
+        set nets [get_nets -quiet $name]
     }
     if {![llength $nets]} {
         return -1
@@ -208,7 +208,7 @@ if {$::env(FLAT_CLOCK_CHECKS)} {
 
         # Spread by level and kind of sink
         set level [expr {[regexp {^(u_corr[0-9]+)/} $name -> instance] ? $instance : "top"}]
-        set kind [expr {[regexp {^fake} [get_property [get_property $pin instance] ref_name]] ? "macros" : "flops"}]
+        set kind [expr {[regexp {^fake} [get_property [get_cells -of_objects $pin] ref_name]] ? "macros" : "flops"}]
         set key "$level $kind"
         if {[dict exists $groups $key]} {
             lassign [dict get $groups $key] low high count
