@@ -25,11 +25,12 @@ levels are laid out again, and the top shrinks from release 1.1's
 393.12 x 261.36 um to 341.28 x 226.80 um (*Kasai-XENG specification*,
 Section 14). The outlines, pins and grids below are those of the routed
 layouts. Their figures come from the partition's sign-off (run c14, commit
-2534542), the top's sign-off (run t18, commit 652e9d0) and the flat and
-project checks on those layouts (run f15), all with SIGNOFF PASS or PASS. The
-release run from a clean clone of commit 8af3b69 (runs c15, t19 and f16)
-repeats those layouts bit for bit with SIGNOFF PASS at both levels, and
-gathers the hand-off views of release 1.2.
+2534542), the top's sign-off (run t20, commit 5280f9b) and the flat and
+project checks on those layouts (run f20, commit a432df4), all with SIGNOFF
+PASS or PASS. The release run from a clean clone of commit a432df4 (runs
+c16, t21 and f21) repeats those layouts bit for bit with SIGNOFF PASS at both
+levels and every own check passing, and gathers the hand-off views of
+release 1.2.
 
 Release 1.0 (commit 19923db, runs c9, t11 and f10) and release 1.1 (commit
 682cc9f, runs c11, t14 and f12) were signed off at the release bars. Release
@@ -50,9 +51,9 @@ are listed in the following table, with the state of each in release 1.2.
 View                 Contents                           Corners, modes State in release 1.2
 ==================== ================================== ============== ====================
 top GDS              ``xeng_top`` with the four                        DRC and LVS pass
-                     partition instances and the                       (run t18)
+                     partition instances and the                       (run t20)
                      banks, without the PHY layout
-top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     written (run f16)
+top abstract         ``xeng_top`` LEF and Liberty,      SS, TT, FF     written (run f20)
                      each corner written in a session
                      of its own
 partition GDS        ``xeng_corr``, routed                             DRC and LVS pass
@@ -62,13 +63,13 @@ partition abstract   ``xeng_corr`` LEF and Liberty,     SS, TT, FF     built fro
                      each corner written in a session
                      of its own
 netlists             final netlists of ``xeng_top``                    equivalence pass
-                     and ``xeng_corr``                                 (runs c14 and t18)
-SPEF                 sign-off's extraction of each                     runs c14 and t18
+                     and ``xeng_corr``                                 (runs c14 and t20)
+SPEF                 sign-off's extraction of each                     runs c14 and t20
                      level, one file for every corner
 SDC                  plain SDC for each level, mode     ``func`` and   written and read as
-                     and corner                         ``shift``,     plain SDC (run f16)
+                     and corner                         ``shift``,     plain SDC (run f20)
                                                         SS, TT, FF
-partition budgets    ``xeng_corr_budgets.rst``, the     ``func`` and   written (run f16)
+partition budgets    ``xeng_corr_budgets.rst``, the     ``func`` and   written (run f20)
                      partition's port budgets, read     ``shift``,
                      from its hand-off SDC              SS, TT, FF
 PHY views            ``serdes_x4`` LEF and Liberty,     SS, TT, FF     kept in ``views/``,
@@ -83,11 +84,13 @@ layout flow's. Sign-off writes the same file for every corner, and the hand-off
 stops if the corners differ.
 
 The SDC of each level, mode and corner are written by the timer from the
-project's constraints, resolved on the final netlist and the signed-off SPEF
-(``build/handoff/LEVEL/sdc/LEVEL_MODE_CORNER.sdc``). Each port delay is
-stated against the clock pin of a reference register, the one nearest the
-level's mean clock arrival at that corner, so each file holds for its own
-corner only. Each file holds constraint commands and object queries only,
+project's constraints, resolved on the level's LEFs, the final netlist and
+the signed-off SPEF (``build/handoff/LEVEL/sdc/LEVEL_MODE_CORNER.sdc``).
+Each port delay is stated against the clock pin of a reference register, the
+one nearest the level's mean clock arrival at that corner, so each file
+holds for its own corner only. The mean leaves out the clock pins of blocks
+(the partitions, the banks, the accumulator macros and the PHY), which the
+timer knows as blocks only from their LEFs. Each file holds constraint commands and object queries only,
 with no ``source`` command, procedure or variable. Times are in ps and loads
 in fF, the units of the kit's standard-cell Liberty, which the timer must
 read before any other library. ``make handoff`` reads each file again in an
@@ -97,14 +100,15 @@ interpreter that knows only those commands, and stops on anything else.
 folder alone and compares the worst slacks with sign-off's report of each
 level and with the logs of the flat timing check. The flat figures are
 compared with ``tu_sync`` apart, since the flat check launches it at the
-chip's insertion and the hand-off at the top's mean arrival. In release 1.2,
-23 of the 24 figures agree within 0.5 ps. The top's shift setup at SS is
-0.53 ps under sign-off's (3,697.88 against 3,698.41 ps), because the
-hand-off's resolved mean clock arrival, from which the port budgets count,
-is 0.55 ps later than sign-off's, so the check fails on that figure (runs
-f16 and f17). Release 1.1's agreed
-within 0.49 ps (run f12), and release 1.0's are given in the following table
-(run f9).
+chip's insertion and the hand-off at the top's mean arrival. In release 1.2
+all 24 figures agree: each level's equals sign-off's to 0.01 ps, and the
+flat ones the flat check's to 0.03 ps (run f20). The flat check times in
+OpenSTA, as the hand-off does. The release run of commit 8af3b69 had resolved the constraints
+from the netlist alone, and its mean arrival at the top counted the 13 block
+clock pins as registers and chose another reference register than sign-off,
+which put the top's shift setup at SS 0.53 ps off (runs f16 and f17).
+Release 1.1's agreed within 0.49 ps (run f12), and release 1.0's are given
+in the following table (run f9).
 
 ========= ======= ====== =================== =================== ========
 Level     Mode    Corner Setup, hand-off     Hold, hand-off      Worst
@@ -144,23 +148,25 @@ the top and the partition's under each instance path. It reads the top's
 constraints resolved at the top level first, as sign-off and the hand-off do.
 The partition Liberty models only the paths at its ports, and flat timing is
 the reference for the paths between the levels. The worst slacks over the
-whole flat design of release 1.1 (run f11) and release 1.2 (run f15) are
+whole flat design of release 1.1 (run f11) and release 1.2 (run f20) are
 given in the following table.
 
 ====== ====== ====================== ======================
 Mode   Corner Release 1.1            Release 1.2
               setup, hold            setup, hold
 ====== ====== ====================== ======================
-func   SS     +31.2 ps, +20.6 ps     +30.2 ps, +41.6 ps
-func   TT     +242.3 ps, +14.3 ps    +238.2 ps, +27.6 ps
-func   FF     +278.3 ps, +3.3 ps     +303.2 ps, +15.6 ps
-shift  SS     +2,704.9 ps, +20.6 ps  +3,700.3 ps, +41.6 ps
-shift  FF     +4,088.1 ps, +3.3 ps   +4,542.7 ps, +16.0 ps
+func   SS     +31.2 ps, +20.6 ps     +44.2 ps, +41.5 ps
+func   TT     +242.3 ps, +14.3 ps    +248.7 ps, +27.8 ps
+func   FF     +278.3 ps, +3.3 ps     +296.0 ps, +15.9 ps
+shift  SS     +2,704.9 ps, +20.6 ps  +3,640.1 ps, +41.5 ps
+shift  FF     +4,088.1 ps, +3.3 ps   +4,520.1 ps, +15.9 ps
 ====== ====== ====================== ======================
 
 In release 1.2 the worst ``func`` setup path at SS is ``tu_sync`` from the
-chip's launch (Section 7.2), 1.0 ps below release 1.1's worst, and the worst
-hold path at FF lies inside ``u_corr2``.
+chip's launch (Section 7.2), 13.0 ps above release 1.1's worst. Apart from
+``tu_sync`` the worst ``func`` setup at SS is the partition's accumulate
+loop, +105.6 ps. The worst hold path at FF lies inside ``u_corr0``, from
+the control's write address to slice 1's accumulator macro.
 
 Paths through the accumulator macros and the corner-turn banks rest on the
 kit's typical-only Liberty views with a 10% derate, so their slacks are
@@ -282,7 +288,7 @@ scan, east   ``scan_out[3]``, ``scan_out[2]``,                4    65.396 to 73.
 In release 1.1 the partition was 56.538 x 137.16 um with its pins at x 1.164
 to 55.308 um, in the same order. Sign-off's frozen check finds the ports and
 their order unchanged against release 1.1's routed DEF at both levels (runs
-c14 and t18).
+c14 and t20).
 
 The supply straps stand every 5.4 um per net. Their centres are at
 y 1.593 + 5.4 k um for ``VSS`` and 1.977 + 5.4 k um for ``VDD``, k from 0 to
@@ -322,23 +328,24 @@ table.
 
 ====== ================ ================ ================ ================
 Layer  Top, release 1.2 Partition,       Top, release 1.0 Partition,
-       (run t18)        release 1.2      (run t10)        release 1.0
+       (run t20)        release 1.2      (run t10)        release 1.0
                         (run c14)                         (run c8)
 ====== ================ ================ ================ ================
-M2     66,571 um        11,271 um        68,890 um        11,178 um
-M3     73,804 um        23,309 um        74,051 um        24,698 um
-M4     104,119 um       14,631 um        102,962 um       12,705 um
-M5     57,999 um        15,611 um        57,798 um        22,017 um
-M6     100,311 um       6,869 um         95,520 um        2,146 um
-M7     14,264 um        none             16,319 um        none
-total  417,068 um       71,690 um        415,540 um       72,744 um
+M2     66,066 um        11,271 um        68,890 um        11,178 um
+M3     72,827 um        23,309 um        74,051 um        24,698 um
+M4     104,721 um       14,631 um        102,962 um       12,705 um
+M5     56,843 um        15,611 um        57,798 um        22,017 um
+M6     104,916 um       6,869 um         95,520 um        2,146 um
+M7     17,119 um        none             16,319 um        none
+total  422,492 um       71,690 um        415,540 um       72,744 um
 ====== ================ ================ ================ ================
 
 The figures of release 1.2 are those of sign-off's routing check. Release
 1.1's ECO top measured 421,879 um in all in sign-off (run t13), and its
 partition is release 1.0's. The partition of release 1.2 routes more on M4
 and M6 and less on M5, with about the same wire in all, and the top uses
-about 1% less wire than release 1.1's on a die 25% smaller.
+about as much wire as release 1.1's (0.1% more) on a die 25% smaller. The
+earlier layout of release 1.2 (run t18) had 417,068 um.
 
 The top's abstract LEF obstructs the whole die, 341.28 x 226.80 um, on M1 to
 M9 and on the threshold-voltage layers, as release 1.1's did (run t10). The
@@ -409,8 +416,8 @@ The bump grid is derived in *Kasai-XENG specification*, Section 9.3, which
 also gives the reason that release 1.2 keeps it, and the M8 pitch and width
 in Section 9.1. The M8 straps of the two nets stand 1.0 um apart, the
 spacing that the kit's LEF requires between M8 wires 1.0 um wide or wider.
-The router reports no violation on the top (run t18). Sign-off does not
-judge that rule (Section 11).
+The router reports no violation on the top (runs t18 and t20). Sign-off
+does not judge that rule (Section 11).
 
 5.2 Power and IR drop
 ---------------------
@@ -426,21 +433,21 @@ addition. Each partition counts at the power of its own run
 
 ===================== ============ ============ ============ ============
 Group                 Top, 1.0     Partition,   Top, 1.2     Partition,
-                      (run t10)    1.0 (run c8) (run t18)    1.2 (run c14)
+                      (run t10)    1.0 (run c8) (run t20)    1.2 (run c14)
 ===================== ============ ============ ============ ============
 clock network         1.36 mW      1.69 mW      1.36 mW      1.57 mW
-sequential cells      1.62 mW      3.86 mW      1.63 mW      3.82 mW
-combinational cells   2.11 mW      2.59 mW      2.26 mW      2.65 mW
+sequential cells      1.62 mW      3.86 mW      1.64 mW      3.82 mW
+combinational cells   2.11 mW      2.59 mW      2.30 mW      2.65 mW
 partitions            220.15 mW                 219.74 mW
-corner-turn banks     71.99 mW                  72.00 mW
+corner-turn banks     71.99 mW                  72.01 mW
 PHY                   0.05 mW                   0.05 mW
 accumulator macros                 46.89 mW                  46.90 mW
-total                 297.29 mW    55.04 mW     297.02 mW    54.93 mW
+total                 297.29 mW    55.04 mW     297.08 mW    54.93 mW
 ===================== ============ ============ ============ ============
 
 The partitions are four times the power of their own run, the banks eight
 times 9.0 mW and the accumulator macros eight times 5.86 mW. The top's
-combinational cells of release 1.2 include the 5,332 hold buffers of the
+combinational cells of release 1.2 include the 5,335 hold buffers of the
 scan inputs, 0.15 mW, which toggle in ``func`` too. The PHY's Liberty view
 gives only the internal power of its digital pins, and sign-off draws that
 figure from each of the PHY's supplies.
@@ -461,32 +468,33 @@ f9), which its ECO and release runs repeated.
 ======================= ====== ================ ================================ ================ ================================= ======
 Net and level           Share  Release 1.0      Worst node                       Release 1.2      Worst node                        Run
 ======================= ====== ================ ================================ ================ ================================= ======
-``VDD``, top            2%     1.30%, 9.09 mV   ``u_corr1`` (162.909, 67.857)    1.18%, 8.24 mV   ``u_corr3`` centre                t18
+``VDD``, top            2%     1.30%, 9.09 mV   ``u_corr1`` (162.909, 67.857)    1.18%, 8.24 mV   ``u_corr3`` centre                t20
                                                                                                   (299.616, 51.657)
-``VSS``, top            2%     1.36%, 9.50 mV   ``u_corr2`` (230.253, 67.473)    1.72%, 12.02 mV  ``u_corr2`` centre                t18
+``VSS``, top            2%     1.36%, 9.50 mV   ``u_corr2`` (230.253, 67.473)    1.72%, 12.02 mV  ``u_corr2`` centre                t20
                                                                                                   (213.648, 51.273)
-``VDDA``, 60 mA         2%     1.29%, 9.04 mV   ``u_phy`` centre                 1.29%, 9.04 mV   ``u_phy`` centre                  f15
-``VDDA``, 46 uW         2%     0.001%, 0.01 mV  ``u_phy`` (196.544, 215.28)      0.001%, 0.01 mV  ``u_phy`` (170.624, 180.72)       t18
+``VDDA``, 60 mA         2%     1.29%, 9.04 mV   ``u_phy`` centre                 1.29%, 9.04 mV   ``u_phy`` centre                  f20
+``VDDA``, 46 uW         2%     0.001%, 0.01 mV  ``u_phy`` (196.544, 215.28)      0.001%, 0.01 mV  ``u_phy`` (170.624, 180.72)       t20
 ``VDD``, partition      1%     0.76%, 5.32 mV   macro of slice 5 (51.26, 85.248) 0.72%, 5.06 mV   clock leaf buffer (11.124, 32.67) c14
 ``VSS``, partition      1%     0.54%, 3.75 mV   macro of slice 5 (51.26, 84.864) 0.51%, 3.54 mV   clock leaf buffer (63.936, 99.90) c14
 ======================= ====== ================ ================================ ================ ================================= ======
 
-The top's worst node of each partition is given in the following table
-(run t18), against the first sign-off of release 1.2 with the M8 straps every
-9.6 um per net (run t15).
+The top's worst node of each partition is given in the following table for
+the first sign-off of release 1.2 with the M8 straps every 9.6 um per net
+(run t15), the earlier layout of the top (run t18) and the signed-off one
+(run t20).
 
-=========== ============ ============ ============ ============
-Partition   ``VDD``, t15 ``VDD``, t18 ``VSS``, t15 ``VSS``, t18
-=========== ============ ============ ============ ============
-``u_corr0`` 1.29%        0.99%        2.11%        1.67%
-``u_corr1`` 1.31%        0.89%        1.81%        1.48%
-``u_corr2`` 0.86%        0.56%        2.14%        1.72%
-``u_corr3`` 1.57%        1.18%        1.86%        1.50%
-=========== ============ ============ ============ ============
+=========== ============ ============ ============ ============ ============ ============
+Partition   ``VDD``, t15 ``VDD``, t18 ``VDD``, t20 ``VSS``, t15 ``VSS``, t18 ``VSS``, t20
+=========== ============ ============ ============ ============ ============ ============
+``u_corr0`` 1.29%        0.99%        0.99%        2.11%        1.67%        1.67%
+``u_corr1`` 1.31%        0.89%        0.89%        1.81%        1.48%        1.48%
+``u_corr2`` 0.86%        0.56%        0.56%        2.14%        1.72%        1.72%
+``u_corr3`` 1.57%        1.18%        1.18%        1.86%        1.50%        1.50%
+=========== ============ ============ ============ ============ ============ ============
 
 The drops of the two levels add, to 2.06% on ``VDD`` and 1.90% on ``VSS`` in
 release 1.0 (runs c8 and t10) and to 1.90% and 2.23% in release 1.2 (runs
-c14 and t18), against the 3% of each core rail. The bank power is the
+c14 and t20), against the 3% of each core rail. The bank power is the
 specified figure, not a measurement, so the power and the drop are
 estimates.
 
@@ -508,19 +516,19 @@ that figure, counted flat through the partitions, with at most 100 ps of skew
 (*Kasai-XENG specification*, Section 6.1). The flat timing check measures both
 over every clock sink of the routed design (13,580 in release 1.0, 13,591 in
 release 1.2), with the derates of the mode. Its figures are given in the
-following table for release 1.0 (run f9) and release 1.2 (run f15).
+following table for release 1.0 (run f9) and release 1.2 (run f20).
 
 ====== ============================== ==============================
 Corner Release 1.0: earliest,         Release 1.2: earliest,
        latest, skew                   latest, skew
 ====== ============================== ==============================
-SS     475.7, 551.7, 76.0 ps          464.4, 523.3, 58.9 ps
-TT     351.7, 399.9, 48.2 ps          338.4, 387.6, 49.2 ps
-FF     283.5, 315.5, 31.9 ps          254.9, 313.2, 58.3 ps
+SS     475.7, 551.7, 76.0 ps          459.3, 522.0, 62.7 ps
+TT     351.7, 399.9, 48.2 ps          334.0, 387.1, 53.2 ps
+FF     283.5, 315.5, 31.9 ps          253.8, 313.0, 59.2 ps
 ====== ============================== ==============================
 
 The limits of 595 ps and 100 ps apply at SS, where the chip could add up to
-43.3 ps ahead of the ``clk`` port in release 1.0 and 71.7 ps in release 1.2.
+43.3 ps ahead of the ``clk`` port in release 1.0 and 73.2 ps in release 1.2.
 Release 1.1 measured 551.8 ps and 76.1 ps there, 399.9 ps and 48.2 ps at TT
 and 316.7 ps and 32.9 ps at FF (run f11). The TT and FF rows serve the chip's
 balancing at those corners, where the chip's tree is faster too. In release
@@ -540,14 +548,14 @@ following table.
 ============ ======== ========================== ========================== ========
 Level        Clock    Release 1.0, SS, TT, FF    Release 1.2, SS, TT, FF    Runs
 ============ ======== ========================== ========================== ========
-top          ``clk``  472.0, 348.9, 281.1 ps     462.7, 341.0, 274.0 ps     t10, t18
-top          ``pclk`` 39.3, 28.4, 23.1 ps        45.7, 32.7, 26.1 ps        t10, t18
+top          ``clk``  472.0, 348.9, 281.1 ps     461.2, 340.3, 273.4 ps     t10, t20
+top          ``pclk`` 39.3, 28.4, 23.1 ps        45.4, 32.5, 25.9 ps        t10, t20
 partition    ``clk``  178.8, 129.5, 102.7 ps     173.3, 125.4, 99.0 ps      c8, c14
 ============ ======== ========================== ========================== ========
 
 Release 1.1 kept release 1.0's tree at both levels. Sign-off records a clock
-skew of 38.7 ps for the top and 17.5 ps for the partition of release 1.2
-(runs t18 and c14).
+skew of 39.6 ps for the top and 17.5 ps for the partition of release 1.2
+(runs t20 and c14).
 
 ``pclk`` is a separate 100 MHz clock, asynchronous to ``clk``, and needs no
 balancing beyond its APB budgets. In ``shift`` both clocks run at 10 ns.
@@ -564,32 +572,34 @@ layout sets the lead on the two binding margins, the latest facing register's
 lead under 340 ps at SS and the earliest one's over 140 ps at FF, and no
 longer aims the mean lead at the window's centre. It adds delay stages, each
 the ``BUFx2`` of the R, L or SL flavour that leaves the smaller margin
-highest, while that raises the smaller margin. The flat timing check measures
-the lead of every register facing the PHY (132 in release 1.0), as given in
-the following table.
+highest, while that raises the smaller margin. Both margins are read from
+late arrivals, as the window is judged, the fast one at the fast corner
+alone. The flat timing check measures the lead of every register facing the
+PHY (132 in release 1.0), as given in the following table.
 
 ====== ============= ================= ================== ============= ================= ==================
 Corner PHY clock pin Lead              Margin             PHY clock pin Lead              Margin
-       1.0 (f9)      1.0 (f9)          1.0 (f9)           1.2 (f15)     1.2 (f15)         1.2 (f15)
+       1.0 (f9)      1.0 (f9)          1.0 (f9)           1.2 (f20)     1.2 (f20)         1.2 (f20)
 ====== ============= ================= ================== ============= ================= ==================
-SS     207.1 ps      289.6 to 319.5 ps 20.5 ps to the top 183.5 ps      298.9 to 321.4 ps 18.6 ps to the top
-TT     149.6 ps      219.4 to 236.8 ps 79.4 ps to the     128.0 ps      230.4 to 245.6 ps 90.4 ps to the
+SS     207.1 ps      289.6 to 319.5 ps 20.5 ps to the top 196.9 ps      284.0 to 308.4 ps 31.6 ps to the top
+TT     149.6 ps      219.4 to 236.8 ps 79.4 ps to the     136.2 ps      220.9 to 240.6 ps 80.9 ps to the
                                        bottom                                             bottom
-FF     118.4 ps      181.0 to 193.4 ps 41.0 ps to the     99.0 ps       191.6 to 202.8 ps 51.6 ps to the
+FF     118.4 ps      181.0 to 193.4 ps 41.0 ps to the     103.8 ps      185.4 to 202.1 ps 45.4 ps to the
                                        bottom                                             bottom
 ====== ============= ================= ================== ============= ================= ==================
 
 Release 1.1 kept release 1.0's tree and measured 289 to 319 ps at SS and 181
 to 193 ps at FF (run f11). With the same spread, equal margins would leave
 about 33 ps on each side (*Kasai-XENG specification*, Section 6.2). Release
-1.2's clock step set the lead with one delay stage and estimated 25.5 ps and
-24.0 ps of margin on placement parasitics (run t18), and routing left
-18.6 ps and 51.6 ps. The margin at SS is therefore smaller than release
-1.1's, and the lead did not move nearer the window's middle (Section 11).
-This balance is internal to the top and needs nothing from the chip. The
-layout sets the lead on placement parasitics, so the routed margins are what
-the check measures, and the check must pass again after each rebuild of the
-top's tree.
+1.2's clock step set the lead with one delay stage, reading the late
+arrivals at the fast corner, and estimated 40.8 ps of margin under the top
+at SS and 43.7 ps over the bottom at FF on placement parasitics (run t20).
+Routing left 31.6 ps and 45.4 ps (run f20). Both margins are larger than
+release 1.1's 20.9 ps and 40.9 ps, and at SS the lead lies nearer the
+window's middle (Section 11). This balance is internal to the top and
+needs nothing from the chip. The layout sets the lead on placement
+parasitics, so the routed margins are what the check measures, and the
+check must pass again after each rebuild of the top's tree.
 
 7 Port budgets
 ==============
@@ -640,27 +650,29 @@ one period of the clock that they reset, up to their reset synchronizers,
 with no hold or removal check (Section 8).
 
 The worst slacks at the top's ports in the sign-off of release 1.0 (run t10)
-and release 1.2 (run t18) are given in the following table.
+and release 1.2 (run t20) are given in the following table.
 
 =============================================== ========== ============ ============
 Path                                            Mode,      Release 1.0  Release 1.2
                                                 corner
 =============================================== ========== ============ ============
-``u_apb`` to an APB output, output setup        func, SS   +5,249.7 ps  +5,240.7 ps
+``u_apb`` to an APB output, output setup        func, SS   +5,249.7 ps  +5,241.0 ps
 ``u_apb`` to an APB output, output hold         func, FF   +57.5 ps     +54.2 ps
-``rst_n`` to the core reset synchronizer,       func, SS   +923.1 ps    +905.8 ps
+``rst_n`` to the core reset synchronizer,       func, SS   +923.1 ps    +905.0 ps
 recovery
-``scan_en`` to a partition's ``scan_en`` pin,   shift, SS  +2,702.2 ps  +3,698.4 ps
+``scan_en`` to a partition's ``scan_en`` pin,   shift, SS  +2,702.2 ps  +3,637.7 ps
 setup
-``u_corr3`` to a ``scan_out`` port, output      shift, SS  +4,311.1 ps  +4,414.2 ps
+``u_corr3`` to a ``scan_out`` port, output      shift, SS  +4,311.1 ps  +4,518.7 ps
 setup
 =============================================== ========== ============ ============
 
 The worst APB outputs are ``apb_pready`` for setup and ``apb_prdata[0]`` for
 hold in release 1.0, and ``apb_pready`` and ``apb_prdata[2]`` in release
 1.2. The worst partition ``scan_en`` pin is that of ``u_corr0`` in release
-1.0 and of ``u_corr2`` in release 1.2. The worst ``scan_out`` port is
-``scan_out[13]`` in release 1.0 and ``scan_out[14]`` in release 1.2.
+1.0 and of ``u_corr3`` in release 1.2, 0.2 ps below ``u_corr2``'s. The
+worst ``scan_out`` port fed by a partition is ``scan_out[13]`` in release
+1.0 and ``scan_out[14]`` in release 1.2. In release 1.2 ``scan_out[18]``,
+the end of a top chain, has less, +4,513.6 ps (run t20).
 
 7.2 Sync pulse
 --------------
@@ -671,7 +683,7 @@ port between 0 and 470 ps after that launch edge. The top's constraints count
 the budget from the top's mean clock arrival, as for all ports. The
 project's flat timing check times it again from the chip's launch, at 595 ps
 at SS and at 282 ps at FF (*Kasai-XENG specification*, Section 7.2). Its
-slacks in release 1.0 (run f9) and release 1.2 (run f15) are given in the
+slacks in release 1.0 (run f9) and release 1.2 (run f20) are given in the
 following table, and release 1.1's were +59.9 and +255.5 ps at SS and +313.1
 and +49.9 ps at FF (run f11).
 
@@ -679,15 +691,15 @@ and +49.9 ps at FF (run f11).
 Corner Launch             Release 1.0           Release 1.2
                           setup, hold           setup, hold
 ====== ================== ===================== =====================
-SS     595 ps             +59.5 ps, +255.9 ps   +30.2 ps, +282.1 ps
-TT     top's mean arrival +246.8 ps, +55.3 ps   +238.2 ps, +67.6 ps
-FF     282 ps             +312.9 ps, +50.0 ps   +304.3 ps, +64.6 ps
+SS     595 ps             +59.5 ps, +255.9 ps   +44.2 ps, +272.4 ps
+TT     top's mean arrival +246.8 ps, +55.3 ps   +248.7 ps, +59.1 ps
+FF     282 ps             +312.9 ps, +50.0 ps   +309.1 ps, +59.5 ps
 ====== ================== ===================== =====================
 
 The launch at 282 ps lies below the top's tree of release 1.2 scaled the same
-way, 289.8 ps (run f15). In release 1.2 the path from ``tu_sync`` carries two
-hold buffers of the top's hold repair, and its setup at SS is the worst of
-the flat design (Section 11).
+way, 289.3 ps (run f20). In release 1.2 the path from ``tu_sync`` carries one
+hold buffer of the top's clock step, and its setup at SS is the worst of the
+flat design (Section 11).
 
 The FF launch assumes that the chip's tree scales between corners like the
 top's, and a chip tree that is relatively faster at FF is not covered. A
@@ -777,8 +789,8 @@ keeps flowing through the core, which sees the change only through
 ``rst_n`` and ``presetn`` reach only their reset synchronizers and the
 ``scan_mode`` bypass. Each is bounded to one period of the clock that it
 resets, with no hold or removal check, and the recovery slack of ``rst_n`` is
-+923.1 ps at SS in release 1.0 (run t10) and +905.8 ps in release 1.2 (run
-t18). With ``scan_mode`` high the synchronizers are
++923.1 ps at SS in release 1.0 (run t10) and +905.0 ps in release 1.2 (run
+t20). With ``scan_mode`` high the synchronizers are
 bypassed, so ``rst_n`` and ``presetn`` reach registers directly, 433 in
 release 1.0 and 454 in release 1.1 (run
 t13), and must be held high for the whole of a scan pattern. Sign-off's crossings check lists
@@ -862,10 +874,10 @@ Chains       Clock    Flops                                        Polarity     
 0 to 15      ``clk``  chain ``4p + k`` is chain ``k`` of           even chains    commit
                       ``u_corr<p>``, 645 flops for even ``k`` and  invert, odd    698eb0b
                       646 for odd ``k``                            chains do not
-16 to 18     ``clk``  the top's ``clk`` flops, 1,064, 1,061 and    16 does not    run f15
+16 to 18     ``clk``  the top's ``clk`` flops, 1,064, 1,061 and    16 does not    run f20
                       1,061 (1,062, 1,066 and 1,058 in release     invert, 17 and
                       1.1)                                         18 invert
-19           ``pclk`` all 65 ``pclk`` flops of the top             inverts        run f15
+19           ``pclk`` all 65 ``pclk`` flops of the top             inverts        run f20
 ============ ======== ============================================ ============== =========
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The chains held
@@ -886,12 +898,12 @@ f9). The project's scan-shift check shifts a pattern through all 20 chains of
 the routed top and finds each ``scan_out`` known after exactly its chain
 length, with no wrong bit. It passed on the layouts of release 1.0 (run f9)
 and release 1.1 (run f11), and it passes on the layouts of release 1.2 (run
-f15), where shift timing is met flat with +3,700.3 ps of setup and +41.6 ps of
-hold at SS and +4,542.7 ps and +16.0 ps at FF, and ``scan_en`` alone has hold
-slacks of +90.6 ps at SS and +28.8 ps at FF. The top of release 1.2 keeps
+f20), where shift timing is met flat with +3,640.1 ps of setup and +41.5 ps of
+hold at SS and +4,520.1 ps and +15.9 ps at FF, and ``scan_en`` alone has hold
+slacks of +96.8 ps at SS and +36.3 ps at FF. The top of release 1.2 keeps
 40 ps of hold at FF on every scan input through a ``BUFx2`` in front of its
-``SI`` pin where needed, 5,332 such buffers in all (*Kasai-XENG
-specification*, Section 10). The hand-off holds no test patterns.
+``SI`` pin where needed, 5,335 such buffers in run t20
+(*Kasai-XENG specification*, Section 10). The hand-off holds no test patterns.
 
 11 Known weaknesses
 ===================
@@ -901,53 +913,54 @@ The weaknesses known in this release are listed in the following table.
 =================================================== ====================== ==========
 Weakness                                            Figure                 Run
 =================================================== ====================== ==========
-Both macro types have the kit's typical-only        setup +105.6 ps in the c14, t18,
-timing views with a 10% derate, so the slacks       partition, +54.1 ps in f15
-through them are estimates.                         the top, +30.2 ps flat
-The top's hold repair puts hold buffers on paths    two buffers each on    t18, f15
-that bind setup. The worst setup paths of the top   the two paths; setup
-(to ``u_merge.tx_data[20]``) and of the flat        +54.1 ps in the top
-design (from ``tu_sync``) each carry two, and both  (+77.3 ps in 1.1),
-are below release 1.1's worst.                      +30.2 ps flat (+31.2)
-Hold margins at FF are small. Release 1.2 repairs   +15.9 ps in the        c14, t18,
-hold with 20 ps in hand at both levels and keeps    partition, +17.5 ps in f15
-40 ps on the top's scan inputs, since routing took  the top, +15.6 ps flat
+Both macro types have the kit's typical-only        setup +105.6 ps in the c14, t20,
+timing views with a 10% derate, so the slacks       partition, +145.0 ps   f20
+through them are estimates.                         in the top, +44.2 ps
+                                                    flat
+The top's hold repair keeps a setup margin of 75 ps one hold buffer on     t20, f20
+in the top's own constraints. ``tu_sync`` binds     ``tu_sync``, +44.2 ps
+only from the chip's launch, which those            flat (+31.2 in 1.1)
+constraints do not hold, and carries one hold
+buffer.
+Hold margins at FF are small. Release 1.2 repairs   +15.9 ps in the        c14, t20,
+hold with 20 ps in hand at both levels and keeps    partition, +17.3 ps in f20
+40 ps on the top's scan inputs, since routing took  the top, +15.9 ps flat
 up to 19 ps from the shift paths after global
 route.
-The top's 5,332 scan-input hold buffers add cells   5,332 buffers,         t18
-and area and toggle in ``func`` too. Sign-off       389 um², counted in
-counts their power.                                 297.02 mW
-Sign-off does not judge the spacing rule of wide    0 router violations    t18
+The top's 5,335 scan-input hold buffers add cells   5,335 buffers,         t20
+and area and toggle in ``func`` too. Sign-off       counted in 297.08 mW
+counts their power.
+Sign-off does not judge the spacing rule of wide    0 router violations    t18, t20
 M8 wires, so only the router's report shows that
 the supply straps keep it (Section 5.1).
-Sign-off's IR check draws each partition's current  1.18% ``VDD``,         t18, c14
+Sign-off's IR check draws each partition's current  1.18% ``VDD``,         t20, c14
 at the partition's centre, so the top's drop        1.72% ``VSS``, summed
 inside a partition is that of one central load.     with the partition's
                                                     1.90% and 2.23%
-The layout sets the PHY clock-pin lead on           18.6 ps to the top of  t18, f15
+The layout sets the PHY clock-pin lead on           31.6 ps to the top of  t20, f20
 placement parasitics, on its two binding margins,   the window at SS (20.5
-and routing moves the lead from that estimate. The  in release 1.0),
-margin at SS is smaller than release 1.1's, and     51.6 ps to the bottom
-the lead did not move nearer the window's middle    at FF, against 25.5
-(Section 6.2).                                      and 24.0 ps estimated
-Hold on ``tu_sync`` at FF is checked against a      hold +64.6 ps at FF    f15
+and routing moves the lead from that estimate       in release 1.0),
+(Section 6.2).                                      45.4 ps to the bottom
+                                                    at FF, against 40.8
+                                                    and 43.7 ps estimated
+Hold on ``tu_sync`` at FF is checked against a      hold +59.5 ps at FF    f20
 launch at 282 ps, the chip's 595 ps scaled like
 the top's fastest branch. A chip tree that is
 relatively faster at FF is not covered.
-The accumulator macro's kit view draws 5.86 to      54.93 mW a             c14, t18
-5.87 mW on the workload, above the specified 5 mW.  partition, 297.02 mW
+The accumulator macro's kit view draws 5.86 to      54.93 mW a             c14, t20
+5.87 mW on the workload, above the specified 5 mW.  partition, 297.08 mW
 The bank power is the specified 9 mW over its       top
 view, and no macro has a view at SS or FF.
-Sign-off solves ``VDDA`` at the PHY view's 46 uW.   1.29% at 60 mA         f15
+Sign-off solves ``VDDA`` at the PHY view's 46 uW.   1.29% at 60 mA         f20
 The drop at 60 mA is measured only by the
 project's own check (Section 5.2).
-The four-edge bound from bank read to partition     equivalence of the     c14, t18
+The four-edge bound from bank read to partition     equivalence of the     c14, t20
 input register is held by an RTL assertion in       netlists with the RTL
 every run. On the netlists it rests on their
 proved equivalence with the RTL, because the
 bench's port checks do not see one extra cycle on
 that path.
-Some mutants survive within the bars, each on       partition 29 of 30     c14, t18
+Some mutants survive within the bars, each on       partition 29 of 30     c14, t20
 logic that is redundant or whose effect falls in    and 18 of 20, top 29
 reset. At the top the round bit of the merge's      of 30 and 19 of 20
 header queue is redundant with the queue index.     caught
@@ -955,7 +968,7 @@ In ``shift`` ``rst_n`` and ``presetn`` bypass the   433 registers in 1.0   t10,
 reset synchronizers. Sign-off lists that crossing   and 454 in 1.1         t13
 with the tester's promise to hold both high, and
 does not verify it (Section 8).
-The westmost ``VDD`` strap and the eastmost ``VSS`` worst ``VDD`` node in  t18
+The westmost ``VDD`` strap and the eastmost ``VSS`` worst ``VDD`` node in  t20
 strap on M9 stand about 18 um from the core's       ``u_corr3`` (1.18%),
 edges, so the end partitions lie farther from one   worst ``VSS`` node in
 rail's bumps (Section 5.1). The top's worst node    ``u_corr2`` (1.72%)
@@ -970,10 +983,9 @@ No register shows the valid flag of the core's      none                   none
 copy of STATION. After ``presetn`` STATION reads 0
 while the headers carry the last number with flag
 1 (Section 9).
-The hand-off timing check compares SS and FF only,  24 figures within      f12, f17
-not TT, and in release 1.2 one figure is 0.53 ps    0.5 ps in release 1.1,
-off sign-off's against its 0.5 ps.                  23 of 24 in release
-                                                    1.2
+The hand-off timing check compares SS and FF only,  24 figures within      f12, f20
+not TT.                                             0.5 ps in releases 1.1
+                                                    and 1.2
 =================================================== ====================== ==========
 
 12 What the chip provides

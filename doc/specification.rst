@@ -500,7 +500,11 @@ centre. It then adds delay stages below the keep-out while the margin under
 slow lead than off the fast one. Each stage is tried as a ``BUFx2`` of the R,
 L and SL flavours (about 20 ps at SS for R, about half that for SL) and kept
 in the kind that leaves ``min(upper margin, lower margin)`` highest. When no
-kind raises that minimum, the stage is removed and the step stops. Routing
+kind raises that minimum, the stage is removed and the step stops. Both
+margins are read from late arrivals, as the window is judged: the slow lead
+from the slow corner's late arrivals, and the fast lead from the fast
+corner's late arrivals of each facing register and of the PHY's pin, which
+the step reads for each pin at the fast corner alone. Routing
 and extraction move the lead from this estimate, so the flat timing check
 measures the lead of every facing register at SS, TT and FF on the flat
 extracted design, and the check must pass again after every rebuild of the
@@ -512,28 +516,30 @@ registers left out. The built tree then left 20.5 ps to the upper edge at SS
 and 41.0 ps to the lower edge at FF (run f9). The measured lead is given in
 the following table.
 
-====== ================= ================= ===============
-Corner Release 1.1       Release 1.2       Window
-       (run f9)          (run f15)
-====== ================= ================= ===============
-SS     289.6 to 319.5 ps 298.9 to 321.4 ps 140 to 340 ps
-TT     219.4 to 236.8 ps 230.4 to 245.6 ps 140 to 340 ps
-FF     181.0 to 193.4 ps 191.6 to 202.8 ps 140 to 340 ps
-====== ================= ================= ===============
+====== ================= ================= ================= ===============
+Corner Release 1.1       Run t18           Release 1.2       Window
+       (run f9)          (run f15)         (run f20)
+====== ================= ================= ================= ===============
+SS     289.6 to 319.5 ps 298.9 to 321.4 ps 284.0 to 308.4 ps 140 to 340 ps
+TT     219.4 to 236.8 ps 230.4 to 245.6 ps 220.9 to 240.6 ps 140 to 340 ps
+FF     181.0 to 193.4 ps 191.6 to 202.8 ps 185.4 to 202.1 ps 140 to 340 ps
+====== ================= ================= ================= ===============
 
 Release 1.1's figures are those of release 1.0's tree, which the ECO kept
 (run f9, repeated within 1 ps by run f11). Release 1.2's come from the flat
-check on the layouts of runs c14 and t18 (run f15). The clock step of run t18
-set the lead with one ``BUFx2`` stage of the L flavour, leaving 25.5 ps under
-the upper edge at SS and 24.0 ps over the lower edge at FF on placement
-parasitics, with a mean lead of 310 ps at SS over its 126 facing registers.
-Routed and extracted, the latest facing register leads by 321.4 ps at SS,
-about 11 ps over that mean, and the earliest by 191.6 ps at FF, about 27 ps
-over the step's estimate. The margins are therefore 18.6 ps at SS and
-51.6 ps at FF, against 20.5 ps and 41.0 ps in release 1.1. Setting the lead
-on both binding margins was meant to bring it nearer the window's middle,
-and on this layout it did not at SS, where the margin is smaller than
-release 1.1's (Section 12).
+check on the layouts of runs c14 and t20 (run f20). The clock step of run
+t18 still read the fast lead from early arrivals, which carry the early
+derate of 0.95: it estimated 24.0 ps over the lower edge at FF where the
+routed design had 51.6 ps, and stopped with 18.6 ps under the upper edge at
+SS. Read from late arrivals, the step of run t20 set the lead with one
+``BUFx2`` stage of the R flavour, leaving 40.8 ps under the upper edge at SS
+and 43.7 ps over the lower edge at FF on placement parasitics, with mean
+leads of 294 ps at SS and 186 ps at FF over its 126 facing registers. A
+second stage would have left 35.4 ps at FF at best and was removed. Routed
+and extracted, the latest facing register leads by 308.4 ps at SS and the
+earliest by 185.4 ps at FF, so the margins are 31.6 ps at SS and 45.4 ps at
+FF, against 20.5 ps and 41.0 ps in release 1.1: the lead lies nearer the
+window's middle at SS, and both margins are larger than release 1.1's.
 
 6.3 Receive and transmit timing
 -------------------------------
@@ -650,24 +656,28 @@ ns against the mean clock arrival at SS", run t4), so the chip's launch moved
 to the project's own check.
 
 The slacks of ``tu_sync`` in that check are given in the following table
-for release 1.0 (run f9) and release 1.2 (run f15). Release 1.1 read +59.9
+for release 1.0 (run f9) and release 1.2 (run f20). Release 1.1 read +59.9
 and +255.5 ps at SS and +313.1 and +49.9 ps at FF (run f11).
 
 ====== ================== ===================== =====================
 Corner Launch             Release 1.0           Release 1.2
                           setup, hold           setup, hold
 ====== ================== ===================== =====================
-SS     595 ps             +59.5 ps, +255.9 ps   +30.2 ps, +282.1 ps
-TT     top's mean arrival +246.8 ps, +55.3 ps   +238.2 ps, +67.6 ps
-FF     282 ps             +312.9 ps, +50.0 ps   +304.3 ps, +64.6 ps
+SS     595 ps             +59.5 ps, +255.9 ps   +44.2 ps, +272.4 ps
+TT     top's mean arrival +246.8 ps, +55.3 ps   +248.7 ps, +59.1 ps
+FF     282 ps             +312.9 ps, +50.0 ps   +309.1 ps, +59.5 ps
 ====== ================== ===================== =====================
 
-On the tree of run t18 the ratio gives 289.8 ps (595 x 254.9 / 523.3, run
-f15), so the launch at 282 ps stays on the early side, and the check fails
+On the tree of run t20 the ratio gives 289.3 ps (595 x 253.8 / 522.0, run
+f20), so the launch at 282 ps stays on the early side, and the check fails
 when the FF launch is set later than the scaled tree (seen with 400 ps). In
-release 1.2 ``tu_sync`` at SS is the worst setup path of the flat design.
-The top's hold repair put two hold buffers on it (67.8 ps at SS), and its
-setup at SS is 1.0 ps below release 1.1's worst flat setup (Section 12).
+release 1.2 ``tu_sync`` at SS is the worst setup path of the flat design,
++44.2 ps against release 1.1's +59.9 ps and run t18's +30.2 ps. It carries
+three delay cells that the clock step places for hold and one hold buffer of
+the clock step's repair (39.1 ps at SS). Run t18 had two hold buffers there
+(67.8 ps, run f15). Under the top's own constraints, which launch it at the
+mean arrival, the path keeps +145.0 ps (run t20), so the repair's setup
+margin of 75 ps (Section 10) does not keep a buffer off it (Section 12).
 
 7.3 Partition ports
 -------------------
@@ -706,24 +716,25 @@ between the levels. Flat timing with sign-off's extracted parasitics of both
 levels at SS and FF is the final check of each boundary path. It times every
 path of the flat design, the boundary paths included, and its worst slacks
 are given in the following table for release 1.1 (run f11) and release 1.2
-(run f15).
+(run f20).
 
 ====== ====== ====================== ======================
 Mode   Corner Release 1.1            Release 1.2
               setup, hold            setup, hold
 ====== ====== ====================== ======================
-func   SS     +31.2 ps, +20.6 ps     +30.2 ps, +41.6 ps
-func   TT     +242.3 ps, +14.3 ps    +238.2 ps, +27.6 ps
-func   FF     +278.3 ps, +3.3 ps     +303.2 ps, +15.6 ps
-shift  SS     +2,704.9 ps, +20.6 ps  +3,700.3 ps, +41.6 ps
-shift  FF     +4,088.1 ps, +3.3 ps   +4,542.7 ps, +16.0 ps
+func   SS     +31.2 ps, +20.6 ps     +44.2 ps, +41.5 ps
+func   TT     +242.3 ps, +14.3 ps    +248.7 ps, +27.8 ps
+func   FF     +278.3 ps, +3.3 ps     +296.0 ps, +15.9 ps
+shift  SS     +2,704.9 ps, +20.6 ps  +3,640.1 ps, +41.5 ps
+shift  FF     +4,088.1 ps, +3.3 ps   +4,520.1 ps, +15.9 ps
 ====== ====== ====================== ======================
 
 In ``shift`` the worst setup path at both corners starts at ``scan_en``
 (Section 5). In release 1.2 the worst ``func`` setup path at SS is
-``tu_sync`` from the chip's launch (Section 7.2), and the worst hold path at
-FF lies inside ``u_corr2``, from the product register to slice 0's write
-register.
+``tu_sync`` from the chip's launch (Section 7.2), and apart from it the
+partition's accumulate loop (+105.6 ps). The worst hold path at FF lies
+inside ``u_corr0``, from the control's write address to slice 1's
+accumulator macro.
 
 7.4 Clock-domain crossings
 --------------------------
@@ -826,8 +837,8 @@ The main sizes are derived as follows:
   280.16 um, centred on the PHY, which leaves about 28 um of rows at each end.
   The APB block and the root of the clock tree use the west end. The top's
   floorplan check holds every APB register and the clock root west of the
-  bank band (x 41.34 um) and reports the fill of the rows there, 18.6% on the
-  routed top (838 um² of cells in 4,501 um², run t18).
+  bank band (x 41.34 um) and reports the fill of the rows there, 18.7% on the
+  routed top (842 um² of cells in 4,501 um², run t20; 18.6% in run t18).
 * Crossing. About 420 to 490 east-west signals (an estimate) pass under the
   PHY. Counting only M4 (48 nm pitch) and M6 (64 nm pitch), since M2 serves
   the cells and M8 carries power, the crossing has 36.5 tracks per um. Keeping
@@ -836,9 +847,10 @@ The main sizes are derived as follows:
 * Area. In release 1.1 the top's own cells took 6.2% of the 47,040 um² of rows
   left to them after placement (floorplan check, run t2), and 7.6% of them on
   release 1.0's routed top, which the ECO of release 1.1 kept. In release 1.2
-  they take 17.5% of the 22,372 um² of rows left to them on the routed top
-  (3,918 um², floorplan check, run t18). The hold buffers of the scan inputs
-  (Section 10) take 389 um² of that, 1.7 points. The top is bound by wiring,
+  they take 17.4% of the 22,372 um² of rows left to them on the routed top
+  (3,902 um², floorplan check, run t20; 17.5% in run t18). The hold buffers
+  of the scan inputs (Section 10) took 389 um² of that in run t18, 1.7
+  points. The top is bound by wiring,
   not by area.
 
 Placement regions hold three groups of registers where their timing needs
@@ -1315,8 +1327,8 @@ every scan flop on a chain with its ``SE`` on ``scan_en``, no synchronizer's
 first stage at a chain's end, run c14). The top's chains 16 to 18 hold 1,064,
 1,061 and 1,061 flops and chain 19 holds 65. The scan-shift check finds every
 chain of both levels known after exactly its length with no wrong bit, and
-shift timing at 10 ns is met flat with +3,700.3 ps of setup and +41.6 ps of
-hold at SS, and +4,542.7 ps and +16.0 ps at FF (run f15).
+shift timing at 10 ns is met flat with +3,640.1 ps of setup and +41.5 ps of
+hold at SS, and +4,520.1 ps and +15.9 ps at FF (run f20).
 
 Hold repair keeps 20 ps in hand at both levels. At the top each scan input
 (``SI`` pin) also keeps 40 ps of hold at FF. The top's clock step inserts a
@@ -1333,11 +1345,20 @@ setup at SS fell to +25.9 ps from +77.4 ps on the layout of run t16 (run f13),
 and the top's own worst setup was +70.3 ps, against +87.6 ps in run t15. It
 was not recorded as a run. A delay on an ``SI`` pin costs no functional setup,
 and shift has microseconds to spare, so only the scan inputs get the larger
-margin. The top's worst hold is then +17.5 ps at FF, on an APB input (run
-t18). The repair with 20 ps can still put hold buffers on a setup path: on
-the layout of run t18 it put two on ``tu_sync`` and two on the path to
-``u_merge.tx_data[20]``, the worst setup paths of the flat design and of the
-top (Section 12).
+margin. The top's worst hold was then +17.5 ps at FF, on an APB input (run
+t18). That repair could still put hold buffers on a setup path, since it
+let a path's setup fall to 0: on the layout of run t18 it put two on
+``tu_sync`` and two on the path to ``u_merge.tx_data[20]``, the worst setup
+paths of the flat design and of the top. The two on the latter held 59.4 ps
+of hold at FF once routed, 39 ps more than the margin, and took 63.2 ps of
+its setup at SS. The top's repair therefore keeps a setup margin of 75 ps:
+hold repair puts no buffer where a path's setup would fall under it, and
+setup repair aims at it too. The top's worst setup at SS is then +145.0 ps
+against +54.1 ps, and its worst hold +17.3 ps at FF, with 1,060 hold
+buffers after global route against 1,039 and 15.6 um² less cell area (run
+t20). The margin is counted in the top's own constraints, so a path that
+binds only from the chip's launch, as ``tu_sync`` does (Section 7.2), is not
+covered.
 
 The ECO of release 1.1 (Section 13) stitched its 11 new ``clk`` flops into
 chains 16 (3) and 17 (8) and its 21 new ``pclk`` flops into chain 19. Each
@@ -1426,15 +1447,15 @@ The known risks are the following:
   every cycle, and the top's bank read cycle starts in a bank. Both macro types
   have the kit's typical views only, so the setup slacks through them are
   estimates. In release 1.2 the worst setup is +105.6 ps in the partition (run
-  c14), +54.1 ps in the top (run t18) and +30.2 ps flat (run f15), the last
+  c14), +145.0 ps in the top (run t20) and +44.2 ps flat (run f20), the last
   on ``tu_sync`` from the chip's launch. Release 1.1 had +31.2 ps, +77.3 ps
-  and +31.2 ps (runs c9, t13 and f11), so the top and the flat design have
-  less setup slack at SS than in release 1.1.
-* The top's hold repair keeps 20 ps in hand and can put hold buffers on paths
-  that also bind setup. On the layout of run t18 the worst setup path of the
-  top, from ``u_merge.word_half`` to ``u_merge.tx_data[20]``, ends in two
-  hold buffers (63.2 ps at SS), and the path from ``tu_sync`` carries two
-  more (67.8 ps at SS, run f15).
+  and +31.2 ps (runs c9, t13 and f11).
+* The top's hold repair keeps a setup margin of 75 ps in the top's own
+  constraints (Section 10). ``tu_sync`` binds only from the chip's launch,
+  which those constraints do not hold, and it carries one hold buffer
+  (39.1 ps at SS, run f20). The margin is a figure of the flow's estimate
+  after global route, not a bound on the signed-off slack. It raised the
+  top's SLVT share from 9.40% to 13.04% of its own cells (runs f15 and f20).
 * The accumulator macro's view draws 5.86 to 5.87 mW on the workload (run
   c8), above the 5 mW of Section 9.2, and the banks' power is the specified
   9 mW, not a measurement. The power and the drop of Section 9 are estimates.
@@ -1442,30 +1463,27 @@ The known risks are the following:
   (run c9), +3.3 ps in the top (run t13) and +3.3 ps flat (run f11), on a scan
   path inside the merge FIFO. Release 1.2 repairs hold with 20 ps in hand at
   both levels and 40 ps on the top's scan inputs (Section 10), and keeps
-  +15.9 ps in the partition (run c14), +17.5 ps in the top (run t18) and
-  +15.6 ps flat (run f15), the flat path inside ``u_corr2``. Routing took up
+  +15.9 ps in the partition (run c14), +17.3 ps in the top (run t20) and
+  +15.9 ps flat (run f20), the flat path inside ``u_corr0``. Routing took up
   to 19 ps from the shift paths between global route and extraction, so a
   margin under that can be lost after the repair.
-* The top's 5,332 scan-input hold buffers (Section 10) add cells and area,
+* The top's 5,335 scan-input hold buffers (Section 10) add cells and area,
   and they toggle in ``func`` too, since the chain wires carry the flops'
-  outputs. Sign-off's power check counts them in the top's 297.02 mW (run
-  t18).
+  outputs. Sign-off's power check counts them in the top's 297.08 mW (run
+  t20).
 * Sign-off's rule check does not judge the M8 spacing rule of Section 9.1,
   so only the router's report shows that the top's supply straps keep it.
 * The top's IR check draws each partition's current at the partition's
   centre node, so the top's drop inside a partition is that of one load at
   its centre, not of the partition's own current map. The worst nodes of the
   two levels are not at the same place, and their sum (1.90% ``VDD``, 2.23%
-  ``VSS``, runs c14 and t18) is a bound, not a measured figure.
+  ``VSS``, runs c14 and t20) is a bound, not a measured figure.
 * The PHY clock-pin lead is set on placement parasitics (Section 6.2), and
   routing moves it. Release 1.1 had 20.5 ps of margin to the window at SS and
-  41.0 ps at FF (run f9). Release 1.2 has 18.6 ps and 51.6 ps on the routed
-  and extracted design, where the clock step had estimated 25.5 ps and
-  24.0 ps (runs t18 and f15), so its margin at SS is the smaller of the two
-  releases' and the lead did not move nearer the window's middle. The step's
-  log gives the mean lead of the 126 facing registers, and the latest of
-  them leads about 11 ps more after routing. Receive hold also rests on the
-  delay cells before the receive registers, which repair must not remove.
+  41.0 ps at FF (run f9). Release 1.2 has 31.6 ps and 45.4 ps on the routed
+  and extracted design, where the clock step had estimated 40.8 ps and
+  43.7 ps (runs t20 and f20). Receive hold also rests on the delay cells
+  before the receive registers, which repair must not remove.
 * The throughput margin of 0.16% and the set-release margin of 5 cycles at
   the densest arrival allow no idle cycle and no added read or write latency.
 * The die's height has 1.5 um to spare over the partition, the crossing and
@@ -1482,16 +1500,17 @@ The known risks are the following:
   first ``VDD`` strap and between the last ``VSS`` strap and the core's east
   edge (Section 9.3). With the partitions' current at their centres, the
   worst nodes are 1.18% ``VDD`` in ``u_corr3`` and 1.72% ``VSS`` in
-  ``u_corr2`` (run t18). A current map that puts more of a partition's
+  ``u_corr2`` (runs t18 and t20). A current map that puts more of a partition's
   current toward its outer edge would raise the end partitions' drop.
 * A bank fed from the root net at the west end broke the slew limit after
   extraction (338 ps at SS in run t16). The feed is now chosen on placement
   parasitics with a bound of 200 ps (Section 6.1), and a feed beyond it is
-  still taken when no other fits. On the layout of run t18 the latest is
-  174 ps, and sign-off's worst slew on any pin is 157.5 ps.
+  still taken when no other fits. On the layouts of runs t18 and t20 the
+  latest is 174 ps, and sign-off's worst slew on any pin is 157.5 ps and
+  159.0 ps.
 * Hold on ``tu_sync`` is checked against a launch at 595 ps at SS and 282 ps
   at FF (Section 7.2), and at TT against the top's own mean arrival, with at
-  least +64.6 ps (run f15). The FF figure assumes that the chip's tree scales
+  least +59.1 ps (run f20). The FF figure assumes that the chip's tree scales
   between corners like the top's, and a chip tree that is faster at FF than
   that is not covered.
 * Sign-off solves ``VDDA`` at the PHY view's own power, 46 uW (run t18). The
@@ -1506,10 +1525,6 @@ The known risks are the following:
   knows that the core has the number only from the end of its STATION write,
   and after ``presetn`` STATION reads 0 while the headers still carry the
   last number with the flag at 1 (*Kasai-XENG interface*, Section 6.3).
-* The hand-off timing check fails on one of its 24 figures: the top's shift
-  setup at SS from the hand-off folder is 0.53 ps under sign-off's, over the
-  check's 0.5 ps, because the hand-off's resolved mean clock arrival is
-  0.55 ps later than sign-off's (runs f16 and f17).
 
 13 Release 1.1 change
 =====================
@@ -1764,10 +1779,12 @@ top layout                  built again by the flow's base variant from the
                             the PHY keep-out, the banks' clock pins fed
                             through feed buffers chosen within a 200 ps edge
                             (Section 6.1), the PHY lead set on its binding
-                            margins (Section 6.2) and the scan ports in the
-                            crossing (Section 8.1)
+                            margins read from late arrivals (Section 6.2) and
+                            the scan ports in the crossing (Section 8.1)
 hold repair                 20 ps in hand at both levels, against 10 ps, and
-                            40 ps at FF on the top's scan inputs (Section 10)
+                            40 ps at FF on the top's scan inputs; at the top
+                            a setup margin of 75 ps that hold repair keeps
+                            (Section 10)
 floorplan checks            the partition's with a middle-macro target
                             (Section 8.2), the top's with a west-end target
                             (Section 8.1)
@@ -1797,11 +1814,10 @@ both levels again with a new outline. The ECO's frozen list against release
 
 The figures of release 1.2 are given in the following table against release
 1.1's. Those of the partition come from its sign-off (run c14), those of the
-top from its sign-off (run t18), and those of the flat design and the analog
-supply from the project's own checks on those layouts (run f15). The release
-runs c15, t19 and f16 (commit 8af3b69) repeat them with bit-identical DEFs.
-Slacks are
-in ps and worst over all paths of the mode.
+top from its sign-off (run t20), and those of the flat design and the analog
+supply from the project's own checks on those layouts (run f20). The release
+runs c16, t21 and f21 (commit a432df4) repeat them with bit-identical DEFs.
+Slacks are in ps and worst over all paths of the mode.
 
 =============================== ======================= ======= ======================= =======
 Figure                          Release 1.1             Run     Release 1.2             Run
@@ -1809,38 +1825,36 @@ Figure                          Release 1.1             Run     Release 1.2     
 partition outline               56.538 x 137.16 um,     c9      75.168 x 103.14 um,     c14
                                 7,754.75 um²                    7,752.83 um²
 partition utilization           56.5%                   rebuilt 56.4%                   c14
-top outline                     393.12 x 261.36 um,     t13     341.28 x 226.80 um,     t18
+top outline                     393.12 x 261.36 um,     t13     341.28 x 226.80 um,     t20
                                 102,745.8 um²                   77,402.3 um²
-top rows' fill                  7.6%                    rebuilt 17.5%                   t18
-route violations, both levels   0, 0                    c9, t13 0, 0                    c14, t18
+top rows' fill                  7.6%                    rebuilt 17.4%                   t20
+route violations, both levels   0, 0                    c9, t13 0, 0                    c14, t20
 partition setup, SS, TT, FF     +31.2, +194.0, +236.4   c9      +105.6, +205.3, +246.9  c14
 partition hold, SS, TT, FF      +25.7, +15.5, +9.8      c9      +41.5, +27.8, +15.9     c14
-top setup, SS, TT, FF           +77.3, +242.4, +278.2   t13     +54.1, +237.5, +293.7   t18
-top hold, SS, TT, FF            +20.6, +14.2, +3.3      t13     +48.5, +28.1, +17.5     t18
-flat setup, SS, TT, FF          +31.2, +242.3, +278.3   f11     +30.2, +238.2, +303.2   f15
-flat hold, SS, TT, FF           +20.6, +14.3, +3.3      f11     +41.6, +27.6, +15.6     f15
-flat shift, SS, setup and hold  +2,704.9, +20.6         f11     +3,700.3, +41.6         f15
-flat shift, FF, setup and hold  +4,088.1, +3.3          f11     +4,542.7, +16.0         f15
-insertion and skew, flat, SS    551.8, 76.1             f11     523.3, 58.9             f15
-insertion and skew, flat, FF    316.7, 32.9             f11     313.2, 58.3             f15
-PHY lead, SS                    289 to 319              f11     299 to 321              f15
-PHY lead, FF                    181 to 193              f11     192 to 203              f15
-static drop, top                1.30% VDD, 1.36% VSS    t13     1.18% VDD, 1.72% VSS    t18
+top setup, SS, TT, FF           +77.3, +242.4, +278.2   t13     +145.0, +248.7, +296.0  t20
+top hold, SS, TT, FF            +20.6, +14.2, +3.3      t13     +46.1, +28.1, +17.3     t20
+flat setup, SS, TT, FF          +31.2, +242.3, +278.3   f11     +44.2, +248.7, +296.0   f20
+flat hold, SS, TT, FF           +20.6, +14.3, +3.3      f11     +41.5, +27.8, +15.9     f20
+flat shift, SS, setup and hold  +2,704.9, +20.6         f11     +3,640.1, +41.5         f20
+flat shift, FF, setup and hold  +4,088.1, +3.3          f11     +4,520.1, +15.9         f20
+insertion and skew, flat, SS    551.8, 76.1             f11     522.0, 62.7             f20
+insertion and skew, flat, FF    316.7, 32.9             f11     313.0, 59.2             f20
+PHY lead, SS                    289 to 319              f11     284 to 308              f20
+PHY lead, FF                    181 to 193              f11     185 to 202              f20
+static drop, top                1.30% VDD, 1.36% VSS    t13     1.18% VDD, 1.72% VSS    t20
 static drop, partition          0.76% VDD, 0.54% VSS    c9      0.72% VDD, 0.51% VSS    c14
-VDDA drop at 60 mA              1.29%                   f11     1.29%                   f15
+VDDA drop at 60 mA              1.29%                   f11     1.29%                   f20
 power, partition                55.04 mW                c9      54.93 mW                c14
-power, top                      297.32 mW               t13     297.02 mW               t18
-bumps, VDD, VSS and VDDA        154, 154, 4             t10     113, 113, 4             t18
-frozen check                    top, pass against       t13     both levels, ports and  c14, t18
+power, top                      297.32 mW               t13     297.08 mW               t20
+bumps, VDD, VSS and VDDA        154, 154, 4             t10     113, 113, 4             t20
+frozen check                    top, pass against       t13     both levels, ports and  c14, t20
                                 release 1.0                     pin order as release
                                                                 1.1's
-hand-off timing                 24 figures within       f12     23 of 24 within         f16,
-                                0.5 ps                          0.5 ps; top shift SS    f17
-                                                                0.53 ps off, FAIL
-release run                     SIGNOFF PASS at both    c11,    SIGNOFF PASS at both    c15,
-                                levels from a clean     t14,    levels from a clean     t19,
-                                checkout                f12     clone; hand-off timing  f16
-                                                                fails
+hand-off timing                 24 figures within       f12     24 figures within       f20,
+                                0.5 ps                          0.5 ps                  f21
+release run                     SIGNOFF PASS at both    c11,    SIGNOFF PASS at both    c16,
+                                levels from a clean     t14,    levels from a clean     t21,
+                                checkout                f12     clone, own checks pass  f21
 =============================== ======================= ======= ======================= =======
 
 Release 1.1's partition is release 1.0's layout, whose figures runs c8 to
@@ -1863,4 +1877,12 @@ layouts were rebuilt while it ran. The next (run t17) passed sign-off, but
 the router reported 130 spacing violations between its M8 straps, in a rule
 that sign-off does not judge, and the straps were narrowed to keep it
 (Section 9.1). Run t18 signed off that top with SIGNOFF PASS, and every own
-check passed on the layouts of runs c14 and t18 (run f15).
+check passed on the layouts of runs c14 and t18 (run f15). Its hold repair
+had put hold buffers on the worst setup paths, and its PHY lead kept
+18.6 ps under the window's top at SS. Run t20 signed off the top with the
+repair's setup margin (Section 10) and the lead read from late arrivals
+(Section 6.2), and every own check passed on the layouts of runs c14 and t20
+(run f20), once flat timing ran in sign-off's timer. Run f19 had timed the
+flat design in the layout tool, which read one full adder's carry arc in the
+partition's accumulate loop 9.4 ps slower, so that the hand-off timing
+check's flat figure at SS differed by 9.7 ps.

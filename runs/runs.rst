@@ -69,6 +69,13 @@ c15   xeng_corr 8af3b69 release          +105.6   0         +15.9 FF        0   
 t19   xeng_top  8af3b69 release          +54.1    0         +17.5 FF        5 edges  0       3,660 um2 cells
 f16   flat      8af3b69 release, FAIL    +30.2    0         +15.6 FF        n/a      n/a     n/a
 f17   flat      6d28eef hand-off, FAIL   +30.2    0         +15.6 FF        n/a      n/a     n/a
+f18   flat      93910e5 hand-off         +30.2    0         +15.6 FF        n/a      n/a     n/a
+t20   xeng_top  5280f9b sign-off         +145.0   0         +17.3 FF        2 edges  0       3,644 um2 cells
+f19   flat      b972db9 hand-off, FAIL   +44.1    0         +15.6 FF        n/a      n/a     n/a
+f20   flat      a432df4 routed, flat     +44.2    0         +15.9 FF        n/a      n/a     n/a
+c16   xeng_corr a432df4 release          +105.6   0         +15.9 FF        0        0       1,874 um2 cells
+t21   xeng_top  a432df4 release          +145.0   0         +17.3 FF        2 edges  0       3,644 um2 cells
+f21   flat      a432df4 release          +44.2    0         +15.9 FF        n/a      n/a     n/a
 ===== ========= ======= ================ ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
@@ -84,7 +91,11 @@ t12 to t14, c10 to c11 and f11 to f12: the ECO of release 1.1 on release
 ``c12-partition-arrangements.rst`` (run c12: the two arrangements of the
 partition's middle macros), ``c13-t19-release-1.2.rst`` (runs c13 to c15,
 t15 to t19 and f13 to f16: the layouts of release 1.2, the M8 pitch and
-spacing, the banks' feeds and the scan inputs' hold).
+spacing, the banks' feeds and the scan inputs' hold),
+``f18-t21-release-1.2-closing.rst`` (runs f18 to f21, t20 to t21 and c16:
+the hand-off's constraint resolution, the top's setup margin for hold
+repair, the PHY lead from late arrivals, and the release run of release
+1.2).
 
 Run c12 compared two arrangements of the partition's middle macros to global
 route, and its row gives the stacked arrangement's figures at SS with
@@ -98,7 +109,14 @@ t18, whose M8 straps keep the kit's spacing, and run f14 by run f15
 (``c13-t19-release-1.2.rst``). Rows c15, t19 and f16 are the release run of
 release 1.2 on commit 8af3b69, which failed only on the hand-off timing
 check, and row f17 is that check, fixed for ``tu_sync``, on the working
-build, where one figure still misses by 0.03 ps.
+build, where one figure still misses by 0.03 ps. Row f18 is the hand-off
+check with the constraints resolved from each level's LEFs, on the same
+layouts, where all 24 figures agree. Run t20 signed off the top with the
+repair's setup margin and the PHY lead read from late arrivals, and run f19
+is the project's own checks on the layouts of runs c14 and t20, where the
+hand-off check missed one flat figure, timed in the layout tool. Run f20
+repeats them with flat timing in OpenSTA, and rows c16, t21 and f21 are the
+release run of release 1.2 on commit a432df4, which passed.
 
 Run f8 read the flow's SPEF and the top's constraints flat; runs f9 and f10
 read sign-off's parasitics of both levels and the top's constraints resolved
