@@ -65,15 +65,33 @@ bench:
 	signoff run signoff/xeng_top.toml --only lock,design,bench
 
 # One run of the testbench in the four-state simulator, with the plusargs of
-# one entry of the bench's runs: make bench-sim BENCH_RUN=+test=station
+# one entry of the bench's runs, at a core period in ns:
+# make bench-sim BENCH_RUN=+test=station BENCH_PERIOD=0.941
 BENCH_RUN     ?= +test=workload +seed=1
+BENCH_PERIOD  ?= 0.833
+BENCH_TB      ?= tb/xeng_tb.sv
 BENCH_CELLS    = $(CHECKS_BUILD)/cells/INVBUF_R.v $(CHECKS_BUILD)/cells/SEQ_R.v
 BENCH_SOURCES  = tb/xeng_phy_pkg.sv sim/serdes_x4.sv sim/fakeram_256x128.sv sim/fakeregfile_128x64.sv \
-                 tb/xeng_ref_pkg.sv $(filter-out rtl/serdes_x4.sv,$(TOP_SOURCES)) tb/xeng_tb.sv
+                 tb/xeng_ref_pkg.sv $(filter-out rtl/serdes_x4.sv,$(TOP_SOURCES)) $(BENCH_TB)
 
 .PHONY: bench-sim
 bench-sim: $(CHECKS_BUILD)/cells/models.stamp
-	$(call simulate_bench,xeng_tb,$(BENCH_CELLS),$(BENCH_SOURCES),$(BENCH_RUN) +period_ns=0.833)
+	$(call simulate_bench,xeng_tb,$(BENCH_CELLS),$(BENCH_SOURCES),$(BENCH_RUN) +period_ns=$(BENCH_PERIOD))
+
+# Every run of the top's bench at the shortest, the two graded and the
+# longest core period that the bench supports. bench-periods-bad makes the
+# STATION goal unreachable and must see the check fail.
+BENCH_PERIODS ?= 0.80 0.833 0.941 1.00
+
+.PHONY: bench-periods bench-periods-bad
+bench-periods: $(CHECKS_BUILD)/cells/models.stamp
+	$(PYTHON) checks/bench_periods.py --periods $(BENCH_PERIODS) --out $(BUILD)/bench-periods --jobs 4
+
+bench-periods-bad: $(CHECKS_BUILD)/cells/models.stamp
+	mkdir -p $(BUILD)/bench-periods-bad
+	sed 's/reached.exists(-1)/reached.exists(-99)/g' tb/xeng_tb.sv > $(BUILD)/bench-periods-bad/xeng_tb.sv
+	! $(PYTHON) checks/bench_periods.py --periods 0.833 --only station --bench $(BUILD)/bench-periods-bad/xeng_tb.sv \
+	    --out $(BUILD)/bench-periods-bad
 
 function:
 	signoff run signoff/xeng_corr.toml --only $(FUNCTION_CHECKS)

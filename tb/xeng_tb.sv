@@ -1243,6 +1243,8 @@ module xeng_tb;
       while (traffic_on) begin
         if (pending_lines() < 1000) begin
           stream.random_block();
+          if (traffic_steer)
+            steer_block(int'(traffic_seq));
           stream.put_block(traffic_seq);
           traffic_seq++;
         end
@@ -1252,7 +1254,8 @@ module xeng_tb;
   endtask
 
   task automatic stop_traffic();
-    traffic_on = 1'b0;
+    traffic_on    = 1'b0;
+    traffic_steer = 1'b0;
     @(negedge clk);
   endtask
 
@@ -1322,6 +1325,177 @@ module xeng_tb;
     return best;
   endfunction
 
+  // Load offset that plan_setup reaches for a tx_sop rise, and whether its
+  // load edge is exact
+  function automatic int planned_offset(longint rise_edge, output bit exact);
+    int     none [int];
+    longint may_edge;
+    longint must_edge;
+    predict_load(pclk_edge_ns(plan_setup(rise_edge, none)), may_edge, must_edge);
+    exact = may_edge == must_edge;
+    return int'(must_edge - 1 - rise_edge);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Planning of test=station
+  // ---------------------------------------------------------------------------
+  // Headers rise on the slot grid, every 40 edges from the core's release,
+  // and a write can move its load only by whole pclk periods. The offsets
+  // that a write can reach therefore follow the phase of the slot grid
+  // against pclk. Idle slots ahead of a block move its headers by whole
+  // slots, which reaches other offsets where 40 edges are not a whole number
+  // of pclk periods. Where they are nearly so (12.5 edges at 0.80 ns, 10 at
+  // 1.00 ns), a core reset released at a chosen edge moves the grid itself.
+  localparam int SLOT_EDGES     = 40;
+  localparam int STEER_SLOTS    = 3;
+  localparam int STATION_WRITES = 16;
+  localparam int STATION_LIMIT  = 32;
+
+  bit          traffic_steer = 1'b0;
+  longint      steer_launch [int];
+  int          steer_round [int];
+  int          steer_planned [int];
+  int          steer_reached [int];
+  longint      steer_base     = -1;
+  longint      steer_spacing  = 0;
+  longint      steer_release  = 0;
+  int          steer_ref_seq  = -1;
+  longint      steer_ref_rise = 0;
+  int          steer_grid     = -1;
+  int          steer_gaps     = 0;
+
+  function automatic int steer_target(int rank);
+    case (rank)
+      0:       return -1;
+      1:       return 0;
+      2:       return 1;
+      3:       return -2;
+      default: return 2;
+    endcase
+  endfunction
+
+  function automatic int steer_count(int offset);
+    return (steer_planned.exists(offset) ? steer_planned[offset] : 0) +
+           (steer_reached.exists(offset) ? steer_reached[offset] : 0);
+  endfunction
+
+  // Lower is better: offsets of the goal first, the one met least first
+  function automatic int steer_score(int offset, bit exact);
+    for (int rank = 0; rank < 5; rank++)
+      if (exact && offset == steer_target(rank))
+        return 8 * steer_count(offset) + rank;
+    return 1 << 20;
+  endfunction
+
+  function automatic bit steer_missing();
+    return !steer_reached.exists(-1) || !steer_reached.exists(0) || !steer_reached.exists(1);
+  endfunction
+
+  // Rise of a block's header, from the reference block of this release. Every
+  // block starts a whole number of slots after the first one.
+  function automatic longint steer_rise(int seq, int round);
+    if (steer_ref_seq < 0 || !steer_launch.exists(seq))
+      return -1;
+    return steer_ref_rise + steer_launch[seq] - steer_launch[steer_ref_seq] + round * steer_spacing;
+  endfunction
+
+  // Idle slots ahead of a block, and the header that its write will take
+  function automatic int steer_choose(int seq, longint launch);
+    int     best_slots = 0;
+    int     best_round = 1;
+    int     best_score = 1 << 30;
+    int     best_offset;
+    int     offset;
+    int     score;
+    bit     exact;
+    longint rise;
+
+    if (steer_ref_seq < 0)
+      return 0;
+    for (int slots = 0; slots < STEER_SLOTS; slots++)
+      for (int round = 0; round < 2; round++) begin
+        rise   = steer_ref_rise + launch + SLOT_EDGES * slots - steer_launch[steer_ref_seq] + round * steer_spacing;
+        offset = planned_offset(rise, exact);
+        score  = steer_score(offset, exact);
+        if (score < best_score) begin
+          best_score  = score;
+          best_slots  = slots;
+          best_round  = round;
+          best_offset = offset;
+        end
+      end
+    steer_round[seq] = best_round;
+    if (best_score < (1 << 20))
+      steer_planned[best_offset] = (steer_planned.exists(best_offset) ? steer_planned[best_offset] : 0) + 1;
+    return best_slots;
+  endfunction
+
+  // The rate pattern is brought to its start first, so that every block
+  // starts a whole number of slots after the first
+  function automatic void steer_block(int seq);
+    longint launch;
+    int     gap;
+    stream.put_gap(0);
+    launch = edge_count + pending_lines();
+    if (steer_base < 0)
+      steer_base = launch;
+    gap    = int'((SLOT_EDGES - (launch - steer_base) % SLOT_EDGES) % SLOT_EDGES);
+    gap   += SLOT_EDGES * steer_choose(seq, launch + gap);
+    stream.put_gap(gap);
+    steer_gaps += gap;
+    steer_launch[seq] = launch + gap;
+  endfunction
+
+  // Whether a missing offset of the goal can still be reached from the next
+  // blocks, with any idle slots and either header
+  function automatic bit steer_stuck(int seq);
+    longint launch;
+    longint rise;
+    int     offset;
+    bit     exact;
+    if (steer_ref_seq < 0 || !steer_launch.exists(seq))
+      return 1'b0;
+    for (int next = 1; next <= 3; next++) begin
+      launch = steer_launch[seq] + next * (steer_launch[seq] - steer_launch[seq - 1]);
+      for (int slots = 0; slots < STEER_SLOTS; slots++)
+        for (int round = 0; round < 2; round++) begin
+          rise   = steer_ref_rise + launch + SLOT_EDGES * slots - steer_launch[steer_ref_seq] + round * steer_spacing;
+          offset = planned_offset(rise, exact);
+          if (exact && offset >= -1 && offset <= 1 && !steer_reached.exists(offset))
+            return 1'b0;
+        end
+    end
+    return 1'b1;
+  endfunction
+
+  // A core reset whose release puts the slot grid where a missing offset can
+  // be reached, 300 slots on. The grid's phase against the release edge was
+  // measured on the reference block.
+  task automatic steer_reset(int target);
+    real    fall    = clear_of_edges($realtime + 3.0);
+    real    release_ns = -1.0;
+    real    moved;
+    longint first   = clk_edge_after(fall + 100.0);
+    longint edge_index;
+    int     offset;
+    bit     exact;
+
+    for (longint candidate = first; candidate < first + 2 * SLOT_EDGES && release_ns < 0.0; candidate++) begin
+      moved      = clear_of_edges(clk_edge_ns(candidate) + 0.45);
+      edge_index = clk_edge_after(moved) - 1;
+      offset     = planned_offset(edge_index + steer_grid + 300 * SLOT_EDGES, exact);
+      if (exact && offset == target)
+        release_ns = moved;
+    end
+    if (release_ns < 0.0)
+      fail($sformatf("bench: no release_ns edge from %0d on puts the slot grid at offset %0d", first, target));
+    core_pulse_at(fall, release_ns - fall);
+    steer_release = release_edge;
+    steer_ref_seq = -1;
+    steer_planned.delete();
+    $display("station: rst_n released after edge %0d, so that writes can load at offset %0d", release_edge, target);
+  endtask
+
   // Reset edges are kept 0.2 ns clear of every clock edge, so that no edge
   // of either clock meets one in the same time step
   function automatic real clear_of_edges(real time_ns);
@@ -1332,7 +1506,7 @@ module xeng_tb;
     for (int k = 0; k < 2; k++) begin
       next = longint'($floor((moved - FIRST_PCLK_NS) / PCLK_NS)) + 1;
       if (moved - pclk_edge_ns(next) < 0.2 || pclk_edge_ns(next + 1) - moved < 0.2)
-        moved = moved + 0.941;
+        moved = moved + period_ns;
     end
     return moved;
   endfunction
@@ -1354,14 +1528,43 @@ module xeng_tb;
     core_reset_release_now();
   endtask
 
+  // Phase of a STATION write at a time, from its setup edge S: the request
+  // rises at S + 2, the core loads at the edge that predict_load gives, the
+  // request falls at S + 5 and the core's acknowledge three clk edges later.
+  // A time within the guard of a boundary is in neither phase.
+  function automatic string station_phase(real setup_ns, real time_ns);
+    longint may_edge;
+    longint must_edge;
+    real    drop_ns = setup_ns + 5.0 * PCLK_NS;
+    predict_load(setup_ns, may_edge, must_edge);
+    if (time_ns < setup_ns - EDGE_GUARD_NS)
+      return "before S";
+    if (time_ns > setup_ns + EDGE_GUARD_NS && time_ns < setup_ns + 2.0 * PCLK_NS - EDGE_GUARD_NS)
+      return "before the request";
+    if (time_ns > setup_ns + 2.0 * PCLK_NS + EDGE_GUARD_NS && time_ns < clk_edge_ns(may_edge - 1) - EDGE_GUARD_NS)
+      return "request high";
+    if (time_ns > clk_edge_ns(must_edge - 1) + EDGE_GUARD_NS &&
+        time_ns < clk_edge_ns(clk_edge_after(drop_ns - EDGE_GUARD_NS) + 2) - EDGE_GUARD_NS)
+      return "acknowledge high";
+    if (time_ns > clk_edge_ns(clk_edge_after(drop_ns + EDGE_GUARD_NS) + 2) + EDGE_GUARD_NS)
+      return "after the end";
+    return "at a boundary";
+  endfunction
+
   // ===========================================================================
   // test=station: register, power-on frames and writes around headers
   // ===========================================================================
   task automatic run_station();
     int         waits;
     int         index;
-    longint     spacing;
-    longint     round0_edge;
+    int         seq;
+    int         round;
+    int         writes;
+    int         met;
+    int         offset;
+    int         score;
+    int         best_score;
+    longint     rise;
     longint     load_edge;
     longint     setup_edge;
     bit         aborted;
@@ -1384,7 +1587,7 @@ module xeng_tb;
     for (int i = 0; i < 2; i++)
       if (model.header_stations[i] !== 8'h00)
         fail($sformatf("power-on frame %0d carries %s, expected flag 0", i, model.station_text(model.header_stations[i])));
-    spacing = model.header_edges[1] - model.header_edges[0];
+    steer_spacing = model.header_edges[1] - model.header_edges[0];
     $display("station: power-on headers at edges %0d and %0d carry flag 0", model.header_edges[0] - 1,
              model.header_edges[1] - 1);
 
@@ -1397,33 +1600,116 @@ module xeng_tb;
     station_write(32'h5555_5555, waits);
     expect_read(ADDR_STATION, 32'h0000_0055, 1'b0, 1'b1, "STATION after writing 55555555");
 
+    // Planned blocks from seq 501 on
+    steer_launch.delete();
+    steer_round.delete();
+    steer_planned.delete();
+    steer_reached.delete();
+    steer_base     = -1;
+    steer_release  = release_edge;
+    steer_ref_seq  = -1;
+    steer_grid     = -1;
+    steer_gaps     = 0;
+    traffic_steer  = 1'b1;
     start_traffic(16'd501);
     expect_header(edge_count, 8'hD5, "first header after writing 55");
 
-    // Each write loads the copy a few edges from a round-1 header, which
-    // follows its round-0 header by the spacing of the power-on frames
-    value = 7'h55;
-    repeat (16) begin
-      do
-        wait_header_after(model.header_edges.size() ? model.header_edges[$] : 0, index);
-      while (model.header_rounds[index] != 1'b0);
-      round0_edge = model.header_edges[index] - 1;
-      setup_edge  = plan_setup(round0_edge + spacing, reached);
-      value       = fresh_station(value);
+    // Each write loads the copy a few edges from the rise of one header of
+    // its block, planned on the predicted rise
+    value  = 7'h55;
+    seq    = 501;
+    writes = 0;
+    met    = 0;
+    while (writes < STATION_WRITES || (steer_missing() && writes < STATION_LIMIT)) begin
+      while (!steer_launch.exists(seq + 1))
+        @(negedge clk);
+
+      // A block cut by a core reset is passed over
+      if (steer_launch[seq] <= steer_release + 3) begin
+        seq++;
+        continue;
+      end
+
+      // The first whole block after a release is the reference: its round-0
+      // header gives the slot grid, and its write takes the round-1 header
+      if (steer_ref_seq < 0) begin
+        index = 0;
+        forever begin
+          while (index >= model.header_edges.size())
+            @(negedge clk);
+          if (model.header_seqs[index] == 16'(seq) && model.header_rounds[index] == 1'b0)
+            break;
+          index++;
+        end
+        steer_ref_seq  = seq;
+        steer_ref_rise = model.header_edges[index] - 1;
+        steer_grid     = int'((steer_ref_rise - steer_release) % SLOT_EDGES);
+        steer_round[seq] = 1;
+      end
+
+      // Blocks queued before the reference take the better of their headers
+      if (!steer_round.exists(seq)) begin
+        best_score = 1 << 30;
+        for (int r = 0; r < 2; r++) begin
+          offset = planned_offset(steer_rise(seq, r), exact);
+          score  = steer_score(offset, exact);
+          if (score < best_score) begin
+            best_score       = score;
+            steer_round[seq] = r;
+          end
+        end
+      end
+
+      round      = steer_round[seq];
+      rise       = steer_rise(seq, round);
+      setup_edge = plan_setup(rise, reached);
+      if (pclk_edge_ns(setup_edge) < $realtime + 2.0 * PCLK_NS && round == 0) begin
+        round      = 1;
+        rise       = steer_rise(seq, round);
+        setup_edge = plan_setup(rise, reached);
+      end
+      if (pclk_edge_ns(setup_edge) < $realtime + 2.0 * PCLK_NS) begin
+        seq++;
+        continue;
+      end
+
+      value = fresh_station(value);
       station_write_at(setup_edge, {25'h1FF_FFFF, value}, waits, aborted);
       if (aborted)
         fail("bench: STATION write aborted");
       load_edge = model.station_steps[station_index].must_edge - 1;
       exact     = model.station_steps[station_index].may_edge == model.station_steps[station_index].must_edge;
 
-      wait_header_after(round0_edge + 1, index);
-      if (exact && station_precise)
-        reached[int'(load_edge - (model.header_edges[index] - 1))]++;
+      index = 0;
+      forever begin
+        while (index >= model.header_edges.size())
+          @(negedge clk);
+        if (model.header_seqs[index] == 16'(seq) && model.header_rounds[index] == 1'(round))
+          break;
+        index++;
+      end
+      met += model.header_edges[index] - 1 == rise;
+      if (exact && station_precise) begin
+        offset = int'(load_edge - (model.header_edges[index] - 1));
+        reached[offset]++;
+        steer_reached[offset] = reached[offset];
+      end
+      writes++;
+      seq++;
+
+      if (steer_missing() && writes < STATION_LIMIT && steer_stuck(seq))
+        for (int target = -1; target <= 1; target++)
+          if (!steer_reached.exists(target)) begin
+            steer_reset(target);
+            break;
+          end
     end
     foreach (reached[offset])
       text = {text, $sformatf(" %0d:%0d", offset, reached[offset])};
     $display("station: copy loaded at these edges from a header's tx_sop rise (offset:count):%s", text);
     $display("station: %0d unhindered writes, each with 5 wait states", station_waits[5]);
+    $display("station: %0d planned writes, %0d at the predicted rise, %0d idle cycles ahead of blocks",
+             writes, met, steer_gaps);
     if (!reached.exists(-1) || !reached.exists(0) || !reached.exists(1))
       fail("bench: no write loaded the copy at the edge before, at and after a header's tx_sop rise");
 
@@ -1443,6 +1729,12 @@ module xeng_tb;
                                        -25.0, -15.0, -5.0, 4.0};
     real        widths [14]       = '{2.6, 2.6, 2.6, 2.6, 3.4, 2.6, 2.6, 2.6, 2.6, 3.4,
                                        1000.0, 1000.0, 1000.0, 1000.0};
+    string      phases [14]       = '{"before S", "before the request", "before the request", "request high",
+                                       "request high", "acknowledge high", "acknowledge high", "acknowledge high",
+                                       "after the end", "after the end",
+                                       "before S", "before S", "before S", "before the request"};
+    string      phase;
+    real        fall_ns;
     int         waits;
     bit         aborted;
     longint     setup_edge;
@@ -1458,6 +1750,13 @@ module xeng_tb;
     foreach (fall_offsets[i]) begin
       value      = fresh_station(value);
       setup_edge = pclk_edges + 4;
+      fall_ns    = clear_of_edges(pclk_edge_ns(setup_edge) + fall_offsets[i]);
+      phase      = station_phase(pclk_edge_ns(setup_edge), fall_ns);
+      $display("station_core_reset: rst_n planned at S + %.1f ns falls at S + %.3f ns, %s",
+               fall_offsets[i], fall_ns - pclk_edge_ns(setup_edge), phase);
+      if (phase != phases[i])
+        fail($sformatf("bench: rst_n planned at S + %.1f ns falls at S + %.3f ns, %s, not %s",
+                       fall_offsets[i], fall_ns - pclk_edge_ns(setup_edge), phase, phases[i]));
       fork
         station_write_at(setup_edge, {25'h0, value}, waits, aborted);
         core_pulse_at(pclk_edge_ns(setup_edge) + fall_offsets[i], widths[i]);
@@ -1488,6 +1787,9 @@ module xeng_tb;
     // presetn falls this long after S (ns): P at L, at L + 1, with the
     // request high before the core loads, and twice after it loads
     real         fall_offsets [5] = '{4.0, 14.0, 21.0, 31.0, 45.0};
+    string       phases [5]       = '{"before the request", "before the request", "request high",
+                                      "acknowledge high", "acknowledge high"};
+    string       phase;
     logic [31:0] data;
     bit          error;
     int          waits;
@@ -1510,6 +1812,9 @@ module xeng_tb;
       repeat (8) @(posedge pclk);
       value      = fresh_station(base);
       setup_edge = pclk_edges + 4;
+      phase      = station_phase(pclk_edge_ns(setup_edge), pclk_edge_ns(setup_edge) + fall_offsets[i]);
+      if (phase != phases[i])
+        fail($sformatf("bench: presetn planned at S + %.1f ns falls %s, not %s", fall_offsets[i], phase, phases[i]));
       fork
         station_write_at(setup_edge, {25'h0, value}, waits, aborted);
         begin
@@ -1759,7 +2064,7 @@ module xeng_tb;
       "sync":               return 120.0;
       "packets":            return 120.0;
       "long_count":         return 120.0;
-      "station":            return 150.0;
+      "station":            return 250.0;
       "station_core_reset": return 300.0;
       "station_apb_reset":  return 200.0;
       default:              return 80.0;
