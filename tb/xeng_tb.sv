@@ -587,13 +587,19 @@ module xeng_tb;
   task automatic apb_reset_release_only();
     model.receive_reset();
     model.scoreboard_reset();
+
+    // The resets must fall in the low phase of clk, clear of its next rising
+    // edge, because the model counts the fall of tx_valid from edge_count
     #0.1;
+    if (clk !== 1'b0 || clk_edge_ns(edge_count + 1) - $realtime < EDGE_GUARD_NS)
+      fail($sformatf("bench: resets fall at %.3f ns, outside the low phase of clk ahead of edge %0d at %.3f ns",
+                     $realtime, edge_count + 1, clk_edge_ns(edge_count + 1)));
     rst_n     = 1'b0;
     presetn   = 1'b0;
     core_held = 1'b1;
     model.transmit_core_reset(edge_count);
     repeat (3) @(posedge pclk);
-    #2.0;
+    #(0.2 * PCLK_NS);
     presetn = 1'b1;
     repeat (2) @(posedge pclk);
   endtask
@@ -704,8 +710,11 @@ module xeng_tb;
     $display("workload: %0d frames between the headers at edges %0d and %0d",
              2 * WINDOW_BLOCKS, model.header_edges[2 * WINDOW_FIRST], model.header_edges[2 * (WINDOW_FIRST + WINDOW_BLOCKS)]);
     $display("FIGURE throughput_msps %.2f", msps);
-    if (msps < 106.0)
-      fail($sformatf("throughput %.2f Msamples/s is under 106.0", msps));
+
+    // The floor is 106.0 Msamples/s at 941 ps, taken per clk cycle, so that
+    // it follows the period: 119.74 at 833 ps
+    if (msps * period_ns < 106.0 * 0.941)
+      fail($sformatf("throughput %.2f Msamples/s is under %.2f", msps, 106.0 * 0.941 / period_ns));
 
     wait_cycles(400);
     check_counters_final("workload");
@@ -748,6 +757,8 @@ module xeng_tb;
     core_reset_assert();
     if (!model.tx_in_frame)
       fail("bench: no frame in progress when rst_n fell");
+    if (pending_done || !apb_in_access)
+      fail("bench: the counter read ended before rst_n fell");
     while (!pending_done)
       @(negedge clk);
     done_pclk = apb_done_pclk;
@@ -842,9 +853,9 @@ module xeng_tb;
     while (!apb_in_access)
       @(negedge clk);
     @(negedge pclk);
-    #2.0;
+    #(0.2 * PCLK_NS);
     if (!apb_in_access)
-      fail("the counter read ended before presetn fell");
+      fail("bench: the counter read ended before presetn fell");
     presetn     = 1'b0;
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
@@ -855,7 +866,7 @@ module xeng_tb;
     repeat (5) @(posedge pclk);
 
     // Setup phase in the cycle in which presetn rises
-    #3.0;
+    #(0.3 * PCLK_NS);
     presetn    = 1'b1;
     first_edge = edge_count;
     apb_call(1'b0, counter_address(BLOCKS), '0, 1'b0, data, error, waits, aborted);
@@ -866,10 +877,10 @@ module xeng_tb;
 
     // Setup phase in the first full cycle after presetn rises
     repeat (20) @(posedge pclk);
-    #4.0;
+    #(0.4 * PCLK_NS);
     presetn = 1'b0;
     repeat (3) @(posedge pclk);
-    #6.0;
+    #(0.6 * PCLK_NS);
     presetn = 1'b1;
     first_edge = edge_count;
     apb_call(1'b0, counter_address(FRAMES), '0, 1'b1, data, error, waits, aborted);
@@ -997,7 +1008,7 @@ module xeng_tb;
     @(negedge pclk);
     presetn = 1'b0;
     repeat (3) @(posedge pclk);
-    #5.0;
+    #(0.5 * PCLK_NS);
     presetn = 1'b1;
     expect_read(ADDR_CTRL, 32'h1, 1'b0, 1'b0, "CTRL after APB reset");
 
