@@ -429,6 +429,12 @@ The partition is tested through the top, as its four instances. The
 surviving mutants stand as listed misses until a test catches them, and
 both levels are within sign-off's bars of 26 of 30 and 14 of 20.
 
+At 833 ps, on the testbench of Section 9, both levels pass all 12 runs on
+the RTL and on both netlists, the throughput is 119.93 Msamples/s, the top
+covers 100% of 565 lines and 232 branches and catches 29 of 30 and 19 of
+20 mutants, and the partition 100% of 148 lines and 49 branches and 29 of
+30 and 18 of 20 (runs t26 and c21).
+
 6 Release 1.1 review
 ====================
 
@@ -1047,7 +1053,81 @@ window of about 55 to 60 ps. It also estimated receive capture at about
 far less on the receive side: +188.0 ps at FF on release 1.2's layout timed
 at 833 ps (run t22) and +142.3 ps at SS on release 1.3's top, where
 transmit setup into the PHY has +125.1 ps (run t24). The review did not
-cover the testbench, whose run ``test=apb,station`` cannot reach its own
-coverage goal at 833 ps. The top's coverage, mutant and gate-level checks,
-which need that run to pass, are therefore open with it (*Kasai-XENG
-specification*, Section 15.7).
+cover the testbench, whose run ``test=apb,station`` could not reach its own
+coverage goal at 833 ps, so the top's coverage, mutant and gate-level
+checks, which need that run to pass, stayed open in runs t24 and t25.
+Section 9 gives the finding and its fix.
+
+9 Testbench at any core period
+==============================
+
+The release run of release 1.3 showed a bench goal that was reachable at
+941 ps only (run t25), and the bench's runs at four core periods then
+showed which runs depended on the period (run p1). The findings are listed
+in the following table, and ``runs/p1-t26-bench-periods.rst`` records the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+     - Status
+   * - TB-1
+     - The STATION run's goal, writes that load the copy at the edge
+       before, at and after a header's ``tx_sop`` rise, could be reached
+       at 941 ps only. Headers rise on the 40-edge slot grid, and a write
+       moves its load by a whole ``pclk`` period, so the offsets that the
+       plan reached followed the grid's phase against ``pclk``: odd ones
+       only at 833 ps, -5 and +5 only at 1.00 ns, none of -1, 0 and +1 all
+       together at 0.80 ns. The top's bench, gate-level, coverage and
+       mutant checks failed with it at 833 ps.
+     - serious
+     - Blocks of traffic start a whole number of slots apart, the bench
+       predicts each header's rise, and chooses idle slots ahead of each
+       block and the header that each write takes. Where 40 edges are
+       nearly whole ``pclk`` periods, a core reset released at a chosen
+       edge moves the grid. 16 writes, at most 32, and a time limit of
+       250 us in place of 150.
+     - ``test=apb,station`` at 0.80, 0.833, 0.941 and 1.00 ns, with 16 of
+       16 planned writes at the predicted rise (run p2); sign-off's bench,
+       gate-level, coverage and mutant checks at 833 ps (runs c21, t26).
+     - pass
+   * - TB-2
+     - Times written at 941 ps could land in another phase at another
+       period. ``clear_of_edges`` stepped a reset edge off a ``pclk`` edge
+       by 0.941 ns, the phases of the ``rst_n`` and ``presetn`` pulses of
+       the STATION tests were not checked, and the workload's throughput
+       floor of 106.0 Msamples/s failed at 1.00 ns, where the design gives
+       99.90.
+     - minor
+     - ``clear_of_edges`` steps by one ``clk`` period. Each pulse of the
+       STATION tests is checked at run time against the handshake phase
+       that it names, the start-up's reset edge against ``clk``'s low
+       phase, and the counter read of ``test=core_reset`` against the
+       ``rst_n`` fall. APB-side times are fractions of the ``pclk``
+       period. The throughput floor is taken per cycle, 106.0 Msamples/s
+       at 941 ps and 119.74 at 833 ps.
+     - Every run of the top's bench at the four periods, 48 of 48 (run
+       p2), and each new check seen failing on a bench changed for it.
+     - pass
+   * - TB-3
+     - A mutant that holds the write enable of entry 1's round bit in the
+       merge's header queue at 0 survives at the top (runs t20, t21 and
+       t26), although two headers stand in the queue at every push after
+       the first.
+     - minor
+     - The round bit of each entry always equals the entry's index,
+       because the reader pushes rounds 0 and 1 alternately and the
+       queue's tail toggles at every push, both from the core reset. Left
+       unwritten, the bit changes nothing at the ports whenever it powers
+       up at 1, which no port sequence can set. The RTL is not changed to
+       remove the mutant, and the bit stands as a redundancy of the RTL.
+     - Copies of the RTL with entry 1 written wrongly in five other ways
+       failed 11 of the 12 runs; the one with the bit held at 1 passed
+       every run.
+     - listed miss

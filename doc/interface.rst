@@ -415,7 +415,7 @@ the new one in all seven bits, never a mix. A header carries the copy and flag
 as they stood in the ``clk`` cycle before ``tx_sop`` rises: where the copy loads
 at the very edge at which ``tx_sop`` rises, that header still carries the old
 copy. The core sees the request fall within three ``clk`` edges, far less than
-a ``pclk`` period (10.6 ``clk`` periods), so the holding register is stable
+a ``pclk`` period (10.6 ``clk`` periods at 941 ps, 12.0 at 833 ps), so the holding register is stable
 whenever the core may sample it.
 
 Core reset. While ``rst_n`` is low and until the core reset is released, the

@@ -88,6 +88,9 @@ f24   flat      c320521 routed, flat     +20.6    0         +16.8 FF        n/a 
 c20   xeng_corr c320521 release          +20.6    0         +18.0 FF        0        0       1,878 um2 cells
 t25   xeng_top  c320521 release, FAIL    +99.8    0         +16.8 FF        9 edges  0       3,605 um2 cells
 f25   flat      c320521 release          +20.6    0         +16.8 FF        n/a      n/a     n/a
+c21   xeng_corr 6b9fe88 sign-off, FAIL   +20.6    0         +18.0 FF        0        0       1,878 um2 cells
+t26   xeng_top  6b9fe88 sign-off, FAIL   +99.8    0         +16.8 FF        9 edges  0       3,605 um2 cells
+f26   flat      6b9fe88 routed, flat     +20.6    0         +16.8 FF        n/a      n/a     n/a
 ===== ========= ======= ================ ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
@@ -108,7 +111,8 @@ spacing, the banks' feeds and the scan inputs' hold),
 the hand-off's constraint resolution, the top's setup margin for hold
 repair, the PHY lead from late arrivals, and the release run of release
 1.2), ``c17-t25-release-1.3.rst`` (runs c17 to c20, t22 to t25 and f22 to
-f25: the 1.2 GHz grade).
+f25: the 1.2 GHz grade), ``p1-t26-bench-periods.rst`` (runs p1 to p2, c21,
+t26 and f26: the testbench at any core period).
 
 Rows c17, t22 and f22 are release 1.2's layouts of runs c14 and t20, timed
 at 833 ps with the constraints of commit 9b2499e: sign-off's slack check
@@ -122,7 +126,13 @@ alone. Row t24 is OPEN on the five rows of the testbench's STATION run and
 passes every other check. Rows c20, t25 and f25 are the release run of
 release 1.3 on commit c320521, whose layouts repeat runs c19 and t24 bit for
 bit; the top fails there on the same five rows, since a release admits no
-open row.
+open row. Rows c21, t26 and f26 are ``make signoff`` on commit 6b9fe88,
+whose testbench reaches its STATION goal at 833 ps, on the layouts of runs
+c19 and t24, rebuilt to the same bytes. Both levels pass every check but
+the lock, because the testbench differs from its locked copy, and the top's
+level check with it. Runs p1 and p2 are the testbench's runs at 0.80,
+0.833, 0.941 and 1.00 ns before and after the change; they have no layout
+and no row.
 
 Run c12 compared two arrangements of the partition's middle macros to global
 route, and its row gives the stacked arrangement's figures at SS with
