@@ -264,7 +264,9 @@ checksums.
   lock ("the lock can't be left open"), so the row is not in
   ``signoff/pending``, and both levels read SIGNOFF FAIL with the lock as
   their one failed check until the locked copy is renewed from commit
-  6b9fe88. CI's function checks leave the lock out meanwhile.
+  6b9fe88. CI leaves out meanwhile the lock and sign-off's early
+  constraint checks, which always include the lock and admit no pending
+  row for it either; runs c21 and t26 judged the constraints in full.
 * The four-period runs use the four-state simulator. Sign-off runs the
   bench in Verilator at 833 ps only.
 * At 0.80 and 1.00 ns the STATION goal is reached only after core resets

@@ -152,7 +152,8 @@ Open:
   verdict the top's level check: `tb/xeng_tb.sv` differs from its locked
   copy (runs c21 and t26). Sign-off admits no pending row for the lock
   ("the lock can't be left open"), so the item is not in `signoff/pending`,
-  and CI's function checks leave the lock out meanwhile. It closes when the
+  and CI leaves out the lock and the early constraint checks, which include
+  it, meanwhile; run t26 judged the constraints in full. It closes when the
   locked copy is renewed from commit 6b9fe88, after which the release run of
   release 1.3 is to be made again.
 
@@ -225,10 +226,11 @@ Known weaknesses:
 The test command is `.ci/run`, which runs `make ci`: the reference model's
 unit tests, sign-off's function checks (design, bench, coverage,
 mutants) at both levels, the partition through global placement with its hard-rule,
-floorplan and scan checks, equivalence of the placed netlist with the RTL, and
-sign-off's early checks of both levels. It takes about ten minutes. CI
-leaves the lock check out while the testbench differs from its locked copy
-(Open); `make signoff` runs it. `make bench-periods` runs every run of the
+floorplan and scan checks, and equivalence of the placed netlist with the
+RTL. It takes about ten minutes. While the testbench differs from its
+locked copy (Open), CI leaves out the lock check and sign-off's early
+constraint checks of both levels (`make corr-early top-early-netlist`),
+which always include the lock; `make signoff` runs both in full. `make bench-periods` runs every run of the
 top's testbench at 0.80, 0.833, 0.941 and 1.00 ns in the simulator, and
 `make bench-periods-bad` must see it fail on a testbench whose STATION goal
 is out of reach.
