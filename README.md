@@ -65,7 +65,9 @@ checked against their phase. Every run of the top's bench passes at 0.80,
 and at 833 ps the top covers 100% of its lines and branches and catches 29
 of 30 and 19 of 20 mutants (run t26). The layouts are those of runs c19 and
 t24, rebuilt to the same bytes, and the release run of commit c320521
-(runs c20, t25 and f25) repeated them bit for bit.
+(runs c20, t25 and f25) repeated them bit for bit. The head of the branch
+differs from commit 6b9fe88 in documents, the tool notes and the CI
+target's list, none of which a sign-off run reads.
 
 ![Routed xeng_top, 341.3 x 226.8 um](doc/images/xeng_top_routed.png)
 
