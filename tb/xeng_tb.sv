@@ -1243,7 +1243,8 @@ module xeng_tb;
   // ===========================================================================
   // Station tests: traffic, headers and timed events
   // ===========================================================================
-  bit          traffic_on = 1'b0;
+  bit          traffic_on    = 1'b0;
+  bit          traffic_steer = 1'b0;
   logic [15:0] traffic_seq;
 
   // Blocks back to back at the full rate until stop_traffic
@@ -1362,7 +1363,6 @@ module xeng_tb;
   localparam int STATION_WRITES = 16;
   localparam int STATION_LIMIT  = 32;
 
-  bit          traffic_steer = 1'b0;
   longint      steer_launch [int];
   int          steer_round [int];
   int          steer_planned [int];
