@@ -17,9 +17,9 @@ changed.
 
 Runs p1 and p2 are every run of the top's bench on the RTL at 0.80, 0.833,
 0.941 and 1.00 ns (``make bench-periods``, the four-state simulator), p1 on
-the bench of commit eab55a9 and p2 on that of commit 6b9fe88. Runs c21, t26
+the bench of commit eab55a9 and p2 on that of commit 8dce8b0. Runs c21, t26
 and f26 are ``make signoff THREADS=4 SIGNOFF_ARGS=--record`` on commit
-6b9fe88: sign-off of the partition and of the top, and the project's own
+8dce8b0: sign-off of the partition and of the top, and the project's own
 checks with the hand-off timing.
 
 1 Cause
@@ -171,7 +171,8 @@ counter read ended before rst_n fell``; and a floor of 108.0 Msamples/s at
 
 Run p1, on the bench of commit eab55a9, passed 44 of 48 runs: ``test=apb,station``
 failed its goal at 0.80, 0.833 and 1.00 ns, and ``test=workload`` its
-throughput floor at 1.00 ns. Run p2, on commit 6b9fe88, passed 48 of 48.
+throughput floor at 1.00 ns. Run p2, on commit 8dce8b0, passed 48 of 48,
+with the offsets of Section 2 and no warning from the simulator.
 ``make bench-periods-bad`` made the goal unreachable and saw the check fail.
 
 5 Header queue mutant
@@ -196,7 +197,7 @@ table (*Kasai-XENG design review*, Section 9), and the RTL is not changed.
 6 Sign-off at 833 ps
 ====================
 
-Both levels were signed off again at 833 ps on commit 6b9fe88, without the
+Both levels were signed off again at 833 ps on commit 8dce8b0, without the
 release bars. The layouts did not change: both DEFs rebuilt at four and at
 eight threads to the same bytes, no layout input changed after commit
 c320521, whose release run repeated runs c19 and t24 bit for bit, and every
@@ -253,8 +254,8 @@ from 282 ps, insertion 544.7, 409.8 and 339.6 ps and skew 48.3, 50.9 and
 62.3 ps at SS, TT and FF, the PHY lead 256.6 to 291.9 ps at SS and 191.3 to
 211.2 ps at FF, ``VDDA`` at 1.291%, scan shift through every chain at both
 levels, the reset and cell-share checks, and the hand-off timing with 24 of
-24 figures. Release 1.2 was rebuilt from its commit and matched its
-checksums.
+24 figures. Release 1.2 was built from its commit in the same build folder
+and matched its checksums.
 
 7 Not checked or open
 =====================
@@ -264,7 +265,7 @@ checksums.
   lock ("the lock can't be left open"), so the row is not in
   ``signoff/pending``, and both levels read SIGNOFF FAIL with the lock as
   their one failed check until the locked copy is renewed from commit
-  6b9fe88. CI leaves out meanwhile the lock and sign-off's early
+  8dce8b0. CI leaves out meanwhile the lock and sign-off's early
   constraint checks, which always include the lock and admit no pending
   row for it either; runs c21 and t26 judged the constraints in full.
 * The four-period runs use the four-state simulator. Sign-off runs the

@@ -88,9 +88,9 @@ f24   flat      c320521 routed, flat     +20.6    0         +16.8 FF        n/a 
 c20   xeng_corr c320521 release          +20.6    0         +18.0 FF        0        0       1,878 um2 cells
 t25   xeng_top  c320521 release, FAIL    +99.8    0         +16.8 FF        9 edges  0       3,605 um2 cells
 f25   flat      c320521 release          +20.6    0         +16.8 FF        n/a      n/a     n/a
-c21   xeng_corr 6b9fe88 sign-off, FAIL   +20.6    0         +18.0 FF        0        0       1,878 um2 cells
-t26   xeng_top  6b9fe88 sign-off, FAIL   +99.8    0         +16.8 FF        9 edges  0       3,605 um2 cells
-f26   flat      6b9fe88 routed, flat     +20.6    0         +16.8 FF        n/a      n/a     n/a
+c21   xeng_corr 8dce8b0 sign-off, FAIL   +20.6    0         +18.0 FF        0        0       1,878 um2 cells
+t26   xeng_top  8dce8b0 sign-off, FAIL   +99.8    0         +16.8 FF        9 edges  0       3,605 um2 cells
+f26   flat      8dce8b0 routed, flat     +20.6    0         +16.8 FF        n/a      n/a     n/a
 ===== ========= ======= ================ ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
@@ -126,7 +126,7 @@ alone. Row t24 is OPEN on the five rows of the testbench's STATION run and
 passes every other check. Rows c20, t25 and f25 are the release run of
 release 1.3 on commit c320521, whose layouts repeat runs c19 and t24 bit for
 bit; the top fails there on the same five rows, since a release admits no
-open row. Rows c21, t26 and f26 are ``make signoff`` on commit 6b9fe88,
+open row. Rows c21, t26 and f26 are ``make signoff`` on commit 8dce8b0,
 whose testbench reaches its STATION goal at 833 ps, on the layouts of runs
 c19 and t24, rebuilt to the same bytes. Both levels pass every check but
 the lock, because the testbench differs from its locked copy, and the top's

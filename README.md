@@ -42,12 +42,12 @@ are the start of sign-off's frozen check, which keeps the ports, pin shapes
 and outlines of both levels. Releases 1.1 and 1.0 stay buildable through
 release 1.2's own `make release-1.1`.
 
-On commit 6b9fe88 both levels pass every sign-off check at 833 ps but the
+On commit 8dce8b0 both levels pass every sign-off check at 833 ps but the
 lock (runs c21 and t26). The testbench differs from its locked copy, and
 sign-off admits no pending row for the lock, so both levels read
 **SIGNOFF FAIL**, the top also on its level check, which reads the
 partition's verdict. Neither is signed off until the locked copy of the
-testbench is renewed from commit 6b9fe88, and the release run of release
+testbench is renewed from commit 8dce8b0, and the release run of release
 1.3 follows then. Only SIGNOFF PASS from the installed `signoff` command
 counts as signed off.
 
@@ -66,8 +66,7 @@ and at 833 ps the top covers 100% of its lines and branches and catches 29
 of 30 and 19 of 20 mutants (run t26). The layouts are those of runs c19 and
 t24, rebuilt to the same bytes, and the release run of commit c320521
 (runs c20, t25 and f25) repeated them bit for bit. The head of the branch
-differs from commit 6b9fe88 in documents, the tool notes and the CI
-target's list, none of which a sign-off run reads.
+differs from commit 8dce8b0 in documents alone.
 
 ![Routed xeng_top, 341.3 x 226.8 um](doc/images/xeng_top_routed.png)
 
@@ -83,7 +82,7 @@ run t24 on commit 1c0fee0, and those of the flat design and the project's
 own checks from run f24 on commit c320521 (sign-off figures recorded in
 commit c320521), and the release runs c20, t25 and f25 on commit c320521
 repeat their layouts bit for bit. The function figures come from runs c21
-and t26 on commit 6b9fe88, on the same layouts, whose other figures equal
+and t26 on commit 8dce8b0, on the same layouts, whose other figures equal
 those of runs c19, t24 and f24. The starting figures at 833 ps are
 release 1.2's layouts
 timed at the new period (runs c17, t22 and f22). `runs/runs.rst` lists the
@@ -156,7 +155,7 @@ Open:
   ("the lock can't be left open"), so the item is not in `signoff/pending`,
   and CI leaves out the lock and the early constraint checks, which include
   it, meanwhile; run t26 judged the constraints in full. It closes when the
-  locked copy is renewed from commit 6b9fe88, after which the release run of
+  locked copy is renewed from commit 8dce8b0, after which the release run of
   release 1.3 is to be made again.
 
 Known weaknesses:
