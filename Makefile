@@ -58,14 +58,11 @@ rebuilt-views:
 # Function checks on both levels
 # The goals include the outline's die area, which only a layout gives, so
 # they are judged in make signoff; the bench still measures the throughput.
-# The lock check is left out here while the bench differs from its locked
-# copy, which sign-off admits no pending row for (README, Open); make
-# signoff runs it.
-FUNCTION_CHECKS ?= design,bench,coverage,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
-	signoff run signoff/xeng_corr.toml --only design,bench
-	signoff run signoff/xeng_top.toml --only design,bench
+	signoff run signoff/xeng_corr.toml --only lock,design,bench
+	signoff run signoff/xeng_top.toml --only lock,design,bench
 
 # One run of the testbench in the four-state simulator, with the plusargs of
 # one entry of the bench's runs, at a core period in ns:
@@ -104,13 +101,11 @@ function:
 top-early-netlist: $(TOP_NETLIST)
 	signoff run signoff/xeng_top.toml --early $(TOP_NETLIST)
 
-# Continuous integration: function, the partition through global placement
-# with its hard-rule and floorplan checks, and equivalence of that netlist.
-# The early constraint checks of both levels (corr-early, top-early-netlist)
-# always include the lock check, which fails while the bench differs from
-# its locked copy and admits no pending row, so CI leaves them out until the
-# copy is renewed; make signoff judges the constraints in full.
-ci: model-test function corr-check corr-equiv
+# Continuous integration: function, every run of the top's bench at the four
+# core periods (and the period check seen failing on an unreachable goal),
+# the partition through global placement with its hard-rule and floorplan
+# checks, equivalence of that netlist, and the constraints of both levels
+ci: model-test function bench-periods bench-periods-bad corr-check corr-equiv corr-early top-early-netlist
 
 # Every level from the sources to GDS, then the sign-off command on each
 # level, the project's own checks, the hand-off folder and the timing from
