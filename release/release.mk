@@ -56,3 +56,40 @@ $(RELEASE_12)/release.stamp: $(call content,release-1.2,release/release-1.2.sha2
 	    { tail -20 $(RELEASE_12_LOG); exit 1; }
 	cd $(RELEASE_12) && sha256sum -c $(CURDIR)/release/release-1.2.sha256
 	touch $@
+
+# Release 1.3
+# Built from its own commit like release 1.2; its top's final layout is
+# that of the routed ECO stage. Release 1.3's own release-1.2 target keeps
+# release 1.2 buildable from that tree, and release 1.2's release 1.1.
+RELEASE_13_COMMIT := $(shell sed -n 's/^\# release commit //p' release/release-1.3.sha256)
+RELEASE_13        := $(CURDIR)/build/release-1.3
+RELEASE_13_LOG    := $(RELEASE_13)/build.log
+
+.PHONY: release-1.3
+
+release-1.3: $(RELEASE_13)/release.stamp
+$(RELEASE_13)/release.stamp: $(call content,release-1.3,release/release-1.3.sha256)
+	git -C $(CURDIR) cat-file -e $(RELEASE_13_COMMIT)^{commit} || \
+	    { echo "release 1.3: commit $(RELEASE_13_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(RELEASE_13)
+	mkdir -p $(RELEASE_13)/build
+	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_13)/tree
+	git -C $(RELEASE_13)/tree checkout --quiet --detach $(RELEASE_13_COMMIT)
+	ln -s $(RELEASE_13)/build $(RELEASE_13)/tree/build
+	$(MAKE) -C $(RELEASE_13)/tree corr-final corr-abstract THREADS=$(THREADS) > $(RELEASE_13_LOG) 2>&1 || \
+	    { tail -20 $(RELEASE_13_LOG); exit 1; }
+	$(MAKE) -C $(RELEASE_13)/tree top-final THREADS=$(THREADS) >> $(RELEASE_13_LOG) 2>&1 || \
+	    { tail -20 $(RELEASE_13_LOG); exit 1; }
+	cd $(RELEASE_13) && sha256sum -c $(CURDIR)/release/release-1.3.sha256
+	touch $@
+
+# Checksum lines of a release's build, for its checksum file (generator):
+# run in the release run's clone, after make signoff, and put the release's
+# header lines above them
+RELEASE_SUM_FILES := build/top-synth/xeng_top.v \
+                     $(foreach file,odb def v,build/top-flow/results/asap7/xeng_top/eco/6_final.$(file)) \
+                     $(foreach file,odb def v,build/corr-flow/results/asap7/xeng_corr/base/6_final.$(file))
+
+.PHONY: release-sums
+release-sums:
+	@cd $(CURDIR) && sha256sum $(RELEASE_SUM_FILES)
