@@ -10,10 +10,11 @@ CHECKS_BUILD := $(CURDIR)/build/checks
 
 .PHONY: checks checks-bad check-scan check-scan-top check-scan-bad check-reset check-reset-bad \
         check-cells check-cells-bad check-flat check-flat-bad check-vdda check-vdda-bad \
-        check-handoff check-handoff-bad
+        check-handoff check-handoff-bad check-equiv check-equiv-bad
 
-checks: check-scan check-scan-top check-reset check-cells check-flat check-vdda
-checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad check-vdda-bad check-handoff-bad
+checks: check-scan check-scan-top check-reset check-cells check-flat check-vdda check-equiv
+checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad check-vdda-bad check-handoff-bad \
+            check-equiv-bad
 
 # ---------------------------------------------------------------------------
 # Planted faults
@@ -337,6 +338,29 @@ check-vdda-bad:
 	! ( $(MAKE) --no-print-directory check-vdda CHECK_VDDA_DEF=$(CHECKS_BUILD)/vdda/one_bump.def )
 	grep -q "^vdda drop: FAIL" $(CHECKS_BUILD)/vdda/vdda_drop.log
 	@echo "vdda drop: one bump of four fails, as it must"
+
+# ---------------------------------------------------------------------------
+# Equivalence of the partition's final netlist
+# ---------------------------------------------------------------------------
+# Sign-off's equivalence check of the partition's final netlist settles some
+# of the multiplier's compare points by random cycles alone. This check
+# proves the netlist written from the final database equal to the RTL with
+# the placed netlist's proof (flow/flow.mk), in functional mode.
+# check-equiv-bad changes one gate of the final database and must see the
+# proof tell it apart by a definite answer, not by a time-out.
+CHECK_EQUIV_ODB := $(CORR_RESULTS)/6_final.odb
+
+check-equiv:
+	test -s $(CHECK_EQUIV_ODB) || { echo "equivalence: no $(CHECK_EQUIV_ODB); lay out the partition first"; exit 1; }
+	$(call corr_equiv,$(CHECK_EQUIV_ODB),final)
+
+check-equiv-bad:
+	test -s $(CHECK_EQUIV_ODB) || { echo "equivalence: no $(CHECK_EQUIV_ODB); lay out the partition first"; exit 1; }
+	mkdir -p $(CORR_EQ)
+	$(call plant,tests/faults/swap_gate_final.tcl,$(CHECK_EQUIV_ODB),$(CORR_EQ)/changed_final.odb)
+	status=0; $(call corr_equiv,$(CORR_EQ)/changed_final.odb,changed_final) || status=$$?; \
+	    test $$status -eq 1 || { echo "equivalence: the changed final netlist gave exit $$status, not 1"; exit 1; }
+	@echo "equivalence: the changed final netlist is told apart, as it must be"
 
 # ---------------------------------------------------------------------------
 # Timing from the hand-off folder alone
