@@ -433,7 +433,9 @@ At 833 ps, on the testbench of Section 9, both levels pass all 12 runs on
 the RTL and on both netlists, the throughput is 119.93 Msamples/s, the top
 covers 100% of 565 lines and 232 branches and catches 29 of 30 and 19 of
 20 mutants, and the partition 100% of 148 lines and 49 branches and 29 of
-30 and 18 of 20 (runs t26 and c21).
+30 and 18 of 20 (runs t26 and c21). The release run of release 1.3, with
+the testbench as locked, repeated every one of these figures (runs c22 and
+t27).
 
 6 Release 1.1 review
 ====================
@@ -1065,7 +1067,9 @@ The release run of release 1.3 showed a bench goal that was reachable at
 941 ps only (run t25), and the bench's runs at four core periods then
 showed which runs depended on the period (run p1). The findings are listed
 in the following table, and ``runs/p1-t26-bench-periods.rst`` records the
-change.
+change. TB-1 closed with the release run of release 1.3 (runs c22 and t27,
+``runs/c22-t27-release-1.3-run.rst``), which ran the changed bench as
+locked.
 
 .. list-table::
    :header-rows: 1
@@ -1094,8 +1098,11 @@ change.
        edge moves the grid. 16 writes, at most 32, and a time limit of
        250 us in place of 150.
      - ``test=apb,station`` at 0.80, 0.833, 0.941 and 1.00 ns, with 16 of
-       16 planned writes at the predicted rise (run p2); sign-off's bench,
-       gate-level, coverage and mutant checks at 833 ps (runs c21, t26).
+       16 planned writes at the predicted rise (run p2), and every run of
+       the top's bench at the four periods in CI from commit 08a0f15 on;
+       sign-off's bench, gate-level, coverage and mutant checks at 833 ps
+       (runs c21, t26) and in the release run with the bench as locked
+       (runs c22, t27, SIGNOFF PASS at both levels).
      - pass
    * - TB-2
      - Times written at 941 ps could land in another phase at another

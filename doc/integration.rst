@@ -42,13 +42,13 @@ own check passing, and gathers the hand-off views of release 1.2.
 
 Figures of release 1.3 name runs c19 (the partition's sign-off, SIGNOFF
 PASS), t24 (the top's sign-off) and f24 (the flat and project checks, every
-one passing). The top's sign-off passed every check there but the
-testbench's run ``test=apb,station`` and the coverage, mutant and
-gate-level checks that need it. With the testbench's STATION plan changed,
-runs c21 and t26 on the same layouts pass every check at both levels but
-the lock, since the testbench differs from its locked copy (*Kasai-XENG
-specification*, Section 15.9). Runs t22 and f22 are release 1.2's layouts
-timed at 833 ps.
+one passing), and runs c21 and t26 for the function checks on the same
+layouts with the testbench of *Kasai-XENG specification*, Section 15.9.
+The release run from a clean clone of commit 08a0f15 (runs c22, t27 and
+f27) rebuilt those layouts byte for byte, gave SIGNOFF PASS at both levels
+at the release bars and passed every own check with the same figures, and
+gathered the hand-off views of release 1.3 (Section 13.5). Runs t22 and f22
+are release 1.2's layouts timed at 833 ps.
 
 Release 1.0 (commit 19923db, runs c9, t11 and f10) and release 1.1 (commit
 682cc9f, runs c11, t14 and f12) were signed off at the release bars. Release
@@ -1080,11 +1080,10 @@ The drops of the two levels add to 2.15% of the 3%  1.76% ``VDD``,         c19, 
 on ``VSS`` in release 1.3, with the top's M7 straps 2.15% ``VSS``
 over the partitions set on an estimate made before
 routing.
-The testbench differs from its locked copy, whose  lock check fails on    c21, t26
-STATION plan could not reach its goal at 833 ps,    ``tb/xeng_tb.sv``
-so sign-off's lock check fails at both levels
-until the copy is renewed (*Kasai-XENG
-specification*, Section 15.9).
+Sign-off's equivalence check of the partition's     192 of 8,948 compare   c22, f28
+final netlist settles some of the multiplier's      points; the own proof
+compare points by random cycles. The project's      holds all
+own proof of that netlist holds them all.
 No scan flop stood in the partition row of release  40 ps kept, no scan    t24
 1.2, so the row's shift-hold loss after routing     input there
 was never measured.
@@ -1205,3 +1204,49 @@ release 1.3, which keeps the ports, pin shapes and outlines of both levels.
 A chip that takes release 1.3 in place of release 1.2 needs no change of
 floorplan, pins, bumps or supplies, only the budgets of Section 13.1 and the
 views of Section 13.2.
+
+13.5 What a chip team takes for the 1.2 GHz part
+------------------------------------------------
+
+Release 1.3 is the release run's build of commit 08a0f15 (runs c22, t27
+and f27, ``runs/c22-t27-release-1.3-run.rst``); ``make release-1.3`` builds
+it again and checks it against that run's checksums, and ``make handoff``
+gathers its views (Section 2). The figures that the chip's integration
+rests on are given in the following table. Each equals in the release run
+the figure of the run that first made it.
+
+=================================== ========================================= ============
+Item                                Value                                     Runs
+=================================== ========================================= ============
+core period                         ``clk`` at 833 ps (1.2 GHz); ``pclk``     c19, t24;
+                                    at 10 ns, asynchronous                    c22, t27
+PHY receive window at the clock     data valid 560 ps after the clock pin,    t24; t27
+pin, from the data sheet            changing no earlier than 300 ps; receive
+                                    setup +142.3 ps at SS, +225.4 ps at FF
+PHY transmit window                 setup 200 ps and hold 60 ps at the        t24; t27
+                                    clock pin; transmit setup +125.1 ps at SS
+PHY clock-pin lead over its         140 to 340 ps at every corner; 256.6 to   f24; f27
+registers                           291.9 ps SS, 214.5 to 239.5 ps TT, 191.3
+                                    to 211.2 ps FF
+``tu_sync`` launch window           the chip's launch no later than 595 ps    f24; f27
+                                    at SS and no earlier than 282 ps at FF,
+                                    470 ps budget outside the top; +28.7 ps
+                                    of setup at SS and +18.0 ps of hold at FF
+                                    inside that window
+insertion delay target              at most 595 ps; 544.7 ps SS, 409.8 ps     f24; f27
+                                    TT, 339.6 ps FF; skew 48.3, 50.9 and
+                                    62.3 ps
+power on the workload, TT           top with its four partitions 329.2 mW,    c19, t24;
+                                    each partition 62.0 mW                    c22, t27
+static IR drop, core rails          partition 0.81% ``VDD``, 0.75% ``VSS``;   c19, t24;
+                                    top 0.95% ``VDD``, 1.40% ``VSS``; summed  c22, t27
+                                    1.76% and 2.15% of 3%
+static IR drop, ``VDDA`` at 60 mA   1.29% (9.04 mV) of 2%                     f24; f27
+hold margin at FF                   partition +18.0 ps, top +16.8 ps, flat    c19, t24,
+                                    +16.8 ps                                  f24; c22,
+                                                                              t27, f27
+=================================== ========================================= ============
+
+The PHY's parallel side at 1.2 GHz stays a condition for the analog team
+(Section 13.3), and the ``tu_sync`` window is narrow (Section 13.1): the
+chip's tree must launch ``tu_sync`` within it at both corners.

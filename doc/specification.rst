@@ -1643,8 +1643,8 @@ The known risks are the following:
   coverage goal at 833 ps, because headers rise on a 40-edge grid and
   every write that it planned loaded the STATION copy an odd number of
   edges from a header's ``tx_sop`` rise. The changed plan reaches the goal
-  at every period from 0.80 to 1.00 ns (Section 15.9), and the changed
-  testbench differs from its locked copy until that copy is renewed.
+  at every period from 0.80 to 1.00 ns (Section 15.9), and the release run
+  of release 1.3 ran it as locked (runs c22 and t27).
 
 13 Release 1.1 change
 =====================
@@ -2482,14 +2482,29 @@ t25   top, release run        29 checks passed, SIGNOFF FAIL on the five open
                               rows, which a release does not admit
 f25   release run's own       every check passed, the hand-off timing with 24
       checks                  of 24 figures
+c21   partition, changed      every check passed but the lock, since the
+      testbench               testbench differed from its locked copy
+t26   top, changed testbench  every check passed but the lock and the level
+                              check, which reads run c21's verdict
+c22   partition, release run  SIGNOFF PASS at the release bars, 32 checks
+      of commit 08a0f15       passed
+t27   top, release run of     SIGNOFF PASS at the release bars, 33 checks
+      commit 08a0f15          passed
+f27   release run's own       every check passed, the hand-off timing with 24
+      checks                  of 24 figures
 ===== ======================= ==================================================
 
 Release 1.2's testbench failed its own STATION coverage goal at 833 ps in
 runs t24 and t25, and with it the top's gate-level, coverage and mutant
 checks. Its STATION plan could reach the goal at 941 ps only, and Section
 15.9 gives the change. On the changed testbench both levels pass every
-check at 833 ps but the lock, since the testbench differs from its locked
-copy (runs c21 and t26, ``runs/p1-t26-bench-periods.rst``).
+check at 833 ps but the lock, since the testbench differed from its locked
+copy (runs c21 and t26, ``runs/p1-t26-bench-periods.rst``). With the locked
+copy equal to it, the release run of commit 08a0f15 gave SIGNOFF PASS at
+both levels and passed every own check, with the layouts of runs c19 and
+t24 byte for byte (runs c22, t27 and f27,
+``runs/c22-t27-release-1.3-run.rst``). Release 1.3 is that build, and
+``make release-1.3`` builds it again against that run's checksums.
 
 15.8 Release 1.2 built again
 ----------------------------

@@ -91,6 +91,9 @@ f25   flat      c320521 release          +20.6    0         +16.8 FF        n/a 
 c21   xeng_corr 8dce8b0 sign-off, FAIL   +20.6    0         +18.0 FF        0        0       1,878 um2 cells
 t26   xeng_top  8dce8b0 sign-off, FAIL   +99.8    0         +16.8 FF        9 edges  0       3,605 um2 cells
 f26   flat      8dce8b0 routed, flat     +20.6    0         +16.8 FF        n/a      n/a     n/a
+c22   xeng_corr 08a0f15 release          +20.6    0         +18.0 FF        0        0       1,878 um2 cells
+t27   xeng_top  08a0f15 release          +99.8    0         +16.8 FF        9 edges  0       3,605 um2 cells
+f27   flat      08a0f15 release          +20.6    0         +16.8 FF        n/a      n/a     n/a
 ===== ========= ======= ================ ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
@@ -112,7 +115,8 @@ the hand-off's constraint resolution, the top's setup margin for hold
 repair, the PHY lead from late arrivals, and the release run of release
 1.2), ``c17-t25-release-1.3.rst`` (runs c17 to c20, t22 to t25 and f22 to
 f25: the 1.2 GHz grade), ``p1-t26-bench-periods.rst`` (runs p1 to p2, c21,
-t26 and f26: the testbench at any core period).
+t26 and f26: the testbench at any core period), ``c22-t27-release-1.3-run.rst``
+(runs c22, t27, f27 and f28: the release run of release 1.3).
 
 Rows c17, t22 and f22 are release 1.2's layouts of runs c14 and t20, timed
 at 833 ps with the constraints of commit 9b2499e: sign-off's slack check
@@ -132,7 +136,12 @@ c19 and t24, rebuilt to the same bytes. Both levels pass every check but
 the lock, because the testbench differs from its locked copy, and the top's
 level check with it. Runs p1 and p2 are the testbench's runs at 0.80,
 0.833, 0.941 and 1.00 ns before and after the change; they have no layout
-and no row.
+and no row. Rows c22, t27 and f27 are the release run of release 1.3 on
+commit 08a0f15, with the locked testbench equal to the one of commit
+8dce8b0: SIGNOFF PASS at both levels, every own check passing, and the DEFs
+of runs c19 and t24 byte for byte. Run f28 is the project's proof of the
+partition's final netlist, added after the release run and made on a
+database equal to it; it has no row.
 
 Run c12 compared two arrangements of the partition's middle macros to global
 route, and its row gives the stacked arrangement's figures at SS with

@@ -42,14 +42,16 @@ are the start of sign-off's frozen check, which keeps the ports, pin shapes
 and outlines of both levels. Releases 1.1 and 1.0 stay buildable through
 release 1.2's own `make release-1.1`.
 
-On commit 8dce8b0 both levels pass every sign-off check at 833 ps but the
-lock (runs c21 and t26). The testbench differs from its locked copy, and
-sign-off admits no pending row for the lock, so both levels read
-**SIGNOFF FAIL**, the top also on its level check, which reads the
-partition's verdict. Neither is signed off until the locked copy of the
-testbench is renewed from commit 8dce8b0, and the release run of release
-1.3 follows then. Only SIGNOFF PASS from the installed `signoff` command
-counts as signed off.
+Release 1.3 is released. Its release run, `make signoff THREADS=4
+SIGNOFF_ARGS=--release` on a clean clone of commit 08a0f15 with an empty
+build folder (runs c22, t27 and f27), gave **SIGNOFF PASS** at both levels
+at the release bars, with no pending row. Every one of the project's own
+checks passed, the hand-off timing among them with 24 of 24 figures, the
+frozen check against release 1.2 passed at both levels, and release 1.2 was
+built again to its checksums in the same run. Both DEFs equal those of runs
+c19 and t24, rebuilt in runs c21 and t26, byte for byte, and every figure
+equals theirs (`runs/c22-t27-release-1.3-run.rst`). Only SIGNOFF PASS from
+the installed `signoff` command counts as signed off.
 
 The testbench's STATION plan had reached its coverage goal, writes that
 load the transmit header's copy at the edge before, at and after a header's
@@ -61,12 +63,15 @@ block of traffic on the grid and chooses the header that each write takes,
 and where 40 edges are nearly whole `pclk` periods it moves the grid by a
 core reset. Times in ns that name a phase are taken from the periods or
 checked against their phase. Every run of the top's bench passes at 0.80,
-0.833, 0.941 and 1.00 ns (run p2), where 4 of 48 failed before (run p1),
-and at 833 ps the top covers 100% of its lines and branches and catches 29
-of 30 and 19 of 20 mutants (run t26). The layouts are those of runs c19 and
-t24, rebuilt to the same bytes, and the release run of commit c320521
-(runs c20, t25 and f25) repeated them bit for bit. The head of the branch
-differs from commit 8dce8b0 in documents alone.
+0.833, 0.941 and 1.00 ns (run p2; CI runs them at every commit from 08a0f15 on),
+where 4 of 48 failed before (run p1), and the locked copy of the testbench
+now equals it.
+
+The head of the branch differs from the release commit 08a0f15 in
+documents, in `make release-1.3` with the release run's checksums
+(`release/release-1.3.sha256`), and in one own check added after the
+release run, the proof of the partition's final netlist (`make
+check-equiv`, run f28 on databases equal to the release run's).
 
 ![Routed xeng_top, 341.3 x 226.8 um](doc/images/xeng_top_routed.png)
 
@@ -77,86 +82,85 @@ partitions in one row along the south edge. The routed partition is shown in
 
 ## Targets and results
 
-The partition's figures come from run c19 on commit 9b2499e, the top's from
-run t24 on commit 1c0fee0, and those of the flat design and the project's
-own checks from run f24 on commit c320521 (sign-off figures recorded in
-commit c320521), and the release runs c20, t25 and f25 on commit c320521
-repeat their layouts bit for bit. The function figures come from runs c21
-and t26 on commit 8dce8b0, on the same layouts, whose other figures equal
-those of runs c19, t24 and f24. The starting figures at 833 ps are
-release 1.2's layouts
-timed at the new period (runs c17, t22 and f22). `runs/runs.rst` lists the
-runs, and `runs/c17-t25-release-1.3.rst` records the grade and compares
-release 1.3 with release 1.2 figure by figure, and
-`runs/p1-t26-bench-periods.rst` records the testbench's change. The limits are the
-specification's (`signoff/*.limits.toml`). Paths through the accumulator
-macros and the corner-turn banks rest on typical-only timing views, and the
-banks' power on the specification's 9 mW a macro, so those slacks and the
-power and IR figures are estimates.
+Each figure names the run that first made it and its commit, and the
+release run of commit 08a0f15 (runs c22, t27 and f27) that repeated it: the
+partition's layout figures come from run c19 on commit 9b2499e, the top's
+from run t24 on commit 1c0fee0, those of the flat design and the project's
+own checks from run f24 on commit c320521, and the function figures from
+runs c21 and t26 on commit 8dce8b0, on the same layouts. The release run
+rebuilt both layouts to the same bytes and gave every one of these figures
+again. The starting figures at 833 ps are release 1.2's layouts timed at
+the new period (runs c17, t22 and f22). `runs/runs.rst` lists the runs,
+`runs/c17-t25-release-1.3.rst` records the grade and compares release 1.3
+with release 1.2 figure by figure, `runs/p1-t26-bench-periods.rst` records
+the testbench's change, and `runs/c22-t27-release-1.3-run.rst` the release
+run. The limits are the specification's (`signoff/*.limits.toml`). Paths
+through the accumulator macros and the corner-turn banks rest on
+typical-only timing views, and the banks' power on the specification's 9
+mW a macro, so those slacks and the power and IR figures are estimates.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, setup at SS, 5% OCV | 833 ps | flat +20.6 ps (the partition's accumulate loop); partition +20.6 ps and top +99.8 ps in sign-off | f24, c19, t24 |
-| Hold at SS and FF, both modes | 0 ps | flat +16.8 ps at FF; partition +18.0 ps and top +16.8 ps in sign-off | f24, c19, t24 |
-| Shift mode (10 ns), flat, `scan_en` timed | met | setup +3,291.8 ps at SS (`scan_en` to a partition's register), hold +16.8 ps at FF; `scan_en` hold +145.9 ps SS, +63.2 ps FF | f24 |
-| Throughput, workload run | at least 119.7 Msamples/s | 119.93 Msamples/s | c21, t26 |
-| tu_sync from the chip's launch | setup and hold met | setup +28.7 ps at SS (launch 595 ps), hold +18.0 ps at FF (launch 282 ps) | f24 |
-| Insertion delay, flat | at most 595 ps | 544.7 ps SS, 409.8 ps TT, 339.6 ps FF | f24 |
-| Skew, flat | at most 100 ps | 48.3 ps SS, 50.9 ps TT, 62.3 ps FF | f24 |
-| PHY clock-pin lead over its registers | 140 to 340 ps at every corner | 256.6 to 291.9 ps SS, 214.5 to 239.5 ps TT, 191.3 to 211.2 ps FF: 48.1 ps under the top at SS, 51.3 ps over the bottom at FF | f24 |
-| Static IR drop, core rails (banks at 9 mW, accumulator macros at their view's 5.86 mW) | 1% partition, 2% top, 3% summed | partition 0.81% VDD, 0.75% VSS; top 0.95% VDD (`u_corr3`), 1.40% VSS (`u_corr0`); summed 1.76% VDD, 2.15% VSS | c19, t24 |
-| Static IR drop, VDDA at 60 mA | 2% | 1.29% (9.04 mV), the project's own check | f24 |
-| Power on the workload, TT | none | partition 62.0 mW, top with partitions 329.2 mW | c19, t24 |
-| Partition outline | one rectangle, 54%, pins north, M1-M6; goal 7,755 um2 | release 1.2's: 75.168 x 103.14 um = 7,752.83 um2, 54.5% placed, pins where release 1.2 placed them | c19 |
-| Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um; goal 80,000 um2 | release 1.2's: 341.28 x 226.80 um = 77,402.3 um2 | t24 |
-| Ports, pin shapes and outline | release 1.2's at both levels | sign-off's frozen check against release 1.2's routed DEFs: pass at both levels | c19, t24 |
-| SLVT share | at most 28% of cells | partition 5.77%, top's own cells 18.32%, flat 10.53% | f24 |
-| Cells (ceilings) | 50,000 partition, 28,000 top | 9,717 partition, 9,002 top at synthesis | c19, t24 |
-| Line and branch coverage, all runs | at least 90% each | partition 100% / 100% (148 lines, 49 branches); top 100% / 100% (565 lines, 232 branches) | c21, t26 |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | c21, t26 |
-| Bench runs on the RTL and both netlists | every run passes | all 12 at both levels, on the RTL and both netlists; the top's at 0.80, 0.833, 0.941 and 1.00 ns, 48 of 48 | c21, t26, p2 |
-| Testbench and limits as locked | the locked copies | limits as locked; `tb/xeng_tb.sv` differs from its locked copy (open) | c21, t26 |
-| Full scan | every flop, at most 1,500 per chain | 20 chains, shifted end to end at both levels; the 9 reset-synchronizer flops have no scan twin | f24 |
-| DRC, LVS | no error class beyond a stock block's | pass at both levels, and the router reports no violation | c19, t24 |
-| Hand-off timing from the hand-off folder alone | sign-off's figures within 0.5 ps, flat within 0.5 ps | 24 of 24 figures: each level equals sign-off's to 0.01 ps, flat within 0.04 ps | f24 |
+| Target | Limit | Measured | First run (commit) | Release run (08a0f15) |
+|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV | 833 ps | flat +20.6 ps (the partition's accumulate loop); partition +20.6 ps and top +99.8 ps in sign-off | f24 (c320521), c19 (9b2499e), t24 (1c0fee0) | f27, c22, t27 |
+| Hold at SS and FF, both modes | 0 ps | flat +16.8 ps at FF; partition +18.0 ps and top +16.8 ps in sign-off | f24 (c320521), c19 (9b2499e), t24 (1c0fee0) | f27, c22, t27 |
+| Shift mode (10 ns), flat, `scan_en` timed | met | setup +3,291.8 ps at SS (`scan_en` to a partition's register), hold +16.8 ps at FF; `scan_en` hold +145.9 ps SS, +63.2 ps FF | f24 (c320521) | f27 |
+| Throughput, workload run | at least 119.7 Msamples/s | 119.93 Msamples/s | c21 (8dce8b0), t26 (8dce8b0) | c22, t27 |
+| tu_sync from the chip's launch | setup and hold met | setup +28.7 ps at SS (launch 595 ps), hold +18.0 ps at FF (launch 282 ps) | f24 (c320521) | f27 |
+| Insertion delay, flat | at most 595 ps | 544.7 ps SS, 409.8 ps TT, 339.6 ps FF | f24 (c320521) | f27 |
+| Skew, flat | at most 100 ps | 48.3 ps SS, 50.9 ps TT, 62.3 ps FF | f24 (c320521) | f27 |
+| PHY clock-pin lead over its registers | 140 to 340 ps at every corner | 256.6 to 291.9 ps SS, 214.5 to 239.5 ps TT, 191.3 to 211.2 ps FF: 48.1 ps under the top at SS, 51.3 ps over the bottom at FF | f24 (c320521) | f27 |
+| Static IR drop, core rails (banks at 9 mW, accumulator macros at their view's 5.86 mW) | 1% partition, 2% top, 3% summed | partition 0.81% VDD, 0.75% VSS; top 0.95% VDD (`u_corr3`), 1.40% VSS (`u_corr0`); summed 1.76% VDD, 2.15% VSS | c19 (9b2499e), t24 (1c0fee0) | c22, t27 |
+| Static IR drop, VDDA at 60 mA | 2% | 1.29% (9.04 mV), the project's own check | f24 (c320521) | f27 |
+| Power on the workload, TT | none | partition 62.0 mW, top with partitions 329.2 mW | c19 (9b2499e), t24 (1c0fee0) | c22, t27 |
+| Partition outline | one rectangle, 54%, pins north, M1-M6; goal 7,755 um2 | release 1.2's: 75.168 x 103.14 um = 7,752.83 um2, 54.5% placed, pins where release 1.2 placed them | c19 (9b2499e) | c22 |
+| Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um; goal 80,000 um2 | release 1.2's: 341.28 x 226.80 um = 77,402.3 um2 | t24 (1c0fee0) | t27 |
+| Ports, pin shapes and outline | release 1.2's at both levels | sign-off's frozen check against release 1.2's routed DEFs: pass at both levels | c19 (9b2499e), t24 (1c0fee0) | c22, t27 |
+| SLVT share | at most 28% of cells | partition 5.77%, top's own cells 18.32%, flat 10.53% | f24 (c320521) | f27 |
+| Cells (ceilings) | 50,000 partition, 28,000 top | 9,717 partition, 9,002 top at synthesis | c19 (9b2499e), t24 (1c0fee0) | c22, t27 |
+| Line and branch coverage, all runs | at least 90% each | partition 100% / 100% (148 lines, 49 branches); top 100% / 100% (565 lines, 232 branches) | c21 (8dce8b0), t26 (8dce8b0) | c22, t27 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | c21 (8dce8b0), t26 (8dce8b0) | c22, t27 |
+| Bench runs on the RTL and both netlists | every run passes | all 12 at both levels, on the RTL and both netlists; the top's at 0.80, 0.833, 0.941 and 1.00 ns, 48 of 48 | c21 (8dce8b0), t26 (8dce8b0), p2 (8dce8b0) | c22, t27 at 833 ps; the four periods in CI on 08a0f15 |
+| Testbench and limits as locked | the locked copies | the lock check passes at both levels: limits and testbench as locked | c22, t27 (08a0f15) | c22, t27 |
+| Equivalence of the final netlists with the RTL | proved | sign-off's check passes at both levels, the partition's with 192 of 8,948 compare points on random cycles alone; the project's own proof of the partition's final netlist: equal | c22, t27 (08a0f15); f28 (head, same databases) | c22, t27 |
+| Full scan | every flop, at most 1,500 per chain | 20 chains, shifted end to end at both levels; the 9 reset-synchronizer flops have no scan twin | f24 (c320521) | f27 |
+| DRC, LVS | no error class beyond a stock block's | pass at both levels, and the router reports no violation | c19 (9b2499e), t24 (1c0fee0) | c22, t27 |
+| Hand-off timing from the hand-off folder alone | sign-off's figures within 0.5 ps, flat within 0.5 ps | 24 of 24 figures: each level equals sign-off's to 0.01 ps, flat within 0.04 ps | f24 (c320521) | f27 |
 
 ## Status
 
 Closed:
 
+- release 1.3 at 833 ps, released: SIGNOFF PASS at both levels at the
+  release bars with no pending row, every own check passing and the DEFs of
+  runs c19 and t24 byte for byte (release run c22, t27 and f27 on commit
+  08a0f15); `make release-1.3` builds it again to the release run's
+  checksums;
 - the 1.2 GHz grade's limits and goals at both levels, with the bench run at
   833 ps;
 - the partition at 833 ps: release 1.2's netlist and pins, threshold swaps
   alone (936 cells after the tree and 141 after global route), +20.6 ps at
-  SS, placed at 54.5%, every check but the lock passing (runs c19, c21);
+  SS, placed at 54.5% (runs c19, c22);
 - the top at 833 ps: `tu_sync` captured beside its pin with its window's
   middle set in the clock step and trimmed after routing, the M7 straps
   over the partitions, the scan inputs' margins by region and the routed ECO
-  stage, with every check but the lock and the level check passing (run
-  t26);
+  stage (runs t24, t27);
 - the testbench at any core period from 0.80 to 1.00 ns: the STATION plan
   on the slot grid, the times of the STATION, reset and APB tests taken
   from the periods or checked against their phases, and the throughput
-  floor per cycle, with every run passing at four periods (run p2) and the
-  top's bench, gate-level, coverage and mutant checks at 833 ps (run t26);
-- the project's own checks on the layouts of release 1.3 (run f24): flat
-  timing in both modes at SS, TT and FF, insertion, skew, PHY balance,
+  floor per cycle, with every run passing at four periods (run p2, and CI)
+  and the top's bench, gate-level, coverage and mutant checks at 833 ps
+  (runs t26, t27); the locked copy of the testbench equals it, and the lock
+  check passes at both levels (runs c22, t27);
+- the project's own checks on the layouts of release 1.3 (runs f24, f27):
+  flat timing in both modes at SS, TT and FF, insertion, skew, PHY balance,
   `tu_sync` from the chip's launch, scan shift through every chain, the
   reset check, the SLVT share, the VDDA drop at 60 mA and the hand-off
-  timing;
+  timing; and the proof of the partition's final netlist (run f28);
 - release 1.2, rebuilt by `make release-1.2` from its commit and checked
-  against its release run's checksums.
+  against its release run's checksums, in the release run among others.
 
-Open:
-
-- sign-off's lock check at both levels, and through the partition's
-  verdict the top's level check: `tb/xeng_tb.sv` differs from its locked
-  copy (runs c21 and t26). Sign-off admits no pending row for the lock
-  ("the lock can't be left open"), so the item is not in `signoff/pending`,
-  and CI leaves out the lock and the early constraint checks, which include
-  it, meanwhile; run t26 judged the constraints in full. It closes when the
-  locked copy is renewed from commit 8dce8b0, after which the release run of
-  release 1.3 is to be made again.
+Open: nothing. No check of release 1.3 is skipped, waived or pending; the
+known weaknesses below stand until a run closes them.
 
 Known weaknesses:
 
@@ -196,8 +200,14 @@ Known weaknesses:
   router's report shows that the top's supply straps keep it;
 - the four-edge bound from bank read to partition input register is held by
   an RTL assertion in every run; on the netlists it rests on their proved
-  equivalence with the RTL, because sign-off's design check bars a bench that
-  reaches inside the design;
+  equivalence with the RTL (sign-off's proof at the top, the project's own
+  of the partition's final netlist), because sign-off's design check bars a
+  bench that reaches inside the design;
+- sign-off's equivalence check of the partition's final netlist settles 192
+  of its 8,948 compare points, bits of the multiplier's products, by 20,000
+  random cycles and not by a proof, and passes (run c22); the project's own
+  proof of that netlist (`make check-equiv`, run f28) holds them all, and it
+  joined `make checks` after the release run;
 - the macros have typical-only views; the accumulator macros' power is their
   view's 5.86 mW, above the specified 5 mW, because sign-off takes no
   negative adjustment, and the banks' is the specified 9 mW added over their
@@ -217,24 +227,25 @@ Known weaknesses:
   push after the first, but each entry's round bit always equals its index,
   so a bit that powers up at 1 and is never written changes nothing at the
   ports (`doc/design_review.rst`, TB-3), a redundancy of the RTL;
-- the testbench's runs at 0.80, 0.941 and 1.00 ns use the four-state
-  simulator; sign-off runs the testbench in Verilator at 833 ps only;
+- the testbench's runs at 0.80, 0.941 and 1.00 ns, which CI makes, use the
+  four-state simulator; sign-off runs the testbench in Verilator at 833 ps
+  only;
 - at 0.80 and 1.00 ns the STATION run reaches its goal only after core
   resets that move the slot grid (two and three in run p2).
 
 ## Building and testing
 
 The test command is `.ci/run`, which runs `make ci`: the reference model's
-unit tests, sign-off's function checks (design, bench, coverage,
-mutants) at both levels, the partition through global placement with its hard-rule,
-floorplan and scan checks, and equivalence of the placed netlist with the
-RTL. It takes about ten minutes. While the testbench differs from its
-locked copy (Open), CI leaves out the lock check and sign-off's early
-constraint checks of both levels (`make corr-early top-early-netlist`),
-which always include the lock; `make signoff` runs both in full. `make bench-periods` runs every run of the
-top's testbench at 0.80, 0.833, 0.941 and 1.00 ns in the simulator, and
-`make bench-periods-bad` must see it fail on a testbench whose STATION goal
-is out of reach.
+unit tests, sign-off's function checks (lock, design, bench, coverage,
+mutants) at both levels, every run of the top's testbench at 0.80, 0.833,
+0.941 and 1.00 ns in the four-state simulator (`make bench-periods`) and
+the same check seen failing on a testbench whose STATION goal is out of
+reach (`make bench-periods-bad`), the partition through global placement
+with its hard-rule, floorplan and scan checks, equivalence of the placed
+netlist with the RTL, and sign-off's early constraint checks of both levels
+(`make corr-early top-early-netlist`). On a clean clone of commit 08a0f15,
+with an empty HOME, it passed in 7 min 49 s; the four-period runs take
+about half a minute of that.
 
 `make signoff` rebuilds the partition from the sources to GDS and the top of
 release 1.3 from its synthesis to GDS, through the routed ECO stage (`make
@@ -244,13 +255,26 @@ own checks (`make checks`), gathers the hand-off views in `build/handoff/`
 (`make handoff`) and times them on their own (`make check-handoff`);
 `SIGNOFF_ARGS=--release` applies the release bars, and
 `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. At four
-threads the layout stages of the partition take 0.9 minutes and those of
-the top 2.1 minutes, the routed ECO and final stages included, and release
-1.2 rebuilds in about 10 minutes (release run c20, t25 and f25). Each layout stage reruns only when
-the contents of its inputs change. `make corr-compare`, `make
+threads the partition's layout takes about a minute from the sources and
+the top's about two, the routed ECO and final stages included, release
+1.2 rebuilds beside them in about three, and the whole target took 49
+minutes, most of it in the two sign-off runs (release run c22, t27 and
+f27). Each layout stage reruns only when the contents of its inputs
+change. `make corr-compare`, `make
 corr-compare-cts` and `make corr-compare-grt` build the two arrangements of
 the partition's middle macros as variants of their own and compare them.
 `build/` is a link to a folder outside the checkout, made by hand.
+
+Releases are built again from their own commits, each in a folder of its
+own under `build/`, and checked against their release runs' checksums:
+`make release-1.3` (commit 08a0f15, `release/release-1.3.sha256`) and
+`make release-1.2` (commit a432df4, `release/release-1.2.sha256`) build
+both layouts of the release, and `make release-1.1` builds release 1.1
+(commit 682cc9f), whose ECO starts from release 1.0's layouts (commit
+19923db), which its build extracts from the history. Each release's commit
+holds the same targets for the releases before it. To
+sign a release off again, clone its commit and run `make signoff
+THREADS=4 SIGNOFF_ARGS=--release` there.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off, OpenROAD-flow-scripts for ASAP7 in `/opt/orfs/flow`, OpenROAD,
@@ -267,7 +291,7 @@ versions and which tool runs each step are listed in `tools/README.rst`.
 | `model/`, `tests/cases/` | reference model and its generated cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, grid, scan, clock and check scripts per level, and the comparison of the middle-macro arrangements |
-| `release/` | the rebuilds of releases 1.1 and 1.2 and their checksums |
+| `release/` | the rebuilds of releases 1.1, 1.2 and 1.3 and their checksums |
 | `checks/` | the project's own checks |
 | `views/` | PHY views and their generator |
 | `designs/` | design descriptions of both levels: sources and clocks |
