@@ -243,9 +243,9 @@ the same check seen failing on a testbench whose STATION goal is out of
 reach (`make bench-periods-bad`), the partition through global placement
 with its hard-rule, floorplan and scan checks, equivalence of the placed
 netlist with the RTL, and sign-off's early constraint checks of both levels
-(`make corr-early top-early-netlist`). On a clean clone of commit 08a0f15,
-with an empty HOME, it passed in 7 min 49 s; the four-period runs take
-about half a minute of that.
+(`make corr-early top-early-netlist`). On a clean clone with an empty HOME
+it passed in 7 min 49 s on commit 08a0f15 and in 7 min 22 s on commit
+0f51763; the four-period runs take about half a minute of that.
 
 `make signoff` rebuilds the partition from the sources to GDS and the top of
 release 1.3 from its synthesis to GDS, through the routed ECO stage (`make
