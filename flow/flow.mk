@@ -16,7 +16,7 @@ cell_libs        = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SI
 BANK_LIB        := $(KIT_LIB)/fakeram_256x128.lib
 phy_lib          = $(CURDIR)/views/serdes_x4_$(1).lib
 corr_view_libs   = $(CORR_VIEWS)
-top_view_libs    = $(BANK_LIB) $(call phy_lib,$(1)) $(CORR_ABSTRACT)/xeng_corr_$(1).lib
+top_view_libs    = $(BANK_LIB) $(call phy_lib,$(1)) $(CORR_FINAL_ABSTRACT)/xeng_corr_$(1).lib
 
 .PHONY: views
 
@@ -48,7 +48,7 @@ CORR_SKIP      = -o $(CORR_RESULTS)/1_2_yosys.v -o $(CORR_RESULTS)/1_2_yosys.sdc
 CORR_LOGS     := $(CORR_BUILD)/logs/asap7/xeng_corr/base
 
 .PHONY: corr-synth corr-place corr-check corr-check-bad corr-early corr-equiv corr-equiv-bad \
-        corr-cts corr-route corr-final corr-timing corr-abstract
+        corr-cts corr-route corr-final corr-timing corr-abstract corr-base-final
 
 # Synthesis at SS, with the functional constraints
 corr-synth: $(CORR_NETLIST)
@@ -157,35 +157,76 @@ $(CORR_RESULTS)/5_route.odb: $(CORR_RESULTS)/5_1_grt.odb
 	cd $(CORR_RESULTS) && rm -f 5_2_* 5_3_* 5_route.* 6_*
 	$(CORR_ORFS) $(CORR_SKIP) $(call corr_from,5_1_grt.odb 5_1_grt.sdc) $@ $(CORR_RESULTS)/5_route.sdc
 
-# Final database, DEF, netlist, parasitics and GDS, held again to the
-# floorplan targets, now with the routed wires
-.PHONY: corr-final-check
-corr-final: $(CORR_BUILD)/xeng_corr_final_floorplan.log
+# Final database, DEF, netlist, parasitics and GDS of release 1.3's layout,
+# without spares: its abstract (corr-abstract) is what the top's layout reads
+# up to routing, so that the top's routed database stays release 1.3's
+.PHONY: corr-base-final corr-final-check
+corr-base-final: $(CORR_RESULTS)/6_final.gds
 $(CORR_RESULTS)/6_final.gds: $(CORR_RESULTS)/5_route.odb
 	cd $(CORR_RESULTS) && rm -f 6_*
 	rm -f $(CORR_LOGS)/6_*
 	$(CORR_ORFS) $(CORR_SKIP) $(call corr_from,5_route.odb 5_route.sdc) $@
 
-$(CORR_BUILD)/xeng_corr_final_floorplan.log: $(CORR_RESULTS)/6_final.gds \
+# Spare stage (flow/spare_cells.tcl): spare clusters by region on the routed
+# database, every cell of release 1.3 kept where it is, the new nets routed,
+# then the scan-input hold pass on the extracted database. The final stage
+# starts from the result, which the flow keeps as its variant spare.
+CORR_FINAL          := $(CORR_BUILD)/results/asap7/xeng_corr/spare
+CORR_FINAL_LOGS     := $(CORR_BUILD)/logs/asap7/xeng_corr/spare
+CORR_FINAL_ABSTRACT := $(CORR_BUILD)/final-abstract
+CORR_FINAL_ORFS      = $(CORR_ORFS) FLOW_VARIANT=spare
+CORR_SPARE          := flow/spare_cells.tcl flow/free_sites.tcl flow/shift_hold.tcl flow/xeng_corr/spares.tcl
+# $(call spare_stage,ORFS,LOGS,REGIONS,STITCH_LOG,HOLD_PASS[,FAULT])
+spare_stage = $(1) run RUN_SCRIPT=$(CURDIR)/flow/spare_cells.tcl RUN_LOG_NAME_STEM=5_5_spare$(if $(6),_$(6)) \
+                  SPARE_REGIONS=$(CURDIR)/$(3) SPARE_STITCH_LOG=$(4) SPARE_HOLD_PASS=$(5) $(if $(6),SPARE_FAULT=$(6)) \
+                  > /dev/null || { grep "^spare\|^shift hold\|^Error" $(2)/5_5_spare$(if $(6),_$(6)).log; exit 1; }; \
+              grep "^spare\|^scan stitch\|^shift hold" $(2)/5_5_spare$(if $(6),_$(6)).log
+
+.PHONY: corr-spare corr-spare-bad
+corr-spare: $(CORR_FINAL)/5_route.odb
+$(CORR_FINAL)/5_route.odb: $(CORR_RESULTS)/5_route.odb $(call content,corr-spare,$(CORR_SPARE))
+	rm -rf $(CORR_FINAL) $(CORR_FINAL_LOGS) $(CORR_RESULTS)/5_5_spare.*
+	$(call spare_stage,$(CORR_ORFS),$(CORR_LOGS),flow/xeng_corr/spares.tcl,$(CORR_LOGS)/3_3_place_gp.log,1)
+	mkdir -p $(CORR_FINAL)
+	cp $(CORR_RESULTS)/5_5_spare.sdc $(CORR_FINAL)/5_route.sdc
+	cp $(CORR_RESULTS)/5_5_spare.odb $@
+
+# The stage with its first spare flop put on a gated leaf must fail its
+# clock trace check. It writes no result of the flow.
+corr-spare-bad: $(CORR_RESULTS)/5_route.odb
+	mkdir -p $(CORR_BUILD)/spare-bad
+	! ($(call spare_stage,$(CORR_ORFS) SPARE_OUTPUT=$(CORR_BUILD)/spare-bad/5_5_spare,$(CORR_LOGS),flow/xeng_corr/spares.tcl,$(CORR_LOGS)/3_3_place_gp.log,0,gated_leaf))
+	grep "^spare clock trace: FAIL .*ICG" $(CORR_LOGS)/5_5_spare_gated_leaf.log
+	@echo "spare clock trace: a spare on a gated leaf fails, as it must"
+
+# Final database, DEF, netlist, parasitics and GDS with the spares, held
+# again to the floorplan targets, now with the routed wires
+corr-final: $(CORR_BUILD)/xeng_corr_final_floorplan.log
+$(CORR_FINAL)/6_final.gds: $(CORR_FINAL)/5_route.odb
+	cd $(CORR_FINAL) && rm -f 6_*
+	rm -f $(CORR_FINAL_LOGS)/6_*
+	$(CORR_FINAL_ORFS) -o $(CORR_FINAL)/5_route.odb -o $(CORR_FINAL)/5_route.sdc $@
+
+$(CORR_BUILD)/xeng_corr_final_floorplan.log: $(CORR_FINAL)/6_final.gds \
         $(call content,corr-final-check,flow/xeng_corr/check_floorplan.tcl)
 	$(MAKE) --no-print-directory corr-final-check
 
 # The final check alone, on the final database as it stands; it never
 # starts the flow
 corr-final-check:
-	$(call corr_floorplan,$(CORR_RESULTS)/6_final.odb,floorplan_6_final,0)
+	$(call corr_floorplan,$(CORR_FINAL)/6_final.odb,floorplan_6_final,0)
 	cp $(CORR_LOGS)/floorplan_6_final.log $(CORR_BUILD)/xeng_corr_final_floorplan.log
 
 # Routed timing with the extracted parasitics, one corner and mode a session
 corr-timing: $(CORR_BUILD)/xeng_corr_routed_timing.rpt
-$(CORR_BUILD)/xeng_corr_routed_timing.rpt: $(CORR_RESULTS)/6_final.gds \
+$(CORR_BUILD)/xeng_corr_routed_timing.rpt: $(CORR_FINAL)/6_final.gds \
         $(call content,corr-timing,flow/xeng_corr/corner_timing.tcl $(wildcard constraints/xeng_corr/*.sdc))
 	rm -f $@.tmp
 	for mode in func shift; do \
 	    for corner in ss ff; do \
-	        $(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/corner_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
+	        $(CORR_FINAL_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/corner_timing.tcl RUN_LOG_NAME_STEM=timing_$${mode}_$$corner \
 	            TIMING_CORNER=$$corner TIMING_SDC=$(CURDIR)/constraints/xeng_corr/$$mode.sdc > /dev/null || exit 1; \
-	        sed -n '/^timing: /,$$p' $(CORR_LOGS)/timing_$${mode}_$$corner.log >> $@.tmp; \
+	        sed -n '/^timing: /,$$p' $(CORR_FINAL_LOGS)/timing_$${mode}_$$corner.log >> $@.tmp; \
 	    done; \
 	done
 	mv $@.tmp $@
@@ -194,17 +235,28 @@ $(CORR_BUILD)/xeng_corr_routed_timing.rpt: $(CORR_RESULTS)/6_final.gds \
 # Abstract for the top: one LEF, and Liberty at SS, TT and FF, each corner
 # in a session of its own. The views are written under a stamp, so that the
 # top reads them as plain inputs and never pulls the partition's flow.
+# corr-abstract writes the views of release 1.3's layout, which the top's
+# layout reads up to routing; corr-final-abstract those of the final layout
+# with the spares, which the top's spare stage, its routed ECO, its final
+# stage, sign-off and the hand-off read.
+# $(call corr_views,ORFS,FOLDER)
+corr_views = mkdir -p $(2) && rm -f $(2)/views.stamp && \
+             for corner in ss tt ff; do \
+                 $(1) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+                     ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(CURDIR)/constraints/xeng_corr/abstract.sdc \
+                     ABSTRACT_DIR=$(2) || exit 1; \
+             done && touch $(2)/views.stamp
+
+.PHONY: corr-final-abstract
 corr-abstract: $(CORR_ABSTRACT)/views.stamp
 $(CORR_ABSTRACT)/views.stamp: $(CORR_RESULTS)/6_final.gds \
         $(call content,corr-abstract,flow/xeng_corr/abstract.tcl $(wildcard constraints/xeng_corr/*.sdc))
-	mkdir -p $(CORR_ABSTRACT)
-	rm -f $@
-	for corner in ss tt ff; do \
-	    $(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	        ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(CURDIR)/constraints/xeng_corr/abstract.sdc \
-	        ABSTRACT_DIR=$(CORR_ABSTRACT) || exit 1; \
-	done
-	touch $@
+	$(call corr_views,$(CORR_ORFS),$(CORR_ABSTRACT))
+
+corr-final-abstract: $(CORR_FINAL_ABSTRACT)/views.stamp
+$(CORR_FINAL_ABSTRACT)/views.stamp: $(CORR_FINAL)/6_final.gds \
+        $(call content,corr-final-abstract,flow/xeng_corr/abstract.tcl $(wildcard constraints/xeng_corr/*.sdc))
+	$(call corr_views,$(CORR_FINAL_ORFS),$(CORR_FINAL_ABSTRACT))
 
 # ---------------------------------------------------------------------------
 # xeng_top
@@ -236,12 +288,12 @@ CORR_IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                    $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                    $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 corr_image       = cd $(CORR_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(CORR_IMAGE_LEFS)" \
-                   IMAGE_DEF=$(CORR_RESULTS)/6_final.def IMAGE_FILE=$(1) \
-                   openroad -gui $(CURDIR)/flow/xeng_corr/image.tcl > $(CORR_BUILD)/image.log 2>&1
+                   IMAGE_DEF=$(CORR_FINAL)/6_final.def IMAGE_FILE=$(1) IMAGE_SPARES=1 IMAGE_SPARE_MARGIN=1.5 \
+                   timeout 600 openroad -gui $(CURDIR)/flow/xeng_corr/image.tcl > $(CORR_BUILD)/image.log 2>&1
 
 .PHONY: corr-image rebuilt-corr-image
 corr-image: doc/images/xeng_corr_routed.png
-doc/images/xeng_corr_routed.png: $(CORR_RESULTS)/6_final.def $(call content,corr-image,flow/xeng_corr/image.tcl)
+doc/images/xeng_corr_routed.png: $(CORR_FINAL)/6_final.def $(call content,corr-image,flow/xeng_corr/image.tcl)
 	mkdir -p $(@D)
 	$(call corr_image,$(CURDIR)/$@)
 

@@ -122,3 +122,42 @@ lassign [stats $facing_arrivals] low high mean
 set phy_arrival [get_property $phy_pin arrival_max_rise]
 puts [format "clock: PHY pin %.1f ps, %d facing registers %.1f to %.1f (mean %.1f), lead %.1f ps" \
     $phy_arrival [llength $facing_arrivals] $low $high $mean [expr {$mean - $phy_arrival}]]
+
+# ===========================================================================
+# Arrivals, register by register
+# ===========================================================================
+# With CLOCK_ARRIVALS, the rising arrival at every register clock pin of clk
+# and pclk, and at the PHY's clock pin, is written there, one per line as
+# "KIND PIN PS": facing (a PHY-facing register), tu_sync (its capture
+# register), phy, partition, bank, clk or pclk. checks/clock_compare.py compares two such
+# files.
+if {[info exists ::env(CLOCK_ARRIVALS)] && $::env(CLOCK_ARRIVALS) ne ""} {
+    set kinds [dict create]
+    foreach pin $facing_pins {
+        dict set kinds [get_full_name $pin] facing
+    }
+    foreach cell [get_fanout -from [get_ports tu_sync] -endpoints_only -only_cells] {
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin is_register_clock]} {
+                dict set kinds [get_full_name $pin] tu_sync
+            }
+        }
+    }
+    set file [open $::env(CLOCK_ARRIVALS) w]
+    puts $file [format "phy %s %.2f" [get_full_name $phy_pin] $phy_arrival]
+    foreach clock {clk pclk} {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set name [get_full_name $pin]
+            set master [get_property [get_property $pin instance] ref_name]
+            switch -glob -- $master {
+                serdes_x4 { continue }
+                xeng_corr { set kind partition }
+                fakeram*  { set kind bank }
+                default   { set kind [expr {[dict exists $kinds $name] ? [dict get $kinds $name] : $clock}] }
+            }
+            puts $file [format "%s %s %.2f" $kind $name [get_property $pin arrival_max_rise]]
+        }
+    }
+    close $file
+    puts "clock: arrivals written to $::env(CLOCK_ARRIVALS)"
+}

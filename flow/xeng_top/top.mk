@@ -8,27 +8,39 @@ TOP_FLOW_BUILD    := $(CURDIR)/build/top-flow
 TOP_FLOW_RESULTS  := $(TOP_FLOW_BUILD)/results/asap7/xeng_top/base
 TOP_FLOW_DEF      := $(TOP_FLOW_BUILD)/xeng_top_placed.def
 TOP_FLOW_CLOCK    := flow/xeng_top/clock.tcl flow/xeng_top/clock_post.tcl flow/xeng_top/scan_margin.tcl
-TOP_FLOW_ECO      := flow/xeng_top/routed_eco.tcl
+TOP_FLOW_ECO      := flow/xeng_top/routed_eco.tcl flow/shift_hold.tcl flow/free_sites.tcl
 TOP_FLOW_ROUTE    := flow/xeng_top/route.mk flow/xeng_top/route_layers.tcl
 TOP_FLOW_REPORTS  := flow/xeng_top/clock_report.tcl flow/xeng_top/corner_timing.tcl flow/xeng_top/image.tcl \
                      flow/xeng_top/check_floorplan.tcl flow/xeng_top/abstract.tcl
-TOP_FLOW_LAYOUT   := $(filter-out $(TOP_FLOW_CLOCK) $(TOP_FLOW_ROUTE) $(TOP_FLOW_REPORTS) $(TOP_FLOW_ECO),$(wildcard flow/xeng_top/*.tcl)) \
+TOP_FLOW_LAYOUT   := $(filter-out $(TOP_FLOW_CLOCK) $(TOP_FLOW_ROUTE) $(TOP_FLOW_REPORTS) $(TOP_FLOW_ECO) flow/xeng_top/spares.tcl,$(wildcard flow/xeng_top/*.tcl)) \
                      flow/xeng_top/config.mk flow/scan_swap.tcl flow/scan_stitch.tcl $(wildcard constraints/xeng_top/*.sdc)
 TOP_CORR_ABSTRACT ?= $(CURDIR)/build/corr-flow/abstract
 TOP_PHY_LEF       ?= $(CURDIR)/views/serdes_x4.lef
-TOP_FLOW_ORFS      = cd $(TOP_FLOW_BUILD) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/xeng_top/config.mk \
+# The layout up to routing reads the partition's views of release 1.3's
+# layout (corr-abstract), so that the routed top stays release 1.3's. The
+# spare stage, the routed ECO, the final stage, the reports, sign-off and
+# the hand-off read the views and GDS of the final partition, with its
+# spares (corr-final-abstract).
+TOP_FINAL_CORR_ABSTRACT ?= $(CORR_FINAL_ABSTRACT)
+# $(call top_orfs,PARTITION_VIEWS,PARTITION_GDS)
+top_orfs           = cd $(TOP_FLOW_BUILD) && $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/xeng_top/config.mk \
                      WORK_HOME=$(TOP_FLOW_BUILD) DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
-                     CORR_ABSTRACT=$(TOP_CORR_ABSTRACT) PHY_LEF=$(TOP_PHY_LEF)
+                     CORR_ABSTRACT=$(1) CORR_GDS=$(2) PHY_LEF=$(TOP_PHY_LEF)
+TOP_FLOW_ORFS      = $(call top_orfs,$(TOP_CORR_ABSTRACT),$(CORR_RESULTS)/6_final.gds)
+TOP_SPARE_ORFS     = $(call top_orfs,$(TOP_FINAL_CORR_ABSTRACT),$(CORR_FINAL)/6_final.gds)
 TOP_FLOW_SKIP      = -o $(TOP_FLOW_RESULTS)/1_2_yosys.v -o $(TOP_FLOW_RESULTS)/1_2_yosys.sdc
 TOP_FLOW_LOGS     := $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/base
 # Final results, from the flow's variant eco: the routed top after the
-# routed ECO (top-eco)
+# spare stage (top-spare) and the routed ECO (top-eco)
 TOP_FINAL_RESULTS := $(TOP_FLOW_BUILD)/results/asap7/xeng_top/eco
 TOP_FINAL_LOGS    := $(TOP_FLOW_BUILD)/logs/asap7/xeng_top/eco
-TOP_FINAL_ORFS     = $(TOP_FLOW_ORFS) FLOW_VARIANT=eco
-# The partition's views and GDS as the top's layout reads them
+TOP_FINAL_ORFS     = $(TOP_SPARE_ORFS) FLOW_VARIANT=eco
+# The partition's views and GDS as the top's layout reads them up to
+# routing, and as the later stages read them
 TOP_CORR_FILES     = $(wildcard $(TOP_CORR_ABSTRACT)/xeng_corr.lef $(TOP_CORR_ABSTRACT)/xeng_corr_*.lib \
-                     $(CURDIR)/build/corr-flow/results/asap7/xeng_corr/base/6_final.gds)
+                     $(CORR_RESULTS)/6_final.gds)
+TOP_FINAL_CORR_FILES = $(wildcard $(TOP_FINAL_CORR_ABSTRACT)/xeng_corr.lef $(TOP_FINAL_CORR_ABSTRACT)/xeng_corr_*.lib \
+                       $(CORR_FINAL)/6_final.gds)
 # Input files of a stage, given to the flow as old (-o)
 top_from           = $(foreach file,$(1),-o $(TOP_FLOW_RESULTS)/$(file))
 
@@ -79,6 +91,30 @@ top-clock: $(TOP_CLOCK_DATABASE) flow/xeng_top/clock_report.tcl
 	done
 	cat $(TOP_CLOCK_REPORT)
 
+# Clock arrival at every register of the final top against release 1.3's
+# final layout (built by make release-1.3), register by register, at SS, TT
+# and FF, each layout with the flow's own parasitics and the partition views
+# it was laid out with; the PHY-facing and tu_sync capture registers are
+# listed one by one (checks/clock_compare.py).
+TOP_CLOCK_COMPARE := $(TOP_FLOW_BUILD)/clock-compare
+RELEASE_13_TOP    := $(CURDIR)/build/release-1.3/build/top-flow/results/asap7/xeng_top/eco
+
+.PHONY: top-clock-compare
+top-clock-compare: $(TOP_FINAL_RESULTS)/6_final.gds flow/xeng_top/clock_report.tcl checks/clock_compare.py
+	test -s $(RELEASE_13_TOP)/6_final.odb || { echo "clock compare: no release 1.3 layout; make release-1.3 first"; exit 1; }
+	mkdir -p $(TOP_CLOCK_COMPARE)
+	for corner in ss tt ff; do \
+	    $(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_release13_$$corner \
+	        CLOCK_CORNER=$$corner CLOCK_DATABASE=$(RELEASE_13_TOP)/6_final.odb CLOCK_SPEF=$(RELEASE_13_TOP)/6_final.spef \
+	        CLOCK_ARRIVALS=$(TOP_CLOCK_COMPARE)/release13_$$corner.txt > /dev/null || exit 1; \
+	    $(TOP_SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/clock_report.tcl RUN_LOG_NAME_STEM=clock_final_$$corner \
+	        CLOCK_CORNER=$$corner CLOCK_DATABASE=$(TOP_FINAL_RESULTS)/6_final.odb CLOCK_SPEF=$(TOP_FINAL_RESULTS)/6_final.spef \
+	        CLOCK_ARRIVALS=$(TOP_CLOCK_COMPARE)/final_$$corner.txt > /dev/null || exit 1; \
+	    grep -h "^clock: " $(TOP_FLOW_LOGS)/clock_release13_$$corner.log $(TOP_FLOW_LOGS)/clock_final_$$corner.log; \
+	done
+	$(PYTHON) checks/clock_compare.py $(TOP_CLOCK_COMPARE) > $(TOP_CLOCK_COMPARE)/compare.txt; \
+	    status=$$?; grep "summary\|FAIL\|clock compare" $(TOP_CLOCK_COMPARE)/compare.txt; exit $$status
+
 # Timing of the tree after repair at SS and FF, with placement parasitics,
 # one corner a session
 top-cts-timing: $(TOP_FLOW_RESULTS)/4_cts.odb flow/xeng_top/corner_timing.tcl
@@ -102,15 +138,37 @@ $(TOP_FLOW_RESULTS)/5_route.odb: $(TOP_FLOW_RESULTS)/5_1_grt.odb
 	cd $(TOP_FLOW_RESULTS) && rm -f 5_2_* 5_3_* 5_route.* 6_*
 	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,5_1_grt.odb 5_1_grt.sdc) $@ $(TOP_FLOW_RESULTS)/5_route.sdc
 
-# Routed ECO: tu_sync's cells change threshold toward the middle of its
-# window, and scan inputs under the routed margin at FF get hold buffers,
-# both on the flow's extraction of the routed database. The final stage
-# starts from the result, which the flow keeps as its variant eco.
-# TOP_SHIFT_MARGIN, in ps, replaces the script's routed margin.
+# Spare stage (flow/spare_cells.tcl): spare clusters by region on the routed
+# top, every cell of release 1.3 kept where it is, and the new nets routed.
+# Its scan-input hold pass is the routed ECO's, which comes next.
+TOP_SPARE := flow/spare_cells.tcl flow/free_sites.tcl flow/shift_hold.tcl flow/xeng_top/spares.tcl
+
+.PHONY: top-spare top-spare-bad
+top-spare: $(TOP_FLOW_RESULTS)/5_5_spare.odb
+$(TOP_FLOW_RESULTS)/5_5_spare.odb: $(TOP_FLOW_RESULTS)/5_route.odb \
+        $(call content,top-spare,$(TOP_SPARE) $(filter-out %.gds,$(TOP_FINAL_CORR_FILES)))
+	rm -f $(TOP_FLOW_RESULTS)/5_5_spare.* $(TOP_FLOW_RESULTS)/5_4_*
+	rm -rf $(TOP_FINAL_RESULTS) $(TOP_FINAL_LOGS)
+	$(call spare_stage,$(TOP_SPARE_ORFS),$(TOP_FLOW_LOGS),flow/xeng_top/spares.tcl,$(TOP_FLOW_LOGS)/3_3_place_gp.log,0)
+
+# The stage with its first spare flop put on a gated leaf must fail its
+# clock trace check. It writes no result of the flow.
+top-spare-bad: $(TOP_FLOW_RESULTS)/5_route.odb
+	mkdir -p $(TOP_FLOW_BUILD)/spare-bad
+	! ($(call spare_stage,$(TOP_SPARE_ORFS) SPARE_OUTPUT=$(TOP_FLOW_BUILD)/spare-bad/5_5_spare,$(TOP_FLOW_LOGS),flow/xeng_top/spares.tcl,$(TOP_FLOW_LOGS)/3_3_place_gp.log,0,gated_leaf))
+	grep "^spare clock trace: FAIL .*ICG" $(TOP_FLOW_LOGS)/5_5_spare_gated_leaf.log
+	@echo "spare clock trace: a spare on a gated leaf fails, as it must"
+
+# Routed ECO, on the spare stage's database: tu_sync's cells change
+# threshold toward the middle of its window, and scan inputs under the
+# routed margin at FF get hold buffers (flow/shift_hold.tcl), both on the
+# flow's extraction of the routed database. The final stage starts from the
+# result, which the flow keeps as its variant eco. TOP_SHIFT_MARGIN, in ps,
+# replaces the script's routed margin.
 top-eco: $(TOP_FINAL_RESULTS)/5_route.odb
-$(TOP_FINAL_RESULTS)/5_route.odb: $(TOP_FLOW_RESULTS)/5_route.odb $(call content,top-eco,$(TOP_FLOW_ECO))
+$(TOP_FINAL_RESULTS)/5_route.odb: $(TOP_FLOW_RESULTS)/5_5_spare.odb $(call content,top-eco,$(TOP_FLOW_ECO))
 	rm -rf $(TOP_FINAL_RESULTS) $(TOP_FINAL_LOGS) $(TOP_FLOW_RESULTS)/5_4_*
-	$(TOP_FLOW_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(TOP_SPARE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_top/routed_eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    $(if $(TOP_SHIFT_MARGIN),SHIFT_HOLD_MARGIN=$(TOP_SHIFT_MARGIN)) > /dev/null || \
 	    { grep "^shift hold eco\|^tu_sync eco\|^Error" $(TOP_FLOW_LOGS)/5_4_eco.log; exit 1; }
 	grep "^shift hold eco\|^tu_sync eco" $(TOP_FLOW_LOGS)/5_4_eco.log
@@ -129,7 +187,7 @@ $(TOP_FLOW_RESULTS)/6_final.gds: $(TOP_FLOW_RESULTS)/5_route.odb $(call content,
 	$(TOP_FLOW_ORFS) $(TOP_FLOW_SKIP) $(call top_from,5_route.odb 5_route.sdc) $@
 
 $(TOP_FINAL_RESULTS)/6_final.gds: $(TOP_FINAL_RESULTS)/5_route.odb \
-        $(call content,top-final-merge,$(filter %.gds,$(TOP_CORR_FILES)))
+        $(call content,top-final-merge,$(filter %.gds,$(TOP_FINAL_CORR_FILES)))
 	cd $(TOP_FINAL_RESULTS) && rm -f 6_*
 	rm -f $(TOP_FINAL_LOGS)/6_*
 	$(TOP_FINAL_ORFS) -o $(TOP_FINAL_RESULTS)/5_route.odb -o $(TOP_FINAL_RESULTS)/5_route.sdc $@
@@ -215,10 +273,10 @@ top-early: $(TOP_FLOW_DEF)
 TOP_FLOW_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                  $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TOP_PHY_LEF) \
-                 $(TOP_CORR_ABSTRACT)/xeng_corr.lef
+                 $(TOP_FINAL_CORR_ABSTRACT)/xeng_corr.lef
 top_image      = cd $(TOP_FLOW_BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(TOP_FLOW_LEFS)" \
-                 IMAGE_DEF=$(TOP_FINAL_RESULTS)/6_final.def IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(1) \
-                 openroad -gui $(CURDIR)/flow/xeng_top/image.tcl > $(TOP_FLOW_BUILD)/image.log 2>&1
+                 IMAGE_DEF=$(TOP_FINAL_RESULTS)/6_final.def IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(1) IMAGE_SPARES=1 IMAGE_SPARE_MARGIN=3 \
+                 timeout 600 openroad -gui $(CURDIR)/flow/xeng_top/image.tcl > $(TOP_FLOW_BUILD)/image.log 2>&1
 
 .PHONY: rebuilt-top-image
 top-image: doc/images/xeng_top_routed.png
