@@ -14,7 +14,7 @@ CHECKS_BUILD := $(CURDIR)/build/checks
 
 checks: check-scan check-scan-top check-reset check-cells check-flat check-vdda check-equiv
 checks-bad: check-scan-bad check-reset-bad check-cells-bad check-flat-bad check-vdda-bad check-handoff-bad \
-            check-equiv-bad
+            check-equiv-bad corr-spare-bad top-spare-bad
 
 # ---------------------------------------------------------------------------
 # Planted faults
@@ -57,19 +57,20 @@ $(CHECKS_BUILD)/cells/models.stamp:
 # ---------------------------------------------------------------------------
 # Scan shift through every chain
 # ---------------------------------------------------------------------------
-# The chains are traced in the netlist and held to the stitch step's record,
-# then a pattern is shifted through all of them at 10 ns. check-scan-bad cuts
+# The chains are traced in the netlist and held to the chain lengths that the
+# spare stage writes (the stitch step's, with the spare flops added), then a
+# pattern is shifted through all of them at 10 ns. check-scan-bad cuts
 # chain 2 of the partition at its 300th flop, and crosses chains 0 and 1
 # (checks/scan_faults.py); the tracer and the simulation must each fail on
 # both netlists. At the top, each partition's chains are traced in its own
 # netlist and passed through.
-CHECK_SCAN_NETLIST     ?= $(CORR_RESULTS)/6_final.v
-CHECK_SCAN_STITCH      ?= $(CORR_LOGS)/3_3_place_gp.log
+CHECK_SCAN_NETLIST     ?= $(CORR_FINAL)/6_final.v
+CHECK_SCAN_STITCH      ?= $(CORR_LOGS)/5_5_spare.log
 CHECK_SCAN_OPTIONS     := --top xeng_corr --chains 4 --max-flops 1500 --stitch-log $(CHECK_SCAN_STITCH)
 CHECK_SCAN_MODELS      := $(CURDIR)/sim/fakeregfile_128x64.sv
 CHECK_SCAN_LENGTHS     := $(CHECKS_BUILD)/scan_lengths.args
 CHECK_SCAN_TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
-CHECK_SCAN_TOP_STITCH  ?= $(TOP_FLOW_LOGS)/3_3_place_gp.log
+CHECK_SCAN_TOP_STITCH  ?= $(TOP_FLOW_LOGS)/5_5_spare.log
 CHECK_SCAN_TOP_OPTIONS := --top xeng_top --chains 20 --max-flops 1500 --stitch-log $(CHECK_SCAN_TOP_STITCH) \
                           --block xeng_corr:4=$(CHECK_SCAN_NETLIST)
 CHECK_SCAN_TOP_MODELS  := $(CURDIR)/sim/fakeregfile_128x64.sv $(CURDIR)/sim/fakeram_256x128.sv $(CURDIR)/rtl/serdes_x4.sv
@@ -156,17 +157,17 @@ CHECK_CELLS_TOP    ?= $(firstword $(wildcard $(TOP_FINAL_RESULTS)/6_final.v) $(T
 check-cells:
 	mkdir -p $(CHECKS_BUILD)
 	( status=0; \
-	  echo "partition: $(CORR_RESULTS)/6_final.v"; \
-	  $(PYTHON) checks/cell_share.py $(CORR_RESULTS)/6_final.v --top xeng_corr --macros $(CHECK_CELLS_MACROS) || status=1; \
+	  echo "partition: $(CORR_FINAL)/6_final.v"; \
+	  $(PYTHON) checks/cell_share.py $(CORR_FINAL)/6_final.v --top xeng_corr --macros $(CHECK_CELLS_MACROS) || status=1; \
 	  echo "top: $(CHECK_CELLS_TOP)"; \
 	  $(PYTHON) checks/cell_share.py $(CHECK_CELLS_TOP) --top xeng_top --macros $(CHECK_CELLS_MACROS) \
-	      --block xeng_corr=$(CORR_RESULTS)/6_final.v || status=1; \
+	      --block xeng_corr=$(CORR_FINAL)/6_final.v || status=1; \
 	  exit $$status ) 2>&1 | tee $(CHECKS_BUILD)/cell_share.log; \
 	    exit $${PIPESTATUS[0]}
 
 check-cells-bad:
 	mkdir -p $(CHECKS_BUILD)
-	sed -f tests/faults/all_slvt.sed $(CORR_RESULTS)/6_final.v > $(CHECKS_BUILD)/cell_share_slvt.v
+	sed -f tests/faults/all_slvt.sed $(CORR_FINAL)/6_final.v > $(CHECKS_BUILD)/cell_share_slvt.v
 	! $(PYTHON) checks/cell_share.py $(CHECKS_BUILD)/cell_share_slvt.v --top xeng_corr --macros $(CHECK_CELLS_MACROS) \
 	    > $(CHECKS_BUILD)/cell_share_bad.log 2>&1
 	grep "FAIL.*SLVT" $(CHECKS_BUILD)/cell_share_bad.log
@@ -193,7 +194,7 @@ CHECK_FLAT_SOURCE   ?= routed
 CHECK_FLAT_DATABASE ?= $(firstword $(wildcard $(foreach stage,5_route 4_cts 4_1_cts 3_place,$(TOP_FLOW_RESULTS)/$(stage).odb)))
 CHECK_FLAT_LIBS     := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                        $(firstword $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))))) \
-                       $(BANK_LIB) $(call phy_lib,ss) $(CORR_VIEWS) $(CORR_ABSTRACT)/xeng_corr_ss.lib
+                       $(BANK_LIB) $(call phy_lib,ss) $(CORR_VIEWS) $(CORR_FINAL_ABSTRACT)/xeng_corr_ss.lib
 ifeq ($(CHECK_FLAT_SOURCE),estimate)
 CHECK_FLAT_TOP_NETLIST := $(CHECKS_BUILD)/flat/xeng_top_estimate.v
 CHECK_FLAT_TOP_SPEF    := $(CHECKS_BUILD)/flat/xeng_top_estimate.spef
@@ -244,7 +245,7 @@ flat_timing = \
         FLAT_SDC=$(2)_$(4)_$(corner).sdc FLAT_CLOCK_CHECKS=$(if $(filter func,$(4)),1,0) \
         FLAT_SCAN_EN=$(if $(filter shift,$(4)),1,0) \
         FLAT_TOP_NETLIST=$(1) FLAT_TOP_SPEF=$(CHECK_FLAT_TOP_SPEF) \
-        FLAT_BLOCK_NETLIST=$(CORR_RESULTS)/6_final.v FLAT_BLOCK_SPEF=$(CHECK_FLAT_BLOCK_SPEF) \
+        FLAT_BLOCK_NETLIST=$(CORR_FINAL)/6_final.v FLAT_BLOCK_SPEF=$(CHECK_FLAT_BLOCK_SPEF) \
         FLAT_SETUP_CORNERS="ss ff" FLAT_HOLD_CORNERS="ss ff" FLAT_CLOCK_CORNERS=ss \
         FLAT_INSERTION_PS=595 FLAT_SKEW_PS=100 FLAT_LEAD_MIN_PS=140 FLAT_LEAD_MAX_PS=340 \
         $(call flat_time_script,$(CURDIR)/checks/flat_timing.tcl) > $(2)_$(4)_$(corner).log 2>&1 || \
@@ -348,7 +349,7 @@ check-vdda-bad:
 # the placed netlist's proof (flow/flow.mk), in functional mode.
 # check-equiv-bad changes one gate of the final database and must see the
 # proof tell it apart by a definite answer, not by a time-out.
-CHECK_EQUIV_ODB := $(CORR_RESULTS)/6_final.odb
+CHECK_EQUIV_ODB := $(CORR_FINAL)/6_final.odb
 
 check-equiv:
 	test -s $(CHECK_EQUIV_ODB) || { echo "equivalence: no $(CHECK_EQUIV_ODB); lay out the partition first"; exit 1; }

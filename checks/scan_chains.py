@@ -141,7 +141,7 @@ def main():
     parser.add_argument("--max-flops", type=int, default=1500)
     parser.add_argument("--block", action="append", default=[],
                         help="NAME:CHAINS=NETLIST of a hardened block whose chains pass through")
-    parser.add_argument("--stitch-log", required=True, help="layout log with the stitch step's chain lengths")
+    parser.add_argument("--stitch-log", required=True, help="layout log with the chain lengths: the stitch step's, or the spare stage's with its spare flops")
     parser.add_argument("--plusargs", help="file for the simulation's expected lengths")
     options = parser.parse_args()
     faults = []
@@ -185,7 +185,9 @@ def main():
     others = sorted("%s (%s)" % (name, cell) for name, (cell, _) in netlist[0].items()
                     if re.match(r"^(DFF|DHL|DLL)", cell) and not re.match(r"^DFF[HL]QN", cell))
     if others:
-        print("sequential cells without a scan twin: %d, first %s" % (len(others), others[0]))
+        print("sequential cells without a scan twin, off the chains: %d" % len(others))
+        for name in others:
+            print("  off the chains: %s" % name)
 
     # Every block chain passed through once
     for instance, (cell, _) in sorted(netlist[0].items()):

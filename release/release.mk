@@ -88,7 +88,7 @@ $(RELEASE_13)/release.stamp: $(call content,release-1.3,release/release-1.3.sha2
 # header lines above them
 RELEASE_SUM_FILES := build/top-synth/xeng_top.v \
                      $(foreach file,odb def v,build/top-flow/results/asap7/xeng_top/eco/6_final.$(file)) \
-                     $(foreach file,odb def v,build/corr-flow/results/asap7/xeng_corr/base/6_final.$(file))
+                     $(foreach file,odb def v,build/corr-flow/results/asap7/xeng_corr/spare/6_final.$(file))
 
 .PHONY: release-sums
 release-sums:

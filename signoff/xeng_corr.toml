@@ -23,15 +23,18 @@ model = ["tb/xeng_phy_pkg.sv", "sim/serdes_x4.sv"]
 # Layout
 [files]
 synth = "build/corr-flow/xeng_corr_synth.v"
-def   = "build/corr-flow/results/asap7/xeng_corr/base/6_final.def"
-gds   = "build/corr-flow/results/asap7/xeng_corr/base/6_final.gds"
+def   = "build/corr-flow/results/asap7/xeng_corr/spare/6_final.def"
+gds   = "build/corr-flow/results/asap7/xeng_corr/spare/6_final.gds"
 
-# Ports, pin shapes and outline of release 1.2, whose layouts are built
-# again from its commit (release/release.mk)
+# Placement, ports, pin shapes and outline of release 1.3, whose layouts are
+# built again from its commit (release/release.mk)
 [frozen]
-start  = "build/release-1.2/build/corr-flow/results/asap7/xeng_corr/base/6_final.def"
-keep   = ["ports", "pins", "outline"]
-reason = "release 1.3 lays out both levels again at 833 ps as a drop-in for release 1.2, whose ports, pin shapes and outline stand"
+start  = "build/release-1.3/build/corr-flow/results/asap7/xeng_corr/base/6_final.def"
+keep   = ["placement", "ports", "pins", "outline"]
+reason = "release 1.4 adds spare cells and their scan-input hold buffers to release 1.3's routed layout and moves, resizes and removes none of its cells"
+# The fillers that stood where the new cells stand were removed; the
+# placement check does not count fill cells, and an except entry that
+# matches no change fails, so they are listed in doc/spares instead.
 
 [[allow]]
 what   = "unread_input"
@@ -71,8 +74,8 @@ load_ff    = 4
 # ---------------------------------------------------------------------------
 # Generated files and planted faults
 # ---------------------------------------------------------------------------
-# Committed generated files against the copies that make rebuilt-views and
-# rebuilt-corr-image write
+# Committed generated files against the copies that make rebuilt-views,
+# rebuilt-corr-image and rebuilt-spares write
 [[rebuilt]]
 committed = "views/serdes_x4.lef"
 built     = "build/rebuilt/views/serdes_x4.lef"
@@ -89,29 +92,37 @@ built     = "build/rebuilt/cases/*/*.txt"
 committed = "doc/images/xeng_corr_routed.png"
 built     = "build/rebuilt/images/xeng_corr_routed.png"
 
+[[rebuilt]]
+committed = "doc/spares/xeng_corr_spares.csv"
+built     = "build/rebuilt/spares/xeng_corr_spares.csv"
+
+[[rebuilt]]
+committed = "doc/spares/xeng_corr_removed_fillers.txt"
+built     = "build/rebuilt/spares/xeng_corr_removed_fillers.txt"
+
 # Faults of the own checks, each planted in sign-off's copy of the project
 # by the script that the check's -bad target uses. Each command runs on
 # existing results and never starts synthesis or the layout flow.
 [[fault]]
 name    = "scan_chain_cut"
-build   = "python3 checks/scan_faults.py build/corr-flow/results/asap7/xeng_corr/base/6_final.v --top xeng_corr --chains 4 --cut build/corr-flow/results/asap7/xeng_corr/base/6_final.v"
+build   = "python3 checks/scan_faults.py build/corr-flow/results/asap7/xeng_corr/spare/6_final.v --top xeng_corr --chains 4 --cut build/corr-flow/results/asap7/xeng_corr/spare/6_final.v"
 command = "make check-scan"
 says    = "scan chains: FAIL"
-needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.v"]
+needs   = ["build/corr-flow/results/asap7/xeng_corr/spare/6_final.v"]
 
 [[fault]]
 name    = "scan_chains_crossed"
-build   = "python3 checks/scan_faults.py build/corr-flow/results/asap7/xeng_corr/base/6_final.v --top xeng_corr --chains 4 --crossed build/corr-flow/results/asap7/xeng_corr/base/6_final.v"
+build   = "python3 checks/scan_faults.py build/corr-flow/results/asap7/xeng_corr/spare/6_final.v --top xeng_corr --chains 4 --crossed build/corr-flow/results/asap7/xeng_corr/spare/6_final.v"
 command = "make check-scan"
 says    = "scan chains: FAIL"
-needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.v"]
+needs   = ["build/corr-flow/results/asap7/xeng_corr/spare/6_final.v"]
 
 [[fault]]
 name    = "floorplan_pin_macro_chain"
-build   = "make plant-fault FAULT_SCRIPT=tests/faults/corr_floorplan.tcl FAULT_INPUT=build/corr-flow/results/asap7/xeng_corr/base/6_final.odb FAULT_OUTPUT=build/corr-flow/results/asap7/xeng_corr/base/6_final.odb"
+build   = "make plant-fault FAULT_SCRIPT=tests/faults/corr_floorplan.tcl FAULT_INPUT=build/corr-flow/results/asap7/xeng_corr/spare/6_final.odb FAULT_OUTPUT=build/corr-flow/results/asap7/xeng_corr/spare/6_final.odb"
 command = "make corr-final-check"
 says    = "floorplan check: FAIL (5 targets)"
-needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.odb"]
+needs   = ["build/corr-flow/results/asap7/xeng_corr/spare/6_final.odb"]
 
 [[fault]]
 name    = "equivalence_gate_changed"

@@ -19,12 +19,12 @@ lef   = "views/serdes_x4.lef"
 lib   = { slow = "views/serdes_x4_ss.lib", typical = "views/serdes_x4_tt.lib", fast = "views/serdes_x4_ff.lib" }
 model = ["tb/xeng_phy_pkg.sv", "sim/serdes_x4.sv"]
 
-# The hardened partition, from its own flow's final results
+# The hardened partition, from its own flow's final results, with its spares
 [[macro]]
 name = "xeng_corr"
-lef  = "build/corr-flow/abstract/xeng_corr.lef"
-gds  = "build/corr-flow/results/asap7/xeng_corr/base/6_final.gds"
-lib  = { slow = "build/corr-flow/abstract/xeng_corr_ss.lib", typical = "build/corr-flow/abstract/xeng_corr_tt.lib", fast = "build/corr-flow/abstract/xeng_corr_ff.lib" }
+lef  = "build/corr-flow/final-abstract/xeng_corr.lef"
+gds  = "build/corr-flow/results/asap7/xeng_corr/spare/6_final.gds"
+lib  = { slow = "build/corr-flow/final-abstract/xeng_corr_ss.lib", typical = "build/corr-flow/final-abstract/xeng_corr_tt.lib", fast = "build/corr-flow/final-abstract/xeng_corr_ff.lib" }
 
 # Layout
 [files]
@@ -32,12 +32,15 @@ synth = "build/top-synth/xeng_top.v"
 def   = "build/top-flow/results/asap7/xeng_top/eco/6_final.def"
 gds   = "build/top-flow/results/asap7/xeng_top/eco/6_final.gds"
 
-# Ports, pin shapes and outline of release 1.2, whose layouts are built
-# again from its commit (release/release.mk)
+# Placement, ports, pin shapes and outline of release 1.3, whose layouts are
+# built again from its commit (release/release.mk)
 [frozen]
-start  = "build/release-1.2/build/top-flow/results/asap7/xeng_top/base/6_final.def"
-keep   = ["ports", "pins", "outline"]
-reason = "release 1.3 lays out both levels again at 833 ps as a drop-in for release 1.2, whose ports, pin shapes and outline stand"
+start  = "build/release-1.3/build/top-flow/results/asap7/xeng_top/eco/6_final.def"
+keep   = ["placement", "ports", "pins", "outline"]
+reason = "release 1.4 adds spare cells and their scan-input hold buffers to release 1.3's routed layout and moves, resizes and removes none of its cells"
+# The fillers that stood where the new cells stand were removed; the
+# placement check does not count fill cells, and an except entry that
+# matches no change fails, so they are listed in doc/spares instead.
 
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -147,8 +150,8 @@ macro_mw.fakeram_256x128 = 6.0
 # ---------------------------------------------------------------------------
 # Generated files and planted faults
 # ---------------------------------------------------------------------------
-# Committed generated files against the copies that make rebuilt-views and
-# rebuilt-top-image write
+# Committed generated files against the copies that make rebuilt-views,
+# rebuilt-top-image and rebuilt-spares write
 [[rebuilt]]
 committed = "views/serdes_x4.lef"
 built     = "build/rebuilt/views/serdes_x4.lef"
@@ -164,6 +167,14 @@ built     = "build/rebuilt/cases/*/*.txt"
 [[rebuilt]]
 committed = "doc/images/xeng_top_routed.png"
 built     = "build/rebuilt/images/xeng_top_routed.png"
+
+[[rebuilt]]
+committed = "doc/spares/xeng_top_spares.csv"
+built     = "build/rebuilt/spares/xeng_top_spares.csv"
+
+[[rebuilt]]
+committed = "doc/spares/xeng_top_removed_fillers.txt"
+built     = "build/rebuilt/spares/xeng_top_removed_fillers.txt"
 
 # Faults of the own checks, each planted in sign-off's copy of the project
 # by the script or patch that the check's -bad target uses. Each command
@@ -186,10 +197,10 @@ says    = "reset x: FAIL"
 
 [[fault]]
 name    = "cells_all_slvt"
-build   = "sed -i -f tests/faults/all_slvt.sed build/corr-flow/results/asap7/xeng_corr/base/6_final.v"
+build   = "sed -i -f tests/faults/all_slvt.sed build/corr-flow/results/asap7/xeng_corr/spare/6_final.v"
 command = "make check-cells"
 says    = "FAIL xeng_corr: SLVT"
-needs   = ["build/corr-flow/results/asap7/xeng_corr/base/6_final.v",
+needs   = ["build/corr-flow/results/asap7/xeng_corr/spare/6_final.v",
            "build/top-flow/results/asap7/xeng_top/eco/6_final.v"]
 
 [[fault]]
@@ -202,12 +213,12 @@ needs   = ["build/top-flow/results/asap7/xeng_top/eco/6_final.odb"]
 [[fault]]
 name    = "flat_phy_clock_early"
 build   = "sed -i -f tests/faults/phy_clock_early.sed build/top-flow/results/asap7/xeng_top/eco/6_final.v"
-command = "make check-flat CHECK_FLAT_TOP_SPEF=build/top-flow/results/asap7/xeng_top/eco/6_final.spef CHECK_FLAT_BLOCK_SPEF=build/corr-flow/results/asap7/xeng_corr/base/6_final.spef"
+command = "make check-flat CHECK_FLAT_TOP_SPEF=build/top-flow/results/asap7/xeng_top/eco/6_final.spef CHECK_FLAT_BLOCK_SPEF=build/corr-flow/results/asap7/xeng_corr/spare/6_final.spef"
 says    = "FAIL phy lead"
 needs   = ["build/top-flow/results/asap7/xeng_top/eco/6_final.v",
            "build/top-flow/results/asap7/xeng_top/eco/6_final.spef",
-           "build/corr-flow/results/asap7/xeng_corr/base/6_final.v",
-           "build/corr-flow/results/asap7/xeng_corr/base/6_final.spef"]
+           "build/corr-flow/results/asap7/xeng_corr/spare/6_final.v",
+           "build/corr-flow/results/asap7/xeng_corr/spare/6_final.spef"]
 release = true
 
 [[fault]]
