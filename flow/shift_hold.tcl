@@ -18,6 +18,14 @@ if {[info exists ::env(SHIFT_HOLD_MARGIN)]} {
     set shift_hold(margin) $::env(SHIFT_HOLD_MARGIN)
 }
 
+# Spare links
+# A scan link that the spare stage made (the SI of a spare flop, or the SI
+# that a spare flop's output now drives) had no hold repair before routing,
+# where every other scan input had the level's pre-route margin. Such a
+# link is held to the 20 ps in hand that hold repair keeps at both levels,
+# so that the spares leave the level's worst hold where release 1.3 had it.
+set shift_hold(link_margin) 20.0
+
 # A BUFx2 beside the pin added 10 to 15 ps at FF once routed, so each
 # 10 ps of shortfall takes one, up to four.
 set shift_hold(master)       BUFx2_ASAP7_75t_R
@@ -43,9 +51,34 @@ proc fast_hold {pin} {
     return [get_property [lindex $paths 0] slack]
 }
 
-# Returns {pin slack} of the scan inputs under the margin at FF, the worst
-# scan input hold at FF and the count of untimed scan inputs
+# A spare link: the SI of a spare flop, or an SI whose net a spare flop
+# drives, through buffers
+proc spare_link {iterm} {
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+        return 1
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match spare_* [$inst getName]]} {
+            return 1
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return 0
+}
+
+# Returns {pin slack margin} of the scan inputs under their margin at FF,
+# the worst scan input hold at FF and the count of untimed scan inputs
 proc short_inputs {margin} {
+    global shift_hold
     set short {}
     set worst ""
     set untimed 0
@@ -58,8 +91,12 @@ proc short_inputs {margin} {
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
         }
-        if {$slack < $margin} {
-            lappend short [list $pin $slack]
+        set own $margin
+        if {[spare_link [sta::sta_to_db_pin $pin]]} {
+            set own [expr {max($margin, $shift_hold(link_margin))}]
+        }
+        if {$slack < $own} {
+            lappend short [list $pin $slack $own]
         }
     }
     if {$worst eq ""} {
@@ -143,8 +180,12 @@ proc shift_hold_pass {stem} {
     while {1} {
         extract_routed $stem.spef
         lassign [short_inputs $margin] short worst untimed
-        puts [format "shift hold eco: round %d, %d scan inputs under %.1f ps at FF, worst %.1f ps, %d untimed" \
-            $round [llength $short] $margin $worst $untimed]
+        puts [format "shift hold eco: round %d, %d scan inputs under %.1f ps (spare links %.1f ps) at FF, worst %.1f ps, %d untimed" \
+            $round [llength $short] $margin $shift_hold(link_margin) $worst $untimed]
+        foreach entry $short {
+            puts [format "shift hold eco: round %d, %s at %.1f ps, under %.1f ps" $round [get_full_name [lindex $entry 0]] \
+                [lindex $entry 1] [lindex $entry 2]]
+        }
         if {$round == 0} {
             set short_before [llength $short]
             set worst_before $worst
@@ -169,11 +210,11 @@ proc shift_hold_pass {stem} {
         # Buffers at the pin, each in the free site nearest it
         set touched {}
         foreach entry $editable {
-            lassign $entry pin slack
+            lassign $entry pin slack own
             set iterm [sta::sta_to_db_pin $pin]
             lappend touched [$iterm getNet]
             lassign [$iterm getAvgXY] found x y
-            set count [expr {min($shift_hold(buffer_limit), max(1, int(ceil(($margin - $slack) / $shift_hold(buffer_step)))))}]
+            set count [expr {min($shift_hold(buffer_limit), max(1, int(ceil(($own - $slack) / $shift_hold(buffer_step)))))}]
             for {set stage 0} {$stage < $count} {incr stage} {
                 insert_buffer -buffer_cell $shift_hold(master) -load_pins [get_full_name $pin] -buffer_name shift_hold \
                     -net_name shift_hold_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
@@ -188,11 +229,11 @@ proc shift_hold_pass {stem} {
         puts "shift hold eco: round $round, $drc router violations"
     }
 
-    puts [format "shift hold eco: %d scan inputs under %.1f ps before, worst %.1f ps at FF" \
-        $short_before $margin $worst_before]
+    puts [format "shift hold eco: %d scan inputs under %.1f ps (spare links %.1f ps) before, worst %.1f ps at FF" \
+        $short_before $margin $shift_hold(link_margin) $worst_before]
     puts [format "shift hold eco: %d buffers added in %d rounds, %d inputs passed by" $added $round \
         [llength [lsort -unique $passed_by]]]
-    puts [format "shift hold eco: %d scan inputs under the margin after, worst %.1f ps at FF" [llength $short] $worst]
+    puts [format "shift hold eco: %d scan inputs under their margin after, worst %.1f ps at FF" [llength $short] $worst]
     if {$round > 0} {
         puts "shift hold eco: $drc router violations"
     }
