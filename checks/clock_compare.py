@@ -62,6 +62,8 @@ def main():
             common = [pin for pin in old if old[pin][0] == kind and pin in new]
             only_new = [pin for pin in new if new[pin][0] == kind and pin not in old]
             only_old = [pin for pin in old if old[pin][0] == kind and pin not in new]
+            if not common and not only_new and not only_old:
+                continue
             changes = [new[pin][1] - old[pin][1] for pin in common]
             worst = max(changes, key=abs) if changes else 0.0
             changed = sum(1 for change in changes if abs(change) >= 0.005)

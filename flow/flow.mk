@@ -232,6 +232,26 @@ $(CORR_BUILD)/xeng_corr_routed_timing.rpt: $(CORR_FINAL)/6_final.gds \
 	mv $@.tmp $@
 	grep -A2 "^timing: \|^worst slack\|^tns" $@
 
+# Clock arrival at every register of the final partition against release
+# 1.3's (built by make release-1.3), register by register, at SS, TT and FF,
+# each with the flow's own parasitics (checks/clock_compare.py)
+CORR_CLOCK_COMPARE := $(CORR_BUILD)/clock-compare
+RELEASE_13_CORR    := $(CURDIR)/build/release-1.3/build/corr-flow/results/asap7/xeng_corr/base
+
+.PHONY: corr-clock-compare
+corr-clock-compare: $(CORR_FINAL)/6_final.gds flow/xeng_corr/clock_arrivals.tcl checks/clock_compare.py
+	test -s $(RELEASE_13_CORR)/6_final.odb || { echo "clock compare: no release 1.3 layout; make release-1.3 first"; exit 1; }
+	mkdir -p $(CORR_CLOCK_COMPARE)
+	for corner in ss tt ff; do \
+	    for layout in release13:$(RELEASE_13_CORR) final:$(CORR_FINAL); do \
+	        $(CORR_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/xeng_corr/clock_arrivals.tcl RUN_LOG_NAME_STEM=clock_$${layout%%:*}_$$corner \
+	            CLOCK_CORNER=$$corner CLOCK_DATABASE=$${layout#*:}/6_final.odb CLOCK_SPEF=$${layout#*:}/6_final.spef \
+	            CLOCK_ARRIVALS=$(CORR_CLOCK_COMPARE)/$${layout%%:*}_$$corner.txt > /dev/null || exit 1; \
+	    done; \
+	done
+	$(PYTHON) checks/clock_compare.py $(CORR_CLOCK_COMPARE) > $(CORR_CLOCK_COMPARE)/compare.txt; \
+	    status=$$?; grep "summary clk\|largest\|FAIL\|clock compare" $(CORR_CLOCK_COMPARE)/compare.txt; exit $$status
+
 # Abstract for the top: one LEF, and Liberty at SS, TT and FF, each corner
 # in a session of its own. The views are written under a stamp, so that the
 # top reads them as plain inputs and never pulls the partition's flow.
