@@ -1,28 +1,28 @@
 name,figure,value
 xeng_corr,bench_throughput_msps,119.93
-xeng_corr,cell_area_um2,1878.37
+xeng_corr,cell_area_um2,1898.97
 xeng_corr,core_area_um2,5452.92
 xeng_corr,die_area_um2,7752.83
 xeng_corr,excepted_endpoints,0
 xeng_corr,exceptions,3
-xeng_corr,hold_slack_ns,0.017958
+xeng_corr,hold_slack_ns,0.018114
 xeng_corr,period_ns,0.833
-xeng_corr,power_mw,62.0189
-xeng_corr,setup_slack_ns,0.020602
+xeng_corr,power_mw,62.0387
+xeng_corr,setup_slack_ns,0.020607
 xeng_corr,synth_cells,9717
-xeng_corr,timed_endpoints,14320
-xeng_corr,wire_length_um,69744.6
+xeng_corr,timed_endpoints,14341
+xeng_corr,wire_length_um,69997.8
 xeng_top,bench_throughput_msps,119.93
-xeng_top,cell_area_um2,3604.76
+xeng_top,cell_area_um2,3642.99
 xeng_top,core_area_um2,75694.7
 xeng_top,die_area_um2,77402.3
-xeng_top,excepted_endpoints,1422
+xeng_top,excepted_endpoints,1426
 xeng_top,exceptions,13
-xeng_top,hold_slack_ns,0.016792
+xeng_top,hold_slack_ns,0.016271
 xeng_top,max_delays_ns,10.833
 xeng_top,period_ns,0.833
-xeng_top,power_mw,329.198
-xeng_top,setup_slack_ns,0.099843
+xeng_top,power_mw,329.317
+xeng_top,setup_slack_ns,0.099522
 xeng_top,synth_cells,9002
-xeng_top,timed_endpoints,19324
-xeng_top,wire_length_um,416214
+xeng_top,timed_endpoints,19363
+xeng_top,wire_length_um,416827
