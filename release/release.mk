@@ -83,6 +83,33 @@ $(RELEASE_13)/release.stamp: $(call content,release-1.3,release/release-1.3.sha2
 	cd $(RELEASE_13) && sha256sum -c $(CURDIR)/release/release-1.3.sha256
 	touch $@
 
+# Release 1.4
+# Built from its own commit like release 1.3: the partition with its spare
+# stage and both partition views first, then the top through its spare
+# stage and routed ECO. Release 1.4's own release-1.3 target keeps release
+# 1.3 buildable from that tree.
+RELEASE_14_COMMIT := $(shell sed -n 's/^\# release commit //p' release/release-1.4.sha256 2>/dev/null)
+RELEASE_14        := $(CURDIR)/build/release-1.4
+RELEASE_14_LOG    := $(RELEASE_14)/build.log
+
+.PHONY: release-1.4
+
+release-1.4: $(RELEASE_14)/release.stamp
+$(RELEASE_14)/release.stamp: $(call content,release-1.4,release/release-1.4.sha256)
+	git -C $(CURDIR) cat-file -e $(RELEASE_14_COMMIT)^{commit} || \
+	    { echo "release 1.4: commit $(RELEASE_14_COMMIT) is not in this clone's history"; exit 1; }
+	rm -rf $(RELEASE_14)
+	mkdir -p $(RELEASE_14)/build
+	git clone --quiet --no-checkout $(CURDIR) $(RELEASE_14)/tree
+	git -C $(RELEASE_14)/tree checkout --quiet --detach $(RELEASE_14_COMMIT)
+	ln -s $(RELEASE_14)/build $(RELEASE_14)/tree/build
+	$(MAKE) -C $(RELEASE_14)/tree corr-final corr-abstract corr-final-abstract THREADS=$(THREADS) > $(RELEASE_14_LOG) 2>&1 || \
+	    { tail -20 $(RELEASE_14_LOG); exit 1; }
+	$(MAKE) -C $(RELEASE_14)/tree top-final THREADS=$(THREADS) >> $(RELEASE_14_LOG) 2>&1 || \
+	    { tail -20 $(RELEASE_14_LOG); exit 1; }
+	cd $(RELEASE_14) && sha256sum -c $(CURDIR)/release/release-1.4.sha256
+	touch $@
+
 # Checksum lines of a release's build, for its checksum file (generator):
 # run in the release run's clone, after make signoff, and put the release's
 # header lines above them
