@@ -1138,3 +1138,112 @@ locked.
        failed 11 of the 12 runs; the one with the bit held at 1 passed
        every run.
      - listed miss
+
+10 Release 1.4 review
+=====================
+
+The change of release 1.4, spare cells in the base layers of both levels,
+and the metal-only change of release 1.5 that they serve (*Kasai-XENG
+specification*, Section 16) were reviewed on their plan, before any layout,
+by reading the spares' use in ordinary operation, in shift mode, at resets
+and in the frozen checks, against the 833 ps, hold, clock and scan budgets
+and the released scan and routed-ECO scripts. The review found SP-1 to SP-4,
+all serious, and each was fixed in the plan of the change. SP-1, SP-2 and
+SP-4 are covered by release 1.4's sign-off of both levels (runs c24 and
+t29) and the project's own checks on those layouts (run f29), repeated by
+the release run of commit bcd4efe (runs c25, t30 and f30),
+``runs/c23-t29-release-1.4.rst``; SP-3 concerns release 1.5's route and
+stays open until a run of release 1.5 covers it.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covering test or run
+     - Status
+   * - SP-1
+     - A spare flop clocked from the nearest leaf in the merge, the dump
+       register, the multiply-accumulate pipeline, the wire stages or the
+       corner-turn write registers sits behind a clock gate and clocks
+       only when the gate opens; shift mode hides it, since every gate's
+       SE is on ``scan_en``. Near the PHY the nearest leaf can clock the
+       PHY-facing or ``tu_sync`` capture registers, and the extra load
+       moves the lead or the sync window.
+     - serious
+     - Release 1.1's rule for new flops: each spare flop's clock goes on
+       the nearest leaf that a tree buffer drives straight to flops, with
+       only buffers up to the clock port and no PHY-facing or ``tu_sync``
+       capture register on it. The stage traces each spare's clock to its
+       port again and fails on anything else; the trace is in the spare
+       list (``doc/spares``).
+     - All 21 spare flops traced through buffers alone (14 at the top, 7 in
+       the partition); the check fails with the first spare scan flop of
+       ``clk`` put on a gated leaf (``make corr-spare-bad``, ``make
+       top-spare-bad``). Clock arrival at the 132 PHY-facing registers
+       moved by at most +0.40 ps at SS, +0.30 ps at TT and +0.24 ps at FF,
+       at the ``tu_sync`` capture register and the PHY's clock pin by 0.00
+       ps (``make top-clock-compare``).
+     - pass
+   * - SP-2
+     - A spare on a free-running leaf stitched ahead of a gated merge
+       entry, about 36 ps later, has QN straight to SI and fails shift hold
+       at FF; the top's scan-input hold pass lives in the routed ECO stage,
+       and the partition has no routed pass. The scan check also fails any
+       chain whose length differs from the stitch record.
+     - serious
+     - The top's spare stage runs ahead of the routed ECO stage, and the
+       partition's ends with the same scan-input hold pass on its
+       extracted database; spares are not ``dont_touch``; no spare is
+       stitched behind a synchronizer's stage; the stage writes the new
+       chain lengths where the scan check reads them. A scan link that the
+       stage makes is held to 20 ps at FF, the hold in hand of repair,
+       where the pass holds other scan inputs to 6 ps: at 6 ps the
+       partition's worst hold fell from +18.0 ps to +9.4 ps on such a link
+       in the first sign-off run (c23).
+     - The pass found 8 new links in the partition under 20 ps (worst
+       -1.1 ps, ``spare_dump_0_flop0``) and 9 at the top (worst -2.5 ps,
+       ``u_merge.entry[981]`` behind ``spare_sync_0_flop0``) and added 11
+       and 13 buffers; the top's scan-input hold buffers are 4,608 as in
+       release 1.3, with 13 more. Hold at FF in sign-off: partition +18.1
+       ps (run c24), top +16.3 ps (run t29), flat +16.3 ps (run f29),
+       against +18.0, +16.8 and +16.8 ps in release 1.3; the top's and the
+       flat figure are on release 1.3's scan link into
+       ``u_set0.read_valid``, whose leaf took the set-0 spare flop and
+       whose clock arrives 0.40 ps later at FF. The scan check shifts
+       through all 20 chains with the spares (run f29).
+     - pass
+   * - SP-3
+     - Release 1.5's new wire starts in the merge beside the clock trunk's
+       end buffer; incremental detailed routing moves neighbouring wires
+       and clock trunks even when they are marked fixed, which can move
+       the PHY lead, insertion and the ``tu_sync`` window, and with the
+       base layers frozen nothing is left to repair them. Holding M8 and M9
+       alone guards nothing.
+     - serious
+     - Every untouched net, the clock nets first, is held as special
+       wiring; only the changed nets are routed, and their wiring is
+       spliced into release 1.4's layout (*Kasai-XENG specification*,
+       Section 16.7). In release 1.3's layout the flag's register stands at
+       the west end beside the status block, not beside the PHY.
+     - Release 1.5: the clock arrival at every register compared with
+       release 1.4's (``make top-clock-compare`` gives the method) and the
+       frozen base-layer check.
+     - open (release 1.5)
+   * - SP-4
+     - The cluster beside ``tu_sync`` and the reset synchronizers held only
+       a scan flop, which has no asynchronous reset, so no metal-only
+       change to a reset path could be built there.
+     - serious
+     - That cluster also holds a ``DFFASRHQNx1``, the synchronizers' flop,
+       with D tied low, SETN and RESETN tied high, on an ungated leaf and
+       off the chains like them.
+     - ``spare_sync_0_rflop0`` in the spare list with its trace; the scan
+       check lists it among the 10 flops off the chains with the 9 reset
+       synchronizer flops (run f29).
+     - pass

@@ -18,10 +18,13 @@ port is on the west edge, and its function is specified in *Kasai-XENG
 interface*, Section 3. Budgets, floorplan and power plan are derived in
 *Kasai-XENG specification*.
 
-This is release 1.3 of the block, its 1.2 GHz grade. It is release 1.2
-closed at 833 ps instead of 941 ps as a drop-in part, with release 1.2's
-function, RTL, outlines, ports, pin order, pin shapes and supply pins
-(*Kasai-XENG specification*, Section 15). Its budgets, views and the
+This is release 1.4 of the block, its 1.2 GHz grade with spare cells in
+the base layers of both levels (Section 14; *Kasai-XENG specification*,
+Section 16), released on commit bcd4efe (runs c25, t30 and f30). It is
+release 1.3 with the spares added and nothing else changed, and release
+1.3 is release 1.2 closed at 833 ps instead of 941 ps as a drop-in part,
+with release 1.2's function, RTL, outlines, ports, pin order, pin shapes
+and supply pins (*Kasai-XENG specification*, Section 15). Its budgets, views and the
 condition on the PHY are given in Section 13. Release 1.2 stays the
 1.0625 GHz part (941 ps), and ``make release-1.2`` builds it again from
 commit a432df4 and checks it against its release run's checksums.
@@ -1250,3 +1253,72 @@ hold margin at FF                   partition +18.0 ps, top +16.8 ps, flat    c1
 The PHY's parallel side at 1.2 GHz stays a condition for the analog team
 (Section 13.3), and the ``tu_sync`` window is narrow (Section 13.1): the
 chip's tree must launch ``tu_sync`` within it at both corners.
+
+14 Spare cells and metal-only changes
+=====================================
+
+14.1 What release 1.4 carries
+-----------------------------
+
+Release 1.4 is release 1.3 with spare cells in the base layers of both
+levels (*Kasai-XENG specification*, Section 16). Outlines, ports, pins,
+supplies, bumps, budgets and every target of Section 13 stand: a chip that
+takes release 1.4 in place of release 1.3 changes nothing but the views it
+reads. The spares and their scan links are in the views: the partition's
+LEF is release 1.3's, its Liberty differs from release 1.3's in a few pin
+capacitances, and the top's views are built again from its final layout.
+
+The spare list of each level is a generated file of the hand-off folder
+(``xeng_corr/xeng_corr_spares.csv``, ``xeng_top/xeng_top_spares.csv``),
+also committed under ``doc/spares``. Each line gives one spare or tie cell:
+its instance, cell, threshold, the centre of its place in um, its region and
+cluster, and for a spare flop its clock leaf, its scan chain and its
+clock's trace from the leaf to the port through buffers alone. The partition
+has 7 clusters and the top 13, and each partition instance of the top holds
+the partition's 7.
+
+14.2 What a metal-only change needs
+-----------------------------------
+
+A chip team that asks for a change in metal alone, or makes one, needs the
+following:
+
+* the released layout of the level, rebuilt from its release commit
+  (``make release-1.4``, commit bcd4efe, release run c25, t30 and f30) with
+  the release's checksums, as the
+  start of the change and of sign-off's frozen check, which then keeps the
+  base layers (the same cells in the same places, fill included), ports,
+  pins and outline;
+* the spare list, to take the nearest cluster's cells by name: a tie's net
+  is cut from the input that the change takes, and no other input loses
+  its tie; a cluster's scan flop is already clocked from an ungated leaf,
+  balanced with it and stitched into a chain, and its D is the only input
+  to free;
+* the route of the changed nets alone, with every other net, the clock
+  nets first, held as special wiring, and the changed nets' wiring spliced
+  into the released layout, since the router moves neighbouring wires and
+  clock trunks even when they are marked fixed;
+* the clock arrival at every register compared with the released layout's
+  (``make corr-clock-compare``, ``make top-clock-compare``), the
+  PHY-facing and ``tu_sync`` capture registers above all, since with the
+  base layers frozen no threshold swap or delay cell is left to repair a
+  shift;
+* the level's sign-off and the flat checks again, with the function's new
+  netlist as the equivalence reference.
+
+14.3 Clock of the spare flops
+-----------------------------
+
+In the partition's dump and adder regions and at the top's east end every
+nearby leaf is gated, so the spare flops there hang on the nearest ungated
+leaf: ``spare_dump_0`` and ``spare_adders_0`` 3 um from that leaf's
+nearest flop but about 50 um from its driver, and at the top
+``spare_set1_0``, ``spare_merge_1`` and ``spare_crossing_1`` about 30 um
+from their leaves' nearest flops. Their clock pins set the flat insertion
+(549.1 ps at SS, run f29) and the clock slew (41.8 ps in the partition and
+41.4 ps at the top, at TT, of 60 ps), and a change that uses them takes a
+register about 5 ps later than its neighbours. The leaves that took a spare
+flop were routed again, and their other flops' clocks moved by up to
++6.9 ps at SS at the top (``u_set1.select``) and +6.1 ps in the partition
+(``u_sample.buffer``); no PHY-facing register moved by more than 0.40 ps
+and the ``tu_sync`` capture register not at all.

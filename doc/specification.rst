@@ -1645,6 +1645,11 @@ The known risks are the following:
   edges from a header's ``tx_sop`` rise. The changed plan reaches the goal
   at every period from 0.80 to 1.00 ns (Section 15.9), and the release run
   of release 1.3 ran it as locked (runs c22 and t27).
+* In release 1.4 the partition's dump and adder regions and the top's east
+  end have no ungated leaf near their spares, so five spare flops hang on
+  leaves whose driver or nearest flop is 30 to 50 um away; they set the flat insertion (549.1 ps at SS) and
+  the clock slew (41.8 ps of 60 at TT), and a change that takes one of them
+  gets a register about 5 ps later than its neighbours (Section 16.6).
 
 13 Release 1.1 change
 =====================
@@ -2551,3 +2556,250 @@ period, or checked at run time against the phase that they name. The
 throughput floor of the workload run is taken per cycle: 106.0 Msamples/s
 at 941 ps and 119.74 at 833 ps. Every run of the top's bench passes at
 0.80, 0.833, 0.941 and 1.00 ns (``make bench-periods``, run p2).
+
+16 Release 1.4 change: spare cells
+==================================
+
+16.1 Change
+-----------
+
+A released block is changed later in metal alone, since new base masks cost
+far more than a few metal masks. Release 1.4 adds spare cells to the base
+layers of both levels of release 1.3 and changes nothing else: the RTL, the
+testbench, the constraints, the limits, the outlines, ports, pins and pin
+order, and every target of Section 15 stand. Release 1.5 will make the
+first metal-only change on these spares, STATUS bit 3 from the transmit
+merge's station-copy valid flag through the status snapshot (Section 16.7).
+
+16.2 Regions and clusters
+-------------------------
+
+Spares stand by region of the data flow, where late changes are most
+likely, not on a uniform grid. Each region is found by query on its
+instances' hierarchical names (``flow/xeng_top/spares.tcl`` and
+``flow/xeng_corr/spares.tcl``), never by typed coordinates. A region with
+two clusters is split into two parts of equal cell count along the longer
+side of its cells' bounding box, and each cluster goes into the free rows
+nearest its part's centroid, within 20 um of it, outside the macros' halos
+(2.2 um at the top, 1.1 um in the partition), the blockages (the PHY's
+keep-out among them) and the mouths of the channels of up to 12 um between
+macros (10 um deep). The regions and their clusters are given in the
+following table.
+
+========= ============================================ ======== ====== =========================
+Level     Region (instance names)                      Clusters Clock  Threshold (from its cells)
+========= ============================================ ======== ====== =========================
+top       APB block, CTRL, STATION and the ``pclk``    2        pclk   RVT
+          side of the handshakes (``u_apb``)
+top       status snapshot and the seven counters       2        clk    RVT
+          (``u_status``)
+top       receive framer, header and sequence checks   2        clk    RVT
+          (``u_framer``)
+top       corner-turn write and read control of set 0  1        clk    RVT
+          (its address, enable, select and read
+          registers)
+top       the same of set 1                            1        clk    SLVT
+top       transmit merge and header queue              2        clk    RVT
+          (``u_merge``)
+top       ``tu_sync`` capture and the reset            1        clk    RVT
+          synchronizers
+top       crossing band: sample wire stages            2        clk    RVT
+          (``u_reader.smp_*``) and dump capture
+          (``u_merge.gen_capture``)
+partition sequencer and slot control (``u_control``)   2        clk    RVT
+partition sample input register and its fan-out        1        clk    RVT
+partition dump register and output                     2        clk    RVT
+partition accumulate adders on the write side, by the  2        clk    RVT
+          slices' write-data registers that they feed
+========= ============================================ ======== ====== =========================
+
+The counts are the plan's: 13 clusters at the top and 7 in the partition.
+
+16.3 Cluster contents
+---------------------
+
+A cluster holds 15 cells that make any two-level function of four inputs
+with a register and some drive: two ``INVx1``, a ``BUFx2`` and a ``BUFx4``,
+two ``NAND2x1``, two ``NOR2x1``, an ``AND2x2``, an ``OR2x2``, an ``XOR2x1``,
+an ``AOI22x1``, an ``OAI21x1``, an ``HB1xp67`` hold delay cell and one
+``SDFHx1``, the scan flop that the functional flops use. The ``BUFx2`` and
+one ``NAND2x1`` are SLVT, since a metal change cannot swap a threshold; the
+rest take the threshold that most of the region's cells have. The cluster
+beside ``tu_sync`` and the reset synchronizers also holds one
+``DFFASRHQNx1``, the reset synchronizers' flop, since no scan flop has an
+asynchronous reset; its D is tied low, its SETN and RESETN high, its clock
+is on an ungated leaf, and it stays off the chains like them.
+
+Every spare input has a tie cell of its own cluster (``TIELOx1``, or
+``TIEHIx1`` for SETN and RESETN) at the region's threshold, so that an ECO
+that takes one input frees no other and no input floats; 27 ties a cluster,
+30 in the reset cluster. Spare outputs are open. Spares are not
+``dont_touch``, so that the scan-input hold pass reaches their scan inputs.
+Cells are named ``spare_REGION_N_CELL``, ties ``..._tie_PIN``, and the
+tie nets ``spare_REGION_N_CELL_PIN``.
+
+16.4 Clock and scan of the spare flops
+--------------------------------------
+
+A spare flop's clock pin goes on the nearest leaf of its domain that
+release 1.1's rule for new flops allows: a net that a tree buffer drives
+straight to flops, with only buffers from it up to the clock port, and none
+of whose flops faces the PHY (captures ``rx_*`` or launches ``tx_*`` with
+no register between) or captures ``tu_sync``. Every clock gate's leaf is
+passed by: the merge's FIFO entries, the dump register, the
+multiply-accumulate pipeline, the wire stages and the corner-turn write and
+rotation registers are all gated. The stage traces each spare's clock from
+its pin to the port again after it is connected and fails on a trace
+through anything but buffers or on a leaf with a held register; the trace
+is written into the spare list. ``make corr-spare-bad`` and ``make
+top-spare-bad`` put the first spare scan flop of ``clk`` on the nearest
+gated leaf and see the stage fail.
+
+The spare scan flop has D tied low and SE on the scan enable net of the flop
+that it is stitched ahead of. It is stitched into the nearest chain link of
+its clock whose flops are no synchronizer stage, so that no spare stands
+behind a synchronizer's first stage: the link's upstream net goes to the
+spare's SI, and the spare's QN to the SI that the net fed. The stage writes
+each chain's new length in the form of the stitch step, and the project's
+scan check reads them there (``make check-scan``, ``make check-scan-top``).
+The partition's four chains hold 645, 648, 649 and 647 flops (from 645,
+646, 645 and 646), the top's own chains 1,070, 1,063 and 1,064 of ``clk``
+(from 1,064, 1,061 and 1,061) and 67 of ``pclk`` (from 65), all within
+1,500.
+
+16.5 The spare stage
+--------------------
+
+The spares go into release 1.3's routed databases as a scripted stage that
+keeps every release 1.3 cell where it is (``flow/spare_cells.tcl``, with
+``flow/free_sites.tcl`` and ``flow/shift_hold.tcl``). Its steps are the
+following:
+
+1. The free space is the span of the fillers in each row, less the zones of
+   Section 16.2. Each new cell takes the free site nearest its target, the
+   cluster's centroid for a spare and the spare's place for its tie; no
+   other cell moves.
+2. The fillers under the spans taken are removed (listed in
+   ``doc/spares``), the cells placed at their sites with the row's
+   orientation, and the new nets (ties, the spare flops' leaves, scan links
+   and scan enables) connected.
+3. The clock trace check of Section 16.4.
+4. The new nets and the nets whose pins changed (each spare flop's leaf,
+   the chain link that it splits, the scan enable) are routed
+   incrementally; their old wires are removed first.
+5. In the partition, which has no routed ECO stage, the scan-input hold
+   pass on the extracted database. The top's stage comes after routing and
+   ahead of the routed ECO stage, whose ``tu_sync`` trim and hold pass
+   then see the spares' leaf loads and scan links.
+6. The holes are filled again under the prefix ``SPARE_FILL_``, and the
+   database, the spare list and the removed fillers are written.
+
+The hold pass holds every scan input to the routed margin of Section 15.5,
+6 ps at FF on the flow's extraction, and a scan link that the stage made
+(a spare's SI, or the SI that a spare's output drives) to 20 ps, the hold
+that repair keeps in hand at both levels: such a link had no repair before
+routing. Its buffers go into the free site nearest their pin, with every
+other cell kept, so that the fillers removed for them are listed too.
+
+The top's layout up to routing reads the partition's views of release
+1.3's layout (``make corr-abstract``), so that its routed database is
+release 1.3's byte for byte; the spare stage, the routed ECO, the final
+stage, sign-off and the hand-off read the views of the partition with its
+spares (``make corr-final-abstract``). The partition's LEF is the same
+file, and its Liberty differs in a few pin capacitances.
+
+Sign-off's frozen check compares each level with release 1.3's routed DEF,
+which ``make release-1.3`` builds from its commit, and keeps placement,
+ports, pin shapes and outline: no release 1.3 cell moves or is removed. The
+check does not count fill cells, and an ``except`` entry that names no
+change fails the check, so the fillers removed for the new cells are listed
+in ``doc/spares`` and not under ``except``.
+
+The spare list of each level (instance, cell, threshold, place, region,
+cluster, clock leaf, scan chain and the clock's trace to its port) and the
+removed fillers are generated by the stage, committed under ``doc/spares``
+(``make spare-lists``), compared by sign-off's rebuilt check and gathered
+in the hand-off folder. Each level's layout picture marks the clusters.
+
+16.6 Results
+------------
+
+Both levels were laid out again through the spare stage and signed off
+with the figures recorded (runs c24 and t29, SIGNOFF PASS), and the
+project's own checks passed on those layouts (run f29). The figures that
+moved are given in the following table against release 1.3's release run
+(c22, t27 and f27); ``runs/c23-t29-release-1.4.rst`` gives every figure and
+its cause.
+
+=============================== =================== =================== =======================================
+Figure                          Release 1.3         Release 1.4         Cause
+=============================== =================== =================== =======================================
+standard-cell area              1,878.4 and         1,899.0 and         spares and ties (19.8 and 37.3 um2)
+(partition, top)                3,604.8 um2         3,643.0 um2         and 11 and 13 hold buffers
+hold at FF, sign-off            +18.0, +16.8 ps     +18.1, +16.3 ps     the top's: the leaf of
+(partition, top)                                                        ``u_set0.read_valid`` took a spare
+                                                                        flop, 0.40 ps later at FF
+setup at SS, sign-off           +20.6, +99.8 ps     +20.6, +99.5 ps     clock arrivals on the spares' leaves
+(partition, top)
+insertion, flat, SS/TT/FF       544.7, 409.8,       549.1, 414.4,       latest sinks are spare flops at the
+                                339.6 ps            343.2 ps            end of long leaf branches
+skew, flat, SS/TT/FF            48.3, 50.9, 62.3 ps 52.7, 55.6, 66.0 ps the same
+clock slew, sign-off, TT        27.2, 35.2 ps       41.8, 41.4 ps       at ``spare_adders_0_flop0`` and
+(partition, top)                                                        ``spare_merge_1_flop0``, 50 and 44 um
+                                                                        from their leaves' drivers
+PHY lead, SS                    256.6 to 291.9 ps   256.6 to 292.3 ps   facing registers +0.40 ps at most
+``tu_sync`` from the launch     +28.7, +18.0 ps     +28.7, +18.0 ps     unchanged: its leaf took no spare
+SLVT share (partition, top,     5.77, 18.32,        5.74, 18.20,        spares mostly at RVT
+flat)                           10.53%              10.45%
+power, TT (partition, top)      62.02, 329.2 mW     62.04, 329.3 mW     spare flops' clocks and new wires
+=============================== =================== =================== =======================================
+
+The release run of commit bcd4efe (runs c25, t30 and f30) gave SIGNOFF PASS
+at both levels at the release bars, passed every own check and rebuilt
+release 1.3 to its checksums; its layouts and figures equal those of runs
+c24, t29 and f29, and ``make release-1.4`` builds release 1.4 again
+against that run's checksums (``release/release-1.4.sha256``). IR drop,
+setup at TT and FF, the ``VDDA`` drop, the throughput, coverage, mutants
+and every other target are as in release 1.3. Sign-off's frozen
+check passes at both levels against release 1.3's routed DEFs with no cell
+moved, resized or removed; 305 cells were added in the partition and 563
+at the top. The scan chains hold the spares, and the scan check shifts
+through all 20 of them.
+
+16.7 Metal-only change method
+-----------------------------
+
+A later release changes a released layout in spare cells and wires alone.
+Its steps are the following:
+
+1. The RTL, the interface's register table, the model and the testbench
+   change first; the RTL is synthesized again, and that netlist is the
+   equivalence reference.
+2. The change is mapped onto spares of the nearest cluster by their names
+   in the spare list: a tie's net is cut from the input that the change
+   takes, and the input joined to the change's net. The flop of a cluster
+   is already clocked, balanced and scanned; taking it frees its D from
+   its tie only.
+3. Every net that the change does not touch, the clock nets first, is held
+   as special wiring in a scratch session read from the DEF; only the
+   changed nets are routed, and their wiring is spliced into the released
+   layout. The router otherwise moves neighbouring wires and clock trunks
+   even when they are marked fixed.
+4. Sign-off's frozen check keeps the base layers (the same cells in the
+   same places, fill included), ports, pins and outline against the
+   released DEF, and holds the M8 and M9 supply layers.
+5. With the base layers frozen, neither a threshold swap nor a new delay
+   cell is left to repair a clock or hold shift: the clock arrival at every
+   register, the PHY-facing and ``tu_sync`` capture registers above all, is
+   compared with the released layout's (``make top-clock-compare``), and a
+   spare buffer or hold cell of a cluster on the way is used where a path
+   asks for it.
+
+For release 1.5, STATUS bit 3 takes the merge's ``station_valid`` register
+through one more term of the snapshot's select. In release 1.3's layout that
+register does not stand beside the PHY with the rest of the merge but at
+the west end, at (15.7, 149.3) um, beside the STATION copy that it
+qualifies and about 17 um (Manhattan) from the snapshot's bit 3 at (6.3,
+163.1) um. The cluster ``status_0``, at (13.5, 159.7) um, stands between
+them, and ``apb_0``, at (6.7, 155.8) um, beside them; ``merge_0`` beside
+the PHY serves the rest of the merge (``doc/spares/xeng_top_spares.csv``).

@@ -94,6 +94,14 @@ f26   flat      8dce8b0 routed, flat     +20.6    0         +16.8 FF        n/a 
 c22   xeng_corr 08a0f15 release          +20.6    0         +18.0 FF        0        0       1,878 um2 cells
 t27   xeng_top  08a0f15 release          +99.8    0         +16.8 FF        9 edges  0       3,605 um2 cells
 f27   flat      08a0f15 release          +20.6    0         +16.8 FF        n/a      n/a     n/a
+c23   xeng_corr 4cd0380 spares, 6 ps     +20.6    0         +9.4 FF         0        0       1,898 um2 cells
+t28   xeng_top  4cd0380 stopped          not read not read  not read        9 edges  not run 3,642 um2 cells
+c24   xeng_corr 93bd093 spares, sign-off +20.6    0         +18.1 FF        0        0       1,899 um2 cells
+t29   xeng_top  93bd093 spares, sign-off +99.5    0         +16.3 FF        9 edges  0       3,643 um2 cells
+f29   flat      2e514b7 routed, flat     +20.6    0         +16.3 FF        n/a      n/a     n/a
+c25   xeng_corr bcd4efe release          +20.6    0         +18.1 FF        0        0       1,899 um2 cells
+t30   xeng_top  bcd4efe release          +99.5    0         +16.3 FF        9 edges  0       3,643 um2 cells
+f30   flat      bcd4efe release          +20.6    0         +16.3 FF        n/a      n/a     n/a
 ===== ========= ======= ================ ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
@@ -116,7 +124,9 @@ repair, the PHY lead from late arrivals, and the release run of release
 1.2), ``c17-t25-release-1.3.rst`` (runs c17 to c20, t22 to t25 and f22 to
 f25: the 1.2 GHz grade), ``p1-t26-bench-periods.rst`` (runs p1 to p2, c21,
 t26 and f26: the testbench at any core period), ``c22-t27-release-1.3-run.rst``
-(runs c22, t27, f27 and f28: the release run of release 1.3).
+(runs c22, t27, f27 and f28: the release run of release 1.3),
+``c23-t29-release-1.4.rst`` (runs c23 to c25, t28 to t30 and f29 to f30:
+release 1.4's spare cells and its release run).
 
 Rows c17, t22 and f22 are release 1.2's layouts of runs c14 and t20, timed
 at 833 ps with the constraints of commit 9b2499e: sign-off's slack check
