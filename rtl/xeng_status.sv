@@ -106,16 +106,27 @@ module xeng_status (
     endcase
   end
 
+  // A request that is already high while the core is in reset is stale: the
+  // APB side may have taken the acknowledge from before the reset and be
+  // loading its read data from the snapshot. The core neither answers nor
+  // reloads the snapshot until that request has fallen, and never loads it
+  // in reset, so the snapshot stays as loaded until the request falls.
+  logic stale;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
+      stale       <= 1'b1;
     end else begin
-      acknowledge <= request_sync;
+      acknowledge <= request_sync & ~stale;
+      if (!request_sync) begin
+        stale <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_sync & ~acknowledge) begin
+    if (rst_n & request_sync & ~acknowledge & ~stale) begin
       snapshot <= selected;
     end
   end

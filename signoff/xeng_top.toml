@@ -32,15 +32,13 @@ synth = "build/top-synth/xeng_top.v"
 def   = "build/top-flow/results/asap7/xeng_top/eco/6_final.def"
 gds   = "build/top-flow/results/asap7/xeng_top/eco/6_final.gds"
 
-# Placement, ports, pin shapes and outline of release 1.3, whose layouts are
-# built again from its commit (release/release.mk)
+# Ports, pin shapes and outline of release 1.3, whose layouts are built
+# again from its commit (release/release.mk). The top's cells are placed by
+# its own run from synthesis, so their placement is not kept.
 [frozen]
 start  = "build/release-1.3/build/top-flow/results/asap7/xeng_top/eco/6_final.def"
-keep   = ["placement", "ports", "pins", "outline"]
-reason = "release 1.4 adds spare cells and their scan-input hold buffers to release 1.3's routed layout and moves, resizes and removes none of its cells"
-# The fillers that stood where the new cells stand were removed; the
-# placement check does not count fill cells, and an except entry that
-# matches no change fails, so they are listed in doc/spares instead.
+keep   = ["ports", "pins", "outline"]
+reason = "the top is a drop-in part of the 1.2 GHz grade, with the ports, pin shapes and outline of release 1.3, which release 1.4 kept"
 
 [[inserted]]
 hold   = { scan_en = 0 }

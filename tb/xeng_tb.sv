@@ -820,6 +820,38 @@ module xeng_tb;
     wait_frames_done(20000);
     expect_counts(3, 0, 0, 0, 0, 0);
     check_counters_final("core reset");
+
+    // Reads answered by the core just before rst_n falls, with pulses of
+    // three clk cycles and of 200, falling 13 to 41 ns after the edge that
+    // sees the setup phase: each ends with its value from before the reset,
+    // or with apb_pslverr and 0
+    for (int i = 0; i < 32; i++) begin
+      int expected;
+      put_bad_headers(1 + i);
+      wait_stream_sent();
+      wait_cycles(20);
+      expected     = model.count[MALFORMED];
+      pending_done = 1'b0;
+      fork
+        begin
+          apb_call(1'b0, counter_address(MALFORMED), '0, 1'b1, data, error, waits, aborted);
+          pending_done = 1'b1;
+        end
+      join_none
+      wait (apb_in_access);
+      #(12.0 + 0.85 * real'(i));
+      core_reset_assert();
+      repeat (i % 2 == 1 ? 3 : 200) @(negedge clk);
+      core_reset_release_now();
+      while (!pending_done)
+        @(negedge clk);
+      if (error ? data !== 32'h0 : data !== 32'(expected))
+        fail($sformatf("read of MALFORMED at %0d ended %0d pclk edges after rst_n fell, with %08h pslverr %0b",
+                       expected, apb_done_pclk - fall_pclk_edge, data, error));
+      repeat (8) @(posedge pclk);
+      wait_core_ready();
+    end
+    check_counters_final("core reset, reads across rst_n");
   endtask
 
   // ===========================================================================
