@@ -66,10 +66,16 @@ driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 10
 
 # Logic
+# Bits 0 to 6 of the write data are read, so they are left out
 [[allow]]
 what   = "unread_input"
-names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata"]
-reason = "registers are word addressed, CTRL has one bit (apb_pwdata[0]) and STATION seven (apb_pwdata[6:0]), so the other bits are unread; the APB bus keeps its standard width"
+names  = ["apb_paddr[0]", "apb_paddr[1]",
+          "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+          "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
+          "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+          "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]",
+          "apb_pwdata[31]"]
+reason = "registers are word addressed, and CTRL reads apb_pwdata[0] and STATION apb_pwdata[6:0], so write-data bits 7 to 31 are unread; the APB bus keeps its standard width"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -218,6 +224,13 @@ needs   = ["build/top-flow/results/asap7/xeng_top/eco/6_final.v",
            "build/corr-flow/results/asap7/xeng_corr/spare/6_final.v",
            "build/corr-flow/results/asap7/xeng_corr/spare/6_final.spef"]
 release = true
+
+[[fault]]
+name    = "unread_station_bit"
+build   = "make plant-fault FAULT_SCRIPT=tests/faults/unread_station_bit.tcl FAULT_INPUT=build/top-flow/results/asap7/xeng_top/eco/6_final.odb FAULT_OUTPUT=build/top-flow/results/asap7/xeng_top/eco/6_final.def"
+fails   = "structure:unread_input"
+needs   = ["build/top-flow/results/asap7/xeng_top/eco/6_final.odb",
+           "build/top-flow/results/asap7/xeng_top/eco/6_final.def"]
 
 [[fault]]
 name    = "vdda_one_bump"
