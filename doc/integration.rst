@@ -848,10 +848,13 @@ Domain    Reset       Release                          While asserted
 
 A reset of one domain alone leaves the other running. While ``rst_n`` alone is
 low, the ``pclk`` registers keep their values and the APB port still answers.
-``STATE.core_in_reset`` is set as ``rst_n`` falls, and each access to a
-``clk``-domain register ends at once with ``apb_pslverr`` and read data 0. An
-access that ends within three ``pclk`` edges of ``rst_n`` falling may still
-complete with data from before the reset. Edge 1 is the first rising edge of
+``STATE.core_in_reset`` reads 1 in a read that ends from the fourth ``pclk``
+edge after ``rst_n`` falls up to the fifth edge after it rises, and
+``presetn`` does not change it (*Kasai-XENG interface*, Section 6.2). While it
+is 1, each access to a ``clk``-domain register ends at once with
+``apb_pslverr`` and read data 0. An access that ends within three ``pclk``
+edges of ``rst_n`` falling may still complete with data from before the
+reset. Edge 1 is the first rising edge of
 ``clk`` at which ``rst_n`` is high, and a receive word that the PHY launches
 at edge 3 or later is received normally. While ``presetn`` alone is low, data
 keeps flowing through the core, which sees the change only through

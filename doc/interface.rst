@@ -149,7 +149,8 @@ follows, and each outcome updates the counters of section 6.
   ``tu_sync``), and the set it was writing is discarded (DISCARDS), so a short
   group-0 packet takes its partner with it.
 * Payload words after the 1,024th and before the next ``rx_sop`` are ignored,
-  and the packet counts once as MALFORMED. Its 1,024 words stand.
+  and the packet counts once as MALFORMED, at its 1,025th payload word. Its
+  1,024 words stand.
 * Payload words that belong to no accepted packet are ignored. A packet that
   is dropped (ORPHANS, OVERRUNS) or ignored is not judged short or long.
 
@@ -157,7 +158,8 @@ The sequence check starts afresh after a core reset and after ``tu_sync``. The
 first group-0 packet that takes a set then sets the expected number to its own
 plus one. Each later group-0 packet that takes a set and carries another number
 than expected counts once in SEQ_GAPS, and the expected number becomes its own
-plus one. A dropped packet does not move the expected number.
+plus one. A dropped packet does not move the expected number. Sequence
+numbers are 16 bits, and 0xFFFF is followed by 0.
 
 A set is full once its group-1 packet is complete (BLOCKS). The set keeps the
 header's sequence number, and both transmit frames of the block carry it
@@ -203,7 +205,9 @@ tiles (``i = j``) carry each cross product twice, once as ``V(a, b)`` and once
 as its conjugate ``V(b, a)``, which is 48 duplicates in each partition's 576
 visibilities.
 
-A frame is sent for a round only once all 64 of its samples are accumulated. A
+A frame is sent for a round only once all 64 of its samples are accumulated.
+Its header is sent 125 cycles after the first cycle of the slot that reads the
+round's last sample, and its last data word 1,432 cycles after the header. A
 core reset ends a frame in progress: ``tx_valid`` falls and the rest of the
 frame is never sent. A receiver discards a frame with fewer than 1,152 data
 words.
@@ -306,7 +310,7 @@ data word.
 
 ``tu_sync`` is a one-cycle pulse synchronous to ``clk``. It discards a set that
 is filling (DISCARDS), ends the packet in progress (its remaining words are
-ignored, and it is not counted as MALFORMED), and restarts the sequence check.
+ignored, and it is not judged short), and restarts the sequence check.
 Full sets, reads and frames in progress are not affected. The next packet with
 a valid header is judged normally. A receive word in the same cycle as
 ``tu_sync`` is taken after it.
@@ -320,7 +324,7 @@ a valid header is judged normally. A receive word in the same cycle as
 The APB port follows the APB protocol with wait states and error response.
 Registers are 32 bits at word addresses, and ``apb_paddr[1:0]`` is ignored. The
 following table gives the map. Registers in the ``pclk`` domain answer with no
-wait state. Reads of ``clk``-domain registers take wait states while a
+wait state. Reads of ``clk``-domain registers take 4 wait states while a
 snapshot crosses from the core.
 
 ======= ============ ==== ========== ====== ==================================================
@@ -328,9 +332,11 @@ Offset  Name         Type Reset      Domain Description
 ======= ============ ==== ========== ====== ==================================================
 0x000   ID           RO   0x58454E47 pclk   block identifier
 0x004   CTRL         RW   0x00000001 pclk   bit 0 ``rx_enable``; other bits read 0
-0x008   STATE        RO   0x00000001 pclk   bit 0 ``core_in_reset``
+0x008   STATE        RO   follows    pclk   bit 0 ``core_in_reset``
+                          ``rst_n``
 0x010   STATUS       RO   0x00000000 clk    bit 0 set 0 not free, bit 1 set 1 not free,
-                                            bit 2 transmit frame in progress
+                                            bit 2 transmit frame in progress, from the
+                                            header word until the last data word
 0x020   BLOCKS       RO   0          clk    full sets
 0x024   FRAMES       RO   0          clk    transmit frame headers sent
 0x028   OVERRUNS     RO   0          clk    group-0 packets dropped with no free set
@@ -341,13 +347,17 @@ Offset  Name         Type Reset      Domain Description
 0x040   STATION      RW   0x00000000 pclk   bits 6:0 station number; other bits read 0
 ======= ============ ==== ========== ====== ==================================================
 
-Counters are 32 bits and wrap. ``apb_pslverr`` is 0 in every cycle except the
+Counters are 32 bits and wrap. A counter moves at the third ``clk`` edge
+after the PHY launches the word, or the timing unit launches the ``tu_sync``
+pulse, that decides its event, and FRAMES at the ``clk`` edge after the one at
+which ``tx_sop`` rises. A read returns the values at one ``clk`` edge between
+its setup phase and its end. ``apb_pslverr`` is 0 in every cycle except the
 last cycle of a transfer that ends in error. The following outcomes hold for
 every access:
 
 * a read of an unmapped address returns 0 with ``apb_pslverr``;
-* a write to any register but CTRL and STATION has no effect and ends with
-  ``apb_pslverr``;
+* a write to any address but CTRL and STATION has no effect, takes no wait
+  state and ends with ``apb_pslverr``;
 * no access to STATION ends with ``apb_pslverr``; a read answers with no wait
   state, and a write while the core is out of reset takes wait states until
   the core has the number (section 6.3 gives the cases of both resets);
@@ -359,14 +369,20 @@ every access:
 6.2 Core state in the ``pclk`` domain
 -------------------------------------
 
-``STATE.core_in_reset`` is set by ``rst_n`` falling, without waiting for a
-clock, and cleared through a two-flop ``pclk`` synchronizer after ``rst_n`` rises. It passes
-through two more ``pclk`` flops before the APB logic uses it, so it is clean in
-the ``pclk`` domain. An access that ends within three ``pclk`` edges of
-``rst_n`` falling may still complete normally with data from before the
-reset, since the core took its snapshot before ``rst_n`` fell. A read of a
-counter that starts after ``STATE.core_in_reset`` reads 0
-returns the counter's current value.
+The core reset flag is set by ``rst_n`` falling, without waiting for a clock,
+and cleared through a two-flop ``pclk`` synchronizer after ``rst_n`` rises. It
+passes through two more ``pclk`` flops before STATE and the APB logic use it,
+so STATE reads 1 in a read that ends from the fourth ``pclk`` edge after
+``rst_n`` falls up to the fifth edge after it rises, and 0 in one that ends
+from the sixth edge on (an edge later where ``rst_n`` changes close to a
+``pclk`` edge). ``presetn`` does not change the flag. An access that ends
+within three ``pclk`` edges of ``rst_n`` falling may still complete normally
+with data from before the reset, since the core took its snapshot before
+``rst_n`` fell. A read of a counter that starts after
+``STATE.core_in_reset`` reads 0 returns the counter's current value, unless
+``rst_n`` fell within three ``pclk`` edges (four where it falls close to a
+``pclk`` edge) before that STATE read ended. The read then ends with
+``apb_pslverr``.
 
 Snapshots use a four-phase request and acknowledge between the domains, so a
 core in reset never appears to answer. When the core reset flag is seen with a
@@ -431,9 +447,13 @@ copy and its flag are held at 0, and every header sent afterwards carries flag
   start and ends at once, without a wait state;
 * if STATION has been written since ``presetn``, the APB side sends it again
   after the reset, by steps 2 to 4: the holding register loads at the first
-  ``pclk`` edge ``T`` that sees ``STATE.core_in_reset`` at 0 again, and the
-  request rises at ``T + 1``. This resend takes the handshake ahead of any
-  STATION write that starts at ``T`` or later, which is sent after it.
+  ``pclk`` edge ``T`` that sees ``STATE.core_in_reset`` at 0 again and the
+  synchronized acknowledge low, and the request rises at ``T + 1``. After a
+  pulse between two ``pclk`` edges that cut a handshake, the acknowledge can
+  still be seen at the first edge with the flag at 0, so ``T`` is one edge
+  later, and a STATION write that starts at that edge is carried by the
+  resend and ends with 5 wait states. This resend takes the handshake ahead
+  of any STATION write that starts at ``T`` or later, which is sent after it.
 
 Since STATION is updated when a write starts, and every core reset is
 followed by the resend, the copy equals STATION with the flag at 1 once the
