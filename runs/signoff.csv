@@ -13,16 +13,16 @@ xeng_corr,synth_cells,9717
 xeng_corr,timed_endpoints,14341
 xeng_corr,wire_length_um,69997.8
 xeng_top,bench_throughput_msps,119.93
-xeng_top,cell_area_um2,3642.99
+xeng_top,cell_area_um2,3485.92
 xeng_top,core_area_um2,75694.7
 xeng_top,die_area_um2,77402.3
-xeng_top,excepted_endpoints,1426
+xeng_top,excepted_endpoints,1492
 xeng_top,exceptions,13
-xeng_top,hold_slack_ns,0.016271
+xeng_top,hold_slack_ns,0.011773
 xeng_top,max_delays_ns,10.833
 xeng_top,period_ns,0.833
-xeng_top,power_mw,329.317
-xeng_top,setup_slack_ns,0.099522
-xeng_top,synth_cells,9002
-xeng_top,timed_endpoints,19363
-xeng_top,wire_length_um,416827
+xeng_top,power_mw,329.224
+xeng_top,setup_slack_ns,0.090891
+xeng_top,synth_cells,8981
+xeng_top,timed_endpoints,19368
+xeng_top,wire_length_um,405210
