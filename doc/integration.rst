@@ -18,9 +18,14 @@ port is on the west edge, and its function is specified in *Kasai-XENG
 interface*, Section 3. Budgets, floorplan and power plan are derived in
 *Kasai-XENG specification*.
 
-This is release 1.4 of the block, its 1.2 GHz grade with spare cells in
-the base layers of both levels (Section 14; *Kasai-XENG specification*,
-Section 16), released on commit bcd4efe (runs c25, t30 and f30). It is
+These notes describe release 1.4 of the block, its 1.2 GHz grade with
+spare cells in the base layers of both levels (Section 14; *Kasai-XENG
+specification*, Section 16), released on commit bcd4efe (runs c25, t30 and
+f30), and the head of its branch, which is release 1.4 with the status
+block's snapshot handshake changed at the top (*Kasai-XENG specification*,
+Section 17). The head's partition is release 1.4's, and its top is laid
+out again with the same outline, ports, pin shapes, supply pins and
+budgets; it was signed off in runs c26, t31 and f31 and is not released. It is
 release 1.3 with the spares added and nothing else changed, and release
 1.3 is release 1.2 closed at 833 ps instead of 941 ps as a drop-in part,
 with release 1.2's function, RTL, outlines, ports, pin order, pin shapes
@@ -1324,4 +1329,6 @@ register about 5 ps later than its neighbours. The leaves that took a spare
 flop were routed again, and their other flops' clocks moved by up to
 +6.9 ps at SS at the top (``u_set1.select``) and +6.1 ps in the partition
 (``u_sample.buffer``); no PHY-facing register moved by more than 0.40 ps
-and the ``tu_sync`` capture register not at all.
+and the ``tu_sync`` capture register not at all. In the head's top (run
+t31) ``spare_set1_0_flop0`` and ``spare_merge_1_flop0`` stand 28.5 and
+45.1 um from their leaves' drivers, and the clock slew at TT is 44.4 ps.

@@ -385,9 +385,11 @@ with data from before the reset, since the core took its snapshot before
 ``apb_pslverr``.
 
 Snapshots use a four-phase request and acknowledge between the domains, so a
-core in reset never appears to answer. When the core reset flag is seen with a
-request pending, the access ends with ``apb_pslverr``, and the request is
-withdrawn.
+core in reset never appears to answer. Out of reset, the core does not answer
+a request that was already high during its reset until that request has
+fallen, and it never reloads the snapshot for it. When the core reset flag is
+seen with a request pending, the access ends with ``apb_pslverr``, and the
+request is withdrawn.
 
 6.3 Station number
 ------------------

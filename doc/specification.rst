@@ -809,6 +809,17 @@ time of either receiving domain, and a word held stable under the four-phase
 handshake has settled before it is sampled. No other exception crosses
 between the clocks.
 
+The snapshot loads at the first ``clk`` edge that sees the synchronized
+request with the acknowledge low, and it is then held until the request has
+fallen, so the APB side takes it on the synchronized acknowledge while it is
+stable. The core reset clears the acknowledge but never loads the snapshot.
+A request that is already high while the core is in reset may belong to a
+read that the APB side still ends on an acknowledge synchronized before the
+reset, so the core neither answers it nor loads the snapshot for it until
+it has fallen. That read returns its value from before the reset, and a read
+that the reset cut earlier ends with ``apb_pslverr`` (*Kasai-XENG
+interface*, Section 6.2).
+
 The station handshake of release 1.1 adds two synchronizers and one data
 crossing, given in the following table.
 
@@ -2702,15 +2713,18 @@ routing. Its buffers go into the free site nearest their pin, with every
 other cell kept, so that the fillers removed for them are listed too.
 
 The top's layout up to routing reads the partition's views of release
-1.3's layout (``make corr-abstract``), so that its routed database is
-release 1.3's byte for byte; the spare stage, the routed ECO, the final
-stage, sign-off and the hand-off read the views of the partition with its
-spares (``make corr-final-abstract``). The partition's LEF is the same
+1.3's layout (``make corr-abstract``), which made release 1.4's routed
+top release 1.3's byte for byte before its spare stage; the spare stage,
+the routed ECO, the final stage, sign-off and the hand-off read the views
+of the partition with its spares (``make corr-final-abstract``). The partition's LEF is the same
 file, and its Liberty differs in a few pin capacitances.
 
-Sign-off's frozen check compares each level with release 1.3's routed DEF,
-which ``make release-1.3`` builds from its commit, and keeps placement,
-ports, pin shapes and outline: no release 1.3 cell moves or is removed. The
+In release 1.4, sign-off's frozen check compared each level with release
+1.3's routed DEF, which ``make release-1.3`` builds from its commit, and
+kept placement, ports, pin shapes and outline: no release 1.3 cell moved or
+was removed. The partition keeps that check; the top keeps its ports, pin
+shapes and outline, since it is laid out again from its synthesis
+(Section 17). The
 check does not count fill cells, and an ``except`` entry that names no
 change fails the check, so the fillers removed for the new cells are listed
 in ``doc/spares`` and not under ``except``.
@@ -2796,10 +2810,75 @@ Its steps are the following:
    asks for it.
 
 For release 1.5, STATUS bit 3 takes the merge's ``station_valid`` register
-through one more term of the snapshot's select. In release 1.3's layout that
-register does not stand beside the PHY with the rest of the merge but at
-the west end, at (15.7, 149.3) um, beside the STATION copy that it
-qualifies and about 17 um (Manhattan) from the snapshot's bit 3 at (6.3,
-163.1) um. The cluster ``status_0``, at (13.5, 159.7) um, stands between
-them, and ``apb_0``, at (6.7, 155.8) um, beside them; ``merge_0`` beside
+through one more term of the snapshot's select. In the top's layout of
+Section 17 that register does not stand beside the PHY with the rest of the
+merge but at the west end, at (15.7, 142.6) um, beside the STATION copy that
+it qualifies and about 30 um (Manhattan) from the snapshot's bit 3 at (13.6,
+170.9) um. The cluster ``status_0``, at (12.6, 164.4) um, stands between
+them, and ``sync_0``, at (9.7, 133.5) um, below them; ``merge_0`` beside
 the PHY serves the rest of the merge (``doc/spares/xeng_top_spares.csv``).
+In release 1.4's top the register stood at (15.7, 149.3) um and the bit at
+(6.3, 163.1) um.
+
+17 Snapshot handshake change
+============================
+
+17.1 Change
+-----------
+
+The status block's snapshot register is loaded only outside the core reset,
+and the core neither acknowledges nor reloads for a request that was
+already high while it was in reset, until that request has fallen
+(Section 7.4). A flag that the core reset sets and a low synchronized
+request clears gates the acknowledge and the load. This is one register and
+three gates in ``u_status``; nothing else in the RTL changes, and the
+partition does not change. The testbench's ``test=core_reset`` run reads
+MALFORMED 32 times across ``rst_n`` pulses of 3 and 200 ``clk`` cycles that
+fall 13 to 41 ns after the edge that sees the setup phase, and each read
+must end with its value from before the reset or with ``apb_pslverr`` and 0.
+
+17.2 Layout
+-----------
+
+The top is laid out again from its synthesis by the flow of release 1.4:
+floorplan, placement, clock tree, routing, the spare stage (Section 16.5)
+and the routed ECO stage. The partition's layout is release 1.4's byte for
+byte. Sign-off's frozen check keeps the top's ports, pin shapes and
+outline against release 1.3's routed DEF, and the partition's placement,
+ports, pin shapes and outline as in release 1.4. The spare stage found the
+same 13 clusters by the same queries, each within 0.7 um of its part's
+centroid, with 196 cells and 354 ties (37.28 um2, 1.07% of the top's
+3,485.9 um2 of standard cells); 344 fillers were removed for them and 18
+for the routed ECO's 12 scan-input hold buffers. The top's own chains hold
+1,070, 1,064, 1,064 and 67 flops, the flag's register among them.
+
+17.3 Results
+------------
+
+Both levels were signed off on commit 54b8880 with the figures recorded
+(runs c26 and t31, SIGNOFF PASS), and the project's own checks passed on
+those layouts (run f31). The figures that moved are given in the following
+table against release 1.4's release run (c25, t30 and f30);
+``runs/c26-t31-snapshot-handshake.rst`` gives every figure.
+
+=============================== =================== =================== =======================================
+Figure                          Release 1.4         Section 17          Cause
+=============================== =================== =================== =======================================
+setup at SS, sign-off, top      +99.5 ps            +90.9 ps            ``tu_sync`` to its capture register,
+                                                                        on the new tree's arrival
+hold at FF, sign-off, top and   +16.3 ps            +11.8 ps            ``scan_in[16]`` to the first flop of
+flat                                                                    chain 16, at the port's budget
+``tu_sync`` from the launch     +28.7, +18.0 ps     +27.2, +16.1 ps     the new tree and placement
+insertion, flat, SS/TT/FF       549.1, 414.4,       552.9, 414.4,       latest at ``u_merge.entry[86]``
+                                343.2 ps            338.9 ps
+skew, flat, SS/TT/FF            52.7, 55.6, 66.0 ps 81.5, 68.4, 74.7 ps the new tree; within 100 ps
+PHY lead, SS                    256.6 to 292.3 ps   266.0 to 280.3 ps   the new tree; window 140 to 340 ps
+clock slew, sign-off, TT, top   41.4 ps             44.4 ps             at ``spare_set1_0_flop0``
+standard-cell area, top         3,643.0 um2         3,485.9 um2         less repair at global route
+SLVT share (top's own, flat)    18.20, 10.45%       15.36, 9.26%        the same
+scan-input hold buffers, top    4,608 and 13        4,603 and 12        placement and routed ECO
+=============================== =================== =================== =======================================
+
+Setup in the partition and flat (+20.6 ps), power (62.04 and 329.2 mW),
+IR drop, the ``VDDA`` drop, the throughput and the partition's figures are
+as in release 1.4. Every target of Section 15 stands at 833 ps.

@@ -102,6 +102,9 @@ f29   flat      2e514b7 routed, flat     +20.6    0         +16.3 FF        n/a 
 c25   xeng_corr bcd4efe release          +20.6    0         +18.1 FF        0        0       1,899 um2 cells
 t30   xeng_top  bcd4efe release          +99.5    0         +16.3 FF        9 edges  0       3,643 um2 cells
 f30   flat      bcd4efe release          +20.6    0         +16.3 FF        n/a      n/a     n/a
+c26   xeng_corr 54b8880 sign-off         +20.6    0         +18.1 FF        0        0       1,899 um2 cells
+t31   xeng_top  54b8880 sign-off         +90.9    0         +11.8 FF        10 edges 0       3,486 um2 cells
+f31   flat      54b8880 routed, flat     +20.6    0         +11.8 FF        n/a      n/a     n/a
 ===== ========= ======= ================ ======== ========= =============== ======== ======= ================
 
 Records: ``c1-partition-placement.rst``, ``c2-partition-route.rst``,
@@ -126,7 +129,9 @@ f25: the 1.2 GHz grade), ``p1-t26-bench-periods.rst`` (runs p1 to p2, c21,
 t26 and f26: the testbench at any core period), ``c22-t27-release-1.3-run.rst``
 (runs c22, t27, f27 and f28: the release run of release 1.3),
 ``c23-t29-release-1.4.rst`` (runs c23 to c25, t28 to t30 and f29 to f30:
-release 1.4's spare cells and its release run).
+release 1.4's spare cells and its release run),
+``c26-t31-snapshot-handshake.rst`` (runs p3, c26, t31 and f31: the snapshot
+handshake's change, with the top laid out again).
 
 Rows c17, t22 and f22 are release 1.2's layouts of runs c14 and t20, timed
 at 833 ps with the constraints of commit 9b2499e: sign-off's slack check
@@ -146,7 +151,7 @@ c19 and t24, rebuilt to the same bytes. Both levels pass every check but
 the lock, because the testbench differs from its locked copy, and the top's
 level check with it. Runs p1 and p2 are the testbench's runs at 0.80,
 0.833, 0.941 and 1.00 ns before and after the change; they have no layout
-and no row. Rows c22, t27 and f27 are the release run of release 1.3 on
+and no row, and neither has run p3, the same runs on commit 2f9725c. Rows c22, t27 and f27 are the release run of release 1.3 on
 commit 08a0f15, with the locked testbench equal to the one of commit
 8dce8b0: SIGNOFF PASS at both levels, every own check passing, and the DEFs
 of runs c19 and t24 byte for byte. Run f28 is the project's proof of the

@@ -10,163 +10,141 @@ complex multiply-accumulates and eight accumulator macros. The top merges the
 four dump streams into one transmit frame per round. Control and status are
 on an APB port in its own clock domain.
 
-This is **release 1.4**, the 1.2 GHz speed grade with spare cells. It is
-release 1.3 (commit 08a0f15) with spare cells added to the base layers of
-both levels, so that a later release can be changed in metal alone, and
-nothing else changed: the RTL, the testbench, the constraints, the limits,
-the outlines, ports, pins and pin order are release 1.3's, and every target
-of the specification stands at 833 ps (`doc/specification.rst`, Section
-16):
+The head of the branch is release 1.4, the 1.2 GHz speed grade with spare
+cells, with one change in the top's RTL: the status block's snapshot
+handshake (`doc/specification.rst`, Section 17). A counter or STATUS read
+that ends within three `pclk` edges of `rst_n` falling now returns its value
+from before the reset or ends with `apb_pslverr`, because the core never
+loads the snapshot in reset and neither answers nor reloads for a request
+that stood through its reset until that request has fallen. The head is
+not released.
 
-- 13 spare clusters at the top and 7 in the partition, placed by region of
-  the data flow (APB, status, framer, each corner-turn set's control,
-  merge, `tu_sync` and the reset synchronizers, the crossing band; the
-  partition's sequencer, sample input, dump register and write-side
-  adders), each found by query on its instances' names and standing within
-  6.4 um of its part's centroid;
-- each cluster has 15 cells (two inverters, a BUFx2 at SLVT and a BUFx4,
-  two NAND2 of which one SLVT, two NOR2, an AND2, an OR2, an XOR2, an AOI22,
-  an OAI21, a hold delay cell and a scan flop) with a tie cell for every
-  input, and the cluster beside the reset synchronizers an asynchronous-reset
-  flop as well: 196 cells and 354 ties at the top, 37.3 um2 or 1.02% of its
-  standard-cell area, and 105 cells and 189 ties in the partition, 19.8 um2
-  or 1.04%;
-- every spare flop is clocked from an ungated leaf with no PHY-facing or
-  `tu_sync` capture register on it, traced to its clock port through
-  buffers alone, and stitched into the nearest chain; the stage fails on a
-  spare put on a gated leaf (`make corr-spare-bad`, `make top-spare-bad`);
-- a scripted spare stage puts them into release 1.3's routed databases with
-  every release 1.3 cell where it stands, before the top's routed ECO
-  stage, and the partition's stage ends with the scan-input hold pass;
-  sign-off's frozen check against release 1.3's routed DEFs finds no cell
-  moved, resized or removed at either level.
+- The partition is release 1.4's, its DEF equal byte for byte, with its 7
+  spare clusters, and sign-off's frozen check keeps its placement, ports,
+  pin shapes and outline against release 1.3.
+- The top is laid out again from its synthesis by release 1.4's flow,
+  through the spare stage (13 clusters by region of the data flow, 196
+  cells and 354 ties, 1.07% of its standard-cell area) and the routed ECO
+  stage. The frozen check keeps its ports, pin shapes and outline, which
+  are release 1.3's and 1.4's; its placement is new.
+- Every target of the specification stands at 833 ps: SIGNOFF PASS at both
+  levels (runs c26 and t31, commit 54b8880, figures recorded in
+  `runs/signoff.csv`), and every one of the project's own checks passes on
+  those layouts (run f31), the hand-off timing among them.
+- The top's unread-input allowance names write-data bits 7 to 31 alone, and
+  a planted fault that leaves `apb_pwdata[6]` unread must fail sign-off's
+  structure check (it does, in run t31).
 
-The spare lists of both levels, with each spare's place, region, clock
-leaf and the leaf's trace to its port, are in `doc/spares/` and the
-hand-off folder, and both layout pictures mark the clusters.
-
-Release 1.3 (commit 08a0f15) stays buildable: `make release-1.3` clones it,
-builds both of its layouts and checks them against its release run's
-checksums (`release/release-1.3.sha256`); its routed DEFs are the start of
-sign-off's frozen check. Release 1.2 (commit a432df4), the 1.0625 GHz part
-at 941 ps, stays buildable with `make release-1.2`, and releases 1.1 and
-1.0 with `make release-1.1`.
-
-Release 1.4 is released. Its release run, `make signoff THREADS=4
-SIGNOFF_ARGS=--release` on a clean clone of commit bcd4efe with an empty
-build folder (runs c25, t30 and f30), gave **SIGNOFF PASS** at both levels
-at the release bars, with no pending row. Every one of the project's own
-checks passed, the hand-off timing among them with 24 of 24 figures, the
-frozen check against release 1.3 passed at both levels with no cell moved,
-resized or removed, and release 1.3 was built again to its checksums in the
-same run. Both DEFs equal those of runs c24 and t29 byte for byte, every
-figure equals theirs (`runs/c23-t29-release-1.4.rst`), and `make
-release-1.4` builds the release again against the release run's checksums
-(`release/release-1.4.sha256`). Only SIGNOFF PASS from the installed
-`signoff` command counts as signed off. The head of the branch differs
-from the release commit in documents and in `make release-1.4` with its
-checksums.
+Release 1.4 (commit bcd4efe) stays buildable and is checked against its
+release run's checksums by `make release-1.4`; its top is the layout of
+runs t29 and t30. Release 1.3 (commit 08a0f15) is built again by `make
+release-1.3`, whose routed DEFs are the start of sign-off's frozen checks.
+Release 1.2 (commit a432df4), the 1.0625 GHz part at 941 ps, stays
+buildable with `make release-1.2`, and releases 1.1 and 1.0 with `make
+release-1.1`. Only SIGNOFF PASS from the installed `signoff` command counts
+as signed off.
 
 ![Routed xeng_top, 341.3 x 226.8 um](doc/images/xeng_top_routed.png)
 
-*Routed top `xeng_top` of release 1.4 (run t29): PHY centred on the north
-edge, the two corner-turn sets of four banks on either side of it, the four
-partitions in one row along the south edge. The 13 spare clusters are
-highlighted in yellow under shaded boxes. The routed partition, with its 7
-clusters marked the same way, is shown in `doc/images/xeng_corr_routed.png`
-(run c24).*
+*Routed top `xeng_top` (run t31): PHY centred on the north edge, the two
+corner-turn sets of four banks on either side of it, the four partitions in
+one row along the south edge. The 13 spare clusters are highlighted in
+yellow under shaded boxes. The routed partition, with its 7 clusters marked
+the same way, is shown in `doc/images/xeng_corr_routed.png` (run c24, the
+same layout as run c26).*
 
 ## Targets and results
 
-Each figure names the runs that made it on release 1.4's layouts: the
-partition's sign-off c24 and the top's t29 on commit 93bd093, and the
-project's own checks f29 on commit 2e514b7, which builds the same layouts,
-with the clock comparisons against release 1.3 (`make corr-clock-compare`,
-`make top-clock-compare`) on the same layouts, and the release run of the
-release commit that repeated them (runs c25, t30 and f30). Release 1.3's
-figures are those of its release run (c22, t27 and f27).
-`runs/c23-t29-release-1.4.rst` records the change and compares every
-figure with release 1.3's, and `runs/runs.rst` lists the runs. The limits
-are the specification's (`signoff/*.limits.toml`). Paths through the
-accumulator macros and the corner-turn banks rest on typical-only timing
-views, and the banks' power on the specification's 9 mW a macro, so those
-slacks and the power and IR figures are estimates.
+Each figure names the runs that made it: the partition's sign-off c26 and
+the top's t31, and the project's own checks f31, all on commit 54b8880.
+Release 1.4's figures, from its release run (c25, t30 and f30), are given
+in parentheses where they differ. `runs/c26-t31-snapshot-handshake.rst`
+records the change and compares every figure with release 1.4's, and
+`runs/runs.rst` lists the runs. The limits are the specification's
+(`signoff/*.limits.toml`). Paths through the accumulator macros and the
+corner-turn banks rest on typical-only timing views, and the banks' power
+on the specification's 9 mW a macro, so those slacks and the power and IR
+figures are estimates.
 
-| Target | Limit | Measured (release 1.3) | Runs | Release run |
-|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV | 833 ps | flat +20.6 ps (+20.6), the partition's accumulate loop; partition +20.6 ps (+20.6) and top +99.5 ps (+99.8) in sign-off | f29, c24, t29 | f30, c25, t30 |
-| Hold at SS and FF, both modes | 0 ps | flat +16.3 ps (+16.8) at FF; partition +18.1 ps (+18.0) and top +16.3 ps (+16.8) in sign-off | f29, c24, t29 | f30, c25, t30 |
-| Shift mode (10 ns), flat, `scan_en` timed | met | setup +3,292.4 ps (+3,291.8) at SS, hold +16.3 ps at FF; `scan_en` hold +147.0 ps SS, +63.6 ps FF | f29 | f30 |
-| Throughput, workload run | at least 119.7 Msamples/s | 119.93 Msamples/s (119.93) | c24, t29 | c25, t30 |
-| tu_sync from the chip's launch | setup and hold met | setup +28.7 ps at SS (launch 595 ps), hold +18.0 ps at FF (launch 282 ps), both as in release 1.3; capture register's clock arrival unchanged to 0.01 ps at SS, TT and FF | f29, clock comparison | f30 |
-| Insertion delay, flat | at most 595 ps | 549.1 ps SS (544.7), 414.4 ps TT (409.8), 343.2 ps FF (339.6), latest at spare flops | f29 | f30 |
-| Skew, flat | at most 100 ps | 52.7 ps SS (48.3), 55.6 ps TT (50.9), 66.0 ps FF (62.3) | f29 | f30 |
-| PHY clock-pin lead over its registers | 140 to 340 ps at every corner | 256.6 to 292.3 ps SS, 214.5 to 239.8 ps TT, 191.3 to 211.5 ps FF; facing registers' arrivals moved by at most +0.40 ps | f29, clock comparison | f30 |
-| Static IR drop, core rails (banks at 9 mW, accumulator macros at their view's 5.86 mW) | 1% partition, 2% top, 3% summed | partition 0.81% VDD, 0.74% VSS; top 0.95% VDD (`u_corr3`), 1.40% VSS (`u_corr0`), as in release 1.3 | c24, t29 | c25, t30 |
-| Static IR drop, VDDA at 60 mA | 2% | 1.29% (9.04 mV), the project's own check | f29 | f30 |
-| Power on the workload, TT | none | partition 62.04 mW (62.02), top with partitions 329.3 mW (329.2) | c24, t29 | c25, t30 |
-| Spare cells | about 1% of each level's standard-cell area | top 13 clusters, 196 cells and 354 ties, 37.3 um2, 1.02%; partition 7 clusters, 105 cells and 189 ties, 19.8 um2, 1.04%; SLVT buffer and NAND2 in each | t29, c24 | t30, c25 |
-| Placement kept | no release 1.3 cell moved, resized or removed; ports, pins, outline | sign-off's frozen check against release 1.3's routed DEFs: 0 cells moved, resized or removed, 305 and 563 added | c24, t29 | c25, t30 |
-| Partition outline | one rectangle, 54%, pins north, M1-M6; goal 7,755 um2 | release 1.2's: 75.168 x 103.14 um = 7,752.83 um2; 54.5% at placement, 56.8% final (56.5%) | c24 | c25 |
-| Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um; goal 80,000 um2 | release 1.2's: 341.28 x 226.80 um = 77,402.3 um2 | t29 | t30 |
-| SLVT share | at most 28% of cells | partition 5.74% (5.77%), top's own cells 18.20% (18.32%), flat 10.45% (10.53%) | f29 | f30 |
-| Cells (ceilings) | 50,000 partition, 28,000 top | 9,717 partition, 9,002 top at synthesis, as in release 1.3 | c24, t29 | c25, t30 |
-| Line and branch coverage, all runs | at least 90% each | partition 100% / 100%; top 100% / 100% | c24, t29 | c25, t30 |
-| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | c24, t29 | c25, t30 |
-| Bench runs on the RTL and both netlists | every run passes | all 12 at both levels, on the RTL and both netlists | c24, t29 | c25, t30 |
-| Testbench and limits as locked | the locked copies | the lock check passes at both levels | c24, t29 | c25, t30 |
-| Equivalence of the final netlists with the RTL | proved | sign-off's check passes at both levels, the partition's with 192 of 8,955 compare points on random cycles alone; the project's own proof of the partition's final netlist: equal | c24, t29, f29 | c25, t30, f30 |
-| Full scan | every flop, at most 1,500 per chain | 20 chains, shifted end to end at both levels with the spare flops: partition 645, 648, 649 and 647 flops, top's own 1,070, 1,063, 1,064 and 67; 10 flops off the chains, the 9 reset-synchronizer flops and the spare asynchronous-reset flop | f29 | f30 |
-| Scan-input hold buffers | none set | 4,608 at the top as in release 1.3, with 13 more on spare links; 11 in the partition on spare links | t29, c24 | t30, c25 |
-| DRC, LVS | no error class beyond a stock block's | pass at both levels, and the router reports no violation | c24, t29 | c25, t30 |
-| Hand-off timing from the hand-off folder alone | sign-off's figures within 0.5 ps, flat within 0.5 ps | 24 of 24 figures: each level equals sign-off's to 0.01 ps, flat within 0.05 ps | f29 | f30 |
+| Target | Limit | Measured (release 1.4) | Runs |
+|---|---|---|---|
+| Core clock, setup at SS, 5% OCV | 833 ps | flat +20.6 ps, the partition's accumulate loop; partition +20.6 ps and top +90.9 ps (+99.5) in sign-off, the top's on `tu_sync` | f31, c26, t31 |
+| Hold at SS and FF, both modes | 0 ps | flat +11.8 ps (+16.3) at FF; partition +18.1 ps and top +11.8 ps (+16.3) in sign-off, the top's from `scan_in[16]` | f31, c26, t31 |
+| Shift mode (10 ns), flat, `scan_en` timed | met | setup +3,438.4 ps (+3,292.4) at SS, hold +11.8 ps at FF; `scan_en` hold +83.5 ps SS (+147.0), +23.7 ps FF (+63.6) | f31 |
+| Throughput, workload run | at least 119.7 Msamples/s | 119.93 Msamples/s | c26, t31 |
+| Reads across a core reset | value from before the reset, or `apb_pslverr` and 0 | `test=core_reset` passes at 0.80, 0.833, 0.941 and 1.00 ns and in sign-off's bench run; it failed on release 1.4's RTL | p3, t31 |
+| tu_sync from the chip's launch | setup and hold met | setup +27.2 ps at SS (+28.7, launch 595 ps), hold +16.1 ps at FF (+18.0, launch 282 ps, under the tree-scaled 284.3 ps) | f31 |
+| Insertion delay, flat | at most 595 ps | 552.9 ps SS (549.1), 414.4 ps TT, 338.9 ps FF (343.2) | f31 |
+| Skew, flat | at most 100 ps | 81.5 ps SS (52.7), 68.4 ps TT (55.6), 74.7 ps FF (66.0) | f31 |
+| PHY clock-pin lead over its registers | 140 to 340 ps at every corner | 266.0 to 280.3 ps SS, 216.8 to 225.2 ps TT, 188.6 to 197.4 ps FF | f31 |
+| Static IR drop, core rails (banks at 9 mW, accumulator macros at their view's 5.86 mW) | 1% partition, 2% top, 3% summed | partition 0.81% VDD, 0.74% VSS; top 0.95% VDD (`u_corr3`), 1.40% VSS (`u_corr0`) | c26, t31 |
+| Static IR drop, VDDA at 60 mA | 2% | 1.29% (9.04 mV), the project's own check | f31 |
+| Power on the workload, TT | none | partition 62.04 mW, top with partitions 329.2 mW (329.3) | c26, t31 |
+| Spare cells | about 1% of each level's standard-cell area | top 13 clusters, 196 cells and 354 ties, 37.3 um2, 1.07% (1.02%); partition 7 clusters, 105 cells and 189 ties, 19.8 um2, 1.04%; SLVT buffer and NAND2 in each | t31, c26 |
+| Frozen against release 1.3 | partition: no cell moved, resized or removed; both levels: ports, pins, outline | partition: 0 cells moved, resized or removed, 305 added; ports, pin shapes and outline unchanged at both levels | c26, t31 |
+| Partition outline | one rectangle, 54%, pins north, M1-M6; goal 7,755 um2 | release 1.2's: 75.168 x 103.14 um = 7,752.83 um2; 54.5% at placement, 56.8% final | c26 |
+| Top outline | about 3:2, PHY centred north, pins west, M1-M7, channels at most 12 um; goal 80,000 um2 | release 1.2's: 341.28 x 226.80 um = 77,402.3 um2 | t31 |
+| SLVT share | at most 28% of cells | partition 5.74%, top's own cells 15.36% (18.20%), flat 9.26% (10.45%) | f31 |
+| Cells (ceilings) | 50,000 partition, 28,000 top | 9,717 partition, 8,981 top (9,002) at synthesis | c26, t31 |
+| Line and branch coverage, all runs | at least 90% each | partition 100% / 100%; top 100% / 100% of 568 lines and 234 branches | c26, t31 |
+| Mutants caught | 85% of 30, 70% of 20 in control | partition 29 of 30 and 18 of 20; top 29 of 30 and 19 of 20 | c26, t31 |
+| Bench runs on the RTL and both netlists | every run passes | all 12 at both levels, on the RTL and both netlists | c26, t31 |
+| Testbench and limits as locked | the locked copies | the lock check passes at both levels | c26, t31 |
+| Equivalence of the final netlists with the RTL | proved | sign-off's check passes at both levels, the partition's with 192 of 8,955 compare points on random cycles alone; the project's own proof of the partition's final netlist: equal | c26, t31, f31 |
+| Full scan | every flop, at most 1,500 per chain | 20 chains, shifted end to end at both levels with the spare flops: partition 645, 648, 649 and 647 flops, top's own 1,070, 1,064, 1,064 and 67; 10 flops off the chains, the 9 reset-synchronizer flops and the spare asynchronous-reset flop | f31 |
+| Scan-input hold buffers | none set | 4,603 at the top from placement and 12 from the routed ECO (4,608 and 13); 11 in the partition on spare links | t31, c26 |
+| DRC, LVS | no error class beyond a stock block's | pass at both levels, and the router reports no violation | c26, t31 |
+| Hand-off timing from the hand-off folder alone | sign-off's figures within 0.5 ps, flat within 0.5 ps | 24 of 24 figures: each level equals sign-off's to 0.01 ps, flat within 0.05 ps | f31 |
 
 ## Status
 
 Closed:
 
-- release 1.4, released: SIGNOFF PASS at both levels at the release bars
-  with no pending row, every own check passing and the DEFs of runs c24
-  and t29 byte for byte (release run c25, t30 and f30 on commit bcd4efe);
-  `make release-1.4` builds it again to the release run's checksums;
-- release 1.4's spare cells at both levels: 13 clusters at the top and 7
-  in the partition by region of the data flow, their ties, clocks on
-  ungated leaves traced to the port, scan links with the chains' new
-  lengths, the scripted spare stage ahead of the top's routed ECO and with
-  the partition's own scan-input hold pass, the spare lists and the marked
-  pictures; SIGNOFF PASS at both levels with the figures recorded (runs
-  c24 and t29), the frozen check against release 1.3 with no cell moved,
-  resized or removed, and every own check passing on those layouts (run
-  f29), the final netlist's proof among them; every figure compared with
-  release 1.3's (`runs/c23-t29-release-1.4.rst`), the clock arrivals
-  register by register (`runs/clock/`);
-- the clock trace check seen failing on a spare put on a gated leaf at both
-  levels (`make corr-spare-bad`, `make top-spare-bad`);
+- the snapshot handshake: the core never loads the snapshot in reset and
+  neither answers nor reloads for a request that stood through its reset,
+  and the testbench's `core_reset` run reads across `rst_n` pulses of 3 and
+  200 cycles at every period (run p3); the top laid out again and signed
+  off with the partition (runs c26 and t31, SIGNOFF PASS), every own check
+  passing (run f31), and every figure compared with release 1.4's
+  (`runs/c26-t31-snapshot-handshake.rst`);
+- the top's unread-input allowance narrowed to write-data bits 7 to 31,
+  with the planted fault `unread_station_bit` caught by the structure
+  check's unread-input item (run t31);
+- the interface's resend, STATE, counter, frame and read timing statements
+  (`doc/interface.rst`, Sections 4.3, 4.4, 5.7, 6.1 to 6.3);
+- release 1.4, released on commit bcd4efe (runs c25, t30 and f30), with
+  spare cells at both levels, and `make release-1.4` building it again to
+  its release run's checksums;
 - release 1.3 at 833 ps, released on commit 08a0f15 (runs c22, t27 and
-  f27), and rebuilt by `make release-1.3` to its checksums as the start of
-  the frozen checks;
+  f27), and rebuilt by `make release-1.3` as the start of the frozen checks;
 - release 1.2, the 1.0625 GHz part (commit a432df4), buildable with `make
   release-1.2`.
 
-Open: nothing. No check of release 1.4 is skipped, waived or pending, and
-no locked limit misstates the requirements. The frozen check lists no
-removed filler under `except`, since it counts no fill cell and an entry
-that names no change fails it; the removed fillers are listed in
-`doc/spares`. SP-3 of the review, the route of release 1.5's metal-only
-change, belongs to release 1.5. The known weaknesses below stand until a
-run closes them.
+Open: nothing. No check of the head is skipped, waived or pending, and no
+locked limit misstates the requirements. The head is not a release: its
+layouts were signed off by `make signoff` with `--record` and not by a
+release run from a clean clone. The top's placement is no longer release
+1.4's, so a metal-only change planned on release 1.4's top (SP-3 of
+`doc/design_review.rst`, release 1.5) would start from this layout or from
+release 1.4's, as its release decides. The known weaknesses below stand
+until a run closes them.
 
 Known weaknesses:
 
 - in the partition's dump and adder regions and at the top's east end no
-  ungated leaf stands near the spares, so five spare flops hang on leaves
-  whose driver or nearest flop is 30 to 50 um away; they set the flat
-  insertion (549.1 ps at SS) and the clock slew (41.8 ps of 60 at TT), and
+  ungated leaf stands near the spares, so some spare flops hang on leaves
+  whose driver is 28 to 50 um away (at the top, `spare_set1_0_flop0` 28.5
+  um and `spare_merge_1_flop0` 45.1 um in run t31); they set the clock
+  slew (41.8 ps of 60 in the partition and 44.4 ps at the top, at TT), and
   a change that takes one of them gets a register about 5 ps later than
-  its neighbours (runs c24, t29, f29; `doc/integration.rst`, Section 14.3);
-- the leaves that took a spare flop were routed again, and their other
-  flops' clocks moved by up to +6.9 ps at SS; the top's hold at FF fell
-  from +16.8 to +16.3 ps on a scan link so moved (run t29);
+  its neighbours (runs c26, t31; `doc/integration.rst`, Section 14.3);
+- the leaves that took a spare flop are routed again by the spare stage,
+  which moves their other flops' clocks by a few ps (up to +6.9 ps at SS
+  in release 1.4's run t29); the top's arrivals of run t31 were not
+  compared register by register with release 1.4's, since the top was
+  placed and clocked again;
+- the top's flat skew rose from 52.7 to 81.5 ps at SS with its new tree,
+  within the 100 ps bound (run f31);
 - sign-off's frozen check counts no fill cell, so the fillers removed for
   the spares are listed in `doc/spares` and are checked only against the
   stage's own list (sign-off's rebuilt check), not by the frozen check;
@@ -175,8 +153,8 @@ Known weaknesses:
   centroid can fall between two groups of its logic;
 - release 1.5's metal-only route (SP-3 of `doc/design_review.rst`) is a
   method in the specification (Section 16.7) and has not been run;
-- `tu_sync`'s window is narrow: +28.7 ps of setup at SS and +18.0 ps of hold
-  at FF from the chip's launch (run f24). The clock step sets it on
+- `tu_sync`'s window is narrow: +27.2 ps of setup at SS and +16.1 ps of hold
+  at FF from the chip's launch (run f31). The clock step sets it on
   placement estimates, routing moved it by about 12 ps against setup, and
   the routed ECO stage trims it by threshold on the flow's extraction, which
   read 5 ps more setup and 6 ps less hold than sign-off's on this path;
@@ -186,19 +164,18 @@ Known weaknesses:
   setup is under the repair's margin, and the flow's own hold reports show
   the miss;
 - hold on `tu_sync` at FF is checked against a launch at 282 ps, under the
-  595 ps scaled by the top's own tree (300.4 ps, run f29; 302.9 ps in
-  release 1.3's run f24); a chip tree that is
+  595 ps scaled by the top's own tree (284.3 ps, run f31; 300.4 ps in
+  release 1.4's run f29), a margin of 2.3 ps; a chip tree that is
   relatively faster at FF is not covered;
 - the top's SLVT share rose from 13.04% to 18.32% of its own cells in
-  release 1.3 (run f24), 18.20% with the spares (run f29), within the 28%
-  bar, from setup repair at global route against its
-  75 ps margin;
+  release 1.3 (run f24) and is 15.36% in run f31, within the 28% bar, from
+  setup repair at global route against its 75 ps margin;
 - the partition's worst setup at SS fell from +105.6 ps at 941 ps to +20.6
   ps at 833 ps; with its pins left to the pin placer it had +85.8 ps (run
   c18), and release 1.2's pins cost the difference;
-- the PHY clock-pin lead is set on placement parasitics; routing left 47.7
-  ps under the window's top at SS and 51.3 ps over its bottom at FF (run
-  f29; 48.1 ps and 51.3 ps in release 1.3's run f24);
+- the PHY clock-pin lead is set on placement parasitics; routing left 59.7
+  ps under the window's top at SS and 48.6 ps over its bottom at FF (run
+  f31; 47.7 ps and 51.3 ps in release 1.4's run f29);
 - the PHY's parallel side is taken at 1.2 GHz with its data sheet's windows,
   which give no maximum clock; the analog team must confirm it
   (`doc/integration.rst`, Section 13);
@@ -207,8 +184,9 @@ Known weaknesses:
   load, and the summed drops add worst nodes at different places;
 - the pre-route scan margin of the partition row (40 ps) was never
   measured, since no scan flop stands there;
-- hold margins at FF are +18.1 ps in the partition, +16.3 ps in the top and
-  +16.3 ps flat (runs c24, t29 and f29);
+- hold margins at FF are +18.1 ps in the partition, +11.8 ps in the top and
+  +11.8 ps flat (runs c26, t31 and f31), the top's on `scan_in[16]` at the
+  scan ports' budget, against +16.3 ps in release 1.4;
 - sign-off's rule check does not judge the M8 spacing rule, so only the
   router's report shows that the top's supply straps keep it;
 - the four-edge bound from bank read to partition input register is held by
@@ -218,8 +196,8 @@ Known weaknesses:
   bench that reaches inside the design;
 - sign-off's equivalence check of the partition's final netlist settles 192
   of its 8,955 compare points, bits of the multiplier's products, by 20,000
-  random cycles and not by a proof, and passes (run c24); the project's own
-  proof of that netlist (`make check-equiv`, run f29) holds them all;
+  random cycles and not by a proof, and passes (run c26); the project's own
+  proof of that netlist (`make check-equiv`, run f31) holds them all;
 - the macros have typical-only views; the accumulator macros' power is their
   view's 5.86 mW, above the specified 5 mW, because sign-off takes no
   negative adjustment, and the banks' is the specified 9 mW added over their
@@ -262,16 +240,16 @@ head only in documents; the four-period runs take about half a minute of
 that.
 
 `make signoff` rebuilds the partition from the sources to GDS through its
-spare stage (`make corr-spare`) and the top of release 1.4 from its
-synthesis to GDS, through its spare stage and the routed ECO stage (`make
+spare stage (`make corr-spare`) and the top from its synthesis to GDS, through its spare stage and the routed ECO stage (`make
 top-spare`, `make top-eco`), builds release 1.3 beside them from its own
 commit (`make release-1.3`), runs the sign-off command on each level, then
 the project's own checks (`make checks`), gathers the hand-off views in
 `build/handoff/` (`make handoff`) and times them on their own (`make
 check-handoff`); `SIGNOFF_ARGS=--release` applies the release bars, and
 `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`. At four
-threads the partition's layout takes about a minute from the sources and
-the top's about two, the spare, routed ECO and final stages included, and
+threads the partition's layout takes about a minute from the sources, the
+top's synthesis about three and its layout about four, the spare, routed
+ECO and final stages included, and
 release 1.3 rebuilds beside them in about three; the whole target takes
 about 50 minutes, most of it in the two sign-off runs. Each layout stage
 reruns only when the contents of its inputs change. `make spare-lists`
