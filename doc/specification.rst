@@ -1661,6 +1661,11 @@ The known risks are the following:
   leaves whose driver or nearest flop is 30 to 50 um away; they set the flat insertion (549.1 ps at SS) and
   the clock slew (41.8 ps of 60 at TT), and a change that takes one of them
   gets a register about 5 ps later than its neighbours (Section 16.6).
+* The top laid out again in Section 17 keeps +11.8 ps of hold at FF, on
+  ``scan_in[16]`` at the scan ports' budget, and ``tu_sync``'s window from
+  the chip's launch is +27.2 ps of setup at SS and +16.1 ps of hold at FF,
+  with the FF launch 2.3 ps under the one scaled by the top's own tree
+  (run f31).
 
 13 Release 1.1 change
 =====================

@@ -234,10 +234,8 @@ reach (`make bench-periods-bad`), the partition through global placement
 with its hard-rule, floorplan and scan checks, equivalence of the placed
 netlist with the RTL, and sign-off's early constraint checks of both levels
 (`make corr-early top-early-netlist`). On a clean clone with an empty HOME
-it passed in 7 min 20 s on commit bec7916, which differs from the release
-commit bcd4efe only in `make release-1.4` and its checksums, and from the
-head only in documents; the four-period runs take about half a minute of
-that.
+it passed in 12 min 10 s on commit 70375de, which differs from the head
+only in documents; the four-period runs take about half a minute of that.
 
 `make signoff` rebuilds the partition from the sources to GDS through its
 spare stage (`make corr-spare`) and the top from its synthesis to GDS, through its spare stage and the routed ECO stage (`make
