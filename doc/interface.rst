@@ -188,8 +188,7 @@ Bits     Field      Description
 
 ``tx_sop`` is high, with ``tx_valid``, only in the one cycle in which the
 header word is sent. Bits 24:17 are the core's copy of the station number and
-its valid flag as they stood in the cycle before that cycle (section 6.3). They were reserved
-and 0 before release 1.1. The receive header is unchanged.
+its valid flag as they stood in the cycle before that cycle (section 6.3).
 
 The data words follow in this fixed order:
 
@@ -379,10 +378,12 @@ from the sixth edge on (an edge later where ``rst_n`` changes close to a
 within three ``pclk`` edges of ``rst_n`` falling may still complete normally
 with data from before the reset, since the core took its snapshot before
 ``rst_n`` fell. A read of a counter that starts after
-``STATE.core_in_reset`` reads 0 returns the counter's current value, unless
+``STATE.core_in_reset`` reads 0 returns the counter's current value. Where
 ``rst_n`` fell within three ``pclk`` edges (four where it falls close to a
-``pclk`` edge) before that STATE read ended. The read then ends with
-``apb_pslverr``.
+``pclk`` edge) before that STATE read ended, the counter read ends with
+``apb_pslverr`` if the core reset flag is 1 at the first edge of its access
+phase or is seen while it waits, as for any access, and otherwise returns the
+counter's value counted since the reset.
 
 Snapshots use a four-phase request and acknowledge between the domains, so a
 core in reset never appears to answer. Out of reset, the core does not answer
