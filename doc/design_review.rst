@@ -441,7 +441,8 @@ t27).
 ====================
 
 The change of release 1.1, the station number and its ECO on release 1.0's
-routed top (*Kasai-XENG specification*, Section 13), was reviewed in one
+routed top (*Kasai-XENG specification* of release 1.1, commit 682cc9f,
+Section 13), was reviewed in one
 pass before its RTL was written. The review was given the requirements, the
 specification and the change, and worked cases through them by reading,
 edge by edge for the handshake. CR-1 to CR-5 were found on the plan of the
@@ -507,7 +508,7 @@ Section 6.3.
      - moderate
      - The swept cells are listed as exceptions of the frozen check, with
        their reason, and no cell of release 1.0 is resized
-       (*Kasai-XENG specification*, Section 13.2).
+       (*Kasai-XENG specification* of release 1.1, Section 13.2).
      - Sign-off's frozen check on the ECO's layout, with its counts of
        removed, moved and resized cells in the record of run
        t13.
@@ -525,7 +526,8 @@ Section 6.3.
        takes its count from the 1.1 synthesis and the patch, about 25 flops
        and 150 to 400 cells.
      - The patch's counts in the record of run t13
-       (*Kasai-XENG specification*, Section 13.3), the frozen check's count
+       (*Kasai-XENG specification* of release 1.1, Section 13.3), the
+       frozen check's count
        of added cells, and sign-off's equiv check of the final netlist
        against the 1.1 netlist.
      - pass
@@ -657,7 +659,8 @@ of release and the resend racing a new write. No STATION access ends with
 ====================
 
 The change of release 1.2, the squarer partition and the smaller top
-(*Kasai-XENG specification*, Section 14), was reviewed in three passes. The
+(*Kasai-XENG specification* of release 1.2, commit a432df4, Section 14),
+was reviewed in three passes. The
 plan of the change was reviewed first, given the requirements and the
 change, by working the outline, the pins, the IR drop, the clocks and the
 accumulate loop against their budgets by reading. That pass found AR-1 to

@@ -20,8 +20,8 @@ unrelated to the ``pclk`` edge that loads ``apb_prdata``.
 
 The fix (commit 2f9725c) adds a flag that the core reset sets and a low
 synchronized request clears. It gates the acknowledge and the load, and
-the core reset gates the load too (*Kasai-XENG specification*, Sections
-7.4 and 17). The STATION copy in the merge needs no change: it loads from
+the core reset gates the load too (*Kasai-XENG specification*, Section
+7.4). The STATION copy in the merge needs no change: it loads from
 the APB side's holding register, which cannot load while the request or the
 synchronized acknowledge is high. The top was laid out again from its
 synthesis; the partition's layout did not change. Commit 54b8880 also

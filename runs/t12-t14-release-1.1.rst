@@ -9,8 +9,8 @@ t12 to t14, c10 to c11, f11 to f12: the ECO of release 1.1
 Release 1.1 adds the STATION register and carries the core's copy of it and
 a valid flag in transmit header bits 24:17 (*Kasai-XENG interface*, Sections
 4.4 and 6.3). The top is made as a functional ECO on release 1.0's routed
-top, and the partition is not touched (*Kasai-XENG specification*,
-Section 13).
+top, and the partition is not touched (*Kasai-XENG specification* of
+release 1.1, commit 682cc9f, Section 13).
 
 Start layout
 ============
