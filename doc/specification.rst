@@ -64,8 +64,8 @@ The data path has the following stages:
   and shifted out as 16 beats of 32 bits on the partition's dump bus. The top
   captures each dump bus beside the partition's pins and merges the four into
   one transmit frame per round.
-* The APB logic holds control, status, counters and, from release 1.1, the
-  station number (STATION). Control bits cross to ``clk`` through two-flop
+* The APB logic holds control, status, counters and the station number
+  (STATION). Control bits cross to ``clk`` through two-flop
   synchronizers, and counters cross back as a four-phase snapshot. The
   station number crosses by a four-phase handshake of its own into a copy
   beside the merge, and every transmit header carries that copy and its
@@ -78,43 +78,40 @@ The data path has the following stages:
 A sample needs 576 complex products (36 tile positions of 16 products). A
 partition with ``n`` multiply-accumulates takes ``576/n`` position slots and 4
 spare slots, which makes ``576/n + 4`` cycles a sample. Four partitions at a
-period ``T`` process ``4 / ((576/n + 4) x T)`` samples per second. Releases
-1.0 to 1.2 run at 941 ps (1.0625 GHz), where the 106 MHz band needs 106
-million samples per second. Release 1.3, the 1.2 GHz grade, runs at 833 ps
-with a goal of 119.7 million samples per second (Section 15.1). A tile word
-holds ``n`` sums of 32 bits, and the eight accumulator macros give a 512-bit
-word.
+period ``T`` process ``4 / ((576/n + 4) x T)`` samples per second. The core
+runs at 833 ps, the 1.2 GHz grade, and must process at least 119.7 million
+samples per second. A tile word holds ``n`` sums of 32 bits, and the eight
+accumulator macros give a 512-bit word.
 
-The candidate tile sizes are compared at both periods in the following
-table.
+The candidate tile sizes are compared at 833 ps in the following table.
 
-===== ====== ============= ========== ========== ========== ======================
-``n`` Tile   Cycles/sample Msamples/s Msamples/s Word bits  Result
-                           at 941 ps  at 833 ps
-===== ====== ============= ========== ========== ========== ======================
-8     4 x 2  76             55.93      63.18     256        misses both goals
-12    4 x 3  52             81.75      92.34     384        misses both goals
-16    4 x 4  40            106.27     120.05     512        accepted
-24    4 x 6  28            151.81     171.50     768        exceeds 512-bit word
-===== ====== ============= ========== ========== ========== ======================
+===== ====== ============= ========== ========== ======================
+``n`` Tile   Cycles/sample Msamples/s Word bits  Result
+                           at 833 ps
+===== ====== ============= ========== ========== ======================
+8     4 x 2  76             63.18     256        misses the goal
+12    4 x 3  52             92.34     384        misses the goal
+16    4 x 4  40            120.05     512        accepted
+24    4 x 6  28            171.50     768        exceeds 512-bit word
+===== ====== ============= ========== ========== ======================
 
-The rate bound gives ``576/n + 4 <= 40.1`` both for 106.0 Msamples/s at
-941 ps and for 119.7 Msamples/s at 833 ps, so ``n >= 16``, and the word bound
-gives ``32 n <= 512``, so ``n <= 16``. The tile-size parameter of the RTL
-therefore has the value set {16}. The requirements admit 8 to 24, but no other
-value in that range meets both bounds.
+The rate bound gives ``576/n + 4 <= 40.1`` for 119.7 Msamples/s at 833 ps,
+so ``n >= 16``, and the word bound gives ``32 n <= 512``, so ``n <= 16``. The
+tile-size parameter of the RTL therefore has the value set {16}. The
+requirements admit 8 to 24, but no other value in that range meets both
+bounds. With ``n = 16`` a partition takes ``576/16 + 4 = 40`` cycles a
+sample, and the four partitions compute 120.05 million samples per second
+at 833 ps.
 
 The input limits the steady-state rate slightly below the compute rate. A
 block of 512 samples arrives in 2,050 words (two headers and 2,048 payload
-words), which take 5,125 cycles at two words in five cycles. At 941 ps that
-gives 106.17 million samples per second against the compute rate of 106.27,
-and both are above the goal of 106.0. The workload run (``test=workload``)
-measured 106.17 million samples per second at both levels (sign-off bench
-check, runs c8 and t10). At 833 ps the same 5,125 cycles give 119.93 million
-samples per second against the compute rate of 120.05 and the goal of 119.7,
-and the workload run measures 119.93 (run c19). The margin of 0.19% leaves no
-room for an idle cycle, and the design has no bubble between samples,
-channels or blocks in steady state.
+words), which take 5,125 cycles at two words in five cycles. At 833 ps that
+gives 119.93 million samples per second against the compute rate of 120.05
+and the goal of at least 119.7. The workload run (``test=workload``)
+measures 119.93 million samples per second at both levels (sign-off's bench
+check, runs c26 and t31), and its floor follows the core period
+(Section 14). The margin of 0.19% leaves no room for an idle cycle, and the
+design has no bubble between samples, channels or blocks in steady state.
 
 3 Pipelines
 ===========
@@ -142,17 +139,15 @@ The assertion ``beat_latency`` in ``xeng_top`` checks on every beat of every
 run that the wire-stage register is loaded exactly three edges after the read
 enable. The fourth edge is the partition's own port register.
 
-The bank read cycle is about 580 ps of the 833 ps period (941 ps up to
-release 1.2), an estimate from the typical-only bank model (218 ps access
-before derating). Because the rotation
-register of each set sits beside its own banks, the read cycle stays on one
-side of the PHY. The wire stage splits the longest run, about 300 um from the
-west banks to ``u_corr3``, into two cycles. In the routed top every path meets
-setup at SS with at least +81.8 ps (run t10), and the flat design, wire stage
-included, with at least +31.2 ps (run f9). In release 1.2 the figures are
-+54.1 ps (run t18) and +30.2 ps (run f15). Timed at 833 ps, release 1.2's
-top keeps +72.2 ps on its worst bank read path, from a bank to a set's
-rotation register (run t22). All rest on the same typical-only bank model.
+The bank read cycle is about 580 ps of the 833 ps period, an estimate from
+the typical-only bank model (218 ps access before derating). Because the
+rotation register of each set sits beside its own banks, the read cycle stays
+on one side of the PHY. The wire stage splits the longest run, about 300 um
+from the west banks to ``u_corr3``, into two cycles. In the routed top every
+path, the bank reads included, meets setup at SS with at least +90.9 ps (run
+t31), and the flat design, wire stage included, with at least +20.6 ps (run
+f31), whose worst path lies in the partitions' accumulate loop. Both figures
+rest on the same typical-only bank model.
 
 3.2 Other pipelines
 -------------------
@@ -252,7 +247,7 @@ A block takes at least 5,125 cycles to arrive. The next set is therefore
 offered at 5,127 at the earliest, after the reader has finished with the
 previous one, and reading of a set never waits for the previous set. The
 workload run at the full rate must end with OVERRUNS at 0, and it does at
-both levels (sign-off bench check, runs c8 and t10). The stream case reaches
+both levels (sign-off's bench check, runs c26 and t31). The stream case reaches
 the latest slot phase with a margin of a few cycles.
 
 The margin rests on the four beats of a sample being read in the first four
@@ -305,8 +300,6 @@ the FIFO holds data or a frame is open.
 ==================
 
 The design has two clocks and two modes, listed in the following table.
-The core period is that of release 1.3. Releases 1.0 to 1.2 ran ``clk`` at
-941 ps in ``func``.
 
 ========= ========== ========== =============================================
 Clock     ``func``   ``shift``  Source
@@ -345,22 +338,17 @@ accumulator macro is timed by the kit's own view, with 218 ps from clock to
 output before the derate.
 
 The flat timing check times ``scan_en`` in ``shift`` from the top's port
-through both levels. Its worst slacks are given in the following table
-(run f9).
+through both levels. Its slacks are given in the following table (run f31).
+The setup figure at SS is the worst of every ``shift`` path of the flat
+design, and so a lower bound for ``scan_en``. At FF the check passes, and
+no setup figure of ``scan_en`` alone is recorded.
 
-====== =========== ========= ==============================================
-Corner Setup       Hold      Worst endpoint
-====== =========== ========= ==============================================
-SS     +2,708.1 ps +75.7 ps  setup at a clock-gate test enable in
-                             ``u_corr0``, hold at a synchronizer of
-                             ``u_status``
-FF     +4,089.6 ps +21.8 ps  the same
-====== =========== ========= ==============================================
-
-In release 1.2 they are +3,700.3 ps and +90.6 ps at SS and +4,542.7 ps and
-+28.8 ps at FF, with the setup endpoint a clock-gate test enable in
-``u_corr2`` and the hold endpoint the scan enable of a merge FIFO entry
-(run f15).
+====== ===================== =========
+Corner Setup                 Hold
+====== ===================== =========
+SS     at least +3,438.4 ps  +83.5 ps
+FF     met                   +23.7 ps
+====== ===================== =========
 
 6 Clock plan
 ============
@@ -385,26 +373,22 @@ total at partition registers       550 ps    limit 595 ps
 top registers and bank clock pins  550 ps    balanced to the same
 ================================== ========= =================================
 
-This leaves 45 ps to the 595 ps limit across the die, 393 um wide in release
-1.1 and 341 um in release 1.2. The routed partition (run c2) reaches its
-registers and macros in 130 to 178 ps at SS (153 to 205 ps with the derates)
-and in 80 to 108 ps at FF, with about 51 ps of skew with the derates. The
-latest register, at 178 ps, is within the 200 ps share before the derates and
-5 ps over it with them.
+This leaves 45 ps to the 595 ps limit across the die, 341 um wide. In run
+c2 the routed partition reached its registers and macros in 130 to 178 ps at
+SS (153 to 205 ps with the derates) and in 80 to 108 ps at FF, with about
+51 ps of skew with the derates. Its latest register, at 178 ps, was within
+the 200 ps share before the derates and 5 ps over it with them.
 
-The partition of release 1.2 keeps the insertion of its tree. The mean
-arrival at its flops at SS is 209.1 ps by the placement estimate on the routed
-layout of commit 698eb0b, against 209.4 ps for release 1.1's partition by the
-same estimate. The top therefore keeps its plan of feeding each partition's
-clock pin 155 ps ahead of its own registers' mean arrival. The layout of
-commit 698eb0b had the other arrangement of the two middle macros
-(Section 8.2). The partition as built reaches its registers at a mean of
-173.3 ps at SS in its sign-off (run c14), against 178.8 ps for release 1.1's
-partition (run c8). The top's clock step of run t18 puts its registers at 482
-to 517 ps at SS on placement parasitics (mean 497 ps) and the partitions'
-clock pins at 329 to 338 ps. The step aims the pins 155 ps ahead of the
-registers' mean before the banks and the PHY are tapped (492 ps), and those
-taps moved the mean 5 ps later, so the pins lead it by 163 ps.
+The top's clock step aims each partition's clock pin 155 ps ahead of the
+mean arrival at the top's own registers. The 155 ps is the plan's figure for
+the partition's own tree from its clock pin to its registers, midway between
+the shortest and longest path of its abstract. In its sign-off of run c14
+the partition reached its registers at a mean of 173.3 ps at SS. The pins
+are aimed before the banks and the PHY are tapped, and those taps move the
+registers' mean later. In run t18 the top's registers arrived at 482 to
+517 ps at SS on placement parasitics, with a mean of 492 ps before the taps
+and 497 ps after them, and the partitions' clock pins at 329 to 338 ps,
+163 ps ahead of the final mean.
 
 The top's clock step builds the tree with the banks', the PHY's and the
 partitions' clock pins held off it, and then taps each of them. Each bank's
@@ -425,40 +409,34 @@ trial layout of this top, with each bank's branch buffer hung directly on one
 of the ten tree nets nearest its pin, the banks' clock pins ended up to 60 ps
 after the registers.
 
-The edge bound follows from the slew limit of 320 ps. Without it, one bank of
-``u_set1`` was fed from the root net at the west end, and the input edge of
-its branch buffer (``clk_bank_buffer_7``) read 338 ps at SS and 326 ps at TT
-after extraction (run t16), and 347 ps at SS on a later layout of the same
-feeds. The bound of 200 ps on placement parasitics leaves room for the wire
-that extraction adds. On the layout of run t18 the latest feed edge is 174 ps
-on placement parasitics (bank 3 of ``u_set1``, fed from an upper net), and
-sign-off's worst slew on any pin of the top is 157.5 ps at SS, at a bank's
+The edge bound keeps the branch buffer's input under the slew limit of
+320 ps after extraction, and its 200 ps on placement parasitics leave room
+for the wire that extraction adds. A bank of ``u_set1`` fed from the root
+net at the west end, with no bound, had an input edge of 338 ps at SS and
+326 ps at TT at its branch buffer (``clk_bank_buffer_7``) after extraction
+(run t16). On the layout of run t18 the latest feed edge was 174 ps on
+placement parasitics (bank 3 of ``u_set1``, fed from an upper net), and
+sign-off's worst slew on any pin of the top was 157.5 ps at SS, at a bank's
 delay stage.
 
 The flat timing check measures the latest arrival and the skew over every
 register and macro clock pin of the routed design, counted through the
 partitions' clock pins with the derates of the mode. Its figures are given in
-the following table for release 1.1 (run f11), release 1.2 (run f15) and
-release 1.3 (run f24).
+the following table (run f31).
 
-====== ===================== ===================== =====================
-Corner Release 1.1           Release 1.2           Release 1.3
-       insertion, skew       insertion, skew       insertion, skew
-====== ===================== ===================== =====================
-SS     551.8 ps, 76.1 ps     523.3 ps, 58.9 ps     544.7 ps, 48.3 ps
-TT     399.9 ps, 48.2 ps     387.6 ps, 49.2 ps     409.8 ps, 50.9 ps
-FF     316.7 ps, 32.9 ps     313.2 ps, 58.3 ps     339.6 ps, 62.3 ps
-====== ===================== ===================== =====================
+====== ========== =======
+Corner Insertion  Skew
+====== ========== =======
+SS     552.9 ps   81.5 ps
+TT     414.4 ps   68.4 ps
+FF     338.9 ps   74.7 ps
+====== ========== =======
 
 The check holds the SS figures to the limits of 595 ps and 100 ps, and the
-other corners lie below them. At SS the insertion of release 1.2 leaves
-71.7 ps to the limit, against the 45 ps planned. Its latest sink at every
-corner is a register of the framer (``u_framer.write_high[16]``), and its
-earliest sink is bank 3 of ``u_set1`` at SS and TT (464.4 ps at SS) and a
-flop of ``u_corr0`` at FF. In release 1.1 the latest sink was a bank clock
-pin of ``u_set1`` at SS and TT and a flop of the core's copy of STATION at
-FF. The sinks of each level at SS are given in the following table (run
-f15).
+other corners lie below them. The latest sink is ``u_merge.entry[86]`` (run
+f31). Insertion and skew do not depend on the period. The sinks of each
+level at SS on the layouts of runs c14 and t18 are given in the following
+table (run f15).
 
 =================== ====== ==================
 Sinks               Count  Arrival at SS
@@ -471,12 +449,8 @@ banks               8      464.4 to 498.4 ps
 ``u_corr3``         2,598  475.3 to 499.7 ps
 =================== ====== ==================
 
-Each partition's count holds its 2,582 flops and 16 macro clock pins.
-
-Insertion and skew do not depend on the period. Release 1.3's tree leaves
-50.3 ps to the insertion limit at SS (run f24). Its latest sink is a flop of
-``u_corr0`` at SS and a register of the framer (``u_framer.rx_word[33]``) at
-TT and FF.
+Each partition's count in that run holds its 2,582 flops and 16 macro
+clock pins.
 
 6.2 PHY clock balance
 ---------------------
@@ -519,51 +493,30 @@ centre. It then adds delay stages below the keep-out while the margin under
 slow lead than off the fast one. Each stage is tried as a ``BUFx2`` of the R,
 L and SL flavours (about 20 ps at SS for R, about half that for SL) and kept
 in the kind that leaves ``min(upper margin, lower margin)`` highest. When no
-kind raises that minimum, the stage is removed and the step stops. Both
-margins are read from late arrivals, as the window is judged: the slow lead
-from the slow corner's late arrivals, and the fast lead from the fast
-corner's late arrivals of each facing register and of the PHY's pin, which
-the step reads for each pin at the fast corner alone. Routing
-and extraction move the lead from this estimate, so the flat timing check
-measures the lead of every facing register at SS, TT and FF on the flat
-extracted design, and the check must pass again after every rebuild of the
-top's tree.
+kind raises that minimum, the stage is removed and the step stops.
 
-Release 1.0 and release 1.1 set the mean lead instead, so that the mean
-leads at SS and FF lay equally far inside the window, with the spread of the
-registers left out. The built tree then left 20.5 ps to the upper edge at SS
-and 41.0 ps to the lower edge at FF (run f9). The measured lead is given in
-the following table.
+Both margins are read from late arrivals, as the window is judged. The slow
+lead comes from the slow corner's late arrivals, and the fast lead from the
+fast corner's late arrivals of each facing register and of the PHY's pin,
+which the step reads for each pin at the fast corner alone. Early arrivals
+carry the early derate of 0.95 and understate the fast lead. Read from them,
+the step of run t18 estimated 24.0 ps over the lower edge at FF where the
+routed design had 51.6 ps.
 
-====== ================= ================= ================= ================= ===============
-Corner Release 1.1       Run t18           Release 1.2       Release 1.3       Window
-       (run f9)          (run f15)         (run f20)         (run f24)
-====== ================= ================= ================= ================= ===============
-SS     289.6 to 319.5 ps 298.9 to 321.4 ps 284.0 to 308.4 ps 256.6 to 291.9 ps 140 to 340 ps
-TT     219.4 to 236.8 ps 230.4 to 245.6 ps 220.9 to 240.6 ps 214.5 to 239.5 ps 140 to 340 ps
-FF     181.0 to 193.4 ps 191.6 to 202.8 ps 185.4 to 202.1 ps 191.3 to 211.2 ps 140 to 340 ps
-====== ================= ================= ================= ================= ===============
+Routing and extraction move the lead from this estimate, so the flat timing
+check measures the lead of every facing register at SS, TT and FF on the
+flat extracted design, and the check must pass again after every rebuild of
+the top's tree. The measured lead is given in the following table (run f31).
+It leaves 59.7 ps under the window's top at SS and 48.6 ps over its bottom
+at FF.
 
-Release 1.1's figures are those of release 1.0's tree, which the ECO kept
-(run f9, repeated within 1 ps by run f11). Release 1.2's come from the flat
-check on the layouts of runs c14 and t20 (run f20). The clock step of run
-t18 still read the fast lead from early arrivals, which carry the early
-derate of 0.95: it estimated 24.0 ps over the lower edge at FF where the
-routed design had 51.6 ps, and stopped with 18.6 ps under the upper edge at
-SS. Read from late arrivals, the step of run t20 set the lead with one
-``BUFx2`` stage of the R flavour, leaving 40.8 ps under the upper edge at SS
-and 43.7 ps over the lower edge at FF on placement parasitics, with mean
-leads of 294 ps at SS and 186 ps at FF over its 126 facing registers. A
-second stage would have left 35.4 ps at FF at best and was removed. Routed
-and extracted, the latest facing register leads by 308.4 ps at SS and the
-earliest by 185.4 ps at FF, so the margins are 31.6 ps at SS and 45.4 ps at
-FF, against 20.5 ps and 41.0 ps in release 1.1: the lead lies nearer the
-window's middle at SS, and both margins are larger than release 1.1's.
-
-Release 1.3's clock step balances the lead again on late arrivals at
-placement. With three delay stages it estimated 55.5 ps under the window's top
-at SS and 53.4 ps over its bottom at FF (run t24). Routed and extracted, the
-margins are 48.1 ps at SS and 51.3 ps at FF (run f24).
+====== ================= ===============
+Corner Lead              Window
+====== ================= ===============
+SS     266.0 to 280.3 ps 140 to 340 ps
+TT     216.8 to 225.2 ps 140 to 340 ps
+FF     188.6 to 197.4 ps 140 to 340 ps
+====== ================= ===============
 
 6.3 Receive and transmit timing
 -------------------------------
@@ -575,38 +528,37 @@ register's hold time and the 5% derates on the clock paths, about 35 ps in
 all. That figure follows from a lead of 240 ps, which gives 60 ps nominal and
 about 25 ps of slack. ``rx_data``, ``rx_valid`` and ``rx_sop`` therefore get
 about 60 ps of delay cells before their registers, which leaves about 35 ps of
-hold slack at SS. Setup pays for the cells from about 450 ps of slack at
-941 ps and about 340 ps at 833 ps, because data is valid 560 ps after the
-PHY's edge and is captured a period plus the lead after that edge. At FF the
-lead shrinks to about 160 ps, and receive hold has more than 100 ps of slack
-there.
+hold slack at SS. Setup pays for the cells from about 340 ps of slack,
+because data is valid 560 ps after the PHY's edge and is captured a period
+plus the lead after that edge. At FF the lead shrinks to about 160 ps, and
+receive hold has more than 100 ps of slack there.
 
 On the transmit side the PHY needs 200 ps of setup and 60 ps of hold at its
 clock pin. With the launching registers 300 ps after that pin at SS, setup
-has about 300 ps of slack at 941 ps and about 190 ps at 833 ps, and hold at
-FF has more than 100 ps. The receive
+has about 190 ps of slack, and hold at FF has more than 100 ps. The receive
 capture registers are held in a strip just under the PHY keep-out, below its
 receive pins (Section 8.1).
 
-The figures in this section are the plan's. The flat timing check times the
-receive and transmit paths with extracted parasitics together with the rest of
-the design, whose worst slacks are +31.2 ps for setup at SS and +20.2 ps at SS
-and +3.4 ps at FF for hold (run f9). The slacks of the PHY paths alone were not
-recorded. The PHY views repeat one set of figures at every corner, so these
-paths carry the PHY derate of Section 5.
+The figures in this section are the plan's. Sign-off and the flat timing
+check time the receive and transmit paths with extracted parasitics together
+with the rest of the design. The PHY views repeat one set of figures at every
+corner, so these paths carry the PHY derate of Section 5.
 
-Sign-off's own figures lie well under these estimates. Because the PHY's
-560 ps does not shrink at FF, receive setup binds at FF in release 1.2's
-top: +296.0 ps at 941 ps (run t20) and +188.0 ps on the same layout timed
-at 833 ps (run t22), from ``u_phy`` to ``u_framer.rx_word[58]``. Transmit
-setup into the PHY, ``u_merge.tx_data[16]``, had +176.4 ps at 941 ps (run
-t20) and +68.4 ps at 833 ps on the same layout (run t22). In release 1.3's
-first top the worst setup path of the level at SS was a receive path,
-``u_phy`` to ``u_framer.rx_word[12]``, with +85.7 ps (run t23). On its final
-top receive setup keeps +142.3 ps at SS (``u_framer.rx_word[39]``) and
-+225.4 ps at FF (``u_framer.rx_word[20]``), and transmit setup into the PHY
-+125.1 ps at SS (``u_merge.tx_data[19]``), all above the level's worst path
-(run t24, Section 15.6).
+Sign-off's figures lie well under the plan's estimates. Those of the PHY
+paths on the top of run t24 are given in the following table. The records
+of run t31 give no figure for these paths alone, and every setup path of
+that top has at least +90.9 ps at SS.
+
+========================================== ====== ===========
+Path                                       Corner Setup slack
+========================================== ====== ===========
+receive, ``u_phy`` to                      SS     +142.3 ps
+``u_framer.rx_word[39]``
+receive, ``u_phy`` to                      FF     +225.4 ps
+``u_framer.rx_word[20]``
+transmit, ``u_merge.tx_data[19]`` into     SS     +125.1 ps
+the PHY
+========================================== ====== ===========
 
 7 Port budgets
 ==============
