@@ -584,8 +584,8 @@ Port                        Mode    Reference        Max         Min
 ``scan_en``                 shift   ``clk``          4.5 ns      0
 ``scan_en``                 func    held at 0        not timed   not timed
 ``scan_mode``               both    held             not timed   not timed
-``rst_n``                   both    none             1 period    not timed
-``presetn``                 both    none             1 period    not timed
+``rst_n``                   both    none             833 ps      not timed
+``presetn``                 both    none             10 ns       not timed
 =========================== ======= ================ =========== ===========
 
 The APB paths have 5.5 ns inside the top. The scan budgets are 45% of the
@@ -603,81 +603,65 @@ the hold of both inputs of every scan flop.
 ``rst_n`` and ``presetn`` are asynchronous and reach only their reset
 synchronizers and the ``scan_mode`` bypass. Each has an input delay that names
 no clock and is bounded to one period of the clock that it resets, with no
-hold or removal check. In ``shift`` the bypass takes both straight to 433
-registers in release 1.0 and to 454 in release 1.1 (run
-t13), so the tester must hold ``rst_n`` and ``presetn`` high for
-the whole pattern. Sign-off's crossings check lists them for that mode with this
-reason.
+hold or removal check. In ``shift`` the bypass takes both straight to 454 registers (run t13), so the
+tester must hold ``rst_n`` and ``presetn`` high for the whole pattern.
+Sign-off's crossings check lists them for that mode with this reason.
 
 7.2 Sync pulse
 --------------
 
 ``tu_sync`` is launched in the chip's timing unit by a register on the chip's
-balanced clock, which reaches it 595 ps after the clock source at SS. In
-sign-off's constraints its budget counts from the mean clock arrival of the
-top's registers, as for every other port. Up to release 1.2 the layout's
-constraints did the same, so that hold repair saw a launch near its own
-capture edge and added no long delay. A launch at 0 ps against a capture
-near 475 ps would have had about 480 ps of hold delay added, which silicon,
-launching at 595 ps, would see as a pulse arriving after the next capture
-edge. From release 1.3 the layout's constraints launch ``tu_sync`` from the
-chip's tree itself, at 595 ps late and 282 ps early (Section 15.3).
+balanced clock, which reaches it 595 ps after the clock source at SS, and it
+reaches the port within 470 ps of that edge. In sign-off's constraints the
+budget counts from the mean clock arrival of the top's registers, as for
+every other port, because sign-off's check of the constraints requires every
+port budget to count from the level's mean arrival. It rejected a virtual
+clock at 595 ps with "tu_sync: [0.1204, 0.5904] ns against the mean clock
+arrival at SS" (run t4). The layout's constraints launch ``tu_sync`` from a
+virtual clock at the chip's insertion, 595 ps late and 282 ps early, so that
+setup and hold repair aim at the same window (Section 15.3). Neither set of
+constraints launches it at 0 ps. Against a capture near 475 ps, hold repair
+would then add about 480 ps of delay, which silicon, launching at 595 ps,
+would see as a pulse arriving after the next capture edge.
 
 The top's registers sit at a mean of about 475 ps at SS, earlier than the
 chip's 595 ps, so silicon sees ``tu_sync`` about 120 ps later than sign-off
-does. The project's flat timing check therefore times ``tu_sync`` again at SS
-from a virtual clock whose source latency is the chip's 595 ps, for setup and
-for hold (variable ``TU_SYNC_LAUNCH_PS`` of the top's SDC). At 833 ps the
-capture edge is then near ``833 + 475 - 30 = 1,278`` ps against a launch at
-``595 + 470 = 1,065`` ps, which leaves about 213 ps less the capture
-register's setup and the path inside the top. At 941 ps it left about
-320 ps.
+does. The project's flat timing check therefore times ``tu_sync`` again from a
+virtual clock at the chip's insertion, for setup and for hold, one corner in a
+session (variable ``TU_SYNC_LAUNCH_PS`` of the top's SDC). At SS the launch
+is at 595 ps. The capture edge is then near ``833 + 475 - 30 = 1,278`` ps
+against a launch at ``595 + 470 = 1,065`` ps, which leaves about 213 ps less
+the capture register's setup and the path inside the top. For hold at SS the
+later launch only adds margin.
 
 At FF the chip's insertion is taken as 595 ps scaled by the top's own
 fastest branch, the earliest sink at FF over the latest at SS
-(``595 x 259.1 / 545.8 = 282`` ps, run f3), and the same check times
-``tu_sync`` at FF from a virtual clock at 282 ps. A tree like the top's
-reaches no register earlier than that at FF, so the check takes the earliest
-launch that such a chip makes, which is the bound for hold. On the tree of
-run f9 the same ratio gives 306 ps (283.5 ps at FF over 551.7 ps at SS), so
-the launch at 282 ps stays on the early side. TT is timed against the mean
-arrival alone.
+(``595 x 259.1 / 545.8 = 282`` ps, run f3), and the check times ``tu_sync``
+at FF from a virtual clock at 282 ps. A tree like the top's reaches no
+register earlier than that at FF, so the check takes the earliest launch that
+such a chip makes, which is the bound for hold. The launch must stay at or
+under the top's own tree scaled the same way, and the check fails when it is
+set later (it fails with 400 ps). On the tree of run f31 the ratio gives
+284.3 ps (``595 x 264.2 / 552.9``). TT is timed against the mean arrival
+alone.
 
-For hold at SS the later launch only adds margin. The earlier constraint, a
-virtual clock at 595 ps in sign-off too, failed sign-off's sdc check, whose
-port budgets count from the level's mean arrival ("tu_sync: [0.1204, 0.5904]
-ns against the mean clock arrival at SS", run t4), so the chip's launch moved
-to the project's own check.
+The slacks of ``tu_sync`` in that check are given in the following table.
+Setup at SS and hold at FF bind, and their figures are those of the top of
+run t31 (run f31). The other figures were measured on the top of run t24
+(run f24).
 
-The slacks of ``tu_sync`` in that check are given in the following table
-for release 1.0 (run f9), release 1.2 (run f20) and release 1.3 (run f24).
-Release 1.1 read +59.9 and +255.5 ps at SS and +313.1 and +49.9 ps at FF
-(run f11).
+====== ================== ================= =================
+Corner Launch             Setup             Hold
+====== ================== ================= =================
+SS     595 ps             +27.2 ps (f31)    +198.0 ps (f24)
+TT     top's mean arrival +172.0 ps (f24)   +33.1 ps (f24)
+FF     282 ps             +248.6 ps (f24)   +16.1 ps (f31)
+====== ================== ================= =================
 
-====== ================== ===================== ===================== =====================
-Corner Launch             Release 1.0           Release 1.2           Release 1.3
-                          setup, hold           setup, hold           setup, hold
-====== ================== ===================== ===================== =====================
-SS     595 ps             +59.5 ps, +255.9 ps   +44.2 ps, +272.4 ps   +28.7 ps, +198.0 ps
-TT     top's mean arrival +246.8 ps, +55.3 ps   +248.7 ps, +59.1 ps   +172.0 ps, +33.1 ps
-FF     282 ps             +312.9 ps, +50.0 ps   +309.1 ps, +59.5 ps   +248.6 ps, +18.0 ps
-====== ================== ===================== ===================== =====================
-
-On the tree of run t20 the ratio gives 289.3 ps (595 x 253.8 / 522.0, run
-f20), and on that of run t24 302.9 ps (595 x 277.3 / 544.7, run f24), so the
-launch at 282 ps stays on the early side, and the check fails when the FF
-launch is set later than the scaled tree (seen with 400 ps). In
-release 1.2 ``tu_sync`` at SS is the worst setup path of the flat design,
-+44.2 ps against release 1.1's +59.9 ps and run t18's +30.2 ps. It carries
-three delay cells that the clock step places for hold and one hold buffer of
-the clock step's repair (39.1 ps at SS). Run t18 had two hold buffers there
-(67.8 ps, run f15). Under the top's own constraints, which launch it at the
-mean arrival, the path keeps +145.0 ps (run t20), so the repair's setup
-margin of 75 ps (Section 10) does not keep a buffer off it (Section 12).
-At 833 ps that path misses setup from the chip's launch by 63.8 ps (run
-f22). Release 1.3 moves the capture register to the pin and sizes the
-path's delay to the middle of its window, and its figures are given in
-Section 15.3.
+The path from the port to its capture register ``u_framer.sync_pulse``, with
+its delay cells and the window that they fill, is given in Section 15.3.
+Under sign-off's constraints, which launch at the mean arrival, it is the
+top's worst setup path, with +90.9 ps at SS (run t31).
 
 7.3 Partition ports
 -------------------
@@ -693,10 +677,10 @@ with setup at SS. The top's side carries clock-to-output and the route to or
 from the wire stage and the dump capture, and in the flat design it also
 absorbs up to 100 ps of skew between the levels. The top's side is therefore
 given 60% of the period, 500 ps at 833 ps, and the partition keeps
-``833 - 500 - 30 = 303`` ps. At 941 ps, up to release 1.2, the shares were
-565 ps and 346 ps. Each input is driven by a ``BUFx4`` of the top and each
-output loads 4 fF. The budgets of release 1.3 are given in the following
-table.
+``833 - 500 - 30 = 303`` ps. Synthesis of the partition keeps the mapping at
+941 ps (Section 15.2) and applies the same shares there, 565 ps and 346 ps.
+Each input is driven by a ``BUFx4`` of the top and each output loads 4 fF.
+The budgets are given in the following table.
 
 =============================== ======= =========== =========== ==========
 Ports                           Mode    Top side    Partition   Min
@@ -713,67 +697,81 @@ Ports                           Mode    Top side    Partition   Min
 
 The partition's constraints and its sign-off configuration carry the same
 60%, and the hand-off carries the budgets of every port, mode and corner as a
-generated table beside the partition's views. The budgets leave out the skew
-between the levels. Flat timing with sign-off's extracted parasitics of both
-levels at SS and FF is the final check of each boundary path. It times every
-path of the flat design, the boundary paths included, and its worst slacks
-are given in the following table for release 1.1 (run f11) and release 1.2
-(run f20).
+generated table beside the partition's views. The partition's abstract also
+states the accumulate loop as a minimum period at the clock pin, which the
+top's sign-off checks at each partition's clock pin (+16.8 ps at SS in run
+t24).
+
+The budgets leave out the skew between the levels. Flat timing with
+sign-off's extracted parasitics of both levels is the final check of each
+boundary path. It times every path of the flat design, the boundary paths
+included, and its worst slacks are given in the following table (run f31
+where no other run is named).
 
 ====== ====== ====================== ======================
-Mode   Corner Release 1.1            Release 1.2
-              setup, hold            setup, hold
+Mode   Corner Setup                  Hold
 ====== ====== ====================== ======================
-func   SS     +31.2 ps, +20.6 ps     +44.2 ps, +41.5 ps
-func   TT     +242.3 ps, +14.3 ps    +248.7 ps, +27.8 ps
-func   FF     +278.3 ps, +3.3 ps     +296.0 ps, +15.9 ps
-shift  SS     +2,704.9 ps, +20.6 ps  +3,640.1 ps, +41.5 ps
-shift  FF     +4,088.1 ps, +3.3 ps   +4,520.1 ps, +15.9 ps
+func   SS     +20.6 ps               +43.0 ps
+func   TT     +164.9 ps              +27.0 ps
+func   FF     +202.2 ps              +11.8 ps
+shift  SS     +3,438.4 ps            +43.0 ps (f24)
+shift  FF     +4,325.0 ps (f24)      +11.8 ps
 ====== ====== ====================== ======================
 
-In ``shift`` the worst setup path at both corners starts at ``scan_en``
-(Section 5). In release 1.2 the worst ``func`` setup path at SS is
-``tu_sync`` from the chip's launch (Section 7.2), and apart from it the
-partition's accumulate loop (+105.6 ps). The worst hold path at FF lies
-inside ``u_corr0``, from the control's write address to slice 1's
-accumulator macro.
-
-Timed at 833 ps, release 1.2's layouts keep +15.9 ps of hold at FF flat and
-miss setup at SS on ``tu_sync`` from the chip's launch (-63.8 ps) and on the
-partition's accumulate loop (-2.4 ps, run f22). On release 1.3's final top
-the flat design has +20.6 ps of setup at SS, on the partitions' accumulate
-path from slice 3's ``read_data[32]`` to its ``write_data[47]``, and
-+28.7 ps on ``tu_sync`` from the chip's launch. Hold at FF has +16.8 ps,
-from ``u_set0.rotate_data[61]`` to ``u_set0.read_valid``. In ``shift`` setup
-has +3,291.8 ps and hold +43.0 ps at SS, and hold +16.8 ps at FF into the
-scan input of ``u_set0.read_valid`` (run f24). The first top read +7.7 ps of setup at SS on ``tu_sync``
-(run f23).
+In ``func`` the worst setup path at SS lies in the partitions' accumulate
+path. The worst hold path at FF runs from ``scan_in[16]`` at the scan ports'
+budget to the scan input of ``u_status.u_overruns.low[15]``, the first flop
+of chain 16 (runs t31 and f31). The flat slacks of ``tu_sync`` from the
+chip's launch are given in Section 7.2.
 
 7.4 Clock-domain crossings
 --------------------------
 
 Paths between ``clk`` and ``pclk`` pass only through the two-flop
 synchronizers, the core reset flag, the snapshot handshake and the station
-handshake. They are bounded at one core period (833 ps, 941 ps up to
-release 1.2) without the clock latencies, data path only, and have no hold
-check. That is less than the two-flop synchronization
-time of either receiving domain, and a word held stable under the four-phase
-handshake has settled before it is sampled. No other exception crosses
-between the clocks.
+handshake. They are bounded at one core period (833 ps) without the clock
+latencies, data path only, and have no hold check. That is less than the
+two-flop synchronization time of either receiving domain, and a word held
+stable under the four-phase handshake has settled before it is sampled. No
+other exception crosses between the clocks.
 
+A read of a ``clk``-domain register crosses by the four-phase snapshot
+handshake given in the following table.
+
+============================================== ============= ===============
+Path                                           Scheme        Receiving clock
+============================================== ============= ===============
+request, ``u_apb.request`` to                  two-flop      ``clk``
+``u_status.u_request_sync``                    synchronizer
+register index ``u_apb.register_index`` to     held under    ``clk``
+``u_status.snapshot``                          the request
+acknowledge, ``u_status.acknowledge`` to       two-flop      ``pclk``
+``u_apb.u_acknowledge_sync``                   synchronizer
+snapshot ``u_status.snapshot`` to              held under    ``pclk``
+``u_apb.apb_prdata``                           the
+                                               acknowledge
+============================================== ============= ===============
+
+The register index loads when the read starts, before the request rises.
 The snapshot loads at the first ``clk`` edge that sees the synchronized
 request with the acknowledge low, and it is then held until the request has
 fallen, so the APB side takes it on the synchronized acknowledge while it is
-stable. The core reset clears the acknowledge but never loads the snapshot.
-A request that is already high while the core is in reset may belong to a
-read that the APB side still ends on an acknowledge synchronized before the
-reset, so the core neither answers it nor loads the snapshot for it until
-it has fallen. That read returns its value from before the reset, and a read
-that the reset cut earlier ends with ``apb_pslverr`` (*Kasai-XENG
-interface*, Section 6.2).
+stable. The snapshot never loads while the core is in reset, and the core
+reset clears the acknowledge. A request that is already high while the core
+is in reset may belong to a read that the APB side still ends on an
+acknowledge synchronized before the reset, so the core neither answers it
+nor loads the snapshot for it until it has fallen. That read returns its
+value from before the reset, and a read that the reset cut earlier ends with
+``apb_pslverr`` and read data 0 (*Kasai-XENG interface*, Section 6.2). A
+flag in ``u_status`` (``stale``), which the core reset sets and a low
+synchronized request clears, gates the acknowledge and the load. The
+testbench's run ``test=core_reset`` checks this with 32 reads of MALFORMED,
+each hit by an ``rst_n`` pulse of 3 or 200 ``clk`` cycles that falls 13 to
+41 ns after the edge that sees its setup phase, and each read must end with
+its value from before the reset or with ``apb_pslverr`` and 0.
 
-The station handshake of release 1.1 adds two synchronizers and one data
-crossing, given in the following table.
+The station handshake has two synchronizers and one data crossing, given in
+the following table.
 
 ============================================== ============= ===============
 Path                                           Scheme        Receiving clock
@@ -810,14 +808,11 @@ M7, which runs north to south. Every east-west signal therefore passes through
 the crossing between the PHY and the partitions. The top's 128 pins are on the
 west edge, on M4.
 
-The partition sets the die. In release 1.1 the partition stood its macros four
-high and was 137.16 um tall, which made the die 393.12 x 261.36 um
-(102,746 um²), while the partition row filled only 258.6 um of the 390.96 um
-core width. Release 1.2 stands the macros at most three high (Section 8.2),
-and the die follows from the partition's 103.14 um. The placement of release
-1.2 is given in the following table, with coordinates from the die's lower
-left corner, as the floorplan scripts compute them from the outlines of the
-partition, the PHY and the banks.
+The partition sets the die. Its accumulator macros stand at most three high
+(Section 8.2), and the die follows from its height of 103.14 um. The
+placement is given in the following table, with coordinates from the die's
+lower left corner, as the floorplan scripts compute them from the outlines
+of the partition, the PHY and the banks.
 
 ======================== ======================= =================================
 Item                     Size                    Place
@@ -863,20 +858,16 @@ The main sizes are derived as follows:
   The APB block and the root of the clock tree use the west end. The top's
   floorplan check holds every APB register and the clock root west of the
   bank band (x 41.34 um) and reports the fill of the rows there, 18.7% on the
-  routed top (842 um² of cells in 4,501 um², run t20; 18.6% in run t18).
+  routed top (842 um² of cells in 4,501 um², run t20).
 * Crossing. About 420 to 490 east-west signals (an estimate) pass under the
   PHY. Counting only M4 (48 nm pitch) and M6 (64 nm pitch), since M2 serves
   the cells and M8 carries power, the crossing has 36.5 tracks per um. Keeping
   the use at or under half needs ``490 / (0.5 x 36.5) = 27`` um, and the
   31.5 um give 1,150 tracks, of which the signals take 37 to 43%.
-* Area. In release 1.1 the top's own cells took 6.2% of the 47,040 um² of rows
-  left to them after placement (floorplan check, run t2), and 7.6% of them on
-  release 1.0's routed top, which the ECO of release 1.1 kept. In release 1.2
-  they take 17.4% of the 22,372 um² of rows left to them on the routed top
-  (3,902 um², floorplan check, run t20; 17.5% in run t18). The hold buffers
-  of the scan inputs (Section 10) took 389 um² of that in run t18, 1.7
-  points. The top is bound by wiring,
-  not by area.
+* Area. The top's own cells take 17.4% of the 22,372 um² of rows left to
+  them on the routed top (3,902 um², floorplan check, run t20). The hold
+  buffers of the scan inputs (Section 10) took 389 um² of the rows in run
+  t18. The top is bound by wiring, not by area.
 
 Placement regions hold three groups of registers where their timing needs
 them:
@@ -893,30 +884,27 @@ them:
 The rest of the corner-turn logic and the merge sit beside the banks and in
 the rows under the keep-out, and the APB logic west of the banks.
 
-The top's 128 pins stand in three groups on the west edge, in release 1.1's
-order (*Kasai-XENG integration notes*, Section 3.2). The 40 scan ports stand
-at the foot of the crossing, from 1 to 21 um above the partitions' north
-edges, which carry the partitions' scan pins. In release 1.1 they stood
-beside the partition row, but on this die ``u_corr0`` stands 1.97 um from the
-core's west edge, which leaves no rows there for the ports' first buffers.
-The five core-domain inputs stand above them in the crossing, with ``clk``
-where the trunk starts east, and the APB port beside the logic west of the
-banks.
+The top's 128 pins stand in three groups on the west edge, in the order of
+*Kasai-XENG integration notes*, Section 3.2. The 40 scan ports stand at the
+foot of the crossing, from 1 to 21 um above the partitions' north edges,
+which carry the partitions' scan pins. They do not stand beside the
+partition row, because ``u_corr0`` stands 1.97 um from the core's west edge,
+which leaves no rows there for the ports' first buffers. The five
+core-domain inputs stand above them in the crossing, with ``clk`` where the
+trunk starts east, and the APB port beside the logic west of the banks.
 
-In release 1.1 global routing of the top ended with seven gcell edges, on M2,
-M4 and M6, over their adjusted capacity by seven tracks in all, each with free
-tracks left, at 7.2% use overall, and detailed routing left no violation
-(run t10). In release 1.2 global routing of the top ends with five gcell
-edges over their adjusted capacity, three on M2 and two on M4, each with
-free tracks left, at 12.5% use overall, and detailed routing leaves no
-violation (run t18).
+Global routing of the top ends with 10 gcell edges over their adjusted
+capacity, and detailed routing leaves no violation (run t31). On the layout
+of run t18 global routing used 12.5% of the top's tracks overall, and each
+edge over its adjusted capacity still had free tracks.
 
 8.2 Partition
 -------------
 
 The partition is one rectangle at 54% utilization, counted as cells, taps and
-macros over the core, and is routed on M2 to M6. Its ports and their order
-along the edge are release 1.1's. Every signal pin lies on the north edge, on
+macros over the core, and is routed on M2 to M6. Its ports, their order along
+the edge and their shapes are fixed, and sign-off's frozen check keeps them
+against release 1.3's routed DEF. Every signal pin lies on the north edge, on
 M5, and the sample and dump port registers sit along that edge. The supply
 pins are the M6 straps. The 112 signal pins stand in five groups, two M5
 tracks (0.096 um) apart within a group (*Kasai-XENG integration notes*,
@@ -956,11 +944,13 @@ core                                7,372 um²              53.7% at 3,961 um²
 =================================== ====================== ===========================
 
 The column height sets the partition's height, and with it the die's
-(Section 8.1). In release 1.1 the macros stood four high (134.4 um), which
-made the partition 56.538 x 137.16 um and the die 393.12 x 261.36 um. Three
-high makes the partition 103.14 um tall at the same area, and the row of four
-partitions (333.07 um) then fits the 336.96 um core of the 3:2 die that this
-height gives. Two high would make the partition about 69 um tall and 111 um
+(Section 8.1). Four high (134.4 um) would make the partition
+56.538 x 137.16 um and the die 393.12 x 261.36 um (102,746 um²), with the
+row of partitions filling only 258.6 um of the 390.96 um core width. Three
+high makes the
+partition 103.14 um tall at the same area, and the row of four partitions
+(333.07 um) then fits the 336.96 um core of the 3:2 die that this height
+gives. Two high would make the partition about 69 um tall and 111 um
 wide. A row of four of those (about 478 um) would not fit a 3:2 die of that
 height (about 289 um wide), so the die would have to grow well beyond 3:2.
 
@@ -1003,16 +993,15 @@ Each macro stands where the router reaches its pins cleanly. The pins are
 24 nm squares at the pin edge, 24 nm from the ends of the macro's M4 supply
 bars, and the router reaches them without error only at some phases of the M5
 and M3 tracks. Each macro is therefore moved, in steps of 1 nm, to the nearest
-place with the phases of release 1.0's columns, which routed clean: an M5
-track 20 nm in from the pin edge, and an M3 track 17 nm in for pins on the
-west edge or 1 nm outside the edge for pins on the east edge. At another phase,
-with the M3 track 5 nm in, the router left about 900 M4 end-of-line, spacing
-and short errors against the supply bars in a trial layout of this outline.
-The east column therefore ends 72 nm inside the core's east edge, and slices
-3 and 7 stand 4 nm and 68 nm west of the centred place (x 33.404 um). In
-release 1.0 the first layout had left vias on the macros' M4 supply bars, and
-its east column was moved 18 nm west to put an M5 track 20 nm in from the pin
-edge (run c2).
+place with the phases that route clean: an M5 track 20 nm in from the pin
+edge, and an M3 track 17 nm in for pins on the west edge or 1 nm outside the
+edge for pins on the east edge. With an M5 track on the pin edge, the
+router's vias landed on the macros' M4 supply bars (1,071 violations, run
+c2). With the M3 track 5 nm in, the router left about 900 M4 end-of-line,
+spacing and short errors against the supply bars in a trial layout of this
+outline. The east column therefore ends 72 nm inside the core's east edge,
+and slices 3 and 7 stand 4 nm and 68 nm west of the centred place
+(x 33.404 um).
 
 The M5 straps stand in pairs of ``VDD`` and ``VSS``, 0.312 um across, every
 5.4 um. The via stacks under a pair stand in the way of a macro's pin wires
@@ -1066,35 +1055,35 @@ operand path of the multiply-accumulate array (``u_mac``) at +27.6 ps. The
 outward arrangement's traced slice wires are about 16 to 19% shorter in sum.
 The stacked arrangement's global route uses 13.5% of M6 and leaves 2 overflows
 on one gcell edge, which detailed routing cleared in a trial route of this
-layout (0 violations). The routed partition of run c14 ends global routing
-with no edge over its capacity at 16.6% use (13.4% on M6), and detailed
-routing leaves no violation.
+layout (0 violations). The routed partition ends global routing with no
+edge over its capacity, and detailed routing leaves no violation (run c26).
+On the layout of run c14 global routing used 16.6% of the tracks (13.4% on
+M6).
 
 The stacked arrangement is the one built. At global route it keeps about
 58 ps more slack in the accumulate loop than the outward one, and the loop is
 the partition's binding timing margin. The longer slice wires of the stacked
 arrangement cost some area and power, but no timing.
 
-The order of the two arrangements moved between runs of the comparison while
-it timed ideal clocks on placement parasitics only. In the comparison of
+The comparison times the built tree with propagated clocks and goes on to
+global route, because with ideal clocks on placement parasitics alone the
+order of the two arrangements changed between runs. In the comparison of
 commit 698eb0b the outward arrangement led, with a worst path of +85.9 ps
 against +80.1 ps at placement, and in a run before it the stacked one led,
-with slice 7's loop at +84.7 ps against +46.2 ps. The comparison therefore
-now times the built tree with propagated clocks and goes on to global route,
-and in run c12 the stacked arrangement leads at all three stages.
+with slice 7's loop at +84.7 ps against +46.2 ps. In run c12 the stacked
+arrangement leads at all three stages.
 
-The routed partition takes 56.4% of its core (1,874 um² of cells, 40 um² of
-taps and 2,247 um² of macros in 7,372 um²), against 56.5% in release 1.1,
-and its floorplan check passes on the routed database (run c14). The check's
-middle-macro target requires the two middle macros stacked on the core's
+The routed partition takes 56.8% of its core, with 1,899.0 um² of cells (run
+c24), 40 um² of taps (run c14) and 2,247 um² of macros in 7,372 um². The
+floorplan check passes on the routed database (run c14). Its middle-macro
+target requires the two middle macros stacked on the core's
 centre line within 0.1 um, slice 3 from the south edge in R0 with its pins
 west and slice 7 above it in MY with its pins east. It reads -0.004 um and
 -0.068 um off the centre line, and it fails on a planted fault that mirrors
 the upper macro, which the orientation target of the columns alone does not
-catch. The accumulate loop of slice 7 is the worst path of the routed
-partition, with +105.6 ps at SS in its sign-off (run c14), against +93.0 ps
-at global route in run c12. The other sign-off figures are given in Section
-14.4.
+catch. The partition's worst setup path lies in its accumulate path, with
++20.6 ps at SS in sign-off (run c26). How the partition closes at 833 ps is
+described in Section 15.2.
 
 9 Power
 =======
@@ -1112,7 +1101,7 @@ VDD, VSS    partition M1 and M2 rails, M5 and M6 straps at         the top, thro
                       5.4 um, pins M6                              M7
 VDD, VSS    top       M1 and M2 rails, M5 and M6 straps at 5.4 um, bumps on M9
                       M7 straps every 5.4 um per net (2.7 um over
-                      the partitions from release 1.3), M8 straps
+                      the partitions, Section 15.4), M8 straps
                       1.4 um wide every 4.8 um per net, M9 straps
                       1.6 um wide every 19.2 um per net
 VDDA        top       M9 straps over the PHY's own ``VDDA``        four bumps of its
@@ -1126,37 +1115,35 @@ the M5 straps from their M4 pins, and the partitions join the M7 straps from
 their M6 pins. The partition's M5 straps take the offset of Section 8.2.
 
 The top's worst drop lies at the partitions' M6 pins, between the M7
-straps. With the straps 10.8 um apart per net, sign-off's power and IR
-checks on the layout of run t6, with the banks at the power of Section 9.2,
-put the worst node in the middle of ``u_corr2``. About 10 of its 13.7 mV on
-``VSS`` fell along the partition's 0.288 um M6 pin between two M7 straps, and
-with the partitions at 48.18 mW the drop would have passed the top's 2%. The
-M7 straps therefore stand every 5.4 um per net. Release 1.3 draws more
-current at 833 ps and puts M7 straps of their own every 2.7 um per net over
-each partition (Section 15.4).
+straps. The M7 straps stand every 5.4 um per net because with the straps
+10.8 um apart per net sign-off's power and IR checks put the worst node in
+the middle of ``u_corr2``, with the banks at the power of Section 9.2 (run
+t6). About 10 of its 13.7 mV on ``VSS`` fell along the partition's 0.288 um
+M6 pin between two M7 straps, and with the partitions at 48.18 mW the drop
+would have passed the top's 2%. Over each partition the M7 straps stand
+every 2.7 um per net, because the partitions draw more current at 833 ps
+(Section 15.4).
 
-Release 1.1 had the M8 straps every 9.6 um per net. On release 1.2's die the
-first sign-off of the top (run t15) read 2.14% (15.0 mV) on ``VSS`` at the
-centre of ``u_corr2``, over the top's 2%, with all four partitions between
-1.81% and 2.14%. A partition's current climbs from its M6 pins through the M7
-straps to the nearest M8 strap of its net. With M8 straps every 9.6 um per net
-that climb runs up to 4.8 um along M7, and with 4.8 um per net up to 2.4 um,
-which halves the resistance of that run, while each partition's height gains
-M8 straps of each net from 10 or 11 to 21 or 22. M8 carries no signal, so the
-denser straps cost no routing. The worst drop then fell to 1.66% on ``VSS``
-and 1.11% on ``VDD`` (run t16, Section 9.3).
+The M8 straps stand every 4.8 um per net. With M8 straps every 9.6 um per
+net the top's sign-off read 2.14% (15.0 mV) on ``VSS`` at the centre of
+``u_corr2``, over the top's 2%, with all four partitions between 1.81% and
+2.14% (run t15). A partition's current climbs from its M6 pins through the
+M7 straps to the nearest M8 strap of its net. With M8 straps every 9.6 um per
+net that climb runs up to 4.8 um along M7, and with 4.8 um per net up to
+2.4 um, which halves the resistance of that run, and each partition's height
+holds 21 or 22 M8 straps of each net instead of 10 or 11. M8 carries no
+signal, so the denser straps cost no routing.
 
 The kit's LEF requires 1.0 um between M8 wires of 1.0 um width or more over a
-parallel run of 1.8 um or more. At 4.8 um a net, straps 1.6 um wide stood
+parallel run of 1.8 um or more. At 4.8 um a net, straps 1.6 um wide stand
 0.8 um apart, and the router reported 130 spacing violations between the
-``VDD`` and ``VSS`` straps (run t17). Sign-off's rule check counts the
+``VDD`` and ``VSS`` straps (run t17). The straps are therefore 1.4 um wide
+with 1.0 um between them, at the same pitch. Sign-off's rule check counts the
 matching rule (M8.S.8) among those that stock blocks break and does not
-judge it, so only the router's report showed them. The straps are therefore
-1.4 um wide with 1.0 um between them, at the same pitch. The router reports
-no violation on that layout, and sign-off's rule check finds no M8.S.8
-marker in the 161 of 805 windows that it runs (run t18). The narrower straps
-raise the top's worst drop to 1.18% on ``VDD`` and 1.72% on ``VSS``, from
-1.11% and 1.66%.
+judge it, so the router's report is the check of this rule (Section 12).
+The router reports no violation on the top (run t31). On the layout of run
+t18 sign-off's rule check found no M8.S.8 marker in the 161 of 805 windows
+that it runs.
 
 9.2 IR budget
 -------------
@@ -1182,25 +1169,19 @@ Macro                    Count Each    Total
 all macros                             232 mW
 ======================== ===== ======= ========
 
-On release 1.1's die of 0.1027 mm² the macros alone give 2.3 W/mm². With the
-logic the die was planned at 4 to 5 W/mm², about 0.41 to 0.51 W or 0.59 to
-0.73 A at 0.7 V. Release 1.2's die of 0.0774 mm² holds the same macros and
-logic, so the macros alone give 3.0 W/mm² there.
+On the die of 0.0774 mm² the macros alone give 3.0 W/mm². The bumps of
+Section 9.3 are planned for a die of 4 to 5 W/mm² with the logic.
 
 The bank's Liberty view gives 3.0 mW on the workload, and sign-off adds
 6.0 mW to each bank, so the banks are judged at the 9 mW of the table above.
 The kit's view of the accumulator macro gives 5.86 to 5.87 mW on the workload
 (run c8), above the specified 5 mW. Sign-off takes no negative addition, so
 the accumulator macros are judged at their view's own power, which is the
-conservative side for the drop. Sign-off's power check on the workload then
-gives 55.04 mW for one partition (run c8) and 297.3 mW for the whole top,
-partitions included (run t10). Over release 1.1's die that is 2.9 W/mm², or
-0.42 A at 0.7 V. Release 1.2 draws 54.93 mW in one partition (run c14) and
-297.02 mW in the whole top (run t18), 3.8 W/mm² over its smaller die. The
-partitions draw 0.11 mW less each, 54.93 against 55.04 mW, and the top's own
-cells 5.24 mW against 5.1 mW, of which the hold buffers of the scan inputs
-(Section 10) take 0.15 mW. The bank figure is the specified one, not
-measured, so the power and the IR drop of Section 9.3 are estimates.
+conservative side for the drop. Sign-off's power check on the workload at
+TT then gives 62.04 mW for one partition (run c26) and 329.2 mW for the
+whole top, partitions included (run t31). The bank figure is the specified
+one, not measured, so the power and the IR drop of Section 9.3 are
+estimates.
 
 9.3 Bumps
 ---------
@@ -1225,21 +1206,15 @@ Density             Area a bump   Pad points  One point
 5 W/mm²             553 um²       0.9%        1.9%
 =================== ============= =========== ===========
 
-The first grid had bumps every 48 um along each strap (921.6 um² a bump, an
-estimated 1.5%). Sign-off's IR check on that layout (run t4) measured 2.05% on
-``VDD`` and 2.38% on ``VSS``, worst over the partitions, against the top's 2%.
-The scaling from the kit's figure had underestimated the drop by more than a
-factor of 1.3, so the bump row was shortened to 28.8 um, which gave 154
-``VDD``, 154 ``VSS`` and 4 ``VDDA`` bumps on release 1.1's die (run t5).
+The bumps stand 28.8 um apart along a strap, not 48 um. With bumps every
+48 um (921.6 um² a bump, an estimated 1.5%) sign-off's IR check measured
+2.05% on ``VDD`` and 2.38% on ``VSS``, worst over the partitions, against the
+top's 2% (run t4), so the scaling from the kit's figure underestimates the
+drop by more than a factor of 1.3.
 
-Release 1.2 keeps the bump grid of 19.2 x 28.8 um and the M7 straps at 5.4 um
-a net, and sets the M8 straps every 4.8 um a net (Section 9.1). The top's
-worst drop lies inside a partition, along its M6 pins between the M7 straps,
-and follows the partition's power density of about 7.1 W/mm² (55.04 mW on
-7,755 um², run c8), which the new outline does not change. On the smaller die
-the grid scripts place 113 ``VDD``, 113 ``VSS`` and 4 ``VDDA`` bumps. Of the
-17 M9 straps of each core net, the 15 that run the core's full height carry
-seven bumps each, and the two that run into the PHY's columns carry four.
+The grid scripts place 113 ``VDD``, 113 ``VSS`` and 4 ``VDDA`` bumps (run
+t20). Of the 17 M9 straps of each core net, the 15 that run the core's full height carry seven bumps
+each, and the two that run into the PHY's columns carry four.
 
 The M9 straps keep the phase of the PHY's columns, so the die's ends do not
 fall on a strap. The westmost ``VDD`` strap stands at x 20.224 um and the
@@ -1249,70 +1224,47 @@ The west end of ``u_corr0`` lies up to about 16 um from a ``VDD`` strap and
 the east end of ``u_corr3`` up to about 16 um from a ``VSS`` strap, while the
 rest of the partition row lies within about 10 um of a strap of each net. The
 end partitions may therefore see a larger drop than the middle ones, and the
-worst node of sign-off's IR check is read for all four partitions, as given
-in the following table. Sign-off draws each partition's current at the
-partition's centre, so each worst node lies there.
-
-=========== =============== =============== =============== ===============
-Partition   ``VDD``, t15    ``VDD``, t18    ``VSS``, t15    ``VSS``, t18
-=========== =============== =============== =============== ===============
-``u_corr0`` 1.29%           0.99%           2.11%           1.67%
-``u_corr1`` 1.31%           0.89%           1.81%           1.48%
-``u_corr2`` 0.86%           0.56%           2.14%           1.72%
-``u_corr3`` 1.57%           1.18%           1.86%           1.50%
-=========== =============== =============== =============== ===============
-
-Run t15 had the M8 straps 1.6 um wide every 9.6 um a net, and run t18 has
-them 1.4 um wide every 4.8 um. The worst ``VDD`` node is in the east end
-partition and the worst ``VSS`` node in ``u_corr2``, with the west end
-partition within 0.05% of it, so in this model the gaps at the ends of the
-strap row do not set the worst drop.
+worst node of sign-off's IR check is read for all four partitions (Section
+15.4). Sign-off draws each partition's current at the partition's centre, so
+each worst node lies there.
 
 The ``VDDA`` bumps stand two on each ``VDDA`` strap, one bump row (28.8 um)
 apart and centred on the PHY. The PHY's 60 mA is taken at its middle, so the
 strap from the bumps to there carries all of it. Sign-off solves ``VDDA`` only
 at the PHY view's own power, 46 uW (run t10), so the project's analog supply
-check (``make check-vdda``) solves it at 60 mA on the routed top. With the
-bumps a quarter of the PHY's height from its ends, that check gave 3.44% on
-the routed top of commit 3e1c88a, whose straps and bumps are those of run
-t8, over the 2% share. Centred one bump row apart, they
-give 1.29% (run f9). With one bump of four the check reads 4.95% and fails,
-as it must (sign-off's fault ``vdda_one_bump``, run t10).
+check (``make check-vdda``) solves it at 60 mA on the routed top. The bumps
+are centred one bump row apart because with the bumps a quarter of the
+PHY's height from its ends that check gave 3.44%, over the 2% share, on the
+routed top of commit 3e1c88a, whose straps and bumps are those of run t8.
+With one bump of four the check reads 4.95% and fails, as it must
+(sign-off's fault ``vdda_one_bump``, run t10).
 
 The measured drop on this grid, with the M7 straps of Section 9.1 and at the
-workload's power of Section 9.2, is given in the following table. Release
-1.1's figures are those of release 1.0's layouts, which its ECO and its
-release runs repeated (runs c9 and t13).
+workload's power of Section 9.2, is given in the following table.
 
-========================= ====== ======== ======== ====== ========= ======== ======
-Net and level             Share  Release  Margin   Run    Release   Margin   Run
-                                 1.1                      1.2
-========================= ====== ======== ======== ====== ========= ======== ======
-``VDD``, top              2%     1.30%    0.70%    t10    1.18%     0.82%    t18
-``VSS``, top              2%     1.36%    0.64%    t10    1.72%     0.28%    t18
-``VDDA``, at 60 mA        2%     1.29%    0.71%    f9     1.29%     0.71%    f15
-``VDDA``, at 46 uW        2%     0.001%   1.999%   t10    0.001%    1.999%   t18
-``VDD``, partition        1%     0.76%    0.24%    c8     0.72%     0.28%    c14
-``VSS``, partition        1%     0.54%    0.46%    c8     0.51%     0.49%    c14
-========================= ====== ======== ======== ====== ========= ======== ======
+========================= ====== ============================ ======
+Net and level             Share  Drop                         Run
+========================= ====== ============================ ======
+``VDD``, top              2%     0.95%, ``u_corr3``           t31
+``VSS``, top              2%     1.40%, ``u_corr0``           t31
+``VDDA``, at 60 mA        2%     1.29%                        f31
+``VDDA``, at 46 uW        2%     0.001%                       t18
+``VDD``, partition        1%     0.81%                        c26
+``VSS``, partition        1%     0.74%                        c26
+========================= ====== ============================ ======
 
-Every net of both releases is within its share. Release 1.3's figures, with
-the denser M7 straps over the partitions, are given in Section 15.4. In
-release 1.1 the least margin is 0.24%, on the partition's ``VDD``, and in
-release 1.2 0.28%, on the top's ``VSS``. The drops of the two levels add to
-2.06% on ``VDD`` and 1.90% on ``VSS`` in release 1.1 (runs c8 and t10) and to
-1.90% and 2.23% in release 1.2 (runs c14 and t18), against the 3% of each core
-rail. The worst nodes of the two levels lie at different places, so these sums
-bound the drop from above.
+Every net is within its share. The sums of the drops of the two levels,
+against the 3% of each core rail, are given in Section 15.4.
 
 10 Scan
 =======
 
-Scan is full. Every flop but the nine of the reset synchronizers is an ASAP7
-``SDFH`` scan flop (QN output only), swapped in by a database script after the
-floorplan and stitched by location after a first global placement. The reset
-synchronizers need an asynchronous reset, which no scan flop has, so they stay
-plain ``DFFASRHQN`` flops off the chains. The two flops of each two-flop
+Scan is full. Every flop but the nine of the reset synchronizers and the
+spare asynchronous-reset flop of Section 16.3 is an ASAP7 ``SDFH`` scan flop
+(QN output only), swapped in by a database script after the floorplan and
+stitched by location after a first global placement. The reset synchronizers
+need an asynchronous reset, which no scan flop has, so they stay plain
+``DFFASRHQN`` flops off the chains. The two flops of each two-flop
 synchronizer stand next to each other inside a chain, never at its end.
 Functional flops use a synchronous reset or none, because no ASAP7 scan flop
 has an asynchronous reset. Reset synchronizers are bypassed by ``scan_mode``.
@@ -1324,165 +1276,96 @@ at 10 ns. ``scan_en`` gets a buffer tree. The stitch puts a buffer at every
 scan input and output.
 
 The chains are listed in the following table. Each holds at most 1,500 flops.
+The stitch splits the partition's 2,582 flops by count into chains of 645,
+646, 645 and 646 flops, and the spare stage stitches the spare flops in
+(Section 16.4).
 
 ============== ======== ========================================= ========================
 Chains         Clock    Flops                                     Top ports
 ============== ======== ========================================= ========================
 0 to 15        ``clk``  chain ``4p + k`` is chain ``k`` of        ``scan_in[15:0]``,
-                        ``u_corr<p>``, 645 or 646 flops each      ``scan_out[15:0]``
-                        (run f9)
-16 to 18       ``clk``  the top's ``clk`` flops, 1,064, 1,061     ``scan_in[18:16]``,
-                        and 1,061 (run f15), against 1,062,       ``scan_out[18:16]``
-                        1,066 and 1,058 in release 1.1 (run t13)
-19             ``pclk`` the top's ``pclk`` flops, 65 (runs t13    ``scan_in[19]``,
-                        and f15), against 44 in release 1.0       ``scan_out[19]``
-                        (run f9)
+                        ``u_corr<p>``, 645, 648, 649 and 647      ``scan_out[15:0]``
+                        flops for ``k`` = 0 to 3 (run c24)
+16 to 18       ``clk``  the top's ``clk`` flops, 1,070, 1,064     ``scan_in[18:16]``,
+                        and 1,064 (run t31)                       ``scan_out[18:16]``
+19             ``pclk`` the top's ``pclk`` flops, 67 (run t31)    ``scan_in[19]``,
+                                                                  ``scan_out[19]``
 ============== ======== ========================================= ========================
 
 The top therefore has 20 ``scan_in`` and 20 ``scan_out`` ports, and each
-partition has four of each. The partition's floorplan check passes on its
-routed database (run c8). The project's scan-shift check shifts a pattern
-through the partition's four chains and through all 20 chains of the routed
-top, and finds every chain known after its length (run f9). Shift timing at
-10 ns, ``scan_en`` included, is met flat with +2,708.1 ps of setup and
-+20.2 ps of hold at SS, and +4,089.6 ps and +3.4 ps at FF (run f9).
-
-Release 1.2 stitches every chain afresh by location after the first global
-placement of each level, as release 1.0 did. The stitch splits the
-partition's 2,582 flops by count, so its four chains hold 645, 646, 645 and
-646 flops in either macro arrangement (commit 698eb0b). The partition's
-floorplan check passes its scan targets on the routed database (four chains,
-every scan flop on a chain with its ``SE`` on ``scan_en``, no synchronizer's
-first stage at a chain's end, run c14). The top's chains 16 to 18 hold 1,064,
-1,061 and 1,061 flops and chain 19 holds 65. The scan-shift check finds every
-chain of both levels known after exactly its length with no wrong bit, and
-shift timing at 10 ns is met flat with +3,640.1 ps of setup and +41.5 ps of
-hold at SS, and +4,520.1 ps and +15.9 ps at FF (run f20).
+partition has four of each. The partition's floorplan check passes its scan
+targets on the routed database (four chains, every scan flop on a chain with
+its ``SE`` on ``scan_en``, no synchronizer's first stage at a chain's end,
+run c14). The project's scan-shift check shifts a pattern through the
+partition's four chains and through all 20 chains of the routed top, and
+finds each ``scan_out`` known after exactly its chain length with no wrong
+bit (run f31). Shift timing at 10 ns, ``scan_en`` included, is given in
+Section 7.3.
 
 Hold repair keeps 20 ps in hand at both levels. At the top each scan input
-(``SI`` pin) also keeps 40 ps of hold at FF. The top's clock step inserts a
-``BUFx2`` in front of every ``SI`` pin under that margin, in up to three
-rounds on placement parasitics, 5,332 buffers on the layout of run t18 (5,311
-still ``BUFx2`` in its final netlist and 21 sized up to ``BUFx4``). The shift
-paths have no logic between flops, and from global route to extraction they
-lost up to 19 ps. On the layout of run t16, repaired with 20 ps for every
-path, the worst hold of the top was +1.6 ps at FF, a scan path from
-``u_merge.tx_data[31]`` to ``u_merge.entry[156]`` whose capture flop sits
-behind a gated leaf 36 ps later. A layout with 40 ps for every path kept
-+27.6 ps of hold at FF, but it put two hold buffers on ``tu_sync``, whose flat
-setup at SS fell to +25.9 ps from +77.4 ps on the layout of run t16 (run f13),
-and the top's own worst setup was +70.3 ps, against +87.6 ps in run t15. It
-was not recorded as a run. A delay on an ``SI`` pin costs no functional setup,
-and shift has microseconds to spare, so only the scan inputs get the larger
-margin. The top's worst hold was then +17.5 ps at FF, on an APB input (run
-t18). That repair could still put hold buffers on a setup path, since it
-let a path's setup fall to 0: on the layout of run t18 it put two on
-``tu_sync`` and two on the path to ``u_merge.tx_data[20]``, the worst setup
-paths of the flat design and of the top. The two on the latter held 59.4 ps
-of hold at FF once routed, 39 ps more than the margin, and took 63.2 ps of
-its setup at SS. The top's repair therefore keeps a setup margin of 75 ps:
-hold repair puts no buffer where a path's setup would fall under it, and
-setup repair aims at it too. The top's worst setup at SS is then +145.0 ps
-against +54.1 ps, and its worst hold +17.3 ps at FF, with 1,060 hold
-buffers after global route against 1,039 and 15.6 um² less cell area (run
-t20). The margin is counted in the top's own constraints, so a path that
-binds only from the chip's launch, as ``tu_sync`` does (Section 7.2), is not
-covered.
+(``SI`` pin) also keeps a larger hold margin at FF, set by region of the die
+before routing and checked again on the routed top (Section 15.5). The top's
+clock step inserts a ``BUFx2`` in front of every ``SI`` pin under that margin,
+in up to three rounds on placement parasitics. The top holds 4,603 such
+buffers from placement and 12 from the routed ECO stage (run t31).
 
-Release 1.3 keeps the functional margin of 20 ps and the setup margin of
-75 ps. It sets the scan inputs' margin before routing by region of the die,
-from the losses that release 1.2's top measured, and repairs what routing
-leaves under 6 ps in an ECO stage on the routed top (Section 15.5).
+The shift paths have no logic between flops, and routing takes hold from
+them. With 20 ps for every path, the worst hold of the top was +1.6 ps at FF,
+on a scan path from ``u_merge.tx_data[31]`` to ``u_merge.entry[156]`` whose
+capture flop sits behind a gated leaf 36 ps later, after the shift paths had
+lost up to 19 ps from global route to extraction (run t16). Only the scan
+inputs get the larger margin, because a delay on an ``SI`` pin costs no
+functional setup and shift has microseconds to spare. A trial layout with
+40 ps for every path kept +27.6 ps of hold at FF, but put two hold buffers
+on ``tu_sync`` and left it +25.9 ps of flat setup at SS. That layout was not
+recorded as a run.
 
-The ECO of release 1.1 (Section 13) stitched its 11 new ``clk`` flops into
-chains 16 (3) and 17 (8) and its 21 new ``pclk`` flops into chain 19. Each
-flop, or synchronizer pair, went in after the nearest old flop of its
-domain. The new flops that went in after one old flop formed a run, which
-entered through one buffer, so that its first SI had a net of its own that
-hold repair could pad. A pair went in as two adjacent links, so the two flops
-of each new synchronizer stood next to each other, and nothing was inserted
-behind the first stage of an old synchronizer. Each scan flop inverts, so a
-chain's polarity changes with the parity of its length: chain 16 became
-non-inverting and chain 19 inverting, and chain 17 stayed non-inverting. The
-scan-shift check of the ECO's layout took the new lengths from the stitch
-record of the ECO session (pass, run f11). The adjacency of the new pairs was
-made by the stitch and shown in its log, and no check tested it.
+The top's repair also keeps a setup margin of 75 ps. Hold repair puts no
+buffer where a path's setup would fall under it, and setup repair aims at it
+too. Hold repair alone lets a path's setup fall to 0. On the layout of run
+t18, repaired without the margin, it put two hold buffers on ``tu_sync`` and
+two on the path to ``u_merge.tx_data[20]``, the worst setup paths of the
+flat design and of the top. The two on the latter held 59.4 ps of hold at FF
+once routed, 39 ps more than the margin, and took 63.2 ps of its setup at
+SS. The margin is counted in the layout's constraints, which launch
+``tu_sync`` from the chip's tree (Section 7.2), and the cells of the
+``tu_sync`` path are kept from repair (Section 15.3).
 
 11 Sizes
 ========
 
-The planned sizes, the locked ceilings and the first syntheses are given in
+The planned sizes, the locked ceilings and the synthesized sizes are given in
 the following table.
 
 ================ ======== ========= ======================== =======================
 Level            Planned  Locked    Macros                   Synthesized cells
                  cells    ceiling
 ================ ======== ========= ======================== =======================
-``xeng_corr``    25,000   50,000    8 ``fakeregfile_128x64`` 9,692, 2,582 flops (c1)
-``xeng_top``     14,000   28,000    8 ``fakeram_256x128``,   6,898 (t1), 8,858 with
-                                    ``u_phy`` (black box)    3,226 flops (t2)
-whole design     114,000            40 SRAM macros           47,626 (c1, t2)
+``xeng_corr``    25,000   50,000    8 ``fakeregfile_128x64`` 9,717 (run c26)
+``xeng_top``     14,000   28,000    8 ``fakeram_256x128``,   8,981 (run t31)
+                                    ``u_phy`` (black box)
+whole design     114,000            40 SRAM macros           47,702 (runs c8 and
+                                                             t10)
 ================ ======== ========= ======================== =======================
 
 The partition's first synthesis has 1,489 um² of cells and 2,247 um² of
-macros. It is smaller than the plan because the sample staging, the 16
-multipliers of 4-bit operands and the eight accumulator slices are all that
-the function needs, and no cell was added to reach the planned size. The top
-grew from 6,898 to 8,858 cells when each corner-turn set got its own write,
-read issue and rotation registers (run t2). The frozen RTL synthesizes to
-9,717 cells in the partition (run c8) and 8,834 in the top (run t10), 47,702
-for the whole design, with the kit's accumulator macro view.
+macros (run c1). It is smaller than the plan because the sample staging, the
+16 multipliers of 4-bit operands and the eight accumulator slices are all
+that the function needs, and no cell was added to reach the planned size.
+The partition is synthesized with the mapping at 941 ps, and only its layout
+is timed at 833 ps (Section 15.2). The top is synthesized at 833 ps against
+the partition's abstract. On the layouts of runs t24 and c19 the top's final
+netlist held 29,773 cells of its own and the partition's 12,155 cells.
 
-The RTL of release 1.1 synthesizes to 8,991 instances in the top with 3,260
-flops, against 8,847 instances with 3,228 flops in release 1.0's netlist
-(run t13). Both counts include the 13 instances of the banks,
-the PHY and the partitions, so release 1.0's figure is the 8,834 cells
-above. The 32 added flops are STATION and its handshake. The top of
-release 1.1 was not laid out from this netlist but made by the ECO of Section
-13 on release 1.0's layout.
-
-Release 1.2 keeps release 1.1's RTL. The partition's synthesized netlist is
-release 1.1's, bit for bit (the same SHA-256 in the build of commit 698eb0b).
-The top is synthesized again against the new partition abstract and laid out
-afresh. It has 8,955 cells with 3,260 flops at synthesis (run t18), against
-8,978 in release 1.1 (run t13). Its final netlist holds 31,748 cells of its
-own, against 25,150 in release 1.1, and 5,332 of them are the hold buffers of
-the scan inputs (Section 10). The partition's final netlist holds 12,234
-cells, against 12,014 in release 1.1.
-
-Release 1.3 keeps release 1.2's RTL at both levels. The partition is
-synthesized at release 1.2's 941 ps, so that its netlist is release 1.2's
-bit for bit (9,717 cells), and only its layout is timed at 833 ps (Section
-15.2). The top is synthesized at 833 ps against the partition's new
-abstract. It has 9,002 cells with 3,260 flops at synthesis (run t24), against
-8,955 in release 1.2. Its final netlist holds 29,773 cells of its own, 4,608
-of them the hold buffers of the scan inputs (Section 15.5), and the
-partition's 12,155 cells (runs t24 and c19).
-
-The outlines of both levels are given in the following table.
-
-============== ========================== ========================== ================
-Level          Release 1.1                Release 1.2                Goal
-============== ========================== ========================== ================
-``xeng_corr``  56.538 x 137.16 um,        75.168 x 103.14 um,        at most
-               7,754.8 um² (run c9)       7,752.8 um² (Section 8.2)  7,755 um² at 54%
-``xeng_top``   393.12 x 261.36 um,        341.28 x 226.80 um,        at most
-               102,745.8 um² (run t13)    77,402.3 um² (Section 8.1) 80,000 um²
-============== ========================== ========================== ================
-
-Release 1.1's goal for the top was at most 102,746 um², its own outline.
+The outlines and their goals are derived in Sections 8.1 and 8.2.
 
 The locked figure is a ceiling at twice the plan, because synthesis settings
 alone move the count by half. The size check admits 1.5 times the ceiling,
 three times the plan. The partition's utilization, measured by the floorplan
 check script, is the check that catches a netlist that outgrows its outline.
-SLVT cells are at most 28% of the cells at each level. On the final layouts
-of release 1.0 they are 5.44% of the partition's cells, 8.38% of the top's own
-cells and 6.44% of the flat design's (run f9). In release 1.2 they are 5.89%,
-9.40% and 7.27% (run f15). In release 1.3, whose partition closes its
-accumulate loop by threshold swaps, they are 5.77%, 18.32% and 10.53% (runs
-c19 and f24). Release 1.2's final layouts had 5.89%, 13.04% and 8.68% (run
-f20).
+SLVT cells are at most 28% of the cells at each level. On the layouts of
+runs c26 and t31 they are 5.74% of the partition's cells, 15.36% of the
+top's own cells and 9.26% of the flat design's (run f31).
 
 12 Known risks
 ==============
