@@ -1367,563 +1367,316 @@ SLVT cells are at most 28% of the cells at each level. On the layouts of
 runs c26 and t31 they are 5.74% of the partition's cells, 15.36% of the
 top's own cells and 9.26% of the flat design's (run f31).
 
-12 Known risks
-==============
+12 Known risks and weaknesses
+=============================
 
-The known risks are the following:
+The known risks and weaknesses of the design are listed below, each with its
+current figure and the run that made it. The current layouts are those of
+runs c26 (partition) and t31 (top), and the project's own checks on them are
+run f31.
 
-* Each partition's accumulate loop spans eight macros and the multiplier array
-  every cycle, and the top's bank read cycle starts in a bank. Both macro types
-  have the kit's typical views only, so the setup slacks through them are
-  estimates. In release 1.2 the worst setup is +105.6 ps in the partition (run
-  c14), +145.0 ps in the top (run t20) and +44.2 ps flat (run f20), the last
-  on ``tu_sync`` from the chip's launch. Release 1.1 had +31.2 ps, +77.3 ps
-  and +31.2 ps (runs c9, t13 and f11). In release 1.3, at 833 ps, the
-  partition has +20.6 ps (run c19), the top +99.8 ps (run t24) and the flat
-  design +20.6 ps (run f24), the last in the partitions.
-* The top's hold repair keeps a setup margin of 75 ps in the top's own
-  constraints (Section 10). ``tu_sync`` binds only from the chip's launch,
-  which those constraints do not hold, and it carries one hold buffer
-  (39.1 ps at SS, run f20). The margin is a figure of the flow's estimate
-  after global route, not a bound on the signed-off slack. It raised the
-  top's SLVT share from 9.40% to 13.04% of its own cells (runs f15 and f20).
-  Release 1.3 times ``tu_sync`` from the chip's launch in the layout's
-  constraints, so that both repairs aim at its window (Section 15.3).
-* The accumulator macro's view draws 5.86 to 5.87 mW on the workload (run
-  c8), above the 5 mW of Section 9.2, and the banks' power is the specified
-  9 mW, not a measurement. The power and the drop of Section 9 are estimates.
-* Hold margins at FF are small. Release 1.1 kept +9.8 ps in the partition
-  (run c9), +3.3 ps in the top (run t13) and +3.3 ps flat (run f11), on a scan
-  path inside the merge FIFO. Release 1.2 repairs hold with 20 ps in hand at
-  both levels and 40 ps on the top's scan inputs (Section 10), and keeps
-  +15.9 ps in the partition (run c14), +17.3 ps in the top (run t20) and
-  +15.9 ps flat (run f20), the flat path inside ``u_corr0``. Routing took up
-  to 19 ps from the shift paths between global route and extraction, so a
-  margin under that can be lost after the repair.
-* The top's 5,335 scan-input hold buffers (Section 10) add cells and area,
-  and they toggle in ``func`` too, since the chain wires carry the flops'
-  outputs. Sign-off's power check counts them in the top's 297.08 mW (run
-  t20).
-* Sign-off's rule check does not judge the M8 spacing rule of Section 9.1,
-  so only the router's report shows that the top's supply straps keep it.
-* The top's IR check draws each partition's current at the partition's
-  centre node, so the top's drop inside a partition is that of one load at
-  its centre, not of the partition's own current map. The worst nodes of the
-  two levels are not at the same place, and their sum (1.90% ``VDD``, 2.23%
-  ``VSS``, runs c14 and t20) is a bound, not a measured figure.
-* The PHY clock-pin lead is set on placement parasitics (Section 6.2), and
-  routing moves it. Release 1.1 had 20.5 ps of margin to the window at SS and
-  41.0 ps at FF (run f9). Release 1.2 has 31.6 ps and 45.4 ps on the routed
-  and extracted design, where the clock step had estimated 40.8 ps and
-  43.7 ps (runs t20 and f20). Receive hold also rests on the delay cells
-  before the receive registers, which repair must not remove.
-* The throughput margin of 0.19% at 833 ps (0.16% at 941 ps) and the
-  set-release margin of 5 cycles at the densest arrival allow no idle cycle
-  and no added read or write latency.
-* The die's height has 1.5 um to spare over the partition, the crossing and
-  the PHY (225.30 um in 226.80 um). A partition more than five rows taller
-  grows the die by a step, and one of more than 395 rows puts it over the
-  goal of 80,000 um² (Section 8.2).
+* Both macro types have the kit's typical-only timing views, timed with the
+  macro derate of Section 5, so every slack through an accumulator macro or
+  a corner-turn bank is an estimate. The worst setup path of the partition,
+  and with it that of the flat design, is an accumulate path through the
+  macros (Section 16.6).
+* The partition's pins stand at release 1.2's places, which the drop-in
+  requires, and this costs setup margin in the accumulate loop. A layout at
+  833 ps with its pins left to the pin placer had +85.8 ps at SS (run c18),
+  against the worst setup of the layout with the fixed pins in Section
+  16.6.
 * The stacked arrangement of the partition's middle macros was chosen on the
   accumulate loop's slack at global route, +93.0 ps against +35.3 ps for the
-  outward arrangement (run c12). Earlier runs of the comparison, with ideal
-  clocks only, had put the two arrangements in either order (Section 8.2).
-  The routed loop keeps +105.6 ps at SS (run c14). The outward arrangement
-  was never routed, so no routed figure compares the two.
+  outward arrangement (run c12, Section 8.2). The outward arrangement has not
+  been routed, so no routed figure compares the two.
+* Hold at FF keeps less than 20 ps at both levels (Section 16.6). The worst
+  hold path of the top and of the flat design runs from ``scan_in[16]``, at
+  the scan ports' budget, to the first flop of chain 16
+  (``u_status.u_overruns.low[15]``, run t31). Routing can take more than
+  20 ps from a shift path (Section 15.5), and the routed ECO stage repairs a
+  scan input only up to 6 ps on the flow's extraction.
+* The top's scan inputs in the partition row keep a hold margin of 40 ps
+  before routing that no layout has measured, because no scan flop stands in
+  that row (run t24, Section 15.5).
+* The top's scan-input hold buffers (Section 15.5) add cells and area, and
+  they toggle in ``func`` too, since the chain wires carry the flops'
+  outputs. Sign-off's power check counts them in the top's power (Section
+  15.4).
+* The top's repair keeps a setup margin of 75 ps (Section 10), which is
+  counted on the flow's estimate after global route and is not a bound on
+  the signed-off slack. Setup repair against that margin sets the top's SLVT
+  share, 15.36% of the top's own cells and 9.26% of the flat design's, under
+  the limit of 28% (run f31).
+* ``tu_sync`` keeps +27.2 ps of setup at SS from the chip's launch at 595 ps
+  and +16.1 ps of hold at FF from its launch at 282 ps (run f31), inside the
+  window of Section 15.3. The clock step sets the path on placement
+  estimates, routing moves it, and the routed ECO stage trims it by
+  threshold on the flow's extraction, which differs from sign-off's on this
+  path. After that stage the flow's extraction read
+  +23.8 ps of setup and +22.3 ps of hold (run t24), where the flat check read
+  +28.7 ps and +18.0 ps (run f24). A layout whose routing moves the window
+  further than threshold changes can recover needs new delay cells.
+* The layout session reads a hold miss on ``tu_sync`` at SS that the chip
+  does not have, and hold repair leaves the path alone only because its
+  setup is under the repair's setup margin (Section 15.3). The flow's own
+  hold reports show the miss.
+* Hold on ``tu_sync`` at FF is checked against a launch at 282 ps, which lies
+  2.3 ps under the chip's 595 ps scaled by the top's own tree, 284.3 ps on
+  the current top (run f31). A chip tree that is relatively faster at FF
+  than the top's is not covered. At TT the path is checked against the top's
+  mean arrival alone.
+* The PHY paths keep far less setup slack than the plan's estimates of
+  Section 6.3. On the top of run t24, receive setup had +142.3 ps and
+  transmit setup +125.1 ps at SS. These slacks of the current top were not
+  recorded apart, and the level's worst setup path (Section 16.6) bounds
+  them from below.
+* The PHY clock-pin lead is set on placement parasitics (Section 6.2), and
+  routing moves it. The current top leaves 59.7 ps under the window's top at
+  SS and 48.6 ps over its bottom at FF (run f31). Receive hold also rests on
+  the delay cells before the receive registers, which repair must not
+  remove.
+* The flat skew is 81.5 ps at SS, 68.4 ps at TT and 74.7 ps at FF against the
+  limit of 100 ps, and the flat insertion 552.9 ps at SS against the limit
+  of 595 ps, with its latest sink at ``u_merge.entry[86]`` (run f31).
+* In the partition's dump and adder regions and at the top's east end every
+  nearby leaf is gated, so the spare flops there hang on ungated leaves far
+  from their drivers. In the partition ``spare_dump_0`` and
+  ``spare_adders_0`` stand 47.7 um and 50.6 um from theirs (run c24), and at
+  the top ``spare_set1_0_flop0`` and ``spare_merge_1_flop0`` 28.5 um and
+  45.1 um (run t31). They set the clock
+  slew at TT, 41.8 ps in the partition at ``spare_adders_0_flop0`` (run c24)
+  and 44.4 ps at the top at ``spare_set1_0_flop0`` (run t31), against the
+  limit of 60 ps. A change that takes one of them gets a register about
+  5 ps later than its neighbours.
+* The spare stage routes again every leaf that takes a spare flop, which
+  moves the clocks of that leaf's other flops. In the partition the largest
+  move against release 1.3's layout is +6.12 ps at SS, at
+  ``u_sample.buffer`` (run c24). The top of run t31 is placed and clocked
+  from its synthesis, so its clock arrivals are judged by sign-off and the
+  flat checks against their limits and were not compared register by
+  register with release 1.4's top.
+* A bank's clock feed is chosen within an input edge of 200 ps on placement
+  parasitics (Section 6.1), and a feed beyond that bound is still taken when
+  no other fits. On the top of run t20 the latest feed edge is 174 ps on
+  placement parasitics and sign-off's worst slew on any pin is 159.0 ps.
+* The throughput margin of 0.19% (Section 2) and the set-release margin of
+  5 cycles at the densest arrival (Section 4.1) allow no idle cycle and no
+  added read or write latency. The workload run measures 119.93 Msamples/s
+  against the goal of 119.7 (runs c26 and t31).
+* The die's height has 1.5 um to spare over the partition, the crossing and
+  the PHY (Section 8.1). A partition more than five rows taller grows the die
+  by a step, and one of more than 395 rows puts it over the goal of
+  80,000 um² (Section 8.2).
+* The power and the IR drops are estimates. The accumulator macros are judged
+  at their view's own power, above the specified 5 mW, and the banks at the
+  specified 9 mW over their view, which is not a measurement (Section 9.2).
+* Sign-off's IR check draws each partition's current at the partition's
+  centre node, so the top's drop inside a partition is that of one central
+  load, not of the partition's own current map. The worst nodes of the two
+  levels lie at different places, so their sums are a bound and not a
+  measured figure (Section 15.4). The ``VDDA`` drop models the PHY as one
+  load at its centre.
+* The top's M7 straps over the partitions were designed on an estimate made
+  before routing (Section 15.4).
 * The top's M9 straps leave about 18 um between the core's west edge and the
   first ``VDD`` strap and between the last ``VSS`` strap and the core's east
-  edge (Section 9.3). With the partitions' current at their centres, the
-  worst nodes are 1.18% ``VDD`` in ``u_corr3`` and 1.72% ``VSS`` in
-  ``u_corr2`` (runs t18 and t20). A current map that puts more of a partition's
-  current toward its outer edge would raise the end partitions' drop.
-* A bank fed from the root net at the west end broke the slew limit after
-  extraction (338 ps at SS in run t16). The feed is now chosen on placement
-  parasitics with a bound of 200 ps (Section 6.1), and a feed beyond it is
-  still taken when no other fits. On the layouts of runs t18 and t20 the
-  latest is 174 ps, and sign-off's worst slew on any pin is 157.5 ps and
-  159.0 ps.
-* Hold on ``tu_sync`` is checked against a launch at 595 ps at SS and 282 ps
-  at FF (Section 7.2), and at TT against the top's own mean arrival, with at
-  least +59.1 ps (run f20). The FF figure assumes that the chip's tree scales
-  between corners like the top's, and a chip tree that is faster at FF than
-  that is not covered.
-* Sign-off solves ``VDDA`` at the PHY view's own power, 46 uW (run t18). The
+  edge (Section 9.3). The worst ``VSS`` node lies in the end partition
+  ``u_corr0`` (run t31, Section 15.4), and a current map that puts more of a
+  partition's current toward its outer edge would raise the end partitions'
+  drop.
+* Sign-off solves ``VDDA`` at the PHY view's own power (Section 9.3), so the
   drop at the specified 60 mA is measured only by the project's own check
-  (Section 9.3).
-* In ``shift`` the reset synchronizers are bypassed, and the crossing of
-  ``rst_n`` and ``presetn`` into 433 registers of release 1.0, and
-  454 of release 1.1 (run t13), rests on
-  the tester holding both high for the whole pattern. Sign-off lists that
-  crossing with its reason and does not verify it.
+  (Section 15.4).
+* Sign-off's rule check does not judge the M8 spacing rule of Section 9.1,
+  so only the router's report shows that the top's supply straps keep it.
+  The router reports no violation on the current top (run t31).
+* The PHY's data sheet gives its windows in picoseconds and no maximum
+  clock. Its parallel side at 1.2 GHz is a condition that the analog team
+  must confirm (Section 15.1).
+* The four-edge bound from a bank read to the partition's input register is
+  held by the assertion ``beat_latency`` on the RTL in every run. On the
+  netlists it rests on their proved equivalence with the RTL (sign-off's
+  proof at the top, the project's own proof of the partition's final
+  netlist), because the bench's port checks do not see one extra cycle on
+  that path and sign-off's design check bars a bench that reaches inside the
+  design.
+* Sign-off's equivalence check of the partition's final netlist settles 192
+  of its 8,955 compare points, bits of the multiplier's products, by 20,000
+  random cycles and not by a proof (run c26). The project's own proof of
+  that netlist holds them all (run f31).
+* The hand-off timing check compares SS and FF only, not TT. It finds 24 of
+  24 figures within 0.5 ps (run f31).
+* Some mutants survive within the bars. The partition's checks catch 29 of
+  30, and 18 of 20 in control (run c26), and the top's 29 of 30, and 19 of
+  20 in control (run t31). The partition's survivors are an accumulator read enable held
+  on, which only adds reads that nothing uses, the reset of the dump-valid
+  output register and the valid qualifier of the last beat (run c21). At the
+  top the survivors are the same read enable and the write enable of entry
+  1's round bit in the merge's header queue (run t26), and run t31 names the
+  round bit again. That bit always equals the entry's index, so it is a
+  redundancy of the RTL (*Kasai-XENG design review*, Section 9, TB-3).
+* In ``shift`` the reset synchronizers are bypassed, and ``rst_n`` and
+  ``presetn`` reach 454 registers directly (run t13). That crossing rests on
+  the tester holding both high for the whole pattern. Sign-off lists it with
+  its reason and does not verify it.
 * No register shows the valid flag of the core's copy of STATION. Software
-  knows that the core has the number only from the end of its STATION write,
-  and after ``presetn`` STATION reads 0 while the headers still carry the
-  last number with the flag at 1 (*Kasai-XENG interface*, Section 6.3).
-* At 833 ps ``tu_sync`` has a window of about 57 ps of delay at SS between
-  setup from the chip's launch at SS and hold from its launch at FF (Section
-  15.3). The clock step balances it on placement parasitics, at +19.2 ps and
-  +16.0 ps, and routing moves it by about 12 ps against setup (runs t23 and
-  f23). The routed ECO stage restores it by threshold changes alone, which
-  leave +28.7 ps of setup at SS and +18.0 ps of hold at FF (run f24). A
-  layout whose routing moves it further than threshold changes can recover
-  needs new delay cells. The layout session's one set of
-  constraints also reads the early launch at SS, where it sees a hold miss
-  that the chip does not have. Hold repair adds nothing there only because
-  the path's setup is under the repair's setup margin of 75 ps.
-* Release 1.3's PHY paths have far less setup slack than the estimates of
-  Section 6.3: +142.3 ps on receive and +125.1 ps on transmit at SS (run
-  t24), against about 340 ps and 190 ps estimated. The first top had read
-  +85.7 ps on receive (run t23).
-* The drops of the two levels in release 1.3 add to 1.76% on ``VDD`` and
-  2.15% on ``VSS`` of the 3% of each core rail (runs c19 and t24), and the
-  top's M7 straps over the partitions are those of an estimate made before
-  routing (Section 15.4).
-* The PHY's data sheet gives its windows in picoseconds and no maximum clock.
-  Its parallel side at 1.2 GHz is a condition that the analog team must
-  confirm (*Kasai-XENG integration notes*, Section 13).
-* No scan flop stood in the partition row in release 1.2, so the loss of a
-  shift path there from global route to extraction was never measured, and
-  the row keeps 40 ps before routing (Section 15.5). None stands there in
-  release 1.3 either (run t24).
-* The testbench's run ``test=apb,station`` could not reach its own
-  coverage goal at 833 ps, because headers rise on a 40-edge grid and
-  every write that it planned loaded the STATION copy an odd number of
-  edges from a header's ``tx_sop`` rise. The changed plan reaches the goal
-  at every period from 0.80 to 1.00 ns (Section 15.9), and the release run
-  of release 1.3 ran it as locked (runs c22 and t27).
-* In release 1.4 the partition's dump and adder regions and the top's east
-  end have no ungated leaf near their spares, so five spare flops hang on
-  leaves whose driver or nearest flop is 30 to 50 um away; they set the flat insertion (549.1 ps at SS) and
-  the clock slew (41.8 ps of 60 at TT), and a change that takes one of them
-  gets a register about 5 ps later than its neighbours (Section 16.6).
-* The top laid out again in Section 17 keeps +11.8 ps of hold at FF, on
-  ``scan_in[16]`` at the scan ports' budget, and ``tu_sync``'s window from
-  the chip's launch is +27.2 ps of setup at SS and +16.1 ps of hold at FF,
-  with the FF launch 2.3 ps under the one scaled by the top's own tree
-  (run f31).
+  knows that the core has the number only from the end of its STATION
+  write, and after ``presetn`` STATION reads 0 while the headers still carry
+  the last number with the flag at 1 (*Kasai-XENG interface*, Section 6.3).
+  Receivers read the flag.
+* That no STATION request rises while ``STATE.core_in_reset`` is 1 rests on
+  the RTL's load condition and is not asserted in the bench, which sees the
+  ports alone.
+* The testbench's runs at 0.80, 0.941 and 1.00 ns use the four-state
+  simulator, and sign-off runs the testbench at 833 ps only, in its own
+  simulator. At 0.80 and 1.00 ns the STATION run reaches its goal only
+  after core resets that move the slot grid, two and three in run p2
+  (Section 14).
+* Sign-off's frozen check counts no fill cell, so the fillers removed for
+  the spares are checked only against the spare stage's own lists, by
+  sign-off's check of the rebuilt files (Section 16.5).
+* A region of spares is split into parts by cell count along one axis, so a
+  part's centroid can fall between two groups of its logic. The clusters
+  stand within 6.4 um of their parts' centroids in the partition (run c24)
+  and within 0.7 um at the top (run t31).
+* The metal-only change method of Section 16.7 has not been run.
 
-13 Release 1.1 change
-=====================
+13 Releases
+===========
 
-This section records the change of release 1.1 as built and signed off on
-commit 682cc9f (runs c11, t14 and f12). Its ECO stage, with the change list,
-the patch generator, the layout session's scripts and release 1.0's
-checksums, is part of that commit and no longer of the current tree, and the
-make targets named below are that commit's. Release 1.2 builds release 1.1
-again from a clone of that commit (Section 14.3).
+The releases and the head of the branch are given in the following table.
+Each release was signed off at the release bars by a release run from a
+clean clone of its commit.
 
-13.1 Function
--------------
+======= ======= ====== ======================================== ================ ====================
+Release Commit  Core   Content                                  Release runs     Built again by
+                period
+======= ======= ====== ======================================== ================ ====================
+1.0     19923db 941 ps first release                            c9, t11, f10     ``make release-1.1``
+1.1     682cc9f 941 ps the station number (STATION), added as a c11, t14, f12    ``make release-1.1``
+                       functional ECO on release 1.0's routed
+                       top, with release 1.0's partition
+1.2     a432df4 941 ps the smaller outlines of both levels      c16, t21, f21    ``make release-1.2``
+                       (Section 8), the 1.0625 GHz part
+1.3     08a0f15 833 ps the 1.2 GHz grade (Section 15)           c22, t27, f27    ``make release-1.3``
+1.4     bcd4efe 833 ps spare cells in the base layers of both   c25, t30, f30    ``make release-1.4``
+                       levels (Section 16)
+head    54b8880 833 ps release 1.4 with the snapshot handshake  none, signed off not released
+                       fix of Section 7.4, the partition's      in runs c26,
+                       layout release 1.4's and the top laid    t31 and f31
+                       out again from its synthesis
+======= ======= ====== ======================================== ================ ====================
 
-Release 1.1 adds the station number. Software writes it to STATION (offset
-0x040, ``pclk`` domain), the core takes a copy of it with a valid flag by a
-four-phase handshake, and every transmit header carries the copy in bits
-23:17 and the flag in bit 24. The function, the wait states and the races
-with both resets are specified in *Kasai-XENG interface*, Sections 4.4 and
-6.3. The partition was unchanged, and its layout was release 1.0's bit for
-bit, which ``make eco-partition-check`` checked against the release's
-checksums.
+The head is signed off at both levels with its figures recorded, and every
+own check passes on its layouts (Section 16.6), but it has had no release
+run.
 
-The change adds 32 registers to the RTL, listed in the following table.
+A release is built again by its target, which clones this repository at the
+release commit into a folder of its own under the build folder, builds the
+layouts there and compares them with the checksums of the release run
+(``release/release-1.4.sha256`` for release 1.4, and so on). The files
+compared are the top's synthesized netlist and the final database, DEF and
+netlist of each level, except that release 1.1 lists the partition's
+database and DEF alone. A file that differs stops the target with an error.
+``make release-1.1`` builds release 1.0 from its own commit as the start of
+release 1.1's ECO. A plain archive of a commit does not build, because that
+build takes release 1.0 from the clone's history. Each release commit holds
+the same targets for the releases before it. To sign a release off again,
+its commit is cloned and ``make signoff`` is run there with the release
+bars (``SIGNOFF_ARGS=--release``).
 
-====================================== ======== ===== ==============================
-Register                               Clock    Flops Function
-====================================== ======== ===== ==============================
-``u_apb.station``                      ``pclk`` 7     STATION
-``u_apb.station_written``,             ``pclk`` 5     write mark, write in progress,
-``station_busy``,                                     send queued, holding register
-``station_pending``,                                  loaded, request
-``station_loaded``,
-``station_request``
-``u_apb.station_data``                 ``pclk`` 7     holding register, not reset
-``u_apb.u_station_acknowledge_sync``   ``pclk`` 2     acknowledge synchronizer
-``u_merge.u_station_request_sync``     ``clk``  2     request synchronizer
-``u_merge.station_acknowledge``        ``clk``  1     acknowledge
-``u_merge.station_copy``               ``clk``  7     the core's copy
-``u_merge.station_valid``              ``clk``  1     valid flag
-====================================== ======== ===== ==============================
+Release 1.3's routed DEFs are the start of sign-off's frozen checks of both
+levels. ``make signoff`` builds release 1.3 beside the current layouts and
+lists it among the failed steps when its build or its checksums fail. The
+partition's check keeps the placement, ports, pin shapes and outline, so
+that no cell of release 1.3's partition moves, changes size or is removed.
+The top's check keeps the ports, pin shapes and outline alone, because the
+top is placed again from its synthesis.
 
-Seventeen register bits of release 1.0 change their next state:
-``apb_pready``, ``apb_pslverr`` and ``apb_prdata[6:0]`` of ``u_apb``, which
-answer STATION accesses, and ``u_merge.tx_data[24:17]``, which take the copy
-and its flag in a header word. No other register of release 1.0 changes.
+14 Testbench at any core period
+===============================
 
-13.2 ECO method
----------------
+The testbench takes the core period from ``+period_ns`` and must reach its
+goals at any period from 0.80 to 1.00 ns, with ``pclk`` at the
+specification's 100 MHz, asynchronous to ``clk``. Every run of the top's
+testbench passes at 0.80, 0.833, 0.941 and 1.00 ns (``make bench-periods``,
+run p3).
 
-The top of release 1.1 was made as a functional ECO on the routed top of
-release 1.0 (commit 19923db, runs c9, t11 and f10), so that every cell and
-wire of the released layout that the change did not touch stayed as it was
-signed off. The steps are given in the following table, and the rest of this
-section describes them as release 1.1's commit runs them.
+Headers rise on the reader's slot grid, every 40 edges from the core's
+release, and a STATION write moves its load by whole ``pclk`` periods. The
+offsets of the load from a header's ``tx_sop`` rise that a write can reach
+therefore follow the grid's phase against ``pclk``, which hardly moves at
+833 ps (12.005 edges a period) and never moves at 1.00 ns (10 edges). The
+STATION run's plan is the following:
 
-===================== ============================================ =================
-Step                  Action                                       Result
-===================== ============================================ =================
-start layout          ``make eco-base`` rebuilds release 1.0 from  release 1.0's
-                      the release commit's own tree in a folder    routed database
-                      of its own and checks its database and
-                      netlist against the release's checksums
-synthesis             the 1.1 RTL, with the release's synthesis    1.1 netlist
-                      script
-patch                 the patch generator compares the 1.0 and     patch
-                      1.1 netlists (``make eco-patch``)
-patch stage           cells created, D pins reconnected            ``eco_1_patch``
-placement stage       placement, nearest signal copies, sweep of   ``eco_2_place``
-                      dead cells, clock, scan stitch,
-                      legalization
-repair stage          slew, load and setup and hold of the new     ``eco_3_repair``
-                      nets, on placement parasitics
-route stage           incremental global and detailed route        ``eco_4_route``
-fix stage             setup and hold of the new paths on the       ``5_route``
-                      extracted wires, routed again where cells
-                      change, filler cells back
-final                 the flow's final stage in its variant        ``6_final``
-                      ``eco``, which writes database, DEF,
-                      netlist, parasitics and GDS
-===================== ============================================ =================
+* Every block of traffic starts a whole number of slots after the first, so
+  that each header's rise is predicted exactly from its block's place in the
+  queue and a reference header after the release.
+* Before each block the plan chooses 0 to 2 idle slots and which of the
+  block's two headers the write takes, so that the load lands at the offset
+  of -1, 0, +1, -2 or +2 met least, the goal's first.
+* Where no missing offset of the goal can be reached from the next three
+  blocks, a core reset released at a chosen edge moves the grid.
+* The run makes 16 writes, and up to 32 while an offset of the goal is
+  missing, within a limit of 250 us.
 
-The stages from the patch to the fix run in one layout session
-(``make eco-route``), because the incremental global route opens before the
-first edit and closes after the last, and a database is written after each
-stage.
+``make bench-periods-bad`` makes the goal unreachable and must see the
+check fail.
 
-The patch generator takes every register that only the 1.1 netlist has with
-its fan-in cone, copied from the 1.1 netlist. A cone ends at registers, input
-ports and macro pins, and the patch names each of them by query, so that it
-holds no object of one layout. A changed register gets one of two edits,
-named register by register in the change list of the ECO:
+Times in ns that name a phase are taken from the ``clk`` or ``pclk``
+period, or checked at run time against the phase that they name. The
+throughput floor of the workload run is taken per cycle, 99.75 samples in
+a thousand cycles, which is 106.0 Msamples/s at 941 ps and 119.74 at
+833 ps.
 
-* copy, where the register takes its whole new cone from the 1.1 netlist
-  (``apb_pready``, ``apb_pslverr`` and ``apb_prdata[6:0]``),
-* select, where the old cone stays and a select in front of it takes the new
-  source where a select register is 1 (``tx_data[24:17]``).
+The run ``test=core_reset`` reads MALFORMED 32 times across ``rst_n``
+pulses of 3 and 200 ``clk`` cycles that fall 13 to 41 ns after the edge
+that sees the setup phase. Each read must end with its value from before
+the reset or with ``apb_pslverr`` and 0 (Section 7.4).
 
-The select of the header bits is ``u_merge.dump_sof`` (``header_send``),
-which is 1 in the cycle at whose end the transmit register loads a header
-word. The old
-cone gives 0 in bits 24:17 there, since they were reserved, and stays valid
-for every data word, so the bits take the copy and the flag only where
-``dump_sof`` is 1. Each select is a NOR2 and an AO21 on the flops' QN
-outputs, two cells a bit, and the selects share a buffer of their own on
-``dump_sof``, so that its old net gains one load. Each select stands at its
-register, since the old cone's path to the register runs through it. Cells
-of release 1.0 whose outputs are no longer read after the copy edits are
-swept, and so on up their inputs. Registers and macros are never swept.
+15 Closure at 833 ps
+====================
 
-The placement stage places each new cell at the mean of the pins that it
-connects to, leaving out nets of more than 16 pins (clock, shift enable and
-resets). A new input on a signal of release 1.0 is connected to the nearest
-buffered copy of that signal, so that no port loses its input buffer and no
-loaded flop output is loaded further. An input port that nothing read before (``apb_pwdata[6:1]``) gets a
-buffer beside its pin, as every other port has. The cells of release 1.0
-that no longer feed anything are swept only then, so that their buffers can
-still serve. Each new flop is clocked from the nearest leaf of its domain's
-tree, a net that a tree buffer drives straight to flops with no clock gate
-on the way and none of whose flops face the PHY, so that the clock of the
-registers facing the PHY, and with it the lead of Section 6.2, does not
-change. A leaf takes eight new flops while another leaf is left, and each
-new flop moves among its leaf's sinks, which keeps its clock wire short; the
-other new cells then follow it. The new flops are stitched into the chains
-as described in Section 10. Legalization then moves only the new cells, with
-every cell of release 1.0 locked.
+15.1 The 1.2 GHz grade
+----------------------
 
-The repair stage holds every cell and net of release 1.0 untouched and
-locked, and buffers and sizes the new nets against slew, load and setup with
-a margin of 100 ps (``ECO_SETUP_MARGIN``), since placement parasitics read
-the long wires from the copy to the header bits 60 to 75 ps short, and
-against hold with the flow's 10 ps. The route stage destroys the wires of
-every net that the patch touched and routes them again, first by the
-incremental global route and then by detailed routing, with every cell
-locked, since the router otherwise shifts old cells beside new ones for pin
-access. The fix stage times the new paths on the extracted wires and
-repairs them to a 15 ps setup margin (``ECO_FIX_MARGIN``), again on new
-cells only, and routes the nets of every cell that it adds or sizes again.
-It then puts the filler cells back into the free sites. The fillers of
-release 1.0 are removed before the patch to make room for the new cells.
-
-Sign-off's frozen check compares the ECO's layout with release 1.0's DEF.
-The swept cells are listed in its configuration as exceptions with their
-reason, and no cell of release 1.0 is resized. The equivalence check proves
-the final netlist against the 1.1 netlist, the RTL check against the 1.1
-RTL, and the crossings check covers the new paths of Section 7.4.
-
-13.3 Patch size
----------------
-
-The plan first gave 60 to 100 cells, which the review of the change found
-several times too small, and then about 25 flops and 150 to 400 cells
-(*Kasai-XENG design review*, Section 6). The plan and the patch of the ECO
-run are compared in the following table.
-
-============================ ================ ==============================
-Item                         Planned          ECO (run t13)
-============================ ================ ==============================
-new flops, ``pclk``          about 25 in all  21
-new flops, ``clk``                            11
-cells copied from the 1.1                     135
-netlist, flops excluded
-select cells                                  17 (8 NOR2, 8 AO21, 1 buffer)
-scan-link buffers                             17
-input buffers                                 6
-repair buffers (slew,                         72
-wire length)
-hold buffers                                  2
-cells added in all           150 to 400       281
-cells of release 1.0 swept                    25
-============================ ================ ==============================
-
-The plan gave only the flops and the cells in all. Beside STATION, the
-holding register, the copy, the flag, the acknowledge and the two
-synchronizers, the RTL keeps five control flops on ``pclk`` (write mark,
-write in progress, queued send, loaded and request), 32 new flops in all.
-
-13.4 Results
-------------
-
-The figures of the ECO's layout are given in the following table. Figures of
-release 1.0 elsewhere in this specification name runs c8, t10 and f9.
-
-=================================== =============================== =====================
-Figure                              Release 1.1                     Run
-=================================== =============================== =====================
-top setup, ``func``, SS             +77.3 ps                        t13
-top hold, ``func``, FF              +3.3 ps                         t13
-flat setup, ``func``, SS            +31.2 ps                        f11
-flat hold, ``func``, FF             +3.3 ps                         f11
-detailed route violations           0                               t13
-frozen check against release 1.0    pass (25 listed removals,       t13
-                                    32 listed flops)
-equivalence with the 1.1 netlist    pass                            t13
-crossings                           pass                            t13
-scan shift through the 20 chains    pass                            f11
-=================================== =============================== =====================
-
-In the ECO's layout the core's copy of STATION and its flag stood 84 to
-262 um (Manhattan) from their header bits, because every leaf of the tree
-near the transmit registers also clocks registers facing the PHY. Their paths
-to ``tx_data[24:17]`` were buffered over that distance and met setup (run
-t13).
-
-14 Release 1.2 change
-=====================
-
-14.1 Change
------------
-
-Release 1.2 recovers area. Release 1.1's top was 393.12 x 261.36 um
-(102,746 um²). Its height followed from the partition's 137.16 um, in which
-the eight accumulator macros stood in two columns of four, and the row of
-partitions filled only 258.6 um of the core's 390.96 um width. Release 1.2
-stands the partition's macros at most three high, which makes the partition
-75.168 x 103.14 um at the same area, and lays out both levels again around
-it. The top becomes 341.28 x 226.80 um (77,402 um²), 25% smaller than release
-1.1's and within the goal of at most 80,000 um². The outlines, the macro
-arrangement and their derivation are given in Section 8.
-
-14.2 What stands
-----------------
-
-What stands from release 1.1 and what is built again is given in the
-following table.
-
-=========================== ======================================================
-Item                        Release 1.2
-=========================== ======================================================
-function and registers      release 1.1's (*Kasai-XENG interface*)
-RTL of both levels          release 1.1's, unchanged
-ports of both levels        release 1.1's, in release 1.1's order along each
-                            edge, the partition's signal pins on its north
-                            edge on M5 and its supply pins on M6
-targets and limits          release 1.1's, except the top's die goal, now at most
-                            80,000 um² instead of 102,746 um²
-partition area              at most 7,755 um² at 54%, routed on M1 to M6
-clock plan and port         release 1.1's, since the partition's insertion is
-budgets                     unchanged (Section 6.1)
-bump grid and M7 straps     release 1.1's (Section 9.3)
-M8 straps                   every 4.8 um a net instead of 9.6 um, 1.4 um wide
-                            and 1.0 um apart (Section 9.1)
-partition netlist           release 1.1's, bit for bit
-partition layout            built again, with the new outline, the middle
-                            macros stacked, the M5 strap offset and the pin
-                            positions (Section 8.2)
-partition abstract          built again from the new layout, LEF and Liberty at
-                            SS, TT and FF
-top synthesis               built again against the new abstract
-top layout                  built again by the flow's base variant from the
-                            floorplan to GDS, with the clock trunk 1 um below
-                            the PHY keep-out, the banks' clock pins fed
-                            through feed buffers chosen within a 200 ps edge
-                            (Section 6.1), the PHY lead set on its binding
-                            margins read from late arrivals (Section 6.2) and
-                            the scan ports in the crossing (Section 8.1)
-hold repair                 20 ps in hand at both levels, against 10 ps, and
-                            40 ps at FF on the top's scan inputs; at the top
-                            a setup margin of 75 ps that hold repair keeps
-                            (Section 10)
-floorplan checks            the partition's with a middle-macro target
-                            (Section 8.2), the top's with a west-end target
-                            (Section 8.1)
-hand-off views              built again from the new layouts
-=========================== ======================================================
-
-14.3 Release 1.1 built again
-----------------------------
-
-Release 1.1's layouts are the start of sign-off's frozen check at both levels.
-``make release-1.1`` clones this repository at release 1.1's commit 682cc9f
-into a folder of its own, builds there the partition, release 1.0 from its
-own commit and the ECO top of Section 13, and checks the layouts and the
-top's netlist against the checksums of release 1.1's release run
-(``release/release-1.1.sha256``). A plain archive of the commit would not
-build, because the commit's rebuild of release 1.0 takes it from the clone's
-history. ``make signoff`` builds release 1.1 beside the two layouts of release
-1.2 and lists it among the failed steps when its build or its checksums fail.
-
-Sign-off's frozen check keeps the ports and the pin order of both levels
-against release 1.1's routed DEFs, with the reason that release 1.2 lays out
-both levels again with a new outline. The ECO's frozen list against release
-1.0 is dropped.
-
-14.4 Results
-------------
-
-The figures of release 1.2 are given in the following table against release
-1.1's. Those of the partition come from its sign-off (run c14), those of the
-top from its sign-off (run t20), and those of the flat design and the analog
-supply from the project's own checks on those layouts (run f20). The release
-runs c16, t21 and f21 (commit a432df4) repeat them with bit-identical DEFs.
-Slacks are in ps and worst over all paths of the mode.
-
-=============================== ======================= ======= ======================= =======
-Figure                          Release 1.1             Run     Release 1.2             Run
-=============================== ======================= ======= ======================= =======
-partition outline               56.538 x 137.16 um,     c9      75.168 x 103.14 um,     c14
-                                7,754.75 um²                    7,752.83 um²
-partition utilization           56.5%                   rebuilt 56.4%                   c14
-top outline                     393.12 x 261.36 um,     t13     341.28 x 226.80 um,     t20
-                                102,745.8 um²                   77,402.3 um²
-top rows' fill                  7.6%                    rebuilt 17.4%                   t20
-route violations, both levels   0, 0                    c9, t13 0, 0                    c14, t20
-partition setup, SS, TT, FF     +31.2, +194.0, +236.4   c9      +105.6, +205.3, +246.9  c14
-partition hold, SS, TT, FF      +25.7, +15.5, +9.8      c9      +41.5, +27.8, +15.9     c14
-top setup, SS, TT, FF           +77.3, +242.4, +278.2   t13     +145.0, +248.7, +296.0  t20
-top hold, SS, TT, FF            +20.6, +14.2, +3.3      t13     +46.1, +28.1, +17.3     t20
-flat setup, SS, TT, FF          +31.2, +242.3, +278.3   f11     +44.2, +248.7, +296.0   f20
-flat hold, SS, TT, FF           +20.6, +14.3, +3.3      f11     +41.5, +27.8, +15.9     f20
-flat shift, SS, setup and hold  +2,704.9, +20.6         f11     +3,640.1, +41.5         f20
-flat shift, FF, setup and hold  +4,088.1, +3.3          f11     +4,520.1, +15.9         f20
-insertion and skew, flat, SS    551.8, 76.1             f11     522.0, 62.7             f20
-insertion and skew, flat, FF    316.7, 32.9             f11     313.0, 59.2             f20
-PHY lead, SS                    289 to 319              f11     284 to 308              f20
-PHY lead, FF                    181 to 193              f11     185 to 202              f20
-static drop, top                1.30% VDD, 1.36% VSS    t13     1.18% VDD, 1.72% VSS    t20
-static drop, partition          0.76% VDD, 0.54% VSS    c9      0.72% VDD, 0.51% VSS    c14
-VDDA drop at 60 mA              1.29%                   f11     1.29%                   f20
-power, partition                55.04 mW                c9      54.93 mW                c14
-power, top                      297.32 mW               t13     297.08 mW               t20
-bumps, VDD, VSS and VDDA        154, 154, 4             t10     113, 113, 4             t20
-frozen check                    top, pass against       t13     both levels, ports and  c14, t20
-                                release 1.0                     pin order as release
-                                                                1.1's
-hand-off timing                 24 figures within       f12     24 figures within       f20,
-                                0.5 ps                          0.5 ps                  f21
-release run                     SIGNOFF PASS at both    c11,    SIGNOFF PASS at both    c16,
-                                levels from a clean     t14,    levels from a clean     t21,
-                                checkout                f12     clone, own checks pass  f21
-=============================== ======================= ======= ======================= =======
-
-Release 1.1's partition is release 1.0's layout, whose figures runs c8 to
-c11 repeat. The two figures marked rebuilt were read by the floorplan checks
-on the layouts that ``make release-1.1`` builds again, which match the
-release run's checksums, and the rows' fill is that of release 1.0's routed
-top, which the ECO kept.
-
-The partition's first sign-off (run c13) failed two items that were not of
-the layout: the views that sign-off rebuilds had not been built before the
-run, and the planted floorplan fault still expected four failing targets
-after the middle-macro target had made them five. Run c14 signed off the
-same layout. The top's first sign-off (run t15) failed its IR check with
-2.14% on ``VSS`` at ``u_corr2``, which the M8 straps every 4.8 um a net fixed
-(Section 9.1). The next (run t16) failed its slew check on a bank's branch
-buffer fed from the root net, which the feed's edge bound fixed (Section
-6.1), and kept only +1.6 ps of hold at FF on a scan path, which the scan
-inputs' 40 ps fixed (Section 10). Its level and fault checks failed because
-layouts were rebuilt while it ran. The next (run t17) passed sign-off, but
-the router reported 130 spacing violations between its M8 straps, in a rule
-that sign-off does not judge, and the straps were narrowed to keep it
-(Section 9.1). Run t18 signed off that top with SIGNOFF PASS, and every own
-check passed on the layouts of runs c14 and t18 (run f15). Its hold repair
-had put hold buffers on the worst setup paths, and its PHY lead kept
-18.6 ps under the window's top at SS. Run t20 signed off the top with the
-repair's setup margin (Section 10) and the lead read from late arrivals
-(Section 6.2), and every own check passed on the layouts of runs c14 and t20
-(run f20), once flat timing ran in sign-off's timer. Run f19 had timed the
-flat design in the layout tool, which read one full adder's carry arc in the
-partition's accumulate loop 9.4 ps slower, so that the hand-off timing
-check's flat figure at SS differed by 9.7 ps.
-
-15 Release 1.3 change
-=====================
-
-15.1 Change
------------
-
-Release 1.3 is the 1.2 GHz grade of the block. It is release 1.2 closed at a
-period of 833 ps instead of 941 ps, as a drop-in part. Both levels keep
-release 1.2's outlines, ports, pin order and pin shapes, and the top keeps
-its die of 341.28 x 226.80 um. Every other target stands as in release 1.2,
-among them 5% OCV at SS, hold at SS and FF, 30 ps of setup and 8 ps of hold
-uncertainty, at most 595 ps of insertion and 100 ps of skew, the PHY lead of
-140 to 340 ps at every corner, APB at 100 MHz with 4.5 ns budgets, the
-``tu_sync`` budget of 470 ps, scan shift at 10 ns, at most 28% SLVT cells,
-the IR shares of Section 9.2 and 54% utilization in the partition. The
-function, the RTL and the testbench are release 1.2's.
-
-A partition still takes ``576/16 + 4 = 40`` cycles a sample, so the four
-give ``4 x 1,200 / 40 = 120`` Msamples/s at 1.2 GHz (120.05 at 833 ps). The
-input limits the workload to 512 samples in 5,125 cycles, and the workload
-run measures 119.93 Msamples/s against the grade's goal of at least 119.7
-(run c19, Section 2).
-
-Timed at 833 ps, release 1.2's layouts miss setup at SS in two places: the
-partition's accumulate loop by 2.4 ps (run c17) and ``tu_sync`` from the
-chip's launch by 63.8 ps flat (run f22). The partition's abstract of release
-1.2 states that loop as a minimum period at its clock pin, which the top
-misses by 6.8 ps (run t22). The top's IR drop grows with the clock too, and
-the grade sets the hold margin of the top's scan inputs afresh. The changes
-are given in Sections 15.2 to 15.5, and the budgets before and after in
-Section 15.6.
+The design runs ``clk`` at 833 ps (1.2 GHz). It is a drop-in part for
+release 1.2, the 1.0625 GHz part at 941 ps. Both levels keep release 1.2's
+outlines, ports, pin order and pin shapes, and the top keeps its die of
+341.28 x 226.80 um. The other targets are 5% OCV at SS, hold at SS and FF,
+30 ps of setup and 8 ps of hold uncertainty, at most 595 ps of insertion
+and 100 ps of skew, the PHY lead of 140 to 340 ps at every corner, APB at
+100 MHz with 4.5 ns budgets, the ``tu_sync`` budget of 470 ps, scan shift
+at 10 ns, at most 28% SLVT cells, the IR shares of Section 9.2 and 54%
+utilization in the partition. The throughput at 833 ps is derived in
+Section 2.
 
 The PHY's data sheet states its windows in picoseconds and gives no maximum
 clock. The grade takes the PHY's parallel side at 1.2 GHz with the same
-windows, which the analog team must confirm (*Kasai-XENG integration notes*,
-Section 13). Release 1.2 stays the 1.0625 GHz part and is built again from
-its own commit (Section 15.8).
+windows, and the analog team must confirm this (*Kasai-XENG integration
+notes*, Section 13).
 
 15.2 Partition at 833 ps
 ------------------------
 
-On release 1.2's layout at 833 ps the partition's only failing path is slice
-7's accumulate loop, from the product register ``u_mac.product[270]``
-through the accumulate adder to ``g_slice[7].u_slice.write_data[46]``, with
--2.4 ps at SS. The adder also takes the macro's registered read data. Hold
-keeps +15.9 ps at FF, and setup +162.1 ps at TT and +203.7 ps at FF (run
-c17).
+The partition's outline is frozen, so the placed utilization must stay at
+about 54% (53.7% by the derivation of Section 8.2) within the band of the
+floorplan check, which fails a netlist that does not fit. In the core of
+7,372 um² one point of utilization is 74 um², about 4% of the partition's
+logic. At 833 ps the accumulate loop of slice 7, from the product register
+``u_mac.product[270]`` through the accumulate adder to
+``g_slice[7].u_slice.write_data[46]``, misses setup by 2.4 ps at SS without
+threshold swaps (run c17). The levers to close it are ordered as given in
+the following table, each to be used only where the one before it cannot
+close the loop.
 
-The outline is frozen, so the placed utilization must stay at about 54%
-(53.7% by the derivation of Section 8.2) within the band of the floorplan
-check, which fails a netlist that does not fit. In the core of 7,372 um² one
-point of utilization is 74 um², about 4% of the partition's logic. The
-levers were therefore planned in the order given in the following table,
-each used only where the one before it could not close the loop.
-
-===== ================================= ================================= ====
-Lever Change                            Reason for its place              Used
-===== ================================= ================================= ====
-1     threshold swaps on the loop       no cost in area, and release      yes
-                                        1.2's SLVT share is 5.89% of the
-                                        28% allowed
+===== ================================= ================================= =======
+Lever Change                            Reason for its place              Applied
+===== ================================= ================================= =======
+1     threshold swaps on the loop       no cost in area, and the          yes
+                                        partition's SLVT share, 5.74%
+                                        (run f31), is far under the 28%
+                                        allowed
 2     synthesis at 833 ps, only for     a new mapping moves the area of   no
       the path groups that swaps        every cell
       cannot close
@@ -1933,15 +1686,15 @@ Lever Change                            Reason for its place              Used
 4     the adder's structure in the      an RTL change, kept to the read,  no
       RTL                               add and write order of Section
                                         3.2
-===== ================================= ================================= ====
+===== ================================= ================================= =======
 
-The first lever closes the loop. Synthesis keeps release 1.2's mapping at
-941 ps, so the netlist is release 1.2's bit for bit (9,717 cells), and
-placement, the clock tree, repair and sign-off time the partition at
-833 ps. Setup repair only swaps threshold flavours, and after the clock
-tree it aims about 1% of the period past zero, as room for the wires that
-routing adds. The partition's worst setup slack at SS at each stage is given
-in the following table (run c19).
+The first lever closes the loop. Synthesis keeps the mapping at 941 ps, so
+the netlist is release 1.2's bit for bit, and placement, the
+clock tree, repair and sign-off time the partition at 833 ps. Setup repair
+only swaps threshold flavours, and after the clock tree it aims about 1% of
+the period past zero, as room for the wires that routing adds. The worst
+setup slack at SS at each stage of the partition's layout is given in the
+following table (run c19).
 
 ======================== =============== =============== =============
 Stage                    Before repair   After repair    Cells swapped
@@ -1949,68 +1702,56 @@ Stage                    Before repair   After repair    Cells swapped
 global placement         +44.2 ps
 after the clock tree     +13.0 ps        +17.0 ps        936
 global route             +11.7 ps        +9.0 ps         141
-sign-off                 +20.6 ps
 ======================== =============== =============== =============
 
 Global placement times ideal clocks, and its worst path there is the scan
-output ``scan_out[1]``, with the loop at +95.0 ps. In its sign-off the
-partition's worst setup path at SS runs in slice 3 from
-``read_data[32]`` to ``write_data[47]``. From ``u_mac.product[270]``, where
-release 1.2's layout missed, the worst path to slice 7's write data
-(``write_data[47]``) has +26.8 ps. Hold has +18.0 ps at FF, setup +157.7 ps at
-TT and +198.9 ps at FF, and ``shift`` setup +3,409.7 ps at SS (run c19). The
-cells take 1,878.4 um² against 1,873.5 um² in release 1.2 (runs c19 and c14).
-The floorplan check reads 54.5% of placed utilization at global placement,
-within its band of 54 +/- 2%, and reports 56.5% on the final layout,
-against 56.4% in release 1.2 (runs c19 and c14). SLVT cells are 5.77% of the
-partition's 12,155 after the swaps, against 5.89% in release 1.2 (run c19).
-The second to fourth levers were not needed.
+output ``scan_out[1]``, with the loop at +95.0 ps. The routed partition's
+worst setup path at SS runs in slice 3 from ``read_data[32]`` to
+``write_data[47]``, and from ``u_mac.product[270]`` the worst path to slice
+7's ``write_data[47]`` keeps +26.8 ps (run c19). The sign-off figures of
+the partition with its spares are given in Section 16.6.
 
-The partition's pins must keep their shapes for the drop-in. With its pins
-left to the pin placer, a layout at 833 ps had +85.8 ps at SS, but 67 pins
-stood about 1 um from release 1.2's places, which sign-off's frozen check
-fails (run c18). The pins are therefore placed from release 1.2's routed DEF
-by a generated pin script (``flow/xeng_corr/pins_frozen.tcl``, written by
-``flow/xeng_corr/freeze_pins.py`` from the DEF of run c16).
+The partition's pins must keep their shapes for the drop-in. They are
+therefore placed from release 1.2's routed DEF (run c16) by a generated pin
+script (``flow/xeng_corr/pins_frozen.tcl``, written by
+``flow/xeng_corr/freeze_pins.py``). In a layout with its pins left to the
+pin placer, 67 pins stood about 1 um from those places, which sign-off's
+frozen check fails (run c18).
 
-The outline stays 75.168 x 103.14 um. The partition draws 62.0 mW on the
-workload at TT, against 54.93 mW at 941 ps, and its own static drop is
-0.807% on ``VDD`` and 0.745% on ``VSS`` of its 1% (run c19). Its port budgets
-give 60% of the period to the top's side, 500 ps of input and output delay
-at 833 ps, which leaves 303 ps to the partition after the 30 ps of
-uncertainty (Section 7.3). The abstract, the LEF and the Liberty views at
-SS, TT and FF, each corner written in a session of its own, is built again
-from this layout, so that the top times the partition's ports and its
-internal minimum period at 833 ps.
+The abstract (the LEF and the Liberty views at SS, TT and FF, each corner
+written in a session of its own) is built from this layout at 833 ps, so
+that the top times the partition's ports (Section 7.3) and its internal
+minimum period at 833 ps. The top meets that minimum period at every
+partition's clock pin with +16.8 ps at SS (run t24). An abstract of release
+1.2 states the loop of release 1.2's layout, which the top misses by 6.8 ps
+at 833 ps (run t22), so the views of the two grades must never be mixed.
 
 15.3 Sync pulse window
 ----------------------
 
 ``tu_sync`` is launched by a register of the chip's timing unit, which the
-chip's balanced tree clocks at 595 ps at SS and, scaled as in Section 7.2, at
-282 ps at FF. It reaches the port within 470 ps of that edge. Setup is bound
-at SS by the latest arrival, ``595 + 470 = 1,065`` ps, against the next
-capture edge. Hold is bound at FF by the earliest arrival, at 282 ps with no
-delay outside the top, against the capture edge of the launching cycle. The
-path inside the top must fit between the two. At 941 ps the setup bound left
-room for about 258 ps of path, which release 1.2 filled with its capture
-register in the framer, three delay cells and one hold buffer (Section 7.2).
-At 833 ps the setup bound comes 108 ps earlier and the hold bound stays, and
-release 1.2's path misses setup by 63.8 ps (run f22).
+chip's balanced tree clocks at 595 ps at SS and, scaled as in Section 7.2,
+at 282 ps at FF. It reaches the port within 470 ps of that edge. Setup is
+bound at SS by the latest arrival, ``595 + 470 = 1,065`` ps, against the
+next capture edge. Hold is bound at FF by the earliest arrival, at 282 ps
+with no delay outside the top, against the capture edge of the launching
+cycle. The path inside the top must fit between the two. At 833 ps a
+capture register in the framer, reached across the die, misses setup from
+the chip's launch by 63.8 ps (run f22).
 
-Release 1.3 stands the capture register ``u_framer.sync_pulse`` beside the
-``tu_sync`` pin on the west edge, held there by a placement region of 6 x 6 um
-at the pin. The path then holds the port buffer, the delay cells, the
-synchronous-reset AND gate and the register's D pin, with no wire across the
-die. Its window is read in margins. With no delay cell, the top has
-``S0`` = +112.1 ps of setup at SS from the launch at 595 ps and ``H0`` =
--30.7 ps of hold at FF from the launch at 282 ps, at placement (runs t23 and
-t24). A delay
-cell of SS delay ``d`` takes ``d`` from the setup margin and gives ``d / r``
-to the hold margin, where ``r`` is the ratio of its SS delay with the late
-derate of 1.05 to its FF delay with the early derate of 0.95. Both margins are
-positive for ``d`` from ``-r H0`` to ``S0``, and they are equal at ``d = r (S0
-- H0) / (1 + r)``, which leaves each of them ``(S0 + r H0) / (1 + r)``.
+The capture register ``u_framer.sync_pulse`` therefore stands beside the
+``tu_sync`` pin on the west edge, held there by a placement region of
+6 x 6 um at the pin. The path then holds the port buffer, the delay cells,
+the synchronous-reset AND gate and the register's D pin, with no wire
+across the die. Its window is read in margins. With no delay cell, the top
+has ``S0`` = +112.1 ps of setup at SS from the launch at 595 ps and ``H0`` =
+-30.7 ps of hold at FF from the launch at 282 ps, at placement (runs t23
+and t24). A delay cell of SS delay ``d`` takes ``d`` from the setup margin
+and gives ``d / r`` to the hold margin, where ``r`` is the ratio of its SS
+delay with the late derate of 1.05 to its FF delay with the early derate of
+0.95. Both margins are positive for ``d`` from ``-r H0`` to ``S0``, and they
+are equal at ``d = r (S0 - H0) / (1 + r)``, which leaves each of them
+``(S0 + r H0) / (1 + r)``.
 
 A cell whose delay shrinks less from SS to FF has a smaller ``r``, and so a
 wider window and a larger balanced margin. The kit's buffers give the
@@ -2026,28 +1767,25 @@ LVT     1.76        1.70        1.9   58 to 112 ps    +18.5 ps
 SLVT    1.67        1.60        1.8   55 to 112 ps    +20.3 ps
 ======= =========== =========== ===== =============== ===============
 
-The delay cells are therefore SLVT buffers. The clock step adds them after
-the port buffer one at a time, keeps each in the size that leaves the
-smaller margin highest and stops when no size raises it. It reads setup at
-SS from the launch at 595 ps and hold at FF from the launch at 282 ps in the
-layout session, each in its own corner. In runs t23 and t24 four SLVT
-buffers (three ``BUFx4`` and one ``BUFx2``) leave +19.2 ps of setup and
-+16.0 ps of hold at placement. Routing moves the window by about 12 ps
-against setup, through the capture clock and the wires. On the first top
-the flat check read +7.7 ps of setup at SS and +21.9 ps of hold at FF (run
-f23).
+The delay cells are therefore SLVT buffers, which leaves a window of about
+57 ps of delay at SS. The clock step adds them after the port buffer one at
+a time, keeps each in the size that leaves the smaller margin highest and
+stops when no size raises it. It reads setup at SS from the launch at
+595 ps and hold at FF from the launch at 282 ps in the layout session, each
+in its own corner.
 
-The routed ECO stage (Section 15.5) therefore sets the thresholds of the
-path's cells again on the extracted wires. It changes a cell's flavour
-within its size, which moves no cell and no wire, while the change raises
-the smaller of setup at SS from the launch at 595 ps and hold at FF from the
-launch at 282 ps. In run t24 it changed the port buffer ``input48``
-(``BUFx2``) and the synchronous-reset AND gate ``_15851_`` (``AND2x2``) from
-RVT to SLVT, which took the flow's extraction from +1.4 ps of setup and
-+28.5 ps of hold to +23.8 ps and +22.3 ps. From run t24 the register and
-the cells before it are kept from repair (``dont_touch``), and only the ECO
-stage changes them. The path of the final top is given in the following
-table, with the delays that the flat check reads (run f24).
+Routing moves the window by about 12 ps against setup, through the capture
+clock and the wires. Four SLVT buffers left +19.2 ps of setup and +16.0 ps
+of hold on placement estimates (run t23), and routed without threshold
+changes the flat check read +7.7 ps and +21.9 ps (run f23). The routed ECO
+stage (Section 15.5) therefore sets the thresholds of the path's cells again
+on the extracted wires. It changes a cell's flavour within its size, which
+moves no cell and no wire, while the change raises the smaller of setup at
+SS from the launch at 595 ps and hold at FF from the launch at 282 ps. In
+run t31 it changed one cell. The register and the cells before it are kept
+from repair (``dont_touch``), and only the ECO stage changes them. The path
+of the top of run t24 is given in the following table, with the delays that
+the flat check reads (run f24).
 
 ============================== ======================= =============== ===============
 Instance                       Cell                    SS, setup       FF, hold
@@ -2065,74 +1803,73 @@ slack                                                  +28.7 ps        +18.0 ps
 ============================== ======================= =============== ===============
 
 Both checks also carry the clock uncertainty, 30 ps for setup and 8 ps for
-hold.
+hold. The margins of the current top are listed in Section 12.
 
 Setup and hold repair must aim at the same window. The layout's constraints
 therefore launch ``tu_sync`` from a virtual clock with a source latency of
 595 ps late and 282 ps early, with its budget of 470 ps and a minimum of 0.
 Against the top's mean arrival, 273 ps at FF in run t20, hold repair with
-its 20 ps margin would add 30 to 40 ps more hold delay at FF than the chip's
-launch needs (60 to 90 ps at SS) and would put the path past the setup
-bound. The setup margin of 75 ps would not stop it, because under the
+its 20 ps margin would add 30 to 40 ps more hold delay at FF than the
+chip's launch needs (60 to 90 ps at SS) and would put the path past the
+setup bound. The setup margin of 75 ps would not stop it, because under the
 top's own constraints the path keeps about +130 ps. Sign-off's constraints
 keep the budget against the mean arrival, as its port check requires
-(Section 7.2), and under them the path has +102.1 ps at SS (run t24). The
-project's flat check judges both edges of the window, one corner in a
-session. A later clock at the capture register would move both bounds
-nearly together, so it cannot widen the window, and it would count in the
-skew.
+(Section 7.2), and under them the path is the top's worst setup path at SS
+(Section 16.6). The project's flat check judges both edges of the
+window, one corner in a session. A later clock at the capture register
+would move both bounds nearly together, so it cannot widen the window, and
+it would count in the skew.
 
 The layout session has one set of constraints for all its corners, so it
 also applies the early launch of 282 ps at SS, where the chip launches at
-595 ps, and reads a hold miss at SS that the chip does not have. Hold repair
-adds nothing there, because the path's setup at SS is under the repair's
-setup margin of 75 ps (Section 10). The clock step reads its two margins per
-corner and does not use that figure.
+595 ps, and reads a hold miss at SS that the chip does not have. Hold
+repair adds nothing there, because the path's setup at SS is under the
+repair's setup margin of 75 ps (Section 10). The clock step reads its two
+margins per corner and does not use that figure.
 
 15.4 IR drop and the grid over the partitions
 ---------------------------------------------
 
-Power scales with the clock. Release 1.2 drew 297.1 mW at 941 ps (run t20),
-of which the banks take 72 mW at their specified 9 mW each, so release 1.3
-was estimated at about 330 mW. The top's worst node lies inside a partition
-(``VSS`` at ``u_corr2``, 1.72% in run t20) and follows the partition's
-current, which scales fully with the clock. Its estimate is therefore
-``1.72 x 941 / 833 = 1.94%`` of the top's 2%, before the faster netlist's
-extra cells and leakage, and that of the partition's own ``VDD`` drop about
-0.81% of its 1%.
+Power scales with the clock, and so does the top's worst drop, which lies
+inside a partition and follows the partition's current. On the top of run
+t20, timed at 941 ps with the core's M7 straps every 5.4 um a net, the
+worst node is 1.72% on ``VSS`` at ``u_corr2`` and the power 297.1 mW. At
+833 ps the same grid gives an estimated ``1.72 x 941 / 833 = 1.94%`` of the
+top's 2%, before the faster netlist's extra cells and leakage, and a power
+of about 330 mW.
 
 The M8 straps already stand at the kit's spacing for wide wires (Section
 9.1), and the bumps belong to the frozen die. Most of the top's drop lies
-between a partition's M6 pins and the M7 straps (10 of 13.7 mV in run t6,
-Section 9.1), and the top routes few signals over a partition's body,
-because each partition's pins are on its north edge. The remedy, designed
-before routing from the worst node, is therefore denser M7 over the
-partitions. Over each partition and its halo the grid places M7 straps of
-its own, 0.544 um wide and 0.806 um apart, every 2.7 um a net instead of the
-core's 5.4 um. They are built as a macro grid of the power-grid generator on
-the partition instances and joined to the partition's M6 pins and to M8,
-and the core grid's M7 stops at each partition's halo. The M8 straps
-(1.4 um wide every 4.8 um a net) and the bumps are unchanged.
+between a partition's M6 pins and the M7 straps (Section 9.1), and the top
+routes few signals over a partition's body, because each partition's pins
+are on its north edge. The remedy, designed before routing from the worst
+node, is therefore denser M7 over the partitions. Over each partition and
+its halo the grid places M7 straps of its own, 0.544 um wide and 0.806 um
+apart, every 2.7 um a net instead of the core's 5.4 um. They are built as a
+macro grid of the power-grid generator on the partition instances and
+joined to the partition's M6 pins and to M8, and the core grid's M7 stops at
+each partition's halo. The M8 straps (1.4 um wide every 4.8 um a net) and
+the bumps are those of Section 9.
 
-The measured figures are given in the following table. Those of release 1.3
-come from its final top (run t24), its partition (run c19) and the project's
-``VDDA`` check (run f24). The first top had read the same drops on the top
-(run t23).
+The measured drops and power on the workload are given in the following
+table.
 
-=================== ====== ========================= =========================
-Figure              Limit  Release 1.2 at 941 ps     Release 1.3 at 833 ps
-=================== ====== ========================= =========================
-``VDD``, top        2%     1.18%, ``u_corr3`` (t20)  0.954%, ``u_corr3`` (t24)
-``VSS``, top        2%     1.72%, ``u_corr2`` (t20)  1.404%, ``u_corr0`` (t24)
-``VDD``, partition  1%     0.72% (c14)               0.807% (c19)
-``VSS``, partition  1%     0.51% (c14)               0.745% (c19)
-``VDD``, sum        3%     1.90%                     1.76%
-``VSS``, sum        3%     2.23%                     2.15%
-``VDDA`` at 60 mA   2%     1.29% (f20)               1.29%, 9.04 mV (f24)
-power, top          none   297.08 mW (t20)           329.20 mW (t24)
-power, partition    none   54.93 mW (c14)            62.02 mW (c19)
-=================== ====== ========================= =========================
+=================== ====== ============================ ======
+Figure              Limit  Value                        Run
+=================== ====== ============================ ======
+``VDD``, top        2%     0.95%, ``u_corr3``           t31
+``VSS``, top        2%     1.40%, ``u_corr0``           t31
+``VDD``, partition  1%     0.81%                        c26
+``VSS``, partition  1%     0.74%                        c26
+``VDDA`` at 60 mA   2%     1.29%, 9.04 mV               f31
+power, top          none   329.2 mW, partitions         t31
+                           included
+power, partition    none   62.04 mW                     c26
+=================== ====== ============================ ======
 
+The drops of the two levels add to 1.76% on ``VDD`` and 2.15% on ``VSS`` of
+the 3% of each core rail (runs c19 and t24). The worst nodes of the two
+levels lie at different places, so the sums bound the drop from above.
 Sign-off's worst node in each partition of the top is given in the
 following table (run t24).
 
@@ -2145,31 +1882,21 @@ Partition   ``VDD``  ``VSS``
 ``u_corr3`` 0.954%   1.056%
 =========== ======== ========
 
-The denser straps take the top's worst ``VSS`` node from 1.94% estimated to
-1.404%, under release 1.2's 1.72% with 13% more current in each partition,
-and the worst node moves to the end partition ``u_corr0``. The power
-matches the estimate of about 330 mW. The sums add the worst nodes of the
-two levels, which lie at different places, so they bound the drop from
-above.
-
 15.5 Hold on the scan inputs
 ----------------------------
 
-Release 1.2 kept 40 ps of hold at FF on every scan input before routing,
-because routing took up to 19 ps from shift paths, and put 5,335 hold
-buffers on the top's scan inputs (run t20). Release 1.3 sets that margin by
-region from the losses measured on release 1.2's top, and an ECO stage on
-the routed top repairs what stays short. The functional margin stays
-20 ps.
+Beside the 20 ps that hold repair keeps in hand at both levels (Section
+10), the top's scan inputs get a larger margin before routing, set by region
+of the die, and an ECO stage on the routed top repairs what stays short.
 
 The top's scan inputs fall into four regions. The partition row lies below
 the partitions' north edges, the bank band runs from the foot of the sets'
 placement bands to the north edge, the west end lies west of the banks above
-the partition row, and the crossing is the rest. The losses of the scan
-inputs' hold at FF on the layout of run t20 and the margins set from them are
-given in the following table. The margin is applied in the clock step on
-placement parasitics, so it must cover the loss from the step's estimate to
-sign-off's extraction.
+the partition row, and the crossing is the rest. The margin is applied in
+the clock step on placement parasitics, so it must cover the loss from the
+step's estimate to sign-off's extraction. The losses of the scan inputs'
+hold at FF on the routed top of run t20 and the margins set from them are
+given in the following table.
 
 ============== ======== ======================= ======================= ========
 Region         ``SI``   Loss, global route to   Loss, placement         Margin
@@ -2184,243 +1911,38 @@ west end       700      up to 9.1 ps            up to 20.6 ps           25 ps
 
 The 40 ps of the crossing and the bank band stand 17.8 ps and 12.7 ps above
 their losses from the placement estimate, and the 25 ps of the west end
-4.4 ps above its loss. No scan flop stood in the partition row, so its loss
-is unknown, and it keeps 40 ps.
+4.4 ps above its loss. No scan flop stands in the partition row (run t24),
+so its loss is unknown, and it keeps 40 ps. By region the top of run t24
+took 4,608 hold buffers, where 40 ps everywhere took 5,414 (run t23).
 
-After routing, the flow's extraction read at most 4.03 ps more hold than
-sign-off's on every scan input under 100 ps (4.46 ps on a trial layout of
-the same netlist). The routed margin is 6 ps, which keeps sign-off's hold
-above 0 with 1.5 ps to spare. An ECO stage on the routed database
-(``flow/xeng_top/routed_eco.tcl``, make target ``top-eco``) extracts the
-wires with the flow's rules and first sets the thresholds of the
-``tu_sync`` path (Section 15.3). It then puts ``BUFx2`` hold buffers in
+After routing, the flow's extraction reads at most 4.03 ps more hold than
+sign-off's on every scan input under 100 ps (run t20, and 4.46 ps on a
+trial layout of the same netlist). The routed margin is 6 ps, which keeps
+sign-off's hold above 0 with 1.5 ps to spare. An ECO stage on the routed
+database (``flow/xeng_top/routed_eco.tcl``, make target ``top-eco``)
+extracts the wires with the flow's rules and first sets the thresholds of
+the ``tu_sync`` path (Section 15.3). It then puts ``BUFx2`` hold buffers in
 front of each scan input under 6 ps at FF, legalizes the new cells alone
 and routes the touched nets again incrementally. The flow keeps its result
 as the variant ``eco``, from which the final stage runs. Apart from the
 ``tu_sync`` cells it touches no clock cell and no cell that repair keeps.
+The spare stage comes ahead of it, so that it also sees the spares' scan
+links (Section 16.5).
 
-The counts are given in the following table.
+The top of run t31 has 4,603 scan-input hold buffers from placement, and
+its ECO stage put 12 more on 9 scan inputs, with no violation reported by
+the router (run t31).
 
-============================= ========== ========== ======== ===== =========
-Layout                        Crossing   Bank band  West end Total ECO
-============================= ========== ========== ======== ===== =========
-release 1.2, 40 ps everywhere                                5,335 none
-(run t20)
-release 1.3, 40 ps everywhere                                5,414 none
-(run t23)
-release 1.3, by region        1,649      2,690      269      4,608 0 added
-(run t24)
-============================= ========== ========== ======== ===== =========
+16 Spare cells
+==============
 
-The layout of run t24 has 956, 1,590 and 705 scan inputs in the crossing,
-the bank band and the west end, and none in the partition row. Its ECO
-stage found no scan input under 6 ps, the worst at 17.4 ps with the flow's
-extraction, and added no buffer. On release 1.2's routed top with a routed
-margin of 30 ps, the stage's scan-input repair added 60 buffers in 12 to
-15 s, and the router reported no violation. Shift hold at FF has +16.8 ps in
-sign-off (run t24) and in the flat check (run f24), on the scan input of
-``u_set0.read_valid``, which its chain feeds from ``u_set0.rotate_data[61]``.
-
-15.6 Budgets at 833 ps
-----------------------
-
-The slacks of the paths that bind the grade are given in the following table
-in ps, at SS unless a corner is named. The first column is release 1.2 as
-signed off, the second release 1.2's layouts timed at 833 ps, and the last
-release 1.3. A figure given as "at least" is bounded by the level's worst
-path, which lies elsewhere.
-
-============================== =============== =============== ===============
-Path                           Release 1.2 at  Release 1.2 at  Release 1.3 at
-                               941 ps          833 ps          833 ps
-============================== =============== =============== ===============
-partition, accumulate loop,    +105.6 (c14)    -2.4 (c17)      +26.8, worst
-``u_mac.product[270]`` to                                      path +20.6
-slice 7's ``write_data``                                       (c19)
-top, worst path                +145.0 (t20)    +37.0 (t22)     +99.8 (t24)
-top, minimum period at the     +101.2 (t18)    -6.8 (t22)      +16.8 (t24)
-partitions' clock pins
-top, ``tu_sync`` to            +145.0 (t20)    +37.0 (t22)     +102.1 (t24)
-``u_framer.sync_pulse``, own
-constraints
-top, ``u_merge.tx_data`` into  +176.4 (t20)    +68.4 (t22)     +125.1 (t24)
-the PHY
-flat, ``tu_sync`` from the     +44.2 (f20)     -63.8 (f22)     +28.7 (f24)
-chip's launch at 595 ps
-flat, ``tu_sync`` hold at FF   +59.5 (f20)     not recorded    +18.0 (f24)
-from the launch at 282 ps
-top, receive capture from      at least +145.0 at least +37.0  +142.3 (t24)
-the PHY                        (t20)           (t22)
-top, receive capture, FF       +296.0 (t20)    +188.0 (t22)    +225.4 (t24)
-============================== =============== =============== ===============
-
-Release 1.3's top has its worst setup path at SS from
-``u_merge.read_pointer[3]`` to ``u_merge.tx_data[2]`` (run t24). Its PHY
-paths at SS lie outside the worst paths of sign-off's report and are read
-from sign-off's slack of each endpoint: transmit at ``u_phy/tx_data[19]``
-and receive at ``u_framer.rx_word[39]``. The first top had read +85.8 ps on
-``tu_sync`` under the top's own constraints and +85.7 ps on receive capture
-at SS (run t23).
-
-Timed at 833 ps, release 1.2's top also keeps +69.8 ps from
-``u_merge.dump_sof`` to ``u_merge.tx_data[7]`` and +72.2 ps from a bank to
-a set's rotation register, and +17.3 ps of hold at FF (run t22). Its
-minimum-period miss comes from the partition's abstract of release 1.2,
-which states the accumulate loop as a minimum period at the clock pin. The
-abstract of release 1.3 states that of run c19, and the top meets it at
-every partition's clock pin (run t24). The plan had estimated the receive
-capture at about +450 ps at 941 ps and about +340 ps at 833 ps (Section
-6.3), far above what sign-off measures.
-
-15.7 What stands
-----------------
-
-What stands from release 1.2 and what is built again is given in the
-following table.
-
-=========================== ======================================================
-Item                        Release 1.3
-=========================== ======================================================
-function and registers      release 1.2's (*Kasai-XENG interface*)
-RTL of both levels          release 1.2's, unchanged
-testbench                   release 1.2's checks and tests, with the STATION
-                            plan and the times of Section 15.9, run at
-                            0.833 ns
-ports, pins and outlines    release 1.2's at both levels, pin shapes included,
-                            which sign-off's frozen check keeps against release
-                            1.2's routed DEFs
-targets and limits          release 1.2's, except the core period, 833 ps
-                            instead of 941 ps, and the throughput goal, at
-                            least 119.7 instead of 106.0 Msamples/s
-port budgets                the same shares of the period, 500 ps and 303 ps
-                            at the partition's ports (Section 7.3), and the
-                            top's budgets of release 1.2, ``tu_sync`` at 470 ps
-partition netlist           release 1.2's, bit for bit, synthesized at 941 ps
-partition layout            built again at 833 ps with release 1.2's pins,
-                            setup repair by threshold swaps alone (Section
-                            15.2)
-partition abstract          built again from the new layout, LEF and Liberty at
-                            SS, TT and FF at 833 ps
-top synthesis               built again at 833 ps against the new abstract,
-                            9,002 cells (run t24)
-top layout                  built again, with the ``tu_sync`` capture register
-                            at its pin and SLVT delay cells sized to its window
-                            (Section 15.3), M7 straps every 2.7 um a net over
-                            the partitions (Section 15.4), scan-input margins
-                            by region and a routed ECO stage for the
-                            ``tu_sync`` thresholds and scan-input hold
-                            (Sections 15.3 and 15.5)
-clock plan                  release 1.2's tree structure, with the PHY lead
-                            balanced again on late arrivals (Section 6.2)
-bump grid and M8 straps     release 1.2's
-hold repair                 20 ps in hand at both levels and a setup margin of
-                            75 ps at the top, as in release 1.2, with the scan
-                            inputs' margins of Section 15.5
-layout constraints of the   ``tu_sync`` launched from the chip's tree, 595 ps
-top                         late and 282 ps early, with sign-off's constraints
-                            unchanged
-hand-off views              built again from the new layouts
-=========================== ======================================================
-
-The results of release 1.3's runs are given in the following table.
-
-===== ======================= ==================================================
-Run   Checks                  Result
-===== ======================= ==================================================
-c19   partition sign-off      SIGNOFF PASS, 31 checks passed
-t24   top sign-off            28 checks passed, the testbench open on its run
-                              ``test=apb,station``, and the coverage, mutant and
-                              gate-level checks stopped on that run
-f24   flat timing and the     every check passed
-      project's own checks
-c20   partition, release run  SIGNOFF PASS, 32 checks passed
-t25   top, release run        29 checks passed, SIGNOFF FAIL on the five open
-                              rows, which a release does not admit
-f25   release run's own       every check passed, the hand-off timing with 24
-      checks                  of 24 figures
-c21   partition, changed      every check passed but the lock, since the
-      testbench               testbench differed from its locked copy
-t26   top, changed testbench  every check passed but the lock and the level
-                              check, which reads run c21's verdict
-c22   partition, release run  SIGNOFF PASS at the release bars, 32 checks
-      of commit 08a0f15       passed
-t27   top, release run of     SIGNOFF PASS at the release bars, 33 checks
-      commit 08a0f15          passed
-f27   release run's own       every check passed, the hand-off timing with 24
-      checks                  of 24 figures
-===== ======================= ==================================================
-
-Release 1.2's testbench failed its own STATION coverage goal at 833 ps in
-runs t24 and t25, and with it the top's gate-level, coverage and mutant
-checks. Its STATION plan could reach the goal at 941 ps only, and Section
-15.9 gives the change. On the changed testbench both levels pass every
-check at 833 ps but the lock, since the testbench differed from its locked
-copy (runs c21 and t26, ``runs/p1-t26-bench-periods.rst``). With the locked
-copy equal to it, the release run of commit 08a0f15 gave SIGNOFF PASS at
-both levels and passed every own check, with the layouts of runs c19 and
-t24 byte for byte (runs c22, t27 and f27,
-``runs/c22-t27-release-1.3-run.rst``). Release 1.3 is that build, and
-``make release-1.3`` builds it again against that run's checksums.
-
-15.8 Release 1.2 built again
-----------------------------
-
-Release 1.2's layouts are the start of sign-off's frozen check at both
-levels, which keeps their ports, pin shapes and outlines. ``make
-release-1.2`` clones this repository at release 1.2's commit a432df4 into a
-folder of its own, builds there the partition and the top, and checks both
-layouts against the checksums of release 1.2's release run
-(``release/release-1.2.sha256``). It rebuilt identical layouts, DEFs and
-netlists in 10 minutes at 4 threads. ``make signoff`` builds release 1.2
-beside the two layouts of release 1.3 in place of release 1.1, and lists it
-among the failed steps when its build or its checksums fail. Release 1.2's
-own commit keeps releases 1.1 and 1.0 buildable from its tree, and
-``make release-1.1`` stays in this one.
-
-15.9 Testbench at any core period
----------------------------------
-
-The testbench takes the core period from ``+period_ns`` and must reach its
-goals at any period from 0.80 to 1.00 ns, with ``pclk`` at the
-specification's 100 MHz, asynchronous to ``clk``. Headers rise on the
-reader's slot grid, every 40 edges from the core's release, and a STATION
-write moves its load by whole ``pclk`` periods. The offsets of the load
-from a header's ``tx_sop`` rise that a write can reach therefore follow the
-grid's phase against ``pclk``, which hardly moves at 833 ps (12.005 edges a
-period) and never at 1.00 ns (10 edges).
-
-The STATION run's plan is the following:
-
-* every block of traffic starts a whole number of slots after the first, so
-  that each header's rise is predicted exactly from its block's place in
-  the queue and a reference header after the release;
-* before each block the plan chooses 0 to 2 idle slots and which of the
-  block's two headers the write takes, so that the load lands at the
-  offset of -1, 0, +1, -2 or +2 met least, the goal's first;
-* where no missing offset of the goal can be reached from the next three
-  blocks, a core reset released at a chosen edge moves the grid;
-* 16 writes, and up to 32 while an offset of the goal is missing, within a
-  limit of 250 us.
-
-Times in ns that name a phase are taken from the ``clk`` or ``pclk``
-period, or checked at run time against the phase that they name. The
-throughput floor of the workload run is taken per cycle: 106.0 Msamples/s
-at 941 ps and 119.74 at 833 ps. Every run of the top's bench passes at
-0.80, 0.833, 0.941 and 1.00 ns (``make bench-periods``, run p2).
-
-16 Release 1.4 change: spare cells
-==================================
-
-16.1 Change
------------
+16.1 Purpose
+------------
 
 A released block is changed later in metal alone, since new base masks cost
-far more than a few metal masks. Release 1.4 adds spare cells to the base
-layers of both levels of release 1.3 and changes nothing else: the RTL, the
-testbench, the constraints, the limits, the outlines, ports, pins and pin
-order, and every target of Section 15 stand. Release 1.5 will make the
-first metal-only change on these spares, STATUS bit 3 from the transmit
-merge's station-copy valid flag through the status snapshot (Section 16.7).
+far more than a few metal masks. Both levels therefore carry spare cells in
+their base layers. The first metal-only change planned on them is release
+1.5's STATUS bit 3 (Section 16.7).
 
 16.2 Regions and clusters
 -------------------------
@@ -2437,34 +1959,34 @@ keep-out among them) and the mouths of the channels of up to 12 um between
 macros (10 um deep). The regions and their clusters are given in the
 following table.
 
-========= ============================================ ======== ====== =========================
-Level     Region (instance names)                      Clusters Clock  Threshold (from its cells)
-========= ============================================ ======== ====== =========================
-top       APB block, CTRL, STATION and the ``pclk``    2        pclk   RVT
+========= ============================================ ======== ======
+Level     Region (instance names)                      Clusters Clock
+========= ============================================ ======== ======
+top       APB block, CTRL, STATION and the ``pclk``    2        pclk
           side of the handshakes (``u_apb``)
-top       status snapshot and the seven counters       2        clk    RVT
+top       status snapshot and the seven counters       2        clk
           (``u_status``)
-top       receive framer, header and sequence checks   2        clk    RVT
+top       receive framer, header and sequence checks   2        clk
           (``u_framer``)
-top       corner-turn write and read control of set 0  1        clk    RVT
+top       corner-turn write and read control of set 0  1        clk
           (its address, enable, select and read
           registers)
-top       the same of set 1                            1        clk    SLVT
-top       transmit merge and header queue              2        clk    RVT
+top       the same of set 1                            1        clk
+top       transmit merge and header queue              2        clk
           (``u_merge``)
-top       ``tu_sync`` capture and the reset            1        clk    RVT
+top       ``tu_sync`` capture and the reset            1        clk
           synchronizers
-top       crossing band: sample wire stages            2        clk    RVT
+top       crossing band: sample wire stages            2        clk
           (``u_reader.smp_*``) and dump capture
           (``u_merge.gen_capture``)
-partition sequencer and slot control (``u_control``)   2        clk    RVT
-partition sample input register and its fan-out        1        clk    RVT
-partition dump register and output                     2        clk    RVT
-partition accumulate adders on the write side, by the  2        clk    RVT
+partition sequencer and slot control (``u_control``)   2        clk
+partition sample input register and its fan-out        1        clk
+partition dump register and output                     2        clk
+partition accumulate adders on the write side, by the  2        clk
           slices' write-data registers that they feed
-========= ============================================ ======== ====== =========================
+========= ============================================ ======== ======
 
-The counts are the plan's: 13 clusters at the top and 7 in the partition.
+The top has 13 clusters and the partition 7.
 
 16.3 Cluster contents
 ---------------------
@@ -2474,17 +1996,18 @@ with a register and some drive: two ``INVx1``, a ``BUFx2`` and a ``BUFx4``,
 two ``NAND2x1``, two ``NOR2x1``, an ``AND2x2``, an ``OR2x2``, an ``XOR2x1``,
 an ``AOI22x1``, an ``OAI21x1``, an ``HB1xp67`` hold delay cell and one
 ``SDFHx1``, the scan flop that the functional flops use. The ``BUFx2`` and
-one ``NAND2x1`` are SLVT, since a metal change cannot swap a threshold; the
-rest take the threshold that most of the region's cells have. The cluster
+one ``NAND2x1`` are SLVT, since a metal change cannot swap a threshold. The
+rest take the threshold that most of the region's cells have, which is RVT
+in every region of the current layouts (runs c24 and t31). The cluster
 beside ``tu_sync`` and the reset synchronizers also holds one
 ``DFFASRHQNx1``, the reset synchronizers' flop, since no scan flop has an
-asynchronous reset; its D is tied low, its SETN and RESETN high, its clock
+asynchronous reset. Its D is tied low, its SETN and RESETN high, its clock
 is on an ungated leaf, and it stays off the chains like them.
 
 Every spare input has a tie cell of its own cluster (``TIELOx1``, or
 ``TIEHIx1`` for SETN and RESETN) at the region's threshold, so that an ECO
-that takes one input frees no other and no input floats; 27 ties a cluster,
-30 in the reset cluster. Spare outputs are open. Spares are not
+that takes one input frees no other and no input floats. A cluster has 27
+ties, and the reset cluster 30. Spare outputs are open. Spares are not
 ``dont_touch``, so that the scan-input hold pass reaches their scan inputs.
 Cells are named ``spare_REGION_N_CELL``, ties ``..._tie_PIN``, and the
 tie nets ``spare_REGION_N_CELL_PIN``.
@@ -2492,133 +2015,134 @@ tie nets ``spare_REGION_N_CELL_PIN``.
 16.4 Clock and scan of the spare flops
 --------------------------------------
 
-A spare flop's clock pin goes on the nearest leaf of its domain that
-release 1.1's rule for new flops allows: a net that a tree buffer drives
-straight to flops, with only buffers from it up to the clock port, and none
-of whose flops faces the PHY (captures ``rx_*`` or launches ``tx_*`` with
-no register between) or captures ``tu_sync``. Every clock gate's leaf is
-passed by: the merge's FIFO entries, the dump register, the
+A spare flop's clock pin goes on the nearest leaf of its domain that a tree
+buffer drives straight to flops, with only buffers from it up to the clock
+port, and none of whose flops faces the PHY (captures ``rx_*`` or launches
+``tx_*`` with no register between) or captures ``tu_sync``. Every clock
+gate's leaf is passed by. The merge's FIFO entries, the dump register, the
 multiply-accumulate pipeline, the wire stages and the corner-turn write and
 rotation registers are all gated. The stage traces each spare's clock from
-its pin to the port again after it is connected and fails on a trace
-through anything but buffers or on a leaf with a held register; the trace
-is written into the spare list. ``make corr-spare-bad`` and ``make
+its pin to the port again after it is connected, and it fails on a trace
+through anything but buffers or on a leaf with a held register. The trace is
+written into the spare list. ``make corr-spare-bad`` and ``make
 top-spare-bad`` put the first spare scan flop of ``clk`` on the nearest
-gated leaf and see the stage fail.
+gated leaf and must see the stage fail.
 
 The spare scan flop has D tied low and SE on the scan enable net of the flop
 that it is stitched ahead of. It is stitched into the nearest chain link of
 its clock whose flops are no synchronizer stage, so that no spare stands
-behind a synchronizer's first stage: the link's upstream net goes to the
+behind a synchronizer's first stage. The link's upstream net goes to the
 spare's SI, and the spare's QN to the SI that the net fed. The stage writes
 each chain's new length in the form of the stitch step, and the project's
 scan check reads them there (``make check-scan``, ``make check-scan-top``).
-The partition's four chains hold 645, 648, 649 and 647 flops (from 645,
-646, 645 and 646), the top's own chains 1,070, 1,063 and 1,064 of ``clk``
-(from 1,064, 1,061 and 1,061) and 67 of ``pclk`` (from 65), all within
-1,500.
+The chain lengths are given in the following table. Each is within 1,500.
+
+================================= ================================ ======
+Chains                            Flops                            Run
+================================= ================================ ======
+the partition's four chains       645, 648, 649 and 647            c24
+the top's chains 16 to 18 (clk)   1,070, 1,064 and 1,064           t31
+the top's chain 19 (pclk)         67                               t31
+================================= ================================ ======
+
+The top has 10 flops off the chains, the 9 reset-synchronizer flops and the
+spare asynchronous-reset flop (run f31).
 
 16.5 The spare stage
 --------------------
 
-The spares go into release 1.3's routed databases as a scripted stage that
-keeps every release 1.3 cell where it is (``flow/spare_cells.tcl``, with
-``flow/free_sites.tcl`` and ``flow/shift_hold.tcl``). Its steps are the
+The spares go into each level's routed database as a scripted stage that
+keeps every cell where it is (``flow/spare_cells.tcl``, with
+``flow/free_sites.tcl`` and ``flow/shift_hold.tcl``). In the partition that
+database is release 1.3's routed layout, and at the top it is the top's own
+routed layout, laid out from its synthesis. The stage's steps are the
 following:
 
 1. The free space is the span of the fillers in each row, less the zones of
    Section 16.2. Each new cell takes the free site nearest its target, the
-   cluster's centroid for a spare and the spare's place for its tie; no
+   cluster's centroid for a spare and the spare's place for its tie. No
    other cell moves.
 2. The fillers under the spans taken are removed (listed in
-   ``doc/spares``), the cells placed at their sites with the row's
+   ``doc/spares``), the cells are placed at their sites with the row's
    orientation, and the new nets (ties, the spare flops' leaves, scan links
-   and scan enables) connected.
-3. The clock trace check of Section 16.4.
+   and scan enables) are connected.
+3. The clock trace check of Section 16.4 runs.
 4. The new nets and the nets whose pins changed (each spare flop's leaf,
    the chain link that it splits, the scan enable) are routed
-   incrementally; their old wires are removed first.
+   incrementally, after their old wires are removed.
 5. In the partition, which has no routed ECO stage, the scan-input hold
-   pass on the extracted database. The top's stage comes after routing and
-   ahead of the routed ECO stage, whose ``tu_sync`` trim and hold pass
-   then see the spares' leaf loads and scan links.
+   pass runs on the extracted database. The top's stage comes after
+   routing and ahead of the routed ECO stage, whose ``tu_sync`` trim and
+   hold pass then see the spares' leaf loads and scan links.
 6. The holes are filled again under the prefix ``SPARE_FILL_``, and the
    database, the spare list and the removed fillers are written.
 
 The hold pass holds every scan input to the routed margin of Section 15.5,
-6 ps at FF on the flow's extraction, and a scan link that the stage made
-(a spare's SI, or the SI that a spare's output drives) to 20 ps, the hold
-that repair keeps in hand at both levels: such a link had no repair before
-routing. Its buffers go into the free site nearest their pin, with every
-other cell kept, so that the fillers removed for them are listed too.
+6 ps at FF on the flow's extraction, and a scan link that the stage made (a
+spare's SI, or the SI that a spare's output drives) to 20 ps, the hold that
+repair keeps in hand at both levels, because such a link had no repair
+before routing. Its buffers go into the free site nearest their pin, with
+every other cell kept, and the fillers removed for them are listed too.
 
-The top's layout up to routing reads the partition's views of release
-1.3's layout (``make corr-abstract``), which made release 1.4's routed
-top release 1.3's byte for byte before its spare stage; the spare stage,
-the routed ECO, the final stage, sign-off and the hand-off read the views
-of the partition with its spares (``make corr-final-abstract``). The partition's LEF is the same
-file, and its Liberty differs in a few pin capacitances.
+The top's layout up to routing reads the partition's views of the layout
+without spares (``make corr-abstract``). The spare stage, the routed ECO
+stage, the final stage, sign-off and the hand-off read the views of the
+partition with its spares (``make corr-final-abstract``). The partition's
+LEF is the same file in both, and its Liberty views differ in a few pin
+capacitances.
 
-In release 1.4, sign-off's frozen check compared each level with release
-1.3's routed DEF, which ``make release-1.3`` builds from its commit, and
-kept placement, ports, pin shapes and outline: no release 1.3 cell moved or
-was removed. The partition keeps that check; the top keeps its ports, pin
-shapes and outline, since it is laid out again from its synthesis
-(Section 17). The
-check does not count fill cells, and an ``except`` entry that names no
-change fails the check, so the fillers removed for the new cells are listed
-in ``doc/spares`` and not under ``except``.
-
-The spare list of each level (instance, cell, threshold, place, region,
-cluster, clock leaf, scan chain and the clock's trace to its port) and the
-removed fillers are generated by the stage, committed under ``doc/spares``
-(``make spare-lists``), compared by sign-off's rebuilt check and gathered
-in the hand-off folder. Each level's layout picture marks the clusters.
+Sign-off's frozen check (Section 13) does not count fill cells, and an
+``except`` entry that names no change fails the check. The fillers removed
+for the new cells are therefore listed in ``doc/spares`` and not under
+``except``. The spare list of each level (instance, cell, threshold, place,
+region, cluster, clock leaf, scan chain and the clock's trace to its port)
+and the removed fillers are generated by the stage, committed under
+``doc/spares`` (``make spare-lists``), compared by sign-off's check of the
+rebuilt files and gathered in the hand-off folder. Each level's layout
+picture marks the clusters.
 
 16.6 Results
 ------------
 
-Both levels were laid out again through the spare stage and signed off
-with the figures recorded (runs c24 and t29, SIGNOFF PASS), and the
-project's own checks passed on those layouts (run f29). The figures that
-moved are given in the following table against release 1.3's release run
-(c22, t27 and f27); ``runs/c23-t29-release-1.4.rst`` gives every figure and
-its cause.
+Both levels are signed off with SIGNOFF PASS, the partition with 31 checks
+passed (run c26) and the top with 32 (run t31), and every own check passes
+on those layouts (run f31). The partition's layout is that of runs c24 to
+c26. The figures of the layouts with their spares are given in the
+following table. Slacks are sign-off's, and the flat figures those of the
+project's own check.
 
-=============================== =================== =================== =======================================
-Figure                          Release 1.3         Release 1.4         Cause
-=============================== =================== =================== =======================================
-standard-cell area              1,878.4 and         1,899.0 and         spares and ties (19.8 and 37.3 um2)
-(partition, top)                3,604.8 um2         3,643.0 um2         and 11 and 13 hold buffers
-hold at FF, sign-off            +18.0, +16.8 ps     +18.1, +16.3 ps     the top's: the leaf of
-(partition, top)                                                        ``u_set0.read_valid`` took a spare
-                                                                        flop, 0.40 ps later at FF
-setup at SS, sign-off           +20.6, +99.8 ps     +20.6, +99.5 ps     clock arrivals on the spares' leaves
-(partition, top)
-insertion, flat, SS/TT/FF       544.7, 409.8,       549.1, 414.4,       latest sinks are spare flops at the
-                                339.6 ps            343.2 ps            end of long leaf branches
-skew, flat, SS/TT/FF            48.3, 50.9, 62.3 ps 52.7, 55.6, 66.0 ps the same
-clock slew, sign-off, TT        27.2, 35.2 ps       41.8, 41.4 ps       at ``spare_adders_0_flop0`` and
-(partition, top)                                                        ``spare_merge_1_flop0``, 50 and 44 um
-                                                                        from their leaves' drivers
-PHY lead, SS                    256.6 to 291.9 ps   256.6 to 292.3 ps   facing registers +0.40 ps at most
-``tu_sync`` from the launch     +28.7, +18.0 ps     +28.7, +18.0 ps     unchanged: its leaf took no spare
-SLVT share (partition, top,     5.77, 18.32,        5.74, 18.20,        spares mostly at RVT
-flat)                           10.53%              10.45%
-power, TT (partition, top)      62.02, 329.2 mW     62.04, 329.3 mW     spare flops' clocks and new wires
-=============================== =================== =================== =======================================
+=============================== ============================= ============================ ==========
+Figure                          Partition                     Top                          Runs
+=============================== ============================= ============================ ==========
+spare clusters, cells and ties  7, 105 and 189                13, 196 and 354              c24, t31
+spare area                      19.80 um², 1.04% of the       37.28 um², 1.07% of the      c24, t31
+                                standard cells                standard cells
+fillers removed                 182 for the spares, 3 for     344 for the spares, 18 for   c24, t31
+                                the hold pass's 11 buffers    the routed ECO's 12 buffers
+standard-cell area              1,899.0 um²                   3,485.9 um²                  c26, t31
+cells at synthesis              9,717                         8,981                        c26, t31
+placed utilization              54.5% at global placement,                                 c26
+                                56.8% final
+setup at SS, TT and FF          +20.6, +157.5, +199.2 ps      +90.9, +164.9, +201.5 ps     c24, t31
+hold at SS, TT and FF           +43.0, +27.8, +18.1 ps        +44.4, +27.0, +11.8 ps       c24, t31
+flat setup at SS, TT and FF     +20.6, +164.9, +202.2 ps                                   f31
+flat hold at SS, TT and FF      +43.0, +27.0, +11.8 ps                                     f31
+flat ``shift``                  setup +3,438.4 ps at SS, hold +11.8 ps at FF, ``scan_en``  f31
+                                hold +83.5 ps at SS and +23.7 ps at FF
+frozen check against release    placement, ports, pin shapes  ports, pin shapes and        c26, t31
+1.3                             and outline kept, 0 cells     outline kept
+                                moved, resized or removed,
+                                305 added
+equivalence with the RTL        pass (Section 12)             proved, 3,274 registers      c26, t31
+=============================== ============================= ============================ ==========
 
-The release run of commit bcd4efe (runs c25, t30 and f30) gave SIGNOFF PASS
-at both levels at the release bars, passed every own check and rebuilt
-release 1.3 to its checksums; its layouts and figures equal those of runs
-c24, t29 and f29, and ``make release-1.4`` builds release 1.4 again
-against that run's checksums (``release/release-1.4.sha256``). IR drop,
-setup at TT and FF, the ``VDDA`` drop, the throughput, coverage, mutants
-and every other target are as in release 1.3. Sign-off's frozen
-check passes at both levels against release 1.3's routed DEFs with no cell
-moved, resized or removed; 305 cells were added in the partition and 563
-at the top. The scan chains hold the spares, and the scan check shifts
-through all 20 of them.
+The worst setup path of the top at SS is ``tu_sync`` into its capture
+register (Section 15.3), and that of the partition and of the flat design an
+accumulate path in the partition. The margins that bind, among them hold at
+FF, the clock slew on the spare flops' leaves, the flat insertion and skew,
+the PHY lead and the SLVT share, are listed in Section 12, the IR drops and
+the power in Section 15.4 and the top's scan-input hold buffers in Section
+15.5.
 
 16.7 Metal-only change method
 -----------------------------
@@ -2627,98 +2151,39 @@ A later release changes a released layout in spare cells and wires alone.
 Its steps are the following:
 
 1. The RTL, the interface's register table, the model and the testbench
-   change first; the RTL is synthesized again, and that netlist is the
+   change first. The RTL is synthesized again, and that netlist is the
    equivalence reference.
 2. The change is mapped onto spares of the nearest cluster by their names
-   in the spare list: a tie's net is cut from the input that the change
-   takes, and the input joined to the change's net. The flop of a cluster
-   is already clocked, balanced and scanned; taking it frees its D from
-   its tie only.
+   in the spare list. A tie's net is cut from the input that the change
+   takes, and the input is joined to the change's net. The flop of a
+   cluster is already clocked, balanced and scanned, and taking it frees
+   only its D from its tie.
 3. Every net that the change does not touch, the clock nets first, is held
-   as special wiring in a scratch session read from the DEF; only the
+   as special wiring in a scratch session read from the DEF. Only the
    changed nets are routed, and their wiring is spliced into the released
-   layout. The router otherwise moves neighbouring wires and clock trunks
-   even when they are marked fixed.
+   layout, because the router otherwise moves neighbouring wires and clock
+   trunks even when they are marked fixed.
 4. Sign-off's frozen check keeps the base layers (the same cells in the
    same places, fill included), ports, pins and outline against the
    released DEF, and holds the M8 and M9 supply layers.
 5. With the base layers frozen, neither a threshold swap nor a new delay
-   cell is left to repair a clock or hold shift: the clock arrival at every
+   cell is left to repair a clock or hold shift. The clock arrival at every
    register, the PHY-facing and ``tu_sync`` capture registers above all, is
-   compared with the released layout's (``make top-clock-compare``), and a
-   spare buffer or hold cell of a cluster on the way is used where a path
-   asks for it.
+   therefore compared with the released layout's (``make
+   top-clock-compare``), and a spare buffer or hold cell of a cluster on the
+   way is used where a path needs one.
 
-For release 1.5, STATUS bit 3 takes the merge's ``station_valid`` register
-through one more term of the snapshot's select. In the top's layout of
-Section 17 that register does not stand beside the PHY with the rest of the
-merge but at the west end, at (15.7, 142.6) um, beside the STATION copy that
-it qualifies and about 30 um (Manhattan) from the snapshot's bit 3 at (13.6,
+A change starts from the released layout that its release names. The head's
+top is placed again from its synthesis (Section 13), so release 1.5 starts
+from that top or from release 1.4's, as its release decides.
+
+Release 1.5 will make STATUS bit 3 show the merge's ``station_valid``
+register, through one more term of the snapshot's select (*Kasai-XENG
+design review*, Section 10, SP-3). In the head's top (run t31) that register
+stands at the west end at (15.7, 142.6) um, beside the STATION copy that it
+qualifies and about 30 um (Manhattan) from the snapshot's bit 3 at (13.6,
 170.9) um. The cluster ``status_0``, at (12.6, 164.4) um, stands between
-them, and ``sync_0``, at (9.7, 133.5) um, below them; ``merge_0`` beside
-the PHY serves the rest of the merge (``doc/spares/xeng_top_spares.csv``).
-In release 1.4's top the register stood at (15.7, 149.3) um and the bit at
-(6.3, 163.1) um.
-
-17 Snapshot handshake change
-============================
-
-17.1 Change
------------
-
-The status block's snapshot register is loaded only outside the core reset,
-and the core neither acknowledges nor reloads for a request that was
-already high while it was in reset, until that request has fallen
-(Section 7.4). A flag that the core reset sets and a low synchronized
-request clears gates the acknowledge and the load. This is one register and
-three gates in ``u_status``; nothing else in the RTL changes, and the
-partition does not change. The testbench's ``test=core_reset`` run reads
-MALFORMED 32 times across ``rst_n`` pulses of 3 and 200 ``clk`` cycles that
-fall 13 to 41 ns after the edge that sees the setup phase, and each read
-must end with its value from before the reset or with ``apb_pslverr`` and 0.
-
-17.2 Layout
------------
-
-The top is laid out again from its synthesis by the flow of release 1.4:
-floorplan, placement, clock tree, routing, the spare stage (Section 16.5)
-and the routed ECO stage. The partition's layout is release 1.4's byte for
-byte. Sign-off's frozen check keeps the top's ports, pin shapes and
-outline against release 1.3's routed DEF, and the partition's placement,
-ports, pin shapes and outline as in release 1.4. The spare stage found the
-same 13 clusters by the same queries, each within 0.7 um of its part's
-centroid, with 196 cells and 354 ties (37.28 um2, 1.07% of the top's
-3,485.9 um2 of standard cells); 344 fillers were removed for them and 18
-for the routed ECO's 12 scan-input hold buffers. The top's own chains hold
-1,070, 1,064, 1,064 and 67 flops, the flag's register among them.
-
-17.3 Results
-------------
-
-Both levels were signed off on commit 54b8880 with the figures recorded
-(runs c26 and t31, SIGNOFF PASS), and the project's own checks passed on
-those layouts (run f31). The figures that moved are given in the following
-table against release 1.4's release run (c25, t30 and f30);
-``runs/c26-t31-snapshot-handshake.rst`` gives every figure.
-
-=============================== =================== =================== =======================================
-Figure                          Release 1.4         Section 17          Cause
-=============================== =================== =================== =======================================
-setup at SS, sign-off, top      +99.5 ps            +90.9 ps            ``tu_sync`` to its capture register,
-                                                                        on the new tree's arrival
-hold at FF, sign-off, top and   +16.3 ps            +11.8 ps            ``scan_in[16]`` to the first flop of
-flat                                                                    chain 16, at the port's budget
-``tu_sync`` from the launch     +28.7, +18.0 ps     +27.2, +16.1 ps     the new tree and placement
-insertion, flat, SS/TT/FF       549.1, 414.4,       552.9, 414.4,       latest at ``u_merge.entry[86]``
-                                343.2 ps            338.9 ps
-skew, flat, SS/TT/FF            52.7, 55.6, 66.0 ps 81.5, 68.4, 74.7 ps the new tree; within 100 ps
-PHY lead, SS                    256.6 to 292.3 ps   266.0 to 280.3 ps   the new tree; window 140 to 340 ps
-clock slew, sign-off, TT, top   41.4 ps             44.4 ps             at ``spare_set1_0_flop0``
-standard-cell area, top         3,643.0 um2         3,485.9 um2         less repair at global route
-SLVT share (top's own, flat)    18.20, 10.45%       15.36, 9.26%        the same
-scan-input hold buffers, top    4,608 and 13        4,603 and 12        placement and routed ECO
-=============================== =================== =================== =======================================
-
-Setup in the partition and flat (+20.6 ps), power (62.04 and 329.2 mW),
-IR drop, the ``VDDA`` drop, the throughput and the partition's figures are
-as in release 1.4. Every target of Section 15 stands at 833 ps.
+them, and ``sync_0``, at (9.7, 133.5) um, below them. ``merge_0`` beside the
+PHY serves the rest of the merge (``doc/spares/xeng_top_spares.csv``). In
+release 1.4's top (runs t29 and t30) the register stands at (15.7, 149.3) um
+and the bit at (6.3, 163.1) um.
