@@ -36,7 +36,7 @@ and make targets, in *Kasai-XENG specification*, Section 13.
 
 ``make handoff`` gathers the views of both levels in one folder
 (``build/handoff/``) with a manifest of their SHA-256 checksums
-(``MANIFEST.sha256``). The folder of run f9 held 34 files. The views are
+(``MANIFEST.sha256``). The views are
 listed in the following table, with the state of each on the current
 layouts.
 
@@ -112,26 +112,11 @@ Flat timing reads both netlists, links the top, and reads sign-off's SPEF of
 the top and the partition's under each instance path. It reads the top's
 constraints resolved at the top level first, as sign-off and the hand-off do.
 The partition Liberty models only the paths at its ports, and flat timing is
-the reference for the paths between the levels. The worst slacks over the
-whole flat design are given in the following table, from run f31 but for the
-two figures marked with run f24, which run f31 does not record.
-
-====== ====== ======================== ======================
-Mode   Corner Setup                    Hold
-====== ====== ======================== ======================
-func   SS     +20.6 ps                 +43.0 ps
-func   TT     +164.9 ps                +27.0 ps
-func   FF     +202.2 ps                +11.8 ps
-shift  SS     +3,438.4 ps              +43.0 ps (run f24)
-shift  FF     +4,325.0 ps (run f24)    +11.8 ps
-====== ====== ======================== ======================
-
-The worst ``func`` setup path at SS lies in the partitions' accumulate path,
-and the worst hold path at FF is the top's path from ``scan_in[16]`` into the
-scan input of ``u_status.u_overruns.low[15]`` (runs t31 and f31). In
-sign-off the partition has +20.6 ps of setup at SS and +18.1 ps of hold at
-FF (run c26), and the top +90.9 ps and +11.8 ps (run t31), the top's worst
-setup path being ``tu_sync`` at its port budget.
+the reference for the paths between the levels. Its worst slacks over the
+whole design, in both modes, are given in *Kasai-XENG specification*,
+Section 7.3. In sign-off the partition has +20.6 ps of setup at SS and
++18.1 ps of hold at FF (run c26), and the top +90.9 ps and +11.8 ps (run
+t31), the top's worst setup path being ``tu_sync`` at its port budget.
 
 Paths through the accumulator macros and the corner-turn banks rest on the
 kit's typical-only Liberty views with a 10% derate, so their slacks are
@@ -280,22 +265,7 @@ the crossing between the PHY and the partitions, 31.5 um tall. Over the
 partitions the top routes on M7 alone, because the partition's abstract
 obstructs M1 to M6. M1 holds cell pins and the supply rails only. Sign-off
 records a wire length of 405,210 um at the top (run t31) and 69,997.8 um in
-the partition (run c26). The wiring of each layer is given in the following
-table, as sign-off's routing check measured it on the layouts of runs t20 and
-c14.
-
-====== ================ ================
-Layer  Top (run t20)    Partition
-                        (run c14)
-====== ================ ================
-M2     66,066 um        11,271 um
-M3     72,827 um        23,309 um
-M4     104,721 um       14,631 um
-M5     56,843 um        15,611 um
-M6     104,916 um       6,869 um
-M7     17,119 um        none
-total  422,492 um       71,690 um
-====== ================ ================
+the partition (run c26).
 
 The top's abstract LEF obstructs the whole die, 341.28 x 226.80 um, on M1 to
 M9 and on the threshold-voltage layers. The chip therefore routes nothing
@@ -381,64 +351,21 @@ addition. Each partition counts at the power of its own run
 power is the specified figure, not a measurement, so the power and the drop
 are estimates.
 
-The power by group is given in the following table, as runs t20 and c14
-measured it with ``clk`` at 941 ps. The partitions are four times the power
-of their own run, the banks eight times 9.0 mW and the accumulator macros
-eight times 5.86 mW.
-
-===================== ============ ============
-Group                 Top (run     Partition
-                      t20)         (run c14)
-===================== ============ ============
-clock network         1.36 mW      1.57 mW
-sequential cells      1.64 mW      3.82 mW
-combinational cells   2.30 mW      2.65 mW
-partitions            219.74 mW
-corner-turn banks     72.01 mW
-PHY                   0.05 mW
-accumulator macros                 46.90 mW
-total                 297.08 mW    54.93 mW
-===================== ============ ============
-
 The top's combinational cells include the hold buffers of the scan inputs
-(Section 10), which toggle in ``func`` too, 0.15 mW for the 5,335 buffers of
-run t20. The PHY's Liberty view gives only the internal power of its digital
-pins, and sign-off draws that figure from each of the PHY's supplies.
+(Section 10), which toggle in ``func`` too. The PHY's Liberty view gives
+only the internal power of its digital pins, and sign-off draws that figure
+from each of the PHY's supplies.
 
 Sign-off solves each supply net statically, fed with ideal supplies at its M9
 pin shapes in the top and at its 38 M6 pin shapes in the partition. It draws
 each partition's current at the partition's centre. The project's analog
 supply check (``make check-vdda``) solves ``VDDA`` again at the specified
-60 mA, drawn at the PHY's centre, on the routed top. The worst static drop is
-given in the following table.
-
-======================= ====== ================ ============================ ======
-Net and level           Share  Drop             Worst node                   Run
-======================= ====== ================ ============================ ======
-``VDD``, top            2%     0.95%            ``u_corr3``                  t31
-``VSS``, top            2%     1.40%            ``u_corr0``                  t31
-``VDD``, partition      1%     0.81%                                         c26
-``VSS``, partition      1%     0.74%                                         c26
-``VDDA``, 60 mA         2%     1.29%, 9.04 mV   ``u_phy`` centre             f31
-``VDDA``, 46 uW         2%     0.001%, 0.01 mV  ``u_phy`` (170.624, 180.72)  t20
-======================= ====== ================ ============================ ======
-
-The drops of the two levels add, against the 3% of each core rail. Their
-worst nodes lie at different places, so the sum bounds the drop from above.
-The drops of runs c19 and t24 sum to 1.76% on ``VDD`` and 2.15% on ``VSS``.
-
-The end partitions lie farther from one rail's M9 straps than the middle ones
-(Section 5.1), so the top's worst node is read for each of the four
-partitions, as given in the following table (run t24).
-
-=========== ======== ========
-Partition   ``VDD``  ``VSS``
-=========== ======== ========
-``u_corr0`` 0.601%   1.404%
-``u_corr1`` 0.936%   1.005%
-``u_corr2`` 0.503%   1.384%
-``u_corr3`` 0.954%   1.056%
-=========== ======== ========
+60 mA, drawn at the PHY's centre, on the routed top. The drops of each
+level and of ``VDDA``, and their sums against the 3% of each core rail, are
+given in *Kasai-XENG specification*, Section 15.4. The worst node of the top
+lies in an end partition on ``VSS`` (``u_corr0``, run t31), since the end
+partitions lie farther from one rail's M9 straps than the middle ones
+(Section 5.1).
 
 The four ``VDDA`` bumps stand one bump row (28.8 um) apart and centred on
 the PHY, because with the bumps a quarter of the PHY's height from its ends
@@ -457,40 +384,18 @@ The chip balances every block to 595 ps of insertion delay at SS. Inside the
 top each register and macro clock pin is reached from the ``clk`` port within
 that figure, counted flat through the partitions, with at most 100 ps of skew
 (*Kasai-XENG specification*, Section 6.1). The flat timing check measures both
-over every clock sink of the routed design (13,591 sinks in run f20), with
-the derates of the mode. Its figures are given in the following table
-(run f31).
-
-====== ============= ==========
-Corner Latest sink   Skew
-====== ============= ==========
-SS     552.9 ps      81.5 ps
-TT     414.4 ps      68.4 ps
-FF     338.9 ps      74.7 ps
-====== ============= ==========
-
-The limits of 595 ps and 100 ps apply at SS, and the chip may add ahead of
-the ``clk`` port up to the difference between 595 ps and the latest sink.
-The TT and FF rows serve the chip's balancing at those corners, where the
-chip's tree is faster too. The latest sink is ``u_merge.entry[86]``
-(run f31). Each bank's clock pin is fed through a feed buffer beside an upper
-net of the tree and delay stages beside the pin, so that it arrives with the
-registers around it (*Kasai-XENG specification*, Section 6.1).
+over every clock sink of the routed design, with the derates of the mode,
+and its figures at SS, TT and FF are given in *Kasai-XENG specification*,
+Section 6.1. The limits of 595 ps and 100 ps apply at SS, and the chip may
+add ahead of the ``clk`` port up to the difference between 595 ps and the
+latest sink at SS. The TT and FF figures serve the chip's balancing at those
+corners, where the chip's tree is faster too. Each bank's clock pin is fed
+through a feed buffer beside an upper net of the tree and delay stages beside
+the pin, so that it arrives with the registers around it.
 
 The port budgets count from the mean clock arrival at the registers of their
-level. Sign-off measured that arrival at each corner, as given in the
-following table.
-
-============ ======== ========================== ========
-Level        Clock    SS, TT, FF                 Run
-============ ======== ========================== ========
-top          ``clk``  461.2, 340.3, 273.4 ps     t20
-top          ``pclk`` 45.4, 32.5, 25.9 ps        t20
-partition    ``clk``  173.3, 125.4, 99.0 ps      c14
-============ ======== ========================== ========
-
-Sign-off records a clock skew of 39.6 ps for the top (run t20) and 17.5 ps
-for the partition (run c14).
+level. The hand-off SDC states each port delay against the clock pin of a
+reference register near that mean at each corner (Section 2).
 
 ``pclk`` is a separate 100 MHz clock, asynchronous to ``clk``, and needs no
 balancing beyond its APB budgets. In ``shift`` both clocks run at 10 ns.
@@ -512,19 +417,9 @@ arrivals, as the window is judged, the fast one at the fast corner alone.
 The layout sets the lead on placement parasitics, so the routed margins are
 what the flat timing check measures, and the check must pass again after each
 rebuild of the top's tree. It measures the lead of every register facing the
-PHY (132 registers, run t29), as given in the following table (run f31).
-
-====== =================
-Corner Lead
-====== =================
-SS     266.0 to 280.3 ps
-TT     216.8 to 225.2 ps
-FF     188.6 to 197.4 ps
-====== =================
-
-The lead leaves 59.7 ps under the window's top at SS and 48.6 ps over its
-bottom at FF (run f31). This balance is internal to the top and needs nothing
-from the chip.
+PHY, and its figures are given in *Kasai-XENG
+specification*, Section 6.2. This balance is internal to the top and needs
+nothing from the chip.
 
 7 Port budgets
 ==============
@@ -574,26 +469,6 @@ clock-gate test enable of both levels. ``rst_n`` and ``presetn`` are bounded to
 one period of the clock that they reset, up to their reset synchronizers,
 with no hold or removal check (Section 8).
 
-The worst slacks at the top's ports are given in the following table, as
-sign-off measured them on the layout of run t20.
-
-=============================================== ========== ============
-Path                                            Mode,      Slack
-                                                corner
-=============================================== ========== ============
-``u_apb`` to an APB output, output setup        func, SS   +5,241.0 ps
-``u_apb`` to an APB output, output hold         func, FF   +54.2 ps
-``scan_en`` to a partition's ``scan_en`` pin,   shift, SS  +3,637.7 ps
-setup
-``u_corr3`` to a ``scan_out`` port, output      shift, SS  +4,518.7 ps
-setup
-=============================================== ========== ============
-
-The worst APB outputs are ``apb_pready`` for setup and ``apb_prdata[2]`` for
-hold, the worst partition ``scan_en`` pin is that of ``u_corr3``, and the
-worst ``scan_out`` port fed by a partition is ``scan_out[14]``.
-``scan_out[18]``, the end of a top chain, has +4,513.6 ps (run t20).
-
 7.2 Sync pulse
 --------------
 
@@ -606,35 +481,17 @@ chip's launch, at 595 ps at SS and at 282 ps at FF, so that setup and hold
 repair aim at the same window (*Kasai-XENG specification*, Sections 7.2 and
 15.3).
 
-At 833 ps the path inside the top must fit a window of about 57 ps of delay
-at SS between setup from the launch at SS and hold from the launch at FF
-(*Kasai-XENG specification*, Section 15.3). The capture register
-``u_framer.sync_pulse`` therefore stands beside the ``tu_sync`` pin, and SLVT
-delay cells size the path to the window's middle. Routing moves the window by
-about 12 ps against setup (runs t23 and f23), so a routed ECO stage sets the
-thresholds of the path's cells again on the extracted wires. The chip's
-launch must come no later than 595 ps at SS and no earlier than 282 ps at
-FF.
-
-The slacks of ``tu_sync`` in the flat check are given in the following
-table. Run f31 records the two binding figures, and the others are those of
-run f24.
-
-====== ================== ===================== =====================
-Corner Launch             Setup                 Hold
-====== ================== ===================== =====================
-SS     595 ps             +27.2 ps (run f31)    +198.0 ps (run f24)
-TT     top's mean arrival +172.0 ps (run f24)   +33.1 ps (run f24)
-FF     282 ps             +248.6 ps (run f24)   +16.1 ps (run f31)
-====== ================== ===================== =====================
-
-The launch at 282 ps at FF is the chip's 595 ps scaled like the top's own
-tree, the earliest sink at FF over the latest at SS. On the current top that
-ratio gives 284.3 ps (264.2 ps against 552.9 ps, run f31), so the launch at
-282 ps stays on the early side. The FF launch assumes that the chip's tree
-scales between corners like the top's, and a chip tree that is relatively
-faster at FF is not covered. A launch from an unbalanced point of the tree
-breaks this budget.
+The path inside the top must fit the window between setup from the launch
+at SS and hold from the launch at FF, and its capture register
+``u_framer.sync_pulse`` stands beside the ``tu_sync`` pin with SLVT delay
+cells sized to the window's middle (*Kasai-XENG specification*, Section
+15.3). The flat check's margins on the current top are given in
+*Kasai-XENG specification*, Section 7.2. The chip's launch must come no
+later than 595 ps at SS and no earlier than 282 ps at FF. The 282 ps is the
+chip's 595 ps scaled like the top's own tree, so the FF launch assumes that
+the chip's tree scales between corners like the top's, and a chip tree that
+is relatively faster at FF is not covered. A launch from an unbalanced point
+of the tree breaks this budget.
 
 7.3 Partition
 -------------
@@ -667,11 +524,7 @@ Ports                               Mode    Top side    Partition   Min
 The partition's timing views are written with ``scan_en`` and ``scan_mode``
 free and a budget of 0, so that they hold the arcs of both of the top's modes.
 The budgets leave out the skew between the levels, and flat timing is the
-final check of each boundary path (Section 2). In the partition's sign-off of
-run c14, with ``clk`` at 941 ps, the worst output setup slack in ``func`` is
-+131.6 ps at SS on ``scan_out[1]``, the worst output hold slack +54.6 ps at FF
-on ``dmp_data[29]``, and the worst ``shift`` setup path at SS runs from
-``scan_en`` to a clock-gate test enable with +3,375.4 ps.
+final check of each boundary path (Section 2).
 
 8 Resets
 ========
@@ -701,10 +554,10 @@ that meets its edges, are specified in *Kasai-XENG interface*, Section 6.2.
 
 ``rst_n`` and ``presetn`` reach only their reset synchronizers and the
 ``scan_mode`` bypass. Each is bounded to one period of the clock that it
-resets, with no hold or removal check, and the recovery slack of ``rst_n`` at
-SS is +905.0 ps (run t20). With ``scan_mode`` high the synchronizers are
-bypassed, so ``rst_n`` and ``presetn`` reach registers directly (454 registers
-in run t13) and must be held high for the whole of a scan pattern. Sign-off's
+resets, with no hold or removal check. With ``scan_mode`` high the
+synchronizers are bypassed, so ``rst_n`` and ``presetn`` reach registers
+directly (*Kasai-XENG specification*, Section 7.1) and must be held high for
+the whole of a scan pattern. Sign-off's
 crossings check lists them as a crossing of ``shift`` with that reason.
 
 The reset runs of the testbench (``test=core_reset``, ``test=apb_reset`` and
@@ -736,46 +589,23 @@ are specified in *Kasai-XENG interface*, Section 6.3.
 10 Scan
 =======
 
-Scan is full. Every flop but the nine of the reset synchronizers and the
-spare asynchronous-reset flop is an ASAP7 ``SDFH`` scan flop with a QN output
-only, so each flop inverts, and a chain inverts where its length is odd. Each
-chain has one clock, and its order comes with the netlist. Every chain is
-stitched by location after the first global placement of each level, and the
-spare scan flops are stitched into the nearest link of their clock
-(*Kasai-XENG specification*, Section 16.4). The chains are given in the
-following table.
+Scan is full, with 20 chains from ``scan_in[n]`` to ``scan_out[n]``, each of
+at most 1,500 flops. Chains 0 to 15 are the partitions' four chains each
+(chain ``4p + k`` is chain ``k`` of ``u_corr<p>``) and chains 16 to 18 the
+top's ``clk`` flops, all on ``clk``, and chain 19 the top's ``pclk`` flops.
+Their lengths and the flops left off them are given in *Kasai-XENG
+specification*, Section 10. Every flop on a chain is an ASAP7 ``SDFH`` scan
+flop with a QN output only, so each flop inverts, and a chain inverts where
+its length is odd. Each chain has one clock, and its order comes with the
+netlist.
 
-============ ======== ============================================ =========
-Chains       Clock    Flops                                        Run
-============ ======== ============================================ =========
-0 to 15      ``clk``  chain ``4p + k`` is chain ``k`` of           c26
-                      ``u_corr<p>``, 645, 648, 649 and 647 flops
-                      for ``k`` from 0 to 3
-16 to 18     ``clk``  the top's ``clk`` flops, 1,070, 1,064 and    t31
-                      1,064
-19           ``pclk`` the top's ``pclk`` flops, 67                 t31
-============ ======== ============================================ =========
-
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``, and each holds at
-most 1,500 flops. The 10 flops off the chains are the nine reset-synchronizer
-flops and the spare asynchronous-reset flop (run f31). Each synchronizer pair
-stands as two adjacent flops inside its chain. The partition's floorplan
-check passes its scan targets on the routed database (run c14). Shift mode
-holds ``scan_mode`` at 1 and times ``scan_en`` from the port with a budget of
-4.5 ns, and both clocks run at 10 ns. The project's scan-shift check shifts a
-pattern through all 20 chains of the routed top and finds each ``scan_out``
-known after exactly its chain length, with no wrong bit (run f31). Shift
-timing is met flat (Section 2), and ``scan_en`` alone has hold slacks of
-+83.5 ps at SS and +23.7 ps at FF (run f31).
-
-The top keeps a hold margin at FF on its scan inputs through a ``BUFx2`` in
-front of each ``SI`` pin where needed, set by region of the die before
-routing, 40 ps in the crossing, the bank band and the partition row and
-25 ps in the west end. An ECO stage after routing buffers any scan input left
-under 6 ps (*Kasai-XENG specification*, Section 15.5). The top holds 4,603
-such buffers from placement and 12 from the routed ECO stage (run t31), and
-the partition 11 on the spares' scan links (run c26). The hand-off holds no
-test patterns.
+Shift mode holds ``scan_mode`` at 1 and times ``scan_en`` from the port with
+a budget of 4.5 ns, and both clocks run at 10 ns. The project's scan-shift
+check shifts a pattern through all 20 chains of the routed top and finds
+each ``scan_out`` known after exactly its chain length, with no wrong bit
+(run f31). The top keeps a hold margin at FF on its scan inputs through a
+``BUFx2`` in front of each ``SI`` pin where needed (*Kasai-XENG
+specification*, Section 15.5). The hand-off holds no test patterns.
 
 11 Known weaknesses
 ===================
@@ -828,10 +658,11 @@ the narrowest condition that the grade puts on the chip.
 The partition's abstract is built from its layout at 833 ps (run c26). Its
 Liberty views at SS, TT and FF, each written in a session of its own, time
 the ports with the budgets of Section 7.3 and state the accumulate loop as a
-minimum period at the clock pin. The top meets that minimum period with
-+16.8 ps at SS (run t24). The 1.0625 GHz part's views state its own
-accumulate loop, whose minimum period the top misses by 6.8 ps at SS at
-833 ps (run t22), so the views of the two parts must not be mixed. The
+minimum period at the clock pin, which the top's sign-off checks at each
+partition's clock pin (*Kasai-XENG specification*, Section 7.3). The
+1.0625 GHz part's views state its own accumulate loop, which the top misses
+at 833 ps, so the views of the two parts must not be mixed (*Kasai-XENG
+specification*, Section 15.2). The
 hand-off of Section 2 holds the views of both levels, with ``clk`` at 833 ps
 in the plain SDC and 500 ps and 303 ps in the partition's budget table.
 
@@ -853,9 +684,7 @@ transmit setup and hold           200 ps and 60 ps at the clock pin
 
 The analog team must confirm that the PHY's parallel side runs at 1.2 GHz
 with these windows. Until it does, the grade's receive and transmit timing
-rests on the data sheet alone. Sign-off measured transmit setup into the PHY
-at +125.1 ps and receive setup at +142.3 ps at SS, and receive setup at
-+225.4 ps at FF, on the top of run t24.
+rests on the data sheet alone (*Kasai-XENG specification*, Section 6.3).
 
 13.4 The 1.0625 GHz part
 ------------------------
@@ -932,24 +761,11 @@ following:
 14.3 Clock of the spare flops
 -----------------------------
 
-In the partition's dump and adder regions and at the top's east end every
-nearby leaf is gated, so the spare flops there hang on the nearest ungated
-leaf. In the partition ``spare_dump_0`` and ``spare_adders_0`` stand 3 um
-from that leaf's nearest flop but about 50 um from its driver (run c24). At
-the top ``spare_set1_0_flop0`` and ``spare_merge_1_flop0`` stand 28.5 and
-45.1 um from their leaves' drivers (run t31). On the top of run t29
-``spare_set1_0``, ``spare_merge_1`` and ``spare_crossing_1`` stand about
-30 um from their leaves' nearest flops. These spare flops set the clock slew
-at TT, against its limit of 60 ps: 41.8 ps in the partition at
-``spare_adders_0_flop0`` (run c26) and 44.4 ps at the top at
-``spare_set1_0_flop0`` (run t31). A change that uses one of them gets a
-register about 5 ps later than its neighbours (*Kasai-XENG specification*,
-Section 16.6).
-
-The spare stage routes again each leaf that takes a spare flop, which moves
-the clocks of that leaf's other flops. In the partition the largest such
-move is +6.1 ps at SS, at ``u_sample.buffer`` (run c24). The top's clock
-arrivals in run t31 are not compared register by register with release
-1.4's layout, because the top is placed and clocked from its synthesis and
-not from that layout. Its arrivals are judged by sign-off and the flat
-checks against their bounds.
+Each spare flop is clocked from an ungated leaf of its domain's tree and
+balanced with it (*Kasai-XENG specification*, Section 16.4). Where every
+nearby leaf is gated, the spare flop hangs on a leaf whose driver stands far
+away, and it sets the level's clock slew. A register that a change builds
+from such a flop is clocked later than its neighbours. The spare stage also
+routes again each leaf that takes a spare flop, which moves the clocks of
+that leaf's other flops by a few ps. The flops concerned and their figures
+are listed in *Kasai-XENG specification*, Section 12.

@@ -434,23 +434,7 @@ FF     338.9 ps   74.7 ps
 
 The check holds the SS figures to the limits of 595 ps and 100 ps, and the
 other corners lie below them. The latest sink is ``u_merge.entry[86]`` (run
-f31). Insertion and skew do not depend on the period. The sinks of each
-level at SS on the layouts of runs c14 and t18 are given in the following
-table (run f15).
-
-=================== ====== ==================
-Sinks               Count  Arrival at SS
-=================== ====== ==================
-top flops           3,191  481.5 to 523.3 ps
-banks               8      464.4 to 498.4 ps
-``u_corr0``         2,598  487.1 to 511.5 ps
-``u_corr1``         2,598  488.1 to 512.6 ps
-``u_corr2``         2,598  480.3 to 504.8 ps
-``u_corr3``         2,598  475.3 to 499.7 ps
-=================== ====== ==================
-
-Each partition's count in that run holds its 2,582 flops and 16 macro
-clock pins.
+f31). Insertion and skew do not depend on the period.
 
 6.2 PHY clock balance
 ---------------------
@@ -544,21 +528,11 @@ check time the receive and transmit paths with extracted parasitics together
 with the rest of the design. The PHY views repeat one set of figures at every
 corner, so these paths carry the PHY derate of Section 5.
 
-Sign-off's figures lie well under the plan's estimates. Those of the PHY
-paths on the top of run t24 are given in the following table. The records
-of run t31 give no figure for these paths alone, and every setup path of
-that top has at least +90.9 ps at SS.
-
-========================================== ====== ===========
-Path                                       Corner Setup slack
-========================================== ====== ===========
-receive, ``u_phy`` to                      SS     +142.3 ps
-``u_framer.rx_word[39]``
-receive, ``u_phy`` to                      FF     +225.4 ps
-``u_framer.rx_word[20]``
-transmit, ``u_merge.tx_data[19]`` into     SS     +125.1 ps
-the PHY
-========================================== ====== ===========
+Sign-off's figures lie well under the plan's estimates. On the top of run
+t24 receive setup had +142.3 ps at SS (``u_framer.rx_word[39]``) and
+transmit setup +125.1 ps (``u_merge.tx_data[19]``). The records of run t31
+give no figure for these paths alone, and every setup path of that top has
+at least +90.9 ps at SS.
 
 7 Port budgets
 ==============
@@ -645,18 +619,8 @@ set later (it fails with 400 ps). On the tree of run f31 the ratio gives
 284.3 ps (``595 x 264.2 / 552.9``). TT is timed against the mean arrival
 alone.
 
-The slacks of ``tu_sync`` in that check are given in the following table.
-Setup at SS and hold at FF bind, and their figures are those of the top of
-run t31 (run f31). The other figures were measured on the top of run t24
-(run f24).
-
-====== ================== ================= =================
-Corner Launch             Setup             Hold
-====== ================== ================= =================
-SS     595 ps             +27.2 ps (f31)    +198.0 ps (f24)
-TT     top's mean arrival +172.0 ps (f24)   +33.1 ps (f24)
-FF     282 ps             +248.6 ps (f24)   +16.1 ps (f31)
-====== ================== ================= =================
+In that check setup at SS and hold at FF bind, with +27.2 ps and +16.1 ps
+on the top of run t31 (run f31).
 
 The path from the port to its capture register ``u_framer.sync_pulse``, with
 its delay cells and the window that they fill, is given in Section 15.3.
@@ -705,18 +669,19 @@ t24).
 The budgets leave out the skew between the levels. Flat timing with
 sign-off's extracted parasitics of both levels is the final check of each
 boundary path. It times every path of the flat design, the boundary paths
-included, and its worst slacks are given in the following table (run f31
-where no other run is named).
+included. Its worst slacks in ``func`` are given in the following table
+(run f31).
 
-====== ====== ====================== ======================
-Mode   Corner Setup                  Hold
-====== ====== ====================== ======================
-func   SS     +20.6 ps               +43.0 ps
-func   TT     +164.9 ps              +27.0 ps
-func   FF     +202.2 ps              +11.8 ps
-shift  SS     +3,438.4 ps            +43.0 ps (f24)
-shift  FF     +4,325.0 ps (f24)      +11.8 ps
-====== ====== ====================== ======================
+====== ============ ==========
+Corner Setup        Hold
+====== ============ ==========
+SS     +20.6 ps     +43.0 ps
+TT     +164.9 ps    +27.0 ps
+FF     +202.2 ps    +11.8 ps
+====== ============ ==========
+
+In ``shift`` the check gives +3,438.4 ps of setup at SS and +11.8 ps of
+hold at FF (run f31).
 
 In ``func`` the worst setup path at SS lies in the partitions' accumulate
 path. The worst hold path at FF runs from ``scan_in[16]`` at the scan ports'
@@ -765,10 +730,7 @@ value from before the reset, and a read that the reset cut earlier ends with
 ``apb_pslverr`` and read data 0 (*Kasai-XENG interface*, Section 6.2). A
 flag in ``u_status`` (``stale``), which the core reset sets and a low
 synchronized request clears, gates the acknowledge and the load. The
-testbench's run ``test=core_reset`` checks this with 32 reads of MALFORMED,
-each hit by an ``rst_n`` pulse of 3 or 200 ``clk`` cycles that falls 13 to
-41 ns after the edge that sees its setup phase, and each read must end with
-its value from before the reset or with ``apb_pslverr`` and 0.
+testbench's run ``test=core_reset`` checks this rule (Section 14).
 
 The station handshake has two synchronizers and one data crossing, given in
 the following table.
@@ -1306,8 +1268,8 @@ Hold repair keeps 20 ps in hand at both levels. At the top each scan input
 (``SI`` pin) also keeps a larger hold margin at FF, set by region of the die
 before routing and checked again on the routed top (Section 15.5). The top's
 clock step inserts a ``BUFx2`` in front of every ``SI`` pin under that margin,
-in up to three rounds on placement parasitics. The top holds 4,603 such
-buffers from placement and 12 from the routed ECO stage (run t31).
+in up to three rounds on placement parasitics. Their count on the current
+top is given in Section 15.5.
 
 The shift paths have no logic between flops, and routing takes hold from
 them. With 20 ps for every path, the worst hold of the top was +1.6 ps at FF,
@@ -1344,8 +1306,8 @@ Level            Planned  Locked    Macros                   Synthesized cells
 ``xeng_corr``    25,000   50,000    8 ``fakeregfile_128x64`` 9,717 (run c26)
 ``xeng_top``     14,000   28,000    8 ``fakeram_256x128``,   8,981 (run t31)
                                     ``u_phy`` (black box)
-whole design     114,000            40 SRAM macros           47,702 (runs c8 and
-                                                             t10)
+whole design     114,000            40 SRAM macros           47,849 (four of run
+                                                             c26 and run t31)
 ================ ======== ========= ======================== =======================
 
 The partition's first synthesis has 1,489 um² of cells and 2,247 um² of
@@ -1354,8 +1316,7 @@ macros (run c1). It is smaller than the plan because the sample staging, the
 that the function needs, and no cell was added to reach the planned size.
 The partition is synthesized with the mapping at 941 ps, and only its layout
 is timed at 833 ps (Section 15.2). The top is synthesized at 833 ps against
-the partition's abstract. On the layouts of runs t24 and c19 the top's final
-netlist held 29,773 cells of its own and the partition's 12,155 cells.
+the partition's abstract.
 
 The outlines and their goals are derived in Sections 8.1 and 8.2.
 
@@ -1405,11 +1366,9 @@ run f31.
 * The top's repair keeps a setup margin of 75 ps (Section 10), which is
   counted on the flow's estimate after global route and is not a bound on
   the signed-off slack. Setup repair against that margin sets the top's SLVT
-  share, 15.36% of the top's own cells and 9.26% of the flat design's, under
-  the limit of 28% (run f31).
-* ``tu_sync`` keeps +27.2 ps of setup at SS from the chip's launch at 595 ps
-  and +16.1 ps of hold at FF from its launch at 282 ps (run f31), inside the
-  window of Section 15.3. The clock step sets the path on placement
+  share, which is under the limit of 28% (Section 11).
+* ``tu_sync`` has a narrow window from the chip's launch (Section 15.3), and
+  its margins on the current top are given in Section 7.2. The clock step sets the path on placement
   estimates, routing moves it, and the routed ECO stage trims it by
   threshold on the flow's extraction, which differs from sign-off's on this
   path. After that stage the flow's extraction read
@@ -1425,11 +1384,8 @@ run f31.
   the current top (run f31). A chip tree that is relatively faster at FF
   than the top's is not covered. At TT the path is checked against the top's
   mean arrival alone.
-* The PHY paths keep far less setup slack than the plan's estimates of
-  Section 6.3. On the top of run t24, receive setup had +142.3 ps and
-  transmit setup +125.1 ps at SS. These slacks of the current top were not
-  recorded apart, and the level's worst setup path (Section 16.6) bounds
-  them from below.
+* The PHY paths keep far less setup slack than the plan's estimates, and
+  the current top's slacks on them were not recorded apart (Section 6.3).
 * The PHY clock-pin lead is set on placement parasitics (Section 6.2), and
   routing moves it. The current top leaves 59.7 ps under the window's top at
   SS and 48.6 ps over its bottom at FF (run f31). Receive hold also rests on
@@ -1516,7 +1472,7 @@ run f31.
   round bit again. That bit always equals the entry's index, so it is a
   redundancy of the RTL (*Kasai-XENG design review*, Section 9, TB-3).
 * In ``shift`` the reset synchronizers are bypassed, and ``rst_n`` and
-  ``presetn`` reach 454 registers directly (run t13). That crossing rests on
+  ``presetn`` reach registers directly (Section 7.1). That crossing rests on
   the tester holding both high for the whole pattern. Sign-off lists it with
   its reason and does not verify it.
 * No register shows the valid flag of the core's copy of STATION. Software
@@ -1569,7 +1525,8 @@ head    54b8880 833 ps release 1.4 with the snapshot handshake  none, signed off
 
 The head is signed off at both levels with its figures recorded, and every
 own check passes on its layouts (Section 16.6), but it has had no release
-run.
+run. Its layouts and figures come from commit 54b8880, and the commits after
+it change documents and run records only.
 
 A release is built again by its target, which clones this repository at the
 release commit into a folder of its own under the build folder, builds the
@@ -1674,8 +1631,8 @@ close the loop.
 Lever Change                            Reason for its place              Applied
 ===== ================================= ================================= =======
 1     threshold swaps on the loop       no cost in area, and the          yes
-                                        partition's SLVT share, 5.74%
-                                        (run f31), is far under the 28%
+                                        partition's SLVT share (Section
+                                        11) is far under the 28%
                                         allowed
 2     synthesis at 833 ps, only for     a new mapping moves the area of   no
       the path groups that swaps        every cell
@@ -1721,8 +1678,8 @@ frozen check fails (run c18).
 The abstract (the LEF and the Liberty views at SS, TT and FF, each corner
 written in a session of its own) is built from this layout at 833 ps, so
 that the top times the partition's ports (Section 7.3) and its internal
-minimum period at 833 ps. The top meets that minimum period at every
-partition's clock pin with +16.8 ps at SS (run t24). An abstract of release
+minimum period at 833 ps, which the top meets at every partition's clock
+pin (Section 7.3). An abstract of release
 1.2 states the loop of release 1.2's layout, which the top misses by 6.8 ps
 at 833 ps (run t22), so the views of the two grades must never be mixed.
 
@@ -1783,27 +1740,9 @@ on the extracted wires. It changes a cell's flavour within its size, which
 moves no cell and no wire, while the change raises the smaller of setup at
 SS from the launch at 595 ps and hold at FF from the launch at 282 ps. In
 run t31 it changed one cell. The register and the cells before it are kept
-from repair (``dont_touch``), and only the ECO stage changes them. The path
-of the top of run t24 is given in the following table, with the delays that
-the flat check reads (run f24).
-
-============================== ======================= =============== ===============
-Instance                       Cell                    SS, setup       FF, hold
-============================== ======================= =============== ===============
-wire from the ``tu_sync`` pin                          2.5 ps          1.1 ps
-``input48``                    ``BUFx2_ASAP7_75t_SL``  19.6 ps         9.2 ps
-``clk_sync_delay_1``           ``BUFx4_ASAP7_75t_SL``  24.2 ps         12.2 ps
-``clk_sync_delay_2``           ``BUFx4_ASAP7_75t_SL``  25.1 ps         12.6 ps
-``clk_sync_delay_3``           ``BUFx4_ASAP7_75t_SL``  25.1 ps         12.6 ps
-``clk_sync_delay_4``           ``BUFx2_ASAP7_75t_SL``  18.4 ps         8.9 ps
-``_15851_``                    ``AND2x2_ASAP7_75t_SL`` 17.9 ps         8.9 ps
-``u_framer.sync_pulse``        ``SDFHx4_ASAP7_75t_L``  21.8 ps (setup) 1.0 ps (hold)
-capture clock at the register                          445.4 ps        320.5 ps
-slack                                                  +28.7 ps        +18.0 ps
-============================== ======================= =============== ===============
-
-Both checks also carry the clock uncertainty, 30 ps for setup and 8 ps for
-hold. The margins of the current top are listed in Section 12.
+from repair (``dont_touch``), and only the ECO stage changes them. Both
+checks carry the clock uncertainty, 30 ps for setup and 8 ps for hold. The
+window's margins on the current top are given in Section 7.2.
 
 Setup and hold repair must aim at the same window. The layout's constraints
 therefore launch ``tu_sync`` from a virtual clock with a source latency of
@@ -1867,20 +1806,10 @@ power, top          none   329.2 mW, partitions         t31
 power, partition    none   62.04 mW                     c26
 =================== ====== ============================ ======
 
-The drops of the two levels add to 1.76% on ``VDD`` and 2.15% on ``VSS`` of
-the 3% of each core rail (runs c19 and t24). The worst nodes of the two
-levels lie at different places, so the sums bound the drop from above.
-Sign-off's worst node in each partition of the top is given in the
-following table (run t24).
-
-=========== ======== ========
-Partition   ``VDD``  ``VSS``
-=========== ======== ========
-``u_corr0`` 0.601%   1.404%
-``u_corr1`` 0.936%   1.005%
-``u_corr2`` 0.503%   1.384%
-``u_corr3`` 0.954%   1.056%
-=========== ======== ========
+The drops of the two levels add to 1.76% on ``VDD`` and 2.14% on ``VSS``
+of the 3% of each core rail, the sums of the figures above. The worst nodes
+of the two levels lie at different places, so the sums bound the drop from
+above.
 
 15.5 Hold on the scan inputs
 ----------------------------
@@ -2035,18 +1964,7 @@ behind a synchronizer's first stage. The link's upstream net goes to the
 spare's SI, and the spare's QN to the SI that the net fed. The stage writes
 each chain's new length in the form of the stitch step, and the project's
 scan check reads them there (``make check-scan``, ``make check-scan-top``).
-The chain lengths are given in the following table. Each is within 1,500.
-
-================================= ================================ ======
-Chains                            Flops                            Run
-================================= ================================ ======
-the partition's four chains       645, 648, 649 and 647            c24
-the top's chains 16 to 18 (clk)   1,070, 1,064 and 1,064           t31
-the top's chain 19 (pclk)         67                               t31
-================================= ================================ ======
-
-The top has 10 flops off the chains, the 9 reset-synchronizer flops and the
-spare asynchronous-reset flop (run f31).
+The chain lengths with the spare flops are given in Section 10.
 
 16.5 The spare stage
 --------------------
@@ -2108,8 +2026,8 @@ Both levels are signed off with SIGNOFF PASS, the partition with 31 checks
 passed (run c26) and the top with 32 (run t31), and every own check passes
 on those layouts (run f31). The partition's layout is that of runs c24 to
 c26. The figures of the layouts with their spares are given in the
-following table. Slacks are sign-off's, and the flat figures those of the
-project's own check.
+following table, with sign-off's slacks of each level. The flat slacks are
+given in Section 7.3, the sizes in Sections 8.2 and 11.
 
 =============================== ============================= ============================ ==========
 Figure                          Partition                     Top                          Runs
@@ -2119,16 +2037,8 @@ spare area                      19.80 um², 1.04% of the       37.28 um², 1.07%
                                 standard cells                standard cells
 fillers removed                 182 for the spares, 3 for     344 for the spares, 18 for   c24, t31
                                 the hold pass's 11 buffers    the routed ECO's 12 buffers
-standard-cell area              1,899.0 um²                   3,485.9 um²                  c26, t31
-cells at synthesis              9,717                         8,981                        c26, t31
-placed utilization              54.5% at global placement,                                 c26
-                                56.8% final
 setup at SS, TT and FF          +20.6, +157.5, +199.2 ps      +90.9, +164.9, +201.5 ps     c24, t31
 hold at SS, TT and FF           +43.0, +27.8, +18.1 ps        +44.4, +27.0, +11.8 ps       c24, t31
-flat setup at SS, TT and FF     +20.6, +164.9, +202.2 ps                                   f31
-flat hold at SS, TT and FF      +43.0, +27.0, +11.8 ps                                     f31
-flat ``shift``                  setup +3,438.4 ps at SS, hold +11.8 ps at FF, ``scan_en``  f31
-                                hold +83.5 ps at SS and +23.7 ps at FF
 frozen check against release    placement, ports, pin shapes  ports, pin shapes and        c26, t31
 1.3                             and outline kept, 0 cells     outline kept
                                 moved, resized or removed,

@@ -98,10 +98,8 @@ layouts were signed off by `make signoff` with `--record` and not by a
 release run from a clean clone. The top's placement is not release 1.4's,
 so a metal-only change (SP-3 of `doc/design_review.rst`) starts from the
 layout that its release names. The known risks and weaknesses, each with
-its figure and run, are listed in `doc/specification.rst`, Section 12. The
-clock arrival of each register of the top has not been compared with
-release 1.4's layout, since the top was placed and clocked again; it is
-judged by sign-off and the flat checks against their bounds.
+its figure and run, are listed in `doc/specification.rst`, Section 12,
+among them a clock comparison that was not made.
 
 ## Building and testing
 
