@@ -405,7 +405,7 @@ Delay stages beside the pin then bring the bank up to the registers' mean
 arrival. Each stage is tried as a ``BUFx2`` of the R, L and SL flavours (about
 20 ps at SS for R, about half that for SL) and kept in the kind that lands
 nearest the mean, and a stage that brings the pin no nearer is removed. In a
-trial layout of this top, with each bank's branch buffer hung directly on one
+trial layout of this top, not recorded as a run, with each bank's branch buffer hung directly on one
 of the ten tree nets nearest its pin, the banks' clock pins ended up to 60 ps
 after the registers.
 
@@ -577,8 +577,9 @@ the hold of both inputs of every scan flop.
 ``rst_n`` and ``presetn`` are asynchronous and reach only their reset
 synchronizers and the ``scan_mode`` bypass. Each has an input delay that names
 no clock and is bounded to one period of the clock that it resets, with no
-hold or removal check. In ``shift`` the bypass takes both straight to 454 registers (run t13), so the
-tester must hold ``rst_n`` and ``presetn`` high for the whole pattern.
+hold or removal check. In ``shift`` the bypass takes both straight to 454
+registers (run t13), so the tester must hold ``rst_n`` and ``presetn`` high
+for the whole pattern.
 Sign-off's crossings check lists them for that mode with this reason.
 
 7.2 Sync pulse
@@ -961,7 +962,7 @@ edge for pins on the east edge. With an M5 track on the pin edge, the
 router's vias landed on the macros' M4 supply bars (1,071 violations, run
 c2). With the M3 track 5 nm in, the router left about 900 M4 end-of-line,
 spacing and short errors against the supply bars in a trial layout of this
-outline. The east column therefore ends 72 nm inside the core's east edge,
+outline, not recorded as a run. The east column therefore ends 72 nm inside the core's east edge,
 and slices 3 and 7 stand 4 nm and 68 nm west of the centred place
 (x 33.404 um).
 
@@ -1016,8 +1017,7 @@ arrangement's worst loop path ends in slice 7, and its worst path of all is an
 operand path of the multiply-accumulate array (``u_mac``) at +27.6 ps. The
 outward arrangement's traced slice wires are about 16 to 19% shorter in sum.
 The stacked arrangement's global route uses 13.5% of M6 and leaves 2 overflows
-on one gcell edge, which detailed routing cleared in a trial route of this
-layout (0 violations). The routed partition ends global routing with no
+on one gcell edge (run c12). The routed partition ends global routing with no
 edge over its capacity, and detailed routing leaves no violation (run c26).
 On the layout of run c14 global routing used 16.6% of the tracks (13.4% on
 M6).
@@ -1845,8 +1845,8 @@ so its loss is unknown, and it keeps 40 ps. By region the top of run t24
 took 4,608 hold buffers, where 40 ps everywhere took 5,414 (run t23).
 
 After routing, the flow's extraction reads at most 4.03 ps more hold than
-sign-off's on every scan input under 100 ps (run t20, and 4.46 ps on a
-trial layout of the same netlist). The routed margin is 6 ps, which keeps
+sign-off's on every scan input under 100 ps (run t20), and 4.46 ps on a
+trial layout of the same netlist that was not recorded as a run. The routed margin is 6 ps, which keeps
 sign-off's hold above 0 with 1.5 ps to spare. An ECO stage on the routed
 database (``flow/xeng_top/routed_eco.tcl``, make target ``top-eco``)
 extracts the wires with the flow's rules and first sets the thresholds of
