@@ -112,7 +112,7 @@ reach (`make bench-periods-bad`), the partition through global placement
 with its hard-rule, floorplan and scan checks, equivalence of the placed
 netlist with the RTL, and sign-off's early constraint checks of both levels
 (`make corr-early top-early-netlist`). On a clean clone with an empty HOME
-it passed in 12 min 10 s on commit 70375de, which differs from the head
+it passed in 11 min 36 s on commit b241e7a, which differs from the head
 only in documents; the four-period runs take about half a minute of that.
 
 `make signoff` rebuilds the partition from the sources to GDS through its
