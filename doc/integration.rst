@@ -332,8 +332,8 @@ M7 straps, each net             every 5.4 um, and over each partition and
 
 The drop budgets end at the bumps, and the package and board are outside them.
 The bump grid is derived in *Kasai-XENG specification*, Section 9.3, the M8
-pitch and width in Section 9.1, and the M7 straps over the partitions in
-Section 15.4. The M8 straps of the two nets stand 1.0 um apart, the spacing
+pitch and width in its Section 9.1, and the M7 straps over the partitions
+in its Section 15.4. The M8 straps of the two nets stand 1.0 um apart, the spacing
 that the kit's LEF requires between M8 wires 1.0 um wide or wider. The router
 reports no violation on the top (run t31). Sign-off does not judge that rule
 (*Kasai-XENG specification*, Section 12).
